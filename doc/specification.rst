@@ -1,0 +1,932 @@
+==========================
+Isonoe-PCS specification
+==========================
+
+Isonoe-PCS is the physical coding sublayer of one 800G scale-up Ethernet port on an AI
+accelerator with 18 such ports. Eight SerDes lanes at 106.25 Gb/s carry RS(544,514) codewords
+that the FEC and MAC neighbor encodes and decodes. The block finds each receive lane's alignment
+markers, aligns and deskews the lanes, checks the first codeword after every wake, distributes
+transmit data to the lanes, inserts markers, and runs low-power idle (sleep, quiet, refresh and
+wake) on both directions. It is built in the ASAP7 PDK at 1.0625 GHz as eight hardened lane
+partitions (``pcs_lane``, instances ``u_lane0`` to ``u_lane7``) under the top ``isonoe_pcs``, which
+holds 16 two-port SRAMs and a planned, gated core-clock trunk. Because the port is idle most of
+the time, its quiet state sets its share of the chip's idle power.
+
+The ports, protocols and registers are specified in the interface specification.
+
+Design
+======
+
+Receive data flows north in eight columns, one per lane, and transmit data flows south in the
+same columns. Only control (lock flags, release, gate enables and the register bus) crosses from
+one column to another.
+
+.. list-table:: Lane partition ``pcs_lane`` (about 24,000 cells)
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - clock
+     - function
+   * - ``lane_rx_front``
+     - rx
+     - input register and a two-word window
+   * - ``lane_marker_hunt``
+     - rx
+     - compares the marker pattern at ``HUNT_OFFSETS`` bit offsets a cycle, steps through the
+       offset groups, picks the offset and declares lock
+   * - ``lane_aligner``
+     - rx
+     - shifts the window by the picked offset, tests the expected marker positions, counts misses
+   * - ``async_fifo`` (receive)
+     - rx to core
+     - eight entries, Gray pointers
+   * - ``lane_rx_core``
+     - core
+     - reads the FIFO and presents words, markers and the lock flag to the top
+   * - ``lane_tx_sequencer``
+     - core
+     - block counter, marker insertion, sleep, refresh, quiet and wake on block boundaries,
+       the transmit ready loop
+   * - ``async_fifo`` (transmit)
+     - core to tx
+     - depth derived under `Transmit FIFO`_
+   * - ``lane_tx_back``
+     - tx
+     - output register, ``tx_quiet``
+   * - ``lane_regs``
+     - core
+     - lane registers on the configuration bus
+   * - ``lane_clocking``
+     - rx, tx
+     - root gates of the rx and tx clocks with their enable synchronizers, reset synchronizers
+
+.. list-table:: Top ``isonoe_pcs`` (about 18,000 cells and 16 SRAMs)
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - unit
+     - clock region
+     - function
+   * - ``core_trunk``
+     - trunk
+     - eleven regional gates, each with its enable flop beside it
+   * - ``wake_sequencer``
+     - always-on
+     - detect synchronizers, receive and transmit low-power idle states, every gate enable
+   * - ``deskew_lane`` (x8)
+     - deskew gate
+     - SRAM writes, marker history, read pointer
+   * - ``deskew_control``
+     - deskew gate
+     - collects the lock flags, pairs markers, decides release
+   * - ``sram_2p_128x64`` (x16)
+     - deskew gate
+     - 128 words of 64 bits, two side by side for each lane
+   * - ``codeword_check``
+     - check gate
+     - one syndrome column for each lane and the combination at the middle
+   * - ``north_rx``
+     - check gate
+     - output registers of ``fec_rx_*``
+   * - ``tx_distribution``
+     - transmit gate
+     - ``fec_tx_*`` input registers, ready from the lanes, fan-out to the lanes
+   * - ``reg_port``
+     - mgmt, always-on
+     - request/acknowledge port and its crossing into core
+   * - ``reg_bus``
+     - always-on
+     - top registers, configuration bus to the lanes
+
+The number of offsets that a lane compares at once, the package constant ``HUNT_OFFSETS``, sets
+most of the lane's size and the hunt time. It is 16. The requirements accept 8 to 32, and
+`Wake budget`_ shows why 8 is ruled out.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - clock
+     - frequency
+     - period
+     - source
+   * - ``core``
+     - 1.0625 GHz
+     - 941.176 ps
+     - chip PLL at the north edge, feeds the gated trunk
+   * - ``rx0`` to ``rx7``
+     - 830.08 MHz
+     - 1204.706 ps
+     - recovered by each lane's CDR, asynchronous to every other clock
+   * - ``tx0`` to ``tx7``
+     - 830.08 MHz
+     - 1204.706 ps
+     - SerDes transmit PLL, asynchronous to core
+   * - ``mgmt``
+     - 100 MHz
+     - 10 ns
+     - system clock of the register port, asynchronous
+
+A lane word is 128 bits, so a lane carries 128 x 830.08 MHz = 106.25 Gb/s and the port 850 Gb/s.
+The north edge moves 1,024 bits a core cycle (1,088 Gb/s), so at line rate a beat is valid on
+850/1,088 = 100 of every 128 core cycles. In data mode one marker word in 21,761 is not payload,
+and the payload at each north edge is 850 x 21,760 / 21,761 = 849.96 Gb/s.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The design has two modes:
+``func``, and ``scan_shift``, in which every clock runs at 100 MHz from the tester, ``test_mode``
+and ``scan_en`` are 1, and every gate is open.
+
+Framing
+=======
+
+Lane words
+----------
+
+Bit 0 of a lane word is first on the line, so the lane bit stream is word t bits 0 to 127, then
+word t+1 bits 0 to 127. The eight lanes of a direction always carry the same framing in
+lockstep, because the transmitter gives every lane identical slots.
+
+Marker word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - content
+   * - [127:32]
+     - ``MARKER_PATTERN`` = 96'h6e7b317e2a9191b6187c7aaf, word bit 32+i = pattern bit i
+   * - [31:28]
+     - four copies of type bit 1
+   * - [27:24]
+     - four copies of type bit 0
+   * - [23:16]
+     - block count
+   * - [15:8]
+     - inverted block count
+   * - [7:0]
+     - zero
+
+.. list-table:: Marker types
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - type
+     - code
+     - use
+   * - NORMAL
+     - 0
+     - leads 256 blocks in data mode
+   * - WAKE
+     - 1
+     - rapid marker, leads every block of a wake
+   * - REFRESH
+     - 2
+     - rapid marker, leads every block of a refresh
+   * - SLEEP
+     - 3
+     - ends data at a block boundary before quiet
+
+A type nibble with three or four ones decodes as 1 and one with at most one decodes as 0. A nibble
+with exactly two ones makes the type invalid. A marker's count is good (``count_ok``) when its type
+is valid and bits [23:16] equal the inverse of bits [15:8]. A marker whose count is not good still
+marks its position and keeps the framing, but it is never used for pairing. The count increments
+by one at every marker of any type, modulo 256, and is the same on all lanes.
+
+Data mode and rapid mode
+------------------------
+
+In data mode a lane carries one NORMAL marker followed by 256 blocks of 85 data words, a period of
+21,761 words (26.2 us). In rapid mode, used for wake and refresh, a WAKE or REFRESH marker leads
+every block, a period of 86 words (103.6 ns).
+
+85 words on eight lanes hold exactly 16 RS(544,514) codewords of 5,440 bits, so a block boundary
+is a codeword boundary. The neighbor deals the 10-bit symbols of a codeword over the lanes, symbol
+j to lane j mod 8, and the PCS only moves lane words. Lane N's word is bits 128N+127 to 128N of
+the north buses in both directions.
+
+Line sequences of low-power idle
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - sequence
+     - words on every lane
+   * - sleep
+     - at a block boundary a SLEEP marker, then ``SLEEP_FILL_WORDS`` = 16 zero words, then quiet
+       (``tx_quiet`` = 1, ``tx_data`` = 0)
+   * - refresh
+     - from quiet, REFRESH blocks (a REFRESH marker and 85 zero words) while the top requests
+       refresh, then the current block is finished and a sleep follows
+   * - wake
+     - from quiet or refresh, ``RAPID_WAKE_BLOCKS`` = 24 blocks led by WAKE markers and carrying the
+       neighbor's words, then a NORMAL marker and data mode
+
+The rapid wake phase lasts 24 x 86 words = 2,486.5 ns, which is longer than the 2 us wake limit,
+so a far receiver that wakes within the limit completes its wake on rapid markers. During the
+rapid phase the transmit ready works normally and the neighbor sends encoded idle codewords, so
+every codeword that the far receiver checks is a valid codeword. Frames may start in the first
+data-mode block, which is the block of the 25th ``fec_tx_start`` after ``fec_tx_lpi`` falls.
+
+The SLEEP marker tells the receiver where the last codeword before quiet ends, so the receive
+output stops exactly at it. The 16 fill words cover the delay between the last word and the
+transmitter's quiet output, so the far receiver reads the SLEEP marker before the line goes quiet.
+
+Receive path
+============
+
+Window and hunt
+---------------
+
+``lane_rx_front`` registers each word and forms the 256-bit window W(t) = {word t, word t-1},
+with the older word in the low half. A marker that starts at stream offset o of word t-1 is
+W(t)[o +: 128].
+
+``lane_marker_hunt`` compares the pattern at ``HUNT_OFFSETS`` offsets of W(t) each rx cycle. The
+offsets form ``HUNT_GROUPS`` = 128 / ``HUNT_OFFSETS`` groups, offset o = group x ``HUNT_OFFSETS`` + i.
+The hunt dwells on each group for a whole marker period, so a marker at one of the group's offsets
+is seen exactly once during the dwell. Among simultaneous matches the lowest i wins. Compare, pick
+and the update of the aligner's offset register take one rx cycle, as the wake budget requires.
+
+.. list-table:: Hunt passes at 16 offsets (8 groups)
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - pass
+     - dwell per group
+     - full pass
+     - finds
+   * - fast
+     - 86 words
+     - 688 words, 828.8 ns
+     - any rapid marker
+   * - slow
+     - 21,761 words
+     - 174,088 words, 209.7 us
+     - any marker, including NORMAL markers in data mode
+
+A hunt starts with a fast pass. When a full fast pass ends without a match, the hunt repeats slow
+passes until it matches. A receiver that starts while the far end is already in data mode, where
+markers come only every 21,761 words, therefore locks within one fast pass and eight normal-marker
+periods, at most 210.6 us from the start of the hunt.
+
+Compare tolerance and false matches
+-----------------------------------
+
+A window position matches when the 96 pattern bits of the candidate word differ from
+``MARKER_PATTERN`` in at most the lane's marker tolerance (``LANE_CONTROL``, reset 3, range 0 to 7)
+bits. The type and count fields are masked. On random data the false-match probability of one
+compare at tolerance t is the sum over i from 0 to t of C(96, i), divided by 2^96.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - tolerance
+     - false matches per compare
+     - per lane hunting at 16 compares a cycle
+   * - 3 (reset)
+     - 1.86e-24
+     - one in 4.0e13 s, about 1.3 million years
+   * - 7 (largest)
+     - 1.63e-19
+     - one in 4.6e8 s, about 15 years
+
+At a raw bit error rate of 1e-4 a marker holds more than three errors with probability 3.3e-10,
+while an exact compare would miss a marker on one of the eight lanes in 7.4% of attempts. Against
+a marker surrounded by zero words (refresh blocks and sleep fill), the pattern shifted by 1 to 127
+bits differs from itself in at least 44 bits, and in at least 27 bits whatever the type and count
+bits hold, so a misaligned compare over a marker never matches. A false lock that does occur is
+caught by the codeword check.
+
+Alignment, lock verification and loss
+-------------------------------------
+
+``lane_aligner`` shifts the window, delayed by one cycle, by the offset register, so the marker
+that produced the lock leaves the aligner as a marker word and is the first marker that the lane
+delivers. After lock the aligner knows where the next marker must be and tests those words with the
+same tolerant compare:
+
+* 86 words after a WAKE or REFRESH marker,
+* 21,761 words after a NORMAL marker,
+* and in data mode at every block boundary (every 85 data words), for a SLEEP marker.
+
+Every other word is data, even if it matches the pattern. An expected marker (after a rapid or a
+NORMAL marker) that fails the compare is still taken as a marker, with ``count_ok`` = 0, and
+counts a miss. ``LOCK_MISS_LIMIT`` consecutive misses (``LANE_CONTROL``, reset 3) drop the lock and
+restart the hunt with a fast pass. A lock is therefore lost three rapid periods (310.8 ns) or three
+normal periods (78.6 us) after the markers stop, and a single marker with bit errors beyond the
+tolerance costs nothing but that marker's count.
+
+Receive FIFO
+------------
+
+The rx to core crossing is an asynchronous FIFO of ``RX_FIFO_DEPTH`` = 8 entries, each holding the
+marker flag, type, count, ``count_ok`` and 128 data bits. Pointers cross in Gray code through
+two-flop synchronizers, and the core side reads whenever the FIFO is not empty. Because the reader
+(1.0625 GHz) is faster than the writer (830.08 MHz), the FIFO stays nearly empty. The writer's
+worst view of the fill level is the words written during one pointer round trip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - time
+   * - write pointer register, crossing bound, two core synchronizer flops, read
+     - 4 core cycles, 3.8 ns
+   * - read pointer register, crossing bound, two rx synchronizer flops
+     - 3 rx cycles, 3.6 ns
+   * - words written in the round trip
+     - 6.2
+
+Eight entries leave 1.8 entries of margin over the round trip. On wake a lane's core gate opens
+before its rx root gate, so the FIFO never fills against a stopped reader.
+
+Deskew and release
+==================
+
+Buffer and marker history
+-------------------------
+
+Each lane's deskew buffer is two ``sram_2p_128x64`` side by side, 128 words of 128 bits, which is
+154.2 ns of line. Every locked lane writes its data words at its own write pointer. Markers are not
+written. For every marker, ``deskew_lane`` records the write address of the next data word
+together with the marker's count, type and ``count_ok`` in a short history.
+
+Pairing
+-------
+
+Once all eight lanes are locked, ``deskew_control`` pairs the markers of equal count. The skew is
+the spread across the lanes of the words written since the paired marker, taken at one instant.
+
+Pairing by count is unambiguous at any skew that the buffer can hold. Two markers with the same
+count are 256 marker periods apart, at least 256 x 86 = 22,016 words in rapid mode, while a lane's
+buffer and history span less than 128 words. At most one marker of a given count is therefore in
+any lane's history at a time. Without the count, markers every 86 words could not be told apart
+at a skew near half the period: a lag of 73.6 ns looks exactly like a lead of 30 ns.
+
+A lane's lock flag takes at most 6 core cycles from the lane's register to the release decision,
+because the skew is measured from the flags' arrival.
+
+Accepted skew
+-------------
+
+While the check runs, the leading lane keeps writing, and it must not overwrite any word of the
+paired block that the check or the release still needs. The accepted skew ``SKEW_LIMIT_WORDS`` is
+the buffer less what the check holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - words
+   * - deskew buffer
+     - 128
+   * - a lane's share of one codeword (680 bits)
+     - less 6
+   * - check time
+     - less 16
+   * - pipeline margin (write to read, lock flag path, pointer compare)
+     - less 10
+   * - ``SKEW_LIMIT_WORDS``
+     - 96 (115.7 ns)
+
+A skew above 96 words sets ``EVENTS.skew_error``. Nothing is released, and pairing is retried on
+later markers. The skew of the last pairing is in the ``SKEW`` register.
+
+Codeword check
+--------------
+
+The check runs over GF(2^10) with the primitive polynomial x^10 + x^3 + 1 and alpha = x. Symbol
+bit b is the coefficient of alpha^b. A codeword c_0 to c_543 is c(x), the sum of c_j x^(543-j),
+with c_0 first and highest. The generator is the product of (x - alpha^i) for i from 0 to 29, and
+S_i = c(alpha^i). The check passes when S0 = 0 and S1 = 0.
+
+Symbol j of a codeword is symbol j div 8 of lane j mod 8's share. Codeword k (0 to 15) of a block
+is lane symbols 68k to 68k+67 of each lane's block stream, the 85 data words after the marker.
+Lane symbol s is block-stream bits 10s to 10s+9, with bit 10s+b equal to symbol bit b, and
+block-stream bit t is bit t mod 128 of word t div 128.
+
+Each lane's column computes its partial syndromes from its own SRAM reads: S0_L, the XOR of its 68
+symbols, and S1_L, the sum over i of c_(8i+L) alpha^(543-8i-L). Only these 20 bits a lane go to
+the middle, where S0 and S1 are the XOR of the eight partials. A column may take a few cycles a
+word, and one try, from the last word of the share to the decision, takes at most 16 lane words
+(19.3 ns). Tries follow one another without a gap.
+
+The first try is codeword 0 of the paired block. A failed try sets ``EVENTS.check_failed`` and the
+next try is codeword k+1 of the same block, keeping the locks and the pairing. When all 16
+codewords of a block fail, ``EVENTS.rehunt`` is set and every lane re-hunts. A codeword holds a
+bit error with probability 1 - (1 - 1e-4)^5440 = 0.42 at a raw bit error rate of 1e-4, so a wake
+takes 1.72 tries on average, needs a fifth try with probability 0.031, and re-hunts with
+probability 9.4e-7. A pass increments the low half of ``CHECKS`` and a fail the high half.
+
+Release and output
+------------------
+
+When a try passes, every read pointer starts at the address of the next paired marker on the same
+cycle and ``north_rx`` releases from there. A row is read when every lane has an unread word, so
+rows come at line rate, on 100 of 128 core cycles, with no beat for the markers. ``fec_rx_start``
+marks every 85th row from the first released row on. Released data may begin in the rapid wake
+phase, where it carries the far neighbor's idle codewords.
+
+A SLEEP marker ends the output. Its row is not released, and ``fec_rx_lpi`` rises after the last
+data beat before it. A lane that loses lock while data is released stops the output at once, sets
+``EVENTS.lock_lost`` and returns the receiver to waking while detect is high.
+
+Transmit path
+=============
+
+Slots and distribution
+----------------------
+
+Transmit data moves in slots with a fixed latency. A lane's registered ``lane_tx_ready`` in core
+cycle n means that it accepts a slot three cycles later. ``tx_distribution`` registers the AND of
+the eight readies as ``fec_tx_ready``, samples the north inputs, and drives ``lane_tx_valid`` and
+``lane_tx_data`` from its fan-out registers so that ``lane_tx_valid`` in cycle n+3 answers
+``lane_tx_ready`` in cycle n. A slot carries the neighbor's word, or a zero word when the neighbor
+left ``fec_tx_valid`` low at a ready edge, which counts a gap. Every lane receives identical slots,
+so the eight block counters stay in lockstep. ``lane_tx_start`` in cycle n says that a slot granted
+from cycle n will be the first word of a block, and the top registers lane 0's start together with
+``fec_tx_ready``.
+
+Sequencer
+---------
+
+``lane_tx_sequencer`` counts words within the block and blocks within the marker period, writes
+the marker word itself into the transmit FIFO, and writes the sleep fill and the quiet entry. It
+drops ``lane_tx_ready`` early enough that no slot arrives in a cycle in which it must write one of
+these, counting its own readies still in flight as if each were granted. ``fec_tx_ready`` is
+therefore 0 for the marker beat of each block.
+
+Transmit FIFO
+-------------
+
+The core to tx crossing is an asynchronous FIFO with Gray pointers. The core side writes at most
+one entry a core cycle and the tx side reads exactly one entry a tx cycle, so the FIFO fills and
+the sequencer throttles it through the ready loop. The depth must cover the loop so that the
+reader never runs empty while the neighbor keeps ``fec_tx_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - term
+     - time
+     - tx words
+   * - stop overshoot, readies in flight when the level crosses the limit
+     - see below
+     - see below
+   * - restart drain, ready to slot written into the FIFO
+     - see below
+     - see below
+   * - synchronizer latency, read pointer into core and write pointer into tx
+     - see below
+     - see below
+   * - margin
+     -
+     - see below
+   * - ``TX_FIFO_DEPTH``
+     -
+     - 16 (first estimate)
+
+The figures of this table are set with the lane's ready logic, and ``TX_FIFO_DEPTH`` follows from
+them. After quiet, ``lane_tx_back`` starts reading only when the FIFO holds ``TX_START_LEVEL``
+entries. An empty FIFO outside quiet sends a zero word and counts an underflow in
+``LANE_TX_COUNTS``.
+
+Output
+------
+
+``lane_tx_back`` registers one FIFO entry a tx cycle onto ``tx_data``. An entry tagged quiet sets
+``tx_quiet`` = 1 and ``tx_data`` = 0 until the next untagged entry.
+
+Low-power idle
+==============
+
+Receive states
+--------------
+
+``wake_sequencer`` runs the receive side from the synchronized ``rxN_detect`` inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - behaviour
+   * - QUIET (0)
+     - rx root gates, deskew and check gates closed, lane gates closed unless the transmit side
+       or a register access needs them, ``lane_rehunt`` high. Any
+       lane's detect, with ``CONTROL.wake_enable`` = 1, starts a wake.
+   * - WAKING (1)
+     - lane core gates open first, then the rx root gates and the deskew and check gates.
+       ``lane_rehunt`` falls at least 8 cycles after the rx gates open. Lanes hunt and lock.
+   * - REFRESH (2)
+     - the lanes' newest markers are REFRESH. The lanes stay locked and nothing is paired for
+       release. A WAKE marker (the far end wakes out of refresh) returns to the wake and release
+       continues from it.
+   * - CHECKING (3)
+     - markers paired, codeword tries running
+   * - DATA (4)
+     - data released at the north edge
+
+Detect low on every lane returns the receiver to QUIET. In DATA this waits until the output has
+reached a SLEEP marker. Without one, the receiver returns at once and sets ``EVENTS.detect_lost``.
+
+The wake limit (``WAKE_LIMIT``, reset 2,125 core cycles = 2 us) counts from the start of a wake. If
+data is not released by then, ``EVENTS.wake_late`` is set and the wake goes on while detect stays
+high, keeping the locks already gained. A receiver that starts while the far end is in data mode
+therefore still locks through the slow passes, about 210 us later. ``WAKE_TIME`` holds the core
+cycles from the start to the release of the last wake.
+
+Transmit states
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - behaviour
+   * - QUIET (0)
+     - the state after core reset. Lanes send quiet, transmit gates closed. ``fec_tx_lpi`` = 0
+       starts a wake. With ``CONTROL.refresh_enable`` = 1, a refresh starts every
+       ``REFRESH_INTERVAL`` x 64 core cycles (reset 64,000 cycles, 60.2 us).
+   * - REFRESH (1)
+     - transmit gates open, ``lane_tx_refresh`` held for ``REFRESH_LENGTH`` core cycles (reset
+       1,400, 1.32 us, about 13 blocks), then sleep and QUIET. ``fec_tx_lpi`` falling starts a wake.
+   * - WAKE (2)
+     - 24 rapid blocks with ready working, then DATA
+   * - DATA (3)
+     - data mode. ``fec_tx_lpi`` = 1 at a block boundary sends the sleep sequence and returns to
+       QUIET once every lane reports quiet.
+
+A low-power request during WAKE is honoured at the next block boundary and ends the wake there.
+The transmit gates close only when every lane reports ``lane_tx_quiet``, and they open at least 8
+core cycles before the top drops ``lane_tx_lpi`` or raises ``lane_tx_refresh``.
+
+Wake budget
+-----------
+
+The wake time runs from the first ``rxN_detect`` that rises in quiet to the first valid beat at
+``fec_rx``. The worst case below takes the hunt's last group on the last lane, the accepted skew
+in the direction that delays pairing, and a check that passes within the first rapid period.
+
+.. list-table:: Worst wake at 16 offsets
+   :header-rows: 1
+   :widths: 64 36
+
+   * - step
+     - time
+   * - detect synchronized, lane core gates, then rx root, deskew and check gates, then
+       ``lane_rehunt`` released 8 cycles later
+     - 40 core cycles, 37.6 ns
+   * - hunt, 8 groups of 86 words
+     - 688 words, 828.8 ns
+   * - lock flags to the release decision
+     - 6 core cycles, 5.6 ns
+   * - pairing, the lagging lane's copy of the last lock marker
+     - 96 words, 115.7 ns
+   * - first codeword share and tries, then release at the lagging lane's next marker
+     - 86 words, 103.6 ns
+   * - lane pipeline from the pin to the SRAM, SRAM read and north pipeline
+     - 20 core cycles, 18.8 ns
+   * - total
+     - 1,110 ns
+
+The first try ends 22 words after the lagging lane's paired marker, well before its next marker
+64 words later. A pass that comes after that marker moves the release to the following one, and
+so does a marker lost beyond the tolerance, each costing one rapid period of 103.6 ns. The worst wake is 1.11 us against the 2 us limit, and 0.99 us with
+the lanes aligned.
+
+At 8 offsets the hunt takes 16 groups of 86 words, 1,657.7 ns, and the same worst wake is 1,939 ns.
+That leaves 61 ns, less than the one rapid period that a single late check pass adds, so
+``HUNT_OFFSETS`` is never set below 16. At 32 offsets the hunt takes 414.4 ns and the worst wake is
+696 ns, which would buy about 0.4 us of margin at roughly twice the compare logic.
+
+A whole block of failed tries re-hunts with a fast pass and cannot complete within 2 us. It happens
+in about one wake in a million at a bit error rate of 1e-4 and then sets ``EVENTS.wake_late``.
+
+Clocking
+========
+
+Core trunk and regional gates
+-----------------------------
+
+The ``core_clk`` pin is at the middle of the north edge. A trunk of placed buffers, with double
+width and spacing on M6 and M7, reaches eleven regional gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - gate
+     - place
+     - clocks
+   * - 0 to 7
+     - entry of lane N, just north of its ``core_clk`` pin
+     - the core logic of ``u_laneN``
+   * - 8, ``GATE_DESKEW``
+     - middle of the north strip
+     - ``deskew_lane`` x8, ``deskew_control``, the 16 SRAMs
+   * - 9, ``GATE_CHECK``
+     - middle of the north strip
+     - ``codeword_check``, ``north_rx``
+   * - 10, ``GATE_TX``
+     - middle of the north strip
+     - ``tx_distribution``
+
+An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
+the core reset synchronizer and the gate enable flops. Its tree is balanced to the same leaf
+latency as the gated trees. No flop is clocked from the trunk itself, so the core skew budget
+holds between every pair of core flops.
+
+Each gate's enable is launched by an always-on leaf flop placed beside the gate. The long wire from
+the wake sequencer runs leaf to leaf, and only the short hop from that flop into the ICG is
+captured early, by most of the insertion delay. That hop is timed as a clock-gating check.
+
+The deskew and check gates are open whenever the receiver is out of QUIET, the transmit gate
+whenever the transmitter is out of QUIET. A lane's gate is open while its receive or transmit side
+is active, during a register access to the lane, while the lane's rx or tx reset hold flag is
+set, and while core is in reset. Every gate is open in ``scan_shift`` through its test enable.
+
+Lane roots
+----------
+
+Each lane clock is gated at its own root. The root gate's enable comes from an always-on flop at
+the top (``gate_rx_enable``, ``gate_tx_enable``) through a two-flop synchronizer clocked by the
+ungated root, ORed with the domain's own reset and with the core hold flag.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - figure
+     - budget
+   * - trunk, ``core_clk`` pin to each gate's clock pin
+     - at most 250 ps, all within 20 ps
+   * - regional gate (LVT or SLVT ICG)
+     - at most 40 ps
+   * - below a gate, in a partition or the top, and the always-on tree
+     - at most 300 ps, all matched
+   * - core insertion, pin to any flop or SRAM clock pin
+     - at most 600 ps
+   * - core skew, across the hierarchy (flat)
+     - at most 100 ps
+   * - lane clocks, ``rxN_clk`` or ``txN_clk`` pin to any flop
+     - insertion at most 350 ps, skew at most 80 ps
+
+The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The built
+insertion is about 570 ps.
+
+North-edge timing
+-----------------
+
+The neighbor's buses and LPI signals have 470 ps outside the block in each direction. Counted from
+the ``core_clk`` pin, an output would have 941.2 - 28.2 - 470 = 442.9 ps for the clock insertion,
+the register and the wire, which the 570 ps of insertion alone exceeds. The north-edge budget
+therefore counts from the mean clock arrival at the port registers, as between two registers
+clocked from one balanced tree. The SDC references the input and output delays of the ``fec_``
+ports to the mean arrival (``at_mean_arrival`` on ``core``) at every corner, and the port
+registers are held close to that mean. This rests on the neighbor's clock latency at its own port
+registers matching this block's mean arrival at every corner, which the integration notes state
+as a requirement on the chip. Any mismatch comes straight out of the 470 ps.
+
+Crossings
+---------
+
+Every asynchronous crossing is bounded by ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. No ``set_clock_groups`` is used, because a clock group overrides these
+bounds and leaves the crossing unchecked (Metastability and Synchronizers on ASAP7, section
+"Precedence trap").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - crossing
+     - bound
+   * - a synchronizer input, qualified data
+     - one destination period (941.2 ps into core, 1,204.7 ps into rx or tx, 10 ns into mgmt)
+   * - a Gray pointer bit, core into rx or tx and rx or tx into core
+     - 941.2 ps, the shorter of the source and destination periods
+
+A Gray pointer bit is bounded by the shorter period, not the destination's. A bit that took longer
+than one source period could still be in flight when the next bit changes, and the receiver could
+then see a value that is neither the old nor the new pointer, so a pointer seems to step back. The
+shorter bound also meets the one-destination-period rule of the requirements.
+
+Resets
+======
+
+Each clock domain has its own active-low reset pin (``core_rst_n``, ``mgmt_rst_n``,
+``rxN_rst_n``, ``txN_rst_n``). It is asserted asynchronously and released through a
+``reset_sync`` of 8 stages on the domain's ungated clock. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Every gate is forced open while its domain is
+in reset, so the logic behind it sees the 8 edges that clear it. The core reset reaches each lane
+as ``lane_rst_n``, held low for at least 8 core edges.
+
+Crossing hold handshake
+-----------------------
+
+Each crossing between domains A and B has a hold handshake. A's hold flag is set while A is in
+reset and stays set after A leaves reset until B has echoed it back: B synchronizes A's flag and
+returns it, and A clears its flag once its own reset is off and it has seen the synchronized echo
+for ``SETTLE_CYCLES`` + 1 consecutive cycles. The settle count covers a stale echo left from an
+earlier reset. It is 4 for the lane crossings and 32 for the register port, where mgmt is 10.6
+times slower than core.
+
+Each side keeps its crossing state cleared and makes no transfer while its own hold flag or the
+peer's synchronized hold flag is set. The flag is the OR of a flop and the synchronizer output, so
+it is defined even while the domain's clock is absent (mgmt at power-up, a lane before its CDR
+locks), and a side whose clock is absent presents nothing. A clock gate on the far side is opened
+while the flag is pending, so that side sees the edges it needs to clear its state.
+
+A reset of one domain
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - own domain
+     - other domains
+   * - ``rxN_rst_n``
+     - lane N's front, hunt, aligner and FIFO write side restart, lock is lost
+     - lane N's core gate is opened while its rx hold flag is set. The FIFO read side is emptied
+       and delivers nothing, ``lane_rx_locked`` falls. A released receiver stops its output, sets
+       ``EVENTS.lock_lost`` and returns to waking while detect is high.
+   * - ``txN_rst_n``
+     - lane N's ``lane_tx_back`` and FIFO read side are cleared
+     - the FIFO write side is emptied. The sequencer keeps its block count, and lane N sends zero
+       words until it is refilled, so the far receiver re-hunts that lane.
+   * - ``core_rst_n``
+     - every core state returns to reset (both low-power idle state machines to QUIET, the lanes'
+       core logic, deskew, check, distribution and every register)
+     - the rx and tx sides clear their FIFO state and wait. The register port answers every
+       request with ``reg_error``.
+   * - ``mgmt_rst_n``
+     - the mgmt side of the register port is cleared
+     - a core access in flight completes and its answer is dropped
+
+Floorplan
+=========
+
+Arrangement
+-----------
+
+The lanes stand in a row along the south edge, lane 0 at the west end, each partition flush with
+the south edge so that its SerDes pins face their die pins. Above the row is the north strip. Each
+lane's column of the strip holds that lane's two SRAMs upright (8.36 x 33.6 um each) with their
+pins facing a logic column between them, the west one mirrored, and above them the north pin band
+with that lane's 128 bits of ``fec_rx_data`` and ``fec_tx_data`` and their registers. The wake
+sequencer, deskew control, the middle of the codeword check and the root of the trunk sit between
+lanes 3 and 4. The register port and the scan ports are at the west end.
+
+Sizes
+-----
+
+A partition's outline follows from its synthesized cell area at 58% utilization and an aspect of
+1:2.5 (tall), rounded up to the 0.054 um site and 0.27 um row. The die follows from the lane row
+and the north strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - estimate
+     - first synthesis
+   * - partition cells
+     - 24,000
+     - pending
+   * - partition cell area at synthesis
+     - 3,400 um2
+     - pending
+   * - partition outline, area / 0.58 at 1:2.5
+     - 48.6 x 121.5 um
+     - pending
+   * - channel between partitions (at most 10 um)
+     - 5 um
+     - 5 um
+   * - lane row, 8 partitions, 7 channels and 5 um at each end
+     - 433.8 um
+     - pending
+   * - north strip, 2 um gap, 33.6 um SRAM, 2 um halo, 8 um pin band
+     - 45.6 um
+     - 45.6 um
+   * - die
+     - 434 x 170 um, 2.55:1
+     - pending
+   * - top cells
+     - 18,000
+     - pending
+
+The SRAM height fixes the north strip and the lane row fixes the width, so the outline comes out
+near 2.6:1 and the top's own cells fill much less of the free area than the 52% starting
+utilization of the requirements. With the estimates, the free area left after the partitions
+(47,240 um2) and the SRAMs with their 2 um halos (7,436 um2) is 19,100 um2, of which about 12,500
+um2 lies in the north strip. The top's 18,000 cells at the partitions' mean cell area (2,550 um2)
+fill 13% of it, or 20% of the strip. A top at 52% would need the free area to shrink to 4,900 um2,
+which the SRAM height and the lane row do not allow. The outline is set at RTL freeze from the
+measured areas by these rules, and both utilizations are reported against the requirements.
+
+Utilization measures
+--------------------
+
+Three measures are used, and every figure names its measure:
+
+* partition utilization, a partition's cell area over its core area (start 58%),
+* top utilization, the top's own cell area over the core left after the partitions, the SRAMs and
+  their halos (start 52% in the requirements, about 13% here),
+* the sign-off tool's ``utilisation_pct``, which counts the partitions and SRAMs as placed area
+  (about 74% with the estimates).
+
+Routing and power grid
+----------------------
+
+Partitions route M1 to M5, with their supply on M1, M2 and M5 and their pins on M5. The top routes
+signals up to M7, with M6 and M7 straps over the partitions joining their M5 supply. The static IR
+drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, because the
+drops of the two levels add. Each SRAM is taken as 1.5 mW. SLVT cells are at most 35% of the cells
+of each level.
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - value
+     - run
+   * - partition cells, area
+     - pending
+     - first synthesis of ``pcs_lane``
+   * - top cells, area
+     - pending
+     - first synthesis of ``isonoe_pcs``
+   * - partition utilization, placed
+     - pending
+     - first placement of ``pcs_lane``
+   * - top utilization, placed (own cells)
+     - pending
+     - first placement of ``isonoe_pcs``
+   * - trunk arrival at the eleven gates
+     - pending
+     - clock tree of ``isonoe_pcs``
+   * - core insertion and skew
+     - pending
+     - clock tree of ``isonoe_pcs``
+
+Power
+=====
+
+In quiet the wake sequencer closes both lane root gates of every lane and all eleven regional
+gates. What remains switching is the trunk up to the gates, the always-on tree with the wake
+sequencer, register bus, register port and gate enable flops, the ungated roots of the lane
+clocks that still run (up to their gates and enable synchronizers), and the mgmt domain. Leakage
+remains everywhere.
+
+The idle figure is the standard-cell power of the routed top under the quiet workload, over the
+same under the full-load workload. SRAM power is part of neither figure. The ratio must be at
+most 15%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - value
+     - run
+   * - standard-cell power, full load
+     - pending
+     - routed top, workload activity
+   * - standard-cell power, quiet
+     - pending
+     - routed top, quiet activity
+   * - idle ratio (at most 15%)
+     - pending
+     -
+
+Test
+====
+
+Scan chains are stitched for each clock domain and each level and never mix domains, with at most
+about 600 flops a chain. A lane has 10 chains (3 rx, 1 tx, 6 core) and the top 16 of its own
+(15 core, 1 mgmt), 96 in all at the die. Reset synchronizer flops are left out of the chains. Every
+gate takes ``test_mode`` on its test enable.
