@@ -567,8 +567,8 @@ Transmit states
    * - WAKE (2)
      - 24 rapid blocks with ready working, then DATA
    * - DATA (3)
-     - data mode. ``fec_tx_lpi`` = 1 at a block boundary sends the sleep sequence and returns to
-       QUIET once every lane reports quiet.
+     - data mode. ``fec_tx_lpi`` = 1 sends the sleep sequence at the next block boundary and
+       returns to QUIET once every lane reports quiet.
 
 A low-power request during WAKE is honoured at the next block boundary and ends the wake there.
 The transmit gates close only when every lane reports ``lane_tx_quiet``, and they open at least 8
