@@ -1,0 +1,207 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each fault below is shown by a failing case. The fixes are
+part of the specification. A second review of the revised plan found six more cases (R-1 to R-6),
+whose fixes are also in the specification. A result stays pending until a run has shown it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - result
+   * - DR-1
+     - Rapid markers repeat every 103.6 ns, so at about 80 ns of skew a lag of 73.6 ns cannot be
+       told from a lead of 30 ns. Lanes locking in groups 0 and 7 are 725 ns apart, and an
+       address recorded at lock is overwritten 4.7 times.
+     - high
+     - every marker carries a block count, each lane records every marker, and pairing by count
+       starts once all lanes are locked. The accepted skew, 96 words, is derived from the buffer.
+     - wake runs with locks in groups 0 and 7, skew at 60 to 75% of the period, at 96 words, and
+       at 97 words (reports, no release)
+     - pending
+   * - DR-2
+     - At a bit error rate of 1e-4, 42% of checked codewords hold an error, and a failed check
+       sent every lane back to the hunt (1.03 us became 2.0 us). An exact marker compare missed
+       on some lane in about 10% of wakes.
+     - high
+     - a failed check keeps locks and pairing and tries the next codeword, a re-hunt follows only
+       a whole failed block, and the compare accepts up to 3 bit errors (false-match rate
+       1.86e-24 a compare)
+     - wake runs with errors in the checked codeword and in markers, each printing ``FIGURE
+       wake_ns`` under 2000
+     - pending
+   * - DR-3
+     - In quiet every gate is closed, so a read of lane 2 at 0x300 never gets ``reg_ack`` and the
+       port stays blocked.
+     - high
+     - the register bus opens the lane's gate for the access, and an access with no answer
+       within 32 cycles ends with ``reg_error``
+     - reads and writes to every lane in quiet, during wake, and in the first cycle after each
+       reset
+     - pending
+   * - DR-4
+     - ``rx3_rst_n`` pulsed in quiet leaves the old lock behind a closed gate, a ``core_clk`` that
+       starts after reset leaves gated logic uninitialized, and with ``mgmt_clk`` absent at
+       power-up the core side took a random request.
+     - high
+     - gates forced open in reset, synchronized resets of at least 8 edges, and every crossing's
+       receiver idle while the sender's hold flag is set
+     - each reset alone in quiet and in traffic, power-up with ``mgmt_clk`` and one ``rxN_clk``
+       held off, the four-state simulation after reset
+     - pending
+   * - DR-5
+     - An enable flop on the trunk node (about 250 ps) talks to leaves at about 570 ps, so 320 ps
+       of skew appears on those paths.
+     - high
+     - no flop on the trunk. Enables launch from always-on leaf flops beside each gate, the
+       always-on tree is balanced to the gated leaves, and the hop into the ICG is a gating check.
+     - flat skew script over every core flop, gating-check slack at SS
+     - pending
+   * - DR-6
+     - A check at the middle pulls 8 x 128 read bits about 190 um along a strip that already
+       carries 2,048 north bits, and its 45 ns read uses 37 of the 128 buffer words.
+     - medium
+     - each column computes its lane's partial S0 and S1, and 20 bits a lane go to the middle
+     - check results against the model on clean and corrupted codewords, congestion map of the
+       placed top
+     - pending
+   * - DR-7
+     - A marker before every 85-word block gives 850 x 85/86 = 840.1 Gb/s, under the 849 Gb/s goal.
+     - medium
+     - one NORMAL marker leads 256 blocks in data mode (849.96 Gb/s), rapid markers only in wake
+       and refresh
+     - workload run (``rx_gbps``, ``tx_gbps``), refresh run with no release and ``fec_rx_lpi`` high
+     - pending
+   * - DR-8
+     - The wake goal was read from one run, so a worse wake in a later run went unseen.
+     - medium
+     - the goal is on the worst wake, ``bench_max_wake_ns``
+     - every waking run prints ``FIGURE wake_ns``, the goal itself
+     - pending
+   * - DR-9
+     - At 35% of the period a partition's ``rx_`` and ``tx_`` ports would close with 747 ps inside,
+       where the die's 0.45 ns leaves 718.6 ps, so a path could pass the partition and fail at the
+       top.
+     - medium
+     - those ports keep the die's budget plus the short top wire
+     - partition sign-off timing with those budgets, flat timing at the top
+     - pending
+   * - DR-10
+     - The sign-off tool allows a synthesized netlist 1.5 times the planned size, so the planned
+       48,000 and 36,000 cells admit three times the estimates.
+     - medium
+     - none. The planned sizes are twice the estimates on purpose, because synthesis settings
+       alone move the count by half. The estimates are held by the cell-count table.
+     - cell counts at the first synthesis, which also confirm ``HUNT_OFFSETS``
+     - pending
+   * - L-1
+     - The core insertion budget had no share for the regional gate.
+     - low
+     - the gate gets 40 ps and the trees below it 300 ps
+     - trunk arrival report and core insertion of the routed top
+     - pending
+   * - L-2
+     - A utilization figure could be read by either of the plan's measures or the tool's.
+     - low
+     - every figure names its measure
+     - floorplan check in CI
+     - pending
+   * - L-3
+     - The setup uncertainties were not exactly 3% of each period.
+     - low
+     - set to exactly 3% in the limits
+     - sign-off lock and SDC checks
+     - pending
+   * - L-4
+     - A transmit FIFO of 16 entries might not cover the ready loop.
+     - low
+     - the depth is derived from the ready loop in the specification
+     - workload run with no underflow, gap runs
+     - pending
+   * - L-5
+     - On wake the receive FIFO could fill before its reader's gate opened.
+     - low
+     - a partition's core gate opens before its rx root gate
+     - low-power runs
+     - pending
+   * - L-6
+     - A wake that never completes had no end.
+     - low
+     - the wake limit sets a status bit (R-1 replaced the return to quiet)
+     - restart run
+     - pending
+   * - L-7
+     - The time to lock on a far end already in data mode was not stated.
+     - low
+     - up to 8 normal-marker periods, about 210 us, stated in the specification
+     - restart run
+     - pending
+   * - L-8
+     - The kit's ``fakeregfile_128x64`` model has other ports and ORs writes.
+     - low
+     - the project writes its own model of the macro
+     - bench on RTL and on netlists
+     - pending
+   * - outline
+     - The 33.6 um SRAM height fixes the north strip, so with partitions at 1:2.5 and 58% the
+       outline is near 2.6:1 and the top's own cells fill about 13 to 20% of the free area against
+       the 52% start.
+     - medium
+     - not resolved. The outline is set at RTL freeze from the measured areas by the plan's rules,
+       and both figures are reported against the requirements.
+     - first floorplan and placement of the top
+     - pending
+   * - R-1
+     - A receiver that starts while the far end is already in data mode sees markers only every
+       21,761 words. The fast hunt misses them, and the wake limit returned it to quiet, so it
+       never locked.
+     - high
+     - slow hunt passes after a failed fast pass, and the wake limit only sets ``wake_late``
+       while detect is high
+     - restart run
+     - pending
+   * - R-2
+     - Nothing defined what the neighbor sends during a wake or when its frames may start.
+     - high
+     - a rapid wake phase of 24 blocks with ready working and encoded idle codewords, frames from
+       the 25th ``fec_tx_start``
+     - workload and low-power runs
+     - pending
+   * - R-3
+     - With about 570 ps of insertion, the north-edge outputs cannot meet 0.47 ns counted from
+       the clock pin.
+     - high
+     - the budget counts from the mean clock arrival at the port registers (``at_mean_arrival``
+       in the SDC), and the neighbor's matched latency is a stated integration requirement
+     - sign-off timing at the slow and fast corners
+     - pending
+   * - R-4
+     - The receiver could not tell which codeword was the last before quiet.
+     - medium
+     - a SLEEP marker at a block boundary and 16 fill words, and the output ends at it
+     - low-power run
+     - pending
+   * - R-5
+     - One side of a crossing could reset without the other seeing it, a short core reset could
+       be missed by mgmt, and a tx reset in quiet left stale words behind.
+     - high
+     - the crossing hold handshake, with the far side's gate opened while the flag is pending
+     - reset runs
+     - pending
+   * - R-6
+     - Gray pointer bits from core into rx and tx were bounded at 1,204.7 ps, longer than the
+       941.2 ps source period, so a pointer could seem to step back.
+     - medium
+     - every Gray pointer bit is bounded at the shorter period, 941.2 ps in both directions,
+       which also meets the one-destination-period rule
+     - the SDC and the Gray-bound timing script
+     - pending
