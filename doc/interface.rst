@@ -437,7 +437,7 @@ Lane registers
      - [15:0] transmit underflow words, [31:16] transmit gap slots, both saturating (0)
 
 A write of ``LANE_CONTROL`` reaches the rx domain as qualified data (the write toggles a flag that
-is synchronized into rx), so the new tolerance and miss limit apply from a few rx cycles after the
+is synchronized into rx). The new tolerance and miss limit apply from a few rx cycles after the
 write's ``reg_ack``.
 
 Where requests meet
@@ -680,7 +680,7 @@ Transmit slots
 
 ``lane_tx_ready`` in core cycle n means that the lane accepts a slot in cycle n+3, and
 ``lane_tx_valid`` = 1 in cycle n+3 is that slot. The top grants a slot to every lane exactly when
-all eight were ready, so the lanes' slots are identical. ``lane_tx_start`` in cycle n says that a
+all eight were ready, and the lanes' slots are identical. ``lane_tx_start`` in cycle n says that a
 slot granted from cycle n is the first word of a block. A lane drops ``lane_tx_ready`` early enough
 that no slot arrives when it must write a marker, sleep fill or quiet entry.
 

@@ -131,8 +131,8 @@ Clocks and rates
      - 10 ns
      - system clock of the register port, asynchronous
 
-A lane word is 128 bits, so a lane carries 128 x 830.08 MHz = 106.25 Gb/s and the port 850 Gb/s.
-The north edge moves 1,024 bits a core cycle (1,088 Gb/s), so at line rate a beat is valid on
+A lane of 128-bit words carries 128 x 830.08 MHz = 106.25 Gb/s and the port 850 Gb/s.
+The north edge moves 1,024 bits a core cycle (1,088 Gb/s). At line rate a beat is therefore valid on
 850/1,088 = 100 of every 128 core cycles. In data mode one marker word in 21,761 is not payload,
 and the payload at each north edge is 850 x 21,760 / 21,761 = 849.96 Gb/s.
 
@@ -146,7 +146,7 @@ Framing
 Lane words
 ----------
 
-Bit 0 of a lane word is first on the line, so the lane bit stream is word t bits 0 to 127, then
+Bit 0 of a lane word is first on the line, and the lane bit stream is word t bits 0 to 127, then
 word t+1 bits 0 to 127. The eight lanes of a direction always carry the same framing in
 lockstep, because the transmitter gives every lane identical slots.
 
@@ -205,8 +205,8 @@ In data mode a lane carries one NORMAL marker followed by 256 blocks of 85 data 
 21,761 words (26.2 us). In rapid mode, used for wake and refresh, a WAKE or REFRESH marker leads
 every block, a period of 86 words (103.6 ns).
 
-85 words on eight lanes hold exactly 16 RS(544,514) codewords of 5,440 bits, so a block boundary
-is a codeword boundary. The neighbor deals the 10-bit symbols of a codeword over the lanes, symbol
+85 words on eight lanes hold exactly 16 RS(544,514) codewords of 5,440 bits, which makes every
+block boundary a codeword boundary. The neighbor deals the 10-bit symbols of a codeword over the lanes, symbol
 j to lane j mod 8, and the PCS only moves lane words. Lane N's word is bits 128N+127 to 128N of
 the north buses in both directions.
 
@@ -235,7 +235,7 @@ rapid phase the transmit ready works normally and the neighbor sends encoded idl
 every codeword that the far receiver checks is a valid codeword. Frames may start in the first
 data-mode block, which is the block of the 25th ``fec_tx_start`` after ``fec_tx_lpi`` falls.
 
-The SLEEP marker tells the receiver where the last codeword before quiet ends, so the receive
+The SLEEP marker tells the receiver where the last codeword before quiet ends, and the receive
 output stops exactly at it. The 16 fill words cover the delay between the last word and the
 transmitter's quiet output, so the far receiver reads the SLEEP marker before the line goes quiet.
 
@@ -251,8 +251,8 @@ W(t)[o +: 128].
 
 ``lane_marker_hunt`` compares the pattern at ``HUNT_OFFSETS`` offsets of W(t) each rx cycle. The
 offsets form ``HUNT_GROUPS`` = 128 / ``HUNT_OFFSETS`` groups, offset o = group x ``HUNT_OFFSETS`` + i.
-The hunt dwells on each group for a whole marker period, so a marker at one of the group's offsets
-is seen exactly once during the dwell. Among simultaneous matches the lowest i wins. Compare, pick
+The hunt dwells on each group for a whole marker period, during which a marker at one of the
+group's offsets is seen exactly once. Among simultaneous matches the lowest i wins. Compare, pick
 and the update of the aligner's offset register take one rx cycle, as the wake budget requires.
 
 .. list-table:: Hunt passes at 16 offsets (8 groups)
@@ -303,13 +303,13 @@ At a raw bit error rate of 1e-4 a marker holds more than three errors with proba
 while an exact compare would miss a marker on one of the eight lanes in 7.4% of attempts. Against
 a marker surrounded by zero words (refresh blocks and sleep fill), the pattern shifted by 1 to 127
 bits differs from itself in at least 44 bits, and in at least 27 bits whatever the type and count
-bits hold, so a misaligned compare over a marker never matches. A false lock that does occur is
+bits hold. A misaligned compare over a marker therefore never matches. A false lock that does occur is
 caught by the codeword check.
 
 Alignment, lock verification and loss
 -------------------------------------
 
-``lane_aligner`` shifts the window, delayed by one cycle, by the offset register, so the marker
+``lane_aligner`` shifts the window, delayed by one cycle, by the offset register. The marker
 that produced the lock leaves the aligner as a marker word and is the first marker that the lane
 delivers. After lock the aligner knows where the next marker must be and tests those words with the
 same tolerant compare:
@@ -348,7 +348,7 @@ worst view of the fill level is the words written during one pointer round trip:
      - 6.2
 
 Eight entries leave 1.8 entries of margin over the round trip. On wake a lane's core gate opens
-before its rx root gate, so the FIFO never fills against a stopped reader.
+before its rx root gate to avoid filling the FIFO against a stopped reader.
 
 Deskew and release
 ==================
@@ -371,7 +371,7 @@ Pairing by count is unambiguous at any skew that the buffer can hold. Two marker
 count are 256 marker periods apart, at least 256 x 86 = 22,016 words in rapid mode, while a lane's
 buffer and history span less than 128 words. At most one marker of a given count is therefore in
 any lane's history at a time. Without the count, markers every 86 words could not be told apart
-at a skew near half the period: a lag of 73.6 ns looks exactly like a lead of 30 ns.
+once the skew nears half the period, and a lag of 73.6 ns would look exactly like a lead of 30 ns.
 
 A lane's lock flag takes at most 6 core cycles from the lane's register to the release decision,
 because the skew is measured from the flags' arrival.
@@ -471,8 +471,8 @@ Transmit FIFO
 -------------
 
 The core to tx crossing is an asynchronous FIFO with Gray pointers. The core side writes at most
-one entry a core cycle and the tx side reads exactly one entry a tx cycle, so the FIFO fills and
-the sequencer throttles it through the ready loop. The depth must cover the loop so that the
+one entry a core cycle and the tx side reads exactly one entry a tx cycle. The FIFO would fill,
+and the sequencer throttles it through the ready loop. The depth must cover the loop so that the
 reader never runs empty while the neighbor keeps ``fec_tx_valid`` high:
 
 .. list-table::
@@ -735,7 +735,7 @@ Each clock domain has its own active-low reset pin (``core_rst_n``, ``mgmt_rst_n
 ``rxN_rst_n``, ``txN_rst_n``). It is asserted asynchronously and released through a
 ``reset_sync`` of 8 stages on the domain's ungated clock. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Every gate is forced open while its domain is
-in reset, so the logic behind it sees the 8 edges that clear it. The core reset reaches each lane
+in reset, because the logic behind it needs the 8 edges that clear it. The core reset reaches each lane
 as ``lane_rst_n``, held low for at least 8 core edges.
 
 Crossing hold handshake
@@ -752,7 +752,7 @@ Each side keeps its crossing state cleared and makes no transfer while its own h
 peer's synchronized hold flag is set. The flag is the OR of a flop and the synchronizer output, so
 it is defined even while the domain's clock is absent (mgmt at power-up, a lane before its CDR
 locks), and a side whose clock is absent presents nothing. A clock gate on the far side is opened
-while the flag is pending, so that side sees the edges it needs to clear its state.
+while the flag is pending, because that side needs clock edges to clear its state.
 
 A reset of one domain
 ---------------------
@@ -772,7 +772,7 @@ A reset of one domain
    * - ``txN_rst_n``
      - lane N's ``lane_tx_back`` and FIFO read side are cleared
      - the FIFO write side is emptied. The sequencer keeps its block count, and lane N sends zero
-       words until it is refilled, so the far receiver re-hunts that lane.
+       words until it is refilled. The far receiver re-hunts that lane.
    * - ``core_rst_n``
      - every core state returns to reset (both low-power idle state machines to QUIET, the lanes'
        core logic, deskew, check, distribution and every register)
