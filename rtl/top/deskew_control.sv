@@ -57,4 +57,380 @@ module deskew_control
   output logic [6:0] rx_skew_words
 );
 
+  localparam int SKEW_LIMIT_WORDS = 96;
+  localparam int TRY_AGE_LIMIT = 110;
+  localparam int FILL_SETTLE_CYCLES = 4;
+  localparam int TRIES_PER_BLOCK = 16;
+  localparam int READS_PER_TRY = 17;
+  localparam int LAST_CODEWORD_BYTE = 1275;
+
+  typedef enum logic [2:0] {
+    SEEK,
+    EVALUATE,
+    CHECK_WAIT,
+    CHECK_READ,
+    CHECK_RESULT,
+    RELEASE,
+    DRAIN
+  } state_t;
+
+  state_t state;
+  logic all_locked;
+
+  assign all_locked = &lane_locked;
+
+  // candidates are the reference lane's two newest good counts
+  logic [7:0] compared_newest;
+  logic [7:0] compared_previous;
+
+  assign candidate_newest = reference_newest_count;
+  assign candidate_previous = reference_previous_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared_newest <= '0;
+      compared_previous <= '0;
+    end else begin
+      compared_newest <= reference_newest_count;
+      compared_previous <= reference_previous_count;
+    end
+  end
+
+  // only counts newer than the last one tried may pair
+  logic rejected_valid;
+  logic [7:0] rejected_count;
+  logic [7:0] newest_distance;
+  logic [7:0] previous_distance;
+  logic newest_eligible;
+  logic previous_eligible;
+
+  assign newest_distance = compared_newest - rejected_count;
+  assign previous_distance = compared_previous - rejected_count;
+  assign newest_eligible = (&lane_match_newest) && (!rejected_valid || (!newest_distance[7] && (newest_distance != 8'd0)));
+  assign previous_eligible = (&lane_match_previous) && (!rejected_valid || (!previous_distance[7] && (previous_distance != 8'd0)));
+
+  // ages of the chosen candidate
+  logic [7:0] chosen_count;
+  logic chosen_releasable;
+  logic [LANES*7-1:0] chosen_age;
+
+  always_comb begin
+    if (newest_eligible) begin
+      chosen_count = compared_newest;
+      chosen_releasable = &lane_release_newest;
+      chosen_age = lane_age_newest;
+    end else begin
+      chosen_count = compared_previous;
+      chosen_releasable = &lane_release_previous;
+      chosen_age = lane_age_previous;
+    end
+  end
+
+  // spread of the ages, two compare levels a cycle
+  logic [6:0] pair_high [4];
+  logic [6:0] pair_low [4];
+  logic [6:0] quad_high [2];
+  logic [6:0] quad_low [2];
+  logic [6:0] age_high;
+  logic [6:0] age_low;
+  logic [6:0] skew;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (chosen_age[14*i +: 7] > chosen_age[14*i+7 +: 7]) begin
+        pair_high[i] <= chosen_age[14*i +: 7];
+        pair_low[i] <= chosen_age[14*i+7 +: 7];
+      end else begin
+        pair_high[i] <= chosen_age[14*i+7 +: 7];
+        pair_low[i] <= chosen_age[14*i +: 7];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      quad_high[i] = (pair_high[2*i] > pair_high[2*i+1]) ? pair_high[2*i] : pair_high[2*i+1];
+      quad_low[i] = (pair_low[2*i] < pair_low[2*i+1]) ? pair_low[2*i] : pair_low[2*i+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    age_high <= (quad_high[0] > quad_high[1]) ? quad_high[0] : quad_high[1];
+    age_low <= (quad_low[0] < quad_low[1]) ? quad_low[0] : quad_low[1];
+  end
+
+  assign skew = age_high - age_low;
+
+  // lowest and highest fill since the block base, for check timing
+  logic [7:0] fill_pair_high [4];
+  logic [7:0] fill_pair_low [4];
+  logic [7:0] fill_quad_high [2];
+  logic [7:0] fill_quad_low [2];
+  logic [7:0] fill_high;
+  logic [7:0] fill_low;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (lane_fill[16*i +: 8] > lane_fill[16*i+8 +: 8]) begin
+        fill_pair_high[i] <= lane_fill[16*i +: 8];
+        fill_pair_low[i] <= lane_fill[16*i+8 +: 8];
+      end else begin
+        fill_pair_high[i] <= lane_fill[16*i+8 +: 8];
+        fill_pair_low[i] <= lane_fill[16*i +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      fill_quad_high[i] = (fill_pair_high[2*i] > fill_pair_high[2*i+1]) ? fill_pair_high[2*i] : fill_pair_high[2*i+1];
+      fill_quad_low[i] = (fill_pair_low[2*i] < fill_pair_low[2*i+1]) ? fill_pair_low[2*i] : fill_pair_low[2*i+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_high <= (fill_quad_high[0] > fill_quad_high[1]) ? fill_quad_high[0] : fill_quad_high[1];
+    fill_low <= (fill_quad_low[0] < fill_quad_low[1]) ? fill_quad_low[0] : fill_quad_low[1];
+  end
+
+  // codeword k of the block starts at byte 85k of the block
+  logic [10:0] codeword_byte;
+  logic [6:0] first_word;
+  logic [6:0] needed_words;
+  logic [10:0] rounded_end;
+  logic codeword_complete;
+  logic codeword_fresh;
+  logic last_codeword;
+
+  assign first_word = codeword_byte[10:4];
+  assign rounded_end = codeword_byte + 11'd100;
+  assign needed_words = rounded_end[10:4];
+  assign codeword_complete = fill_low >= {1'b0, needed_words};
+  assign codeword_fresh = {1'b0, fill_high} <= {2'b00, first_word} + 9'(TRY_AGE_LIMIT);
+  assign last_codeword = codeword_byte == 11'(LAST_CODEWORD_BYTE);
+
+  // read sequence of one try
+  logic [10:0] read_position;
+  logic [10:0] read_position_next;
+  logic [10:0] codeword_low_byte;
+  logic [4:0] read_count;
+  logic [3:0] failures;
+  logic [2:0] settle;
+  logic release_guard;
+
+  assign read_position_next = read_position + 11'd8;
+  assign codeword_low_byte = codeword_byte + 11'd8;
+
+  // next read row, allowing for the read already issued
+  logic row_in_flight;
+  logic rows_ready;
+  logic rows_stop;
+
+  assign row_in_flight = row_read;
+  assign rows_ready = row_in_flight ? &lane_row_ready_two : &lane_row_ready_one;
+  assign rows_stop = row_in_flight ? |lane_row_stop_next : |lane_row_stop_now;
+
+  // first released beat leaves north_rx two cycles after its read
+  logic row_read_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rx_run) begin
+      row_read_delayed <= 1'b0;
+      rx_refresh_seen <= 1'b0;
+    end else begin
+      row_read_delayed <= row_read;
+      rx_refresh_seen <= &lane_newest_refresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rx_run) begin
+      state <= SEEK;
+      rejected_valid <= 1'b0;
+      rejected_count <= '0;
+      pair_capture <= 1'b0;
+      pair_count <= '0;
+      base_advance <= 1'b0;
+      check_read <= 1'b0;
+      check_word_low <= '0;
+      check_word_high <= '0;
+      check_rotate <= '0;
+      check_first <= 1'b0;
+      check_last <= 1'b0;
+      release_load <= 1'b0;
+      row_read <= 1'b0;
+      release_active <= 1'b0;
+      rx_checking <= 1'b0;
+      rx_sleep_done <= 1'b0;
+      rx_skew_error <= 1'b0;
+      rx_check_failed <= 1'b0;
+      rx_check_passed <= 1'b0;
+      rx_rehunt <= 1'b0;
+      rx_lock_lost <= 1'b0;
+      codeword_byte <= '0;
+      read_position <= '0;
+      read_count <= '0;
+      failures <= '0;
+      settle <= '0;
+      release_guard <= 1'b0;
+      if (!rst_n) begin
+        rx_skew_words <= '0;
+      end
+    end else begin
+      pair_capture <= 1'b0;
+      base_advance <= 1'b0;
+      check_read <= 1'b0;
+      check_first <= 1'b0;
+      check_last <= 1'b0;
+      release_load <= 1'b0;
+      rx_sleep_done <= 1'b0;
+      rx_skew_error <= 1'b0;
+      rx_check_failed <= 1'b0;
+      rx_check_passed <= 1'b0;
+      rx_rehunt <= 1'b0;
+      rx_lock_lost <= 1'b0;
+      if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
+      end
+      if (row_read_delayed) begin
+        rx_checking <= 1'b0;
+      end
+
+      case (state)
+        SEEK: begin
+          rx_checking <= 1'b0;
+          if (all_locked && (newest_eligible || previous_eligible)) begin
+            pair_count <= chosen_count;
+            if (chosen_releasable) begin
+              state <= EVALUATE;
+              settle <= 3'd1;
+            end else begin
+              rejected_valid <= 1'b1;
+              rejected_count <= chosen_count;
+            end
+          end
+        end
+
+        EVALUATE: begin
+          if (!all_locked) begin
+            state <= SEEK;
+          end else if (settle == 3'd0) begin
+            rx_skew_words <= skew;
+            rejected_valid <= 1'b1;
+            rejected_count <= pair_count;
+            if (skew > 7'(SKEW_LIMIT_WORDS)) begin
+              rx_skew_error <= 1'b1;
+              state <= SEEK;
+            end else begin
+              pair_capture <= 1'b1;
+              rx_checking <= 1'b1;
+              codeword_byte <= '0;
+              failures <= '0;
+              settle <= 3'(FILL_SETTLE_CYCLES);
+              state <= CHECK_WAIT;
+            end
+          end
+        end
+
+        CHECK_WAIT: begin
+          if (!all_locked) begin
+            state <= SEEK;
+          end else if (settle == 3'd0 && codeword_complete) begin
+            if (codeword_fresh) begin
+              check_read <= 1'b1;
+              check_first <= 1'b1;
+              check_word_high <= codeword_byte[10:4];
+              check_word_low <= codeword_low_byte[10:4];
+              check_rotate <= codeword_byte[3:0];
+              read_position <= codeword_byte + 11'd5;
+              read_count <= 5'd1;
+              state <= CHECK_READ;
+            end else if (!last_codeword) begin
+              codeword_byte <= codeword_byte + 11'd85;
+            end else if (|lane_sleep_next_block) begin
+              rx_sleep_done <= 1'b1;
+              state <= SEEK;
+            end else begin
+              codeword_byte <= '0;
+              base_advance <= 1'b1;
+              settle <= 3'(FILL_SETTLE_CYCLES);
+            end
+          end
+        end
+
+        CHECK_READ: begin
+          if (read_count == 5'(READS_PER_TRY)) begin
+            state <= CHECK_RESULT;
+          end else begin
+            check_read <= 1'b1;
+            check_last <= read_count == 5'(READS_PER_TRY - 1);
+            check_word_high <= read_position[10:4];
+            check_word_low <= read_position_next[10:4];
+            check_rotate <= read_position[3:0];
+            read_position <= read_position + 11'd5;
+            read_count <= read_count + 5'd1;
+          end
+        end
+
+        CHECK_RESULT: begin
+          if (!all_locked) begin
+            state <= SEEK;
+          end else if (check_done && check_pass) begin
+            rx_check_passed <= 1'b1;
+            release_load <= 1'b1;
+            release_active <= 1'b1;
+            release_guard <= 1'b1;
+            state <= RELEASE;
+          end else if (check_done) begin
+            rx_check_failed <= 1'b1;
+            failures <= failures + 4'd1;
+            if (failures == 4'(TRIES_PER_BLOCK - 1)) begin
+              rx_rehunt <= 1'b1;
+              state <= SEEK;
+            end else if (!last_codeword) begin
+              codeword_byte <= codeword_byte + 11'd85;
+              state <= CHECK_WAIT;
+            end else if (|lane_sleep_next_block) begin
+              rx_sleep_done <= 1'b1;
+              state <= SEEK;
+            end else begin
+              codeword_byte <= '0;
+              base_advance <= 1'b1;
+              settle <= 3'(FILL_SETTLE_CYCLES);
+              state <= CHECK_WAIT;
+            end
+          end
+        end
+
+        RELEASE: begin
+          release_guard <= 1'b0;
+          if (!all_locked) begin
+            rx_lock_lost <= 1'b1;
+            release_active <= 1'b0;
+            state <= SEEK;
+          end else if (!release_guard && rows_stop) begin
+            rx_sleep_done <= 1'b1;
+            state <= DRAIN;
+          end else if (!release_guard) begin
+            row_read <= rows_ready;
+          end
+        end
+
+        DRAIN: begin
+          release_active <= 1'b0;
+          state <= SEEK;
+        end
+
+        default: begin
+          state <= SEEK;
+        end
+      endcase
+
+      // a stop or a lost lock ends reads at once
+      if (state != RELEASE || !all_locked || rows_stop || release_guard) begin
+        row_read <= 1'b0;
+      end
+    end
+  end
+
 endmodule
