@@ -437,8 +437,8 @@ Lane registers
      - [15:0] transmit underflow words, [31:16] transmit gap slots, both saturating (0)
 
 A write of ``LANE_CONTROL`` reaches the rx domain as qualified data (the write toggles a flag that
-is synchronized into rx). The new tolerance and miss limit apply from a few rx cycles after the
-write's ``reg_ack``.
+is synchronized into rx). The new tolerance and miss limit apply to every compare after the
+write's ``reg_ack``, and a compare in progress during the write may use either value.
 
 Where requests meet
 ===================
