@@ -1,0 +1,63 @@
+module tx_distribution
+  import isonoe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // north edge
+  input  logic [LANES*WORD_BITS-1:0] fec_tx_data,
+  input  logic fec_tx_valid,
+  output logic fec_tx_ready,
+  output logic fec_tx_start,
+
+  // lanes
+  input  logic [LANES-1:0] lane_tx_ready,
+  input  logic lane_tx_start,
+  output logic [LANES-1:0] lane_tx_valid,
+  output logic [LANES*WORD_BITS-1:0] lane_tx_data
+);
+
+  logic slot_taken;
+  logic [LANES*WORD_BITS-1:0] north_data;
+  logic north_valid;
+
+  // ready and start to the neighbor, cycle n+1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fec_tx_ready <= 1'b0;
+      fec_tx_start <= 1'b0;
+    end else begin
+      fec_tx_ready <= &lane_tx_ready;
+      fec_tx_start <= &lane_tx_ready & lane_tx_start;
+    end
+  end
+
+  // north input registers, cycle n+2
+  always_ff @(posedge clk) begin
+    north_data <= fec_tx_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_valid <= 1'b0;
+      slot_taken <= 1'b0;
+    end else begin
+      north_valid <= fec_tx_valid;
+      slot_taken <= fec_tx_ready;
+    end
+  end
+
+  // fan-out to the lanes, cycle n+3; a slot without valid carries a zero word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_tx_valid <= '0;
+    end else begin
+      lane_tx_valid <= {LANES{slot_taken}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_tx_data <= north_valid ? north_data : '0;
+  end
+
+endmodule
