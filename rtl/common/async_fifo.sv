@@ -1,0 +1,120 @@
+module async_fifo #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 8,
+  parameter int READ_SETTLE = 0
+) (
+  input  logic write_clk,
+  input  logic write_clear,
+  input  logic write_enable,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [$clog2(DEPTH):0] write_used,
+
+  input  logic read_clk,
+  input  logic read_clear,
+  input  logic read_enable,
+  output logic [WIDTH-1:0] read_data,
+  output logic [$clog2(DEPTH):0] read_level,
+  output logic read_empty
+);
+
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
+    to_gray = binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] to_binary(input logic [POINTER_BITS-1:0] gray);
+    logic [POINTER_BITS-1:0] binary;
+    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    to_binary = binary;
+  endfunction
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] read_gray_sync;
+  logic [POINTER_BITS-1:0] read_pointer_seen;
+  logic write_accept;
+
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] write_gray_sync;
+  logic [POINTER_BITS-1:0] write_pointer_seen;
+  logic read_accept;
+
+  // write side
+  assign write_accept = write_enable && !write_clear;
+  assign write_pointer_next = write_pointer + 1'b1;
+
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_accept) begin
+      write_pointer <= write_pointer_next;
+      write_gray <= to_gray(write_pointer_next);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_accept) begin
+      memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+    end
+  end
+
+  for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_sync
+    sync_2ff u_sync (
+      .clk(write_clk),
+      .d(read_gray[i]),
+      .q(read_gray_sync[i])
+    );
+  end
+
+  assign read_pointer_seen = to_binary(read_gray_sync);
+  assign write_used = write_pointer - read_pointer_seen;
+
+  // read side
+  for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_sync
+    sync_2ff u_sync (
+      .clk(read_clk),
+      .d(write_gray[i]),
+      .q(write_gray_sync[i])
+    );
+  end
+
+  // the extra stage makes a writer's reset jump of the pointer arrive no earlier than the
+  // writer's hold flag, which goes through a plain two-flop synchronizer
+  if (READ_SETTLE > 0) begin : g_settle
+    logic [POINTER_BITS-1:0] write_gray_settled;
+    always_ff @(posedge read_clk) begin
+      write_gray_settled <= write_gray_sync;
+    end
+    assign write_pointer_seen = to_binary(write_gray_settled);
+  end else begin : g_direct
+    assign write_pointer_seen = to_binary(write_gray_sync);
+  end
+
+  assign read_level = write_pointer_seen - read_pointer;
+  assign read_empty = read_level == '0;
+  assign read_accept = read_enable && !read_empty && !read_clear;
+  assign read_pointer_next = read_pointer + 1'b1;
+  assign read_data = memory[read_pointer[ADDRESS_BITS-1:0]];
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (read_accept) begin
+      read_pointer <= read_pointer_next;
+      read_gray <= to_gray(read_pointer_next);
+    end
+  end
+
+endmodule

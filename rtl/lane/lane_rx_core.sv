@@ -1,0 +1,124 @@
+module lane_rx_core
+  import isonoe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic idle,
+
+  // receive first-in-first-out, read side
+  input  logic fifo_empty,
+  input  logic [WORD_BITS:0] fifo_entry,
+  output logic fifo_read,
+
+  // from the rx domain
+  input  logic rx_locked,
+  input  logic rx_slow_pass,
+  input  logic [OFFSET_BITS-1:0] rx_offset,
+
+  input  logic lane_rehunt,
+  output logic rehunt,
+
+  output logic [WORD_BITS-1:0] lane_rx_data,
+  output logic lane_rx_valid,
+  output logic lane_rx_marker,
+  output logic [1:0] lane_rx_type,
+  output logic [7:0] lane_rx_count,
+  output logic lane_rx_count_ok,
+  output logic lane_rx_locked,
+
+  // status for the lane registers
+  output logic status_slow_pass,
+  output logic [OFFSET_BITS-1:0] status_offset,
+  output logic [1:0] status_type,
+  output logic [7:0] status_count,
+  output logic [15:0] markers_delivered,
+  output logic [15:0] lock_losses
+);
+
+  logic locked_sync;
+  logic slow_pass_sync;
+  logic [3:0] flush;
+  logic deliver;
+  logic marker_read;
+
+  sync_2ff u_locked (
+    .clk(clk),
+    .d(rx_locked),
+    .q(locked_sync)
+  );
+
+  sync_2ff u_slow_pass (
+    .clk(clk),
+    .d(rx_slow_pass),
+    .q(slow_pass_sync)
+  );
+
+  // words written before the rx side saw a rehunt are read and dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rehunt <= 1'b1;
+      flush <= 4'hf;
+    end else begin
+      rehunt <= lane_rehunt;
+      if (rehunt) begin
+        flush <= 4'hf;
+      end else if (flush != '0) begin
+        flush <= flush - 1'b1;
+      end
+    end
+  end
+
+  assign deliver = (flush == '0) && !idle;
+  assign fifo_read = !fifo_empty && !idle;
+  assign marker_read = fifo_read && deliver && fifo_entry[WORD_BITS];
+
+  // output beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_rx_valid <= 1'b0;
+      lane_rx_marker <= 1'b0;
+      lane_rx_locked <= 1'b0;
+      status_slow_pass <= 1'b0;
+    end else begin
+      lane_rx_valid <= fifo_read && deliver && !fifo_entry[WORD_BITS];
+      lane_rx_marker <= marker_read;
+      lane_rx_locked <= locked_sync && !idle;
+      status_slow_pass <= slow_pass_sync && !idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      lane_rx_data <= fifo_entry[WORD_BITS-1:0];
+    end
+  end
+
+  assign lane_rx_count_ok = lane_rx_data[10];
+  assign lane_rx_type = lane_rx_data[9:8];
+  assign lane_rx_count = lane_rx_data[7:0];
+
+  // status; the rx offset is stable whenever a marker is read because it changes only on a
+  // new lock, which is at least a pipeline length ahead of its marker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_offset <= '0;
+      status_type <= '0;
+      status_count <= '0;
+      markers_delivered <= '0;
+    end else if (marker_read) begin
+      status_offset <= rx_offset;
+      status_type <= fifo_entry[9:8];
+      status_count <= fifo_entry[7:0];
+      markers_delivered <= markers_delivered + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_losses <= '0;
+    end else if (lane_rx_locked && !locked_sync && !rehunt && (lock_losses != 16'hffff)) begin
+      lock_losses <= lock_losses + 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,243 @@
+module lane_tx_sequencer
+  import isonoe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // slots from distribution
+  input  logic [WORD_BITS-1:0] lane_tx_data,
+  input  logic lane_tx_valid,
+  output logic lane_tx_ready,
+  output logic lane_tx_start,
+  input  logic lane_tx_lpi,
+  input  logic lane_tx_refresh,
+  output logic lane_tx_quiet,
+
+  // transmit first-in-first-out, write side; bit 128 tags the quiet entry
+  input  logic [$clog2(TX_FIFO_DEPTH):0] fifo_used,
+  output logic fifo_write,
+  output logic [WORD_BITS:0] fifo_entry
+);
+
+  localparam int SLEEP_FILL_WORDS = 16;
+  localparam int RAPID_WAKE_BLOCKS = 24;
+  localparam int USED_BITS = $clog2(TX_FIFO_DEPTH) + 1;
+  localparam int SPACE_BITS = USED_BITS + 1;
+  localparam logic [6:0] BLOCK_LAST = 7'(BLOCK_WORDS - 1);
+
+  typedef enum logic [2:0] {
+    PHASE_QUIET,
+    PHASE_MARKER,
+    PHASE_ZEROS,
+    PHASE_QUIET_ENTRY,
+    PHASE_SLOTS
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    KIND_DATA,
+    KIND_WAKE,
+    KIND_REFRESH,
+    KIND_SLEEP
+  } kind_t;
+
+  logic [WORD_BITS-1:0] slot_data;
+  logic slot_valid;
+  logic lpi;
+  logic refresh;
+
+  phase_t phase;
+  kind_t kind;
+  logic [6:0] granted;
+  logic [6:0] zeros_left;
+  logic [4:0] wake_blocks;
+  logic [7:0] data_blocks;
+  logic [7:0] marker_count;
+  logic [2:0] ready_history;
+
+  logic [6:0] known;
+  logic [2:0] pending;
+  logic [SPACE_BITS-1:0] space_needed;
+  logic space_ok;
+  logic slot_ready;
+  logic block_end;
+  logic own_phase;
+  logic own_write;
+  logic [1:0] marker_type;
+  logic [WORD_BITS-1:0] marker_word;
+
+  // input registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      lpi <= 1'b1;
+      refresh <= 1'b0;
+    end else begin
+      slot_valid <= lane_tx_valid;
+      lpi <= lane_tx_lpi;
+      refresh <= lane_tx_refresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_data <= lane_tx_data;
+  end
+
+  // slot accounting: a ready issued in cycle n is answered by slot_valid in cycle n+4, so
+  // the four readies after it are still open and are counted as if they were granted
+  assign known = granted + 7'(slot_valid);
+  assign pending = 3'(lane_tx_ready) + 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]);
+  assign space_needed = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(pending) + 1'b1;
+  assign space_ok = space_needed <= SPACE_BITS'(TX_FIFO_DEPTH);
+  assign block_end = (phase == PHASE_SLOTS) && slot_valid && (granted == BLOCK_LAST);
+
+  // the first slot of a block waits until every earlier ready is answered, so that a start
+  // flag is never given to a slot that might turn out to be the second one
+  assign slot_ready = (phase == PHASE_SLOTS) && !block_end && space_ok
+                      && ((known + 7'(pending)) < 7'(BLOCK_WORDS))
+                      && ((known != '0) || (pending == '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_tx_ready <= 1'b0;
+      lane_tx_start <= 1'b0;
+      ready_history <= '0;
+    end else begin
+      lane_tx_ready <= slot_ready;
+      lane_tx_start <= slot_ready && (known == '0);
+      ready_history <= {ready_history[1:0], lane_tx_ready};
+    end
+  end
+
+  // own words: markers, refresh payload, sleep fill and the quiet entry
+  assign own_phase = (phase == PHASE_MARKER) || (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY);
+  assign own_write = own_phase && (fifo_used < USED_BITS'(TX_FIFO_DEPTH));
+
+  always_comb begin
+    case (kind)
+      KIND_WAKE: marker_type = MARKER_WAKE;
+      KIND_REFRESH: marker_type = MARKER_REFRESH;
+      KIND_SLEEP: marker_type = MARKER_SLEEP;
+      default: marker_type = MARKER_NORMAL;
+    endcase
+  end
+
+  assign marker_word = {MARKER_PATTERN, {4{marker_type[1]}}, {4{marker_type[0]}}, marker_count, ~marker_count, 8'h00};
+
+  always_comb begin
+    fifo_write = slot_valid || own_write;
+    if (slot_valid) begin
+      fifo_entry = {1'b0, slot_data};
+    end else if (phase == PHASE_MARKER) begin
+      fifo_entry = {1'b0, marker_word};
+    end else if (phase == PHASE_QUIET_ENTRY) begin
+      fifo_entry = {1'b1, {WORD_BITS{1'b0}}};
+    end else begin
+      fifo_entry = '0;
+    end
+  end
+
+  // block sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_QUIET;
+      kind <= KIND_SLEEP;
+      granted <= '0;
+      zeros_left <= '0;
+      wake_blocks <= '0;
+      data_blocks <= '0;
+      marker_count <= '0;
+    end else begin
+      case (phase)
+        PHASE_QUIET: begin
+          if (!lpi) begin
+            kind <= KIND_WAKE;
+            wake_blocks <= '0;
+            phase <= PHASE_MARKER;
+          end else if (refresh) begin
+            kind <= KIND_REFRESH;
+            phase <= PHASE_MARKER;
+          end
+        end
+
+        PHASE_MARKER: begin
+          if (own_write) begin
+            marker_count <= marker_count + 1'b1;
+            granted <= '0;
+            if (kind == KIND_REFRESH) begin
+              zeros_left <= BLOCK_LAST;
+              phase <= PHASE_ZEROS;
+            end else if (kind == KIND_SLEEP) begin
+              zeros_left <= 7'(SLEEP_FILL_WORDS - 1);
+              phase <= PHASE_ZEROS;
+            end else begin
+              phase <= PHASE_SLOTS;
+            end
+          end
+        end
+
+        PHASE_ZEROS: begin
+          if (own_write) begin
+            zeros_left <= zeros_left - 1'b1;
+            if (zeros_left == '0) begin
+              if (kind == KIND_SLEEP) begin
+                phase <= PHASE_QUIET_ENTRY;
+              end else if (!lpi) begin
+                kind <= KIND_WAKE;
+                wake_blocks <= '0;
+                phase <= PHASE_MARKER;
+              end else if (refresh) begin
+                phase <= PHASE_MARKER;
+              end else begin
+                kind <= KIND_SLEEP;
+                phase <= PHASE_MARKER;
+              end
+            end
+          end
+        end
+
+        PHASE_QUIET_ENTRY: begin
+          if (own_write) begin
+            phase <= PHASE_QUIET;
+          end
+        end
+
+        PHASE_SLOTS: begin
+          if (slot_valid) begin
+            granted <= granted + 1'b1;
+          end
+          if (block_end) begin
+            granted <= '0;
+            if (lpi) begin
+              kind <= KIND_SLEEP;
+              phase <= PHASE_MARKER;
+            end else if (kind == KIND_WAKE) begin
+              if (wake_blocks == 5'(RAPID_WAKE_BLOCKS - 1)) begin
+                kind <= KIND_DATA;
+                data_blocks <= '0;
+              end else begin
+                wake_blocks <= wake_blocks + 1'b1;
+              end
+              phase <= PHASE_MARKER;
+            end else if (data_blocks == 8'(BLOCKS_PER_NORMAL - 1)) begin
+              data_blocks <= '0;
+              phase <= PHASE_MARKER;
+            end else begin
+              data_blocks <= data_blocks + 1'b1;
+            end
+          end
+        end
+
+        default: phase <= PHASE_QUIET;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_tx_quiet <= 1'b1;
+    end else begin
+      lane_tx_quiet <= (phase == PHASE_QUIET) && (fifo_used == '0);
+    end
+  end
+
+endmodule
