@@ -62,6 +62,7 @@ module wake_sequencer
   localparam int TX_ROOT_LEAD = 8;
   localparam int TX_SETTLE = 16;
   localparam int RAPID_WAKE_BLOCKS = 24;
+  localparam int DETECT_LATENCY = 4;
 
   localparam logic [2:0] STATUS_QUIET = 3'd0;
   localparam logic [2:0] STATUS_WAKING = 3'd1;
@@ -281,8 +282,9 @@ module wake_sequencer
       late_reported <= 1'b0;
       wake_time <= '0;
     end else begin
+      // a wake from quiet starts with the detect synchronizer's latency already counted
       if (wake_restart) begin
-        wake_timer <= '0;
+        wake_timer <= (rx_state == RX_QUIET) ? 16'(DETECT_LATENCY) : 16'd0;
         late_reported <= 1'b0;
       end else if (wake_counting) begin
         if (wake_timer != 16'hFFFF) begin
