@@ -538,9 +538,24 @@ Partition ports
 ===============
 
 Every core-side port of ``pcs_lane`` is registered inside the partition, so a partition port path
-is one flop to the pin or the pin to one flop. The ``rx_`` and ``tx_`` ports keep the die's 0.45 ns
-plus the short top-level wire from the die pin. The ``lane_``, ``cfg_`` and ``gate_`` ports get 35% of
-the core period (329.4 ps) outside the partition on each side.
+is one flop to the pin or the pin to one flop.
+
+.. list-table:: Partition port budgets in ``func``
+   :header-rows: 1
+   :widths: 44 56
+
+   * - ports
+     - budget outside the partition
+   * - ``rx_data``, ``tx_data``, ``tx_quiet``
+     - 480 ps in and out, the die's 450 ps and 30 ps for the top's port buffer and wire
+   * - ``lane_*``, ``cfg_*``, ``gate_*`` (core)
+     - 35% of the core period, 329.4 ps, in and out
+   * - ``lane_rx_reset``, ``lane_tx_reset``
+     - 35% of the lane period, 421.6 ps
+   * - ``scan_*``
+     - 30% of the chain's period (3.0 ns in ``scan_shift``)
+
+``rx_rst_n`` and ``tx_rst_n`` are asynchronous and bounded like a crossing.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +675,7 @@ the core period (329.4 ps) outside the partition on each side.
      - in, in, out
      - 1, 10, 10
      - chain's clock
-     - 3 rx, 1 tx and 6 core chains
+     - chains 0 to 2 rx, 3 tx, 4 to 9 core
 
 Receive beats to deskew
 -----------------------
