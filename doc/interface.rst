@@ -519,8 +519,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - what the ports show during the reset and after it
    * - ``core_rst_n``
      - ``fec_rx_valid`` = 0, ``fec_rx_start`` = 0, ``fec_rx_lpi`` = 1, ``fec_tx_ready`` = 0,
-       ``fec_tx_start`` = 0. Every ``txN_data`` = 0 once the lanes have seen the core hold flag,
-       and ``txN_quiet`` = 1 once the transmitter is in quiet after the reset. Register requests
+       ``fec_tx_start`` = 0. Every lane sends ``txN_quiet`` = 1 and ``txN_data`` = 0 from a few tx
+       cycles after the reset starts, when it sees the core hold flag. Register requests
        end with ``reg_error``. After the reset both directions are in quiet.
    * - ``mgmt_rst_n``
      - ``reg_ack`` = 0, and requests wait as stated above. The north and south edges are not
@@ -529,8 +529,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - lane N loses lock. If data was being released, the output stops and ``EVENTS.lock_lost`` is
        set. After the reset the lane hunts again when the receiver is awake.
    * - ``txN_rst_n``
-     - ``txN_data`` = 0 during the reset. Lane N's transmit FIFO is emptied on both sides, its
-       sequencer keeps its block count, and the lane sends zero words until it is refilled.
+     - ``txN_quiet`` = 1 and ``txN_data`` = 0 during the reset and its hold handshake. Lane N's
+       transmit FIFO is emptied on both sides and its sequencer keeps its block count.
+       ``fec_tx_ready`` is not affected, and the neighbor's words for lane N are discarded until
+       the handshake ends. The lane then refills its FIFO and resumes once it holds 8 entries,
+       and the far receiver re-hunts that lane.
 
 The reset of each domain is held for 8 edges of the domain's clock after the pin rises.
 

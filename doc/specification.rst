@@ -770,9 +770,10 @@ A reset of one domain
        and delivers nothing, ``lane_rx_locked`` falls. A released receiver stops its output, sets
        ``EVENTS.lock_lost`` and returns to waking while detect is high.
    * - ``txN_rst_n``
-     - lane N's ``lane_tx_back`` and FIFO read side are cleared
-     - the FIFO write side is emptied. The sequencer keeps its block count, and lane N sends zero
-       words until it is refilled. The far receiver re-hunts that lane.
+     - lane N's ``lane_tx_back`` and FIFO read side are cleared, ``tx_quiet`` = 1
+     - the FIFO write side is emptied and takes no slot words until the handshake ends. The
+       sequencer keeps its block count and the slots go on. Lane N sends quiet until its FIFO is
+       refilled, and the far receiver re-hunts that lane.
    * - ``core_rst_n``
      - every core state returns to reset (both low-power idle state machines to QUIET, the lanes'
        core logic, deskew, check, distribution and every register)
