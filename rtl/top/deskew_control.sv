@@ -59,7 +59,7 @@ module deskew_control
 
   localparam int SKEW_LIMIT_WORDS = 96;
   localparam int TRY_AGE_LIMIT = 110;
-  localparam int FILL_SETTLE_CYCLES = 4;
+  localparam int FILL_SETTLE_CYCLES = 3;
   localparam int TRIES_PER_BLOCK = 16;
   localparam int READS_PER_TRY = 17;
   localparam int LAST_CODEWORD_BYTE = 1275;
@@ -126,72 +126,41 @@ module deskew_control
     end
   end
 
-  // spread of the ages, two compare levels a cycle
-  logic [6:0] pair_high [4];
-  logic [6:0] pair_low [4];
-  logic [6:0] quad_high [2];
-  logic [6:0] quad_low [2];
+  // spread of the ages and of the fills, one compare tree a cycle
   logic [6:0] age_high;
   logic [6:0] age_low;
   logic [6:0] skew;
+  logic [7:0] fill_high;
+  logic [7:0] fill_low;
+  logic [6:0] age_high_tree [15];
+  logic [6:0] age_low_tree [15];
+  logic [7:0] fill_high_tree [15];
+  logic [7:0] fill_low_tree [15];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (chosen_age[14*i +: 7] > chosen_age[14*i+7 +: 7]) begin
-        pair_high[i] <= chosen_age[14*i +: 7];
-        pair_low[i] <= chosen_age[14*i+7 +: 7];
-      end else begin
-        pair_high[i] <= chosen_age[14*i+7 +: 7];
-        pair_low[i] <= chosen_age[14*i +: 7];
-      end
-    end
-  end
-
+  // leaves 7 to 14, root 0
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      quad_high[i] = (pair_high[2*i] > pair_high[2*i+1]) ? pair_high[2*i] : pair_high[2*i+1];
-      quad_low[i] = (pair_low[2*i] < pair_low[2*i+1]) ? pair_low[2*i] : pair_low[2*i+1];
+    for (int lane = 0; lane < LANES; lane++) begin
+      age_high_tree[7+lane] = chosen_age[7*lane +: 7];
+      age_low_tree[7+lane] = chosen_age[7*lane +: 7];
+      fill_high_tree[7+lane] = lane_fill[8*lane +: 8];
+      fill_low_tree[7+lane] = lane_fill[8*lane +: 8];
+    end
+    for (int node = 6; node >= 0; node--) begin
+      age_high_tree[node] = (age_high_tree[2*node+1] > age_high_tree[2*node+2]) ? age_high_tree[2*node+1] : age_high_tree[2*node+2];
+      age_low_tree[node] = (age_low_tree[2*node+1] < age_low_tree[2*node+2]) ? age_low_tree[2*node+1] : age_low_tree[2*node+2];
+      fill_high_tree[node] = (fill_high_tree[2*node+1] > fill_high_tree[2*node+2]) ? fill_high_tree[2*node+1] : fill_high_tree[2*node+2];
+      fill_low_tree[node] = (fill_low_tree[2*node+1] < fill_low_tree[2*node+2]) ? fill_low_tree[2*node+1] : fill_low_tree[2*node+2];
     end
   end
 
   always_ff @(posedge clk) begin
-    age_high <= (quad_high[0] > quad_high[1]) ? quad_high[0] : quad_high[1];
-    age_low <= (quad_low[0] < quad_low[1]) ? quad_low[0] : quad_low[1];
+    age_high <= age_high_tree[0];
+    age_low <= age_low_tree[0];
+    fill_high <= fill_high_tree[0];
+    fill_low <= fill_low_tree[0];
   end
 
   assign skew = age_high - age_low;
-
-  // lowest and highest fill since the block base, for check timing
-  logic [7:0] fill_pair_high [4];
-  logic [7:0] fill_pair_low [4];
-  logic [7:0] fill_quad_high [2];
-  logic [7:0] fill_quad_low [2];
-  logic [7:0] fill_high;
-  logic [7:0] fill_low;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (lane_fill[16*i +: 8] > lane_fill[16*i+8 +: 8]) begin
-        fill_pair_high[i] <= lane_fill[16*i +: 8];
-        fill_pair_low[i] <= lane_fill[16*i+8 +: 8];
-      end else begin
-        fill_pair_high[i] <= lane_fill[16*i+8 +: 8];
-        fill_pair_low[i] <= lane_fill[16*i +: 8];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      fill_quad_high[i] = (fill_pair_high[2*i] > fill_pair_high[2*i+1]) ? fill_pair_high[2*i] : fill_pair_high[2*i+1];
-      fill_quad_low[i] = (fill_pair_low[2*i] < fill_pair_low[2*i+1]) ? fill_pair_low[2*i] : fill_pair_low[2*i+1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fill_high <= (fill_quad_high[0] > fill_quad_high[1]) ? fill_quad_high[0] : fill_quad_high[1];
-    fill_low <= (fill_quad_low[0] < fill_quad_low[1]) ? fill_quad_low[0] : fill_quad_low[1];
-  end
 
   // codeword k of the block starts at byte 85k of the block
   logic [10:0] codeword_byte;
@@ -303,7 +272,6 @@ module deskew_control
             pair_count <= chosen_count;
             if (chosen_releasable) begin
               state <= EVALUATE;
-              settle <= 3'd1;
             end else begin
               rejected_valid <= 1'b1;
               rejected_count <= chosen_count;
@@ -314,7 +282,7 @@ module deskew_control
         EVALUATE: begin
           if (!all_locked) begin
             state <= SEEK;
-          end else if (settle == 3'd0) begin
+          end else begin
             rx_skew_words <= skew;
             rejected_valid <= 1'b1;
             rejected_count <= pair_count;

@@ -98,29 +98,28 @@ module deskew_lane
   always_ff @(posedge clk) begin
     if (!rst_n || history_clear) begin
       newest_valid <= 1'b0;
-      newest_count <= '0;
-      newest_type <= '0;
-      newest_address <= '0;
       newest_stale <= 1'b0;
       previous_valid <= 1'b0;
-      previous_count <= '0;
-      previous_type <= '0;
-      previous_address <= '0;
       previous_stale <= 1'b0;
     end else if (good_marker) begin
       newest_valid <= 1'b1;
-      newest_count <= lane_rx_count;
-      newest_type <= lane_rx_type;
-      newest_address <= write_pointer;
       newest_stale <= 1'b0;
       previous_valid <= newest_valid;
-      previous_count <= newest_count;
-      previous_type <= newest_type;
-      previous_address <= newest_address;
       previous_stale <= newest_stale || newest_age[7];
     end else begin
       newest_stale <= newest_stale || newest_age[7];
       previous_stale <= previous_stale || previous_age[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (good_marker) begin
+      newest_count <= lane_rx_count;
+      newest_type <= lane_rx_type;
+      newest_address <= write_pointer;
+      previous_count <= newest_count;
+      previous_type <= newest_type;
+      previous_address <= newest_address;
     end
   end
 
@@ -200,9 +199,13 @@ module deskew_lane
   always_ff @(posedge clk) begin
     if (!rst_n || history_clear || pair_capture) begin
       sleep_valid <= 1'b0;
-      sleep_address <= '0;
     end else if (good_marker && (lane_rx_type == MARKER_SLEEP)) begin
       sleep_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (good_marker && (lane_rx_type == MARKER_SLEEP)) begin
       sleep_address <= write_pointer;
     end
   end

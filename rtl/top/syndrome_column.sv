@@ -28,13 +28,15 @@ module syndrome_column #(
       read_valid <= 1'b0;
       read_first <= 1'b0;
       read_last <= 1'b0;
-      read_rotate <= '0;
     end else begin
       read_valid <= check_read;
       read_first <= check_first;
       read_last <= check_last;
-      read_rotate <= check_rotate;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_rotate <= check_rotate;
   end
 
   // five bytes at the byte rotation, widest shift first
@@ -56,16 +58,18 @@ module syndrome_column #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group <= '0;
       group_valid <= 1'b0;
       group_first <= 1'b0;
       group_last <= 1'b0;
     end else begin
-      group <= rotate_one;
       group_valid <= read_valid;
       group_first <= read_first;
       group_last <= read_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group <= rotate_one;
   end
 
   // horner step over four symbols, alpha^8 apart
@@ -78,7 +82,6 @@ module syndrome_column #(
   logic [9:0] symbol_2_term;
   logic [9:0] next_s0;
   logic [9:0] next_s1;
-  logic accumulator_done;
 
   assign carried_s1 = group_first ? 10'd0 : accumulator_s1;
 
@@ -90,37 +93,23 @@ module syndrome_column #(
   assign next_s1 = feedback_s1 ^ symbol_0_term ^ symbol_1_term ^ symbol_2_term ^ group[39:30];
   assign next_s0 = (group_first ? 10'd0 : accumulator_s0) ^ group[9:0] ^ group[19:10] ^ group[29:20] ^ group[39:30];
 
+  // the accumulators are read in the cycle after the last group, so they need no hold
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accumulator_s0 <= '0;
-      accumulator_s1 <= '0;
-      accumulator_done <= 1'b0;
-    end else begin
-      if (group_valid) begin
-        accumulator_s0 <= next_s0;
-        accumulator_s1 <= next_s1;
-      end
-      accumulator_done <= group_valid && group_last;
-    end
+    accumulator_s0 <= next_s0;
+    accumulator_s1 <= next_s1;
   end
 
-  // lane weight alpha^(7-LANE)
-  logic [9:0] weighted_s1;
-
-  gf_alpha_power #(.POWER(7 - LANE)) u_lane_weight (.value(accumulator_s1), .product(weighted_s1));
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partial_s0 <= '0;
-      partial_s1 <= '0;
       partial_valid <= 1'b0;
     end else begin
-      if (accumulator_done) begin
-        partial_s0 <= accumulator_s0;
-        partial_s1 <= weighted_s1;
-      end
-      partial_valid <= accumulator_done;
+      partial_valid <= group_valid && group_last;
     end
   end
+
+  assign partial_s0 = accumulator_s0;
+
+  // lane weight alpha^(7-LANE)
+  gf_alpha_power #(.POWER(7 - LANE)) u_lane_weight (.value(accumulator_s1), .product(partial_s1));
 
 endmodule
