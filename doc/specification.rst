@@ -314,13 +314,15 @@ that produced the lock leaves the aligner as a marker word and is the first mark
 delivers. After lock the aligner knows where the next marker must be and tests those words with the
 same tolerant compare:
 
-* 86 words after a WAKE or REFRESH marker,
-* 21,761 words after a NORMAL marker,
-* and in data mode at every block boundary (every 85 data words), for a SLEEP marker.
+* 86 words after a WAKE or REFRESH marker, where a marker is required,
+* 21,761 words after a NORMAL marker, where a marker is required,
+* every other block boundary in data mode (every 85 data words), where a SLEEP marker may come.
 
-Every other word is data, even if it matches the pattern. An expected marker (after a rapid or a
-NORMAL marker) that fails the compare is still taken as a marker, with ``count_ok`` = 0, and
-counts a miss. ``LOCK_MISS_LIMIT`` consecutive misses (``LANE_CONTROL``, reset 3) drop the lock and
+A word at a block boundary that matches is taken as a marker, and its type sets what follows.
+Every other word is data, even if it matches the pattern. A required marker that fails the
+compare is still taken as a marker, with ``count_ok`` = 0, and counts a miss. A boundary word in
+data mode that fails the compare is data. After a SLEEP marker the lane delivers nothing more and
+hunts again from a fast pass, so that a wake straight after a sleep is found. ``LOCK_MISS_LIMIT`` consecutive misses (``LANE_CONTROL``, reset 3) drop the lock and
 restart the hunt with a fast pass. A lock is therefore lost three rapid periods (310.8 ns) or three
 normal periods (78.6 us) after the markers stop, and a single marker with bit errors beyond the
 tolerance costs nothing but that marker's count.
