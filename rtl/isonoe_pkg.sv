@@ -39,6 +39,7 @@ package isonoe_pkg;
   // deskew buffer
   localparam int DESKEW_WORDS = 128;
   localparam int DESKEW_ADDR_BITS = 7;
+  localparam int SKEW_LIMIT_WORDS = 96;
 
   // scan chains: rx, tx and core in each lane; core and mgmt at the top
   localparam int LANE_RX_CHAINS = 3;

@@ -57,7 +57,6 @@ module deskew_control
   output logic [6:0] rx_skew_words
 );
 
-  localparam int SKEW_LIMIT_WORDS = 96;
   localparam int TRY_AGE_LIMIT = 110;
   localparam int FILL_SETTLE_CYCLES = 3;
   localparam int TRIES_PER_BLOCK = 16;
