@@ -126,17 +126,17 @@ module reg_port (
           end
         end
         MGMT_CROSS: begin
-          if (cross_ack_sync) begin
-            cross_req <= 1'b0;
-            reg_ack <= 1'b1;
-            reg_rdata <= response_rdata;
-            reg_error <= response_error;
-            mgmt_state <= MGMT_DONE;
-          end else if (mgmt_idle || core_hold_sync) begin
+          if (mgmt_idle || core_hold_sync) begin
             cross_req <= 1'b0;
             reg_ack <= 1'b1;
             reg_rdata <= '0;
             reg_error <= 1'b1;
+            mgmt_state <= MGMT_DONE;
+          end else if (cross_ack_sync) begin
+            cross_req <= 1'b0;
+            reg_ack <= 1'b1;
+            reg_rdata <= response_rdata;
+            reg_error <= response_error;
             mgmt_state <= MGMT_DONE;
           end
         end

@@ -290,7 +290,7 @@ module wake_sequencer
         if (wake_timer != 16'hFFFF) begin
           wake_timer <= wake_timer + 16'd1;
         end
-        if (wake_timer == wake_limit) begin
+        if (wake_timer >= wake_limit) begin
           late_reported <= 1'b1;
         end
       end
@@ -473,7 +473,7 @@ module wake_sequencer
     if (!rst_n) begin
       event_set <= '0;
     end else begin
-      event_set[0] <= wake_counting && !wake_restart && !late_reported && wake_timer == wake_limit;
+      event_set[0] <= wake_counting && !wake_restart && !late_reported && wake_timer >= wake_limit;
       event_set[1] <= rx_skew_error;
       event_set[2] <= rx_check_failed;
       event_set[3] <= rx_lock_lost;
