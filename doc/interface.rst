@@ -230,14 +230,15 @@ Receive beats
 
 A beat is transferred at every core edge where ``fec_rx_valid`` = 1. The neighbor cannot stall the
 receive direction. After release, valid beats come at line rate, on 100 of every 128 core cycles on
-average, and never carry a marker. ``fec_rx_start`` = 1 marks the first beat of every block, every
+average, and never carry a marker. Right after a release the rows already in the buffer are read
+one a cycle, so valid beats may come on consecutive cycles until that backlog is read. ``fec_rx_start`` = 1 marks the first beat of every block, every
 85th valid beat counted from the first released beat, which has it. ``fec_rx_start`` is 0 while
 ``fec_rx_valid`` = 0, and ``fec_rx_data`` then holds no defined value.
 
 ``fec_rx_lpi`` is 1 whenever the receiver is not releasing data: from reset, in quiet, during wake
 and refresh, after a sleep and after an error. It is 0 while data is released. It falls with the
-first released beat and rises after the last data beat before a SLEEP marker, or at once when
-the output stops on an error.
+first released beat. It rises 1 to 3 cycles after the last data beat before a SLEEP marker, and
+in the cycle after the output stops on a lost lock or a reset.
 
 Transmit words
 ==============
@@ -249,8 +250,8 @@ quiet, refresh and sleep.
 
 In every state in which ``fec_tx_ready`` can be 1 (the rapid wake phase and data mode) the neighbor
 must hold ``fec_tx_valid`` = 1 whenever ``fec_tx_ready`` = 1. A ready edge without valid is a
-protocol error. The lanes then send a zero word in that slot, the block keeps its length, and each
-lane counts a gap in ``LANE_TX_COUNTS``.
+protocol error. The lanes then send a zero word in that slot, the block keeps its length, and
+``EVENTS.tx_gap`` is set.
 
 .. list-table:: Transmit low-power idle
    :header-rows: 1
@@ -296,7 +297,9 @@ stable until ``reg_ack``. ``reg_ack`` is a one-cycle pulse, and ``reg_rdata`` an
 valid in that cycle. ``reg_rdata`` is 0 when ``reg_error`` = 1 and holds no defined value for a
 write. The
 master drops ``reg_req`` in the cycle after ``reg_ack`` and may raise it again one cycle later.
-Outside resets, every access is answered within 16 mgmt cycles.
+Outside resets, every access is answered within 16 mgmt cycles. A top register is answered
+about 6 mgmt cycles after ``reg_req`` rises, and a lane register about 7 with the lane's gate
+closed.
 
 Addresses are byte addresses of 32-bit registers. The top's registers lie at 0x000 to 0x0FF and
 lane N's at 0x100 + N x 0x100, with the offset in ``reg_addr[7:0]``. An access to an address in the
@@ -331,7 +334,7 @@ Top registers
      - ``EVENTS``
      - W1C
      - [0] wake_late, [1] skew_error, [2] check_failed, [3] lock_lost, [4] detect_lost,
-       [5] rehunt, [6] lane_timeout (all 0)
+       [5] rehunt, [6] lane_timeout, [7] tx_gap (all 0)
    * - 0x010
      - ``WAKE_LIMIT``
      - RW
@@ -378,9 +381,11 @@ Bits not listed read 0 and ignore writes.
    * - field
      - codes
    * - receive state
-     - 0 quiet, 1 waking, 2 refresh, 3 checking, 4 data
+     - 0 quiet (also while closing, and for 16 cycles after a SLEEP marker with detect high),
+       1 waking, 2 refresh, 3 checking, 4 data
    * - transmit state
-     - 0 quiet, 1 refresh, 2 wake, 3 data
+     - 0 quiet (also while opening), 1 refresh, 2 wake, 3 data. During a sleep the code of the
+       state before it is kept.
    * - lanes locked
      - bit N is lane N's ``lane_rx_locked``
    * - lanes detecting
@@ -406,6 +411,8 @@ Bits not listed read 0 and ignore writes.
      - all 16 codewords of a block failed and every lane re-hunts
    * - lane_timeout
      - a lane gave no answer within 32 core cycles
+   * - tx_gap
+     - a transmit slot was granted without ``fec_tx_valid``
 
 Lane registers
 --------------
@@ -434,7 +441,7 @@ Lane registers
    * - 0x0C
      - ``LANE_TX_COUNTS``
      - RO
-     - [15:0] transmit underflow words, [31:16] transmit gap slots, both saturating (0)
+     - [15:0] transmit underflow words, saturating (0), [31:16] reserved, reads 0
 
 A write of ``LANE_CONTROL`` reaches the rx domain as qualified data (the write toggles a flag that
 is synchronized into rx). The new tolerance and miss limit apply to every compare after the
@@ -481,14 +488,14 @@ Where requests meet
        handshake is pending
      - waits until the handshake ends, at most 64 mgmt cycles after the reset, and is then
        performed once
-   * - request while ``core_rst_n`` is low, or while the core hold flag is seen in mgmt (the first
-       cycles after the core reset)
-     - ``reg_ack`` with ``reg_error`` = 1. Nothing is accessed.
+   * - request while ``core_rst_n`` is low, or while the core hold flag is seen in mgmt (about 3
+       mgmt and 40 core cycles after the core reset ends)
+     - ``reg_ack`` with ``reg_error`` = 1 at once. Nothing is accessed.
    * - request in the first core cycle after the core hold flag clears
      - performed normally
    * - core reset during an access
-     - ``reg_ack`` with ``reg_error`` = 1. A write that reached its register before the reset is
-       undone by the reset.
+     - ``reg_ack`` with ``reg_error`` = 1, unless the answer had already reached the mgmt side.
+       A write that reached its register before the reset is undone by the reset.
    * - mgmt reset during an access
      - no ``reg_ack``. The core access completes and its answer is dropped, so a write may have
        taken effect.

@@ -359,24 +359,34 @@ Buffer and marker history
 -------------------------
 
 Each lane's deskew buffer is two ``sram_2p_128x64`` side by side, 128 words of 128 bits, which is
-154.2 ns of line. Every locked lane writes its data words at its own write pointer. Markers are not
-written. For every marker, ``deskew_lane`` records the write address of the next data word
-together with the marker's count, type and ``count_ok`` in a short history.
+154.2 ns of line. Every locked lane writes its data words at its own write pointer, bits 63 to 0
+in one SRAM and 127 to 64 in the other. Markers are not written. For each marker with a good
+count, ``deskew_lane`` records the count, the type and the write address of the next data word as
+the newer of two history entries. Markers whose count is not good are not recorded. An entry is
+no longer usable once 128 words have been written after it. The history is cleared while the
+receiver is in quiet and when the lane's lock flag falls, so a marker that arrives a few cycles
+ahead of its lock flag is kept.
 
 Pairing
 -------
 
-Once all eight lanes are locked, ``deskew_control`` pairs the markers of equal count. The skew is
-the spread across the lanes of the words written since the paired marker, taken at one instant.
+The candidates are the two counts in lane 0's history, the newer first. A candidate pairs when
+every lane holds a usable entry of that count, all eight lock flags are set, and the count is
+newer, modulo 256, than the last count paired or rejected. Only WAKE and NORMAL markers pair.
+A REFRESH or SLEEP candidate is rejected without an event, which keeps refresh blocks from ever
+being released.
+
+The skew is the spread across the lanes of the data words written since the paired marker's
+entry, all taken on the same core cycle. Because markers are not written, a lane lagging by d line
+words in rapid mode shows a skew of d when d is below 86 and d - 1 from 86 to 171. A lag of 97 line
+words therefore measures 96 and pairs. A lane's marker and lock flag reach the pairing decision in
+at most 4 core cycles, within the 6 that the skew measure allows.
 
 Pairing by count is unambiguous at any skew that the buffer can hold. Two markers with the same
 count are 256 marker periods apart, at least 256 x 86 = 22,016 words in rapid mode, while a lane's
 buffer and history span less than 128 words. At most one marker of a given count is therefore in
 any lane's history at a time. Without the count, markers every 86 words could not be told apart
 once the skew nears half the period, and a lag of 73.6 ns would look exactly like a lead of 30 ns.
-
-A lane's lock flag takes at most 6 core cycles from the lane's register to the release decision,
-because the skew is measured from the flags' arrival.
 
 Accepted skew
 -------------
@@ -402,8 +412,13 @@ the buffer less what the check holds:
    * - ``SKEW_LIMIT_WORDS``
      - 96 (115.7 ns)
 
-A skew above 96 words sets ``EVENTS.skew_error``. Nothing is released, and pairing is retried on
-later markers. The skew of the last pairing is in the ``SKEW`` register.
+A try takes 22 core cycles, 17.2 words at line rate, so it uses 1.2 words of the margin. A skew of
+97 words or more sets ``EVENTS.skew_error`` and rejects the count. Nothing is released, and pairing
+is retried on the next marker, so a lasting skew reports once a marker. ``SKEW`` holds the skew of
+the last pairing evaluated.
+
+Above about 170 words of skew no count is common to every lane's two-entry history. Nothing pairs
+and no ``skew_error`` is raised, and only ``EVENTS.wake_late`` reports the wake.
 
 Codeword check
 --------------
@@ -416,33 +431,51 @@ S_i = c(alpha^i). The check passes when S0 = 0 and S1 = 0.
 Symbol j of a codeword is symbol j div 8 of lane j mod 8's share. Codeword k (0 to 15) of a block
 is lane symbols 68k to 68k+67 of each lane's block stream, the 85 data words after the marker.
 Lane symbol s is block-stream bits 10s to 10s+9, with bit 10s+b equal to symbol bit b, and
-block-stream bit t is bit t mod 128 of word t div 128.
+block-stream bit t is bit t mod 128 of word t div 128. A lane's share of codeword k is therefore
+the 85 bytes from byte 85k of its block.
 
 Each lane's column computes its partial syndromes from its own SRAM reads: S0_L, the XOR of its 68
 symbols, and S1_L, the sum over i of c_(8i+L) alpha^(543-8i-L). Only these 20 bits a lane go to
-the middle, where S0 and S1 are the XOR of the eight partials. A column may take a few cycles a
-word, and one try, from the last word of the share to the decision, takes at most 16 lane words
-(19.3 ns). Tries follow one another without a gap.
+the middle, where S0 and S1 are the XOR of the eight partials. A column reads five bytes (four
+symbols) a cycle. The two SRAMs of a lane are read at different words in the same cycle, and a
+byte rotation picks the five bytes. It accumulates S1_L by Horner's rule over alpha^32 and weights
+the result by alpha^(7-L) at the end. A try is 17 reads, and its result comes 4 cycles after the
+last read, 22 core cycles from one decision to the next.
 
-The first try is codeword 0 of the paired block. A failed try sets ``EVENTS.check_failed`` and the
-next try is codeword k+1 of the same block, keeping the locks and the pairing. When all 16
-codewords of a block fail, ``EVENTS.rehunt`` is set and every lane re-hunts. A codeword holds a
-bit error with probability 1 - (1 - 1e-4)^5440 = 0.42 at a raw bit error rate of 1e-4, so a wake
-takes 1.72 tries on average, needs a fifth try with probability 0.031, and re-hunts with
-probability 9.4e-7. A pass increments the low half of ``CHECKS`` and a fail the high half.
+Codeword k is tried once every lane has written its last word (word ceil(85(k+1)/16) - 1 of the
+block). The first try is codeword 0 of the paired block, which starts when the lagging lane has
+written 6 words. A failed try sets ``EVENTS.check_failed``, keeps the locks and the pairing, and the
+next try is the following codeword, across block ends. Because a try takes longer than a codeword
+takes to arrive, the tries fall behind. A codeword whose first word is more than 110 words old in
+the leading lane would be overwritten during its try and is skipped, which is not a failure. At a
+skew of 60 words the tries are consecutive, and at 96 a failure of codeword 0 is followed by
+codeword 2. Sixteen consecutive failed tries, which may span blocks, set ``EVENTS.rehunt`` and every
+lane re-hunts.
+
+A codeword holds a bit error with probability 1 - (1 - 1e-4)^5440 = 0.42 at a raw bit error rate
+of 1e-4, so a wake takes 1.72 tries on average, needs a fifth try with probability 0.031, and
+re-hunts with probability 9.4e-7. A pass increments the low half of ``CHECKS`` and a fail the high
+half.
 
 Release and output
 ------------------
 
-When a try passes, every read pointer starts at the address of the next paired marker on the same
-cycle and ``north_rx`` releases from there. A row is read when every lane has an unread word, so
-rows come at line rate, on 100 of 128 core cycles, with no beat for the markers. ``fec_rx_start``
-marks every 85th row from the first released row on. Released data may begin in the rapid wake
+When a try of a codeword of block b passes, every read pointer is set on the same cycle to the
+base of block b plus 85 words, the first data word after the next marker in rapid mode or the next
+block boundary in data mode. ``north_rx`` releases from there. A row is read when every lane has an
+unread word, at most one a cycle, so rows come at line rate, on 100 of 128 core cycles, with no beat
+for the markers. A row read in cycle t is on ``fec_rx_data`` in cycle t+2. ``fec_rx_start`` marks
+the first released row and every 85th row after it. Released data may begin in the rapid wake
 phase, where it carries the far neighbor's idle codewords.
 
-A SLEEP marker ends the output. Its row is not released, and ``fec_rx_lpi`` rises after the last
-data beat before it. A lane that loses lock while data is released stops the output at once, sets
-``EVENTS.lock_lost`` and returns the receiver to waking while detect is high.
+A SLEEP marker with a good count in any lane ends the output. Its row is not released, and
+``fec_rx_lpi`` rises 1 to 3 cycles after the last data beat before it. A SLEEP marker at the start
+of the next block during the check ends the check in the same way. After a stop the datapath pairs
+again on newer WAKE or NORMAL markers.
+
+A lane that loses lock while data is released stops the output in the next cycle, and rows in
+flight are dropped. ``EVENTS.lock_lost`` is set and the receiver returns to waking while detect is
+high. A lock lost during the check returns to pairing without an event.
 
 Transmit path
 =============
@@ -455,7 +488,7 @@ cycle n means that it accepts a slot three cycles later. ``tx_distribution`` reg
 the eight readies as ``fec_tx_ready``, samples the north inputs, and drives ``lane_tx_valid`` and
 ``lane_tx_data`` from its fan-out registers so that ``lane_tx_valid`` in cycle n+3 answers
 ``lane_tx_ready`` in cycle n. A slot carries the neighbor's word, or a zero word when the neighbor
-left ``fec_tx_valid`` low at a ready edge, which counts a gap. Every lane receives identical slots,
+left ``fec_tx_valid`` low at a ready edge, which sets ``EVENTS.tx_gap`` at the top. Every lane receives identical slots,
 so the eight block counters stay in lockstep. ``lane_tx_start`` in cycle n says that a slot granted
 from cycle n will be the first word of a block, and the top registers lane 0's start together with
 ``fec_tx_ready``.
@@ -517,64 +550,87 @@ Low-power idle
 Receive states
 --------------
 
-``wake_sequencer`` runs the receive side from the synchronized ``rxN_detect`` inputs.
+``wake_sequencer`` runs the receive side from the synchronized ``rxN_detect`` inputs and the
+datapath's levels. The code in brackets is what ``STATUS`` shows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 16 84
 
    * - state
      - behaviour
-   * - QUIET (0)
-     - rx root gates, deskew and check gates closed, lane gates closed unless the transmit side
-       or a register access needs them, ``lane_rehunt`` high. Any
-       lane's detect, with ``CONTROL.wake_enable`` = 1, starts a wake.
-   * - WAKING (1)
-     - lane core gates open first, then the rx root gates and the deskew and check gates.
-       ``lane_rehunt`` falls at least 8 cycles after the rx gates open. Lanes hunt and lock.
-   * - REFRESH (2)
-     - the lanes' newest markers are REFRESH. The lanes stay locked and nothing is paired for
-       release. A WAKE marker (the far end wakes out of refresh) returns to the wake and release
-       continues from it.
-   * - CHECKING (3)
+   * - quiet (0)
+     - rx root gates, deskew and check gates closed, lane gates closed unless the transmit side,
+       a register access or a lane reset needs them, ``lane_rehunt`` high. Any lane's detect,
+       with ``CONTROL.wake_enable`` = 1, starts a wake.
+   * - opening (1)
+     - 8 cycles with only the lane core gates opening. Detect low on every lane closes again.
+   * - waking (1)
+     - rx root gates, deskew and check gates open. ``lane_rehunt`` falls 24 cycles after the rx
+       gate enable, so the hunt is held in its start state for at least 8 cycles with the rx
+       clock running. Lanes hunt and lock, and the datapath pairs.
+   * - refresh (2)
+     - every lane's newest good marker is REFRESH. The lanes stay locked and nothing is paired.
+       A WAKE marker (the far end wakes out of refresh) returns to waking.
+   * - checking (3)
      - markers paired, codeword tries running
-   * - DATA (4)
+   * - data (4)
      - data released at the north edge
+   * - slept (0)
+     - the output reached a SLEEP marker while detect is still high. The datapath is cleared for
+       16 cycles with the gates open and the lanes hunting again, then the receiver returns to
+       waking, so a far end that wakes straight after its sleep is found.
+   * - closing (0)
+     - detect low on every lane. The rx root gates close and ``lane_rehunt`` rises at once, the
+       deskew and check gates 16 cycles later, and the lane gates 16 cycles after that unless
+       something else needs them.
 
-Detect low on every lane returns the receiver to QUIET. In DATA this waits until the output has
-reached a SLEEP marker. Without one, the receiver returns at once and sets ``EVENTS.detect_lost``.
+In data, detect low on every lane waits up to 64 core cycles for the output to reach a SLEEP
+marker, because the last lane's marker reaches the output only a little before its detect falls.
+Without one, the receiver closes and sets ``EVENTS.detect_lost``. A lock lost in data returns to
+waking while detect is high, and so does a re-hunt, which holds ``lane_rehunt`` high for 16 cycles.
 
-The wake limit (``WAKE_LIMIT``, reset 2,125 core cycles = 2 us) counts from the start of a wake. If
-data is not released by then, ``EVENTS.wake_late`` is set and the wake goes on while detect stays
-high, keeping the locks already gained. A receiver that starts while the far end is in data mode
-therefore still locks through the slow passes, about 210 us later. ``WAKE_TIME`` holds the core
-cycles from the start to the release of the last wake.
+The wake limit (``WAKE_LIMIT``, reset 2,125 core cycles = 2 us) counts from the start of a wake,
+with the 4 cycles of the detect synchronizer counted in. When the count reaches or passes the
+limit without a release, ``EVENTS.wake_late`` is set, once a wake, and the wake goes on while
+detect stays high, keeping the locks already gained. A receiver that starts while the far end is
+in data mode therefore still locks through the slow passes, about 210 us later. ``WAKE_TIME``
+holds the count in the cycle of the first released beat of the last wake. The count restarts
+when a wake starts from quiet, refresh, data or slept, and it stays at 0 in refresh.
 
 Transmit states
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 16 84
 
    * - state
      - behaviour
-   * - QUIET (0)
-     - the state after core reset. Lanes send quiet, transmit gates closed. ``fec_tx_lpi`` = 0
-       starts a wake. With ``CONTROL.refresh_enable`` = 1, a refresh starts every
-       ``REFRESH_INTERVAL`` x 64 core cycles (reset 64,000 cycles, 60.2 us).
-   * - REFRESH (1)
-     - transmit gates open, ``lane_tx_refresh`` held for ``REFRESH_LENGTH`` core cycles (reset
-       1,400, 1.32 us, about 13 blocks), then sleep and QUIET. ``fec_tx_lpi`` falling starts a wake.
-   * - WAKE (2)
-     - 24 rapid blocks with ready working, then DATA
-   * - DATA (3)
-     - data mode. ``fec_tx_lpi`` = 1 sends the sleep sequence at the next block boundary and
-       returns to QUIET once every lane reports quiet.
+   * - quiet (0)
+     - the state after core reset. Lanes send quiet, and the transmit gates close once every lane
+       has reported quiet for 16 cycles. ``fec_tx_lpi`` = 0 starts a wake. With
+       ``CONTROL.refresh_enable`` = 1, a refresh falls due after ``REFRESH_INTERVAL`` x 64 core
+       cycles of quiet (reset 64,000 cycles, 60.2 us, and 0 means at once).
+   * - opening (0)
+     - 24 cycles. The lane core gates open first and the transmit gates 7 cycles later. Then
+       ``lane_tx_lpi`` falls for a wake or ``lane_tx_refresh`` rises for a refresh. If
+       ``fec_tx_lpi`` rose again and no refresh is due, back to quiet.
+   * - refresh (1)
+     - ``lane_tx_refresh`` held for ``REFRESH_LENGTH`` core cycles (reset 1,400, 1.32 us, about 13
+       blocks, and 0 counts as 1), then the lanes finish the block and sleep. ``fec_tx_lpi``
+       falling starts a wake after the block in progress.
+   * - wake (2)
+     - 24 rapid blocks with ready working, then data from the 25th granted ``fec_tx_start``
+   * - data (3)
+     - data mode
+   * - sleep (unchanged)
+     - ``fec_tx_lpi`` = 1 in wake or data sends the sleep sequence at the next block boundary.
+       After at least 16 cycles and once every lane reports ``lane_tx_quiet``, back to quiet.
 
-A low-power request during WAKE is honoured at the next block boundary and ends the wake there.
-The transmit gates close only when every lane reports ``lane_tx_quiet``, and they open at least 8
-core cycles before the top drops ``lane_tx_lpi`` or raises ``lane_tx_refresh``.
+A low-power request during a wake ends the wake at the next block boundary. The transmit gates
+close only when every lane reports ``lane_tx_quiet``, and they open at least 8 core cycles before
+the top drops ``lane_tx_lpi`` or raises ``lane_tx_refresh``.
 
 Wake budget
 -----------
@@ -590,33 +646,38 @@ in the direction that delays pairing, and a check that passes within the first r
    * - step
      - time
    * - detect synchronized, lane core gates, then rx root, deskew and check gates, then
-       ``lane_rehunt`` released 8 cycles later
-     - 40 core cycles, 37.6 ns
+       ``lane_rehunt`` released and seen by the lanes
+     - 42 core cycles, 39.5 ns
    * - hunt, 8 groups of 86 words
      - 688 words, 828.8 ns
-   * - lock flags to the release decision
-     - 6 core cycles, 5.6 ns
+   * - marker and lock flags to the pairing decision
+     - 4 core cycles, 3.8 ns
    * - pairing, the lagging lane's copy of the last lock marker
      - 96 words, 115.7 ns
-   * - first codeword share and tries, then release at the lagging lane's next marker
+   * - first codeword share and tries, then release at the lagging lane's next block
      - 86 words, 103.6 ns
    * - lane pipeline from the pin to the SRAM, SRAM read and north pipeline
      - 20 core cycles, 18.8 ns
    * - total
      - 1,110 ns
 
-The first try ends 22 words after the lagging lane's paired marker, well before its next marker
-64 words later. A pass that comes after that marker moves the release to the following one, and
-so does a marker lost beyond the tolerance, each costing one rapid period of 103.6 ns. The worst wake is 1.11 us against the 2 us limit, and 0.99 us with
-the lanes aligned.
+The first try ends about 27 core cycles after the pairing, and about four tries end before the
+lagging lane reaches the release row, so a pass on any of them releases at the same row. A later
+pass moves the release by one rapid period of 103.6 ns, and so does a marker lost beyond the
+tolerance on the last lane to lock. At a bit error rate of 1e-4 a fifth try is needed in 3.1% of
+wakes. The worst wake is 1.11 us against the 2 us limit, and 0.99 us with the lanes aligned.
 
 At 8 offsets the hunt takes 16 groups of 86 words, 1,657.7 ns, and the same worst wake is 1,939 ns.
-That leaves 61 ns, less than the one rapid period that a single late check pass adds, so
+That leaves 61 ns, less than the one rapid period that a late pass or a lost marker adds, so
 ``HUNT_OFFSETS`` is never set below 16. At 32 offsets the hunt takes 414.4 ns and the worst wake is
 696 ns, which would buy about 0.4 us of margin at roughly twice the compare logic.
 
-A whole block of failed tries re-hunts with a fast pass and cannot complete within 2 us. It happens
-in about one wake in a million at a bit error rate of 1e-4 and then sets ``EVENTS.wake_late``.
+Sixteen consecutive failed tries re-hunt with a fast pass, and that wake cannot complete within
+2 us. It happens in about one wake in a million at a bit error rate of 1e-4 and sets
+``EVENTS.wake_late``.
+
+The rapid wake phase of the far transmitter, 2,486.5 ns, leaves 1.37 us beyond the worst wake for
+the far SerDes to start and for its signal to be detected.
 
 Clocking
 ========
