@@ -25,8 +25,8 @@ whose fixes are also in the specification. A result stays pending until a run ha
      - high
      - every marker carries a block count, each lane records every marker, and pairing by count
        starts once all lanes are locked. The accepted skew, 96 words, is derived from the buffer.
-     - wake runs with locks in groups 0 and 7, skew at 60 to 75% of the period, at 96 words, and
-       at 97 words (reports, no release)
+     - wake runs with locks in groups 0 and 7, skew at 60 to 75% of the period, a lag of 97 line
+       words (96 written, releases) and of 98 (97 written, reports and does not release)
      - pending
    * - DR-2
      - At a bit error rate of 1e-4, 42% of checked codewords hold an error, and a failed check
@@ -34,7 +34,7 @@ whose fixes are also in the specification. A result stays pending until a run ha
        on some lane in about 10% of wakes.
      - high
      - a failed check keeps locks and pairing and tries the next codeword, a re-hunt follows only
-       a whole failed block, and the compare accepts up to 3 bit errors (false-match rate
+       16 consecutive failed tries, and the compare accepts up to 3 bit errors (false-match rate
        1.86e-24 a compare)
      - wake runs with errors in the checked codeword and in markers, each printing ``FIGURE
        wake_ns`` under 2000

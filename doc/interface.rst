@@ -473,8 +473,9 @@ Where requests meet
    * - ``REFRESH_LENGTH`` written during a refresh
      - the running refresh keeps its length, and the new value applies from the next refresh
    * - access to a lane whose gate is closed
-     - the gate is opened, the access waits 4 core cycles and then goes to the lane. The gate is
-       closed again after the lane's answer unless the wake sequencer needs it.
+     - the gate is opened, the access waits until the gate has been open for 4 core cycles and
+       then goes to the lane. The gate closes 16 cycles after the access ends unless the wake
+       sequencer needs it.
    * - the wake sequencer closing or opening a lane gate during an access to that lane
      - the gate stays open until the access ends
    * - a lane that does not answer within 32 core cycles
