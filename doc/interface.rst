@@ -230,10 +230,11 @@ Receive beats
 
 A beat is transferred at every core edge where ``fec_rx_valid`` = 1. The neighbor cannot stall the
 receive direction. After release, valid beats come at line rate, on 100 of every 128 core cycles on
-average, and never carry a marker. Right after a release the rows already in the buffer are read
-one a cycle, so valid beats may come on consecutive cycles until that backlog is read. ``fec_rx_start`` = 1 marks the first beat of every block, every
-85th valid beat counted from the first released beat, which has it. ``fec_rx_start`` is 0 while
-``fec_rx_valid`` = 0, and ``fec_rx_data`` then holds no defined value.
+average, and never carry a marker. Right after a release the rows already in the buffer are read one
+a cycle, so valid beats may come on consecutive cycles until that backlog is read.
+``fec_rx_start`` = 1 marks the first beat of every block, every 85th valid beat counted from the
+first released beat, which has it. ``fec_rx_start`` is 0 while ``fec_rx_valid`` = 0, and ``fec_rx_data`` then holds no
+defined value.
 
 ``fec_rx_lpi`` is 1 whenever the receiver is not releasing data: from reset, in quiet, during wake
 and refresh, after a sleep and after an error. It is 0 while data is released. It falls with the
@@ -727,6 +728,6 @@ Configuration bus
 -----------------
 
 The top raises one lane's ``cfg_req`` and holds it, with the shared ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata`` stable, until ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse with ``cfg_rdata`` valid in
-that cycle, and comes within 4 core cycles of ``cfg_req``. The top drops ``cfg_req`` in the cycle
+``cfg_wdata`` stable, until ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse with ``cfg_rdata`` valid
+in that cycle, and comes within 4 core cycles of ``cfg_req``. The top drops ``cfg_req`` in the cycle
 after ``cfg_ack``.

@@ -205,10 +205,10 @@ In data mode a lane carries one NORMAL marker followed by 256 blocks of 85 data 
 21,761 words (26.2 us). In rapid mode, used for wake and refresh, a WAKE or REFRESH marker leads
 every block, a period of 86 words (103.6 ns).
 
-85 words on eight lanes hold exactly 16 RS(544,514) codewords of 5,440 bits, which makes every
-block boundary a codeword boundary. The neighbor deals the 10-bit symbols of a codeword over the lanes, symbol
-j to lane j mod 8, and the PCS only moves lane words. Lane N's word is bits 128N+127 to 128N of
-the north buses in both directions.
+85 words on eight lanes hold exactly 16 RS(544,514) codewords of 5,440 bits, which makes every block
+boundary a codeword boundary. The neighbor deals the 10-bit symbols of a codeword over the lanes,
+symbol j to lane j mod 8, and the PCS only moves lane words. Lane N's word is bits 128N+127 to 128N
+of the north buses in both directions.
 
 Line sequences of low-power idle
 --------------------------------
@@ -250,8 +250,8 @@ with the older word in the low half. A marker that starts at stream offset o of 
 W(t)[o +: 128].
 
 ``lane_marker_hunt`` compares the pattern at ``HUNT_OFFSETS`` offsets of W(t) each rx cycle. The
-offsets form ``HUNT_GROUPS`` = 128 / ``HUNT_OFFSETS`` groups, offset o = group x ``HUNT_OFFSETS`` + i.
-The hunt dwells on each group for a whole marker period, during which a marker at one of the
+offsets form ``HUNT_GROUPS`` = 128 / ``HUNT_OFFSETS`` groups, and offset i of group g is
+o = g x ``HUNT_OFFSETS`` + i. The hunt dwells on each group for a whole marker period, during which a marker at one of the
 group's offsets is seen exactly once. Among simultaneous matches the lowest i wins. Compare, pick
 and the update of the aligner's offset register take one rx cycle, as the wake budget requires.
 
@@ -300,11 +300,11 @@ compare at tolerance t is the sum over i from 0 to t of C(96, i), divided by 2^9
      - one in 4.6e8 s, about 15 years
 
 At a raw bit error rate of 1e-4 a marker holds more than three errors with probability 3.3e-10,
-while an exact compare would miss a marker on one of the eight lanes in 7.4% of attempts. Against
-a marker surrounded by zero words (refresh blocks and sleep fill), the pattern shifted by 1 to 127
+while an exact compare would miss a marker on one of the eight lanes in 7.4% of attempts. Against a
+marker surrounded by zero words (refresh blocks and sleep fill), the pattern shifted by 1 to 127
 bits differs from itself in at least 44 bits, and in at least 27 bits whatever the type and count
-bits hold. A misaligned compare over a marker therefore never matches. A false lock that does occur is
-caught by the codeword check.
+bits hold. A misaligned compare over a marker therefore never matches. A false lock that does occur
+is caught by the codeword check.
 
 Alignment, lock verification and loss
 -------------------------------------
@@ -318,14 +318,14 @@ same tolerant compare:
 * 21,761 words after a NORMAL marker, where a marker is required,
 * every other block boundary in data mode (every 85 data words), where a SLEEP marker may come.
 
-A word at a block boundary that matches is taken as a marker, and its type sets what follows.
-Every other word is data, even if it matches the pattern. A required marker that fails the
-compare is still taken as a marker, with ``count_ok`` = 0, and counts a miss. A boundary word in
-data mode that fails the compare is data. After a SLEEP marker the lane delivers nothing more and
-hunts again from a fast pass, so that a wake straight after a sleep is found. ``LOCK_MISS_LIMIT`` consecutive misses (``LANE_CONTROL``, reset 3) drop the lock and
-restart the hunt with a fast pass. A lock is therefore lost three rapid periods (310.8 ns) or three
-normal periods (78.6 us) after the markers stop, and a single marker with bit errors beyond the
-tolerance costs nothing but that marker's count.
+A word at a block boundary that matches is taken as a marker, and its type sets what follows. Every
+other word is data, even if it matches the pattern. A required marker that fails the compare is
+still taken as a marker, with ``count_ok`` = 0, and counts a miss. A boundary word in data mode that
+fails the compare is data. After a SLEEP marker the lane delivers nothing more and hunts again from
+a fast pass, so that a wake straight after a sleep is found. ``LOCK_MISS_LIMIT`` consecutive misses
+(``LANE_CONTROL``, reset 3) drop the lock and restart the hunt with a fast pass. A lock is therefore
+lost three rapid periods (310.8 ns) or three normal periods (78.6 us) after the markers stop, and a
+single marker with bit errors beyond the tolerance costs nothing but that marker's count.
 
 Receive FIFO
 ------------
@@ -488,10 +488,10 @@ cycle n means that it accepts a slot three cycles later. ``tx_distribution`` reg
 the eight readies as ``fec_tx_ready``, samples the north inputs, and drives ``lane_tx_valid`` and
 ``lane_tx_data`` from its fan-out registers so that ``lane_tx_valid`` in cycle n+3 answers
 ``lane_tx_ready`` in cycle n. A slot carries the neighbor's word, or a zero word when the neighbor
-left ``fec_tx_valid`` low at a ready edge, which sets ``EVENTS.tx_gap`` at the top. Every lane receives identical slots,
-so the eight block counters stay in lockstep. ``lane_tx_start`` in cycle n says that a slot granted
-from cycle n will be the first word of a block, and the top registers lane 0's start together with
-``fec_tx_ready``.
+left ``fec_tx_valid`` low at a ready edge, which sets ``EVENTS.tx_gap`` at the top. Every lane
+receives identical slots, so the eight block counters stay in lockstep. ``lane_tx_start`` in cycle n
+says that a slot granted from cycle n will be the first word of a block, and the top registers lane
+0's start together with ``fec_tx_ready``.
 
 Sequencer
 ---------
@@ -794,12 +794,12 @@ shorter bound also meets the one-destination-period rule of the requirements.
 Resets
 ======
 
-Each clock domain has its own active-low reset pin (``core_rst_n``, ``mgmt_rst_n``,
-``rxN_rst_n``, ``txN_rst_n``). It is asserted asynchronously and released through a
-``reset_sync`` of 8 stages on the domain's ungated clock. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. Every gate is forced open while its domain is
-in reset, because the logic behind it needs the 8 edges that clear it. The core reset reaches each lane
-as ``lane_rst_n``, held low for at least 8 core edges.
+Each clock domain has its own active-low reset pin (``core_rst_n``, ``mgmt_rst_n``, ``rxN_rst_n``,
+``txN_rst_n``). It is asserted asynchronously and released through a ``reset_sync`` of 8 stages on
+the domain's ungated clock. Every other flop has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Every gate is forced open while its domain is in reset, because the logic
+behind it needs the 8 edges that clear it. The core reset reaches each lane as ``lane_rst_n``, held
+low for at least 8 core edges.
 
 Crossing hold handshake
 -----------------------
