@@ -232,8 +232,8 @@ A beat is transferred at every core edge where ``fec_rx_valid`` = 1. The neighbo
 receive direction. After release, valid beats come at line rate, on 100 of every 128 core cycles on
 average, and never carry a marker. Right after a release the rows already in the buffer are read one
 a cycle, so valid beats may come on consecutive cycles until that backlog is read.
-``fec_rx_start`` = 1 marks the first beat of every block, every 85th valid beat counted from the
-first released beat, which has it. ``fec_rx_start`` is 0 while ``fec_rx_valid`` = 0, and ``fec_rx_data`` then holds no
+``fec_rx_start`` = 1 marks the first beat of every block, every 85th valid beat counted from the first released beat,
+which has it. ``fec_rx_start`` is 0 while ``fec_rx_valid`` = 0, and ``fec_rx_data`` then holds no
 defined value.
 
 ``fec_rx_lpi`` is 1 whenever the receiver is not releasing data: from reset, in quiet, during wake

@@ -250,10 +250,11 @@ with the older word in the low half. A marker that starts at stream offset o of 
 W(t)[o +: 128].
 
 ``lane_marker_hunt`` compares the pattern at ``HUNT_OFFSETS`` offsets of W(t) each rx cycle. The
-offsets form ``HUNT_GROUPS`` = 128 / ``HUNT_OFFSETS`` groups, and offset i of group g is
-o = g x ``HUNT_OFFSETS`` + i. The hunt dwells on each group for a whole marker period, during which a marker at one of the
-group's offsets is seen exactly once. Among simultaneous matches the lowest i wins. Compare, pick
-and the update of the aligner's offset register take one rx cycle, as the wake budget requires.
+offsets form ``HUNT_GROUPS`` = 128 / ``HUNT_OFFSETS`` groups, and offset i of group g is o = g x
+``HUNT_OFFSETS`` + i. The hunt dwells on each group for a whole marker period, during which a marker
+at one of the group's offsets is seen exactly once. Among simultaneous matches the lowest i wins.
+Compare, pick and the update of the aligner's offset register take one rx cycle, as the wake budget
+requires.
 
 .. list-table:: Hunt passes at 16 offsets (8 groups)
    :header-rows: 1
