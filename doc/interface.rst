@@ -232,9 +232,10 @@ A beat is transferred at every core edge where ``fec_rx_valid`` = 1. The neighbo
 receive direction. After release, valid beats come at line rate, on 100 of every 128 core cycles on
 average, and never carry a marker. Right after a release the rows already in the buffer are read one
 a cycle, so valid beats may come on consecutive cycles until that backlog is read.
-``fec_rx_start`` = 1 marks the first beat of every block, every 85th valid beat counted from the first released beat,
-which has it. ``fec_rx_start`` is 0 while ``fec_rx_valid`` = 0, and ``fec_rx_data`` then holds no
-defined value.
+
+``fec_rx_start`` = 1 marks the first beat of every block, every 85th valid beat counted from the
+first released beat, which has it. ``fec_rx_start`` is 0 while ``fec_rx_valid`` = 0, and
+``fec_rx_data`` then holds no defined value.
 
 ``fec_rx_lpi`` is 1 whenever the receiver is not releasing data: from reset, in quiet, during wake
 and refresh, after a sleep and after an error. It is 0 while data is released. It falls with the
@@ -281,8 +282,8 @@ After a core reset the transmitter is quiet, whatever ``fec_tx_lpi`` holds.
 Receive low-power idle
 ======================
 
-``rxN_detect`` starts a wake when any lane's detect rises in quiet, while ``CONTROL.wake_enable``
-= 1. Detect low on every lane ends the receive activity. If the output has reached a SLEEP marker,
+A wake starts when any lane's ``rxN_detect`` rises in quiet while ``CONTROL.wake_enable`` is 1.
+Detect low on every lane ends the receive activity. If the output has reached a SLEEP marker,
 that is the normal end. If data is being released without one, the output stops within 64 core
 cycles and ``EVENTS.detect_lost`` is set. Detect low on some lanes only changes nothing at once,
 and those lanes then lose lock through missed markers.
@@ -712,8 +713,8 @@ slot granted from cycle n is the first word of a block. A lane drops ``lane_tx_r
 that no slot arrives when it must write a marker, sleep fill or quiet entry.
 
 ``lane_tx_lpi`` = 1 requests sleep at the next block boundary, and ``lane_tx_refresh`` = 1 in quiet
-requests refresh blocks. The top closes ``gate_tx_enable`` only when every lane's ``lane_tx_quiet``
-= 1, and opens it at least 8 core cycles before it drops ``lane_tx_lpi`` or raises
+requests refresh blocks. The top closes ``gate_tx_enable`` only when every lane reports
+``lane_tx_quiet`` = 1, and opens it at least 8 core cycles before it drops ``lane_tx_lpi`` or raises
 ``lane_tx_refresh``.
 
 Gate enables and reset flags
