@@ -484,8 +484,8 @@ Where requests meet
      - ``reg_ack`` with ``reg_error`` = 1, and ``EVENTS.lane_timeout`` is set
    * - access to a lane while its rx or tx domain is in reset, or in the first cycle after
      - performed normally, because the lane registers are in the core domain. ``LANE_STATUS``
-       shows the lane unlocked. A ``LANE_CONTROL`` value written then reaches the rx side once
-       its hold handshake has ended.
+       shows the lane unlocked. The rx side takes the current ``LANE_CONTROL`` value when its
+       reset ends.
    * - request while ``mgmt_rst_n`` is low
      - not taken, no ``reg_ack``
    * - request in the first cycle after ``mgmt_rst_n`` rises, or while the mgmt side's hold
