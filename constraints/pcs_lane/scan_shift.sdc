@@ -37,12 +37,10 @@ set_output_delay {*}$tx_edge -max $tester_budget [get_ports {tx_data* tx_quiet l
 set_output_delay {*}$tx_edge -min 0 [get_ports {tx_data* tx_quiet lane_tx_reset}]
 
 # test mode, static during shift, reaching the gates of every domain
-set_input_delay {*}$core_edge -max $tester_budget [get_ports scan_mode]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_mode]
-set_input_delay {*}$rx_edge -max $tester_budget -add_delay [get_ports scan_mode]
-set_input_delay {*}$rx_edge -min 0 -add_delay [get_ports scan_mode]
-set_input_delay {*}$tx_edge -max $tester_budget -add_delay [get_ports scan_mode]
-set_input_delay {*}$tx_edge -min 0 -add_delay [get_ports scan_mode]
+foreach edge [list $core_edge $rx_edge $tx_edge] {
+  set_input_delay {*}$edge -max $tester_budget -add_delay [get_ports scan_mode]
+  set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_mode]
+}
 
 # north edge, configuration bus and gate enables
 set core_inputs [get_ports {lane_rst_n lane_rehunt lane_tx_data* lane_tx_valid lane_tx_lpi lane_tx_refresh cfg_req cfg_write cfg_addr* cfg_wdata* gate_rx_enable gate_tx_enable}]

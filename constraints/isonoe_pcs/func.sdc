@@ -1,0 +1,88 @@
+set core_period 941.176
+set lane_period 1204.706
+set mgmt_period 10000
+
+# clocks
+create_clock -name core -period $core_period [get_ports core_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name rx$lane -period $lane_period [get_ports rx${lane}_clk]
+  create_clock -name tx$lane -period $lane_period [get_ports tx${lane}_clk]
+}
+create_clock -name mgmt -period $mgmt_period [get_ports mgmt_clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core]
+set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks {rx* tx*}]
+set_clock_uncertainty -setup [expr {0.03 * $mgmt_period}] [get_clocks mgmt]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation, and more on the SRAMs, whose model has a typical view only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# functional mode: scan held off, so shift paths and the gates' test enables are not timed here.
+# The flow leaves both free, so that shift paths get hold repair.
+if {![info exists ::scan_free]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+foreach clock [all_clocks] {
+  set edge([get_name $clock]) [at_mean_arrival $clock]
+}
+
+# serdes pins, south edge
+set serdes_budget 450
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay {*}$edge(rx$lane) -max $serdes_budget [get_ports rx${lane}_data*]
+  set_input_delay {*}$edge(rx$lane) -min 0 [get_ports rx${lane}_data*]
+  set_output_delay {*}$edge(tx$lane) -max $serdes_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_output_delay {*}$edge(tx$lane) -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
+}
+
+# fec and mac neighbor, north edge. The budget counts from the mean arrival at the port
+# registers, which holds only while the neighbor's clock latency matches this block's.
+set north_budget 470
+set north_inputs [get_ports {fec_tx_data* fec_tx_valid fec_tx_lpi}]
+set north_outputs [get_ports {fec_rx_data* fec_rx_valid fec_rx_start fec_rx_lpi fec_tx_start fec_tx_ready}]
+set_input_delay {*}$edge(core) -max $north_budget $north_inputs
+set_input_delay {*}$edge(core) -min 0 $north_inputs
+set_output_delay {*}$edge(core) -max $north_budget $north_outputs
+set_output_delay {*}$edge(core) -min 0 $north_outputs
+
+# register port, west edge
+set register_budget 4000
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata* reg_error}]
+set_input_delay {*}$edge(mgmt) -max $register_budget $register_inputs
+set_input_delay {*}$edge(mgmt) -min 0 $register_inputs
+set_output_delay {*}$edge(mgmt) -max $register_budget $register_outputs
+set_output_delay {*}$edge(mgmt) -min 0 $register_outputs
+
+# scan chains at 30% of their clock's period: the top's own 0 to 14 core and 15 mgmt, then ten
+# a lane from 16 (0 to 2 rx, 3 tx, 4 to 9 core)
+set scan_clocks {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_clocks $chain core
+}
+lappend scan_clocks 15 mgmt
+for {set lane 0} {$lane < 8} {incr lane} {
+  set base [expr {16 + 10 * $lane}]
+  foreach offset {0 1 2} { lappend scan_clocks [expr {$base + $offset}] rx$lane }
+  lappend scan_clocks [expr {$base + 3}] tx$lane
+  foreach offset {4 5 6 7 8 9} { lappend scan_clocks [expr {$base + $offset}] core }
+}
+foreach {chain clock} $scan_clocks {
+  set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$edge($clock) -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge($clock) -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge($clock) -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+source [file join [file dirname [info script]] crossings.sdc]
