@@ -19,18 +19,37 @@ module async_fifo #(
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
+  localparam logic [POINTER_BITS-1:0] GRAY_OFFSET = POINTER_BITS'((1 << ADDRESS_BITS) - DEPTH);
+  localparam logic [POINTER_BITS-1:0] POINTER_LAST = POINTER_BITS'(2 * DEPTH - 1);
 
-  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
-    to_gray = binary ^ (binary >> 1);
+  // Pointers count 0 to 2*DEPTH-1. For a depth that is not a power of two the Gray code is
+  // taken from the middle of the reflected code (offset 2^k - DEPTH), whose first and last
+  // words differ in the top bit only, so every step changes exactly one bit.
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] pointer);
+    logic [POINTER_BITS-1:0] shifted;
+    shifted = pointer + GRAY_OFFSET;
+    to_gray = shifted ^ (shifted >> 1);
   endfunction
 
-  function automatic logic [POINTER_BITS-1:0] to_binary(input logic [POINTER_BITS-1:0] gray);
+  function automatic logic [POINTER_BITS-1:0] to_pointer(input logic [POINTER_BITS-1:0] gray);
     logic [POINTER_BITS-1:0] binary;
     binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
     for (int i = POINTER_BITS - 2; i >= 0; i--) begin
       binary[i] = binary[i+1] ^ gray[i];
     end
-    to_binary = binary;
+    to_pointer = binary - GRAY_OFFSET;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] increment(input logic [POINTER_BITS-1:0] pointer);
+    increment = (pointer == POINTER_LAST) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [ADDRESS_BITS-1:0] address(input logic [POINTER_BITS-1:0] pointer);
+    address = (pointer >= POINTER_BITS'(DEPTH)) ? ADDRESS_BITS'(pointer - POINTER_BITS'(DEPTH)) : ADDRESS_BITS'(pointer);
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] distance(input logic [POINTER_BITS-1:0] ahead, input logic [POINTER_BITS-1:0] behind);
+    distance = (ahead >= behind) ? ahead - behind : ahead + POINTER_BITS'(2 * DEPTH) - behind;
   endfunction
 
   logic [WIDTH-1:0] memory [DEPTH];
@@ -51,12 +70,12 @@ module async_fifo #(
 
   // write side
   assign write_accept = write_enable && !write_clear;
-  assign write_pointer_next = write_pointer + 1'b1;
+  assign write_pointer_next = increment(write_pointer);
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
       write_pointer <= '0;
-      write_gray <= '0;
+      write_gray <= to_gray('0);
     end else if (write_accept) begin
       write_pointer <= write_pointer_next;
       write_gray <= to_gray(write_pointer_next);
@@ -65,7 +84,7 @@ module async_fifo #(
 
   always_ff @(posedge write_clk) begin
     if (write_accept) begin
-      memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+      memory[address(write_pointer)] <= write_data;
     end
   end
 
@@ -77,8 +96,8 @@ module async_fifo #(
     );
   end
 
-  assign read_pointer_seen = to_binary(read_gray_sync);
-  assign write_used = write_pointer - read_pointer_seen;
+  assign read_pointer_seen = to_pointer(read_gray_sync);
+  assign write_used = distance(write_pointer, read_pointer_seen);
 
   // read side
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_sync
@@ -96,21 +115,21 @@ module async_fifo #(
     always_ff @(posedge read_clk) begin
       write_gray_settled <= write_gray_sync;
     end
-    assign write_pointer_seen = to_binary(write_gray_settled);
+    assign write_pointer_seen = to_pointer(write_gray_settled);
   end else begin : g_direct
-    assign write_pointer_seen = to_binary(write_gray_sync);
+    assign write_pointer_seen = to_pointer(write_gray_sync);
   end
 
-  assign read_level = write_pointer_seen - read_pointer;
+  assign read_level = distance(write_pointer_seen, read_pointer);
   assign read_empty = read_level == '0;
   assign read_accept = read_enable && !read_empty && !read_clear;
-  assign read_pointer_next = read_pointer + 1'b1;
-  assign read_data = memory[read_pointer[ADDRESS_BITS-1:0]];
+  assign read_pointer_next = increment(read_pointer);
+  assign read_data = memory[address(read_pointer)];
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_pointer <= '0;
-      read_gray <= '0;
+      read_gray <= to_gray('0);
     end else if (read_accept) begin
       read_pointer <= read_pointer_next;
       read_gray <= to_gray(read_pointer_next);

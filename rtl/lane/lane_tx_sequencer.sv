@@ -54,12 +54,25 @@ module lane_tx_sequencer
   logic [7:0] marker_count;
   logic [2:0] ready_history;
 
-  logic [6:0] known;
-  logic [2:0] pending;
+  logic [6:0] received;
+  logic [2:0] pending_own;
+  logic [2:0] pending_block;
+  logic [2:0] block_history;
+  logic block_ready;
+  logic started;
+  logic first_answered;
+  logic lpi_previous;
+  logic refresh_previous;
+  logic [2:0] cadence;
+  logic marker_due;
+  logic boundary_marker;
   logic [SPACE_BITS-1:0] space_needed;
-  logic space_ok;
-  logic slot_ready;
+  logic room;
   logic block_end;
+  logic possibly_last;
+  logic at_boundary;
+  logic attempt;
+  logic block_slot;
   logic own_phase;
   logic own_write;
   logic [1:0] marker_type;
@@ -82,34 +95,68 @@ module lane_tx_sequencer
     slot_data <= lane_tx_data;
   end
 
-  // slot accounting: a ready issued in cycle n is answered by slot_valid in cycle n+4, so
-  // the four readies after it are still open and are counted as if they were granted
-  assign known = granted + 7'(slot_valid);
-  assign pending = 3'(lane_tx_ready) + 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]);
-  assign space_needed = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(pending) + 1'b1;
-  assign space_ok = space_needed <= SPACE_BITS'(TX_FIFO_DEPTH);
+  // A ready issued in cycle n is answered by slot_valid in cycle n+4. The block term depends
+  // only on the slots received, which every lane sees alike, so every lane raises it in the
+  // same cycles; it counts its own open cycles as if they were granted, so a block is never
+  // overfilled. The room term is the lane's own and counts its open readies.
+  assign received = granted + 7'(slot_valid);
+  assign pending_own = 3'(lane_tx_ready) + 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]);
+  assign pending_block = 3'(block_ready) + 3'(block_history[0]) + 3'(block_history[1]) + 3'(block_history[2]);
   assign block_end = (phase == PHASE_SLOTS) && slot_valid && (granted == BLOCK_LAST);
+  assign boundary_marker = (kind == KIND_WAKE) || (data_blocks == 8'(BLOCKS_PER_NORMAL - 1));
+  assign possibly_last = (received + 7'(pending_block)) == 7'(BLOCK_WORDS - 1);
 
-  // the first slot of a block waits until every earlier ready is answered, so that a start
-  // flag is never given to a slot that might turn out to be the second one
-  assign slot_ready = (phase == PHASE_SLOTS) && !block_end && space_ok
-                      && ((known + 7'(pending)) < 7'(BLOCK_WORDS))
-                      && ((known != '0) || (pending == '0));
+  // a ready that may take the block's last slot also keeps room for the next block's first
+  // slot and its marker
+  assign space_needed = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(marker_due)
+                        + SPACE_BITS'(pending_own) + (possibly_last ? SPACE_BITS'(3) : SPACE_BITS'(1));
+  assign room = space_needed <= SPACE_BITS'(TX_FIFO_DEPTH);
+
+  // At a block end nothing is open on any lane, so every lane raises the next block's first
+  // ready at once without a room check and that slot is granted for certain. After own words
+  // the lanes can be out of step, so the first slot is tried only every fifth cycle of a
+  // cadence that restarts on every change of lpi or refresh, the same cycle on every lane,
+  // and each try is answered before the next one.
+  assign at_boundary = block_end && !lpi;
+  assign first_answered = started || slot_valid;
+  assign attempt = (phase == PHASE_SLOTS) && !first_answered && (cadence == 3'd4) && room;
+  assign block_slot = (phase == PHASE_SLOTS) && first_answered && !block_end
+                      && ((received + 7'(pending_block)) < 7'(BLOCK_WORDS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_tx_ready <= 1'b0;
       lane_tx_start <= 1'b0;
       ready_history <= '0;
+      block_ready <= 1'b0;
+      block_history <= '0;
+      started <= 1'b0;
+      cadence <= '0;
+      lpi_previous <= 1'b1;
+      refresh_previous <= 1'b0;
     end else begin
-      lane_tx_ready <= slot_ready;
-      lane_tx_start <= slot_ready && (known == '0);
+      lane_tx_ready <= at_boundary || attempt || (block_slot && room);
+      lane_tx_start <= at_boundary || attempt;
       ready_history <= {ready_history[1:0], lane_tx_ready};
+      block_ready <= at_boundary || block_slot;
+      block_history <= {block_history[1:0], block_ready};
+      if (at_boundary || ((phase == PHASE_SLOTS) && !started && slot_valid)) begin
+        started <= 1'b1;
+      end else if (block_end || (phase != PHASE_SLOTS)) begin
+        started <= 1'b0;
+      end
+      lpi_previous <= lpi;
+      refresh_previous <= refresh;
+      if ((lpi != lpi_previous) || (refresh != refresh_previous) || (cadence == 3'd4)) begin
+        cadence <= '0;
+      end else begin
+        cadence <= cadence + 1'b1;
+      end
     end
   end
 
   // own words: markers, refresh payload, sleep fill and the quiet entry
-  assign own_phase = (phase == PHASE_MARKER) || (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY);
+  assign own_phase = (phase == PHASE_MARKER) || (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY) || marker_due;
   assign own_write = own_phase && (fifo_used < USED_BITS'(TX_FIFO_DEPTH));
 
   always_comb begin
@@ -127,7 +174,7 @@ module lane_tx_sequencer
     fifo_write = slot_valid || own_write;
     if (slot_valid) begin
       fifo_entry = {1'b0, slot_data};
-    end else if (phase == PHASE_MARKER) begin
+    end else if ((phase == PHASE_MARKER) || marker_due) begin
       fifo_entry = {1'b0, marker_word};
     end else if (phase == PHASE_QUIET_ENTRY) begin
       fifo_entry = {1'b1, {WORD_BITS{1'b0}}};
@@ -146,7 +193,12 @@ module lane_tx_sequencer
       wake_blocks <= '0;
       data_blocks <= '0;
       marker_count <= '0;
+      marker_due <= 1'b0;
     end else begin
+      if (marker_due && own_write) begin
+        marker_due <= 1'b0;
+        marker_count <= marker_count + 1'b1;
+      end
       case (phase)
         PHASE_QUIET: begin
           if (!lpi) begin
@@ -217,10 +269,10 @@ module lane_tx_sequencer
               end else begin
                 wake_blocks <= wake_blocks + 1'b1;
               end
-              phase <= PHASE_MARKER;
+              marker_due <= 1'b1;
             end else if (data_blocks == 8'(BLOCKS_PER_NORMAL - 1)) begin
               data_blocks <= '0;
-              phase <= PHASE_MARKER;
+              marker_due <= 1'b1;
             end else begin
               data_blocks <= data_blocks + 1'b1;
             end
