@@ -22,7 +22,7 @@ module async_fifo #(
   localparam logic [POINTER_BITS-1:0] GRAY_OFFSET = POINTER_BITS'((1 << ADDRESS_BITS) - DEPTH);
   localparam logic [POINTER_BITS-1:0] POINTER_LAST = POINTER_BITS'(2 * DEPTH - 1);
 
-  // Pointers count 0 to 2*DEPTH-1. For a depth that is not a power of two the Gray code is
+  // pointers count 0 to 2*DEPTH-1. For a depth that is not a power of two the Gray code is
   // taken from the middle of the reflected code (offset 2^k - DEPTH), whose first and last
   // words differ in the top bit only, so every step changes exactly one bit.
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] pointer);

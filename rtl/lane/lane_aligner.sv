@@ -16,7 +16,7 @@ module lane_aligner
   output logic lock_lost,
   output logic slept,
 
-  // receive first-in-first-out entry: marker flag and word; a marker carries
+  // receive fifo entry: marker flag and word; a marker carries
   // count_ok, type and count in bits 10:0
   output logic entry_write,
   output logic [WORD_BITS:0] entry

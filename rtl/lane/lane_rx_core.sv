@@ -5,7 +5,7 @@ module lane_rx_core
   input  logic rst_n,
   input  logic idle,
 
-  // receive first-in-first-out, read side
+  // receive fifo, read side
   input  logic fifo_empty,
   input  logic [WORD_BITS:0] fifo_entry,
   output logic fifo_read,

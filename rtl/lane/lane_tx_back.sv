@@ -4,7 +4,7 @@ module lane_tx_back
   input  logic clk,
   input  logic idle,
 
-  // transmit first-in-first-out, read side
+  // transmit fifo, read side
   input  logic fifo_empty,
   input  logic [$clog2(TX_FIFO_DEPTH):0] fifo_level,
   input  logic [WORD_BITS:0] fifo_entry,

@@ -13,7 +13,7 @@ module lane_tx_sequencer
   input  logic lane_tx_refresh,
   output logic lane_tx_quiet,
 
-  // transmit first-in-first-out, write side; bit 128 tags the quiet entry
+  // transmit fifo, write side; bit 128 tags the quiet entry
   input  logic [$clog2(TX_FIFO_DEPTH):0] fifo_used,
   output logic fifo_write,
   output logic [WORD_BITS:0] fifo_entry
@@ -95,9 +95,9 @@ module lane_tx_sequencer
     slot_data <= lane_tx_data;
   end
 
-  // A ready issued in cycle n is answered by slot_valid in cycle n+4. The block term depends
+  // a ready issued in cycle n is answered by slot_valid in cycle n+4. The block term depends
   // only on the slots received, which every lane sees alike, so every lane raises it in the
-  // same cycles; it counts its own open cycles as if they were granted, so a block is never
+  // same cycles, and it counts its own open cycles as if granted so that no block is
   // overfilled. The room term is the lane's own and counts its open readies.
   assign received = granted + 7'(slot_valid);
   assign pending_own = 3'(lane_tx_ready) + 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]);
@@ -112,7 +112,7 @@ module lane_tx_sequencer
                         + SPACE_BITS'(pending_own) + (possibly_last ? SPACE_BITS'(3) : SPACE_BITS'(1));
   assign room = space_needed <= SPACE_BITS'(TX_FIFO_DEPTH);
 
-  // At a block end nothing is open on any lane, so every lane raises the next block's first
+  // at a block end nothing is open on any lane, so every lane raises the next block's first
   // ready at once without a room check and that slot is granted for certain. After own words
   // the lanes can be out of step, so the first slot is tried only every fifth cycle of a
   // cadence that restarts on every change of lpi or refresh, the same cycle on every lane,
