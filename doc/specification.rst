@@ -47,7 +47,7 @@ one column to another.
    * - ``lane_tx_sequencer``
      - core
      - block counter, marker insertion, sleep, refresh, quiet and wake on block boundaries,
-       the transmit ready loop
+       the transmit ready
    * - ``async_fifo`` (transmit)
      - core to tx
      - depth derived under `Transmit FIFO`_
@@ -319,23 +319,32 @@ same tolerant compare:
 * 21,761 words after a NORMAL marker, where a marker is required,
 * every other block boundary in data mode (every 85 data words), where a SLEEP marker may come.
 
-A word at a block boundary that matches is taken as a marker, and its type sets what follows. Every
-other word is data, even if it matches the pattern. A required marker that fails the compare is
-still taken as a marker, with ``count_ok`` = 0, and counts a miss. A boundary word in data mode that
-fails the compare is data. After a SLEEP marker the lane delivers nothing more and hunts again from
-a fast pass, so that a wake straight after a sleep is found. ``LOCK_MISS_LIMIT`` consecutive misses
-(``LANE_CONTROL``, reset 3) drop the lock and restart the hunt with a fast pass. A lock is therefore
+A word at a block boundary that matches is taken as a marker, and its type sets what follows. An
+invalid type on the lock marker is taken as rapid, and a required marker that fails or has an
+invalid type keeps the current mode. Every other word is data, even if it matches the pattern. A
+required marker that fails the compare is still delivered as a marker, with ``count_ok`` = 0, and
+counts a miss. A boundary word in data mode that fails the compare is data.
+
+``LOCK_MISS_LIMIT`` consecutive misses (``LANE_CONTROL``, reset 3, where 0 acts as 1) drop the lock
+and restart the hunt with a fast pass, and the failing word is not delivered. A lock is therefore
 lost three rapid periods (310.8 ns) or three normal periods (78.6 us) after the markers stop, and a
 single marker with bit errors beyond the tolerance costs nothing but that marker's count.
+
+A SLEEP marker is delivered, and then nothing more. The hunt restarts from a fast pass in the
+background while ``lane_rx_locked`` stays 1, and a new match delivers its marker as the lane's next
+marker beat. Keeping the lock flag avoids a false loss of lock at the top before the output has
+reached the SLEEP marker's row, and lets a wake straight after a sleep be found.
 
 Receive FIFO
 ------------
 
-The rx to core crossing is an asynchronous FIFO of ``RX_FIFO_DEPTH`` = 8 entries, each holding the
-marker flag, type, count, ``count_ok`` and 128 data bits. Pointers cross in Gray code through
-two-flop synchronizers, and the core side reads whenever the FIFO is not empty. Because the reader
-(1.0625 GHz) is faster than the writer (830.08 MHz), the FIFO stays nearly empty. The writer's
-worst view of the fill level is the words written during one pointer round trip:
+The rx to core crossing is an asynchronous FIFO of ``RX_FIFO_DEPTH`` = 8 entries of 129 bits, the
+marker flag and the word. A marker entry carries ``count_ok``, type and count in bits 10 to 0 of the
+word. Pointers cross in Gray code through two-flop synchronizers, and the core side reads whenever
+the FIFO is not empty. The write pointer has one more register stage on the core side, so that the
+pointer jump of an rx reset is never seen before the rx hold flag. Because the reader (1.0625 GHz)
+is faster than the writer (830.08 MHz), the FIFO stays nearly empty. The writer's worst view of the
+fill level is the words written during one pointer round trip:
 
 .. list-table::
    :header-rows: 1
@@ -343,15 +352,19 @@ worst view of the fill level is the words written during one pointer round trip:
 
    * - step
      - time
-   * - write pointer register, crossing bound, two core synchronizer flops, read
-     - 4 core cycles, 3.8 ns
+   * - write pointer register, crossing bound, two core synchronizer flops, settle register, read
+     - 5 core cycles, 4.7 ns
    * - read pointer register, crossing bound, two rx synchronizer flops
      - 3 rx cycles, 3.6 ns
    * - words written in the round trip
-     - 6.2
+     - 6.9
 
-Eight entries leave 1.8 entries of margin over the round trip. On wake a lane's core gate opens
+Eight entries leave 1.1 entries of margin over the round trip. On wake a lane's core gate opens
 before its rx root gate to avoid filling the FIFO against a stopped reader.
+
+While ``lane_rehunt`` is 1, and for 15 core cycles after, the core side reads the receive FIFO and
+drops the words, which covers words written before the rx side saw the re-hunt. A word takes 11.2
+to 13.1 ns from the ``rx_data`` pin to ``lane_rx_data``.
 
 Deskew and release
 ==================
@@ -494,50 +507,99 @@ receives identical slots, so the eight block counters stay in lockstep. ``lane_t
 says that a slot granted from cycle n will be the first word of a block, and the top registers lane
 0's start together with ``fec_tx_ready``.
 
-Sequencer
----------
+Sequencer and ready
+-------------------
 
-``lane_tx_sequencer`` counts words within the block and blocks within the marker period, writes
-the marker word itself into the transmit FIFO, and writes the sleep fill and the quiet entry. It
-drops ``lane_tx_ready`` early enough that no slot arrives in a cycle in which it must write one of
-these, counting its own readies still in flight as if each were granted. ``fec_tx_ready`` is
-therefore 0 for the marker beat of each block.
+``lane_tx_sequencer`` counts slots within the block and blocks within the marker period, and
+writes its own words into the transmit FIFO one a cycle: the marker word, the 85 zero words of a
+refresh block, the sleep fill and the quiet entry. ``lane_tx_ready`` is the AND of two terms.
+
+* The block term depends only on the slots received, which every lane sees alike, so it is the same
+  on all eight lanes. Within a block it is 1 while the slots received plus the cycles among the last
+  four in which the term was 1 stay below 85. A ready that was not granted counts as open until its
+  slot time has passed, so no block is ever overfilled and no two lanes can alternate.
+* The room term admits a ready only if the FIFO's used entries, the slot being written, the four
+  open readies, an open marker and the new slot fit in ``TX_FIFO_DEPTH``. The ready that may take a
+  block's last slot also reserves the next block's first slot and its marker.
+
+When the 85th slot of a block has been answered nothing is open on any lane. The marker is
+written in the next cycle, and every lane raises the next block's first ready with
+``lane_tx_start`` = 1 and without a room check, so that slot is granted for certain.
+``fec_tx_ready`` is therefore 0 for the marker beat of each block. After the sequencer's own words
+(the first WAKE marker out of quiet, the end of a refresh) the lanes may be out of step. The first
+slot is then tried only on every fifth cycle of a cadence that restarts on every lane in the cycle
+in which ``lane_tx_lpi`` or ``lane_tx_refresh`` changes, and each try is answered before the next,
+so the tries of all lanes fall on the same cycles.
+
+``lane_tx_quiet`` is 1 when the sequencer is in quiet and the FIFO is empty. It falls 2 cycles
+after ``lane_tx_lpi`` falls or ``lane_tx_refresh`` rises. At the end of a refresh block a low
+``lane_tx_lpi`` wins over the end of the refresh.
 
 Transmit FIFO
 -------------
 
-The core to tx crossing is an asynchronous FIFO with Gray pointers. The core side writes at most
-one entry a core cycle and the tx side reads exactly one entry a tx cycle. The FIFO would fill,
-and the sequencer throttles it through the ready loop. The depth must cover the loop so that the
-reader never runs empty while the neighbor keeps ``fec_tx_valid`` high:
+The core to tx crossing is an asynchronous FIFO with Gray pointers, offset so that any depth can be
+used. The core side writes at most one entry a core cycle (T_c = 941.2 ps) and the tx side reads
+one entry every tx cycle (T_t = 1,204.7 ps). The room term never lets the FIFO overflow, because
+every ready that may still bring a slot is counted. The depth must instead keep the reader from
+running dry: after a read, the entry that replaces it arrives only after a full loop through the
+ready logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 62 22 16
 
    * - term
      - time
-     - tx words
-   * - stop overshoot, readies in flight when the level crosses the limit
-     - see below
-     - see below
-   * - restart drain, ready to slot written into the FIFO
-     - see below
-     - see below
-   * - synchronizer latency, read pointer into core and write pointer into tx
-     - see below
-     - see below
+     - tx reads
+   * - read seen by the writer (Gray pointer flop, two synchronizer flops, late resolution of the
+       first, ready register)
+     - 4 T_c
+     -
+   * - ready to slot at the lane's pin
+     - 3 T_c
+     -
+   * - port register and FIFO write
+     - 2 T_c
+     -
+   * - write seen by the reader (phase, late resolution, two synchronizer flops, read edge)
+     - 4 T_t
+     -
+   * - restart drain, the loop from a read to its readable replacement
+     - 13.3 ns
+     - 12
+   * - block end reserve (next block's first slot and its marker)
+     -
+     - 2
+   * - the word being read
+     -
+     - 1
+   * - least depth
+     -
+     - 15
+   * - late resolution of both synchronizers, one read on each side
+     -
+     - 2
    * - margin
      -
-     - see below
+     - 3
    * - ``TX_FIFO_DEPTH``
      -
-     - 16 (first estimate)
+     - 20
 
-The figures of this table are set with the lane's ready logic, and ``TX_FIFO_DEPTH`` follows from
-them. After quiet, ``lane_tx_back`` starts reading only when the FIFO holds ``TX_START_LEVEL``
-entries. An empty FIFO outside quiet sends a zero word and counts an underflow in
-``LANE_TX_COUNTS``.
+The stop overshoot (the ready register, three cycles to the slot and the lane's port register,
+4 T_c and the slot being written, 5 entries) is counted in the room term, so it costs no depth.
+Eight lanes simulated at random tx phases with ideal synchronizers keep at least depth - 15 entries
+at every read: 1 at 16, 5 at 20 and 9 at 24. Because the synchronizers can remove up to 2 more, 16
+can run dry, and 20 keeps at least 3 entries.
+
+After quiet or a tx reset, ``lane_tx_back`` starts reading once the FIFO holds ``TX_START_LEVEL``
+= 8 entries. The writer fills at up to 1.28 words a read, so the level only rises from there. An
+empty FIFO outside quiet sends a zero word and counts an underflow in ``LANE_TX_COUNTS``.
+
+These levels hold only with every tx clock at one frequency. The lanes share one SerDes transmit
+PLL, and their clocks may differ in phase only. With tx clocks 0.3% apart the faster lanes would
+underflow about once in 330 words at any depth, because every lane receives the same slots.
 
 Output
 ------
