@@ -47,7 +47,8 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the SDC. N
      - in
      - 1
      -
-     - transmit clock, 830.08 MHz
+     - transmit clock, 830.08 MHz from the one SerDes transmit PLL, equal in frequency on every
+       lane
    * - ``txN_rst_n``
      - in
      - 1
@@ -430,20 +431,22 @@ Lane registers
    * - 0x00
      - ``LANE_STATUS``
      - RO
-     - [0] locked, [1] slow pass, [10:4] offset, captured when the lock is seen in core, [17:16]
-       last marker type, [31:24] last marker count (all 0)
+     - [0] locked, [1] slow pass, [10:4] offset, [17:16] last marker type, [31:24] last marker
+       count (all 0). Offset, type and count are taken when a marker beat is delivered.
    * - 0x04
      - ``LANE_CONTROL``
      - RW
-     - [2:0] marker tolerance (3), [6:4] lock miss limit (3)
+     - [2:0] marker tolerance (3), [6:4] lock miss limit, where 0 acts as 1 (3)
    * - 0x08
      - ``LANE_COUNTS``
      - RO
-     - [15:0] markers delivered, wrapping, [31:16] lock losses, saturating (0)
+     - [15:0] markers delivered, wrapping, [31:16] lock losses, saturating (0). A lock loss is a
+       fall of ``lane_rx_locked`` while ``lane_rehunt`` is 0.
    * - 0x0C
      - ``LANE_TX_COUNTS``
      - RO
-     - [15:0] transmit underflow words, saturating (0), [31:16] reserved, reads 0
+     - [15:0] transmit underflow words, saturating, also cleared by a reset of the lane's tx
+       domain (0), [31:16] reserved, reads 0
 
 A write of ``LANE_CONTROL`` reaches the rx domain as qualified data (the write toggles a flag that
 is synchronized into rx). The new tolerance and miss limit apply to every compare after the
@@ -696,8 +699,9 @@ Receive beats to deskew
 
 In each core cycle a lane presents at most one beat. ``lane_rx_valid`` = 1 marks a data word.
 ``lane_rx_marker`` = 1 marks a marker, whose data is not valid, described by ``lane_rx_type``,
-``lane_rx_count`` and ``lane_rx_count_ok``. The two are never 1 together, and the top cannot stall
-them. Only words after lock are delivered, and the marker that produced the lock is the first
+``lane_rx_count`` and ``lane_rx_count_ok``, which are bits 7 to 0, 9 to 8 and 10 of
+``lane_rx_data`` and mean something only on a marker beat. The two are never 1 together, and the
+top cannot stall them. Only words after lock are delivered, and the marker that produced the lock is the first
 marker beat.
 
 ``lane_rehunt`` is a level from an always-on flop at the top. While it is 1 the hunt is held in its
@@ -711,7 +715,11 @@ Transmit slots
 ``lane_tx_valid`` = 1 in cycle n+3 is that slot. The top grants a slot to every lane exactly when
 all eight were ready, and the lanes' slots are identical. ``lane_tx_start`` in cycle n says that a
 slot granted from cycle n is the first word of a block. A lane drops ``lane_tx_ready`` early enough
-that no slot arrives when it must write a marker, sleep fill or quiet entry.
+that no slot arrives when it must write a marker, sleep fill or quiet entry. The ready's block term
+depends only on the slots received, so it is the same on every lane, and the first ready of a
+block follows the 85th slot of the previous one on every lane in the same cycle. After quiet or a
+refresh the first slot is tried on every fifth cycle counted from the change of ``lane_tx_lpi`` or
+``lane_tx_refresh``.
 
 ``lane_tx_lpi`` = 1 requests sleep at the next block boundary, and ``lane_tx_refresh`` = 1 in quiet
 requests refresh blocks. The top closes ``gate_tx_enable`` only when every lane reports
@@ -731,5 +739,5 @@ Configuration bus
 
 The top raises one lane's ``cfg_req`` and holds it, with the shared ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` stable, until ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse with ``cfg_rdata`` valid
-in that cycle, and comes within 4 core cycles of ``cfg_req``. The top drops ``cfg_req`` in the cycle
+in that cycle, and comes 2 core cycles after ``cfg_req``, never later than 4. The top drops ``cfg_req`` in the cycle
 after ``cfg_ack``.
