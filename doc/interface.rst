@@ -699,10 +699,10 @@ Receive beats to deskew
 
 In each core cycle a lane presents at most one beat. ``lane_rx_valid`` = 1 marks a data word.
 ``lane_rx_marker`` = 1 marks a marker, whose data is not valid, described by ``lane_rx_type``,
-``lane_rx_count`` and ``lane_rx_count_ok``, which are bits 7 to 0, 9 to 8 and 10 of
-``lane_rx_data`` and mean something only on a marker beat. The two are never 1 together, and the
-top cannot stall them. Only words after lock are delivered, and the marker that produced the lock is the first
-marker beat.
+``lane_rx_count`` and ``lane_rx_count_ok``, which are bits 7 to 0, 9 to 8 and 10 of ``lane_rx_data``
+and mean something only on a marker beat. The two are never 1 together, and the top cannot stall
+them. Only words after lock are delivered, and the marker that produced the lock is the first marker
+beat.
 
 ``lane_rehunt`` is a level from an always-on flop at the top. While it is 1 the hunt is held in its
 start state (unlocked, group 0, fast pass) and nothing is delivered. The top holds it high in quiet
@@ -739,5 +739,5 @@ Configuration bus
 
 The top raises one lane's ``cfg_req`` and holds it, with the shared ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` stable, until ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse with ``cfg_rdata`` valid
-in that cycle, and comes 2 core cycles after ``cfg_req``, never later than 4. The top drops ``cfg_req`` in the cycle
-after ``cfg_ack``.
+in that cycle, and comes 2 core cycles after ``cfg_req``, never later than 4. The top drops
+``cfg_req`` in the cycle after ``cfg_ack``.
