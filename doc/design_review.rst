@@ -124,7 +124,7 @@ whose fixes are also in the specification. A result stays pending until a run ha
    * - L-4
      - A transmit FIFO of 16 entries might not cover the ready loop.
      - low
-     - the depth is derived from the ready loop in the specification
+     - the depth is derived from the ready loop in the specification, 20 entries
      - workload run with no underflow, gap runs
      - pending
    * - L-5

@@ -125,7 +125,7 @@ Clocks and rates
    * - ``tx0`` to ``tx7``
      - 830.08 MHz
      - 1204.706 ps
-     - SerDes transmit PLL, asynchronous to core
+     - one SerDes transmit PLL for all lanes, asynchronous to core
    * - ``mgmt``
      - 100 MHz
      - 10 ns
