@@ -32,3 +32,49 @@ reason = "scan chains are stitched after global placement; the ports stand in th
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+reason = "raw resets from the die pins, each released through an eight-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n", "tx*_rst_n"]
+reason = "raw lane resets, passed to the lanes, where each is released through its own reset synchronizer; the lane's configuration checks that structure"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx*_detect"]
+reason = "signal detect from the SerDes, asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rx_reset", "lane_tx_reset"]
+reason = "reset hold flags of the lanes' rx and tx domains"
+
+[[crossing]]
+scheme = "other"
+from = ["u_wake_sequencer.gate_rx_enable", "u_wake_sequencer.gate_tx_enable"]
+reason = "root gate enables, synchronized inside each lane on its ungated root; the lane's configuration checks that structure"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_req", "u_reg_port.cross_ack"]
+reason = "register port request and acknowledge levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_handshake.a_pending", "u_reg_port.u_handshake.a_echo", "u_reg_port.u_handshake.b_pending", "u_reg_port.u_handshake.b_echo"]
+gated_by = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.always_on_reset_n"]
+reason = "register port hold handshake; a hold flag is the pending flop ORed with its side's synchronized reset, so it is known while mgmt_clk is absent"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.always_on_reset_n"]
+reason = "each side's synchronized reset is part of its hold flag and reaches the far side only through the handshake's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.response_rdata", "u_reg_port.response_error"]
+reason = "register request and answer, held by their source from the request until the acknowledge"

@@ -54,3 +54,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the ports stand in the RTL with outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "tx_rst_n"]
+reason = "raw resets from the die pins, each released through an eight-stage reset synchronizer on its ungated root"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gate_rx_enable", "gate_tx_enable"]
+reason = "root gate enables from the top's always-on flops, synchronized on the ungated root"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "Gray pointers of the receive and transmit FIFOs, one synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hunt.locked", "u_hunt.slow_pass", "u_rx_core.rehunt", "u_regs.control_toggle", "u_regs.underflow_taken", "u_tx_back.underflow_toggle"]
+reason = "lock and pass flags and the rehunt level, and the toggles that qualify the lane control and the underflow count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_handshake.a_pending", "u_rx_handshake.a_echo", "u_rx_handshake.b_pending", "u_rx_handshake.b_echo", "u_tx_handshake.a_pending", "u_tx_handshake.a_echo", "u_tx_handshake.b_pending", "u_tx_handshake.b_echo"]
+gated_by = ["u_clocking.core_rst_n", "u_clocking.u_rx_reset.rst_n", "u_clocking.u_tx_reset.rst_n"]
+reason = "crossing hold handshakes; a hold flag is the pending flop ORed with its side's synchronized reset, so it is known while that side's clock is absent"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.core_rst_n", "u_clocking.u_rx_reset.rst_n", "u_clocking.u_tx_reset.rst_n"]
+reason = "each side's synchronized reset is part of its hold flag and reaches the far side only through the handshake's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.memory", "u_tx_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hunt.offset"]
+reason = "lock offset, stable from lock until the next lock and taken in core with the marker that the lock produced"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.tolerance", "u_regs.miss_limit", "u_tx_back.underflow_snapshot"]
+reason = "lane control and underflow count, held by their source and taken when the synchronized toggle changes"

@@ -30,9 +30,10 @@ set gate_pins [get_pins {u_lane*/gate_rx_enable u_lane*/gate_tx_enable}]
 set_max_delay $lane_period -ignore_clock_latency -from [get_clocks core] -to $gate_pins
 set_false_path -hold -from [get_clocks core] -to $gate_pins
 
-# register port request and acknowledge, and its crossing hold handshake, one destination period
+# register port request and acknowledge, the core hold flag and the crossing hold handshake,
+# one destination period
 set core_syncs [get_pins {u_reg_port/u_req_sync/stage1*/D u_reg_port/u_handshake/u_b_peer_*/stage1*/D}]
-set mgmt_syncs [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/u_handshake/u_a_peer_*/stage1*/D}]
+set mgmt_syncs [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/u_core_hold_sync/stage1*/D u_reg_port/u_handshake/u_a_peer_*/stage1*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt] -to $core_syncs
 set_max_delay $mgmt_period -ignore_clock_latency -from [get_clocks core] -to $mgmt_syncs
 set_false_path -hold -from [get_clocks mgmt] -to $core_syncs

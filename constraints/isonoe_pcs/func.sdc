@@ -20,11 +20,16 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# functional mode: scan held off, so shift paths and the gates' test enables are not timed here.
-# The flow leaves both free, so that shift paths get hold repair.
+# functional mode: test mode off, so the gates' test enables are not timed here
+set_case_analysis 0 [get_ports test_mode]
+
+# shift held off. The flow leaves scan_en free under a bound instead, so that shift paths get
+# hold repair.
 if {![info exists ::scan_free]} {
-  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # drivers and loads
