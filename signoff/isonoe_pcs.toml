@@ -22,7 +22,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "pcs_lane"
 lef = "build/pcs_lane/pcs_lane.lef"
 gds = "build/pcs_lane/final.gds"
-lib = { slow = "build/pcs_lane/pcs_lane_slow.lib", typical = "build/pcs_lane/pcs_lane_typical.lib", fast = "build/pcs_lane/pcs_lane_fast.lib" }
+lib = { slow = "build/pcs_lane/pcs_lane_ss.lib", typical = "build/pcs_lane/pcs_lane_tt.lib", fast = "build/pcs_lane/pcs_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -55,6 +55,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the ports stand in the RTL with outputs tied low"
 
+[power]
+workload = "test=workload"
+
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "tx_rst_n"]
