@@ -202,7 +202,7 @@ neighbor's clock latency at its own port registers to match this block's at ever
      - in
      - 96
      - chain's clock
-     - scan chain inputs
+     - scan chain inputs: 0 to 14 top core, 15 mgmt, then lane N's ten chains from 16 + 10N
    * - ``scan_out``
      - out
      - 96
