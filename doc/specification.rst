@@ -378,7 +378,8 @@ in one SRAM and 127 to 64 in the other. Markers are not written. For each marker
 count, ``deskew_lane`` records the count, the type and the write address of the next data word as
 the newer of two history entries. Markers whose count is not good are not recorded. An entry is
 no longer usable once 128 words have been written after it. The history is cleared while the
-receiver is in quiet and when the lane's lock flag falls, so a marker that arrives a few cycles
+receive side is not running (quiet, closing, and the 16 cycles after a SLEEP marker) and when the
+lane's lock flag falls, so a marker that arrives a few cycles
 ahead of its lock flag is kept.
 
 Pairing
