@@ -23,13 +23,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 # functional mode: test mode off, so the gates' test enables are not timed here
 set_case_analysis 0 [get_ports test_mode]
 
-# shift held off. The flow leaves scan_en free under a bound instead, so that shift paths get
-# hold repair.
+# shift held off. The flow leaves scan_en free instead, under the bound set with the scan ports,
+# so that shift paths get hold repair.
 if {![info exists ::scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
 }
 
 # drivers and loads
@@ -88,6 +85,15 @@ foreach {chain clock} $scan_clocks {
   set_input_delay {*}$edge($clock) -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$edge($clock) -max $budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# the flow's free scan_en, launched on core and bounded to one core period on its data path
+# wherever it lands, so that its core reference sets no edge pair with the lane clocks
+if {[info exists ::scan_free]} {
+  set_input_delay {*}$edge(core) -max [expr {0.3 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$edge(core) -min 0 [get_ports scan_en]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 source [file join [file dirname [info script]] crossings.sdc]
