@@ -1,0 +1,39 @@
+set design isonoe_pcs
+set macros {fakeregfile_128x64}
+set blocks {pcs_lane}
+
+# synthesis
+set vt_list {LVT RVT SLVT}
+set synth_period_ps 941
+
+# floorplan, with the outline set by the lane row and the north strip
+set core_utilization 0.52
+set aspect_ratio {}
+set channel 5.0
+set row_end 5.0
+set sram_gap 2.0
+set macro_halo 2.0
+set pin_band 8.0
+set pin_layer {}
+set north_layer M5
+set west_layer M4
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid: rails, M5 straps over the top's own rows and SRAMs, M6 and M7 across everything
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.35
+set mesh_width 0.288
+set mesh_spacing 0.096
+set mesh_pitch 5.4
+set top_width 0.544
+set top_spacing 0.096
+set top_pitch 10.8
+
+# placement
+set place_density 0.60
+set timing_repair_margin 0
+set image_resolution 0.4

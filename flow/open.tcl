@@ -1,0 +1,269 @@
+source flow/kit.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+proc read_views {corner} {
+  global vt_list macros blocks
+  source $::kit_dir/liberty_suppressions.tcl
+  foreach vt $vt_list {
+    foreach lib [kit_libs $vt $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $macros {
+    read_liberty [macro_lib $macro]
+  }
+  foreach block $blocks {
+    read_liberty [block_lib $block $corner]
+  }
+}
+
+proc read_physical {} {
+  global vt_list macros blocks
+  foreach lef [kit_lefs $vt_list] {
+    read_lef $lef
+  }
+  foreach macro $macros {
+    read_lef [macro_lef $macro]
+  }
+  foreach block $blocks {
+    read_lef [block_lef $block]
+  }
+}
+
+# a constraint that matches nothing stops the run, as does an unconstrained endpoint later
+proc read_constraints {} {
+  utl::teeStringBegin
+  foreach sdc $::env(SDC) {
+    read_sdc $sdc
+  }
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $messages]
+  if {[llength $misses] > 0} {
+    utl::error FLW 1 "constraints name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+proc load_stage {stage corner} {
+  global build signal_layers clock_layers
+  read_db $build/$stage.odb
+  read_views $corner
+  read_constraints
+  source $::kit_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
+}
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# ports whose names match the patterns, in pattern order, bus bits ascending
+proc ports_in_order {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend names [$bterm getName]
+  }
+  set ordered {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary $names] {
+      if {[string match $pattern $name] && $name ni $ordered} {
+        lappend ordered $name
+      }
+    }
+  }
+  return $ordered
+}
+
+# routing tracks of a layer between two coordinates, clear of the given intervals
+proc track_slots {layer low high blocked} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[$tech_layer getDirection] eq "VERTICAL"} {
+    set positions [$grid getGridX]
+  } else {
+    set positions [$grid getGridY]
+  }
+  set slots {}
+  foreach position $positions {
+    set coordinate [expr {double($position) / $unit}]
+    if {$coordinate < $low || $coordinate > $high} {
+      continue
+    }
+    set free 1
+    foreach {from to} $blocked {
+      if {$coordinate >= $from && $coordinate <= $to} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend slots $coordinate
+    }
+  }
+  return $slots
+}
+
+# intervals covered by a strap pair (power and ground) and their spacing, along an edge
+proc strap_intervals {length offset width spacing pitch} {
+  set clearance 0.05
+  set intervals {}
+  for {set start $offset} {$start < $length} {set start [expr {$start + $pitch}]} {
+    lappend intervals [expr {$start - $clearance}] [expr {$start + 2 * $width + $spacing + $clearance}]
+  }
+  return $intervals
+}
+
+# pins spread evenly over the slots, in the order given, each reaching in from the edge
+proc place_pins_on_slots {pins slots layer edge_coordinate} {
+  set count [llength $pins]
+  set available [llength $slots]
+  if {$count > $available} {
+    utl::error FLW 2 "$count pins do not fit on $available tracks of $layer"
+  }
+  set step [expr {$count > 1 ? double($available - 1) / ($count - 1) : 0}]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {double([$tech_layer getWidth]) / $unit}]
+  set length [expr {4 * $width}]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  set die [[ord::get_db_block] getDieArea]
+  set low_edge [expr {($vertical ? [$die yMin] : [$die xMin]) / double($unit)}]
+  if {abs($edge_coordinate - $low_edge) < 1e-6} {
+    set depth [expr {$edge_coordinate + $length / 2}]
+  } else {
+    set depth [expr {$edge_coordinate - $length / 2}]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set slot [lindex $slots [expr {int(round($i * $step))}]]
+    if {$vertical} {
+      set location [list $slot $depth]
+      set size [list $width $length]
+    } else {
+      set location [list $depth $slot]
+      set size [list $length $width]
+    }
+    place_pin -pin_name [lindex $pins $i] -layer $layer -location $location -pin_size $size
+  }
+}
+
+# setup slack per clock group (core, rx*, tx*, mgmt), and the share of each threshold flavor
+proc report_stage {stage} {
+  global build
+  set metrics [dict create stage $stage]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    regsub {[0-9]+$} $name {} group
+    if {![dict exists $metrics wns_$group]} {
+      dict set metrics wns_$group 1e9
+      dict set metrics tns_$group 0.0
+    }
+    foreach path [find_timing_paths -path_group $name -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 0.0] {
+      set slack [get_property $path slack]
+      dict set metrics tns_$group [expr {[dict get $metrics tns_$group] + $slack}]
+    }
+    set worst [find_timing_paths -path_group $name -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $worst] > 0} {
+      set slack [get_property [lindex $worst 0] slack]
+      if {$slack < [dict get $metrics wns_$group]} {
+        dict set metrics wns_$group $slack
+      }
+    }
+  }
+
+  set counts [dict create L 0 R 0 SL 0]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  dict set metrics cells $cells
+  dict set metrics cell_area [format %.1f [cell_area]]
+  dict set metrics slvt_pct [format %.1f [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]]
+  dict for {key value} $metrics {
+    if {[string match wns_* $key] || [string match tns_* $key]} {
+      dict set metrics $key [format %.1f $value]
+    }
+  }
+  set channel [open $build/$stage.metrics w]
+  dict for {key value} $metrics {
+    puts $channel "$key $value"
+    puts "$key $value"
+  }
+  close $channel
+}
+
+# kit macros and hardened levels: placed and fixed, inside the die, on the grid, apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $faults
+}
+
+# every supply pin on a net, and each supply net one connected grid
+proc check_supplies {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      lappend faults "$net grid is not connected"
+    }
+  }
+  return $faults
+}

@@ -1,0 +1,36 @@
+source flow/open.tcl
+load_stage gpl SS
+
+# constants get a tie cell of their own near each load
+set tie_vt [vt_tag [lindex $vt_list 0]]
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_$tie_vt/H
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_$tie_vt/L
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_stage design
+
+repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement
+
+# congestion estimate, and timing on the global routes
+set_global_routing_layer_adjustment $signal_layers 0.25
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
+set route_log [utl::teeStringEnd]
+estimate_parasitics -global_routing
+report_stage place
+if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> usage overflow]} {
+  set channel [open $build/place.metrics a]
+  puts $channel "route_usage_pct $usage"
+  puts $channel "overflow $overflow"
+  close $channel
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build/place_paths.txt
+
+write_db $build/place.odb
