@@ -79,7 +79,8 @@ whose fixes are also in the specification. A result stays pending until a run ha
      - medium
      - one NORMAL marker leads 256 blocks in data mode (849.96 Gb/s), rapid markers only in wake
        and refresh
-     - workload run (``rx_gbps``, ``tx_gbps``), refresh run with no release and ``fec_rx_lpi`` high
+     - bench run ``workload`` (``rx_gbps``, ``tx_gbps``), a refresh run with no release and
+       ``fec_rx_lpi`` high
      - pending
    * - DR-8
      - The wake goal was read from one run, so a worse wake in a later run went unseen.
@@ -125,25 +126,25 @@ whose fixes are also in the specification. A result stays pending until a run ha
      - A transmit FIFO of 16 entries might not cover the ready loop.
      - low
      - the depth is derived from the ready loop in the specification, 20 entries
-     - workload run with no underflow, gap runs
+     - bench run ``workload`` with no underflow
      - pending
    * - L-5
      - On wake the receive FIFO could fill before its reader's gate opened.
      - low
      - a partition's core gate opens before its rx root gate
-     - low-power runs
+     - bench run ``lowpower``
      - pending
    * - L-6
      - A wake that never completes had no end.
      - low
      - the wake limit sets a status bit (R-1 replaced the return to quiet)
-     - restart run
+     - bench run ``restart``
      - pending
    * - L-7
      - The time to lock on a far end already in data mode was not stated.
      - low
      - up to 8 normal-marker periods, about 210 us, stated in the specification
-     - restart run
+     - bench run ``restart``
      - pending
    * - L-8
      - The kit's ``fakeregfile_128x64`` model has other ports and ORs writes.
@@ -167,14 +168,14 @@ whose fixes are also in the specification. A result stays pending until a run ha
      - high
      - slow hunt passes after a failed fast pass, and the wake limit only sets ``wake_late``
        while detect is high
-     - restart run
+     - bench run ``restart``
      - pending
    * - R-2
      - Nothing defined what the neighbor sends during a wake or when its frames may start.
      - high
      - a rapid wake phase of 24 blocks with ready working and encoded idle codewords, frames from
        the 25th ``fec_tx_start``
-     - workload and low-power runs
+     - bench runs ``workload`` and ``lowpower``
      - pending
    * - R-3
      - With about 570 ps of insertion, the north-edge outputs cannot meet 0.47 ns counted from
@@ -188,14 +189,14 @@ whose fixes are also in the specification. A result stays pending until a run ha
      - The receiver could not tell which codeword was the last before quiet.
      - medium
      - a SLEEP marker at a block boundary and 16 fill words, and the output ends at it
-     - low-power run
+     - bench run ``lowpower``
      - pending
    * - R-5
      - One side of a crossing could reset without the other seeing it, a short core reset could
        be missed by mgmt, and a tx reset in quiet left stale words behind.
      - high
      - the crossing hold handshake, with the far side's gate opened while the flag is pending
-     - reset runs
+     - bench run ``resets``
      - pending
    * - R-6
      - Gray pointer bits from core into rx and tx were bounded at 1,204.7 ps, longer than the
