@@ -111,11 +111,11 @@ module async_fifo #(
   // the extra stage makes a writer's reset jump of the pointer arrive no earlier than the
   // writer's hold flag, which goes through a plain two-flop synchronizer
   if (READ_SETTLE > 0) begin : g_settle
-    logic [POINTER_BITS-1:0] write_gray_settled;
+    logic [POINTER_BITS-1:0] write_pointer_settled;
     always_ff @(posedge read_clk) begin
-      write_gray_settled <= write_gray_sync;
+      write_pointer_settled <= to_pointer(write_gray_sync);
     end
-    assign write_pointer_seen = to_pointer(write_gray_settled);
+    assign write_pointer_seen = write_pointer_settled;
   end else begin : g_direct
     assign write_pointer_seen = to_pointer(write_gray_sync);
   end

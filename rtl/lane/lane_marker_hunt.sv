@@ -19,6 +19,7 @@ module lane_marker_hunt
   output logic [2:0] miss_limit,
 
   output logic [OFFSET_BITS-1:0] offset,
+  output logic [OFFSET_BITS-1:0] lock_offset,
   output logic found,
   output logic locked,
   output logic slow_pass
@@ -27,6 +28,7 @@ module lane_marker_hunt
   localparam int SLICE_BITS = HUNT_OFFSETS + PATTERN_BITS - 1;
   localparam int SLICE_START = WORD_BITS - PATTERN_BITS;
   localparam int PADDED_BITS = HUNT_GROUPS * HUNT_OFFSETS + SLICE_START + SLICE_BITS;
+  localparam int QUARTER_BITS = PATTERN_BITS / 4;
   localparam int PICK_LEVELS = $clog2(HUNT_OFFSETS);
   localparam int PICK_WIDTH = 1 << PICK_LEVELS;
   localparam int DWELL_BITS = $clog2(NORMAL_PERIOD_WORDS);
@@ -46,6 +48,9 @@ module lane_marker_hunt
   logic [SLICE_BITS-1:0] slice;
   logic [HUNT_OFFSETS-1:0] slice_valid;
   logic [OFFSET_BITS-1:0] slice_base;
+  logic [3:0] quarter [HUNT_OFFSETS][4];
+  logic [HUNT_OFFSETS-1:0] quarter_valid;
+  logic [OFFSET_BITS-1:0] quarter_base;
 
   logic [HUNT_OFFSETS-1:0] match;
   logic pick_any [PICK_LEVELS+1][PICK_WIDTH];
@@ -89,29 +94,59 @@ module lane_marker_hunt
     end
   end
 
-  // the group is selected a cycle ahead so that the compare starts from flops
+  // The window is compared in three steps: the group's slice is selected, the distance of
+  // every pattern quarter is counted, and in the compare cycle only the last two adder levels,
+  // the threshold, the pick and the offset update remain. The first two steps run while the
+  // window is still on its way through the front registers, so they add no delay to the lock.
   always_ff @(posedge clk) begin
     slice <= group_slice[group];
     slice_valid <= group_valid[group];
     slice_base <= group_base[group];
   end
 
-  // tolerant compares
+  for (genvar i = 0; i < HUNT_OFFSETS; i++) begin : g_offset
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      logic [3:0] distance;
+      lane_pattern_distance #(
+        .FIRST(q * QUARTER_BITS),
+        .BITS(QUARTER_BITS)
+      ) u_distance (
+        .candidate(slice[i + q*QUARTER_BITS +: QUARTER_BITS]),
+        .distance(distance)
+      );
+      always_ff @(posedge clk) begin
+        quarter[i][q] <= distance;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quarter_valid <= slice_valid;
+    quarter_base <= slice_base;
+  end
+
+  // threshold per offset
+  function automatic logic [3:0] saturating_add(input logic [3:0] left, input logic [3:0] right);
+    logic [4:0] sum;
+    sum = left + right;
+    saturating_add = (sum > 5'd8) ? 4'd8 : sum[3:0];
+  endfunction
+
   for (genvar i = 0; i < HUNT_OFFSETS; i++) begin : g_compare
-    logic pattern_match;
-    lane_pattern_match u_match (
-      .candidate(slice[i +: PATTERN_BITS]),
-      .tolerance(tolerance),
-      .match(pattern_match)
-    );
-    assign match[i] = pattern_match & slice_valid[i];
+    logic [3:0] low_half;
+    logic [3:0] high_half;
+    logic [3:0] distance;
+    assign low_half = saturating_add(quarter[i][0], quarter[i][1]);
+    assign high_half = saturating_add(quarter[i][2], quarter[i][3]);
+    assign distance = saturating_add(low_half, high_half);
+    assign match[i] = (distance <= {1'b0, tolerance}) && quarter_valid[i];
   end
 
   // lowest match wins
   for (genvar i = 0; i < PICK_WIDTH; i++) begin : g_leaf
     if (i < HUNT_OFFSETS) begin : g_used
       assign pick_any[0][i] = match[i];
-      assign pick_value[0][i] = slice_base + OFFSET_BITS'(i);
+      assign pick_value[0][i] = quarter_base + OFFSET_BITS'(i);
     end else begin : g_pad
       assign pick_any[0][i] = 1'b0;
       assign pick_value[0][i] = '0;
@@ -138,13 +173,17 @@ module lane_marker_hunt
       dwell <= '0;
       slow_pass <= 1'b0;
     end else begin
-      found <= 1'b0;
+      found <= hunting && pick_any[PICK_LEVELS][0];
       if (hunting && pick_any[PICK_LEVELS][0]) begin
         hunting <= 1'b0;
         locked <= 1'b1;
-        found <= 1'b1;
       end else if (slept) begin
         hunting <= 1'b1;
+      end
+
+      // the dwell steps on regardless of a match to keep the match out of these flops; after a
+      // lock the group no longer matters, and a new hunt starts from group 0
+      if (slept) begin
         group <= '0;
         dwell <= '0;
         slow_pass <= 1'b0;
@@ -164,9 +203,20 @@ module lane_marker_hunt
     end
   end
 
+  // loaded every hunting cycle and frozen by the lock, which keeps the match bits off the
+  // offset flops' enable
   always_ff @(posedge clk) begin
-    if (hunting && pick_any[PICK_LEVELS][0]) begin
+    if (hunting) begin
       offset <= pick_value[PICK_LEVELS][0];
+    end
+  end
+
+  // a copy that changes only on a lock, for the core side's status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_offset <= '0;
+    end else if (found) begin
+      lock_offset <= offset;
     end
   end
 

@@ -87,28 +87,27 @@ module lane_rx_core
     end
   end
 
+  // loaded every cycle; the word only counts with lane_rx_valid or lane_rx_marker
   always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      lane_rx_data <= fifo_entry[WORD_BITS-1:0];
-    end
+    lane_rx_data <= fifo_entry[WORD_BITS-1:0];
   end
 
   assign lane_rx_count_ok = lane_rx_data[10];
   assign lane_rx_type = lane_rx_data[9:8];
   assign lane_rx_count = lane_rx_data[7:0];
 
-  // status; the rx offset is stable whenever a marker is read because it changes only on a
-  // new lock, which is at least a pipeline length ahead of its marker
+  // status, taken from the output registers a cycle after a marker beat; the rx lock offset
+  // is stable then because it changes only on a new lock, a pipeline length ahead of its marker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_offset <= '0;
       status_type <= '0;
       status_count <= '0;
       markers_delivered <= '0;
-    end else if (marker_read) begin
+    end else if (lane_rx_marker) begin
       status_offset <= rx_offset;
-      status_type <= fifo_entry[9:8];
-      status_count <= fifo_entry[7:0];
+      status_type <= lane_rx_type;
+      status_count <= lane_rx_count;
       markers_delivered <= markers_delivered + 1'b1;
     end
   end

@@ -5,17 +5,21 @@ module lane_rx_front
   input  logic [WORD_BITS-1:0] rx_data,
   output logic [WORD_BITS-1:0] incoming,
   output logic [WORD_BITS-1:0] recent,
-  output logic [WORD_BITS-1:0] prior,
+  output logic [WORD_BITS-1:0] older,
   output logic [WORD_BITS-1:0] oldest
 );
 
-  // the hunt compares the window {recent, prior}; the aligner shifts it one cycle later as
-  // {prior, oldest}, and incoming lets the hunt select its offset group a cycle early
+  logic [WORD_BITS-1:0] prior;
+
+  // the hunt takes its offset group's slice from {incoming, recent} and compares that window
+  // two cycles later, when it sits in {prior, older}; the aligner shifts it one cycle after
+  // the compare as {older, oldest}
   always_ff @(posedge clk) begin
     incoming <= rx_data;
     recent <= incoming;
     prior <= recent;
-    oldest <= prior;
+    older <= prior;
+    oldest <= older;
   end
 
 endmodule

@@ -66,8 +66,9 @@ module lane_tx_sequencer
   logic [2:0] cadence;
   logic marker_due;
   logic boundary_marker;
-  logic [SPACE_BITS-1:0] space_needed;
+  logic [SPACE_BITS-1:0] space_base;
   logic room;
+  logic [6:0] open_count;
   logic block_end;
   logic possibly_last;
   logic at_boundary;
@@ -104,13 +105,13 @@ module lane_tx_sequencer
   assign pending_block = 3'(block_ready) + 3'(block_history[0]) + 3'(block_history[1]) + 3'(block_history[2]);
   assign block_end = (phase == PHASE_SLOTS) && slot_valid && (granted == BLOCK_LAST);
   assign boundary_marker = (kind == KIND_WAKE) || (data_blocks == 8'(BLOCKS_PER_NORMAL - 1));
-  assign possibly_last = (received + 7'(pending_block)) == 7'(BLOCK_WORDS - 1);
+  assign open_count = received + 7'(pending_block);
+  assign possibly_last = open_count == 7'(BLOCK_WORDS - 1);
 
   // a ready that may take the block's last slot also keeps room for the next block's first
-  // slot and its marker
-  assign space_needed = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(marker_due)
-                        + SPACE_BITS'(pending_own) + (possibly_last ? SPACE_BITS'(3) : SPACE_BITS'(1));
-  assign room = space_needed <= SPACE_BITS'(TX_FIFO_DEPTH);
+  // slot and its marker; both limits are compared at once to keep the adders short
+  assign space_base = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(marker_due) + SPACE_BITS'(pending_own);
+  assign room = possibly_last ? (space_base <= SPACE_BITS'(TX_FIFO_DEPTH - 3)) : (space_base <= SPACE_BITS'(TX_FIFO_DEPTH - 1));
 
   // at a block end nothing is open on any lane, so every lane raises the next block's first
   // ready at once without a room check and that slot is granted for certain. After own words
@@ -120,8 +121,7 @@ module lane_tx_sequencer
   assign at_boundary = block_end && !lpi;
   assign first_answered = started || slot_valid;
   assign attempt = (phase == PHASE_SLOTS) && !first_answered && (cadence == 3'd4) && room;
-  assign block_slot = (phase == PHASE_SLOTS) && first_answered && !block_end
-                      && ((received + 7'(pending_block)) < 7'(BLOCK_WORDS));
+  assign block_slot = (phase == PHASE_SLOTS) && first_answered && !block_end && (open_count < 7'(BLOCK_WORDS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -73,7 +73,7 @@ module pcs_lane
 
   logic [WORD_BITS-1:0] incoming;
   logic [WORD_BITS-1:0] recent;
-  logic [WORD_BITS-1:0] prior;
+  logic [WORD_BITS-1:0] older;
   logic [WORD_BITS-1:0] oldest;
   logic rehunt_core;
   logic rehunt_rx;
@@ -83,6 +83,7 @@ module pcs_lane
   logic [2:0] control_miss_limit;
   logic control_toggle;
   logic [OFFSET_BITS-1:0] offset;
+  logic [OFFSET_BITS-1:0] lock_offset;
   logic found;
   logic locked;
   logic slow_pass;
@@ -164,7 +165,7 @@ module pcs_lane
     .rx_data(rx_data),
     .incoming(incoming),
     .recent(recent),
-    .prior(prior),
+    .older(older),
     .oldest(oldest)
   );
 
@@ -188,6 +189,7 @@ module pcs_lane
     .tolerance(tolerance),
     .miss_limit(miss_limit),
     .offset(offset),
+    .lock_offset(lock_offset),
     .found(found),
     .locked(locked),
     .slow_pass(slow_pass)
@@ -197,7 +199,7 @@ module pcs_lane
     .clk(rx_gated_clk),
     .rst_n(rx_reset_n),
     .rehunt(rehunt_rx),
-    .prior(prior),
+    .older(older),
     .oldest(oldest),
     .offset(offset),
     .found(found),
@@ -236,7 +238,7 @@ module pcs_lane
     .fifo_read(rx_fifo_read),
     .rx_locked(locked),
     .rx_slow_pass(slow_pass),
-    .rx_offset(offset),
+    .rx_offset(lock_offset),
     .lane_rehunt(lane_rehunt),
     .rehunt(rehunt_core),
     .lane_rx_data(lane_rx_data),

@@ -1,26 +1,28 @@
-module lane_pattern_match
+module lane_pattern_distance
   import isonoe_pkg::*;
-(
-  input  logic [PATTERN_BITS-1:0] candidate,
-  input  logic [2:0] tolerance,
-  output logic match
+#(
+  parameter int FIRST = 0,
+  parameter int BITS = PATTERN_BITS
+) (
+  input  logic [BITS-1:0] candidate,
+  output logic [3:0] distance
 );
 
   localparam int CHUNK_BITS = 6;
-  localparam int CHUNKS = PATTERN_BITS / CHUNK_BITS;
+  localparam int CHUNKS = BITS / CHUNK_BITS;
   localparam int LEVELS = $clog2(CHUNKS);
 
-  // counts saturate at 8 because only counts up to the largest tolerance matter
+  // distances saturate at 8 because only distances up to the largest tolerance matter
   function automatic logic [3:0] saturating_add(input logic [3:0] left, input logic [3:0] right);
     logic [4:0] sum;
     sum = left + right;
     saturating_add = (sum > 5'd8) ? 4'd8 : sum[3:0];
   endfunction
 
-  logic [PATTERN_BITS-1:0] difference;
+  logic [BITS-1:0] difference;
   logic [3:0] tree [LEVELS+1][CHUNKS];
 
-  assign difference = candidate ^ MARKER_PATTERN;
+  assign difference = candidate ^ MARKER_PATTERN[FIRST +: BITS];
 
   // chunk popcounts
   for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
@@ -31,12 +33,11 @@ module lane_pattern_match
 
   // balanced saturating adder tree
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    localparam int NODES = CHUNKS >> level;
-    for (genvar node = 0; node < NODES; node++) begin : g_node
+    for (genvar node = 0; node < (CHUNKS >> level); node++) begin : g_node
       assign tree[level][node] = saturating_add(tree[level-1][2*node], tree[level-1][2*node+1]);
     end
   end
 
-  assign match = tree[LEVELS][0] <= {1'b0, tolerance};
+  assign distance = tree[LEVELS][0];
 
 endmodule
