@@ -24,6 +24,8 @@ package isonoe_pkg;
   localparam int PATTERN_BITS = 96;
   localparam logic [PATTERN_BITS-1:0] MARKER_PATTERN = 96'h6e7b317e2a9191b6187c7aaf;
   localparam int MARKER_TOLERANCE_DEFAULT = 3;
+  localparam int SLEEP_FILL_WORDS = 16;
+  localparam int RAPID_WAKE_BLOCKS = 24;
 
   typedef enum logic [1:0] {
     MARKER_NORMAL = 2'd0,
@@ -34,7 +36,8 @@ package isonoe_pkg;
 
   // first-in-first-out depths
   localparam int RX_FIFO_DEPTH = 8;
-  localparam int TX_FIFO_DEPTH = 16;
+  localparam int TX_FIFO_DEPTH = 20;
+  localparam int TX_START_LEVEL = 8;
 
   // deskew buffer
   localparam int DESKEW_WORDS = 128;

@@ -4,6 +4,7 @@ module async_fifo #(
   parameter int READ_SETTLE = 0
 ) (
   input  logic write_clk,
+  input  logic test_enable,
   input  logic write_clear,
   input  logic write_enable,
   input  logic [WIDTH-1:0] write_data,
@@ -82,10 +83,27 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      memory[address(write_pointer)] <= write_data;
+  // entry clocks: each entry's flops see an edge only when that entry is written, which
+  // replaces a hold multiplexer on every stored bit
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    assign entry_write = write_accept && (address(write_pointer) == ADDRESS_BITS'(entry));
+
+    clock_gate u_entry_gate (
+      .clk(write_clk),
+      .enable(entry_write),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_data;
     end
+
+    assign memory[entry] = stored;
   end
 
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_sync

@@ -20,7 +20,6 @@ module lane_tx_back
 );
 
   localparam int LEVEL_BITS = $clog2(TX_FIFO_DEPTH) + 1;
-  localparam int TX_START_LEVEL = 8;
 
   logic running;
   logic start;

@@ -19,8 +19,6 @@ module lane_tx_sequencer
   output logic [WORD_BITS:0] fifo_entry
 );
 
-  localparam int SLEEP_FILL_WORDS = 16;
-  localparam int RAPID_WAKE_BLOCKS = 24;
   localparam int USED_BITS = $clog2(TX_FIFO_DEPTH) + 1;
   localparam int SPACE_BITS = USED_BITS + 1;
   localparam logic [6:0] BLOCK_LAST = 7'(BLOCK_WORDS - 1);

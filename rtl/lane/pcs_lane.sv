@@ -217,6 +217,7 @@ module pcs_lane
     .READ_SETTLE(1)
   ) u_rx_fifo (
     .write_clk(rx_gated_clk),
+    .test_enable(scan_mode),
     .write_clear(rx_idle),
     .write_enable(entry_write),
     .write_data(entry),
@@ -278,6 +279,7 @@ module pcs_lane
     .READ_SETTLE(0)
   ) u_tx_fifo (
     .write_clk(core_clk),
+    .test_enable(scan_mode),
     .write_clear(core_tx_idle),
     .write_enable(tx_fifo_write),
     .write_data(tx_fifo_write_entry),
