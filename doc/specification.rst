@@ -363,8 +363,9 @@ Eight entries leave 1.1 entries of margin over the round trip. On wake a lane's 
 before its rx root gate to avoid filling the FIFO against a stopped reader.
 
 While ``lane_rehunt`` is 1, and for 15 core cycles after, the core side reads the receive FIFO and
-drops the words, which covers words written before the rx side saw the re-hunt. A word takes 11.2
-to 13.1 ns from the ``rx_data`` pin to ``lane_rx_data``.
+drops the words, which covers words written before the rx side saw the re-hunt. A word takes 9 rx
+edges (input, three window registers, two shift steps, pattern distances, classification and the
+FIFO write) and 4 core edges, 15.2 to 16.2 ns, from the ``rx_data`` pin to ``lane_rx_data``.
 
 Deskew and release
 ==================
@@ -721,20 +722,20 @@ in the direction that delays pairing, and a check that passes within the first r
    * - first codeword share and tries, then release at the lagging lane's next block
      - 86 words, 103.6 ns
    * - lane pipeline from the pin to the SRAM, SRAM read and north pipeline
-     - 20 core cycles, 18.8 ns
+     - 24 core cycles, 22.6 ns
    * - total
-     - 1,110 ns
+     - 1,114 ns
 
 The first try ends about 27 core cycles after the pairing, and about four tries end before the
 lagging lane reaches the release row, so a pass on any of them releases at the same row. A later
 pass moves the release by one rapid period of 103.6 ns, and so does a marker lost beyond the
 tolerance on the last lane to lock. At a bit error rate of 1e-4 a fifth try is needed in 3.1% of
-wakes. The worst wake is 1.11 us against the 2 us limit, and 0.99 us with the lanes aligned.
+wakes. The worst wake is 1.11 us against the 2 us limit, and 1.0 us with the lanes aligned.
 
-At 8 offsets the hunt takes 16 groups of 86 words, 1,657.7 ns, and the same worst wake is 1,939 ns.
-That leaves 61 ns, less than the one rapid period that a late pass or a lost marker adds, so
+At 8 offsets the hunt takes 16 groups of 86 words, 1,657.7 ns, and the same worst wake is 1,943 ns.
+That leaves 57 ns, less than the one rapid period that a late pass or a lost marker adds, so
 ``HUNT_OFFSETS`` is never set below 16. At 32 offsets the hunt takes 414.4 ns and the worst wake is
-696 ns, which would buy about 0.4 us of margin at roughly twice the compare logic.
+700 ns, which would buy about 0.4 us of margin at roughly twice the compare logic.
 
 Sixteen consecutive failed tries re-hunt with a fast pass, and that wake cannot complete within
 2 us. It happens in about one wake in a million at a bit error rate of 1e-4 and sets
@@ -792,6 +793,12 @@ Lane roots
 Each lane clock is gated at its own root. The root gate's enable comes from an always-on flop at
 the top (``gate_rx_enable``, ``gate_tx_enable``) through a two-flop synchronizer clocked by the
 ungated root, ORed with the domain's own reset and with the core hold flag.
+
+Inside the lane each FIFO entry is written through its own clock gate, 8 on the rx clock for the
+receive FIFO and 20 on the lane's core clock for the transmit FIFO. This removes a hold multiplexer
+from each of the 3,612 stored bits of a lane and the clock load of idle entries. These gates lie
+within the lane's insertion budgets and take ``test_mode`` on their test enable like every other
+gate.
 
 Budgets
 -------
