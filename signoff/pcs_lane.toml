@@ -91,12 +91,12 @@ reason = "each side's synchronized reset is part of its hold flag and reaches th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.memory", "u_tx_fifo.memory"]
+from = ["u_rx_fifo.g_entry*stored", "u_tx_fifo.g_entry*stored"]
 reason = "FIFO words, read only behind the synchronized Gray write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_hunt.offset"]
+from = ["u_hunt.lock_offset"]
 reason = "lock offset, stable from lock until the next lock and taken in core with the marker that the lock produced"
 
 [[crossing]]

@@ -39,8 +39,8 @@ set_false_path -hold -from [get_clocks core] -to $tx_syncs
 
 # qualified data, held by its source until a synchronized flag or pointer lets the far side
 # take it, one destination period
-set core_held [get_cells {u_rx_fifo/memory* u_hunt/offset* u_tx_back/underflow_snapshot*}]
-set lane_held [get_cells {u_tx_fifo/memory* u_regs/tolerance* u_regs/miss_limit*}]
+set core_held [get_cells {u_rx_fifo/g_entry*stored* u_hunt/lock_offset* u_tx_back/underflow_snapshot*}]
+set lane_held [get_cells {u_tx_fifo/g_entry*stored* u_regs/tolerance* u_regs/miss_limit*}]
 set_max_delay $core_period -ignore_clock_latency -from $core_held -to [get_clocks core]
 set_max_delay $lane_period -ignore_clock_latency -from $lane_held -to [get_clocks {rx tx}]
 set_false_path -hold -from $core_held -to [get_clocks core]
