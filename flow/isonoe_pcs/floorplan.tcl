@@ -1,0 +1,148 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# partitions by the die port feeding their receive clock, lane 0 first
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pcs_lane"} {
+    continue
+  }
+  set clock_port [lindex [[[$inst findITerm rx_clk] getNet] getBTerms] 0]
+  regexp {^rx([0-9]+)_clk$} [$clock_port getName] -> lane
+  lappend lanes [list $lane $inst]
+}
+set lanes [lsort -integer -index 0 $lanes]
+
+# SRAM pairs by the partition whose words their deskew unit takes in
+set pairs {}
+foreach {lane inst} [concat {*}$lanes] {
+  set loads {}
+  foreach iterm [[[$inst findITerm {lane_rx_data[0]}] getNet] getITerms] {
+    lappend loads [[$iterm getInst] getName]
+  }
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set unit_path [join [lrange [split [$sram getName] /] 0 end-2] /]
+    foreach load $loads {
+      if {[string first $unit_path/ $load] == 0} {
+        dict lappend pairs $lane $sram
+        break
+      }
+    }
+  }
+}
+
+# outline: the lane row with its channels along the south edge, the north strip above it.
+# Partitions and SRAMs go on a 0.432 um grid in x, common to the sites and the M5 tracks, and SRAMs
+# on a 2.16 um grid in y, common to the rows and the M4 tracks of their pins.
+set lane_master [$db findMaster pcs_lane]
+set sram_master [$db findMaster fakeregfile_128x64]
+set lane_width [expr {[$lane_master getWidth] / $unit}]
+set lane_height [expr {[$lane_master getHeight] / $unit}]
+set sram_width [expr {[$sram_master getWidth] / $unit}]
+set sram_height [expr {[$sram_master getHeight] / $unit}]
+set lane_pitch [snap_up [expr {$lane_width + $channel}] 0.432]
+set first_lane [snap_up $row_end 0.432]
+set width [expr {2 * $first_lane + 7 * $lane_pitch + $lane_width}]
+set sram_y [snap_up [expr {$lane_height + $sram_gap}] 2.16]
+set height [snap_up [expr {$sram_y + $sram_height + $macro_halo + $pin_band}] 0.54]
+set margin 0.27
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $margin $width [expr {$height - $margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# partitions flush with the south edge, below the first row; each lane's SRAM pair upright above
+# it with the pins facing the logic column between them, the west one (low word) mirrored
+foreach {lane inst} [concat {*}$lanes] {
+  set x [expr {$first_lane + $lane * $lane_pitch}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $unit)}] 0
+  foreach sram [dict get $pairs $lane] {
+    if {[string match *low* [$sram getName]]} {
+      set sram_x [snap_up [expr {$x + $macro_halo}] 0.432]
+      set orientation MY
+    } else {
+      set sram_x [expr {[snap_up [expr {$x + $lane_width - $macro_halo - $sram_width}] 0.432] - 0.432}]
+      set orientation R0
+    }
+    place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation $orientation -exact
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set own_area [cell_area]
+set free_area [expr {$width * ($height - 2 * $margin)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set halo [expr {[$master getName] eq "fakeregfile_128x64" ? $macro_halo : 0}]
+    set free_area [expr {$free_area - ([$master getWidth] / $unit + 2 * $halo) * ([$master getHeight] / $unit + 2 * $halo)}]
+  }
+}
+puts [format "die %.3f x %.3f um (%.2f:1), channel %.3f um, own cell area %.1f um2, %.1f%% of the free core" \
+  $width $height [expr {$width / $height}] [expr {$lane_pitch - $lane_width}] $own_area \
+  [expr {100 * $own_area / $free_area}]]
+
+# south edge: each die pin straight below the partition pin that it feeds
+set pin_slots {}
+foreach {lane inst} [concat {*}$lanes] {
+  lassign [$inst getOrigin] origin_x origin_y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || ![regexp {^(rx|tx)_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set x [expr {($origin_x + ([$box xMin] + [$box xMax]) / 2) / $unit}]
+    place_pins_on_slots [[lindex [$net getBTerms] 0] getName] [list $x] [[$box getTechLayer] getName] 0
+  }
+  set detect_x [expr {$first_lane + $lane * $lane_pitch - ($lane_pitch - $lane_width) / 2}]
+  if {$lane == 0} {
+    set detect_x [expr {$first_lane / 2}]
+  }
+  set slot [lindex [track_slots $north_layer [expr {$detect_x - 0.3}] [expr {$detect_x + 0.3}] {}] 0]
+  place_pins_on_slots rx${lane}_detect [list $slot] $north_layer 0
+}
+
+# north edge: each lane's 128 receive and 128 transmit bits above it, the core clock at the middle
+# with the rest of the neighbor's handshake beside it in the channel between lanes 3 and 4
+set straps [strap_intervals $width $strap_offset $strap_width $strap_spacing $strap_pitch]
+foreach {lane inst} [concat {*}$lanes] {
+  set low [expr {128 * $lane}]
+  set bits {}
+  foreach bus {fec_rx_data fec_tx_data} {
+    for {set bit $low} {$bit < $low + 128} {incr bit} {
+      lappend bits "$bus\[$bit\]"
+    }
+  }
+  set x [expr {$first_lane + $lane * $lane_pitch}]
+  place_pins_on_slots $bits [track_slots $north_layer [expr {$x + 0.5}] [expr {$x + $lane_width - 0.5}] $straps] \
+    $north_layer $height
+}
+set middle [expr {$width / 2}]
+set clock_slot [lindex [track_slots $north_layer [expr {$middle - 0.5}] [expr {$middle + 0.5}] $straps] 0]
+place_pins_on_slots core_clk [list $clock_slot] $north_layer $height
+set channel_west [expr {$first_lane + 3 * $lane_pitch + $lane_width + 0.5}]
+set channel_east [expr {$first_lane + 4 * $lane_pitch - 0.5}]
+place_pins_on_slots [ports_in_order {core_rst_n fec_rx_valid fec_rx_start fec_rx_lpi}] \
+  [track_slots $north_layer $channel_west [expr {$clock_slot - 0.2}] $straps] $north_layer $height
+place_pins_on_slots [ports_in_order {fec_tx_valid fec_tx_start fec_tx_ready fec_tx_lpi}] \
+  [track_slots $north_layer [expr {$clock_slot + 0.2}] $channel_east $straps] $north_layer $height
+
+# west edge, south to north: scan, then the register port level with the north strip
+set west [ports_in_order {test_mode scan_en scan_in* scan_out* mgmt_clk mgmt_rst_n reg_*}]
+place_pins_on_slots $west [track_slots $west_layer 1.0 [expr {$height - 1.0}] {}] $west_layer 0
+
+set placed {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    utl::error FLW 3 "port [$bterm getName] has no edge"
+  }
+}
