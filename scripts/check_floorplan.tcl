@@ -277,8 +277,8 @@ verdict layers $faults "nothing above [dict get $target top_layer]"
 # scan: every flop but the reset synchronizers is a scan flop on scan_en; once stitched, the
 # chains have the planned count, length and single domain each
 
-# the clock port at the root of a clock pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
+# the port at the root of an input pin, through buffers, inverters and clock gates
+proc port_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -294,7 +294,11 @@ proc clock_root {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    set next [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|ICG)} $master]} {
+      return ""
+    }
+    set next [expr {[string match ICG* $master] ? "CLK" : "A"}]
     set input [$inst findITerm $next]
     if {$input eq "NULL"} {
       return ""
@@ -332,14 +336,13 @@ proc scan_loads {net} {
 }
 
 set faults {}
-set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-      lappend faults "[$inst getName] has its scan enable on another net"
+    if {[port_root [$inst findITerm SE]] ne "scan_en"} {
+      lappend faults "[$inst getName] takes its scan enable from elsewhere than scan_en"
     }
   } elseif {[regexp {^DFF} $master] && ![string match DFFASRHQN* $master]} {
     lappend faults "[$inst getName] ($master) is not a scan flop"
@@ -370,7 +373,7 @@ foreach bterm [$block getBTerms] {
     }
     dict set flops [$inst getName] $chain
     incr length
-    dict set domains [domain_of [clock_root [$inst findITerm CLK]]] 1
+    dict set domains [domain_of [port_root [$inst findITerm CLK]]] 1
     set next [scan_loads [[$inst findITerm QN] getNet]]
   }
   if {[llength $next] > 1} {
