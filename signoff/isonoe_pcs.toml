@@ -32,6 +32,8 @@ reason = "scan chains are stitched after global placement; the ports stand in th
 
 [power]
 workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
 
 [[crossing]]
 scheme = "reset"
