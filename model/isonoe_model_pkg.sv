@@ -131,28 +131,49 @@ package isonoe_model_pkg;
   endfunction
 
   // systematic rs(544,514) encoder, c_0 is the highest power
-  function automatic void rs_encode(input message_t message, output codeword_t codeword);
-    symbol_t remainder [PARITY_SYMBOLS];
+  class rs_encoder;
+    symbol_t message [MESSAGE_SYMBOLS];
+    symbol_t codeword [CODEWORD_SYMBOLS];
     int generator_log [PARITY_SYMBOLS];
-    build_tables();
-    foreach (remainder[k]) begin
-      remainder[k] = '0;
-      generator_log[k] = field_log[generator[k]];
-    end
-    for (int i = 0; i < MESSAGE_SYMBOLS; i++) begin
-      symbol_t feedback = message[i] ^ remainder[PARITY_SYMBOLS - 1];
-      int feedback_log = field_log[feedback];
-      codeword[i] = message[i];
-      for (int k = PARITY_SYMBOLS - 1; k > 0; k--) begin
-        remainder[k] = remainder[k - 1];
-        if (feedback != 0) begin
-          remainder[k] ^= symbol_t'(field_exp[feedback_log + generator_log[k]]);
-        end
+
+    function new();
+      build_tables();
+      for (int k = 0; k < PARITY_SYMBOLS; k++) begin
+        generator_log[k] = field_log[generator[k]];
       end
-      remainder[0] = (feedback != 0) ? symbol_t'(field_exp[feedback_log + generator_log[0]]) : '0;
+    endfunction
+
+    function void encode();
+      symbol_t remainder [PARITY_SYMBOLS];
+      for (int k = 0; k < PARITY_SYMBOLS; k++) begin
+        remainder[k] = '0;
+      end
+      for (int i = 0; i < MESSAGE_SYMBOLS; i++) begin
+        symbol_t feedback = message[i] ^ remainder[PARITY_SYMBOLS - 1];
+        int feedback_log = field_log[feedback];
+        codeword[i] = message[i];
+        for (int k = PARITY_SYMBOLS - 1; k > 0; k--) begin
+          remainder[k] = remainder[k - 1];
+          if (feedback != 0) begin
+            remainder[k] ^= symbol_t'(field_exp[feedback_log + generator_log[k]]);
+          end
+        end
+        remainder[0] = (feedback != 0) ? symbol_t'(field_exp[feedback_log + generator_log[0]]) : '0;
+      end
+      for (int k = 0; k < PARITY_SYMBOLS; k++) begin
+        codeword[MESSAGE_SYMBOLS + k] = remainder[PARITY_SYMBOLS - 1 - k];
+      end
+    endfunction
+  endclass
+
+  function automatic void rs_encode(input message_t message, output codeword_t codeword);
+    rs_encoder encoder = new();
+    for (int i = 0; i < MESSAGE_SYMBOLS; i++) begin
+      encoder.message[i] = message[i];
     end
-    for (int k = 0; k < PARITY_SYMBOLS; k++) begin
-      codeword[MESSAGE_SYMBOLS + k] = remainder[PARITY_SYMBOLS - 1 - k];
+    encoder.encode();
+    for (int j = 0; j < CODEWORD_SYMBOLS; j++) begin
+      codeword[j] = encoder.codeword[j];
     end
   endfunction
 
@@ -196,13 +217,16 @@ package isonoe_model_pkg;
 
   function automatic void deal_block(input codeword_t codewords [CODEWORDS_PER_BLOCK],
                                      output row_words_t rows [BLOCK_WORDS]);
-    bit [LANE_BLOCK_BITS-1:0] stream;
+    for (int w = 0; w < BLOCK_WORDS; w++) begin
+      rows[w] = '0;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int s = 0; s < CODEWORDS_PER_BLOCK * SHARE_SYMBOLS; s++) begin
-        stream[SYMBOL_BITS * s +: SYMBOL_BITS] = codewords[s / SHARE_SYMBOLS][LANES * (s % SHARE_SYMBOLS) + lane];
-      end
-      for (int w = 0; w < BLOCK_WORDS; w++) begin
-        rows[w][lane] = stream[WORD_BITS * w +: WORD_BITS];
+        symbol_t symbol = codewords[s / SHARE_SYMBOLS][LANES * (s % SHARE_SYMBOLS) + lane];
+        for (int b = 0; b < SYMBOL_BITS; b++) begin
+          int t = SYMBOL_BITS * s + b;
+          rows[t / WORD_BITS][lane][t % WORD_BITS] = symbol[b];
+        end
       end
     end
   endfunction
@@ -371,6 +395,7 @@ package isonoe_model_pkg;
     int block_number;
     bit wake_request;
     bit sleep_request;
+    bit cut_request;
     int refresh_request;
     bit [31:0] random_state;
     longint row_serial;
@@ -380,12 +405,16 @@ package isonoe_model_pkg;
     error_rule_t rules [$];
     data_row_t rows [$];
 
+    rs_encoder encoder;
+    row_words_t block_rows [BLOCK_WORDS];
+
     localparam int RING = 512;
     line_word_t ring [RING];
     longint generated;
 
     function new(bit [31:0] seed = 32'h1234_5679, bit [7:0] first_count = 8'd0);
       build_tables();
+      encoder = new();
       state = FAR_QUIET;
       count = first_count;
       random_state = seed | 32'd1;
@@ -405,6 +434,11 @@ package isonoe_model_pkg;
 
     function void request_sleep();
       sleep_request = 1'b1;
+    endfunction
+
+    // the line goes quiet at once, with no sleep marker
+    function void request_cut();
+      cut_request = 1'b1;
     endfunction
 
     function void request_refresh(int blocks);
@@ -478,18 +512,25 @@ package isonoe_model_pkg;
     endfunction
 
     function void push_data_block(bit led_by_marker);
-      codeword_t codewords [CODEWORDS_PER_BLOCK];
-      row_words_t block_rows [BLOCK_WORDS];
-      message_t message;
       line_word_t entry;
       data_row_t row;
+      for (int w = 0; w < BLOCK_WORDS; w++) begin
+        block_rows[w] = '0;
+      end
       for (int k = 0; k < CODEWORDS_PER_BLOCK; k++) begin
         for (int i = 0; i < MESSAGE_SYMBOLS; i++) begin
-          message[i] = symbol_t'(next_random(random_state));
+          encoder.message[i] = symbol_t'(next_random(random_state));
         end
-        rs_encode(message, codewords[k]);
+        encoder.encode();
+
+        // symbol j to lane j mod 8, lane symbol 68k + j div 8
+        for (int j = 0; j < CODEWORD_SYMBOLS; j++) begin
+          for (int b = 0; b < SYMBOL_BITS; b++) begin
+            int t = symbol_stream_bit(k, j, b);
+            block_rows[t / WORD_BITS][symbol_lane(j)][t % WORD_BITS] = encoder.codeword[j][b];
+          end
+        end
       end
-      deal_block(codewords, block_rows);
       entry.active = 1'b1;
       entry.marker = 1'b0;
       entry.kind = KIND_NORMAL;
@@ -595,6 +636,11 @@ package isonoe_model_pkg;
 
     function void generate_to(longint index);
       while (generated <= index) begin
+        if (cut_request) begin
+          cut_request = 1'b0;
+          pending.delete();
+          state = FAR_QUIET;
+        end
         if (pending.size() == 0) begin
           next_segment();
         end
@@ -723,8 +769,8 @@ package isonoe_model_pkg;
           fail($sformatf("released beat matches no word sent by the far end (lane 0 %h)", beat[0]));
           return;
         end
-        if (far.rows[r].index != 0 || !far.rows[r].led_by_marker) begin
-          fail($sformatf("release starts at word %0d of block %0d, not after a marker", far.rows[r].index, far.rows[r].block));
+        if (far.rows[r].index != 0) begin
+          fail($sformatf("release starts at word %0d of block %0d, not at a block boundary", far.rows[r].index, far.rows[r].block));
         end
         releasing = 1'b1;
         episodes++;
@@ -794,7 +840,7 @@ package isonoe_model_pkg;
     longint sleep_markers;
     longint refresh_blocks;
     longint wake_starts;
-    bit lpi_requested;
+    bit quiet_is_resync;
 
     function new(int lane);
       this.lane = lane;
@@ -808,8 +854,13 @@ package isonoe_model_pkg;
       expected.push_back(entry);
     endfunction
 
-    function void resync();
+    // after a reset: lenient keeps quiet words from ending the resync, as a lane refilling after a tx reset
+    function void resync(bit lenient = 1'b0);
       state = TX_RESYNC;
+      quiet_is_resync = lenient;
+      if (!lenient) begin
+        count_known = 1'b0;
+      end
     endfunction
 
     function void check_count(marker_fields_t fields);
@@ -934,7 +985,8 @@ package isonoe_model_pkg;
       end
       case (state)
         TX_RESYNC: begin
-          if (quiet) begin
+          if (quiet && quiet_is_resync) begin
+          end else if (quiet) begin
             state = TX_QUIET;
             mode = KIND_SLEEP;
             expected.delete();

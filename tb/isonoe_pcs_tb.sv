@@ -1,0 +1,644 @@
+module isonoe_pcs_tb;
+  import isonoe_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real LANE_PERIOD = 1.20471;
+  localparam real MGMT_PERIOD = 10.0;
+
+  // clocks and resets
+  real core_period = 0.94118;
+  bit core_clk;
+  bit mgmt_clk;
+  bit [LANES-1:0] rx_clk;
+  bit [LANES-1:0] tx_clk;
+  bit core_run = 1'b1;
+  bit mgmt_run = 1'b1;
+  bit [LANES-1:0] rx_run = '1;
+  bit [LANES-1:0] tx_run = '1;
+  real rx_phase [LANES];
+  real tx_phase [LANES];
+  bit clocks_go;
+
+  bit core_rst_n;
+  bit mgmt_rst_n;
+  bit [LANES-1:0] rx_rst_n;
+  bit [LANES-1:0] tx_rst_n;
+
+  // south edge
+  word_t rx_data [LANES];
+  bit [LANES-1:0] rx_detect;
+  logic [WORD_BITS-1:0] tx_data [LANES];
+  logic [LANES-1:0] tx_quiet;
+
+  // north edge
+  logic [LANES*WORD_BITS-1:0] fec_rx_data;
+  logic fec_rx_valid;
+  logic fec_rx_start;
+  logic fec_rx_lpi;
+  bit [LANES*WORD_BITS-1:0] fec_tx_data;
+  bit fec_tx_valid;
+  logic fec_tx_start;
+  logic fec_tx_ready;
+  bit fec_tx_lpi = 1'b1;
+
+  // register port
+  bit reg_req;
+  bit reg_write;
+  bit [11:0] reg_addr;
+  bit [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_error;
+
+  logic [isonoe_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  isonoe_pcs dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx0_clk(rx_clk[0]),
+    .rx0_rst_n(rx_rst_n[0]),
+    .rx0_data(rx_data[0]),
+    .rx0_detect(rx_detect[0]),
+    .tx0_clk(tx_clk[0]),
+    .tx0_rst_n(tx_rst_n[0]),
+    .tx0_data(tx_data[0]),
+    .tx0_quiet(tx_quiet[0]),
+    .rx1_clk(rx_clk[1]),
+    .rx1_rst_n(rx_rst_n[1]),
+    .rx1_data(rx_data[1]),
+    .rx1_detect(rx_detect[1]),
+    .tx1_clk(tx_clk[1]),
+    .tx1_rst_n(tx_rst_n[1]),
+    .tx1_data(tx_data[1]),
+    .tx1_quiet(tx_quiet[1]),
+    .rx2_clk(rx_clk[2]),
+    .rx2_rst_n(rx_rst_n[2]),
+    .rx2_data(rx_data[2]),
+    .rx2_detect(rx_detect[2]),
+    .tx2_clk(tx_clk[2]),
+    .tx2_rst_n(tx_rst_n[2]),
+    .tx2_data(tx_data[2]),
+    .tx2_quiet(tx_quiet[2]),
+    .rx3_clk(rx_clk[3]),
+    .rx3_rst_n(rx_rst_n[3]),
+    .rx3_data(rx_data[3]),
+    .rx3_detect(rx_detect[3]),
+    .tx3_clk(tx_clk[3]),
+    .tx3_rst_n(tx_rst_n[3]),
+    .tx3_data(tx_data[3]),
+    .tx3_quiet(tx_quiet[3]),
+    .rx4_clk(rx_clk[4]),
+    .rx4_rst_n(rx_rst_n[4]),
+    .rx4_data(rx_data[4]),
+    .rx4_detect(rx_detect[4]),
+    .tx4_clk(tx_clk[4]),
+    .tx4_rst_n(tx_rst_n[4]),
+    .tx4_data(tx_data[4]),
+    .tx4_quiet(tx_quiet[4]),
+    .rx5_clk(rx_clk[5]),
+    .rx5_rst_n(rx_rst_n[5]),
+    .rx5_data(rx_data[5]),
+    .rx5_detect(rx_detect[5]),
+    .tx5_clk(tx_clk[5]),
+    .tx5_rst_n(tx_rst_n[5]),
+    .tx5_data(tx_data[5]),
+    .tx5_quiet(tx_quiet[5]),
+    .rx6_clk(rx_clk[6]),
+    .rx6_rst_n(rx_rst_n[6]),
+    .rx6_data(rx_data[6]),
+    .rx6_detect(rx_detect[6]),
+    .tx6_clk(tx_clk[6]),
+    .tx6_rst_n(tx_rst_n[6]),
+    .tx6_data(tx_data[6]),
+    .tx6_quiet(tx_quiet[6]),
+    .rx7_clk(rx_clk[7]),
+    .rx7_rst_n(rx_rst_n[7]),
+    .rx7_data(rx_data[7]),
+    .rx7_detect(rx_detect[7]),
+    .tx7_clk(tx_clk[7]),
+    .tx7_rst_n(tx_rst_n[7]),
+    .tx7_data(tx_data[7]),
+    .tx7_quiet(tx_quiet[7]),
+    .fec_rx_data(fec_rx_data),
+    .fec_rx_valid(fec_rx_valid),
+    .fec_rx_start(fec_rx_start),
+    .fec_rx_lpi(fec_rx_lpi),
+    .fec_tx_data(fec_tx_data),
+    .fec_tx_valid(fec_tx_valid),
+    .fec_tx_start(fec_tx_start),
+    .fec_tx_ready(fec_tx_ready),
+    .fec_tx_lpi(fec_tx_lpi),
+    .mgmt_clk(mgmt_clk),
+    .mgmt_rst_n(mgmt_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // clock generators, each edge placed from its own start so no rounding accumulates
+  initial begin
+    realtime next;
+    wait (clocks_go);
+    next = 0.2;
+    forever begin
+      #(next - $realtime);
+      if (core_run) core_clk = 1'b1;
+      next += core_period / 2.0;
+      #(next - $realtime);
+      core_clk = 1'b0;
+      next += core_period / 2.0;
+    end
+  end
+
+  initial begin
+    realtime next;
+    wait (clocks_go);
+    next = 1.3;
+    forever begin
+      #(next - $realtime);
+      if (mgmt_run) mgmt_clk = 1'b1;
+      next += MGMT_PERIOD / 2.0;
+      #(next - $realtime);
+      mgmt_clk = 1'b0;
+      next += MGMT_PERIOD / 2.0;
+    end
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clocks
+    initial begin
+      realtime next;
+      wait (clocks_go);
+      next = rx_phase[n];
+      forever begin
+        #(next - $realtime);
+        if (rx_run[n]) rx_clk[n] = 1'b1;
+        next += LANE_PERIOD / 2.0;
+        #(next - $realtime);
+        rx_clk[n] = 1'b0;
+        next += LANE_PERIOD / 2.0;
+      end
+    end
+
+    initial begin
+      realtime next;
+      wait (clocks_go);
+      next = tx_phase[n];
+      forever begin
+        #(next - $realtime);
+        if (tx_run[n]) tx_clk[n] = 1'b1;
+        next += LANE_PERIOD / 2.0;
+        #(next - $realtime);
+        tx_clk[n] = 1'b0;
+        next += LANE_PERIOD / 2.0;
+      end
+    end
+  end
+
+  // far end and line
+  far_end far;
+  int offset [LANES];
+  int delay [LANES];
+  realtime wake_start;
+  bit wake_measuring;
+  real wake_times [$];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_line
+    always @(negedge rx_clk[n]) begin
+      if (far != null) begin
+        automatic longint index = longint'($floor(($realtime - rx_phase[n]) / LANE_PERIOD)) - delay[n];
+        automatic bit active = far.lane_active(index);
+        rx_data[n] = channel_word(far.lane_word(n, index), far.lane_word(n, index - 1), offset[n]);
+        if (active && !rx_detect[n] && rx_detect == '0) begin
+          wake_start = $realtime;
+          wake_measuring = 1'b1;
+        end
+        rx_detect[n] = active;
+        if (rx_detect == '0) begin
+          wake_measuring = 1'b0;
+        end
+      end
+    end
+  end
+
+  // north receive checks
+  north_scoreboard board;
+  bit north_check = 1'b1;
+  bit rate_window;
+  longint window_rx_beats;
+  longint window_tx_words;
+  realtime window_start;
+
+  always @(negedge core_clk) begin
+    if (board != null && north_check) begin
+      board.sample(fec_rx_valid === 1'b1, fec_rx_start === 1'b1, fec_rx_lpi !== 1'b0, fec_rx_data);
+    end
+    if (fec_rx_valid === 1'b1 && wake_measuring) begin
+      wake_times.push_back($realtime - wake_start);
+      wake_measuring = 1'b0;
+    end
+    if (rate_window && fec_rx_valid === 1'b1) begin
+      window_rx_beats++;
+    end
+  end
+
+  // neighbor on the transmit side
+  tx_lane_checker tx_check [LANES];
+  bit tx_check_on = 1'b1;
+  bit neighbor_taken = 1'b1;
+  bit neighbor_gap;
+  bit [31:0] neighbor_random = 32'h2468_ACE1;
+  longint tx_transfers;
+
+  always @(negedge core_clk) begin
+    if (neighbor_taken) begin
+      for (int i = 0; i < LANES * WORD_BITS / 32; i++) begin
+        fec_tx_data[32 * i +: 32] = next_random(neighbor_random);
+      end
+      neighbor_taken = 1'b0;
+    end
+    fec_tx_valid = !neighbor_gap;
+    if (fec_tx_ready === 1'b1) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (tx_check[n] != null) begin
+          tx_check[n].push(fec_tx_valid ? fec_tx_data[WORD_BITS * n +: WORD_BITS] : '0, fec_tx_start === 1'b1);
+        end
+      end
+      neighbor_taken = fec_tx_valid;
+      neighbor_gap = 1'b0;
+      tx_transfers++;
+      if (rate_window) begin
+        window_tx_words++;
+      end
+    end
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_tx_check
+    always @(negedge tx_clk[n]) begin
+      if (tx_check[n] != null && tx_check_on) begin
+        tx_check[n].sample(tx_data[n], tx_quiet[n] !== 1'b0);
+      end
+    end
+  end
+
+  // register port
+  register_model registers;
+  bit reg_busy;
+  int last_answer_cycles;
+
+  always @(negedge mgmt_clk) begin
+    if (reg_ack === 1'b1 && !reg_busy) begin
+      fail("reg_ack without a request");
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error, input int limit = 100);
+    int cycles = 0;
+    reg_busy = 1'b1;
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    forever begin
+      @(negedge mgmt_clk);
+      cycles++;
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      if (cycles == limit) begin
+        fail($sformatf("no reg_ack within %0d mgmt cycles for address %h", limit, address));
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    error = reg_error === 1'b1;
+    last_answer_cycles = cycles;
+    if (error && reg_rdata !== '0) begin
+      fail($sformatf("reg_rdata %h with reg_error at %h", reg_rdata, address));
+    end
+    reg_req = 1'b0;
+    @(negedge mgmt_clk);
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    reg_access(1'b0, address, '0, value, error);
+    if (error) begin
+      fail($sformatf("read of %h ended with reg_error", address));
+    end
+  endtask
+
+  task automatic reg_write_checked(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] ignored;
+    bit error;
+    reg_access(1'b1, address, value, ignored, error);
+    if (error) begin
+      fail($sformatf("write of %h ended with reg_error", address));
+    end
+    registers.write(address, value);
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask = '1);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_model_register(input bit [11:0] address);
+    bit [31:0] expected;
+    if (registers.predict(address, expected)) begin
+      expect_register(address, expected);
+    end
+  endtask
+
+  task automatic expect_events(input bit [31:0] set_bits, input bit [31:0] clear_bits);
+    bit [31:0] value;
+    reg_read(REG_EVENTS, value);
+    if ((value & set_bits) != set_bits || (value & clear_bits) != 0) begin
+      fail($sformatf("EVENTS reads %h, expected bits %h set and %h clear", value, set_bits, clear_bits));
+    end
+  endtask
+
+  task automatic clear_events();
+    reg_write_checked(REG_EVENTS, 32'hFF);
+  endtask
+
+  task automatic expect_offsets();
+    bit [31:0] value;
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_STATUS), value);
+      if (!value[0] || lane_status_offset(value) != offset[n]) begin
+        fail($sformatf("lane %0d status %h: locked %0d at offset %0d, the line has offset %0d", n, value, value[0],
+                       lane_status_offset(value), offset[n]));
+      end
+    end
+  endtask
+
+  task automatic expect_state(input rx_state_t rx, input tx_state_t tx, input bit check_tx = 1'b1);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (status_rx_state(value) != rx || (check_tx && status_tx_state(value) != tx)) begin
+      fail($sformatf("STATUS %h: receive %0d transmit %0d, expected %0d and %0d", value, value[2:0], value[5:4], rx, tx));
+    end
+  endtask
+
+  // waits
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic wait_release(input real limit_ns, input string what);
+    realtime start = $realtime;
+    while (!board.releasing && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    if (!board.releasing) begin
+      fail($sformatf("%s: no release within %0.0f ns", what, limit_ns));
+    end
+  endtask
+
+  task automatic wait_release_end(input real limit_ns, input string what);
+    realtime start = $realtime;
+    while (board.releasing && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    if (board.releasing) begin
+      fail($sformatf("%s: the output did not stop within %0.0f ns", what, limit_ns));
+    end
+  endtask
+
+  task automatic expect_no_release(input real time_ns, input string what);
+    realtime start = $realtime;
+    while ($realtime - start < time_ns) begin
+      @(negedge core_clk);
+      if (fec_rx_valid === 1'b1) begin
+        fail($sformatf("%s: data released", what));
+        break;
+      end
+      if (fec_rx_lpi !== 1'b1) begin
+        fail($sformatf("%s: fec_rx_lpi low", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_far_quiet(input real limit_ns);
+    realtime start = $realtime;
+    while (rx_detect != '0 && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    if (rx_detect != '0) begin
+      fail("far end did not go quiet");
+    end
+  endtask
+
+  task automatic wait_tx_quiet(input real limit_ns);
+    realtime start = $realtime;
+    while (tx_quiet !== '1 && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    if (tx_quiet !== '1) begin
+      fail($sformatf("transmit lanes not quiet within %0.0f ns (%b)", limit_ns, tx_quiet));
+    end
+  endtask
+
+  function automatic bit transmit_in_data();
+    for (int n = 0; n < LANES; n++) begin
+      if (tx_check[n].markers_seen <= RAPID_WAKE_BLOCKS) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // line set-ups
+  task automatic set_line(input int offsets [LANES], input int delays [LANES]);
+    offset = offsets;
+    delay = delays;
+  endtask
+
+  function automatic void distinct_phases();
+    for (int n = 0; n < LANES; n++) begin
+      rx_phase[n] = 0.31 + 0.137 * n;
+      tx_phase[n] = 0.52 + 0.113 * n;
+    end
+  endfunction
+
+  function automatic void same_phases();
+    for (int n = 0; n < LANES; n++) begin
+      rx_phase[n] = 0.4;
+      tx_phase[n] = 0.52 + 0.113 * n;
+    end
+  endfunction
+
+  // start and end of a run
+  string test_name;
+  real watchdog_ns = 20000.0;
+  bit print_wake = 1'b1;
+
+  task automatic power_up(input bit hold_mgmt = 1'b0, input int hold_rx = -1);
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    mgmt_run = !hold_mgmt;
+    if (hold_rx >= 0) begin
+      rx_run[hold_rx] = 1'b0;
+    end
+    clocks_go = 1'b1;
+    #20;
+    core_rst_n = 1'b1;
+    mgmt_rst_n = 1'b1;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+  endtask
+
+  task automatic finish_run();
+    real worst = 0.0;
+    if (print_wake && wake_times.size() > 0) begin
+      foreach (wake_times[i]) begin
+        if (wake_times[i] > worst) worst = wake_times[i];
+        $display("wake %0d: %0.1f ns", i, wake_times[i]);
+      end
+      $display("FIGURE wake_ns %0.1f", worst);
+      if (worst >= 2000.0) begin
+        fail($sformatf("wake took %0.1f ns", worst));
+      end
+    end
+    $display("%s: %0d north beats in %0d releases, %0d transmit words, %0d failures", test_name,
+             board.total_beats, board.episodes, tx_transfers, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (clocks_go);
+    #(watchdog_ns);
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // sustained line rate both ways
+  task automatic test_workload();
+    real rx_gbps;
+    real tx_gbps;
+    real window_ns;
+    realtime far_data_time;
+    distinct_phases();
+    set_line('{5, 27, 44, 63, 70, 93, 101, 126}, '{0, 3, 1, 6, 2, 0, 5, 4});
+    fec_tx_lpi = 1'b0;
+    power_up();
+    wait_ns(30);
+    far.request_wake();
+    wait_release(2000, "workload wake");
+
+    // data mode on both sides: the far end after 24 rapid blocks, the transmitter after its own
+    wait_ns(RAPID_WAKE_BLOCKS * RAPID_PERIOD_WORDS * LANE_PERIOD - 1000);
+    while (!transmit_in_data()) begin
+      @(negedge core_clk);
+    end
+    wait_ns(150);
+    $display("FIGURE load_from_ns %0.1f", $realtime);
+    window_start = $realtime;
+    window_rx_beats = 0;
+    window_tx_words = 0;
+    rate_window = 1'b1;
+    fork
+      begin
+        expect_state(RX_DATA, TX_STATE_DATA);
+        expect_offsets();
+        expect_events('0, 32'hFF);
+      end
+      wait_ns(3000);
+    join
+    rate_window = 1'b0;
+    window_ns = $realtime - window_start;
+    $display("FIGURE load_to_ns %0.1f", $realtime);
+    rx_gbps = real'(window_rx_beats) * real'(LANES * WORD_BITS) / window_ns;
+    tx_gbps = real'(window_tx_words) * real'(LANES * WORD_BITS) / window_ns;
+    $display("FIGURE rx_gbps %0.2f", rx_gbps);
+    $display("FIGURE tx_gbps %0.2f", tx_gbps);
+    if (!board.releasing) begin
+      fail("workload: release ended");
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (tx_check[n].data_words < 1000) begin
+        fail($sformatf("workload: transmit lane %0d sent only %0d data words", n, tx_check[n].data_words));
+      end
+    end
+  endtask
+
+  // all lanes quiet after reset
+  task automatic test_quiet();
+    realtime start;
+    distinct_phases();
+    set_line('{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0});
+    fec_tx_lpi = 1'b1;
+    power_up();
+    wait_ns(300);
+    expect_state(RX_QUIET, TX_STATE_QUIET);
+    expect_register(REG_ID, ID_VALUE);
+    wait_ns(200);
+    $display("FIGURE quiet_from_ns %0.1f", $realtime);
+    start = $realtime;
+    while ($realtime - start < 2000) begin
+      @(negedge core_clk);
+      if (fec_rx_valid !== 1'b0 || fec_rx_lpi !== 1'b1 || fec_tx_ready !== 1'b0 || tx_quiet !== '1) begin
+        fail($sformatf("quiet: valid %b lpi %b ready %b tx_quiet %b", fec_rx_valid, fec_rx_lpi, fec_tx_ready, tx_quiet));
+        break;
+      end
+      for (int n = 0; n < LANES; n++) begin
+        if (tx_data[n] !== '0) begin
+          fail($sformatf("quiet: lane %0d sends %h", n, tx_data[n]));
+        end
+      end
+    end
+    $display("FIGURE quiet_to_ns %0.1f", $realtime);
+  endtask
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    far = new();
+    board = new(far);
+    registers = new();
+    for (int n = 0; n < LANES; n++) begin
+      tx_check[n] = new(n);
+    end
+    case (test_name)
+      "workload": watchdog_ns = 9000;
+      "quiet": watchdog_ns = 4000;
+      default: watchdog_ns = 20000;
+    endcase
+    case (test_name)
+      "workload": test_workload();
+      "quiet": test_quiet();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
