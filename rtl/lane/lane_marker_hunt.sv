@@ -53,8 +53,8 @@ module lane_marker_hunt
   logic [OFFSET_BITS-1:0] quarter_base;
 
   logic [HUNT_OFFSETS-1:0] match;
-  logic pick_any [PICK_LEVELS+1][PICK_WIDTH];
-  logic [OFFSET_BITS-1:0] pick_value [PICK_LEVELS+1][PICK_WIDTH];
+  logic picked_any;
+  logic [OFFSET_BITS-1:0] picked_value;
 
   logic hunting;
   logic restart;
@@ -142,23 +142,27 @@ module lane_marker_hunt
     assign match[i] = (distance <= {1'b0, tolerance}) && quarter_valid[i];
   end
 
-  // lowest match wins
-  for (genvar i = 0; i < PICK_WIDTH; i++) begin : g_leaf
-    if (i < HUNT_OFFSETS) begin : g_used
-      assign pick_any[0][i] = match[i];
-      assign pick_value[0][i] = quarter_base + OFFSET_BITS'(i);
-    end else begin : g_pad
-      assign pick_any[0][i] = 1'b0;
-      assign pick_value[0][i] = '0;
+  // lowest match wins, one signal array a level of the tree
+  for (genvar level = 0; level <= PICK_LEVELS; level++) begin : g_pick
+    logic any [PICK_WIDTH >> level];
+    logic [OFFSET_BITS-1:0] value [PICK_WIDTH >> level];
+
+    for (genvar node = 0; node < (PICK_WIDTH >> level); node++) begin : g_node
+      if (level == 0 && node < HUNT_OFFSETS) begin : g_used
+        assign any[node] = match[node];
+        assign value[node] = quarter_base + OFFSET_BITS'(node);
+      end else if (level == 0) begin : g_pad
+        assign any[node] = 1'b0;
+        assign value[node] = '0;
+      end else begin : g_merge
+        assign any[node] = g_pick[level-1].any[2*node] | g_pick[level-1].any[2*node+1];
+        assign value[node] = g_pick[level-1].any[2*node] ? g_pick[level-1].value[2*node] : g_pick[level-1].value[2*node+1];
+      end
     end
   end
 
-  for (genvar level = 1; level <= PICK_LEVELS; level++) begin : g_pick
-    for (genvar node = 0; node < (PICK_WIDTH >> level); node++) begin : g_node
-      assign pick_any[level][node] = pick_any[level-1][2*node] | pick_any[level-1][2*node+1];
-      assign pick_value[level][node] = pick_any[level-1][2*node] ? pick_value[level-1][2*node] : pick_value[level-1][2*node+1];
-    end
-  end
+  assign picked_any = g_pick[PICK_LEVELS].any[0];
+  assign picked_value = g_pick[PICK_LEVELS].value[0];
 
   // dwell per group: one rapid period on the fast pass, one normal period on slow passes
   assign restart = !rst_n || rehunt || lock_lost;
@@ -173,8 +177,8 @@ module lane_marker_hunt
       dwell <= '0;
       slow_pass <= 1'b0;
     end else begin
-      found <= hunting && pick_any[PICK_LEVELS][0];
-      if (hunting && pick_any[PICK_LEVELS][0]) begin
+      found <= hunting && picked_any;
+      if (hunting && picked_any) begin
         hunting <= 1'b0;
         locked <= 1'b1;
       end else if (slept) begin
@@ -207,7 +211,7 @@ module lane_marker_hunt
   // offset flops' enable
   always_ff @(posedge clk) begin
     if (hunting) begin
-      offset <= pick_value[PICK_LEVELS][0];
+      offset <= picked_value;
     end
   end
 

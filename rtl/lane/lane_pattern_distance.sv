@@ -20,24 +20,24 @@ module lane_pattern_distance
   endfunction
 
   logic [BITS-1:0] difference;
-  logic [3:0] tree [LEVELS+1][CHUNKS];
 
   assign difference = candidate ^ MARKER_PATTERN[FIRST +: BITS];
 
-  // chunk popcounts
-  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
-    logic [CHUNK_BITS-1:0] bits;
-    assign bits = difference[chunk*CHUNK_BITS +: CHUNK_BITS];
-    assign tree[0][chunk] = 4'(bits[0]) + 4'(bits[1]) + 4'(bits[2]) + 4'(bits[3]) + 4'(bits[4]) + 4'(bits[5]);
-  end
+  // chunk popcounts, then a balanced saturating adder tree, one signal array a level
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    logic [3:0] sums [CHUNKS >> level];
 
-  // balanced saturating adder tree
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     for (genvar node = 0; node < (CHUNKS >> level); node++) begin : g_node
-      assign tree[level][node] = saturating_add(tree[level-1][2*node], tree[level-1][2*node+1]);
+      if (level == 0) begin : g_chunk
+        logic [CHUNK_BITS-1:0] bits;
+        assign bits = difference[node*CHUNK_BITS +: CHUNK_BITS];
+        assign sums[node] = 4'(bits[0]) + 4'(bits[1]) + 4'(bits[2]) + 4'(bits[3]) + 4'(bits[4]) + 4'(bits[5]);
+      end else begin : g_add
+        assign sums[node] = saturating_add(g_level[level-1].sums[2*node], g_level[level-1].sums[2*node+1]);
+      end
     end
   end
 
-  assign distance = tree[LEVELS][0];
+  assign distance = g_level[LEVELS].sums[0];
 
 endmodule
