@@ -1,7 +1,4 @@
-# Holds a placed database and its level's flow settings to the plan's floorplan and scan targets.
-# openroad -exit -no_splash -no_init scripts/check_floorplan.tcl, with LEVEL and DATABASE set; a test
-# case may load and change the database itself and then source this file with ::level set.
-
+# a test case may load and change the database itself, then source this file with ::level set
 if {![info exists ::level]} {
   set ::level $::env(LEVEL)
 }
