@@ -231,7 +231,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=quiet"
+      "+test=quiet",
+      "+test=wake_group7",
+      "+test=wake_groups",
+      "+test=skew_bound",
+      "+test=bit_errors",
+      "+test=resets",
+      "+test=registers",
+      "+test=errors",
+      "+test=lowpower",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -685,6 +685,7 @@ package isonoe_model_pkg;
     longint total_beats;
     int beats_since_start;
     bit stop_allowed;
+    bit zero_rows_allowed;
     bit ended_by_sleep;
     int cycles_after_sleep_row;
     bit previous_lpi;
@@ -760,6 +761,11 @@ package isonoe_model_pkg;
       end
 
       if (!valid) begin
+        return;
+      end
+
+      // after the line was cut, the locked lanes pass its zero words until detect falls
+      if (zero_rows_allowed && beat == '0) begin
         return;
       end
 

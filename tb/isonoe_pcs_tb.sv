@@ -350,6 +350,21 @@ module isonoe_pcs_tb;
     registers.write(address, value);
   endtask
 
+  // after a reset the port answers reg_error until the hold handshakes have ended
+  task automatic wait_port_ready(input int limit_cycles, input string what);
+    bit [31:0] value;
+    bit error = 1'b1;
+    realtime start = $realtime;
+    while (error && $realtime - start < limit_cycles * MGMT_PERIOD) begin
+      reg_access(1'b0, REG_ID, '0, value, error);
+    end
+    if (error) begin
+      fail($sformatf("%s: the register port still answers reg_error after %0d mgmt cycles", what, limit_cycles));
+    end else if (value != ID_VALUE) begin
+      fail($sformatf("%s: ID reads %h", what, value));
+    end
+  endtask
+
   task automatic expect_register(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask = '1);
     bit [31:0] value;
     reg_read(address, value);
@@ -505,6 +520,9 @@ module isonoe_pcs_tb;
     mgmt_rst_n = 1'b1;
     rx_rst_n = '1;
     tx_rst_n = '1;
+    if (!hold_mgmt) begin
+      wait_port_ready(80, "power-up");
+    end
   endtask
 
   task automatic finish_run();
@@ -521,6 +539,9 @@ module isonoe_pcs_tb;
     end
     $display("%s: %0d north beats in %0d releases, %0d transmit words, %0d failures", test_name,
              board.total_beats, board.episodes, tx_transfers, failures);
+    $display("transmit lane 0: %0d markers, %0d wakes, %0d refresh blocks, %0d sleeps, %0d quiet entries",
+             tx_check[0].markers_seen, tx_check[0].wake_starts, tx_check[0].refresh_blocks, tx_check[0].sleep_markers,
+             tx_check[0].quiet_entries);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -614,6 +635,522 @@ module isonoe_pcs_tb;
     $display("FIGURE quiet_to_ns %0.1f", $realtime);
   endtask
 
+  // offsets in the last hunt group on every lane
+  task automatic test_wake_group7();
+    distinct_phases();
+    set_line('{112, 115, 118, 121, 124, 127, 113, 126}, '{0, 1, 2, 0, 3, 1, 0, 2});
+    power_up();
+    wait_ns(30);
+    far.request_wake();
+    wait_release(2000, "wake in the last group");
+    fork
+      begin
+        bit [31:0] value;
+        expect_offsets();
+        reg_read(REG_WAKE_TIME, value);
+        if (wake_times.size() != 1 || value[15:0] * core_period > wake_times[0] + 5.0 ||
+            value[15:0] * core_period < wake_times[0] - 40.0) begin
+          fail($sformatf("WAKE_TIME reads %0d core cycles against a wake of %0.1f ns", value[15:0],
+                         wake_times.size() > 0 ? wake_times[0] : 0.0));
+        end
+      end
+      wait_ns(400);
+    join
+    far.request_sleep();
+    wait_release_end(1000, "sleep after the last-group wake");
+    if (!board.ended_by_sleep) begin
+      fail("output did not end at the sleep marker");
+    end
+    wait_far_quiet(500);
+    wait_ns(100);
+    expect_state(RX_QUIET, TX_STATE_QUIET);
+  endtask
+
+  // lanes 0 to 3 lock in group 0, lanes 4 to 7 in group 7 and lag by 61 words (71% of the marker period)
+  task automatic test_wake_groups();
+    bit [31:0] value;
+    distinct_phases();
+    set_line('{2, 9, 0, 15, 112, 120, 127, 117}, '{0, 0, 0, 0, 61, 61, 61, 61});
+    power_up();
+    wait_ns(30);
+    far.request_wake();
+    wait_release(2000, "wake with lanes in groups 0 and 7");
+    expect_offsets();
+    reg_read(REG_SKEW, value);
+    if (value[6:0] < 60 || value[6:0] > 62) begin
+      fail($sformatf("SKEW reads %0d, the lanes lag by 61 words", value[6:0]));
+    end
+    expect_events('0, 32'h7F);
+    expect_state(RX_DATA, TX_STATE_QUIET);
+  endtask
+
+  // equal clock phases, so the lag is exact: 97 line words measure 96 and release, 98 measure 97
+  task automatic test_skew_bound();
+    bit [31:0] value;
+    same_phases();
+    set_line('{37, 37, 37, 37, 37, 37, 37, 37}, '{0, 0, 0, 0, 0, 0, 0, 97});
+    power_up();
+    wait_ns(30);
+    far.request_wake();
+    wait_release(2000, "wake at the accepted skew");
+    reg_read(REG_SKEW, value);
+    if (value[6:0] != SKEW_LIMIT_WORDS) begin
+      fail($sformatf("SKEW reads %0d at a lag of 97 line words, expected 96", value[6:0]));
+    end
+    expect_events('0, 32'h7F);
+    far.request_sleep();
+    wait_release_end(1000, "sleep at the accepted skew");
+    wait_far_quiet(500);
+    wait_ns(50);
+
+    // one word beyond the bound
+    delay[7] = 98;
+    far.request_wake();
+    wait_ns(900);
+    expect_no_release(700, "skew of 97 words");
+    expect_events(32'h2, 32'h0);
+    reg_read(REG_SKEW, value);
+    if (value[6:0] != SKEW_LIMIT_WORDS + 1) begin
+      fail($sformatf("SKEW reads %0d at a lag of 98 line words, expected 97", value[6:0]));
+    end
+    wake_measuring = 1'b0;
+  endtask
+
+  // marker errors within the tolerance and in the count field, and a failing first codeword
+  task automatic test_bit_errors();
+    bit [31:0] value;
+    word_t mask;
+    distinct_phases();
+    set_line('{3, 20, 33, 47, 6, 29, 40, 14}, '{2, 0, 1, 3, 0, 2, 1, 0});
+
+    mask = '0;
+    mask[40] = 1'b1;
+    mask[77] = 1'b1;
+    mask[126] = 1'b1;
+    far.add_rule(ERROR_MARKER, 2, 0, RAPID_WAKE_BLOCKS, 0, mask);
+    mask = '0;
+    mask[18] = 1'b1;
+    far.add_rule(ERROR_MARKER, 5, 0, 3, 0, mask);
+    far.add_rule(ERROR_MARKER, 5, 6, 6, 0, mask);
+    mask = '0;
+    mask[33] = 1'b1;
+    mask[50] = 1'b1;
+    mask[61] = 1'b1;
+    mask[99] = 1'b1;
+    mask[117] = 1'b1;
+    far.add_rule(ERROR_MARKER, 6, 7, 7, 0, mask);
+    far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 13, 4);
+    far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 200, 0);
+
+    power_up();
+    wait_ns(30);
+    far.request_wake();
+    wait_release(2000, "wake with bit errors");
+    expect_events(32'h4, 32'h7B);
+    reg_read(REG_CHECKS, value);
+    if (value[15:0] == 0 || value[31:16] == 0) begin
+      fail($sformatf("CHECKS reads %h, expected passed and failed tries", value));
+    end
+    reg_read(lane_register(6, LANE_COUNTS), value);
+    if (value[31:16] != 0) begin
+      fail($sformatf("lane 6 lost lock on one marker beyond the tolerance (LANE_COUNTS %h)", value));
+    end
+    expect_offsets();
+  endtask
+
+  typedef enum int {
+    RESET_CORE,
+    RESET_MGMT,
+    RESET_RX,
+    RESET_TX
+  } reset_pin_t;
+
+  // a reset pin low for a while, released just before a mgmt falling edge, so the next access starts in the first cycle after
+  task automatic pulse(input reset_pin_t pin, input int lane, input real width_ns);
+    int cycles = int'($ceil((width_ns + 0.1) / MGMT_PERIOD));
+    @(negedge mgmt_clk);
+    #(cycles * MGMT_PERIOD - width_ns - 0.1);
+    case (pin)
+      RESET_CORE: begin
+        core_rst_n = 1'b0;
+        registers.reset_core();
+        for (int n = 0; n < LANES; n++) begin
+          tx_check[n].resync();
+        end
+      end
+      RESET_MGMT: mgmt_rst_n = 1'b0;
+      RESET_RX: rx_rst_n[lane] = 1'b0;
+      RESET_TX: begin
+        tx_rst_n[lane] = 1'b0;
+        if (tx_quiet[lane] !== 1'b1) begin
+          tx_check[lane].resync(1'b1);
+        end
+      end
+    endcase
+    #(width_ns);
+    case (pin)
+      RESET_CORE: core_rst_n = 1'b1;
+      RESET_MGMT: mgmt_rst_n = 1'b1;
+      RESET_RX: rx_rst_n[lane] = 1'b1;
+      RESET_TX: tx_rst_n[lane] = 1'b1;
+    endcase
+  endtask
+
+  // an access in the first mgmt cycle after a reset pin rises
+  task automatic access_after_reset(input bit [11:0] address, input bit error_expected, input string what);
+    bit [31:0] value;
+    bit error;
+    reg_access(1'b0, address, '0, value, error);
+    if (error != error_expected) begin
+      fail($sformatf("%s: access to %h ended with reg_error %0d", what, address, error));
+    end
+  endtask
+
+  // each domain's reset alone, in traffic and in quiet
+  task automatic test_resets();
+    bit [31:0] value;
+    distinct_phases();
+    set_line('{3, 10, 17, 5, 0, 12, 24, 8}, '{0, 1, 2, 0, 1, 2, 0, 1});
+
+    // power-up with mgmt_clk and rx3_clk held off
+    power_up(1'b1, 3);
+    wait_ns(200);
+    if (fec_rx_lpi !== 1'b1 || fec_rx_valid !== 1'b0 || fec_tx_ready !== 1'b0) begin
+      fail("power-up: north outputs not idle");
+    end
+    mgmt_run = 1'b1;
+    wait_port_ready(80, "mgmt clock started");
+    expect_model_register(REG_CONTROL);
+    expect_model_register(REG_WAKE_LIMIT);
+    expect_model_register(REG_REFRESH_LENGTH);
+    expect_model_register(lane_register(3, LANE_CONTROL));
+    rx_run[3] = 1'b1;
+    wait_ns(30);
+
+    // traffic both ways
+    fec_tx_lpi = 1'b0;
+    far.request_wake();
+    wait_release(2000, "first wake");
+
+    // rx5 reset
+    board.stop_allowed = 1'b1;
+    pulse(RESET_RX, 5, 5);
+    access_after_reset(lane_register(5, LANE_STATUS), 1'b0, "rx5 reset");
+    wait_release_end(300, "rx5 reset");
+    wait_release(1500, "wake after rx5 reset");
+    board.stop_allowed = 1'b0;
+    expect_events(32'h8, 32'h0);
+    reg_read(lane_register(5, LANE_COUNTS), value);
+    if (value[31:16] == 0) begin
+      fail("rx5 reset: no lock loss counted");
+    end
+    clear_events();
+
+    // tx2 reset
+    pulse(RESET_TX, 2, 5);
+    access_after_reset(lane_register(2, LANE_TX_COUNTS), 1'b0, "tx2 reset");
+
+    // mgmt reset
+    pulse(RESET_MGMT, 0, 25);
+    access_after_reset(REG_WAKE_LIMIT, 1'b0, "mgmt reset");
+    reg_write_checked(REG_WAKE_LIMIT, 32'd3000);
+
+    // core reset
+    board.stop_allowed = 1'b1;
+    pulse(RESET_CORE, 0, 20);
+    access_after_reset(REG_ID, 1'b1, "core reset");
+    wait_port_ready(20, "core reset");
+    expect_model_register(REG_WAKE_LIMIT);
+    wait_release(1500, "wake after core reset");
+    board.stop_allowed = 1'b0;
+
+    // quiet
+    far.request_sleep();
+    fec_tx_lpi = 1'b1;
+    wait_release_end(1000, "sleep");
+    wait_far_quiet(500);
+    wait_tx_quiet(1500);
+    wait_ns(50);
+
+    pulse(RESET_CORE, 0, 8 * core_period);
+    access_after_reset(REG_ID, 1'b1, "short core reset");
+    wait_port_ready(20, "short core reset");
+    pulse(RESET_MGMT, 0, 25);
+    access_after_reset(REG_ID, 1'b0, "mgmt reset in quiet");
+    pulse(RESET_RX, 1, 5);
+    access_after_reset(lane_register(1, LANE_STATUS), 1'b0, "rx1 reset in quiet");
+    pulse(RESET_TX, 4, 5);
+    access_after_reset(lane_register(4, LANE_CONTROL), 1'b0, "tx4 reset in quiet");
+
+    // wake after the quiet resets, with no stale transmit word
+    fec_tx_lpi = 1'b0;
+    far.request_wake();
+    wait_release(2000, "wake after the quiet resets");
+    while (tx_check[4].wake_blocks < 2) begin
+      @(negedge core_clk);
+    end
+    expect_state(RX_DATA, TX_STATE_WAKE);
+  endtask
+
+  // every register, in quiet, during a wake and against hardware events
+  task automatic test_registers();
+    bit [31:0] value;
+    bit error;
+    bit [11:0] unmapped [4] = '{12'h028, 12'h0FC, 12'h900, 12'hFFC};
+
+    distinct_phases();
+    set_line('{4, 19, 35, 50, 66, 81, 97, 110}, '{0, 1, 0, 2, 1, 0, 2, 98});
+    power_up();
+    wait_ns(50);
+
+    // top registers after reset
+    expect_register(REG_ID, ID_VALUE);
+    expect_model_register(REG_CONTROL);
+    expect_register(REG_STATUS, 32'h0);
+    expect_register(REG_EVENTS, 32'h0);
+    expect_model_register(REG_WAKE_LIMIT);
+    expect_register(REG_WAKE_TIME, 32'h0);
+    expect_model_register(REG_REFRESH_INTERVAL);
+    expect_model_register(REG_REFRESH_LENGTH);
+    expect_register(REG_SKEW, 32'h0);
+    expect_register(REG_CHECKS, 32'h0);
+
+    // writes, read-only and unmapped addresses
+    reg_write_checked(REG_CONTROL, 32'hFFFF_FFFD);
+    reg_write_checked(REG_WAKE_LIMIT, 32'h1234_0AB5);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'h0000_F00F);
+    reg_write_checked(REG_REFRESH_LENGTH, 32'h0001_0203);
+    reg_write_checked(REG_ID, 32'h0);
+    reg_write_checked(REG_SKEW, 32'h7F);
+    expect_model_register(REG_CONTROL);
+    expect_model_register(REG_WAKE_LIMIT);
+    expect_model_register(REG_REFRESH_INTERVAL);
+    expect_model_register(REG_REFRESH_LENGTH);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_SKEW, 32'h0);
+    foreach (unmapped[i]) begin
+      reg_access(i % 2, unmapped[i], 32'hFFFF_FFFF, value, error);
+      if (!error) begin
+        fail($sformatf("access to unmapped address %h ended without reg_error", unmapped[i]));
+      end
+    end
+    reg_write_checked(REG_CONTROL, 32'h3);
+    reg_write_checked(REG_WAKE_LIMIT, 32'd2125);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'd1000);
+
+    // every lane with its gate closed
+    for (int n = 0; n < LANES; n++) begin
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'hFFFF_FF00 | 32'(8'h30 + n % 4 + 3));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      expect_model_register(lane_register(n, LANE_CONTROL));
+      if (last_answer_cycles > 16) begin
+        fail($sformatf("lane %0d answered after %0d mgmt cycles with its gate closed", n, last_answer_cycles));
+      end
+    end
+    expect_register(lane_register(6, LANE_STATUS), 32'h0);
+    expect_register(lane_register(6, LANE_COUNTS), 32'h0);
+    expect_register(lane_register(6, LANE_TX_COUNTS), 32'h0);
+    reg_write_checked(lane_register(6, 8'h40), 32'hFFFF_FFFF);
+    expect_register(lane_register(6, 8'h40), 32'h0);
+
+    // during a wake whose lane 7 lags by 98 words: pairing fails on every marker
+    far.request_wake();
+    begin
+      realtime start = $realtime;
+      value = '0;
+      while (!value[EVENT_SKEW_ERROR] && $realtime - start < 1500) begin
+        reg_read(REG_EVENTS, value);
+      end
+      if (!value[EVENT_SKEW_ERROR]) begin
+        fail("no skew_error with a lag of 98 words");
+      end
+    end
+
+    // a wake limit below the cycles already counted sets wake_late at once
+    reg_write_checked(REG_WAKE_LIMIT, 32'd500);
+    expect_events(32'h3, 32'h0);
+
+    // a write of 1 meets the repeated hardware set, which must survive; wake_late is set once a wake
+    for (int i = 0; i < 3; i++) begin
+      reg_write_checked(REG_EVENTS, 32'h3);
+      wait_ns(200);
+      expect_events(32'h2, 32'h1);
+    end
+
+    expect_offsets();
+    expect_state(RX_WAKING, TX_STATE_QUIET);
+    expect_register(REG_STATUS, 32'h00FF_FF00, 32'h00FF_FF00);
+    reg_write_checked(lane_register(1, LANE_CONTROL), 32'h24);
+    expect_model_register(lane_register(1, LANE_CONTROL));
+    reg_read(REG_SKEW, value);
+    if (value[6:0] <= SKEW_LIMIT_WORDS || value[6:0] > SKEW_LIMIT_WORDS + 3) begin
+      fail($sformatf("SKEW reads %0d at a lag of 98 line words with distinct clock phases", value[6:0]));
+    end
+
+    // with the far end quiet the clear holds
+    far.request_sleep();
+    wait_far_quiet(600);
+    wait_ns(100);
+    reg_write_checked(REG_EVENTS, 32'hFF);
+    expect_events(32'h0, 32'hFF);
+    expect_state(RX_QUIET, TX_STATE_QUIET);
+    wake_measuring = 1'b0;
+  endtask
+
+  // lock lost in data, false markers in data, a transmit gap and detect lost
+  task automatic test_errors();
+    bit [31:0] value;
+    word_t mask;
+    int block;
+    distinct_phases();
+    set_line('{1, 18, 36, 7, 25, 44, 11, 30}, '{1, 0, 2, 0, 1, 3, 0, 2});
+    fec_tx_lpi = 1'b0;
+    power_up();
+    wait_ns(30);
+    far.request_wake();
+    wait_release(2000, "wake");
+
+    // marker words inside data pass as data
+    block = far.block_number + 2;
+    far.add_rule(REPLACE_DATA, 3, block, block, 40, build_marker(KIND_WAKE, 8'd77));
+    far.add_rule(REPLACE_DATA, 0, block, block, 41, build_marker(KIND_SLEEP, 8'(block + 1)));
+    for (int n = 0; n < LANES; n++) begin
+      far.add_rule(REPLACE_DATA, n, block + 1, block + 1, 60, build_marker(KIND_NORMAL, 8'(block + 1)));
+    end
+
+    // one slot without fec_tx_valid
+    wait_ns(150);
+    neighbor_gap = 1'b1;
+    wait_ns(50);
+    expect_events(32'h80, 32'h7F);
+
+    // lane 6 misses four markers and loses lock
+    board.stop_allowed = 1'b1;
+    block = far.block_number + 2;
+    mask = '0;
+    mask[127:120] = 8'hFF;
+    far.add_rule(ERROR_MARKER, 6, block, block + 3, 0, mask);
+    wait_release_end(1000, "lock lost");
+    wait_release(1500, "wake after lock lost");
+    board.stop_allowed = 1'b0;
+    expect_events(32'h8, 32'h0);
+    reg_read(lane_register(6, LANE_COUNTS), value);
+    if (value[31:16] != 1) begin
+      fail($sformatf("lane 6 LANE_COUNTS %h, expected one lock loss", value));
+    end
+
+    // detect lost without a sleep marker
+    board.stop_allowed = 1'b1;
+    board.zero_rows_allowed = 1'b1;
+    far.request_cut();
+    wait_release_end(200, "detect lost");
+    wait_ns(100);
+    expect_events(32'h10, 32'h0);
+  endtask
+
+  // sleep, refresh, a wake during refresh and a low-power request during a wake
+  task automatic transmit_low_power();
+    int sleeps;
+    int refreshes;
+    fec_tx_lpi = 1'b0;
+    while (tx_check[0].wake_blocks < 3) begin
+      @(negedge core_clk);
+    end
+    fec_tx_lpi = 1'b1;
+    sleeps = tx_check[0].sleep_markers;
+    wait_tx_quiet(500);
+    if (tx_check[0].sleep_markers != sleeps + 1 || tx_check[0].wake_blocks > 5) begin
+      fail("transmit: a low-power request during the wake did not end it at the next block");
+    end
+    refreshes = tx_check[0].refresh_blocks;
+    while (tx_check[0].refresh_blocks == refreshes) begin
+      @(negedge core_clk);
+    end
+    wait_tx_quiet(1000);
+    refreshes = tx_check[0].refresh_blocks;
+    while (tx_check[0].refresh_blocks == refreshes) begin
+      @(negedge core_clk);
+    end
+    fec_tx_lpi = 1'b0;
+    begin
+      realtime start = $realtime;
+      while ((tx_check[0].wake_starts < 2 || tx_check[0].wake_blocks < 2) && $realtime - start < 600) begin
+        @(negedge core_clk);
+      end
+    end
+    if (tx_check[0].wake_starts != 2 || tx_check[0].refresh_blocks == refreshes) begin
+      fail("transmit: no wake out of the refresh");
+    end
+    fec_tx_lpi = 1'b1;
+    wait_tx_quiet(500);
+  endtask
+
+  task automatic receive_low_power();
+    bit [31:0] value;
+    far.request_wake();
+    wait_release(2000, "first wake");
+    wait_ns(200);
+    far.request_sleep();
+    wait_release_end(1000, "sleep");
+    if (!board.ended_by_sleep) begin
+      fail("output did not end at the sleep marker");
+    end
+    wait_far_quiet(500);
+    wait_ns(80);
+    expect_state(RX_QUIET, TX_STATE_QUIET, 1'b0);
+
+    far.request_refresh(4);
+    wait_ns(250);
+    fork
+      expect_no_release(400, "refresh");
+      begin
+        wait_ns(150);
+        expect_state(RX_REFRESH, TX_STATE_QUIET, 1'b0);
+      end
+    join
+    wait_far_quiet(500);
+    wait_ns(50);
+
+    far.request_refresh(8);
+    wait_ns(300);
+    far.request_wake();
+    wait_release(2000, "wake during refresh");
+  endtask
+
+  task automatic test_lowpower();
+    distinct_phases();
+    set_line('{2, 13, 27, 38, 9, 21, 30, 45}, '{0, 1, 2, 0, 1, 2, 0, 1});
+    power_up();
+    wait_ns(30);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'd2);
+    reg_write_checked(REG_REFRESH_LENGTH, 32'd150);
+    fork
+      transmit_low_power();
+      receive_low_power();
+    join
+  endtask
+
+  // the far end is in data mode with normal markers only when the port leaves reset
+  task automatic test_restart();
+    realtime released;
+    bit [31:0] value;
+    print_wake = 1'b0;
+    distinct_phases();
+    set_line('{1, 4, 7, 10, 13, 15, 0, 8}, '{0, 1, 2, 0, 1, 2, 0, 1});
+    far.start_in_data(13);
+    power_up();
+    wait_release(3000, "restart in data mode");
+    released = $realtime;
+    $display("FIGURE restart_ns %0.1f", released - 20.0);
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_STATUS), value);
+      if (!value[0] || !value[1] || lane_status_offset(value) != offset[n]) begin
+        fail($sformatf("restart: lane %0d status %h, expected locked in a slow pass at offset %0d", n, value, offset[n]));
+      end
+    end
+  endtask
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -631,11 +1168,29 @@ module isonoe_pcs_tb;
     case (test_name)
       "workload": watchdog_ns = 9000;
       "quiet": watchdog_ns = 4000;
-      default: watchdog_ns = 20000;
+      "wake_group7": watchdog_ns = 5000;
+      "wake_groups": watchdog_ns = 4000;
+      "skew_bound": watchdog_ns = 7000;
+      "bit_errors": watchdog_ns = 4000;
+      "resets": watchdog_ns = 14000;
+      "registers": watchdog_ns = 12000;
+      "errors": watchdog_ns = 7000;
+      "lowpower": watchdog_ns = 10000;
+      "restart": watchdog_ns = 5000;
+      default: watchdog_ns = 1000;
     endcase
     case (test_name)
       "workload": test_workload();
       "quiet": test_quiet();
+      "wake_group7": test_wake_group7();
+      "wake_groups": test_wake_groups();
+      "skew_bound": test_skew_bound();
+      "bit_errors": test_bit_errors();
+      "resets": test_resets();
+      "registers": test_registers();
+      "errors": test_errors();
+      "lowpower": test_lowpower();
+      "restart": test_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
