@@ -115,7 +115,7 @@ module lane_rx_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lock_losses <= '0;
-    end else if (lane_rx_locked && !locked_sync && !rehunt && (lock_losses != 16'hffff)) begin
+    end else if (lane_rx_locked && !(locked_sync && !idle) && !rehunt && (lock_losses != 16'hffff)) begin
       lock_losses <= lock_losses + 1'b1;
     end
   end

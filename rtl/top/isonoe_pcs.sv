@@ -191,6 +191,7 @@ module isonoe_pcs
   logic [1:0] tx_status;
   logic [LANES-1:0] lanes_detecting;
   logic [15:0] wake_time;
+  logic tx_slot_gap;
   logic [5:0] event_set;
 
   // deskew lanes to deskew control
@@ -403,7 +404,8 @@ module isonoe_pcs
     .skew_words(rx_skew_words),
     .check_passed(rx_check_passed),
     .check_failed(rx_check_failed),
-    .event_set(event_set)
+    .event_set(event_set),
+    .tx_gap(tx_slot_gap)
   );
 
   // transmit distribution
@@ -417,7 +419,8 @@ module isonoe_pcs
     .lane_tx_ready(lane_tx_ready),
     .lane_tx_start(lane_tx_start[0]),
     .lane_tx_valid(lane_tx_valid),
-    .lane_tx_data(lane_tx_data)
+    .lane_tx_data(lane_tx_data),
+    .slot_gap(tx_slot_gap)
   );
 
   // lane partitions

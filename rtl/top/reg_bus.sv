@@ -41,7 +41,8 @@ module reg_bus
   input  logic [6:0] skew_words,
   input  logic check_passed,
   input  logic check_failed,
-  input  logic [5:0] event_set
+  input  logic [5:0] event_set,
+  input  logic tx_gap
 );
 
   localparam logic [31:0] ID_VALUE = 32'h49534E01;
@@ -59,7 +60,7 @@ module reg_bus
 
   localparam int GATE_SETTLE = 4;
   localparam int LANE_TIMEOUT = 32;
-  localparam int EVENT_BITS = 7;
+  localparam int EVENT_BITS = 8;
 
   typedef enum logic [1:0] {
     BUS_IDLE,
@@ -224,7 +225,7 @@ module reg_bus
   // answer data
   always_ff @(posedge clk) begin
     if (state == BUS_IDLE && bus_req) begin
-      bus_rdata <= top_rdata;
+      bus_rdata <= (top_access && top_hit) ? top_rdata : '0;
     end else if (state == BUS_LANE) begin
       bus_rdata <= lane_answered ? lane_rdata : '0;
     end
@@ -269,9 +270,9 @@ module reg_bus
     if (!rst_n) begin
       events <= '0;
     end else if (write_events) begin
-      events <= (events & ~bus_wdata[EVENT_BITS-1:0]) | {lane_timeout, event_set};
+      events <= (events & ~bus_wdata[EVENT_BITS-1:0]) | {tx_gap, lane_timeout, event_set};
     end else begin
-      events <= events | {lane_timeout, event_set};
+      events <= events | {tx_gap, lane_timeout, event_set};
     end
   end
 

@@ -14,7 +14,10 @@ module tx_distribution
   input  logic [LANES-1:0] lane_tx_ready,
   input  logic lane_tx_start,
   output logic [LANES-1:0] lane_tx_valid,
-  output logic [LANES*WORD_BITS-1:0] lane_tx_data
+  output logic [LANES*WORD_BITS-1:0] lane_tx_data,
+
+  // a granted slot without a word from the neighbor
+  output logic slot_gap
 );
 
   logic slot_taken;
@@ -51,8 +54,10 @@ module tx_distribution
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_tx_valid <= '0;
+      slot_gap <= 1'b0;
     end else begin
       lane_tx_valid <= {LANES{slot_taken}};
+      slot_gap <= slot_taken && !north_valid;
     end
   end
 
