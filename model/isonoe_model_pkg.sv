@@ -746,6 +746,9 @@ package isonoe_model_pkg;
       if (valid && lpi) begin
         fail("fec_rx_valid with fec_rx_lpi high");
       end
+      if (start && !valid) begin
+        fail("fec_rx_start without fec_rx_valid");
+      end
 
       // end of release
       if (lpi && !previous_lpi) begin

@@ -236,7 +236,10 @@ module isonoe_pcs_tb;
   bit rate_window;
   longint window_rx_beats;
   longint window_tx_words;
-  realtime window_start;
+  realtime first_rx_beat;
+  realtime last_rx_beat;
+  realtime first_tx_word;
+  realtime last_tx_word;
 
   always @(negedge core_clk) begin
     if (board != null && north_check) begin
@@ -247,6 +250,10 @@ module isonoe_pcs_tb;
       wake_measuring = 1'b0;
     end
     if (rate_window && fec_rx_valid === 1'b1) begin
+      if (window_rx_beats == 0) begin
+        first_rx_beat = $realtime;
+      end
+      last_rx_beat = $realtime;
       window_rx_beats++;
     end
   end
@@ -267,6 +274,9 @@ module isonoe_pcs_tb;
       neighbor_taken = 1'b0;
     end
     fec_tx_valid = !neighbor_gap;
+    if (fec_tx_start === 1'b1 && fec_tx_ready !== 1'b1) begin
+      fail("fec_tx_start without fec_tx_ready");
+    end
     if (fec_tx_ready === 1'b1) begin
       for (int n = 0; n < LANES; n++) begin
         if (tx_check[n] != null) begin
@@ -277,6 +287,10 @@ module isonoe_pcs_tb;
       neighbor_gap = 1'b0;
       tx_transfers++;
       if (rate_window) begin
+        if (window_tx_words == 0) begin
+          first_tx_word = $realtime;
+        end
+        last_tx_word = $realtime;
         window_tx_words++;
       end
     end
@@ -286,6 +300,34 @@ module isonoe_pcs_tb;
     always @(negedge tx_clk[n]) begin
       if (tx_check[n] != null && tx_check_on) begin
         tx_check[n].sample(tx_data[n], tx_quiet[n] !== 1'b0);
+      end
+    end
+  end
+
+  // no port takes a transfer while the logic behind it is in reset
+  int core_reset_cycles;
+  int mgmt_reset_cycles;
+  int tx_reset_cycles [LANES];
+
+  always @(negedge core_clk) begin
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles > 4 && (fec_rx_valid !== 1'b0 || fec_rx_lpi !== 1'b1 || fec_tx_ready !== 1'b0)) begin
+      fail($sformatf("core reset: fec_rx_valid %b fec_rx_lpi %b fec_tx_ready %b", fec_rx_valid, fec_rx_lpi, fec_tx_ready));
+    end
+  end
+
+  always @(negedge mgmt_clk) begin
+    mgmt_reset_cycles = mgmt_rst_n ? 0 : mgmt_reset_cycles + 1;
+    if (mgmt_reset_cycles > 1 && reg_ack !== 1'b0) begin
+      fail("mgmt reset: reg_ack");
+    end
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_tx_reset
+    always @(negedge tx_clk[n]) begin
+      tx_reset_cycles[n] = tx_rst_n[n] ? 0 : tx_reset_cycles[n] + 1;
+      if (tx_reset_cycles[n] > 2 && (tx_quiet[n] !== 1'b1 || tx_data[n] !== '0)) begin
+        fail($sformatf("tx%0d reset: tx_quiet %b, data %h", n, tx_quiet[n], tx_data[n]));
       end
     end
   end
@@ -527,6 +569,22 @@ module isonoe_pcs_tb;
 
   task automatic finish_run();
     real worst = 0.0;
+
+    // a quiet transmitter holds no word that it took from the neighbor
+    if (tx_quiet === '1) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (tx_check[n].expected.size() != 0 && tx_check[n].state == TX_QUIET) begin
+          fail($sformatf("transmit lane %0d took %0d words from the neighbor that it never sent", n, tx_check[n].expected.size()));
+        end
+      end
+    end
+    for (int n = 1; n < LANES; n++) begin
+      if (tx_check[n].count_known && tx_check[0].count_known && tx_check[n].markers_seen == tx_check[0].markers_seen &&
+          tx_check[n].count != tx_check[0].count) begin
+        fail($sformatf("transmit lane %0d marker count %0d, lane 0 %0d", n, tx_check[n].count, tx_check[0].count));
+      end
+    end
+
     if (print_wake && wake_times.size() > 0) begin
       foreach (wake_times[i]) begin
         if (wake_times[i] > worst) worst = wake_times[i];
@@ -561,7 +619,6 @@ module isonoe_pcs_tb;
   task automatic test_workload();
     real rx_gbps;
     real tx_gbps;
-    real window_ns;
     realtime far_data_time;
     distinct_phases();
     set_line('{5, 27, 44, 63, 70, 93, 101, 126}, '{0, 3, 1, 6, 2, 0, 5, 4});
@@ -578,7 +635,6 @@ module isonoe_pcs_tb;
     end
     wait_ns(150);
     $display("FIGURE load_from_ns %0.1f", $realtime);
-    window_start = $realtime;
     window_rx_beats = 0;
     window_tx_words = 0;
     rate_window = 1'b1;
@@ -591,10 +647,10 @@ module isonoe_pcs_tb;
       wait_ns(3000);
     join
     rate_window = 1'b0;
-    window_ns = $realtime - window_start;
     $display("FIGURE load_to_ns %0.1f", $realtime);
-    rx_gbps = real'(window_rx_beats) * real'(LANES * WORD_BITS) / window_ns;
-    tx_gbps = real'(window_tx_words) * real'(LANES * WORD_BITS) / window_ns;
+    // words from the first to the last transfer of the window, over the time between them
+    rx_gbps = real'(window_rx_beats - 1) * real'(LANES * WORD_BITS) / (last_rx_beat - first_rx_beat);
+    tx_gbps = real'(window_tx_words - 1) * real'(LANES * WORD_BITS) / (last_tx_word - first_tx_word);
     $display("FIGURE rx_gbps %0.2f", rx_gbps);
     $display("FIGURE tx_gbps %0.2f", tx_gbps);
     if (!board.releasing) begin

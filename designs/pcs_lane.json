@@ -1,0 +1,117 @@
+{
+  "top": "pcs_lane",
+  "files": [
+    "rtl/isonoe_pkg.sv",
+    "rtl/common/async_fifo.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_handshake.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/lane/lane_aligner.sv",
+    "rtl/lane/lane_clocking.sv",
+    "rtl/lane/lane_marker_hunt.sv",
+    "rtl/lane/lane_pattern_distance.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/lane_rx_core.sv",
+    "rtl/lane/lane_rx_front.sv",
+    "rtl/lane/lane_tx_back.sv",
+    "rtl/lane/lane_tx_sequencer.sv",
+    "rtl/lane/pcs_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.20471,
+      "target_ns": 1.20471
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.20471,
+      "target_ns": 1.20471
+    }
+  ],
+  "reset": {
+    "port": "lane_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "isonoe_pcs_tb",
+    "files": [
+      "rtl/common/sram_2p_128x64.sv",
+      "rtl/macros/fakeregfile_128x64.sv",
+      "rtl/top/codeword_check.sv",
+      "rtl/top/core_reset_tree.sv",
+      "rtl/top/core_trunk.sv",
+      "rtl/top/deskew_control.sv",
+      "rtl/top/deskew_lane.sv",
+      "rtl/top/gf_alpha_power.sv",
+      "rtl/top/isonoe_pcs.sv",
+      "rtl/top/north_rx.sv",
+      "rtl/top/reg_bus.sv",
+      "rtl/top/reg_port.sv",
+      "rtl/top/regional_gate.sv",
+      "rtl/top/syndrome_column.sv",
+      "rtl/top/tx_distribution.sv",
+      "rtl/top/wake_sequencer.sv",
+      "model/isonoe_model_pkg.sv",
+      "tb/isonoe_pcs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=quiet",
+      "+test=wake_group7",
+      "+test=wake_groups",
+      "+test=skew_bound",
+      "+test=bit_errors",
+      "+test=resets",
+      "+test=registers",
+      "+test=errors",
+      "+test=lowpower",
+      "+test=restart"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/isonoe_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pcs_lane/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_wake_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
