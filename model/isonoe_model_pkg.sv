@@ -13,7 +13,6 @@ package isonoe_model_pkg;
   localparam int SLEEP_FILL_WORDS = 16;
   localparam int RAPID_WAKE_BLOCKS = 24;
   localparam int SKEW_LIMIT_WORDS = 96;
-  localparam int DESKEW_WORDS = 128;
 
   // codewords
   localparam int SYMBOL_BITS = 10;
@@ -276,11 +275,6 @@ package isonoe_model_pkg;
     return fields;
   endfunction
 
-  // exact marker of a given kind and count, as a transmitter must send it
-  function automatic bit is_exact_marker(word_t word, marker_kind_t kind, bit [7:0] count);
-    return word == build_marker(kind, count);
-  endfunction
-
   // receive window {word t, word t-1}, older word in the low half
   function automatic word_t align(bit [2*WORD_BITS-1:0] window, int offset);
     return window[offset +: WORD_BITS];
@@ -304,32 +298,47 @@ package isonoe_model_pkg;
     return offset / HUNT_OFFSETS;
   endfunction
 
-  // fast pass: lock within the dwell of its group, plus the window and pick cycles
-  function automatic int fast_lock_bound_words(int offset);
-    return RAPID_PERIOD_WORDS * (hunt_group(offset) + 1) + 2;
-  endfunction
-
   function automatic int fast_pass_words();
     return RAPID_PERIOD_WORDS * HUNT_GROUPS;
   endfunction
 
-  // pairing: lanes hold marker positions in words; skew is their spread
-  function automatic int expected_skew(int arrival_words [LANES]);
-    int low = arrival_words[0];
-    int high = arrival_words[0];
-    foreach (arrival_words[i]) begin
-      if (arrival_words[i] < low) begin
-        low = arrival_words[i];
+  // pairing: skew is the spread of the lanes' line delays, measured in data words written
+  function automatic int line_skew(int delays [LANES]);
+    int low = delays[0];
+    int high = delays[0];
+    foreach (delays[i]) begin
+      if (delays[i] < low) begin
+        low = delays[i];
       end
-      if (arrival_words[i] > high) begin
-        high = arrival_words[i];
+      if (delays[i] > high) begin
+        high = delays[i];
       end
     end
     return high - low;
   endfunction
 
-  function automatic bit skew_accepted(int skew);
-    return skew <= SKEW_LIMIT_WORDS;
+  function automatic int written_skew(int line_words);
+    return (line_words < RAPID_PERIOD_WORDS) ? line_words : line_words - 1;
+  endfunction
+
+  function automatic bit skew_accepted(int written_words);
+    return written_words <= SKEW_LIMIT_WORDS;
+  endfunction
+
+  // latest wake from quiet: detect and gates (42 core cycles), the hunt through the last group in use,
+  // the lagging lane's copy of the first common count, its next block, the north pipeline (30 core
+  // cycles) and one rapid period for each try or marker that a line error costs
+  function automatic real wake_bound_ns(int offsets [LANES], int delays [LANES], real core_period_ns,
+                                        real lane_period_ns, int extra_periods);
+    int last_group = 0;
+    int words;
+    foreach (offsets[i]) begin
+      if (hunt_group(offsets[i]) > last_group) begin
+        last_group = hunt_group(offsets[i]);
+      end
+    end
+    words = RAPID_PERIOD_WORDS * (last_group + 2 + extra_periods) + line_skew(delays) + 4;
+    return 72.0 * core_period_ns + real'(words) * lane_period_ns;
   endfunction
 
   // payload rate at the north edge in data mode
@@ -355,10 +364,8 @@ package isonoe_model_pkg;
   } far_state_t;
 
   typedef struct {
-    longint serial;
     int block;
     int index;
-    bit led_by_marker;
     bit before_sleep;
     row_words_t words;
   } data_row_t;
@@ -368,7 +375,6 @@ package isonoe_model_pkg;
     bit active;
     bit marker;
     marker_kind_t kind;
-    int block;
   } line_word_t;
 
   typedef enum int {
@@ -398,8 +404,6 @@ package isonoe_model_pkg;
     bit cut_request;
     int refresh_request;
     bit [31:0] random_state;
-    longint row_serial;
-    int wakes;
 
     line_word_t pending [$];
     error_rule_t rules [$];
@@ -491,7 +495,6 @@ package isonoe_model_pkg;
       entry.active = 1'b1;
       entry.marker = 1'b1;
       entry.kind = kind;
-      entry.block = block_number;
       for (int lane = 0; lane < LANES; lane++) begin
         entry.words[lane] = apply_rules(ERROR_MARKER, lane, 0, build_marker(kind, count));
       end
@@ -505,13 +508,12 @@ package isonoe_model_pkg;
       entry.active = active;
       entry.marker = 1'b0;
       entry.kind = KIND_NORMAL;
-      entry.block = block_number;
       repeat (words) begin
         pending.push_back(entry);
       end
     endfunction
 
-    function void push_data_block(bit led_by_marker);
+    function void push_data_block();
       line_word_t entry;
       data_row_t row;
       for (int w = 0; w < BLOCK_WORDS; w++) begin
@@ -534,16 +536,13 @@ package isonoe_model_pkg;
       entry.active = 1'b1;
       entry.marker = 1'b0;
       entry.kind = KIND_NORMAL;
-      entry.block = block_number;
       for (int w = 0; w < BLOCK_WORDS; w++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           entry.words[lane] = apply_rules(ERROR_DATA, lane, w, block_rows[w][lane]);
         end
         pending.push_back(entry);
-        row.serial = row_serial++;
         row.block = block_number;
         row.index = w;
-        row.led_by_marker = led_by_marker && w == 0;
         row.before_sleep = 1'b0;
         row.words = entry.words;
         rows.push_back(row);
@@ -562,7 +561,6 @@ package isonoe_model_pkg;
 
     function void start_wake();
       wake_request = 1'b0;
-      wakes++;
       block_number = 0;
       wake_blocks_left = RAPID_WAKE_BLOCKS;
       state = FAR_WAKE;
@@ -609,7 +607,7 @@ package isonoe_model_pkg;
           end else if (wake_blocks_left > 0) begin
             wake_blocks_left--;
             push_marker(KIND_WAKE);
-            push_data_block(1'b1);
+            push_data_block();
             block_number++;
           end else begin
             state = FAR_DATA;
@@ -623,11 +621,11 @@ package isonoe_model_pkg;
           end else if (data_blocks >= NORMAL_BLOCKS) begin
             data_blocks = 1;
             push_marker(KIND_NORMAL);
-            push_data_block(1'b1);
+            push_data_block();
             block_number++;
           end else begin
             data_blocks++;
-            push_data_block(1'b0);
+            push_data_block();
             block_number++;
           end
         end
@@ -1131,7 +1129,6 @@ package isonoe_model_pkg;
     access_t access;
     bit [31:0] reset_value;
     bit [31:0] field_mask;
-    bit reset_known;
   } register_t;
 
   function automatic bit [11:0] lane_register(int lane, bit [7:0] offset);
@@ -1159,32 +1156,31 @@ package isonoe_model_pkg;
     bit [31:0] shadow [bit [11:0]];
 
     function void add(ref register_t list [$], input bit [11:0] address, string name, access_t access,
-                      bit [31:0] reset_value, bit [31:0] field_mask, bit reset_known);
+                      bit [31:0] reset_value, bit [31:0] field_mask);
       register_t entry;
       entry.address = address;
       entry.name = name;
       entry.access = access;
       entry.reset_value = reset_value;
       entry.field_mask = field_mask;
-      entry.reset_known = reset_known;
       list.push_back(entry);
     endfunction
 
     function new();
-      add(top, REG_ID, "ID", ACCESS_RO, ID_VALUE, 32'hFFFF_FFFF, 1'b1);
-      add(top, REG_CONTROL, "CONTROL", ACCESS_RW, 32'h3, 32'h3, 1'b1);
-      add(top, REG_STATUS, "STATUS", ACCESS_RO, 32'h0, 32'h00FF_FF37, 1'b0);
-      add(top, REG_EVENTS, "EVENTS", ACCESS_W1C, 32'h0, 32'h7F, 1'b0);
-      add(top, REG_WAKE_LIMIT, "WAKE_LIMIT", ACCESS_RW, 32'd2125, 32'hFFFF, 1'b1);
-      add(top, REG_WAKE_TIME, "WAKE_TIME", ACCESS_RO, 32'h0, 32'hFFFF, 1'b0);
-      add(top, REG_REFRESH_INTERVAL, "REFRESH_INTERVAL", ACCESS_RW, 32'd1000, 32'hFFFF, 1'b1);
-      add(top, REG_REFRESH_LENGTH, "REFRESH_LENGTH", ACCESS_RW, 32'd1400, 32'hFFFF, 1'b1);
-      add(top, REG_SKEW, "SKEW", ACCESS_RO, 32'h0, 32'h7F, 1'b0);
-      add(top, REG_CHECKS, "CHECKS", ACCESS_RO, 32'h0, 32'hFFFF_FFFF, 1'b0);
-      add(lane, LANE_STATUS, "LANE_STATUS", ACCESS_RO, 32'h0, 32'hFF03_07F3, 1'b0);
-      add(lane, LANE_CONTROL, "LANE_CONTROL", ACCESS_RW, 32'h33, 32'h77, 1'b1);
-      add(lane, LANE_COUNTS, "LANE_COUNTS", ACCESS_RO, 32'h0, 32'hFFFF_FFFF, 1'b0);
-      add(lane, LANE_TX_COUNTS, "LANE_TX_COUNTS", ACCESS_RO, 32'h0, 32'hFFFF_FFFF, 1'b0);
+      add(top, REG_ID, "ID", ACCESS_RO, ID_VALUE, 32'hFFFF_FFFF);
+      add(top, REG_CONTROL, "CONTROL", ACCESS_RW, 32'h3, 32'h3);
+      add(top, REG_STATUS, "STATUS", ACCESS_RO, 32'h0, 32'h00FF_FF37);
+      add(top, REG_EVENTS, "EVENTS", ACCESS_W1C, 32'h0, 32'h7F);
+      add(top, REG_WAKE_LIMIT, "WAKE_LIMIT", ACCESS_RW, 32'd2125, 32'hFFFF);
+      add(top, REG_WAKE_TIME, "WAKE_TIME", ACCESS_RO, 32'h0, 32'hFFFF);
+      add(top, REG_REFRESH_INTERVAL, "REFRESH_INTERVAL", ACCESS_RW, 32'd1000, 32'hFFFF);
+      add(top, REG_REFRESH_LENGTH, "REFRESH_LENGTH", ACCESS_RW, 32'd1400, 32'hFFFF);
+      add(top, REG_SKEW, "SKEW", ACCESS_RO, 32'h0, 32'h7F);
+      add(top, REG_CHECKS, "CHECKS", ACCESS_RO, 32'h0, 32'hFFFF_FFFF);
+      add(lane, LANE_STATUS, "LANE_STATUS", ACCESS_RO, 32'h0, 32'hFF03_07F3);
+      add(lane, LANE_CONTROL, "LANE_CONTROL", ACCESS_RW, 32'h33, 32'h77);
+      add(lane, LANE_COUNTS, "LANE_COUNTS", ACCESS_RO, 32'h0, 32'hFFFF_FFFF);
+      add(lane, LANE_TX_COUNTS, "LANE_TX_COUNTS", ACCESS_RO, 32'h0, 32'hFFFF_FFFF);
       reset_core();
     endfunction
 
@@ -1269,15 +1265,6 @@ package isonoe_model_pkg;
 
   function automatic int lane_status_offset(bit [31:0] value);
     return int'(value[10:4]);
-  endfunction
-
-  // rx state expected from the far end's state once the receiver has settled
-  function automatic rx_state_t settled_rx_state(far_state_t far_state, bit released);
-    case (far_state)
-      FAR_QUIET: return RX_QUIET;
-      FAR_REFRESH: return RX_REFRESH;
-      default: return released ? RX_DATA : RX_WAKING;
-    endcase
   endfunction
 
 endpackage

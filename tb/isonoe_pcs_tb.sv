@@ -211,6 +211,8 @@ module isonoe_pcs_tb;
   realtime wake_start;
   bit wake_measuring;
   real wake_times [$];
+  real wake_bounds [$];
+  int wake_extra_periods;
 
   for (genvar n = 0; n < LANES; n++) begin : g_line
     always @(negedge rx_clk[n]) begin
@@ -247,6 +249,7 @@ module isonoe_pcs_tb;
     end
     if (fec_rx_valid === 1'b1 && wake_measuring) begin
       wake_times.push_back($realtime - wake_start);
+      wake_bounds.push_back(wake_bound_ns(offset, delay, core_period, LANE_PERIOD, wake_extra_periods));
       wake_measuring = 1'b0;
     end
     if (rate_window && fec_rx_valid === 1'b1) begin
@@ -588,7 +591,11 @@ module isonoe_pcs_tb;
     if (print_wake && wake_times.size() > 0) begin
       foreach (wake_times[i]) begin
         if (wake_times[i] > worst) worst = wake_times[i];
-        $display("wake %0d: %0.1f ns", i, wake_times[i]);
+        $display("wake %0d: %0.1f ns, at most %0.1f ns by the hunt groups and skew in use", i, wake_times[i], wake_bounds[i]);
+        if (wake_times[i] > wake_bounds[i]) begin
+          fail($sformatf("wake %0d took %0.1f ns, longer than its hunt groups and skew allow (%0.1f ns)", i,
+                         wake_times[i], wake_bounds[i]));
+        end
       end
       $display("FIGURE wake_ns %0.1f", worst);
       if (worst >= 2000.0) begin
@@ -653,6 +660,9 @@ module isonoe_pcs_tb;
     tx_gbps = real'(window_tx_words - 1) * real'(LANES * WORD_BITS) / (last_tx_word - first_tx_word);
     $display("FIGURE rx_gbps %0.2f", rx_gbps);
     $display("FIGURE tx_gbps %0.2f", tx_gbps);
+    if (rx_gbps < 0.9995 * data_mode_gbps(LANE_PERIOD) || tx_gbps < 0.9995 * data_mode_gbps(LANE_PERIOD)) begin
+      fail($sformatf("workload: below the data-mode rate of %0.2f Gb/s", data_mode_gbps(LANE_PERIOD)));
+    end
     if (!board.releasing) begin
       fail("workload: release ended");
     end
@@ -733,8 +743,8 @@ module isonoe_pcs_tb;
     wait_release(2000, "wake with lanes in groups 0 and 7");
     expect_offsets();
     reg_read(REG_SKEW, value);
-    if (value[6:0] < 60 || value[6:0] > 62) begin
-      fail($sformatf("SKEW reads %0d, the lanes lag by 61 words", value[6:0]));
+    if (value[6:0] + 1 < written_skew(line_skew(delay)) || value[6:0] > written_skew(line_skew(delay)) + 1) begin
+      fail($sformatf("SKEW reads %0d, the lanes lag by %0d words", value[6:0], line_skew(delay)));
     end
     expect_events('0, 32'h7F);
     expect_state(RX_DATA, TX_STATE_QUIET);
@@ -750,8 +760,9 @@ module isonoe_pcs_tb;
     far.request_wake();
     wait_release(2000, "wake at the accepted skew");
     reg_read(REG_SKEW, value);
-    if (value[6:0] != SKEW_LIMIT_WORDS) begin
-      fail($sformatf("SKEW reads %0d at a lag of 97 line words, expected 96", value[6:0]));
+    if (value[6:0] != written_skew(line_skew(delay)) || !skew_accepted(value[6:0])) begin
+      fail($sformatf("SKEW reads %0d at a lag of %0d line words, expected %0d", value[6:0], line_skew(delay),
+                     written_skew(line_skew(delay))));
     end
     expect_events('0, 32'h7F);
     far.request_sleep();
@@ -766,8 +777,9 @@ module isonoe_pcs_tb;
     expect_no_release(700, "skew of 97 words");
     expect_events(32'h2, 32'h0);
     reg_read(REG_SKEW, value);
-    if (value[6:0] != SKEW_LIMIT_WORDS + 1) begin
-      fail($sformatf("SKEW reads %0d at a lag of 98 line words, expected 97", value[6:0]));
+    if (value[6:0] != written_skew(line_skew(delay)) || skew_accepted(value[6:0])) begin
+      fail($sformatf("SKEW reads %0d at a lag of %0d line words, expected %0d", value[6:0], line_skew(delay),
+                     written_skew(line_skew(delay))));
     end
     wake_measuring = 1'b0;
   endtask
@@ -795,6 +807,7 @@ module isonoe_pcs_tb;
     mask[99] = 1'b1;
     mask[117] = 1'b1;
     far.add_rule(ERROR_MARKER, 6, 7, 7, 0, mask);
+    wake_extra_periods = 3;
     far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 13, 4);
     far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 200, 0);
 
@@ -952,7 +965,7 @@ module isonoe_pcs_tb;
   task automatic test_registers();
     bit [31:0] value;
     bit error;
-    bit [11:0] unmapped [4] = '{12'h028, 12'h0FC, 12'h900, 12'hFFC};
+    bit [11:0] unmapped [5] = '{12'h028, 12'h0FC, 12'h900, 12'hFFC, 12'h640};
 
     distinct_phases();
     set_line('{4, 19, 35, 50, 66, 81, 97, 110}, '{0, 1, 0, 2, 1, 0, 2, 98});
@@ -986,8 +999,8 @@ module isonoe_pcs_tb;
     expect_register(REG_SKEW, 32'h0);
     foreach (unmapped[i]) begin
       reg_access(i % 2, unmapped[i], 32'hFFFF_FFFF, value, error);
-      if (!error) begin
-        fail($sformatf("access to unmapped address %h ended without reg_error", unmapped[i]));
+      if (error != answers_error(unmapped[i])) begin
+        fail($sformatf("access to unmapped address %h ended with reg_error %0d", unmapped[i], error));
       end
     end
     reg_write_checked(REG_CONTROL, 32'h3);
@@ -1036,7 +1049,10 @@ module isonoe_pcs_tb;
 
     expect_offsets();
     expect_state(RX_WAKING, TX_STATE_QUIET);
-    expect_register(REG_STATUS, 32'h00FF_FF00, 32'h00FF_FF00);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'hFF || status_detecting(value) != 8'hFF) begin
+      fail($sformatf("STATUS %h during the wake: every lane must be locked and detecting", value));
+    end
     reg_write_checked(lane_register(1, LANE_CONTROL), 32'h24);
     expect_model_register(lane_register(1, LANE_CONTROL));
     reg_read(REG_SKEW, value);
@@ -1086,7 +1102,7 @@ module isonoe_pcs_tb;
     block = far.block_number + 2;
     mask = '0;
     mask[127:120] = 8'hFF;
-    far.add_rule(ERROR_MARKER, 6, block, block + 3, 0, mask);
+    far.add_rule(ERROR_MARKER, 6, block, block + LOCK_MISS_LIMIT, 0, mask);
     wait_release_end(1000, "lock lost");
     wait_release(1500, "wake after lock lost");
     board.stop_allowed = 1'b0;
@@ -1194,7 +1210,7 @@ module isonoe_pcs_tb;
     print_wake = 1'b0;
     distinct_phases();
     set_line('{1, 4, 7, 10, 13, 15, 0, 8}, '{0, 1, 2, 0, 1, 2, 0, 1});
-    far.start_in_data(13);
+    far.start_in_data((fast_pass_words() + 2 * RAPID_PERIOD_WORDS) / BLOCK_WORDS + 1);
     power_up();
     wait_release(3000, "restart in data mode");
     released = $realtime;
