@@ -210,6 +210,7 @@ module isonoe_pcs_tb;
   int delay [LANES];
   realtime wake_start;
   bit wake_measuring;
+  bit measure_wakes = 1'b1;
   real wake_times [$];
   real wake_bounds [$];
   int wake_extra_periods;
@@ -222,7 +223,7 @@ module isonoe_pcs_tb;
         rx_data[n] = channel_word(far.lane_word(n, index), far.lane_word(n, index - 1), offset[n]);
         if (active && !rx_detect[n] && rx_detect == '0) begin
           wake_start = $realtime;
-          wake_measuring = 1'b1;
+          wake_measuring = measure_wakes;
         end
         rx_detect[n] = active;
         if (rx_detect == '0) begin
@@ -807,6 +808,10 @@ module isonoe_pcs_tb;
     mask[99] = 1'b1;
     mask[117] = 1'b1;
     far.add_rule(ERROR_MARKER, 6, 7, 7, 0, mask);
+    mask = '0;
+    mask[24] = 1'b1;
+    mask[25] = 1'b1;
+    far.add_rule(ERROR_MARKER, 1, 1, 2, 0, mask);
     wake_extra_periods = 3;
     far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 13, 4);
     far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 200, 0);
@@ -834,11 +839,7 @@ module isonoe_pcs_tb;
     RESET_TX
   } reset_pin_t;
 
-  // a reset pin low for a while, released just before a mgmt falling edge, so the next access starts in the first cycle after
-  task automatic pulse(input reset_pin_t pin, input int lane, input real width_ns);
-    int cycles = int'($ceil((width_ns + 0.1) / MGMT_PERIOD));
-    @(negedge mgmt_clk);
-    #(cycles * MGMT_PERIOD - width_ns - 0.1);
+  task automatic assert_reset(input reset_pin_t pin, input int lane);
     case (pin)
       RESET_CORE: begin
         core_rst_n = 1'b0;
@@ -856,13 +857,59 @@ module isonoe_pcs_tb;
         end
       end
     endcase
-    #(width_ns);
+  endtask
+
+  task automatic release_reset(input reset_pin_t pin, input int lane);
     case (pin)
       RESET_CORE: core_rst_n = 1'b1;
       RESET_MGMT: mgmt_rst_n = 1'b1;
       RESET_RX: rx_rst_n[lane] = 1'b1;
       RESET_TX: tx_rst_n[lane] = 1'b1;
     endcase
+  endtask
+
+  // a reset pin low for a while, released just before a mgmt falling edge, so the next access starts in the first cycle after
+  task automatic pulse(input reset_pin_t pin, input int lane, input real width_ns);
+    int cycles = int'($ceil((width_ns + 0.1) / MGMT_PERIOD));
+    @(negedge mgmt_clk);
+    #(cycles * MGMT_PERIOD - width_ns - 0.1);
+    assert_reset(pin, lane);
+    #(width_ns);
+    release_reset(pin, lane);
+  endtask
+
+  // a core reset during an access ends it with reg_error unless the answer was already on its way;
+  // a mgmt reset during an access ends it with no reg_ack at all
+  task automatic access_cut_by_reset(input reset_pin_t pin, input bit [11:0] address, input bit [31:0] expected);
+    int cycles = 0;
+    reg_busy = 1'b1;
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    repeat (2) @(negedge mgmt_clk);
+    assert_reset(pin, 0);
+    #25;
+    release_reset(pin, 0);
+    if (pin == RESET_MGMT) begin
+      reg_req = 1'b0;
+      @(negedge mgmt_clk);
+      reg_busy = 1'b0;
+      return;
+    end
+    while (reg_ack !== 1'b1 && cycles < 100) begin
+      @(negedge mgmt_clk);
+      cycles++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("core reset during an access: no reg_ack");
+    end else if (reg_error !== 1'b1 && reg_rdata !== expected) begin
+      fail($sformatf("core reset during an access: reg_error %b with %h, expected reg_error or %h", reg_error, reg_rdata,
+                     expected));
+    end
+    reg_req = 1'b0;
+    @(negedge mgmt_clk);
+    reg_busy = 1'b0;
   endtask
 
   // an access in the first mgmt cycle after a reset pin rises
@@ -950,6 +997,10 @@ module isonoe_pcs_tb;
     access_after_reset(lane_register(1, LANE_STATUS), 1'b0, "rx1 reset in quiet");
     pulse(RESET_TX, 4, 5);
     access_after_reset(lane_register(4, LANE_CONTROL), 1'b0, "tx4 reset in quiet");
+    access_cut_by_reset(RESET_MGMT, lane_register(2, LANE_CONTROL), 32'h33);
+    wait_port_ready(80, "mgmt reset during an access");
+    access_cut_by_reset(RESET_CORE, lane_register(2, LANE_CONTROL), 32'h33);
+    wait_port_ready(80, "core reset during an access");
 
     // wake after the quiet resets, with no stale transmit word
     fec_tx_lpi = 1'b0;
@@ -1119,6 +1170,24 @@ module isonoe_pcs_tb;
     wait_release_end(200, "detect lost");
     wait_ns(100);
     expect_events(32'h10, 32'h0);
+    clear_events();
+    board.stop_allowed = 1'b0;
+    board.zero_rows_allowed = 1'b0;
+
+    // every codeword of the first eight blocks fails: sixteen failed tries re-hunt, and the wake goes on.
+    // This wake is left out of wake_ns, because a re-hunt cannot complete within the 2 us limit.
+    far.clear_rules();
+    for (int k = 0; k < CODEWORDS_PER_BLOCK; k++) begin
+      far.add_codeword_error(0, 7, k, 8 * k + 3, k % SYMBOL_BITS);
+    end
+    measure_wakes = 1'b0;
+    far.request_wake();
+    wait_release(3000, "wake after a re-hunt");
+    expect_events(32'h24, 32'h0);
+    reg_read(REG_CHECKS, value);
+    if (value[31:16] < 16) begin
+      fail($sformatf("CHECKS reads %h, expected at least 16 failed tries before the re-hunt", value));
+    end
   endtask
 
   // sleep, refresh, a wake during refresh and a low-power request during a wake
