@@ -48,18 +48,30 @@ module deskew_lane
   output logic [WORD_BITS-1:0] read_data
 );
 
+  // local copy of rx_run: it comes from the middle of the die, and each lane column takes it
+  // one cycle late rather than across the strip in the cycle it changes
+  logic run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= rx_run;
+    end
+  end
+
   // lock flag and history clear
   logic lock_falling;
   logic history_clear;
 
   assign lock_falling = locked && !lane_rx_locked;
-  assign history_clear = !rx_run || lock_falling;
+  assign history_clear = !run || lock_falling;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
     end else begin
-      locked <= rx_run && lane_rx_locked;
+      locked <= run && lane_rx_locked;
     end
   end
 
@@ -68,11 +80,11 @@ module deskew_lane
   logic write_word;
   logic good_marker;
 
-  assign write_word = rx_run && lane_rx_valid;
-  assign good_marker = rx_run && lane_rx_marker && lane_rx_count_ok;
+  assign write_word = run && lane_rx_valid;
+  assign good_marker = run && lane_rx_marker && lane_rx_count_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !rx_run) begin
+    if (!rst_n || !run) begin
       write_pointer <= '0;
     end else if (write_word) begin
       write_pointer <= write_pointer + 8'd1;
@@ -179,7 +191,7 @@ module deskew_lane
   assign next_block = base + 8'd85;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !rx_run) begin
+    if (!rst_n || !run) begin
       base <= '0;
     end else if (pair_capture) begin
       if (newest_valid && (newest_count == pair_count)) begin
@@ -229,7 +241,7 @@ module deskew_lane
   assign unread_next = write_pointer_next - read_pointer_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !rx_run) begin
+    if (!rst_n || !run) begin
       read_pointer <= '0;
     end else begin
       read_pointer <= read_pointer_next;
