@@ -680,7 +680,6 @@ package isonoe_model_pkg;
     int position;
     longint beats;
     longint episodes;
-    longint total_beats;
     int beats_since_start;
     bit stop_allowed;
     bit zero_rows_allowed;
@@ -809,7 +808,6 @@ package isonoe_model_pkg;
         fail($sformatf("fec_rx_start %0d on word %0d of a block", start, far.rows[position].index));
       end
       beats++;
-      total_beats++;
       last_beat_time = $realtime;
       trim();
     endfunction

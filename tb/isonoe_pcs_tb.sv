@@ -9,26 +9,27 @@ module isonoe_pcs_tb;
 
   // clocks and resets
   real core_period = 0.94118;
-  bit core_clk;
-  bit mgmt_clk;
-  bit [LANES-1:0] rx_clk;
-  bit [LANES-1:0] tx_clk;
-  bit core_run = 1'b1;
+  bit core_clk = 1'b0;
+  bit mgmt_clk = 1'b0;
+  bit [LANES-1:0] rx_clk = '0;
+  bit [LANES-1:0] tx_clk = '0;
   bit mgmt_run = 1'b1;
   bit [LANES-1:0] rx_run = '1;
-  bit [LANES-1:0] tx_run = '1;
   real rx_phase [LANES];
   real tx_phase [LANES];
-  bit clocks_go;
+  bit clocks_go = 1'b0;
 
-  bit core_rst_n;
-  bit mgmt_rst_n;
-  bit [LANES-1:0] rx_rst_n;
-  bit [LANES-1:0] tx_rst_n;
+  bit core_rst_n = 1'b1;
+  bit mgmt_rst_n = 1'b1;
+  bit [LANES-1:0] rx_rst_n = '1;
+  bit [LANES-1:0] tx_rst_n = '1;
+
+  // checks start once every reset has acted
+  bit checking = 1'b0;
 
   // south edge
   word_t rx_data [LANES];
-  bit [LANES-1:0] rx_detect;
+  bit [LANES-1:0] rx_detect = '0;
   logic [WORD_BITS-1:0] tx_data [LANES];
   logic [LANES-1:0] tx_quiet;
 
@@ -38,16 +39,16 @@ module isonoe_pcs_tb;
   logic fec_rx_start;
   logic fec_rx_lpi;
   bit [LANES*WORD_BITS-1:0] fec_tx_data;
-  bit fec_tx_valid;
+  bit fec_tx_valid = 1'b0;
   logic fec_tx_start;
   logic fec_tx_ready;
   bit fec_tx_lpi = 1'b1;
 
   // register port
-  bit reg_req;
-  bit reg_write;
-  bit [11:0] reg_addr;
-  bit [31:0] reg_wdata;
+  bit reg_req = 1'b0;
+  bit reg_write = 1'b0;
+  bit [11:0] reg_addr = '0;
+  bit [31:0] reg_wdata = '0;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic reg_error;
@@ -152,7 +153,7 @@ module isonoe_pcs_tb;
     next = 0.2;
     forever begin
       #(next - $realtime);
-      if (core_run) core_clk = 1'b1;
+      core_clk = 1'b1;
       next += core_period / 2.0;
       #(next - $realtime);
       core_clk = 1'b0;
@@ -195,7 +196,7 @@ module isonoe_pcs_tb;
       next = tx_phase[n];
       forever begin
         #(next - $realtime);
-        if (tx_run[n]) tx_clk[n] = 1'b1;
+        tx_clk[n] = 1'b1;
         next += LANE_PERIOD / 2.0;
         #(next - $realtime);
         tx_clk[n] = 1'b0;
@@ -209,11 +210,11 @@ module isonoe_pcs_tb;
   int offset [LANES];
   int delay [LANES];
   realtime wake_start;
-  bit wake_measuring;
+  bit wake_measuring = 1'b0;
   bit measure_wakes = 1'b1;
   real wake_times [$];
   real wake_bounds [$];
-  int wake_extra_periods;
+  int wake_extra_periods = 0;
 
   for (genvar n = 0; n < LANES; n++) begin : g_line
     always @(negedge rx_clk[n]) begin
@@ -235,17 +236,16 @@ module isonoe_pcs_tb;
 
   // north receive checks
   north_scoreboard board;
-  bit north_check = 1'b1;
-  bit rate_window;
-  longint window_rx_beats;
-  longint window_tx_words;
+  bit rate_window = 1'b0;
+  longint window_rx_beats = 0;
+  longint window_tx_words = 0;
   realtime first_rx_beat;
   realtime last_rx_beat;
   realtime first_tx_word;
   realtime last_tx_word;
 
   always @(negedge core_clk) begin
-    if (board != null && north_check) begin
+    if (checking) begin
       board.sample(fec_rx_valid === 1'b1, fec_rx_start === 1'b1, fec_rx_lpi !== 1'b0, fec_rx_data);
     end
     if (fec_rx_valid === 1'b1 && wake_measuring) begin
@@ -264,11 +264,10 @@ module isonoe_pcs_tb;
 
   // neighbor on the transmit side
   tx_lane_checker tx_check [LANES];
-  bit tx_check_on = 1'b1;
   bit neighbor_taken = 1'b1;
-  bit neighbor_gap;
+  bit neighbor_gap = 1'b0;
   bit [31:0] neighbor_random = 32'h2468_ACE1;
-  longint tx_transfers;
+  longint tx_transfers = 0;
 
   always @(negedge core_clk) begin
     if (neighbor_taken) begin
@@ -278,10 +277,10 @@ module isonoe_pcs_tb;
       neighbor_taken = 1'b0;
     end
     fec_tx_valid = !neighbor_gap;
-    if (fec_tx_start === 1'b1 && fec_tx_ready !== 1'b1) begin
+    if (checking && fec_tx_start === 1'b1 && fec_tx_ready !== 1'b1) begin
       fail("fec_tx_start without fec_tx_ready");
     end
-    if (fec_tx_ready === 1'b1) begin
+    if (checking && fec_tx_ready === 1'b1) begin
       for (int n = 0; n < LANES; n++) begin
         if (tx_check[n] != null) begin
           tx_check[n].push(fec_tx_valid ? fec_tx_data[WORD_BITS * n +: WORD_BITS] : '0, fec_tx_start === 1'b1);
@@ -302,27 +301,27 @@ module isonoe_pcs_tb;
 
   for (genvar n = 0; n < LANES; n++) begin : g_tx_check
     always @(negedge tx_clk[n]) begin
-      if (tx_check[n] != null && tx_check_on) begin
+      if (checking) begin
         tx_check[n].sample(tx_data[n], tx_quiet[n] !== 1'b0);
       end
     end
   end
 
   // no port takes a transfer while the logic behind it is in reset
-  int core_reset_cycles;
-  int mgmt_reset_cycles;
-  int tx_reset_cycles [LANES];
+  int core_reset_cycles = 0;
+  int mgmt_reset_cycles = 0;
+  int tx_reset_cycles [LANES] = '{default: 0};
 
   always @(negedge core_clk) begin
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
-    if (core_reset_cycles > 4 && (fec_rx_valid !== 1'b0 || fec_rx_lpi !== 1'b1 || fec_tx_ready !== 1'b0)) begin
+    if (checking && core_reset_cycles > 4 && (fec_rx_valid !== 1'b0 || fec_rx_lpi !== 1'b1 || fec_tx_ready !== 1'b0)) begin
       fail($sformatf("core reset: fec_rx_valid %b fec_rx_lpi %b fec_tx_ready %b", fec_rx_valid, fec_rx_lpi, fec_tx_ready));
     end
   end
 
   always @(negedge mgmt_clk) begin
     mgmt_reset_cycles = mgmt_rst_n ? 0 : mgmt_reset_cycles + 1;
-    if (mgmt_reset_cycles > 1 && reg_ack !== 1'b0) begin
+    if (checking && mgmt_reset_cycles > 1 && reg_ack !== 1'b0) begin
       fail("mgmt reset: reg_ack");
     end
   end
@@ -330,7 +329,7 @@ module isonoe_pcs_tb;
   for (genvar n = 0; n < LANES; n++) begin : g_tx_reset
     always @(negedge tx_clk[n]) begin
       tx_reset_cycles[n] = tx_rst_n[n] ? 0 : tx_reset_cycles[n] + 1;
-      if (tx_reset_cycles[n] > 2 && (tx_quiet[n] !== 1'b1 || tx_data[n] !== '0)) begin
+      if (checking && tx_reset_cycles[n] > 2 && (tx_quiet[n] !== 1'b1 || tx_data[n] !== '0)) begin
         fail($sformatf("tx%0d reset: tx_quiet %b, data %h", n, tx_quiet[n], tx_data[n]));
       end
     end
@@ -338,11 +337,11 @@ module isonoe_pcs_tb;
 
   // register port
   register_model registers;
-  bit reg_busy;
-  int last_answer_cycles;
+  bit reg_busy = 1'b0;
+  int last_answer_cycles = 0;
 
   always @(negedge mgmt_clk) begin
-    if (reg_ack === 1'b1 && !reg_busy) begin
+    if (checking && reg_ack === 1'b1 && !reg_busy) begin
       fail("reg_ack without a request");
     end
   end
@@ -551,7 +550,9 @@ module isonoe_pcs_tb;
   real watchdog_ns = 20000.0;
   bit print_wake = 1'b1;
 
+  // the reset pins fall after time 0, so the reset synchronizers see an edge even where a clock is held off
   task automatic power_up(input bit hold_mgmt = 1'b0, input int hold_rx = -1);
+    #0.1;
     core_rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
     rx_rst_n = '0;
@@ -566,6 +567,7 @@ module isonoe_pcs_tb;
     mgmt_rst_n = 1'b1;
     rx_rst_n = '1;
     tx_rst_n = '1;
+    checking = 1'b1;
     if (!hold_mgmt) begin
       wait_port_ready(80, "power-up");
     end
@@ -604,7 +606,7 @@ module isonoe_pcs_tb;
       end
     end
     $display("%s: %0d north beats in %0d releases, %0d transmit words, %0d failures", test_name,
-             board.total_beats, board.episodes, tx_transfers, failures);
+             board.beats, board.episodes, tx_transfers, failures);
     $display("transmit lane 0: %0d markers, %0d wakes, %0d refresh blocks, %0d sleeps, %0d quiet entries",
              tx_check[0].markers_seen, tx_check[0].wake_starts, tx_check[0].refresh_blocks, tx_check[0].sleep_markers,
              tx_check[0].quiet_entries);
@@ -1175,7 +1177,7 @@ module isonoe_pcs_tb;
     board.zero_rows_allowed = 1'b0;
 
     // every codeword of the first eight blocks fails: sixteen failed tries re-hunt, and the wake goes on.
-    // This wake is left out of wake_ns, because a re-hunt cannot complete within the 2 us limit.
+    // this wake is left out of wake_ns, because a re-hunt cannot complete within the 2 us limit
     far.clear_rules();
     for (int k = 0; k < CODEWORDS_PER_BLOCK; k++) begin
       far.add_codeword_error(0, 7, k, 8 * k + 3, k % SYMBOL_BITS);
