@@ -755,8 +755,8 @@ package isonoe_model_pkg;
 
       if (releasing && far.rows[position].before_sleep) begin
         cycles_after_sleep_row++;
-        if (cycles_after_sleep_row == 64) begin
-          fail("fec_rx_lpi did not rise after the last word before a sleep marker");
+        if (cycles_after_sleep_row == 3) begin
+          fail("fec_rx_lpi did not rise within 3 cycles after the last word before a sleep marker");
         end
       end
 

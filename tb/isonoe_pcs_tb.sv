@@ -1120,6 +1120,15 @@ module isonoe_pcs_tb;
     reg_write_checked(REG_EVENTS, 32'hFF);
     expect_events(32'h0, 32'hFF);
     expect_state(RX_QUIET, TX_STATE_QUIET);
+
+    // with wake_enable clear a detect leaves the receiver in quiet until the bit is set
+    reg_write_checked(REG_CONTROL, 32'h2);
+    far.request_wake();
+    wait_ns(200);
+    expect_state(RX_QUIET, TX_STATE_QUIET);
+    reg_write_checked(REG_CONTROL, 32'h3);
+    wait_ns(100);
+    expect_state(RX_WAKING, TX_STATE_QUIET);
     wake_measuring = 1'b0;
   endtask
 
