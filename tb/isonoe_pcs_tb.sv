@@ -674,6 +674,18 @@ module isonoe_pcs_tb;
         fail($sformatf("workload: transmit lane %0d sent only %0d data words", n, tx_check[n].data_words));
       end
     end
+
+    // sleep from data mode in both directions
+    far.request_sleep();
+    fec_tx_lpi = 1'b1;
+    wait_release_end(500, "sleep from data mode");
+    if (!board.ended_by_sleep) begin
+      fail("workload: output did not end at the sleep marker");
+    end
+    wait_tx_quiet(500);
+    for (int n = 0; n < LANES; n++) begin
+      expect_register(lane_register(n, LANE_TX_COUNTS), 32'h0);
+    end
   endtask
 
   // all lanes quiet after reset
@@ -733,6 +745,9 @@ module isonoe_pcs_tb;
     wait_far_quiet(500);
     wait_ns(100);
     expect_state(RX_QUIET, TX_STATE_QUIET);
+    for (int n = 0; n < LANES; n++) begin
+      expect_register(lane_register(n, LANE_STATUS), {far.count - 8'd1, 6'd0, KIND_SLEEP, 16'h0}, 32'hFF03_0000);
+    end
   endtask
 
   // lanes 0 to 3 lock in group 0, lanes 4 to 7 in group 7 and lag by 61 words (71% of the marker period)
@@ -968,6 +983,13 @@ module isonoe_pcs_tb;
     pulse(RESET_TX, 2, 5);
     access_after_reset(lane_register(2, LANE_TX_COUNTS), 1'b0, "tx2 reset");
 
+    // every tx lane at once
+    for (int n = 0; n < LANES; n++) begin
+      assert_reset(RESET_TX, n);
+    end
+    wait_ns(5);
+    tx_rst_n = '1;
+
     // mgmt reset
     pulse(RESET_MGMT, 0, 25);
     access_after_reset(REG_WAKE_LIMIT, 1'b0, "mgmt reset");
@@ -980,6 +1002,13 @@ module isonoe_pcs_tb;
     wait_port_ready(20, "core reset");
     expect_model_register(REG_WAKE_LIMIT);
     wait_release(1500, "wake after core reset");
+
+    // every rx lane at once; each counts its lock loss
+    rx_rst_n = '0;
+    wait_ns(5);
+    rx_rst_n = '1;
+    wait_release_end(300, "rx resets");
+    wait_release(1500, "wake after rx resets");
     board.stop_allowed = 1'b0;
 
     // quiet
@@ -990,6 +1019,12 @@ module isonoe_pcs_tb;
     wait_tx_quiet(1500);
     wait_ns(50);
 
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_COUNTS), value);
+      if (value[31:16] == 0) begin
+        fail($sformatf("rx resets: lane %0d counted no lock loss", n));
+      end
+    end
     pulse(RESET_CORE, 0, 8 * core_period);
     access_after_reset(REG_ID, 1'b1, "short core reset");
     wait_port_ready(20, "short core reset");
@@ -1018,7 +1053,8 @@ module isonoe_pcs_tb;
   task automatic test_registers();
     bit [31:0] value;
     bit error;
-    bit [11:0] unmapped [5] = '{12'h028, 12'h0FC, 12'h900, 12'hFFC, 12'h640};
+    bit [11:0] unmapped [8] = '{12'h028, 12'h0FC, 12'h900, 12'hFFC, 12'h640, 12'h044, 12'h084, 12'hA04};
+    bit [7:0] lane_aliases [5] = '{8'h14, 8'h24, 8'h44, 8'h84, 8'h0E};
 
     distinct_phases();
     set_line('{4, 19, 35, 50, 66, 81, 97, 110}, '{0, 1, 0, 2, 1, 0, 2, 98});
@@ -1073,8 +1109,11 @@ module isonoe_pcs_tb;
     expect_register(lane_register(6, LANE_STATUS), 32'h0);
     expect_register(lane_register(6, LANE_COUNTS), 32'h0);
     expect_register(lane_register(6, LANE_TX_COUNTS), 32'h0);
-    reg_write_checked(lane_register(6, 8'h40), 32'hFFFF_FFFF);
-    expect_register(lane_register(6, 8'h40), 32'h0);
+    foreach (lane_aliases[i]) begin
+      reg_write_checked(lane_register(6, lane_aliases[i]), 32'hFFFF_FFFF);
+      expect_register(lane_register(6, lane_aliases[i]), 32'h0);
+    end
+    expect_model_register(lane_register(6, LANE_CONTROL));
 
     // during a wake whose lane 7 lags by 98 words: pairing fails on every marker
     far.request_wake();
@@ -1252,10 +1291,10 @@ module isonoe_pcs_tb;
     wait_ns(80);
     expect_state(RX_QUIET, TX_STATE_QUIET, 1'b0);
 
-    far.request_refresh(4);
+    far.request_refresh(10);
     wait_ns(250);
     fork
-      expect_no_release(400, "refresh");
+      expect_no_release(900, "refresh");
       begin
         wait_ns(150);
         expect_state(RX_REFRESH, TX_STATE_QUIET, 1'b0);
@@ -1318,7 +1357,7 @@ module isonoe_pcs_tb;
       tx_check[n] = new(n);
     end
     case (test_name)
-      "workload": watchdog_ns = 9000;
+      "workload": watchdog_ns = 10000;
       "quiet": watchdog_ns = 4000;
       "wake_group7": watchdog_ns = 5000;
       "wake_groups": watchdog_ns = 4000;
