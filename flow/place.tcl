@@ -17,11 +17,22 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-# congestion estimate, and timing on the global routes
+# global routes, then a second repair on their parasitics: long top-level nets land on the lower,
+# more resistive layers, and the placement estimate misses them by over 100 ps
 set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_stage route
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
+detailed_placement
+check_placement
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
 set route_log [utl::teeStringEnd]
+
 estimate_parasitics -global_routing
 report_stage place
 if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> usage overflow]} {
@@ -30,7 +41,12 @@ if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $rou
   puts $channel "overflow $overflow"
   close $channel
 }
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $build/place_paths.txt
+file delete $build/place_paths.txt
+foreach clock [get_clocks *] {
+  report_checks -path_delay max -path_group [get_name $clock] -group_path_count 20 -endpoint_path_count 1 \
+    -format end -digits 1 >> $build/place_paths.txt
+  report_checks -path_delay max -path_group [get_name $clock] -fields {slew cap fanout} -digits 1 \
+    >> $build/place_paths.txt
+}
 
 write_db $build/place.odb

@@ -37,7 +37,7 @@ foreach {lane inst} [concat {*}$lanes] {
 
 # outline: the lane row with its channels along the south edge, the north strip above it.
 # Partitions and SRAMs go on a 0.432 um grid in x, common to the sites and the M5 tracks, and SRAMs
-# on a 2.16 um grid in y, common to the rows and the M4 tracks of their pins.
+# on the M4 track pitch in y, so that their pins lie on tracks.
 set lane_master [$db findMaster pcs_lane]
 set sram_master [$db findMaster fakeregfile_128x64]
 set lane_width [expr {[$lane_master getWidth] / $unit}]
@@ -47,7 +47,7 @@ set sram_height [expr {[$sram_master getHeight] / $unit}]
 set lane_pitch [snap_up [expr {$lane_width + $channel}] 0.432]
 set first_lane [snap_up $row_end 0.432]
 set width [expr {2 * $first_lane + 7 * $lane_pitch + $lane_width}]
-set sram_y [snap_up [expr {$lane_height + $sram_gap}] 2.16]
+set sram_y [snap_up [expr {$lane_height + $sram_gap}] 0.048]
 set height [snap_up [expr {$sram_y + $sram_height + $macro_halo + $pin_band}] 0.54]
 set margin 0.27
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
@@ -71,9 +71,24 @@ foreach {lane inst} [concat {*}$lanes] {
     place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation $orientation -exact
   }
 }
+
+# SRAM halos: an instance halo, so the rows stop 2 um short of the macro, and a placement blockage
+# over the same ring for global placement. The partitions get a halo on their north side only, where
+# a row against their edge leaves rails that no strap reaches; the channels between them keep their
+# rows for repeaters.
+set reach [expr {round($macro_halo * $unit)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  if {[[$inst getMaster] getName] eq "pcs_lane"} {
+    odb::dbBox_create $inst 0 0 0 $reach
+  } else {
+    odb::dbBox_create $inst $reach $reach $reach $reach
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
   }
 }
 

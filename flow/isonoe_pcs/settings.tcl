@@ -13,6 +13,7 @@ set channel 5.0
 set row_end 5.0
 set sram_gap 2.0
 set macro_halo 2.0
+set row_halo 0
 set pin_band 8.0
 set pin_layer {}
 set north_layer M5

@@ -10,9 +10,10 @@ set synth_period_ps 941
 set core_utilization 0.58
 set aspect_ratio 2.5
 set pin_layer M5
-set pin_pitch_tracks 2
 set signal_layers M2-M5
 set clock_layers M4-M5
+set macro_halo 2.0
+set row_halo 0
 
 # power grid, supply pins on the strap layer
 set strap_layer M5
@@ -24,5 +25,4 @@ set strap_offset 1.35
 # placement
 set place_density 0.66
 set timing_repair_margin 0
-set macro_halo 2
 set image_resolution 0.12
