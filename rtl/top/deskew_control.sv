@@ -65,6 +65,7 @@ module deskew_control
 
   typedef enum logic [2:0] {
     SEEK,
+    SPREAD,
     EVALUATE,
     CHECK_WAIT,
     CHECK_READ,
@@ -125,6 +126,14 @@ module deskew_control
     end
   end
 
+  // the chosen ages are held a cycle before their compare trees, because the match flags
+  // that choose them come from every lane column across the strip
+  logic [LANES*7-1:0] chosen_age_held;
+
+  always_ff @(posedge clk) begin
+    chosen_age_held <= chosen_age;
+  end
+
   // spread of the ages and of the fills, one compare tree a cycle
   logic [6:0] age_high;
   logic [6:0] age_low;
@@ -139,8 +148,8 @@ module deskew_control
   // leaves 7 to 14, root 0
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      age_high_tree[7+lane] = chosen_age[7*lane +: 7];
-      age_low_tree[7+lane] = chosen_age[7*lane +: 7];
+      age_high_tree[7+lane] = chosen_age_held[7*lane +: 7];
+      age_low_tree[7+lane] = chosen_age_held[7*lane +: 7];
       fill_high_tree[7+lane] = lane_fill[8*lane +: 8];
       fill_low_tree[7+lane] = lane_fill[8*lane +: 8];
     end
@@ -270,12 +279,16 @@ module deskew_control
           if (all_locked && (newest_eligible || previous_eligible)) begin
             pair_count <= chosen_count;
             if (chosen_releasable) begin
-              state <= EVALUATE;
+              state <= SPREAD;
             end else begin
               rejected_valid <= 1'b1;
               rejected_count <= chosen_count;
             end
           end
+        end
+
+        SPREAD: begin
+          state <= EVALUATE;
         end
 
         EVALUATE: begin
