@@ -143,7 +143,9 @@ foreach macro $macros {
       continue
     }
     set other [$inst getBBox]
-    if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
+    set x [expr {([$other xMin] + [$other xMax]) / 2}]
+    set y [expr {([$other yMin] + [$other yMax]) / 2}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       lappend faults "[$inst getName] lies within the halo of [$macro getName]"
     }
   }
