@@ -240,7 +240,8 @@
       "+test=registers",
       "+test=errors",
       "+test=lowpower",
-      "+test=restart"
+      "+test=restart",
+      "+test=tolerance"
     ]
   },
   "spec": "doc/specification.rst",

@@ -846,6 +846,10 @@ package isonoe_model_pkg;
     longint refresh_blocks;
     longint wake_starts;
     bit quiet_is_resync;
+    int resync_quiet_words;
+
+    // a lane refills 8 entries and resumes well within this after a tx reset
+    localparam int RESUME_LIMIT_WORDS = 200;
 
     function new(int lane);
       this.lane = lane;
@@ -863,6 +867,7 @@ package isonoe_model_pkg;
     function void resync(bit lenient = 1'b0);
       state = TX_RESYNC;
       quiet_is_resync = lenient;
+      resync_quiet_words = 0;
       if (!lenient) begin
         count_known = 1'b0;
       end
@@ -988,9 +993,16 @@ package isonoe_model_pkg;
       if (quiet && word != '0) begin
         fail($sformatf("tx lane %0d data %h while tx_quiet", lane, word));
       end
+      if (!quiet) begin
+        resync_quiet_words = 0;
+      end
       case (state)
         TX_RESYNC: begin
           if (quiet && quiet_is_resync) begin
+            resync_quiet_words++;
+            if (resync_quiet_words == RESUME_LIMIT_WORDS) begin
+              fail($sformatf("tx lane %0d did not resume within %0d words of its reset", lane, RESUME_LIMIT_WORDS));
+            end
           end else if (quiet) begin
             state = TX_QUIET;
             mode = KIND_SLEEP;

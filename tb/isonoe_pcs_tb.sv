@@ -856,6 +856,7 @@ module isonoe_pcs_tb;
     RESET_TX
   } reset_pin_t;
 
+  // lane -1 resets every lane of the domain
   task automatic assert_reset(input reset_pin_t pin, input int lane);
     case (pin)
       RESET_CORE: begin
@@ -866,11 +867,21 @@ module isonoe_pcs_tb;
         end
       end
       RESET_MGMT: mgmt_rst_n = 1'b0;
-      RESET_RX: rx_rst_n[lane] = 1'b0;
+      RESET_RX: begin
+        for (int n = 0; n < LANES; n++) begin
+          if (lane < 0 || n == lane) begin
+            rx_rst_n[n] = 1'b0;
+          end
+        end
+      end
       RESET_TX: begin
-        tx_rst_n[lane] = 1'b0;
-        if (tx_quiet[lane] !== 1'b1) begin
-          tx_check[lane].resync(1'b1);
+        for (int n = 0; n < LANES; n++) begin
+          if (lane < 0 || n == lane) begin
+            tx_rst_n[n] = 1'b0;
+            if (tx_quiet[n] !== 1'b1) begin
+              tx_check[n].resync(1'b1);
+            end
+          end
         end
       end
     endcase
@@ -880,8 +891,8 @@ module isonoe_pcs_tb;
     case (pin)
       RESET_CORE: core_rst_n = 1'b1;
       RESET_MGMT: mgmt_rst_n = 1'b1;
-      RESET_RX: rx_rst_n[lane] = 1'b1;
-      RESET_TX: tx_rst_n[lane] = 1'b1;
+      RESET_RX: rx_rst_n = '1;
+      RESET_TX: tx_rst_n = '1;
     endcase
   endtask
 
@@ -984,11 +995,9 @@ module isonoe_pcs_tb;
     access_after_reset(lane_register(2, LANE_TX_COUNTS), 1'b0, "tx2 reset");
 
     // every tx lane at once
-    for (int n = 0; n < LANES; n++) begin
-      assert_reset(RESET_TX, n);
-    end
+    assert_reset(RESET_TX, -1);
     wait_ns(5);
-    tx_rst_n = '1;
+    release_reset(RESET_TX, -1);
 
     // mgmt reset
     pulse(RESET_MGMT, 0, 25);
@@ -1030,14 +1039,16 @@ module isonoe_pcs_tb;
     wait_port_ready(20, "short core reset");
     pulse(RESET_MGMT, 0, 25);
     access_after_reset(REG_ID, 1'b0, "mgmt reset in quiet");
-    pulse(RESET_RX, 1, 5);
-    access_after_reset(lane_register(1, LANE_STATUS), 1'b0, "rx1 reset in quiet");
-    pulse(RESET_TX, 4, 5);
-    access_after_reset(lane_register(4, LANE_CONTROL), 1'b0, "tx4 reset in quiet");
     access_cut_by_reset(RESET_MGMT, lane_register(2, LANE_CONTROL), 32'h33);
     wait_port_ready(80, "mgmt reset during an access");
     access_cut_by_reset(RESET_CORE, lane_register(2, LANE_CONTROL), 32'h33);
     wait_port_ready(80, "core reset during an access");
+
+    // rx and tx resets of every lane behind closed gates; the next wake must find no stale state
+    pulse(RESET_RX, -1, 5);
+    access_after_reset(lane_register(1, LANE_STATUS), 1'b0, "rx resets in quiet");
+    pulse(RESET_TX, -1, 5);
+    access_after_reset(lane_register(4, LANE_CONTROL), 1'b0, "tx resets in quiet");
 
     // wake after the quiet resets, with no stale transmit word
     fec_tx_lpi = 1'b0;
@@ -1254,10 +1265,23 @@ module isonoe_pcs_tb;
     if (tx_check[0].sleep_markers != sleeps + 1 || tx_check[0].wake_blocks > 5) begin
       fail("transmit: a low-power request during the wake did not end it at the next block");
     end
+    // a wake requested while the refresh ends with its sleep
     refreshes = tx_check[0].refresh_blocks;
-    while (tx_check[0].refresh_blocks == refreshes) begin
+    sleeps = tx_check[0].sleep_markers;
+    while (tx_check[0].sleep_markers == sleeps) begin
       @(negedge core_clk);
     end
+    fec_tx_lpi = 1'b0;
+    begin
+      realtime start = $realtime;
+      while ((tx_check[0].wake_starts < 2 || tx_check[0].wake_blocks < 2) && $realtime - start < 800) begin
+        @(negedge core_clk);
+      end
+    end
+    if (tx_check[0].wake_starts != 2 || tx_check[0].refresh_blocks == refreshes) begin
+      fail("transmit: no wake after a refresh that ended with a wake request");
+    end
+    fec_tx_lpi = 1'b1;
     wait_tx_quiet(1000);
     refreshes = tx_check[0].refresh_blocks;
     while (tx_check[0].refresh_blocks == refreshes) begin
@@ -1266,11 +1290,11 @@ module isonoe_pcs_tb;
     fec_tx_lpi = 1'b0;
     begin
       realtime start = $realtime;
-      while ((tx_check[0].wake_starts < 2 || tx_check[0].wake_blocks < 2) && $realtime - start < 600) begin
+      while ((tx_check[0].wake_starts < 3 || tx_check[0].wake_blocks < 2) && $realtime - start < 600) begin
         @(negedge core_clk);
       end
     end
-    if (tx_check[0].wake_starts != 2 || tx_check[0].refresh_blocks == refreshes) begin
+    if (tx_check[0].wake_starts != 3 || tx_check[0].refresh_blocks == refreshes) begin
       fail("transmit: no wake out of the refresh");
     end
     fec_tx_lpi = 1'b1;
@@ -1322,6 +1346,73 @@ module isonoe_pcs_tb;
     join
   endtask
 
+  // every lane's compare at every offset of a group: each step a marker one error beyond the tolerance
+  // must drop the lock (miss limit 1), and a marker with exactly the tolerance must lock at a new offset
+  task automatic test_tolerance();
+    bit [31:0] value;
+    int first;
+    distinct_phases();
+    set_line('{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 0, 2, 1, 0, 2, 1});
+    power_up();
+    for (int n = 0; n < LANES; n++) begin
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h13);
+    end
+    far.request_refresh(200);
+    wait_ns(400);
+    expect_state(RX_REFRESH, TX_STATE_QUIET);
+
+    for (int step = 0; step < HUNT_OFFSETS; step++) begin
+      first = far.block_number + 1;
+      for (int n = 0; n < LANES; n++) begin
+        automatic int chunk = (step + n) % 16;
+        automatic word_t beyond = '0;
+        automatic word_t tolerated = '0;
+        if (step % 2 == 0) begin
+          beyond[32 + 6 * chunk] = 1'b1;
+          beyond[33 + 6 * chunk] = 1'b1;
+          beyond[34 + 6 * ((chunk + 8) % 16)] = 1'b1;
+          beyond[35 + 6 * ((chunk + 8) % 16)] = 1'b1;
+        end else begin
+          for (int e = 0; e < MARKER_TOLERANCE + 1; e++) begin
+            beyond[32 + 6 * ((chunk + 4 * e) % 16) + (step + e) % 6] = 1'b1;
+          end
+        end
+        for (int e = 0; e < MARKER_TOLERANCE; e++) begin
+          tolerated[32 + 6 * ((chunk + 5 * e) % 16) + (step + 2 * e) % 6] = 1'b1;
+        end
+        far.add_rule(ERROR_MARKER, n, first, first, 0, beyond);
+        far.add_rule(ERROR_MARKER, n, first + 1, first + 1, 0, tolerated);
+      end
+
+      // the marker beyond the tolerance reaches the lanes at their old offsets, the next at new ones
+      while (far.block_number <= first) begin
+        @(negedge core_clk);
+      end
+      wait_ns(20);
+      for (int n = 0; n < LANES; n++) begin
+        offset[n] = (n + step + 1) % HUNT_OFFSETS;
+      end
+      while (far.block_number <= first + 1) begin
+        @(negedge core_clk);
+      end
+      wait_ns(30);
+      reg_read(REG_STATUS, value);
+      if (status_locked(value) != 8'hFF) begin
+        fail($sformatf("tolerance step %0d: lanes locked %b after a marker with %0d errors", step, status_locked(value),
+                       MARKER_TOLERANCE));
+      end
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_COUNTS), value);
+      if (value[31:16] != HUNT_OFFSETS) begin
+        fail($sformatf("lane %0d lost lock %0d times in %0d steps with a marker beyond the tolerance", n, value[31:16],
+                       HUNT_OFFSETS));
+      end
+    end
+    expect_offsets();
+  endtask
+
   // the far end is in data mode with normal markers only when the port leaves reset
   task automatic test_restart();
     realtime released;
@@ -1368,6 +1459,7 @@ module isonoe_pcs_tb;
       "errors": watchdog_ns = 7000;
       "lowpower": watchdog_ns = 10000;
       "restart": watchdog_ns = 5000;
+      "tolerance": watchdog_ns = 12000;
       default: watchdog_ns = 1000;
     endcase
     case (test_name)
@@ -1382,6 +1474,7 @@ module isonoe_pcs_tb;
       "errors": test_errors();
       "lowpower": test_lowpower();
       "restart": test_restart();
+      "tolerance": test_tolerance();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
