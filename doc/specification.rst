@@ -822,8 +822,9 @@ Budgets
    * - lane clocks, ``rxN_clk`` or ``txN_clk`` pin to any flop
      - insertion at most 350 ps, skew at most 80 ps
 
-The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The built
-insertion is about 570 ps.
+The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The planned
+insertion is about 570 ps. It is not measured yet, because the flow ends at placement and no clock
+tree has been built.
 
 North-edge timing
 -----------------
@@ -934,41 +935,58 @@ lanes 3 and 4. The register port and the scan ports are at the west end.
 Sizes
 -----
 
-A partition's outline follows from its synthesized cell area at 58% utilization and an aspect of
-1:2.5 (tall), rounded up to the 0.054 um site and 0.27 um row. The die follows from the lane row
-and the north strip.
+A partition's outline follows from its cell area at 58% utilization and an aspect of 1:2.5
+(tall), rounded up to the 0.054 um site and the 0.27 um row. The flow takes the cell area after
+the swap to scan flops, so that the swap does not use up the margin. Partitions and SRAMs are
+placed on a 0.432 um grid, which sets the channel. The die follows from the lane row and the north
+strip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 36 22 28 14
 
    * - item
      - estimate
-     - first synthesis
+     - measured
+     - run
    * - partition cells
      - 24,000
-     - pending
+     - 36,981 at synthesis, 35,272 placed
+     - r01, r02
    * - partition cell area at synthesis
      - 3,400 um2
-     - pending
+     - 4,771.0 um2
+     - r01
    * - partition outline, area / 0.58 at 1:2.5
      - 48.6 x 121.5 um
-     - pending
+     - 58.698 x 147.420 um
+     - r02
    * - channel between partitions (at most 10 um)
      - 5 um
-     - 5 um
-   * - lane row, 8 partitions, 7 channels and 5 um at each end
+     - 5.346 um
+     - r07
+   * - lane row, 8 partitions, 7 channels and about 5 um at each end
      - 433.8 um
-     - pending
-   * - north strip, 2 um gap, 33.6 um SRAM, 2 um halo, 8 um pin band
+     - 516.510 um
+     - r07
+   * - north strip, 2 um gap, 33.6 um SRAM, 2 um halo, 8 um pin band, rounded to the row
      - 45.6 um
-     - 45.6 um
+     - 45.900 um
+     - r07
    * - die
      - 434 x 170 um, 2.55:1
-     - pending
+     - 516.510 x 193.320 um, 2.67:1
+     - r07
    * - top cells
      - 18,000
-     - pending
+     - 26,848 at synthesis, 28,819 placed
+     - r03, r07
+
+The top of r07 holds the views of a later placement of the lane than r02, 58.590 x 147.420 um,
+and its lane row and channel follow from that width. The lane's cell count is 1.54 times the
+estimate, within the planned 48,000 cells. The hunt alone takes 16,199 cells, about 1,000 an
+offset, so ``HUNT_OFFSETS`` stays at 16. The run record "Lane partition cell count at first
+synthesis" gives every unit.
 
 The SRAM height fixes the north strip and the lane row fixes the width, so the outline comes out
 near 2.6:1 and the top's own cells fill much less of the free area than the 52% starting
@@ -976,8 +994,10 @@ utilization of the requirements. With the estimates, the free area left after th
 (47,240 um2) and the SRAMs with their 2 um halos (7,436 um2) is 19,100 um2, of which about 12,500
 um2 lies in the north strip. The top's 18,000 cells at the partitions' mean cell area (2,550 um2)
 fill 13% of it, or 20% of the strip. A top at 52% would need the free area to shrink to 4,900 um2,
-which the SRAM height and the lane row do not allow. The outline is set at RTL freeze from the
-measured areas by these rules, and both utilizations are reported against the requirements.
+which the SRAM height and the lane row do not allow. With the measured areas of r07, the top's own
+cells fill 16.7% of its free core at floorplan and 17.9% once placed. The outline is set at RTL
+freeze from the measured areas by these rules, and both utilizations are reported against the
+requirements.
 
 Utilization measures
 --------------------
@@ -986,7 +1006,7 @@ Three measures are used, and every figure names its measure:
 
 * partition utilization, a partition's cell area over its core area (start 58%),
 * top utilization, the top's own cell area over the core left after the partitions, the SRAMs and
-  their halos (start 52% in the requirements, about 13% here),
+  their halos (start 52% in the requirements, about 13% with the estimates, 17.9% placed in r07),
 * the sign-off tool's ``utilisation_pct``, which counts the partitions and SRAMs as placed area
   (about 74% with the estimates).
 
@@ -1002,31 +1022,70 @@ of each level.
 Measured figures
 ----------------
 
+Physical figures come from the runs of the run table, at the SS corner with the SDC's 5% derates
+and 3% setup uncertainty. Bench figures come from the testbench runs named, on the RTL of commit
+96cb2a0, and were read by the sign-off command's bench and goals checks.
+
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 36 24
 
    * - figure
      - value
      - run
    * - partition cells, area
-     - pending
-     - first synthesis of ``pcs_lane``
+     - 36,981 cells, 4,771.0 um2, 6,000 flops at synthesis
+     - r01
    * - top cells, area
-     - pending
-     - first synthesis of ``isonoe_pcs``
-   * - partition utilization, placed
-     - pending
-     - first placement of ``pcs_lane``
-   * - top utilization, placed (own cells)
-     - pending
-     - first placement of ``isonoe_pcs``
+     - 26,848 cells at synthesis, 28,819 cells and 4,126.1 um2 placed
+     - r03, r07
+   * - partition utilization
+     - 57.9% at floorplan, 59.4% placed (5,123.7 um2 over a core of 58.698 x 146.880 um)
+     - r02
+   * - top utilization (own cells)
+     - 16.7% at floorplan, 17.9% placed by the floorplan check
+     - r07
+   * - SLVT share of cells
+     - lane 28.8% at synthesis, top 23.0% placed
+     - r01, r07
+   * - lane setup WNS on global-route parasitics
+     - core +99.3 ps, rx +354.5 ps, tx +244.1 ps
+     - r02
+   * - top setup WNS on global-route parasitics
+     - core -95.8 ps, rx +687.0 ps, tx +1,071.4 ps
+     - r07
+   * - global-route overflow
+     - 0 at both levels
+     - r02, r07
+   * - receive and transmit payload at the north edge
+     - 850.05 Gb/s and 849.71 Gb/s
+     - bench ``workload``
+   * - worst wake from quiet
+     - 960.1 ns, of the limit's 2,000 ns
+     - bench ``workload``
+   * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
+     - 1,234.3 ns from reset
+     - bench ``restart``
    * - trunk arrival at the eleven gates
-     - pending
-     - clock tree of ``isonoe_pcs``
-   * - core insertion and skew
-     - pending
-     - clock tree of ``isonoe_pcs``
+     - not measured
+     - no clock tree yet
+   * - core insertion and skew, lane clock insertion and skew
+     - not measured
+     - no clock tree yet
+   * - hold at SS and FF
+     - not measured
+     - no clock tree yet
+   * - static IR drop, partition and top
+     - not measured
+     - no routed levels yet
+
+The flow ends at detailed placement with timing repair. The trunk, the clock trees and routing are
+not built, so no clock arrival, insertion, skew or hold figure exists, and the IR drop has no
+routed grid to be solved on. A payload is counted over the workload run's 3 us window in whole
+beats of 1,024 bits, so it resolves 0.34 Gb/s, and the received 850.05 Gb/s lies within one beat of
+the 849.96 Gb/s of data mode. The worst path of r07 runs from the lanes' match flags to the age
+compare of ``deskew_control``. The RTL has since registered the marker ages ahead of that compare,
+and no recorded placement has measured the result yet.
 
 Power
 =====
@@ -1043,20 +1102,26 @@ most 15%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 36 24 40
 
    * - figure
      - value
-     - run
+     - activity
    * - standard-cell power, full load
-     - pending
-     - routed top, workload activity
+     - not measured
+     - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - pending
-     - routed top, quiet activity
+     - not measured
+     - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - pending
+     - not measured
      -
+
+Both figures need the routed top with its clock trees and extracted parasitics, because the trunk
+and the always-on tree, which still switch in quiet, do not exist before the clock trees are
+built. The flow ends at placement, so neither is
+measured yet. The activity windows are printed by the bench runs named, on the RTL of commit
+96cb2a0.
 
 Test
 ====
@@ -1065,3 +1130,8 @@ Scan chains are stitched for each clock domain and each level and never mix doma
 about 600 flops a chain. A lane has 10 chains (3 rx, 1 tx, 6 core) and the top 16 of its own
 (15 core, 1 mgmt), 96 in all at the die. Reset synchronizer flops are left out of the chains. Every
 gate takes ``test_mode`` on its test enable.
+
+The flow does not stitch the chains yet. On a stitched trial copy of the placed lane the scan flops
+split into 2,683 rx, 3,101 core and 200 tx flops, so each of the three rx chains holds about 895
+flops, over the 600 above. Five rx chains of about 537 flops would meet it, and would make 12
+chains a lane and 112 at the die.
