@@ -167,7 +167,9 @@ module isonoe_pcs_tb;
     next = 1.3;
     forever begin
       #(next - $realtime);
-      if (mgmt_run) mgmt_clk = 1'b1;
+      if (mgmt_run) begin
+        mgmt_clk = 1'b1;
+      end
       next += MGMT_PERIOD / 2.0;
       #(next - $realtime);
       mgmt_clk = 1'b0;
@@ -182,7 +184,9 @@ module isonoe_pcs_tb;
       next = rx_phase[n];
       forever begin
         #(next - $realtime);
-        if (rx_run[n]) rx_clk[n] = 1'b1;
+        if (rx_run[n]) begin
+          rx_clk[n] = 1'b1;
+        end
         next += LANE_PERIOD / 2.0;
         #(next - $realtime);
         rx_clk[n] = 1'b0;
@@ -349,6 +353,11 @@ module isonoe_pcs_tb;
   task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit error, input int limit = 100);
     int cycles = 0;
+
+    // one access at a time when two threads of a run use the port
+    while (reg_busy) begin
+      @(negedge mgmt_clk);
+    end
     reg_busy = 1'b1;
     @(negedge mgmt_clk);
     reg_req = 1'b1;
@@ -593,7 +602,9 @@ module isonoe_pcs_tb;
 
     if (print_wake && wake_times.size() > 0) begin
       foreach (wake_times[i]) begin
-        if (wake_times[i] > worst) worst = wake_times[i];
+        if (wake_times[i] > worst) begin
+          worst = wake_times[i];
+        end
         $display("wake %0d: %0.1f ns, at most %0.1f ns by the hunt groups and skew in use", i, wake_times[i], wake_bounds[i]);
         if (wake_times[i] > wake_bounds[i]) begin
           fail($sformatf("wake %0d took %0.1f ns, longer than its hunt groups and skew allow (%0.1f ns)", i,
@@ -629,7 +640,6 @@ module isonoe_pcs_tb;
   task automatic test_workload();
     real rx_gbps;
     real tx_gbps;
-    realtime far_data_time;
     distinct_phases();
     set_line('{5, 27, 44, 63, 70, 93, 101, 126}, '{0, 3, 1, 6, 2, 0, 5, 4});
     fec_tx_lpi = 1'b0;
@@ -1281,6 +1291,13 @@ module isonoe_pcs_tb;
     if (tx_check[0].wake_starts != 2 || tx_check[0].refresh_blocks == refreshes) begin
       fail("transmit: no wake after a refresh that ended with a wake request");
     end
+    begin
+      bit [31:0] value;
+      reg_read(REG_STATUS, value);
+      if (status_tx_state(value) != TX_STATE_WAKE) begin
+        fail($sformatf("transmit: STATUS %h during the wake after a refresh", value));
+      end
+    end
     fec_tx_lpi = 1'b1;
     wait_tx_quiet(1000);
     refreshes = tx_check[0].refresh_blocks;
@@ -1346,60 +1363,77 @@ module isonoe_pcs_tb;
     join
   endtask
 
-  // every lane's compare at every offset of a group: each step a marker one error beyond the tolerance
-  // must drop the lock (miss limit 1), and a marker with exactly the tolerance must lock at a new offset
+  // pattern errors spread over the 16 six-bit chunks of the pattern, singly or in pairs
+  function automatic word_t pattern_errors(int count, int first_chunk, bit pairs, int shift);
+    word_t mask = '0;
+    int chunks = pairs ? count / 2 : count;
+    for (int e = 0; e < chunks; e++) begin
+      int chunk = (first_chunk + e * (16 / chunks)) % 16;
+      mask[32 + 6 * chunk + (shift + e) % 5] = 1'b1;
+      if (pairs) begin
+        mask[33 + 6 * chunk + (shift + e) % 5] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  task automatic wait_block(input int block);
+    while (far.block_number <= block) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // at the largest tolerance (7) and a miss limit of 1, each step drops every lock with a marker of 8
+  // errors at the old offsets, moves every lane to the next offset of group 0, and locks there on a marker
+  // of exactly 7 errors, so each lane's compare at each of the 16 offsets of a group must count exactly.
+  // On even steps the marker of 8 errors also meets the new offset during the hunt's group-0 dwell, and
+  // the lock waits for the slow pass that follows the fast pass.
   task automatic test_tolerance();
     bit [31:0] value;
     int first;
+    int lock_block;
     distinct_phases();
     set_line('{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 0, 2, 1, 0, 2, 1});
     power_up();
     for (int n = 0; n < LANES; n++) begin
-      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h13);
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h17);
     end
-    far.request_refresh(200);
+    far.request_refresh(250);
     wait_ns(400);
     expect_state(RX_REFRESH, TX_STATE_QUIET);
 
     for (int step = 0; step < HUNT_OFFSETS; step++) begin
+      bit hunt_check = step % 2 == 0;
       first = far.block_number + 1;
+      lock_block = hunt_check ? first + HUNT_GROUPS + 1 : first + 1;
       for (int n = 0; n < LANES; n++) begin
-        automatic int chunk = (step + n) % 16;
-        automatic word_t beyond = '0;
-        automatic word_t tolerated = '0;
-        if (step % 2 == 0) begin
-          beyond[32 + 6 * chunk] = 1'b1;
-          beyond[33 + 6 * chunk] = 1'b1;
-          beyond[34 + 6 * ((chunk + 8) % 16)] = 1'b1;
-          beyond[35 + 6 * ((chunk + 8) % 16)] = 1'b1;
-        end else begin
-          for (int e = 0; e < MARKER_TOLERANCE + 1; e++) begin
-            beyond[32 + 6 * ((chunk + 4 * e) % 16) + (step + e) % 6] = 1'b1;
-          end
+        int chunk = (step + 3 * n) % 16;
+        far.add_rule(ERROR_MARKER, n, first, first, 0, pattern_errors(8, chunk, step % 4 == 0, step + n));
+        if (hunt_check) begin
+          far.add_rule(ERROR_MARKER, n, first + 1, first + 1, 0, pattern_errors(8, chunk + 1, step % 4 != 0, step + n + 1));
         end
-        for (int e = 0; e < MARKER_TOLERANCE; e++) begin
-          tolerated[32 + 6 * ((chunk + 5 * e) % 16) + (step + 2 * e) % 6] = 1'b1;
-        end
-        far.add_rule(ERROR_MARKER, n, first, first, 0, beyond);
-        far.add_rule(ERROR_MARKER, n, first + 1, first + 1, 0, tolerated);
+        far.add_rule(ERROR_MARKER, n, lock_block, lock_block + 1, 0, pattern_errors(7, chunk + 2, 1'b0, step + 2 * n));
       end
 
-      // the marker beyond the tolerance reaches the lanes at their old offsets, the next at new ones
-      while (far.block_number <= first) begin
-        @(negedge core_clk);
-      end
+      // the first marker reaches the lanes at their old offsets, the rest at new ones
+      wait_block(first);
       wait_ns(20);
       for (int n = 0; n < LANES; n++) begin
         offset[n] = (n + step + 1) % HUNT_OFFSETS;
       end
-      while (far.block_number <= first + 1) begin
-        @(negedge core_clk);
+      if (hunt_check) begin
+        wait_block(first + 1);
+        wait_ns(30);
+        reg_read(REG_STATUS, value);
+        if (status_locked(value) != 8'h00) begin
+          fail($sformatf("tolerance step %0d: lanes %b locked on a marker with 8 errors", step, status_locked(value)));
+        end
       end
+      wait_block(lock_block);
       wait_ns(30);
       reg_read(REG_STATUS, value);
       if (status_locked(value) != 8'hFF) begin
-        fail($sformatf("tolerance step %0d: lanes locked %b after a marker with %0d errors", step, status_locked(value),
-                       MARKER_TOLERANCE));
+        fail($sformatf("tolerance step %0d: lanes locked %b after a marker with 7 errors", step, status_locked(value)));
       end
     end
 
@@ -1459,7 +1493,7 @@ module isonoe_pcs_tb;
       "errors": watchdog_ns = 7000;
       "lowpower": watchdog_ns = 10000;
       "restart": watchdog_ns = 5000;
-      "tolerance": watchdog_ns = 12000;
+      "tolerance": watchdog_ns = 18000;
       default: watchdog_ns = 1000;
     endcase
     case (test_name)
