@@ -686,7 +686,7 @@ package isonoe_model_pkg;
     bit ended_by_sleep;
     int cycles_after_sleep_row;
     bit previous_lpi;
-    realtime first_beat_time;
+    int first_block;
     realtime last_beat_time;
 
     localparam int KEEP_ROWS = 4096;
@@ -784,7 +784,7 @@ package isonoe_model_pkg;
         beats_since_start = 0;
         cycles_after_sleep_row = 0;
         if (episodes == 1) begin
-          first_beat_time = $realtime;
+          first_block = far.rows[r].block;
         end
       end else begin
         if (far.rows[position].before_sleep) begin

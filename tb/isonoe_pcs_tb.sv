@@ -839,7 +839,17 @@ module isonoe_pcs_tb;
     mask[24] = 1'b1;
     mask[25] = 1'b1;
     far.add_rule(ERROR_MARKER, 1, 1, 2, 0, mask);
-    wake_extra_periods = 3;
+
+    // two ones in a type nibble leave the count unusable, so nothing pairs before block 7
+    mask = '0;
+    mask[26] = 1'b1;
+    mask[27] = 1'b1;
+    far.add_rule(ERROR_MARKER, 4, 3, 5, 0, mask);
+    mask = '0;
+    mask[28] = 1'b1;
+    mask[31] = 1'b1;
+    far.add_rule(ERROR_MARKER, 4, 6, 6, 0, mask);
+    wake_extra_periods = 7;
     far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 13, 4);
     far.add_codeword_error(0, RAPID_WAKE_BLOCKS, 0, 200, 0);
 
@@ -847,6 +857,9 @@ module isonoe_pcs_tb;
     wait_ns(30);
     far.request_wake();
     wait_release(2000, "wake with bit errors");
+    if (board.first_block < 8) begin
+      fail($sformatf("release from block %0d, but no count before block 7 was usable on every lane", board.first_block));
+    end
     expect_events(32'h4, 32'h7B);
     reg_read(REG_CHECKS, value);
     if (value[15:0] == 0 || value[31:16] == 0) begin
@@ -1348,6 +1361,26 @@ module isonoe_pcs_tb;
     wait_ns(300);
     far.request_wake();
     wait_release(2000, "wake during refresh");
+
+    // a wake straight after a sleep, detect staying high, on offsets in the next hunt group: the lanes hunt
+    // again after the SLEEP marker and must release within one rapid period more than a wake from quiet,
+    // where lanes that kept their old lock would first lose it to three missed markers
+    wait_ns(200);
+    far.request_sleep();
+    far.request_wake();
+    wait_release_end(1000, "sleep before a new wake");
+    for (int n = 0; n < LANES; n++) begin
+      offset[n] = (offset[n] + HUNT_OFFSETS + 5) % WORD_BITS;
+    end
+    begin
+      realtime start = $realtime;
+      wait_release(2000, "wake straight after a sleep");
+      if ($realtime - start > wake_bound_ns(offset, delay, core_period, LANE_PERIOD, 1)) begin
+        fail($sformatf("wake straight after a sleep took %0.1f ns, the bound is %0.1f ns", $realtime - start,
+                       wake_bound_ns(offset, delay, core_period, LANE_PERIOD, 1)));
+      end
+      $display("wake straight after a sleep: %0.1f ns", $realtime - start);
+    end
   endtask
 
   task automatic test_lowpower();
@@ -1390,6 +1423,7 @@ module isonoe_pcs_tb;
   // the lock waits for the slow pass that follows the fast pass.
   task automatic test_tolerance();
     bit [31:0] value;
+    bit [15:0] markers;
     int first;
     int lock_block;
     distinct_phases();
@@ -1437,14 +1471,47 @@ module isonoe_pcs_tb;
       end
     end
 
+    expect_offsets();
+
+    // a miss limit of 4: three missed markers keep the lock, the fourth drops it
+    for (int n = 0; n < LANES; n++) begin
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h47);
+    end
+    first = far.block_number + 1;
+    wait_block(first);
+    wait_ns(20);
+    for (int n = 0; n < LANES; n++) begin
+      offset[n] = (offset[n] + 1) % HUNT_OFFSETS;
+    end
+    wait_block(first + 3);
+    wait_ns(30);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'hFF) begin
+      fail($sformatf("miss limit 4: lanes locked %b after three missed markers", status_locked(value)));
+    end
+    wait_block(first + 4);
+    wait_ns(30);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00) begin
+      fail($sformatf("miss limit 4: lanes locked %b after four missed markers", status_locked(value)));
+    end
+    wait_block(first + 6);
+    expect_offsets();
+
+    // every lane locked and lost lock on the same markers, so with the line quiet they delivered as many
+    far.request_sleep();
+    wait_far_quiet(1000);
     for (int n = 0; n < LANES; n++) begin
       reg_read(lane_register(n, LANE_COUNTS), value);
-      if (value[31:16] != HUNT_OFFSETS) begin
-        fail($sformatf("lane %0d lost lock %0d times in %0d steps with a marker beyond the tolerance", n, value[31:16],
-                       HUNT_OFFSETS));
+      if (value[31:16] != HUNT_OFFSETS + 1) begin
+        fail($sformatf("lane %0d lost lock %0d times, expected %0d", n, value[31:16], HUNT_OFFSETS + 1));
+      end
+      if (n == 0) begin
+        markers = value[15:0];
+      end else if (value[15:0] != markers) begin
+        fail($sformatf("lane %0d delivered %0d markers, lane 0 %0d", n, value[15:0], markers));
       end
     end
-    expect_offsets();
   endtask
 
   // the far end is in data mode with normal markers only when the port leaves reset
