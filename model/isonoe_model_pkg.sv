@@ -847,6 +847,8 @@ package isonoe_model_pkg;
     longint wake_starts;
     bit quiet_is_resync;
     int resync_quiet_words;
+    bit zero_inserts_allowed;
+    longint zero_inserts;
 
     // a lane refills 8 entries and resumes well within this after a tx reset
     localparam int RESUME_LIMIT_WORDS = 200;
@@ -995,6 +997,13 @@ package isonoe_model_pkg;
       end
       if (!quiet) begin
         resync_quiet_words = 0;
+      end
+
+      // a lane whose FIFO ran dry sends a zero word and the next entry after it
+      if (zero_inserts_allowed && !quiet && word == '0 && (state == TX_BLOCK || state == TX_BOUNDARY) &&
+          mode != KIND_REFRESH && !(state == TX_BLOCK && expected.size() > 0 && expected[0].data == '0)) begin
+        zero_inserts++;
+        return;
       end
       case (state)
         TX_RESYNC: begin

@@ -17,6 +17,7 @@ module isonoe_pcs_tb;
   bit [LANES-1:0] rx_run = '1;
   real rx_phase [LANES];
   real tx_phase [LANES];
+  real tx_period [LANES] = '{default: LANE_PERIOD};
   bit clocks_go = 1'b0;
 
   bit core_rst_n = 1'b1;
@@ -201,10 +202,10 @@ module isonoe_pcs_tb;
       forever begin
         #(next - $realtime);
         tx_clk[n] = 1'b1;
-        next += LANE_PERIOD / 2.0;
+        next += tx_period[n] / 2.0;
         #(next - $realtime);
         tx_clk[n] = 1'b0;
-        next += LANE_PERIOD / 2.0;
+        next += tx_period[n] / 2.0;
       end
     end
   end
@@ -1205,12 +1206,16 @@ module isonoe_pcs_tb;
     wake_measuring = 1'b0;
   endtask
 
-  // lock lost in data, false markers in data, a transmit gap and detect lost
+  // lock lost in data, false markers in data, a transmit gap, a transmit underflow and detect lost
   task automatic test_errors();
     bit [31:0] value;
     word_t mask;
     int block;
     distinct_phases();
+
+    // tx5 runs 2% fast, against the one transmit PLL that the lanes need, so its FIFO runs dry
+    tx_period[5] = 0.98 * LANE_PERIOD;
+    tx_check[5].zero_inserts_allowed = 1'b1;
     set_line('{1, 18, 36, 7, 25, 44, 11, 30}, '{1, 0, 2, 0, 1, 3, 0, 2});
     fec_tx_lpi = 1'b0;
     power_up();
@@ -1245,6 +1250,16 @@ module isonoe_pcs_tb;
     reg_read(lane_register(6, LANE_COUNTS), value);
     if (value[31:16] != 1) begin
       fail($sformatf("lane 6 LANE_COUNTS %h, expected one lock loss", value));
+    end
+
+    // only the fast lane underflows, and it counts every zero word it inserted
+    $display("transmit lane 5 at 2%% above the line rate: %0d zero words inserted", tx_check[5].zero_inserts);
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_TX_COUNTS), value);
+      if (n == 5 ? (value[15:0] == 0 || value[15:0] > tx_check[5].zero_inserts + 2 || value[15:0] + 2 < tx_check[5].zero_inserts) :
+          value[15:0] != 0) begin
+        fail($sformatf("lane %0d LANE_TX_COUNTS %h, %0d zero words seen", n, value, tx_check[n].zero_inserts));
+      end
     end
 
     // detect lost without a sleep marker
@@ -1473,9 +1488,9 @@ module isonoe_pcs_tb;
 
     expect_offsets();
 
-    // a miss limit of 4: three missed markers keep the lock, the fourth drops it
+    // a miss limit of 5: four missed markers keep the lock, the fifth drops it
     for (int n = 0; n < LANES; n++) begin
-      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h47);
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h57);
     end
     first = far.block_number + 1;
     wait_block(first);
@@ -1483,19 +1498,19 @@ module isonoe_pcs_tb;
     for (int n = 0; n < LANES; n++) begin
       offset[n] = (offset[n] + 1) % HUNT_OFFSETS;
     end
-    wait_block(first + 3);
-    wait_ns(30);
-    reg_read(REG_STATUS, value);
-    if (status_locked(value) != 8'hFF) begin
-      fail($sformatf("miss limit 4: lanes locked %b after three missed markers", status_locked(value)));
-    end
     wait_block(first + 4);
     wait_ns(30);
     reg_read(REG_STATUS, value);
-    if (status_locked(value) != 8'h00) begin
-      fail($sformatf("miss limit 4: lanes locked %b after four missed markers", status_locked(value)));
+    if (status_locked(value) != 8'hFF) begin
+      fail($sformatf("miss limit 5: lanes locked %b after four missed markers", status_locked(value)));
     end
-    wait_block(first + 6);
+    wait_block(first + 5);
+    wait_ns(30);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00) begin
+      fail($sformatf("miss limit 5: lanes locked %b after five missed markers", status_locked(value)));
+    end
+    wait_block(first + 7);
     expect_offsets();
 
     // every lane locked and lost lock on the same markers, so with the line quiet they delivered as many
