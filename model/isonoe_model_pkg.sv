@@ -513,6 +513,31 @@ package isonoe_model_pkg;
       end
     endfunction
 
+    // the 85 zero words of a refresh block, with any data rules of the block applied
+    function void push_refresh_words();
+      line_word_t entry;
+      entry.active = 1'b1;
+      entry.marker = 1'b0;
+      entry.kind = KIND_REFRESH;
+      for (int w = 0; w < BLOCK_WORDS; w++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          entry.words[lane] = apply_rules(ERROR_DATA, lane, w, '0);
+        end
+        pending.push_back(entry);
+      end
+    endfunction
+
+    // a 128-bit word placed at any bit position of a block: two data rules on neighbouring words
+    function void add_placed_word(int lane, int block, int bit_position, word_t word);
+      int w = bit_position / WORD_BITS;
+      int shift = bit_position % WORD_BITS;
+      bit [2*WORD_BITS-1:0] placed = {{WORD_BITS{1'b0}}, word} << shift;
+      add_rule(ERROR_DATA, lane, block, block, w, placed[WORD_BITS-1:0]);
+      if (shift != 0) begin
+        add_rule(ERROR_DATA, lane, block, block, w + 1, placed[2*WORD_BITS-1:WORD_BITS]);
+      end
+    endfunction
+
     function void push_data_block();
       line_word_t entry;
       data_row_t row;
@@ -595,7 +620,7 @@ package isonoe_model_pkg;
           end else if (refresh_blocks_left > 0 && !sleep_request) begin
             refresh_blocks_left--;
             push_marker(KIND_REFRESH);
-            push_fill(BLOCK_WORDS, 1'b1);
+            push_refresh_words();
             block_number++;
           end else begin
             start_sleep();

@@ -1460,6 +1460,14 @@ module isonoe_pcs_tb;
         far.add_rule(ERROR_MARKER, n, first, first, 0, pattern_errors(8, chunk, step % 4 == 0, step + n));
         if (hunt_check) begin
           far.add_rule(ERROR_MARKER, n, first + 1, first + 1, 0, pattern_errors(8, chunk + 1, step % 4 != 0, step + n + 1));
+
+          // while the lane hunts in group 0 after the first marker, a marker of 8 errors in pairs meets each
+          // of the group's 16 compares inside the refresh block's zero words, at the lane's new offset
+          for (int i = 0; i < HUNT_OFFSETS; i++) begin
+            automatic int position = (i - (n + step + 1) % HUNT_OFFSETS + WORD_BITS) % WORD_BITS;
+            far.add_placed_word(n, first, WORD_BITS * (22 + 4 * i) + position,
+                                build_marker(KIND_WAKE, 8'(i)) ^ pattern_errors(8, i + step / 2, 1'b1, i + n));
+          end
         end
         far.add_rule(ERROR_MARKER, n, lock_block, lock_block + 1, 0, pattern_errors(7, chunk + 2, 1'b0, step + 2 * n));
       end
