@@ -472,6 +472,16 @@ package isonoe_model_pkg;
       rules.delete();
     endfunction
 
+    function void drop_rules_before(int block);
+      error_rule_t kept [$];
+      foreach (rules[r]) begin
+        if (rules[r].last_block >= block) begin
+          kept.push_back(rules[r]);
+        end
+      end
+      rules = kept;
+    endfunction
+
     function word_t apply_rules(error_kind_t kind, int lane, int index, word_t word);
       word_t result = word;
       foreach (rules[r]) begin

@@ -1454,6 +1454,7 @@ module isonoe_pcs_tb;
     for (int step = 0; step < HUNT_OFFSETS; step++) begin
       bit hunt_check = step % 2 == 0;
       first = far.block_number + 1;
+      far.drop_rules_before(far.block_number - 1);
       lock_block = hunt_check ? first + HUNT_GROUPS + 1 : first + 1;
       for (int n = 0; n < LANES; n++) begin
         int chunk = (step + 3 * n) % 16;
