@@ -87,12 +87,14 @@ foreach {chain clock} $scan_clocks {
   set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# the flow's free scan_en, launched on core and bounded to one core period on its data path
-# wherever it lands, so that its core reference sets no edge pair with the lane clocks
+# the flow's free scan_en, launched on core and bounded on its data path wherever it lands, so
+# that its core reference sets no edge pair with the lane clocks. scan_en only changes in scan
+# shift, with every clock at 10 ns, so the bound and the input budget are scan shift's (10 ns and
+# 3 ns); a core-period bound had the placer buffer a 5,000-pin net against 941 ps.
 if {[info exists ::scan_free]} {
-  set_input_delay {*}$edge(core) -max [expr {0.3 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$edge(core) -max 3000 [get_ports scan_en]
   set_input_delay {*}$edge(core) -min 0 [get_ports scan_en]
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
 
