@@ -1344,6 +1344,22 @@ module isonoe_pcs_tb;
     end
     fec_tx_lpi = 1'b1;
     wait_tx_quiet(500);
+
+    // short wakes of one or two blocks move the FIFO pointers on between quiet periods; every wake must
+    // start only once 8 entries are in, so no lane ever underflows
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      int wakes = tx_check[0].wake_starts;
+      fec_tx_lpi = 1'b0;
+      while (tx_check[0].wake_starts == wakes || tx_check[0].wake_blocks < 1 + cycle % 2) begin
+        @(negedge core_clk);
+      end
+      fec_tx_lpi = 1'b1;
+      wait_tx_quiet(500);
+      wait_ns(30);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      expect_register(lane_register(n, LANE_TX_COUNTS), 32'h0);
+    end
   endtask
 
   task automatic receive_low_power();
@@ -1582,7 +1598,7 @@ module isonoe_pcs_tb;
       "resets": watchdog_ns = 14000;
       "registers": watchdog_ns = 12000;
       "errors": watchdog_ns = 7000;
-      "lowpower": watchdog_ns = 10000;
+      "lowpower": watchdog_ns = 12000;
       "restart": watchdog_ns = 5000;
       "tolerance": watchdog_ns = 18000;
       default: watchdog_ns = 1000;
