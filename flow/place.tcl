@@ -24,13 +24,14 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 report_stage route
 
-global_route -start_incremental
+# the routes are made afresh after this repair, because incremental global routing stopped on the
+# top with an edge usage of 65535 (GRT-0229)
 repair_design
 repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
 detailed_placement
 check_placement
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/congestion.rpt
 set route_log [utl::teeStringEnd]
 
 estimate_parasitics -global_routing

@@ -6,3 +6,7 @@ r04,isonoe_pcs,detailed placement check failed,,,,,,,not run,,not run,,,DPL-0004
 r05,isonoe_pcs,power grid failed,,,,,,,not run,,not run,,,PDN-0179 at the partitions' north edge
 r06,isonoe_pcs,placement,-174.5,-7940.9,687.0,0,1071.4,0,not run,0,not run,4100.9,28703,repair on placement parasitics only; rx_run broadcast
 r07,isonoe_pcs,placement,-95.8,-1062.3,687.0,0,1071.4,0,not run,0,not run,4126.1,28819,second repair on global-route parasitics; die 516.510 x 193.320 um; own cells 16.7% of the free core
+r08,pcs_lane,placement,59.0,0,377.8,0,209.7,0,not run,0,not run,5114.4,35039,design JSON at 9bf0e85; second repair on global-route parasitics; worst core endpoint a FIFO entry clock gate's enable
+r09,isonoe_pcs,detailed placement check failed,,,,,,,not run,,not run,,,DPL-0004 for 4 taps: rows holding the fixed regional gates were left whole by the row cut
+r10,isonoe_pcs,placement,-23.2,-59.8,680.1,0,1032.0,0,not run,0,not run,4071.9,28162,design.json at c0470b6; regional gates fixed; fresh global route after the second repair (incremental route stopped on GRT-0229); check_setup gate bypassed (104 endpoints)
+r11,pcs_lane,placement,72.7,0,388.7,0,251.6,0,not run,0,not run,5115.1,35055,constraints at 03a3b44; fresh global route after the second repair

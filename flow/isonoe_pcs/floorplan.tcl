@@ -92,6 +92,53 @@ foreach inst [$block getInsts] {
   }
 }
 
+# rows are cut around the macros and their halos before any cell is fixed, since a row that holds a
+# fixed cell is left whole
+cut_rows -halo_width_x 0 -halo_width_y 0
+
+# regional gates, each on the first row at or above the point given: the gate that clocks a
+# partition just north of that partition's clock pin, the deskew, check and transmit gates one above
+# the other in the channel between lanes 3 and 4, and each enable flop west of its gate
+proc place_fixed {inst x y} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set target ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($y * $unit) && ($target eq "" || [$box yMin] < [[$target getBBox] yMin])} {
+      set target $row
+    }
+  }
+  set site [[$target getSite] getWidth]
+  $inst setOrient [$target getOrient]
+  $inst setLocation [expr {round($x * $unit / $site) * $site}] [[$target getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+set middle_gates 0
+foreach icg [$block getInsts] {
+  if {![string match ICG* [[$icg getMaster] getName]] || ![string match u_core_trunk/* [$icg getName]]} {
+    continue
+  }
+  set x ""
+  foreach iterm [[[$icg findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "pcs_lane"} {
+      lassign [[$iterm getInst] getOrigin] origin_x origin_y
+      set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+      set x [expr {($origin_x + ([$box xMin] + [$box xMax]) / 2) / $unit}]
+      set y [expr {$lane_height + $macro_halo}]
+    }
+  }
+  if {$x eq ""} {
+    set x [expr {$first_lane + 3 * $lane_pitch + $lane_width + 2.0}]
+    set y [expr {$lane_height + $macro_halo + 6.0 + 6.0 * [incr middle_gates]}]
+  }
+  place_fixed $icg $x $y
+  foreach iterm [[[$icg findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      place_fixed [$iterm getInst] [expr {$x - 1.5}] $y
+    }
+  }
+}
+
 set own_area [cell_area]
 set free_area [expr {$width * ($height - 2 * $margin)}]
 foreach inst [$block getInsts] {
