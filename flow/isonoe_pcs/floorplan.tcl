@@ -153,7 +153,6 @@ puts [format "die %.3f x %.3f um (%.2f:1), channel %.3f um, own cell area %.1f u
   [expr {100 * $own_area / $free_area}]]
 
 # south edge: each die pin straight below the partition pin that it feeds
-set pin_slots {}
 foreach {lane inst} [concat {*}$lanes] {
   lassign [$inst getOrigin] origin_x origin_y
   foreach iterm [$inst getITerms] {
@@ -202,7 +201,6 @@ place_pins_on_slots [ports_in_order {fec_tx_valid fec_tx_start fec_tx_ready fec_
 set west [ports_in_order {test_mode scan_en scan_in* scan_out* mgmt_clk mgmt_rst_n reg_*}]
 place_pins_on_slots $west [track_slots $west_layer 1.0 [expr {$height - 1.0}] {}] $west_layer 0
 
-set placed {}
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] == 0} {
     utl::error FLW 3 "port [$bterm getName] has no edge"
