@@ -8,9 +8,11 @@ runs low-power idle (sleep, quiet, refresh, wake) behind a gated core-clock trun
 ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_lane0` to
 `u_lane7`) under the top level `isonoe_pcs`.
 
-![Placed lane partition](runs/pcs_lane.png)
+![Placed top level](runs/isonoe_pcs.png)
 
-The picture is the placed lane partition (58.7 x 147.4 um), with each unit in its own colour.
+The picture is the placed top level of run r10 (516.5 x 193.3 um): the eight lane partitions along
+the south edge, each lane's two SRAMs upright above it with its deskew and check logic between
+them, and the north pin band. The placed lane partition is `runs/pcs_lane.png`.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size. The flow ends at
 detailed placement with timing repair; clock trees, scan stitching, routing, GDS and the sign-off
@@ -27,14 +29,14 @@ RTL of the commit that carries this README.
 | receive payload at the north edge | at least 849 Gb/s | 850.05 Gb/s (the 3 us window counts whole beats, so it resolves about 0.3 Gb/s; the line carries at most 849.96) | bench (workload) |
 | transmit payload at the north edge | at least 849 Gb/s | 849.71 Gb/s | bench (workload) |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own) |
-| lane partition setup at SS, placed | met | core +59.0 ps, rx +377.8 ps, tx +209.7 ps | r08 |
-| top setup at SS, placed | met (about -47 ps allowed at placement) | core -95.8 ps, rx +687 ps, tx +1,071 ps | r07 |
-| lane partition cells | about 24,000 | 36,981 at synthesis, 35,039 placed | r01, r08 |
-| top's own cells | about 18,000 | 28,819 placed | r07 |
+| lane partition setup at SS, placed | met | core +72.7 ps, rx +388.7 ps, tx +251.6 ps | r11 |
+| top setup at SS, placed | met (about -47 ps allowed at placement) | core -23.2 ps (TNS -59.8 ps), rx +680 ps, tx +1,032 ps | r10 |
+| lane partition cells | about 24,000 | 36,981 at synthesis, 35,055 placed | r01, r11 |
+| top's own cells | about 18,000 | 26,848 at synthesis, 28,162 placed | r10 |
 | partition utilization (cell area over core) | 58% at start | 58% at floorplan | r02 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 16.7% at floorplan, 17.9% placed | r07 |
-| outline | about 3:1 | 516.5 x 193.3 um, 2.67:1 | r07 |
-| SLVT share of cells | at most 35% | lane 25.9%, top 23.0% | r08, r07 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 16.6% at floorplan | r10 |
+| outline | about 3:1 | 516.5 x 193.3 um, 2.67:1 | r10 |
+| SLVT share of cells | at most 35% | lane 25.9%, top 21.4% | r11, r10 |
 | hold at SS and FF, both modes | met | not measured (no clock tree yet) | - |
 | core insertion 600 ps, skew 100 ps | - | not measured (no clock tree yet) | - |
 | trunk arrival at eleven gates, 250 ps within 20 ps | - | not measured (trunk not built yet) | - |
@@ -42,10 +44,10 @@ RTL of the commit that carries this README.
 | idle standard-cell power | at most 15% of full load | not measured (needs the routed top) | - |
 | static IR drop | 1.0% partition, 2.0% top | not measured (needs the routed levels) | - |
 
-The top's placed figures come from run r07, made before the two RTL fixes of its worst paths and
-with the global-placement gate bypassed: `make gpl-isonoe_pcs` stops on 104 unconstrained endpoints
-(the lanes' scan outputs, tied low until the chains are stitched, and the lanes' reset pins), so
-r07 does not rebuild from the committed flow. Both items stand in `signoff/pending`.
+The top's placed figures come from run r10, made with the global-placement gate bypassed:
+`make gpl-isonoe_pcs` stops on 104 unconstrained endpoints (the lanes' scan outputs, tied low until
+the chains are stitched, and the lanes' reset pins), so r10 does not rebuild from the committed
+flow until those endpoints are constrained. The item stands in `signoff/pending`.
 
 The lane comes out above the 24,000-cell estimate at the smallest accepted `HUNT_OFFSETS` of 16,
 where the hunt alone takes 16,199 cells (about 1,000 an offset), so the parameter stays at 16; the
