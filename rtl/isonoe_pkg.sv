@@ -45,7 +45,7 @@ package isonoe_pkg;
   localparam int SKEW_LIMIT_WORDS = 96;
 
   // scan chains: rx, tx and core in each lane; core and mgmt at the top
-  localparam int LANE_RX_CHAINS = 3;
+  localparam int LANE_RX_CHAINS = 5;
   localparam int LANE_TX_CHAINS = 1;
   localparam int LANE_CORE_CHAINS = 6;
   localparam int LANE_SCAN_CHAINS = LANE_RX_CHAINS + LANE_TX_CHAINS + LANE_CORE_CHAINS;

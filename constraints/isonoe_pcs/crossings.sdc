@@ -14,6 +14,13 @@ set_max_delay $lane_period -ignore_clock_latency -from $lane_resets
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 set_false_path -hold -from $lane_resets
 
+# the lane views check each raw reset against its own lane clock, so the ports get a zero input
+# delay on that clock to give the check a clocked arrival; the bound above still sets the limit
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay 0 -clock rx$lane [get_ports rx${lane}_rst_n]
+  set_input_delay 0 -clock tx$lane [get_ports tx${lane}_rst_n]
+}
+
 # signal detect from the serdes, asynchronous, into the wake sequencer's synchronizers
 set detect_syncs [get_pins u_wake_sequencer/g_sync*u_detect/stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rx*_detect] -to $detect_syncs

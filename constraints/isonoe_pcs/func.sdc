@@ -66,18 +66,18 @@ set_input_delay {*}$edge(mgmt) -min 0 $register_inputs
 set_output_delay {*}$edge(mgmt) -max $register_budget $register_outputs
 set_output_delay {*}$edge(mgmt) -min 0 $register_outputs
 
-# scan chains at 30% of their clock's period: the top's own 0 to 14 core and 15 mgmt, then ten
-# a lane from 16 (0 to 2 rx, 3 tx, 4 to 9 core)
+# scan chains at 30% of their clock's period: the top's own 0 to 14 core and 15 mgmt, then twelve
+# a lane from 16 (0 to 4 rx, 5 tx, 6 to 11 core)
 set scan_clocks {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend scan_clocks $chain core
 }
 lappend scan_clocks 15 mgmt
 for {set lane 0} {$lane < 8} {incr lane} {
-  set base [expr {16 + 10 * $lane}]
-  foreach offset {0 1 2} { lappend scan_clocks [expr {$base + $offset}] rx$lane }
-  lappend scan_clocks [expr {$base + 3}] tx$lane
-  foreach offset {4 5 6 7 8 9} { lappend scan_clocks [expr {$base + $offset}] core }
+  set base [expr {16 + 12 * $lane}]
+  foreach offset {0 1 2 3 4} { lappend scan_clocks [expr {$base + $offset}] rx$lane }
+  lappend scan_clocks [expr {$base + 5}] tx$lane
+  foreach offset {6 7 8 9 10 11} { lappend scan_clocks [expr {$base + $offset}] core }
 }
 foreach {chain clock} $scan_clocks {
   set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]

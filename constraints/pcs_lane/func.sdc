@@ -60,8 +60,8 @@ set_output_delay {*}$rx_edge -min 0 [get_ports lane_rx_reset]
 set_output_delay {*}$tx_edge -max $lane_budget [get_ports lane_tx_reset]
 set_output_delay {*}$tx_edge -min 0 [get_ports lane_tx_reset]
 
-# scan chains 0 to 2 rx, 3 tx, 4 to 9 core, at 30% of their clock's period
-set scan_ports {rx {0 1 2} tx {3} core {4 5 6 7 8 9}}
+# scan chains 0 to 4 rx, 5 tx, 6 to 11 core, at 30% of their clock's period
+set scan_ports {rx {0 1 2 3 4} tx {5} core {6 7 8 9 10 11}}
 foreach {clock chains} $scan_ports {
   set edge [set ${clock}_edge]
   set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]

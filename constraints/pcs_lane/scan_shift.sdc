@@ -50,8 +50,8 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max $tester_budget $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
-# scan chains 0 to 2 rx, 3 tx, 4 to 9 core
-foreach {clock chains} {rx {0 1 2} tx {3} core {4 5 6 7 8 9}} {
+# scan chains 0 to 4 rx, 5 tx, 6 to 11 core
+foreach {clock chains} {rx {0 1 2 3 4} tx {5} core {6 7 8 9 10 11}} {
   set edge [set ${clock}_edge]
   foreach chain $chains {
     set_input_delay {*}$edge -max $tester_budget [get_ports "scan_in\[$chain\]"]
