@@ -243,19 +243,18 @@ Test
        operation.
    * - ``scan_en``
      - shift enable, 1 during scan shift. Held at 0 in functional operation.
-   * - ``scan_in[95:0]``, ``scan_out[95:0]``
+   * - ``scan_in[111:0]``, ``scan_out[111:0]``
      - one pair a chain. Chains 0 to 14 are the top's core chains and chain 15 its mgmt chain.
-       Lane N has chains 16 + 10N to 25 + 10N, of which the first three are rx, the fourth tx and
+       Lane N has chains 16 + 12N to 27 + 12N, of which the first five are rx, the sixth tx and
        the last six core.
 
 In scan shift every clock port runs at 100 MHz from the tester, with ``test_mode`` and ``scan_en``
 at 1. A chain never mixes clock domains, so each chain shifts on its own domain's clock pin and the
 tester must drive all 18 clock ports. Reset synchronizer flops are not in the chains.
 
-The chains are not stitched yet, and the RTL ties ``scan_out`` low until insertion. On a stitched
-trial copy of the placed lane, each of the three rx chains held about 895 flops, over the plan's
-600. A lane may therefore get five rx chains, which would change the widths to 112 and shift the
-chain numbering above.
+The RTL ties ``scan_out`` low, and the flow stitches the chains after global placement. A lane's
+scan flops split into about 2,680 rx, 3,100 core and 200 tx flops, so five rx chains of about 540
+flops keep every chain under the 600 above.
 
 Power
 =====

@@ -200,12 +200,12 @@ neighbor's clock latency at its own port registers to match this block's at ever
      - scan shift enable
    * - ``scan_in``
      - in
-     - 96
+     - 112
      - chain's clock
-     - scan chain inputs: 0 to 14 top core, 15 mgmt, then lane N's ten chains from 16 + 10N
+     - scan chain inputs: 0 to 14 top core, 15 mgmt, then lane N's twelve chains from 16 + 12N
    * - ``scan_out``
      - out
-     - 96
+     - 112
      - chain's clock
      - scan chain outputs
 
@@ -690,9 +690,9 @@ is one flop to the pin or the pin to one flop.
      - ``test_mode`` from the top, on every gate's test enable
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 10, 10
+     - 1, 12, 12
      - chain's clock
-     - chains 0 to 2 rx, 3 tx, 4 to 9 core
+     - chains 0 to 4 rx, 5 tx, 6 to 11 core
 
 Receive beats to deskew
 -----------------------

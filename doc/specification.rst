@@ -1127,11 +1127,10 @@ Test
 ====
 
 Scan chains are stitched for each clock domain and each level and never mix domains, with at most
-about 600 flops a chain. A lane has 10 chains (3 rx, 1 tx, 6 core) and the top 16 of its own
-(15 core, 1 mgmt), 96 in all at the die. Reset synchronizer flops are left out of the chains. Every
+about 600 flops a chain. A lane has 12 chains (5 rx, 1 tx, 6 core) and the top 16 of its own
+(15 core, 1 mgmt), 112 in all at the die. Reset synchronizer flops are left out of the chains. Every
 gate takes ``test_mode`` on its test enable.
 
-The flow does not stitch the chains yet. On a stitched trial copy of the placed lane the scan flops
-split into 2,683 rx, 3,101 core and 200 tx flops, so each of the three rx chains holds about 895
-flops, over the 600 above. Five rx chains of about 537 flops would meet it, and would make 12
-chains a lane and 112 at the die.
+A lane's scan flops split into 2,683 rx, 3,101 core and 200 tx flops on a trial stitching of the
+placed lane, so three rx chains would have held about 895 flops each. Five rx chains of about 537
+flops meet the limit.
