@@ -396,7 +396,9 @@ The skew is the spread across the lanes of the data words written since the pair
 entry, all taken on the same core cycle. Because markers are not written, a lane lagging by d line
 words in rapid mode shows a skew of d when d is below 86 and d - 1 from 86 to 171. A lag of 97 line
 words therefore measures 96 and pairs. A lane's marker and lock flag reach the pairing decision in
-at most 4 core cycles, within the 6 that the skew measure allows.
+at most 5 core cycles, within the 6 that the skew measure allows. Lane 0's two counts are
+registered once at the middle before every lane compares against them, because the direct path
+across the strip missed the core period.
 
 Pairing by count is unambiguous at any skew that the buffer can hold. Two markers with the same
 count are 256 marker periods apart, at least 256 x 86 = 22,016 words in rapid mode, while a lane's
@@ -716,7 +718,7 @@ in the direction that delays pairing, and a check that passes within the first r
    * - hunt, 8 groups of 86 words
      - 688 words, 828.8 ns
    * - marker and lock flags to the pairing decision
-     - 4 core cycles, 3.8 ns
+     - 5 core cycles, 4.7 ns
    * - pairing, the lagging lane's copy of the last lock marker
      - 96 words, 115.7 ns
    * - first codeword share and tries, then release at the lagging lane's next block
@@ -724,7 +726,7 @@ in the direction that delays pairing, and a check that passes within the first r
    * - lane pipeline from the pin to the SRAM, SRAM read and north pipeline
      - 24 core cycles, 22.6 ns
    * - total
-     - 1,114 ns
+     - 1,115 ns
 
 The first try ends about 27 core cycles after the pairing, and about four tries end before the
 lagging lane reaches the release row, so a pass on any of them releases at the same row. A later

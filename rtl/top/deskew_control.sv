@@ -79,20 +79,28 @@ module deskew_control
 
   assign all_locked = &lane_locked;
 
-  // candidates are the reference lane's two newest good counts
+  // candidates are the reference lane's two newest good counts. They are registered here at the
+  // middle before going out to every lane column, because lane 0's registers to lane 7's compare
+  // missed the period across the whole strip; the compared copies lag by the same cycle.
+  logic [7:0] broadcast_newest;
+  logic [7:0] broadcast_previous;
   logic [7:0] compared_newest;
   logic [7:0] compared_previous;
 
-  assign candidate_newest = reference_newest_count;
-  assign candidate_previous = reference_previous_count;
+  assign candidate_newest = broadcast_newest;
+  assign candidate_previous = broadcast_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      broadcast_newest <= '0;
+      broadcast_previous <= '0;
       compared_newest <= '0;
       compared_previous <= '0;
     end else begin
-      compared_newest <= reference_newest_count;
-      compared_previous <= reference_previous_count;
+      broadcast_newest <= reference_newest_count;
+      broadcast_previous <= reference_previous_count;
+      compared_newest <= broadcast_newest;
+      compared_previous <= broadcast_previous;
     end
   end
 
