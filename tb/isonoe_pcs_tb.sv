@@ -241,13 +241,40 @@ module isonoe_pcs_tb;
 
   // north receive checks
   north_scoreboard board;
+  // payload rate over whole marker periods: transfer i is timed against transfer i + 21,760, which left the
+  // line exactly one normal-marker period (21,761 lane words) later, and the differences are averaged over
+  // many transfers so that the core clock's quantization of each end cancels
+  localparam int PERIOD_TRANSFERS = NORMAL_PERIOD_WORDS - 1;
+  localparam int RATE_PAIRS = 1024;
+
+  class rate_meter;
+    realtime starts [RATE_PAIRS];
+    longint transfers;
+    real period_sum;
+    int pairs;
+
+    function void sample();
+      if (transfers < RATE_PAIRS) begin
+        starts[transfers] = $realtime;
+      end else if (transfers >= PERIOD_TRANSFERS && transfers < PERIOD_TRANSFERS + RATE_PAIRS) begin
+        period_sum += $realtime - starts[transfers - PERIOD_TRANSFERS];
+        pairs++;
+      end
+      transfers++;
+    endfunction
+
+    function bit done();
+      return pairs == RATE_PAIRS;
+    endfunction
+
+    function real gbps();
+      return real'(PERIOD_TRANSFERS) * real'(LANES * WORD_BITS) * real'(pairs) / period_sum;
+    endfunction
+  endclass
+
   bit rate_window = 1'b0;
-  longint window_rx_beats = 0;
-  longint window_tx_words = 0;
-  realtime first_rx_beat;
-  realtime last_rx_beat;
-  realtime first_tx_word;
-  realtime last_tx_word;
+  rate_meter rx_rate = new();
+  rate_meter tx_rate = new();
 
   always @(negedge core_clk) begin
     if (checking) begin
@@ -258,12 +285,8 @@ module isonoe_pcs_tb;
       wake_bounds.push_back(wake_bound_ns(offset, delay, core_period, LANE_PERIOD, wake_extra_periods));
       wake_measuring = 1'b0;
     end
-    if (rate_window && fec_rx_valid === 1'b1) begin
-      if (window_rx_beats == 0) begin
-        first_rx_beat = $realtime;
-      end
-      last_rx_beat = $realtime;
-      window_rx_beats++;
+    if (rate_window && fec_rx_valid === 1'b1 && board.releasing && far.rows[board.position].block >= RAPID_WAKE_BLOCKS) begin
+      rx_rate.sample();
     end
   end
 
@@ -295,11 +318,7 @@ module isonoe_pcs_tb;
       neighbor_gap = 1'b0;
       tx_transfers++;
       if (rate_window) begin
-        if (window_tx_words == 0) begin
-          first_tx_word = $realtime;
-        end
-        last_tx_word = $realtime;
-        window_tx_words++;
+        tx_rate.sample();
       end
     end
   end
@@ -656,8 +675,6 @@ module isonoe_pcs_tb;
     end
     wait_ns(150);
     $display("FIGURE load_from_ns %0.1f", $realtime);
-    window_rx_beats = 0;
-    window_tx_words = 0;
     rate_window = 1'b1;
     fork
       begin
@@ -667,15 +684,26 @@ module isonoe_pcs_tb;
       end
       wait_ns(3000);
     join
-    rate_window = 1'b0;
     $display("FIGURE load_to_ns %0.1f", $realtime);
-    // words from the first to the last transfer of the window, over the time between them
-    rx_gbps = real'(window_rx_beats - 1) * real'(LANES * WORD_BITS) / (last_rx_beat - first_rx_beat);
-    tx_gbps = real'(window_tx_words - 1) * real'(LANES * WORD_BITS) / (last_tx_word - first_tx_word);
+
+    // the rate window goes on for a whole normal-marker period in both directions
+    begin
+      realtime start = $realtime;
+      while (!(rx_rate.done() && tx_rate.done()) && $realtime - start < 30000) begin
+        @(negedge core_clk);
+      end
+    end
+    rate_window = 1'b0;
+    if (!(rx_rate.done() && tx_rate.done())) begin
+      fail($sformatf("workload: %0d receive and %0d transmit transfers in the rate window", rx_rate.transfers, tx_rate.transfers));
+    end
+    rx_gbps = rx_rate.gbps();
+    tx_gbps = tx_rate.gbps();
     $display("FIGURE rx_gbps %0.2f", rx_gbps);
     $display("FIGURE tx_gbps %0.2f", tx_gbps);
-    if (rx_gbps < 0.9995 * data_mode_gbps(LANE_PERIOD) || tx_gbps < 0.9995 * data_mode_gbps(LANE_PERIOD)) begin
-      fail($sformatf("workload: below the data-mode rate of %0.2f Gb/s", data_mode_gbps(LANE_PERIOD)));
+    $display("payload rates %0.4f and %0.4f Gb/s against %0.4f Gb/s on the line", rx_gbps, tx_gbps, data_mode_gbps(LANE_PERIOD));
+    if ((rx_gbps - data_mode_gbps(LANE_PERIOD)) ** 2 > 0.005 ** 2 || (tx_gbps - data_mode_gbps(LANE_PERIOD)) ** 2 > 0.005 ** 2) begin
+      fail($sformatf("workload: the payload rates differ from the data-mode rate of %0.4f Gb/s", data_mode_gbps(LANE_PERIOD)));
     end
     if (!board.releasing) begin
       fail("workload: release ended");
@@ -1589,7 +1617,7 @@ module isonoe_pcs_tb;
       tx_check[n] = new(n);
     end
     case (test_name)
-      "workload": watchdog_ns = 10000;
+      "workload": watchdog_ns = 40000;
       "quiet": watchdog_ns = 4000;
       "wake_group7": watchdog_ns = 5000;
       "wake_groups": watchdog_ns = 4000;
