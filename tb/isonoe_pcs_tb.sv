@@ -323,11 +323,21 @@ module isonoe_pcs_tb;
     end
   end
 
+  // transmit FIFO entries read since the lane's reset: every word sent outside quiet and each quiet entry
+  longint tx_entries [LANES] = '{default: 0};
+  bit [LANES-1:0] tx_was_quiet = '1;
+
   for (genvar n = 0; n < LANES; n++) begin : g_tx_check
     always @(negedge tx_clk[n]) begin
       if (checking) begin
         tx_check[n].sample(tx_data[n], tx_quiet[n] !== 1'b0);
       end
+      if (!tx_rst_n[n]) begin
+        tx_entries[n] = 0;
+      end else if (tx_quiet[n] === 1'b0 || !tx_was_quiet[n]) begin
+        tx_entries[n]++;
+      end
+      tx_was_quiet[n] = tx_quiet[n] !== 1'b0;
     end
   end
 
@@ -1317,6 +1327,18 @@ module isonoe_pcs_tb;
     end
   endtask
 
+  // a transmit wake from quiet that a low-power request ends after the given number of blocks
+  task automatic short_tx_wake(input int blocks);
+    int wakes = tx_check[0].wake_starts;
+    fec_tx_lpi = 1'b0;
+    while (tx_check[0].wake_starts == wakes || tx_check[0].wake_blocks < blocks) begin
+      @(negedge core_clk);
+    end
+    fec_tx_lpi = 1'b1;
+    wait_tx_quiet(500);
+    wait_ns(30);
+  endtask
+
   // sleep, refresh, a wake during refresh and a low-power request during a wake
   task automatic transmit_low_power();
     int sleeps;
@@ -1376,14 +1398,26 @@ module isonoe_pcs_tb;
     // short wakes of one or two blocks move the FIFO pointers on between quiet periods; every wake must
     // start only once 8 entries are in, so no lane ever underflows
     for (int cycle = 0; cycle < 8; cycle++) begin
-      int wakes = tx_check[0].wake_starts;
-      fec_tx_lpi = 1'b0;
-      while (tx_check[0].wake_starts == wakes || tx_check[0].wake_blocks < 1 + cycle % 2) begin
-        @(negedge core_clk);
+      short_tx_wake(1 + cycle % 2);
+    end
+
+    // A wake of b blocks writes 86 b + 18 entries. One wake of the right length leaves the pointers of
+    // the 20-entry FIFO (counting 0 to 39) two entries short of their wrap, so that the next wake's
+    // marker and first word cross it while the tail still waits for its start level; the first slot
+    // comes some cycles after the marker, so a tail that started early would run dry.
+    begin
+      int wrap = 2 * isonoe_pkg::TX_FIFO_DEPTH;
+      int blocks = 1;
+      while ((tx_entries[0] + 86 * blocks + 18) % wrap != wrap - 2) begin
+        blocks++;
       end
-      fec_tx_lpi = 1'b1;
-      wait_tx_quiet(500);
-      wait_ns(30);
+      short_tx_wake(blocks);
+      for (int n = 0; n < LANES; n++) begin
+        if (tx_entries[n] % wrap != wrap - 2) begin
+          fail($sformatf("transmit lane %0d read %0d FIFO entries, expected %0d modulo %0d", n, tx_entries[n], wrap - 2, wrap));
+        end
+      end
+      short_tx_wake(1);
     end
     for (int n = 0; n < LANES; n++) begin
       expect_register(lane_register(n, LANE_TX_COUNTS), 32'h0);
