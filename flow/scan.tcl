@@ -172,20 +172,16 @@ foreach inst $scan_flops {
   dict lappend units [dict get $domain_of $inst] [list {*}[centre $inst] $members]
 }
 
-# equal regions by recursive bisection across the longer side
-proc bisect {units count} {
-  if {$count == 1} {
-    return [list $units]
+# equal shares of a domain's units, as strips across the edge that holds the scan pins
+proc strips {units count axis} {
+  set sorted [lsort -integer -index $axis $units]
+  set regions {}
+  for {set i 0} {$i < $count} {incr i} {
+    set from [expr {int(round(double([llength $sorted]) * $i / $count))}]
+    set to [expr {int(round(double([llength $sorted]) * ($i + 1) / $count)) - 1}]
+    lappend regions [lrange $sorted $from $to]
   }
-  set xs [lmap unit $units {lindex $unit 0}]
-  set ys [lmap unit $units {lindex $unit 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $units]
-  set low [expr {$count / 2}]
-  set cut [expr {int(round(double([llength $sorted]) * $low / $count))}]
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $low] \
-            [bisect [lrange $sorted $cut end] [expr {$count - $low}]]]
+  return $regions
 }
 
 proc pin_centre {name} {
@@ -197,7 +193,7 @@ proc pin_centre {name} {
   return [list $x $y]
 }
 
-# nearest-neighbour walk from the unit closest to the scan input pin
+# nearest-neighbour walk from the unit closest to a point
 proc walk {units start} {
   set order {}
   lassign $start x y
@@ -221,15 +217,43 @@ proc walk {units start} {
   return $order
 }
 
+# A chain runs out from its scan pins through one half of its region and back through the other,
+# so that both port links stay short: the halves are split along the line from the pins to the
+# region's centre, and the second half's walk from the pins is reversed.
+proc out_and_back {units pin} {
+  lassign $pin x y
+  set count [llength $units]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / double($count)}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / double($count)}]
+  set across [expr {abs($centre_x - $x) >= abs($centre_y - $y) ? 1 : 0}]
+  set sorted [lsort -integer -index $across $units]
+  set half [expr {$count / 2}]
+  set back [walk [lrange $sorted $half end] $pin]
+  return [concat [walk [lrange $sorted 0 [expr {$half - 1}]] $pin] [lreverse $back]]
+}
+
+# Strips run along the scan pins' edge in the pins' order, so each chain starts and ends near its
+# own pins: the port paths are timed at the functional clock, the flop-to-flop links only in shift.
+set die [$block getDieArea]
+lassign [pin_centre "scan_in\[0\]"] x y
+set edge_distance [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] [expr {$y - [$die yMin]}] \
+                     [expr {[$die yMax] - $y}]]
+set axis [expr {[lsearch -exact $edge_distance [tcl::mathfunc::min {*}$edge_distance]] < 2 ? 1 : 0}]
+
 # chains by domain in port order
 set chains {}
-set chain 0
+set first 0
 dict for {domain count} $chain_counts {
   if {![dict exists $units $domain]} {
     utl::error FLW 23 "no scan flop is clocked by ${domain}_clk"
   }
-  foreach region [bisect [dict get $units $domain] $count] {
-    set order [walk $region [pin_centre "scan_in\[$chain\]"]]
+  set numbers {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lappend numbers [list $chain [lindex [pin_centre "scan_in\[$chain\]"] $axis]]
+  }
+  set numbers [lmap pair [lsort -integer -index 1 $numbers] {lindex $pair 0}]
+  foreach chain $numbers region [strips [dict get $units $domain] $count $axis] {
+    set order [out_and_back $region [pin_centre "scan_in\[$chain\]"]]
     set last [expr {[llength $order] - 1}]
     while {$last >= 0 && [dict exists $first_stages [lindex $order $last 2 end]]} {
       incr last -1
@@ -246,9 +270,10 @@ dict for {domain count} $chain_counts {
       utl::error FLW 25 "chain $chain ($domain) would hold [llength $flops] flops, over $longest_chain"
     }
     lappend chains [list $chain $domain $flops]
-    incr chain
   }
+  incr first $count
 }
+set chains [lsort -integer -index 0 $chains]
 
 # stitch: scan_in to the first flop, each QN to the next SI, the last QN to scan_out in place of
 # the tie-low that the RTL leaves there
@@ -301,25 +326,22 @@ if {$stitched != [llength $scan_flops]} {
 }
 
 # chain report: summary, reset synchronizers left out, then each chain from scan_in to scan_out
-proc link_length {flops} {
-  set total 0
-  set previous ""
-  foreach flop $flops {
-    lassign [centre $flop] x y
-    if {$previous ne ""} {
-      set total [expr {$total + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
-    }
-    set previous [list $x $y]
-  }
-  return [expr {$total / $::unit}]
+proc distance {from to} {
+  return [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $::unit}]
 }
 
 set report [open $build/scan_chains.txt w]
-puts $report "# scan chains of $level, written by flow/scan.tcl from gpl.odb"
-puts $report [format "%-6s %-6s %6s %10s  %s" chain clock flops wire_um last_flop]
+puts $report "# scan chains of $level, written by flow/scan.tcl from gpl.odb (lengths in um, Manhattan)"
+puts $report [format "%-6s %-6s %6s %8s %8s %8s  %s" chain clock flops links_um in_um out_um last_flop]
 foreach entry $chains {
   lassign $entry chain domain flops
-  set line [format "%-6d %-6s %6d %10.1f  %s" $chain $domain [llength $flops] [link_length $flops] \
+  set wire 0.0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    set wire [expr {$wire + [distance [centre [lindex $flops $i-1]] [centre [lindex $flops $i]]]}]
+  }
+  set line [format "%-6d %-6s %6d %8.1f %8.1f %8.1f  %s" $chain $domain [llength $flops] $wire \
+              [distance [pin_centre "scan_in\[$chain\]"] [centre [lindex $flops 0]]] \
+              [distance [centre [lindex $flops end]] [pin_centre "scan_out\[$chain\]"]] \
               [[lindex $flops end] getName]]
   puts $report $line
   puts "scan chain $line"

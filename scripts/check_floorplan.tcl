@@ -42,7 +42,7 @@ proc layer_number {name} {
 # plan targets by level: starting utilization, aspect (height over width), top routing layer,
 # the level's own chains and their domains (the lanes' chains pass through the top to the lanes)
 set targets {
-  pcs_lane {utilization 58 aspect 2.5 top_layer M5 pin_layer M5 chains 10 domains {rx 3 tx 1 core 6}}
+  pcs_lane {utilization 58 aspect 2.5 top_layer M5 pin_layer M5 chains 12 domains {rx 5 tx 1 core 6}}
   isonoe_pcs {utilization 52 aspect {} top_layer M7 pin_layer {} chains 16 domains {core 15 mgmt 1}}
 }
 set target [dict get $targets $::level]
@@ -273,15 +273,18 @@ foreach net [$block getNets] {
 }
 verdict layers $faults "nothing above [dict get $target top_layer]"
 
-# scan: every flop but the reset synchronizers is a scan flop on scan_en; once stitched, the
-# chains have the planned count, length and single domain each
+# scan: every flop but the reset synchronizers is a scan flop whose enable comes from scan_en; once
+# stitched, the chains have the planned count, length and single domain each, run from scan_in[k] to
+# scan_out[k], and none ends on a synchronizer's first stage
 
-# the port at the root of an input pin, through buffers, inverters and clock gates
+# the port at the root of an input pin, through buffers, inverters and clock gates, and the number of
+# inversions on the way
 proc port_root {iterm} {
   set net [$iterm getNet]
+  set inversions 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $inversions]
     }
     set driver ""
     foreach other [$net getITerms] {
@@ -290,21 +293,19 @@ proc port_root {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB|ICG)} $master]} {
-      return ""
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+      break
     }
-    set next [expr {[string match ICG* $master] ? "CLK" : "A"}]
-    set input [$inst findITerm $next]
-    if {$input eq "NULL"} {
-      return ""
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
     }
-    set net [$input getNet]
+    set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
   }
-  return ""
+  return [list "" $inversions]
 }
 
 proc domain_of {port} {
@@ -313,25 +314,72 @@ proc domain_of {port} {
   return $port
 }
 
-# the next scan flop from a net, through buffers and inverters
-proc scan_loads {net} {
+# scan inputs, flop data pins and ports fed from a net through buffers and inverters
+proc net_loads {net} {
   set found {}
+  foreach bterm [$net getBTerms] {
+    lappend found [list port [$bterm getName]]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin in {SI D}} {
+      lappend found [list $pin $inst]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend found {*}[scan_loads [$output getNet]]
+        lappend found {*}[net_loads [$output getNet]]
       }
     }
   }
   return $found
+}
+
+proc scan_loads {net} {
+  set found {}
+  foreach load [net_loads $net] {
+    if {[lindex $load 0] eq "SI"} {
+      lappend found [lindex $load 1]
+    }
+  }
+  return $found
+}
+
+# the flop or port that drives a data pin through buffers and inverters
+proc data_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc flop_domain {inst} {
+  return [domain_of [lindex [port_root [$inst findITerm CLK]] 0]]
 }
 
 set faults {}
@@ -340,8 +388,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-    if {[port_root [$inst findITerm SE]] ne "scan_en"} {
-      lappend faults "[$inst getName] takes its scan enable from elsewhere than scan_en"
+    lassign [port_root [$inst findITerm SE]] port inversions
+    if {$port ne "scan_en" || $inversions % 2} {
+      lappend faults "[$inst getName] takes its scan enable from [expr {$port eq "" ? "logic" : $port}][expr {$inversions % 2 ? " inverted" : ""}], not scan_en"
     }
   } elseif {[regexp {^DFF} $master] && ![string match DFFASRHQN* $master]} {
     lappend faults "[$inst getName] ($master) is not a scan flop"
@@ -349,6 +398,7 @@ foreach inst [$block getInsts] {
     lappend faults "[$inst getName] has an asynchronous reset but is no reset synchronizer"
   }
 }
+
 set stitched 0
 set chains {}
 set flops {}
@@ -363,6 +413,7 @@ foreach bterm [$block getBTerms] {
   set stitched 1
   set length 0
   set domains {}
+  set last ""
   set next [scan_loads $net]
   while {[llength $next] == 1} {
     set inst [lindex $next 0]
@@ -372,11 +423,24 @@ foreach bterm [$block getBTerms] {
     }
     dict set flops [$inst getName] $chain
     incr length
-    dict set domains [domain_of [port_root [$inst findITerm CLK]]] 1
+    dict set domains [flop_domain $inst] 1
+    set last $inst
     set next [scan_loads [[$inst findITerm QN] getNet]]
   }
   if {[llength $next] > 1} {
     lappend faults "chain $chain forks after $length flops"
+  }
+  if {$last eq ""} {
+    lappend faults "chain $chain reaches no scan flop"
+    continue
+  }
+  if {[list port "scan_out\[$chain\]"] ni [net_loads [[$last findITerm QN] getNet]]} {
+    lappend faults "chain $chain does not end at scan_out\[$chain\]"
+  }
+  set source [data_source [$last findITerm D]]
+  if {[string match *stage1* [$last getName]] ||
+      ([lindex $source 0] eq "flop" && [flop_domain [lindex $source 1]] ne [flop_domain $last])} {
+    lappend faults "chain $chain ends on the synchronizer first stage [$last getName]"
   }
   if {$length > $longest_chain} {
     lappend faults "chain $chain holds $length flops, over $longest_chain"

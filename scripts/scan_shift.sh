@@ -3,7 +3,7 @@
 # LEVEL is pcs_lane or isonoe_pcs. Without a netlist the level's final.v is taken, else one written
 # from its scan.odb. At the top the lane netlist is linked into all eight partitions, so their chains
 # are shifted through the top's ports too. THREADS (default 2) and CPUS (taskset list) limit the run;
-# BUILD_ROOT (default build) holds the levels' folders.
+# BUILD_ROOT (default build) holds the levels' folders, WORK (default build/scan_shift/LEVEL) this run's files.
 set -uo pipefail
 
 level=${1:-}
@@ -13,7 +13,7 @@ threads=${THREADS:-2}
 pin=${CPUS:+taskset -c $CPUS}
 kit=${FLOW_HOME:-}/platforms/asap7
 root=${BUILD_ROOT:-build}
-work=build/scan_shift/$level
+work=${WORK:-build/scan_shift/$level}
 
 fail() {
   echo "SCAN SHIFT FAIL: $*"
