@@ -1300,6 +1300,21 @@ module isonoe_pcs_tb;
       end
     end
 
+    // transmit lane 0 clocked 25 times too fast runs dry on almost every edge, so its underflow count
+    // reaches its limit within a few microseconds and must stay there
+    tx_check[0].zero_inserts_allowed = 1'b1;
+    tx_period[0] = LANE_PERIOD / 25.0;
+    begin
+      realtime start = $realtime;
+      while (tx_check[0].zero_inserts < 65600 && $realtime - start < 5000) begin
+        wait_ns(100);
+      end
+    end
+    tx_period[0] = LANE_PERIOD;
+    wait_ns(50);
+    $display("transmit lane 0 at 25 times the line rate: %0d zero words inserted", tx_check[0].zero_inserts);
+    expect_register(lane_register(0, LANE_TX_COUNTS), 32'h0000_FFFF);
+
     // detect lost without a sleep marker
     board.stop_allowed = 1'b1;
     board.zero_rows_allowed = 1'b1;
@@ -1659,7 +1674,7 @@ module isonoe_pcs_tb;
       "bit_errors": watchdog_ns = 4000;
       "resets": watchdog_ns = 14000;
       "registers": watchdog_ns = 12000;
-      "errors": watchdog_ns = 7000;
+      "errors": watchdog_ns = 12000;
       "lowpower": watchdog_ns = 12000;
       "restart": watchdog_ns = 5000;
       "tolerance": watchdog_ns = 18000;
