@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   dict set domain_of $inst $domain
 }
 if {[llength $faults] > 0} {
-  utl::error FLW 21 "flops without a scan domain:\n[join [lrange $faults 0 19] \n]"
+  utl::error FLW 21 "flops that cannot be stitched:\n[join [lrange $faults 0 19] \n]"
 }
 
 # the domains of the flops in the combinational fan-in of a net
@@ -240,6 +240,13 @@ set edge_distance [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] [exp
                      [expr {[$die yMax] - $y}]]
 set axis [expr {[lsearch -exact $edge_distance [tcl::mathfunc::min {*}$edge_distance]] < 2 ? 1 : 0}]
 
+# a chain's last flop drives scan_out on its own output net, so it must be neither a crossing
+# receiver nor a flop that already drives a port
+proc can_end {flop} {
+  set output [[$flop findITerm QN] getNet]
+  return [expr {![dict exists $::first_stages $flop] && ($output eq "NULL" || [llength [$output getBTerms]] == 0)}]
+}
+
 # chains by domain in port order
 set chains {}
 set first 0
@@ -255,11 +262,11 @@ dict for {domain count} $chain_counts {
   foreach chain $numbers region [strips [dict get $units $domain] $count $axis] {
     set order [out_and_back $region [pin_centre "scan_in\[$chain\]"]]
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [dict exists $first_stages [lindex $order $last 2 end]]} {
+    while {$last >= 0 && ![can_end [lindex $order $last 2 end]]} {
       incr last -1
     }
     if {$last < 0} {
-      utl::error FLW 24 "chain $chain holds only synchronizer first stages"
+      utl::error FLW 24 "no flop of chain $chain may end it"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     set flops {}

@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift.sh LEVEL [NETLIST [LANE_NETLIST]]
-# LEVEL is pcs_lane or isonoe_pcs. Without a netlist the level's final.v is taken, else one written
-# from its scan.odb. At the top the lane netlist is linked into all eight partitions, so their chains
-# are shifted through the top's ports too. THREADS (default 2) and CPUS (taskset list) limit the run;
-# BUILD_ROOT (default build) holds the levels' folders, WORK (default build/scan_shift/LEVEL) this run's files.
+# usage: scripts/scan_shift.sh pcs_lane|isonoe_pcs [NETLIST [LANE_NETLIST]]
+# Without a netlist the level's final.v is taken, else one written from its scan.odb. At the top the
+# lane netlist is linked into every partition, so the lanes' chains are shifted from the top's ports.
+# THREADS (2), CPUS, BUILD_ROOT (build) and WORK (build/scan_shift/LEVEL) may be set.
 set -uo pipefail
 
 level=${1:-}
