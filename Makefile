@@ -8,6 +8,8 @@ CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
 OPENROAD := $(PIN) openroad -exit -no_splash -no_init
 YOSYS := $(PIN) yosys -c
+PYTHON_EXE ?= python3
+KLAYOUT_PYTHON := $(PIN) $(PYTHON_EXE)
 
 LEVELS := pcs_lane isonoe_pcs
 JSON_pcs_lane ?= designs/pcs_lane.json
@@ -41,10 +43,22 @@ define run_tool
 	echo $$(( $$(date +%s) - start )) > build/$(1)/$(2).seconds
 endef
 
+# the top's placement may read the lane's abstract from its placed database (LANE_VIEWS=place) or
+# its routed views (final); its clock tree and every later stage read the routed views
+LANE_VIEWS ?= place
+EARLY_VIEWS := $(if $(filter place,$(LANE_VIEWS)),build/pcs_lane/place_views/pcs_lane.lef build/pcs_lane/place_views/pcs_lane_ss.lib,build/pcs_lane/pcs_lane.lef build/pcs_lane/pcs_lane_ss.lib)
+FINAL_VIEWS := $(foreach corner,ss tt ff,build/pcs_lane/pcs_lane_$(corner).lib) build/pcs_lane/pcs_lane.lef \
+    build/pcs_lane/final.gds
+
+# the image of a level is taken from its final database unless another stage is named
+IMAGE_STAGE ?= final
+
 define level_rules
 RTL_$(1) := $$(shell tclsh flow/files.tcl rtl $$(JSON_$(1)))
 CONSTRAINTS_$(1) := $$(sort $$(foreach sdc,$$(SDC_$(1)),$$(wildcard $$(dir $$(sdc))*.sdc)))
-BLOCK_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),build/pcs_lane/pcs_lane.lef build/pcs_lane/pcs_lane_ss.lib)
+BLOCK_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(EARLY_VIEWS))
+ROUTED_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(FINAL_VIEWS))
+EARLY_$(1) := BLOCK_VIEWS=$$(LANE_VIEWS)
 
 build/$(1)/synth.inputs: $$(JSON_$(1)) $$(RTL_$(1)) flow/synth.tcl $(COMMON) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
@@ -55,50 +69,110 @@ build/$(1)/floorplan.inputs: build/$(1)/synth.v $$(BLOCK_VIEWS_$(1)) flow/floorp
     flow/$(1)/floorplan.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/floorplan.odb: build/$(1)/floorplan.inputs
-	$$(call run_tool,$(1),floorplan,$$(OPENROAD) flow/floorplan.tcl)
+	$$(call run_tool,$(1),floorplan,$$(EARLY_$(1)) $$(OPENROAD) flow/floorplan.tcl)
 
 build/$(1)/power.inputs: build/$(1)/floorplan.odb flow/power.tcl flow/$(1)/grid.tcl $(OPEN) \
     flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/power.odb: build/$(1)/power.inputs
-	$$(call run_tool,$(1),power,$$(OPENROAD) flow/power.tcl)
+	$$(call run_tool,$(1),power,$$(EARLY_$(1)) $$(OPENROAD) flow/power.tcl)
 
 build/$(1)/gpl.inputs: build/$(1)/power.odb $$(BLOCK_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/gpl.tcl $(OPEN) \
     flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/gpl.odb: build/$(1)/gpl.inputs
-	$$(call run_tool,$(1),gpl,$$(OPENROAD) flow/gpl.tcl)
+	$$(call run_tool,$(1),gpl,$$(EARLY_$(1)) $$(OPENROAD) flow/gpl.tcl)
 
-build/$(1)/place.inputs: build/$(1)/gpl.odb $$(BLOCK_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/place.tcl $(OPEN) \
+build/$(1)/scan.inputs: build/$(1)/gpl.odb $$(JSON_$(1)) $$(RTL_$(1)) $$(BLOCK_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) \
+    flow/scan.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/scan.odb: build/$(1)/scan.inputs
+	$$(call run_tool,$(1),scan,$$(EARLY_$(1)) $$(OPENROAD) flow/scan.tcl)
+
+build/$(1)/place.inputs: build/$(1)/scan.odb $$(BLOCK_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/place.tcl $(OPEN) \
     flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/place.odb: build/$(1)/place.inputs
-	$$(call run_tool,$(1),place,$$(OPENROAD) flow/place.tcl)
+	$$(call run_tool,$(1),place,$$(EARLY_$(1)) $$(OPENROAD) flow/place.tcl)
 
-runs/$(1).png: build/$(1)/place.odb flow/image.tcl
-	$$(call run_tool,$(1),image,QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)
-	convert build/$(1)/place.png -resize 320x -colors 64 -strip PNG8:$$@
+build/$(1)/cts.inputs: build/$(1)/place.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/cts.tcl \
+    flow/$(1)/clock.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/cts.odb: build/$(1)/cts.inputs
+	$$(call run_tool,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 
-.PHONY: synth-$(1) floorplan-$(1) power-$(1) gpl-$(1) place-$(1) image-$(1)
+build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/route.tcl $(OPEN) \
+    flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/route.odb: build/$(1)/route.inputs
+	$$(call run_tool,$(1),route,$$(OPENROAD) flow/route.tcl)
+
+build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl $(OPEN) \
+    flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/eco.odb: build/$(1)/eco.inputs
+	$$(call run_tool,$(1),eco,$$(OPENROAD) flow/eco.tcl)
+
+build/$(1)/finish.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \
+    flow/gds.py $(OPEN) flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/final.odb: build/$(1)/finish.inputs
+	$$(call run_tool,$(1),finish,$$(OPENROAD) flow/finish.tcl)
+	$$(call run_tool,$(1),gds,$$(KLAYOUT_PYTHON) flow/gds.py)
+build/$(1)/final.def build/$(1)/final.gds: build/$(1)/final.odb
+
+build/$(1)/views.inputs: build/$(1)/final.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/views.tcl $(OPEN) \
+    flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/final.v: build/$(1)/views.inputs
+	$$(call run_tool,$(1),views,$$(OPENROAD) flow/views.tcl)
+build/$(1)/final.sdc $$(foreach corner,ss tt ff,build/$(1)/final_$$(corner).spef): build/$(1)/final.v
+
+runs/$(1).png: build/$(1)/$$(IMAGE_STAGE).odb flow/image.tcl
+	$$(call run_tool,$(1),image,IMAGE_STAGE=$$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)
+	convert build/$(1)/$$(IMAGE_STAGE).png -resize 320x -colors 64 -strip PNG8:$$@
+
+.PHONY: synth-$(1) floorplan-$(1) power-$(1) gpl-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1)
+.PHONY: finish-$(1) views-$(1) image-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
 power-$(1): build/$(1)/power.odb
 gpl-$(1): build/$(1)/gpl.odb
+scan-$(1): build/$(1)/scan.odb
 place-$(1): build/$(1)/place.odb
+cts-$(1): build/$(1)/cts.odb
+route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
+finish-$(1): build/$(1)/final.gds
+views-$(1): build/$(1)/final.gds build/$(1)/final.v
 image-$(1): runs/$(1).png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# timing views of the partition for the top, one corner a session
-build/pcs_lane/abstract.inputs: build/pcs_lane/place.odb $(CONSTRAINTS_pcs_lane) $(VIEWS_SDC_pcs_lane) \
-    flow/abstract.tcl $(OPEN) flow/pcs_lane/settings.tcl FORCE
+# timing views of the partition for the top, one corner a session: early ones from the placed
+# database, and the hand-off views from the routed one with its extracted parasitics
+build/pcs_lane/place_views/abstract.inputs: build/pcs_lane/place.odb $(CONSTRAINTS_pcs_lane) \
+    $(VIEWS_SDC_pcs_lane) flow/abstract.tcl $(OPEN) flow/pcs_lane/settings.tcl FORCE
 	$(hash_inputs)
-build/pcs_lane/pcs_lane.lef: build/pcs_lane/abstract.inputs
-	$(call run_tool,pcs_lane,abstract_ss,CORNER=SS $(OPENROAD) flow/abstract.tcl)
-	$(call run_tool,pcs_lane,abstract_tt,CORNER=TT $(OPENROAD) flow/abstract.tcl)
-	$(call run_tool,pcs_lane,abstract_ff,CORNER=FF $(OPENROAD) flow/abstract.tcl)
-build/pcs_lane/pcs_lane_ss.lib build/pcs_lane/pcs_lane_tt.lib build/pcs_lane/pcs_lane_ff.lib: build/pcs_lane/pcs_lane.lef
+build/pcs_lane/place_views/pcs_lane.lef: build/pcs_lane/place_views/abstract.inputs
+	$(call run_tool,pcs_lane,abstract_ss,VIEWS_STAGE=place CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run_tool,pcs_lane,abstract_tt,VIEWS_STAGE=place CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run_tool,pcs_lane,abstract_ff,VIEWS_STAGE=place CORNER=FF $(OPENROAD) flow/abstract.tcl)
+build/pcs_lane/place_views/pcs_lane_ss.lib build/pcs_lane/place_views/pcs_lane_tt.lib \
+    build/pcs_lane/place_views/pcs_lane_ff.lib: build/pcs_lane/place_views/pcs_lane.lef
 
-.PHONY: abstract-pcs_lane
-abstract-pcs_lane: build/pcs_lane/pcs_lane.lef
+build/pcs_lane/model.inputs: build/pcs_lane/final.odb build/pcs_lane/final.v \
+    $(foreach corner,ss tt ff,build/pcs_lane/final_$(corner).spef) $(CONSTRAINTS_pcs_lane) \
+    $(VIEWS_SDC_pcs_lane) flow/abstract.tcl $(OPEN) flow/pcs_lane/settings.tcl FORCE
+	$(hash_inputs)
+build/pcs_lane/pcs_lane.lef: build/pcs_lane/model.inputs
+	$(call run_tool,pcs_lane,model_ss,VIEWS_STAGE=final CORNER=SS $(OPENROAD) flow/abstract.tcl)
+	$(call run_tool,pcs_lane,model_tt,VIEWS_STAGE=final CORNER=TT $(OPENROAD) flow/abstract.tcl)
+	$(call run_tool,pcs_lane,model_ff,VIEWS_STAGE=final CORNER=FF $(OPENROAD) flow/abstract.tcl)
+build/pcs_lane/pcs_lane_ss.lib build/pcs_lane/pcs_lane_tt.lib build/pcs_lane/pcs_lane_ff.lib: \
+    build/pcs_lane/pcs_lane.lef
+
+.PHONY: abstract-pcs_lane views
+abstract-pcs_lane: build/pcs_lane/place_views/pcs_lane.lef
+views: $(foreach level,$(LEVELS),views-$(level)) $(FINAL_VIEWS)

@@ -1,7 +1,18 @@
 source flow/open.tcl
 set corner $::env(CORNER)
 set suffix [string tolower $corner]
-read_db $build/place.odb
+set stage $::env(VIEWS_STAGE)
+
+# early views from the placed database beside it, the hand-off views from the routed one
+if {$stage eq "place"} {
+  set views_dir $build/place_views
+  file mkdir $views_dir
+  read_db $build/place.odb
+} else {
+  set views_dir $build
+  read_db $build/final.odb
+  set ::clock_tree_built 1
+}
 read_views $corner
 
 # no port driver in the views: write_timing_model would count the driver's delay into every arc,
@@ -12,9 +23,14 @@ foreach sdc $::env(VIEWS_SDC) {
   read_sdc $sdc
 }
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_$suffix -cell_name $design $build/${design}_$suffix.lib
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $build/final_$suffix.spef
+}
+write_timing_model -library_name ${design}_$suffix -cell_name $design $views_dir/${design}_$suffix.lib
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }

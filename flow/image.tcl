@@ -1,3 +1,4 @@
 source flow/open.tcl
-read_db $build/place.odb
-save_image -resolution $image_resolution -display_option [list "Misc/Module view" true] $build/place.png
+set stage $::env(IMAGE_STAGE)
+read_db $build/$stage.odb
+save_image -resolution $image_resolution -display_option [list "Misc/Module view" true] $build/$stage.png

@@ -62,11 +62,24 @@ proc design_sdc {file} {
   return [dict get $design flow sdc]
 }
 
-# abstract views of a hardened level, written by its own abstract stage
+# views of a hardened level: those of its routed database, or with BLOCK_VIEWS=place the early
+# abstract of its placed one
+proc block_dir {name} {
+  set dir [file dirname $::env(BUILD_DIR)]/$name
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) eq "place"} {
+    append dir /place_views
+  }
+  return $dir
+}
+
 proc block_lef {name} {
-  return [file dirname $::env(BUILD_DIR)]/$name/$name.lef
+  return [block_dir $name]/$name.lef
 }
 
 proc block_lib {name corner} {
-  return [file dirname $::env(BUILD_DIR)]/$name/${name}_[string tolower $corner].lib
+  return [block_dir $name]/${name}_[string tolower $corner].lib
+}
+
+proc block_gds {name} {
+  return [file dirname $::env(BUILD_DIR)]/$name/final.gds
 }

@@ -4,19 +4,33 @@ source flow/$level/settings.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-proc read_views {corner} {
+# liberty of one corner, or of several as named analysis corners (lower case)
+proc read_views {corners} {
   global vt_list macros blocks
   source $::kit_dir/liberty_suppressions.tcl
-  foreach vt $vt_list {
-    foreach lib [kit_libs $vt $corner] {
-      read_liberty $lib
+  set ::corners [string tolower $corners]
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    set files {}
+    foreach vt $vt_list {
+      lappend files {*}[kit_libs $vt $corner]
     }
-  }
-  foreach macro $macros {
-    read_liberty [macro_lib $macro]
-  }
-  foreach block $blocks {
-    read_liberty [block_lib $block $corner]
+    foreach macro $macros {
+      lappend files [macro_lib $macro]
+    }
+    foreach block $blocks {
+      lappend files [block_lib $block $corner]
+    }
+    foreach file $files {
+      if {$several} {
+        read_liberty -corner [string tolower $corner] $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -46,10 +60,15 @@ proc read_constraints {} {
   }
 }
 
-proc load_stage {stage corner} {
+# a database with its views and constraints; from the clock tree on, the port budgets count from
+# the built tree (the constraints measure its mean arrival) and every clock is propagated
+proc load_stage {stage corners} {
   global build signal_layers clock_layers
   read_db $build/$stage.odb
-  read_views $corner
+  read_views $corners
+  if {$stage in {cts route eco final}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
   source $::kit_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -266,4 +285,64 @@ proc check_supplies {} {
     }
   }
   return $faults
+}
+
+# clock arrival at every register clock pin, midway between early and late, by clock and corner:
+# fewest, mean and most, and the spread (ps)
+proc report_clock_figures {name} {
+  global build
+  set channel [open $build/$name.clocks w]
+  puts $channel [format "%-6s %-6s %6s %8s %8s %8s %8s" clock corner pins min_ps mean_ps max_ps spread_ps]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+      }
+    }
+    dict for {corner values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "%-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] $low $mean \
+        $high [expr {$high - $low}]]
+      puts $channel $line
+      puts $line
+    }
+  }
+  close $channel
+}
+
+# worst hold slack and its total over every corner loaded, added to the stage's metrics
+proc report_hold {stage} {
+  global build
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max 0.0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set paths [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] > 0} {
+    set worst [get_property [lindex $paths 0] slack]
+  }
+  set channel [open $build/$stage.metrics a]
+  puts $channel [format "hold_wns %.1f" $worst]
+  puts $channel [format "hold_tns %.1f" $total]
+  close $channel
+  puts [format "hold_wns %.1f hold_tns %.1f" $worst $total]
+}
+
+# parasitics of the routed database by the kit's extraction rules, annotated at every corner loaded;
+# the kit has one rule set, so each corner gets the same extraction
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }

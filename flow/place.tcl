@@ -1,5 +1,5 @@
 source flow/open.tcl
-load_stage gpl SS
+load_stage scan SS
 
 # constants get a tie cell of their own near each load
 set tie_vt [vt_tag [lindex $vt_list 0]]

@@ -45,3 +45,28 @@ place_pins_on_slots $north_west [track_slots $pin_layer 0.5 [expr {$clock_slot -
   $pin_layer $height
 place_pins_on_slots $north_east [track_slots $pin_layer [expr {$clock_slot + 0.25}] [expr {$width - 0.5}] $straps] \
   $pin_layer $height
+
+# root gates of the lane clocks on the first row just inside their clock pins, so the unbuffered
+# pin net stays short; they drive the trunk of their tree, so they are sized up from the RTL's x1
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set first_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [$block getRows]] 0]
+set site [[$first_row getSite] getWidth]
+foreach port {rx_clk tx_clk} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![regexp {^ICGx1_ASAP7_75t_} [[$gate getMaster] getName]]} {
+      continue
+    }
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+    set width [[$gate getMaster] getWidth]
+    set x [expr {min(max($pin_x - $width / 2, $unit), [[$block getDieArea] xMax] - $width - $unit)}]
+    $gate setOrient [$first_row getOrient]
+    $gate setLocation [expr {round(double($x) / $site) * $site}] [[$first_row getBBox] yMin]
+    $gate setPlacementStatus FIRM
+    puts "[$gate getName] at [expr {double($x) / $unit}] um, first row"
+  }
+}

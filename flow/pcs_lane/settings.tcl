@@ -26,3 +26,16 @@ set strap_offset 1.35
 set place_density 0.66
 set timing_repair_margin 0
 set image_resolution 0.12
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+
+# hold repair after the tree and on global routes, with margin over sign-off's 8 ps uncertainty
+# for the step from estimated to extracted parasitics
+set hold_repair_margin 15
+set hold_buffer_percent 30
+set eco_hold_margin 5
+
+# routing
+set route_adjustment 0.25

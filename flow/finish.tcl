@@ -1,0 +1,53 @@
+source flow/open.tcl
+load_stage eco SS
+
+# filler in every gap of every row; no decaps, whose metal can break spacing to the routed wires
+set fill_vt [vt_tag [lindex $vt_list 0]]
+filler_placement [list FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt]
+global_connect
+check_placement
+
+# connectivity: every signal net of more than one pin has wires, and both supplies are whole
+set faults {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && [$net getWire] eq "NULL"} {
+    lappend faults "net [$net getName] is not routed"
+  }
+}
+lappend faults {*}[check_supplies]
+check_antennas -report_file $build/final_antennas.rpt
+if {[llength $faults] > 0} {
+  utl::error FLW 5 "the routed design is not complete:\n[join [lrange $faults 0 50] \n]"
+}
+
+write_db $build/final.odb
+write_def $build/final.def
+
+# files for the stream merge: the technology and cell LEFs that made the DEF, and the layout of
+# each cell, all in place in the kit or in the block's own build
+set channel [open $build/gds.files w]
+puts $channel "design $design"
+foreach lef [kit_lefs $vt_list] {
+  puts $channel "lef $lef"
+}
+foreach vt $vt_list {
+  puts $channel "gds $kit_dir/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds"
+}
+foreach macro $macros {
+  puts $channel "lef [macro_lef $macro]"
+  set layout $kit_dir/gds/$macro.gds
+  if {[file exists $layout]} {
+    puts $channel "gds $layout"
+  } else {
+    puts $channel "empty $macro"
+  }
+}
+foreach block $blocks {
+  puts $channel "lef [block_lef $block]"
+  puts $channel "gds [block_gds $block]"
+}
+close $channel

@@ -1,0 +1,65 @@
+source flow/open.tcl
+load_stage cts {SS FF}
+
+# global routes on the tree's database; the run stops here on any overflow
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+global_route -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+report_hold global_route
+
+# repair on global-route parasitics, then the routes are made afresh (the incremental router has
+# stopped on GRT-0229 before)
+repair_design
+repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement
+utl::teeStringBegin
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+estimate_parasitics -global_routing
+report_stage global_repair
+report_hold global_repair
+if {[regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> usage overflow]} {
+  set channel [open $build/global_repair.metrics a]
+  puts $channel "route_usage_pct $usage"
+  puts $channel "overflow $overflow"
+  close $channel
+}
+
+# antennas: repaired on the global routes wherever the technology has rules and the library a diode
+set diodes {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes [$master getName]
+    }
+  }
+}
+if {[llength $diodes] > 0} {
+  repair_antennas [lindex $diodes 0] -iterations 5 -ratio_margin 30
+  check_placement
+} else {
+  puts "no antenna diode in the library, antenna repair skipped"
+}
+
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_antennas -report_file $build/route_antennas.rpt
+
+set markers 0
+if {[file exists $build/route_drc.rpt]} {
+  set channel [open $build/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+estimate_parasitics -global_routing
+report_stage route
+report_hold route
+set channel [open $build/route.metrics a]
+puts $channel "drc $markers"
+close $channel
+write_db $build/route.odb
