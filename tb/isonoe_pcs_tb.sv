@@ -323,6 +323,23 @@ module isonoe_pcs_tb;
     end
   end
 
+  // core edges, and the last edge before every transmit lane was quiet
+  localparam int REFRESH_END_CYCLES = 162;
+  longint core_cycles = 0;
+  longint tx_quiet_cycle = 0;
+  bit tx_all_quiet = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+  end
+
+  always @(tx_quiet) begin
+    if (tx_quiet === '1 && !tx_all_quiet) begin
+      tx_quiet_cycle = core_cycles;
+    end
+    tx_all_quiet = tx_quiet === '1;
+  end
+
   // transmit FIFO entries read since the lane's reset: every word sent outside quiet and each quiet entry
   longint tx_entries [LANES] = '{default: 0};
   bit [LANES-1:0] tx_was_quiet = '1;
@@ -1434,6 +1451,30 @@ module isonoe_pcs_tb;
       end
       short_tx_wake(1);
     end
+
+    // A wake requested in the first cycle after a refresh has ended must still follow. With a refresh
+    // length of 4 cycles and an interval of 128 the refresh ends a fixed number of core edges after the
+    // last edge before every lane was quiet, and a fall of fec_tx_lpi just after edge 162 reaches the
+    // transmit state in the first cycle after the end. It falls once a refresh, at five edges around that.
+    reg_write_checked(REG_REFRESH_LENGTH, 32'd4);
+    for (int shift = -2; shift <= 2; shift++) begin
+      int wakes = tx_check[0].wake_starts;
+      longint target = tx_quiet_cycle + REFRESH_END_CYCLES + shift;
+      realtime start;
+      while (core_cycles < target) begin
+        @(negedge core_clk);
+      end
+      fec_tx_lpi = 1'b0;
+      start = $realtime;
+      while ((tx_check[0].wake_starts == wakes || tx_check[0].wake_blocks < 1) && $realtime - start < 1000) begin
+        @(negedge core_clk);
+      end
+      if (tx_check[0].wake_starts == wakes) begin
+        fail($sformatf("transmit: no wake after fec_tx_lpi fell %0d cycles from a refresh's end", shift));
+      end
+      fec_tx_lpi = 1'b1;
+      wait_tx_quiet(500);
+    end
     for (int n = 0; n < LANES; n++) begin
       expect_register(lane_register(n, LANE_TX_COUNTS), 32'h0);
     end
@@ -1675,7 +1716,7 @@ module isonoe_pcs_tb;
       "resets": watchdog_ns = 14000;
       "registers": watchdog_ns = 12000;
       "errors": watchdog_ns = 12000;
-      "lowpower": watchdog_ns = 12000;
+      "lowpower": watchdog_ns = 20000;
       "restart": watchdog_ns = 5000;
       "tolerance": watchdog_ns = 18000;
       default: watchdog_ns = 1000;
