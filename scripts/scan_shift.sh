@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_shift.sh pcs_lane|isonoe_pcs [NETLIST [LANE_NETLIST]]
-# Without a netlist the level's final.v is taken, else one written from its scan.odb. At the top the
-# lane netlist is linked into every partition, so the lanes' chains are shifted from the top's ports.
+# Without a netlist the level's final.v is taken, or one written from its scan.odb where that is
+# newer, since the chain report comes from the scan stage. At the top the lane netlist is linked into
+# every partition, so the lanes' chains are shifted from the top's ports.
 # THREADS (2), CPUS, BUILD_ROOT (build) and WORK (build/scan_shift/LEVEL) may be set.
 set -uo pipefail
 
@@ -33,7 +34,7 @@ resolve_netlist() {
   if [ -n "$given" ]; then
     [ -f "$given" ] || fail "$given does not exist"
     resolved=$given
-  elif [ -f "$root/$name/final.v" ]; then
+  elif [ -f "$root/$name/final.v" ] && ! [ "$root/$name/scan.odb" -nt "$root/$name/final.v" ]; then
     resolved=$root/$name/final.v
   elif [ -f "$root/$name/scan.odb" ]; then
     resolved=$work/$name.v
