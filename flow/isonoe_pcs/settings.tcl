@@ -19,7 +19,9 @@ set pin_layer {}
 set north_layer M5
 set west_layer M4
 set signal_layers M2-M7
-set clock_layers M4-M7
+# the router holds only clock nets that drive no register to these layers: the trunk and the upper
+# levels of the trees
+set clock_layers M6-M7
 
 # power grid: rails, M5 straps over the top's own rows and SRAMs, M6 and M7 across everything
 set strap_layer M5
@@ -38,3 +40,9 @@ set top_pitch 10.8
 set place_density 0.60
 set timing_repair_margin 0
 set image_resolution 0.4
+
+# repair after the tree and on the routes
+set hold_repair_margin 15
+set hold_buffer_percent 30
+set eco_hold_margin 5
+set route_adjustment 0.25
