@@ -44,10 +44,12 @@ module scan_shift_check #(
       $finish;
     end
     while ($fscanf(file, "%d %s %d", chain, name, length) == 3) begin
-      if (chain >= 0 && chain < CHAINS) begin
-        expected[chain] = length;
-        domain[chain] = name;
+      if (chain < 0 || chain >= CHAINS) begin
+        $display("SCAN SHIFT FAIL: %0s names chain %0d, the package sets %0d chains", file_name, chain, CHAINS);
+        $finish;
       end
+      expected[chain] = length;
+      domain[chain] = name;
     end
     $fclose(file);
     longest = 0;
