@@ -241,6 +241,7 @@ module isonoe_pcs_tb;
 
   // north receive checks
   north_scoreboard board;
+
   // payload rate over whole marker periods: transfer i is timed against transfer i + 21,760, which left the
   // line exactly one normal-marker period (21,761 lane words) later, and the differences are averaged over
   // many transfers so that the core clock's quantization of each end cancels
@@ -780,6 +781,14 @@ module isonoe_pcs_tb;
       end
     end
     $display("FIGURE quiet_to_ns %0.1f", $realtime);
+
+    // a detect of a few words ends while the gates open, and the receiver returns to quiet with no event
+    far.request_wake();
+    wait_ns(3);
+    far.request_cut();
+    wait_ns(150);
+    expect_state(RX_QUIET, TX_STATE_QUIET);
+    expect_events('0, 32'hFF);
   endtask
 
   // offsets in the last hunt group on every lane
@@ -1454,7 +1463,7 @@ module isonoe_pcs_tb;
 
     // A wake requested in the first cycle after a refresh has ended must still follow. With a refresh
     // length of 4 cycles and an interval of 128 the refresh ends a fixed number of core edges after the
-    // last edge before every lane was quiet, and a fall of fec_tx_lpi just after edge 162 reaches the
+    // last edge before every lane was quiet; fec_tx_lpi falling just after the 162nd edge reaches the
     // transmit state in the first cycle after the end. It falls once a refresh, at five edges around that.
     reg_write_checked(REG_REFRESH_LENGTH, 32'd4);
     for (int shift = -2; shift <= 2; shift++) begin
