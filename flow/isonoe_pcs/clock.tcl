@@ -466,8 +466,9 @@ foreach pass {1 2} {
 puts $clock_report "leaf buffers lifted by $added delay buffers ([format %.1f $step] ps each)\n"
 latency_table "latency at the slow corner with the leaves levelled (ps)"
 
-# trees: each one is brought up to the latest by buffers added right behind its gate or the tap, a
-# few at a time, each round sized by the delay that the last one added
+# trees: each one is brought up to the latest by buffers added one at a time right behind its gate
+# or the tap, until the next one would overshoot by more than it cures. The first buffer can add
+# little, since it relieves a gate that drove the tree's root by itself.
 set means [latency_table "latency at the slow corner before matching (ps)"]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set index 0
@@ -476,20 +477,17 @@ foreach root $roots {
   set mean [dict get $means $root]
   lassign [pin_center $root] x y
   set added 0
-  set step 15.0
-  while {$target - $mean > $match_tolerance && $added < 40} {
-    set before $mean
-    set count [expr {max(1, min(4, int(($target - $mean) / $step - 0.5)))}]
-    for {set i 0} {$i < $count} {incr i} {
-      incr added
-      insert_buffer -buffer_cell $match_cell -net [[$root getNet] getName] -location [list $x $y] \
-        -buffer_name core_match${index}_$added
-    }
+  set step 0.0
+  while {$target - $mean > $match_tolerance && $target - $mean > $step / 2 && $added < 40} {
+    incr added
+    insert_buffer -buffer_cell $match_cell -net [[$root getNet] getName] -location [list $x $y] \
+      -buffer_name core_match${index}_$added
     estimate_parasitics -placement
+    set before $mean
     lassign [tree_latency [$root getNet]] low mean
-    set step [expr {max(5.0, ($mean - $before) / $count)}]
+    set step [expr {$mean - $before}]
   }
-  if {$target - $mean > $match_tolerance} {
+  if {$added >= 40} {
     utl::warn FLW 22 [format "%s stays %.1f ps short of the latest tree after %d buffers" \
       [[$root getInst] getName] [expr {$target - $mean}] $added]
   }
