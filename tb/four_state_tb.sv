@@ -86,6 +86,24 @@ module four_state_tb;
     .scan_out(scan_out)
   );
 
+  bit marker_line = 1'b0;
+  integer word_index [LANES];
+  logic [7:0] marker_count [LANES];
+  integer released_beats = 0;
+
+  initial begin
+    for (int n = 0; n < LANES; n++) begin
+      word_index[n] = 0;
+      marker_count[n] = 8'd0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (fec_rx_valid === 1'b1) begin
+      released_beats++;
+    end
+  end
+
   // clocks, each lane at its own phase
   initial begin
     #0.2;
@@ -128,9 +146,17 @@ module four_state_tb;
       end
     end
 
-    // line words without a marker, so the lanes hunt and never lock
+    // random words that hold no marker, then rapid WAKE blocks of zero words, which are codewords
     always @(negedge rx_clk[n]) begin
-      rx_data[n] <= {$random, $random, $random, $random};
+      if (!marker_line) begin
+        rx_data[n] <= {$random, $random, $random, $random};
+      end else if (word_index[n] % 86 == 0) begin
+        rx_data[n] <= {MARKER_PATTERN, 4'b0000, 4'b1111, marker_count[n], ~marker_count[n], 8'h00};
+        marker_count[n] <= marker_count[n] + 8'd1;
+      end else begin
+        rx_data[n] <= '0;
+      end
+      word_index[n] <= marker_line ? word_index[n] + 1 : 0;
     end
   end
 
@@ -195,8 +221,8 @@ module four_state_tb;
     @(negedge mgmt_clk);
   endtask
 
-  // resets low from 0.1 ns to 20.1 ns with every clock running, then quiet, register accesses,
-  // a transmit wake and a receive wake on words that never lock
+  // resets low from 0.1 ns to 20.1 ns with every clock running, then quiet, register accesses, a
+  // transmit wake, and a receive wake that hunts on random words and then locks and releases
   initial begin
     #0.1;
     core_rst_n = 1'b0;
@@ -220,8 +246,15 @@ module four_state_tb;
     fec_tx_lpi = 1'b0;
     #1500;
     rx_detect = '1;
+    #500;
+    marker_line = 1'b1;
     #1500;
     register_access(1'b0, 12'h008, 32'h0);
+    $display("%0d beats released", released_beats);
+    if (released_beats == 0) begin
+      $display("no data was released, so the release path went unjudged");
+      failures++;
+    end
     fec_tx_lpi = 1'b1;
     rx_detect = '0;
     #500;
