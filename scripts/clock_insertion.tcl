@@ -1,0 +1,133 @@
+# CHECK=core: core_clk to every core register and SRAM clock pin of the flat top
+# CHECK=lane: rxN_clk and txN_clk to every register of their lane in the flat top, or with
+# LEVEL=pcs_lane, rx_clk and tx_clk in the routed lane alone
+set check $::env(CHECK)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "isonoe_pcs"}]
+if {$check ni {core lane} || $level ni {isonoe_pcs pcs_lane} || ($check eq "core" && $level ne "isonoe_pcs")} {
+  puts "FAIL clock insertion: CHECK=$check LEVEL=$level, expected CHECK=core or lane, and LEVEL=pcs_lane only for lane"
+  exit 1
+}
+
+if {$level eq "isonoe_pcs"} {
+  source [file join [file dirname [info script]] flat_design.tcl]
+  set faults $constraint_faults
+} else {
+  source flow/kit.tcl
+  proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+  }
+  set corner SS
+  sta::suppress_msg 1212
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [kit_libs $vt $corner] {
+      read_liberty $lib
+    }
+  }
+  set faults {}
+  set netlist [setting LANE_NETLIST build/pcs_lane/final.v]
+  set spef [setting LANE_SPEF build/pcs_lane/final_ss.spef]
+  set sdc [setting SDC constraints/pcs_lane/func.sdc]
+  foreach file [concat [list $netlist] $sdc] {
+    if {![file readable $file]} {
+      puts "FAIL clock insertion lane: cannot read $file"
+      exit 1
+    }
+  }
+  read_verilog $netlist
+  link_design pcs_lane
+  set parasitics 0
+  if {$spef ne "none"} {
+    if {![file readable $spef]} {
+      puts "FAIL clock insertion lane: cannot read $spef"
+      exit 1
+    }
+    read_spef $spef
+    set parasitics 1
+  }
+  set ::clock_tree_built 1
+  foreach file $sdc {
+    read_sdc $file
+  }
+  set_propagated_clock [all_clocks]
+  puts "  $netlist, $spef, $sdc at SS"
+}
+if {!$parasitics} {
+  lappend faults "no parasitics were read"
+}
+
+# register and SRAM clock pins of one clock, with their latest rising arrival less the port's
+proc insertion {clock port} {
+  set origin [get_property [sta::get_port_pin $port] arrival_max_rise]
+  if {$origin eq "" || $origin eq "INF" || $origin eq "-INF"} {
+    set origin 0.0
+  }
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string match *INF $arrival]} {
+      continue
+    }
+    lappend sinks [list [get_full_name $pin] [expr {$arrival - $origin}] \
+                     [expr {[get_property $pin arrival_min_rise] - $origin}]]
+  }
+  return $sinks
+}
+
+proc judge {name sinks insertion_limit skew_limit} {
+  global faults
+  if {[llength $sinks] == 0} {
+    lappend faults "$name reaches no register"
+    return
+  }
+  set sorted [lsort -real -index 1 $sinks]
+  lassign [lindex $sorted 0] early_pin early
+  lassign [lindex $sorted end] late_pin late
+  set skew [expr {$late - $early}]
+  puts [format "  %-6s %6d sinks, insertion %6.1f to %6.1f ps (limit %.0f), skew %5.1f ps (limit %.0f)" \
+    $name [llength $sinks] $early $late $insertion_limit $skew $skew_limit]
+  puts "         earliest $early_pin, latest $late_pin"
+  if {$late > $insertion_limit} {
+    lappend faults [format "%s insertion %.1f ps at %s, over %.0f ps" $name $late $late_pin $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend faults [format "%s skew %.1f ps, over %.0f ps" $name $skew $skew_limit]
+  }
+}
+
+# arrivals are read only from an updated timing graph
+report_worst_slack -max
+puts "  arrivals are the latest rising edges at SS with the SDC's derates, less the clock port's own"
+if {$check eq "core"} {
+  set sinks [insertion core [get_ports core_clk]]
+  set macros 0
+  foreach sink $sinks {
+    if {[string match */u_ram/* [lindex $sink 0]]} {
+      incr macros
+    }
+  }
+  puts "  $macros of the core sinks are SRAM clock pins"
+  if {$macros != 32} {
+    lappend faults "$macros SRAM clock pins among the core sinks, expected 32"
+  }
+  judge core $sinks 600 100
+} elseif {$level eq "isonoe_pcs"} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    foreach side {rx tx} {
+      judge $side$lane [insertion $side$lane [get_ports ${side}${lane}_clk]] 350 80
+    }
+  }
+} else {
+  foreach side {rx tx} {
+    judge $side [insertion $side [get_ports ${side}_clk]] 350 80
+  }
+}
+
+set summary [expr {$level eq "isonoe_pcs" ? "flat top" : "lane alone"}]
+if {[llength $faults] > 0} {
+  puts "FAIL clock insertion $check, $summary: [lindex $faults 0]"
+  foreach fault [lrange $faults 1 end] {
+    puts "  $fault"
+  }
+  exit 1
+}
+puts "PASS clock insertion $check, $summary: every insertion and skew within its limit"
