@@ -1273,6 +1273,7 @@ module isonoe_pcs_tb;
   // lock lost in data, false markers in data, a transmit gap, a transmit underflow and detect lost
   task automatic test_errors();
     bit [31:0] value;
+    int failed_before;
     word_t mask;
     int block;
     distinct_phases();
@@ -1365,6 +1366,27 @@ module isonoe_pcs_tb;
     reg_read(REG_CHECKS, value);
     if (value[31:16] < 16) begin
       fail($sformatf("CHECKS reads %h, expected at least 16 failed tries before the re-hunt", value));
+    end
+
+    // the same at a skew of 95 written words, where the check skips codewords that the writer is about
+    // to overwrite, so the tries reach the last codeword of a block and go on into the next one
+    far.request_sleep();
+    wait_release_end(1000, "sleep before the skewed re-hunt");
+    wait_far_quiet(500);
+    wait_ns(50);
+    clear_events();
+    failed_before = value[31:16];
+    delay[7] = 96;
+    far.clear_rules();
+    for (int k = 0; k < CODEWORDS_PER_BLOCK; k++) begin
+      far.add_codeword_error(0, 11, k, 8 * k + 5, (k + 3) % SYMBOL_BITS);
+    end
+    far.request_wake();
+    wait_release(5000, "wake after a re-hunt at a skew of 95 words");
+    expect_events(32'h24, 32'h2);
+    reg_read(REG_CHECKS, value);
+    if (value[31:16] < failed_before + 16) begin
+      fail($sformatf("CHECKS reads %h, expected at least 16 more failed tries before the re-hunt", value));
     end
   endtask
 
