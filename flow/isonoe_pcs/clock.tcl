@@ -368,12 +368,13 @@ proc tree_latency {net} {
 proc latency_table {title} {
   global roots clock_report
   puts $clock_report "$title"
-  puts $clock_report [format "%-36s %6s %8s %8s %8s" "tree (driver)" sinks min mean max]
+  puts $clock_report [format "%-36s %6s %8s %8s %8s" "gate or tap" sinks min mean max]
   set means {}
   foreach root $roots {
     lassign [tree_latency [$root getNet]] low mean high count
     set name [[$root getInst] getName]
-    puts $clock_report [format "%-36s %6d %8.1f %8.1f %8.1f" [lindex [split $name /] 1] $count $low $mean $high]
+    regexp {g_region\\?\[([0-9]+)\\?\]} $name -> name
+    puts $clock_report [format "%-36s %6d %8.1f %8.1f %8.1f" $name $count $low $mean $high]
     dict set means $root $mean
   }
   puts $clock_report ""
