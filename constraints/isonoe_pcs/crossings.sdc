@@ -25,6 +25,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set detect_syncs [get_pins u_wake_sequencer/g_sync*u_detect/stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rx*_detect] -to $detect_syncs
 set_false_path -hold -from [get_ports rx*_detect] -to $detect_syncs
+set_input_delay 0 -clock core [get_ports rx*_detect]
 
 # lane reset hold flags, launched in the lane clocks, into the wake sequencer's synchronizers
 set hold_syncs [get_pins {u_wake_sequencer/g_sync*u_rx_reset/stage1*/D u_wake_sequencer/g_sync*u_tx_reset/stage1*/D}]
