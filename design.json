@@ -20,6 +20,7 @@
     "rtl/lane/lane_tx_sequencer.sv",
     "rtl/lane/pcs_lane.sv",
     "rtl/top/codeword_check.sv",
+    "rtl/top/reset_copy.sv",
     "rtl/top/core_reset_tree.sv",
     "rtl/top/core_trunk.sv",
     "rtl/top/deskew_control.sv",

@@ -21,10 +21,20 @@ module core_reset_tree
     end
   end
 
-  // one copy per region
-  always_ff @(posedge core_clk) begin
-    always_on_reset_n <= stretch[STRETCH_STAGES-1];
-    region_reset_n <= {REGIONAL_GATES{stretch[STRETCH_STAGES-1]}};
+  // one copy per region, each its own instance, because synthesis merges equal registers of one
+  // module and a single flop would then drive every region across the die
+  reset_copy u_always_on_copy (
+    .clk(core_clk),
+    .d(stretch[STRETCH_STAGES-1]),
+    .q(always_on_reset_n)
+  );
+
+  for (genvar region = 0; region < REGIONAL_GATES; region++) begin : g_region
+    reset_copy u_copy (
+      .clk(core_clk),
+      .d(stretch[STRETCH_STAGES-1]),
+      .q(region_reset_n[region])
+    );
   end
 
 endmodule
