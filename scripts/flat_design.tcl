@@ -155,5 +155,9 @@ set_propagated_clock [all_clocks]
 set misses [regexp -all -inline -line {^Warning.*(?:not found|no valid objects|not a valid).*$} $messages]
 set expected [regexp -all -inline -line {^Warning.*'u_lane[0-7]/gate_[rt]x_enable' is not a valid endpoint.*$} $messages]
 puts "  constraints: $mode, [llength $misses] objects not found or not valid, of which [llength $expected] are the top's own -to on the lanes' gate_*_enable pins (replaced by the lanes' bounds)"
-set constraint_faults [lsearch -all -inline -not -regexp $misses {'u_lane[0-7]/gate_[rt]x_enable' is not a valid endpoint}]
+set unexpected [lsearch -all -inline -not -regexp $misses {'u_lane[0-7]/gate_[rt]x_enable' is not a valid endpoint}]
+set constraint_faults {}
+if {[llength $unexpected] > 0} {
+  lappend constraint_faults "[llength $unexpected] constraint objects not found or not valid, such as: [lindex $unexpected 0]"
+}
 elapsed "constraints"
