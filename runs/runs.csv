@@ -10,3 +10,5 @@ r08,pcs_lane,placement,59.0,0,377.8,0,209.7,0,not run,0,not run,5114.4,35039,des
 r09,isonoe_pcs,detailed placement check failed,,,,,,,not run,,not run,,,DPL-0004 for 4 taps: rows holding the fixed regional gates were left whole by the row cut
 r10,isonoe_pcs,placement,-23.2,-59.8,680.1,0,1032.0,0,not run,0,not run,4071.9,28162,design.json at c0470b6; regional gates fixed; fresh global route after the second repair (incremental route stopped on GRT-0229); check_setup gate bypassed (104 endpoints)
 r11,pcs_lane,placement,72.7,0,388.7,0,251.6,0,not run,0,not run,5115.1,35055,constraints at 03a3b44; fresh global route after the second repair
+r30,isonoe_pcs,clock tree (development),,,,,,,not run,,not run,,,copy of r10 placement with the lane's pin latency patched to 190-240 ps; trunk 172.0-179.8 ps SS and 116.9-129.0 ps FF (placement estimate); trees levelled and matched
+r31,isonoe_pcs,placement,-169.6,-2240.3,324.3,0,327.9,0,not run,0,not run,4112.4,28377,112-chain RTL on the stitched lane's placed views; scratch input delay on rx*_detect (not committed)

@@ -223,20 +223,23 @@ foreach net $gate_nets {
   }
 }
 
-# trees below the gates and on the always-on tap. Their upper levels route on M6 and M7 with the
+# trees below the gates, on the always-on tap and on the register port's clock. Their upper levels route on M6 and M7 with the
 # trunk, so the estimates take M6 for every clock wire.
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_root_cell BUFx16f_ASAP7_75t_L
 set_wire_rc -clock -layer M6
-# the tree builder splits the net list at spaces and takes each name as the database writes it
-set tree_nets [join [lmap net [concat $gate_nets [list $always_on_net]] {$net getName}]]
+# the tree builder splits the net list at spaces and takes each name as the database writes it. It
+# gets no dummy loads: with two corners loaded it finds no layout for its dummy cell (CTS-0118), and
+# the leaves are levelled below.
+set mgmt_net [[$block findBTerm mgmt_clk] getNet]
+set tree_nets [join [lmap net [concat $gate_nets [list $always_on_net $mgmt_net]] {$net getName}]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf $tree_root_cell \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load
 
 # tree cells that the builder dropped in a channel between partitions go up to the strip above, so
 # that no tree net has to climb to M6 between the partitions, where the straps leave no room
 set strip_y [expr {$gate_row_y + 0.5}]
-foreach net [concat $gate_nets [list $always_on_net]] {
+foreach net [concat $gate_nets [list $always_on_net $mgmt_net]] {
   set pending [list $net]
   while {[llength $pending] > 0} {
     set pending [lassign $pending current]
@@ -258,8 +261,10 @@ foreach net [concat $gate_nets [list $always_on_net]] {
   }
 }
 
-# each SRAM gets a leaf buffer of its own beside its clock pins: a copy of the deskew tree's leaf
-# buffer nearest to it, on that buffer's input net, so the macro is clocked at the registers' depth
+# each SRAM gets a leaf buffer of its own: a copy of the deskew tree's leaf buffer nearest to its
+# clock pins, beside that buffer and on its input net, so the macro is clocked at the registers'
+# depth. These buffers are not lifted with the other leaves, which leaves the SRAMs a little early,
+# and that serves their 50 ps hold time.
 proc tree_buffers {net} {
   set found {}
   set pending [list $net]
@@ -312,8 +317,9 @@ dict for {name pins} $macro_nets {
   }
   set model [lindex $nearest 1]
   set clock_net [new_net core_sram_clock$count]
+  lassign [pin_center [$model findITerm A]] model_x model_y
   set leaf [new_buffer core_sram_clock$count [[$model getMaster] getName] [[$model findITerm A] getNet] \
-    $clock_net $x $y]
+    $clock_net $model_x $model_y]
   $leaf setPlacementStatus PLACED
   foreach {net iterm} $pins {
     $iterm connect $clock_net
@@ -420,7 +426,7 @@ foreach pass {1 2} {
   foreach root [lrange $roots 8 end] {
     set leaves {}
     foreach buffer [tree_buffers [$root getNet]] {
-      if {[is_leaf_buffer $buffer]} {
+      if {[is_leaf_buffer $buffer] && ![string match core_sram_clock* [$buffer getName]]} {
         lappend leaves [list [leaf_mean $buffer] $buffer]
       }
     }
