@@ -1,6 +1,4 @@
-# LEVEL=pcs_lane DATABASE=build/pcs_lane/final.odb SDC=constraints/pcs_lane/func.sdc \
-#   SPEF=build/pcs_lane/final_ss.spef openroad -exit -no_splash -no_init scripts/check_gray_bounds.tcl
-# FLAT=1 sta -no_splash -exit scripts/check_gray_bounds.tcl   (every lane of the flat top, see flat_design.tcl)
+# every lane of the flat top, or the lane's own database
 if {[info exists ::env(FLAT)] && $::env(FLAT) eq "1"} {
   source [file join [file dirname [info script]] flat_design.tcl]
   set lanes {}

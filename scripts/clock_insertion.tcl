@@ -1,6 +1,3 @@
-# CHECK=core: core_clk to every core register and SRAM clock pin of the flat top
-# CHECK=lane: rxN_clk and txN_clk to every register of their lane in the flat top, or with
-# LEVEL=pcs_lane, rx_clk and tx_clk in the routed lane alone
 set check $::env(CHECK)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "isonoe_pcs"}]
 if {$check ni {core lane} || $level ni {isonoe_pcs pcs_lane} || ($check eq "core" && $level ne "isonoe_pcs")} {
@@ -55,20 +52,35 @@ if {!$parasitics} {
   lappend faults "no parasitics were read"
 }
 
-# register and SRAM clock pins of one clock, with their latest rising arrival less the port's
+# register and SRAM clock pins of one clock, with their latest rising arrival less the port's. The
+# SRAM's read clock has checks but no register, so its clock pins are added by name.
 proc insertion {clock port} {
   set origin [get_property [sta::get_port_pin $port] arrival_max_rise]
-  if {$origin eq "" || $origin eq "INF" || $origin eq "-INF"} {
+  if {$origin eq "" || [string match *INF $origin]} {
     set origin 0.0
   }
+  set pins [all_registers -clock $clock -clock_pins]
+  foreach sram [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+    foreach name {rclk wclk} {
+      set pin [get_pins -quiet [get_full_name $sram]/$name]
+      if {[llength $pin] == 1 && [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+        lappend pins $pin
+      }
+    }
+  }
   set sinks {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  set seen {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || [string match *INF $arrival]} {
       continue
     }
-    lappend sinks [list [get_full_name $pin] [expr {$arrival - $origin}] \
-                     [expr {[get_property $pin arrival_min_rise] - $origin}]]
+    lappend sinks [list $name [expr {$arrival - $origin}]]
   }
   return $sinks
 }
@@ -122,12 +134,12 @@ if {$check eq "core"} {
   }
 }
 
-set summary [expr {$level eq "isonoe_pcs" ? "flat top" : "lane alone"}]
+set where [expr {$level eq "isonoe_pcs" ? "flat top" : "lane alone"}]
 if {[llength $faults] > 0} {
-  puts "FAIL clock insertion $check, $summary: [lindex $faults 0]"
+  puts "FAIL clock insertion $check, $where: [lindex $faults 0]"
   foreach fault [lrange $faults 1 end] {
     puts "  $fault"
   }
   exit 1
 }
-puts "PASS clock insertion $check, $summary: every insertion and skew within its limit"
+puts "PASS clock insertion $check, $where: every insertion and skew within its limit"

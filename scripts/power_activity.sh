@@ -1,5 +1,4 @@
 #!/bin/bash
-# switching activity of the design under the bench's quiet and workload tests, as SAIF
 set -euo pipefail
 cd "$(dirname "$0")/.."
 work=${WORK_DIR:-build/scripts/power}

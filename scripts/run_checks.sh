@@ -1,5 +1,4 @@
 #!/bin/bash
-# scripts/run_checks.sh LEVEL [CHECK...]: the project's own checks of a routed level, one result line each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
