@@ -1270,7 +1270,10 @@ module isonoe_pcs_tb;
     wake_measuring = 1'b0;
   endtask
 
-  // lock lost in data, false markers in data, a transmit gap, a transmit underflow and detect lost
+  localparam int SLEEP_AFTER_FAILURES_BLOCK = 4;
+
+  // lock lost in data, false markers in data, a transmit gap, transmit underflows, detect lost, re-hunts
+  // and a sleep that ends failing tries
   task automatic test_errors();
     bit [31:0] value;
     int failed_before;
@@ -1388,6 +1391,28 @@ module isonoe_pcs_tb;
     if (value[31:16] < failed_before + 16) begin
       fail($sformatf("CHECKS reads %h, expected at least 16 more failed tries before the re-hunt", value));
     end
+
+    // a SLEEP marker while every try fails, with detect kept high by a new wake at once: the check
+    // stops at the block before the marker, and the new wake's clean codewords release without a re-hunt
+    far.request_sleep();
+    wait_release_end(1000, "sleep after the skewed re-hunt");
+    wait_far_quiet(500);
+    wait_ns(50);
+    clear_events();
+    far.clear_rules();
+    for (int k = 0; k < CODEWORDS_PER_BLOCK; k++) begin
+      far.add_codeword_error(0, SLEEP_AFTER_FAILURES_BLOCK + 1, k, 8 * k + 1, k % SYMBOL_BITS);
+    end
+    far.request_wake();
+    while (rx_detect == '0) begin
+      @(negedge core_clk);
+    end
+    wait_block(SLEEP_AFTER_FAILURES_BLOCK);
+    far.request_sleep();
+    far.request_wake();
+    far.clear_rules();
+    wait_release(3000, "wake after a sleep that ended failing tries");
+    expect_events(32'h4, 32'h20);
   endtask
 
   // a transmit wake from quiet that a low-power request ends after the given number of blocks
@@ -1746,7 +1771,7 @@ module isonoe_pcs_tb;
       "bit_errors": watchdog_ns = 4000;
       "resets": watchdog_ns = 14000;
       "registers": watchdog_ns = 12000;
-      "errors": watchdog_ns = 12000;
+      "errors": watchdog_ns = 16000;
       "lowpower": watchdog_ns = 20000;
       "restart": watchdog_ns = 5000;
       "tolerance": watchdog_ns = 18000;
