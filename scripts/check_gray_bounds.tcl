@@ -42,7 +42,7 @@ if {[info exists ::env(FLAT)] && $::env(FLAT) eq "1"} {
 
 # the report prints two decimals
 set margin 0.01
-set failures $setup_faults
+set failures {}
 set bits 0
 set worst_slack 1e9
 set bounds {}
@@ -113,6 +113,7 @@ if {$bits > 0 && $worst_slack < 1e9} {
 if {$bits == 0} {
   lappend failures "no pointer bits found"
 }
+set failures [concat $failures $setup_faults]
 if {[llength $failures] > 0} {
   puts "FAIL gray bounds: [llength $failures] faults over $bits bits"
   foreach failure [lrange $failures 0 9] {

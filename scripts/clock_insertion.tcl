@@ -7,7 +7,7 @@ if {$check ni {core lane} || $level ni {isonoe_pcs pcs_lane} || ($check eq "core
 
 if {$level eq "isonoe_pcs"} {
   source [file join [file dirname [info script]] flat_design.tcl]
-  set faults $constraint_faults
+  set input_faults $constraint_faults
 } else {
   source flow/kit.tcl
   proc setting {name default} {
@@ -20,7 +20,7 @@ if {$level eq "isonoe_pcs"} {
       read_liberty $lib
     }
   }
-  set faults {}
+  set input_faults {}
   set netlist [setting LANE_NETLIST build/pcs_lane/final.v]
   set spef [setting LANE_SPEF build/pcs_lane/final_ss.spef]
   set sdc [setting SDC constraints/pcs_lane/func.sdc]
@@ -49,8 +49,9 @@ if {$level eq "isonoe_pcs"} {
   puts "  $netlist, $spef, $sdc at SS"
 }
 if {!$parasitics} {
-  lappend faults "no parasitics were read"
+  lappend input_faults "no parasitics were read"
 }
+set faults {}
 
 # register and SRAM clock pins of one clock, with their latest rising arrival less the port's. The
 # SRAM's read clock has checks but no register, so its clock pins are added by name.
@@ -135,6 +136,7 @@ if {$check eq "core"} {
 }
 
 set where [expr {$level eq "isonoe_pcs" ? "flat top" : "lane alone"}]
+set faults [concat $faults $input_faults]
 if {[llength $faults] > 0} {
   puts "FAIL clock insertion $check, $where: [lindex $faults 0]"
   foreach fault [lrange $faults 1 end] {

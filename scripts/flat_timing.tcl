@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set faults $constraint_faults
+set faults {}
+set input_faults $constraint_faults
 if {!$parasitics} {
-  lappend faults "no parasitics were read"
+  lappend input_faults "no parasitics were read"
 }
 
 # end-point reports by path group: the worst of each group, then every failing end point. A path
@@ -72,6 +73,7 @@ foreach group $groups {
 }
 
 set summary "$mode at $corner, flat over the top and eight lanes"
+set faults [concat $faults $input_faults]
 if {[llength $faults] > 0} {
   puts "FAIL flat timing, $summary: [lindex $faults 0]"
   foreach fault [lrange $faults 1 end] {

@@ -1,9 +1,10 @@
 set ::env(MODE) func
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set faults $constraint_faults
+set faults {}
+set input_faults $constraint_faults
 if {!$parasitics} {
-  lappend faults "no parasitics were read"
+  lappend input_faults "no parasitics were read"
 }
 set activity_dir [setting ACTIVITY_DIR build/scripts/isonoe_pcs/power]
 set scope [setting ACTIVITY_SCOPE power_trace/bench/dut]
@@ -144,6 +145,7 @@ foreach test {quiet workload} {
   foreach object $watched {
     puts [format "  %-8s   %s: %s" $test [get_full_name $object] [get_property $object activity]]
   }
+  report_power -highest_power_instances 8
   elapsed "power $test"
 }
 
@@ -159,6 +161,7 @@ set summary [format "quiet %.3f mW against workload %.3f mW, %.1f%% (limit %.0f%
 if {$ratio > $limit} {
   lappend faults "idle standard-cell power is [format %.1f $ratio]% of full load"
 }
+set faults [concat $faults $input_faults]
 if {[llength $faults] > 0} {
   puts "FAIL idle power, $summary: [lindex $faults 0]"
   foreach fault [lrange $faults 1 end] {
