@@ -48,10 +48,12 @@ record() {
   local code=$?
   local line
   line=$(grep -E '^(PASS|FAIL)' "$log" | tail -1)
+  local text=${line#PASS }
+  text=${text#FAIL }
   if [ $code -eq 0 ] && [[ $line == PASS* ]]; then
-    echo "PASS $level $check $((SECONDS - start)) s: ${line#PASS }" > "$out/$check.result"
+    echo "PASS $level $check $((SECONDS - start)) s: $text" > "$out/$check.result"
   else
-    echo "FAIL $level $check $((SECONDS - start)) s: ${line:-exit $code, no result line, see $log}" > "$out/$check.result"
+    echo "FAIL $level $check $((SECONDS - start)) s: ${text:-exit $code, no result line, see $log}" > "$out/$check.result"
   fi
 }
 
