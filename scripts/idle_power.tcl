@@ -12,7 +12,7 @@ set limit 15.0
 
 # watched nets: the clock pin, the trunk's first gate and a lane's rx root gate, for the record
 set watched [list [get_ports core_clk]]
-foreach pattern {u_core_trunk/g_region?0?.u_regional_gate/u_gate/u_icg/GCLK u_lane0/u_clocking/*rx*/u_icg/GCLK} {
+foreach pattern {{u_core_trunk/g_region[0].u_regional_gate/u_gate/u_icg/GCLK} u_lane0/u_clocking/u_rx_gate/u_icg/GCLK} {
   lappend watched {*}[get_pins -quiet $pattern]
 }
 
