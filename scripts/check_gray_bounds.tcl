@@ -74,15 +74,15 @@ foreach lane $lanes {
           continue
         }
         lappend starts $start
-        if {![regexp {Endpoint: \S+\s+\([^)]*clocked by (\S+)\)} $report -> clock]} {
-          lappend failures "$name: no destination clock"
-          continue
-        }
-        set period [get_property [get_clocks $clock] period]
         if {![regexp -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+max_delay\s*$} $report -> bound]} {
           lappend failures "$name: no max-delay bound (unconstrained, a false path or a clocked check)"
           continue
         }
+        if {![regexp {Endpoint: \S+\s+\([^)]*clocked by (\S+)\)} $report -> clock]} {
+          lappend failures "$name: no destination clock in the report"
+          continue
+        }
+        set period [get_property [get_clocks $clock] period]
         if {![regexp -line {^\s*([-0-9.]+)\s+data required time\s*$} $report -> required]
             || ![regexp -line {^\s*([-0-9.]+)\s+slack} $report -> slack]} {
           lappend failures "$name: no finite required time"
