@@ -1489,14 +1489,15 @@ module isonoe_pcs_tb;
       short_tx_wake(1 + cycle % 2);
     end
 
-    // A wake of b blocks writes 86 b + 18 entries. One wake of the right length leaves the pointers of
-    // the 20-entry FIFO (counting 0 to 39) two entries short of their wrap, so that the next wake's
-    // marker and first word cross it while the tail still waits for its start level; the first slot
-    // comes some cycles after the marker, so a tail that started early would run dry.
+    // A wake of b blocks writes 86 b entries, then a SLEEP marker, 16 zero words and the quiet entry.
+    // One wake of the right length leaves the pointers of the 20-entry FIFO (counting 0 to 39) two
+    // entries short of their wrap, so that the next wake's marker and first word cross it while the
+    // tail still waits for its start level; the first slot comes some cycles after the marker, so a
+    // tail that started early would run dry.
     begin
       int wrap = 2 * isonoe_pkg::TX_FIFO_DEPTH;
       int blocks = 1;
-      while ((tx_entries[0] + 86 * blocks + 18) % wrap != wrap - 2) begin
+      while ((tx_entries[0] + RAPID_PERIOD_WORDS * blocks + SLEEP_FILL_WORDS + 2) % wrap != wrap - 2) begin
         blocks++;
       end
       short_tx_wake(blocks);
