@@ -277,6 +277,11 @@ protocol error. The lanes then send a zero word in that slot, the block keeps it
    * - ``fec_tx_lpi`` = 1 for a short time in data mode
      - a request once seen is kept. The lanes sleep at the boundary, and if ``fec_tx_lpi`` is 0
        again by then, a wake follows from quiet.
+   * - ``fec_tx_lpi`` = 0 for fewer than 24 core cycles in quiet
+     - no wake. The port opens the transmit gates first and takes the wake only if
+       ``fec_tx_lpi`` is still 0 once they have been open for 24 cycles, after which the gates
+       close again. The neighbor must therefore hold ``fec_tx_lpi`` at 0 until ``fec_tx_ready``
+       rises.
 
 After a core reset the transmitter is quiet, whatever ``fec_tx_lpi`` holds.
 
