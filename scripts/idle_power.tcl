@@ -145,7 +145,6 @@ foreach test {quiet workload} {
   foreach object $watched {
     puts [format "  %-8s   %s: %s" $test [get_full_name $object] [get_property $object activity]]
   }
-  report_power -highest_power_instances 8
   elapsed "power $test"
 }
 
