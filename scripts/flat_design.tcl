@@ -89,6 +89,21 @@ if {$top_spef eq "none" || $lane_spef eq "none"} {
     read_spef -path u_lane$lane $lane_spef
   }
   read_spef $top_spef
+
+  # a file read under the wrong instance or for another netlist annotates nothing
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  set unannotated 0
+  set partial 0
+  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  set cells [llength [get_cells -hierarchical *]]
+  puts "  parasitics: $unannotated drivers unannotated and $partial partly, of about $cells cells"
+  if {$unannotated > 0.01 * $cells} {
+    puts "FAIL: $unannotated drivers have no parasitics"
+    exit 1
+  }
   elapsed "parasitics"
 }
 
