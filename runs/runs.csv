@@ -12,3 +12,4 @@ r10,isonoe_pcs,placement,-23.2,-59.8,680.1,0,1032.0,0,not run,0,not run,4071.9,2
 r11,pcs_lane,placement,72.7,0,388.7,0,251.6,0,not run,0,not run,5115.1,35055,constraints at 03a3b44; fresh global route after the second repair
 r30,isonoe_pcs,clock tree (development),,,,,,,not run,,not run,,,copy of r10 placement with the lane's pin latency patched to 190-240 ps; trunk 172.0-179.8 ps SS and 116.9-129.0 ps FF (placement estimate); trees levelled and matched
 r31,isonoe_pcs,placement,-169.6,-2240.3,324.3,0,327.9,0,not run,0,not run,4112.4,28377,112-chain RTL on the stitched lane's placed views; scratch input delay on rx*_detect (not committed)
+r32,isonoe_pcs,placement,-30.0,-269.5,281.0,0,359.7,0,not run,0,not run,4164.0,28455,rerun after the route adjustment moved to 0.15; same RTL and scratch rx*_detect input delay as r31
