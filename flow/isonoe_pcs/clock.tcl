@@ -223,11 +223,12 @@ foreach net $gate_nets {
   }
 }
 
-# trees below the gates, on the always-on tap and on the register port's clock. Their upper levels route on M6 and M7 with the
-# trunk, so the estimates take M6 for every clock wire.
+# trees below the gates, on the always-on tap and on the register port's clock. Their upper levels
+# route on M6 and M7 with the trunk, so the estimates take M6 for every clock wire.
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_root_cell BUFx16f_ASAP7_75t_L
 set_wire_rc -clock -layer M6
+
 # the tree builder splits the net list at spaces and takes each name as the database writes it. It
 # gets no dummy loads: with two corners loaded it finds no layout for its dummy cell (CTS-0118), and
 # the leaves are levelled below.
@@ -261,10 +262,11 @@ foreach net [concat $gate_nets [list $always_on_net $mgmt_net]] {
   }
 }
 
-# each SRAM gets a leaf buffer of its own: a copy of the deskew tree's leaf buffer nearest to its
-# clock pins, beside that buffer and on its input net, so the macro is clocked at the registers'
-# depth. These buffers are not lifted with the other leaves, which leaves the SRAMs a little early,
-# and that serves their 50 ps hold time.
+# each SRAM gets a leaf buffer of its own beside its clock pins, the strongest tree cell, on the
+# input net of the deskew tree's leaf buffer nearest to it, so the macro is clocked at the registers'
+# depth. The nearest leaf can be 80 um away, and the upper net crosses that distance better than a
+# leaf buffer loaded with two 25 fF clock pins. These buffers are not lifted with the other leaves,
+# which leaves the SRAMs a little early, and that serves their 50 ps hold time.
 proc tree_buffers {net} {
   set found {}
   set pending [list $net]
@@ -317,9 +319,8 @@ dict for {name pins} $macro_nets {
   }
   set model [lindex $nearest 1]
   set clock_net [new_net core_sram_clock$count]
-  lassign [pin_center [$model findITerm A]] model_x model_y
-  set leaf [new_buffer core_sram_clock$count [[$model getMaster] getName] [[$model findITerm A] getNet] \
-    $clock_net $model_x $model_y]
+  set leaf [new_buffer core_sram_clock$count [lindex $tree_cells end] [[$model findITerm A] getNet] \
+    $clock_net $x $y]
   $leaf setPlacementStatus PLACED
   foreach {net iterm} $pins {
     $iterm connect $clock_net
