@@ -4,6 +4,7 @@ load_stage route {SS FF}
 # the routed database goes on unchanged unless a repair follows; it is copied before extraction,
 # which drops the router's patches from the session's wires
 file copy -force $build/route.odb $build/eco.odb
+file mtime $build/eco.odb [clock seconds]
 
 # timing on extracted parasitics of the routed database
 extract_routed $build/eco_before.spef
@@ -53,8 +54,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/eco_antennas.rpt
 
 set markers 0

@@ -1,9 +1,13 @@
 source flow/open.tcl
 load_stage eco SS
 
-# filler in every gap of every row; no decaps, whose metal can break spacing to the routed wires
-set fill_vt [vt_tag [lindex $vt_list 0]]
-filler_placement [list FILLER_ASAP7_75t_$fill_vt FILLERxp5_ASAP7_75t_$fill_vt]
+# filler of every flavor in every gap of every row (the placer matches each gap's implant); no
+# decaps, whose metal can break spacing to the routed wires
+set fillers {}
+foreach vt $vt_list {
+  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -1,9 +1,15 @@
 source flow/open.tcl
 load_stage cts {SS FF}
 
-# global routes on the tree's database; the run stops here on any overflow
+# global routes on the tree's database; the run stops here on any overflow. The two lowest signal
+# layers keep twice the room of the others: with one adjustment on every layer they held three
+# quarters of the lane's wire and most of the detailed router's markers.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-pin_access
+set lowest [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
+foreach level [list $lowest [expr {$lowest + 1}]] {
+  set_global_routing_layer_adjustment [[[ord::get_db_tech] findRoutingLayer $level] getName] \
+    [expr {2 * $route_adjustment}]
+}
 global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
@@ -46,8 +52,8 @@ if {[llength $diodes] > 0} {
   puts "no antenna diode in the library, antenna repair skipped"
 }
 
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+# detailed routes within the signal layers set by load_stage
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_antennas -report_file $build/route_antennas.rpt
 
 set markers 0
