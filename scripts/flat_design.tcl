@@ -109,7 +109,8 @@ if {$top_spef eq "none" || $lane_spef eq "none"} {
 
 # lane crossings in the flat view. The lane's own crossing constraints are read under each
 # instance, with the lane's clocks renamed to that lane's and its ports taken as the instance's
-# pins. A module pin is no start point, so a -from on such pins is applied as -through.
+# pins. A module pin is no start point, so a -from on such pins is applied as -through. The file
+# is read at global level, as read_sdc would, so that it sees the mode's variables.
 proc lane_constraints {lane file} {
   current_instance u_lane$lane
   rename ::get_clocks ::flat_get_clocks
@@ -139,7 +140,7 @@ proc lane_constraints {lane file} {
       return [uplevel 1 [concat flat_COMMAND $args]]
     }]
   }
-  set code [catch {source $file} result]
+  set code [catch {uplevel #0 [list source $file]} result]
   foreach command {get_clocks get_ports set_max_delay set_false_path} {
     rename ::$command {}
     rename ::flat_$command ::$command
