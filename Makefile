@@ -107,10 +107,11 @@ build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run_tool,$(1),route,$$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl $(OPEN) \
-    flow/$(1)/settings.tcl FORCE
+build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl \
+    flow/extract.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
+	$$(call run_tool,$(1),extract,EXTRACT_STAGE=route $$(OPENROAD) flow/extract.tcl)
 	$$(call run_tool,$(1),eco,$$(OPENROAD) flow/eco.tcl)
 
 build/$(1)/finish.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \

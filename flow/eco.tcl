@@ -1,13 +1,14 @@
 source flow/open.tcl
 load_stage route {SS FF}
 
-# the routed database goes on unchanged unless a repair follows; it is copied before extraction,
-# which drops the router's patches from the session's wires
+# the routed database goes on unchanged unless a repair follows
 file copy -force $build/route.odb $build/eco.odb
 file mtime $build/eco.odb [clock seconds]
 
-# timing and electrical checks on extracted parasitics of the routed database
-extract_routed $build/eco_before.spef
+# timing and electrical checks on the extracted parasitics of the routed database
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
+}
 report_stage eco_before
 report_hold eco_before
 set setup_worst [sta::worst_slack_cmd max]
