@@ -34,6 +34,33 @@ Leveling took 612 delay buffers. The SRAMs, now on buffers of their own at the m
 lifted, are the early end of the deskew tree (412.7 ps), which leaves them margin for their 50 ps
 hold time. The registers span 481.6 to 552.7 ps, with the lanes' registers inside that range.
 
+A global route of that clock database (ten iterations, routes not checked for overflow) gives a
+less even picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global-route parasitics
+     - SS
+     - FF
+   * - trunk, eleven gate clock pins (ps)
+     - 160.9 to 187.3
+     - 101.8 to 118.4
+   * - trunk spread (ps)
+     - 26.4
+     - 16.6
+   * - all core leaves, lanes at their own min and max (ps)
+     - 410.1 to 655.7
+     - 269.2 to 478.6
+   * - always-on tree (ps)
+     - 506.5 to 655.7
+     - 322.6 to 478.6
+
+The gates of lanes 2 and 3 are reached 15 to 26 ps after the rest at SS, so the pair's branch was
+routed round something; on the r31 placement (r33) the same trunk spread 4.0 ps. The trunk's
+routes are not protected from such detours yet, and the 20 ps target is missed here. The leveling,
+done on placement estimates, does not hold either: the always-on tree ends 100 ps after the others.
+
 The stage then failed in hold repair:
 
 ::
