@@ -90,4 +90,6 @@ buffer at the macro instead; that version has not been routed.
 Setup at global route (SS, after the route stage's repair) is -368 ps, on the far lanes' input pins
 (``u_lane7/scan_in[10]``, ``u_lane6/scan_in[11]``, ``u_lane5..7/lane_tx_lpi``, ``lane_rehunt``,
 ``cfg_addr[*]``), which the placed lane views judge against the lane's clock without its tree. The
-detailed route was started regardless, to have a routed top in this session.
+detailed route was started regardless, to have a routed top in this session; its first pass had
+reached 45% after 22 minutes on four threads, with 2,079 markers, and it was stopped, since it
+could not end before the session did. No extracted figure exists for this pass.

@@ -13,7 +13,7 @@ r11,pcs_lane,placement,72.7,0,388.7,0,251.6,0,not run,0,not run,5115.1,35055,con
 r30,isonoe_pcs,clock tree (development),,,,,,,not run,,not run,,,copy of r10 placement with the lane's pin latency patched to 190-240 ps; trunk 172.0-179.8 ps SS and 116.9-129.0 ps FF (placement estimate); trees levelled and matched
 r31,isonoe_pcs,placement,-169.6,-2240.3,324.3,0,327.9,0,not run,0,not run,4112.4,28377,112-chain RTL on the stitched lane's placed views; scratch input delay on rx*_detect (not committed)
 r32,isonoe_pcs,placement,-30.0,-269.5,281.0,0,359.7,0,not run,0,not run,4164.0,28455,rerun after the route adjustment moved to 0.15; same RTL and scratch rx*_detect input delay as r31
-r33,isonoe_pcs,global route (detailed route running),-367.7,-4701.6,91.8,0,184.5,0,not judged,0,not run,4335.7,29261,early pass on r31 with the placed lane views' core pin patched to the lane's tree latency; hold repair left out; trunk 149.4-153.4 ps SS and 92.2-98.8 ps FF at global-route parasitics
+r33,isonoe_pcs,global route (detailed route stopped in its first pass),-367.7,-4701.6,91.8,0,184.5,0,not judged,0,not run,4335.7,29261,early pass on r31 with the placed lane views' core pin patched to the lane's tree latency; hold repair left out; trunk 149.4-153.4 ps SS and 92.2-98.8 ps FF at global-route parasitics
 r34,isonoe_pcs,clock tree failed,,,,,,,-129.5,,not run,,,routed lane views; trees levelled and matched (registers 481.6-552.7 ps SS at placement estimates); hold repair stopped on RSZ-0060 after 13451 buffers at the lanes' SerDes inputs
 r12,pcs_lane,placement,69.2,0,365.1,0,174.9,0,not run,0,not run,5115.3,35048,RTL 4b994aa (twelve chains) through the scan stage; root gates fixed just inside rx_clk and tx_clk
 r13,pcs_lane,detailed route stopped,3.3,0,350.5,0,159.4,0,10.4,0,15059,,42078,first clock trees (rx 250-272 ps; core 206-224 ps; tx 178-188 ps at SS); 5847 hold buffers; NDR on 228 clock nets; router stopped in its second pass
