@@ -68,11 +68,17 @@ if {[llength $lanes] != 8} {
   exit 1
 }
 foreach lane $lanes {
-  if {[get_property $lane ref_name] ne "pcs_lane"} {
-    puts "FAIL: [get_full_name $lane] is a [get_property $lane ref_name], not the lane's netlist"
+  if {[get_property $lane ref_name] ne "pcs_lane" || ![get_property $lane is_hierarchical]} {
+    puts "FAIL: [get_full_name $lane] is not linked to the lane's netlist"
     exit 1
   }
 }
+
+# The top SDC reads the lane's tree latency from the lane's timing view, so the view is loaded
+# once the lanes are linked to their netlist; nothing is linked to it.
+set lane_view [setting LANE_VIEW build/pcs_lane/pcs_lane_[string tolower $corner].lib]
+require_file $lane_view
+read_liberty $lane_view
 elapsed "link"
 
 # parasitics: the lane's own extraction under each instance, then the top's
@@ -158,10 +164,44 @@ set lane_sdc constraints/pcs_lane/crossings.sdc
 foreach file [concat $top_sdc [list $lane_sdc]] {
   require_file $file
 }
+# The top SDC counts the lanes' port budgets from each lane's clock pin (-reference_pin). Flat,
+# that is a module pin with no timing node, so a leaf clock pin on the same net inside the lane
+# stands in for it.
+proc leaf_reference {command args} {
+  set index [lsearch -exact $args -reference_pin]
+  if {$index >= 0} {
+    set pin [lindex $args [expr {$index + 1}]]
+    if {[get_property $pin is_hierarchical]} {
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      set leaves {}
+      foreach load $loads {
+        if {![get_property $load is_hierarchical]} {
+          lappend leaves $load
+        }
+      }
+      if {[llength $leaves] == 0} {
+        error "no leaf pin stands in for [get_full_name $pin]"
+      }
+      lset args [expr {$index + 1}] [lindex $leaves 0]
+    }
+  }
+  return [uplevel 1 [concat flat_$command $args]]
+}
+
 set ::clock_tree_built 1
 set messages [run_logged {
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::flat_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      return [uplevel 1 [concat leaf_reference COMMAND $args]]
+    }]
+  }
   foreach file $top_sdc {
     read_sdc $file
+  }
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::flat_$command ::$command
   }
   for {set lane 0} {$lane < 8} {incr lane} {
     lane_constraints $lane $lane_sdc
