@@ -85,6 +85,24 @@ r15: eco
 --------
 
 The eco stage now finds those ports and misses on the extracted parasitics and repairs them on
-the routed database: a buffer beside each bare port, ``repair_design`` with the case analysis of
-constant ports lifted for its run, setup and hold repair, and a new route of every net on a new,
-moved or resized cell.
+the routed database: a buffer beside each bare port (made with odb, since ``insert_buffer``
+stopped with a segmentation fault in ``makeNewInstName`` on this database), ``repair_design``
+with the case analysis of constant ports lifted for its run, setup and hold repair, and a new
+route of every net on a new, moved or resized cell. It found exactly the 19 ports that sign-off
+names, and 3 nets over the slew limit:
+
+::
+
+   19 port buffers: gate_rx_enable gate_tx_enable lane_rx_reset lane_tx_reset rx_rst_n scan_en ...
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   157 nets rerouted
+
+The first eco run extracted the parasitics in the session that went on to route. The detailed
+router then found 59,610 markers at 30% of its first pass, on wires that the eco had not
+touched: extraction drops the router's patches from the wires it reads. The run was stopped, and
+the stage now extracts in a session of its own (``flow/extract.tcl``, ``route.spef``) and reads
+the SPEF at both corners. The corrected run was still in the detailed router's first pass
+(3,061 markers at 30%) when this record was written, so the sign-off figures above are those of
+r14 and the slew and port misses stay open until it ends.
