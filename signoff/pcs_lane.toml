@@ -49,6 +49,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "the configuration bus carries 32-bit words to every lane; LANE_CONTROL keeps bits 2 to 0 and 6 to 4, and the other bits of a write are ignored, as the register map states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
