@@ -9,8 +9,9 @@ part of the specification. A second review of the revised plan found six more ca
 whose fixes are also in the specification.
 
 The result column gives only what has been run. Bench runs are named as in the testbench and were
-run on the RTL of commit 96cb2a0, where all twelve pass. Placement runs are named by their id in
-the run table. A check that nothing has run yet says so.
+run on the frozen RTL of commit 2e86353 with the testbench of commit 3446bbf, where all twelve pass.
+Layout runs are named by their id in the run table, and "sign-off" means the sign-off command's run
+on the routed lane. A check that nothing has run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,9 @@ the run table. A check that nothing has run yet says so.
      - each reset alone in quiet and in traffic, power-up with ``mgmt_clk`` and one ``rxN_clk``
        held off, the four-state simulation after reset
      - ``resets`` passes (each domain alone in traffic and in quiet, a short core reset, power-up
-       with ``mgmt_clk`` and ``rx3_clk`` held off). The four-state simulation is not run yet.
+       with ``mgmt_clk`` and ``rx3_clk`` held off). The four-state simulation passes: no control output
+       of the top is unknown after reset through quiet, register accesses, a transmit wake and a
+       receive wake that releases data, and a planted unreset ``reg_error`` fails it.
    * - DR-5
      - An enable flop on the trunk node (about 250 ps) talks to leaves at about 570 ps, so 320 ps
        of skew appears on those paths.
@@ -74,7 +77,9 @@ the run table. A check that nothing has run yet says so.
      - no flop on the trunk. Enables launch from always-on leaf flops beside each gate, the
        always-on tree is balanced to the gated leaves, and the hop into the ICG is a gating check.
      - flat skew script over every core flop, gating-check slack at SS
-     - not run yet, because no trunk or clock tree is built
+     - the gating checks at the eleven enables hold 322 to 487 ps of slack at SS on global-route
+       parasitics (r33). The core skew over every core flop is 161 ps there, over the 100 ps, and
+       the top is not routed, so the flat skew script has not run on a routed top.
    * - DR-6
      - A check at the middle pulls 8 x 128 read bits about 190 um along a strip that already
        carries 2,048 north bits, and its 45 ns read uses 37 of the 128 buffer words.
@@ -83,7 +88,9 @@ the run table. A check that nothing has run yet says so.
      - check results against the model on clean and corrupted codewords, congestion map of the
        placed top
      - every waking bench run checks the released data against the model, and ``bit_errors``
-       passes with codeword 0 failing. The placed top of r07 has no global-route overflow.
+       passes with codeword 0 failing. The placed top has no global-route overflow (r32); with the
+       clock trees in, the row over the SRAMs overflowed at a layer adjustment of 0.25 and routes
+       at 0.15 (r33).
    * - DR-7
      - A marker before every 85-word block gives 850 x 85/86 = 840.1 Gb/s, under the 849 Gb/s goal.
      - medium
@@ -91,8 +98,8 @@ the run table. A check that nothing has run yet says so.
        and refresh
      - bench run ``workload`` (``rx_gbps``, ``tx_gbps``), a refresh run with no release and
        ``fec_rx_lpi`` high
-     - ``workload`` passes with ``rx_gbps`` 850.05 and ``tx_gbps`` 849.71. ``lowpower`` passes with
-       a refresh that releases nothing.
+     - ``workload`` passes with ``rx_gbps`` 849.96 and ``tx_gbps`` 849.96, timed over a whole
+       normal-marker period. ``lowpower`` passes with a refresh that releases nothing.
    * - DR-8
      - The wake goal was read from one run, so a worse wake in a later run went unseen.
      - medium
@@ -107,8 +114,9 @@ the run table. A check that nothing has run yet says so.
      - medium
      - those ports keep the die's budget plus the short top wire
      - partition sign-off timing with those budgets, flat timing at the top
-     - partition sign-off timing and flat top timing are not run yet. At placement the lane
-       meets setup with these budgets (r02, rx +354.5 ps, tx +244.1 ps).
+     - the lane's sign-off timing on the routed lane passes with these budgets at SS, TT and FF
+       in both modes (r14). Flat timing of a routed top is not run, because the top is not
+       routed.
    * - DR-10
      - The sign-off tool allows a synthesized netlist 1.5 times the planned size, so the planned
        48,000 and 36,000 cells admit three times the estimates.
@@ -123,7 +131,9 @@ the run table. A check that nothing has run yet says so.
      - low
      - the gate gets 40 ps and the trees below it 300 ps
      - trunk arrival report and core insertion of the routed top
-     - not run yet, because no trunk or clock tree is built
+     - the trunk is built. At global route it reaches the eleven gates in 149.4 to 153.4 ps (r33)
+       and in 160.9 to 187.3 ps on another placement (r34, 26.4 ps apart). The routed top does not
+       exist yet.
    * - L-2
      - A utilization figure could be read by either of the plan's measures or the tool's.
      - low
@@ -170,8 +180,8 @@ the run table. A check that nothing has run yet says so.
      - low
      - the project writes its own model of the macro
      - bench on RTL and on netlists
-     - the bench passes on the RTL with the project's model. No final netlist exists yet, and the
-       gate-level runs of the synthesized lane are listed as open items.
+     - the bench passes on the RTL with the project's model, and the sign-off gate-level runs pass
+       on the routed lane's netlist from every start. The top has no final netlist yet.
    * - outline
      - The 33.6 um SRAM height fixes the north strip, so with partitions at 1:2.5 and 58% the
        outline is near 2.6:1 and the top's own cells fill about 13 to 20% of the free area against
@@ -206,7 +216,9 @@ the run table. A check that nothing has run yet says so.
      - the budget counts from the mean clock arrival at the port registers (``at_mean_arrival``
        in the SDC), and the neighbor's matched latency is a stated integration requirement
      - sign-off timing at the slow and fast corners
-     - not run yet, because no clock tree or routed database exists
+     - the lane's SerDes and north ports pass at SS, TT and FF on the routed lane (r14). The
+       top's north inputs are the last hold misses of its clock stage (r35), because its transmit
+       region's leaves sit up to 90 ps after the mean arrival that the budget counts from.
    * - R-4
      - The receiver could not tell which codeword was the last before quiet.
      - medium
@@ -228,5 +240,6 @@ the run table. A check that nothing has run yet says so.
        which also meets the one-destination-period rule
      - the SDC and the Gray-bound timing script
      - the SDC bounds every Gray pointer bit at 941.176 ps in both directions, and the early
-       sign-off finds every path between clocks timed or bounded at both levels. No run of a
-       Gray-bound timing script is recorded yet.
+       sign-off finds every path between clocks timed or bounded at both levels. The Gray-bound
+       script passes on the routed lane (20 bits, worst slack 802.5 ps) and, flat, on every lane of
+       the placed top (160 bits).

@@ -825,8 +825,9 @@ Budgets
      - insertion at most 350 ps, skew at most 80 ps
 
 The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The planned
-insertion is about 570 ps. It is not measured yet, because the flow ends at placement and no clock
-tree has been built.
+insertion is about 570 ps. The routed lane's own core latency is 162.9 to 189.6 ps at SS (its timing
+view), and the top's trees below the gates are matched to it. The top is not routed yet, so the
+core figures across the hierarchy exist only on global-route parasitics (see Measured figures).
 
 North-edge timing
 -----------------
@@ -1025,8 +1026,9 @@ Measured figures
 ----------------
 
 Physical figures come from the runs of the run table, at the SS corner with the SDC's 5% derates
-and 3% setup uncertainty. Bench figures come from the testbench runs named, on the RTL of commit
-96cb2a0, and were read by the sign-off command's bench and goals checks.
+and 3% setup uncertainty, and from the sign-off command where it is named. Bench figures come from
+the testbench runs named, on the RTL of the freeze below, and were read by the sign-off command's
+bench and goals checks.
 
 .. list-table::
    :header-rows: 1
@@ -1036,31 +1038,40 @@ and 3% setup uncertainty. Bench figures come from the testbench runs named, on t
      - value
      - run
    * - partition cells, area
-     - 36,981 cells, 4,771.0 um2, 6,000 flops at synthesis
-     - r01
+     - 36,461 cells at synthesis, 42,300 cells and 5,830.4 um2 routed
+     - sign-off size check, r14
    * - top cells, area
-     - 26,848 cells at synthesis, 28,819 cells and 4,126.1 um2 placed
-     - r03, r07
+     - 28,455 cells and 4,164.0 um2 placed
+     - r32
    * - partition utilization
-     - 57.9% at floorplan, 59.4% placed (5,123.7 um2 over a core of 58.698 x 146.880 um)
-     - r02
+     - 67.8% routed (58% at floorplan)
+     - r14
    * - top utilization (own cells)
-     - 16.7% at floorplan, 17.9% placed by the floorplan check
-     - r07
+     - 16.6% at floorplan
+     - r10
    * - SLVT share of cells
-     - lane 28.8% at synthesis, top 23.0% placed
-     - r01, r07
-   * - lane setup WNS on global-route parasitics
-     - core +99.3 ps, rx +354.5 ps, tx +244.1 ps
-     - r02
-   * - top setup WNS on global-route parasitics
-     - core -95.8 ps, rx +687.0 ps, tx +1,071.4 ps
-     - r07
-   * - global-route overflow
-     - 0 at both levels
-     - r02, r07
+     - lane 23.8% routed, top 21.6% placed
+     - r14, r32
+   * - lane setup and hold, routed and extracted, both modes, SS to FF
+     - setup +21.5 ps (core, SS), hold +5.0 ps (FF)
+     - r14, sign-off
+   * - lane clocks, rx and tx, routed lane
+     - rx 245.9 to 284.7 ps (skew 38.8 ps), tx 175.4 to 196.9 ps (skew 21.5 ps)
+     - r14
+   * - lane static IR drop
+     - 0.26% of the supply
+     - r14, sign-off
+   * - top setup WNS on core, placed
+     - -30.0 ps
+     - r32
+   * - trunk arrival at the eleven gates, global-route parasitics
+     - 149.4 to 153.4 ps, within 4.0 ps (r31 placement); 160.9 to 187.3 ps, within 26.4 ps (r32)
+     - r33, r34
+   * - core registers across the hierarchy, global-route parasitics
+     - 408 to 569 ps, 161 ps apart
+     - r33
    * - receive and transmit payload at the north edge
-     - 850.05 Gb/s and 849.71 Gb/s
+     - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
    * - worst wake from quiet
      - 960.1 ns, of the limit's 2,000 ns
@@ -1068,26 +1079,10 @@ and 3% setup uncertainty. Bench figures come from the testbench runs named, on t
    * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
      - 1,234.3 ns from reset
      - bench ``restart``
-   * - trunk arrival at the eleven gates
-     - not measured
-     - no clock tree yet
-   * - core insertion and skew, lane clock insertion and skew
-     - not measured
-     - no clock tree yet
-   * - hold at SS and FF
-     - not measured
-     - no clock tree yet
-   * - static IR drop, partition and top
-     - not measured
-     - no routed levels yet
 
-The flow ends at detailed placement with timing repair. The trunk, the clock trees and routing are
-not built, so no clock arrival, insertion, skew or hold figure exists, and the IR drop has no
-routed grid to be solved on. A payload is counted over the workload run's 3 us window in whole
-beats of 1,024 bits, so it resolves 0.34 Gb/s, and the received 850.05 Gb/s lies within one beat of
-the 849.96 Gb/s of data mode. The worst path of r07 runs from the lanes' match flags to the age
-compare of ``deskew_control``. The RTL has since registered the marker ages ahead of that compare,
-and no recorded placement has measured the result yet.
+The lane is routed with its GDS and timing views. The top is placed, but its clock stage stops in
+hold repair (r34, r35), so no top figure comes from a routed or extracted database. The payloads are
+timed over a whole normal-marker period, each transfer against the one 21,760 transfers later.
 
 Power
 =====
@@ -1110,20 +1105,18 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - not measured
+     - not measured on a routed top
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - not measured
+     - not measured on a routed top
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - not measured
+     - not measured on a routed top
      -
 
 Both figures need the routed top with its clock trees and extracted parasitics, because the trunk
-and the always-on tree, which still switch in quiet, do not exist before the clock trees are
-built. The flow ends at placement, so neither is
-measured yet. The activity windows are printed by the bench runs named, on the RTL of commit
-96cb2a0.
+and the always-on tree still switch in quiet. On the lane's clock-tree netlist inside the placed top,
+without wires, the quiet run draws 17.3 mW against 261.5 mW under load (6.6%), an estimate only.
 
 Test
 ====
@@ -1133,6 +1126,49 @@ about 600 flops a chain. A lane has 12 chains (5 rx, 1 tx, 6 core) and the top 1
 (15 core, 1 mgmt), 112 in all at the die. Reset synchronizer flops are left out of the chains. Every
 gate takes ``test_mode`` on its test enable.
 
-A lane's scan flops split into 2,683 rx, 3,101 core and 200 tx flops on a trial stitching of the
-placed lane, so three rx chains would have held about 895 flops each. Five rx chains of about 537
-flops meet the limit.
+The flow stitches the chains after global placement, in strips along the edge that holds the scan
+pins, so that each chain starts and ends near its own pins. A synchronizer's first stage is
+stitched straight into its second stage and never ends a chain. The chains measured on the stitched
+databases are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - domain
+     - chains
+     - flops a chain
+   * - lane
+     - rx
+     - 5
+     - 534 to 544
+   * - lane
+     - tx
+     - 1
+     - 200
+   * - lane
+     - core
+     - 6
+     - 514 to 523
+   * - top
+     - core
+     - 15
+     - 350 to 375
+   * - top
+     - mgmt
+     - 1
+     - 100
+
+A shift through every chain passes on the routed lane's netlist and, with the lane's netlist linked
+into all eight instances, on the stitched top (112 chains).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2e86353. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, given in its commit. The runs of the first full pass already name such
+reasons for the top: single registers broadcast across the strip to every lane column
+(``lane_tx_lpi``, ``lane_rehunt``, the configuration address and the far lanes' scan inputs)
+missed setup by up to 182 ps at global route (r33).
+
