@@ -1,0 +1,22 @@
+name,figure,value
+pcs_lane,bench_load_from_ns,3104.5
+pcs_lane,bench_load_to_ns,6104.5
+pcs_lane,bench_quiet_from_ns,1106.3
+pcs_lane,bench_quiet_to_ns,3106.6
+pcs_lane,bench_restart_ns,1234.3
+pcs_lane,bench_rx_gbps,849.96
+pcs_lane,bench_tx_gbps,849.96
+pcs_lane,bench_wake_ns,960.1
+pcs_lane,cell_area_um2,5831.2
+pcs_lane,core_area_um2,8605.7
+pcs_lane,die_area_um2,8637.34
+pcs_lane,excepted_endpoints,1364
+pcs_lane,exceptions,25
+pcs_lane,hold_slack_ns,0.004988
+pcs_lane,max_delays_ns,2.14588
+pcs_lane,period_ns,0.941176
+pcs_lane,power_mw,18.9352
+pcs_lane,setup_slack_ns,0.02145
+pcs_lane,synth_cells,36461
+pcs_lane,timed_endpoints,24728
+pcs_lane,wire_length_um,167458
