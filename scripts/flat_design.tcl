@@ -166,13 +166,13 @@ foreach file [concat $top_sdc [list $lane_sdc]] {
 }
 # The top SDC counts the lanes' port budgets from each lane's clock pin (-reference_pin). Flat,
 # that is a module pin with no timing node, so a leaf clock pin on the same net inside the lane
-# stands in for it.
+# stands in for it (from the net of the same name below the pin).
 proc leaf_reference {command args} {
   set index [lsearch -exact $args -reference_pin]
   if {$index >= 0} {
     set pin [lindex $args [expr {$index + 1}]]
     if {[get_property $pin is_hierarchical]} {
-      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      set loads [get_pins -quiet -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"]
       set leaves {}
       foreach load $loads {
         if {![get_property $load is_hierarchical]} {
