@@ -177,3 +177,19 @@ build/pcs_lane/pcs_lane_ss.lib build/pcs_lane/pcs_lane_tt.lib build/pcs_lane/pcs
 .PHONY: abstract-pcs_lane views
 abstract-pcs_lane: build/pcs_lane/place_views/pcs_lane.lef
 views: $(foreach level,$(LEVELS),views-$(level)) $(FINAL_VIEWS)
+
+# every level to GDS, then the sign-off command and the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) views THREADS=$(THREADS) CPUS=$(CPUS) || failed=1; \
+	signoff run signoff/pcs_lane.toml -j $(THREADS) || failed=1; \
+	scripts/run_checks.sh pcs_lane || failed=1; \
+	scripts/scan_shift.sh pcs_lane || failed=1; \
+	signoff run signoff/isonoe_pcs.toml -j $(THREADS) || failed=1; \
+	scripts/run_checks.sh isonoe_pcs || failed=1; \
+	scripts/scan_shift.sh isonoe_pcs || failed=1; \
+	DATABASE=build/isonoe_pcs/final.odb $(OPENROAD) scripts/trunk_arrival.tcl || failed=1; \
+	scripts/four_state.sh || failed=1; \
+	exit $$failed
