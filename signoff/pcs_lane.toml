@@ -38,6 +38,12 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# gate enables in shift still come from the top's always-on flops, not from the tester
+[[timing.port]]
+name = ["gate_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.33]
+
 [[timing.port]]
 name = ["*"]
 modes = ["scan_shift"]

@@ -38,17 +38,13 @@ foreach clock [all_clocks] {
   set edge([get_name $clock]) [at_mean_arrival $clock]
 }
 
-source [file join [file dirname [info script]] lane_edges.sdc]
-
-# serdes pins, south edge, counted from the lane's registers
+# serdes pins, south edge
 set serdes_budget 450
 for {set lane 0} {$lane < 8} {incr lane} {
-  set rx_tree $lane_tree(rx$lane)
-  set tx_tree $lane_tree(tx$lane)
-  set_input_delay {*}$lane_edge(rx$lane) -max [expr {$serdes_budget + $rx_tree}] [get_ports rx${lane}_data*]
-  set_input_delay {*}$lane_edge(rx$lane) -min $rx_tree [get_ports rx${lane}_data*]
-  set_output_delay {*}$lane_edge(tx$lane) -max [expr {$serdes_budget - $tx_tree}] [get_ports "tx${lane}_data* tx${lane}_quiet"]
-  set_output_delay {*}$lane_edge(tx$lane) -min [expr {-$tx_tree}] [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_input_delay {*}$edge(rx$lane) -max $serdes_budget [get_ports rx${lane}_data*]
+  set_input_delay {*}$edge(rx$lane) -min 0 [get_ports rx${lane}_data*]
+  set_output_delay {*}$edge(tx$lane) -max $serdes_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_output_delay {*}$edge(tx$lane) -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
 }
 
 # fec and mac neighbor, north edge. The budget counts from the mean arrival at the port
@@ -85,16 +81,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 foreach {chain clock} $scan_clocks {
   set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
-  set reference $edge($clock)
-  set tree 0
-  if {[info exists lane_edge($clock)]} {
-    set reference $lane_edge($clock)
-    set tree $lane_tree($clock)
-  }
-  set_input_delay {*}$reference -max [expr {$budget + $tree}] [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$reference -min $tree [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$reference -max [expr {$budget - $tree}] [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$reference -min [expr {-$tree}] [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$edge($clock) -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge($clock) -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge($clock) -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # the flow's free scan_en, launched on core and bounded on its data path wherever it lands, so

@@ -33,16 +33,12 @@ foreach clock [all_clocks] {
 # every port 3 ns from the tester
 set tester_budget 3000
 
-source [file join [file dirname [info script]] lane_edges.sdc]
-
-# serdes pins, south edge, counted from the lane's registers
+# serdes pins, south edge
 for {set lane 0} {$lane < 8} {incr lane} {
-  set rx_tree $lane_tree(rx$lane)
-  set tx_tree $lane_tree(tx$lane)
-  set_input_delay {*}$lane_edge(rx$lane) -max [expr {$tester_budget + $rx_tree}] [get_ports rx${lane}_data*]
-  set_input_delay {*}$lane_edge(rx$lane) -min $rx_tree [get_ports rx${lane}_data*]
-  set_output_delay {*}$lane_edge(tx$lane) -max [expr {$tester_budget - $tx_tree}] [get_ports "tx${lane}_data* tx${lane}_quiet"]
-  set_output_delay {*}$lane_edge(tx$lane) -min [expr {-$tx_tree}] [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_input_delay {*}$edge(rx$lane) -max $tester_budget [get_ports rx${lane}_data*]
+  set_input_delay {*}$edge(rx$lane) -min 0 [get_ports rx${lane}_data*]
+  set_output_delay {*}$edge(tx$lane) -max $tester_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_output_delay {*}$edge(tx$lane) -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
 }
 
 # fec and mac neighbor, north edge
@@ -63,14 +59,8 @@ set_output_delay {*}$edge(mgmt) -min 0 $register_outputs
 
 # test mode, static during shift, reaching the gates of core and of every lane clock
 foreach clock {core rx0 rx1 rx2 rx3 rx4 rx5 rx6 rx7 tx0 tx1 tx2 tx3 tx4 tx5 tx6 tx7} {
-  set reference $edge($clock)
-  set tree 0
-  if {[info exists lane_edge($clock)]} {
-    set reference $lane_edge($clock)
-    set tree $lane_tree($clock)
-  }
-  set_input_delay {*}$reference -max [expr {$tester_budget + $tree}] -add_delay [get_ports test_mode]
-  set_input_delay {*}$reference -min $tree -add_delay [get_ports test_mode]
+  set_input_delay {*}$edge($clock) -max $tester_budget -add_delay [get_ports test_mode]
+  set_input_delay {*}$edge($clock) -min 0 -add_delay [get_ports test_mode]
 }
 
 # scan chains: the top's own 0 to 14 core and 15 mgmt, then twelve a lane from 16
@@ -87,16 +77,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   foreach offset {6 7 8 9 10 11} { lappend scan_clocks [expr {$base + $offset}] core }
 }
 foreach {chain clock} $scan_clocks {
-  set reference $edge($clock)
-  set tree 0
-  if {[info exists lane_edge($clock)]} {
-    set reference $lane_edge($clock)
-    set tree $lane_tree($clock)
-  }
-  set_input_delay {*}$reference -max [expr {$tester_budget + $tree}] [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$reference -min $tree [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$reference -max [expr {$tester_budget - $tree}] [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$reference -min [expr {-$tree}] [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$edge($clock) -max $tester_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge($clock) -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge($clock) -max $tester_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 source [file join [file dirname [info script]] crossings.sdc]

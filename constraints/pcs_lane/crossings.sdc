@@ -1,13 +1,6 @@
 set core_period 941.176
 set lane_period 1204.706
 
-# in scan shift every clock runs at the tester's period, which then bounds each crossing as its
-# destination period
-if {[info exists shift_period]} {
-  set core_period $shift_period
-  set lane_period $shift_period
-}
-
 # Every crossing below is bounded on its data path alone and cut for hold. No clock groups are
 # used, because a clock group would override these bounds and leave the crossings unchecked.
 

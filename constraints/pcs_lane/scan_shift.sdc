@@ -42,13 +42,20 @@ foreach edge [list $core_edge $rx_edge $tx_edge] {
   set_input_delay {*}$edge -min 0 -add_delay [get_ports scan_mode]
 }
 
-# north edge, configuration bus and gate enables
-set core_inputs [get_ports {lane_rst_n lane_rehunt lane_tx_data* lane_tx_valid lane_tx_lpi lane_tx_refresh cfg_req cfg_write cfg_addr* cfg_wdata* gate_rx_enable gate_tx_enable}]
+# north edge and configuration bus
+set core_inputs [get_ports {lane_rst_n lane_rehunt lane_tx_data* lane_tx_valid lane_tx_lpi lane_tx_refresh cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set core_outputs [get_ports {lane_rx_data* lane_rx_valid lane_rx_marker lane_rx_type* lane_rx_count* lane_rx_locked lane_tx_ready lane_tx_start lane_tx_quiet cfg_ack cfg_rdata*}]
 set_input_delay {*}$core_edge -max $tester_budget $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max $tester_budget $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# the gate enables come from the top's always-on flops in shift as in functional mode, so they keep
+# their functional budget (35% of the core period), which stays inside the crossing bound of one
+# lane period
+set gate_budget 330
+set_input_delay {*}$core_edge -max $gate_budget [get_ports {gate_rx_enable gate_tx_enable}]
+set_input_delay {*}$core_edge -min 0 [get_ports {gate_rx_enable gate_tx_enable}]
 
 # scan chains 0 to 4 rx, 5 tx, 6 to 11 core
 foreach {clock chains} {rx {0 1 2 3 4} tx {5} core {6 7 8 9 10 11}} {
