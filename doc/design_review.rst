@@ -216,9 +216,12 @@ on the routed lane. A check that nothing has run yet says so.
      - the budget counts from the mean clock arrival at the port registers (``at_mean_arrival``
        in the SDC), and the neighbor's matched latency is a stated integration requirement
      - sign-off timing at the slow and fast corners
-     - the lane's SerDes and north ports pass at SS, TT and FF on the routed lane (r14). The
-       top's north inputs are the last hold misses of its clock stage (r35), because its transmit
-       region's leaves sit up to 90 ps after the mean arrival that the budget counts from.
+     - the lane's SerDes and north ports pass at SS, TT and FF on the routed lane (r14). At the
+       top the north inputs of the transmit region miss hold after the trees (r35), because its
+       leaves sit up to 90 ps after the mean arrival that the budget counts from. The same rule
+       cannot be applied to the SerDes pins at the top: their only registers are inside the lanes,
+       so the budget counts from the clock, and the receive inputs miss hold by 112.8 ps at FF
+       (r34, r35).
    * - R-4
      - The receiver could not tell which codeword was the last before quiet.
      - medium

@@ -1,5 +1,5 @@
 r35: top clock stage with the SerDes budgets at the lane's registers
-=====================================================================
+====================================================================
 
 Run r34 stopped in hold repair with 5,580 endpoints, the worst at ``u_lane0/rx_data[31]``. With
 clocks propagated, the top's mean-arrival reference for ``rx0`` finds no register at this level,
@@ -11,7 +11,7 @@ the lane's view checks them against its own tree. On the r32 placement with esti
 
    * - hold at FF, propagated clocks
      - before (1bb12ba constraints)
-     - after (df8dd55)
+     - with the offsets (df8dd55)
    * - ``u_lane0/rx_data[31]``
      - -112.8 ps
      - +48.4 ps
@@ -40,3 +40,16 @@ about 90 ps after that mean, so every one of its 1,024 input registers needs del
 the trees, not in the budget: the transmit region has to sit at the mean with the other regions,
 within the 100 ps core skew, before hold repair can close the remaining tens of picoseconds.
 Nothing was routed.
+
+The SerDes offsets did not survive the sign-off's constraint check, which reads port delays as
+written against the specification's limits (minimum at most 0, maximum at least 0.45 ns):
+
+::
+
+    fail input_delay/func: rx0_data[0], rx0_data[100], rx0_data[101] and 1021 more: [0.2312, 0.6812] ns
+    as written at SS (min at most 0, max at least 0.45)
+
+They were taken out again (832ac94), so the receive inputs' hold miss at the top is open once more.
+It is a design matter: either the lanes' receive input registers sit on an early branch of the rx
+tree, so that the lane meets a budget counted from its pin, or the SerDes launch is specified
+against the lane's register arrival at the die.

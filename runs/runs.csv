@@ -19,4 +19,4 @@ r12,pcs_lane,placement,69.2,0,365.1,0,174.9,0,not run,0,not run,5115.3,35048,RTL
 r13,pcs_lane,detailed route stopped,3.3,0,350.5,0,159.4,0,10.4,0,15059,,42078,first clock trees (rx 250-272 ps; core 206-224 ps; tx 178-188 ps at SS); 5847 hold buffers; NDR on 228 clock nets; router stopped in its second pass
 r14,pcs_lane,routed (GDS and views),21.4,0,372.0,0,137.4,0,5.0,0,0,5830.4,42300,NDR on the true roots only; two lowest layers at twice the global-route adjustment; extracted SS and FF; signoff timing: slew (52 pins) and port buffers (19) open
 r15,pcs_lane,eco stopped,21.4,0,372.0,0,137.4,0,5.0,0,59610,,42324,19 port buffers and 4 slew buffers on r14; extraction in the routing session dropped the router's patches and the detailed router met 59610 markers at 30% of its first pass; stopped
-r35,isonoe_pcs,clock tree failed,-41.5,,,,,,-92.3,,not run,,,constraints df8dd55 (SerDes budgets at the lane registers); the SerDes inputs left the hold list; 5567 hold endpoints remain at the north inputs of tx_distribution (its leaves up to about 90 ps after the mean core arrival); RSZ-0060 after 13452 buffers
+r35,isonoe_pcs,clock tree failed,-41.5,,,,,,-92.3,,not run,,,constraints df8dd55 (SerDes budgets at the lane registers, later refused by the sign-off's port-limit check and taken out in 832ac94); the SerDes inputs left the hold list; 5567 hold endpoints remain at the north inputs of tx_distribution (its leaves up to about 90 ps after the mean core arrival); RSZ-0060 after 13452 buffers

@@ -18,7 +18,8 @@ it. The top with its clock trees, not yet routed, is `runs/isonoe_pcs.png`.
 sign-off command has run on it in full: everything passes except the slew at the test enables of
 its clock gates and the unbuffered ports (listed in `signoff/pending`). The top is synthesized,
 stitched and placed, and its own core trunk and trees are built, but its clock stage stops in hold
-repair at the transmit region's north inputs (r35). The top therefore has no routed database, GDS
+repair (r34, r35): at the lanes' receive inputs, whose registers sit behind the lane's own rx tree,
+and at the transmit region's north inputs. The top therefore has no routed database, GDS
 or sign-off run yet, and every check that needs them stands open in `signoff/pending`. The RTL is
 frozen at commit 2e86353.
 
@@ -34,7 +35,7 @@ figures come from the testbench run named in parentheses, on the frozen RTL.
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload) |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own) |
 | lane setup and hold, both modes, SS/TT/FF | met | setup +21.5 ps, hold +5.0 ps, extracted | r14, sign-off |
-| top setup and hold, both modes | met | core setup -30.0 ps placed; hold not closed (5,567 misses after the trees) | r32, r35 |
+| top setup and hold, both modes | met | core setup -30.0 ps placed; hold not closed (5,580 misses after the trees, the lanes' receive inputs -112.8 ps at FF) | r32, r34 |
 | core insertion | at most 600 ps | registers up to 569 ps, SRAM clock pins up to 656 ps, global route | r33, r34 |
 | core skew across the hierarchy | at most 100 ps | 161 ps over the registers, global route | r33 |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 149.4 to 153.4 ps (4.0 ps) on r31's placement; 160.9 to 187.3 ps (26.4 ps) on r32's, global route | r33, r34 |
@@ -49,8 +50,10 @@ figures come from the testbench run named in parentheses, on the frozen RTL.
 | outline | about 3:1 | 516.5 x 193.3 um, 2.67:1 | r10 |
 | scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544, top 16 of 100 to 375; every chain shifts | scan stage |
 
-What is open, in short: the top's trees leave its transmit region about 90 ps after the mean core
-arrival, so its 1,024 north inputs miss hold and the clock stage stops; the trunk's spread and the
+What is open, in short: the lanes' receive input registers sit 208 to 254 ps behind the lane's rx
+pin, so the top's receive inputs miss hold against a budget counted from the clock, and the top's
+trees leave its transmit region about 90 ps after the mean core arrival, so its 1,024 north inputs
+miss hold too; the clock stage stops on both; the trunk's spread and the
 core skew miss at global route; the lane's test-enable nets and ports want buffers (an ECO stage is
 being brought up for them); the top's mutant score is 22 of 30 against 26, with the survivors
 analysed in `signoff/pending`. The lane comes out above the 24,000-cell estimate at the smallest
