@@ -13,7 +13,7 @@ pcs_lane,die_area_um2,8637.34
 pcs_lane,excepted_endpoints,1364
 pcs_lane,exceptions,25
 pcs_lane,hold_slack_ns,0.004988
-pcs_lane,max_delays_ns,12.1459
+pcs_lane,max_delays_ns,2.14588
 pcs_lane,period_ns,0.941176
 pcs_lane,power_mw,18.9352
 pcs_lane,setup_slack_ns,0.02145
