@@ -10,9 +10,9 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed lane partition](runs/pcs_lane.png)
 
-The picture is the routed lane partition of run r14 (58.6 x 147.4 um, M1 to M5), coloured by unit:
-the receive side with the marker hunt in the lower half, the transmit FIFO and the core logic above
-it. The top with its clock trees, not yet routed, is `runs/isonoe_pcs.png`.
+The picture is the routed lane partition of run r14 (58.6 x 147.4 um, M1 to M5), its cells coloured
+by unit, with the SerDes pins on the south edge and the core pins on the north edge. The top with
+its clock trees, not yet routed, is `runs/isonoe_pcs.png`.
 
 **Status: not signed off.** The lane partition is routed to GDS with its timing views, and the
 sign-off command has run on it in full: everything passes except the slew at the test enables of
