@@ -14,7 +14,7 @@ report_stage tree
 
 # setup at SS first, then hold with the fast corner loaded, with margin for the routed parasitics
 repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+repair_hold cts_hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement

@@ -346,3 +346,102 @@ proc extract_routed {spef} {
     read_spef $spef
   }
 }
+
+# ports held constant by case analysis in the flow's mode, and ports that meet logic directly: an
+# input with a load other than a buffer or an inverter, or an output driven by anything else (a
+# port held here may switch in another mode, so it is judged too). Clock ports are left out.
+# Returns {constant_ports bare_ports}.
+proc port_classes {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set constant_ports {}
+  set bare_ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]] in {0 1}} {
+      lappend constant_ports $name
+    }
+    foreach iterm [$net getITerms] {
+      set repeater [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+      if {!$repeater && (([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+                         ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]))} {
+        lappend bare_ports $name
+        break
+      }
+    }
+  }
+  return [list $constant_ports $bare_ports]
+}
+
+# a buffer at each named port, beside its pin: an input's loads move behind it, and an output's
+# driver and other loads stay on a net of their own ahead of it. insert_buffer stops with a
+# segmentation fault in this hierarchical database, so the cells are made with odb.
+proc add_port_buffers {names} {
+  global vt_list
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+  set core_box [$block getCoreArea]
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set suffix [string map {[ _ ] ""} $name]
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$suffix]
+    set inner [odb::dbNet_create $block port_net_$suffix]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]),
+                     [$core_box xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]),
+                     [$core_box yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "[llength $names] port buffers"
+}
+
+# repair_design with the constant ports' nets included: sign-off judges their slew too (the test
+# enable reaches every clock gate), but the repair leaves a net under case analysis alone
+proc repair_design_all {args} {
+  lassign [port_classes] constant_ports
+  set held {}
+  foreach name $constant_ports {
+    dict set held $name [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $name]]]
+    unset_case_analysis [get_ports $name]
+  }
+  repair_design {*}$args
+  dict for {name value} $held {
+    set_case_analysis $value [get_ports $name]
+  }
+}
+
+# hold repair that may stop at its buffer limit (RSZ-0060): the stage goes on so that the rest of
+# the flow can be measured, and the stop is written into the stage's metrics and log
+proc repair_hold {stage args} {
+  global build
+  if {[catch {repair_timing -hold {*}$args} message]} {
+    puts "HOLD REPAIR STOPPED: $message"
+    set channel [open $build/$stage.metrics a]
+    puts $channel "hold_repair_stopped 1"
+    close $channel
+  }
+}

@@ -6,8 +6,12 @@ set tie_vt [vt_tag [lindex $vt_list 0]]
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_$tie_vt/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_$tie_vt/L
 
+# a buffer at every port that switches and meets logic directly, as sign-off asks
+lassign [port_classes] constant_ports bare_ports
+add_port_buffers $bare_ports
+
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 estimate_parasitics -placement
 report_stage design
@@ -26,7 +30,7 @@ report_stage route
 
 # the routes are made afresh after this repair, because incremental global routing stopped on the
 # top with an edge usage of 65535 (GRT-0229)
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
 detailed_placement
 check_placement

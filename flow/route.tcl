@@ -16,10 +16,11 @@ report_stage global_route
 report_hold global_route
 
 # repair on global-route parasitics, then the routes are made afresh (the incremental router has
-# stopped on GRT-0229 before)
-repair_design
+# stopped on GRT-0229 before). Slew keeps a margin, because routed wires put pins a few ps over
+# the limit that the global routes met.
+repair_design_all -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+repair_hold route_hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement

@@ -19,6 +19,7 @@ sdc = ["constraints/pcs_lane/scan_shift.sdc"]
 name = ["rx_data*"]
 modes = ["func"]
 input_ns = [0.0, 0.48]
+against = "pin"
 
 [[timing.port]]
 name = ["tx_data*", "tx_quiet"]

@@ -37,10 +37,13 @@ set core_edge [at_mean_arrival core]
 set rx_edge [at_mean_arrival rx]
 set tx_edge [at_mean_arrival tx]
 
-# serdes pins, at the die's 450 ps plus 30 ps for the top's port buffer and wire
+# serdes pins, at the die's 450 ps plus 30 ps for the top's port buffer and wire. The receive
+# data count from rx_clk at the pin, not from the mean register arrival: at the die the SerDes
+# launches them against the clock it sends beside them, and the top has no register of its own
+# on them, so the lane holds its data against its pin and carries the delay for its own tree.
 set serdes_budget 480
-set_input_delay {*}$rx_edge -max $serdes_budget [get_ports rx_data*]
-set_input_delay {*}$rx_edge -min 0 [get_ports rx_data*]
+set_input_delay -clock rx -max $serdes_budget [get_ports rx_data*]
+set_input_delay -clock rx -min 0 [get_ports rx_data*]
 set_output_delay {*}$tx_edge -max $serdes_budget [get_ports {tx_data* tx_quiet}]
 set_output_delay {*}$tx_edge -min 0 [get_ports {tx_data* tx_quiet}]
 
