@@ -25,6 +25,10 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0 && $cap_misses ==
   puts "no miss on the routed database, no change"
   exit
 }
+if {[info exists eco_repair] && !$eco_repair} {
+  puts "repair is off for this level: the routed database goes on with its misses"
+  exit
+}
 
 # cells as they stand, to find what the repair adds, moves or resizes
 set before {}
