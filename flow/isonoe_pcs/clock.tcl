@@ -191,14 +191,38 @@ foreach gate $middle_gates {
   $clock_pin connect $leaf_net
 }
 
-# always-on tap beside the middle gates, on the same trunk node, so its tree starts level with them
+# always-on taps: one beside the middle gates on their trunk node, and one beside each lane pair's
+# trunk buffer on that pair's net, so every tree starts level with the gates. Each always-on
+# register goes to the nearest tap. With one tap in the middle, the enable and reset flops beside
+# the far lane gates hung on leaf nets up to 250 um long, which routed on M2 and M3 reached them
+# 100 ps after the rest.
 set tap_cell BUFx8_ASAP7_75t_L
-set always_on_net [new_net core_always_on]
 lassign [pin_center [[lindex [lindex $middle_gates 0] 2] findITerm CLK]] middle_x middle_y
-new_buffer core_always_on_tap $tap_cell $leaf_net $always_on_net $middle_x [expr {$middle_low_y - 1.0}]
+set taps [list [list core_always_on_tap core_always_on $leaf_net $middle_x [expr {$middle_low_y - 1.0}]]]
+foreach lanes {01 23 45 67} {
+  set pair [$block findInst core_trunk_lanes$lanes]
+  set box [$pair getBBox]
+  lappend taps [list core_always_on_tap$lanes core_always_on$lanes [[$pair findITerm Y] getNet] \
+    [expr {([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {[$box yMax] / $unit + 0.1}]]
+}
+set always_on_nets {}
+foreach tap $taps {
+  lassign $tap name net_name trunk_net x y
+  set net [new_net $net_name]
+  new_buffer $name $tap_cell $trunk_net $net $x $y
+  lappend always_on_nets $net
+}
 foreach iterm $always_on_loads {
+  lassign [pin_center $iterm] x y
+  set nearest ""
+  foreach tap $taps net $always_on_nets {
+    set distance [expr {abs($x - [lindex $tap 3]) + abs($y - [lindex $tap 4])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net]
+    }
+  }
   $iterm disconnect
-  $iterm connect $always_on_net
+  $iterm connect [lindex $nearest 1]
 }
 
 # double width and spacing for the trunk on M6 and M7
@@ -233,14 +257,14 @@ set_wire_rc -clock -layer M6
 # gets no dummy loads: with two corners loaded it finds no layout for its dummy cell (CTS-0118), and
 # the leaves are levelled below.
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
-set tree_nets [join [lmap net [concat $gate_nets [list $always_on_net $mgmt_net]] {$net getName}]]
+set tree_nets [join [lmap net [concat $gate_nets $always_on_nets [list $mgmt_net]] {$net getName}]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf $tree_root_cell \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load
 
 # tree cells that the builder dropped in a channel between partitions go up to the strip above, so
 # that no tree net has to climb to M6 between the partitions, where the straps leave no room
 set strip_y [expr {$gate_row_y + 0.5}]
-foreach net [concat $gate_nets [list $always_on_net $mgmt_net]] {
+foreach net [concat $gate_nets $always_on_nets [list $mgmt_net]] {
   set pending [list $net]
   while {[llength $pending] > 0} {
     set pending [lassign $pending current]
@@ -403,27 +427,133 @@ proc leaf_mean {buffer} {
   return [expr {$sum / max($count, 1)}]
 }
 
-# leaves: within each tree the early leaf buffers get delay buffers ahead of them, up to the tree's
-# 90th percentile, and the few later ones a stronger cell, because the tree builder leaves over
-# 100 ps between the near and far leaves of these strip-wide trees
-set match_cell BUFx8_ASAP7_75t_L
-set match_tolerance 8.0
+# global routes as the route stage makes them
+# Leaf nets route on M2 to M4 and the upper tree levels on M6 and M7, which no one wire RC
+# estimates, so the leaves are levelled and the trees matched on these routes. Every change is
+# routed again incrementally before the next measurement.
 detailed_placement
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set lowest [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
+foreach level [list $lowest [expr {$lowest + 1}]] {
+  set_global_routing_layer_adjustment [[[ord::get_db_tech] findRoutingLayer $level] getName] \
+    [expr {2 * $route_adjustment}]
+}
+global_route -allow_congestion
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# a buffer between a net and some of its loads, placed at the point given; odb edits, since
+# insert_buffer stops on the global-route parasitics (EST-0104)
+proc buffer_loads {net loads cell name x y} {
+  set output [new_net $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  place_near $inst $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc reroute {} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# trunk branches as routed
+# The router can take a trunk branch round a crowded stretch of M6 (the west half of the gate row
+# carries the lanes' scan and configuration wires), and that branch's gates then come 20 ps late.
+# Each early branch gets trunk buffers ahead of its last buffer, one a round, while that brings
+# its gates nearer the latest branch.
+proc branch_arrivals {} {
+  global trunk_branches
+  set arrivals {}
+  dict for {name gates} $trunk_branches {
+    set sum 0.0
+    foreach gate $gates {
+      set sum [expr {$sum + [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+    }
+    dict set arrivals $name [expr {$sum / [llength $gates]}]
+  }
+  return $arrivals
+}
+
+set trunk_branches {}
+foreach name {lanes01 lanes23 lanes45 lanes67 regions} {
+  set gates {}
+  foreach iterm [[[[$block findInst core_trunk_$name] findITerm Y] getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  dict set trunk_branches $name $gates
+}
+set trunk_tolerance 4.0
+set trunk_added 0
+set steps {}
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals [branch_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early {}
+  dict for {name arrival} $arrivals {
+    set short [expr {$latest - $arrival}]
+    if {$short > $trunk_tolerance && (![dict exists $steps $name] || $short > [dict get $steps $name] / 2)} {
+      lappend early $name
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $early {
+    incr trunk_added
+    set last [$block findInst core_trunk_$name]
+    set input [[$last findITerm A] getNet]
+    set net [new_net core_trunk_delay$trunk_added]
+    [$last findITerm A] disconnect
+    [$last findITerm A] connect $net
+    lassign [pin_center [$last findITerm A]] x y
+    new_buffer core_trunk_delay$trunk_added $trunk_cell $input $net $x $y
+    assign_ndr -ndr trunk_double -net [$net getName]
+  }
+  reroute
+  set after [branch_arrivals]
+  foreach name $early {
+    dict set steps $name [expr {[dict get $after $name] - [dict get $arrivals $name]}]
+  }
+}
+set arrivals [branch_arrivals]
+set trunk_summary [format "trunk branches after %d delay buffers (ps):" $trunk_added]
+dict for {name arrival} $arrivals {
+  append trunk_summary [format " %s %.1f" $name $arrival]
+}
+puts $trunk_summary
+
+# leaves: within each tree the early leaf buffers get delay buffers ahead of them, up to the tree's
+# 90th percentile, and the few later ones a stronger cell
+set match_cell BUFx8_ASAP7_75t_L
+set match_tolerance 6.0
 set clock_report [open $build/clock.txt w]
+puts $clock_report "$trunk_summary\n"
 set roots {}
 foreach gate [concat $lane_gates $middle_gates] {
   lappend roots [[lindex $gate 2] findITerm GCLK]
 }
-lappend roots [[$block findInst core_always_on_tap] findITerm Y]
-latency_table "latency at the slow corner as built (ps)"
+foreach tap $taps {
+  lappend roots [[$block findInst [lindex $tap 0]] findITerm Y]
+}
+latency_table "latency at the slow corner as built, global routes (ps)"
 
 set step 20.0
 set added 0
 set goals {}
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   set lifts {}
+  set resized {}
   foreach root [lrange $roots 8 end] {
     set leaves {}
     foreach buffer [tree_buffers [$root getNet]] {
@@ -439,14 +569,18 @@ foreach pass {1 2} {
     foreach leaf $leaves {
       lassign $leaf mean buffer
       if {$pass == 1 && $mean > $goal + $match_tolerance} {
-        set index [lsearch $tree_cells [[$buffer getMaster] getName]]
-        if {$index >= 0 && $index < [llength $tree_cells] - 1} {
-          $buffer swapMaster [$db findMaster [lindex $tree_cells $index+1]]
-        }
+        lappend resized $buffer
       } elseif {$goal - $mean > $match_tolerance} {
         set count [expr {max(1, int(($goal - $mean) / $step))}]
         lappend lifts [list $buffer $count $mean]
       }
+    }
+  }
+  global_route -start_incremental
+  foreach buffer $resized {
+    set index [lsearch $tree_cells [[$buffer getMaster] getName]]
+    if {$index >= 0 && $index < [llength $tree_cells] - 1} {
+      $buffer swapMaster [$db findMaster [lindex $tree_cells $index+1]]
     }
   }
   foreach lift $lifts {
@@ -454,12 +588,10 @@ foreach pass {1 2} {
     lassign [pin_center [$buffer findITerm A]] x y
     for {set i 0} {$i < $count} {incr i} {
       incr added
-      insert_buffer -buffer_cell $match_cell -net [[[$buffer findITerm A] getNet] getName] \
-        -load_pins [get_pins [$buffer getName]/A] -location [list $x $y] -buffer_name core_lift$added
+      buffer_loads [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] $match_cell core_lift$added $x $y
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
+  reroute
   set gained 0.0
   set lifted 0
   foreach lift $lifts {
@@ -472,37 +604,53 @@ foreach pass {1 2} {
   }
 }
 puts $clock_report "leaf buffers lifted by $added delay buffers ([format %.1f $step] ps each)\n"
-latency_table "latency at the slow corner with the leaves levelled (ps)"
 
-# trees: each one is brought up to the latest by buffers added one at a time right behind its gate
-# or the tap, until the next one would overshoot by more than it cures. The first buffer can add
-# little, since it relieves a gate that drove the tree's root by itself.
-set means [latency_table "latency at the slow corner before matching (ps)"]
+# trees: each one is brought up to the latest by buffers added right behind its gate or the tap,
+# one a round on every tree still short, until the next one would overshoot by more than it cures
+set means [latency_table "latency at the slow corner with the leaves levelled, global routes (ps)"]
 set target [tcl::mathfunc::max {*}[dict values $means]]
+set short {}
 set index 0
 foreach root $roots {
   incr index
-  set mean [dict get $means $root]
-  lassign [pin_center $root] x y
-  set added 0
-  set step 0.0
-  while {$target - $mean > $match_tolerance && $target - $mean > $step / 2 && $added < 40} {
-    incr added
-    insert_buffer -buffer_cell $match_cell -net [[$root getNet] getName] -location [list $x $y] \
-      -buffer_name core_match${index}_$added
-    estimate_parasitics -placement
-    set before $mean
-    lassign [tree_latency [$root getNet]] low mean
-    set step [expr {$mean - $before}]
-  }
-  if {$added >= 40} {
-    utl::warn FLW 22 [format "%s stays %.1f ps short of the latest tree after %d buffers" \
-      [[$root getInst] getName] [expr {$target - $mean}] $added]
+  if {$target - [dict get $means $root] > $match_tolerance} {
+    dict set short $root [list $index 0 0.0]
   }
 }
-detailed_placement
-estimate_parasitics -placement
-latency_table "latency at the slow corner after matching to [format %.1f $target] ps"
+for {set round 1} {$round <= 40 && [dict size $short] > 0} {incr round} {
+  global_route -start_incremental
+  dict for {root state} $short {
+    lassign $state index count step
+    incr count
+    lassign [pin_center $root] x y
+    set loads {}
+    foreach load [[$root getNet] getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend loads $load
+      }
+    }
+    buffer_loads [$root getNet] $loads $match_cell core_match${index}_$count $x $y
+    dict set short $root [list $index $count $step]
+  }
+  reroute
+  dict for {root state} $short {
+    lassign $state index count step
+    set before [dict get $means $root]
+    set mean [lindex [tree_latency [$root getNet]] 1]
+    dict set means $root $mean
+    set step [expr {$mean - $before}]
+    if {$target - $mean <= $match_tolerance || $target - $mean <= $step / 2} {
+      dict unset short $root
+    } else {
+      dict set short $root [list $index $count $step]
+    }
+  }
+}
+dict for {root state} $short {
+  utl::warn FLW 22 [format "%s stays %.1f ps short of the latest tree" [[$root getInst] getName] \
+    [expr {$target - [dict get $means $root]}]]
+}
+latency_table "latency at the slow corner after matching to [format %.1f $target] ps, global routes"
 
 puts $clock_report [format "%-48s %8s %8s" "gate clock pin" arrival slew]
 set arrivals {}
@@ -512,6 +660,6 @@ foreach gate [concat $lane_gates $middle_gates] {
   lappend arrivals $arrival
   puts $clock_report [format "%-48s %8.1f %8.1f" [get_full_name $pin] $arrival [get_property $pin slew_max_rise]]
 }
-puts $clock_report [format "trunk: latest %.1f ps, spread %.1f ps (placement estimate)" \
+puts $clock_report [format "trunk: latest %.1f ps, spread %.1f ps (global routes)" \
   [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 close $clock_report
