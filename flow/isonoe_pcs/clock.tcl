@@ -86,8 +86,10 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]]
 }
 
+# a net is never named like a cell: a parasitics node such as core_trunk_root:7 is read as a pin of
+# the cell of that name, and the net loses its parasitics
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
