@@ -31,6 +31,11 @@ parasitics (``EST-0104 inconsistent parasitics state``), so the stage adds its b
 Splitting long leaf nets with copies of their leaf buffer was tried and left out: the copies hung
 on upper nets 230 um long, and the far registers came 100 ps later than before.
 
+The nets that the stage makes used to carry their driver's name, and a SPEF node such as
+``core_trunk_root:7`` was then read as a pin of the cell ``core_trunk_root``, so those nets lost
+their parasitics whenever a SPEF was read (the trunk report read 108.9 ps at every gate). They are
+now named after their driver with ``_net`` added.
+
 Figures
 -------
 
@@ -81,6 +86,16 @@ Hold is counted at FF on the same parasitics before any hold repair, without mar
      - -160.0 (always-on scan inputs)
      - -112.8 (``u_lane*/rx_data``)
 
+The trunk report on the same global route, from its SPEF:
+
+::
+
+   max arrival at ss: 221.4 ps
+   spread at ss: 18.3 ps
+   max arrival at ff: 143.4 ps
+   spread at ff: 10.8 ps
+   PASS trunk arrival
+
 The tails of the trees move from one global route to the next. The stage's own last route put the
 latest register at 624.9 ps after matching, the fresh route above at 593.4 ps, and a
 second fresh route in another session 509 to 634 ps for the transmit tree. On that route 80% of the
@@ -96,5 +111,10 @@ core arrival of 330.8 ps, so the sign-off's 47 ps window around the mean is not 
 of ``fec_tx_data`` still needs hold delay. Insertion is 593.4 ps at the latest register, within
 600 ps by little. The worst hold figure is now the lanes' receive data, which the lane's new
 constraints carry from its next run. The trunk meets 20 ps on this route, but the route stage makes
-its own global route, and the trunk is not yet routed ahead of the rest. Setup, the hold repair and
+its own global route, and the trunk is not yet routed ahead of the rest. The global router leaves a
+net that already has wires alone and keeps its guides, and the detailed router, given guides for
+the trunk nets only, routed all 14 of them (1,145 s, most of it pin access). After that, though,
+global-route parasitics had no route for the wired nets (``EST-0026 Missing route to pin``) and put
+the gate clock pins 43 to 106 ps early and 42 ps apart, so the route stage's repairs would time the
+trunk wrongly. The trunk is therefore still routed with the rest. Setup, the hold repair and
 anything after the clock stage were not run.
