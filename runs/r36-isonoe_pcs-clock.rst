@@ -108,8 +108,8 @@ What is still open
 The core skew target of 100 ps is missed by 17 ps at SS. The transmit tree alone spans 117 ps,
 and its late tail is what the north inputs see: at FF its registers reach 413.2 ps against a mean
 core arrival of 330.8 ps, so the sign-off's 47 ps window around the mean is not met there and part
-of ``fec_tx_data`` still needs hold delay. Insertion is 593.4 ps at the latest register, within
-600 ps by little. The worst hold figure is now the lanes' receive data, which the lane's new
+of ``fec_tx_data`` still needs hold delay. Insertion is 593.4 ps at the latest register on this route,
+within 600 ps by little, and 634 ps on the second route, so the 600 ps limit is not yet held. The worst hold figure is now the lanes' receive data, which the lane's new
 constraints carry from its next run. The trunk meets 20 ps on this route, but the route stage makes
 its own global route, and the trunk is not yet routed ahead of the rest. The global router leaves a
 net that already has wires alone and keeps its guides, and the detailed router, given guides for
