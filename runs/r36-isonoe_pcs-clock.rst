@@ -102,6 +102,19 @@ second fresh route in another session 509 to 634 ps for the transmit tree. On th
 transmit registers lay within 27 ps (526 to 553 ps) and the latest 1% came from a few leaf nets,
 one of them 131 ps from its leaf buffer to its 15 registers at the west end of the strip.
 
+The whole clock stage (``flow/cts.tcl`` with this ``clock.tcl``, six threads) then ran through in
+14 minutes. Its hold repair, on placement estimates with the stage's 15 ps margin and the kit's
+hold delay cells, no longer stops at the buffer limit:
+
+::
+
+   [INFO RSZ-0046] Found 5415 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -129.514 | -203551.047 | u_lane0/rx_data[31]
+   final |      20 |    9760 |            0 |    +1.3% |  15.000 |   0.000 | u_tx_distribution/lane_tx_data[965]$_SDFF_PN0_/SI
+   [INFO RSZ-0032] Inserted 9760 hold buffers.
+
+After it the stage reads setup +2.3 ps on core and hold +12.7 ps, on placement estimates.
+
 What is still open
 ------------------
 
@@ -116,5 +129,6 @@ net that already has wires alone and keeps its guides, and the detailed router, 
 the trunk nets only, routed all 14 of them (1,145 s, most of it pin access). After that, though,
 global-route parasitics had no route for the wired nets (``EST-0026 Missing route to pin``) and put
 the gate clock pins 43 to 106 ps early and 42 ps apart, so the route stage's repairs would time the
-trunk wrongly. The trunk is therefore still routed with the rest. Setup, the hold repair and
-anything after the clock stage were not run.
+trunk wrongly. The trunk is therefore still routed with the rest. Nothing after the clock stage was run, and
+the hold figures after repair are on placement estimates, which put the trees' tails up to 50 ps
+early against global routes.

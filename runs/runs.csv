@@ -20,4 +20,4 @@ r13,pcs_lane,detailed route stopped,3.3,0,350.5,0,159.4,0,10.4,0,15059,,42078,fi
 r14,pcs_lane,routed (GDS and views),21.4,0,372.0,0,137.4,0,5.0,0,0,5830.4,42300,NDR on the true roots only; two lowest layers at twice the global-route adjustment; extracted SS and FF; signoff timing: slew (52 pins) and port buffers (19) open
 r15,pcs_lane,eco stopped,21.4,0,372.0,0,137.4,0,5.0,0,59610,,42324,19 port buffers and 4 slew buffers on r14; extraction in the routing session dropped the router's patches and the detailed router met 59610 markers at 30% of its first pass; stopped
 r35,isonoe_pcs,clock tree failed,-41.5,,,,,,-92.3,,not run,,,constraints df8dd55 (SerDes budgets at the lane registers, later refused by the sign-off's port-limit check and taken out in 832ac94); the SerDes inputs left the hold list; 5567 hold endpoints remain at the north inputs of tx_distribution (its leaves up to about 90 ps after the mean core arrival); RSZ-0060 after 13452 buffers
-r36,isonoe_pcs,clock tree (global route),,,,,,,-112.8,,not run,,,clock stage of r34 on the same placement with the trees levelled and matched on global-route parasitics; five always-on taps; trunk branches balanced on the routed trunk; on a fresh global route the top core registers span 476.5-593.4 ps at SS (was 444.6-619.5) and the trunk 203.8-222.0 ps (spread 18.2 was 29.4); hold at FF before repair 3718 endpoints (was 3952) worst at the lanes rx_data; core skew 116.9 ps still over 100
+r36,isonoe_pcs,clock stage (cts.odb; trees read on global routes),2.3,0,12.3,0,76.3,0,12.7,,not run,5421.7,39402,clock stage of r34 on the same placement with the trees levelled and matched on global-route parasitics; five always-on taps; trunk branches balanced on the routed trunk; on a fresh global route before hold repair the top core registers span 476.5-593.4 ps at SS (was 444.6-619.5) and the trunk 203.8-222.0 ps (spread 18.2 was 29.4); hold repair on placement estimates found 5415 endpoints and closed with 9760 buffers (no RSZ-0060); core skew 116.9 ps still over 100
