@@ -14,6 +14,7 @@ module isonoe_pcs_tb;
   bit [LANES-1:0] rx_clk = '0;
   bit [LANES-1:0] tx_clk = '0;
   bit mgmt_run = 1'b1;
+  real mgmt_stretch = 0.0;
   bit [LANES-1:0] rx_run = '1;
   real rx_phase [LANES];
   real tx_phase [LANES];
@@ -174,7 +175,8 @@ module isonoe_pcs_tb;
       next += MGMT_PERIOD / 2.0;
       #(next - $realtime);
       mgmt_clk = 1'b0;
-      next += MGMT_PERIOD / 2.0;
+      next += MGMT_PERIOD / 2.0 + mgmt_stretch;
+      mgmt_stretch = 0.0;
     end
   end
 
@@ -1038,6 +1040,38 @@ module isonoe_pcs_tb;
     end
   endtask
 
+  // A lane read launched on a mgmt edge of fixed core phase (eight mgmt cycles are exactly 85 core cycles), with
+  // the mgmt low phase after the request crosses stretched by shift_ns. The answer then lands shift_ns earlier against the
+  // mgmt edges, which resolves a difference of a core cycle or two in reg_ack. The grid is restored afterwards.
+  task automatic shifted_lane_read(input int lane, input real shift_ns, output int cycles);
+    cycles = 0;
+    while (reg_busy) begin
+      @(negedge mgmt_clk);
+    end
+    reg_busy = 1'b1;
+    do begin
+      @(negedge mgmt_clk);
+    end while (int'(($realtime + MGMT_PERIOD / 2.0 - 1.3) / MGMT_PERIOD) % 8 != 0);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = lane_register(lane, LANE_STATUS);
+    @(negedge mgmt_clk);
+    cycles = 1;
+    @(posedge mgmt_clk);
+    mgmt_stretch = shift_ns;
+    do begin
+      @(negedge mgmt_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 100);
+    if (reg_ack !== 1'b1 || reg_error !== 1'b0) begin
+      fail($sformatf("shifted read of lane %0d: reg_ack %b reg_error %b", lane, reg_ack, reg_error));
+    end
+    reg_req = 1'b0;
+    mgmt_stretch = MGMT_PERIOD - shift_ns;
+    @(negedge mgmt_clk);
+    reg_busy = 1'b0;
+  endtask
+
   // each domain's reset alone, in traffic and in quiet
   task automatic test_resets();
     bit [31:0] value;
@@ -1138,6 +1172,13 @@ module isonoe_pcs_tb;
     pulse(RESET_TX, -1, 5);
     access_after_reset(lane_register(4, LANE_CONTROL), 1'b0, "tx resets in quiet");
 
+    // every lane lost its lock in its rx reset, although its rx gate was closed
+    wait_ns(50);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00) begin
+      fail($sformatf("rx resets in quiet: STATUS %h still shows locked lanes", value));
+    end
+
     // wake after the quiet resets, with no stale transmit word
     fec_tx_lpi = 1'b0;
     far.request_wake();
@@ -1203,6 +1244,44 @@ module isonoe_pcs_tb;
       expect_model_register(lane_register(n, LANE_CONTROL));
       if (last_answer_cycles > 16) begin
         fail($sformatf("lane %0d answered after %0d mgmt cycles with its gate closed", n, last_answer_cycles));
+      end
+    end
+    // In quiet the lane gates are closed and an access must open one first, two core cycles more than with the
+    // gate already open. A stretch of one mgmt period saves exactly one cycle, so the largest stretch on a 1.25 ns
+    // grid at which a closed-gate read of lane 1 still answers as late as with none is found by bisection. There,
+    // a read with the gate held open by a tx reset must answer a cycle earlier, and every other lane as late.
+    begin
+      int late;
+      int cycles;
+      int low = 0;
+      int high = 8;
+      shifted_lane_read(1, 0.0, late);
+      while (high - low > 1) begin
+        wait_ns(30);
+        shifted_lane_read(1, 1.25 * ((low + high) / 2), cycles);
+        if (cycles == late) begin
+          low = (low + high) / 2;
+        end else begin
+          high = (low + high) / 2;
+        end
+      end
+      tx_rst_n[1] = 1'b0;
+      wait_ns(60);
+      shifted_lane_read(1, 1.25 * low, cycles);
+      tx_rst_n[1] = 1'b1;
+      if (cycles >= late) begin
+        fail($sformatf("lane 1 read at a stretch of %0.2f ns: %0d mgmt cycles with its gate held open, %0d with it closed",
+                       1.25 * low, cycles, late));
+      end
+      for (int n = 0; n < LANES; n++) begin
+        if (n != 1) begin
+          wait_ns(30);
+          shifted_lane_read(n, 1.25 * low, cycles);
+          if (cycles != late) begin
+            fail($sformatf("lane %0d read in quiet at a stretch of %0.2f ns: %0d mgmt cycles, %0d with the gate closed",
+                           n, 1.25 * low, cycles, late));
+          end
+        end
       end
     end
     expect_register(lane_register(6, LANE_STATUS), 32'h0);
@@ -1771,7 +1850,7 @@ module isonoe_pcs_tb;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 4000;
       "resets": watchdog_ns = 14000;
-      "registers": watchdog_ns = 12000;
+      "registers": watchdog_ns = 14000;
       "errors": watchdog_ns = 16000;
       "lowpower": watchdog_ns = 20000;
       "restart": watchdog_ns = 5000;
