@@ -884,6 +884,10 @@ package isonoe_model_pkg;
     int resync_quiet_words;
     bit zero_inserts_allowed;
     longint zero_inserts;
+    longint pushed;
+    longint resume_index = -1;
+    int resync_words;
+    int resume_words;
 
     // a lane refills 8 entries and resumes well within this after a tx reset
     localparam int RESUME_LIMIT_WORDS = 200;
@@ -898,6 +902,7 @@ package isonoe_model_pkg;
       entry.data = data;
       entry.start = start;
       expected.push_back(entry);
+      pushed++;
     endfunction
 
     // after a reset: lenient keeps quiet words from ending the resync, as a lane refilling after a tx reset
@@ -905,6 +910,9 @@ package isonoe_model_pkg;
       state = TX_RESYNC;
       quiet_is_resync = lenient;
       resync_quiet_words = 0;
+      resume_index = -1;
+      resync_words = 0;
+      resume_words = -1;
       if (!lenient) begin
         count_known = 1'b0;
       end
@@ -1042,6 +1050,10 @@ package isonoe_model_pkg;
       end
       case (state)
         TX_RESYNC: begin
+          resync_words++;
+          if (!quiet) begin
+            resume_words = resync_words;
+          end
           if (quiet && quiet_is_resync) begin
             resync_quiet_words++;
             if (resync_quiet_words == RESUME_LIMIT_WORDS) begin
@@ -1059,6 +1071,7 @@ package isonoe_model_pkg;
               while (expected.size() > 0 && !expected[0].start) begin
                 void'(expected.pop_front());
               end
+              resume_index = pushed - expected.size();
             end
             if (fields.kind == KIND_WAKE) begin
               wake_count_known = 1'b0;
@@ -1074,6 +1087,7 @@ package isonoe_model_pkg;
             if (found < 0) begin
               fail($sformatf("tx lane %0d sent %h, no word of the neighbor", lane, word));
             end else begin
+              resume_index = pushed - expected.size() + found;
               repeat (found + 1) begin
                 void'(expected.pop_front());
               end

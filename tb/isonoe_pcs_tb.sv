@@ -1076,6 +1076,7 @@ module isonoe_pcs_tb;
   task automatic test_resets();
     bit [31:0] value;
     distinct_phases();
+    tx_phase[3] = tx_phase[1];
     set_line('{3, 10, 17, 5, 0, 12, 24, 8}, '{0, 1, 2, 0, 1, 2, 0, 1});
 
     // power-up with mgmt_clk and rx3_clk held off
@@ -1179,14 +1180,35 @@ module isonoe_pcs_tb;
       fail($sformatf("rx resets in quiet: STATUS %h still shows locked lanes", value));
     end
 
+    // tx1 and tx3, on one tx clock phase, held in reset across a core reset and released together in the wake:
+    // both core sides wait for their echo and then settle alike, so both lanes resume with the same slot
+    tx_rst_n[1] = 1'b0;
+    tx_rst_n[3] = 1'b0;
+    pulse(RESET_CORE, 0, 8 * core_period);
+    wait_port_ready(20, "core reset with tx1 and tx3 in reset");
+
     // wake after the quiet resets, with no stale transmit word
     fec_tx_lpi = 1'b0;
     far.request_wake();
-    wait_release(2000, "wake after the quiet resets");
     while (tx_check[4].wake_blocks < 2) begin
       @(negedge core_clk);
     end
+    wait_ns(40);
+    tx_check[1].resync(1'b1);
+    tx_check[3].resync(1'b1);
+    tx_check[1].count_known = 1'b0;
+    tx_check[3].count_known = 1'b0;
+    tx_rst_n[1] = 1'b1;
+    tx_rst_n[3] = 1'b1;
+    wait_release(2000, "wake after the quiet resets");
     expect_state(RX_DATA, TX_STATE_WAKE);
+    if (tx_check[1].resume_index < 0 || tx_check[1].resume_index != tx_check[3].resume_index ||
+        tx_check[1].resume_words != tx_check[3].resume_words) begin
+      fail($sformatf("tx1 and tx3 resumed with neighbor words %0d and %0d, %0d and %0d tx cycles after their resets",
+                     tx_check[1].resume_index, tx_check[3].resume_index, tx_check[1].resume_words, tx_check[3].resume_words));
+    end
+    $display("tx1 and tx3 resumed with neighbor word %0d, %0d tx cycles after their resets", tx_check[1].resume_index,
+             tx_check[1].resume_words);
   endtask
 
   // every register, in quiet, during a wake and against hardware events
