@@ -222,6 +222,8 @@ module isonoe_pcs_tb;
   real wake_times [$];
   real wake_bounds [$];
   int wake_extra_periods = 0;
+  realtime marker_sent [LANES];
+  event marker_driven [LANES];
 
   for (genvar n = 0; n < LANES; n++) begin : g_line
     always @(negedge rx_clk[n]) begin
@@ -229,6 +231,10 @@ module isonoe_pcs_tb;
         automatic longint index = longint'($floor(($realtime - rx_phase[n]) / LANE_PERIOD)) - delay[n];
         automatic bit active = far.lane_active(index);
         rx_data[n] = channel_word(far.lane_word(n, index), far.lane_word(n, index - 1), offset[n]);
+        if (index >= 0 && far.line_at(index).marker) begin
+          marker_sent[n] = $realtime;
+          -> marker_driven[n];
+        end
         if (active && !rx_detect[n] && rx_detect == '0) begin
           wake_start = $realtime;
           wake_measuring = measure_wakes;
@@ -1135,10 +1141,19 @@ module isonoe_pcs_tb;
     expect_model_register(REG_WAKE_LIMIT);
     wait_release(1500, "wake after core reset");
 
-    // every rx lane at once; each counts its lock loss
+    // every rx lane at once, timed so that lane 2's next marker is read on the core side just as the reset
+    // arrives there (14.3 to 15.2 ns after it is driven); each lane counts its lock loss, and LANE_STATUS may
+    // show the lock offset or the reset offset 0, never another value
+    @(marker_driven[2]);
+    #(13.8);
     rx_rst_n = '0;
     wait_ns(5);
     rx_rst_n = '1;
+    reg_read(lane_register(2, LANE_STATUS), value);
+    if (lane_status_offset(value) != offset[2] && lane_status_offset(value) != 0) begin
+      fail($sformatf("rx resets: lane 2 status %h shows offset %0d, the line has offset %0d", value,
+                     lane_status_offset(value), offset[2]));
+    end
     wait_release_end(300, "rx resets");
     wait_release(1500, "wake after rx resets");
     board.stop_allowed = 1'b0;
