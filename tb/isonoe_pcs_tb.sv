@@ -1150,6 +1150,7 @@ module isonoe_pcs_tb;
     wait_ns(5);
     rx_rst_n = '1;
     reg_read(lane_register(2, LANE_STATUS), value);
+    $display("rx resets: lane 2 status %h just after the reset", value);
     if (lane_status_offset(value) != offset[2] && lane_status_offset(value) != 0) begin
       fail($sformatf("rx resets: lane 2 status %h shows offset %0d, the line has offset %0d", value,
                      lane_status_offset(value), offset[2]));
@@ -1306,6 +1307,8 @@ module isonoe_pcs_tb;
       wait_ns(60);
       shifted_lane_read(1, 1.25 * low, cycles);
       tx_rst_n[1] = 1'b1;
+      $display("lane 1 read at a stretch of %0.2f ns: %0d mgmt cycles with its gate held open, %0d with it closed",
+               1.25 * low, cycles, late);
       if (cycles >= late) begin
         fail($sformatf("lane 1 read at a stretch of %0.2f ns: %0d mgmt cycles with its gate held open, %0d with it closed",
                        1.25 * low, cycles, late));
