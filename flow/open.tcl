@@ -349,7 +349,9 @@ proc extract_routed {spef} {
 
 # ports held constant by case analysis in the flow's mode, and ports that meet logic directly: an
 # input with a load other than a buffer or an inverter, or an output driven by anything else (a
-# port held here may switch in another mode, so it is judged too). Clock ports are left out.
+# port held here may switch in another mode, so it is judged too). Clock ports are left out, and so
+# are the pins of hardened blocks, which buffer their ports inside: the SerDes die pins abut the
+# lanes' pins, and buffers for them could only stand in the channels between the lanes.
 # Returns {constant_ports bare_ports}.
 proc port_classes {} {
   set block [ord::get_db_block]
@@ -371,7 +373,11 @@ proc port_classes {} {
       lappend constant_ports $name
     }
     foreach iterm [$net getITerms] {
-      set repeater [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set repeater [regexp {^(BUF|HB|INV)} [$master getName]]
       if {!$repeater && (([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
                          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]))} {
         lappend bare_ports $name
