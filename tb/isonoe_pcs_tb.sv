@@ -1046,9 +1046,9 @@ module isonoe_pcs_tb;
     end
   endtask
 
-  // A lane read launched on a mgmt edge of fixed core phase (eight mgmt cycles are exactly 85 core cycles), with
-  // the mgmt low phase after the request crosses stretched by shift_ns. The answer then lands shift_ns earlier against the
-  // mgmt edges, which resolves a difference of a core cycle or two in reg_ack. The grid is restored afterwards.
+  // a lane read launched on a mgmt edge of fixed core phase (eight mgmt cycles are exactly 85 core cycles), with
+  // the mgmt low phase after the request crosses stretched by shift_ns, so the answer lands that much earlier
+  // against the mgmt edges and a core cycle or two shows in reg_ack; the grid is restored afterwards
   task automatic shifted_lane_read(input int lane, input real shift_ns, output int cycles);
     cycles = 0;
     while (reg_busy) begin
@@ -1284,9 +1284,9 @@ module isonoe_pcs_tb;
         fail($sformatf("lane %0d answered after %0d mgmt cycles with its gate closed", n, last_answer_cycles));
       end
     end
-    // In quiet the lane gates are closed and an access must open one first, two core cycles more than with the
+    // in quiet the lane gates are closed and an access must open one first, two core cycles more than with the
     // gate already open. A stretch of one mgmt period saves exactly one cycle, so the largest stretch on a 1.25 ns
-    // grid at which a closed-gate read of lane 1 still answers as late as with none is found by bisection. There,
+    // grid at which a closed-gate read of lane 1 still answers as late as with none is found by bisection. There
     // a read with the gate held open by a tx reset must answer a cycle earlier, and every other lane as late.
     begin
       int late;
