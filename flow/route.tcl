@@ -20,7 +20,10 @@ report_hold global_route
 # the limit that the global routes met.
 repair_design_all -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_hold route_hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $delay_cells
 detailed_placement
 optimize_mirroring
 check_placement
