@@ -1,5 +1,7 @@
 include = "signoff/isonoe_pcs.limits.toml"
 design = "design.json"
+# the flat top holds eight lane layouts: every tool gets four times its time
+patience = 4
 
 [files]
 synth = "build/isonoe_pcs/synth.v"
