@@ -165,7 +165,9 @@ Port timing
      - the chain's clock
 
 The SDC of each mode references every budget to the mean arrival of the port's clock at the
-block's port registers. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+block's port registers. The SerDes ports have no register at this level, so their budgets count
+from the clock at the die pin, and each partition holds its receive data against its own
+``rx_clk`` pin. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
 A weaker driver or a heavier load at the chip level must be timed again. ``rxN_detect`` and the
 reset pins are asynchronous and have no budget.
 

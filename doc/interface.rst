@@ -568,8 +568,11 @@ is one flop to the pin or the pin to one flop.
 
    * - ports
      - budget outside the partition
-   * - ``rx_data``, ``tx_data``, ``tx_quiet``
-     - 480 ps in and out, the die's 450 ps and 30 ps for the top's port buffer and wire
+   * - ``rx_data``
+     - 480 ps in, the die's 450 ps and 30 ps for the top's port buffer and wire, counted from
+       ``rx_clk`` at the partition pin
+   * - ``tx_data``, ``tx_quiet``
+     - 480 ps out, the die's 450 ps and 30 ps for the top's port buffer and wire
    * - ``lane_*``, ``cfg_*``, ``gate_*`` (core)
      - 35% of the core period, 329.4 ps, in and out
    * - ``lane_rx_reset``, ``lane_tx_reset``
@@ -578,6 +581,12 @@ is one flop to the pin or the pin to one flop.
      - 30% of the chain's period (3.0 ns in ``scan_shift``)
 
 ``rx_rst_n`` and ``tx_rst_n`` are asynchronous and bounded like a crossing.
+
+The receive data are the only partition inputs timed against the clock pin rather than the mean
+register arrival. The SerDes launches them against the clock it sends beside them, and the top has
+no register of its own on them, so the partition must hold its data for the whole of its rx tree
+(about 150 ps at FF). It does so with delay cells between the pins and the first registers, which
+costs nothing in setup because the capture registers sit a full tree behind the pin.
 
 .. list-table::
    :header-rows: 1
