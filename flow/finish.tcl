@@ -11,17 +11,41 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# connectivity: every signal net of more than one pin has wires, and both supplies are whole
+# connectivity: every signal net of more than one pin has wires, and both supplies are whole. A die
+# pin placed on the abutting pin of a hardened block at the die edge needs no wire.
+proc joined_by_abutment {net} {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1} {
+    return 0
+  }
+  set die_pin [[lindex $bterms 0] getBBox]
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {![[[$iterm getInst] getMaster] isBlock] ||
+        [$pin xMax] < [$die_pin xMin] || [$die_pin xMax] < [$pin xMin] ||
+        [$pin yMax] < [$die_pin yMin] || [$die_pin yMax] < [$pin yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set faults {}
+set abutted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {$pins > 1 && [$net getWire] eq "NULL"} {
-    lappend faults "net [$net getName] is not routed"
+    if {[joined_by_abutment $net]} {
+      incr abutted
+    } else {
+      lappend faults "net [$net getName] is not routed"
+    }
   }
 }
+puts "$abutted nets joined by abutting pins"
 lappend faults {*}[check_supplies]
 check_antennas -report_file $build/final_antennas.rpt
 if {[llength $faults] > 0} {
