@@ -54,7 +54,7 @@ reason = "signal detect from the SerDes, asynchronous"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_rx_reset", "lane_tx_reset"]
+from = ["u_lane*.lane_rx_reset", "u_lane*.lane_tx_reset"]
 reason = "reset hold flags of the lanes' rx and tx domains"
 
 [[crossing]]
@@ -70,12 +70,12 @@ reason = "register port request and acknowledge levels"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.u_handshake.a_pending", "u_reg_port.u_handshake.a_echo", "u_reg_port.u_handshake.b_pending", "u_reg_port.u_handshake.b_echo"]
-gated_by = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.always_on_reset_n"]
+gated_by = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.u_always_on_copy.q"]
 reason = "register port hold handshake; a hold flag is the pending flop ORed with its side's synchronized reset, so it is known while mgmt_clk is absent"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.always_on_reset_n"]
+from = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.u_always_on_copy.q"]
 reason = "each side's synchronized reset is part of its hold flag and reaches the far side only through the handshake's synchronizer"
 
 [[crossing]]
