@@ -78,8 +78,9 @@ on the routed lane. A check that nothing has run yet says so.
        always-on tree is balanced to the gated leaves, and the hop into the ICG is a gating check.
      - flat skew script over every core flop, gating-check slack at SS
      - the gating checks at the eleven enables hold 322 to 487 ps of slack at SS on global-route
-       parasitics (r33). The core skew over every core flop is 161 ps there, over the 100 ps, and
-       the top is not routed, so the flat skew script has not run on a routed top.
+       parasitics (r33). The always-on registers hang on five taps along the trunk (r36). The core
+       skew is over the 100 ps on the routed top (r37): the trees lose their balance between the
+       clock stage's global route and the route stage's.
    * - DR-6
      - A check at the middle pulls 8 x 128 read bits about 190 um along a strip that already
        carries 2,048 north bits, and its 45 ns read uses 37 of the 128 buffer words.
@@ -115,8 +116,10 @@ on the routed lane. A check that nothing has run yet says so.
      - those ports keep the die's budget plus the short top wire
      - partition sign-off timing with those budgets, flat timing at the top
      - the lane's sign-off timing on the routed lane passes with these budgets at SS, TT and FF
-       in both modes (r14). Flat timing of a routed top is not run, because the top is not
-       routed.
+       in both modes (r14, r16; since r16 the receive data count from the lane's pin). Flat timing
+       of the routed top (r37) reads the receive inputs 221.2 ps late at SS, because in a flat
+       session the top's constraints count the SerDes budget from the mean arrival at the lanes'
+       rx registers rather than from the pin.
    * - DR-10
      - The sign-off tool allows a synthesized netlist 1.5 times the planned size, so the planned
        48,000 and 36,000 cells admit three times the estimates.
@@ -131,9 +134,8 @@ on the routed lane. A check that nothing has run yet says so.
      - low
      - the gate gets 40 ps and the trees below it 300 ps
      - trunk arrival report and core insertion of the routed top
-     - the trunk is built. At global route it reaches the eleven gates in 149.4 to 153.4 ps (r33)
-       and in 160.9 to 187.3 ps on another placement (r34, 26.4 ps apart). The routed top does not
-       exist yet.
+     - on the routed and extracted top the trunk reaches the eleven gates in 88.7 to 109.7 ps at
+       SS, 21.0 ps apart, against 20 ps (r37).
    * - L-2
      - A utilization figure could be read by either of the plan's measures or the tool's.
      - low
@@ -220,8 +222,9 @@ on the routed lane. A check that nothing has run yet says so.
        top the north inputs of the transmit region miss hold after the trees (r35), because its
        leaves sit up to 90 ps after the mean arrival that the budget counts from. The same rule
        cannot be applied to the SerDes pins at the top: their only registers are inside the lanes,
-       so the budget counts from the clock, and the receive inputs miss hold by 112.8 ps at FF
-       (r34, r35).
+       so the budget counts from the clock, and the receive inputs missed hold by 112.8 ps at FF
+       (r34, r35). Since r16 the lane times its receive data from its own pin and carries the
+       delay for its tree, and the routed top has no receive-input hold miss (r37).
    * - R-4
      - The receiver could not tell which codeword was the last before quiet.
      - medium

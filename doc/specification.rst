@@ -1038,38 +1038,32 @@ bench and goals checks.
      - value
      - run
    * - partition cells, area
-     - 36,461 cells at synthesis, 42,300 cells and 5,830.4 um2 routed
-     - sign-off size check, r14
+     - 36,461 cells at synthesis, 41,270 cells and 5,909.4 um2 routed
+     - sign-off size check, r16
    * - top cells, area
-     - 28,455 cells and 4,164.0 um2 placed
-     - r32
+     - 29,545 cells placed; 38,304 cells and 5,361.3 um2 routed
+     - r37
    * - partition utilization
-     - 67.8% routed (58% at floorplan)
-     - r14
+     - 68.7% routed (58% at floorplan)
+     - r16
    * - top utilization (own cells)
      - 16.6% at floorplan
      - r10
    * - SLVT share of cells
-     - lane 23.8% routed, top 21.6% placed
-     - r14, r32
+     - lane 24.4%, top 16.1%, routed
+     - r16, r37
    * - lane setup and hold, routed and extracted, both modes, SS to FF
-     - setup +21.5 ps (core, SS), hold +5.0 ps (FF)
-     - r14, sign-off
-   * - lane clocks, rx and tx, routed lane
-     - rx 245.9 to 284.7 ps (skew 38.8 ps), tx 175.4 to 196.9 ps (skew 21.5 ps)
-     - r14
-   * - lane static IR drop
-     - 0.26% of the supply
-     - r14, sign-off
-   * - top setup WNS on core, placed
-     - -30.0 ps
-     - r32
-   * - trunk arrival at the eleven gates, global-route parasitics
-     - 149.4 to 153.4 ps, within 4.0 ps (r31 placement); 160.9 to 187.3 ps, within 26.4 ps (r32)
-     - r33, r34
-   * - core registers across the hierarchy, global-route parasitics
-     - 408 to 569 ps, 161 ps apart
-     - r33
+     - met; flow extraction setup +7.5 ps (rx, SS), hold +5.3 ps (FF)
+     - r16, sign-off
+   * - lane clocks after the trees
+     - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
+     - r16
+   * - top setup and hold, routed and extracted
+     - core setup -47.6 ps (SS), hold -6.7 ps (FF)
+     - r37
+   * - trunk arrival at the eleven gates, extracted
+     - 88.7 to 109.7 ps at SS, 21.0 ps apart; 52.3 to 65.2 ps at FF
+     - r37
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1080,9 +1074,9 @@ bench and goals checks.
      - 1,234.3 ns from reset
      - bench ``restart``
 
-The lane is routed with its GDS and timing views. The top is placed, but its clock stage stops in
-hold repair (r34, r35), so no top figure comes from a routed or extracted database. The payloads are
-timed over a whole normal-marker period, each transfer against the one 21,760 transfers later.
+Both levels are routed to GDS; the top's routed timing and clock figures are not yet within their
+limits (see the run records r36 and r37). The payloads are timed over a whole normal-marker
+period, each transfer against the one 21,760 transfers later.
 
 Power
 =====

@@ -10,56 +10,61 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed lane partition](runs/pcs_lane.png)
 
-The picture is the routed lane partition of run r14 (58.6 x 147.4 um, M1 to M5), its cells coloured
-by unit, with the SerDes pins on the south edge and the core pins on the north edge. The top with
-its clock trees, not yet routed, is `runs/isonoe_pcs.png`.
+The picture is the routed lane partition of run r16 (58.6 x 147.4 um, M1 to M5), its cells coloured
+by unit, with the SerDes pins on the south edge and the core pins on the north edge. The routed top
+of run r37, with its eight lanes along the south edge and the SRAMs and the top's own logic in the
+strip above them, is `runs/isonoe_pcs.png`.
 
-**Status: not signed off.** The lane partition is routed to GDS with its timing views, and the
-sign-off command has run on it in full: everything passes except the slew at the test enables of
-its clock gates and the unbuffered ports (listed in `signoff/pending`). The top is synthesized,
-stitched and placed, and its own core trunk and trees are built, but its clock stage stops in hold
-repair (r34, r35): at the lanes' receive inputs, whose registers sit behind the lane's own rx tree,
-and at the transmit region's north inputs. The top therefore has no routed database, GDS
-or sign-off run yet, and every check that needs them stands open in `signoff/pending`. The RTL is
-frozen at commit 2e86353.
+**Status: not signed off.** Both levels are routed to GDS in both modes. The lane partition (r16)
+is routed with no detailed-route marker and has had the sign-off command's full run, in which every
+check that has reported passes (see the targets below). The top (r37) is routed with no marker, has
+its GDS, and its full sign-off run had not finished when this state was recorded; its routed
+timing misses setup on core by 47.6 ps and hold by 6.7 ps (flow extraction, SS and FF), and
+everything open stands in `signoff/pending` with its figure. The RTL is frozen at commit 2e86353.
 
 ## Targets and measured results
 
 Figures come from the run named beside each (`runs/runs.csv` and the records beside it), at SS
-with 5% derates; "sign-off" is the sign-off command's full run on the routed lane of r14; "bench"
-figures come from the testbench run named in parentheses, on the frozen RTL.
+with 5% derates; "sign-off" is the sign-off command's full run on the routed lane of r16, "flow" is
+the flow's own extraction of the routed database, "flat" is `scripts/run_checks.sh isonoe_pcs` on the
+routed r37 top with both levels' netlists and parasitics; "bench" figures come from the testbench run
+named in parentheses, on the frozen RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | receive payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload) |
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload) |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own) |
-| lane setup and hold, both modes, SS/TT/FF | met | setup +21.5 ps, hold +5.0 ps, extracted | r14, sign-off |
-| top setup and hold, both modes | met | core setup -30.0 ps placed; hold not closed (5,580 misses after the trees, the lanes' receive inputs -112.8 ps at FF) | r32, r34 |
-| core insertion | at most 600 ps | registers up to 569 ps, SRAM clock pins up to 656 ps, global route | r33, r34 |
-| core skew across the hierarchy | at most 100 ps | 161 ps over the registers, global route | r33 |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 149.4 to 153.4 ps (4.0 ps) on r31's placement; 160.9 to 187.3 ps (26.4 ps) on r32's, global route | r33, r34 |
-| lane clocks | insertion 350 ps, skew 80 ps | rx 284.7 ps, skew 38.8 ps; tx 196.9 ps, skew 21.5 ps, extracted | r14 |
-| idle standard-cell power | at most 15% of full load | not measured on a routed top (6.6% on the lane's tree netlist in the placed top without wires, an estimate) | - |
-| static IR drop | 1.0% partition, 2.0% top | lane 0.26%; top not routed | r14, sign-off |
-| SLVT share of cells | at most 35% | lane 23.8% routed, top 21.6% placed | r14, r32 |
-| lane partition cells | about 24,000 | 36,461 at synthesis, 42,300 routed | sign-off, r14 |
-| top's own cells | about 18,000 | 28,455 placed | r32 |
-| partition utilization (cell area over core) | 58% at start | 58% at floorplan, 67.8% routed | r14 |
+| lane setup and hold, both modes, SS/TT/FF | met | met at every corner and mode (flow: setup +7.5 ps on rx, +19.0 ps on core; hold +5.3 ps) | r16, sign-off |
+| top setup and hold, both modes | met | core setup -47.6 ps, hold -6.7 ps (flow, routed); flat: core -47.6 ps, the lanes' receive inputs -221.2 ps (see below) | r37, flat |
+| core insertion | at most 600 ps | not within it: the transmit region's leaves up to 666.0 ps and the deskew SRAMs' up to 849.7 ps on the clock stage's global route | r37 |
+| core skew across the hierarchy | at most 100 ps | not met (see the clock stage figures of r37); 116.9 ps on a fresh global route of r36 | r36, r37 |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 109.7 ps (21.0 ps apart) at SS and 52.3 to 65.2 ps (12.9 ps) at FF, extracted | r37 |
+| lane clocks | insertion 350 ps, skew 80 ps | passes the lane clock check on the routed lane; rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps after the trees | r16 |
+| idle standard-cell power | at most 15% of full load | not measured on the routed top in this state (6.6% on the placed top without wires, an estimate) | - |
+| static IR drop | 1.0% partition, 2.0% top | lane passes | r16, sign-off |
+| SLVT share of cells | at most 35% | lane 24.4%, top 16.1%, routed | r16, r37 |
+| lane partition cells | about 24,000 | 36,461 at synthesis, 41,270 routed | sign-off, r16 |
+| top's own cells | about 18,000 | 38,304 routed (29,545 placed) | r37 |
+| partition utilization (cell area over core) | 58% at start | 58% at floorplan, 68.7% routed | r16 |
 | top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 16.6% at floorplan | r10 |
 | outline | about 3:1 | 516.5 x 193.3 um, 2.67:1 | r10 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544, top 16 of 100 to 375; every chain shifts | scan stage |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544, top 16 of 100 to 375; every lane chain shifts on the routed lane | scan stage, r16 |
 
-What is open, in short: the lanes' receive input registers sit 208 to 254 ps behind the lane's rx
-pin, so the top's receive inputs miss hold against a budget counted from the clock, and the top's
-trees leave its transmit region about 90 ps after the mean core arrival, so its 1,024 north inputs
-miss hold too; the clock stage stops on both; the trunk's spread and the
-core skew miss at global route; the lane's test-enable nets and ports want buffers (an ECO stage is
-being brought up for them); the top's mutant score is 22 of 30 against 26, with the survivors
-analysed in `signoff/pending`. The lane comes out above the 24,000-cell estimate at the smallest
-accepted `HUNT_OFFSETS` of 16 (the count table is `runs/pcs_lane-units.rst`), and the outline
-conflict between the SRAM-height north strip and the top's 52% start is recorded in the design
-review.
+What is open, in short: the top's routed timing (core setup -47.6 ps, hold -6.7 ps at FF on four
+endpoints, 46 slew pins), the core skew and insertion at the top, whose trees lose their balance
+between the clock stage's global route and the route stage's, and the trunk's spread (21.0 ps
+against 20). Flat timing reads the lanes' receive inputs 221.2 ps late, because in a flat session
+the top's constraints count the SerDes budget from the mean arrival at the lanes' rx registers,
+while the lane counts it from its pin. The register bus and low-power broadcasts from the middle
+of the die (`lane_tx_lpi`, `lane_rehunt`, `cfg_addr`) are the top's longest paths. Two points of
+behaviour were found by the bench work and are not yet settled: after a sleep, `STATUS` shows every
+lane locked in quiet, because `lane_rehunt` rises in the same cycle as the rx gates close and the
+hunt never sees it, while the partition interface says it is held with the gate open; and a marker
+that arrives with an rx reset is recorded with lock offset 0. The lane comes out above the
+24,000-cell estimate at the smallest accepted `HUNT_OFFSETS` of 16 (the count table is
+`runs/pcs_lane-units.rst`), and the outline conflict between the SRAM-height north strip and the
+top's 52% start is recorded in the design review.
 
 ## Repository
 
