@@ -19,4 +19,4 @@ pcs_lane,power_mw,18.9352
 pcs_lane,setup_slack_ns,0.02145
 pcs_lane,synth_cells,36461
 pcs_lane,timed_endpoints,24728
-pcs_lane,wire_length_um,167458
+pcs_lane,wire_length_um,174833
