@@ -20,7 +20,9 @@ is routed with no detailed-route marker and has had the sign-off command's full 
 check that has reported passes (see the targets below). The top (r37) is routed with no marker, has
 its GDS, and its full sign-off run had not finished when this state was recorded; its routed
 timing misses setup on core by 47.6 ps and hold by 6.7 ps (flow extraction, SS and FF), and
-everything open stands in `signoff/pending` with its figure. The RTL is frozen at commit 2e86353.
+flat timing reads core hold -38.0 ps at FF; the top's GDS has 88 shorts between lane nets in the
+sign-off's layout trace and a static drop of 2.66% against 2%. Everything open stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 2e86353.
 
 ## Targets and measured results
 
@@ -37,8 +39,8 @@ named in parentheses, on the frozen RTL.
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own) |
 | lane setup and hold, both modes, SS/TT/FF | met | met at every corner and mode (flow: setup +7.5 ps on rx, +19.0 ps on core; hold +5.3 ps) | r16, sign-off |
 | top setup and hold, both modes | met | core setup -47.6 ps, hold -6.7 ps (flow, routed); flat: core -47.6 ps, the lanes' receive inputs -221.2 ps (see below) | r37, flat |
-| core insertion | at most 600 ps | not within it: the transmit region's leaves up to 666.0 ps and the deskew SRAMs' up to 849.7 ps on the clock stage's global route | r37 |
-| core skew across the hierarchy | at most 100 ps | not met (see the clock stage figures of r37); 116.9 ps on a fresh global route of r36 | r36, r37 |
+| core insertion | at most 600 ps | 454.6 to 627.4 ps over 30,146 core sinks across the hierarchy, extracted | r37, flat |
+| core skew across the hierarchy | at most 100 ps | 172.8 ps, extracted | r37, flat |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 109.7 ps (21.0 ps apart) at SS and 52.3 to 65.2 ps (12.9 ps) at FF, extracted | r37 |
 | lane clocks | insertion 350 ps, skew 80 ps | passes the lane clock check on the routed lane; rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps after the trees | r16 |
 | idle standard-cell power | at most 15% of full load | not measured on the routed top in this state (6.6% on the placed top without wires, an estimate) | - |
@@ -47,7 +49,7 @@ named in parentheses, on the frozen RTL.
 | lane partition cells | about 24,000 | 36,461 at synthesis, 41,270 routed | sign-off, r16 |
 | top's own cells | about 18,000 | 38,304 routed (29,545 placed) | r37 |
 | partition utilization (cell area over core) | 58% at start | 58% at floorplan, 68.7% routed | r16 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 16.6% at floorplan | r10 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 16.6% at floorplan, 23.9% routed | r10, r37 |
 | outline | about 3:1 | 516.5 x 193.3 um, 2.67:1 | r10 |
 | scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544, top 16 of 100 to 375; every lane chain shifts on the routed lane | scan stage, r16 |
 
