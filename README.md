@@ -17,7 +17,8 @@ strip above them, is `runs/isonoe_pcs.png`.
 
 **Status: not signed off.** Both levels are routed to GDS in both modes. The lane partition (r16)
 is routed with no detailed-route marker and has had the sign-off command's full run, in which every
-check that has reported passes (see the targets below). The top (r37) is routed with no marker, has
+check passes but the record, whose wire length moved 4.4% from the earlier row (the row has since
+been renewed, and a new full run is needed for a PASS). The top (r37) is routed with no marker, has
 its GDS, and its full sign-off run had not finished when this state was recorded; its routed
 timing misses setup on core by 47.6 ps and hold by 6.7 ps (flow extraction, SS and FF), and
 flat timing reads core hold -38.0 ps at FF; the top's GDS has 88 shorts between lane nets in the
