@@ -19,7 +19,8 @@ strip above them, is `runs/isonoe_pcs.png`.
 is routed with no detailed-route marker and has had the sign-off command's full run, in which every
 check passes but the record, whose wire length moved 4.4% from the earlier row (the row has since
 been renewed, and a new full run is needed for a PASS). The top (r37) is routed with no marker, has
-its GDS, and its full sign-off run had not finished when this state was recorded; its routed
+its GDS, and its full sign-off run had reported every check but drc, levels and record when this
+state was recorded; its routed
 timing misses setup on core by 47.6 ps and hold by 6.7 ps (flow extraction, SS and FF), and
 flat timing reads core hold -38.0 ps at FF; the top's GDS has 88 shorts between lane nets in the
 sign-off's layout trace and a static drop of 2.66% against 2%. Everything open stands in
@@ -44,7 +45,7 @@ named in parentheses, on the frozen RTL.
 | core skew across the hierarchy | at most 100 ps | 172.8 ps, extracted | r37, flat |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 109.7 ps (21.0 ps apart) at SS and 52.3 to 65.2 ps (12.9 ps) at FF, extracted | r37 |
 | lane clocks | insertion 350 ps, skew 80 ps | passes the lane clock check on the routed lane; rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps after the trees | r16 |
-| idle standard-cell power | at most 15% of full load | not measured on the routed top in this state (6.6% on the placed top without wires, an estimate) | - |
+| idle standard-cell power | at most 15% of full load | 6.3% (quiet 18.97 mW against 302.34 mW under the workload, SS), routed top | r37, flat |
 | static IR drop | 1.0% partition, 2.0% top | lane passes | r16, sign-off |
 | SLVT share of cells | at most 35% | lane 24.4%, top 16.1%, routed | r16, r37 |
 | lane partition cells | about 24,000 | 36,461 at synthesis, 41,270 routed | sign-off, r16 |
