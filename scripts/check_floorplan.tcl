@@ -98,8 +98,8 @@ if {[dict get $target aspect] ne "" && abs($aspect / [dict get $target aspect] -
 }
 verdict outline $faults [format "core %.2f x %.2f um, 1:%.2f" [microns [$core dx]] [microns [$core dy]] $aspect]
 
-# keep-outs: no cell outside the core, none within a macro's halo, and hardened levels flush
-# with the south edge. Global placement is not yet legal, so a cell counts by its centre.
+# keep-outs: no cell outside the core, none within a macro's halo, and hardened levels on the
+# core's lower edge, just above their SerDes die pins. Global placement is not yet legal, so a cell counts by its centre.
 set faults {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -126,8 +126,8 @@ set die [$block getDieArea]
 foreach macro $macros {
   set box [$macro getBBox]
   set name [[$macro getMaster] getName]
-  if {$name eq "pcs_lane" && [$box yMin] != [$die yMin]} {
-    lappend faults "[$macro getName] is not flush with the south edge"
+  if {$name eq "pcs_lane" && [$box yMin] != [$core yMin]} {
+    lappend faults "[$macro getName] does not stand on the core's lower edge"
   }
   if {![string match fakeregfile* $name]} {
     continue

@@ -47,19 +47,23 @@ set sram_height [expr {[$sram_master getHeight] / $unit}]
 set lane_pitch [snap_up [expr {$lane_width + $channel}] 0.432]
 set first_lane [snap_up $row_end 0.432]
 set width [expr {2 * $first_lane + 7 * $lane_pitch + $lane_width}]
-set sram_y [snap_up [expr {$lane_height + $sram_gap}] 0.048]
-set height [snap_up [expr {$sram_y + $sram_height + $macro_halo + $pin_band}] 0.54]
+# the lanes stand on the core's lower edge, so a short M5 wire joins each SerDes die pin to the lane
+# pin above it; a die pin drawn on the lane pin itself leaves the net without a wire to extract
 set margin 0.27
+set lane_y $margin
+set lane_top [expr {$lane_y + $lane_height}]
+set sram_y [snap_up [expr {$lane_top + $sram_gap}] 0.048]
+set height [snap_up [expr {$sram_y + $sram_height + $macro_halo + $pin_band}] 0.54]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list 0 $margin $width [expr {$height - $margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# partitions flush with the south edge, below the first row; each lane's SRAM pair upright above
+# partitions along the south edge; each lane's SRAM pair upright above
 # it with the pins facing the logic column between them, the west one (low word) mirrored
 foreach {lane inst} [concat {*}$lanes] {
   set x [expr {$first_lane + $lane * $lane_pitch}]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $unit)}] 0
+  $inst setLocation [expr {round($x * $unit)}] [expr {round($lane_y * $unit)}]
   foreach sram [dict get $pairs $lane] {
     if {[string match *low* [$sram getName]]} {
       set sram_x [snap_up [expr {$x + $macro_halo}] 0.432]
@@ -124,12 +128,12 @@ foreach icg [$block getInsts] {
       lassign [[$iterm getInst] getOrigin] origin_x origin_y
       set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set x [expr {($origin_x + ([$box xMin] + [$box xMax]) / 2) / $unit}]
-      set y [expr {$lane_height + $macro_halo}]
+      set y [expr {$lane_top + $macro_halo}]
     }
   }
   if {$x eq ""} {
     set x [expr {$first_lane + 3 * $lane_pitch + $lane_width + 2.0}]
-    set y [expr {$lane_height + $macro_halo + 6.0 + 6.0 * [incr middle_gates]}]
+    set y [expr {$lane_top + $macro_halo + 6.0 + 6.0 * [incr middle_gates]}]
   }
   place_fixed $icg $x $y
   foreach iterm [[[$icg findITerm ENA] getNet] getITerms] {
