@@ -15,6 +15,17 @@ if {$stage eq "place"} {
 }
 read_views $corner
 
+# one net on two pins would join two nets of the level above
+set shared {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 1} {
+    lappend shared [$net getName]
+  }
+}
+if {[llength $shared] > 0} {
+  utl::error FLW 1 "[llength $shared] nets reach more than one port, such as [lindex $shared 0]"
+}
+
 # no port driver in the views: write_timing_model would count the driver's delay into every arc,
 # and at the top the real driver adds its own
 proc ::sta::set_driving_cell {args} {}

@@ -8,6 +8,40 @@ link_design $design
 # synthesis buffers go, placement buffers again from real distances
 remove_buffers
 
+# an output that repeats another port (lane_rx_count is bits of lane_rx_data) gets its own net
+# behind a buffer again: one net on two pins shorts two nets of the level above in its layout.
+# Tied scan outputs are left to the scan stage, which gives each its chain's end.
+set block [ord::get_db_block]
+set split_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    continue
+  }
+  set outputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
+  set fed [expr {[llength $outputs] < [llength [$net getBTerms]]}]
+  foreach bterm [lrange $outputs [expr {$fed ? 0 : 1}] end] {
+    set suffix [string map {[ _ ] ""} [$bterm getName]]
+    set own [odb::dbNet_create $block port_split_$suffix]
+    $bterm disconnect
+    $bterm connect $own
+    set buffer [odb::dbInst_create $block $split_buffer port_split_$suffix]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own
+    incr split
+  }
+}
+puts "$split output ports split from a shared net"
+
 # every DFFHQN becomes its SDFH twin, scan enable on scan_en; the scan input loops back to the
 # flop's own output until the chains are stitched, so no pin floats and no tie net fans out
 set block [ord::get_db_block]

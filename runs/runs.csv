@@ -23,3 +23,4 @@ r35,isonoe_pcs,clock tree failed,-41.5,,,,,,-92.3,,not run,,,constraints df8dd55
 r36,isonoe_pcs,clock stage (cts.odb; trees read on global routes),2.3,0,12.3,0,76.3,0,12.7,,not run,5421.7,39402,clock stage of r34 on the same placement with the trees levelled and matched on global-route parasitics; five always-on taps; trunk branches balanced on the routed trunk; on a fresh global route before hold repair the top core registers span 476.5-593.4 ps at SS (was 444.6-619.5) and the trunk 203.8-222.0 ps (spread 18.2 was 29.4); hold repair on placement estimates found 5415 endpoints and closed with 9760 buffers (no RSZ-0060); core skew 116.9 ps still over 100
 r16,pcs_lane,routed (GDS and views),19.0,0,7.5,0,168.9,0,5.3,0,0,5909.4,41270,rx_data timed from the rx_clk pin so the lane carries its own tree as hold; port buffers and test-enable slew in the placement stage; hold repair with the kit delay cells (4916 buffers; with BUFx2 7434 and GRT-0116 at the south edge); ECO buffered one slew net and rerouted the lane; full sign-off passes all but record (wire length +4.4% over the r14 row)
 r37,isonoe_pcs,routed (GDS and views),-47.6,-424.0,-3.7,-3.7,-16.0,-16.0,-6.7,0,0,5361.3,38304,first routed top: lanes of r16 and clock stage of r36; port buffers only where a port meets top logic (1110); 5992 + 1240 hold buffers; extracted by the flow (SS and FF in one session); trunk 88.7-109.7 ps at SS (21.0 apart); flat timing reads the lanes receive inputs -221.2 ps (top SDC counts them from the mean arrival in a flat session)
+r38,pcs_lane,routed (GDS and views),12.8,0,10.1,0,153.4,0,5.7,0,0,5909.3,41269,rebuild of r16 at 9164a7c on a new build machine (eight threads); ECO rerouted 13 nets; full sign-off passes (SIGNOFF PASS; setup +10.1 ps and hold +5.7 ps over modes and corners)

@@ -7,7 +7,7 @@ shift || true
 case $level in
   pcs_lane) all="utilization slvt_share lane_clock gray_bounds" ;;
   isonoe_pcs) all="flat_timing_func_SS flat_timing_scan_shift_SS flat_timing_func_FF flat_timing_scan_shift_FF
-    core_clock lane_clock utilization slvt_share idle_power gray_bounds" ;;
+    core_clock lane_clock utilization slvt_share idle_power gray_bounds port_buffers" ;;
   *) echo "usage: scripts/run_checks.sh pcs_lane|isonoe_pcs [check...]"; exit 2 ;;
 esac
 checks=${*:-$all}
@@ -29,6 +29,7 @@ run_one() {
     isonoe_pcs:lane_clock) CHECK=lane WORK_DIR=$out sta_run scripts/clock_insertion.tcl ;;
     pcs_lane:lane_clock) CHECK=lane LEVEL=pcs_lane sta_run scripts/clock_insertion.tcl ;;
     *:utilization) LEVEL=$level openroad_run scripts/utilization.tcl ;;
+    isonoe_pcs:port_buffers) openroad_run scripts/port_buffers.tcl ;;
     *:slvt_share) LEVEL=$level openroad_run scripts/slvt_share.tcl ;;
     isonoe_pcs:idle_power)
       WORK_DIR=$out/power scripts/power_activity.sh &&
