@@ -31,7 +31,7 @@ foreach net [$block getNets] {
   set fed [expr {[llength $outputs] < [llength [$net getBTerms]]}]
   foreach bterm [lrange $outputs [expr {$fed ? 0 : 1}] end] {
     set suffix [string map {[ _ ] ""} [$bterm getName]]
-    set own [odb::dbNet_create $block port_split_$suffix]
+    set own [odb::dbNet_create $block port_split_net_$suffix]
     $bterm disconnect
     $bterm connect $own
     set buffer [odb::dbInst_create $block $split_buffer port_split_$suffix]
