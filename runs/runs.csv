@@ -24,3 +24,4 @@ r36,isonoe_pcs,clock stage (cts.odb; trees read on global routes),2.3,0,12.3,0,7
 r16,pcs_lane,routed (GDS and views),19.0,0,7.5,0,168.9,0,5.3,0,0,5909.4,41270,rx_data timed from the rx_clk pin so the lane carries its own tree as hold; port buffers and test-enable slew in the placement stage; hold repair with the kit delay cells (4916 buffers; with BUFx2 7434 and GRT-0116 at the south edge); ECO buffered one slew net and rerouted the lane; full sign-off passes all but record (wire length +4.4% over the r14 row)
 r37,isonoe_pcs,routed (GDS and views),-47.6,-424.0,-3.7,-3.7,-16.0,-16.0,-6.7,0,0,5361.3,38304,first routed top: lanes of r16 and clock stage of r36; port buffers only where a port meets top logic (1110); 5992 + 1240 hold buffers; extracted by the flow (SS and FF in one session); trunk 88.7-109.7 ps at SS (21.0 apart); flat timing reads the lanes receive inputs -221.2 ps (top SDC counts them from the mean arrival in a flat session)
 r38,pcs_lane,routed (GDS and views),12.8,0,10.1,0,153.4,0,5.7,0,0,5909.3,41269,rebuild of r16 at 9164a7c on a new build machine (eight threads); ECO rerouted 13 nets; full sign-off passes (SIGNOFF PASS; setup +10.1 ps and hold +5.7 ps over modes and corners)
+r39,isonoe_pcs,routed (GDS and views),-118.3,,,,,,-33.4,0,0,5284.3,37911,lanes of r38 at 0.27 um above the die edge; ECO-stage extraction; parasitics now pass; new VDD-VSS short at lane 0 (row parity); 88 lane shorts traced to shared lane output nets; trunk 108.0-127.3 ps (19.3 apart)

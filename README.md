@@ -12,19 +12,18 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 The picture is the routed lane partition of run r16 (58.6 x 147.4 um, M1 to M5), its cells coloured
 by unit, with the SerDes pins on the south edge and the core pins on the north edge. The routed top
-of run r37, with its eight lanes along the south edge and the SRAMs and the top's own logic in the
+of run r39, with its eight lanes along the south edge and the SRAMs and the top's own logic in the
 strip above them, is `runs/isonoe_pcs.png`.
 
-**Status: not signed off.** Both levels are routed to GDS in both modes. The lane partition (r16)
-is routed with no detailed-route marker and has had the sign-off command's full run, in which every
-check passes but the record, whose wire length moved 4.4% from the earlier row (the row has since
-been renewed, and a new full run is needed for a PASS). The top (r37) is routed with no marker, has
-its GDS, and its full sign-off run had reported every check but drc, levels and record when this
-state was recorded; its routed
-timing misses setup on core by 47.6 ps and hold by 6.7 ps (flow extraction, SS and FF), and
-flat timing reads core hold -38.0 ps at FF; the top's GDS has 88 shorts between lane nets in the
-sign-off's layout trace and a static drop of 2.66% against 2%. Everything open stands in
-`signoff/pending` with its figure. The RTL is frozen at commit 2e86353.
+**Status: not signed off.** The lane partition, rebuilt as r38, gets SIGNOFF PASS from the sign-off
+command's full run. The top (r39) is routed with no marker and has its GDS. Its full sign-off run
+passes parasitics and the trunk arrival, and lists as open its timing (extracted setup -118.3 ps,
+hold -33.4 ps), clock slew, a static drop of 2.58% against 2%, and 89 shorts. 88 of these come from
+shared lane output nets, which the floorplan stage now splits, and one is a VDD to VSS short from
+the lanes' row offset. The drc, levels and record checks had not reported when this state was
+recorded. Everything open is listed in `signoff/pending` with its figure. The port-buffer item at the
+top is a tool row: the check cannot see the lanes' own port buffers, and `scripts/port_buffers.tcl`
+stands in for it. The RTL is frozen at commit 2e86353.
 
 ## Targets and measured results
 
@@ -40,13 +39,13 @@ named in parentheses, on the frozen RTL.
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload) |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own) |
 | lane setup and hold, both modes, SS/TT/FF | met | met at every corner and mode (flow: setup +7.5 ps on rx, +19.0 ps on core; hold +5.3 ps) | r16, sign-off |
-| top setup and hold, both modes | met | core setup -47.6 ps, hold -6.7 ps (flow, routed); flat: core -47.6 ps, the lanes' receive inputs -221.2 ps (see below) | r37, flat |
-| core insertion | at most 600 ps | 454.6 to 627.4 ps over 30,146 core sinks across the hierarchy, extracted | r37, flat |
+| top setup and hold, both modes | met | sign-off: core setup -118.3 ps, hold -12.1 ps at SS and -33.4 ps at FF; flat: core setup -141.0 ps, hold -56.8 ps at FF | r39, flat |
+| core insertion | at most 600 ps | up to 622.6 ps at a deskew SRAM's write clock, extracted | r39, flat |
 | core skew across the hierarchy | at most 100 ps | 172.8 ps, extracted | r37, flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 109.7 ps (21.0 ps apart) at SS and 52.3 to 65.2 ps (12.9 ps) at FF, extracted | r37 |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 108.0 to 127.3 ps (19.3 ps apart) at SS and 64.0 to 75.6 ps (11.6 ps) at FF, extracted | r39 |
 | lane clocks | insertion 350 ps, skew 80 ps | passes the lane clock check on the routed lane; rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps after the trees | r16 |
 | idle standard-cell power | at most 15% of full load | 6.3% (quiet 18.97 mW against 302.34 mW under the workload, SS), routed top | r37, flat |
-| static IR drop | 1.0% partition, 2.0% top | lane passes | r16, sign-off |
+| static IR drop | 1.0% partition, 2.0% top | lane passes; top VSS 2.58% | r38, r39, sign-off |
 | SLVT share of cells | at most 35% | lane 24.4%, top 16.1%, routed | r16, r37 |
 | lane partition cells | about 24,000 | 36,461 at synthesis, 41,270 routed | sign-off, r16 |
 | top's own cells | about 18,000 | 38,304 routed (29,545 placed) | r37 |
