@@ -28,8 +28,14 @@ foreach net [$block getNets] {
     continue
   }
   set outputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
-  set fed [expr {[llength $outputs] < [llength [$net getBTerms]]}]
-  foreach bterm [lrange $outputs [expr {$fed ? 0 : 1}] end] {
+  if {[llength [$net getBTerms]] < 2 || [llength $outputs] == 0} {
+    continue
+  }
+
+  # every output leaves, and the shared net drops the port name, which the netlist writer would
+  # otherwise read as the port itself
+  $net rename port_shared_[string map {[ _ ] ""} [$net getName]]
+  foreach bterm $outputs {
     set suffix [string map {[ _ ] ""} [$bterm getName]]
     set own [odb::dbNet_create $block port_split_net_$suffix]
     $bterm disconnect
