@@ -927,8 +927,11 @@ Floorplan
 Arrangement
 -----------
 
-The lanes stand in a row along the south edge, lane 0 at the west end, each partition flush with
-the south edge so that its SerDes pins face their die pins. Above the row is the north strip. Each
+The lanes stand in a row along the south edge, lane 0 at the west end, each partition on the
+core's lower edge so that its SerDes pins face their die pins. The 0.27 um between the die edge and
+a lane holds a short M5 wire from each die pin to the lane pin above it, which extraction needs. In
+r39 this offset put the lane's first row rail against a top rail of the other supply, so the offset
+must be an even number of rows. Above the row is the north strip. Each
 lane's column of the strip holds that lane's two SRAMs upright (8.36 x 33.6 um each) with their
 pins facing a logic column between them, the west one mirrored, and above them the north pin band
 with that lane's 128 bits of ``fec_rx_data`` and ``fec_tx_data`` and their registers. The wake
