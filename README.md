@@ -20,8 +20,8 @@ command's full run. The top (r39) is routed with no marker and has its GDS. Its 
 passes parasitics and the trunk arrival, and lists as open its timing (extracted setup -118.3 ps,
 hold -33.4 ps), clock slew, a static drop of 2.58% against 2%, and 89 shorts. 88 of these come from
 shared lane output nets, which the floorplan stage now splits, and one is a VDD to VSS short from
-the lanes' row offset. The drc, levels and record checks had not reported when this state was
-recorded. Everything open is listed in `signoff/pending` with its figure. The port-buffer item at the
+the lanes' row offset. Its drc check finds 20 wide-wire markers on M6 and M7 near the regional
+gates, and its levels check passes. Everything open is listed in `signoff/pending` with its figure. The port-buffer item at the
 top is a tool row: the check cannot see the lanes' own port buffers, and `scripts/port_buffers.tcl`
 stands in for it. The RTL is frozen at commit 2e86353.
 
