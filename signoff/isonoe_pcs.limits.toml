@@ -104,3 +104,9 @@ min = 849.0
 [[goal]]
 figure = "bench_max_wake_ns"
 max = 2000.0
+
+# outline at RTL freeze: eight partitions of 8,637 um2 (58% start), sixteen SRAMs of 8.36 x 33.6 um
+# with 2 um halos, the top's own 4,100 um2 of cells at its 52% start, and the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 85000.0

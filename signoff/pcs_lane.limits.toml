@@ -33,3 +33,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: the partition's cells at its 58% start, 1:2.5
+[[goal]]
+figure = "die_area_um2"
+max = 8700.0
