@@ -27,6 +27,7 @@
     "rtl/top/deskew_lane.sv",
     "rtl/top/gf_alpha_power.sv",
     "rtl/top/isonoe_pcs.sv",
+    "rtl/top/lane_stage.sv",
     "rtl/top/north_rx.sv",
     "rtl/top/reg_bus.sv",
     "rtl/top/reg_port.sv",

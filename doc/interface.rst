@@ -395,7 +395,9 @@ Bits not listed read 0 and ignore writes.
      - 0 quiet (also while opening), 1 refresh, 2 wake, 3 data. During a sleep the code of the
        state before it is kept.
    * - lanes locked
-     - bit N is lane N's ``lane_rx_locked``
+     - bit N is lane N's ``lane_rx_locked``. After a closing every bit is 0 until the next wake,
+       because the closing holds ``lane_rehunt`` with the rx gates open until the lanes have
+       dropped their flags, within about 12 core cycles of its start.
    * - lanes detecting
      - bit N is lane N's synchronized ``rxN_detect``
 
@@ -484,12 +486,14 @@ Where requests meet
      - the running refresh keeps its length, and the new value applies from the next refresh
    * - access to a lane whose gate is closed
      - the gate is opened, the access waits until the gate has been open for 4 core cycles and
-       then goes to the lane. The gate closes 16 cycles after the access ends unless the wake
-       sequencer needs it.
+       then goes to the lane through the lane's register stage. The gate closes 16 cycles after
+       the access ends unless the wake sequencer needs it.
    * - the wake sequencer closing or opening a lane gate during an access to that lane
      - the gate stays open until the access ends
-   * - a lane that does not answer within 32 core cycles
-     - ``reg_ack`` with ``reg_error`` = 1, and ``EVENTS.lane_timeout`` is set
+   * - a lane that does not answer within 32 core cycles at its pins
+     - ``reg_ack`` with ``reg_error`` = 1, and ``EVENTS.lane_timeout`` is set. The register bus
+       counts 34 cycles from its request, which include the two cycles of the lane's register
+       stage.
    * - access to a lane while its rx or tx domain is in reset, or in the first cycle after
      - performed normally, because the lane registers are in the core domain. ``LANE_STATUS``
        shows the lane unlocked. The rx side takes the current ``LANE_CONTROL`` value when its
@@ -718,9 +722,11 @@ and mean something only on a marker beat. The two are never 1 together, and the 
 them. Only words after lock are delivered, and the marker that produced the lock is the first marker
 beat.
 
-``lane_rehunt`` is a level from an always-on flop at the top. While it is 1 the hunt is held in its
-start state (unlocked, group 0, fast pass) and nothing is delivered. The top holds it high in quiet
-and for a re-hunt, each time for at least 8 core cycles with the rx gate open.
+``lane_rehunt`` is a level from the lane's register stage, an always-on flop at the top. While it is
+1 the hunt is held in its start state (unlocked, group 0, fast pass) and nothing is delivered. The
+top holds it high in quiet and for a re-hunt, each time for at least 8 core cycles with the rx gate
+open. In a closing with the rx gate open it rises 15 core cycles before ``gate_rx_enable`` falls,
+so the lane drops ``lane_rx_locked`` before its gates close.
 
 Transmit slots
 --------------
@@ -751,7 +757,8 @@ synchronizes them and keeps the lane's core gate open while either is set.
 Configuration bus
 -----------------
 
-The top raises one lane's ``cfg_req`` and holds it, with the shared ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata`` stable, until ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse with ``cfg_rdata`` valid
-in that cycle, and comes 2 core cycles after ``cfg_req``, never later than 4. The top drops
-``cfg_req`` in the cycle after ``cfg_ack``.
+The top raises one lane's ``cfg_req`` and holds it, with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` stable, until after ``cfg_ack``. ``cfg_ack`` is a one-cycle pulse with ``cfg_rdata``
+valid in that cycle, and comes 2 core cycles after ``cfg_req``, never later than 4. The top drops
+``cfg_req`` 3 cycles after ``cfg_ack``, because the answer and the request each pass the lane's
+register stage, and a lane answers a request only once however long it stays high.

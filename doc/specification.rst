@@ -98,10 +98,71 @@ one column to another.
    * - ``reg_bus``
      - always-on
      - top registers, configuration bus to the lanes
+   * - ``lane_stage`` (x8)
+     - always-on
+     - one register stage beside each lane on the broadcasts from the middle and on the lane's
+       configuration answer
 
 The number of offsets that a lane compares at once, the package constant ``HUNT_OFFSETS``, sets
 most of the lane's size and the hunt time. It is 16. The requirements accept 8 to 32, and
 `Wake budget`_ shows why 8 is ruled out.
+
+Broadcasts to the lanes
+-----------------------
+
+The register bus and the wake sequencer sit at the middle of the die, while the lanes span its
+whole width. Every signal that the top sends to all lanes from there, and the lane's answer on the
+configuration bus, passes one register stage beside the lane that it serves (``lane_stage``,
+instances ``u_lane_stage0`` to ``u_lane_stage7``). A stage is clocked by the always-on tree, so it
+follows its inputs while the lane's gate is closed, and is reset by that lane's copy of the core
+reset. Its control flops reset to the values of their sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 16 20
+
+   * - signal
+     - toward
+     - stage reset
+     - cycles added
+   * - ``cfg_req``
+     - lane
+     - 0
+     - 1
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - lane
+     - none
+     - 1
+   * - ``lane_rehunt``
+     - lane
+     - 1
+     - 1
+   * - ``lane_tx_lpi``
+     - lane
+     - 1
+     - 1
+   * - ``lane_tx_refresh``
+     - lane
+     - 0
+     - 1
+   * - ``cfg_ack``
+     - register bus
+     - 0
+     - 1
+   * - ``cfg_rdata``
+     - register bus
+     - none
+     - 1
+
+Every lane gets the same stage, so the eight lanes still see each broadcast in the same cycle. Cycle
+counts that this specification gives for these signals are at the lane's pins, unless they name the
+wake sequencer or the register bus.
+
+The gate enables ``gate_rx_enable`` and ``gate_tx_enable`` pass no stage. Each is a crossing into
+the lane's rx or tx root, bounded at one lane period without clock latency from its always-on flop
+in the wake sequencer, so it has no core-period path to shorten, and a stage would delay every gate
+opening by a core cycle. The lock flags, receive words and transmit slots pass no stage either,
+because the lock-flag path and the slot latency are fixed by the deskew and the transmit ready.
 
 Clocks and rates
 ----------------
@@ -396,9 +457,9 @@ The skew is the spread across the lanes of the data words written since the pair
 entry, all taken on the same core cycle. Because markers are not written, a lane lagging by d line
 words in rapid mode shows a skew of d when d is below 86 and d - 1 from 86 to 171. A lag of 97 line
 words therefore measures 96 and pairs. A lane's marker and lock flag reach the pairing decision in
-at most 5 core cycles, within the 6 that the skew measure allows. Lane 0's two counts are
-registered once at the middle before every lane compares against them, because the direct path
-across the strip missed the core period.
+at most 5 core cycles, within the 6 that the skew measure allows. Neither passes a lane stage.
+Lane 0's two counts are registered once at the middle before every lane compares against them,
+because the direct path across the strip missed the core period.
 
 Pairing by count is unambiguous at any skew that the buffer can hold. Two markers with the same
 count are 256 marker periods apart, at least 256 x 86 = 22,016 words in rapid mode, while a lane's
@@ -634,8 +695,9 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
      - 8 cycles with only the lane core gates opening. Detect low on every lane closes again.
    * - waking (1)
      - rx root gates, deskew and check gates open. ``lane_rehunt`` falls 24 cycles after the rx
-       gate enable, so the hunt is held in its start state for at least 8 cycles with the rx
-       clock running. Lanes hunt and lock, and the datapath pairs.
+       gate enable (25 at the lanes, behind their stages), so the hunt is held in its start state
+       for at least 8 cycles with the rx clock running. Lanes hunt and lock, and the datapath
+       pairs.
    * - refresh (2)
      - every lane's newest good marker is REFRESH. The lanes stay locked and nothing is paired.
        A WAKE marker (the far end wakes out of refresh) returns to waking.
@@ -648,9 +710,14 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
        16 cycles with the gates open and the lanes hunting again, then the receiver returns to
        waking, so a far end that wakes straight after its sleep is found.
    * - closing (0)
-     - detect low on every lane. The rx root gates close and ``lane_rehunt`` rises at once, the
-       deskew and check gates 16 cycles later, and the lane gates 16 cycles after that unless
-       something else needs them.
+     - detect low on every lane. ``lane_rehunt`` rises at once. The rx root gates that were open
+       stay open for 16 cycles and close with the deskew and check gates, and the lane gates close
+       16 cycles after that unless something else needs them.
+
+The rx root gates stay open in closing because the hunt takes ``lane_rehunt`` only on rx clock
+edges. Every lane therefore restarts its hunt and drops ``lane_rx_locked`` within about 12 core
+cycles, before its gates close, and ``STATUS`` shows no lane locked in quiet. A lane whose recovered
+clock stops with its detect keeps its flag set until its next wake.
 
 In data, detect low on every lane waits up to 64 core cycles for the output to reach a SLEEP
 marker, because the last lane's marker reaches the output only a little before its detect falls.
@@ -697,7 +764,10 @@ Transmit states
 
 A low-power request during a wake ends the wake at the next block boundary. The transmit gates
 close only when every lane reports ``lane_tx_quiet``, and they open at least 8 core cycles before
-the top drops ``lane_tx_lpi`` or raises ``lane_tx_refresh``.
+the wake sequencer drops ``lane_tx_lpi`` or raises ``lane_tx_refresh`` (9 at the lanes). In wake
+and data a rise of ``fec_tx_lpi`` is taken by the lanes' sequencers on the fourth core edge after
+it, through the wake sequencer's input register, its ``lane_tx_lpi`` register, the lane stage and
+the sequencer's input register.
 
 Wake budget
 -----------
@@ -713,8 +783,8 @@ in the direction that delays pairing, and a check that passes within the first r
    * - step
      - time
    * - detect synchronized, lane core gates, then rx root, deskew and check gates, then
-       ``lane_rehunt`` released and seen by the lanes
-     - 42 core cycles, 39.5 ns
+       ``lane_rehunt`` released and seen by the lanes through their stages
+     - 43 core cycles, 40.5 ns
    * - hunt, 8 groups of 86 words
      - 688 words, 828.8 ns
    * - marker and lock flags to the pairing decision
@@ -726,18 +796,18 @@ in the direction that delays pairing, and a check that passes within the first r
    * - lane pipeline from the pin to the SRAM, SRAM read and north pipeline
      - 24 core cycles, 22.6 ns
    * - total
-     - 1,115 ns
+     - 1,116 ns
 
 The first try ends about 27 core cycles after the pairing, and about four tries end before the
 lagging lane reaches the release row, so a pass on any of them releases at the same row. A later
 pass moves the release by one rapid period of 103.6 ns, and so does a marker lost beyond the
 tolerance on the last lane to lock. At a bit error rate of 1e-4 a fifth try is needed in 3.1% of
-wakes. The worst wake is 1.11 us against the 2 us limit, and 1.0 us with the lanes aligned.
+wakes. The worst wake is 1.12 us against the 2 us limit, and 1.0 us with the lanes aligned.
 
-At 8 offsets the hunt takes 16 groups of 86 words, 1,657.7 ns, and the same worst wake is 1,943 ns.
-That leaves 57 ns, less than the one rapid period that a late pass or a lost marker adds, so
+At 8 offsets the hunt takes 16 groups of 86 words, 1,657.7 ns, and the same worst wake is 1,945 ns.
+That leaves 55 ns, less than the one rapid period that a late pass or a lost marker adds, so
 ``HUNT_OFFSETS`` is never set below 16. At 32 offsets the hunt takes 414.4 ns and the worst wake is
-700 ns, which would buy about 0.4 us of margin at roughly twice the compare logic.
+701 ns, which would buy about 0.4 us of margin at roughly twice the compare logic.
 
 Sixteen consecutive failed tries re-hunt with a fast pass, and that wake cannot complete within
 2 us. It happens in about one wake in a million at a bit error rate of 1e-4 and sets
@@ -776,9 +846,9 @@ width and spacing on M6 and M7, reaches eleven regional gates.
      - ``tx_distribution``
 
 An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
-the core reset synchronizer and the gate enable flops. Its tree is balanced to the same leaf
-latency as the gated trees. No flop is clocked from the trunk itself, so the core skew budget
-holds between every pair of core flops.
+the core reset synchronizer, the gate enable flops and the lane stages. Its tree is balanced to the
+same leaf latency as the gated trees. No flop is clocked from the trunk itself, so the core skew
+budget holds between every pair of core flops.
 
 Each gate's enable is launched by an always-on leaf flop placed beside the gate. The long wire from
 the wake sequencer runs leaf to leaf, and only the short hop from that flop into the ICG is
@@ -920,6 +990,23 @@ A reset of one domain
    * - ``mgmt_rst_n``
      - the mgmt side of the register port is cleared
      - a core access in flight completes and its answer is dropped
+
+A marker and an rx reset
+------------------------
+
+An rx reset has priority over every rx register, the hunt's included. A marker that the hunt
+compares while lane N's synchronized rx reset is low is dropped. No lock is declared, and the hunt
+starts again from group 0 with a fast pass when the reset ends, so nothing taken from the line
+during the reset survives it.
+
+Words that the aligner wrote into the receive FIFO before the reset began were accepted before it.
+The core side reads and delivers them until the rx hold flag reaches it through its two-flop
+synchronizer, for up to two core cycles after the reset begins, as every crossing does. A marker
+among them is delivered as a marker beat and counted in ``LANE_COUNTS``, and ``LANE_STATUS`` takes
+its type and count. Its offset field shows either the lock offset or 0, because the lock offset is
+an rx register that the reset clears on its first rx edge. ``lane_rx_locked`` falls no later than
+the cycle after that beat, which clears the lane's marker history in deskew before the marker can
+pair.
 
 Floorplan
 =========
@@ -1086,9 +1173,9 @@ Power
 
 In quiet the wake sequencer closes both lane root gates of every lane and all eleven regional
 gates. What remains switching is the trunk up to the gates, the always-on tree with the wake
-sequencer, register bus, register port and gate enable flops, the ungated roots of the lane
-clocks that still run (up to their gates and enable synchronizers), and the mgmt domain. Leakage
-remains everywhere.
+sequencer, register bus, register port, lane stages and gate enable flops, the ungated roots of the
+lane clocks that still run (up to their gates and enable synchronizers), and the mgmt domain.
+Leakage remains everywhere.
 
 The idle figure is the standard-cell power of the routed top under the quiet workload, over the
 same under the full-load workload. SRAM power is part of neither figure. The ratio must be at
@@ -1169,3 +1256,34 @@ reasons for the top: single registers broadcast across the strip to every lane c
 (``lane_tx_lpi``, ``lane_rehunt``, the configuration address and the far lanes' scan inputs)
 missed setup by up to 182 ps at global route (r33).
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - change
+     - reason
+   * - a register stage beside each lane on ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``lane_rehunt``, ``lane_tx_lpi`` and ``lane_tx_refresh``, and on the lane's
+       ``cfg_ack`` and ``cfg_rdata`` (`Broadcasts to the lanes`_)
+     - the worst setup path of the routed top was ``u_reg_bus/cfg_write`` to ``u_lane7/cfg_write``,
+       -118.3 ps at SS in the sign-off run (r39), and these broadcasts were the top's longest paths
+       since r33. The lane's answer crosses the same distance, and ``u_reg_bus/bus_rdata`` was
+       among the worst placed paths (r31, r32).
+   * - the register bus waits 34 core cycles for a lane's answer instead of 32
+     - the stages add a cycle each way, and the lane keeps its own 32 cycles
+   * - in closing, an open rx root gate stays open until the deskew and check gates close
+     - ``lane_rehunt`` rose in the cycle in which the rx gates closed, so the hunt never took it,
+       and after a sleep ``STATUS`` showed every lane locked in quiet, against the partition
+       interface
+   * - none in the RTL: a marker that meets an rx reset is specified (`A marker and an rx reset`_)
+     - a marker delivered just after an rx reset showed offset 0 in ``LANE_STATUS``, which nothing
+       specified. The lane is unchanged, and reset priority is the design's rule for every
+       synchronous reset.
+
+The bench figures under `Measured figures`_ were taken on the frozen RTL. The stage adds one core
+cycle (0.94 ns) to the worst wake. On the changed RTL every bench run prints the same wake figures
+as before (``workload`` 960.1 ns), because a wake ends on a marker. The stages have not yet been
+placed or timed on a routed top.

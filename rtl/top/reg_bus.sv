@@ -58,8 +58,11 @@ module reg_bus
   localparam logic [7:0] ADDR_SKEW = 8'h20;
   localparam logic [7:0] ADDR_CHECKS = 8'h24;
 
+  // the register stages beside the lanes add a cycle each way, and the timeout leaves the lane its
+  // own 32 cycles
   localparam int GATE_SETTLE = 4;
-  localparam int LANE_TIMEOUT = 32;
+  localparam int STAGE_CYCLES = 2;
+  localparam int LANE_TIMEOUT = 32 + STAGE_CYCLES;
   localparam int EVENT_BITS = 8;
 
   typedef enum logic [1:0] {
@@ -77,7 +80,7 @@ module reg_bus
   logic [LANES-1:0] lane_chosen;
   logic gate_seen;
   logic [2:0] open_count;
-  logic [4:0] wait_count;
+  logic [5:0] wait_count;
   logic lane_answered;
   logic [31:0] lane_rdata;
 
@@ -202,14 +205,14 @@ module reg_bus
           end
         end
         default: begin
-          wait_count <= wait_count + 5'd1;
+          wait_count <= wait_count + 6'd1;
           if (lane_answered) begin
             cfg_req <= '0;
             lane_access <= '0;
             bus_done <= 1'b1;
             bus_error <= 1'b0;
             state <= BUS_IDLE;
-          end else if (wait_count == 5'(LANE_TIMEOUT - 1)) begin
+          end else if (wait_count == 6'(LANE_TIMEOUT - 1)) begin
             cfg_req <= '0;
             lane_access <= '0;
             bus_done <= 1'b1;

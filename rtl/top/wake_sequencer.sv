@@ -263,7 +263,9 @@ module wake_sequencer
       end
       rehunt_count <= rehunt_count_next;
       rx_core_need <= rx_next != RX_QUIET;
-      gate_rx_enable <= rx_listening;
+      // an open rx gate stays open through closing, because the lanes must take the rehunt with their
+      // rx clock running to drop their lock flags before the gates close
+      gate_rx_enable <= rx_listening || (rx_next == RX_CLOSE && gate_rx_enable);
       rx_run <= rx_running_next && gate_request[GATE_DESKEW];
       lane_rehunt <= !rx_listening || rehunt_count_next != 5'd0;
     end
