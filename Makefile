@@ -59,6 +59,7 @@ CONSTRAINTS_$(1) := $$(sort $$(foreach sdc,$$(SDC_$(1)),$$(wildcard $$(dir $$(sd
 BLOCK_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(EARLY_VIEWS))
 ROUTED_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(FINAL_VIEWS))
 EARLY_$(1) := BLOCK_VIEWS=$$(LANE_VIEWS)
+ROUTE_$(1) := $$(firstword $$(wildcard flow/$(1)/route.tcl) flow/route.tcl)
 
 build/$(1)/synth.inputs: $$(JSON_$(1)) $$(RTL_$(1)) flow/synth.tcl $(COMMON) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
@@ -101,11 +102,11 @@ build/$(1)/cts.inputs: build/$(1)/place.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run_tool,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 
-build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/route.tcl $(OPEN) \
+build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) $$(ROUTE_$(1)) $(OPEN) \
     flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/route.odb: build/$(1)/route.inputs
-	$$(call run_tool,$(1),route,$$(OPENROAD) flow/route.tcl)
+	$$(call run_tool,$(1),route,$$(OPENROAD) $$(ROUTE_$(1)))
 
 build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl \
     flow/extract.tcl $(OPEN) flow/$(1)/settings.tcl FORCE

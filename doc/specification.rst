@@ -822,8 +822,10 @@ Clocking
 Core trunk and regional gates
 -----------------------------
 
-The ``core_clk`` pin is at the middle of the north edge. A trunk of placed buffers, with double
-width and spacing on M6 and M7, reaches eleven regional gates.
+The ``core_clk`` pin is at the middle of the north edge. A trunk of placed buffers reaches eleven
+regional gates. Its wires on M6 and M7 have three times the minimum width and twice the spacing. The
+plan's double width is not used, because the rule deck forbids a wire whose width is an even
+multiple of the minimum (M6.W.3 and M7.W.3, 20 markers in r39).
 
 .. list-table::
    :header-rows: 1
@@ -844,6 +846,11 @@ width and spacing on M6 and M7, reaches eleven regional gates.
    * - 10, ``GATE_TX``
      - middle of the north strip
      - ``tx_distribution``
+
+The deskew, check and transmit gates stand in the channel between lanes 3 and 4, and each clocks
+registers along the whole strip. Each drives a spine built like the trunk: a buffer beside the
+gate, one branch buffer each side, and a tap over each lane pair that has loads of that gate. CTS
+builds the trees below the taps only, and each tap's tree is levelled and matched on its own.
 
 An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
 the core reset synchronizer, the gate enable flops and the lane stages. Its tree is balanced to the
@@ -891,11 +898,15 @@ Budgets
      - at most 600 ps
    * - core skew, across the hierarchy (flat)
      - at most 100 ps
+   * - core window at SS, every core flop and SRAM clock pin of both levels
+     - 450 to 550 ps
    * - lane clocks, ``rxN_clk`` or ``txN_clk`` pin to any flop
      - insertion at most 350 ps, skew at most 80 ps
 
-The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The planned
-insertion is about 570 ps. The routed lane's own core latency is 162.9 to 189.6 ps at SS (its timing
+The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The window
+puts the skew and insertion budgets together. It is set by the slowest tree, a spine tap's tree at
+about 450 to 550 ps on global routes, and each lane's entry gate is delayed until the lane's own
+latency (its timing view) lands the lane's flops in the same window. The routed lane's own core latency is 162.9 to 189.6 ps at SS (its timing
 view), and the top's trees below the gates are matched to it. The top is not routed yet, so the
 core figures across the hierarchy exist only on global-route parasitics (see Measured figures).
 

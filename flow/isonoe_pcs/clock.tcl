@@ -227,10 +227,11 @@ foreach iterm $always_on_loads {
   $iterm connect [lindex $nearest 1]
 }
 
-# double width and spacing for the trunk on M6 and M7
-create_ndr -name trunk_double -width {M6:M7 *2} -spacing {M6:M7 *2}
+# triple width and double spacing for the trunk on M6 and M7: the rule deck forbids a wire width that
+# is an even multiple of the minimum (M6.W.3 and M7.W.3 at double width in r39)
+create_ndr -name trunk_wide -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
-  assign_ndr -ndr trunk_double -net [$net getName]
+  assign_ndr -ndr trunk_wide -net [$net getName]
 }
 
 # SRAM clock pins come off the deskew tree while it is built, since the tree builder would give the
@@ -249,6 +250,73 @@ foreach net $gate_nets {
   }
 }
 
+# region spines: the deskew, check and transmit gates stand in the middle channel and each clocks
+# registers along the whole strip. As the trunk, each gets placed buffers in two balanced levels,
+# ending in a tap over each lane pair, and the tree builder works below the taps only. Built by the
+# tree builder from the gate, these trees reached 622.6 ps at the far SRAMs (r39).
+set spine_cell BUFx16f_ASAP7_75t_L
+set pair_points {}
+foreach lanes {01 23 45 67} {
+  set box [[$block findInst core_trunk_lanes$lanes] getBBox]
+  lappend pair_points [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
+}
+set branch_points {}
+foreach side {west east} {
+  set box [[$block findInst core_trunk_$side] getBBox]
+  lappend branch_points [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
+}
+set spine_taps {}
+foreach gate $middle_gates {
+  set inst [lindex $gate 2]
+  if {![regexp {g_region\\?\[([0-9]+)\\?\]} [$inst getName] -> region]} {
+    utl::error FLW 24 "no region index in [$inst getName]"
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  lassign [pin_center [$inst findITerm GCLK]] gate_x gate_y
+
+  set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [pin_center $iterm] x y
+    set nearest 0
+    foreach point $pair_points index {0 1 2 3} {
+      if {abs($x - $point) < abs($x - [lindex $pair_points $nearest])} {
+        set nearest $index
+      }
+    }
+    dict lappend groups $nearest $iterm
+  }
+
+  set root_net [new_net core_spine${region}_root]
+  set root [new_buffer core_spine${region}_root $spine_cell $gate_net $root_net [expr {$gate_x + 2.0}] $gate_y]
+  assign_ndr -ndr trunk_wide -net [$root_net getName]
+  foreach side {west east} branch_x $branch_points first {0 2} {
+    set branch_net [new_net core_spine${region}_$side]
+    new_buffer core_spine${region}_$side $spine_cell $root_net $branch_net $branch_x $gate_y
+    assign_ndr -ndr trunk_wide -net [$branch_net getName]
+    foreach index [list $first [expr {$first + 1}]] {
+      set loads [dict get $groups $index]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set sum_y 0.0
+      foreach load $loads {
+        set sum_y [expr {$sum_y + [lindex [pin_center $load] 1]}]
+      }
+      set tap_net [new_net core_spine${region}_tap$index]
+      foreach load $loads {
+        $load disconnect
+        $load connect $tap_net
+      }
+      new_buffer core_spine${region}_tap$index $spine_cell $branch_net $tap_net \
+        [lindex $pair_points $index] [expr {$sum_y / [llength $loads]}]
+      lappend spine_taps $tap_net
+    }
+  }
+}
+
 # trees below the gates, on the always-on tap and on the register port's clock. Their upper levels
 # route on M6 and M7 with the trunk, so the estimates take M6 for every clock wire.
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -257,11 +325,13 @@ set_wire_rc -clock -layer M6
 
 # the tree builder splits the net list at spaces and takes each name as the database writes it. It
 # gets no dummy loads: with two corners loaded it finds no layout for its dummy cell (CTS-0118), and
-# the leaves are levelled below.
+# the leaves are levelled below. Leaf clusters of 12 sinks within 25 um: at 20 within 40 um, routed
+# leaf nets in the transmit distribution reached 330.7 ps of slew at TT (r39).
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
-set tree_nets [join [lmap net [concat $gate_nets $always_on_nets [list $mgmt_net]] {$net getName}]]
+set lane_gate_nets [lrange $gate_nets 0 7]
+set tree_nets [join [lmap net [concat $lane_gate_nets $spine_taps $always_on_nets [list $mgmt_net]] {$net getName}]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf $tree_root_cell \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -dont_use_dummy_load
 
 # tree cells that the builder dropped in a channel between partitions go up to the strip above, so
 # that no tree net has to climb to M6 between the partitions, where the straps leave no room
@@ -520,7 +590,7 @@ for {set round 1} {$round <= 4} {incr round} {
     [$last findITerm A] connect $net
     lassign [pin_center [$last findITerm A]] x y
     new_buffer core_trunk_delay$trunk_added $trunk_cell $input $net $x $y
-    assign_ndr -ndr trunk_double -net [$net getName]
+    assign_ndr -ndr trunk_wide -net [$net getName]
   }
   reroute
   set after [branch_arrivals]
@@ -541,9 +611,14 @@ set match_cell BUFx8_ASAP7_75t_L
 set match_tolerance 6.0
 set clock_report [open $build/clock.txt w]
 puts $clock_report "$trunk_summary\n"
+# roots of matching: the lane gates, the spine taps and the always-on taps, so that the spines' taps
+# are levelled and matched one by one
 set roots {}
-foreach gate [concat $lane_gates $middle_gates] {
+foreach gate $lane_gates {
   lappend roots [[lindex $gate 2] findITerm GCLK]
+}
+foreach net $spine_taps {
+  lappend roots [[$block findInst [regsub {_net$} [$net getName] {}]] findITerm Y]
 }
 foreach tap $taps {
   lappend roots [[$block findInst [lindex $tap 0]] findITerm Y]

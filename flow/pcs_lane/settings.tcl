@@ -37,5 +37,6 @@ set hold_repair_margin 15
 set hold_buffer_percent 30
 set eco_hold_margin 5
 
-# routing
-set route_adjustment 0.25
+# routing. At 0.25 the global route overflowed by one or two tracks in 21 cells at the receive
+# pins' corner, where 128 input wires fan in among their hold buffers (r40)
+set route_adjustment 0.20
