@@ -249,3 +249,125 @@ on the routed lane. A check that nothing has run yet says so.
        sign-off finds every path between clocks timed or bounded at both levels. The Gray-bound
        script passes on the routed lane (20 bits, worst slack 802.5 ps) and, flat, on every lane of
        the placed top (160 bits).
+
+Register stages after the freeze
+================================
+
+The register stages beside the lanes (``u_lane_stage0`` to ``u_lane_stage7``), the longer lane
+timeout and the rx gates held open through closing (commit c1d3429) were reviewed against the
+requirements and the specification's budgets. The bench was run on that commit's RTL and testbench,
+where all twelve runs pass with a worst wake of 960.1 ns. Two short directed simulations were run
+outside the repository: the register bus with one lane stage and the lane's ``lane_regs``, and the
+wake sequencer through a closing. Path timing was read on a placement of the frozen RTL made by the
+present flow (place stage, not a numbered run), with ideal clocks and placement parasitics. Nothing
+has been placed or timed with the stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 7 22 19 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - result
+   * - S-1
+     - In the placed frozen RTL the source ``u_reg_bus/cfg_write`` sits at x = 40 um and the pin
+       ``u_lane7/cfg_write`` at x = 464 um. The path arrives at 454.9 ps, of which the last net
+       alone takes 178.9 ps with a 537 ps slew at the pin. A stage beside lane 7, where the
+       specification puts it, keeps that whole wire in one cycle and only exchanges the lane pin's
+       setup arc (49.2 ps in the placed lane view at SS) for a flop's (about 12 to 60 ps for
+       ``SDFHx1`` at SS). That gains at most about 37 ps of the -118.3 ps of r39. The same holds
+       for ``lane_rehunt`` and ``lane_tx_lpi`` from the wake sequencer (x = 102 to 131 um), and
+       for the answer from the stage to the register bus's decode. The flow does not place the
+       stages, so where they land is left to global placement.
+     - high
+     - each stage is placed where it splits the longest leg from its source in two (for lane 7
+       near x = 250 um), or a second stage is added, the same on every lane so that the lanes
+       still see each broadcast in the same cycle. The floorplan script fixes the locations, as it
+       does for the enable flops, the specification states them, and the floorplan check holds
+       them.
+     - placed and routed top: slack from ``u_reg_bus`` and ``u_wake_sequencer`` to the stages, from
+       the stages to the lane pins, and from the stages to ``u_reg_bus``
+     - not run
+   * - S-2
+     - ``STATUS`` in the interface specification says that every "lanes locked" bit reads 0 after
+       a closing. The specification adds that a lane whose recovered clock stops with its detect
+       keeps its flag, and the integration notes ask nothing of ``rxN_clk`` after
+       ``rxN_detect`` falls. From ``lane_rehunt`` at its pin the lane needs about 10 core cycles
+       to drop ``lane_rx_locked`` (input register, two rx synchronizer flops, the hunt, two core
+       synchronizer flops and the output register), against the 15 given.
+     - low
+     - the interface specification states the condition, and the integration notes ask for
+       ``rxN_clk`` to run for at least 16 core cycles after ``rxN_detect`` falls
+     - a closing with one lane's rx clock stopped as its detect falls, and ``STATUS`` read in quiet
+     - not run
+   * - S-3
+     - The interface specification honours ``fec_tx_lpi`` at the next block boundary, "or at the
+       one after it when the request comes in the last slots of a block", without a count. The
+       stage adds a core cycle to that path (the lanes now take the request on the fourth core
+       edge), so the window grows by one cycle while the text reads the same.
+     - low
+     - the window is stated in core cycles before the end of a block
+     - ``lowpower`` with ``fec_tx_lpi`` raised in each of the last six cycles of a block
+     - not run
+   * - S-4
+     - The committed testbench passes on the frozen RTL just as on commit c1d3429, all twelve runs
+       with the same eight wake figures (960.1 ns worst). No run therefore shows the closing
+       change (``STATUS`` with no lane locked after a sleep), the stage's added cycles or the
+       34-cycle timeout.
+     - medium
+     - a bench check of ``STATUS`` in quiet after a sleep, seen to fail on the frozen RTL. The
+       timeout bound needs a lane that answers late, which the bench cannot make, so it rests on
+       the directed simulation below.
+     - ``lowpower`` or ``quiet`` with that check, run on both RTL versions
+     - not run
+   * - S-5
+     - The integration notes still give the worst receive wake as 1,114 ns, while the
+       specification now gives 1,116 ns. The 1.37 us left for the far SerDes turn-on and signal
+       detect still holds (2,486.5 - 1,116 = 1,370.5 ns).
+     - low
+     - the figure is brought in line with the specification
+     - none needed
+     - open
+
+Checked without a fault:
+
+* Configuration bus. In the directed simulation a lane read answers at the lane's pins 2 cycles
+  after its request, the request stays high 3 cycles after the answer, the lane answers once, and
+  a write to ``LANE_CONTROL`` reads back. With a lane model answering k cycles after the request at
+  its pins, k = 31 completes and k = 32 ends with ``reg_error``, the same bound as the frozen
+  register bus without stages. A lane access now ends 5 core cycles after the bus request instead
+  of 3, well inside the 16 mgmt cycles that the interface specification allows.
+* Resets. Each stage's control flops reset to their sources' values (``lane_rehunt`` 1,
+  ``lane_tx_lpi`` 1, ``lane_tx_refresh`` 0, ``cfg_req`` 0, ``cfg_ack`` 0). Every copy of the core
+  reset is released on the same edge, and the lane's own core reset one cycle later, so no request
+  can reach a lane in reset, since the register bus needs at least 5 cycles from idle to a request.
+  A core reset clears the register bus, the stages and the lanes together. After a mgmt reset the
+  core access still ends, at the latest by the 34-cycle timeout, and its answer is dropped. The rx
+  and tx resets do not reach the stages. ``resets`` passes.
+* Closing. In the directed simulation ``lane_rehunt`` rises at cycle 175, ``gate_rx_enable`` and
+  the deskew and check gate requests fall at 191 (16 cycles, 15 at the lane pins), and the lane
+  core gate request at 208. With detect lost during opening, ``gate_rx_enable`` stays 0.
+* Wake budget and lock flags. Only ``lane_rehunt`` passes a stage on the wake path, which adds one
+  core cycle (43 cycles, 1,116 ns against 2 us). ``lane_rx_locked`` and the marker beats go from
+  the lane straight to ``deskew_lane``, so the lock-flag path stays at 5 core cycles against 6.
+* Marker meeting an rx reset. ``lane_rx_locked`` is held low by the core side's idle flag, and
+  ``deskew_lane`` drops its lock and clears its marker history on the edge that would register the
+  marker's match, so that marker never pairs. This was read, not simulated.
+* Scan. The stages have synchronous resets only. The synthesized top of commit c1d3429 keeps 78
+  flops in each stage (624 in all), none merged across lanes, because each stage is a unit with its
+  own module. Shared among the top's 15 core chains they come to about 400 flops a chain, under
+  600. The scan stage and the shift of the top were not run.
+* Clock. The clock stage hangs every always-on register on its nearest tap, one at the middle and
+  one at each lane pair, so a stage takes the tap of its lane pair. The gate enables rightly pass
+  no stage, being crossings bounded at one lane period.
+* Idle power, estimated and not measured. A stage flop in quiet costs about 1 uW at SS on its clock
+  pin (the internal energy and the 0.46 fF pin of ``SDFHx1`` at 1.0625 GHz), so 624 flops and their
+  share of the always-on tree add about 1 mW, and leakage adds 14 uW. The r37 figure of 18.97 mW
+  against 302.34 mW (6.3%) would become about 6.6%, against 15%.
+* Four-state simulation. ``scripts/four_state.sh`` passes on commit c1d3429 (control outputs last
+  unknown at 1.6 ns, 839 beats released).
+* Lint. Verilator with ``-Wall`` reports only the known ``VARHIDDEN`` on ``RAPID_WAKE_BLOCKS`` in
+  ``wake_sequencer``.

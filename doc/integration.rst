@@ -1,52 +1,77 @@
-==========================
+========================
 Isonoe-PCS integration
-==========================
+========================
 
-Isonoe-PCS is the physical coding sublayer of one of the 18 800G scale-up Ethernet ports of the
-accelerator. It sits between the port's eight SerDes lanes on its south edge and the FEC and MAC
-neighbor on its north edge, and the system's register master reaches it on its west edge. The
-block is a hard macro built in the ASAP7 PDK. It holds eight hardened lane partitions
-(``pcs_lane``, ``u_lane0`` to ``u_lane7``) in a row along the south edge, lane 0 at the west end,
-and the top ``isonoe_pcs`` with its 16 SRAMs in the north strip above them. In the placement of run
-r07 the outline is 516.510 x 193.320 um (2.67:1).
+Isonoe-PCS is a hard macro that sits between the eight SerDes lanes of one 800G port on its south
+edge and the FEC and MAC neighbor on its north edge, with the register master and the tester on its
+west edge. It contains eight hardened lane partitions (``pcs_lane``, instances ``u_lane0`` to
+``u_lane7``) in a row along the south edge, lane 0 at the west end, and the top ``isonoe_pcs`` with
+its 16 SRAMs in the strip above them. This document states what the chip must provide to the block
+and what it may rely on. Ports, protocols and registers are defined in the interface specification,
+and the design and its budgets in the specification.
 
-This document states what the chip must provide to the block and what it may rely on. Ports,
-protocols and registers are defined in the interface specification, and framing, states and
-budgets in the specification. Figures here are the specification's unless a run is named.
+Figures name the run that made them (run table and records under ``runs/``). The lane partition of
+run r38 is signed off. The top is not signed off (see `Sign-off`_).
 
-Placement in the chip
-=====================
+Outline and pins
+================
+
+Outline
+-------
+
+The floorplan script (``flow/isonoe_pcs/floorplan.tcl``) derives the outline from the lane's
+abstract and the settings of the top. The lanes stand side by side at a pitch of the lane width
+plus 5 um, rounded up to the 0.432 um placement grid, with about 5 um left at each end. Above them
+are a 2 um gap, the SRAMs (33.6 um tall), a 2 um halo and an 8 um pin band, and the height is
+rounded up to 0.54 um (two rows). The lanes stand 0.27 um above the die edge, so that a short M5
+wire joins each SerDes die pin to the lane pin above it. The core area is the die less 0.27 um at
+the north and south edges.
+
+The outline is being revised, and the dimensions below will change:
+
+* r39 found that the one-row offset of the lanes puts a lane's first VSS rail against a VDD rail of
+  the top, and the specification (section "Arrangement") now requires an even number of rows. The
+  committed floorplan still uses 0.27 um.
+* The locked outline goal of the top is at most 85,000 um2 of die area. The last recorded outline,
+  516.510 x 193.320 um (r07), is about 99,850 um2. The routed tops of r37 and r39 record no outline.
+
+The block uses no metal above M7.
+
+Pin edges
+---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 10 8 82
 
    * - edge
-     - faces
-     - pins
+     - layer
+     - ports and placement
    * - south
-     - the port's SerDes
-     - ``rxN_*`` and ``txN_*`` on M5, straight below the partition pins that they feed, in lane
-       order west to east. Each lane's receive pins lie in the west half of its partition and its
-       transmit pins in the east half. ``rxN_detect`` lies in the channel west of lane N.
+     - M5
+     - each ``rxN_*`` and ``txN_*`` port (clocks, resets, data and ``txN_quiet``) lies straight
+       below the lane N pin that it connects to, at the same x. ``rxN_detect`` lies in the channel
+       west of lane N (for lane 0, halfway between the west edge and the lane).
    * - north
-     - the FEC and MAC neighbor
-     - ``fec_rx_data`` and ``fec_tx_data`` bits 128N+127 to 128N above lane N, on M5.
-       ``core_clk`` at the middle of the edge, with ``core_rst_n`` and the other ``fec_``
-       handshake pins beside it above the channel between lanes 3 and 4.
+     - M5
+     - ``fec_rx_data[128N+127:128N]`` and ``fec_tx_data[128N+127:128N]`` spread over the width of
+       lane N, receive bits in its west half and transmit bits in its east half, on tracks clear of
+       the M5 straps. ``core_clk`` is on an M5 track within 0.5 um of the middle of the edge,
+       which is the middle of the channel between lanes 3 and 4. ``core_rst_n``, ``fec_rx_valid``,
+       ``fec_rx_start`` and ``fec_rx_lpi`` lie west of it, and ``fec_tx_valid``, ``fec_tx_start``,
+       ``fec_tx_ready`` and ``fec_tx_lpi`` east of it, within that channel.
    * - west
-     - the register master and the tester
-     - ``mgmt_clk``, ``mgmt_rst_n``, ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in`` and
-       ``scan_out`` on M4
-
-The block routes signals on M1 to M7, has its supply pins on M7 and uses no layer above M7.
+     - M4
+     - from south to north, spread evenly from 1 um above the south edge to 1 um below the north
+       edge: ``test_mode``, ``scan_en``, ``scan_in[0:111]``, ``scan_out[0:111]``, ``mgmt_clk``,
+       ``mgmt_rst_n`` and the ``reg_*`` ports, which therefore come at the north end.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 18 52
+   :widths: 22 14 24 40
 
    * - port
      - frequency
@@ -55,293 +80,465 @@ Clocks
    * - ``core_clk``
      - 1.0625 GHz
      - chip PLL
-     - enters at the middle of the north edge. The neighbor's clock latency must be matched to
-       this block's, as described below.
+     - neighbor's latency matched at each corner (`North-edge timing`_)
    * - ``rx0_clk`` to ``rx7_clk``
      - 830.08 MHz
      - each lane's CDR
-     - recovered per lane and asynchronous to every other clock. A clock may be absent while its
-       CDR is not locked.
+     - none between lanes. A clock may be absent while its CDR is not locked.
    * - ``tx0_clk`` to ``tx7_clk``
      - 830.08 MHz
-     - the port's SerDes transmit PLL
-     - all eight from the same PLL at one frequency. The phases may differ, and the clocks are
-       asynchronous to core.
+     - the SerDes transmit PLL
+     - all eight at one frequency. Phases may differ.
    * - ``mgmt_clk``
      - 100 MHz
      - system clock
-     - asynchronous to every other clock. It may be absent at power-up.
+     - may be absent at power-up
 
-No clock is divided or multiplexed inside the block, and no phase relation between any two clock
-ports is assumed. Every crossing is synchronized inside.
-
-North-edge latency
-------------------
-
-The neighbor's buses and LPI signals have 470 ps outside the block in each direction. The block's
-own core insertion is planned at about 570 ps, so the budget cannot count from the ``core_clk``
-pin. It counts instead from the mean arrival of core at the block's port registers, as between
-two registers clocked from one balanced tree. The chip must therefore give the neighbor's port
-registers a clock latency equal to this block's mean core arrival at its port registers, at every
-corner. Any mismatch comes straight out of the 470 ps. The block's mean arrival at each corner
-will be reported with its clock tree, which is not built yet (see `Open items`_).
-
-Transmit clocks
----------------
-
-The eight ``txN_clk`` must come from one transmit PLL at one frequency. Every lane receives
-identical transmit slots from the neighbor's single ready and valid handshake, so every lane's
-transmit FIFO is filled at the same rate. The FIFO depth of 20 entries and the start level of 8
-hold only while every lane also reads at that rate. With transmit clocks 0.3% apart the faster lanes
-would underflow about once in 330 words at any FIFO depth (specification, section "Transmit
-FIFO").
-
-Receive and register clocks
----------------------------
-
-Each ``rxN_clk`` is the recovered clock of its own lane and needs no relation to any other clock.
-A frequency offset of the recovered clock is absorbed, because the receive FIFO is read at the core
-rate whenever it holds a word. A lane whose clock is absent presents nothing to the top,
-because each crossing stays idle while its far side's hold flag is set. The same holds for
-``mgmt_clk``, which may start after the other clocks.
-
-Resets
-======
-
-Each clock domain has its own active-low reset pin. Every pin is asserted asynchronously and
-released through the block's own eight-stage reset synchronizer on the domain's ungated clock, so
-the chip does not need to synchronize the release. The pins may be asserted and released in any
-order and at any time. A reset completes once its domain's clock has run for the synchronizer's 8
-edges, and the crossing hold handshake then needs both clocks of each crossing to finish.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - reset alone
-     - outcome
-   * - ``core_rst_n``
-     - every core state returns to its reset value and both directions return to quiet. The
-       ``fec_`` outputs show no transfer, every lane sends quiet, and register requests end with
-       ``reg_error`` until the core hold flag clears, about 3 mgmt and 40 core cycles after the
-       reset ends.
-   * - ``mgmt_rst_n``
-     - the register port's mgmt side is cleared. An access in flight gets no ``reg_ack``, and the
-       north and south edges are not affected.
-   * - ``rxN_rst_n``
-     - lane N loses lock. If data was being released, the output stops and
-       ``EVENTS.lock_lost`` is set. The lane hunts again when the receiver is awake.
-   * - ``txN_rst_n``
-     - lane N sends quiet and its transmit FIFO is emptied. ``fec_tx_ready`` is not affected,
-       the neighbor's words for lane N are dropped until the handshake ends, and the far
-       receiver then re-hunts that lane.
-
-The specification (section "A reset of one domain") and the interface specification (section
-"Resets at the ports") give the full outcome, including the state on the far side of every
-crossing. After power-up or a core reset, software should read ``ID`` until the port stops
-answering with ``reg_error``.
+No phase relation between any two clock ports is assumed, and the crossings are synchronized
+inside. The eight transmit clocks must come from one PLL, because all lanes receive the same
+transmit slots and a faster lane would underflow its FIFO at any depth (specification, section
+"Transmit FIFO"). In ``scan_shift`` all clock ports run at 100 MHz from the tester.
 
 Port timing
 ===========
 
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. A weaker driver or a
+heavier load at the chip must be timed again. The budgets are the time outside the block, minimum
+0 and maximum as given, in and out.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 22 38
+   :widths: 40 18 18 24
 
    * - ports
-     - budget outside the block
-     - reference
-   * - ``rxN_data`` in, ``txN_data`` and ``txN_quiet`` out
-     - 0.45 ns
-     - the lane clock
-   * - ``fec_*`` in and out
-     - 0.47 ns
-     - core
-   * - ``reg_*`` in and out
+     - ``func``
+     - ``scan_shift``
+     - reference clock
+   * - ``rxN_data``
+     - 450 ps
+     - 3.0 ns
+     - ``rxN``
+   * - ``txN_data``, ``txN_quiet``
+     - 450 ps
+     - 3.0 ns
+     - ``txN``
+   * - ``fec_*``
+     - 470 ps
+     - 3.0 ns
+     - ``core``
+   * - ``reg_*``
      - 4.0 ns
-     - mgmt
-   * - ``scan_in``, ``scan_out``
-     - 30% of the chain's period, 3.0 ns in scan shift
-     - the chain's clock
+     - 3.0 ns
+     - ``mgmt``
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - 30% of the period
+     - 3.0 ns
+     - chain c's clock (`Test`_)
+   * - ``test_mode``
+     - held at 0
+     - 3.0 ns
+     - static, timed against ``core`` and the lane clocks
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - static
 
-The SDC of each mode references every budget to the mean arrival of the port's clock at the
-block's port registers. The SerDes ports have no register at this level, so their budgets count
-from the clock at the die pin, and each partition holds its receive data against its own
-``rx_clk`` pin. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
-A weaker driver or a heavier load at the chip level must be timed again. ``rxN_detect`` and the
-reset pins are asynchronous and have no budget.
+``rxN_detect`` and the reset pins are asynchronous and have no budget. Each mode SDC writes its
+delays against ``at_mean_arrival`` of the reference clock, a procedure of the sign-off command that
+the SDC sources.
 
-FEC and MAC neighbor
-====================
+North-edge timing
+-----------------
 
-The neighbor encodes and decodes RS(544,514). The block only moves lane words, checks the first
-codeword after each wake and inserts and removes the alignment markers. The neighbor must meet the
-following obligations.
+The 470 ps of the north ports count from the mean arrival of ``core`` at the block's port
+registers, not from the ``core_clk`` pin (specification, section "North-edge timing"). The SDC holds
+no latency figure. Before the clock tree is built, ``at_mean_arrival core`` refers the delays to
+the clock itself. Once it is built, the reference is measured again at each corner from the
+propagated arrival, so no single figure holds for all corners.
+
+The chip must therefore clock the neighbor's port registers at the same latency as this block's
+mean core arrival at its port registers, at each corner separately. Any mismatch at a corner comes
+straight out of the 470 ps at that corner. No committed run records that mean arrival on the routed
+top (r39) at any corner, so the figures for the chip's clock plan are still to be read from the
+routed database.
+
+SerDes pins
+-----------
+
+In ``func`` the SerDes must change ``rxN_data`` no earlier than the ``rxN_clk`` edge and settle it
+within 450 ps after that edge. For ``txN_data`` and ``txN_quiet`` it has 450 ps before its
+``txN_clk`` edge for its setup time and the wire, and it must need no hold time after the edge,
+since the outputs may change right at it. These budgets count from the lane clock at the die pin,
+because the top has no register on the lane clocks and its mean-arrival reference falls
+back to the clock port (r35). Inside, each lane takes the die's 450 ps plus 30 ps for the top's
+wire, counts ``rx_data`` from its ``rx_clk`` pin, and holds the data for its whole rx tree with
+delay cells (r16).
+
+Two readings of these budgets are open on the routed top. A flat session counts the receive inputs
+from the mean arrival at the lanes' rx registers and reads them 221.2 ps late (r37). In
+``scan_shift`` the sign-off command reads the SerDes inputs as -0.515 to 2.485 ns against a mean
+clock arrival of 0.515 ns at SS (r39).
+
+Core-clock trunk
+================
+
+``core_clk`` feeds a trunk of placed buffers that reaches eleven regional gates. No flop is clocked
+from the trunk itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 20 40 40
 
-   * - obligation
-     - detail
-   * - symbol dealing
-     - the 10-bit symbols of each codeword are dealt round-robin over the lanes, symbol j to lane
-       j mod 8, with lane N on bits 128N+127 to 128N. 85 words on the eight lanes hold exactly 16
-       codewords, and ``fec_tx_start`` marks the first word of each block.
-   * - valid with ready
-     - ``fec_tx_valid`` = 1 at every edge with ``fec_tx_ready`` = 1, in the rapid wake phase and in
-       data mode. A ready without valid is a protocol error. The lanes then send a zero word and
-       ``EVENTS.tx_gap`` is set.
-   * - idle codewords during wake
-     - encoded idle codewords from the first rapid block after ``fec_tx_lpi`` falls, because the
-       far receiver checks codewords during its wake
-   * - first frame
-     - frames may start in the block of the 25th ``fec_tx_start`` after ``fec_tx_lpi`` falls,
-       which is the first data-mode block
-   * - receive beats
-     - every beat with ``fec_rx_valid`` = 1 is taken. The receive direction cannot be stalled, and
-       after a release valid beats may come on consecutive cycles until the buffered rows are read.
+   * - gate
+     - place
+     - clocks
+   * - 0 to 7
+     - just north of lane N's ``core_clk`` pin
+     - the core logic of ``u_laneN``
+   * - 8 (deskew)
+     - north strip, above the channel between lanes 3 and 4
+     - deskew units and the 16 SRAMs
+   * - 9 (check)
+     - as gate 8
+     - codeword check and ``north_rx``
+   * - 10 (transmit)
+     - as gate 8
+     - ``tx_distribution``
 
-``fec_tx_lpi`` requests low-power idle on transmit and ``fec_rx_lpi`` reports it on receive, as
-the interface specification states in its sections "Transmit words" and "Receive beats".
+The floorplan fixes each gate, the three middle gates one above another 6 um apart, and places
+each enable flop 1.5 um west of its gate. The clock stage (``flow/isonoe_pcs/clock.tcl``) makes
+each gate an ``ICGx2_ASAP7_75t_L`` and builds the trunk as follows:
 
-SerDes
+* a ``BUFx16f_ASAP7_75t_L`` root buffer about 1 um below the clock pin,
+* a west and an east branch buffer (``BUFx16f``) on the row of the lane gates, each driving two
+  lane-pair buffers (``BUFx12f``) that clock lanes 0 and 1, 2 and 3, 4 and 5, and 6 and 7,
+* a middle branch of two ``BUFx16f`` that runs beside the west branch, so that its wires match the
+  long branches, and clocks gates 8 to 10,
+* delay buffers ahead of any branch that the router left early by more than 4 ps, up to four rounds,
+* double width and spacing on M6 and M7 for the trunk nets.
+
+Five always-on taps (``BUFx8``), one beside the middle gates and one beside each lane-pair buffer,
+clock the wake sequencer, the register bus, the core side of the register port, the core reset
+synchronizer and the enable flops, each register from the nearest tap. The trees below the gates
+and taps are built by CTS and matched to each other.
+
+Trunk arrival report
+--------------------
+
+``scripts/trunk_arrival.tcl`` reads the routed top at SS and at FF, each corner in a separate
+session, and reports the arrival at the clock pin of each regional gate. It is run from the
+project's root::
+
+   DATABASE=build/isonoe_pcs/final.odb SPEF=build/isonoe_pcs/final_%s.spef \
+     openroad -exit -no_splash -no_init scripts/trunk_arrival.tcl
+
+Without ``SPEF`` it extracts the routed database. ``SDC`` (the functional constraints by default),
+``LANE_VIEWS`` (``build/pcs_lane``) and ``ESTIMATE=1`` (placement estimates, for a database that is
+not routed) may be set. ``make signoff`` runs it on ``build/isonoe_pcs/final.odb``. The report
+prints one ``ARRIVAL`` line a gate and corner (pin, arrival, slew), a table of the eleven gate
+clock pins with their SS and FF arrivals, the latest arrival and the spread at each corner, and
+then ``PASS trunk arrival`` or ``FAIL trunk arrival`` with the faults, with exit status 1 on a
+failure. It fails when a gate is reached after 250 ps or the gates are more than 20 ps apart at
+either corner, and when a corner's session fails or reads fewer than eleven arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - trunk, extracted
+     - SS
+     - FF
+     - run
+   * - arrival at the eleven gates
+     - 108.0 to 127.3 ps
+     - 64.0 to 75.6 ps
+     - r39
+   * - spread (at most 20 ps)
+     - 19.3 ps
+     - 11.6 ps
+     - r39
+
+Resets
 ======
 
-Lane words are 128 bits with bit 0 first on the line, on the lane's own clock in both directions.
-``txN_quiet`` = 1 marks the quiet period of low-power idle, during which ``txN_data`` is 0, and the
-SerDes is expected to stop transmitting for it so that the far receiver's signal detect falls.
+Each clock domain has its own active-low reset pin. The pin is asserted asynchronously and released
+through an eight-stage reset synchronizer in that domain, on the ungated clock, so the chip need
+not synchronize the release.
 
-``rxN_detect`` is asynchronous and is synchronized inside. Any lane's detect rising in quiet starts
-a receive wake while ``CONTROL.wake_enable`` is 1, and detect low on every lane ends the receive
-activity.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
 
-The far transmitter sends 24 rapid blocks (2,486.5 ns) before data mode. The worst receive wake,
-from the first ``rxN_detect`` to the first released beat, is 1,114 ns, so the far SerDes turn-on
-plus this lane's signal detect must fit in the remaining 1.37 us (specification, section "Wake
-budget"). A later detect can leave the receiver to lock on normal markers, up to about 210 us
-later, with ``EVENTS.wake_late`` set.
+   * - pin
+     - synchronizer
+     - release
+   * - ``core_rst_n``
+     - top, on the always-on core tap
+     - after 8 core edges, then four stretch edges and a register copy for each of the eleven
+       regions and one for the always-on logic. Each lane gets its copy as ``lane_rst_n``, low for
+       at least 8 core edges.
+   * - ``mgmt_rst_n``
+     - top, on ``mgmt_clk``
+     - after 8 mgmt edges
+   * - ``rxN_rst_n``
+     - inside lane N, on its rx root
+     - after 8 edges of ``rxN_clk``
+   * - ``txN_rst_n``
+     - inside lane N, on its tx root
+     - after 8 edges of ``txN_clk``
 
-Register port
-=============
+Every other flop has a synchronous reset, and each gate is forced open while its domain is in
+reset. The pins may be asserted and released in any order and at any time. A reset takes effect
+only with its domain's clock running, so integration must provide the following:
 
-The register port is a request and acknowledge handshake on ``mgmt_clk`` (12-bit byte address,
-32-bit data). Outside resets every access is answered within 16 mgmt cycles, and an access that
-cannot complete ends with ``reg_error``. An access to a lane in quiet opens that lane's gate and
-completes normally. The protocol and the register map are in the interface specification,
-section "Register port".
+* the domain's clock running after its pin rises until the release has passed the synchronizer
+  (and, for ``core_rst_n``, the four stretch edges and the copy register), because the logic behind
+  the gates is cleared by these edges,
+* both clocks of a crossing running until its hold handshake ends (specification, section
+  "Crossing hold handshake"), because each side of the crossing stays idle until then.
+
+A domain whose clock is absent presents nothing to the other domains. No port accepts a transfer
+while the logic behind it is in reset. After a core reset, register requests end with
+``reg_error`` until about 3 mgmt and 40 core cycles after the reset ends, so software should read
+``ID`` until the error stops. What each reset alone does at the ports is stated in the interface
+specification (section "Resets at the ports") and its effect on the far side of each crossing in the
+specification (section "A reset of one domain").
 
 Test
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 80
 
    * - port
      - use
    * - ``test_mode``
-     - static. 1 forces every clock gate open through its test enable. Held at 0 in functional
-       operation.
+     - static. 1 opens every clock gate through its test enable (regional gates, lane root gates
+       and FIFO entry gates). Held at 0 in functional operation.
    * - ``scan_en``
-     - shift enable, 1 during scan shift. Held at 0 in functional operation.
+     - 1 during shift. Held at 0 in functional operation.
    * - ``scan_in[111:0]``, ``scan_out[111:0]``
-     - one pair a chain. Chains 0 to 14 are the top's core chains and chain 15 its mgmt chain.
-       Lane N has chains 16 + 12N to 27 + 12N, of which the first five are rx, the sixth tx and
-       the last six core.
+     - one pair a chain
 
-In scan shift every clock port runs at 100 MHz from the tester, with ``test_mode`` and ``scan_en``
-at 1. A chain never mixes clock domains, so each chain shifts on its own domain's clock pin and the
-tester must drive all 18 clock ports. Reset synchronizer flops are not in the chains.
+A chain never mixes clock domains and shifts on its domain's clock pin, so the tester drives all
+18 clock ports at 100 MHz with ``test_mode`` and ``scan_en`` at 1. Reset synchronizer flops are left
+out of the chains. The flow stitches the chains after global placement (``flow/scan.tcl``), stops
+on a chain longer than 600 flops, and reports each chain's clock, flop count and wire length in
+``build/<level>/scan_chains.txt``.
 
-The RTL ties ``scan_out`` low, and the flow stitches the chains after global placement. A lane's
-scan flops split into about 2,680 rx, 3,100 core and 200 tx flops, so five rx chains of about 540
-flops keep every chain under the 600 above.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 18 18
 
-Power
+   * - chains
+     - owner
+     - clock
+     - flops a chain
+     - run
+   * - 0 to 14
+     - top
+     - ``core``
+     - in the scan stage's report
+     -
+   * - 15
+     - top
+     - ``mgmt``
+     - in the scan stage's report
+     -
+   * - 16 + 12N to 20 + 12N
+     - lane N
+     - ``rxN``
+     - 534 to 544
+     - r16
+   * - 21 + 12N
+     - lane N
+     - ``txN``
+     - 200
+     - r16
+   * - 22 + 12N to 27 + 12N
+     - lane N
+     - ``core``
+     - 514 to 523
+     - r16
+
+Two modes are constrained. ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``scan_shift`` holds
+``scan_en`` at 1, runs all clocks at 10 ns and times ``test_mode`` as a static input. No committed
+SDC constrains capture (``test_mode`` = 1, ``scan_en`` = 0) at any speed. Every lane chain shifts
+through in simulation on the routed lane (r16). The project's shift simulation
+(``scripts/scan_shift.sh LEVEL``) holds all reset pins high, with ``test_mode`` and ``scan_en`` at
+1 and all clocks from the tester. It was not run on the top of r39.
+
+Supply
+======
+
+The block has one supply pair, VDD and VSS, and its grid joins the chip's at the supply pins on M7.
+The grid is being redesigned, and the top misses its IR-drop share on the committed grid (r39),
+which is described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 50
+
+   * - layer
+     - width, spacing
+     - pitch
+     - extent
+   * - M7
+     - 0.544 um, 0.096 um
+     - 10.8 um
+     - one VDD and one VSS strap each pitch, first at 2.7 um, across the whole die. These are the
+       supply pins.
+   * - M6
+     - 0.288 um, 0.096 um
+     - 5.4 um
+     - across the whole die, first at 2.7 um, over the lanes too, where they meet the lanes' M5
+       supply pins
+   * - M5
+     - 0.12 um, 0.072 um
+     - 5.4 um
+     - over the top's cell rows, first at 1.35 um, crossing the SRAMs' M4 supply bars
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - row rails of the top's cells
+
+Each lane's supply pins are its M5 straps, 0.12 um wide at a 5.4 um pitch. The static IR-drop
+limit of 3% per rail in the specification is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - lane partition
+     - 1.0%
+     - 0.27%
+     - r16, sign-off
+   * - lane partition
+     - 1.0%
+     - passes
+     - r38, sign-off
+   * - top, added to the lane's
+     - 2.0%
+     - VSS 2.58% (18.1 mV)
+     - r39, sign-off
+   * - sum
+     - 3.0%
+     -
+     -
+
+Each SRAM is taken as 1.5 mW. The top's drop is counted from its M7 supply pins, and the drop in the
+chip's grid up to those pins is not part of this budget.
+
+Views
 =====
 
-The block has one supply domain. Its grid joins the chip's at the supply pins on M7 (straps 0.544
-um wide at a 10.8 um pitch). Below them, M6 straps cross the whole block and meet the partitions'
-M5 supply pins, and M5 straps meet the SRAMs' M4 supply bars.
-
-Static IR drop within the block is limited to 3% per rail, counted from its M7 supply pins. Because
-the drops of the two levels add, the limit is shared as 1.0% inside a partition and 2.0% at the top.
-Each SRAM is taken as 1.5 mW, 24 mW for the 16. The drop in the chip's grid up to the block's pins
-is not part of this budget.
-
-In quiet every regional gate and both root gates of every lane are closed. The trunk up to the
-gates, the always-on tree, the mgmt domain, the running lane clocks up to their root gates, and
-leakage remain. The idle standard-cell power must be at most 15% of full load. IR drop and power are
-not measured yet (see `Open items`_).
-
-Hand-off views
-==============
+The views are written under ``build/``. ``make views`` builds all of them for both levels, and
+``THREADS`` and ``CPUS`` pin the thread count and processors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 44
+   :widths: 24 26 24 26
 
    * - view
+     - file
      - make target
-     - state
-   * - lane abstract LEF, ``build/pcs_lane/pcs_lane.lef``
-     - ``abstract-pcs_lane``
-     - built from the lane's placed database
-   * - lane Liberty at SS, TT and FF, ``build/pcs_lane/pcs_lane_{ss,tt,ff}.lib``
-     - ``abstract-pcs_lane``
-     - built from the lane's placed database in the functional mode, with placement parasitics
-       and ideal clocks, so every arc is an estimate
-   * - synthesized netlists, ``build/<level>/synth.v``
-     - ``synth-pcs_lane``, ``synth-isonoe_pcs``
-     - built, before scan stitching and clock trees, and not a hand-off netlist
-   * - placed databases, ``build/<level>/place.odb``
-     - ``place-pcs_lane``, ``place-isonoe_pcs``
-     - built
+     - how it is made
+   * - GDS
+     - ``build/<level>/final.gds``
+     - ``finish-<level>``
+     - the finish stage writes the DEF, and ``flow/gds.py`` merges the kit's cell layouts and, at
+       the top, the lane's GDS. The kit has no layout of ``fakeregfile_128x64``, so the 16 SRAMs are
+       empty cells.
+   * - netlist
+     - ``build/<level>/final.v``
+     - ``views-<level>``
+     - ``flow/views.tcl`` on the final database, without filler, tap and end-cap cells
+   * - SPEF at SS, TT, FF
+     - ``build/<level>/final_{ss,tt,ff}.spef``
+     - ``views-<level>``
+     - written by ``flow/views.tcl`` from one extraction with the kit's single rule file, so the
+       three files hold the same parasitics
+   * - SDC
+     - ``build/<level>/final.sdc``
+     - ``views-<level>``
+     - the flow's constraints (the functional ones with ``scan_en`` left free) as closed, with
+       the tree built, written from an SS session
    * - SDC by mode
-     - none, kept in ``constraints/<level>/``
-     - ``func.sdc`` and ``scan_shift.sdc`` at each level
-   * - GDS, SPEF, final netlists, the top's LEF and Liberty
-     - none yet
-     - not built
+     - ``constraints/<level>/func.sdc``, ``scan_shift.sdc``
+     - none
+     - committed sources, read with the sign-off command installed because they source its
+       ``at_mean_arrival``
+   * - lane abstract LEF
+     - ``build/pcs_lane/pcs_lane.lef``
+     - ``build/pcs_lane/pcs_lane.lef`` or ``views``
+     - ``flow/abstract.tcl`` on the routed lane, in its SS session. Each layer that the lane
+       occupies is written as an obstruction.
+   * - lane Liberty at SS, TT, FF
+     - ``build/pcs_lane/pcs_lane_{ss,tt,ff}.lib``
+     - as the LEF
+     - ``flow/abstract.tcl`` on the routed lane with its SPEF and propagated clocks, one corner a
+       session, without port drivers
+   * - early lane LEF and Liberty
+     - ``build/pcs_lane/place_views/``
+     - ``abstract-pcs_lane``
+     - the same script on the placed lane with placement estimates, read by the top's placement
+       stages only
+   * - block LEF and Liberty of ``isonoe_pcs``
+     -
+     -
+     - not built yet. The Makefile has no target for them.
 
-The flow ends at detailed placement with timing repair. Clock trees, scan stitching, routing,
-extraction and GDS are not built, so the Makefile has no target yet for GDS, SPEF or the final
-netlists, nor for a LEF or Liberty view of the whole block. Those views will come with the routing
-stages.
+The SRAMs are timed on a model with a typical view only, with 10% derates in place of the 5% of
+other cells, so the SRAM timing figures are estimates.
 
-The mode SDCs take their port references from the sign-off command's ``at_mean_arrival``, so they
-are read with that command installed. The SRAMs are timed on a model with a typical view only,
-with 10% more on-chip variation than other cells, and every SRAM timing figure is an estimate.
+Sign-off
+========
 
-Open items
-==========
+The project's sign-off is the ``signoff`` command, run at each level on its configuration::
 
-The block is not signed off. Every open check stands in ``signoff/pending`` with its figure. The
-items below matter most to integration.
+   signoff run signoff/pcs_lane.toml
+   signoff run signoff/isonoe_pcs.toml
+
+Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to their views, runs the
+command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
+each level, the trunk arrival report and the four-state simulation).
+
+The lane partition of r38 gets ``SIGNOFF PASS``. The top is not signed off. Its full run on r39
+ended ``SIGNOFF FAIL``, and its open items stand in ``signoff/pending`` with their figures. Those
+that matter most to integration are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 56 22
 
    * - item
-     - state
-   * - physical build
-     - no clock tree, routing, GDS or extracted parasitics. The core insertion, the mean arrival
-       at the port registers, the trunk arrival at the eleven gates, hold, IR drop and power are
-       not measured.
-   * - top setup timing
-     - core at -95.8 ps at SS on global-route parasitics (run r07). The RTL has since added a
-       register on that path, and no recorded placement has measured it yet. The lane meets setup
-       on all three clocks (run r02).
-   * - scan
-     - chains not stitched, and the lane's rx chains too long for three chains
-   * - top utilization
-     - the top's own cells fill 17.9% of its free core against the 52% start, because the SRAM
-       height fixes the north strip. The conflict is recorded in the design review.
-   * - size
-     - the lane holds 36,981 cells at synthesis (run r01) against the plan's 24,000, with
-       ``HUNT_OFFSETS`` at the smallest accepted value of 16
-   * - known limit
-     - a receive skew above about 170 words pairs nothing and raises no ``skew_error``, and only
-       ``EVENTS.wake_late`` reports it (specification, section "Accepted skew")
+     - figure
+     - run
+   * - timing
+     - func setup -118.3 ps at SS, hold -12.1 ps at SS and -33.4 ps at FF. Flat across the
+       hierarchy, core setup -141.0 ps and hold -56.8 ps at FF.
+     - r39
+   * - core insertion
+     - 622.6 ps at a deskew SRAM's write clock, against 600 ps
+     - r39
+   * - clock slew
+     - up to 330.73 ps at TT on 512 of 5,414 register clock pins, against 60 ps
+     - r39
+   * - IR drop
+     - VSS 2.58% against 2.0%
+     - r39
+   * - shorts
+     - 88 from lane outputs that shared nets in the r38 lane, which must be rerouted, and one VDD
+       to VSS from the lanes' row offset
+     - r39
+   * - DRC
+     - 14 M6.W.3 and 6 M7.W.3 markers near the regional gates
+     - r39
+   * - scan-shift budgets
+     - SerDes inputs and five scan outputs read against a 0.515 ns mean arrival at SS
+     - r39

@@ -98,8 +98,8 @@ if {[dict get $target aspect] ne "" && abs($aspect / [dict get $target aspect] -
 }
 verdict outline $faults [format "core %.2f x %.2f um, 1:%.2f" [microns [$core dx]] [microns [$core dy]] $aspect]
 
-# keep-outs: no cell outside the core, none within a macro's halo, and hardened levels on the
-# core's lower edge, just above their SerDes die pins. Global placement is not yet legal, so a cell counts by its centre.
+# keep-outs: no cell outside the core, none within a macro's halo, and hardened levels just above
+# their SerDes die pins. Global placement is not yet legal, so a cell counts by its centre.
 set faults {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -123,11 +123,34 @@ foreach inst [$block getInsts] {
   }
 }
 set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach macro $macros {
   set box [$macro getBBox]
   set name [[$macro getMaster] getName]
-  if {$name eq "pcs_lane" && [$box yMin] != [$core yMin]} {
-    lappend faults "[$macro getName] does not stand on the core's lower edge"
+
+  # a hardened level stands exactly one row above the core's lower edge, an even number of rows from
+  # the die edge so its rails keep the parity of the top's rows, and no row or cell lies under it
+  if {$name eq "pcs_lane"} {
+    if {[$core yMin] - [$die yMin] != $row_height || [$box yMin] - [$core yMin] != $row_height} {
+      lappend faults [format "%s stands %.3f um above the die edge, not two rows (%.3f um)" [$macro getName] \
+        [microns [expr {[$box yMin] - [$die yMin]}]] [microns [expr {2 * $row_height}]]]
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax] && [$row_box yMin] < [$box yMin]} {
+        lappend faults "row [$row getName] lies under [$macro getName]"
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set other [$inst getBBox]
+      set x [expr {([$other xMin] + [$other xMax]) / 2}]
+      if {$x > [$box xMin] && $x < [$box xMax] && [$other yMin] < [$box yMin]} {
+        lappend faults "[$inst getName] lies under [$macro getName]"
+      }
+    }
   }
   if {![string match fakeregfile* $name]} {
     continue

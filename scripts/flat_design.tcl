@@ -74,11 +74,6 @@ foreach lane $lanes {
   }
 }
 
-# The top SDC reads the lane's tree latency from the lane's timing view, so the view is loaded
-# once the lanes are linked to their netlist; nothing is linked to it.
-set lane_view [setting LANE_VIEW build/pcs_lane/pcs_lane_[string tolower $corner].lib]
-require_file $lane_view
-read_liberty $lane_view
 elapsed "link"
 
 # parasitics: the lane's own extraction under each instance, then the top's
@@ -164,44 +159,10 @@ set lane_sdc constraints/pcs_lane/crossings.sdc
 foreach file [concat $top_sdc [list $lane_sdc]] {
   require_file $file
 }
-# The top SDC counts the lanes' port budgets from each lane's clock pin (-reference_pin). Flat,
-# that is a module pin with no timing node, so a leaf clock pin on the same net inside the lane
-# stands in for it (from the net of the same name below the pin).
-proc leaf_reference {command args} {
-  set index [lsearch -exact $args -reference_pin]
-  if {$index >= 0} {
-    set pin [lindex $args [expr {$index + 1}]]
-    if {[get_property $pin is_hierarchical]} {
-      set loads [get_pins -quiet -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"]
-      set leaves {}
-      foreach load $loads {
-        if {![get_property $load is_hierarchical]} {
-          lappend leaves $load
-        }
-      }
-      if {[llength $leaves] == 0} {
-        error "no leaf pin stands in for [get_full_name $pin]"
-      }
-      lset args [expr {$index + 1}] [lindex $leaves 0]
-    }
-  }
-  return [uplevel 1 [concat flat_$command $args]]
-}
-
 set ::clock_tree_built 1
 set messages [run_logged {
-  foreach command {set_input_delay set_output_delay} {
-    rename ::$command ::flat_$command
-    proc ::$command {args} [string map [list COMMAND $command] {
-      return [uplevel 1 [concat leaf_reference COMMAND $args]]
-    }]
-  }
   foreach file $top_sdc {
     read_sdc $file
-  }
-  foreach command {set_input_delay set_output_delay} {
-    rename ::$command {}
-    rename ::flat_$command ::$command
   }
   for {set lane 0} {$lane < 8} {incr lane} {
     lane_constraints $lane $lane_sdc

@@ -33,18 +33,20 @@ if {![info exists ::scan_free]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Only core and mgmt reach registers at this level. Ports on a lane clock (serdes pins, the lanes'
+# rx and tx chains) meet no register here, so their budgets count from the clock at the die pin.
 source /opt/signoff/sdc.tcl
-foreach clock [all_clocks] {
-  set edge([get_name $clock]) [at_mean_arrival $clock]
+foreach clock {core mgmt} {
+  set edge($clock) [at_mean_arrival $clock]
 }
 
 # serdes pins, south edge
 set serdes_budget 450
 for {set lane 0} {$lane < 8} {incr lane} {
-  set_input_delay {*}$edge(rx$lane) -max $serdes_budget [get_ports rx${lane}_data*]
-  set_input_delay {*}$edge(rx$lane) -min 0 [get_ports rx${lane}_data*]
-  set_output_delay {*}$edge(tx$lane) -max $serdes_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
-  set_output_delay {*}$edge(tx$lane) -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_input_delay -clock rx$lane -max $serdes_budget [get_ports rx${lane}_data*]
+  set_input_delay -clock rx$lane -min 0 [get_ports rx${lane}_data*]
+  set_output_delay -clock tx$lane -max $serdes_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_output_delay -clock tx$lane -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
 }
 
 # fec and mac neighbor, north edge. The budget counts from the mean arrival at the port
@@ -81,10 +83,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 foreach {chain clock} $scan_clocks {
   set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
-  set_input_delay {*}$edge($clock) -max $budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$edge($clock) -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$edge($clock) -max $budget [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
+  set reference [expr {[info exists edge($clock)] ? $edge($clock) : [list -clock $clock]}]
+  set_input_delay {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$reference -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # the flow's free scan_en, launched on core and bounded on its data path wherever it lands, so

@@ -25,9 +25,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Only core and mgmt reach registers at this level. Ports on a lane clock (serdes pins, the lanes'
+# rx and tx chains) meet no register here, so their budgets count from the clock at the die pin.
 source /opt/signoff/sdc.tcl
-foreach clock [all_clocks] {
-  set edge([get_name $clock]) [at_mean_arrival $clock]
+foreach clock {core mgmt} {
+  set edge($clock) [at_mean_arrival $clock]
 }
 
 # every port 3 ns from the tester
@@ -35,10 +37,10 @@ set tester_budget 3000
 
 # serdes pins, south edge
 for {set lane 0} {$lane < 8} {incr lane} {
-  set_input_delay {*}$edge(rx$lane) -max $tester_budget [get_ports rx${lane}_data*]
-  set_input_delay {*}$edge(rx$lane) -min 0 [get_ports rx${lane}_data*]
-  set_output_delay {*}$edge(tx$lane) -max $tester_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
-  set_output_delay {*}$edge(tx$lane) -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_input_delay -clock rx$lane -max $tester_budget [get_ports rx${lane}_data*]
+  set_input_delay -clock rx$lane -min 0 [get_ports rx${lane}_data*]
+  set_output_delay -clock tx$lane -max $tester_budget [get_ports "tx${lane}_data* tx${lane}_quiet"]
+  set_output_delay -clock tx$lane -min 0 [get_ports "tx${lane}_data* tx${lane}_quiet"]
 }
 
 # fec and mac neighbor, north edge
@@ -58,9 +60,11 @@ set_output_delay {*}$edge(mgmt) -max $tester_budget $register_outputs
 set_output_delay {*}$edge(mgmt) -min 0 $register_outputs
 
 # test mode, static during shift, reaching the gates of core and of every lane clock
-foreach clock {core rx0 rx1 rx2 rx3 rx4 rx5 rx6 rx7 tx0 tx1 tx2 tx3 tx4 tx5 tx6 tx7} {
-  set_input_delay {*}$edge($clock) -max $tester_budget -add_delay [get_ports test_mode]
-  set_input_delay {*}$edge($clock) -min 0 -add_delay [get_ports test_mode]
+set_input_delay {*}$edge(core) -max $tester_budget -add_delay [get_ports test_mode]
+set_input_delay {*}$edge(core) -min 0 -add_delay [get_ports test_mode]
+foreach clock {rx0 rx1 rx2 rx3 rx4 rx5 rx6 rx7 tx0 tx1 tx2 tx3 tx4 tx5 tx6 tx7} {
+  set_input_delay -clock $clock -max $tester_budget -add_delay [get_ports test_mode]
+  set_input_delay -clock $clock -min 0 -add_delay [get_ports test_mode]
 }
 
 # scan chains: the top's own 0 to 14 core and 15 mgmt, then twelve a lane from 16
@@ -77,10 +81,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   foreach offset {6 7 8 9 10 11} { lappend scan_clocks [expr {$base + $offset}] core }
 }
 foreach {chain clock} $scan_clocks {
-  set_input_delay {*}$edge($clock) -max $tester_budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$edge($clock) -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$edge($clock) -max $tester_budget [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$edge($clock) -min 0 [get_ports "scan_out\[$chain\]"]
+  set reference [expr {[info exists edge($clock)] ? $edge($clock) : [list -clock $clock]}]
+  set_input_delay {*}$reference -max $tester_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$reference -max $tester_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 source [file join [file dirname [info script]] crossings.sdc]

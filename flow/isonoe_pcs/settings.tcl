@@ -9,11 +9,16 @@ set synth_period_ps 941
 # floorplan, with the outline set by the lane row and the north strip
 set core_utilization 0.52
 set aspect_ratio {}
-set channel 5.0
-set row_end 5.0
+# the channels and the ends carry only routes, apart from the channel between lanes 3 and 4, which
+# holds the middle gates and the neighbor's handshake pins
+set channel 0.9
+set middle_channel 5.4
+set lane_end 1.0
 set sram_gap 2.0
 set macro_halo 2.0
 set row_halo 0
+# a band above the SRAMs for the north port registers; without one the global router stopped on the
+# logic columns between the SRAM pairs, and at 4 um it needed twice the extra iterations of 8 um
 set pin_band 8.0
 set pin_layer {}
 set north_layer M5
@@ -23,18 +28,21 @@ set signal_layers M2-M7
 # levels of the trees
 set clock_layers M6-M7
 
-# power grid: rails, M5 straps over the top's own rows and SRAMs, M6 and M7 across everything
+# power grid: rails, M5 straps over the top's own rows and SRAMs, M6 and M7 across everything.
+# The M5 pitch keeps every rail within 1.35 um of a strap, which a 5.3 um channel needs: at 5.4 um
+# the rows of the regional gates between lanes 3 and 4 had one strap at their east end. Widths are
+# odd multiples of each layer's minimum, as the deck's W.3 rules ask.
 set strap_layer M5
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
-set strap_pitch 5.4
-set strap_offset 1.35
+set strap_pitch 2.7
+set strap_offset 0.81
 set mesh_width 0.288
 set mesh_spacing 0.096
 set mesh_pitch 5.4
 set top_width 0.544
 set top_spacing 0.096
-set top_pitch 10.8
+set top_pitch 5.4
 
 # placement
 set place_density 0.60
