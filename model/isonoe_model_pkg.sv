@@ -325,9 +325,10 @@ package isonoe_model_pkg;
     return written_words <= SKEW_LIMIT_WORDS;
   endfunction
 
-  // latest wake from quiet: detect and gates (42 core cycles), the hunt through the last group in use,
-  // the lagging lane's copy of the first common count, its next block, the north pipeline (30 core
-  // cycles) and one rapid period for each try or marker that a line error costs
+  // latest wake from quiet: detect and gates with lane_rehunt through the lane stages (43 core cycles),
+  // the hunt through the last group in use, the lagging lane's copy of the first common count, its next
+  // block, the north pipeline (30 core cycles) and one rapid period for each try or marker that a line
+  // error costs
   function automatic real wake_bound_ns(int offsets [LANES], int delays [LANES], real core_period_ns,
                                         real lane_period_ns, int extra_periods);
     int last_group = 0;
@@ -338,7 +339,7 @@ package isonoe_model_pkg;
       end
     end
     words = RAPID_PERIOD_WORDS * (last_group + 2 + extra_periods) + line_skew(delays) + 4;
-    return 72.0 * core_period_ns + real'(words) * lane_period_ns;
+    return 73.0 * core_period_ns + real'(words) * lane_period_ns;
   endfunction
 
   // payload rate at the north edge in data mode
@@ -396,6 +397,7 @@ package isonoe_model_pkg;
     far_state_t state;
     bit [7:0] count;
     int wake_blocks_left;
+    int rapid_blocks = RAPID_WAKE_BLOCKS;
     int refresh_blocks_left;
     int data_blocks;
     int block_number;
@@ -597,7 +599,7 @@ package isonoe_model_pkg;
     function void start_wake();
       wake_request = 1'b0;
       block_number = 0;
-      wake_blocks_left = RAPID_WAKE_BLOCKS;
+      wake_blocks_left = rapid_blocks;
       state = FAR_WAKE;
     endfunction
 
@@ -888,6 +890,7 @@ package isonoe_model_pkg;
     longint resume_index = -1;
     int resync_words;
     int resume_words;
+    bit quiet_seen;
 
     // a lane refills 8 entries and resumes well within this after a tx reset
     localparam int RESUME_LIMIT_WORDS = 200;
@@ -913,6 +916,7 @@ package isonoe_model_pkg;
       resume_index = -1;
       resync_words = 0;
       resume_words = -1;
+      quiet_seen = !lenient;
       if (!lenient) begin
         count_known = 1'b0;
       end
@@ -1050,8 +1054,11 @@ package isonoe_model_pkg;
       end
       case (state)
         TX_RESYNC: begin
+          // after a tx reset the words already on their way still leave before the lane goes quiet
           resync_words++;
-          if (!quiet) begin
+          if (quiet) begin
+            quiet_seen = 1'b1;
+          end else if (quiet_seen && resume_words < 0) begin
             resume_words = resync_words;
           end
           if (quiet && quiet_is_resync) begin
@@ -1071,10 +1078,22 @@ package isonoe_model_pkg;
               while (expected.size() > 0 && !expected[0].start) begin
                 void'(expected.pop_front());
               end
-              resume_index = pushed - expected.size();
+              if (resume_index < 0 && quiet_seen) begin
+                resume_index = pushed - expected.size();
+              end
             end
             if (fields.kind == KIND_WAKE) begin
               wake_count_known = 1'b0;
+            end
+          end else if (resume_index >= 0) begin
+            // once resumed, no word of the neighbor may be skipped until the next marker
+            if (expected.size() > 0 && word == expected[0].data) begin
+              void'(expected.pop_front());
+            end else if (zero_inserts_allowed && word == '0) begin
+              zero_inserts++;
+            end else begin
+              fail($sformatf("tx lane %0d sent %h after resuming, expected %h", lane, word,
+                             expected.size() > 0 ? expected[0].data : '0));
             end
           end else if (word != '0) begin
             int found = -1;
@@ -1087,7 +1106,9 @@ package isonoe_model_pkg;
             if (found < 0) begin
               fail($sformatf("tx lane %0d sent %h, no word of the neighbor", lane, word));
             end else begin
-              resume_index = pushed - expected.size() + found;
+              if (quiet_seen) begin
+                resume_index = pushed - expected.size() + found;
+              end
               repeat (found + 1) begin
                 void'(expected.pop_front());
               end

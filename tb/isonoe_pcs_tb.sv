@@ -223,6 +223,7 @@ module isonoe_pcs_tb;
   real wake_bounds [$];
   int wake_extra_periods = 0;
   realtime marker_sent [LANES];
+  bit [7:0] marker_count [LANES];
   event marker_driven [LANES];
 
   for (genvar n = 0; n < LANES; n++) begin : g_line
@@ -233,6 +234,7 @@ module isonoe_pcs_tb;
         rx_data[n] = channel_word(far.lane_word(n, index), far.lane_word(n, index - 1), offset[n]);
         if (index >= 0 && far.line_at(index).marker) begin
           marker_sent[n] = $realtime;
+          marker_count[n] = far.line_at(index).words[n][23:16];
           -> marker_driven[n];
         end
         if (active && !rx_detect[n] && rx_detect == '0) begin
@@ -801,6 +803,7 @@ module isonoe_pcs_tb;
 
   // offsets in the last hunt group on every lane
   task automatic test_wake_group7();
+    bit [31:0] value;
     distinct_phases();
     set_line('{112, 115, 118, 121, 124, 127, 113, 126}, '{0, 1, 2, 0, 3, 1, 0, 2});
     power_up();
@@ -828,8 +831,15 @@ module isonoe_pcs_tb;
     wait_far_quiet(500);
     wait_ns(100);
     expect_state(RX_QUIET, TX_STATE_QUIET);
+
+    // the closing drops every lock flag before the gates close, and each lane keeps its SLEEP marker
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00 || status_detecting(value) != 8'h00) begin
+      fail($sformatf("STATUS %h after a sleep: lanes locked %b, detecting %b", value, status_locked(value),
+                     status_detecting(value)));
+    end
     for (int n = 0; n < LANES; n++) begin
-      expect_register(lane_register(n, LANE_STATUS), {far.count - 8'd1, 6'd0, KIND_SLEEP, 16'h0}, 32'hFF03_0000);
+      expect_register(lane_register(n, LANE_STATUS), {far.count - 8'd1, 6'd0, KIND_SLEEP, 16'h0}, 32'hFF03_0001);
     end
   endtask
 
@@ -849,6 +859,30 @@ module isonoe_pcs_tb;
     end
     expect_events('0, 32'h7F);
     expect_state(RX_DATA, TX_STATE_QUIET);
+
+    // a lane whose recovered clock stops as its detect falls never sees the closing's lane_rehunt, so
+    // it alone shows its lock in quiet, and the next wake clears the flag before the lane locks again
+    far.request_sleep();
+    wait (rx_detect[6] == 1'b0);
+    rx_run[6] = 1'b0;
+    wait_far_quiet(1000);
+    wait_ns(100);
+    expect_state(RX_QUIET, TX_STATE_QUIET);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h40) begin
+      fail($sformatf("STATUS %h with rx6_clk stopped at its detect: lanes locked %b, expected lane 6 only", value,
+                     status_locked(value)));
+    end
+    rx_run[6] = 1'b1;
+    wait_ns(100);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h40) begin
+      fail($sformatf("STATUS %h in quiet after rx6_clk restarted: lanes locked %b", value, status_locked(value)));
+    end
+    far.request_wake();
+    wait_release(2000, "wake after rx6_clk stopped in quiet");
+    expect_offsets();
+    expect_events('0, 32'h7F);
   endtask
 
   // equal clock phases, so the lag is exact: 97 line words measure 96 and release, 98 measure 97
@@ -1039,10 +1073,13 @@ module isonoe_pcs_tb;
   // an access in the first mgmt cycle after a reset pin rises
   task automatic access_after_reset(input bit [11:0] address, input bit error_expected, input string what);
     bit [31:0] value;
+    bit [31:0] expected;
     bit error;
     reg_access(1'b0, address, '0, value, error);
     if (error != error_expected) begin
       fail($sformatf("%s: access to %h ended with reg_error %0d", what, address, error));
+    end else if (!error && registers.predict(address, expected) && value != expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
     end
   endtask
 
@@ -1078,9 +1115,133 @@ module isonoe_pcs_tb;
     reg_busy = 1'b0;
   endtask
 
+  // The reset starts just after the lane has delivered a marker, so the lane cannot lock again on the
+  // next one before the access in the first mgmt cycle after the reset has read it. Even lanes are read
+  // and odd lanes have their tolerance written.
+  task automatic rx_reset_in_traffic(input int lane);
+    bit [31:0] value;
+    bit error;
+    string what = $sformatf("rx%0d reset", lane);
+    board.stop_allowed = 1'b1;
+    @(marker_driven[lane]);
+    #(18.0);
+    pulse(RESET_RX, lane, 5);
+    if (lane % 2 == 0) begin
+      reg_access(1'b0, lane_register(lane, LANE_STATUS), '0, value, error);
+      if (error || value[0]) begin
+        fail($sformatf("%s: LANE_STATUS %h, reg_error %0d, in the first cycle after the reset", what, value, error));
+      end
+    end else begin
+      reg_access(1'b1, lane_register(lane, LANE_CONTROL), 32'h34, value, error);
+      if (error) begin
+        fail($sformatf("%s: write of LANE_CONTROL in the first cycle after the reset ended with reg_error", what));
+      end
+      registers.write(lane_register(lane, LANE_CONTROL), 32'h34);
+    end
+    wait_release_end(300, what);
+    wait_release(1500, $sformatf("wake after the %s", what));
+    board.stop_allowed = 1'b0;
+    expect_events(32'h8, 32'h0);
+    clear_events();
+    expect_model_register(lane_register(lane, LANE_CONTROL));
+  endtask
+
+  task automatic wait_tx_resume(input int lane, input string what);
+    realtime start = $realtime;
+    while (tx_check[lane].resume_index < 0 && $realtime - start < 500) begin
+      @(negedge core_clk);
+    end
+    if (tx_check[lane].resume_index < 0) begin
+      fail($sformatf("%s: the lane did not resume within 500 ns", what));
+    end
+  endtask
+
+  // even lanes have their underflow count read, odd lanes the top's STATUS, whose transmit state a lane's
+  // tx reset leaves alone; the next reset waits until the lane has resumed
+  task automatic tx_reset_in_traffic(input int lane);
+    bit [31:0] value;
+    bit error;
+    string what = $sformatf("tx%0d reset", lane);
+    pulse(RESET_TX, lane, 5);
+    if (lane % 2 == 0) begin
+      reg_access(1'b0, lane_register(lane, LANE_TX_COUNTS), '0, value, error);
+      if (error || value != 0) begin
+        fail($sformatf("%s: LANE_TX_COUNTS %h, reg_error %0d, in the first cycle after the reset", what, value, error));
+      end
+    end else begin
+      reg_access(1'b0, REG_STATUS, '0, value, error);
+      if (error || !(status_tx_state(value) inside {TX_STATE_WAKE, TX_STATE_DATA}) || status_rx_state(value) != RX_DATA) begin
+        fail($sformatf("%s: STATUS %h, reg_error %0d, in the first cycle after the reset", what, value, error));
+      end
+    end
+    wait_tx_resume(lane, what);
+  endtask
+
+  // LANE_STATUS read just after an rx reset that met the marker of the given count: either that marker
+  // was delivered from the FIFO, with its type and the lock offset or 0, or the lane shows the one before
+  function automatic void check_status_after_marker(input int lane, input bit [7:0] count, input bit [31:0] value,
+                                                    input string what);
+    if (value[0]) begin
+      fail($sformatf("%s: LANE_STATUS %h shows lane %0d locked just after its rx reset", what, value, lane));
+    end
+    if (value[31:24] == count) begin
+      if (value[17:16] != KIND_WAKE || (lane_status_offset(value) != offset[lane] && lane_status_offset(value) != 0)) begin
+        fail($sformatf("%s: LANE_STATUS %h, the marker of count %0d taken with offset %0d, the line has offset %0d",
+                       what, value, count, lane_status_offset(value), offset[lane]));
+      end
+    end else if (value[31:24] != count - 8'd1 || lane_status_offset(value) != offset[lane]) begin
+      fail($sformatf("%s: LANE_STATUS %h, expected the marker of count %0d or %0d at offset %0d", what, value, count,
+                     count - 8'd1, offset[lane]));
+    end
+  endfunction
+
+  // An rx reset of lane 1 alone starts on each rx edge from its marker's arrival at the pin until the marker
+  // has passed the FIFO. A marker that the hunt compares in the reset is dropped, so the lane must lock again
+  // only on a later marker and at its own offset, with exactly one lock loss counted for each reset. Lane 1
+  // hunts in group 0, so it locks again on the next marker, and the reset after it comes one marker later.
+  task automatic marker_meets_rx_reset();
+    int lane = 1;
+    int steps = 15;
+    bit [31:0] value;
+    bit [7:0] count;
+    int losses;
+    string what;
+    board.stop_allowed = 1'b1;
+    reg_read(lane_register(lane, LANE_COUNTS), value);
+    losses = value[31:16];
+    @(marker_driven[lane]);
+    for (int step = 0; step < steps; step++) begin
+      what = $sformatf("rx%0d reset on rx edge %0d after its marker", lane, step + 1);
+      @(marker_driven[lane]);
+      count = marker_count[lane];
+      #(0.35 + step * LANE_PERIOD);
+      rx_rst_n[lane] = 1'b0;
+      #(5.0);
+      rx_rst_n[lane] = 1'b1;
+      reg_read(lane_register(lane, LANE_STATUS), value);
+      check_status_after_marker(lane, count, value, what);
+      @(marker_driven[lane]);
+    end
+    wait_ns(RAPID_PERIOD_WORDS * LANE_PERIOD);
+    reg_read(lane_register(lane, LANE_STATUS), value);
+    if (!value[0] || lane_status_offset(value) != offset[lane] || value[31:24] == count || value[31:24] - count > 8'd3) begin
+      fail($sformatf("rx%0d resets at its markers: LANE_STATUS %h, expected locked at offset %0d on a marker after count %0d",
+                     lane, value, offset[lane], count));
+    end
+    reg_read(lane_register(lane, LANE_COUNTS), value);
+    if (value[31:16] != losses + steps) begin
+      fail($sformatf("rx%0d resets at its markers: %0d lock losses for %0d resets", lane, value[31:16] - losses, steps));
+    end
+    wait_release(1500, "wake after the rx resets at a marker");
+    board.stop_allowed = 1'b0;
+    expect_events(32'h8, 32'h0);
+    clear_events();
+  endtask
+
   // each domain's reset alone, in traffic and in quiet
   task automatic test_resets();
     bit [31:0] value;
+    bit [7:0] count;
     distinct_phases();
     tx_phase[3] = tx_phase[1];
     set_line('{3, 10, 17, 5, 0, 12, 24, 8}, '{0, 1, 2, 0, 1, 2, 0, 1});
@@ -1100,28 +1261,40 @@ module isonoe_pcs_tb;
     rx_run[3] = 1'b1;
     wait_ns(30);
 
-    // traffic both ways
+    // traffic both ways. The far end stays in its rapid wake phase, so a lane that an rx reset
+    // unlocks finds a marker again within a few marker periods
+    far.rapid_blocks = 250;
     fec_tx_lpi = 1'b0;
     far.request_wake();
     wait_release(2000, "first wake");
 
-    // rx5 reset
-    board.stop_allowed = 1'b1;
-    pulse(RESET_RX, 5, 5);
-    access_after_reset(lane_register(5, LANE_STATUS), 1'b0, "rx5 reset");
-    wait_release_end(300, "rx5 reset");
-    wait_release(1500, "wake after rx5 reset");
-    board.stop_allowed = 1'b0;
-    expect_events(32'h8, 32'h0);
-    reg_read(lane_register(5, LANE_COUNTS), value);
-    if (value[31:16] == 0) begin
-      fail("rx5 reset: no lock loss counted");
+    // rx and tx reset of every lane alone
+    for (int n = 0; n < LANES; n++) begin
+      rx_reset_in_traffic(n);
     end
-    clear_events();
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_COUNTS), value);
+      if (value[31:16] != 1) begin
+        fail($sformatf("rx resets one lane at a time: lane %0d counted %0d lock losses, expected 1", n, value[31:16]));
+      end
+    end
+    marker_meets_rx_reset();
+    for (int n = 0; n < LANES; n++) begin
+      tx_reset_in_traffic(n);
+    end
 
-    // tx2 reset
-    pulse(RESET_TX, 2, 5);
-    access_after_reset(lane_register(2, LANE_TX_COUNTS), 1'b0, "tx2 reset");
+    // A lane refills alone while the other seven keep their level, and where in the block it starts reading
+    // sets how close to empty it runs from then on, so every lane is reset once more at another point of the
+    // block. None may run dry afterwards in data mode.
+    for (int n = 0; n < LANES; n++) begin
+      wait_ns(37.3);
+      pulse(RESET_TX, n, 5);
+      wait_tx_resume(n, $sformatf("second tx%0d reset", n));
+    end
+    wait_ns(2000);
+    for (int n = 0; n < LANES; n++) begin
+      expect_register(lane_register(n, LANE_TX_COUNTS), 32'h0);
+    end
 
     // every tx lane at once
     assert_reset(RESET_TX, -1);
@@ -1142,19 +1315,16 @@ module isonoe_pcs_tb;
     wait_release(1500, "wake after core reset");
 
     // every rx lane at once, timed so that lane 2's next marker is read on the core side just as the reset
-    // arrives there (14.3 to 15.2 ns after it is driven); each lane counts its lock loss, and LANE_STATUS may
-    // show the lock offset or the reset offset 0, never another value
+    // arrives there (14.3 to 15.2 ns after it is driven), and each lane counts its lock loss
     @(marker_driven[2]);
+    count = marker_count[2];
     #(13.8);
     rx_rst_n = '0;
     wait_ns(5);
     rx_rst_n = '1;
     reg_read(lane_register(2, LANE_STATUS), value);
-    $display("rx resets: lane 2 status %h just after the reset", value);
-    if (lane_status_offset(value) != offset[2] && lane_status_offset(value) != 0) begin
-      fail($sformatf("rx resets: lane 2 status %h shows offset %0d, the line has offset %0d", value,
-                     lane_status_offset(value), offset[2]));
-    end
+    $display("rx resets: lane 2 status %h just after the reset, marker count %0d", value, count);
+    check_status_after_marker(2, count, value, "rx resets");
     wait_release_end(300, "rx resets");
     wait_release(1500, "wake after rx resets");
     board.stop_allowed = 1'b0;
@@ -1846,6 +2016,41 @@ module isonoe_pcs_tb;
         fail($sformatf("lane %0d delivered %0d markers, lane 0 %0d", n, value[15:0], markers));
       end
     end
+
+    // Two writes in quiet, while the rx gates are closed: the second (tolerance 2) applies to the next
+    // compares, so markers with 5 errors must not lock, through the fast pass and into the slow pass, and
+    // markers with 2 errors then lock every lane in the slow pass's first group.
+    wait_ns(100);
+    for (int n = 0; n < LANES; n++) begin
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h35);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      reg_write_checked(lane_register(n, LANE_CONTROL), 32'h32);
+    end
+    far.clear_rules();
+    for (int n = 0; n < LANES; n++) begin
+      far.add_rule(ERROR_MARKER, n, 0, HUNT_GROUPS + 2, 0, pattern_errors(5, n, 1'b0, n));
+      far.add_rule(ERROR_MARKER, n, HUNT_GROUPS + 3, HUNT_GROUPS + 16, 0, pattern_errors(2, n + 1, 1'b0, n));
+    end
+    far.request_refresh(HUNT_GROUPS + 16);
+    while (far.state != FAR_REFRESH) begin
+      @(negedge core_clk);
+    end
+    wait_block(HUNT_GROUPS + 2);
+    wait_ns(30);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00) begin
+      fail($sformatf("LANE_CONTROL written twice in quiet: lanes %b locked on markers with 5 errors at tolerance 2",
+                     status_locked(value)));
+    end
+    wait_block(HUNT_GROUPS + 5);
+    wait_ns(30);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'hFF) begin
+      fail($sformatf("LANE_CONTROL written twice in quiet: lanes locked %b on markers with 2 errors at tolerance 2",
+                     status_locked(value)));
+    end
+    expect_offsets();
   endtask
 
   // the far end is in data mode with normal markers only when the port leaves reset
@@ -1886,15 +2091,15 @@ module isonoe_pcs_tb;
       "workload": watchdog_ns = 40000;
       "quiet": watchdog_ns = 4000;
       "wake_group7": watchdog_ns = 5000;
-      "wake_groups": watchdog_ns = 4000;
+      "wake_groups": watchdog_ns = 7000;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 4000;
-      "resets": watchdog_ns = 14000;
+      "resets": watchdog_ns = 30000;
       "registers": watchdog_ns = 14000;
       "errors": watchdog_ns = 16000;
       "lowpower": watchdog_ns = 20000;
       "restart": watchdog_ns = 5000;
-      "tolerance": watchdog_ns = 18000;
+      "tolerance": watchdog_ns = 22000;
       default: watchdog_ns = 1000;
     endcase
     case (test_name)
