@@ -237,7 +237,28 @@ on the routed lane. A check that nothing has run yet says so.
      - high
      - the crossing hold handshake, with the far side's gate opened while the flag is pending
      - bench run ``resets``
-     - ``resets`` passes
+     - ``resets`` fails since it resets every lane's rx and tx alone in traffic: a lane whose tx
+       side is reset alone restarts its transmit FIFO at 8 entries while the other seven stay
+       about 4 entries fuller, and with equal slots it runs dry at a block boundary and sends a
+       zero word (R-7). Open.
+   * - R-7
+     - A tx reset of one lane alone leaves its transmit FIFO about 4 entries below the other
+       lanes', against the specification's transmit FIFO section, so it underflows at a block
+       boundary, shifts its stream by one word and counts 2 in ``LANE_TX_COUNTS``.
+     - high
+     - not fixed: the restarted lane must take slots until its level meets the others', or every
+       lane's read start must follow one common level; an RTL change after the freeze
+     - bench run ``resets`` (every lane reset at two points of a block)
+     - fails (listed miss)
+   * - R-8
+     - ``LANE_CONTROL`` reaches the rx side through a toggle, so two writes while the rx gate is
+       closed flip it twice and the rx side keeps the old tolerance while the register reads the
+       new one, against the interface's "applies to every compare after ``reg_ack``".
+     - medium
+     - not fixed: reload the rx copy while ``lane_rehunt`` is high (a lane RTL change; a trial
+       copy with it passed ``tolerance``)
+     - bench run ``tolerance``
+     - fails (listed miss)
    * - R-6
      - Gray pointer bits from core into rx and tx were bounded at 1,204.7 ps, longer than the
        941.2 ps source period, so a pointer could seem to step back.
