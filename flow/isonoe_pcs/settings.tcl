@@ -29,9 +29,10 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 
 # power grid: rails, M5 straps over the top's own rows and SRAMs, M6 and M7 across everything.
-# The M5 pitch keeps every rail within 1.35 um of a strap, which a 5.3 um channel needs: at 5.4 um
-# the rows of the regional gates between lanes 3 and 4 had one strap at their east end. Widths are
-# odd multiples of each layer's minimum, as the deck's W.3 rules ask.
+# At a 2.7 um M5 pitch every rail lies within 1.35 um of a strap of its net, even in the channel
+# between lanes 3 and 4, where a 5.4 um pitch left one pair at the channel's edge. Widths are odd
+# multiples of each layer's minimum, as the deck's W.3 rules ask. M7 stays at 10.8 um: at 5.4 um the
+# clock stage's global route, which holds the upper tree levels to M6 and M7, did not converge (r41).
 set strap_layer M5
 set strap_width 0.216
 set strap_spacing 0.072
@@ -42,7 +43,7 @@ set mesh_spacing 0.096
 set mesh_pitch 5.4
 set top_width 0.544
 set top_spacing 0.096
-set top_pitch 5.4
+set top_pitch 10.8
 
 # placement
 set place_density 0.60
