@@ -241,6 +241,17 @@ on the routed lane. A check that nothing has run yet says so.
        side is reset alone restarts its transmit FIFO at 8 entries while the other seven stay
        about 4 entries fuller, and with equal slots it runs dry at a block boundary and sends a
        zero word (R-7). Open.
+   * - R-6
+     - Gray pointer bits from core into rx and tx were bounded at 1,204.7 ps, longer than the
+       941.2 ps source period, so a pointer could seem to step back.
+     - medium
+     - every Gray pointer bit is bounded at the shorter period, 941.2 ps in both directions,
+       which also meets the one-destination-period rule
+     - the SDC and the Gray-bound timing script
+     - the SDC bounds every Gray pointer bit at 941.176 ps in both directions, and the early
+       sign-off finds every path between clocks timed or bounded at both levels. The Gray-bound
+       script passes on the routed lane (20 bits, worst slack 802.5 ps) and, flat, on every lane of
+       the placed top (160 bits).
    * - R-7
      - A tx reset of one lane alone leaves its transmit FIFO about 4 entries below the other
        lanes', against the specification's transmit FIFO section, so it underflows at a block
@@ -259,17 +270,6 @@ on the routed lane. A check that nothing has run yet says so.
        copy with it passed ``tolerance``)
      - bench run ``tolerance``
      - fails (listed miss)
-   * - R-6
-     - Gray pointer bits from core into rx and tx were bounded at 1,204.7 ps, longer than the
-       941.2 ps source period, so a pointer could seem to step back.
-     - medium
-     - every Gray pointer bit is bounded at the shorter period, 941.2 ps in both directions,
-       which also meets the one-destination-period rule
-     - the SDC and the Gray-bound timing script
-     - the SDC bounds every Gray pointer bit at 941.176 ps in both directions, and the early
-       sign-off finds every path between clocks timed or bounded at both levels. The Gray-bound
-       script passes on the routed lane (20 bits, worst slack 802.5 ps) and, flat, on every lane of
-       the placed top (160 bits).
 
 Register stages after the freeze
 ================================
@@ -311,7 +311,10 @@ has been placed or timed with the stages.
        them.
      - placed and routed top: slack from ``u_reg_bus`` and ``u_wake_sequencer`` to the stages, from
        the stages to the lane pins, and from the stages to ``u_reg_bus``
-     - not run
+     - r41, extracted, SS, func: the timing-driven placer spread each far stage between the
+       register bus (x = 97.5 um) and its lane (stage 7 from 146.8 to 439.5 um). The worst slack
+       into a stage is +189.0 ps (stage 7) and out of one +152.9 ps (stage 0 to ``u_reg_bus``),
+       and no stage path is among the top's misses
    * - S-2
      - ``STATUS`` in the interface specification says that every "lanes locked" bit reads 0 after
        a closing. The specification adds that a lane whose recovered clock stops with its detect

@@ -1025,16 +1025,19 @@ Floorplan
 Arrangement
 -----------
 
-The lanes stand in a row along the south edge, lane 0 at the west end, each partition on the
-core's lower edge so that its SerDes pins face their die pins. The 0.27 um between the die edge and
-a lane holds a short M5 wire from each die pin to the lane pin above it, which extraction needs. In
-r39 this offset put the lane's first row rail against a top rail of the other supply, so the offset
-must be an even number of rows. Above the row is the north strip. Each
-lane's column of the strip holds that lane's two SRAMs upright (8.36 x 33.6 um each) with their
-pins facing a logic column between them, the west one mirrored, and above them the north pin band
-with that lane's 128 bits of ``fec_rx_data`` and ``fec_tx_data`` and their registers. The wake
-sequencer, deskew control, the middle of the codeword check and the root of the trunk sit between
-lanes 3 and 4. The register port and the scan ports are at the west end.
+The lanes stand in a row along the south edge, lane 0 at the west end, two rows (0.54 um) above
+the die edge so that their SerDes pins face their die pins. The row under each lane is cut, and a
+short M5 wire crosses it from each die pin to the lane pin above, which extraction needs. An odd
+offset is not used, because it puts the lane's first rail against a top rail of the other supply
+(the VDD to VSS short of r39). The channels between lanes are 0.972 um and carry only routes,
+except the 5.724 um channel between lanes 3 and 4, which holds the regional gates, the trunk's
+middle branch and the neighbor's handshake pins. Above the lanes is the north strip. Each lane's
+column of the strip holds that lane's two SRAMs upright (8.36 x 33.6 um each) with their pins
+facing a logic column between them, the west one mirrored. The lane's 128 bits of ``fec_rx_data``
+and ``fec_tx_data`` have their pins above that logic column, and an 8 um band above the SRAMs
+holds their registers. The register stages are placed by the timing-driven placer between the
+register bus and the lane that each serves. The register port and the scan ports are on the west
+edge, level with the north strip.
 
 Sizes
 -----
@@ -1042,66 +1045,59 @@ Sizes
 A partition's outline follows from its cell area at 58% utilization and an aspect of 1:2.5
 (tall), rounded up to the 0.054 um site and the 0.27 um row. The flow takes the cell area after
 the swap to scan flops, so that the swap does not use up the margin. Partitions and SRAMs are
-placed on a 0.432 um grid, which sets the channel. The die follows from the lane row and the north
-strip.
+placed on a 0.432 um grid.
+
+The outline goals of both levels follow from the areas measured at the RTL freeze. A partition's
+cells at its 58% start give 8,645 um2, against a goal of 8,700 um2. At the top, eight partitions of
+8,637 um2, sixteen SRAMs of 8.36 x 33.6 um with their 2 um halos (7,436 um2), the top's own
+4,100 um2 of cells at its 52% start (7,885 um2) and the core margin give a goal of 85,000 um2.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 22 28 14
 
    * - item
-     - estimate
+     - plan
      - measured
      - run
    * - partition cells
-     - 24,000
-     - 36,981 at synthesis, 35,272 placed
-     - r01, r02
-   * - partition cell area at synthesis
-     - 3,400 um2
-     - 4,771.0 um2
-     - r01
+     - 24,000 (first estimate)
+     - about 37,000 at synthesis, 41,300 routed
+     - r01, r40
    * - partition outline, area / 0.58 at 1:2.5
-     - 48.6 x 121.5 um
-     - 58.698 x 147.420 um
-     - r02
-   * - channel between partitions (at most 10 um)
-     - 5 um
-     - 5.346 um
-     - r07
-   * - lane row, 8 partitions, 7 channels and about 5 um at each end
-     - 433.8 um
-     - 516.510 um
-     - r07
-   * - north strip, 2 um gap, 33.6 um SRAM, 2 um halo, 8 um pin band, rounded to the row
+     - 8,700 um2 at most
+     - 58.644 x 147.420 um, 8,645 um2
+     - r40
+   * - top's own cells
+     - 18,000 (first estimate)
+     - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed
+     - r39, r41
+   * - channels between partitions (at most 10 um)
+     - as narrow as routing allows
+     - 0.972 um, 5.724 um between lanes 3 and 4
+     - r41
+   * - north strip: 2 um gap, 33.6 um SRAM, 2 um halo, 8 um pin band
      - 45.6 um
-     - 45.900 um
-     - r07
+     - 46.44 um above the lanes
+     - r41
    * - die
-     - 434 x 170 um, 2.55:1
-     - 516.510 x 193.320 um, 2.67:1
-     - r07
-   * - top cells
-     - 18,000
-     - 26,848 at synthesis, 28,819 placed
-     - r03, r07
+     - 85,000 um2 at most, about 3:1
+     - 483.300 x 193.860 um, 93,693 um2, 2.49:1
+     - r41
 
-The top of r07 holds the views of a later placement of the lane than r02, 58.590 x 147.420 um,
-and its lane row and channel follow from that width. The lane's cell count is 1.54 times the
-estimate, within the planned 48,000 cells. The hunt alone takes 16,199 cells, about 1,000 an
-offset, so ``HUNT_OFFSETS`` stays at 16. The run record "Lane partition cell count at first
-synthesis" gives every unit.
+The goal cannot be met with the lanes in one row and their SRAMs upright. An SRAM with its halo is
+12.36 um wide, more than a channel may be, so each pair stands above its lane. The eight lanes take
+469.152 um of width, and the lane, the offset rows, the gap, the SRAM and its halo take 185.76 um
+of height, so the outline cannot be smaller than 87,150 um2 even with no channel, end or pin band.
+Without the pin band the global router stopped in the logic columns (fp-a), with a 4 um band it
+routed after twice the extra iterations of the 8 um band (fp-c, 91,866 um2), and r41 takes the 8 um
+band. The SRAM height also keeps the top's own cells at about a quarter of its free core, against
+the 52% start.
 
-The SRAM height fixes the north strip and the lane row fixes the width, so the outline comes out
-near 2.6:1 and the top's own cells fill much less of the free area than the 52% starting
-utilization of the requirements. With the estimates, the free area left after the partitions
-(47,240 um2) and the SRAMs with their 2 um halos (7,436 um2) is 19,100 um2, of which about 12,500
-um2 lies in the north strip. The top's 18,000 cells at the partitions' mean cell area (2,550 um2)
-fill 13% of it, or 20% of the strip. A top at 52% would need the free area to shrink to 4,900 um2,
-which the SRAM height and the lane row do not allow. With the measured areas of r07, the top's own
-cells fill 16.7% of its free core at floorplan and 17.9% once placed. The outline is set at RTL
-freeze from the measured areas by these rules, and both utilizations are reported against the
-requirements.
+The lane comes out above the first estimate because of the hunt, about 1,000 cells an offset.
+``HUNT_OFFSETS`` stays at 16 for this release. At 8 the lane would be about 29,000 cells, but the
+hunt doubles to 1,658 ns and the wake rises from 960 ns to about 1.8 us, against 2 us. The run
+record "Lane partition cell count at first synthesis" gives every unit.
 
 Utilization measures
 --------------------

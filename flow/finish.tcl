@@ -74,8 +74,10 @@ foreach macro $macros {
     puts $channel "empty $macro"
   }
 }
+# full paths: the stream reads a LEF path from the DEF's folder, and a hardened level whose LEF it
+# did not find became an empty cell ("Macro not found in LEF file", r41)
 foreach block $blocks {
-  puts $channel "lef [block_lef $block]"
-  puts $channel "gds [block_gds $block]"
+  puts $channel "lef [file normalize [block_lef $block]]"
+  puts $channel "gds [file normalize [block_gds $block]]"
 }
 close $channel

@@ -75,3 +75,8 @@ Not settled:
   buffer on those rows after the tree can still reach the limit.
 * At placement the clock trunk and the upper tree levels are not yet routed on M6 and M7, and the
   lanes are abstracts fed at their pins, so their inner drop (1.0%) is outside these figures.
+
+The routed top of r41 took the M5 straps of this study (0.216 um at 2.7 um) but kept M7 at 10.8 um.
+With M7 at 5.4 um the clock stage's global route, which holds the trunk and the upper tree levels to
+M6 and M7, had not converged after 20 minutes and was stopped; with M7 at 10.8 um it finished in the
+usual time.

@@ -25,3 +25,8 @@ r16,pcs_lane,routed (GDS and views),19.0,0,7.5,0,168.9,0,5.3,0,0,5909.4,41270,rx
 r37,isonoe_pcs,routed (GDS and views),-47.6,-424.0,-3.7,-3.7,-16.0,-16.0,-6.7,0,0,5361.3,38304,first routed top: lanes of r16 and clock stage of r36; port buffers only where a port meets top logic (1110); 5992 + 1240 hold buffers; extracted by the flow (SS and FF in one session); trunk 88.7-109.7 ps at SS (21.0 apart); flat timing reads the lanes receive inputs -221.2 ps (top SDC counts them from the mean arrival in a flat session)
 r38,pcs_lane,routed (GDS and views),12.8,0,10.1,0,153.4,0,5.7,0,0,5909.3,41269,rebuild of r16 at 9164a7c on a new build machine (eight threads); ECO rerouted 13 nets; full sign-off passes (SIGNOFF PASS; setup +10.1 ps and hold +5.7 ps over modes and corners)
 r39,isonoe_pcs,routed (GDS and views),-118.3,,,,,,-33.4,0,0,5284.3,37911,lanes of r38 at 0.27 um above the die edge; ECO-stage extraction; parasitics now pass; new VDD-VSS short at lane 0 (row parity); 88 lane shorts traced to shared lane output nets; trunk 108.0-127.3 ps (19.3 apart)
+r40,pcs_lane,routed (GDS and views),42.0,0,7.1,0,233.0,0,14.3,0,0,5909.1,41285,rebuild with each shared output on its own buffered net (22 ports); route adjustment 0.20 after an overflow at 0.25; ECO rerouted 6 nets with the whole lane in the detailed router; full sign-off: every physical check passes (setup +7.1 ps; hold +9.1 ps); bench runs resets and tolerance fail
+fp-a,isonoe_pcs,placement,,,,,,,,stopped,not run,,,outline 483.300 x 185.760 um (89778 um2); no pin band; global route stopped (GRT-0228) in lane 1's logic column
+fp-b,isonoe_pcs,placement,-40.9,-386.3,308.8,0,319.2,0,not run,0,not run,4230.0,29277,outline 483.300 x 193.860 um (93693 um2); 8 um pin band; scratch global route with the route stage's adjustments: overflow 0 and +20.4 ps
+fp-c,isonoe_pcs,placement,-41.9,-323.8,,,,,not run,0,not run,,,outline 483.300 x 190.080 um (91866 um2); 4 um pin band; scratch global route: overflow 0 after 10 extra iterations and -27.0 ps
+r41,isonoe_pcs,routed (GDS and views),-69.4,-301.1,-6.0,-6.0,10.6,0,-34.5,0,0,5520.7,38535,lanes of r40; fp-b outline; spines; register stages; M5 0.216 um at 2.7 um; clock stage window 450.0-542.9 ps on global routes; 6376 hold buffers; trunk 88.7-108.0 ps (19.3 apart) extracted; full sign-off: setup -58.4 ps and hold -34.5 ps at FF; ir passes; ECO stage reported only

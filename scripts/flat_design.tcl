@@ -62,7 +62,7 @@ require_file $top_netlist
 read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design isonoe_pcs
-set lanes [get_cells u_lane*]
+set lanes [get_cells -regexp {u_lane[0-7]}]
 if {[llength $lanes] != 8} {
   puts "FAIL: [llength $lanes] lane instances in the top, expected 8"
   exit 1
