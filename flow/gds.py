@@ -38,7 +38,17 @@ top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# A hardened level's layout brings generated vias of its own, some under the same names as this
+# level's and with other shapes; read into the same layout, the two were merged into one cell and
+# broke both levels' vias (r41). This level's vias are renamed where a layout brings the name too.
 for path in layouts:
+    incoming = db.Layout()
+    incoming.read(path)
+    names = {cell.name for cell in incoming.each_cell()}
+    for cell in layout.each_cell():
+        if cell.name.startswith("VIA_") and cell.name in names:
+            layout.rename_cell(cell.cell_index(), f"{design}_{cell.name}")
     layout.read(path)
 
 result = db.Layout()
