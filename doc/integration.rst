@@ -10,8 +10,9 @@ its 16 SRAMs in the strip above them. This document states what the chip must pr
 and what it may rely on. Ports, protocols and registers are defined in the interface specification,
 and the design and its budgets in the specification.
 
-Figures name the run that made them (run table and records under ``runs/``). The lane partition of
-run r38 is signed off. The top is not signed off (see `Sign-off`_).
+Figures name the run that made them (run table and records under ``runs/``). The latest lane
+partition is that of run r40 and the latest top that of run r41. Neither level is signed off (see
+`Sign-off`_).
 
 Outline and pins
 ================
@@ -20,20 +21,18 @@ Outline
 -------
 
 The floorplan script (``flow/isonoe_pcs/floorplan.tcl``) derives the outline from the lane's
-abstract and the settings of the top. The lanes stand side by side at a pitch of the lane width
-plus 5 um, rounded up to the 0.432 um placement grid, with about 5 um left at each end. Above them
-are a 2 um gap, the SRAMs (33.6 um tall), a 2 um halo and an 8 um pin band, and the height is
-rounded up to 0.54 um (two rows). The lanes stand 0.27 um above the die edge, so that a short M5
-wire joins each SerDes die pin to the lane pin above it. The core area is the die less 0.27 um at
-the north and south edges.
+abstract and the settings of the top. The lanes stand side by side, each pitch rounded up to the
+0.432 um placement grid, which leaves channels of 0.972 um, a 5.724 um channel between lanes 3 and
+4 and 1.296 um at each end. The lanes stand two rows (0.54 um) above the die edge, and the row under
+them is cut, so that a short M5 wire joins each SerDes die pin to the lane pin above it and the
+lanes' row rails continue those of the top. Above the lanes are a 2 um gap, the SRAMs (33.6 um
+tall), a 2 um halo and an 8 um pin band, and the height is rounded up to 0.54 um (two rows). Each
+lane's two SRAMs stand upright above it with a logic column between them. The core area is the die
+less 0.27 um at the north and south edges.
 
-The outline is being revised, and the dimensions below will change:
-
-* r39 found that the one-row offset of the lanes puts a lane's first VSS rail against a VDD rail of
-  the top, and the specification (section "Arrangement") now requires an even number of rows. The
-  committed floorplan still uses 0.27 um.
-* The locked outline goal of the top is at most 85,000 um2 of die area. The last recorded outline,
-  516.510 x 193.320 um (r07), is about 99,850 um2. The routed tops of r37 and r39 record no outline.
+The die of the routed top is 483.300 x 193.860 um, or 93,693 um2 (r41). This misses the locked goal
+of at most 85,000 um2, which cannot be met with the lanes in one row and their SRAMs upright above
+them (specification, section "Sizes").
 
 The block uses no metal above M7.
 
@@ -54,17 +53,19 @@ Pin edges
        west of lane N (for lane 0, halfway between the west edge and the lane).
    * - north
      - M5
-     - ``fec_rx_data[128N+127:128N]`` and ``fec_tx_data[128N+127:128N]`` spread over the width of
-       lane N, receive bits in its west half and transmit bits in its east half, on tracks clear of
-       the M5 straps. ``core_clk`` is on an M5 track within 0.5 um of the middle of the edge,
-       which is the middle of the channel between lanes 3 and 4. ``core_rst_n``, ``fec_rx_valid``,
-       ``fec_rx_start`` and ``fec_rx_lpi`` lie west of it, and ``fec_tx_valid``, ``fec_tx_start``,
-       ``fec_tx_ready`` and ``fec_tx_lpi`` east of it, within that channel.
+     - ``fec_rx_data[128N+127:128N]`` and ``fec_tx_data[128N+127:128N]`` spread over the logic
+       column between lane N's two SRAMs, receive bits in its west half and transmit bits in its
+       east half, on tracks clear of the M5 straps. ``core_clk`` is on an M5 track within 0.5 um
+       of the middle of the edge, which is the middle of the channel between lanes 3 and 4.
+       ``core_rst_n``, ``fec_rx_valid``, ``fec_rx_start`` and ``fec_rx_lpi`` lie west of it, and
+       ``fec_tx_valid``, ``fec_tx_start``, ``fec_tx_ready`` and ``fec_tx_lpi`` east of it, within
+       that channel.
    * - west
      - M4
-     - from south to north, spread evenly from 1 um above the south edge to 1 um below the north
-       edge: ``test_mode``, ``scan_en``, ``scan_in[0:111]``, ``scan_out[0:111]``, ``mgmt_clk``,
-       ``mgmt_rst_n`` and the ``reg_*`` ports, which therefore come at the north end.
+     - level with the north strip, spread evenly from 2 um above the lanes (149.96 um) to 1 um
+       below the north edge, from south to north: ``test_mode``, ``scan_en``, ``scan_in[0:111]``,
+       ``scan_out[0:111]``, ``mgmt_clk``, ``mgmt_rst_n`` and the ``reg_*`` ports, which therefore
+       come at the north end.
 
 Clocks
 ======
@@ -143,9 +144,11 @@ heavier load at the chip must be timed again. The budgets are the time outside t
      - held at 1
      - static
 
-``rxN_detect`` and the reset pins are asynchronous and have no budget. Each mode SDC writes its
-delays against ``at_mean_arrival`` of the reference clock, a procedure of the sign-off command that
-the SDC sources.
+``rxN_detect`` and the reset pins are asynchronous and have no budget. The ports on ``core`` and
+``mgmt`` are written against ``at_mean_arrival`` of their clock, a procedure of the sign-off command
+that the SDC sources. The ports on a lane clock (the SerDes pins and the lanes' rx and tx chains,
+16 + 12N to 21 + 12N) reach no register of the top, so both mode SDCs write them with ``-clock``
+alone and their budgets count from the clock at the die pin.
 
 North-edge timing
 -----------------
@@ -158,9 +161,9 @@ propagated arrival, so no single figure holds for all corners.
 
 The chip must therefore clock the neighbor's port registers at the same latency as this block's
 mean core arrival at its port registers, at each corner separately. Any mismatch at a corner comes
-straight out of the 470 ps at that corner. No committed run records that mean arrival on the routed
-top (r39) at any corner, so the figures for the chip's clock plan are still to be read from the
-routed database.
+straight out of the 470 ps at that corner. The only recorded figure is the sign-off command's mean
+core arrival of 0.463 ns at SS in ``scan_shift`` on the routed top (r41). No run records it at TT or
+FF, so the figures for the chip's clock plan are still to be read from the routed database.
 
 SerDes pins
 -----------
@@ -168,16 +171,15 @@ SerDes pins
 In ``func`` the SerDes must change ``rxN_data`` no earlier than the ``rxN_clk`` edge and settle it
 within 450 ps after that edge. For ``txN_data`` and ``txN_quiet`` it has 450 ps before its
 ``txN_clk`` edge for its setup time and the wire, and it must need no hold time after the edge,
-since the outputs may change right at it. These budgets count from the lane clock at the die pin,
-because the top has no register on the lane clocks and its mean-arrival reference falls
-back to the clock port (r35). Inside, each lane takes the die's 450 ps plus 30 ps for the top's
-wire, counts ``rx_data`` from its ``rx_clk`` pin, and holds the data for its whole rx tree with
-delay cells (r16).
+since the outputs may change right at it. These budgets count from the lane clock at the die pin
+in both modes, in the top's sessions and in a flat session across both levels (sdc-a). Inside, each
+lane takes the die's 450 ps plus 30 ps for the top's port buffer and wire, counts ``rx_data`` from
+its ``rx_clk`` pin, and holds the data for its whole rx tree with delay cells (r16).
 
-Two readings of these budgets are open on the routed top. A flat session counts the receive inputs
-from the mean arrival at the lanes' rx registers and reads them 221.2 ps late (r37). In
-``scan_shift`` the sign-off command reads the SerDes inputs as -0.515 to 2.485 ns against a mean
-clock arrival of 0.515 ns at SS (r39).
+The sign-off command's sdc check still reads the ``scan_shift`` budgets of these ports against the
+mean core arrival instead of the die pin. On r41 it finds the SerDes inputs at -0.463 to 2.537 ns
+and the lanes' five chain outputs at 0.463 to 3.463 ns. This stays open until the locked limits read
+these ports against the pin (sdc-a).
 
 Core-clock trunk
 ================
@@ -196,7 +198,7 @@ from the trunk itself.
      - just north of lane N's ``core_clk`` pin
      - the core logic of ``u_laneN``
    * - 8 (deskew)
-     - north strip, above the channel between lanes 3 and 4
+     - north strip, above the 5.724 um channel between lanes 3 and 4
      - deskew units and the 16 SRAMs
    * - 9 (check)
      - as gate 8
@@ -215,12 +217,18 @@ each gate an ``ICGx2_ASAP7_75t_L`` and builds the trunk as follows:
 * a middle branch of two ``BUFx16f`` that runs beside the west branch, so that its wires match the
   long branches, and clocks gates 8 to 10,
 * delay buffers ahead of any branch that the router left early by more than 4 ps, up to four rounds,
-* double width and spacing on M6 and M7 for the trunk nets.
+* three times the minimum width and twice the spacing on M6 and M7 for the trunk nets, because the
+  rule deck forbids a wire width that is an even multiple of the minimum.
+
+The deskew, check and transmit gates clock registers along the whole strip, so each drives a placed
+spine built like the trunk: a ``BUFx16f`` beside the gate, a branch buffer on each side and a tap
+over each lane pair that has loads of that gate, with the trunk's wire rule up to the taps.
 
 Five always-on taps (``BUFx8``), one beside the middle gates and one beside each lane-pair buffer,
 clock the wake sequencer, the register bus, the core side of the register port, the core reset
-synchronizer and the enable flops, each register from the nearest tap. The trees below the gates
-and taps are built by CTS and matched to each other.
+synchronizer, the enable flops and the register stages to the lanes, each register from the nearest
+tap. CTS builds the trees below the lane gates, the spine taps and the always-on taps, and each tree
+is levelled and matched to the others.
 
 Trunk arrival report
 --------------------
@@ -250,13 +258,16 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - FF
      - run
    * - arrival at the eleven gates
-     - 108.0 to 127.3 ps
-     - 64.0 to 75.6 ps
-     - r39
+     - 88.7 to 108.0 ps
+     - 52.3 to 64.0 ps
+     - r41
    * - spread (at most 20 ps)
      - 19.3 ps
-     - 11.6 ps
-     - r39
+     - 11.7 ps
+     - r41
+
+The report passes on r41. Across the hierarchy the core insertion is 443.3 to 574.3 ps at SS,
+extracted, within its 600 ps, and the skew is 131.0 ps against 100 ps (r41, flat).
 
 Resets
 ======
@@ -303,6 +314,10 @@ while the logic behind it is in reset. After a core reset, register requests end
 ``ID`` until the error stops. What each reset alone does at the ports is stated in the interface
 specification (section "Resets at the ports") and its effect on the far side of each crossing in the
 specification (section "A reset of one domain").
+
+Note that a transmit reset of one lane alone is an open fault (design review R-7). The lane's
+transmit FIFO restarts about 4 entries below those of the other lanes and underflows at a block
+boundary.
 
 Test
 ====
@@ -367,14 +382,13 @@ Two modes are constrained. ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``
 SDC constrains capture (``test_mode`` = 1, ``scan_en`` = 0) at any speed. Every lane chain shifts
 through in simulation on the routed lane (r16). The project's shift simulation
 (``scripts/scan_shift.sh LEVEL``) holds all reset pins high, with ``test_mode`` and ``scan_en`` at
-1 and all clocks from the tester. It was not run on the top of r39.
+1 and all clocks from the tester. The record of the routed top (r41) does not report it.
 
 Supply
 ======
 
-The block has one supply pair, VDD and VSS, and its grid joins the chip's at the supply pins on M7.
-The grid is being redesigned, and the top misses its IR-drop share on the committed grid (r39),
-which is described below.
+The block has one supply pair, VDD and VSS, and its grid joins the chip's at the supply pins on M7,
+each strap a pin over its whole length. The top's grid is described below.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +409,10 @@ which is described below.
      - across the whole die, first at 2.7 um, over the lanes too, where they meet the lanes' M5
        supply pins
    * - M5
-     - 0.12 um, 0.072 um
-     - 5.4 um
-     - over the top's cell rows, first at 1.35 um, crossing the SRAMs' M4 supply bars
+     - 0.216 um, 0.072 um
+     - 2.7 um
+     - over the top's cell rows and the SRAMs, first at 0.81 um, crossing the SRAMs' M4 supply
+       bars
    * - M1, M2
      - 0.018 um
      - 0.54 um
@@ -421,11 +436,11 @@ limit of 3% per rail in the specification is shared between the levels, because 
    * - lane partition
      - 1.0%
      - passes
-     - r38, sign-off
+     - r40, sign-off
    * - top, added to the lane's
      - 2.0%
-     - VSS 2.58% (18.1 mV)
-     - r39, sign-off
+     - passes
+     - r41, sign-off
    * - sum
      - 3.0%
      -
@@ -496,6 +511,13 @@ The views are written under ``build/``. ``make views`` builds all of them for bo
 The SRAMs are timed on a model with a typical view only, with 10% derates in place of the 5% of
 other cells, so the SRAM timing figures are estimates.
 
+The lane's Liberty gives clock-to-output up to 46.7 ps earlier than the routed lane at SS
+(``scripts/check_timing_model.sh``, r40), because the model takes each output's driving cell alone
+and drops the lane's own wire and loads on the port net. Setup, hold and clock latency agree with
+the routed lane. Timing that reads these views, the top's flow and its sign-off included, is
+therefore optimistic by up to that amount on paths from the lane outputs. The flat session reads
+the lanes' netlists and parasitics and does not depend on the model.
+
 Sign-off
 ========
 
@@ -508,9 +530,12 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-The lane partition of r38 gets ``SIGNOFF PASS``. The top is not signed off. Its full run on r39
-ended ``SIGNOFF FAIL``, and its open items stand in ``signoff/pending`` with their figures. Those
-that matter most to integration are listed below.
+Neither level gets ``SIGNOFF PASS``. The lane partition of r40 passes every physical check of its
+full run (setup +7.1 ps and hold +9.1 ps over modes and corners), but the testbench's resets run
+fails (design review R-7), and the coverage, mutant and gate-level runs stop on it. The full run of
+the top on r41 ended ``SIGNOFF FAIL``, and its open items stand in ``signoff/pending`` with their
+figures. The ECO stage only reported on r41, so no repair was made on the detailed routes. The
+items that matter most to integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -520,25 +545,35 @@ that matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - func setup -118.3 ps at SS, hold -12.1 ps at SS and -33.4 ps at FF. Flat across the
-       hierarchy, core setup -141.0 ps and hold -56.8 ps at FF.
-     - r39
-   * - core insertion
-     - 622.6 ps at a deskew SRAM's write clock, against 600 ps
-     - r39
+     - func setup -58.4 ps at SS (a scan input into lane 7) and hold -34.5 ps at FF on 566
+       endpoints, ``scan_shift`` hold -98.6 ps at SS and -78.4 ps at FF. Flat across the hierarchy,
+       core setup -90.4 ps at SS and hold -58.5 ps at FF.
+     - r41
+   * - core skew
+     - 131.0 ps across the hierarchy, against 100 ps
+     - r41, flat
    * - clock slew
-     - up to 330.73 ps at TT on 512 of 5,414 register clock pins, against 60 ps
-     - r39
-   * - IR drop
-     - VSS 2.58% against 2.0%
-     - r39
-   * - shorts
-     - 88 from lane outputs that shared nets in the r38 lane, which must be rerouted, and one VDD
-       to VSS from the lanes' row offset
-     - r39
-   * - DRC
-     - 14 M6.W.3 and 6 M7.W.3 markers near the regional gates
-     - r39
+     - 66.6 ps at TT on 16 of 6,039 clock pins, against 60 ps
+     - r41
+   * - pin slew
+     - 23 pins over the limit at SS, worst 0.388 ns against 0.32 ns
+     - r41
    * - scan-shift budgets
-     - SerDes inputs and five scan outputs read against a 0.515 ns mean arrival at SS
-     - r39
+     - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
+       (`SerDes pins`_)
+     - r41
+   * - LVS
+     - 41 wires, vias or pins missing from the GDS, and the lane not drawn as in its library,
+       because the GDS stream did not find the lane's LEF. The stream now names it by full path
+       and has not been run again.
+     - r41
+   * - routing
+     - 21,000 markers read back from the routed wires, mostly M2 minimum area in the north strip,
+       while the detailed router ended with none
+     - r41
+   * - die area
+     - 93,693 um2 against 85,000 um2
+     - r41
+   * - testbench
+     - the resets and tolerance runs fail (design review R-7 and R-8)
+     - r41
