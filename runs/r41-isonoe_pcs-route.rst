@@ -122,7 +122,15 @@ the patch touched lost their wires. On the r40 lane it changed 5 cells and 9 net
 guides for those nets and the nets of the cells around them only (632). It still walked the whole
 lane in each iteration and held 25 markers through four iterations, and was stopped. Its first run
 on this top (732 hold buffers, 3,235 cells and 5,498 nets) was stopped by mistake in its detailed
-routing. The sign-off run below is on the database without ECO changes.
+routing. A second attempt ran the lane's ECO stage with repair on, which reroutes the whole design
+in the detailed router, on a copy of this run's routed database (six threads): it inserted 34 slew
+buffers and 1,427 hold buffers, resized 32 cells, and the detailed router stopped in its first
+iteration on ten nets whose pins its guides did not reach::
+
+   Error: u_deskew_control/_2057_ 2 pin not visited #guides = 11
+   Error: checkConnectivity break, net bus_req
+
+The sign-off run below is on the database without ECO changes.
 
 Sign-off
 --------

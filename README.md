@@ -22,8 +22,8 @@ through both levels, fails two runs that found design faults after the RTL freez
 transmit side is reset alone underflows its FIFO (design review R-7), and two `LANE_CONTROL` writes
 with the rx gate closed leave the receiver on the old tolerance (R-8). Coverage, mutants and the
 gate-level runs stop on these. The top (r41) is routed with no detailed-route marker and has its
-GDS. Its full run passes the static drop, the trunk, parasitics and the register stages' timing,
-and lists as open its timing (setup -58.4 ps, hold -34.5 ps at FF), 16 clock pins over the 60 ps
+GDS. Its full run passes the static drop, parasitics and every path through the register stages,
+the project's trunk report passes, and the run lists as open its timing (setup -58.4 ps, hold -34.5 ps at FF), 16 clock pins over the 60 ps
 slew limit, 23 slew pins, the SerDes budgets in scan shift, which the limits read from the mean
 arrival, the outline (93,693 um2 against 85,000), and an LVS and routing read-back that do not yet
 match the database. Every open item is in `signoff/pending` with its figure. The RTL was frozen at
