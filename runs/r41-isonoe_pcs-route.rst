@@ -175,8 +175,13 @@ pair into one cell. The stream now renames the top's vias where a block's layout
          note: traced to their pins, and not checked inside: pcs_lane
 
 The 41 pieces match the stream's 42 warnings "Joining path (or parts of it) because of short-edged
-begin or end segments" on M2, which are not yet traced. The routing check's markers come from the
-database, not the GDS, and are not yet traced either.
+begin or end segments" on M2, which are not yet traced. On the restreamed GDS the drc check
+(``--only lvs,drc``, 28 minutes) lost the 13,328 M5.AUX.3 and 316 M4 spacing markers that came from
+the merged vias, and keeps 27,430 markers, nearly all V1.M2.EN.2 (25,273) and corner spacing on M3
+(1,876) and M2 (264), most of them in lane 3's logic column around (200, 160 um). The routing
+check's read-back of the database finds corner-spacing markers in the same places, so these are in
+the routed wires themselves, which the detailed router, working to the technology LEF's rules,
+reported clean. They are not yet traced.
 
 The project's own checks on r41 (``scripts/run_checks.sh isonoe_pcs``):
 

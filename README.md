@@ -25,8 +25,9 @@ gate-level runs stop on these. The top (r41) is routed with no detailed-route ma
 GDS. Its full run passes the static drop, parasitics and every path through the register stages,
 the project's trunk report passes, and the run lists as open its timing (setup -58.4 ps, hold -34.5 ps at FF), 16 clock pins over the 60 ps
 slew limit, 23 slew pins, the SerDes budgets in scan shift, which the limits read from the mean
-arrival, the outline (93,693 um2 against 85,000), and an LVS and routing read-back that do not yet
-match the database. Every open item is in `signoff/pending` with its figure. The RTL was frozen at
+arrival, the outline (93,693 um2 against 85,000), 27,430 drc markers and their routing read-back in
+the wires of the north strip, and 41 M2 wire pieces that the GDS stream loses (LVS otherwise
+matches every cell and connection). Every open item is in `signoff/pending` with its figure. The RTL was frozen at
 commit 2e86353; the changes after it are listed in the specification's freeze section.
 
 ## Targets and measured results
