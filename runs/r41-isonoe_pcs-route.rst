@@ -181,7 +181,10 @@ the merged vias, and keeps 27,430 markers, nearly all V1.M2.EN.2 (25,273) and co
 (1,876) and M2 (264), most of them in lane 3's logic column around (200, 160 um). The routing
 check's read-back of the database finds corner-spacing markers in the same places, so these are in
 the routed wires themselves, which the detailed router, working to the technology LEF's rules,
-reported clean. They are not yet traced.
+reported clean. They are not yet traced. r39 showed none of these rules on its sampled windows; of
+r41's changes, two reach the lower layers: the M5 straps at twice the density, whose via stacks
+stand on every rail every 2.7 um, and the narrower channels, which put all the top's cells in the
+strip. The next run should test the r39 strap pitch first.
 
 The project's own checks on r41 (``scripts/run_checks.sh isonoe_pcs``):
 

@@ -22,13 +22,14 @@ through both levels, fails two runs that found design faults after the RTL freez
 transmit side is reset alone underflows its FIFO (design review R-7), and two `LANE_CONTROL` writes
 with the rx gate closed leave the receiver on the old tolerance (R-8). Coverage, mutants and the
 gate-level runs stop on these. The top (r41) is routed with no detailed-route marker and has its
-GDS. Its full run passes the static drop, parasitics and every path through the register stages,
-the project's trunk report passes, and the run lists as open its timing (setup -58.4 ps, hold -34.5 ps at FF), 16 clock pins over the 60 ps
-slew limit, 23 slew pins, the SerDes budgets in scan shift, which the limits read from the mean
-arrival, the outline (93,693 um2 against 85,000), 27,430 drc markers and their routing read-back in
-the wires of the north strip, and 41 M2 wire pieces that the GDS stream loses (LVS otherwise
-matches every cell and connection). Every open item is in `signoff/pending` with its figure. The RTL was frozen at
-commit 2e86353; the changes after it are listed in the specification's freeze section.
+GDS. Its full run passes the static drop, parasitics and every path through the register stages, the
+project's trunk report passes, and the run lists as open its timing (setup -58.4 ps, hold -34.5 ps
+at FF), 16 clock pins over the 60 ps slew limit, 23 slew pins, the SerDes budgets in scan shift,
+which the limits read from the mean arrival, the outline (93,693 um2 against 85,000), 27,430 drc
+markers and their routing read-back in the wires of the north strip, and 41 M2 wire pieces that the
+GDS stream loses (LVS otherwise matches every cell and connection). Every open item is in
+`signoff/pending` with its figure. The RTL was frozen at commit 2e86353; the changes after it are
+listed in the specification's freeze section.
 
 ## Targets and measured results
 
@@ -58,7 +59,7 @@ named in parentheses, on the RTL of commit c1d3429.
 | top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 24.4% at floorplan, 34.5% routed | r41 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,645 um2; top 93,693 um2 | r40, r41 |
 | outline | about 3:1 | 483.3 x 193.9 um, 2.49:1 | r41 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544, top 16 of 100 to 375; every lane chain shifts on the routed lane | scan stage, r16 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100 (r41) | scan stage, r16, r41 |
 
 The top's timing is open in three places. The route stage's global route takes about 200 ps off the
 clock stage's setup figure, which is measured on placement estimates, and the repair on the global
