@@ -203,6 +203,9 @@ The project's own checks on r41 (``scripts/run_checks.sh isonoe_pcs``):
    * - idle power, quiet against workload, SS
      - 6.3% (r37)
      - 6.8% (20.617 mW against 303.161 mW)
+   * - shift through every chain of the routed netlists (``scripts/scan_shift.sh isonoe_pcs``)
+     - not run
+     - passes, 112 chains (the top's 16 and the lanes' 96)
    * - utilization, SLVT share, port buffers, lane clocks
      - 23.7%, 16.3%, pass, pass
      - 34.5%, 15.6%, pass (2,324 and 2,119), pass

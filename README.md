@@ -59,7 +59,7 @@ named in parentheses, on the RTL of commit c1d3429.
 | top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 24.4% at floorplan, 34.5% routed | r41 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,645 um2; top 93,693 um2 | r40, r41 |
 | outline | about 3:1 | 483.3 x 193.9 um, 2.49:1 | r41 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100 (r41) | scan stage, r16, r41 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r41) | scan stage, r16, r41 |
 
 The top's timing is open in three places. The route stage's global route takes about 200 ps off the
 clock stage's setup figure, which is measured on placement estimates, and the repair on the global
