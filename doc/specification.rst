@@ -1135,32 +1135,35 @@ bench and goals checks.
      - value
      - run
    * - partition cells, area
-     - 36,461 cells at synthesis, 41,270 cells and 5,909.4 um2 routed
-     - sign-off size check, r16
+     - 36,461 cells at synthesis, 41,285 cells and 5,909.1 um2 routed
+     - sign-off size check, r40
    * - top cells, area
-     - 29,545 cells placed; 38,304 cells and 5,361.3 um2 routed
-     - r37
+     - 30,666 cells placed; 38,535 cells and 5,520.7 um2 routed
+     - r41
    * - partition utilization
-     - 68.7% routed (58% at floorplan)
-     - r16
+     - 68.6% routed (57.8% at floorplan)
+     - r40
    * - top utilization (own cells)
-     - 16.6% at floorplan
-     - r10
+     - 24.4% at floorplan, 34.5% routed
+     - r41
    * - SLVT share of cells
-     - lane 24.4%, top 16.1%, routed
-     - r16, r37
+     - lane 24.3%, top 15.6%, routed
+     - r40, r41
    * - lane setup and hold, routed and extracted, both modes, SS to FF
-     - met; flow extraction setup +7.5 ps (rx, SS), hold +5.3 ps (FF)
-     - r16, sign-off
+     - met; sign-off setup +7.1 ps, hold +9.1 ps
+     - r40, sign-off
    * - lane clocks after the trees
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
    * - top setup and hold, routed and extracted
-     - core setup -47.6 ps (SS), hold -6.7 ps (FF)
-     - r37
+     - sign-off setup -58.4 ps (SS), hold -34.5 ps (FF)
+     - r41, sign-off
+   * - core clock across the hierarchy, extracted, SS
+     - insertion 443.3 to 574.3 ps, skew 131.0 ps
+     - r41, flat
    * - trunk arrival at the eleven gates, extracted
-     - 88.7 to 109.7 ps at SS, 21.0 ps apart; 52.3 to 65.2 ps at FF
-     - r37
+     - 88.7 to 108.0 ps at SS, 19.3 ps apart; 52.3 to 64.0 ps at FF
+     - r41
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1171,8 +1174,8 @@ bench and goals checks.
      - 1,234.3 ns from reset
      - bench ``restart``
 
-Both levels are routed to GDS; the top's routed timing and clock figures are not yet within their
-limits (see the run records r36 and r37). The payloads are timed over a whole normal-marker
+Both levels are routed to GDS; the top's routed timing and core skew are not yet within their
+limits (see the run record r41). The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 
 Power
@@ -1196,18 +1199,18 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - not measured on a routed top
+     - 303.161 mW at SS, routed top r41
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - not measured on a routed top
+     - 20.617 mW at SS, routed top r41
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - not measured on a routed top
-     -
+     - 6.8%
+     - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
-Both figures need the routed top with its clock trees and extracted parasitics, because the trunk
-and the always-on tree still switch in quiet. On the lane's clock-tree netlist inside the placed top,
-without wires, the quiet run draws 17.3 mW against 261.5 mW under load (6.6%), an estimate only.
+Both figures are taken on the routed top with its clock trees and extracted parasitics, because the
+trunk and the always-on tree still switch in quiet. The register stages' 624 always-on flops took
+the quiet figure from 18.97 mW (r37) to 20.617 mW.
 
 Test
 ====
