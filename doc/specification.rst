@@ -1209,8 +1209,8 @@ most 15%.
      - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
 Both figures are taken on the routed top with its clock trees and extracted parasitics, because the
-trunk and the always-on tree still switch in quiet. The register stages' 624 always-on flops took
-the quiet figure from 18.97 mW (r37) to 20.617 mW.
+trunk and the always-on tree still switch in quiet. The quiet figure rose from 18.97 mW (r37) to
+20.617 mW; the register stages' 624 always-on flops are among the changes between the two runs.
 
 Test
 ====
