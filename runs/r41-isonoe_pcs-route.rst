@@ -178,13 +178,14 @@ The 41 pieces match the stream's 42 warnings "Joining path (or parts of it) beca
 begin or end segments" on M2, which are not yet traced. On the restreamed GDS the drc check
 (``--only lvs,drc``, 28 minutes) lost the 13,328 M5.AUX.3 and 316 M4 spacing markers that came from
 the merged vias, and keeps 27,430 markers, nearly all V1.M2.EN.2 (25,273) and corner spacing on M3
-(1,876) and M2 (264), most of them in lane 3's logic column around (200, 160 um). The routing
+(1,876) and M2 (264). They lie in every lane's logic column of the north strip, where the top's
+cells stand, with a few hundred in each 20 um column of the windows checked. The routing
 check's read-back of the database finds corner-spacing markers in the same places, so these are in
 the routed wires themselves, which the detailed router, working to the technology LEF's rules,
-reported clean. They are not yet traced. r39 showed none of these rules on its sampled windows; of
-r41's changes, two reach the lower layers: the M5 straps at twice the density, whose via stacks
-stand on every rail every 2.7 um, and the narrower channels, which put all the top's cells in the
-strip. The next run should test the r39 strap pitch first.
+reported clean. They are not yet traced. r39 showed none of these rules on its sampled windows. The
+markers sit on signal vias next to the rails, not on the grid's via stacks; of r41's changes the
+M5 straps at twice the density and the route stage's incremental global routes both reach these
+layers, and the next run should tell them apart.
 
 The project's own checks on r41 (``scripts/run_checks.sh isonoe_pcs``):
 
