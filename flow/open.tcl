@@ -391,7 +391,7 @@ proc port_classes {} {
 # a buffer at each named port, beside its pin: an input's loads move behind it, and an output's
 # driver and other loads stay on a net of their own ahead of it. insert_buffer stops with a
 # segmentation fault in this hierarchical database, so the cells are made with odb.
-proc add_port_buffers {names} {
+proc add_port_buffers {names {held 0}} {
   global vt_list
   set block [ord::get_db_block]
   set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
@@ -420,6 +420,9 @@ proc add_port_buffers {names} {
                      [$core_box yMax] - [$port_buffer getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    if {$held} {
+      $buffer setDoNotTouch 1
+    }
   }
   global_connect
   puts "[llength $names] port buffers"

@@ -22,8 +22,10 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.35
 
-# placement
+# placement. Every output is buffered beside its pin: with the driver far from the pin, the timing
+# model gave clock-to-output up to 46.7 ps early at SS (r40)
 set place_density 0.66
+set buffer_every_output 1
 set timing_repair_margin 0
 set image_resolution 0.12
 
