@@ -52,6 +52,8 @@ FINAL_VIEWS := $(foreach corner,ss tt ff,build/pcs_lane/pcs_lane_$(corner).lib) 
 
 # the image of a level is taken from its final database unless another stage is named
 IMAGE_STAGE ?= final
+UNITS_WIDTH_pcs_lane := 500
+UNITS_WIDTH_isonoe_pcs := 1600
 
 define level_rules
 RTL_$(1) := $$(shell tclsh flow/files.tcl rtl $$(JSON_$(1)))
@@ -60,6 +62,8 @@ BLOCK_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(EARLY_VIEWS))
 ROUTED_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(FINAL_VIEWS))
 EARLY_$(1) := BLOCK_VIEWS=$$(LANE_VIEWS)
 ROUTE_$(1) := $$(firstword $$(wildcard flow/$(1)/route.tcl) flow/route.tcl)
+# a level's own route script routes globally only, and flow/detail_route.tcl routes in detail
+DETAIL_$(1) := $$(if $$(wildcard flow/$(1)/route.tcl),flow/detail_route.tcl)
 
 build/$(1)/synth.inputs: $$(JSON_$(1)) $$(RTL_$(1)) flow/synth.tcl $(COMMON) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
@@ -102,18 +106,20 @@ build/$(1)/cts.inputs: build/$(1)/place.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run_tool,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 
-build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) $$(ROUTE_$(1)) $(OPEN) \
-    flow/$(1)/settings.tcl FORCE
+build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) $$(ROUTE_$(1)) \
+    $$(DETAIL_$(1)) $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run_tool,$(1),route,$$(OPENROAD) $$(ROUTE_$(1)))
+	$$(if $$(DETAIL_$(1)),$$(call run_tool,$(1),detail_route,ROUTE_FROM=route_global ROUTE_STAGE=route $$(OPENROAD) $$(DETAIL_$(1))))
 
 build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl \
-    flow/extract.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+    flow/detail_route.tcl flow/extract.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run_tool,$(1),extract,EXTRACT_STAGE=route $$(OPENROAD) flow/extract.tcl)
 	$$(call run_tool,$(1),eco,$$(OPENROAD) flow/eco.tcl)
+	$$(call run_tool,$(1),eco_route,ROUTE_FROM=eco_global ROUTE_STAGE=eco $$(OPENROAD) flow/detail_route.tcl)
 
 build/$(1)/finish.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \
     flow/gds.py $(OPEN) flow/$(1)/settings.tcl FORCE
@@ -129,6 +135,13 @@ build/$(1)/views.inputs: build/$(1)/final.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAIN
 build/$(1)/final.v: build/$(1)/views.inputs
 	$$(call run_tool,$(1),views,$$(OPENROAD) flow/views.tcl)
 build/$(1)/final.sdc $$(foreach corner,ss tt ff,build/$(1)/final_$$(corner).spef): build/$(1)/final.v
+
+build/$(1)/units.png: build/$(1)/final.odb flow/unit_image.tcl flow/unit_image.py $(OPEN) flow/$(1)/settings.tcl
+	$$(call run_tool,$(1),units,IMAGE_STAGE=final $$(OPENROAD) flow/unit_image.tcl)
+	$$(KLAYOUT_PYTHON) flow/unit_image.py build/$(1)/units.tsv $$@ --width $$(UNITS_WIDTH_$(1))
+build/$(1)/units.txt: build/$(1)/units.png
+.PHONY: units-$(1)
+units-$(1): build/$(1)/units.png
 
 runs/$(1).png: build/$(1)/$$(IMAGE_STAGE).odb flow/image.tcl
 	$$(call run_tool,$(1),image,IMAGE_STAGE=$$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)

@@ -1,7 +1,9 @@
 source flow/open.tcl
 load_stage route {SS FF}
 
-# the routed database goes on unchanged unless a repair follows
+# the routed database goes on unchanged unless a repair follows, whose detailed routes are made in
+# a session of their own (flow/detail_route.tcl) from eco_global.odb
+file delete $build/eco_global.odb
 file copy -force $build/route.odb $build/eco.odb
 file mtime $build/eco.odb [clock seconds]
 
@@ -66,23 +68,8 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-check_antennas -report_file $build/eco_antennas.rpt
-
-set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set channel [open $build/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-write_db $build/eco.odb
-
-extract_routed $build/eco_after.spef
-report_stage eco
-report_hold eco
-set channel [open $build/eco.metrics a]
-puts $channel "drc $markers"
+write_db $build/eco_global.odb
+set channel [open $build/eco_global.metrics w]
 puts $channel "rerouted_nets [dict size $touched]"
 puts $channel "port_buffers [llength $bare_ports]"
-puts $channel "slew_misses [sta::max_slew_violation_count]"
 close $channel

@@ -63,21 +63,5 @@ if {[llength $diodes] > 0} {
   puts "no antenna diode in the library, antenna repair skipped"
 }
 
-# detailed routes on the global routes' guides
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
-check_antennas -report_file $build/route_antennas.rpt
-
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-  set channel [open $build/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-extract_routed $build/route_extracted.spef
-report_clock_figures route_extracted
-report_stage route
-report_hold route
-set channel [open $build/route.metrics a]
-puts $channel "drc $markers"
-close $channel
-write_db $build/route.odb
+# the detailed routes are made from these guides by flow/detail_route.tcl in a session of its own
+write_db $build/route_global.odb

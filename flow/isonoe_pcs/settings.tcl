@@ -54,9 +54,7 @@ set image_resolution 0.4
 set hold_repair_margin 15
 set hold_buffer_percent 30
 set eco_hold_margin 5
-# the ECO stage reports only: any change on the routed top reroutes all of it in the detailed
-# router, which takes longer than the whole clock-to-route run
-set eco_repair 0
+set eco_repair 1
 # over the SRAMs, whose obstructions take M2 and M4, the horizontal routes have M6 alone, shared with
 # the trunk and the upper tree levels; at 0.25 that row overflowed after the clock trees, at 0.15 not
 set route_adjustment 0.15
