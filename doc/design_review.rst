@@ -237,10 +237,9 @@ on the routed lane. A check that nothing has run yet says so.
      - high
      - the crossing hold handshake, with the far side's gate opened while the flag is pending
      - bench run ``resets``
-     - ``resets`` fails since it resets every lane's rx and tx alone in traffic: a lane whose tx
-       side is reset alone restarts its transmit FIFO at 8 entries while the other seven stay
-       about 4 entries fuller, and with equal slots it runs dry at a block boundary and sends a
-       zero word (R-7). Open.
+     - ``resets`` passes since the fix of R-7. Before it, the run failed once it reset every
+       lane's rx and tx alone in traffic, because a lane whose tx side was reset alone ran dry
+       at a block boundary (R-7).
    * - R-6
      - Gray pointer bits from core into rx and tx were bounded at 1,204.7 ps, longer than the
        941.2 ps source period, so a pointer could seem to step back.
@@ -257,19 +256,28 @@ on the routed lane. A check that nothing has run yet says so.
        lanes', against the specification's transmit FIFO section, so it underflows at a block
        boundary, shifts its stream by one word and counts 2 in ``LANE_TX_COUNTS``.
      - high
-     - not fixed: the restarted lane must take slots until its level meets the others', or every
-       lane's read start must follow one common level; an RTL change after the freeze
-     - bench run ``resets`` (every lane reset at two points of a block)
-     - fails (listed miss)
+     - a lane whose FIFO was cleared outside quiet drops its slots up to slot 77 of a block and
+       starts reading at 8 entries, the level that the other lanes have at that slot in 85% of
+       reads, with slot 84 readable and the next block not yet. Its empty FIFO never withholds a
+       slot while it waits, so the rejoin cannot stall the lanes.
+     - bench run ``resets`` (every lane reset at two points of a block), and a copy of it at
+       eight other sets of tx phases run outside the repository
+     - ``resets`` passes, with ``LANE_TX_COUNTS`` 0 on every lane. Before the fix the restarted
+       lanes held about 4 entries less than the others and reached 0. After it every lane is
+       within 2.1 entries of its former level against the others, in all nine phase sets, and
+       the least level at a read after a restart is 2 (4 before the resets). A late resolution
+       of both synchronizers can remove 2 more, so a restart can still run dry in rare phases.
+       Open in that case.
    * - R-8
      - ``LANE_CONTROL`` reaches the rx side through a toggle, so two writes while the rx gate is
        closed flip it twice and the rx side keeps the old tolerance while the register reads the
        new one, against the interface's "applies to every compare after ``reg_ack``".
      - medium
-     - not fixed: reload the rx copy while ``lane_rehunt`` is high (a lane RTL change; a trial
-       copy with it passed ``tolerance``)
-     - bench run ``tolerance``
-     - fails (listed miss)
+     - the rx side reloads the control in every rx cycle while ``lane_rehunt`` is high, so writes
+       in quiet, before the hunt starts in a wake, or during an rx reset take effect when the
+       hunt starts. A reload that meets a write is followed by the reload of that write's toggle.
+     - bench runs ``tolerance``, ``registers`` and ``resets``
+     - all three pass. The interface states the rule for each case.
 
 Register stages after the freeze
 ================================

@@ -457,7 +457,10 @@ Lane registers
 
 A write of ``LANE_CONTROL`` reaches the rx domain as qualified data (the write toggles a flag that
 is synchronized into rx). The new tolerance and miss limit apply to every compare after the
-write's ``reg_ack``, and a compare in progress during the write may use either value.
+write's ``reg_ack``, and a compare in progress during the write may use either value. The rx side
+also takes both fields in every rx cycle while ``lane_rehunt`` is high, and when its reset ends.
+Any number of writes made in quiet, during a wake before the hunt starts, or while the lane's rx
+domain is in reset therefore apply from the first compare of the next hunt.
 
 Where requests meet
 ===================
@@ -555,8 +558,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``txN_quiet`` = 1 and ``txN_data`` = 0 during the reset and its hold handshake. Lane N's
        transmit FIFO is emptied on both sides and its sequencer keeps its block count.
        ``fec_tx_ready`` is not affected, and the neighbor's words for lane N are discarded until
-       the handshake ends. The lane then refills its FIFO and resumes once it holds 8 entries,
-       and the far receiver re-hunts that lane.
+       the handshake ends. Outside quiet the lane then takes the neighbor's words again from
+       slot 77 of a block, resumes once its FIFO holds 8 entries, and the far receiver re-hunts
+       that lane.
 
 The reset of each domain is held for 8 edges of the domain's clock after the pin rises.
 

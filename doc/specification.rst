@@ -658,13 +658,66 @@ Eight lanes simulated at random tx phases with ideal synchronizers keep at least
 at every read: 1 at 16, 5 at 20 and 9 at 24. Because the synchronizers can remove up to 2 more, 16
 can run dry, and 20 keeps at least 3 entries.
 
-After quiet or a tx reset, ``lane_tx_back`` starts reading once the FIFO holds ``TX_START_LEVEL``
-= 8 entries. The writer fills at up to 1.28 words a read, so the level only rises from there. An
-empty FIFO outside quiet sends a zero word and counts an underflow in ``LANE_TX_COUNTS``.
+After quiet, ``lane_tx_back`` starts reading once the FIFO holds ``TX_START_LEVEL`` = 8 entries.
+Every lane starts on the same WAKE marker, and the writer fills at up to 1.28 words a read, so the
+level only rises from there until the room term holds it. An empty FIFO outside quiet sends a zero
+word and counts an underflow in ``LANE_TX_COUNTS``.
 
 These levels hold only with every tx clock at one frequency. The lanes share one SerDes transmit
 PLL, and their clocks may differ in phase only. With tx clocks 0.3% apart the faster lanes would
 underflow about once in 330 words at any depth, because every lane receives the same slots.
+
+Rejoin after a tx reset
+-----------------------
+
+A tx reset outside quiet empties one lane's FIFO while the other seven keep their level. Slots then
+arrive only as fast as the fullest lane frees room, so a restarted lane keeps for good whatever
+level it had when it started reading. In data mode the level at a read depends on the word's place
+in the block, because the slots of a block come faster than the reads and the next block's first
+slot is granted only after the 85th has been answered. The table gives the level that the reader
+sees when it reads slot p of a block (slots 0 to 84), over every lane of the bench run
+``workload`` in data mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - slot p
+     - level at its read
+   * - 0
+     - 5 to 10
+   * - 40
+     - 9 to 13
+   * - 76
+     - 8 or 9, about equally often
+   * - 77
+     - 8 in 85% of reads, otherwise 7
+   * - 78
+     - 7 in 87% of reads, otherwise 8
+   * - 83
+     - 4 to 9
+
+At slot 77 the block's last slot is readable and nothing of the next block is yet, which the block
+end reserve and the ready loop of the table above ensure. A restarted lane therefore rejoins there.
+Its sequencer, which keeps its slot phase through the reset, drops every slot and marker up to slot
+``BLOCK_WORDS`` - ``TX_START_LEVEL`` = 77 of a block and writes from that slot on, and its reader
+starts at 8 entries as after quiet. It reads slot 77 once slot 84 is readable, with the level that
+most other lanes have there. Sleep and refresh words are taken at once, since every lane writes them
+up to a full FIFO on its own. A reset that ends in quiet needs no rejoin, because the next wake
+starts every lane alike.
+
+The rejoin cannot stall the slots. While the lane drops words its FIFO is empty, so its room term
+never withholds a slot, and the block term gives every block its 85 slots, so slot 84 always
+arrives. The lane resumes within two block periods (207 ns) after its handshake ends.
+
+The rule places the restarted lane close to the others' level but not exactly on it. The other
+lanes read slot 77 at any point of the gap before the next block's first slot becomes readable,
+which lasts about four reads, and a restarted lane reads it at the start of that gap. In the bench
+run ``resets``, and in a copy of it run at eight other sets of tx phases, every lane came back within
+2.1 entries of its level before the resets, relative to the other lanes. The least level at a read
+after a restart was 2, against 4 before the restarts and against 0 (an underflow) with a restart
+at 8 entries from any slot. Because the synchronizers can remove up to 2 more, a restarted lane can
+still run dry in rare phases.
 
 Output
 ------
@@ -990,9 +1043,10 @@ A reset of one domain
        ``EVENTS.lock_lost`` and returns to waking while detect is high.
    * - ``txN_rst_n``
      - lane N's ``lane_tx_back`` and FIFO read side are cleared, ``tx_quiet`` = 1
-     - the FIFO write side is emptied and takes no slot words until the handshake ends. The
-       sequencer keeps its block count and the slots go on. Lane N sends quiet until its FIFO is
-       refilled, and the far receiver re-hunts that lane.
+     - the FIFO write side is emptied and takes no slot words until the handshake ends, and
+       outside quiet none before slot 77 of a block (`Rejoin after a tx reset`_). The sequencer
+       keeps its block count and the slots go on. Lane N sends quiet until its FIFO holds 8
+       entries again, and the far receiver re-hunts that lane.
    * - ``core_rst_n``
      - every core state returns to reset (both low-power idle state machines to QUIET, the lanes'
        core logic, deskew, check, distribution and every register)
@@ -1288,6 +1342,15 @@ Changes after the freeze
      - ``lane_rehunt`` rose in the cycle in which the rx gates closed, so the hunt never took it,
        and after a sleep ``STATUS`` showed every lane locked in quiet, against the partition
        interface
+   * - a lane whose FIFO a tx reset cleared outside quiet drops its slots up to slot 77 of a
+       block before it writes again (`Rejoin after a tx reset`_)
+     - the lane restarted at 8 entries from any slot, settled about 4 entries below the other
+       lanes and ran dry at a block boundary, which the bench run ``resets`` found (design review
+       R-7)
+   * - the rx side reloads ``LANE_CONTROL`` in every rx cycle while ``lane_rehunt`` is high
+     - two writes with the rx gate closed flipped the toggle twice, so the rx side kept the old
+       tolerance while the register read the new one, which the bench run ``tolerance`` found
+       (design review R-8)
    * - none in the RTL: a marker that meets an rx reset is specified (`A marker and an rx reset`_)
      - a marker delivered just after an rx reset showed offset 0 in ``LANE_STATUS``, which nothing
        specified. The lane is unchanged, and reset priority is the design's rule for every
@@ -1295,5 +1358,6 @@ Changes after the freeze
 
 The bench figures under `Measured figures`_ were taken on the frozen RTL. The stage adds one core
 cycle (0.94 ns) to the worst wake. On the changed RTL every bench run prints the same wake figures
-as before (``workload`` 960.1 ns), because a wake ends on a marker. The stages have not yet been
-placed or timed on a routed top.
+as before (``workload`` 960.1 ns), because a wake ends on a marker. The rejoin and the reload
+leave every wake figure and both payloads unchanged, and with them all twelve bench runs pass. The
+stages have not yet been placed or timed on a routed top.

@@ -62,7 +62,9 @@ module lane_marker_hunt
   logic [DWELL_BITS-1:0] dwell;
   logic dwell_done;
 
-  // lane control, qualified by the synchronized toggle
+  // lane control, qualified by the synchronized toggle. It is also reloaded while rehunt is high,
+  // because two writes behind a closed rx gate flip the toggle back to the value already seen.
+  // A load that meets a write is repeated once the toggle of that write arrives.
   sync_2ff u_control_toggle (
     .clk(clk),
     .d(control_toggle),
@@ -75,7 +77,7 @@ module lane_marker_hunt
       control_load <= 1'b1;
       tolerance <= 3'(MARKER_TOLERANCE_DEFAULT);
       miss_limit <= 3'd3;
-    end else if (control_load || (control_toggle_sync != control_toggle_seen)) begin
+    end else if (control_load || rehunt || (control_toggle_sync != control_toggle_seen)) begin
       control_toggle_seen <= control_toggle_sync;
       control_load <= 1'b0;
       tolerance <= control_tolerance;

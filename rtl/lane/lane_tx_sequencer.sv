@@ -14,6 +14,7 @@ module lane_tx_sequencer
   output logic lane_tx_quiet,
 
   // transmit fifo, write side; bit 128 tags the quiet entry
+  input  logic fifo_clear,
   input  logic [$clog2(TX_FIFO_DEPTH):0] fifo_used,
   output logic fifo_write,
   output logic [WORD_BITS:0] fifo_entry
@@ -22,6 +23,7 @@ module lane_tx_sequencer
   localparam int USED_BITS = $clog2(TX_FIFO_DEPTH) + 1;
   localparam int SPACE_BITS = USED_BITS + 1;
   localparam logic [6:0] BLOCK_LAST = 7'(BLOCK_WORDS - 1);
+  localparam logic [6:0] REJOIN_SLOT = 7'(BLOCK_WORDS - TX_START_LEVEL);
 
   typedef enum logic [2:0] {
     PHASE_QUIET,
@@ -74,6 +76,8 @@ module lane_tx_sequencer
   logic block_slot;
   logic own_phase;
   logic own_write;
+  logic rejoining;
+  logic rejoin;
   logic [1:0] marker_type;
   logic [WORD_BITS-1:0] marker_word;
 
@@ -168,8 +172,25 @@ module lane_tx_sequencer
 
   assign marker_word = {MARKER_PATTERN, {4{marker_type[1]}}, {4{marker_type[0]}}, marker_count, ~marker_count, 8'h00};
 
+  // a fifo cleared by a tx reset outside quiet restarts empty while the other lanes keep their
+  // level. Its words are dropped up to the last TX_START_LEVEL slots of a block, so its reader
+  // starts with the level that the other lanes have when they read that word. Sleep and refresh
+  // words are taken at once, because every lane writes them up to a full fifo on its own.
+  assign rejoin = ((phase == PHASE_SLOTS) && slot_valid && (granted == REJOIN_SLOT)) ||
+                  (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY) || ((phase == PHASE_MARKER) && (kind != KIND_WAKE));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rejoining <= 1'b0;
+    end else if (fifo_clear) begin
+      rejoining <= (phase != PHASE_QUIET);
+    end else if (rejoin || (phase == PHASE_QUIET)) begin
+      rejoining <= 1'b0;
+    end
+  end
+
   always_comb begin
-    fifo_write = slot_valid || own_write;
+    fifo_write = (slot_valid || own_write) && (!rejoining || rejoin);
     if (slot_valid) begin
       fifo_entry = {1'b0, slot_data};
     end else if ((phase == PHASE_MARKER) || marker_due) begin

@@ -268,6 +268,7 @@ module pcs_lane
     .lane_tx_lpi(lane_tx_lpi),
     .lane_tx_refresh(lane_tx_refresh),
     .lane_tx_quiet(lane_tx_quiet),
+    .fifo_clear(core_tx_idle),
     .fifo_used(tx_fifo_used),
     .fifo_write(tx_fifo_write),
     .fifo_entry(tx_fifo_write_entry)
