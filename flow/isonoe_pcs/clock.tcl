@@ -325,13 +325,14 @@ set_wire_rc -clock -layer M6
 
 # the tree builder splits the net list at spaces and takes each name as the database writes it. It
 # gets no dummy loads: with two corners loaded it finds no layout for its dummy cell (CTS-0118), and
-# the leaves are levelled below. Leaf clusters of 12 sinks within 25 um: at 20 within 40 um, routed
-# leaf nets in the transmit distribution reached 330.7 ps of slew at TT (r39).
+# the leaves are levelled below. Leaf clusters of 10 sinks within 18 um: at 20 within 40 um, routed
+# leaf nets in the transmit distribution reached 330.7 ps of slew at TT (r39), and at 12 within 25 um
+# a leaf of the always-on tree spread over 34 x 35 um of register stages reached 66.6 ps (r41).
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
 set lane_gate_nets [lrange $gate_nets 0 7]
 set tree_nets [join [lmap net [concat $lane_gate_nets $spine_taps $always_on_nets [list $mgmt_net]] {$net getName}]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf $tree_root_cell \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 18 -dont_use_dummy_load
 
 # tree cells that the builder dropped in a channel between partitions go up to the strip above, so
 # that no tree net has to climb to M6 between the partitions, where the straps leave no room
@@ -728,6 +729,28 @@ dict for {root state} $short {
     [expr {$target - [dict get $means $root]}]]
 }
 latency_table "latency at the slow corner after matching to [format %.1f $target] ps, global routes"
+
+# test_mode delay chain
+# In scan shift test_mode is timed into the gates' test enables and the lanes' scan_mode pins
+# against clocks that arrive through the trunk (hold -98.6 ps at SS and -78.4 ps at FF, r41), while
+# the flow holds it constant and repairs nothing on it. Four hold cells go behind its port buffer,
+# and a buffer drives the loads: three added about 190 ps at SS and 100 ps at FF at the nearest
+# gates, 22 ps more than r41's miss at FF.
+global_route -start_incremental
+set test_driver [[$block findInst port_buffer_test_mode] findITerm Y]
+lassign [pin_center $test_driver] x y
+set test_net [$test_driver getNet]
+foreach {index cell} {1 HB4xp67_ASAP7_75t_L 2 HB4xp67_ASAP7_75t_L 3 HB4xp67_ASAP7_75t_L 4 HB4xp67_ASAP7_75t_L 5 BUFx4_ASAP7_75t_L} {
+  set loads {}
+  foreach load [$test_net getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lappend loads $load
+    }
+  }
+  set delay [buffer_loads $test_net $loads $cell test_mode_delay$index $x $y]
+  set test_net [[$delay findITerm Y] getNet]
+}
+reroute
 
 puts $clock_report [format "%-48s %8s %8s" "gate clock pin" arrival slew]
 set arrivals {}
