@@ -7,24 +7,24 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_$tie_vt/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_$tie_vt/L
 
 # a buffer at every port that switches and meets logic directly, as sign-off asks
-set every_output [expr {[info exists buffer_every_output] && $buffer_every_output}]
 lassign [port_classes] constant_ports bare_ports
-add_port_buffers $bare_ports $every_output
 
-# a partition's timing model takes an output arc from the port net's driver alone, so every other
-# output also gets a buffer beside its pin, kept there through repair
-if {$every_output} {
-  set outputs {}
+# a partition's timing model takes an output arc from the port net's driver alone, so there every
+# output gets a buffer beside its pin, kept there through repair. Input buffers stay free: hold
+# repair inserts its cells at a port's driver and stops on a held buffer (RSZ-3009).
+set held {}
+if {[info exists buffer_every_output] && $buffer_every_output} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
     if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
-        $name ni $constant_ports && $name ni $bare_ports} {
-      lappend outputs $name
+        $name ni $constant_ports} {
+      lappend held $name
     }
   }
-  add_port_buffers $outputs 1
 }
+add_port_buffers [lmap name $bare_ports {expr {$name in $held ? [continue] : $name}}]
+add_port_buffers $held 1
 
 estimate_parasitics -placement
 repair_design_all
