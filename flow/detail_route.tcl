@@ -5,6 +5,8 @@ if {![file exists $build/$from.odb]} {
   puts "no $from.odb: nothing to route"
   exit
 }
+# both databases come after the tree, whose arrival the port budgets count from
+set ::clock_tree_built 1
 load_stage $from {SS FF}
 
 # detailed routes on the guides that the earlier session wrote into the database. A session that
