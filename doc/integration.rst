@@ -330,7 +330,8 @@ Test
      - use
    * - ``test_mode``
      - static. 1 opens every clock gate through its test enable (regional gates, lane root gates
-       and FIFO entry gates). Held at 0 in functional operation.
+       and FIFO entry gates). Held at 0 in functional operation. Inside the top it passes a delay
+       chain of four hold cells, so that it meets hold at the gates in scan shift.
    * - ``scan_en``
      - 1 during shift. Held at 0 in functional operation.
    * - ``scan_in[111:0]``, ``scan_out[111:0]``
@@ -503,10 +504,12 @@ The views are written under ``build/``. ``make views`` builds all of them for bo
      - ``abstract-pcs_lane``
      - the same script on the placed lane with placement estimates, read by the top's placement
        stages only
-   * - block LEF and Liberty of ``isonoe_pcs``
-     -
-     -
-     - not built yet. The Makefile has no target for them.
+   * - block LEF of ``isonoe_pcs``
+     - ``build/isonoe_pcs/isonoe_pcs.lef``
+     - ``views-isonoe_pcs``
+     - ``flow/views.tcl`` on the final database, with each layer that the top occupies written as
+       an obstruction. No Liberty of the whole block is written, since chip integration times the
+       block flat from its netlists and SPEF.
 
 The SRAMs are timed on a model with a typical view only, with 10% derates in place of the 5% of
 other cells, so the SRAM timing figures are estimates.

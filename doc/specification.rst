@@ -1274,6 +1274,12 @@ about 600 flops a chain. A lane has 12 chains (5 rx, 1 tx, 6 core) and the top 1
 (15 core, 1 mgmt), 112 in all at the die. Reset synchronizer flops are left out of the chains. Every
 gate takes ``test_mode`` on its test enable.
 
+In scan shift ``test_mode`` is timed into the regional gates' test enables against the core clock
+that reaches them through the trunk, so its hold need is the trunk's latency (98.6 ps at SS and
+78.4 ps at FF at the gates nearest the west pins in r41). The functional flow holds ``test_mode``
+at 0 and repairs nothing on it, so the top's clock stage puts four hold cells and a buffer behind
+its port buffer. The shift's 3.0 ns budget leaves ample setup for the added delay.
+
 The flow stitches the chains after global placement, in strips along the edge that holds the scan
 pins, so that each chain starts and ends near its own pins. A synchronizer's first stage is
 stitched straight into its second stage and never ends a chain. The chains measured on the stitched

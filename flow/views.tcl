@@ -19,3 +19,9 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 foreach corner {ss tt ff} {
   write_spef $build/final_$corner.spef
 }
+
+# a level with partitions is itself placed as a block by chip integration: its abstract, with every
+# layer that it occupies written as an obstruction
+if {[llength $blocks] > 0} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}
