@@ -277,7 +277,12 @@ on the routed lane. A check that nothing has run yet says so.
        in quiet, before the hunt starts in a wake, or during an rx reset take effect when the
        hunt starts. A reload that meets a write is followed by the reload of that write's toggle.
      - bench runs ``tolerance``, ``registers`` and ``resets``
-     - all three pass. The interface states the rule for each case.
+     - all three pass. The interface states the rule for each case. One case remains open: two
+       writes while a lane's recovered clock is stopped and ``lane_rehunt`` stays low flip the
+       toggle twice unseen, and the rx side keeps the old tolerance. The mutant that inverts
+       ``u_regs.after_reset`` reloads the control in every cycle and behaves correctly there, so
+       no bench check can catch it without failing the present RTL (test plan, mutants that no
+       run catches).
 
 Register stages after the freeze
 ================================

@@ -860,25 +860,46 @@ module isonoe_pcs_tb;
     expect_events('0, 32'h7F);
     expect_state(RX_DATA, TX_STATE_QUIET);
 
-    // a lane whose recovered clock stops as its detect falls never sees the closing's lane_rehunt, so
-    // it alone shows its lock in quiet, and the next wake clears the flag before the lane locks again
+    // lanes whose recovered clocks stop as their detects fall never see the closing's lane_rehunt, so
+    // they alone show their locks in quiet
     far.request_sleep();
-    wait (rx_detect[6] == 1'b0);
-    rx_run[6] = 1'b0;
+    fork
+      begin
+        wait (rx_detect[2] == 1'b0);
+        rx_run[2] = 1'b0;
+      end
+      begin
+        wait (rx_detect[6] == 1'b0);
+        rx_run[6] = 1'b0;
+      end
+    join
     wait_far_quiet(1000);
     wait_ns(100);
     expect_state(RX_QUIET, TX_STATE_QUIET);
     reg_read(REG_STATUS, value);
-    if (status_locked(value) != 8'h40) begin
-      fail($sformatf("STATUS %h with rx6_clk stopped at its detect: lanes locked %b, expected lane 6 only", value,
-                     status_locked(value)));
+    if (status_locked(value) != 8'h44) begin
+      fail($sformatf("STATUS %h with rx2_clk and rx6_clk stopped at their detects: lanes locked %b, expected lanes 2 and 6",
+                     value, status_locked(value)));
     end
+    rx_run[2] = 1'b1;
     rx_run[6] = 1'b1;
     wait_ns(100);
     reg_read(REG_STATUS, value);
-    if (status_locked(value) != 8'h40) begin
-      fail($sformatf("STATUS %h in quiet after rx6_clk restarted: lanes locked %b", value, status_locked(value)));
+    if (status_locked(value) != 8'h44) begin
+      fail($sformatf("STATUS %h in quiet after rx2_clk and rx6_clk restarted: lanes locked %b", value, status_locked(value)));
     end
+
+    // an rx reset behind the closed rx gate still clears the lane's lock, because the gate is forced open
+    // while the rx domain is in reset
+    pulse(RESET_RX, 2, 5);
+    wait_ns(100);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h40) begin
+      fail($sformatf("STATUS %h after an rx2 reset in quiet: lanes locked %b, expected lane 6 only", value,
+                     status_locked(value)));
+    end
+
+    // the next wake clears lane 6's flag before the lane locks again
     far.request_wake();
     wait_release(2000, "wake after rx6_clk stopped in quiet");
     expect_offsets();
@@ -1716,6 +1737,9 @@ module isonoe_pcs_tb;
     wait_ns(30);
   endtask
 
+  localparam real SLOW_TX_FACTOR = 4.0;
+  localparam int SLOW_TX_BLOCKS = 3;
+
   // sleep, refresh, a wake during refresh and a low-power request during a wake
   task automatic transmit_low_power();
     int sleeps;
@@ -1824,6 +1848,28 @@ module isonoe_pcs_tb;
     for (int n = 0; n < LANES; n++) begin
       expect_register(lane_register(n, LANE_TX_COUNTS), 32'h0);
     end
+
+    // Transmit lane 1 read at a quarter of the line rate sits at its room limit, so the ready that may take
+    // a block's last slot must keep room for the next block's first slot and its marker, which come without
+    // a room check. Lane 1 must send every neighbor word in order, while the other lanes run dry.
+    tx_period[1] = SLOW_TX_FACTOR * LANE_PERIOD;
+    for (int n = 0; n < LANES; n++) begin
+      tx_check[n].zero_inserts_allowed = n != 1;
+    end
+    begin
+      int wakes = tx_check[1].wake_starts;
+      fec_tx_lpi = 1'b0;
+      while (tx_check[1].wake_starts == wakes || tx_check[1].wake_blocks < SLOW_TX_BLOCKS) begin
+        @(negedge core_clk);
+      end
+    end
+    fec_tx_lpi = 1'b1;
+    wait_tx_quiet(2000);
+    tx_period[1] = LANE_PERIOD;
+    for (int n = 0; n < LANES; n++) begin
+      tx_check[n].zero_inserts_allowed = 1'b0;
+    end
+    $display("transmit lane 1 at a quarter of the line rate: %0d zero words on lane 0", tx_check[0].zero_inserts);
   endtask
 
   task automatic receive_low_power();
