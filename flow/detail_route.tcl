@@ -28,7 +28,8 @@ extract_routed $build/${stage}_extracted.spef
 report_clock_figures ${stage}_extracted
 report_stage $stage
 report_hold $stage
+set slew_misses [sta::max_slew_violation_count]
 set channel [open $build/$stage.metrics a]
 puts $channel "drc $markers"
-puts $channel "slew_misses [sta::max_slew_violation_count]"
+puts $channel "slew_misses $slew_misses"
 close $channel
