@@ -13,7 +13,9 @@ load_stage $from {SS FF}
 # had routed globally by increments wrote no minimum-area patches into the wires (r41: 15,333 Min
 # Area markers on M2 in the read-back and 25,273 V1.M2.EN.2 in the GDS, with none reported here),
 # so the detailed router runs in a session of its own.
-detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1
+# at most 20 iterations: r42's ECO reached one marker by its seventh and kept it through 57 more,
+# about 50 minutes
+detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 20
 check_antennas -report_file $build/${stage}_antennas.rpt
 
 set markers 0
