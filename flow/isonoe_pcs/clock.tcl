@@ -325,14 +325,14 @@ set_wire_rc -clock -layer M6
 
 # the tree builder splits the net list at spaces and takes each name as the database writes it. It
 # gets no dummy loads: with two corners loaded it finds no layout for its dummy cell (CTS-0118), and
-# the leaves are levelled below. Leaf clusters of 10 sinks within 18 um: at 20 within 40 um, routed
-# leaf nets in the transmit distribution reached 330.7 ps of slew at TT (r39), and at 12 within 25 um
-# a leaf of the always-on tree spread over 34 x 35 um of register stages reached 66.6 ps (r41).
+# the leaves are levelled below. Leaf clusters of 12 sinks within 25 um: at 20 within 40 um, routed
+# leaf nets in the transmit distribution reached 330.7 ps of slew at TT (r39). At 10 within 18 um
+# the stage's global route gave up the non-default rule of spine nets and did not converge (r44).
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
 set lane_gate_nets [lrange $gate_nets 0 7]
 set tree_nets [join [lmap net [concat $lane_gate_nets $spine_taps $always_on_nets [list $mgmt_net]] {$net getName}]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf $tree_root_cell \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 18 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -dont_use_dummy_load
 
 # tree cells that the builder dropped in a channel between partitions go up to the strip above, so
 # that no tree net has to climb to M6 between the partitions, where the straps leave no room
