@@ -10,8 +10,10 @@ set synth_period_ps 941
 set core_utilization 0.52
 set aspect_ratio {}
 # the channels and the ends carry only routes, apart from the channel between lanes 3 and 4, which
-# holds the middle gates and the neighbor's handshake pins
-set channel 0.9
+# holds the middle gates and the neighbor's handshake pins. Lanes stand on a 0.432 um pitch, so a
+# channel is whatever that leaves: with the r43 lane one site wider, 0.9 left 0.918 um channels, and
+# the clock stage's global route had not converged after 15 minutes (r44); 1.35 keeps 1.350 um.
+set channel 1.35
 set middle_channel 5.4
 set lane_end 1.0
 set sram_gap 2.0
