@@ -22,7 +22,7 @@ Outline
 
 The floorplan script (``flow/isonoe_pcs/floorplan.tcl``) derives the outline from the lane's
 abstract and the settings of the top. The lanes stand side by side, each pitch rounded up to the
-0.432 um placement grid, which leaves channels of 0.972 um, a 5.724 um channel between lanes 3 and
+0.432 um placement grid, which leaves channels of 1.350 um, a 5.670 um channel between lanes 3 and
 4 and 1.296 um at each end. The lanes stand two rows (0.54 um) above the die edge, and the row under
 them is cut, so that a short M5 wire joins each SerDes die pin to the lane pin above it and the
 lanes' row rails continue those of the top. Above the lanes are a 2 um gap, the SRAMs (33.6 um
@@ -30,7 +30,7 @@ tall), a 2 um halo and an 8 um pin band, and the height is rounded up to 0.54 um
 lane's two SRAMs stand upright above it with a logic column between them. The core area is the die
 less 0.27 um at the north and south edges.
 
-The die of the routed top is 483.300 x 193.860 um, or 93,693 um2 (r41). This misses the locked goal
+The die of the top is 485.946 x 193.860 um, or 94,205 um2 (r44). This misses the locked goal
 of at most 85,000 um2, which cannot be met with the lanes in one row and their SRAMs upright above
 them (specification, section "Sizes").
 
@@ -514,12 +514,14 @@ The views are written under ``build/``. ``make views`` builds all of them for bo
 The SRAMs are timed on a model with a typical view only, with 10% derates in place of the 5% of
 other cells, so the SRAM timing figures are estimates.
 
-The lane's Liberty gives clock-to-output up to 46.7 ps earlier than the routed lane at SS
-(``scripts/check_timing_model.sh``, r40), because the model takes each output's driving cell alone
-and drops the lane's own wire and loads on the port net. Setup, hold and clock latency agree with
-the routed lane. Timing that reads these views, the top's flow and its sign-off included, is
-therefore optimistic by up to that amount on paths from the lane outputs. The flat session reads
-the lanes' netlists and parasitics and does not depend on the model.
+Every lane output is driven by a buffer beside its pin, held there through repair, so that the
+lane's Liberty counts the lane's own wire into each clock-to-output arc. The Liberty still gives
+clock-to-output up to 4.55 ps earlier than the routed lane at SS (``scripts/check_timing_model.sh``,
+r43), on 79 of 1,816 arcs beyond its 2 ps tolerance, since the model leaves out the short wire from
+each buffer to its pin and the pin's load. Setup, hold and clock latency agree with the routed
+lane. Timing that reads these views, the top's flow and its sign-off included, is therefore
+optimistic by up to that amount on paths from the lane outputs. The flat session reads the lanes'
+netlists and parasitics and does not depend on the model.
 
 Sign-off
 ========

@@ -1083,8 +1083,8 @@ The lanes stand in a row along the south edge, lane 0 at the west end, two rows 
 the die edge so that their SerDes pins face their die pins. The row under each lane is cut, and a
 short M5 wire crosses it from each die pin to the lane pin above, which extraction needs. An odd
 offset is not used, because it puts the lane's first rail against a top rail of the other supply
-(the VDD to VSS short of r39). The channels between lanes are 0.972 um and carry only routes,
-except the 5.724 um channel between lanes 3 and 4, which holds the regional gates, the trunk's
+(the VDD to VSS short of r39). The channels between lanes are 1.350 um and carry only routes,
+except the 5.670 um channel between lanes 3 and 4, which holds the regional gates, the trunk's
 middle branch and the neighbor's handshake pins. Above the lanes is the north strip. Each lane's
 column of the strip holds that lane's two SRAMs upright (8.36 x 33.6 um each) with their pins
 facing a logic column between them, the west one mirrored. The lane's 128 bits of ``fec_rx_data``
@@ -1116,33 +1116,34 @@ cells at its 58% start give 8,645 um2, against a goal of 8,700 um2. At the top, 
      - run
    * - partition cells
      - 24,000 (first estimate)
-     - about 37,000 at synthesis, 41,300 routed
-     - r01, r40
+     - about 37,000 at synthesis, 41,700 routed
+     - r01, r43
    * - partition outline, area / 0.58 at 1:2.5
      - 8,700 um2 at most
-     - 58.644 x 147.420 um, 8,645 um2
-     - r40
+     - 58.698 x 147.420 um, 8,653 um2
+     - r43
    * - top's own cells
      - 18,000 (first estimate)
      - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed
      - r39, r41
    * - channels between partitions (at most 10 um)
      - as narrow as routing allows
-     - 0.972 um, 5.724 um between lanes 3 and 4
-     - r41
+     - 1.350 um, 5.670 um between lanes 3 and 4 (0.972 and 5.724 um in r41, with the lane one site
+       narrower)
+     - r44
    * - north strip: 2 um gap, 33.6 um SRAM, 2 um halo, 8 um pin band
      - 45.6 um
      - 46.44 um above the lanes
      - r41
    * - die
      - 85,000 um2 at most, about 3:1
-     - 483.300 x 193.860 um, 93,693 um2, 2.49:1
-     - r41
+     - 485.946 x 193.860 um, 94,205 um2, 2.51:1 (r41: 483.300 um wide, 93,693 um2)
+     - r44
 
 The goal cannot be met with the lanes in one row and their SRAMs upright. An SRAM with its halo is
 12.36 um wide, more than a channel may be, so each pair stands above its lane. The eight lanes take
-469.152 um of width, and the lane, the offset rows, the gap, the SRAM and its halo take 185.76 um
-of height, so the outline cannot be smaller than 87,150 um2 even with no channel, end or pin band.
+469.584 um of width (r43), and the lane, the offset rows, the gap, the SRAM and its halo take 185.76 um
+of height, so the outline cannot be smaller than 87,230 um2 even with no channel, end or pin band.
 Without the pin band the global router stopped in the logic columns (fp-a), with a 4 um band it
 routed after twice the extra iterations of the 8 um band (fp-c, 91,866 um2), and r41 takes the 8 um
 band. The SRAM height also keeps the top's own cells at about a quarter of its free core, against
