@@ -32,3 +32,4 @@ fp-c,isonoe_pcs,placement,-41.9,-323.8,,,,,not run,0,not run,,,outline 483.300 x
 r41,isonoe_pcs,routed (GDS and views),-69.4,-301.1,-6.0,-6.0,10.6,0,-34.5,0,0,5520.7,38535,lanes of r40; fp-b outline; spines; register stages; M5 0.216 um at 2.7 um; clock stage window 450.0-542.9 ps on global routes; 6376 hold buffers; trunk 88.7-108.0 ps (19.3 apart) extracted; full sign-off: setup -58.4 ps and hold -34.5 ps at FF; ir passes; ECO stage reported only
 r42,isonoe_pcs,ECO routed (no final database),17.7,0,,,199.6,0,-11.2,0,1,5628.0,39996,lanes of r40; detailed routes in a session of their own (patches written: 56416 RECT); ECO repair on: 1427 hold buffers; routed before ECO core -69.4 ps and hold -34.5 ps; ECO detailed router held 1 short on M6 for 57 iterations; the ECO session's metrics write stopped and make deleted eco.odb
 r43,pcs_lane,routed (GDS and views),53.6,0,4.8,0,194.7,0,14.7,0,0,5954.6,41681,RTL of 02fd11c (R-7 rejoin and R-8 reload); a held buffer beside every output pin; ECO detailed routes in their own session (87 nets); full sign-off: SIGNOFF PASS (setup +4.8 ps; hold +8.7 ps); timing model within 4.6 ps of routed
+r44,isonoe_pcs,routed (GDS and views),-65.1,-429.1,-26.2,-33.9,38.2,0,-46.2,0,0,5439.9,37313,lanes of r43; detailed routes in their own session; test_mode delay chain; channels 1.350 um (485.946 x 193.860 um); ECO repair stopped on DRT-1231 and the ECO stage went back to reporting; full sign-off: setup -64.0 ps and hold -46.2 ps at FF; routing read-back, lvs, gatesim pass; VSS drop 2.077%; scan-shift hold at SS passes
