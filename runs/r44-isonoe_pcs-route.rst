@@ -92,8 +92,27 @@ Sign-off
               g_deskew[0].u_deskew_lane/u_sram_low/u_ram/wdata_in[39]; 734 of 15632 endpoints miss
    OPEN  electrical   6 of 13 items passed, 157 s
          fail slew/func/SS: 32 pins over; worst wire739/A 0.4364 ns (at most 0.32)
+   OPEN  clocks       11 of 16 items passed, 1266 s
+         fail slew/func/TT: 156.37 ps (at most 60), u_codeword_check/g_column[2].u_column/group[20]$_DFF_P_/CLK;
+              120 of 6039 pins over
+         fail port_skew/func/SS/core: 0.079023 ns (at most 0.047059); 27 of 2069 port registers over
+   OPEN  drc          3 of 4 items passed, 1764 s
+         fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (57.42, 150.06) in isonoe_pcs, (57.54, 150.06)
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail pending/*: nothing fails under the pending row isonoe_pcs:levels: remove the row
+   SIGNOFF FAIL isonoe_pcs (not signed off): 18 passed; failed: gatesim, routing, ir, lvs, levels,
+   record; open: drc, slack, clocks, electrical, sdc, goals
 
-The routing read-back, lvs and the gate-level runs pass, so their pending rows go. Scan-shift hold
+The run took about 30 minutes. The routing read-back, lvs, the gate-level runs and the level check
+pass, so their pending rows go, and the drc deck reads 2 markers where r41 read 27,430. The record
+check wrote the run's figures to ``runs/signoff.csv``. Scan-shift hold
 at SS, -98.6 ps at the regional gates in r41, passes with the delay chain. What fails is the
 timing that the ECO stage was to repair, the slew on 32 pins, and a new static drop of 2.077% on
-VSS at lane 7.
+VSS at lane 7. The clock-pin slew at TT (156.4 ps on 120 pins of the codeword check) and the
+north port registers' skew are worse than r41's and not yet traced.
+
+The project's own checks on r44 (``scripts/run_checks.sh isonoe_pcs``): flat core insertion 472.9
+to 630.3 ps (over the 600 ps limit, r41 574.3 ps) with 157.4 ps of skew, flat func setup -83.5 ps
+and hold at FF -63.0 ps, scan-shift hold at SS -8.9 ps (r41 -155.8 ps), idle power 6.8% (quiet
+20.994 mW against 306.967 mW), lane clocks, Gray bounds, SLVT share (16.1%) and port buffers pass,
+utilization 33.0%.

@@ -22,7 +22,8 @@ clock tree, grey the hold buffers and beige the repair buffers. The routed lane 
 partition of r43 ends SIGNOFF PASS. The top has no SIGNOFF PASS. Its full run on r44, built on the
 r43 lanes, passes the bench, coverage, gate-level runs, routing read-back, lvs and power, and
 fails on timing (setup from a scan input into lane 7, hold at FF), slew, the static drop on VSS
-(2.077% against 2.0%), the outline goal and the items listed below. Release 1.0 has not been made.
+(2.077% against 2.0%), two drc markers (r41 had 27,430), the outline goal and the items listed
+below. Release 1.0 has not been made.
 Every open item is in `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -43,8 +44,8 @@ named in parentheses, on the RTL of commit 02fd11c.
 | core insertion | at most 600 ps | 472.9 to 630.3 ps, extracted, across the hierarchy (r41: up to 574.3 ps) | r44, flat |
 | core skew across the hierarchy | at most 100 ps | 157.4 ps, extracted (r41: 131.0 ps) | r44, flat |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 108.0 ps (19.3 ps apart) at SS and 52.3 to 64.0 ps (11.7 ps) at FF, extracted | r44 (`scripts/trunk_arrival.tcl`) |
-| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r43) and flat in the routed top (r41) | r43, r41 |
-| idle standard-cell power | at most 15% of full load | 6.8% (quiet 20.617 mW against 303.161 mW under the workload, SS), routed top | r41, flat |
+| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r43) and flat in the routed top (r44) | r43, r44 |
+| idle standard-cell power | at most 15% of full load | 6.8% (quiet 20.994 mW against 306.967 mW under the workload, SS), routed top | r44, flat |
 | static IR drop | 1.0% partition, 2.0% top | lane passes; top VSS 2.077% at lane 7 (r41 passed) | r43, r44, sign-off |
 | SLVT share of cells | at most 35% | lane 24.5%, top 16.1%, routed | r43, r44 |
 | lane partition cells | about 24,000 | 36,573 at synthesis, 41,681 routed | r43 |
@@ -53,7 +54,7 @@ named in parentheses, on the RTL of commit 02fd11c.
 | top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan, 33.0% routed | r44 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2; top 94,205 um2 | r43, r44 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r44 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r41) | scan stage, r16, r41 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r41), the 12 lane chains on the routed lane (r43) | scan stage, r16, r41, r43 |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.55 ps (79 of 1,816 arcs over 2 ps) | r43 |
 
 ## What is closed and what is open
@@ -68,7 +69,7 @@ Closed, each with its run:
 * The top's drc and routing markers of r41 (27,430 and 21,000) and its 41 lost M2 pieces: the
   session that routed globally by increments wrote none of the detailed router's minimum-area
   patches into the wires. The detailed routes are made in a session of their own (r42), and on r44
-  the routing read-back and lvs pass.
+  the routing read-back and lvs pass and the drc deck reads 2 markers.
 * Scan-shift hold into the regional gates (-98.6 ps at SS in r41): `test_mode` passes a delay chain
   of four hold cells, and r44 meets hold at SS in scan shift.
 * The lane's timing model: each output has a held buffer beside its pin, and clock-to-output moved
@@ -88,7 +89,9 @@ Open, each in `signoff/pending`:
   strip, and the top's utilization stays under its 52% start for the same reason.
 * Core insertion across the hierarchy up to 630.3 ps against 600 ps, and skew 157.4 ps against
   100 ps (r44, flat; r41 met the insertion at 574.3 ps with 131.0 ps of skew).
-* Slew on 32 pins at SS (r44) and clock-pin slew at TT on register-stage flops (r41).
+* Slew on 32 pins at SS, clock-pin slew at TT up to 156.4 ps on 120 pins, and port-register skew
+  up to 79.0 ps on 27 north port registers (r44).
+* Two drc markers ('M5 may not bend') just above lane 0 (r44), not traced.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
   specification counts them from the die pin.
 * The port-buffer item of the top's electrical check, which counts the SerDes pins that meet only
