@@ -43,9 +43,10 @@ define run_tool
 	echo $$(( $$(date +%s) - start )) > build/$(1)/$(2).seconds
 endef
 
-# the top's placement may read the lane's abstract from its placed database (LANE_VIEWS=place) or
-# its routed views (final); its clock tree and every later stage read the routed views
-LANE_VIEWS ?= place
+# the top's placement reads the lane's routed views (final, the hand-off build, as r41 to r44 ran) or,
+# for an early start, the abstract from its placed database (LANE_VIEWS=place); its clock tree and
+# every later stage read the routed views
+LANE_VIEWS ?= final
 EARLY_VIEWS := $(if $(filter place,$(LANE_VIEWS)),build/pcs_lane/place_views/pcs_lane.lef build/pcs_lane/place_views/pcs_lane_ss.lib,build/pcs_lane/pcs_lane.lef build/pcs_lane/pcs_lane_ss.lib)
 FINAL_VIEWS := $(foreach corner,ss tt ff,build/pcs_lane/pcs_lane_$(corner).lib) build/pcs_lane/pcs_lane.lef \
     build/pcs_lane/final.gds

@@ -42,8 +42,19 @@ global_route -start_incremental
 add_port_buffers $bare_ports
 repair_design_all -slew_margin 10 -cap_margin 10
 
-repair_timing -setup -setup_margin $timing_repair_margin -repair_tns 100
+set setup_margin $timing_repair_margin
+if {[info exists eco_setup_margin]} {
+  set setup_margin $eco_setup_margin
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[info exists eco_delay_cells] && $eco_delay_cells} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+}
 repair_hold eco_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists delay_cells]} {
+  set_dont_use $delay_cells
+}
 detailed_placement
 check_placement
 
@@ -58,6 +69,17 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+}
+# a level whose repair touches most of its nets routes every signal net again in detail from the
+# guides (eco_reroute all): an incremental detailed route of such a change stopped on a pin without
+# an access point on a net that it had not touched (DRT-1231, r44)
+if {[info exists eco_reroute] && $eco_reroute eq "all"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
 }
