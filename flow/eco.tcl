@@ -72,26 +72,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# a level whose repair touches most of its nets routes every signal net again in detail from the
-# guides (eco_reroute all): an incremental detailed route of such a change stopped on a pin without
-# an access point on a net that it had not touched (DRT-1231, r44)
-if {[info exists eco_reroute] && $eco_reroute eq "all"} {
-  set touched {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "[dict size $touched] nets rerouted"
+puts "[dict size $touched] nets on changed cells"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# a level whose repair touches most of its nets routes every signal net again in detail, each from
+# its guide (eco_reroute all), once the global router has routed the changed nets alone: an
+# incremental detailed route of such a change stopped on a pin without an access point on a net
+# that it had not touched (DRT-1231, r44). The other nets keep the global routes of the route stage.
+set rerouted [dict size $touched]
+if {[info exists eco_reroute] && $eco_reroute eq "all"} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      incr rerouted
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "$rerouted nets to route in detail"
 write_db $build/eco_global.odb
 set channel [open $build/eco_global.metrics w]
-puts $channel "rerouted_nets [dict size $touched]"
+puts $channel "rerouted_nets $rerouted"
 puts $channel "port_buffers [llength $bare_ports]"
 close $channel
