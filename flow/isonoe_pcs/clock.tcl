@@ -334,6 +334,56 @@ set tree_nets [join [lmap net [concat $lane_gate_nets $spine_taps $always_on_net
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -root_buf $tree_root_cell \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -dont_use_dummy_load
 
+# leaf buffers to their registers. The builder places each leaf buffer at a point of its H-tree, and
+# the legaliser then moves one that falls on an SRAM to the SRAM's halo edge, so in r44 96 of 473 leaf
+# buffers stood more than 20 um from the middle of their registers (up to 44 um). Those leaves gave
+# the clock-pin slew at TT (156.4 ps on 120 pins) and the port-register skew (a north port register
+# 79 ps after the mean, on a leaf buffer 28 um away). Each leaf buffer goes to the middle of its loads.
+set recentered 0
+foreach net [concat $gate_nets $always_on_nets [list $mgmt_net]] {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[$iterm getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend pending [$output getNet]
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads 0
+      set leaf 1
+      foreach load [[$output getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[[$load getInst] findITerm Y] ne "NULL" || [[[$load getInst] getMaster] isBlock]} {
+          set leaf 0
+          break
+        }
+        lassign [pin_center $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+      if {!$leaf || $loads == 0} {
+        continue
+      }
+      set x [expr {$sum_x / $loads}]
+      set y [expr {$sum_y / $loads}]
+      lassign [pin_center $output] now_x now_y
+      if {abs($now_x - $x) + abs($now_y - $y) > 5.0} {
+        place_near $inst $x $y
+        $inst setPlacementStatus PLACED
+        incr recentered
+      }
+    }
+  }
+}
+puts "leaf buffers moved to their registers: $recentered"
+
 # tree cells that the builder dropped in a channel between partitions go up to the strip above, so
 # that no tree net has to climb to M6 between the partitions, where the straps leave no room
 set strip_y [expr {$gate_row_y + 0.5}]
