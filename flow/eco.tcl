@@ -47,14 +47,11 @@ if {[info exists eco_setup_margin]} {
   set setup_margin $eco_setup_margin
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[info exists eco_delay_cells] && $eco_delay_cells} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  unset_dont_use $delay_cells
-}
+
+# plain buffers only: the new nets have no parasitics here (EST-0027), and on r44 an HB4 delay cell
+# that the hold repair put at a lane pin drove 12 fF at 282 ps of slew once routed, which took a
+# deskew path 115.8 ps past its setup
 repair_hold eco_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-if {[info exists delay_cells]} {
-  set_dont_use $delay_cells
-}
 detailed_placement
 check_placement
 

@@ -55,13 +55,12 @@ set image_resolution 0.4
 # repair after the tree and on the routes
 set hold_repair_margin 15
 set hold_buffer_percent 30
-# the ECO repairs on the extracted routes, with margins for the detailed routes that it makes again,
-# and routes every signal net again in detail from the guides: its r44 repair (2,782 hold buffers,
-# incremental detailed route) stopped in the router's third iteration on a pin without an access point
-# (DRT-1231 at a deskew register's SI), and r42's held a short between spine nets
-set eco_hold_margin 10
+# the ECO repairs on the extracted routes and routes every signal net again in detail from the
+# guides: its r44 repair (2,782 hold buffers, incremental detailed route) stopped in the router's
+# third iteration on a pin without an access point (DRT-1231 at a deskew register's SI), and r42's
+# held a short between spine nets
+set eco_hold_margin 5
 set eco_setup_margin 10
-set eco_delay_cells 1
 set eco_reroute all
 set eco_repair 1
 # over the SRAMs, whose obstructions take M2 and M4, the horizontal routes have M6 alone, shared with
