@@ -10,9 +10,9 @@ its 16 SRAMs in the strip above them. This document states what the chip must pr
 and what it may rely on. Ports, protocols and registers are defined in the interface specification,
 and the design and its budgets in the specification.
 
-Figures name the run that made them (run table and records under ``runs/``). The latest lane
-partition is that of run r40 and the latest top that of run r41. Neither level is signed off (see
-`Sign-off`_).
+Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
+r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
+top is not (see `Sign-off`_). Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -258,16 +258,16 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - FF
      - run
    * - arrival at the eleven gates
-     - 88.7 to 108.0 ps
-     - 52.3 to 64.0 ps
-     - r41
+     - 88.7 to 90.4 ps
+     - 52.3 to 53.5 ps
+     - r48
    * - spread (at most 20 ps)
-     - 19.3 ps
-     - 11.7 ps
-     - r41
+     - 1.7 ps
+     - 1.2 ps
+     - r48
 
-The report passes on r41. Across the hierarchy the core insertion is 443.3 to 574.3 ps at SS,
-extracted, within its 600 ps, and the skew is 131.0 ps against 100 ps (r41, flat).
+The report passes on r48. Across the hierarchy the core insertion is 444.5 to 551.3 ps at SS,
+extracted, within its 600 ps, and the skew is 106.7 ps against 100 ps (r48, flat).
 
 Resets
 ======
@@ -437,11 +437,11 @@ limit of 3% per rail in the specification is shared between the levels, because 
    * - lane partition
      - 1.0%
      - passes
-     - r40, sign-off
+     - r48, sign-off
    * - top, added to the lane's
      - 2.0%
-     - passes
-     - r41, sign-off
+     - 2.074% on VSS at lane 7 (r41 passed)
+     - r48, sign-off
    * - sum
      - 3.0%
      -
@@ -535,12 +535,11 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-Neither level gets ``SIGNOFF PASS``. The lane partition of r40 passes every physical check of its
-full run (setup +7.1 ps and hold +9.1 ps over modes and corners), but the testbench's resets run
-fails (design review R-7), and the coverage, mutant and gate-level runs stop on it. The full run of
-the top on r41 ended ``SIGNOFF FAIL``, and its open items stand in ``signoff/pending`` with their
-figures. The ECO stage only reported on r41, so no repair was made on the detailed routes. The
-items that matter most to integration are listed below.
+The lane partition of r48 gets ``SIGNOFF PASS`` in the run that records its figures (setup +4.7 ps
+and hold +2.4 ps over modes and corners); in the release run itself it failed only the record,
+whose wire length had moved 2.5% from r43's. The full run of the top on r48 ended ``SIGNOFF FAIL``,
+and its open items stand in ``signoff/pending`` with their figures. The items that matter most to
+integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -550,35 +549,30 @@ items that matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - func setup -58.4 ps at SS (a scan input into lane 7) and hold -34.5 ps at FF on 566
-       endpoints, ``scan_shift`` hold -98.6 ps at SS and -78.4 ps at FF. Flat across the hierarchy,
-       core setup -90.4 ps at SS and hold -58.5 ps at FF.
-     - r41
+     - func setup -11.6 ps at SS on 2 register-bus endpoints, hold -13.5 ps at FF and -3.5 ps at
+       TT on deskew scan inputs. Flat across the hierarchy, core setup -11.6 ps at SS and hold
+       -25.1 ps at FF on 202 endpoints.
+     - r48
    * - core skew
-     - 131.0 ps across the hierarchy, against 100 ps
-     - r41, flat
+     - 106.7 ps across the hierarchy, against 100 ps; insertion 444.5 to 551.3 ps
+     - r48, flat
    * - clock slew
-     - 66.6 ps at TT on 16 of 6,039 clock pins, against 60 ps
-     - r41
+     - 79.5 ps at TT on 8 of 6,039 clock pins, against 60 ps; one north port register 58.1 ps
+       from the mean arrival, against 47.1 ps
+     - r48
    * - pin slew
-     - 23 pins over the limit at SS, worst 0.388 ns against 0.32 ns
-     - r41
+     - 4 pins over the limit at SS, worst 0.349 ns against 0.32 ns
+     - r48
+   * - static drop
+     - VSS 2.074% at lane 7 against the top's 2.0% share
+     - r48
    * - scan-shift budgets
      - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
        (`SerDes pins`_)
-     - r41
-   * - LVS
-     - 41 wires, vias or pins missing from the GDS, and the lane not drawn as in its library,
-       because the GDS stream did not find the lane's LEF. The stream now names it by full path
-       and has not been run again.
-     - r41
-   * - routing
-     - 21,000 markers read back from the routed wires, mostly M2 minimum area in the north strip,
-       while the detailed router ended with none
-     - r41
+     - r48
+   * - drc
+     - 2 markers of M5.AUX.3 just above lane 0 in the strip
+     - r48
    * - die area
-     - 93,693 um2 against 85,000 um2
-     - r41
-   * - testbench
-     - the resets and tolerance runs fail (design review R-7 and R-8)
-     - r41
+     - 94,205 um2 against 85,000 um2
+     - r48

@@ -904,6 +904,9 @@ The deskew, check and transmit gates stand in the channel between lanes 3 and 4,
 registers along the whole strip. Each drives a spine built like the trunk: a buffer beside the
 gate, one branch buffer each side, and a tap over each lane pair that has loads of that gate. CTS
 builds the trees below the taps only, and each tap's tree is levelled and matched on its own.
+The tree builder places each leaf buffer at a point of its H-tree, and where that point falls on an
+SRAM the legaliser moves the buffer to the halo's edge, up to 44 um from its registers (r44). Every
+leaf buffer is therefore moved to the middle of its registers before the leaves are levelled.
 
 An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
 the core reset synchronizer, the gate enable flops and the lane stages. Its tree is balanced to the

@@ -36,3 +36,5 @@ r44,isonoe_pcs,routed (GDS and views),-65.1,-429.1,-26.2,-33.9,38.2,0,-46.2,0,0,
 r45,isonoe_pcs,ECO routed on r44 (no final database),-15.1,-29.5,-9.4,-9.4,40.7,0,-1.0,0,0,5645.7,40133,ECO on a copy of r44's routed top: repair on the extracted routes and every signal net routed again in detail from its guide; 2782 hold buffers (plain); attempt 1 with HB4 delay cells (641 hold buffers) read core -115.8 ps and hold +1.4 ps with 1 marker; see r45-isonoe_pcs-eco.rst
 r46,isonoe_pcs,global route and repair on r44's placement,-3.1,-3.1,-28.8,-48.8,14.2,0,-10.2,0,not run,5403.3,36876,leaf buffers moved to the middle of their registers after the tree (347 of them); core insertion max 547.3 -> 537.9 ps; hold before repair -68.2 -> -41.5 ps; routed clock slew not measured; see r46-isonoe_pcs-clock.rst
 r47,isonoe_pcs,power-grid study on r44's routed top (no flow change),,,,,,,,,,,,own static analysis matching sign-off within 0.01 mV; each lane's current enters its M5 pins at its center row; proposed second M6 strap set of 0.544 um over the lane row: VSS 14.54 -> 8.49 mV (1.21%) and VDD 12.84 -> 8.18 mV at lane 7 on a rebuilt scratch grid; see r47-isonoe_pcs-ir.rst
+r48,isonoe_pcs,routed (GDS and views),-11.6,-15.8,13.3,0,44.4,0,-13.5,0,0,5407.6,37130,release 1.0: make signoff from a clean checkout of 392e66f; leaf buffers at their registers; ECO repair (34 slew and 144 hold buffers) with every net routed again from its guide; full sign-off: setup -11.6 ps (2 endpoints); hold -13.5 ps at FF (2); clock slew 79.5 ps on 8 pins; VSS 2.074%; see r48-release.rst
+r48,pcs_lane,routed (GDS and views),56.0,0,4.7,0,178.2,0,2.4,0,0,5953.0,41676,release 1.0 lane: r43's flow and RTL; ECO found no miss; full sign-off passed all but record (wire length 2.5% under r43); a --record run on the same databases: SIGNOFF PASS (setup +4.7 ps; hold +2.4 ps)

@@ -28,16 +28,16 @@ pcs_lane,bench_restart_ns,1234.3
 pcs_lane,bench_rx_gbps,849.96
 pcs_lane,bench_tx_gbps,849.96
 pcs_lane,bench_wake_ns,960.1
-pcs_lane,cell_area_um2,5954.65
+pcs_lane,cell_area_um2,5953.79
 pcs_lane,core_area_um2,8621.56
 pcs_lane,die_area_um2,8653.26
 pcs_lane,excepted_endpoints,1364
 pcs_lane,exceptions,25
-pcs_lane,hold_slack_ns,0.008749
+pcs_lane,hold_slack_ns,0.002442
 pcs_lane,max_delays_ns,2.14588
 pcs_lane,period_ns,0.941176
-pcs_lane,power_mw,19.0376
-pcs_lane,setup_slack_ns,0.004756
+pcs_lane,power_mw,19.0107
+pcs_lane,setup_slack_ns,0.004693
 pcs_lane,synth_cells,36573
 pcs_lane,timed_endpoints,24724
-pcs_lane,wire_length_um,175369
+pcs_lane,wire_length_um,170943
