@@ -126,7 +126,9 @@ The top's full sign-off run::
 
 ``levels`` failed because the lane's run in the same command had failed its record, and
 ``record`` because setup and hold moved by more than 2% of the period from r44's figures. A second
-run of the top on the same databases with ``--record``, after the lane's, wrote the top's figures.
+run of the top on the same databases with ``--record``, after the lane's, wrote the top's figures
+and ended ``SIGNOFF OPEN isonoe_pcs (not signed off): 22 passed; open: ir, drc, slack, clocks,
+electrical, sdc, goals``, with the same figures as the release run.
 The open items are those in ``signoff/pending``: setup -11.6 ps on two register-bus endpoints, hold
 -13.5 ps at FF on two deskew scan inputs, 8 clock pins over 60 ps at TT, one north port register
 58.1 ps from the mean, 4 slew pins, the VSS drop (2.074%, traced in r47 with a fix not yet built),

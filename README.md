@@ -119,7 +119,8 @@ The release is made from these databases although the top is not signed off.
 | `scripts/four_state.sh` | pass | |
 
 Runs with `--record` on the same databases, lane first and then top, wrote the moved figures to
-`runs/signoff.csv` (commit after the release); the lane's ended SIGNOFF PASS. Every figure in the
+`runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
+SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`. Every figure in the
 targets table above is from this release build. What stays open is listed above with its reason.
 
 ## Repository
