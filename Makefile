@@ -122,7 +122,14 @@ build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run_tool,$(1),eco,$$(OPENROAD) flow/eco.tcl)
 	$$(call run_tool,$(1),eco_route,ROUTE_FROM=eco_global ROUTE_STAGE=eco $$(OPENROAD) flow/detail_route.tcl)
 
-build/$(1)/finish.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \
+build/$(1)/trim.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/trim.tcl \
+    flow/detail_route.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/trim.odb: build/$(1)/trim.inputs
+	$$(call run_tool,$(1),trim,$$(OPENROAD) flow/trim.tcl)
+	$$(call run_tool,$(1),trim_route,ROUTE_FROM=trim_global ROUTE_STAGE=trim $$(OPENROAD) flow/detail_route.tcl)
+
+build/$(1)/finish.inputs: build/$(1)/trim.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \
     flow/gds.py $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/final.odb: build/$(1)/finish.inputs
@@ -148,7 +155,7 @@ runs/$(1).png: build/$(1)/$$(IMAGE_STAGE).odb flow/image.tcl
 	$$(call run_tool,$(1),image,IMAGE_STAGE=$$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)
 	convert build/$(1)/$$(IMAGE_STAGE).png -resize 320x -colors 64 -strip PNG8:$$@
 
-.PHONY: synth-$(1) floorplan-$(1) power-$(1) gpl-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1)
+.PHONY: synth-$(1) floorplan-$(1) power-$(1) gpl-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) trim-$(1)
 .PHONY: finish-$(1) views-$(1) image-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -159,6 +166,7 @@ place-$(1): build/$(1)/place.odb
 cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
 eco-$(1): build/$(1)/eco.odb
+trim-$(1): build/$(1)/trim.odb
 finish-$(1): build/$(1)/final.gds
 views-$(1): build/$(1)/final.gds build/$(1)/final.v
 image-$(1): runs/$(1).png

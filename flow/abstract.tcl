@@ -42,6 +42,19 @@ if {$stage eq "place"} {
 }
 write_timing_model -library_name ${design}_$suffix -cell_name $design $views_dir/${design}_$suffix.lib
 
+# the kit cells' slew limit on every pin of the view. The view's input constraints do not follow the
+# input slew, and without a limit the top drove gate_rx_enable into lane 7 at 1,214 ps (r48, FF).
+set model $views_dir/${design}_$suffix.lib
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {![regsub {\n(\s*)slew_derate_from_library[^\n]*\n} $text "&\\1default_max_transition : 320;\n" text]} {
+  utl::error FLW 12 "$model has no slew_derate_from_library line to place the slew limit after"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }

@@ -18,6 +18,11 @@ set hold_worst [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 
+# nets that the repair changes get placement estimates, the others keep their extracted
+# parasitics. Without this a net split by a buffer kept its whole extracted load, which hid a
+# 13.5 ps hold miss behind a slew buffer on r48.
+est::set_parasitics_src placement
+
 lassign [port_classes] constant_ports bare_ports
 set block [ord::get_db_block]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d ports without a buffer" \
@@ -46,7 +51,10 @@ set setup_margin $timing_repair_margin
 if {[info exists eco_setup_margin]} {
   set setup_margin $eco_setup_margin
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# sizing only: a buffering or pin-swap move stopped the incremental global route on r49 (GRT-0703,
+# no segment at a pin), and a routed database keeps its topology best
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
 
 # plain buffers only: the new nets have no parasitics here (EST-0027), and on r44 an HB4 delay cell
 # that the hold repair put at a lane pin drove 12 fF at 282 ps of slew once routed, which took a

@@ -1,5 +1,6 @@
 source flow/open.tcl
-load_stage eco SS
+set ::clock_tree_built 1
+load_stage trim SS
 
 # filler of every flavor in every gap of every row (the placer matches each gap's implant); no
 # decaps, whose metal can break spacing to the routed wires

@@ -78,6 +78,7 @@ elapsed "link"
 
 # parasitics: the lane's own extraction under each instance, then the top's
 set parasitics 1
+set annotation_faults {}
 set top_spef [setting TOP_SPEF build/isonoe_pcs/final_[string tolower $corner].spef]
 set lane_spef [setting LANE_SPEF build/pcs_lane/final_[string tolower $corner].spef]
 if {$top_spef eq "none" || $lane_spef eq "none"} {
@@ -91,19 +92,94 @@ if {$top_spef eq "none" || $lane_spef eq "none"} {
   }
   read_spef $top_spef
 
+  # Each file holds only its own side of a net that crosses a lane pin, and the later file
+  # replaces the earlier one, so the wire beyond the pin would count as nothing. These nets are
+  # read once more, each joined with the lane's port net at the pin.
+  set boundary_spef [setting BOUNDARY_SPEF join]
+  if {$boundary_spef eq "join"} {
+    set boundary_spef [file join [setting WORK_DIR /tmp] boundary_[pid].spef]
+    set joiner [file join [file dirname [info script]] join_boundary_spef.py]
+    if {[catch {exec python3 $joiner $top_spef $lane_spef $boundary_spef} result]} {
+      puts "FAIL: $result"
+      exit 1
+    }
+    puts "  $result"
+    read_spef $boundary_spef
+    file delete $boundary_spef
+  } elseif {$boundary_spef ne "none"} {
+    require_file $boundary_spef
+    read_spef $boundary_spef
+  } else {
+    puts "  boundary nets not joined: each keeps one level's side of the lane pin"
+  }
+
   # a file read under the wrong instance or for another netlist annotates nothing
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  set unannotated 0
-  set partial 0
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  set unannotated {}
+  set partial {}
+  set section ""
+  set found {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section unannotated
+      dict set found $section $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set found $section $count
+    } elseif {$section ne "" && [regexp {^ (\S.*)$} $line -> driver]} {
+      lappend $section [list $driver]
+    } elseif {$section eq "partial" && [llength $partial] > 0 && [regexp {^  (\S.*)$} $line -> load]} {
+      lset partial end [concat [lindex $partial end] [list $load]]
+    } elseif {[string trim $line] ne ""} {
+      puts "FAIL: unparsed annotation report line: $line"
+      exit 1
+    }
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $found $section] || [dict get $found $section] != [llength [set $section]]} {
+      puts "FAIL: annotation report lists [llength [set $section]] $section drivers against a count of\
+        [expr {[dict exists $found $section] ? [dict get $found $section] : "none"}]"
+      exit 1
+    }
+  }
+
+  # an output left open in the layout has no wire and nothing to annotate
+  set open_drivers {}
+  set missing {}
+  foreach entry $unannotated {
+    set driver [lindex $entry 0]
+    set pin [get_pins -quiet $driver]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $driver]
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] <= ($pin ne "")} {
+      lappend open_drivers $driver
+    } else {
+      lappend missing $driver
+    }
+  }
   set cells [llength [get_cells -hierarchical *]]
-  puts "  parasitics: $unannotated drivers unannotated and $partial partly, of about $cells cells"
-  if {$unannotated > 0.01 * $cells} {
-    puts "FAIL: $unannotated drivers have no parasitics"
+  puts "  parasitics: [llength $unannotated] drivers unannotated, [llength $open_drivers] of them\
+    without a load, and [llength $partial] partly, of about $cells cells"
+  if {[llength $unannotated] > 0.01 * $cells} {
+    puts "FAIL: [llength $unannotated] drivers have no parasitics"
     exit 1
+  }
+  if {[llength $open_drivers] > 0} {
+    puts "  drivers without a load: [join [lrange $open_drivers 0 9] {, }]\
+      [expr {[llength $open_drivers] > 10 ? "and [expr {[llength $open_drivers] - 10}] more" : ""}]"
+  }
+  if {[llength $missing] > 0} {
+    lappend annotation_faults "[llength $missing] drivers with loads have no parasitics, such as [lindex $missing 0]"
+  }
+  if {[llength $partial] > 0} {
+    set example [lindex $partial 0]
+    lappend annotation_faults "[llength $partial] drivers are partly annotated, such as [lindex $example 0]\
+      ([expr {[llength $example] - 1}] of its loads without parasitics, such as [lindex $example 1])"
   }
   elapsed "parasitics"
 }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set faults {}
-set input_faults $constraint_faults
+set input_faults [concat $constraint_faults $annotation_faults]
 if {!$parasitics} {
   lappend input_faults "no parasitics were read"
 }
@@ -73,7 +73,7 @@ foreach group $groups {
 }
 
 set summary "$mode at $corner, flat over the top and eight lanes"
-set faults [concat $faults $input_faults]
+set faults [concat $input_faults $faults]
 if {[llength $faults] > 0} {
   puts "FAIL flat timing, $summary: [lindex $faults 0]"
   foreach fault [lrange $faults 1 end] {

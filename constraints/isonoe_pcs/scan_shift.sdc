@@ -16,6 +16,15 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# the lanes' timing views give one clock-to-output for both checks: at FF it lies up to 7.5 ps (4%)
+# over the routed lane's early path, and at SS up to 4.9 ps (1.4%) under its late one (r48). Their
+# arcs get that much more derate. A flat session reads the lanes' netlists, with no view to match.
+set lane_views [get_lib_cells -quiet */pcs_lane]
+if {[llength $lane_views] > 0} {
+  set_timing_derate -cell_delay -early 0.91 $lane_views
+  set_timing_derate -cell_delay -late 1.07 $lane_views
+}
+
 # shift: every scan flop on its scan input. test_mode, which opens every gate through its test
 # enable, is timed as a static input instead of being held at 1, because OpenSTA drops the rising
 # arc of an ICG whose test enable is constant and would leave every gated register unclocked.

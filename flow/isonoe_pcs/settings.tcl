@@ -43,6 +43,10 @@ set strap_offset 0.81
 set mesh_width 0.288
 set mesh_spacing 0.096
 set mesh_pitch 5.4
+# M6 straps over the lane row only, midway between the mesh straps. Sign-off takes each lane's
+# current into its M5 pins at the height of the lane's center, so the drop at a lane is set by the
+# M5 pin up to the next M6 strap and the M6 run to the next M7 strap (r44: VSS 2.08% at lane 7).
+set lane_mesh_width 0.544
 set top_width 0.544
 set top_spacing 0.096
 set top_pitch 10.8

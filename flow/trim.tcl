@@ -1,0 +1,97 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+load_stage eco {SS FF}
+
+file delete $build/trim_global.odb
+file copy -force $build/eco.odb $build/trim.odb
+file mtime $build/trim.odb [clock seconds]
+
+# misses left after the ECO's detailed route, on its extracted parasitics; an ECO that changed
+# nothing left the routed database and its parasitics as they were
+set spef $build/route.spef
+if {[file exists $build/eco_global.odb]} {
+  set spef $build/eco_extracted.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_stage trim_before
+report_hold trim_before
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "after the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst] $slew_misses $cap_misses]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "no miss after the ECO, no change"
+  exit
+}
+
+# nets that the repair changes get placement estimates, the others keep their extracted
+# parasitics. Without this a net split by a buffer keeps its whole extracted load, which hid a
+# 13.5 ps hold miss behind a slew buffer on r48.
+est::set_parasitics_src placement
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+repair_design_all -slew_margin 10 -cap_margin 10
+set setup_margin $timing_repair_margin
+if {[info exists eco_setup_margin]} {
+  set setup_margin $eco_setup_margin
+}
+# sizing only: a buffering or pin-swap move stopped the incremental global route on r49 (GRT-0703,
+# no segment at a pin), and a routed database keeps its topology best
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
+repair_hold trim -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# only new and resized cells move in legalisation
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "[llength $changed] new or resized cells, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build/trim_congestion.rpt
+write_db $build/trim_global.odb
+set channel [open $build/trim_global.metrics w]
+puts $channel "changed_cells [llength $changed]"
+puts $channel "rerouted_nets [dict size $touched]"
+close $channel
