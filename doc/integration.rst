@@ -12,7 +12,8 @@ and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
-top is not (see `Sign-off`_). Figures from earlier runs are marked as such.
+top is not (see `Sign-off`_). The newest top is r49, rebuilt on r48's lane. Figures from earlier runs
+are marked as such.
 
 Outline and pins
 ================
@@ -409,6 +410,11 @@ each strap a pin over its whole length. The top's grid is described below.
      - 5.4 um
      - across the whole die, first at 2.7 um, over the lanes too, where they meet the lanes' M5
        supply pins
+   * - M6
+     - 0.544 um, 0.096 um
+     - 5.4 um
+     - over the lane row only, first at 5.4 um, midway between the straps above, ending below the
+       lanes' north edge
    * - M5
      - 0.216 um, 0.072 um
      - 2.7 um
@@ -440,8 +446,12 @@ limit of 3% per rail in the specification is shared between the levels, because 
      - r48, sign-off
    * - top, added to the lane's
      - 2.0%
-     - 2.074% on VSS at lane 7 (r41 passed)
+     - 2.074% on VSS at lane 7
      - r48, sign-off
+   * - top, added to the lane's
+     - 2.0%
+     - 1.211% on VSS and 1.167% on VDD at lane 7, with the M6 straps over the lane row
+     - r49, sign-off
    * - sum
      - 3.0%
      -
@@ -498,7 +508,7 @@ The views are written under ``build/``. ``make views`` builds all of them for bo
      - ``build/pcs_lane/pcs_lane_{ss,tt,ff}.lib``
      - as the LEF
      - ``flow/abstract.tcl`` on the routed lane with its SPEF and propagated clocks, one corner a
-       session, without port drivers
+       session, without port drivers, and with the kit's 320 ps slew limit on every pin
    * - early lane LEF and Liberty
      - ``build/pcs_lane/place_views/``
      - ``abstract-pcs_lane``
@@ -521,7 +531,13 @@ r43), on 79 of 1,816 arcs beyond its 2 ps tolerance, since the model leaves out 
 each buffer to its pin and the pin's load. Setup, hold and clock latency agree with the routed
 lane. Timing that reads these views, the top's flow and its sign-off included, is therefore
 optimistic by up to that amount on paths from the lane outputs. The flat session reads the lanes'
-netlists and parasitics and does not depend on the model.
+netlists and parasitics and does not depend on the model. On r48 the FF view's clock-to-output lay
+2.8 to 7.5 ps over the flat lane's early path on the 200 lane outputs that end at the top, so the
+top's constraints derate the view's arcs by 9% early and 7% late, against 5% on other cells.
+
+The view's input constraints are single values, taken with the lane's own input driver, and do not
+follow the slew that the top delivers. The slew limit on the view's pins holds that slew to the
+kit's 320 ps. Before it, the top drove ``gate_rx_enable`` into lane 7 at 1,214 ps at FF (r48).
 
 Sign-off
 ========
@@ -537,8 +553,8 @@ each level, the trunk arrival report and the four-state simulation).
 
 The lane partition of r48 gets ``SIGNOFF PASS`` in the run that records its figures (setup +4.7 ps
 and hold +2.4 ps over modes and corners); in the release run itself it failed only the record,
-whose wire length had moved 2.5% from r43's. The full run of the top on r48 ended ``SIGNOFF FAIL``,
-and its open items stand in ``signoff/pending`` with their figures. The items that matter most to
+whose wire length had moved 2.5% from r43's. The full runs of the top on r48 and on r49, the newest
+top, ended ``SIGNOFF FAIL``, and r49's open items stand in ``signoff/pending`` with their figures. The items that matter most to
 integration are listed below.
 
 .. list-table::
@@ -549,30 +565,27 @@ integration are listed below.
      - figure
      - run
    * - timing
-     - func setup -11.6 ps at SS on 2 register-bus endpoints, hold -13.5 ps at FF and -3.5 ps at
-       TT on deskew scan inputs. Flat across the hierarchy, core setup -11.6 ps at SS and hold
-       -25.1 ps at FF on 202 endpoints.
-     - r48
+     - func setup -14.2 ps at SS on 3 endpoints (``scan_in`` into lane 6); hold met at every
+       corner. Flat across the hierarchy with the boundary nets joined, core setup -56.8 ps at SS
+       on 10 endpoints and hold met.
+     - r49
    * - core skew
-     - 106.7 ps across the hierarchy, against 100 ps; insertion 444.5 to 551.3 ps
-     - r48, flat
+     - 117.1 ps across the hierarchy, against 100 ps; insertion 469.1 to 586.2 ps
+     - r49, flat
    * - clock slew
-     - 79.5 ps at TT on 8 of 6,039 clock pins, against 60 ps; one north port register 58.1 ps
-       from the mean arrival, against 47.1 ps
-     - r48
+     - 91.5 ps at TT on 11 of 6,039 clock pins, against 60 ps; five north port registers up to
+       49.0 ps from the mean arrival, against 47.1 ps
+     - r49
    * - pin slew
-     - 4 pins over the limit at SS, worst 0.349 ns against 0.32 ns
-     - r48
-   * - static drop
-     - VSS 2.074% at lane 7 against the top's 2.0% share
-     - r48
+     - 1 pin over the limit at SS (0.333 ns) and 17 at FF (0.330 ns), against 0.32 ns
+     - r49
+   * - routing
+     - 14 M6 spacing markers between the trunk's wires and other nets
+     - r49
    * - scan-shift budgets
      - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
        (`SerDes pins`_)
-     - r48
-   * - drc
-     - 2 markers of M5.AUX.3 just above lane 0 in the strip
-     - r48
+     - r49
    * - die area
      - 94,205 um2 against 85,000 um2
-     - r48
+     - r49

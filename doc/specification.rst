@@ -1172,7 +1172,10 @@ Routing and power grid
 ----------------------
 
 Partitions route M1 to M5, with their supply on M1, M2 and M5 and their pins on M5. The top routes
-signals up to M7, with M6 and M7 straps over the partitions joining their M5 supply. The static IR
+signals up to M7, with M6 and M7 straps over the partitions joining their M5 supply. A second set
+of wider M6 straps lies over the lane row only, midway between the others, because the drop at a
+lane is set by the run from its M5 pins to the next M6 strap (VSS 2.074% at lane 7 in r48, 1.211%
+with the second set in r49). The static IR
 drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% at the top, because the
 drops of the two levels add. Each SRAM is taken as 1.5 mW. SLVT cells are at most 35% of the cells
 of each level.

@@ -38,3 +38,6 @@ r46,isonoe_pcs,global route and repair on r44's placement,-3.1,-3.1,-28.8,-48.8,
 r47,isonoe_pcs,power-grid study on r44's routed top (no flow change),,,,,,,,,,,,own static analysis matching sign-off within 0.01 mV; each lane's current enters its M5 pins at its center row; proposed second M6 strap set of 0.544 um over the lane row: VSS 14.54 -> 8.49 mV (1.21%) and VDD 12.84 -> 8.18 mV at lane 7 on a rebuilt scratch grid; see r47-isonoe_pcs-ir.rst
 r48,isonoe_pcs,routed (GDS and views),-11.6,-15.8,13.3,0,44.4,0,-13.5,0,0,5407.6,37130,release 1.0: make signoff from a clean checkout of 392e66f; leaf buffers at their registers; ECO repair (34 slew and 144 hold buffers) with every net routed again from its guide; full sign-off: setup -11.6 ps (2 endpoints); hold -13.5 ps at FF (2); clock slew 79.5 ps on 8 pins; VSS 2.074%; see r48-release.rst
 r48,pcs_lane,routed (GDS and views),56.0,0,4.7,0,178.2,0,2.4,0,0,5953.0,41676,release 1.0 lane: r43's flow and RTL; ECO found no miss; full sign-off passed all but record (wire length 2.5% under r43); a --record run on the same databases: SIGNOFF PASS (setup +4.7 ps; hold +2.4 ps)
+r50,isonoe_pcs,trim stage on r48's ECO database (finish and views; no full sign-off),10.9,0,15.2,0,44.4,0,5.1,,0,5411.1,37168,second repair on r48 with the ECO's extraction and only the changed nets routed again (6 slew and 32 hold buffers; 94 nets); sign-off slack passes every item; 2 slew pins at 0.330 ns; see r50-isonoe_pcs-trim.rst
+r49,isonoe_pcs,routed (GDS and views),-14.2,-21.6,10.3,0,47.7,0,3.4,0,0,5478.7,37803,top rebuilt on 077578d with r48's lane: lane-row M6 straps; lane grid north halo; derated lane views with a slew limit; ECO then trim; sign-off (recorded): setup -14.2 ps (3 endpoints); hold passes; VSS 1.211%; drc passes; 14 M6 spacing markers; clock slew 91.5 ps on 11 pins; see r49-isonoe_pcs-route.rst
+r51,isonoe_pcs,clock stage and global route on r49's placement (not taken into the flow),-12.6,-77.0,-18.2,,,,-7.1,0,,,,tree rebuilt around the SRAM columns: TT clock-pin slew 100.4 -> 39.4 ps and 16 -> 0 pins over 60; north port registers within 16.7 ps of their mean; setup turned negative from an overshooting tap match; see r51-isonoe_pcs-clock.rst

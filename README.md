@@ -10,7 +10,7 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r48, the build of release 1.0 (485.9 x 193.9 um), drawn by
+The picture is the routed top of run r49, the newest top build (485.9 x 193.9 um), drawn by
 `make units-isonoe_pcs` (`flow/unit_image.tcl` and `flow/unit_image.py`): the eight lane partitions
 along the south edge, and above them the north strip with each lane's two SRAMs (grey) and the logic
 column between them. Blue is the deskew lanes, orange the transmit distribution, green the codeword
@@ -20,11 +20,13 @@ r43 is `runs/pcs_lane-units.png`.
 
 **Status: the lane is signed off; the top is not.** Release 1.0 (r48) was built and checked by one
 `make signoff` from a clean checkout of commit 392e66f. The lane partition ends SIGNOFF PASS once its
-moved figures are recorded. The top has no SIGNOFF PASS: it passes the bench, coverage, gate-level
-runs, routing read-back, lvs and power, and misses setup by 11.6 ps and hold by 13.5 ps on two
-endpoints each, clock-pin slew on 8 pins, port-register skew on one register, slew on 4 pins, the
-static drop on VSS (2.074% against 2.0%), two drc markers and the outline goal. Every open item is
-in `signoff/pending` with its figure.
+moved figures are recorded. The newest top, r49, was rebuilt from floorplan on commit 077578d with
+r48's lane, and its full sign-off run (recorded) ends SIGNOFF FAIL. It passes the bench, coverage,
+gate-level runs, lvs, power, the static drop (VSS 1.211%), drc and hold, and misses setup by 14.2 ps
+on three scan-input endpoints, clock-pin slew on 11 pins, port-register skew on 5 registers, slew on
+1 pin at SS and 17 at FF, routing with 14 M6 spacing markers at the trunk, and the outline goal.
+Every open item is in `signoff/pending` with its figure. No clean-checkout `make signoff` was run on
+commit 077578d.
 
 ## Targets and measured results
 
@@ -40,19 +42,19 @@ named in parentheses, on the RTL of commit 02fd11c.
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload), r48 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own), r48 sign-off |
 | lane setup and hold, both modes, SS/TT/FF | met | sign-off: setup +4.7 ps, hold +2.4 ps | r48, sign-off |
-| top setup and hold, both modes | met | sign-off: setup -11.6 ps on 2 endpoints, hold -13.5 ps at FF on 2 endpoints and -3.5 ps at TT on 1; flat: setup -11.6 ps, hold -25.1 ps at FF on 202 endpoints | r48 sign-off and flat |
-| core insertion | at most 600 ps | 444.5 to 551.3 ps, extracted, across the hierarchy | r48, flat |
-| core skew across the hierarchy | at most 100 ps | 106.7 ps, extracted (r44: 157.4 ps) | r48, flat |
+| top setup and hold, both modes | met | sign-off: setup -14.2 ps on 3 endpoints, hold met at SS, TT and FF; flat (boundary nets joined): setup -56.8 ps on 10 endpoints, hold met | r49 sign-off and flat |
+| core insertion | at most 600 ps | 469.1 to 586.2 ps, extracted, across the hierarchy | r49, flat |
+| core skew across the hierarchy | at most 100 ps | 117.1 ps, extracted (r48: 106.7 ps) | r49, flat |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 90.4 ps (1.7 ps apart) at SS, 52.3 to 53.5 ps (1.2 ps) at FF, extracted | r48 (`scripts/trunk_arrival.tcl`) |
 | lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone and flat in the routed top | r48 |
-| idle standard-cell power | at most 15% of full load | 6.8% (quiet 20.716 mW against 305.615 mW under the workload, SS), routed top | r48, flat |
-| static IR drop | 1.0% partition, 2.0% top | lane passes; top VSS 2.074% at lane 7 | r48, sign-off |
-| SLVT share of cells | at most 35% | lane 24.5%, top 16.3%, routed | r48 |
+| idle standard-cell power | at most 15% of full load | 6.8% (quiet 20.713 mW against 306.349 mW under the workload, SS), routed top | r49, flat |
+| static IR drop | 1.0% partition, 2.0% top | lane passes (r48); top VSS 1.211%, VDD 1.167% at lane 7 (r48: 2.074%) | r49, sign-off |
+| SLVT share of cells | at most 35% | lane 24.5% (r48), top 16.0%, routed | r49 |
 | lane partition cells | about 24,000 | 36,573 at synthesis, 41,676 routed | r48 |
-| top's own cells | about 18,000 | 27,824 at synthesis, 37,130 routed | r48 |
+| top's own cells | about 18,000 | 27,824 at synthesis, 37,803 routed | r49 |
 | partition utilization (cell area over core) | 58% at start | 69.1% routed | r48 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 32.8% routed | r48 |
-| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2; top 94,205 um2 | r48 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 33.3% routed | r49 |
+| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2 (r48); top 94,205 um2 | r49 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
 | scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top and the 12 lane chains on the routed lane | scan stage, r16, r48 |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.86 ps (87 of 1,816 arcs over 2 ps at SS) | r48 |
@@ -70,32 +72,44 @@ Closed, each with its run:
 * The top's drc and routing markers of r41 (27,430 and 21,000): the detailed routes are made in a
   session of their own (r42); the routing read-back and lvs pass on r44 and r48.
 * The top's ECO: it repairs on the extracted routes and routes every signal net again from its
-  guide, which avoids the incremental router's DRT-1231 stop of r44 (r45). On r48 it took setup
-  from -39.9 to -11.6 ps and the hold misses' total from -95.6 to -14.6 ps (2 endpoints left).
+  guide, which avoids the incremental router's DRT-1231 stop of r44 (r45). On r49 it took setup
+  from -49.0 to -28.4 ps and hold from -20.1 to -4.8 ps, and the trim stage then took hold to
+  +3.4 ps.
 * Clock-pin slew and port skew at the top, largely: the tree builder had left 96 leaf buffers more
   than 20 um from their registers. Moved to them (r46), r48 reads 79.5 ps on 8 pins (r44: 156.4 ps on
   120) and core insertion within 600 ps flat (r44: 630.3 ps).
 * Scan-shift hold into the regional gates (r41: -98.6 ps at SS): a delay chain on `test_mode` (r44).
+* The static drop on VSS (r48: 2.074%): a second set of M6 straps over the lane row, traced in r47,
+  reads 1.211% on r49.
+* The two drc markers above lane 0 (r44, r48): a via at a strap's end stuck 3 nm out of it. The lane
+  grid's own north halo starts the straps on the SRAMs' lowest supply bar, and r49 has none.
+* Hold at the top: the ECO now estimates the nets that its repair changes, and a trim stage repairs
+  the ECO's routed database once more with only the changed nets routed again (r50). r49's hold
+  passes in sign-off at every corner and in the flat check.
+* The flat check's hold misses of r48 (202 endpoints): each net that crosses a lane pin held only one
+  level's side. The check joins them now and fails on any partly annotated driver.
 
 Open, each in `signoff/pending`:
 
-* The top is not signed off. Setup (-11.6 ps, register bus) and hold (-13.5 ps at FF, a deskew
-  register's scan input) miss on two endpoints each after the ECO, whose repair read them as met.
-  The flat session reads hold at FF 11.6 ps worse than the sign-off run (202 endpoints), not traced.
-* The static drop on VSS is 2.074% at lane 7 against 2.0%. Its cause was traced on r44 (r47): the
-  analysis takes each lane's current into its M5 pins at the lane's center row. A second set of M6
-  straps over the lane row read 1.21% on a scratch grid and is not yet in the flow.
-* Clock-pin slew at TT on 8 pins (79.5 ps), one north port register 58.1 ps from the mean, slew on
-  4 pins at SS (0.349 ns), flat core skew 106.7 ps against 100 ps.
+* The top is not signed off. Setup misses by 14.2 ps on three `scan_in` endpoints into lane 6 in the
+  functional mode (r49); the trim's placement estimates of the nets it changes under-read the routed
+  nets by about half, so its repair read +10.3 ps where the routed top reads -19.2 ps. The flat check
+  reads -56.8 ps on 10 endpoints.
+* Clock-pin slew at TT on 11 pins (91.5 ps), five north port registers up to 49.0 ps from their mean,
+  and flat core skew 117.1 ps against 100 ps. A tree rebuilt around the SRAM columns met all three at
+  global route (r51), but its tap matching overshoots, which costs 12.6 ps of setup, and it was not
+  routed in detail.
+* Slew on 1 pin at SS and 17 at FF, up to 0.333 ns against 0.32 ns (r49).
+* Routing: 14 M6 spacing markers between the trunk's wires and other nets in r49, not traced.
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
-* Two drc markers ('M5 may not bend') just above lane 0, in r44 and again in r48, not traced.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
   specification counts them from the die pin.
 * The port-buffer item of the top's electrical check, which counts the SerDes pins that meet only
   a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r48:
   same result. `scripts/port_buffers.tcl` stands in.
-* The lane's timing model is 4.86 ps outside its 2 ps tolerance on clock-to-output.
+* The lane's timing model is 4.86 ps outside its 2 ps tolerance on clock-to-output. The top's
+  constraints derate the lane views' arcs by 9% early and 7% late to cover it.
 
 ## Release 1.0
 
@@ -120,8 +134,20 @@ The release is made from these databases although the top is not signed off.
 
 Runs with `--record` on the same databases, lane first and then top, wrote the moved figures to
 `runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
-SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`. Every figure in the
-targets table above is from this release build. What stays open is listed above with its reason.
+SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`.
+
+## Newest top build (r49)
+
+r49 rebuilt the top from floorplan on commit 077578d, with release 1.0's routed lane and its views
+written again, in a build folder of its own (`make views-isonoe_pcs THREADS=7 CPUS=0-6`, holding the
+lane's routed files with make's `-o`). It then ran `signoff run signoff/isonoe_pcs.toml --record`,
+`scripts/run_checks.sh isonoe_pcs`, `scripts/scan_shift.sh isonoe_pcs` and
+`scripts/trunk_arrival.tcl` on its databases. The sign-off run ended SIGNOFF FAIL: routing on its
+markers, and ir and drc only because their rows in `signoff/pending` came from r48 and nothing
+failed under them (the rows are now removed). The targets table gives r49's figures where r49
+measured them, and r48's elsewhere. `runs/r49-isonoe_pcs-route.rst` has the stages and the
+sign-off table. The lane was not built again on 077578d, and no clean-checkout `make signoff` was
+run on it.
 
 ## Repository
 
@@ -154,7 +180,7 @@ levels, the floorplan and chain check, the Gray-bound check, a shift through eve
 the four-state simulation.
 
 The flow runs one stage a make target, for example `make gpl-pcs_lane`, `make route-pcs_lane` or
-`make place-isonoe_pcs` (stages synth, floorplan, power, gpl, scan, place, cts, route, eco, finish,
+`make place-isonoe_pcs` (stages synth, floorplan, power, gpl, scan, place, cts, route, eco, trim, finish,
 views; `THREADS` and `CPUS` pin the thread count and processors). A stage reruns when the content of
 its inputs changes. `make views` builds the hand-off views of both levels (GDS, netlist, SPEF, SDC,
 and the lane's LEF and Liberty at SS, TT and FF), and `make signoff` rebuilds every level to GDS
