@@ -266,9 +266,19 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 1.7 ps
      - 1.2 ps
      - r48
+   * - arrival at the eleven gates
+     - 88.7 to 109.7 ps
+     - 52.3 to 65.2 ps
+     - r49
+   * - spread (at most 20 ps)
+     - 21.0 ps
+     - 12.9 ps
+     - r49
 
-The report passes on r48. Across the hierarchy the core insertion is 444.5 to 551.3 ps at SS,
-extracted, within its 600 ps, and the skew is 106.7 ps against 100 ps (r48, flat).
+The report passes on r48 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the middle
+three are reached about 20 ps after the others. Across the hierarchy the core insertion is 469.1 to
+586.2 ps at SS on r49, extracted, within its 600 ps, and the skew is 117.1 ps against 100 ps (r48:
+444.5 to 551.3 ps and 106.7 ps).
 
 Resets
 ======

@@ -101,7 +101,9 @@ The full sign-off run on r49's databases, with ``--record``, read:
 
 The own checks on r49: flat timing with the joined boundary nets passes hold at SS and FF in both
 modes and reads func SS core setup -56.8 ps over 10 endpoints; core insertion 469.1 to 586.2 ps,
-skew 117.1 ps against 100 (r48: 106.7 ps).
+skew 117.1 ps against 100 (r48: 106.7 ps); trunk arrival 88.7 to 109.7 ps at SS, 21.0 ps apart
+against 20 (r48: 1.7 ps), with the gates of lane pairs 2-3 and 6-7 and the middle three about 20 ps
+late, not traced; all 112 chains shift.
 
 The drop on VSS, 2.074% in r48, now passes: the lane-row straps took the figure under the limit as
 r47 predicted. Hold passes at every corner, in sign-off and in the flat check with the joined

@@ -25,6 +25,7 @@ r48's lane, and its full sign-off run (recorded) ends SIGNOFF FAIL. It passes th
 gate-level runs, lvs, power, the static drop (VSS 1.211%), drc and hold, and misses setup by 14.2 ps
 on three scan-input endpoints, clock-pin slew on 11 pins, port-register skew on 5 registers, slew on
 1 pin at SS and 17 at FF, routing with 14 M6 spacing markers at the trunk, and the outline goal.
+Its trunk arrival spread (21.0 ps against 20) fails the project's own check.
 Every open item is in `signoff/pending` with its figure. No clean-checkout `make signoff` was run on
 commit 077578d.
 
@@ -45,7 +46,7 @@ named in parentheses, on the RTL of commit 02fd11c.
 | top setup and hold, both modes | met | sign-off: setup -14.2 ps on 3 endpoints, hold met at SS, TT and FF; flat (boundary nets joined): setup -56.8 ps on 10 endpoints, hold met | r49 sign-off and flat |
 | core insertion | at most 600 ps | 469.1 to 586.2 ps, extracted, across the hierarchy | r49, flat |
 | core skew across the hierarchy | at most 100 ps | 117.1 ps, extracted (r48: 106.7 ps) | r49, flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 90.4 ps (1.7 ps apart) at SS, 52.3 to 53.5 ps (1.2 ps) at FF, extracted | r48 (`scripts/trunk_arrival.tcl`) |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 109.7 ps (21.0 ps apart) at SS, 52.3 to 65.2 ps (12.9 ps) at FF, extracted (r48: 1.7 ps apart) | r49 (`scripts/trunk_arrival.tcl`) |
 | lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone and flat in the routed top | r48 |
 | idle standard-cell power | at most 15% of full load | 6.8% (quiet 20.713 mW against 306.349 mW under the workload, SS), routed top | r49, flat |
 | static IR drop | 1.0% partition, 2.0% top | lane passes (r48); top VSS 1.211%, VDD 1.167% at lane 7 (r48: 2.074%) | r49, sign-off |
@@ -56,7 +57,7 @@ named in parentheses, on the RTL of commit 02fd11c.
 | top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 33.3% routed | r49 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2 (r48); top 94,205 um2 | r49 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top and the 12 lane chains on the routed lane | scan stage, r16, r48 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top and the 12 lane chains on the routed lane | scan stage, r16, r48 (lane), r49 (top) |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.86 ps (87 of 1,816 arcs over 2 ps at SS) | r48 |
 
 ## What is closed and what is open
@@ -101,6 +102,8 @@ Open, each in `signoff/pending`:
   routed in detail.
 * Slew on 1 pin at SS and 17 at FF, up to 0.333 ns against 0.32 ns (r49).
 * Routing: 14 M6 spacing markers between the trunk's wires and other nets in r49, not traced.
+* Trunk arrival: the eleven regional gates reach 88.7 to 109.7 ps at SS in r49, 21.0 ps apart
+  against 20 ps (r48: 1.7 ps apart), not traced.
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
