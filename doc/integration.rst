@@ -132,10 +132,15 @@ heavier load at the chip must be timed again. The budgets are the time outside t
      - 4.0 ns
      - 3.0 ns
      - ``mgmt``
-   * - ``scan_in[c]``, ``scan_out[c]``
-     - 30% of the period
+   * - ``scan_in[c]``
+     - a false path for setup, since with ``scan_en`` at 0 it reaches only SI pins
+       (``scripts/check_scan_inputs.tcl``), and 0 for hold
      - 3.0 ns
      - chain c's clock (`Test`_)
+   * - ``scan_out[c]``
+     - 30% of the period
+     - 3.0 ns
+     - chain c's clock
    * - ``test_mode``
      - held at 0
      - 3.0 ns

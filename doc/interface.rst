@@ -221,8 +221,11 @@ neighbor's clock latency at its own port registers to match this block's at ever
      - 0.47 ns in and out, from the mean arrival of ``core`` at the port registers
    * - ``reg_*``
      - 4.0 ns in and out
-   * - ``scan_*``
-     - 30% of the period in and out (3.0 ns in ``scan_shift``)
+   * - ``scan_in``
+     - a false path for setup, because with ``scan_en`` at 0 each input reaches only the SI pins
+       of scan flops, as ``scripts/check_scan_inputs.tcl`` proves. Timed at 3.0 ns in ``scan_shift``.
+   * - ``scan_out``
+     - 30% of the period out (3.0 ns in ``scan_shift``)
 
 ``rxN_detect`` and the reset pins are asynchronous and have no budget.
 

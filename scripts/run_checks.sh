@@ -7,7 +7,7 @@ shift || true
 case $level in
   pcs_lane) all="utilization slvt_share lane_clock gray_bounds timing_model" ;;
   isonoe_pcs) all="flat_timing_func_SS flat_timing_scan_shift_SS flat_timing_func_FF flat_timing_scan_shift_FF
-    core_clock lane_clock utilization slvt_share idle_power gray_bounds port_buffers" ;;
+    core_clock lane_clock utilization slvt_share idle_power gray_bounds scan_inputs port_buffers" ;;
   *) echo "usage: scripts/run_checks.sh pcs_lane|isonoe_pcs [check...]"; exit 2 ;;
 esac
 checks=${*:-$all}
@@ -38,6 +38,7 @@ run_one() {
       LEVEL=pcs_lane DATABASE=build/pcs_lane/final.odb SDC=constraints/pcs_lane/func.sdc \
         SPEF=build/pcs_lane/final_ss.spef openroad_run scripts/check_gray_bounds.tcl ;;
     isonoe_pcs:gray_bounds) FLAT=1 WORK_DIR=$out sta_run scripts/check_gray_bounds.tcl ;;
+    isonoe_pcs:scan_inputs) sta_run scripts/check_scan_inputs.tcl ;;
     pcs_lane:timing_model) OUT_DIR=$out scripts/check_timing_model.sh ;;
     *) echo "FAIL: no check $check at $level"; return 1 ;;
   esac

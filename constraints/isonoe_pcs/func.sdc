@@ -36,6 +36,11 @@ set_case_analysis 0 [get_ports test_mode]
 # so that shift paths get hold repair.
 if {![info exists ::scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
+
+  # with shift off, a scan input reaches only the SI pins of scan flops whose SE comes from
+  # scan_en through buffers (scripts/check_scan_inputs.tcl proves it on both netlists), so its
+  # setup is timed in scan shift alone. Hold stays, as on every clocked port.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # drivers and loads
