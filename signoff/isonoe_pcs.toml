@@ -79,6 +79,13 @@ from = ["u_mgmt_reset_sync.rst_n", "u_core_reset_tree.u_always_on_copy.q"]
 reason = "each side's synchronized reset is part of its hold flag and reaches the far side only through the handshake's synchronizer"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs with scan_en held at 0: each reaches only the SI pins of scan flops whose SE comes from scan_en through buffers (scripts/check_scan_inputs.tcl), so the functional mode takes their setup as a false path; scan shift times them against their chain's clock"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.response_rdata", "u_reg_port.response_error"]
 reason = "register request and answer, held by their source from the request until the acknowledge"
