@@ -12,8 +12,8 @@ and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
-top is not (see `Sign-off`_). The newest top is r49, rebuilt on r48's lane. Figures from earlier runs
-are marked as such.
+top is not (see `Sign-off`_). The newest build is r52, both levels built again on a new build
+machine. Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -279,11 +279,20 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 21.0 ps
      - 12.9 ps
      - r49
+   * - arrival at the eleven gates
+     - 88.7 to 90.4 ps
+     -
+     - r52
+   * - spread (at most 20 ps)
+     - 1.7 ps
+     - 1.2 ps
+     - r52
 
-The report passes on r48 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the middle
-three are reached about 20 ps after the others. Across the hierarchy the core insertion is 469.1 to
-586.2 ps at SS on r49, extracted, within its 600 ps, and the skew is 117.1 ps against 100 ps (r48:
-444.5 to 551.3 ps and 106.7 ps).
+The report passes on r48 and r52 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the
+middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
+hierarchy the core insertion is 463.0 to 624.0 ps at SS on r52, extracted, over its 600 ps at a
+deskew SRAM's write clock, and the skew is 161.0 ps against 100 ps (r49: 469.1 to 586.2 ps and
+117.1 ps; r48: 444.5 to 551.3 ps and 106.7 ps).
 
 Resets
 ======
@@ -467,6 +476,10 @@ limit of 3% per rail in the specification is shared between the levels, because 
      - 2.0%
      - 1.211% on VSS and 1.167% on VDD at lane 7, with the M6 straps over the lane row
      - r49, sign-off
+   * - top, added to the lane's
+     - 2.0%
+     - 1.213% at lane 7
+     - r52, sign-off
    * - sum
      - 3.0%
      -
@@ -566,11 +579,11 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-The lane partition of r48 gets ``SIGNOFF PASS`` in the run that records its figures (setup +4.7 ps
-and hold +2.4 ps over modes and corners); in the release run itself it failed only the record,
-whose wire length had moved 2.5% from r43's. The full runs of the top on r48 and on r49, the newest
-top, ended ``SIGNOFF FAIL``, and r49's open items stand in ``signoff/pending`` with their figures. The items that matter most to
-integration are listed below.
+The lane partition gets ``SIGNOFF PASS`` in the run that records its figures, on r48 (setup +4.7 ps
+and hold +2.4 ps over modes and corners) and on r52, the lane built again on a new build machine
+(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49 and r52, the newest top, ended
+``SIGNOFF FAIL``, and r52's open items stand in ``signoff/pending`` with their figures. The items
+that matter most to integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -580,27 +593,25 @@ integration are listed below.
      - figure
      - run
    * - timing
-     - func setup -14.2 ps at SS on 3 endpoints (``scan_in`` into lane 6); hold met at every
-       corner. Flat across the hierarchy with the boundary nets joined, core setup -56.8 ps at SS
-       on 10 endpoints and hold met.
-     - r49
-   * - core skew
-     - 117.1 ps across the hierarchy, against 100 ps; insertion 469.1 to 586.2 ps
-     - r49, flat
-   * - clock slew
-     - 91.5 ps at TT on 11 of 6,039 clock pins, against 60 ps; five north port registers up to
-       49.0 ps from the mean arrival, against 47.1 ps
-     - r49
-   * - pin slew
-     - 1 pin over the limit at SS (0.333 ns) and 17 at FF (0.330 ns), against 0.32 ns
-     - r49
+     - func setup -21.7 ps at SS on one scan output (``u_lane7/scan_out[4]`` to ``scan_out[104]``);
+       hold -4.6 ps at FF on 27 lane outputs into the deskew SRAMs. The scan inputs' functional
+       setup is a proven false path and is timed in scan shift.
+     - r52
+   * - core insertion and skew
+     - 463.0 to 624.0 ps across the hierarchy, against 600 ps; skew 161.0 ps, against 100 ps
+     - r52, flat
+   * - clock slew and port skew
+     - clock-pin slew 59.9 ps at TT, within 60 ps; 24 north port registers up to 53.0 ps from the
+       mean arrival at FF, against 47.1 ps
+     - r52
    * - routing
-     - 14 M6 spacing markers between the trunk's wires and other nets
-     - r49
+     - two trunk nets open and 21 spacing markers on trunk and spine nets after the ECO's reroute;
+       parasitics and lvs fail on the same two nets
+     - r52
    * - scan-shift budgets
      - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
        (`SerDes pins`_)
-     - r49
+     - r52
    * - die area
      - 94,205 um2 against 85,000 um2
-     - r49
+     - r52

@@ -41,3 +41,5 @@ r48,pcs_lane,routed (GDS and views),56.0,0,4.7,0,178.2,0,2.4,0,0,5953.0,41676,re
 r50,isonoe_pcs,trim stage on r48's ECO database (finish and views; no full sign-off),10.9,0,15.2,0,44.4,0,5.1,,0,5411.1,37168,second repair on r48 with the ECO's extraction and only the changed nets routed again (6 slew and 32 hold buffers; 94 nets); sign-off slack passes every item; 2 slew pins at 0.330 ns; see r50-isonoe_pcs-trim.rst
 r49,isonoe_pcs,routed (GDS and views),-14.2,-21.6,10.3,0,47.7,0,3.4,0,0,5478.7,37803,top rebuilt on 077578d with r48's lane: lane-row M6 straps; lane grid north halo; derated lane views with a slew limit; ECO then trim; sign-off (recorded): setup -14.2 ps (3 endpoints); hold passes; VSS 1.211%; drc passes; 14 M6 spacing markers; clock slew 91.5 ps on 11 pins; see r49-isonoe_pcs-route.rst
 r51,isonoe_pcs,clock stage and global route on r49's placement (not taken into the flow),-12.6,-77.0,-18.2,,,,-7.1,0,,,,tree rebuilt around the SRAM columns: TT clock-pin slew 100.4 -> 39.4 ps and 16 -> 0 pins over 60; north port registers within 16.7 ps of their mean; setup turned negative from an overshooting tap match; see r51-isonoe_pcs-clock.rst
+r52,pcs_lane,routed (GDS and views),52.8,0,7.6,0,178.6,0,14.4,0,0,5953.7,41680,rebuilt on a new build machine from 4cfebe3 (r48's flow and RTL); wire length 175,393 um (r48: 170,943); recorded sign-off run SIGNOFF PASS (setup +7.6 ps; hold +9.2 ps); see r52-rebuild.rst
+r52,isonoe_pcs,routed (GDS and views),-14.7,-41.4,-21.7,-21.7,56.8,0,-4.6,0,1,5569.2,39449,rebuilt on r52's lane from 4cfebe3 (r49's flow; functional scan inputs a setup false path); ECO 2384 hold buffers then trim; sign-off (recorded): setup -21.7 ps on scan_out[104]; hold -4.6 ps at FF (27); 2 trunk nets open after the ECO's full reroute; clock slew 59.9 ps; trunk 1.7 ps apart; flat insertion 624.0 ps; see r52-rebuild.rst

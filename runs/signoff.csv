@@ -7,19 +7,19 @@ isonoe_pcs,bench_restart_ns,1234.3
 isonoe_pcs,bench_rx_gbps,849.96
 isonoe_pcs,bench_tx_gbps,849.96
 isonoe_pcs,bench_wake_ns,960.1
-isonoe_pcs,cell_area_um2,5524.27
+isonoe_pcs,cell_area_um2,5614.73
 isonoe_pcs,core_area_um2,93943.1
 isonoe_pcs,die_area_um2,94205.5
-isonoe_pcs,excepted_endpoints,628
-isonoe_pcs,exceptions,22
-isonoe_pcs,hold_slack_ns,0.003443
+isonoe_pcs,excepted_endpoints,740
+isonoe_pcs,exceptions,23
+isonoe_pcs,hold_slack_ns,-0.004621
 isonoe_pcs,max_delays_ns,12.1459
 isonoe_pcs,period_ns,0.941176
-isonoe_pcs,power_mw,302
-isonoe_pcs,setup_slack_ns,-0.014247
+isonoe_pcs,power_mw,302.392
+isonoe_pcs,setup_slack_ns,-0.021724
 isonoe_pcs,synth_cells,27824
-isonoe_pcs,timed_endpoints,35847
-isonoe_pcs,wire_length_um,498929
+isonoe_pcs,timed_endpoints,35735
+isonoe_pcs,wire_length_um,500104
 pcs_lane,bench_load_from_ns,3104.5
 pcs_lane,bench_load_to_ns,6104.5
 pcs_lane,bench_quiet_from_ns,1106.3
@@ -28,16 +28,16 @@ pcs_lane,bench_restart_ns,1234.3
 pcs_lane,bench_rx_gbps,849.96
 pcs_lane,bench_tx_gbps,849.96
 pcs_lane,bench_wake_ns,960.1
-pcs_lane,cell_area_um2,5953.79
+pcs_lane,cell_area_um2,5954.44
 pcs_lane,core_area_um2,8621.56
 pcs_lane,die_area_um2,8653.26
 pcs_lane,excepted_endpoints,1364
 pcs_lane,exceptions,25
-pcs_lane,hold_slack_ns,0.002442
+pcs_lane,hold_slack_ns,0.009229
 pcs_lane,max_delays_ns,2.14588
 pcs_lane,period_ns,0.941176
-pcs_lane,power_mw,19.0107
-pcs_lane,setup_slack_ns,0.004693
+pcs_lane,power_mw,19.0324
+pcs_lane,setup_slack_ns,0.007586
 pcs_lane,synth_cells,36573
 pcs_lane,timed_endpoints,24724
-pcs_lane,wire_length_um,170943
+pcs_lane,wire_length_um,175393

@@ -10,7 +10,7 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r49, the newest top build (485.9 x 193.9 um), drawn by
+The picture is the routed top of run r52, the newest top build (485.9 x 193.9 um), drawn by
 `make units-isonoe_pcs` (`flow/unit_image.tcl` and `flow/unit_image.py`): the eight lane partitions
 along the south edge, and above them the north strip with each lane's two SRAMs (grey) and the logic
 column between them. Blue is the deskew lanes, orange the transmit distribution, green the codeword
@@ -19,15 +19,18 @@ stages, red the clock tree, grey the hold buffers and beige the repair buffers. 
 r43 is `runs/pcs_lane-units.png`.
 
 **Status: the lane is signed off; the top is not.** Release 1.0 (r48) was built and checked by one
-`make signoff` from a clean checkout of commit 392e66f. The lane partition ends SIGNOFF PASS once its
-moved figures are recorded. The newest top, r49, was rebuilt from floorplan on commit 077578d with
-r48's lane, and its full sign-off run (recorded) ends SIGNOFF FAIL. It passes the bench, coverage,
-gate-level runs, lvs, power, the static drop (VSS 1.211%), drc and hold, and misses setup by 14.2 ps
-on three scan-input endpoints, clock-pin slew on 11 pins, port-register skew on 5 registers, slew on
-1 pin at SS and 17 at FF, routing with 14 M6 spacing markers at the trunk, and the outline goal.
-Its trunk arrival spread (21.0 ps against 20) fails the project's own check.
-Every open item is in `signoff/pending` with its figure. No clean-checkout `make signoff` was run on
-commit 077578d.
+`make signoff` from a clean checkout of commit 392e66f. On a new build machine both levels were
+built again (r52) from commit 4cfebe3. The lane's recorded run ends SIGNOFF PASS. The top's full
+sign-off run (recorded) ends SIGNOFF FAIL. It passes the bench, coverage, mutants, gate-level runs,
+power, the static drop (VSS 1.213%), drc, clock-pin slew and the electrical limits. It misses
+setup on one scan output in the functional mode (-21.7 ps) and hold at FF on 27 lane outputs into
+the deskew SRAMs (-4.6 ps), port-register skew on 24 north registers, and the outline goal, and
+routing, parasitics and lvs fail on two trunk nets that the ECO's full reroute left open. The
+crossing check failed on the scan inputs, whose functional setup is now a false path; the entry
+added since passes on the same databases. The project's own checks fail on core insertion
+(624.0 ps flat) and skew (161.0 ps), and flat timing did not run on the open trunk nets; the trunk
+arrival passes (1.7 ps apart). Every open item is in `signoff/pending` with its figure, and the
+causes traced on r52 are in `runs/r52-rebuild.rst`.
 
 ## Targets and measured results
 
@@ -42,76 +45,72 @@ named in parentheses, on the RTL of commit 02fd11c.
 | receive payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload), r48 sign-off |
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload), r48 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own), r48 sign-off |
-| lane setup and hold, both modes, SS/TT/FF | met | sign-off: setup +4.7 ps, hold +2.4 ps | r48, sign-off |
-| top setup and hold, both modes | met | sign-off: setup -14.2 ps on 3 endpoints, hold met at SS, TT and FF; flat (boundary nets joined): setup -56.8 ps on 10 endpoints, hold met | r49 sign-off and flat |
-| core insertion | at most 600 ps | 469.1 to 586.2 ps, extracted, across the hierarchy | r49, flat |
-| core skew across the hierarchy | at most 100 ps | 117.1 ps, extracted (r48: 106.7 ps) | r49, flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 109.7 ps (21.0 ps apart) at SS, 52.3 to 65.2 ps (12.9 ps) at FF, extracted (r48: 1.7 ps apart) | r49 (`scripts/trunk_arrival.tcl`) |
-| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone and flat in the routed top | r48 |
-| idle standard-cell power | at most 15% of full load | 6.8% (quiet 20.713 mW against 306.349 mW under the workload, SS), routed top | r49, flat |
-| static IR drop | 1.0% partition, 2.0% top | lane passes (r48); top VSS 1.211%, VDD 1.167% at lane 7 (r48: 2.074%) | r49, sign-off |
-| SLVT share of cells | at most 35% | lane 24.5% (r48), top 16.0%, routed | r49 |
-| lane partition cells | about 24,000 | 36,573 at synthesis, 41,676 routed | r48 |
-| top's own cells | about 18,000 | 27,824 at synthesis, 37,803 routed | r49 |
+| lane setup and hold, both modes, SS/TT/FF | met | sign-off: setup +7.6 ps, hold +9.2 ps | r52, sign-off |
+| top setup and hold, both modes | met | sign-off: setup -21.7 ps on 1 scan output in the functional mode, hold -4.6 ps at FF on 27 endpoints; flat: not run on r52 (open trunk nets), r49 read setup -56.8 ps on 10 endpoints and hold met | r52 sign-off, r49 flat |
+| core insertion | at most 600 ps | 463.0 to 624.0 ps, extracted, across the hierarchy (r49: 469.1 to 586.2 ps) | r52, flat |
+| core skew across the hierarchy | at most 100 ps | 161.0 ps, extracted (r49: 117.1 ps; r48: 106.7 ps) | r52, flat |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 90.4 ps (1.7 ps apart) at SS, 1.2 ps apart at FF, extracted (r49: 21.0 ps apart) | r52 (`scripts/trunk_arrival.tcl`) |
+| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone and flat in the routed top | r52 |
+| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.606 mW against 306.873 mW under the workload, SS), routed top | r52, flat |
+| static IR drop | 1.0% partition, 2.0% top | lane passes; top VSS 1.213% (8.49 mV) at lane 7 (r48: 2.074%) | r52, sign-off |
+| SLVT share of cells | at most 35% | lane 24.5%, top 15.4%, routed | r52 |
+| lane partition cells | about 24,000 | 36,573 at synthesis, 41,680 routed | r52 |
+| top's own cells | about 18,000 | 27,824 at synthesis, 39,449 routed (r49: 37,803) | r52 |
 | partition utilization (cell area over core) | 58% at start | 69.1% routed | r48 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 33.3% routed | r49 |
-| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2 (r48); top 94,205 um2 | r49 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 33.8% routed | r52 |
+| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2; top 94,205 um2 | r52 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top and the 12 lane chains on the routed lane | scan stage, r16, r48 (lane), r49 (top) |
-| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.86 ps (87 of 1,816 arcs over 2 ps at SS) | r48 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top and the 12 lane chains on the routed lane | scan stage, r16, r52 |
+| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.62 ps (83 of 1,816 arcs over 2 ps at SS) | r52 |
 
 ## What is closed and what is open
 
 Closed, each with its run:
 
-* The lane partition: SIGNOFF PASS on r48 (recorded run on the release databases), every physical,
-  timing, bench, coverage (99.8% of lines and 99.5% of branches), mutant (27 of 30) and gate-level
-  check.
+* The lane partition: SIGNOFF PASS on r52 (recorded run on the rebuilt lane; r48 before it), every
+  physical, timing, bench, coverage, mutant and gate-level check.
 * The two design faults that the bench found after the freeze (a lane's tx reset alone, R-7, and
   two `LANE_CONTROL` writes behind a closed rx gate, R-8): fixed in the lane RTL, every bench run
-  passes at both levels, and the top's gate-level runs pass on r48.
+  passes at both levels, and the top's gate-level runs pass on r48 and r52.
 * The top's drc and routing markers of r41 (27,430 and 21,000): the detailed routes are made in a
-  session of their own (r42); the routing read-back and lvs pass on r44 and r48.
-* The top's ECO: it repairs on the extracted routes and routes every signal net again from its
-  guide, which avoids the incremental router's DRT-1231 stop of r44 (r45). On r49 it took setup
-  from -49.0 to -28.4 ps and hold from -20.1 to -4.8 ps, and the trim stage then took hold to
-  +3.4 ps.
-* Clock-pin slew and port skew at the top, largely: the tree builder had left 96 leaf buffers more
-  than 20 um from their registers. Moved to them (r46), r48 reads 79.5 ps on 8 pins (r44: 156.4 ps on
-  120) and core insertion within 600 ps flat (r44: 630.3 ps).
+  session of their own (r42); drc passes on r49 and r52.
+* The top's ECO repairs on the extracted routes and routes every signal net again from its guide,
+  which avoids the incremental router's DRT-1231 stop of r44 (r45), and a trim stage repairs the
+  ECO's routed database once more with only the changed nets routed again (r50). On r52 they took
+  hold from -55.8 ps (2,384 hold buffers) to -4.6 ps in the flow.
+* Clock-pin slew at the top: leaf buffers at their registers (r46); 59.9 ps at TT on r52 against
+  60 ps (r49: 91.5 ps on 11 pins).
 * Scan-shift hold into the regional gates (r41: -98.6 ps at SS): a delay chain on `test_mode` (r44).
-* The static drop on VSS (r48: 2.074%): a second set of M6 straps over the lane row, traced in r47,
-  reads 1.211% on r49.
-* The two drc markers above lane 0 (r44, r48): a via at a strap's end stuck 3 nm out of it. The lane
-  grid's own north halo starts the straps on the SRAMs' lowest supply bar, and r49 has none.
-* Hold at the top: the ECO now estimates the nets that its repair changes, and a trim stage repairs
-  the ECO's routed database once more with only the changed nets routed again (r50). r49's hold
-  passes in sign-off at every corner and in the flat check.
-* The flat check's hold misses of r48 (202 endpoints): each net that crosses a lane pin held only one
-  level's side. The check joins them now and fails on any partly annotated driver.
+* The static drop on VSS (r48: 2.074%): a second set of M6 straps over the lane row (r47), 1.213% on
+  r52.
+* Pin slew at the top (r49: 1 pin at SS, 17 at FF): none over the limit on r52.
+* The trunk spread of r49 (21.0 ps): 1.7 ps on r52. The clock stage's branch balancing put a delay
+  buffer on every branch this time (`runs/r52-rebuild.rst` gives the cause).
+* The scan inputs' functional setup (r49: -14.2 ps into lane 6): a false path in the functional
+  mode, proven on both netlists by `scripts/check_scan_inputs.tcl` (planted faults in
+  `tests/cases/scan_inputs_bad`), with a static crossing entry in the top's sign-off configuration.
 
 Open, each in `signoff/pending`:
 
-* The top is not signed off. Setup misses by 14.2 ps on three `scan_in` endpoints into lane 6 in the
-  functional mode (r49); the trim's placement estimates of the nets it changes under-read the routed
-  nets by about half, so its repair read +10.3 ps where the routed top reads -19.2 ps. The flat check
-  reads -56.8 ps on 10 endpoints.
-* Clock-pin slew at TT on 11 pins (91.5 ps), five north port registers up to 49.0 ps from their mean,
-  and flat core skew 117.1 ps against 100 ps. A tree rebuilt around the SRAM columns met all three at
-  global route (r51), but its tap matching overshoots, which costs 12.6 ps of setup, and it was not
-  routed in detail.
-* Slew on 1 pin at SS and 17 at FF, up to 0.333 ns against 0.32 ns (r49).
-* Routing: 14 M6 spacing markers between the trunk's wires and other nets in r49, not traced.
-* Trunk arrival: the eleven regional gates reach 88.7 to 109.7 ps at SS in r49, 21.0 ps apart
-  against 20 ps (r48: 1.7 ps apart), not traced.
+* The top is not signed off. On r52, setup misses by 21.7 ps on one scan output in the functional
+  mode (`u_lane7/scan_out[4]`), and hold at FF by 4.6 ps on 27 lane outputs into the deskew SRAMs.
+* The clock trees of the three middle regions come out 30 to 60 ps later, extracted, than the clock
+  stage matched them on global routes. The extraction charges the trunk's and spines' triple-width
+  wires the minimum width's resistance, which the estimate divides by three, the route stage's new
+  global route takes the spines round M7 detours, and detailed routing moves some mid-tree nets to
+  M4 and M5. This gives the flat core insertion of 624.0 ps and skew of 161.0 ps, the hold misses
+  above and the skew of 24 north port registers (53.0 ps at FF against 47.1 ps).
+* Routing, parasitics and lvs: two trunk nets open and 21 spacing markers on trunk and spine nets,
+  after the ECO's full reroute routed the trunk's wide-rule nets again. The rule's 0.064 um spacing
+  is under the 0.072 um that the LEF asks beside a wide wire. Flat timing stopped on the open nets.
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
   specification counts them from the die pin.
 * The port-buffer item of the top's electrical check, which counts the SerDes pins that meet only
-  a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r48:
+  a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r52:
   same result. `scripts/port_buffers.tcl` stands in.
-* The lane's timing model is 4.86 ps outside its 2 ps tolerance on clock-to-output. The top's
+* The lane's timing model is 4.62 ps outside its 2 ps tolerance on clock-to-output. The top's
   constraints derate the lane views' arcs by 9% early and 7% late to cover it.
 
 ## Release 1.0
@@ -139,18 +138,17 @@ Runs with `--record` on the same databases, lane first and then top, wrote the m
 `runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
 SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`.
 
-## Newest top build (r49)
+## Newest build (r52)
 
-r49 rebuilt the top from floorplan on commit 077578d, with release 1.0's routed lane and its views
-written again, in a build folder of its own (`make views-isonoe_pcs THREADS=7 CPUS=0-6`, holding the
-lane's routed files with make's `-o`). It then ran `signoff run signoff/isonoe_pcs.toml --record`,
-`scripts/run_checks.sh isonoe_pcs`, `scripts/scan_shift.sh isonoe_pcs` and
-`scripts/trunk_arrival.tcl` on its databases. The sign-off run ended SIGNOFF FAIL: routing on its
-markers, and ir and drc only because their rows in `signoff/pending` came from r48 and nothing
-failed under them (the rows are now removed). The targets table gives r49's figures where r49
-measured them, and r48's elsewhere. `runs/r49-isonoe_pcs-route.rst` has the stages and the
-sign-off table. The lane was not built again on 077578d, and no clean-checkout `make signoff` was
-run on it.
+The build machine was replaced, and both levels were built again from commit 4cfebe3 (the flow of
+077578d with the scan inputs' false path), the lane with `make views-pcs_lane` and the top with
+`make views-isonoe_pcs THREADS=7 CPUS=0-6`. Each then had `signoff run --record`,
+`scripts/run_checks.sh`, `scripts/scan_shift.sh`, and for the top `scripts/trunk_arrival.tcl`. The
+lane's first run failed only the record (wire length 175,393 um, 2.6% over r48's) and its recorded
+run ended SIGNOFF PASS. The top's recorded run ended SIGNOFF FAIL as above; its levels item failed
+because it read the lane's first run. The crossing entry was added after it and checked alone on the
+same databases. `runs/r52-rebuild.rst` has the stages, the sign-off table and the causes. No
+single `make signoff` was run from a clean checkout on this machine.
 
 ## Repository
 
@@ -167,7 +165,7 @@ run on it.
 | `constraints/` | SDCs by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, with per-level settings |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `scripts/` | the project's own checks: floorplan and chains, scan shift, flat timing, clock insertion and skew, trunk arrival, utilization, SLVT share, idle power, Gray bounds, the lane's timing model against its routed timing, four-state simulation; the congestion map |
+| `scripts/` | the project's own checks: floorplan and chains, scan shift, the scan inputs' false path, flat timing, clock insertion and skew, trunk arrival, utilization, SLVT share, idle power, Gray bounds, the lane's timing model against its routed timing, four-state simulation; the congestion map |
 | `runs/` | run table, run records, the sign-off record, cell counts and layout pictures |
 | `tests/cases/` | planted faults, each with the command that shows the project's own check failing on it |
 
