@@ -89,10 +89,17 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 # its guide (eco_reroute all), once the global router has routed the changed nets alone: an
 # incremental detailed route of such a change stopped on a pin without an access point on a net
 # that it had not touched (DRT-1231, r44). The other nets keep the global routes of the route stage.
+# The trunk's wide-rule nets keep their detailed wires: routed again, the branch ends at the trunk
+# buffers came out as M6 notches (Min Width and Rect Only on core_trunk_lanes01_net and
+# core_trunk_lanes45_net, r52), and r49's 14 M6 spacing markers lay on the same nets.
 set rerouted [dict size $touched]
 if {[info exists eco_reroute] && $eco_reroute eq "all"} {
   set rerouted 0
   foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "trunk_wide" && ![dict exists $touched [$net getName]]} {
+      continue
+    }
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       incr rerouted
       if {[$net getWire] ne "NULL"} {

@@ -43,3 +43,4 @@ r49,isonoe_pcs,routed (GDS and views),-14.2,-21.6,10.3,0,47.7,0,3.4,0,0,5478.7,3
 r51,isonoe_pcs,clock stage and global route on r49's placement (not taken into the flow),-12.6,-77.0,-18.2,,,,-7.1,0,,,,tree rebuilt around the SRAM columns: TT clock-pin slew 100.4 -> 39.4 ps and 16 -> 0 pins over 60; north port registers within 16.7 ps of their mean; setup turned negative from an overshooting tap match; see r51-isonoe_pcs-clock.rst
 r52,pcs_lane,routed (GDS and views),52.8,0,7.6,0,178.6,0,14.4,0,0,5953.7,41680,rebuilt on a new build machine from 4cfebe3 (r48's flow and RTL); wire length 175,393 um (r48: 170,943); recorded sign-off run SIGNOFF PASS (setup +7.6 ps; hold +9.2 ps); see r52-rebuild.rst
 r52,isonoe_pcs,routed (GDS and views),-14.7,-41.4,-21.7,-21.7,56.8,0,-4.6,0,1,5569.2,39449,rebuilt on r52's lane from 4cfebe3 (r49's flow; functional scan inputs a setup false path); ECO 2384 hold buffers then trim; sign-off (recorded): setup -21.7 ps on scan_out[104]; hold -4.6 ps at FF (27); 2 trunk nets open after the ECO's full reroute; clock slew 59.9 ps; trunk 1.7 ps apart; flat insertion 624.0 ps; see r52-rebuild.rst
+r53,isonoe_pcs,ECO on r52's routed top (no final database),-63.9,-248.6,-13.3,-13.3,51.0,0,-1.8,0,0,5564.4,39398,the ECO keeps the trunk's wide-rule nets' detailed wires: 0 trunk and spine M6/M7 markers (r52's ECO: 11) and 0 router markers; the trim's incremental detailed route then stopped on DRT-1231 at an untouched pin; see r53-isonoe_pcs-eco.rst

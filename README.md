@@ -103,6 +103,11 @@ Open, each in `signoff/pending`:
 * Routing, parasitics and lvs: two trunk nets open and 21 spacing markers on trunk and spine nets,
   after the ECO's full reroute routed the trunk's wide-rule nets again. The rule's 0.064 um spacing
   is under the 0.072 um that the LEF asks beside a wide wire. Flat timing stopped on the open nets.
+  The ECO now keeps the trunk's routed wires (r53: no trunk or spine marker after the ECO's detailed
+  route, against 11 on r52), but r53's trim stage stopped in its incremental detailed route on a
+  pin without an access point (DRT-1231) at a net it had not touched, so no r53 final database was
+  made and the opens were not checked in sign-off. A wider spacing in the trunk's rule stopped the
+  clock stage's global route (GRT-0229), so the rule is unchanged.
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
@@ -149,6 +154,10 @@ run ended SIGNOFF PASS. The top's recorded run ended SIGNOFF FAIL as above; its 
 because it read the lane's first run. The crossing entry was added after it and checked alone on the
 same databases. `runs/r52-rebuild.rst` has the stages, the sign-off table and the causes. No
 single `make signoff` was run from a clean checkout on this machine.
+
+r53 reran the ECO on a copy of r52's routed top with the trunk's wide-rule nets keeping their
+routed wires, which is the ECO stage at the current commit; r52's databases were made by the ECO
+before that change. Its trim stage stopped (`runs/r53-isonoe_pcs-eco.rst`).
 
 ## Repository
 
