@@ -955,16 +955,24 @@ Budgets
    * - core skew, across the hierarchy (flat)
      - at most 100 ps
    * - core window at SS, every core flop and SRAM clock pin of both levels
-     - 450 to 550 ps
+     - 100 ps wide, ending by 600 ps
    * - lane clocks, ``rxN_clk`` or ``txN_clk`` pin to any flop
      - insertion at most 350 ps, skew at most 80 ps
 
 The three parts of the core path add to 590 ps, leaving 10 ps of the insertion budget. The window
-puts the skew and insertion budgets together. It is set by the slowest tree, a spine tap's tree at
-about 450 to 550 ps on global routes, and each lane's entry gate is delayed until the lane's own
-latency (its timing view) lands the lane's flops in the same window. The routed lane's own core latency is 162.9 to 189.6 ps at SS (its timing
-view), and the top's trees below the gates are matched to it. The top is not routed yet, so the
-core figures across the hierarchy exist only on global-route parasitics (see Measured figures).
+puts the skew and insertion budgets together. The clock stage matches the trees on global routes,
+and each lane's entry gate is delayed until the lane's own core latency (163.6 to 190.5 ps at SS in
+its timing view) lands the lane's flops with the top's trees. Extracted after routing, the region
+trees come out 30 to 60 ps later than the lanes (r52), because the extraction charges the trunk's
+and spines' triple-width wires the minimum width's resistance, and detailed routing moves some
+mid-tree nets to M4 and M5.
+
+The ECO therefore matches the trees again on the extracted routes. Each tree's chain of match
+buffers behind its gate or tap is shortened or lengthened by whole buffers, about 24 ps each, to the
+one target arrival that gives the narrowest window ending by 590 ps. An SRAM leaf buffer whose clock
+pins arrive more than 25 ps after the target hangs on the far end of a long upper tree net, and the
+leaf buffers on such a net get a repeater of their own, fed from the net one level up. The 10 ps
+left below 600 ps covers the estimates of the nets that the ECO changes.
 
 North-edge timing
 -----------------

@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+if {[file exists flow/$level/eco_clock.tcl]} {
+  source flow/$level/eco_clock.tcl
+}
+
 add_port_buffers $bare_ports
 repair_design_all -slew_margin 10 -cap_margin 10
 
@@ -51,6 +55,60 @@ set setup_margin $timing_repair_margin
 if {[info exists eco_setup_margin]} {
   set setup_margin $eco_setup_margin
 }
+
+# a partition output that starts a failing path and drives a load over 50 um away gets a buffer
+# beside its pin, which the sizing below cannot add (r52: u_lane7/scan_out[4] drove 42 fF towards
+# scan_out[104] on the west edge, -21.7 ps after the sizing)
+set partition_pins {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $setup_margin] {
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property $point pin]]
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+      dict set partition_pins $name $iterm
+    }
+  }
+}
+set pin_buffers 0
+dict for {name iterm} $partition_pins {
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  foreach load [$net getITerms] {
+    set box [$load getBBox]
+    if {$load ne $iterm && abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) > 50000} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  incr pin_buffers
+  set output [odb::dbNet_create $block partition_pin_buffer${pin_buffers}_net]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm && [$load getIoType] eq "INPUT"} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] \
+    partition_pin_buffer$pin_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "$name drives a far load: buffer partition_pin_buffer$pin_buffers"
+}
+puts "$pin_buffers partition pins on failing paths buffered"
+
 # sizing only: a buffering or pin-swap move stopped the incremental global route on r49 (GRT-0703,
 # no segment at a pin), and a routed database keeps its topology best
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
@@ -75,6 +133,11 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+if {[info exists clock_changed]} {
+  foreach net $clock_changed {
+    dict set touched [$net getName] $net
   }
 }
 puts "[dict size $touched] nets on changed cells"

@@ -37,3 +37,16 @@ its first iteration on a pin that it had not touched::
 This is the stop that made the ECO route every net again (r44). r53 has no final database, no
 sign-off run and no trunk arrival report. Not run: the sign-off's routing, parasitics and lvs
 checks on an r53 final database, which would show whether the two opens of r52 are gone.
+
+The trim's detailed route was then run again on the same database with a retry: on DRT-1231 the
+session took the named pin's net off its wires and routed again. Each run stopped on another
+register's pin, all of them ``SDFHx1_ASAP7_75t_L``::
+
+   attempt 1: u_reg_bus/cfg_addr\[2\]$_DFFE_PP_/SE has no access point, net net1144 is routed again
+   attempt 2: u_tx_distribution/north_data\[718\]$_DFF_P_/SE has no access point, net net985 is routed again
+   attempt 3: u_lane_stage6/cfg_rdata\[8\]$_DFF_P_/SE has no access point, net net1089 is routed again
+   attempt 4: u_north_rx/fec_rx_data\[417\]$_DFF_P_/SI has no access point, net u_codeword_check/g_column\[3\].u_column/_0064_ is routed again
+
+The fifth run was stopped in its second iteration, 1 hour 54 minutes after the first had started,
+once r54 had taken the same ECO further. The retry now takes the wires off every net on that pin of
+every cell of the same master (r54: 237 nets on the SE pins of ``SDFHx1_ASAP7_75t_L``).
