@@ -115,7 +115,8 @@ build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(if $$(DETAIL_$(1)),$$(call run_tool,$(1),detail_route,ROUTE_FROM=route_global ROUTE_STAGE=route $$(OPENROAD) $$(DETAIL_$(1))))
 
 build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl \
-    flow/detail_route.tcl flow/extract.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+    $$(wildcard flow/$(1)/eco_clock.tcl) flow/detail_route.tcl flow/extract.tcl $(OPEN) \
+    flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run_tool,$(1),extract,EXTRACT_STAGE=route $$(OPENROAD) flow/extract.tcl)

@@ -80,7 +80,9 @@ on the routed lane. A check that nothing has run yet says so.
      - the gating checks at the eleven enables hold 322 to 487 ps of slack at SS on global-route
        parasitics (r33). The always-on registers hang on five taps along the trunk (r36). The core
        skew is over the 100 ps on the routed top (r37): the trees lose their balance between the
-       clock stage's global route and the route stage's.
+       clock stage's global route and the route stage's. Matched again by the ECO on the
+       extracted routes, every core flop and SRAM clock pin of both levels falls within 501.5 to
+       584.7 ps at SS, 83.1 ps of skew, flat over the routed top (r55).
    * - DR-6
      - A check at the middle pulls 8 x 128 read bits about 190 um along a strip that already
        carries 2,048 north bits, and its 45 ns read uses 37 of the 128 buffer words.
@@ -135,7 +137,8 @@ on the routed lane. A check that nothing has run yet says so.
      - the gate gets 40 ps and the trees below it 300 ps
      - trunk arrival report and core insertion of the routed top
      - on the routed and extracted top the trunk reaches the eleven gates in 88.7 to 109.7 ps at
-       SS, 21.0 ps apart, against 20 ps (r37).
+       SS, 21.0 ps apart, against 20 ps (r37), and in 88.7 to 90.4 ps, 1.7 ps apart (r55). The core
+       insertion is at most 584.7 ps, flat (r55).
    * - L-2
      - A utilization figure could be read by either of the plan's measures or the tool's.
      - low

@@ -12,8 +12,9 @@ and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
-top is not (see `Sign-off`_). The newest build is r52, both levels built again on a new build
-machine. Figures from earlier runs are marked as such.
+top is not (see `Sign-off`_). The newest builds are r52, both levels built again on a new build
+machine, and r55, r52's routed top through the ECO that matches the core trees on the extracted
+routes. Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -281,18 +282,18 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - r49
    * - arrival at the eleven gates
      - 88.7 to 90.4 ps
-     -
-     - r52
+     - 52.3 to 53.5 ps (r55)
+     - r52 and r55
    * - spread (at most 20 ps)
      - 1.7 ps
      - 1.2 ps
-     - r52
+     - r52 and r55
 
-The report passes on r48 and r52 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the
-middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
-hierarchy the core insertion is 463.0 to 624.0 ps at SS on r52, extracted, over its 600 ps at a
-deskew SRAM's write clock, and the skew is 161.0 ps against 100 ps (r49: 469.1 to 586.2 ps and
-117.1 ps; r48: 444.5 to 551.3 ps and 106.7 ps).
+The report passes on r48, r52 and r55 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and
+the middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
+hierarchy the core insertion is 501.5 to 584.7 ps at SS on r55, extracted, and the skew 83.1 ps,
+both within their limits, once the ECO has matched the trees on the extracted routes (r52: 463.0 to
+624.0 ps and 161.0 ps; r48: 444.5 to 551.3 ps and 106.7 ps).
 
 Resets
 ======
@@ -480,6 +481,10 @@ limit of 3% per rail in the specification is shared between the levels, because 
      - 2.0%
      - 1.213% at lane 7
      - r52, sign-off
+   * - top, added to the lane's
+     - 2.0%
+     - 1.21% on VSS and 1.17% on VDD
+     - r55, sign-off
    * - sum
      - 3.0%
      -
@@ -581,8 +586,8 @@ each level, the trunk arrival report and the four-state simulation).
 
 The lane partition gets ``SIGNOFF PASS`` in the run that records its figures, on r48 (setup +4.7 ps
 and hold +2.4 ps over modes and corners) and on r52, the lane built again on a new build machine
-(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49 and r52, the newest top, ended
-``SIGNOFF FAIL``, and r52's open items stand in ``signoff/pending`` with their figures. The items
+(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49, r52 and r55, the newest
+top, ended ``SIGNOFF FAIL``, and r55's open items stand in ``signoff/pending`` with their figures. The items
 that matter most to integration are listed below.
 
 .. list-table::
@@ -593,25 +598,24 @@ that matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - func setup -21.7 ps at SS on one scan output (``u_lane7/scan_out[4]`` to ``scan_out[104]``);
-       hold -4.6 ps at FF on 27 lane outputs into the deskew SRAMs. The scan inputs' functional
-       setup is a proven false path and is timed in scan shift.
-     - r52
+     - func setup -11.0 ps at SS on two register-bus endpoints and -8.3 ps on one scan output
+       (``u_lane7/scan_out[3]`` to ``scan_out[103]``); hold -11.5 ps at FF on 27 lane outputs into
+       the deskew SRAMs. The scan inputs' functional setup is a proven false path and is timed in
+       scan shift.
+     - r55
    * - core insertion and skew
-     - 463.0 to 624.0 ps across the hierarchy, against 600 ps; skew 161.0 ps, against 100 ps
-     - r52, flat
+     - 501.5 to 584.7 ps across the hierarchy, within 600 ps; skew 83.1 ps, within 100 ps
+     - r55, flat
    * - clock slew and port skew
-     - clock-pin slew 59.9 ps at TT, within 60 ps; 24 north port registers up to 53.0 ps from the
-       mean arrival at FF, against 47.1 ps
-     - r52
+     - clock-pin slew 61.9 ps at TT on one pin, against 60 ps; port-register skew within its limit
+     - r55
    * - routing
-     - two trunk nets open and 21 spacing markers on trunk and spine nets after the ECO's reroute;
-       parasitics and lvs fail on the same two nets
-     - r52
+     - 413 spacing markers beside the trunk's and spines' wires on M6 and M7; no open net
+     - r55
    * - scan-shift budgets
      - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
        (`SerDes pins`_)
-     - r52
+     - r55
    * - die area
      - 94,205 um2 against 85,000 um2
-     - r52
+     - r55

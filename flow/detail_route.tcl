@@ -9,13 +9,56 @@ if {![file exists $build/$from.odb]} {
 set ::clock_tree_built 1
 load_stage $from {SS FF}
 
+# the trunk's rule spaces its triple-width wires 0.064 um from other nets, under the 0.072 um that
+# the LEF's spacing table asks beside a wire that wide, and the router holds other nets to the
+# rule's figure (r55: 389 M6 and 24 M7 spacing markers at the sign-off beside the kept trunk wires).
+# Detailed routing takes the table's figure; the global router stopped on it (GRT-0229).
+set rule [[ord::get_db_block] findNonDefaultRule trunk_wide]
+if {$rule ne "NULL"} {
+  foreach name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      set run_length [[[ord::get_db_block] getDieArea] dx]
+      set table [$layer getSpacing [$layer_rule getWidth] $run_length]
+      if {$table > [$layer_rule getSpacing]} {
+        $layer_rule setSpacing $table
+      }
+    }
+  }
+}
+
 # detailed routes on the guides that the earlier session wrote into the database. A session that
 # had routed globally by increments wrote no minimum-area patches into the wires (r41: 15,333 Min
 # Area markers on M2 in the read-back and 25,273 V1.M2.EN.2 in the GDS, with none reported here),
 # so the detailed router runs in a session of its own.
 # at most 20 iterations: r42's ECO reached one marker by its seventh and kept it through 57 more,
 # about 50 minutes
-detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 20
+#
+# The router can stop with DRT-1231 (a pin without an access point) in an incremental route. On
+# r53's and r54's trims it named the SE or SI pin of a register that the repair had not touched, a
+# new one on every run, and taking the wires off every SE net of that master left 952 markers after
+# 20 iterations (r54). On that stop every signal net but the trunk's loses its wires and is routed
+# again from its guide, as the ECO routes (r53: 0 markers after 15 iterations).
+if {[catch {detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
+  if {![string match *DRT-1231* $message]} {
+    utl::error FLW 41 "detailed route: $message"
+  }
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        ($rule ne "NULL" && [$rule getName] eq "trunk_wide")} {
+      continue
+    }
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "detailed route stopped on DRT-1231: $rerouted nets are routed again from their guides"
+  detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 20
+}
 check_antennas -report_file $build/${stage}_antennas.rpt
 
 set markers 0

@@ -27,6 +27,10 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0 && $cap_misses ==
   puts "no miss after the ECO, no change"
   exit
 }
+if {[info exists trim_repair] && !$trim_repair} {
+  puts "the trim is off for this level: the ECO's database goes on with its misses"
+  exit
+}
 
 # nets that the repair changes get placement estimates, the others keep their extracted
 # parasitics. Without this a net split by a buffer keeps its whole extracted load, which hid a

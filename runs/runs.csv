@@ -19,7 +19,7 @@ r12,pcs_lane,placement,69.2,0,365.1,0,174.9,0,not run,0,not run,5115.3,35048,RTL
 r13,pcs_lane,detailed route stopped,3.3,0,350.5,0,159.4,0,10.4,0,15059,,42078,first clock trees (rx 250-272 ps; core 206-224 ps; tx 178-188 ps at SS); 5847 hold buffers; NDR on 228 clock nets; router stopped in its second pass
 r14,pcs_lane,routed (GDS and views),21.4,0,372.0,0,137.4,0,5.0,0,0,5830.4,42300,NDR on the true roots only; two lowest layers at twice the global-route adjustment; extracted SS and FF; signoff timing: slew (52 pins) and port buffers (19) open
 r15,pcs_lane,eco stopped,21.4,0,372.0,0,137.4,0,5.0,0,59610,,42324,19 port buffers and 4 slew buffers on r14; extraction in the routing session dropped the router's patches and the detailed router met 59610 markers at 30% of its first pass; stopped
-r35,isonoe_pcs,clock tree failed,-41.5,,,,,,-92.3,,not run,,,constraints df8dd55 (SerDes budgets at the lane registers, later refused by the sign-off's port-limit check and taken out in 832ac94); the SerDes inputs left the hold list; 5567 hold endpoints remain at the north inputs of tx_distribution (its leaves up to about 90 ps after the mean core arrival); RSZ-0060 after 13452 buffers
+r35,isonoe_pcs,clock tree failed,-41.5,,,,,,-92.3,,not run,,,"constraints df8dd55 (SerDes budgets at the lane registers, later refused by the sign-off's port-limit check and taken out in 832ac94); the SerDes inputs left the hold list; 5567 hold endpoints remain at the north inputs of tx_distribution (its leaves up to about 90 ps after the mean core arrival); RSZ-0060 after 13452 buffers"
 r36,isonoe_pcs,clock stage (cts.odb; trees read on global routes),2.3,0,12.3,0,76.3,0,12.7,,not run,5421.7,39402,clock stage of r34 on the same placement with the trees levelled and matched on global-route parasitics; five always-on taps; trunk branches balanced on the routed trunk; on a fresh global route before hold repair the top core registers span 476.5-593.4 ps at SS (was 444.6-619.5) and the trunk 203.8-222.0 ps (spread 18.2 was 29.4); hold repair on placement estimates found 5415 endpoints and closed with 9760 buffers (no RSZ-0060); core skew 116.9 ps still over 100
 r16,pcs_lane,routed (GDS and views),19.0,0,7.5,0,168.9,0,5.3,0,0,5909.4,41270,rx_data timed from the rx_clk pin so the lane carries its own tree as hold; port buffers and test-enable slew in the placement stage; hold repair with the kit delay cells (4916 buffers; with BUFx2 7434 and GRT-0116 at the south edge); ECO buffered one slew net and rerouted the lane; full sign-off passes all but record (wire length +4.4% over the r14 row)
 r37,isonoe_pcs,routed (GDS and views),-47.6,-424.0,-3.7,-3.7,-16.0,-16.0,-6.7,0,0,5361.3,38304,first routed top: lanes of r16 and clock stage of r36; port buffers only where a port meets top logic (1110); 5992 + 1240 hold buffers; extracted by the flow (SS and FF in one session); trunk 88.7-109.7 ps at SS (21.0 apart); flat timing reads the lanes receive inputs -221.2 ps (top SDC counts them from the mean arrival in a flat session)
@@ -32,7 +32,7 @@ fp-c,isonoe_pcs,placement,-41.9,-323.8,,,,,not run,0,not run,,,outline 483.300 x
 r41,isonoe_pcs,routed (GDS and views),-69.4,-301.1,-6.0,-6.0,10.6,0,-34.5,0,0,5520.7,38535,lanes of r40; fp-b outline; spines; register stages; M5 0.216 um at 2.7 um; clock stage window 450.0-542.9 ps on global routes; 6376 hold buffers; trunk 88.7-108.0 ps (19.3 apart) extracted; full sign-off: setup -58.4 ps and hold -34.5 ps at FF; ir passes; ECO stage reported only
 r42,isonoe_pcs,ECO routed (no final database),17.7,0,,,199.6,0,-11.2,0,1,5628.0,39996,lanes of r40; detailed routes in a session of their own (patches written: 56416 RECT); ECO repair on: 1427 hold buffers; routed before ECO core -69.4 ps and hold -34.5 ps; ECO detailed router held 1 short on M6 for 57 iterations; the ECO session's metrics write stopped and make deleted eco.odb
 r43,pcs_lane,routed (GDS and views),53.6,0,4.8,0,194.7,0,14.7,0,0,5954.6,41681,RTL of 02fd11c (R-7 rejoin and R-8 reload); a held buffer beside every output pin; ECO detailed routes in their own session (87 nets); full sign-off: SIGNOFF PASS (setup +4.8 ps; hold +8.7 ps); timing model within 4.6 ps of routed
-r44,isonoe_pcs,routed (GDS and views),-65.1,-429.1,-26.2,-33.9,38.2,0,-46.2,0,0,5439.9,37313,lanes of r43; detailed routes in their own session; test_mode delay chain; channels 1.350 um (485.946 x 193.860 um); ECO repair stopped on DRT-1231 and the ECO stage went back to reporting; full sign-off: setup -64.0 ps and hold -46.2 ps at FF; routing read-back, lvs, gatesim pass; VSS drop 2.077%; scan-shift hold at SS passes
+r44,isonoe_pcs,routed (GDS and views),-65.1,-429.1,-26.2,-33.9,38.2,0,-46.2,0,0,5439.9,37313,"lanes of r43; detailed routes in their own session; test_mode delay chain; channels 1.350 um (485.946 x 193.860 um); ECO repair stopped on DRT-1231 and the ECO stage went back to reporting; full sign-off: setup -64.0 ps and hold -46.2 ps at FF; routing read-back, lvs, gatesim pass; VSS drop 2.077%; scan-shift hold at SS passes"
 r45,isonoe_pcs,ECO routed on r44 (no final database),-15.1,-29.5,-9.4,-9.4,40.7,0,-1.0,0,0,5645.7,40133,ECO on a copy of r44's routed top: repair on the extracted routes and every signal net routed again in detail from its guide; 2782 hold buffers (plain); attempt 1 with HB4 delay cells (641 hold buffers) read core -115.8 ps and hold +1.4 ps with 1 marker; see r45-isonoe_pcs-eco.rst
 r46,isonoe_pcs,global route and repair on r44's placement,-3.1,-3.1,-28.8,-48.8,14.2,0,-10.2,0,not run,5403.3,36876,leaf buffers moved to the middle of their registers after the tree (347 of them); core insertion max 547.3 -> 537.9 ps; hold before repair -68.2 -> -41.5 ps; routed clock slew not measured; see r46-isonoe_pcs-clock.rst
 r47,isonoe_pcs,power-grid study on r44's routed top (no flow change),,,,,,,,,,,,own static analysis matching sign-off within 0.01 mV; each lane's current enters its M5 pins at its center row; proposed second M6 strap set of 0.544 um over the lane row: VSS 14.54 -> 8.49 mV (1.21%) and VDD 12.84 -> 8.18 mV at lane 7 on a rebuilt scratch grid; see r47-isonoe_pcs-ir.rst
@@ -41,6 +41,8 @@ r48,pcs_lane,routed (GDS and views),56.0,0,4.7,0,178.2,0,2.4,0,0,5953.0,41676,re
 r50,isonoe_pcs,trim stage on r48's ECO database (finish and views; no full sign-off),10.9,0,15.2,0,44.4,0,5.1,,0,5411.1,37168,second repair on r48 with the ECO's extraction and only the changed nets routed again (6 slew and 32 hold buffers; 94 nets); sign-off slack passes every item; 2 slew pins at 0.330 ns; see r50-isonoe_pcs-trim.rst
 r49,isonoe_pcs,routed (GDS and views),-14.2,-21.6,10.3,0,47.7,0,3.4,0,0,5478.7,37803,top rebuilt on 077578d with r48's lane: lane-row M6 straps; lane grid north halo; derated lane views with a slew limit; ECO then trim; sign-off (recorded): setup -14.2 ps (3 endpoints); hold passes; VSS 1.211%; drc passes; 14 M6 spacing markers; clock slew 91.5 ps on 11 pins; see r49-isonoe_pcs-route.rst
 r51,isonoe_pcs,clock stage and global route on r49's placement (not taken into the flow),-12.6,-77.0,-18.2,,,,-7.1,0,,,,tree rebuilt around the SRAM columns: TT clock-pin slew 100.4 -> 39.4 ps and 16 -> 0 pins over 60; north port registers within 16.7 ps of their mean; setup turned negative from an overshooting tap match; see r51-isonoe_pcs-clock.rst
-r52,pcs_lane,routed (GDS and views),52.8,0,7.6,0,178.6,0,14.4,0,0,5953.7,41680,rebuilt on a new build machine from 4cfebe3 (r48's flow and RTL); wire length 175,393 um (r48: 170,943); recorded sign-off run SIGNOFF PASS (setup +7.6 ps; hold +9.2 ps); see r52-rebuild.rst
+r52,pcs_lane,routed (GDS and views),52.8,0,7.6,0,178.6,0,14.4,0,0,5953.7,41680,"rebuilt on a new build machine from 4cfebe3 (r48's flow and RTL); wire length 175,393 um (r48: 170,943); recorded sign-off run SIGNOFF PASS (setup +7.6 ps; hold +9.2 ps); see r52-rebuild.rst"
 r52,isonoe_pcs,routed (GDS and views),-14.7,-41.4,-21.7,-21.7,56.8,0,-4.6,0,1,5569.2,39449,rebuilt on r52's lane from 4cfebe3 (r49's flow; functional scan inputs a setup false path); ECO 2384 hold buffers then trim; sign-off (recorded): setup -21.7 ps on scan_out[104]; hold -4.6 ps at FF (27); 2 trunk nets open after the ECO's full reroute; clock slew 59.9 ps; trunk 1.7 ps apart; flat insertion 624.0 ps; see r52-rebuild.rst
 r53,isonoe_pcs,ECO on r52's routed top (no final database),-63.9,-248.6,-13.3,-13.3,51.0,0,-1.8,0,0,5564.4,39398,the ECO keeps the trunk's wide-rule nets' detailed wires: 0 trunk and spine M6/M7 markers (r52's ECO: 11) and 0 router markers; the trim's incremental detailed route then stopped on DRT-1231 at an untouched pin; see r53-isonoe_pcs-eco.rst
+r54,isonoe_pcs,ECO and trim on r52's routed top (no final database),-10.4,-19.7,8.2,0,52.5,0,4.8,0,952,5423.4,37417,the ECO matches the core trees on the extracted routes (target 537.0 ps; 1 match buffer removed and 21 added; SRAM repeater) and buffers two far lane outputs: 189 hold buffers (r52: 2384); ECO route 0 markers; trees 501.3 to 607.0 ps extracted; the trim's route kept 952 markers (DRT-1231 then reroute); see r54-isonoe_pcs-eco.rst
+r55,isonoe_pcs,routed (GDS and views; ECO without trim),-25.4,-83.6,-8.3,-9.0,46.8,0,-11.5,0,0,5408.3,37226,r54's ECO with the SRAM repeater one level up; trim off; sign-off (recorded): setup -11.0 ps (2 register-bus endpoints) and -8.3 ps (scan_out[103]); hold -11.5 ps at FF (27); 413 spacing markers beside the kept trunk wires; no open net; flat insertion 501.5 to 584.7 ps and skew 83.1 ps (pass); see r55-isonoe_pcs-eco.rst

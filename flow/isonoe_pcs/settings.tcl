@@ -67,6 +67,10 @@ set eco_hold_margin 5
 set eco_setup_margin 10
 set eco_reroute all
 set eco_repair 1
+# the trim's routes did not converge on r54: its incremental detailed route stopped on DRT-1231, and
+# routed again from the guides it kept 952 markers through 20 iterations, most on the new long nets
+# of its slew buffers running on M6 along the lane row's VSS straps
+set trim_repair 0
 # over the SRAMs, whose obstructions take M2 and M4, the horizontal routes have M6 alone, shared with
 # the trunk and the upper tree levels; at 0.25 that row overflowed after the clock trees, at 0.15 not
 set route_adjustment 0.15

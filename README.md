@@ -10,7 +10,7 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r52, the newest top build (485.9 x 193.9 um), drawn by
+The picture is the routed top of run r55, the newest top build (485.9 x 193.9 um), drawn by
 `make units-isonoe_pcs` (`flow/unit_image.tcl` and `flow/unit_image.py`): the eight lane partitions
 along the south edge, and above them the north strip with each lane's two SRAMs (grey) and the logic
 column between them. Blue is the deskew lanes, orange the transmit distribution, green the codeword
@@ -20,17 +20,17 @@ r43 is `runs/pcs_lane-units.png`.
 
 **Status: the lane is signed off; the top is not.** Release 1.0 (r48) was built and checked by one
 `make signoff` from a clean checkout of commit 392e66f. On a new build machine both levels were
-built again (r52) from commit 4cfebe3. The lane's recorded run ends SIGNOFF PASS. The top's full
-sign-off run (recorded) ends SIGNOFF FAIL. It passes the bench, coverage, mutants, gate-level runs,
-power, the static drop (VSS 1.213%), drc, clock-pin slew and the electrical limits. It misses
-setup on one scan output in the functional mode (-21.7 ps) and hold at FF on 27 lane outputs into
-the deskew SRAMs (-4.6 ps), port-register skew on 24 north registers, and the outline goal, and
-routing, parasitics and lvs fail on two trunk nets that the ECO's full reroute left open. The
-crossing check failed on the scan inputs, whose functional setup is now a false path; the entry
-added since passes on the same databases. The project's own checks fail on core insertion
-(624.0 ps flat) and skew (161.0 ps), and flat timing did not run on the open trunk nets; the trunk
-arrival passes (1.7 ps apart). Every open item is in `signoff/pending` with its figure, and the
-causes traced on r52 are in `runs/r52-rebuild.rst`.
+built again (r52) from commit 4cfebe3, and the lane's recorded run ends SIGNOFF PASS. The newest top
+is r55: r52's routed top through the ECO of commit 1cf4d53, which matches the core trees again on
+the extracted routes, with the trim off. Its full sign-off run (recorded) ends SIGNOFF FAIL. It
+passes the bench, coverage, mutants, gate-level runs, power, the static drop, crossings, lvs,
+parasitics and the electrical limits, and the trunk's open nets of r52 are gone. It misses setup by
+11.0 ps on two register-bus endpoints and by 8.3 ps on one scan output in the functional mode, hold
+at FF by 11.5 ps on 27 lane outputs into the deskew SRAMs, clock-pin slew on one pin (61.9 ps at TT),
+and the outline goal, and routing counts 413 spacing markers beside the trunk's wires. The project's
+own checks now pass core insertion and skew (501.5 to 584.7 ps, 83.1 ps, flat) and the trunk arrival
+(1.7 ps apart); flat timing fails on the same misses as the sign-off's slack. Every open item is in
+`signoff/pending` with its figure, and the records of r52 to r55 in `runs/` give the causes.
 
 ## Targets and measured results
 
@@ -46,21 +46,21 @@ named in parentheses, on the RTL of commit 02fd11c.
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload), r48 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own), r48 sign-off |
 | lane setup and hold, both modes, SS/TT/FF | met | sign-off: setup +7.6 ps, hold +9.2 ps | r52, sign-off |
-| top setup and hold, both modes | met | sign-off: setup -21.7 ps on 1 scan output in the functional mode, hold -4.6 ps at FF on 27 endpoints; flat: not run on r52 (open trunk nets), r49 read setup -56.8 ps on 10 endpoints and hold met | r52 sign-off, r49 flat |
-| core insertion | at most 600 ps | 463.0 to 624.0 ps, extracted, across the hierarchy (r49: 469.1 to 586.2 ps) | r52, flat |
-| core skew across the hierarchy | at most 100 ps | 161.0 ps, extracted (r49: 117.1 ps; r48: 106.7 ps) | r52, flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 90.4 ps (1.7 ps apart) at SS, 1.2 ps apart at FF, extracted (r49: 21.0 ps apart) | r52 (`scripts/trunk_arrival.tcl`) |
-| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone and flat in the routed top | r52 |
-| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.606 mW against 306.873 mW under the workload, SS), routed top | r52, flat |
-| static IR drop | 1.0% partition, 2.0% top | lane passes; top VSS 1.213% (8.49 mV) at lane 7 (r48: 2.074%) | r52, sign-off |
-| SLVT share of cells | at most 35% | lane 24.5%, top 15.4%, routed | r52 |
+| top setup and hold, both modes | met | sign-off: setup -11.0 ps on 2 register-bus endpoints and -8.3 ps on 1 scan output in the functional mode, hold -11.5 ps at FF on 27 endpoints; flat: setup -11.1 ps on 2 endpoints, hold -8.8 ps at FF on 29 (func) and 40 (scan_shift) | r55, sign-off and flat |
+| core insertion | at most 600 ps | 501.5 to 584.7 ps, extracted, across the hierarchy (r52: 463.0 to 624.0 ps) | r55, flat |
+| core skew across the hierarchy | at most 100 ps | 83.1 ps, extracted (r52: 161.0 ps; r48: 106.7 ps) | r55, flat |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 90.4 ps (1.7 ps apart) at SS, 1.2 ps apart at FF, extracted (r49: 21.0 ps apart) | r55 (`scripts/trunk_arrival.tcl`) |
+| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r52) and flat in the routed top (r55) | r52, r55 |
+| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.637 mW against 306.371 mW under the workload, SS), routed top | r55, flat |
+| static IR drop | 1.0% partition, 2.0% top | lane passes (r52); top VSS 1.21% (8.49 mV), VDD 1.17% (r48: VSS 2.074%) | r55, sign-off |
+| SLVT share of cells | at most 35% | lane 24.5% (r52), top 16.2% (r55), routed | r52, r55 |
 | lane partition cells | about 24,000 | 36,573 at synthesis, 41,680 routed | r52 |
-| top's own cells | about 18,000 | 27,824 at synthesis, 39,449 routed (r49: 37,803) | r52 |
+| top's own cells | about 18,000 | 27,824 at synthesis, 37,226 routed (r52: 39,449) | r55 |
 | partition utilization (cell area over core) | 58% at start | 69.1% routed | r48 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 33.8% routed | r52 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 32.8% routed | r55 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2; top 94,205 um2 | r52 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top and the 12 lane chains on the routed lane | scan stage, r16, r52 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r55) and the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r55 |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.62 ps (83 of 1,816 arcs over 2 ps at SS) | r52 |
 
 ## What is closed and what is open
@@ -78,8 +78,6 @@ Closed, each with its run:
   which avoids the incremental router's DRT-1231 stop of r44 (r45), and a trim stage repairs the
   ECO's routed database once more with only the changed nets routed again (r50). On r52 they took
   hold from -55.8 ps (2,384 hold buffers) to -4.6 ps in the flow.
-* Clock-pin slew at the top: leaf buffers at their registers (r46); 59.9 ps at TT on r52 against
-  60 ps (r49: 91.5 ps on 11 pins).
 * Scan-shift hold into the regional gates (r41: -98.6 ps at SS): a delay chain on `test_mode` (r44).
 * The static drop on VSS (r48: 2.074%): a second set of M6 straps over the lane row (r47), 1.213% on
   r52.
@@ -89,31 +87,33 @@ Closed, each with its run:
 * The scan inputs' functional setup (r49: -14.2 ps into lane 6): a false path in the functional
   mode, proven on both netlists by `scripts/check_scan_inputs.tcl` (planted faults in
   `tests/cases/scan_inputs_bad`), with a static crossing entry in the top's sign-off configuration.
+* Core insertion and skew across the hierarchy (r52: 463.0 to 624.0 ps, 161.0 ps): the ECO matches
+  the core trees again on the extracted routes and gives the far SRAM leaf buffers a repeater
+  (r54, r55). Flat on r55: 501.5 to 584.7 ps, 83.1 ps.
+* The trunk's two open nets of r52 (routing, parasitics, lvs): the ECO keeps the trunk's routed
+  wires (r53); parasitics and lvs pass on r55.
+* Port-register skew on the north registers (r52: 53.0 ps at FF on 24 registers): passes on r55.
 
 Open, each in `signoff/pending`:
 
-* The top is not signed off. On r52, setup misses by 21.7 ps on one scan output in the functional
-  mode (`u_lane7/scan_out[4]`), and hold at FF by 4.6 ps on 27 lane outputs into the deskew SRAMs.
-* The clock trees of the three middle regions come out 30 to 60 ps later, extracted, than the clock
-  stage matched them on global routes. The extraction charges the trunk's and spines' triple-width
-  wires the minimum width's resistance, which the estimate divides by three, the route stage's new
-  global route takes the spines round M7 detours, and detailed routing moves some mid-tree nets to
-  M4 and M5. This gives the flat core insertion of 624.0 ps and skew of 161.0 ps, the hold misses
-  above and the skew of 24 north port registers (53.0 ps at FF against 47.1 ps).
-* Routing, parasitics and lvs: two trunk nets open and 21 spacing markers on trunk and spine nets,
-  after the ECO's full reroute routed the trunk's wide-rule nets again. The rule's 0.064 um spacing
-  is under the 0.072 um that the LEF asks beside a wide wire. Flat timing stopped on the open nets.
-  The ECO now keeps the trunk's routed wires (r53: no trunk or spine marker after the ECO's detailed
-  route, against 11 on r52), but r53's trim stage stopped in its incremental detailed route on a
-  pin without an access point (DRT-1231) at a net it had not touched, so no r53 final database was
-  made and the opens were not checked in sign-off. A wider spacing in the trunk's rule stopped the
-  clock stage's global route (GRT-0229), so the rule is unchanged.
+* The top is not signed off. On r55, setup misses by 11.0 ps on two register-bus endpoints and by
+  8.3 ps on one scan output in the functional mode, and hold at FF by 11.5 ps on 27 lane outputs
+  into the deskew SRAMs. These are what the trim stage repairs, but on r54 the trim's routes did
+  not converge: its incremental detailed route stopped on a pin without an access point (DRT-1231)
+  at an untouched register, and routed again from the guides it kept 952 markers. The trim is off
+  for the top until that is solved.
+* Routing: 413 M6 and M7 spacing markers on r55, each beside a trunk or spine wire that the ECO
+  kept. The trunk's rule spaces its triple-width wires 0.064 um from other nets, under the 0.072 um
+  that the LEF asks beside a wire that wide, and the router holds other nets to the rule. The
+  detailed router now takes the LEF's figure for the rule; no final database has been made with it
+  yet. A wider spacing in the rule itself stopped the clock stage's global route (GRT-0229).
+* Clock-pin slew at TT: 61.9 ps on one pin against 60 ps (r55).
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
   specification counts them from the die pin.
 * The port-buffer item of the top's electrical check, which counts the SerDes pins that meet only
-  a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r52:
+  a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r55:
   same result. `scripts/port_buffers.tcl` stands in.
 * The lane's timing model is 4.62 ps outside its 2 ps tolerance on clock-to-output. The top's
   constraints derate the lane views' arcs by 9% early and 7% late to cover it.
@@ -143,7 +143,7 @@ Runs with `--record` on the same databases, lane first and then top, wrote the m
 `runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
 SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`.
 
-## Newest build (r52)
+## Newest builds (r52 to r55)
 
 The build machine was replaced, and both levels were built again from commit 4cfebe3 (the flow of
 077578d with the scan inputs' false path), the lane with `make views-pcs_lane` and the top with
@@ -155,9 +155,19 @@ because it read the lane's first run. The crossing entry was added after it and 
 same databases. `runs/r52-rebuild.rst` has the stages, the sign-off table and the causes. No
 single `make signoff` was run from a clean checkout on this machine.
 
-r53 reran the ECO on a copy of r52's routed top with the trunk's wide-rule nets keeping their
-routed wires, which is the ECO stage at the current commit; r52's databases were made by the ECO
-before that change. Its trim stage stopped (`runs/r53-isonoe_pcs-eco.rst`).
+r53 to r55 reran the ECO on copies of r52's routed top, each run by its stages in a separate build
+folder with the lane of r52. r53 kept the trunk's routed wires in the ECO's reroute, and its trim
+stopped on DRT-1231 (`runs/r53-isonoe_pcs-eco.rst`). r54 added the matching of the core trees on
+the extracted routes and a buffer at a far partition output, and its trim kept 952 routing markers
+(`runs/r54-isonoe_pcs-eco.rst`). r55 moved the SRAM repeater one tree level up and ran with the
+trim off, to GDS and views, and had the full sign-off run with `--record`, `scripts/run_checks.sh`,
+`scripts/scan_shift.sh` and `scripts/trunk_arrival.tcl` (`runs/r55-isonoe_pcs-eco.rst`). Its ECO
+ran on six threads and r52's stages before it on seven, so `make`, with one thread count for every
+stage, does not repeat r55's database exactly. The commit after r55 changes the detailed
+route stage (the LEF's spacing for the trunk's rule, and a reroute from the guides after
+DRT-1231), which reruns the top from its route stage; r55's final database was not made with it.
+The lane was not rebuilt with the ECO and detailed-route scripts of these commits; it has no
+partition, no tree matching and met no DRT-1231, so those paths do not change it.
 
 ## Repository
 
