@@ -46,3 +46,4 @@ r52,isonoe_pcs,routed (GDS and views),-14.7,-41.4,-21.7,-21.7,56.8,0,-4.6,0,1,55
 r53,isonoe_pcs,ECO on r52's routed top (no final database),-63.9,-248.6,-13.3,-13.3,51.0,0,-1.8,0,0,5564.4,39398,the ECO keeps the trunk's wide-rule nets' detailed wires: 0 trunk and spine M6/M7 markers (r52's ECO: 11) and 0 router markers; the trim's incremental detailed route then stopped on DRT-1231 at an untouched pin; see r53-isonoe_pcs-eco.rst
 r54,isonoe_pcs,ECO and trim on r52's routed top (no final database),-10.4,-19.7,8.2,0,52.5,0,4.8,0,952,5423.4,37417,the ECO matches the core trees on the extracted routes (target 537.0 ps; 1 match buffer removed and 21 added; SRAM repeater) and buffers two far lane outputs: 189 hold buffers (r52: 2384); ECO route 0 markers; trees 501.3 to 607.0 ps extracted; the trim's route kept 952 markers (DRT-1231 then reroute); see r54-isonoe_pcs-eco.rst
 r55,isonoe_pcs,routed (GDS and views; ECO without trim),-25.4,-83.6,-8.3,-9.0,46.8,0,-11.5,0,0,5408.3,37226,r54's ECO with the SRAM repeater one level up; trim off; sign-off (recorded): setup -11.0 ps (2 register-bus endpoints) and -8.3 ps (scan_out[103]); hold -11.5 ps at FF (27); 413 spacing markers beside the kept trunk wires; no open net; flat insertion 501.5 to 584.7 ps and skew 83.1 ps (pass); see r55-isonoe_pcs-eco.rst
+r56,isonoe_pcs,trim on r55's ECO database (experiment: no slew repair),8.8,0,14.3,0,36.9,0,2.3,0,200,5414.4,37307,81 hold buffers; trim route fell back to a reroute from the guides and kept 200 markers; partial sign-off: slack passes (setup +14.3 ps; hold +2.3 ps); 1 slew pin 0.374 ns; 412 spacing markers beside the trunk; see r56-isonoe_pcs-trim.rst

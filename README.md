@@ -100,13 +100,14 @@ Open, each in `signoff/pending`:
   8.3 ps on one scan output in the functional mode, and hold at FF by 11.5 ps on 27 lane outputs
   into the deskew SRAMs. These are what the trim stage repairs, but on r54 the trim's routes did
   not converge: its incremental detailed route stopped on a pin without an access point (DRT-1231)
-  at an untouched register, and routed again from the guides it kept 952 markers. The trim is off
-  for the top until that is solved.
+  at an untouched register, and routed again from the guides it kept 952 markers. A trim without
+  slew repair on r55 (r56, an experiment) passed every slack item of a partial sign-off run but
+  kept 200 router markers. The trim is off for the top until its routes converge.
 * Routing: 413 M6 and M7 spacing markers on r55, each beside a trunk or spine wire that the ECO
   kept. The trunk's rule spaces its triple-width wires 0.064 um from other nets, under the 0.072 um
-  that the LEF asks beside a wire that wide, and the router holds other nets to the rule. The
-  detailed router now takes the LEF's figure for the rule; no final database has been made with it
-  yet. A wider spacing in the rule itself stopped the clock stage's global route (GRT-0229).
+  that the LEF asks beside a wire that wide, and the router holds other nets to the rule. Giving
+  the rule the LEF's figure in detailed routing left the markers as they were (r56, 412). A wider
+  spacing in the rule itself stopped the clock stage's global route (GRT-0229).
 * Clock-pin slew at TT: 61.9 ps on one pin against 60 ps (r55).
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
@@ -166,6 +167,8 @@ ran on six threads and r52's stages before it on seven, so `make`, with one thre
 stage, does not repeat r55's database exactly. The commit after r55 changes the detailed
 route stage (the LEF's spacing for the trunk's rule, and a reroute from the guides after
 DRT-1231), which reruns the top from its route stage; r55's final database was not made with it.
+r56 tried a trim without slew repair on r55's ECO database with that route stage, and had a
+partial sign-off run (`runs/r56-isonoe_pcs-trim.rst`).
 The lane was not rebuilt with the ECO and detailed-route scripts of these commits; it has no
 partition, no tree matching and met no DRT-1231, so those paths do not change it.
 
