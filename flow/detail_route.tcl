@@ -12,7 +12,8 @@ load_stage $from {SS FF}
 # the trunk's rule spaces its triple-width wires 0.064 um from other nets, under the 0.072 um that
 # the LEF's spacing table asks beside a wire that wide, and the router holds other nets to the
 # rule's figure (r55: 389 M6 and 24 M7 spacing markers at the sign-off beside the kept trunk wires).
-# Detailed routing takes the table's figure; the global router stopped on it (GRT-0229).
+# Detailed routing takes the table's figure (the global router stopped on it, GRT-0229), which left
+# those markers as they were on r56 (412).
 set rule [[ord::get_db_block] findNonDefaultRule trunk_wide]
 if {$rule ne "NULL"} {
   foreach name {M6 M7} {
