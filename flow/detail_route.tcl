@@ -9,11 +9,12 @@ if {![file exists $build/$from.odb]} {
 set ::clock_tree_built 1
 load_stage $from {SS FF}
 
-# the trunk's rule spaces its triple-width wires 0.064 um from other nets, under the 0.072 um that
-# the LEF's spacing table asks beside a wire that wide, and the router holds other nets to the
-# rule's figure (r55: 389 M6 and 24 M7 spacing markers at the sign-off beside the kept trunk wires).
-# Detailed routing takes the table's figure (the global router stopped on it, GRT-0229), which left
-# those markers as they were on r56 (412).
+# the trunk's rule must space its triple-width wires at least as far as the LEF's spacing table asks
+# beside a wire that wide (0.072 um); the router holds other nets to the rule's figure. At double
+# spacing (0.064 um) that left 389 M6 and 24 M7 spacing markers at sign-off beside the kept trunk
+# wires (r55), and raising the figure here alone, for wires routed beside a trunk laid at the old
+# figure, left them (r56: 412). The clock stage now builds the rule at triple spacing (0.096 um);
+# this raise only guards a rule under the table's figure.
 set rule [[ord::get_db_block] findNonDefaultRule trunk_wide]
 if {$rule ne "NULL"} {
   foreach name {M6 M7} {

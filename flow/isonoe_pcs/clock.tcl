@@ -227,9 +227,12 @@ foreach iterm $always_on_loads {
   $iterm connect [lindex $nearest 1]
 }
 
-# triple width and double spacing for the trunk on M6 and M7: the rule deck forbids a wire width that
-# is an even multiple of the minimum (M6.W.3 and M7.W.3 at double width in r39)
-create_ndr -name trunk_wide -width {M6:M7 *3} -spacing {M6:M7 *2}
+# triple width and triple spacing for the trunk on M6 and M7: the rule deck forbids a wire width that
+# is an even multiple of the minimum (M6.W.3 and M7.W.3 at double width in r39), and the LEF's spacing
+# table asks 0.072 um beside any wire wider than 0.033 um. At double spacing (0.064 um) the router held
+# other nets to the rule's figure, which sign-off read as 389 M6 and 24 M7 spacing markers beside the
+# trunk (r55). Triple spacing (0.096 um) clears the table and keeps width plus spacing at three tracks.
+create_ndr -name trunk_wide -width {M6:M7 *3} -spacing {M6:M7 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr trunk_wide -net [$net getName]
 }

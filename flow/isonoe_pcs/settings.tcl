@@ -63,14 +63,18 @@ set hold_buffer_percent 30
 # guides: its r44 repair (2,782 hold buffers, incremental detailed route) stopped in the router's
 # third iteration on a pin without an access point (DRT-1231 at a deskew register's SI), and r42's
 # held a short between spine nets
-set eco_hold_margin 5
-set eco_setup_margin 10
+# The margins cover what the ECO's estimates for its own new nets missed once routed: on r55 hold
+# repaired to +5.0 ps came out at -11.5 ps (deskew SRAM inputs behind the SRAM clock repeaters) and
+# setup sized to +12.4 ps at -25.4 ps on the register bus.
+set eco_hold_margin 15
+set eco_setup_margin 25
 set eco_reroute all
 set eco_repair 1
-# the trim's routes did not converge on r54: its incremental detailed route stopped on DRT-1231, and
-# routed again from the guides it kept 952 markers through 20 iterations, most on the new long nets
-# of its slew buffers running on M6 along the lane row's VSS straps
-set trim_repair 0
+# the trim changes threshold flavors only, which keeps every cell's footprint, pins and wires: its
+# routed trims did not converge (r54: DRT-1231 on an untouched SE pin, then 952 markers; r56: 200
+# markers after a reroute from the guides)
+set trim_repair 1
+set trim_mode vt_swap
 # over the SRAMs, whose obstructions take M2 and M4, the horizontal routes have M6 alone, shared with
 # the trunk and the upper tree levels; at 0.25 that row overflowed after the clock trees, at 0.15 not
 set route_adjustment 0.15
