@@ -123,7 +123,7 @@ build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run_tool,$(1),eco,$$(OPENROAD) flow/eco.tcl)
 	$$(call run_tool,$(1),eco_route,ROUTE_FROM=eco_global ROUTE_STAGE=eco $$(OPENROAD) flow/detail_route.tcl)
 
-build/$(1)/trim.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/trim.tcl \
+build/$(1)/trim.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/trim.tcl flow/trim_swap.tcl \
     flow/detail_route.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/trim.odb: build/$(1)/trim.inputs

@@ -32,6 +32,15 @@ if {[info exists trim_repair] && !$trim_repair} {
   exit
 }
 
+# a trim by threshold flavors alone keeps every wire: no global or detailed route follows
+if {[info exists trim_mode] && $trim_mode eq "vt_swap"} {
+  source flow/trim_swap.tcl
+  report_stage trim
+  report_hold trim
+  write_db $build/trim.odb
+  exit
+}
+
 # nets that the repair changes get placement estimates, the others keep their extracted
 # parasitics. Without this a net split by a buffer keeps its whole extracted load, which hid a
 # 13.5 ps hold miss behind a slew buffer on r48.
