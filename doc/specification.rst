@@ -876,14 +876,14 @@ Core trunk and regional gates
 -----------------------------
 
 The ``core_clk`` pin is at the middle of the north edge. A trunk of placed buffers reaches eleven
-regional gates. Its wires on M6 and M7 have the minimum width and three times the minimum spacing
-(0.096 um). The plan's double width is not used, because the rule deck forbids a wire whose width is
-an even multiple of the minimum (M6.W.3 and M7.W.3, 20 markers in r39). Any wider wire is held by the
-LEF's spacing table to 0.072 um from its neighbours, which the router did not keep beside the
-triple-width wires of r52 to r56 (their rule's 0.064 um spacing left 385 to 413 spacing markers at
-sign-off), and a triple-width rule at triple spacing stopped the global router (GRT-0229, its edge
-usage wrapping below zero). The extraction charges every width the minimum width's resistance, so
-the timed trunk delays do not depend on the width.
+regional gates. Its wires on M6 and M7 have three times the minimum width and twice the spacing. The
+plan's double width is not used, because the rule deck forbids a wire whose width is an even
+multiple of the minimum (M6.W.3 and M7.W.3, 20 markers in r39). The LEF's spacing table holds any
+wire wider than the minimum 0.072 um from its neighbours, and the router kept other nets only at the
+rule's 0.064 um (385 to 413 spacing markers at sign-off, r52 to r58). Triple spacing at triple width
+stopped the global router (GRT-0229, its edge usage wrapping below zero), and the minimum width at
+triple spacing (r57) made the extracted trunk 55.7 ps uneven at the gates (176.2 to 231.9 ps at SS,
+against 172.9 to 181.3 ps on r52), more than the ECO's tree matching takes up.
 
 .. list-table::
    :header-rows: 1
@@ -968,9 +968,8 @@ The three parts of the core path add to 590 ps, leaving 10 ps of the insertion b
 puts the skew and insertion budgets together. The clock stage matches the trees on global routes,
 and each lane's entry gate is delayed until the lane's own core latency (163.6 to 190.5 ps at SS in
 its timing view) lands the lane's flops with the top's trees. Extracted after routing, the region
-trees come out 30 to 60 ps later than the lanes (r52), because the extraction charged the trunk's
-and spines' triple-width wires of that build the minimum width's resistance, and detailed routing moves some
-mid-tree nets to M4 and M5.
+trees come out 30 to 60 ps later than the lanes (r52): the clock stage's wire estimates differ from
+the extracted trunk and spine wires, and detailed routing moves some mid-tree nets to M4 and M5.
 
 The ECO therefore matches the trees again on the extracted routes. Each tree's chain of match
 buffers behind its gate or tap is shortened or lengthened by whole buffers, about 24 ps each, to the

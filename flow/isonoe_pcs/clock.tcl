@@ -227,15 +227,14 @@ foreach iterm $always_on_loads {
   $iterm connect [lindex $nearest 1]
 }
 
-# the trunk on M6 and M7 at the minimum width and triple spacing. A wider wire is held by the LEF's
-# spacing table to 0.072 um from its neighbours, and the rule deck forbids a width that is an even
-# multiple of the minimum (M6.W.3 and M7.W.3 at double width, r39). At triple width and double
-# spacing (0.064 um) the router held other nets to the rule's figure, which sign-off read as 389 M6
-# and 24 M7 spacing markers beside the trunk (r55); at triple width and triple spacing the clock
-# stage's global route stopped with GRT-0229 (a vertical edge's usage wrapped below zero, r57 first
-# attempt). The extraction charges every width the minimum width's resistance, so the trunk's timed
-# delays stay as they were at triple width.
-create_ndr -name trunk_wide -width {M6:M7 *1} -spacing {M6:M7 *3}
+# triple width and double spacing for the trunk on M6 and M7: the rule deck forbids a wire width that
+# is an even multiple of the minimum (M6.W.3 and M7.W.3 at double width in r39). The LEF's spacing
+# table asks 0.072 um beside a wire this wide, and the router held other nets to the rule's 0.064 um
+# (r55: 389 M6 and 24 M7 spacing markers at sign-off). Triple spacing at triple width stopped this
+# stage's global route (GRT-0229, an edge's usage wrapping below zero), and the minimum width at
+# triple spacing (r57) took the extracted trunk arrival from 172.9-181.3 ps to 176.2-231.9 ps at SS
+# (55.7 ps apart), past what the ECO's tree matching can take up (FLW-0044).
+create_ndr -name trunk_wide -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr trunk_wide -net [$net getName]
 }
