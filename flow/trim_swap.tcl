@@ -8,8 +8,23 @@
 # that output under the setup guard is taken back. Setup: along each path under the setup target,
 # cells take the next faster flavor (RVT to LVT to SLVT) in path order; a swap that leaves the output
 # under the hold guard is taken back. Where a hold miss is left, the buffers that clock its capture
-# pin, nearest first, take the next faster flavor (see below). Other clock-network cells are never
-# on a data path's points, and hardened blocks and SRAMs have no flavors, so neither is touched.
+# pin, nearest first, take the next faster flavor, and then those that clock its launch pin the next
+# slower one (see below). Other clock-network cells are never on a data path's points, and hardened
+# blocks and SRAMs have no flavors, so neither is touched.
+#
+# A clock buffer's swap moves every register under it, and so the mean core arrival that the port
+# budgets count from: on r55's ECO database, swaps six levels up the spine8 tap1 tree repaired the
+# hold misses but set four north port registers 47.5 ps after the mean at FF, against 5% of the
+# period (47.1 ps). Each clock swap is therefore kept only while the port registers stay within the
+# skew guard below of the mean at both corners, or no farther than before. The mean is the one that
+# the constraints' budgets use (the sign-off's SDC helper), and the port registers are the registers
+# that start or end a path at a port. Before the passes, where the port registers stand beyond the
+# guard, the leaf buffer of the farthest one takes a faster or slower flavor toward the mean.
+#
+# Clock-pin slew: a register clock pin over the slew target at SS (a pin's slew at SS is above its
+# slew at TT, where the specification sets 60 ps) has its leaf buffer take the next faster flavor,
+# under the same timing and port-skew guards (r55: 61.9 ps at TT on partial_s0[1], 65.8 ps at SS on
+# r58, behind a leaf buffer 29 um away).
 
 set swap_hold_target 2.0
 set swap_setup_target 2.0
@@ -17,6 +32,12 @@ set swap_guard 5.0
 set swap_tries 12
 
 set swap_flavors {R L SL}
+set swap_slew_target 60.0
+set swap_skew_margin 1.0
+set swap_clock core
+# inputs that the flow's constraints leave free while every sign-off mode holds them constant or
+# bounds them apart (scan_en reaches every scan flop's data pin through its multiplexer)
+set swap_held_ports {scan_en test_mode}
 
 # the master of the next flavor in the given direction (+1 faster, -1 slower), or "" if none
 proc swap_twin {master direction} {
@@ -114,12 +135,175 @@ proc swap_clock_drivers {clock_pin} {
   return $drivers
 }
 
+# register instances that start or end a path at a port
+proc swap_port_registers {} {
+  global swap_held_ports
+  set names {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni $swap_held_ports} {
+      lappend inputs $port
+    }
+  }
+  set ends {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 4] {
+    lappend ends [get_property $path startpoint]
+  }
+  foreach pin $ends {
+    # a die port has no instance pin
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# the port registers' largest distance from the mean arrival of the core clock, over the corners, in
+# ps; the measurement is the one that the constraints' port budgets count from
+proc swap_port_skew {} {
+  return [lindex [swap_port_worst] 0]
+}
+
+# {distance pin signed_offset} of the port register farthest from the mean at any corner
+proc swap_port_worst {} {
+  global swap_clock swap_port_names
+  lassign [::clock_arrival::measure $swap_clock] name pins means
+  set worst [list 0.0 "" 0.0]
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $swap_port_names [$inst getName]]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      set off [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
+      if {abs($off) > [lindex $worst 0]} {
+        set worst [list [expr {abs($off)}] $pin $off]
+      }
+    }
+  }
+  return $worst
+}
+
+# a clock-network swap is kept only where the worst setup slack stays at least the lower of its value
+# before and the setup target, the hold misses' total does not grow (it must shrink for a hold swap),
+# and the port registers stay within the skew guard or no farther than before
+proc swap_clock_cell {inst twin for_hold} {
+  global swap_setup_target swap_skew_guard swap_skew
+  set was [[$inst getMaster] getName]
+  set setup_before [sta::worst_slack_cmd max]
+  set hold_before [sta::total_negative_slack_cmd min]
+  swap_replace $inst $twin
+  set floor [expr {min($setup_before, [sta::time_ui_sta $swap_setup_target])}]
+  set hold_after [sta::total_negative_slack_cmd min]
+  set keep [expr {[sta::worst_slack_cmd max] >= $floor
+                  && ($for_hold ? $hold_after > $hold_before : $hold_after >= $hold_before)}]
+  if {$keep} {
+    set skew [swap_port_skew]
+    if {$skew > max($swap_skew_guard, $swap_skew)} {
+      puts [format "trim: %s to %s would set the port registers %.1f ps from the mean" \
+        [$inst getName] $twin $skew]
+      set keep 0
+    } else {
+      set swap_skew $skew
+    }
+  }
+  if {!$keep} {
+    swap_replace $inst $was
+  }
+  return $keep
+}
+
+set swap_port_names [swap_port_registers]
+set swap_skew_guard [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $swap_clock] period]] - $swap_skew_margin}]
+set swap_skew [swap_port_skew]
+puts [format "trim: %d port registers, %.1f ps from the mean arrival (guard %.1f ps)" \
+  [dict size $swap_port_names] $swap_skew $swap_skew_guard]
+
+# the clock pin of a path's launching instance (a register's clock pin, or a partition's clock pin
+# whose clock launched the path), or "" for a path from a port
+proc swap_launch_pin {path} {
+  set start [get_property $path startpoint]
+  set iterm [sta::sta_to_db_pin $start]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  if {[get_property $start direction] eq "input"} {
+    return $start
+  }
+  set clock [get_name [get_property $path startpoint_clock]]
+  set inst [$iterm getInst]
+  foreach candidate [$inst getITerms] {
+    if {[$candidate getIoType] ne "INPUT" || [$candidate getNet] eq "NULL"} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]/[[$candidate getMTerm] getName]]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] >= 0} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 set swaps_hold 0
 set swaps_clock 0
+set swaps_slew 0
+set swaps_port 0
 set swaps_setup 0
 set swaps_undone 0
 set hold_left {}
 set setup_left {}
+
+# port registers over the skew guard: the leaf buffer of the farthest one takes the next faster
+# flavor where it arrives after the mean, the next slower where before, kept only where the port
+# registers' distance from the mean shrinks and the timing guards hold; this leaves room under the
+# limit for the clock swaps below (r55's ECO database: 47.0 ps against 47.06)
+set port_refused {}
+for {set try 0} {$try < 8 && $swap_skew > $swap_skew_guard} {incr try} {
+  lassign [swap_port_worst] distance pin offset
+  if {$pin eq ""} {
+    break
+  }
+  set leaf [lindex [swap_clock_drivers $pin] 0]
+  set direction [expr {$offset > 0 ? 1 : -1}]
+  if {$leaf eq "" || [dict exists $port_refused [$leaf getName]]} {
+    break
+  }
+  set was [[$leaf getMaster] getName]
+  set twin [swap_twin $was $direction]
+  if {$twin eq ""} {
+    puts [format "trim: port register %s %.1f ps from the mean, its leaf buffer has no other flavor" \
+      [get_full_name $pin] $offset]
+    break
+  }
+  set setup_before [sta::worst_slack_cmd max]
+  set hold_before [sta::total_negative_slack_cmd min]
+  swap_replace $leaf $twin
+  set floor [expr {min($setup_before, [sta::time_ui_sta $swap_setup_target])}]
+  set skew [swap_port_skew]
+  if {[sta::worst_slack_cmd max] >= $floor && [sta::total_negative_slack_cmd min] >= $hold_before
+      && $skew < $swap_skew} {
+    puts [format "trim: leaf buffer %s to %s for port register %s (%.1f ps from the mean, now %.1f)" \
+      [$leaf getName] $twin [get_full_name $pin] $offset $skew]
+    set swap_skew $skew
+    incr swaps_port
+  } else {
+    swap_replace $leaf $was
+    dict set port_refused [$leaf getName] 1
+    incr swaps_undone
+  }
+}
 
 # two rounds, since a setup swap can take a little of the hold slack that the first round left
 # (r55's ECO database: hold -1.3 ps at FF after one round)
@@ -177,6 +361,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # taken back unless the hold misses' total improves and the worst setup slack stays at least as
   # good as the lower of its value before and the setup target
   set still {}
+  set clock_refused {}
   foreach line $hold_left {
     set endpoint [lindex $line 0]
     set paths [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
@@ -188,26 +373,34 @@ for {set round 1} {$round <= 2} {incr round} {
       lappend still $line
       continue
     }
-    foreach buffer [swap_clock_drivers $clock_pin] {
-      if {[swap_endpoint_slack $endpoint min] >= $swap_hold_target} {
-        break
-      }
-      set was [[$buffer getMaster] getName]
-      set twin [swap_twin $was 1]
-      if {$twin eq ""} {
-        continue
-      }
-      set setup_before [sta::worst_slack_cmd max]
-      set hold_before [sta::total_negative_slack_cmd min]
-      swap_replace $buffer $twin
-      set setup_after [sta::worst_slack_cmd max]
-      set floor [expr {min($setup_before, [sta::time_ui_sta $swap_setup_target])}]
-      if {$setup_after < $floor || [sta::total_negative_slack_cmd min] <= $hold_before} {
-        swap_replace $buffer $was
-        incr swaps_undone
-      } else {
-        incr swaps_clock
-        puts "trim: clock buffer [$buffer getName] to $twin for $endpoint"
+    # then the launch clock's buffers nearest the start point take a slower flavor, so that the
+    # data leaves later (on r55's database the capture side alone left -5.2 ps on 14 deskew SRAM
+    # write-data pins under the port-skew guard)
+    set sides [list 1 [swap_clock_drivers $clock_pin]]
+    set launch_pin [swap_launch_pin [lindex $paths 0]]
+    if {$launch_pin ne ""} {
+      lappend sides -1 [swap_clock_drivers $launch_pin]
+    }
+    foreach {direction buffers} $sides {
+      foreach buffer $buffers {
+        if {[swap_endpoint_slack $endpoint min] >= $swap_hold_target} {
+          break
+        }
+        set key [$buffer getName]/$direction
+        if {[dict exists $clock_refused $key]} {
+          continue
+        }
+        set twin [swap_twin [[$buffer getMaster] getName] $direction]
+        if {$twin eq ""} {
+          continue
+        }
+        if {[swap_clock_cell $buffer $twin 1]} {
+          incr swaps_clock
+          puts "trim: clock buffer [$buffer getName] to $twin for $endpoint"
+        } else {
+          dict set clock_refused $key 1
+          incr swaps_undone
+        }
       }
     }
     set slack [swap_endpoint_slack $endpoint min]
@@ -216,6 +409,28 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   set hold_left $still
+
+  # clock pins over the slew target at SS: their leaf buffer to a faster flavor
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $swap_slew_target} {
+      continue
+    }
+    set leaf [lindex [swap_clock_drivers $pin] 0]
+    if {$leaf eq ""} {
+      continue
+    }
+    set twin [swap_twin [[$leaf getMaster] getName] 1]
+    if {$twin eq ""} {
+      puts [format "trim: clock pin %s at %.1f ps, its leaf buffer has no faster flavor" [get_full_name $pin] $slew]
+    } elseif {[swap_clock_cell $leaf $twin 0]} {
+      incr swaps_slew
+      puts [format "trim: leaf buffer %s to %s for %s (%.1f to %.1f ps)" [$leaf getName] $twin \
+        [get_full_name $pin] $slew [get_property $pin slew_max]]
+    } else {
+      incr swaps_undone
+    }
+  }
 
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -slack_max $swap_setup_target \
@@ -260,7 +475,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 puts "trim: $swaps_hold cells to a slower flavor for hold, $swaps_clock clock buffers to a faster one\
-  for hold, $swaps_setup cells to a faster one for setup, $swaps_undone swaps taken back"
+  for hold, $swaps_slew leaf buffers to a faster one for slew, $swaps_setup cells to a faster one for\
+  setup, $swaps_undone swaps taken back"
+puts [format "trim: port registers %.1f ps from the mean arrival" [swap_port_skew]]
 foreach line $hold_left {
   puts "trim: hold left at $line ps"
 }
@@ -271,6 +488,9 @@ set channel [open $build/trim_swap.metrics w]
 puts $channel "swapped_hold $swaps_hold"
 puts $channel "swapped_setup $swaps_setup"
 puts $channel "swapped_clock $swaps_clock"
+puts $channel "swapped_slew $swaps_slew"
+puts $channel "swapped_port $swaps_port"
+puts $channel "port_skew_ps [format %.1f [swap_port_skew]]"
 puts $channel "hold_left [llength $hold_left]"
 puts $channel "setup_left [llength $setup_left]"
 close $channel

@@ -47,3 +47,5 @@ r53,isonoe_pcs,ECO on r52's routed top (no final database),-63.9,-248.6,-13.3,-1
 r54,isonoe_pcs,ECO and trim on r52's routed top (no final database),-10.4,-19.7,8.2,0,52.5,0,4.8,0,952,5423.4,37417,the ECO matches the core trees on the extracted routes (target 537.0 ps; 1 match buffer removed and 21 added; SRAM repeater) and buffers two far lane outputs: 189 hold buffers (r52: 2384); ECO route 0 markers; trees 501.3 to 607.0 ps extracted; the trim's route kept 952 markers (DRT-1231 then reroute); see r54-isonoe_pcs-eco.rst
 r55,isonoe_pcs,routed (GDS and views; ECO without trim),-25.4,-83.6,-8.3,-9.0,46.8,0,-11.5,0,0,5408.3,37226,r54's ECO with the SRAM repeater one level up; trim off; sign-off (recorded): setup -11.0 ps (2 register-bus endpoints) and -8.3 ps (scan_out[103]); hold -11.5 ps at FF (27); 413 spacing markers beside the kept trunk wires; no open net; flat insertion 501.5 to 584.7 ps and skew 83.1 ps (pass); see r55-isonoe_pcs-eco.rst
 r56,isonoe_pcs,trim on r55's ECO database (experiment: no slew repair),8.8,0,14.3,0,36.9,0,2.3,0,200,5414.4,37307,81 hold buffers; trim route fell back to a reroute from the guides and kept 200 markers; partial sign-off: slack passes (setup +14.3 ps; hold +2.3 ps); 1 slew pin 0.374 ns; 412 spacing markers beside the trunk; see r56-isonoe_pcs-trim.rst
+r57,isonoe_pcs,ECO stopped (trunk rule at minimum width and triple spacing),-193.6,-1766.7,-10.7,-27.4,29.0,0,-22.4,0,0,5614.7,39031,rebuilt from synthesis on r52's lane; triple width and triple spacing stopped the clock stage's global route (GRT-0229); at minimum width the trunk reached the gates 176.2 to 231.9 ps at SS (r52: 172.9 to 181.3) and the ECO's tree matching stopped (FLW-0044: no target within 590 ps); the rule went back to triple width and double spacing; see r57-isonoe_pcs-trunk.rst
+r58,isonoe_pcs,threshold-flavor trim on r55's ECO database (GDS and views),2.0,0,8.8,0,46.8,0,-0.3,0,0,5408.3,37226,no cell added or moved and no route; 10 cells slower and 15 faster; 5 clock buffers to SLVT; partial sign-off: setup +2.04 ps; hold -0.288 ps at FF on 2 deskew SRAM write-data pins; port-register skew 47.49 ps at FF against 47.06 (new; from the spine8 tap1 clock swaps); clock-pin slew 61.8 ps; see r58-isonoe_pcs-trim.rst

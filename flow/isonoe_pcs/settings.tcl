@@ -63,11 +63,13 @@ set hold_buffer_percent 30
 # guides: its r44 repair (2,782 hold buffers, incremental detailed route) stopped in the router's
 # third iteration on a pin without an access point (DRT-1231 at a deskew register's SI), and r42's
 # held a short between spine nets
-# The margins cover what the ECO's estimates for its own new nets missed once routed: on r55 hold
-# repaired to +5.0 ps came out at -11.5 ps (deskew SRAM inputs behind the SRAM clock repeaters) and
-# setup sized to +12.4 ps at -25.4 ps on the register bus.
-set eco_hold_margin 15
-set eco_setup_margin 25
+# Wider margins did not cover what the ECO's estimates miss once routed: on r55 (5 and 10 ps) hold
+# repaired to +5.0 ps came out at -11.5 ps and setup at -25.4 ps; on r59 (15 and 25 ps) the hold
+# repair took 718 buffers instead of 189 and the routed top read hold -12.6 ps, core setup -36.9 ps
+# and rx setup -70.2 ps (a lane's scan output into a new 154 um net at 314 ps of slew). The
+# threshold-flavor trim left no setup or hold miss in the flow's timing on r55's ECO database (r60).
+set eco_hold_margin 5
+set eco_setup_margin 10
 set eco_reroute all
 set eco_repair 1
 # the trim changes threshold flavors only, which keeps every cell's footprint, pins and wires: its
