@@ -231,3 +231,51 @@ dict for {name buffers} $late {
   lappend clock_changed $late_net $net $output
 }
 puts "SRAM clock repeaters: $repeaters"
+
+# leaf buffers with a register apart from the others. The clock stage sets each leaf buffer at the
+# mean of its registers, so a register placed away from the rest of its cluster stays far from it:
+# on r55's routed top partial_s0[1] of the check region stood 29 um from its leaf buffer, whose other
+# eleven registers lay within 9 um, and read 61.9 ps of slew at TT against 60 (r60: 61.1 ps with the
+# buffer at SLVT). A leaf buffer whose farthest register is over 20 um away moves to the middle of
+# its registers' bounding box where that brings the farthest one at least 5 um nearer (18 of 476
+# leaf buffers on r60's final database).
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads [input_loads $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_point $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [pin_point [$inst findITerm Y]] center_x center_y
+  set far 0
+  foreach x $xs y $ys {
+    set far [expr {max($far, abs($x - $center_x) + abs($y - $center_y))}]
+  }
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  set far_middle [expr {($high_x - $low_x) / 2 + ($high_y - $low_y) / 2}]
+  if {$far <= 20000 || $far_middle > $far - 5000} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {($low_x + $high_x) / 2 - [$master getWidth] / 2}] \
+    [expr {($low_y + $high_y) / 2 - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend clock_changed $net [[$inst findITerm A] getNet]
+  incr leaf_moves
+  puts [format "  %s: farthest register %.1f um away, %.1f um from the middle" [$inst getName] \
+    [expr {$far / 1000.0}] [expr {$far_middle / 1000.0}]]
+}
+puts "leaf buffers moved to their registers' middle: $leaf_moves"
