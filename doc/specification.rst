@@ -976,7 +976,18 @@ buffers behind its gate or tap is shortened or lengthened by whole buffers, abou
 one target arrival that gives the narrowest window ending by 590 ps. An SRAM leaf buffer whose clock
 pins arrive more than 25 ps after the target hangs on the far end of a long upper tree net, and the
 leaf buffers on such a net get a repeater of their own, fed from the net one level up. The 10 ps
-left below 600 ps covers the estimates of the nets that the ECO changes.
+left below 600 ps covers the estimates of the nets that the ECO changes. A leaf buffer whose
+farthest register is more than 20 um away moves to the middle of its registers' bounding box, where
+that brings the farthest register at least 5 um nearer: the clock stage's move to the mean leaves a
+register placed apart from its cluster far from its buffer (r55: 29 um, 61.9 ps of clock-pin slew
+at TT against the 60 ps limit).
+
+The trim after the ECO changes threshold flavors only, so every routed wire stays. Where a hold miss
+has no slower cell on its data path, the capture clock's buffers nearest the endpoint take a faster
+flavor and the launch clock's a slower one. A clock swap moves the mean core arrival that the north
+budgets count from, so each is kept only while the port registers stay within 5% of the period
+less 1 ps of that mean, or no farther than before; where they stand beyond it, the farthest port
+registers' leaf buffers first take a flavor that moves them toward the mean.
 
 North-edge timing
 -----------------

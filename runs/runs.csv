@@ -49,3 +49,5 @@ r55,isonoe_pcs,routed (GDS and views; ECO without trim),-25.4,-83.6,-8.3,-9.0,46
 r56,isonoe_pcs,trim on r55's ECO database (experiment: no slew repair),8.8,0,14.3,0,36.9,0,2.3,0,200,5414.4,37307,81 hold buffers; trim route fell back to a reroute from the guides and kept 200 markers; partial sign-off: slack passes (setup +14.3 ps; hold +2.3 ps); 1 slew pin 0.374 ns; 412 spacing markers beside the trunk; see r56-isonoe_pcs-trim.rst
 r57,isonoe_pcs,ECO stopped (trunk rule at minimum width and triple spacing),-193.6,-1766.7,-10.7,-27.4,29.0,0,-22.4,0,0,5614.7,39031,rebuilt from synthesis on r52's lane; triple width and triple spacing stopped the clock stage's global route (GRT-0229); at minimum width the trunk reached the gates 176.2 to 231.9 ps at SS (r52: 172.9 to 181.3) and the ECO's tree matching stopped (FLW-0044: no target within 590 ps); the rule went back to triple width and double spacing; see r57-isonoe_pcs-trunk.rst
 r58,isonoe_pcs,threshold-flavor trim on r55's ECO database (GDS and views),2.0,0,8.8,0,46.8,0,-0.3,0,0,5408.3,37226,no cell added or moved and no route; 10 cells slower and 15 faster; 5 clock buffers to SLVT; partial sign-off: setup +2.04 ps; hold -0.288 ps at FF on 2 deskew SRAM write-data pins; port-register skew 47.49 ps at FF against 47.06 (new; from the spine8 tap1 clock swaps); clock-pin slew 61.8 ps; see r58-isonoe_pcs-trim.rst
+r59,isonoe_pcs,ECO (margins 15 and 25 ps) and trim on r52's routed top (no final database),-36.9,-123.0,-31.6,-57.2,5.2,0,0.8,0,0,5447.8,37758,718 hold buffers (r55: 189); routed after the ECO: core -36.9 ps; rx -70.2 ps; hold -12.6 ps; the trim left scan_out[104] at -31.6 ps behind a new 154 um pin net at 314 ps of slew; margins back to 5 and 10 ps; wns columns after the trim; see r59-isonoe_pcs-eco.rst
+r60,isonoe_pcs,guarded threshold-flavor trim on r55's ECO database (GDS and views),4.4,0,8.8,0,46.8,0,0.5,0,0,5408.3,37226,port registers kept within 46.1 ps of the mean; lane 2's match buffer to RVT for the deskew SRAM inputs; partial sign-off: every slack item passes (setup +6.7 ps; hold +0.232 ps); port skew 46.03 ps; clock-pin slew 61.05 ps at TT on partial_s0[1]; see r60-isonoe_pcs-trim.rst
