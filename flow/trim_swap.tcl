@@ -196,18 +196,26 @@ proc swap_port_worst {} {
 }
 
 # a clock-network swap is kept only where the worst setup slack stays at least the lower of its value
-# before and the setup target, the hold misses' total does not grow (it must shrink for a hold swap),
-# and the port registers stay within the skew guard or no farther than before
-proc swap_clock_cell {inst twin for_hold} {
+# before and the setup target, the hold misses' total does not grow, the worst hold slack does not
+# fall below the lower of its value before and zero, the endpoint that the swap is for (if any) gains
+# hold slack, and the port registers stay within the skew guard or no farther than before
+proc swap_clock_cell {inst twin endpoint} {
   global swap_setup_target swap_skew_guard swap_skew
   set was [[$inst getMaster] getName]
   set setup_before [sta::worst_slack_cmd max]
-  set hold_before [sta::total_negative_slack_cmd min]
+  set tns_before [sta::total_negative_slack_cmd min]
+  set wns_before [sta::worst_slack_cmd min]
+  if {$endpoint ne ""} {
+    set slack_before [swap_endpoint_slack $endpoint min]
+  }
   swap_replace $inst $twin
   set floor [expr {min($setup_before, [sta::time_ui_sta $swap_setup_target])}]
-  set hold_after [sta::total_negative_slack_cmd min]
   set keep [expr {[sta::worst_slack_cmd max] >= $floor
-                  && ($for_hold ? $hold_after > $hold_before : $hold_after >= $hold_before)}]
+                  && [sta::total_negative_slack_cmd min] >= $tns_before
+                  && [sta::worst_slack_cmd min] >= min($wns_before, 0.0)}]
+  if {$keep && $endpoint ne ""} {
+    set keep [expr {[swap_endpoint_slack $endpoint min] > $slack_before + 0.01}]
+  }
   if {$keep} {
     set skew [swap_port_skew]
     if {$skew > max($swap_skew_guard, $swap_skew)} {
@@ -351,15 +359,14 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
     set slack [swap_endpoint_slack $endpoint min]
-    if {$slack < 0} {
+    if {$slack < $swap_hold_target} {
       lappend hold_left [format "%s %.1f" $endpoint $slack]
     }
   }
 
-  # hold left where the data path has no slower flavor (a lane's pin straight into an SRAM through
-  # an RVT hold buffer, r55): the capture clock's buffers nearest the endpoint take a faster flavor,
-  # taken back unless the hold misses' total improves and the worst setup slack stays at least as
-  # good as the lower of its value before and the setup target
+  # hold under the target where the data path has no slower flavor (a lane's pin straight into an
+  # SRAM through an RVT hold buffer, r55; a north input whose setup leaves no room, r61): the capture
+  # clock's buffers nearest the endpoint take a faster flavor, under the guards above
   set still {}
   set clock_refused {}
   foreach line $hold_left {
@@ -394,7 +401,7 @@ for {set round 1} {$round <= 2} {incr round} {
         if {$twin eq ""} {
           continue
         }
-        if {[swap_clock_cell $buffer $twin 1]} {
+        if {[swap_clock_cell $buffer $twin $endpoint]} {
           incr swaps_clock
           puts "trim: clock buffer [$buffer getName] to $twin for $endpoint"
         } else {
@@ -423,7 +430,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set twin [swap_twin [[$leaf getMaster] getName] 1]
     if {$twin eq ""} {
       puts [format "trim: clock pin %s at %.1f ps, its leaf buffer has no faster flavor" [get_full_name $pin] $slew]
-    } elseif {[swap_clock_cell $leaf $twin 0]} {
+    } elseif {[swap_clock_cell $leaf $twin ""]} {
       incr swaps_slew
       puts [format "trim: leaf buffer %s to %s for %s (%.1f to %.1f ps)" [$leaf getName] $twin \
         [get_full_name $pin] $slew [get_property $pin slew_max]]
