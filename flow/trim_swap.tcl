@@ -196,15 +196,16 @@ proc swap_port_worst {} {
 }
 
 # a clock-network swap is kept only where the worst setup slack stays at least the lower of its value
-# before and the setup target, the hold misses' total does not grow, the worst hold slack does not
-# fall below the lower of its value before and zero, the endpoint that the swap is for (if any) gains
-# hold slack, and the port registers stay within the skew guard or no farther than before
+# before and the setup target, neither the hold misses' total nor their count grows, the endpoint
+# that the swap is for (if any) gains hold slack, and the port registers stay within the skew guard
+# or no farther than before. (A guard on the worst hold slack alone let r61's swaps for one endpoint
+# take another from +0.1 to -1.3 ps.)
 proc swap_clock_cell {inst twin endpoint} {
   global swap_setup_target swap_skew_guard swap_skew
   set was [[$inst getMaster] getName]
   set setup_before [sta::worst_slack_cmd max]
   set tns_before [sta::total_negative_slack_cmd min]
-  set wns_before [sta::worst_slack_cmd min]
+  set count_before [sta::endpoint_violation_count min]
   if {$endpoint ne ""} {
     set slack_before [swap_endpoint_slack $endpoint min]
   }
@@ -212,7 +213,7 @@ proc swap_clock_cell {inst twin endpoint} {
   set floor [expr {min($setup_before, [sta::time_ui_sta $swap_setup_target])}]
   set keep [expr {[sta::worst_slack_cmd max] >= $floor
                   && [sta::total_negative_slack_cmd min] >= $tns_before
-                  && [sta::worst_slack_cmd min] >= min($wns_before, 0.0)}]
+                  && [sta::endpoint_violation_count min] <= $count_before}]
   if {$keep && $endpoint ne ""} {
     set keep [expr {[swap_endpoint_slack $endpoint min] > $slack_before + 0.01}]
   }
@@ -488,6 +489,9 @@ puts [format "trim: port registers %.1f ps from the mean arrival" [swap_port_ske
 foreach line $hold_left {
   puts "trim: hold left at $line ps"
 }
+set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+puts [format "trim: worst hold %.2f ps at %s" [get_property $worst slack] \
+  [get_full_name [get_property $worst endpoint]]]
 foreach line $setup_left {
   puts "trim: setup left at $line ps"
 }
