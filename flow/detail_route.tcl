@@ -9,26 +9,11 @@ if {![file exists $build/$from.odb]} {
 set ::clock_tree_built 1
 load_stage $from {SS FF}
 
-# the trunk's rule must space its triple-width wires at least as far as the LEF's spacing table asks
-# beside a wire that wide (0.072 um); the router holds other nets to the rule's figure. At double
-# spacing (0.064 um) that left 389 M6 and 24 M7 spacing markers at sign-off beside the kept trunk
-# wires (r55), and raising the figure here alone, for wires routed beside a trunk laid at the old
-# figure, left them (r56: 412). The clock stage now builds the rule at triple spacing (0.096 um);
-# this raise only guards a rule under the table's figure.
-set rule [[ord::get_db_block] findNonDefaultRule trunk_wide]
-if {$rule ne "NULL"} {
-  foreach name {M6 M7} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL"} {
-      set run_length [[[ord::get_db_block] getDieArea] dx]
-      set table [$layer getSpacing [$layer_rule getWidth] $run_length]
-      if {$table > [$layer_rule getSpacing]} {
-        $layer_rule setSpacing $table
-      }
-    }
-  }
-}
+# the trunk's rule keeps its own spacing here. Raised to the LEF table's figure beside a triple-width
+# wire (0.072 um against the rule's 0.064 um), the router left the spacing markers beside the trunk as
+# they were (r56: 412; r61: 371 M6 and 28 M7), and in r61's ECO route, whose trunk nets keep their
+# wires, core_trunk_east_net came out open at core_trunk_delay4/A with two M6 Min Area markers on it;
+# r55's ECO route, without the raise, left no open net.
 
 # detailed routes on the guides that the earlier session wrote into the database. A session that
 # had routed globally by increments wrote no minimum-area patches into the wires (r41: 15,333 Min
