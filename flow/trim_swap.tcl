@@ -61,13 +61,44 @@ proc swap_time {value} {
   return $value
 }
 
-# worst slack of one endpoint for the given delay (min or max), in ps
+# The north ports' delays count from a register that the constraints chose at the mean core arrival
+# when they were read. A clock swap that moves the mean leaves that register where it was, so this
+# session times those ports against the old mean, and the sign-off against the new one: on r62 the
+# flow read +2.1 ps of hold on fec_tx_data[190] and the sign-off -1.75 ps. Where the swaps have made
+# the mean earlier, a path from an input port is held to its hold slack less that shift (at FF), and
+# a path to an output port to its setup slack less it (at SS).
+proc swap_mean_shift {corner} {
+  global swap_means swap_means0
+  if {![dict exists $swap_means0 $corner] || ![dict exists $swap_means $corner]} {
+    return 0.0
+  }
+  return [expr {max(0.0, [dict get $swap_means0 $corner] - [dict get $swap_means $corner])}]
+}
+
+proc swap_is_port {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [expr {$iterm eq "NULL" || $iterm eq ""}]
+}
+
+# slack of a path, less the shift of the mean for a path from an input port (min) or to an output
+# port (max), in ps
+proc swap_path_slack {path delay} {
+  set slack [swap_time [get_property $path slack]]
+  if {$delay eq "min" && [swap_is_port [get_property $path startpoint]]} {
+    set slack [expr {$slack - [swap_mean_shift ff]}]
+  } elseif {$delay eq "max" && [swap_is_port [get_property $path endpoint]]} {
+    set slack [expr {$slack - [swap_mean_shift ss]}]
+  }
+  return $slack
+}
+
+# worst slack of one endpoint for the given delay (min or max), in ps, as swap_path_slack reads it
 proc swap_endpoint_slack {endpoint delay} {
   set paths [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     return 1e9
   }
-  return [swap_time [get_property [lindex $paths 0] slack]]
+  return [swap_path_slack [lindex $paths 0] $delay]
 }
 
 # leaf cells on a path with their output pins: {instance, output pin}
@@ -177,8 +208,9 @@ proc swap_port_skew {} {
 
 # {distance pin signed_offset} of the port register farthest from the mean at any corner
 proc swap_port_worst {} {
-  global swap_clock swap_port_names
+  global swap_clock swap_port_names swap_means
   lassign [::clock_arrival::measure $swap_clock] name pins means
+  set swap_means [dict map {corner time} $means {sta::time_sta_ui $time}]
   set worst [list 0.0 "" 0.0]
   dict for {pin corners} $pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -201,8 +233,9 @@ proc swap_port_worst {} {
 # or no farther than before. (A guard on the worst hold slack alone let r61's swaps for one endpoint
 # take another from +0.1 to -1.3 ps.)
 proc swap_clock_cell {inst twin endpoint} {
-  global swap_setup_target swap_skew_guard swap_skew
+  global swap_setup_target swap_skew_guard swap_skew swap_means
   set was [[$inst getMaster] getName]
+  set means_before $swap_means
   set setup_before [sta::worst_slack_cmd max]
   set tns_before [sta::total_negative_slack_cmd min]
   set count_before [sta::endpoint_violation_count min]
@@ -229,6 +262,7 @@ proc swap_clock_cell {inst twin endpoint} {
   }
   if {!$keep} {
     swap_replace $inst $was
+    set swap_means $means_before
   }
   return $keep
 }
@@ -236,6 +270,7 @@ proc swap_clock_cell {inst twin endpoint} {
 set swap_port_names [swap_port_registers]
 set swap_skew_guard [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $swap_clock] period]] - $swap_skew_margin}]
 set swap_skew [swap_port_skew]
+set swap_means0 $swap_means
 puts [format "trim: %d port registers, %.1f ps from the mean arrival (guard %.1f ps)" \
   [dict size $swap_port_names] $swap_skew $swap_skew_guard]
 
@@ -322,16 +357,18 @@ for {set round 1} {$round <= 2} {incr round} {
   set setup_left {}
   # hold first: a hold swap costs setup, which the setup pass below may still take back elsewhere
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max $swap_hold_target \
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$swap_hold_target + [swap_mean_shift ff]}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+    if {[swap_path_slack $path min] < $swap_hold_target} {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
   }
   puts "trim: [llength $endpoints] endpoints under the hold target of $swap_hold_target ps"
   foreach endpoint $endpoints {
     set tried {}
     for {set try 0} {$try < $swap_tries} {incr try} {
       set paths [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $paths] == 0 || [swap_time [get_property [lindex $paths 0] slack]] >= $swap_hold_target} {
+      if {[llength $paths] == 0 || [swap_path_slack [lindex $paths 0] min] >= $swap_hold_target} {
         break
       }
       set best {}
@@ -441,16 +478,18 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   set endpoints {}
-  foreach path [find_timing_paths -path_delay max -slack_max $swap_setup_target \
+  foreach path [find_timing_paths -path_delay max -slack_max [expr {$swap_setup_target + [swap_mean_shift ss]}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+    if {[swap_path_slack $path max] < $swap_setup_target} {
+      lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
   }
   puts "trim: [llength $endpoints] endpoints under the setup target of $swap_setup_target ps"
   foreach endpoint $endpoints {
     set tried {}
     for {set try 0} {$try < $swap_tries} {incr try} {
       set paths [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $paths] == 0 || [swap_time [get_property [lindex $paths 0] slack]] >= $swap_setup_target} {
+      if {[llength $paths] == 0 || [swap_path_slack [lindex $paths 0] max] >= $swap_setup_target} {
         break
       }
       set next {}
@@ -485,12 +524,13 @@ for {set round 1} {$round <= 2} {incr round} {
 puts "trim: $swaps_hold cells to a slower flavor for hold, $swaps_clock clock buffers to a faster one\
   for hold, $swaps_slew leaf buffers to a faster one for slew, $swaps_setup cells to a faster one for\
   setup, $swaps_undone swaps taken back"
-puts [format "trim: port registers %.1f ps from the mean arrival" [swap_port_skew]]
+puts [format "trim: port registers %.1f ps from the mean arrival, mean %.1f ps earlier at SS and %.1f ps at FF" \
+  [swap_port_skew] [swap_mean_shift ss] [swap_mean_shift ff]]
 foreach line $hold_left {
   puts "trim: hold left at $line ps"
 }
 set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
-puts [format "trim: worst hold %.2f ps at %s" [get_property $worst slack] \
+puts [format "trim: worst hold %.2f ps at %s" [swap_path_slack $worst min] \
   [get_full_name [get_property $worst endpoint]]]
 foreach line $setup_left {
   puts "trim: setup left at $line ps"
