@@ -66,7 +66,12 @@ proc swap_time {value} {
 # session times those ports against the old mean, and the sign-off against the new one: on r62 the
 # flow read +2.1 ps of hold on fec_tx_data[190] and the sign-off -1.75 ps. Where the swaps have made
 # the mean earlier, a path from an input port is held to its hold slack less that shift (at FF), and
-# a path to an output port to its setup slack less it (at SS).
+# a path to an output port to its setup slack less it (at SS). The sign-off also chooses its own
+# register near the mean, weighing TT, which this session has not loaded: on r62's database this
+# session counts the north inputs at FF from u_tx_distribution/lane_tx_data[100] at 325.4 ps and the
+# sign-off from g_deskew[2].u_deskew_lane/age_previous[2] at 311.2 ps, so fec_tx_data[190] read
+# -1.75 ps of hold there. A path from an input port is held to a further 16 ps of hold.
+set swap_port_hold_extra 16.0
 proc swap_mean_shift {corner} {
   global swap_means swap_means0
   if {![dict exists $swap_means0 $corner] || ![dict exists $swap_means $corner]} {
@@ -83,9 +88,10 @@ proc swap_is_port {pin} {
 # slack of a path, less the shift of the mean for a path from an input port (min) or to an output
 # port (max), in ps
 proc swap_path_slack {path delay} {
+  global swap_port_hold_extra
   set slack [swap_time [get_property $path slack]]
   if {$delay eq "min" && [swap_is_port [get_property $path startpoint]]} {
-    set slack [expr {$slack - [swap_mean_shift ff]}]
+    set slack [expr {$slack - [swap_mean_shift ff] - $swap_port_hold_extra}]
   } elseif {$delay eq "max" && [swap_is_port [get_property $path endpoint]]} {
     set slack [expr {$slack - [swap_mean_shift ss]}]
   }
@@ -357,7 +363,8 @@ for {set round 1} {$round <= 2} {incr round} {
   set setup_left {}
   # hold first: a hold swap costs setup, which the setup pass below may still take back elsewhere
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max [expr {$swap_hold_target + [swap_mean_shift ff]}] \
+  foreach path [find_timing_paths -path_delay min \
+                  -slack_max [expr {$swap_hold_target + [swap_mean_shift ff] + $swap_port_hold_extra}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     if {[swap_path_slack $path min] < $swap_hold_target} {
       lappend endpoints [get_full_name [get_property $path endpoint]]
