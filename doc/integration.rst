@@ -13,8 +13,8 @@ and the design and its budgets in the specification.
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
 top is not (see `Sign-off`_). The newest builds are r52, both levels built again on a new build
-machine, and r55, r52's routed top through the ECO that matches the core trees on the extracted
-routes. Figures from earlier runs are marked as such.
+machine, and r63, r52's routed top through the ECO that matches the core trees on the extracted
+routes and the trim that changes threshold flavors only. Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -288,11 +288,30 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 1.7 ps
      - 1.2 ps
      - r52 and r55
+   * - arrival, the finish stage's parasitics
+     - 173.3 to 183.5 ps
+     - 114.1 to 129.1 ps
+     - r55
+   * - spread (at most 20 ps)
+     - 10.2 ps
+     - 15.0 ps
+     - r55
+   * - arrival, the finish stage's parasitics
+     - 173.3 to 183.5 ps
+     - 114.1 to 129.0 ps
+     - r63
+   * - spread (at most 20 ps)
+     - 10.2 ps
+     - 14.9 ps
+     - r63
 
-The report passes on r48, r52 and r55 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and
-the middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
-hierarchy the core insertion is 501.5 to 584.7 ps at SS on r55, extracted, and the skew 83.1 ps,
-both within their limits, once the ECO has matched the trees on the extracted routes (r52: 463.0 to
+The rows above the last four come from the report's own extraction of the routed database, which
+reads the trunk's arrival at about half of what the finish stage's parasitics give;
+r55, read both ways, is the comparison. The last four rows are the figures to plan with. The report
+passes on r48, r52, r55 and r63 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the
+middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
+hierarchy the core insertion is 501.8 to 577.9 ps at SS on r63, extracted, and the skew 76.1 ps, both within their limits, once the
+ECO has matched the trees on the extracted routes (r55: 501.5 to 584.7 ps and 83.1 ps; r52: 463.0 to
 624.0 ps and 161.0 ps; r48: 444.5 to 551.3 ps and 106.7 ps).
 
 Resets
@@ -586,9 +605,10 @@ each level, the trunk arrival report and the four-state simulation).
 
 The lane partition gets ``SIGNOFF PASS`` in the run that records its figures, on r48 (setup +4.7 ps
 and hold +2.4 ps over modes and corners) and on r52, the lane built again on a new build machine
-(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49, r52 and r55, the newest
-top, ended ``SIGNOFF FAIL``, and r55's open items stand in ``signoff/pending`` with their figures. The items
-that matter most to integration are listed below.
+(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49, r52, r55, r61 and r62
+ended ``SIGNOFF FAIL``; the run on r63, the newest top, ended ``SIGNOFF OPEN`` (every failing item pending), and r63's open items
+stand in ``signoff/pending`` with their figures. The items that matter most to integration are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -598,24 +618,26 @@ that matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - func setup -11.0 ps at SS on two register-bus endpoints and -8.3 ps on one scan output
-       (``u_lane7/scan_out[3]`` to ``scan_out[103]``); hold -11.5 ps at FF on 27 lane outputs into
-       the deskew SRAMs. The scan inputs' functional setup is a proven false path and is timed in
-       scan shift.
-     - r55
+     - every setup and hold item passes in both modes at every corner: setup +6.4 ps at SS, hold
+       +1.43 ps at FF. The scan inputs' functional setup is a proven false path and is timed in
+       scan shift. The north inputs' hold margin depends on the register that the constraints
+       take for the mean arrival, which differed by 14 ps at FF between the flow and the sign-off
+       on r62.
+     - r63, sign-off
    * - core insertion and skew
-     - 501.5 to 584.7 ps across the hierarchy, within 600 ps; skew 83.1 ps, within 100 ps
-     - r55, flat
+     - 501.8 to 577.9 ps across the hierarchy, within 600 ps; skew 76.1 ps, within 100 ps
+     - r63, flat
    * - clock slew and port skew
-     - clock-pin slew 61.9 ps at TT on one pin, against 60 ps; port-register skew within its limit
-     - r55
+     - clock-pin slew at most 54.5 ps at TT; port registers at most 29.9 ps from the mean arrival,
+       against 47.1 ps
+     - r63, sign-off
    * - routing
-     - 413 spacing markers beside the trunk's and spines' wires on M6 and M7; no open net
-     - r55
+     - 428 spacing markers beside the trunk's and spines' wires on M6 and M7; no open net
+     - r62 and r63
    * - scan-shift budgets
      - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
        (`SerDes pins`_)
-     - r55
+     - r63
    * - die area
      - 94,205 um2 against 85,000 um2
-     - r55
+     - r63

@@ -51,3 +51,6 @@ r57,isonoe_pcs,ECO stopped (trunk rule at minimum width and triple spacing),-193
 r58,isonoe_pcs,threshold-flavor trim on r55's ECO database (GDS and views),2.0,0,8.8,0,46.8,0,-0.3,0,0,5408.3,37226,no cell added or moved and no route; 10 cells slower and 15 faster; 5 clock buffers to SLVT; partial sign-off: setup +2.04 ps; hold -0.288 ps at FF on 2 deskew SRAM write-data pins; port-register skew 47.49 ps at FF against 47.06 (new; from the spine8 tap1 clock swaps); clock-pin slew 61.8 ps; see r58-isonoe_pcs-trim.rst
 r59,isonoe_pcs,ECO (margins 15 and 25 ps) and trim on r52's routed top (no final database),-36.9,-123.0,-31.6,-57.2,5.2,0,0.8,0,0,5447.8,37758,718 hold buffers (r55: 189); routed after the ECO: core -36.9 ps; rx -70.2 ps; hold -12.6 ps; the trim left scan_out[104] at -31.6 ps behind a new 154 um pin net at 314 ps of slew; margins back to 5 and 10 ps; wns columns after the trim; see r59-isonoe_pcs-eco.rst
 r60,isonoe_pcs,guarded threshold-flavor trim on r55's ECO database (GDS and views),4.4,0,8.8,0,46.8,0,0.5,0,0,5408.3,37226,port registers kept within 46.1 ps of the mean; lane 2's match buffer to RVT for the deskew SRAM inputs; partial sign-off: every slack item passes (setup +6.7 ps; hold +0.232 ps); port skew 46.03 ps; clock-pin slew 61.05 ps at TT on partial_s0[1]; see r60-isonoe_pcs-trim.rst
+r61,isonoe_pcs,routed (GDS and views; ECO with leaf moves and the guarded trim from r52's routed top),3.3,0,5.4,0,36.9,0,2.0,0,0,5408.3,37226,20 leaf buffers moved; 189 hold buffers; routed after the ECO: core -30.3 ps; rx -23.4 ps; hold -21.3 ps; sign-off (recorded): slack and clocks pass (setup +5.4 ps; hold +0.166 ps; clock slew 54.5 ps); core_trunk_east_net open (parasitics and lvs fail); 399 spacing markers; see r61-isonoe_pcs-eco.rst
+r62,isonoe_pcs,routed (GDS and views; r61's ECO database routed again without the trunk spacing raise),2.3,0,6.4,0,36.9,0,2.1,0,0,5408.3,37226,no open net; 428 spacing markers beside the trunk and spines; sign-off (recorded): fails only on hold -1.752 ps at FF on fec_tx_data[190] (the flow counted the north inputs from another register near the mean; 14 ps apart at FF); see r62-isonoe_pcs-eco.rst
+r63,isonoe_pcs,routed (GDS and views; r62's ECO database through the trim of 4584ee0),2.3,0,6.4,0,36.9,0,2.1,0,0,5408.3,37226,trim holds input-port paths to 16 ps more hold; sign-off (recorded): SIGNOFF OPEN - every slack item passes (setup +6.4 ps; hold +1.43 ps); clocks pass (slew 54.5 ps; port registers 29.9 ps); 428 spacing markers beside the trunk (pending); flat FF hold -4.4 ps on 4 input paths; trunk 10.2 ps apart; see r63-isonoe_pcs-trim.rst

@@ -10,7 +10,7 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r55, the newest top build (485.9 x 193.9 um), drawn by
+The picture is the routed top of run r63, the newest top build (485.9 x 193.9 um), drawn by
 `make units-isonoe_pcs` (`flow/unit_image.tcl` and `flow/unit_image.py`): the eight lane partitions
 along the south edge, and above them the north strip with each lane's two SRAMs (grey) and the logic
 column between them. Blue is the deskew lanes, orange the transmit distribution, green the codeword
@@ -21,16 +21,21 @@ r43 is `runs/pcs_lane-units.png`.
 **Status: the lane is signed off; the top is not.** Release 1.0 (r48) was built and checked by one
 `make signoff` from a clean checkout of commit 392e66f. On a new build machine both levels were
 built again (r52) from commit 4cfebe3, and the lane's recorded run ends SIGNOFF PASS. The newest top
-is r55: r52's routed top through the ECO of commit 1cf4d53, which matches the core trees again on
-the extracted routes, with the trim off. Its full sign-off run (recorded) ends SIGNOFF FAIL. It
-passes the bench, coverage, mutants, gate-level runs, power, the static drop, crossings, lvs,
-parasitics and the electrical limits, and the trunk's open nets of r52 are gone. It misses setup by
-11.0 ps on two register-bus endpoints and by 8.3 ps on one scan output in the functional mode, hold
-at FF by 11.5 ps on 27 lane outputs into the deskew SRAMs, clock-pin slew on one pin (61.9 ps at TT),
-and the outline goal, and routing counts 413 spacing markers beside the trunk's wires. The project's
-own checks now pass core insertion and skew (501.5 to 584.7 ps, 83.1 ps, flat) and the trunk arrival
-(1.7 ps apart); flat timing fails on the same misses as the sign-off's slack. Every open item is in
-`signoff/pending` with its figure, and the records of r52 to r55 in `runs/` give the causes.
+is r63: r52's routed top through the flow's ECO (commit a064922: the core trees matched on the
+extracted routes, the leaf clock buffers with a far register moved to the middle of their
+registers), its detailed route (commit 53a0586) and the threshold-flavor trim (commit 4584ee0),
+which changes only cells' threshold flavors and so keeps every routed wire. Its full sign-off run
+(recorded) ends SIGNOFF OPEN: everything that fails is on the pending list. It passes slack in both modes at every corner (setup +6.4 ps, hold
++1.43 ps), clocks (clock-pin slew and port-register skew), lvs, parasitics, drc, the static drop,
+the electrical limits, the bench, coverage, mutants, gate-level runs, power and crossings. What
+stays open: 428 spacing markers beside the trunk's and spines' wires on M6 and M7, which four
+attempts have not removed (`signoff/pending` lists them); the outline goal, which the SRAM height
+misses; the scan-shift SerDes budgets, which the locked limits read against the mean arrival where
+the specification counts them from the die pin; and the port-buffer item, a tool miss on ports
+that meet only a lane pin. The project's own checks pass on r63 but for flat timing at FF (hold
+-4.4 ps on 4 north inputs, counted in the flat design from a mean that includes the lanes'
+registers) and the top's utilization. Every open item is in `signoff/pending` with its figure, and the
+records of r52 to r63 in `runs/` give the causes.
 
 ## Targets and measured results
 
@@ -46,21 +51,21 @@ named in parentheses, on the RTL of commit 02fd11c.
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload), r48 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own), r48 sign-off |
 | lane setup and hold, both modes, SS/TT/FF | met | sign-off: setup +7.6 ps, hold +9.2 ps | r52, sign-off |
-| top setup and hold, both modes | met | sign-off: setup -11.0 ps on 2 register-bus endpoints and -8.3 ps on 1 scan output in the functional mode, hold -11.5 ps at FF on 27 endpoints; flat: setup -11.1 ps on 2 endpoints, hold -8.8 ps at FF on 29 (func) and 40 (scan_shift) | r55, sign-off and flat |
-| core insertion | at most 600 ps | 501.5 to 584.7 ps, extracted, across the hierarchy (r52: 463.0 to 624.0 ps) | r55, flat |
-| core skew across the hierarchy | at most 100 ps | 83.1 ps, extracted (r52: 161.0 ps; r48: 106.7 ps) | r55, flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 88.7 to 90.4 ps (1.7 ps apart) at SS, 1.2 ps apart at FF, extracted (r49: 21.0 ps apart) | r55 (`scripts/trunk_arrival.tcl`) |
-| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r52) and flat in the routed top (r55) | r52, r55 |
-| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.637 mW against 306.371 mW under the workload, SS), routed top | r55, flat |
-| static IR drop | 1.0% partition, 2.0% top | lane passes (r52); top VSS 1.21% (8.49 mV), VDD 1.17% (r48: VSS 2.074%) | r55, sign-off |
-| SLVT share of cells | at most 35% | lane 24.5% (r52), top 16.2% (r55), routed | r52, r55 |
+| top setup and hold, both modes | met | sign-off: setup +6.4 ps at SS, hold +1.43 ps at FF, every item of both modes; flat: SS passes, hold -4.4 ps at FF on 4 endpoints (func) and 16 (scan_shift) | r63, sign-off and flat |
+| core insertion | at most 600 ps | 501.8 to 577.9 ps, extracted, across the hierarchy (r55: 501.5 to 584.7 ps; r52: 463.0 to 624.0 ps) | r63, flat |
+| core skew across the hierarchy | at most 100 ps | 76.1 ps, extracted (r55: 83.1 ps; r52: 161.0 ps) | r63, flat |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 173.3 to 183.5 ps (10.2 ps apart) at SS, 14.9 ps apart at FF, on the finish stage's parasitics (r55 the same way: 10.2 ps and 15.0 ps) | r63 (`scripts/trunk_arrival.tcl` with `SPEF`) |
+| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r52) and flat in the routed top (r63) | r52, r63 |
+| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.643 mW against 306.397 mW under the workload, SS), routed top | r63, flat |
+| static IR drop | 1.0% partition, 2.0% top | lane passes (r52); top VSS 1.21% (8.49 mV), VDD 1.17% (r48: VSS 2.074%) | r63, sign-off |
+| SLVT share of cells | at most 35% | lane 24.5% (r52), top 16.3% (r63), routed | r52, r63 |
 | lane partition cells | about 24,000 | 36,573 at synthesis, 41,680 routed | r52 |
-| top's own cells | about 18,000 | 27,824 at synthesis, 37,226 routed (r52: 39,449) | r55 |
+| top's own cells | about 18,000 | 27,824 at synthesis, 37,226 routed (r52: 39,449) | r63 |
 | partition utilization (cell area over core) | 58% at start | 69.1% routed | r48 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 32.8% routed | r55 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 32.8% routed | r63 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2; top 94,205 um2 | r52 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r55) and the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r55 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r63) and the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r63 |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.62 ps (83 of 1,816 arcs over 2 ps at SS) | r52 |
 
 ## What is closed and what is open
@@ -89,35 +94,44 @@ Closed, each with its run:
   `tests/cases/scan_inputs_bad`), with a static crossing entry in the top's sign-off configuration.
 * Core insertion and skew across the hierarchy (r52: 463.0 to 624.0 ps, 161.0 ps): the ECO matches
   the core trees again on the extracted routes and gives the far SRAM leaf buffers a repeater
-  (r54, r55). Flat on r55: 501.5 to 584.7 ps, 83.1 ps.
+  (r54, r55). Flat on r55: 501.5 to 584.7 ps, 83.1 ps; on r63: 501.8 to 577.9 ps, 76.1 ps.
 * The trunk's two open nets of r52 (routing, parasitics, lvs): the ECO keeps the trunk's routed
-  wires (r53); parasitics and lvs pass on r55.
-* Port-register skew on the north registers (r52: 53.0 ps at FF on 24 registers): passes on r55.
+  wires (r53); parasitics and lvs pass on r55 and r63 (r61 had one open trunk net, r62 and r63 none).
+* Port-register skew on the north registers (r52: 53.0 ps at FF on 24 registers): passes on r55;
+  the trim keeps it (r58's clock swaps had set it at 47.49 ps against 47.06; r63: 29.9 ps at SS against 47.06 ps).
+* Setup and hold at the top (r55: setup -11.0 ps, hold -11.5 ps at FF on 27 endpoints): the trim
+  changes threshold flavors only, on data cells and on the clock buffers nearest a short endpoint,
+  so no wire is routed again (r54 and r56 had not converged in their reroutes). Every slack item
+  passes on r63 (setup +6.4 ps, hold +1.43 ps); r59 to r62 record the steps.
+* Clock-pin slew at TT (r55: 61.9 ps on one pin, 29 um from its leaf buffer): the ECO moves such a
+  leaf buffer to the middle of its registers (r61, r63: at most 54.5 ps at TT).
 
 Open, each in `signoff/pending`:
 
-* The top is not signed off. On r55, setup misses by 11.0 ps on two register-bus endpoints and by
-  8.3 ps on one scan output in the functional mode, and hold at FF by 11.5 ps on 27 lane outputs
-  into the deskew SRAMs. These are what the trim stage repairs, but on r54 the trim's routes did
-  not converge: its incremental detailed route stopped on a pin without an access point (DRT-1231)
-  at an untouched register, and routed again from the guides it kept 952 markers. A trim without
-  slew repair on r55 (r56, an experiment) passed every slack item of a partial sign-off run but
-  kept 200 router markers. The trim is off for the top until its routes converge.
-* Routing: 413 M6 and M7 spacing markers on r55, each beside a trunk or spine wire that the ECO
-  kept. The trunk's rule spaces its triple-width wires 0.064 um from other nets, under the 0.072 um
-  that the LEF asks beside a wire that wide, and the router holds other nets to the rule. Giving
-  the rule the LEF's figure in detailed routing left the markers as they were (r56, 412). A wider
-  spacing in the rule itself stopped the clock stage's global route (GRT-0229).
-* Clock-pin slew at TT: 61.9 ps on one pin against 60 ps (r55).
+* The top is not signed off: the items below stay open on r63.
+* Routing: 428 M6 and M7 spacing markers on r62 and r63, each beside a trunk or spine wire that the
+  ECO kept. The trunk's rule spaces its triple-width wires 0.064 um from other nets, under the
+  0.072 um that the LEF asks beside a wire that wide, and the router holds other nets to the rule.
+  The table's figure for the rule in detailed routing left the markers (r56, r61) and in r61 opened
+  a kept trunk net; triple spacing in the rule stopped the clock stage's global route (GRT-0229);
+  the minimum width at triple spacing unbalanced the trunk by 55.7 ps (r57); routing the trunk again
+  in the ECO opened two trunk nets (r52).
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
   specification counts them from the die pin.
 * The port-buffer item of the top's electrical check, which counts the SerDes pins that meet only
-  a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r55:
-  same result. `scripts/port_buffers.tcl` stands in.
+  a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r55,
+  r61, r62 and r63: same result. `scripts/port_buffers.tcl` stands in.
 * The lane's timing model is 4.62 ps outside its 2 ps tolerance on clock-to-output. The top's
   constraints derate the lane views' arcs by 9% early and 7% late to cover it.
+* A weakness of the project's own trunk report: run without `SPEF`, `scripts/trunk_arrival.tcl`
+  extracts the routed database itself, and on r55 that read the trunk at 88.7 to 90.4 ps (1.7 ps
+  apart) where the finish stage's parasitics read it at up to 183.5 ps, 10.2 ps apart at SS and
+  15.0 ps at FF. Its figures here come from the finish stage's parasitics (`SPEF=...final_%s.spef`).
+* The trim's margins for the north ports are measured, not derived: the sign-off counts their
+  delays from its own register near the mean, weighing TT, which the trim's session does not load
+  (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
 
 ## Release 1.0
 
@@ -144,7 +158,7 @@ Runs with `--record` on the same databases, lane first and then top, wrote the m
 `runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
 SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`.
 
-## Newest builds (r52 to r55)
+## Newest builds (r52 to r63)
 
 The build machine was replaced, and both levels were built again from commit 4cfebe3 (the flow of
 077578d with the scan inputs' false path), the lane with `make views-pcs_lane` and the top with
@@ -171,6 +185,22 @@ r56 tried a trim without slew repair on r55's ECO database with that route stage
 partial sign-off run (`runs/r56-isonoe_pcs-trim.rst`).
 The lane was not rebuilt with the ECO and detailed-route scripts of these commits; it has no
 partition, no tree matching and met no DRT-1231, so those paths do not change it.
+
+r57 to r63 ran on copies of r52's routed top (or of r55's ECO database for r58 and r60), each by the
+stage runner of its record on ten threads (four for r58 and r60, three for r63's trim), with the
+lane of r52. r57 tried the trunk's rule at the minimum width and triple spacing and stopped at the
+ECO's tree matching (`runs/r57-isonoe_pcs-trunk.rst`). r58 and r60 tried the threshold-flavor trim
+on r55's ECO database (`runs/r58-isonoe_pcs-trim.rst`, `runs/r60-isonoe_pcs-trim.rst`), r59 wider
+ECO margins (`runs/r59-isonoe_pcs-eco.rst`). r61 ran the flow's ECO with the leaf moves, its
+detailed route and the trim from r52's routed top and had a full recorded sign-off run; a trunk net
+came out open (`runs/r61-isonoe_pcs-eco.rst`). r62 routed r61's ECO database again without the
+trunk spacing raise (`runs/r62-isonoe_pcs-eco.rst`), and r63 ran the trim of commit 4584ee0 on
+r62's ECO database, then finish, GDS and views, a full recorded sign-off run,
+`scripts/run_checks.sh`, `scripts/scan_shift.sh` and `scripts/trunk_arrival.tcl`
+(`runs/r63-isonoe_pcs-trim.rst`). No single `make` from r52's routed top to r63 was run: r63's ECO
+stage ran at commit a064922, its detailed route at 53a0586 and its trim at 4584ee0, and the ECO and
+detailed-route scripts are unchanged from those commits to 4584ee0, so the stages are the flow's at
+4584ee0 up to the thread count. `make signoff` from a clean checkout was not run on this machine.
 
 ## Repository
 
