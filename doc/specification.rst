@@ -987,7 +987,10 @@ has no slower cell on its data path, the capture clock's buffers nearest the end
 flavor and the launch clock's a slower one. A clock swap moves the mean core arrival that the north
 budgets count from, so each is kept only while the port registers stay within 5% of the period
 less 1 ps of that mean, or no farther than before; where they stand beyond it, the farthest port
-registers' leaf buffers first take a flavor that moves them toward the mean.
+registers' leaf buffers first take a flavor that moves them toward the mean. The north inputs'
+hold depends on which register the constraints take at the mean when they are read, and the
+sign-off, which weighs TT too, took one 14 ps earlier at FF than the trim's session (r62); the trim
+therefore holds paths from input ports to 16 ps more hold.
 
 North-edge timing
 -----------------
