@@ -236,15 +236,51 @@ foreach file [concat $top_sdc [list $lane_sdc]] {
   require_file $file
 }
 set ::clock_tree_built 1
+
+# The top's port budgets count from the register nearest the mean clock arrival over the top's own
+# registers: in the top's session the lanes and the SRAMs are blocks, which the mean leaves out. A
+# flat session sees the lanes' registers and the SRAMs' clock pins as registers too, so its mean and
+# its reference register differed from the top's (r63: hold at FF -4.4 ps on input-port paths that
+# the top's sign-off passed). While the top's constraints are read, the register list that the mean
+# is taken over holds the top's own standard-cell registers only, as at that level.
+set top_register_skips 0
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set pins [uplevel 1 [concat ::sta::flat_all_registers $args]]
+  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return $pins
+  }
+  set kept {}
+  foreach pin $pins {
+    if {[string match {u_lane[0-7]/*} [get_full_name $pin]] ||
+        [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+      incr ::top_register_skips
+      continue
+    }
+    lappend kept $pin
+  }
+  return $kept
+}
 set messages [run_logged {
   foreach file $top_sdc {
     read_sdc $file
+  }
+  rename ::sta::all_registers {}
+  rename ::sta::flat_all_registers ::sta::all_registers
+  if {$::top_register_skips == 0} {
+    error "the mean clock arrival left out no lane register: the top's port references could not be matched"
   }
   for {set lane 0} {$lane < 8} {incr lane} {
     lane_constraints $lane $lane_sdc
   }
 }]
 set_propagated_clock [all_clocks]
+foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+  set clock [lindex [split $chosen ,] 0]
+  set pin $::clock_arrival::chosen($chosen)
+  puts [format "  port reference of %s: %s, %.1f ps (lane and SRAM pins left out of the means: %d)" $clock \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] $top_register_skips]
+}
 set misses [regexp -all -inline -line {^Warning.*(?:not found|no valid objects|not a valid).*$} $messages]
 set expected [regexp -all -inline -line {^Warning.*'u_lane[0-7]/gate_[rt]x_enable' is not a valid endpoint.*$} $messages]
 puts "  constraints: $mode, [llength $misses] objects not found or not valid, of which [llength $expected] are the top's own -to on the lanes' gate_*_enable pins (replaced by the lanes' bounds)"
