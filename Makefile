@@ -108,14 +108,14 @@ build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run_tool,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 
 build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) $$(ROUTE_$(1)) \
-    $$(DETAIL_$(1)) $(OPEN) flow/$(1)/settings.tcl FORCE
+    $$(DETAIL_$(1)) $$(if $$(DETAIL_$(1)),flow/trunk_clearance.tcl) $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run_tool,$(1),route,$$(OPENROAD) $$(ROUTE_$(1)))
 	$$(if $$(DETAIL_$(1)),$$(call run_tool,$(1),detail_route,ROUTE_FROM=route_global ROUTE_STAGE=route $$(OPENROAD) $$(DETAIL_$(1))))
 
 build/$(1)/eco.inputs: build/$(1)/route.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/eco.tcl \
-    $$(wildcard flow/$(1)/eco_clock.tcl) flow/detail_route.tcl flow/extract.tcl $(OPEN) \
+    $$(wildcard flow/$(1)/eco_clock.tcl) flow/detail_route.tcl flow/trunk_clearance.tcl flow/extract.tcl $(OPEN) \
     flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/eco.odb: build/$(1)/eco.inputs
@@ -124,7 +124,7 @@ build/$(1)/eco.odb: build/$(1)/eco.inputs
 	$$(call run_tool,$(1),eco_route,ROUTE_FROM=eco_global ROUTE_STAGE=eco $$(OPENROAD) flow/detail_route.tcl)
 
 build/$(1)/trim.inputs: build/$(1)/eco.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/trim.tcl flow/trim_swap.tcl \
-    flow/detail_route.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+    flow/detail_route.tcl flow/trunk_clearance.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/trim.odb: build/$(1)/trim.inputs
 	$$(call run_tool,$(1),trim,$$(OPENROAD) flow/trim.tcl)

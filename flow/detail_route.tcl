@@ -13,7 +13,10 @@ load_stage $from {SS FF}
 # wire (0.072 um against the rule's 0.064 um), the router left the spacing markers beside the trunk as
 # they were (r56: 412; r61: 371 M6 and 28 M7), and in r61's ECO route, whose trunk nets keep their
 # wires, core_trunk_east_net came out open at core_trunk_delay4/A with two M6 Min Area markers on it;
-# r55's ECO route, without the raise, left no open net.
+# r55's ECO route, without the raise, left no open net. The tracks beside the trunk's wide wires are
+# kept clear by obstructions during this route instead (flow/trunk_clearance.tcl).
+source flow/trunk_clearance.tcl
+trunk_clearance::add $build
 
 # detailed routes on the guides that the earlier session wrote into the database. A session that
 # had routed globally by increments wrote no minimum-area patches into the wires (r41: 15,333 Min
@@ -46,6 +49,7 @@ if {[catch {detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -drout
   puts "detailed route stopped on DRT-1231: $rerouted nets are routed again from their guides"
   detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1 -droute_end_iter 20
 }
+trunk_clearance::remove
 check_antennas -report_file $build/${stage}_antennas.rpt
 
 set markers 0
