@@ -1005,6 +1005,14 @@ registers are held close to that mean. This rests on the neighbor's clock latenc
 registers matching this block's mean arrival at every corner, which the integration notes state
 as a requirement on the chip. Any mismatch comes straight out of the 470 ps.
 
+The mean is taken over the registers that the constraining level sees. At the top the lanes and
+the SRAMs are blocks, so the mean of ``core`` and ``mgmt`` is over the top's own registers. The flat
+timing check, which reads both levels' netlists at once, takes the same mean: while it reads the
+top's constraints, a clock that reaches registers of the top's own counts from those alone, and a
+clock that reaches only one lane's registers counts from them. Counted from a mean over both
+levels' registers, the flat check read hold at FF 4.4 ps short on input paths that the top's
+sign-off passed (r63).
+
 Crossings
 ---------
 
@@ -1312,6 +1320,14 @@ that reaches them through the trunk, so its hold need is the trunk's latency (98
 78.4 ps at FF at the gates nearest the west pins in r41). The functional flow holds ``test_mode``
 at 0 and repairs nothing on it, so the top's clock stage puts four hold cells and a buffer behind
 its port buffer. The shift's 3.0 ns budget leaves ample setup for the added delay.
+
+``test_mode`` also has a budget on each lane clock, for the gates inside the lanes. A lane counts
+its ``scan_mode`` budget from the mean arrival of each of its clocks, so the top's scan-shift
+constraints take these references from ``at_mean_arrival`` as well: at the top no register is on a
+lane clock and the reference is the die pin, and in a flat view of both levels it is the lane's own
+registers, as in the lane. Counted from the die pin in a flat view, the path from ``test_mode`` to
+lane 0's transmit-entry gates, clocked by core through the trunk, missed hold at FF by 4.1 ps on
+12 gates (r63).
 
 The flow stitches the chains after global placement, in strips along the edge that holds the scan
 pins, so that each chain starts and ends near its own pins. A synchronizer's first stage is

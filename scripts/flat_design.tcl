@@ -237,36 +237,53 @@ foreach file [concat $top_sdc [list $lane_sdc]] {
 }
 set ::clock_tree_built 1
 
-# The top's port budgets count from the register nearest the mean clock arrival over the top's own
-# registers: in the top's session the lanes and the SRAMs are blocks, which the mean leaves out. A
-# flat session sees the lanes' registers and the SRAMs' clock pins as registers too, so its mean and
-# its reference register differed from the top's (r63: hold at FF -4.4 ps on input-port paths that
-# the top's sign-off passed). While the top's constraints are read, the register list that the mean
-# is taken over holds the top's own standard-cell registers only, as at that level.
+# The top's port budgets count from the register nearest the mean clock arrival over the registers
+# that each level sees: in the top's session the lanes and the SRAMs are blocks, so the mean of core
+# and mgmt is over the top's own registers, and a lane clock, which reaches no register there, counts
+# from the die pin. A lane counts its own port budgets from the mean over its registers. The flat
+# session sees both levels' registers at once, so its mean and reference register differed from the
+# top's (r63: hold at FF -4.4 ps on input-port paths that the top's sign-off passed). While the
+# constraints are read here, a clock that reaches registers of the top's own counts from those alone,
+# the lanes' registers and the SRAMs' clock pins left out, as at the top; a clock that reaches only
+# one lane's registers counts from them, as in that lane.
 set top_register_skips 0
-rename ::sta::all_registers ::sta::flat_all_registers
-proc ::sta::all_registers {args} {
-  set pins [uplevel 1 [concat ::sta::flat_all_registers $args]]
-  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
-    return $pins
-  }
+proc flat_top_latencies {args} {
+  set found [uplevel 1 [concat ::clock_arrival::flat_latencies $args]]
   set kept {}
-  foreach pin $pins {
-    if {[string match {u_lane[0-7]/*} [get_full_name $pin]] ||
-        [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
-      incr ::top_register_skips
-      continue
+  dict for {clock pins} $found {
+    set own {}
+    dict for {pin corners} $pins {
+      if {[string match {u_lane[0-7]/*} [get_full_name $pin]] ||
+          [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+        continue
+      }
+      dict set own $pin $corners
     }
-    lappend kept $pin
+    if {[dict size $own] > 0} {
+      incr ::top_register_skips [expr {[dict size $pins] - [dict size $own]}]
+      dict set kept $clock $own
+    } else {
+      dict set kept $clock $pins
+    }
   }
   return $kept
 }
+# the helper that the constraints source defines the procedure anew each time; it is wrapped each time
+proc flat_wrap_latencies {args} {
+  if {[info procs ::clock_arrival::latencies] eq "" ||
+      [string match *flat_top_latencies* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  catch {rename ::clock_arrival::flat_latencies {}}
+  rename ::clock_arrival::latencies ::clock_arrival::flat_latencies
+  proc ::clock_arrival::latencies {args} { return [uplevel 1 [concat ::flat_top_latencies $args]] }
+}
+trace add execution source leave flat_wrap_latencies
 set messages [run_logged {
   foreach file $top_sdc {
     read_sdc $file
   }
-  rename ::sta::all_registers {}
-  rename ::sta::flat_all_registers ::sta::all_registers
+  trace remove execution source leave flat_wrap_latencies
   if {$::top_register_skips == 0} {
     error "the mean clock arrival left out no lane register: the top's port references could not be matched"
   }

@@ -68,12 +68,16 @@ set_input_delay {*}$edge(mgmt) -min 0 $register_inputs
 set_output_delay {*}$edge(mgmt) -max $tester_budget $register_outputs
 set_output_delay {*}$edge(mgmt) -min 0 $register_outputs
 
-# test mode, static during shift, reaching the gates of core and of every lane clock
+# test mode, static during shift, reaching the gates of core and of every lane clock. Each lane
+# counts its scan_mode budget from the mean arrival of each of its clocks; here a lane clock reaches
+# no register, so its mean arrival is the die pin, and a flat view counts it from the lane's
+# registers, as the lane does.
 set_input_delay {*}$edge(core) -max $tester_budget -add_delay [get_ports test_mode]
 set_input_delay {*}$edge(core) -min 0 -add_delay [get_ports test_mode]
 foreach clock {rx0 rx1 rx2 rx3 rx4 rx5 rx6 rx7 tx0 tx1 tx2 tx3 tx4 tx5 tx6 tx7} {
-  set_input_delay -clock $clock -max $tester_budget -add_delay [get_ports test_mode]
-  set_input_delay -clock $clock -min 0 -add_delay [get_ports test_mode]
+  set reference [at_mean_arrival $clock]
+  set_input_delay {*}$reference -max $tester_budget -add_delay [get_ports test_mode]
+  set_input_delay {*}$reference -min 0 -add_delay [get_ports test_mode]
 }
 
 # scan chains: the top's own 0 to 14 core and 15 mgmt, then twelve a lane from 16
