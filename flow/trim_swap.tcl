@@ -136,6 +136,24 @@ proc swap_pin_slack {pin delay} {
   return [swap_time $slack]
 }
 
+# the pins over their slew limit, read from the slew check's report (every loaded corner)
+proc swap_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 61 "trim: slew report names $name, which is not one pin"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc swap_replace {inst master} {
   replace_cell [$inst getName] $master
 }
@@ -309,6 +327,7 @@ proc swap_launch_pin {path} {
 set swaps_hold 0
 set swaps_clock 0
 set swaps_slew 0
+set swaps_pin_slew 0
 set swaps_port 0
 set swaps_setup 0
 set swaps_undone 0
@@ -484,6 +503,36 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
 
+  # pins over their slew limit: the cell that drives the pin takes the next faster flavor, whose
+  # stronger drive sharpens the edge, kept only where its output keeps the hold guard and the slew
+  # falls (r64: one deskew pin at 0.3269 ns against 0.32 ns at SS after the route with the trunk
+  # clearance)
+  foreach load [swap_slew_violators] {
+    set net [get_nets -quiet -of_objects $load]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      puts "trim: [get_full_name $load] is over its slew limit and has no driving cell"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set before [get_property $load slew_max]
+    set was [[$inst getMaster] getName]
+    set twin [swap_twin $was 1]
+    if {$twin eq ""} {
+      puts [format "trim: %s at %.1f ps, its driver has no faster flavor" [get_full_name $load] $before]
+      continue
+    }
+    swap_replace $inst $twin
+    if {[swap_pin_slack $driver min] < $swap_guard || [get_property $load slew_max] >= $before} {
+      swap_replace $inst $was
+      incr swaps_undone
+    } else {
+      incr swaps_pin_slew
+      puts [format "trim: %s to %s for %s (%.1f to %.1f ps)" [$inst getName] $twin \
+        [get_full_name $load] $before [get_property $load slew_max]]
+    }
+  }
+
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -slack_max [expr {$swap_setup_target + [swap_mean_shift ss]}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
@@ -529,8 +578,8 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 puts "trim: $swaps_hold cells to a slower flavor for hold, $swaps_clock clock buffers to a faster one\
-  for hold, $swaps_slew leaf buffers to a faster one for slew, $swaps_setup cells to a faster one for\
-  setup, $swaps_undone swaps taken back"
+  for hold, $swaps_slew leaf buffers to a faster one for slew, $swaps_pin_slew drivers to a faster one\
+  for pin slew, $swaps_setup cells to a faster one for setup, $swaps_undone swaps taken back"
 puts [format "trim: port registers %.1f ps from the mean arrival, mean %.1f ps earlier at SS and %.1f ps at FF" \
   [swap_port_skew] [swap_mean_shift ss] [swap_mean_shift ff]]
 foreach line $hold_left {
@@ -547,6 +596,8 @@ puts $channel "swapped_hold $swaps_hold"
 puts $channel "swapped_setup $swaps_setup"
 puts $channel "swapped_clock $swaps_clock"
 puts $channel "swapped_slew $swaps_slew"
+puts $channel "swapped_pin_slew $swaps_pin_slew"
+puts $channel "slew_misses [sta::max_slew_violation_count]"
 puts $channel "swapped_port $swaps_port"
 puts $channel "port_skew_ps [format %.1f [swap_port_skew]]"
 puts $channel "hold_left [llength $hold_left]"
