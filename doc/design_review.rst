@@ -82,8 +82,8 @@ on the routed lane. A check that nothing has run yet says so.
        skew is over the 100 ps on the routed top (r37): the trees lose their balance between the
        clock stage's global route and the route stage's. Matched again by the ECO on the
        extracted routes, every core flop and SRAM clock pin of both levels falls within 501.5 to
-       584.7 ps at SS, 83.1 ps of skew, flat over the routed top (r55), and within 501.8 to
-       577.9 ps, 76.1 ps of skew, on r63.
+       584.7 ps at SS, 83.1 ps of skew, flat over the routed top (r55), and within 496.8 to
+       571.6 ps, 74.8 ps of skew, on r65.
    * - DR-6
      - A check at the middle pulls 8 x 128 read bits about 190 um along a strip that already
        carries 2,048 north bits, and its 45 ns read uses 37 of the 128 buffer words.
@@ -140,8 +140,8 @@ on the routed lane. A check that nothing has run yet says so.
      - on the routed and extracted top the trunk reaches the eleven gates in 88.7 to 109.7 ps at
        SS, 21.0 ps apart, against 20 ps (r37), and in 88.7 to 90.4 ps, 1.7 ps apart (r55), both read
        by the report's own extraction. On the finish stage's parasitics the trunk reaches them in
-       173.3 to 183.5 ps, 10.2 ps apart, at SS on r55 and r63. The core insertion is at most
-       577.9 ps, flat (r63).
+       173.3 to 183.5 ps, 10.2 ps apart, at SS on r55 and r63, and in 171.6 to 180.6 ps, 9.0 ps
+       apart, on r65. The core insertion is at most 571.6 ps, flat (r65).
    * - L-2
      - A utilization figure could be read by either of the plan's measures or the tool's.
      - low

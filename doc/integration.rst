@@ -13,8 +13,9 @@ and the design and its budgets in the specification.
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
 top is not (see `Sign-off`_). The newest builds are r52, both levels built again on a new build
-machine, and r63, r52's routed top through the ECO that matches the core trees on the extracted
-routes and the trim that changes threshold flavors only. Figures from earlier runs are marked as such.
+machine, and r65, r52's routed top through the ECO that matches the core trees on the extracted
+routes, a detailed route that keeps the tracks beside the trunk's wide wires clear, and the trim
+that changes threshold flavors only. Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -297,21 +298,22 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 15.0 ps
      - r55
    * - arrival, the finish stage's parasitics
-     - 173.3 to 183.5 ps
-     - 114.1 to 129.0 ps
-     - r63
+     - 171.6 to 180.6 ps
+     - 113.0 to 126.9 ps
+     - r65
    * - spread (at most 20 ps)
-     - 10.2 ps
-     - 14.9 ps
-     - r63
+     - 9.0 ps
+     - 13.9 ps
+     - r65
 
 The rows above the last four come from the report's own extraction of the routed database, which
 reads the trunk's arrival at about half of what the finish stage's parasitics give;
 r55, read both ways, is the comparison. The last four rows are the figures to plan with. The report
-passes on r48, r52, r55 and r63 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the
+passes on r48, r52, r55, r63 and r65 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the
 middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
-hierarchy the core insertion is 501.8 to 577.9 ps at SS on r63, extracted, and the skew 76.1 ps, both within their limits, once the
-ECO has matched the trees on the extracted routes (r55: 501.5 to 584.7 ps and 83.1 ps; r52: 463.0 to
+hierarchy the core insertion is 496.8 to 571.6 ps at SS on r65, extracted, and the skew 74.8 ps,
+both within their limits, once the ECO has matched the trees on the extracted routes (r63: 501.8 to
+577.9 ps and 76.1 ps; r55: 501.5 to 584.7 ps and 83.1 ps; r52: 463.0 to
 624.0 ps and 161.0 ps; r48: 444.5 to 551.3 ps and 106.7 ps).
 
 Resets
@@ -605,8 +607,9 @@ each level, the trunk arrival report and the four-state simulation).
 
 The lane partition gets ``SIGNOFF PASS`` in the run that records its figures, on r48 (setup +4.7 ps
 and hold +2.4 ps over modes and corners) and on r52, the lane built again on a new build machine
-(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49, r52, r55, r61 and r62
-ended ``SIGNOFF FAIL``; the run on r63, the newest top, ended ``SIGNOFF OPEN`` (every failing item pending), and r63's open items
+(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49, r52, r55, r61, r62 and
+r64 ended ``SIGNOFF FAIL``; the runs on r63 and on r65, the newest top, ended ``SIGNOFF OPEN``
+(every failing item pending), and r65's open items
 stand in ``signoff/pending`` with their figures. The items that matter most to integration are
 listed below.
 
@@ -618,26 +621,27 @@ listed below.
      - figure
      - run
    * - timing
-     - every setup and hold item passes in both modes at every corner: setup +6.4 ps at SS, hold
-       +1.43 ps at FF. The scan inputs' functional setup is a proven false path and is timed in
+     - every setup and hold item passes in both modes at every corner: setup +8.2 ps at SS, hold
+       +2.96 ps at SS and +3.47 ps at FF. The scan inputs' functional setup is a proven false path and is timed in
        scan shift. The north inputs' hold margin depends on the register that the constraints
        take for the mean arrival, which differed by 14 ps at FF between the flow and the sign-off
-       on r62.
-     - r63, sign-off
+       on r62. Flat timing across both levels passes in both modes at SS and FF.
+     - r65, sign-off and flat
    * - core insertion and skew
-     - 501.8 to 577.9 ps across the hierarchy, within 600 ps; skew 76.1 ps, within 100 ps
-     - r63, flat
+     - 496.8 to 571.6 ps across the hierarchy, within 600 ps; skew 74.8 ps, within 100 ps
+     - r65, flat
    * - clock slew and port skew
-     - clock-pin slew at most 54.5 ps at TT; port registers at most 29.9 ps from the mean arrival,
+     - clock-pin slew at most 54.6 ps; port registers at most 30.6 ps from the mean arrival,
        against 47.1 ps
-     - r63, sign-off
+     - r65, sign-off
    * - routing
-     - 428 spacing markers beside the trunk's and spines' wires on M6 and M7; no open net
-     - r62 and r63
+     - 62 spacing markers beside the trunk's and spines' wires on M6 and M7 (428 on r62 and r63);
+       no open net
+     - r64 and r65
    * - scan-shift budgets
      - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
        (`SerDes pins`_)
-     - r63
+     - r65
    * - die area
      - 94,205 um2 against 85,000 um2
-     - r63
+     - r65

@@ -885,6 +885,15 @@ stopped the global router (GRT-0229, its edge usage wrapping below zero), and th
 triple spacing (r57) made the extracted trunk 55.7 ps uneven at the gates (176.2 to 231.9 ps at SS,
 against 172.9 to 181.3 ps on r52), more than the ECO's tree matching takes up.
 
+The detailed route therefore keeps the track beside each of the trunk's wide wires clear itself:
+while the router works, an obstruction 0.024 um deep lies at the table's spacing from each wide
+wire's edge along its length, so a wire on the next track breaks it and is routed again, and the
+obstructions are removed before the database is written. A band is left out where it would come
+within the table's spacing of another trunk shape, so none lies against the trunk itself. This took
+the markers from 428 (r63) to 62 (r64, r65); those left lie where bands were cut, between two spines
+routed two tracks apart and beside the trunk's vias. Bands that were also kept there and laid beyond
+the wires' ends stalled the route at 83 violations (r66).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 22 56
@@ -990,7 +999,9 @@ less 1 ps of that mean, or no farther than before; where they stand beyond it, t
 registers' leaf buffers first take a flavor that moves them toward the mean. The north inputs'
 hold depends on which register the constraints take at the mean when they are read, and the
 sign-off, which weighs TT too, took one 14 ps earlier at FF than the trim's session (r62); the trim
-therefore holds paths from input ports to 16 ps more hold.
+therefore holds paths from input ports to 16 ps more hold. A pin over its slew limit has the cell
+that drives it take the next faster flavor, kept where its output keeps the hold guard (r64: one
+deskew pin at 0.3269 ns against 0.32 ns after the route; 296.1 ps on r65).
 
 North-edge timing
 -----------------

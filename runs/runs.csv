@@ -54,3 +54,6 @@ r60,isonoe_pcs,guarded threshold-flavor trim on r55's ECO database (GDS and view
 r61,isonoe_pcs,routed (GDS and views; ECO with leaf moves and the guarded trim from r52's routed top),3.3,0,5.4,0,36.9,0,2.0,0,0,5408.3,37226,20 leaf buffers moved; 189 hold buffers; routed after the ECO: core -30.3 ps; rx -23.4 ps; hold -21.3 ps; sign-off (recorded): slack and clocks pass (setup +5.4 ps; hold +0.166 ps; clock slew 54.5 ps); core_trunk_east_net open (parasitics and lvs fail); 399 spacing markers; see r61-isonoe_pcs-eco.rst
 r62,isonoe_pcs,routed (GDS and views; r61's ECO database routed again without the trunk spacing raise),2.3,0,6.4,0,36.9,0,2.1,0,0,5408.3,37226,no open net; 428 spacing markers beside the trunk and spines; sign-off (recorded): fails only on hold -1.752 ps at FF on fec_tx_data[190] (the flow counted the north inputs from another register near the mean; 14 ps apart at FF); see r62-isonoe_pcs-eco.rst
 r63,isonoe_pcs,routed (GDS and views; r62's ECO database through the trim of 4584ee0),2.3,0,6.4,0,36.9,0,2.1,0,0,5408.3,37226,trim holds input-port paths to 16 ps more hold; sign-off (recorded): SIGNOFF OPEN - every slack item passes (setup +6.4 ps; hold +1.43 ps); clocks pass (slew 54.5 ps; port registers 29.9 ps); 428 spacing markers beside the trunk (pending); flat FF hold -4.4 ps on 4 input paths; trunk 10.2 ps apart; see r63-isonoe_pcs-trim.rst
+r64,isonoe_pcs,routed (GDS and views; r62's ECO database routed again with the trunk clearance of 5b7ce14),2.3,0,8.2,0,37.0,0,3.0,0,0,5408.3,37226,obstructions beside the trunk's wide wires during the route; sign-off (recorded in its own checkout): SIGNOFF FAIL - slack passes (setup +8.2 ps; hold +2.96 ps); 62 spacing markers beside the trunk (from 428); one pin at 0.3269 ns against 0.32 (electrical); own checks pass; see r64-isonoe_pcs-eco.rst
+r65,isonoe_pcs,routed (GDS and views; r64's ECO database through the trim of 7055bf1),2.3,0,8.2,0,37.0,0,3.0,0,0,5408.3,37226,the trim takes a pin's driver over its slew limit to a faster flavor (326.9 to 296.1 ps); sign-off (recorded): SIGNOFF OPEN - slack passes (setup +8.2 ps; hold +2.96 ps); clocks pass; 62 spacing markers beside the trunk (pending); every own check passes; trunk 9.0 ps apart; see r65-isonoe_pcs-trim.rst
+r66,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk clearance of d03841f),,,,,,,,0,83 (router; stopped after 8 iterations),,,bands between the spines and beyond wire ends; not converging (16379 to 83 violations in 8 iterations); reverted in 03813be; see r66-isonoe_pcs-eco.rst

@@ -12,14 +12,14 @@ isonoe_pcs,core_area_um2,93943.1
 isonoe_pcs,die_area_um2,94205.5
 isonoe_pcs,excepted_endpoints,740
 isonoe_pcs,exceptions,23
-isonoe_pcs,hold_slack_ns,0.001434
+isonoe_pcs,hold_slack_ns,0.002958
 isonoe_pcs,max_delays_ns,12.1459
 isonoe_pcs,period_ns,0.941176
-isonoe_pcs,power_mw,301.692
-isonoe_pcs,setup_slack_ns,0.006411
+isonoe_pcs,power_mw,301.694
+isonoe_pcs,setup_slack_ns,0.008166
 isonoe_pcs,synth_cells,27824
 isonoe_pcs,timed_endpoints,35735
-isonoe_pcs,wire_length_um,493281
+isonoe_pcs,wire_length_um,493384
 pcs_lane,bench_load_from_ns,3104.5
 pcs_lane,bench_load_to_ns,6104.5
 pcs_lane,bench_quiet_from_ns,1106.3

@@ -10,7 +10,7 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r63, the newest top build (485.9 x 193.9 um), drawn by
+The picture is the routed top of run r65, the newest top build (485.9 x 193.9 um), drawn by
 `make units-isonoe_pcs` (`flow/unit_image.tcl` and `flow/unit_image.py`): the eight lane partitions
 along the south edge, and above them the north strip with each lane's two SRAMs (grey) and the logic
 column between them. Blue is the deskew lanes, orange the transmit distribution, green the codeword
@@ -21,21 +21,23 @@ r43 is `runs/pcs_lane-units.png`.
 **Status: the lane is signed off; the top is not.** Release 1.0 (r48) was built and checked by one
 `make signoff` from a clean checkout of commit 392e66f. On a new build machine both levels were
 built again (r52) from commit 4cfebe3, and the lane's recorded run ends SIGNOFF PASS. The newest top
-is r63: r52's routed top through the flow's ECO (commit a064922: the core trees matched on the
+is r65: r52's routed top through the flow's ECO (commit a064922: the core trees matched on the
 extracted routes, the leaf clock buffers with a far register moved to the middle of their
-registers), its detailed route (commit 53a0586) and the threshold-flavor trim (commit 4584ee0),
-which changes only cells' threshold flavors and so keeps every routed wire. Its full sign-off run
-(recorded) ends SIGNOFF OPEN: everything that fails is on the pending list. It passes slack in both modes at every corner (setup +6.4 ps, hold
-+1.43 ps), clocks (clock-pin slew and port-register skew), lvs, parasitics, drc, the static drop,
-the electrical limits, the bench, coverage, mutants, gate-level runs, power and crossings. What
-stays open: 428 spacing markers beside the trunk's and spines' wires on M6 and M7, which four
-attempts have not removed (`signoff/pending` lists them); the outline goal, which the SRAM height
-misses; the scan-shift SerDes budgets, which the locked limits read against the mean arrival where
-the specification counts them from the die pin; and the port-buffer item, a tool miss on ports
-that meet only a lane pin. The project's own checks pass on r63 but for flat timing at FF (hold
--4.4 ps on 4 north inputs, counted in the flat design from a mean that includes the lanes'
-registers) and the top's utilization. Every open item is in `signoff/pending` with its figure, and the
-records of r52 to r63 in `runs/` give the causes.
+registers), its detailed route with the trunk clearance (commit 5b7ce14, run r64) and the
+threshold-flavor trim (commit 7055bf1), which changes only cells' threshold flavors and so keeps
+every routed wire. Its full sign-off run (recorded) ends SIGNOFF OPEN: everything that fails is on
+the pending list. It passes slack in both modes at every corner (setup +8.2 ps, hold +2.96 ps),
+clocks (clock-pin slew and port-register skew), lvs, parasitics, drc, the static drop, the pin
+slew and capacitance limits, the bench, coverage, mutants, gate-level runs, power and crossings.
+What stays open: 62 spacing markers beside the trunk's and spines' wires on M6 and M7 (428 on r63),
+which six attempts have not removed (`signoff/pending` lists them); the outline goal, which the
+SRAM height misses; the scan-shift SerDes budgets, which the locked limits read against the mean
+arrival where the specification counts them from the die pin; and the port-buffer item, a tool
+miss on ports that meet only a lane pin. The project's own checks on r65 all pass, flat timing at
+SS and FF included; the top's utilization at floorplan (23.8% against the 52% start) and the lane's
+timing model (4.62 ps over its tolerance on r52's routed lane) stay open. Every
+open item is in `signoff/pending` with its figure, and the records of r52 to r66 in `runs/` give
+the causes.
 
 ## Targets and measured results
 
@@ -51,21 +53,21 @@ named in parentheses, on the RTL of commit 02fd11c.
 | transmit payload at the north edge | at least 849 Gb/s | 849.96 Gb/s | bench (workload), r48 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench (workload; every waking run prints its own), r48 sign-off |
 | lane setup and hold, both modes, SS/TT/FF | met | sign-off: setup +7.6 ps, hold +9.2 ps | r52, sign-off |
-| top setup and hold, both modes | met | sign-off: setup +6.4 ps at SS, hold +1.43 ps at FF, every item of both modes; flat: SS passes, hold -4.4 ps at FF on 4 endpoints (func) and 16 (scan_shift) | r63, sign-off and flat |
-| core insertion | at most 600 ps | 501.8 to 577.9 ps, extracted, across the hierarchy (r55: 501.5 to 584.7 ps; r52: 463.0 to 624.0 ps) | r63, flat |
-| core skew across the hierarchy | at most 100 ps | 76.1 ps, extracted (r55: 83.1 ps; r52: 161.0 ps) | r63, flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 173.3 to 183.5 ps (10.2 ps apart) at SS, 14.9 ps apart at FF, on the finish stage's parasitics (r55 the same way: 10.2 ps and 15.0 ps) | r63 (`scripts/trunk_arrival.tcl` with `SPEF`) |
-| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r52) and flat in the routed top (r63) | r52, r63 |
-| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.643 mW against 306.397 mW under the workload, SS), routed top | r63, flat |
+| top setup and hold, both modes | met | sign-off: setup +8.2 ps at SS, hold +2.96 ps, every item of both modes; flat: both modes pass at SS and FF (r63: hold -4.4 ps at FF, counted from another reference register) | r65, sign-off and flat |
+| core insertion | at most 600 ps | 496.8 to 571.6 ps, extracted, across the hierarchy (r63: 501.8 to 577.9 ps; r52: 463.0 to 624.0 ps) | r65, flat |
+| core skew across the hierarchy | at most 100 ps | 74.8 ps, extracted (r63: 76.1 ps; r52: 161.0 ps) | r65, flat |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 171.6 to 180.6 ps (9.0 ps apart) at SS, 113.0 to 126.9 ps (13.9 ps apart) at FF, on the finish stage's parasitics (r63: 10.2 ps and 14.9 ps) | r65 (`scripts/trunk_arrival.tcl` with `SPEF`) |
+| lane clocks | insertion 350 ps, skew 80 ps | passes on the routed lane alone (r52) and flat in the routed top (r65: rx 246.6 to 289.7 ps, 43.1 ps) | r52, r65 |
+| idle standard-cell power | at most 15% of full load | 6.7% (quiet 20.640 mW against 306.400 mW under the workload, SS), routed top | r65, flat |
 | static IR drop | 1.0% partition, 2.0% top | lane passes (r52); top VSS 1.21% (8.49 mV), VDD 1.17% (r48: VSS 2.074%) | r63, sign-off |
-| SLVT share of cells | at most 35% | lane 24.5% (r52), top 16.3% (r63), routed | r52, r63 |
+| SLVT share of cells | at most 35% | lane 24.5% (r52), top 16.3% (r65), routed | r52, r65 |
 | lane partition cells | about 24,000 | 36,573 at synthesis, 41,680 routed | r52 |
-| top's own cells | about 18,000 | 27,824 at synthesis, 37,226 routed (r52: 39,449) | r63 |
+| top's own cells | about 18,000 | 27,824 at synthesis, 37,226 routed (r52: 39,449) | r65 |
 | partition utilization (cell area over core) | 58% at start | 69.1% routed | r48 |
-| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 32.8% routed | r63 |
+| top utilization (own cells over the core left after partitions, SRAMs and halos) | 52% at start | 23.8% at floorplan (r44), 32.8% routed | r65 |
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2; top 94,205 um2 | r52 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r63) and the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r63 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r65) and the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r63 |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.62 ps (83 of 1,816 arcs over 2 ps at SS) | r52 |
 
 ## What is closed and what is open
@@ -94,35 +96,50 @@ Closed, each with its run:
   `tests/cases/scan_inputs_bad`), with a static crossing entry in the top's sign-off configuration.
 * Core insertion and skew across the hierarchy (r52: 463.0 to 624.0 ps, 161.0 ps): the ECO matches
   the core trees again on the extracted routes and gives the far SRAM leaf buffers a repeater
-  (r54, r55). Flat on r55: 501.5 to 584.7 ps, 83.1 ps; on r63: 501.8 to 577.9 ps, 76.1 ps.
+  (r54, r55). Flat on r55: 501.5 to 584.7 ps, 83.1 ps; on r65: 496.8 to 571.6 ps, 74.8 ps.
 * The trunk's two open nets of r52 (routing, parasitics, lvs): the ECO keeps the trunk's routed
-  wires (r53); parasitics and lvs pass on r55 and r63 (r61 had one open trunk net, r62 and r63 none).
+  wires (r53); parasitics and lvs pass on r55, r63 and r65 (r61 had one open trunk net, r62 to r65 none).
 * Port-register skew on the north registers (r52: 53.0 ps at FF on 24 registers): passes on r55;
-  the trim keeps it (r58's clock swaps had set it at 47.49 ps against 47.06; r63: 29.9 ps at SS against 47.06 ps).
+  the trim keeps it (r58's clock swaps had set it at 47.49 ps against 47.06; r65: 30.6 ps against 47.06 ps).
 * Setup and hold at the top (r55: setup -11.0 ps, hold -11.5 ps at FF on 27 endpoints): the trim
   changes threshold flavors only, on data cells and on the clock buffers nearest a short endpoint,
   so no wire is routed again (r54 and r56 had not converged in their reroutes). Every slack item
-  passes on r63 (setup +6.4 ps, hold +1.43 ps); r59 to r62 record the steps.
+  passes on r63 (setup +6.4 ps, hold +1.43 ps) and r65 (setup +8.2 ps, hold +2.96 ps); r59 to r62
+  record the steps.
 * Clock-pin slew at TT (r55: 61.9 ps on one pin, 29 um from its leaf buffer): the ECO moves such a
   leaf buffer to the middle of its registers (r61, r63: at most 54.5 ps at TT).
+* Flat timing across the hierarchy at FF (r63: hold -4.4 ps on 4 input paths in the functional
+  mode, -4.1 ps on 12 `test_mode` paths into lane 0's gates in scan shift): the flat check takes the
+  top's port references over the registers that the constraining level sees, and the scan-shift
+  constraints count `test_mode`'s lane-clock budgets from `at_mean_arrival`, the die pin at the top
+  and the lane's own registers in a flat view, as the lane counts them. All four flat runs pass on
+  r63 and r65.
+* Pin slew after the route with the trunk clearance (r64: one pin at 0.3269 ns against 0.32 at SS):
+  the trim takes the driver of a pin over its limit to a faster flavor (r65: 296.1 ps).
+* Spacing markers beside the trunk's wide wires, in part: 428 on r63, 62 on r64 and r65, with
+  obstructions beside the wide wires during the detailed route (the router held a rule wire's
+  neighbors to the rule's spacing, under the LEF table's).
 
 Open, each in `signoff/pending`:
 
-* The top is not signed off: the items below stay open on r63.
-* Routing: 428 M6 and M7 spacing markers on r62 and r63, each beside a trunk or spine wire that the
-  ECO kept. The trunk's rule spaces its triple-width wires 0.064 um from other nets, under the
-  0.072 um that the LEF asks beside a wire that wide, and the router holds other nets to the rule.
-  The table's figure for the rule in detailed routing left the markers (r56, r61) and in r61 opened
-  a kept trunk net; triple spacing in the rule stopped the clock stage's global route (GRT-0229);
-  the minimum width at triple spacing unbalanced the trunk by 55.7 ps (r57); routing the trunk again
-  in the ECO opened two trunk nets (r52).
+* The top is not signed off: the items below stay open on r65.
+* Routing: 62 M6 and M7 spacing markers on r64 and r65 (428 on r62 and r63), each beside a trunk
+  or spine wire, where the obstructions of the trunk clearance had been cut: between two spines two
+  tracks apart, beside the trunk's vias and at wire ends. The trunk's rule spaces its triple-width
+  wires 0.064 um from other nets, under the 0.072 um that the LEF asks beside a wire that wide, and
+  the router holds other nets to the rule. The table's figure for the rule in detailed routing left
+  the markers (r56, r61) and in r61 opened a kept trunk net; triple spacing in the rule stopped the
+  clock stage's global route (GRT-0229); the minimum width at triple spacing unbalanced the trunk by
+  55.7 ps (r57); routing the trunk again in the ECO opened two trunk nets (r52); bands that also
+  close the tracks between the spines and beyond wire ends stalled the route at 83 violations
+  (r66).
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
   specification counts them from the die pin.
 * The port-buffer item of the top's electrical check, which counts the SerDes pins that meet only
   a lane pin as unbuffered; the lane buffers them itself. Tried again with sign-off 1.6d on r55,
-  r61, r62 and r63: same result. `scripts/port_buffers.tcl` stands in.
+  r61 to r65: same result. `scripts/port_buffers.tcl` stands in.
 * The lane's timing model is 4.62 ps outside its 2 ps tolerance on clock-to-output. The top's
   constraints derate the lane views' arcs by 9% early and 7% late to cover it.
 * A weakness of the project's own trunk report: run without `SPEF`, `scripts/trunk_arrival.tcl`
@@ -158,7 +175,7 @@ Runs with `--record` on the same databases, lane first and then top, wrote the m
 `runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
 SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`.
 
-## Newest builds (r52 to r63)
+## Newest builds (r52 to r66)
 
 The build machine was replaced, and both levels were built again from commit 4cfebe3 (the flow of
 077578d with the scan inputs' false path), the lane with `make views-pcs_lane` and the top with
@@ -201,6 +218,18 @@ r62's ECO database, then finish, GDS and views, a full recorded sign-off run,
 stage ran at commit a064922, its detailed route at 53a0586 and its trim at 4584ee0, and the ECO and
 detailed-route scripts are unchanged from those commits to 4584ee0, so the stages are the flow's at
 4584ee0 up to the thread count. `make signoff` from a clean checkout was not run on this machine.
+
+r64 to r66 ran the same way on r61's copy of r52's routed top, from the ECO database of commit
+a064922 that r62 and r63 used. r64 routed it again with the trunk clearance of commit 5b7ce14 (ten
+threads) and ran the trim of 4584ee0, finish, GDS, views, a full recorded sign-off run and the
+project's checks (`runs/r64-isonoe_pcs-eco.rst`). r65 is r64's routed ECO database through the
+trim of commit 7055bf1 (three threads), then finish, GDS, views, a full recorded sign-off run at
+7055bf1 (`signoff run signoff/isonoe_pcs.toml -j 5 --record` on five cores), `scripts/run_checks.sh`,
+`scripts/scan_shift.sh` and `scripts/trunk_arrival.tcl` (`runs/r65-isonoe_pcs-trim.rst`).
+`runs/signoff.csv` is r65's record. r66 routed the same ECO database with the second clearance of
+commit d03841f and was stopped at 83 violations (`runs/r66-isonoe_pcs-eco.rst`); commit 03813be
+takes the clearance back to r64's bands, so the detailed-route stage of the final commit is r64's.
+No single `make` from r52's routed top to r65 was run.
 
 ## Repository
 
