@@ -17,7 +17,7 @@
 # hold misses but set four north port registers 47.5 ps after the mean at FF, against 5% of the
 # period (47.1 ps). Each clock swap is therefore kept only while the port registers stay within the
 # skew guard below of the mean at both corners, or no farther than before. The mean is the one that
-# the constraints' budgets use (the sign-off's SDC helper), and the port registers are the registers
+# the constraints' budgets use (the sign-off's SDC library), and the port registers are the registers
 # that start or end a path at a port. Before the passes, where the port registers stand beyond the
 # guard, the leaf buffer of the farthest one takes a faster or slower flavor toward the mean.
 #

@@ -19,7 +19,7 @@ r66 routed r62's ECO database (the same ``eco_global.odb`` as r64) with it, on 1
 violations by iteration: 16,379, 1,657, 1,020, 195, 98, 86, 83, 83 (r64: 16,065, 1,451, 903, 46,
 9, 9, 1, 1, 0). At 83 after the eighth iteration, an hour in, the route was stopped: it was not
 converging, and it could not have reached a sign-off run in the time left. Its violations were not
-read (the router writes its report only at the end). The likely cause, not verified: the bands
+read (the router writes its report only at the end). The likely cause, which no run has tested: the bands
 beyond the wire ends and the uncut bands between the spines close tracks that some nets need to
 leave the strip, so the next attempt should add only the uncut bands between the spines and the
 real via metal, and leave the end bands out. Commit 03813be takes the clearance back to r64's

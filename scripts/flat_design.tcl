@@ -268,7 +268,7 @@ proc flat_top_latencies {args} {
   }
   return $kept
 }
-# the helper that the constraints source defines the procedure anew each time; it is wrapped each time
+# the SDC library that the constraints source defines the procedure anew each time; it is wrapped each time
 proc flat_wrap_latencies {args} {
   if {[info procs ::clock_arrival::latencies] eq "" ||
       [string match *flat_top_latencies* [info body ::clock_arrival::latencies]]} {
