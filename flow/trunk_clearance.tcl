@@ -6,27 +6,20 @@
 # a wire on that track. The router's own check, on the same database, reports none of them, with the
 # rule's spacing raised to the table's figure too (r56, r61), while the sign-off's check, which reads
 # the wide wires back as plain shapes, reports them all. So the router is not asked to see the rule:
-# the tracks within the table's spacing of each wide shape are blocked by obstructions during the
-# route, wires on them break an obstruction and are routed again, and the obstructions are removed
-# before the database is written.
-#
-# Beside each wide wire of a trunk net on M6 or M7, across the layer's direction, a band 0.024 um
-# deep begins at the table's spacing from its edge and runs past its ends by the spacing, so it
-# covers the near half of the next track. A stretch of band that would come within the layer's own
-# spacing (0.032 um) of any shape of a trunk net (its wires, patches and the metal of its vias) is
-# left out, so that no obstruction meets the trunk itself. In r64 the bands were cut within the
-# table's spacing of any trunk shape, and a via counted as a square as wide as the rule's wire: 62 of
-# the 428 markers were left, between two spines routed two tracks apart, beside the trunk's vias and
-# at wire ends. Bands also around every wide via landing and patch and beyond each wire's end
-# stalled the route at 83 violations (r66).
+# the track beside each wide wire is blocked by an obstruction during the route, wires on it break
+# the obstruction and are routed again, and the obstructions are removed before the database is
+# written. Each obstruction is a band 0.024 um deep that begins at the table's spacing from the wide
+# wire's edge, so it covers the near half of the next track and keeps the table's spacing to the
+# trunk itself; its run extends past the wire's ends by the spacing. Where a band would come within
+# the spacing of any shape of a trunk net (its vias, its other wires), that stretch is left out, so
+# that the router finds no fault on the trunk itself and leaves its wires as they are.
 
 namespace eval trunk_clearance {
   variable created {}
 }
 
-# {layer x1 y1 x2 y2} in database units for each shape of the rule's nets on M6 and M7: each straight
-# piece of wire at the rule's width, each patch, and the metal of each via; read from the DEF, which
-# gives every wire its points and vias
+# {layer x1 y1 x2 y2} in database units for each straight piece of the rule's nets on M6 and M7, with
+# its width, and a square at each via point; read from the DEF, which gives every wire its points
 proc trunk_clearance::shapes {def_file nets rule} {
   set tech [ord::get_db_tech]
   set widths {}
@@ -55,7 +48,7 @@ proc trunk_clearance::shapes {def_file nets rule} {
     # a patch: a rectangle at offsets from its point
     if {[regexp {\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $rest -> px py dx1 dy1 dx2 dy2]} {
       if {$layer in {M6 M7}} {
-        lappend pieces [list $layer [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}] patch]
+        lappend pieces [list $layer [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}] 0]
       }
       continue
     }
@@ -73,20 +66,13 @@ proc trunk_clearance::shapes {def_file nets rule} {
       if {$ext eq ""} { set ext 0 }
       lappend points [list $x $y $ext]
     }
-    # a via name after the last point: its metal shapes on M6 and M7
-    set tail [regexp -all -inline {\S+} [regsub -all {\([^)]*\)} $rest ""]]
-    if {[llength $tail] > 0 && [llength $points] > 0} {
+    # a via name after the last point: a square as wide as the rule's wire on both metal layers
+    set tail [string trim [regsub -all {\([^)]*\)} $rest ""]]
+    if {$tail ne "" && [llength $points] > 0} {
       lassign [lindex $points end] vx vy
-      foreach word $tail {
-        set via [$tech findVia $word]
-        if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $word] }
-        if {$via eq "NULL"} continue
-        foreach box [$via getBoxes] {
-          set box_layer [[$box getTechLayer] getName]
-          if {$box_layer ni {M6 M7}} continue
-          lappend pieces [list $box_layer [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
-            [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}] via]
-        }
+      foreach name {M6 M7} {
+        set half [expr {[dict get $widths $name] / 2}]
+        lappend pieces [list $name [expr {$vx - $half}] [expr {$vy - $half}] [expr {$vx + $half}] [expr {$vy + $half}] 0]
       }
     }
     if {$layer ni {M6 M7} || [llength $points] < 2} continue
@@ -97,11 +83,11 @@ proc trunk_clearance::shapes {def_file nets rule} {
       if {$x1 == $x2} {
         lassign [lsort -integer [list $y1 $y2]] low high
         lappend pieces [list $layer [expr {$x1 - $half}] [expr {$low - max($e1, $e2)}] \
-          [expr {$x1 + $half}] [expr {$high + max($e1, $e2)}] wire]
+          [expr {$x1 + $half}] [expr {$high + max($e1, $e2)}] [expr {2 * $half}]]
       } elseif {$y1 == $y2} {
         lassign [lsort -integer [list $x1 $x2]] low high
         lappend pieces [list $layer [expr {$low - max($e1, $e2)}] [expr {$y1 - $half}] \
-          [expr {$high + max($e1, $e2)}] [expr {$y1 + $half}] wire]
+          [expr {$high + max($e1, $e2)}] [expr {$y1 + $half}] [expr {2 * $half}]]
       } else {
         error "trunk clearance: a slanted piece in $current: $line"
       }
@@ -158,54 +144,50 @@ proc trunk_clearance::add {work_dir} {
   set depth 24
   set made 0
   set cut 0
-  set wide 0
   foreach name {M6 M7} {
     set layer [$tech findLayer $name]
     set default_width [$layer getWidth]
-    set default_spacing [$layer getSpacing]
-    set across_y [expr {[$layer getDirection] eq "HORIZONTAL"}]
     set layer_pieces [lsearch -all -inline -index 0 $pieces $name]
     foreach piece $layer_pieces {
-      lassign $piece - x1 y1 x2 y2 kind
-      set width [expr {min($x2 - $x1, $y2 - $y1)}]
-      if {$kind ne "wire" || $width <= $default_width} continue
-      incr wide
-      # the table's spacing beside a shape this wide, for a run as long as this one
+      lassign $piece - x1 y1 x2 y2 width
+      if {$width <= $default_width} continue
+      # the table's spacing beside a wire this wide, for a run as long as this one
       set run [expr {max($x2 - $x1, $y2 - $y1)}]
       set spacing [$layer getSpacing $width $run]
-      # {across low, across high, along low, along high} of each band, in the layer's direction:
-      # across is y on a horizontal layer
-      if {$across_y} {
-        lassign [list $y1 $y2 $x1 $x2] a1 a2 b1 b2
-      } else {
-        lassign [list $x1 $x2 $y1 $y2] a1 a2 b1 b2
-      }
-      set bands [list \
-        [list [expr {$a1 - $spacing - $depth}] [expr {$a1 - $spacing}] [expr {$b1 - $spacing}] [expr {$b2 + $spacing}]] \
-        [list [expr {$a2 + $spacing}] [expr {$a2 + $spacing + $depth}] [expr {$b1 - $spacing}] [expr {$b2 + $spacing}]]]
-      foreach band $bands {
-        lassign $band band_a1 band_a2 low high
-        # stretches within the layer's spacing of any trunk shape are left out
+      set horizontal [expr {($x2 - $x1) >= ($y2 - $y1)}]
+      foreach side {-1 1} {
+        if {$horizontal} {
+          set near [expr {$side < 0 ? $y1 - $spacing : $y2 + $spacing}]
+          set band [lsort -integer [list $near [expr {$near + $side * $depth}]]]
+          set low [expr {$x1 - $spacing}]
+          set high [expr {$x2 + $spacing}]
+        } else {
+          set near [expr {$side < 0 ? $x1 - $spacing : $x2 + $spacing}]
+          set band [lsort -integer [list $near [expr {$near + $side * $depth}]]]
+          set low [expr {$y1 - $spacing}]
+          set high [expr {$y2 + $spacing}]
+        }
+        # stretches within the spacing of any trunk shape on this layer are left out
         set cuts {}
         foreach other $layer_pieces {
           lassign $other - ox1 oy1 ox2 oy2
-          if {$across_y} {
-            lassign [list $oy1 $oy2 $ox1 $ox2] oa1 oa2 ob1 ob2
+          if {$horizontal} {
+            if {$oy2 + $spacing <= [lindex $band 0] || $oy1 - $spacing >= [lindex $band 1]} continue
+            lappend cuts [list [expr {$ox1 - $spacing}] [expr {$ox2 + $spacing}]]
           } else {
-            lassign [list $ox1 $ox2 $oy1 $oy2] oa1 oa2 ob1 ob2
+            if {$ox2 + $spacing <= [lindex $band 0] || $ox1 - $spacing >= [lindex $band 1]} continue
+            lappend cuts [list [expr {$oy1 - $spacing}] [expr {$oy2 + $spacing}]]
           }
-          if {$oa2 + $default_spacing <= $band_a1 || $oa1 - $default_spacing >= $band_a2} continue
-          lappend cuts [list [expr {$ob1 - $default_spacing}] [expr {$ob2 + $default_spacing}]]
         }
         set kept [subtract $low $high $cuts]
         if {[llength $kept] != 1 || [lindex $kept 0] ne [list $low $high]} { incr cut }
         foreach stretch $kept {
           lassign $stretch from to
           if {$to - $from < $depth} continue
-          if {$across_y} {
-            set box [list $from $band_a1 $to $band_a2]
+          if {$horizontal} {
+            set box [list $from [lindex $band 0] $to [lindex $band 1]]
           } else {
-            set box [list $band_a1 $from $band_a2 $to]
+            set box [list [lindex $band 0] $from [lindex $band 1] $to]
           }
           lappend created [odb::dbObstruction_create $block $layer {*}$box]
           incr made
@@ -213,7 +195,7 @@ proc trunk_clearance::add {work_dir} {
       }
     }
   }
-  puts "trunk clearance: [llength $nets] trunk nets, [llength $pieces] shapes on M6 and M7 of which $wide wide, $made obstructions beside them ($cut bands shortened at other trunk shapes)"
+  puts "trunk clearance: [llength $nets] trunk nets, [llength $pieces] pieces on M6 and M7, $made obstructions beside their wide wires ($cut bands shortened at other trunk shapes)"
 }
 
 proc trunk_clearance::remove {} {
