@@ -892,7 +892,10 @@ obstructions are removed before the database is written. A band is left out wher
 within the table's spacing of another trunk shape, so none lies against the trunk itself. This took
 the markers from 428 (r63) to 62 (r64, r65); those left lie where bands were cut, between two spines
 routed two tracks apart and beside the trunk's vias. Bands that were also kept there and laid beyond
-the wires' ends stalled the route at 83 violations (r66).
+the wires' ends stalled the route at 83 violations (r66), and bands cut only within the layer's
+own spacing of another trunk shape at 58 (r67). Both keep bands within the table's spacing of
+another trunk shape, which the router likely cannot clear without moving the trunk; no run has
+tested this.
 
 .. list-table::
    :header-rows: 1

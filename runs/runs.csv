@@ -57,3 +57,4 @@ r63,isonoe_pcs,routed (GDS and views; r62's ECO database through the trim of 458
 r64,isonoe_pcs,routed (GDS and views; r62's ECO database routed again with the trunk clearance of 5b7ce14),2.3,0,8.2,0,37.0,0,3.0,0,0,5408.3,37226,obstructions beside the trunk's wide wires during the route; sign-off (recorded in its own checkout): SIGNOFF FAIL - slack passes (setup +8.2 ps; hold +2.96 ps); 62 spacing markers beside the trunk (from 428); one pin at 0.3269 ns against 0.32 (electrical); own checks pass; see r64-isonoe_pcs-eco.rst
 r65,isonoe_pcs,routed (GDS and views; r64's ECO database through the trim of 7055bf1),2.3,0,8.2,0,37.0,0,3.0,0,0,5408.3,37226,the trim takes a pin's driver over its slew limit to a faster flavor (326.9 to 296.1 ps); sign-off (recorded): SIGNOFF OPEN - slack passes (setup +8.2 ps; hold +2.96 ps); clocks pass; 62 spacing markers beside the trunk (pending); every own check passes; trunk 9.0 ps apart; see r65-isonoe_pcs-trim.rst
 r66,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk clearance of d03841f),,,,,,,,0,83 (router; stopped after 8 iterations),,,bands between the spines and beyond wire ends; not converging (16379 to 83 violations in 8 iterations); reverted in 03813be; see r66-isonoe_pcs-eco.rst
+r67,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk clearance of 2039cc9),,,,,,,,0,58 (router; stopped after 8 iterations),,,bands beside the wide wires cut only within the layer's own spacing of a trunk shape; not converging (16138 to 58 violations in 8 iterations); reverted in 8ea0147; see r67-isonoe_pcs-eco.rst

@@ -30,13 +30,13 @@ the pending list. It passes slack in both modes at every corner (setup +8.2 ps, 
 clocks (clock-pin slew and port-register skew), lvs, parasitics, drc, the static drop, the pin
 slew and capacitance limits, the bench, coverage, mutants, gate-level runs, power and crossings.
 What stays open: 62 spacing markers beside the trunk's and spines' wires on M6 and M7 (428 on r63),
-which six attempts have not removed (`signoff/pending` lists them); the outline goal, which the
+which seven attempts have not removed (`signoff/pending` lists them); the outline goal, which the
 SRAM height misses; the scan-shift SerDes budgets, which the locked limits read against the mean
 arrival where the specification counts them from the die pin; and the port-buffer item, a tool
 miss on ports that meet only a lane pin. The project's own checks on r65 all pass, flat timing at
 SS and FF included; the top's utilization at floorplan (23.8% against the 52% start) and the lane's
 timing model (4.62 ps over its tolerance on r52's routed lane) stay open. Every
-open item is in `signoff/pending` with its figure, and the records of r52 to r66 in `runs/` give
+open item is in `signoff/pending` with its figure, and the records of r52 to r67 in `runs/` give
 the causes.
 
 ## Targets and measured results
@@ -132,7 +132,10 @@ Open, each in `signoff/pending`:
   clock stage's global route (GRT-0229); the minimum width at triple spacing unbalanced the trunk by
   55.7 ps (r57); routing the trunk again in the ECO opened two trunk nets (r52); bands that also
   close the tracks between the spines and beyond wire ends stalled the route at 83 violations
-  (r66).
+  (r66), and bands cut only within the layer's own spacing of a trunk shape at 58 (r67). Both keep
+  bands within the table's spacing of another trunk shape, which the router likely cannot clear
+  without moving the trunk (not tested); the next attempt is to space the spines apart where the
+  clock stage routes the trunk.
 * The outline is 94,205 um2 against the 85,000 um2 goal, because the SRAM height sets the north
   strip, and the top's utilization stays under its 52% start for the same reason.
 * The scan-shift SerDes budgets, which the locked limits read from the mean arrival where the
@@ -175,7 +178,7 @@ Runs with `--record` on the same databases, lane first and then top, wrote the m
 `runs/signoff.csv` (commit after the release). The lane's ended SIGNOFF PASS, and the top's
 SIGNOFF OPEN, with levels passing and every item left open listed in `signoff/pending`.
 
-## Newest builds (r52 to r66)
+## Newest builds (r52 to r67)
 
 The build machine was replaced, and both levels were built again from commit 4cfebe3 (the flow of
 077578d with the scan inputs' false path), the lane with `make views-pcs_lane` and the top with
@@ -219,7 +222,7 @@ stage ran at commit a064922, its detailed route at 53a0586 and its trim at 4584e
 detailed-route scripts are unchanged from those commits to 4584ee0, so the stages are the flow's at
 4584ee0 up to the thread count. `make signoff` from a clean checkout was not run on this machine.
 
-r64 to r66 ran the same way on r61's copy of r52's routed top, from the ECO database of commit
+r64 to r67 ran the same way on r61's copy of r52's routed top, from the ECO database of commit
 a064922 that r62 and r63 used. r64 routed it again with the trunk clearance of commit 5b7ce14 (ten
 threads) and ran the trim of 4584ee0, finish, GDS, views, a full recorded sign-off run and the
 project's checks (`runs/r64-isonoe_pcs-eco.rst`). r65 is r64's routed ECO database through the
@@ -227,8 +230,9 @@ trim of commit 7055bf1 (three threads), then finish, GDS, views, a full recorded
 7055bf1 (`signoff run signoff/isonoe_pcs.toml -j 5 --record` on five cores), `scripts/run_checks.sh`,
 `scripts/scan_shift.sh` and `scripts/trunk_arrival.tcl` (`runs/r65-isonoe_pcs-trim.rst`).
 `runs/signoff.csv` is r65's record. r66 routed the same ECO database with the second clearance of
-commit d03841f and was stopped at 83 violations (`runs/r66-isonoe_pcs-eco.rst`); commit 03813be
-takes the clearance back to r64's bands, so the detailed-route stage of the final commit is r64's.
+commit d03841f and was stopped at 83 violations (`runs/r66-isonoe_pcs-eco.rst`), and r67 with the
+bands of commit 2039cc9, stopped at 58 (`runs/r67-isonoe_pcs-eco.rst`); commits 03813be and 8ea0147
+take the clearance back to r64's bands, so the detailed-route stage of the final commit is r64's.
 No single `make` from r52's routed top to r65 was run.
 
 ## Repository
