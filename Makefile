@@ -208,11 +208,11 @@ views: $(foreach level,$(LEVELS),views-$(level)) $(FINAL_VIEWS)
 signoff:
 	@failed=0; \
 	$(MAKE) views THREADS=$(THREADS) CPUS=$(CPUS) || failed=1; \
-	signoff run signoff/pcs_lane.toml -j $(THREADS) || failed=1; \
-	scripts/run_checks.sh pcs_lane || failed=1; \
+	$(PIN) signoff run signoff/pcs_lane.toml -j $(THREADS) || failed=1; \
+	$(PIN) scripts/run_checks.sh pcs_lane || failed=1; \
 	scripts/scan_shift.sh pcs_lane || failed=1; \
-	signoff run signoff/isonoe_pcs.toml -j $(THREADS) || failed=1; \
-	scripts/run_checks.sh isonoe_pcs || failed=1; \
+	$(PIN) signoff run signoff/isonoe_pcs.toml -j $(THREADS) || failed=1; \
+	$(PIN) scripts/run_checks.sh isonoe_pcs || failed=1; \
 	scripts/scan_shift.sh isonoe_pcs || failed=1; \
 	DATABASE=build/isonoe_pcs/final.odb $(OPENROAD) scripts/trunk_arrival.tcl || failed=1; \
 	scripts/four_state.sh || failed=1; \

@@ -44,7 +44,10 @@ package isonoe_pkg;
   localparam int DESKEW_ADDR_BITS = 7;
   localparam int SKEW_LIMIT_WORDS = 96;
 
-  // scan chains: rx, tx and core in each lane; core and mgmt at the top
+  // scan chains: rx, tx and core in each lane; core and mgmt at the top. These counts number the
+  // chains: the top's own first (0 to 14 core, 15 mgmt), then lane N's twelve from 16 + 12N (rx,
+  // tx, core in that order, as flow/scan.tcl stitches them). The top's limits name the ports of the
+  // lanes' rx and tx chains by number, so a change here needs the limits changed first.
   localparam int LANE_RX_CHAINS = 5;
   localparam int LANE_TX_CHAINS = 1;
   localparam int LANE_CORE_CHAINS = 6;

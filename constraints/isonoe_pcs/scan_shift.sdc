@@ -35,7 +35,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Only core and mgmt reach registers at this level. Ports on a lane clock (serdes pins, the lanes'
-# rx and tx chains) meet no register here, so their budgets count from the clock at the die pin.
+# rx and tx chains) meet no register here: a lane clock arrives at its die pin beside its data and is
+# distributed inside the partition, so their budgets count from the clock at the die pin and are
+# written with -clock alone, in both modes, as the limits read them.
 source /opt/signoff/sdc.tcl
 foreach clock {core mgmt} {
   set edge($clock) [at_mean_arrival $clock]
@@ -82,6 +84,8 @@ foreach clock {rx0 rx1 rx2 rx3 rx4 rx5 rx6 rx7 tx0 tx1 tx2 tx3 tx4 tx5 tx6 tx7} 
 
 # scan chains: the top's own 0 to 14 core and 15 mgmt, then twelve a lane from 16
 # (0 to 4 rx, 5 tx, 6 to 11 core)
+# (numbered by the package's chain counts; the limits name the lanes' rx and tx chain ports by
+# these numbers, so a change to the counts needs the limits changed first)
 set scan_clocks {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend scan_clocks $chain core
