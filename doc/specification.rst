@@ -1000,9 +1000,14 @@ flavor and the launch clock's a slower one. A clock swap moves the mean core arr
 budgets count from, so each is kept only while the port registers stay within 5% of the period
 less 1 ps of that mean, or no farther than before; where they stand beyond it, the farthest port
 registers' leaf buffers first take a flavor that moves them toward the mean. The north inputs'
-hold depends on which register the constraints take at the mean when they are read, and the
-sign-off, which weighs TT too, took one 14 ps earlier at FF than the trim's session (r62); the trim
-therefore holds paths from input ports to 16 ps more hold. A pin over its slew limit has the cell
+hold depends on which register the constraints take at the mean when they are read. The sign-off
+weighs TT too, which the trim's session does not load, so the two can take different registers.
+The 16 ps of extra hold that the trim keeps on paths from input ports is measured, not derived: on
+r62's database at FF the trim's session counted the north inputs from
+``u_tx_distribution/lane_tx_data[100]`` at 325.4 ps and the sign-off from
+``g_deskew[2].u_deskew_lane/age_previous[2]`` at 311.2 ps, 14.2 ps earlier, and 16 ps covers that
+with 1.8 ps to spare. No bound on that difference follows from the tree, so a new database can
+exceed it, and the sign-off's hold item is what shows it. A pin over its slew limit has the cell
 that drives it take the next faster flavor, kept where its output keeps the hold guard (r64: one
 deskew pin at 0.3269 ns against 0.32 ns after the route; 296.1 ps on r65).
 

@@ -98,3 +98,18 @@ The lane's own configuration counts ``tx_data`` and ``tx_quiet`` from the mean a
 transmit registers (480 ps), while the top times them from the die pin (450 ps). A lane can then
 pass with up to its transmit tree of delay that the top does not have, the case of the design
 review's DR-9 on the transmit side.
+
+Limits read from the pin
+------------------------
+
+The locked limits now read the SerDes ports and the lanes' rx and tx chain ports against the pin
+in both modes (``against = "pin"``), with the budgets unchanged. The SDCs were left as they were.
+The sdc check alone on r65's routed top, with those limits (commit af502f7)::
+
+   signoff run signoff/isonoe_pcs.toml --only sdc --out ...
+   FAIL  sdc          39 of 40 items passed, 959 s
+         fail pending/*: nothing fails under the pending row isonoe_pcs:sdc: remove the row
+
+Every other item passed, ``input_delay`` and ``output_delay`` of both modes at three corners
+among them, so the pending row was removed. The full sign-off run of the next clean build is the
+first full run with these limits.
