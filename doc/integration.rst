@@ -362,9 +362,10 @@ while the logic behind it is in reset. After a core reset, register requests end
 specification (section "Resets at the ports") and its effect on the far side of each crossing in the
 specification (section "A reset of one domain").
 
-Note that a transmit reset of one lane alone is an open fault (design review R-7). The lane's
-transmit FIFO restarts about 4 entries below those of the other lanes and underflows at a block
-boundary.
+A transmit reset of one lane alone restarts that lane's transmit FIFO as the specification gives
+it (section "Rejoin after a tx reset"), within 2.1 entries of its former level against the other
+lanes (design review R-7). A late resolution of both synchronizers can take 2 entries more, so in
+rare phases a restarted lane can still run dry at a block boundary.
 
 Test
 ====
