@@ -21,10 +21,11 @@ foreach file [list $model_file $database $spef {*}$sdc_files] {
 }
 
 # Setup, hold and latency of a model written from this database, parasitics, corner and
-# constraints agree with them to the digits printed. A clock-to-output arc leaves out the lane's own
-# output net, which costs 0.3 to 1.6 ps where a port buffer sits at the pin. 2 ps is well inside the
-# hold margin that the flow leaves in the lane, and far below the faults to be caught (a driving
-# cell on a clock port adds 25 ps to every arc, a second corner in the session tens to hundreds).
+# constraints agree with them to the digits printed. A clock-to-output arc carries the lane's own
+# output net as the pin's capacitance but leaves out its resistance, which costs 0.2 to 1 ps where
+# a port buffer sits at the pin. 2 ps is well inside the hold margin that the flow leaves in the
+# lane, and far below the faults to be caught (a driving cell on a clock port adds 25 ps to every
+# arc, a second corner in the session tens to hundreds).
 set tolerance 2.0
 
 # liberty as written by write_timing_model: every line must be known and every value a number
@@ -66,7 +67,7 @@ proc read_model {file} {
         lu_table_template - type - bus {}
         pin {
           set pin $label
-          dict set ports $pin [dict create direction "" clock false]
+          dict set ports $pin [dict create direction "" clock false capacitance 0.0]
         }
         timing {
           if {$group ne "pin"} {
@@ -122,7 +123,7 @@ proc read_model {file} {
           dict set header $key $value
         }
         pin {
-          if {$key in {direction clock}} {
+          if {$key in {direction clock capacitance}} {
             dict set ports $pin $key $value
           }
         }
@@ -225,13 +226,18 @@ proc check {} {
         continue
       }
     }
+    # the lane's own output net is carried as the pin's capacitance, which the top adds to its load
+    set load $output_load
+    if {$kind eq "clock_to_output"} {
+      set load [expr {$output_load + [dict get $model ports $port capacitance]}]
+    }
     foreach {edge table} $tables {
       if {[dict exists $arc tables $table]} {
         set key [list $port $kind $related $edge]
         if {[dict exists $expected_arcs $key]} {
           lappend faults "the model has two $kind arcs of $port to $related"
         }
-        dict set expected_arcs $key [table_value [dict get $arc tables $table] $output_load]
+        dict set expected_arcs $key [table_value [dict get $arc tables $table] $load]
       }
     }
   }

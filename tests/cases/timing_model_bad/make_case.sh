@@ -27,7 +27,7 @@ awk -v mark="$mark" -v nominal="$case/ss_nominal.txt" '
   { print }
 ' "$build/pcs_lane_ff.lib" > "$case/fast_as_slow/pcs_lane_ss.lib"
 
-# the rising hold of lane_tx_valid 2 ps below its routed value
+# the rising hold of lane_tx_valid 3 ps below its routed value, past the 2 ps tolerance
 awk -v mark="$mark" '
   /^  comment / { $0 = "  " mark }
   /pin\("lane_tx_valid"\)/ { inside = 1 }
@@ -35,7 +35,7 @@ awk -v mark="$mark" '
   inside && hold && /values\(/ && !done {
     match($0, /"[^"]*"/)
     value = substr($0, RSTART + 1, RLENGTH - 2)
-    sub(/"[^"]*"/, "\"" sprintf("%.5f", value - 2.0) "\"")
+    sub(/"[^"]*"/, "\"" sprintf("%.5f", value - 3.0) "\"")
     done = 1
   }
   { print }

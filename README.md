@@ -49,7 +49,7 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 | die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2, top 94,205 um2 | r52 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
 | scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r65), the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r65 |
-| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 4.62 ps (83 of 1,816 arcs over 2 ps at SS) | r52 |
+| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.97 ps at SS, 0.92 ps at TT and FF (read at the port load plus the pin's capacitance, as the top reads it) | r68 lane |
 
 ## Open items
 
@@ -65,9 +65,6 @@ figure and cause. The last is a measured margin, not a failing check.
   each lane buffers them itself (r65). `scripts/port_buffers.tcl` stands in for this item.
 * The top's own cells fill 23.8% of its free core at floorplan (r44) and 32.8% routed (r65),
   against the 52% start, because the SRAM height sets the north strip.
-* The lane's timing model gives clock-to-output up to 4.62 ps earlier than the routed lane at SS
-  (r52), against a 2 ps tolerance. The top's constraints derate the lane views' arcs by 9% early
-  and 7% late to cover it.
 * The trim's hold margin on the north ports is measured, not derived. The sign-off counts those
   delays from its own register near the mean and weighs TT, which the trim's session does not load
   (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
