@@ -13,8 +13,8 @@ load_stage $from {SS FF}
 # wire (0.072 um against the rule's 0.064 um), the router left the spacing markers beside the trunk as
 # they were (r56: 412; r61: 371 M6 and 28 M7), and in r61's ECO route, whose trunk nets keep their
 # wires, core_trunk_east_net came out open at core_trunk_delay4/A with two M6 Min Area markers on it;
-# r55's ECO route, without the raise, left no open net. A trunk that is routed already is shown to
-# the router as fixed special wires during this route instead (flow/trunk_clearance.tcl).
+# r55's ECO route, without the raise, left no open net. The tracks beside the trunk's wide wires are
+# kept clear by obstructions during this route instead (flow/trunk_clearance.tcl).
 source flow/trunk_clearance.tcl
 trunk_clearance::add $build
 

@@ -1,35 +1,35 @@
 # Clearance beside the trunk's wide wires, for a detailed route that starts with the trunk routed.
 #
-# The trunk rule's wires are three tracks wide (0.096 um) on M6 and M7. The LEF's spacing table for
-# those layers (SPACINGTABLE PARALLELRUNLENGTH, WIDTH 0.033: 0.072 um) asks 0.072 um between such a
-# wire and any other, so a wire of another net must stand three tracks from a trunk wire's center
-# track, not two. The router holds the neighbors of a routed rule wire only to the rule's spacing
-# (0.064 um), and its own check on the same database reports none of the markers that the sign-off's
-# check reads there (r63: 400 M6 and 28 M7), with the rule's spacing raised to the table's figure
-# too (r56, r61). It keeps the table's spacing beside fixed wide shapes of special nets, as beside the
-# grid's straps, where the sign-off reads no marker.
-#
-# So during a detailed route that starts with the trunk routed (the ECO's and the trim's), each
-# trunk net is shown to the router as a special net whose special wires copy every shape of its
-# routed wire, on every layer and at every via: the router neither routes nor moves it, and routes
-# every other net at the table's spacing from it. Afterwards the copies are deleted and the nets are
-# ordinary again, with their routed wires as they were. The earlier form of this stage put
-# obstruction bands on the tracks beside the wide wires instead (r64: 62 markers where a band had to
-# be cut at another trunk shape; r66 and r67, with more bands, stalled).
+# The trunk rule's wires are three tracks wide (0.096 um). The LEF's spacing table asks 0.072 um
+# between such a wire and any other, but the router holds its neighbors only to the rule's own
+# spacing (0.064 um), the next free track: r63's sign-off read 400 M6 and 28 M7 spacing markers, each
+# a wire on that track. The router's own check, on the same database, reports none of them, with the
+# rule's spacing raised to the table's figure too (r56, r61), while the sign-off's check, which reads
+# the wide wires back as plain shapes, reports them all. So the router is not asked to see the rule:
+# the track beside each wide wire is blocked by an obstruction during the route, wires on it break
+# the obstruction and are routed again, and the obstructions are removed before the database is
+# written. Each obstruction is a band 0.024 um deep that begins at the table's spacing from the wide
+# wire's edge, so it covers the near half of the next track and keeps the table's spacing to the
+# trunk itself; its run extends past the wire's ends by the spacing. Where a band would come within
+# the spacing of any shape of a trunk net (its vias, its other wires), that stretch is left out, so
+# that the router finds no fault on the trunk itself and leaves its wires as they are.
 
 namespace eval trunk_clearance {
   variable created {}
-  variable guides {}
-  variable detached {}
 }
 
-# every shape of the named nets' routed wires, read from the DEF, which gives every wire its points:
-# {net rect layer x1 y1 x2 y2} for a wire piece or a patch, {net via name x y} for a via
+# {layer x1 y1 x2 y2} in database units for each straight piece of the rule's nets on M6 and M7, with
+# its width, and a square at each via point; read from the DEF, which gives every wire its points
 proc trunk_clearance::shapes {def_file nets rule} {
   set tech [ord::get_db_tech]
+  set widths {}
+  foreach name {M6 M7} {
+    set layer_rule [$rule getLayerRule [$tech findLayer $name]]
+    dict set widths $name [expr {$layer_rule eq "NULL" ? [[$tech findLayer $name] getWidth] : [$layer_rule getWidth]}]
+  }
   set wanted {}
   foreach net $nets { dict set wanted $net 1 }
-  set shapes {}
+  set pieces {}
   set in_nets 0
   set current ""
   set channel [open $def_file]
@@ -41,65 +41,80 @@ proc trunk_clearance::shapes {def_file nets rule} {
       set current [expr {[dict exists $wanted $name] ? $name : ""}]
     }
     if {$current eq ""} continue
-    if {![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)\s+(.*)$} $line -> layer_name rest]} continue
-    set rest [string trimright [string trim $rest] " ;"]
-    # TAPER: this piece has the layer's own width, not the rule's (at a pin)
-    set taper [regsub {^TAPER\s+} $rest "" rest]
-    if {[regexp {\m(VIRTUAL|TAPER|TAPERRULE|STYLE|MASK|SHAPE)\M} $rest]} {
+    if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(.*)$} $line -> layer rest]} continue
+    if {[regexp {\mVIRTUAL\M} $rest]} {
       error "trunk clearance: $current has a wire form this stage does not read: $line"
     }
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "trunk clearance: unknown layer in $line"
-    }
-    set layer_rule [$rule getLayerRule $layer]
-    set width [expr {$layer_rule eq "NULL" || $taper ? [$layer getWidth] : [$layer_rule getWidth]}]
     # a patch: a rectangle at offsets from its point
-    if {[regexp {^\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)$} $rest -> px py dx1 dy1 dx2 dy2]} {
-      lappend shapes [list $current rect $layer_name [expr {$px + $dx1}] [expr {$py + $dy1}] \
-        [expr {$px + $dx2}] [expr {$py + $dy2}]]
+    if {[regexp {\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $rest -> px py dx1 dy1 dx2 dy2]} {
+      if {$layer in {M6 M7}} {
+        lappend pieces [list $layer [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}] 0]
+      }
       continue
+    }
+    if {[regexp {\mRECT\M} $rest]} {
+      error "trunk clearance: $current has a patch this stage does not read: $line"
     }
     set points {}
     set x ""; set y ""
     foreach {all body} [regexp -all -inline {\(([^)]*)\)} $rest] {
       set words [regexp -all -inline {\S+} $body]
-      if {[llength $words] < 2 || [llength $words] > 3} { error "trunk clearance: unread point in $line" }
+      if {[llength $words] < 2} { error "trunk clearance: unread point in $line" }
       lassign $words px py ext
       if {$px ne "*"} { set x $px }
       if {$py ne "*"} { set y $py }
-      # a wire's end reaches half its width past its point unless the DEF says otherwise
-      if {$ext eq ""} { set ext [expr {$width / 2}] }
+      if {$ext eq ""} { set ext 0 }
       lappend points [list $x $y $ext]
     }
+    # a via name after the last point: a square as wide as the rule's wire on both metal layers
     set tail [string trim [regsub -all {\([^)]*\)} $rest ""]]
-    if {[llength $points] == 0 || [llength $tail] > 1} {
-      error "trunk clearance: unread wire in $line"
+    if {$tail ne "" && [llength $points] > 0} {
+      lassign [lindex $points end] vx vy
+      foreach name {M6 M7} {
+        set half [expr {[dict get $widths $name] / 2}]
+        lappend pieces [list $name [expr {$vx - $half}] [expr {$vy - $half}] [expr {$vx + $half}] [expr {$vy + $half}] 0]
+      }
     }
-    set half [expr {$width / 2}]
+    if {$layer ni {M6 M7} || [llength $points] < 2} continue
+    set half [expr {[dict get $widths $layer] / 2}]
     foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
       lassign $a x1 y1 e1
       lassign $b x2 y2 e2
       if {$x1 == $x2} {
-        lassign [lsort -integer -index 0 [list [list $y1 $e1] [list $y2 $e2]]] low high
-        lappend shapes [list $current rect $layer_name [expr {$x1 - $half}] \
-          [expr {[lindex $low 0] - [lindex $low 1]}] [expr {$x1 + $half}] [expr {[lindex $high 0] + [lindex $high 1]}]]
+        lassign [lsort -integer [list $y1 $y2]] low high
+        lappend pieces [list $layer [expr {$x1 - $half}] [expr {$low - max($e1, $e2)}] \
+          [expr {$x1 + $half}] [expr {$high + max($e1, $e2)}] [expr {2 * $half}]]
       } elseif {$y1 == $y2} {
-        lassign [lsort -integer -index 0 [list [list $x1 $e1] [list $x2 $e2]]] low high
-        lappend shapes [list $current rect $layer_name [expr {[lindex $low 0] - [lindex $low 1]}] \
-          [expr {$y1 - $half}] [expr {[lindex $high 0] + [lindex $high 1]}] [expr {$y1 + $half}]]
+        lassign [lsort -integer [list $x1 $x2]] low high
+        lappend pieces [list $layer [expr {$low - max($e1, $e2)}] [expr {$y1 - $half}] \
+          [expr {$high + max($e1, $e2)}] [expr {$y1 + $half}] [expr {2 * $half}]]
       } else {
         error "trunk clearance: a slanted piece in $current: $line"
       }
     }
-    # a via after the last point
-    if {$tail ne ""} {
-      lassign [lindex $points end] vx vy
-      lappend shapes [list $current via $tail $vx $vy]
-    }
   }
   close $channel
-  return $shapes
+  return $pieces
+}
+
+# the intervals of [low, high] left after the cuts, each {from to}
+proc trunk_clearance::subtract {low high cuts} {
+  set left [list [list $low $high]]
+  foreach cut $cuts {
+    lassign $cut cut_low cut_high
+    set next {}
+    foreach piece $left {
+      lassign $piece from to
+      if {$cut_high <= $from || $cut_low >= $to} {
+        lappend next $piece
+        continue
+      }
+      if {$cut_low > $from} { lappend next [list $from $cut_low] }
+      if {$cut_high < $to} { lappend next [list $cut_high $to] }
+    }
+    set left $next
+  }
+  return $left
 }
 
 proc trunk_clearance::add {work_dir} {
@@ -111,11 +126,9 @@ proc trunk_clearance::add {work_dir} {
     puts "trunk clearance: no trunk rule, nothing to keep clear"
     return
   }
-  # a net on a die pin stays ordinary: core_clk, one micron from the pin to the root buffer. With it
-  # held, the router stopped on a double free after its last iteration (r69).
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq $rule && [$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0} {
+    if {[$net getNonDefaultRule] eq $rule && [$net getWire] ne "NULL"} {
       lappend nets [$net getName]
     }
   }
@@ -123,137 +136,73 @@ proc trunk_clearance::add {work_dir} {
     puts "trunk clearance: the trunk has no wires yet, nothing to keep clear"
     return
   }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[$net isSpecial] || [llength [$net getSWires]] > 0} {
-      error "trunk clearance: $name is special already"
-    }
-  }
   set def_file [file join $work_dir trunk_clearance.def]
   write_def $def_file
-  set shapes [shapes $def_file $nets $rule]
+  set pieces [shapes $def_file $nets $rule]
   file delete $def_file
 
-  # the router checks a net's guides against its pins, which a special net does not have, so the
-  # guides wait aside until the route is done
-  variable guides
-  set wires {}
-  foreach name $nets {
-    set net [$block findNet $name]
-    set kept {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides $name $kept
-    $net clearGuides
-    $net setSpecial
-    dict set wires $name [odb::dbSWire_create $net ROUTED]
-    lappend created $name
-  }
-  set boxes 0
-  set vias 0
-  set counted {}
-  foreach shape $shapes {
-    set rest [lassign $shape name kind]
-    set wire [dict get $wires $name]
-    dict incr counted $name
-    if {$kind eq "rect"} {
-      lassign $rest layer_name x1 y1 x2 y2
-      odb::dbSBox_create $wire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
-      incr boxes
-    } else {
-      lassign $rest via_name x y
-      set via [$tech findVia $via_name]
-      if {$via eq "NULL"} {
-        set via [$block findVia $via_name]
-      }
-      if {$via eq "NULL"} {
-        error "trunk clearance: no via $via_name for $name"
-      }
-      odb::dbSBox_create $wire $via $x $y NONE
-      incr vias
-    }
-  }
-  # the copies reach every pin of their net on the pin's own layer
-  foreach name $nets {
-    if {![dict exists $counted $name]} {
-      error "trunk clearance: no shape read for $name"
-    }
-    set net [$block findNet $name]
-    set boxes_here {}
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getBlockVia] }
-          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  set depth 24
+  set made 0
+  set cut 0
+  foreach name {M6 M7} {
+    set layer [$tech findLayer $name]
+    set default_width [$layer getWidth]
+    set layer_pieces [lsearch -all -inline -index 0 $pieces $name]
+    foreach piece $layer_pieces {
+      lassign $piece - x1 y1 x2 y2 width
+      if {$width <= $default_width} continue
+      # the table's spacing beside a wire this wide, for a run as long as this one
+      set run [expr {max($x2 - $x1, $y2 - $y1)}]
+      set spacing [$layer getSpacing $width $run]
+      set horizontal [expr {($x2 - $x1) >= ($y2 - $y1)}]
+      foreach side {-1 1} {
+        if {$horizontal} {
+          set near [expr {$side < 0 ? $y1 - $spacing : $y2 + $spacing}]
+          set band [lsort -integer [list $near [expr {$near + $side * $depth}]]]
+          set low [expr {$x1 - $spacing}]
+          set high [expr {$x2 + $spacing}]
         } else {
-          set layers [list [[$box getTechLayer] getName]]
+          set near [expr {$side < 0 ? $x1 - $spacing : $x2 + $spacing}]
+          set band [lsort -integer [list $near [expr {$near + $side * $depth}]]]
+          set low [expr {$y1 - $spacing}]
+          set high [expr {$y2 + $spacing}]
         }
-        lappend boxes_here [list $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set terms {}
-    foreach term [$net getITerms] {
-      lappend terms $term "[[$term getInst] getName]/[[$term getMTerm] getName]" \
-        [[[lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
-    }
-    foreach term [$net getBTerms] {
-      lappend terms $term [$term getName] [[[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    }
-    foreach {term pin_name pin_layer} $terms {
-      set pin [$term getBBox]
-      set reached 0
-      foreach box $boxes_here {
-        lassign $box layers x1 y1 x2 y2
-        if {$pin_layer in $layers && $x1 <= [$pin xMax] && [$pin xMin] <= $x2 && $y1 <= [$pin yMax] && [$pin yMin] <= $y2} {
-          set reached 1
-          break
+        # stretches within the spacing of any trunk shape on this layer are left out
+        set cuts {}
+        foreach other $layer_pieces {
+          lassign $other - ox1 oy1 ox2 oy2
+          if {$horizontal} {
+            if {$oy2 + $spacing <= [lindex $band 0] || $oy1 - $spacing >= [lindex $band 1]} continue
+            lappend cuts [list [expr {$ox1 - $spacing}] [expr {$ox2 + $spacing}]]
+          } else {
+            if {$ox2 + $spacing <= [lindex $band 0] || $ox1 - $spacing >= [lindex $band 1]} continue
+            lappend cuts [list [expr {$oy1 - $spacing}] [expr {$oy2 + $spacing}]]
+          }
         }
-      }
-      if {!$reached} {
-        error "trunk clearance: the copy of $name reaches no shape of its pin $pin_name on $pin_layer"
+        set kept [subtract $low $high $cuts]
+        if {[llength $kept] != 1 || [lindex $kept 0] ne [list $low $high]} { incr cut }
+        foreach stretch $kept {
+          lassign $stretch from to
+          if {$to - $from < $depth} continue
+          if {$horizontal} {
+            set box [list $from [lindex $band 0] $to [lindex $band 1]]
+          } else {
+            set box [list [lindex $band 0] $from [lindex $band 1] $to]
+          }
+          lappend created [odb::dbObstruction_create $block $layer {*}$box]
+          incr made
+        }
       }
     }
   }
-  # the routed wires wait aside too. Left on a special net, the router's write-back took them off
-  # (a test on a routed lane), and on the top it stopped on a double free before post-processing.
-  variable detached
-  foreach name $nets {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    $wire detach
-    dict set detached $name $wire
-  }
-  puts "trunk clearance: [llength $nets] trunk nets held as special nets for this route, $boxes wire pieces and $vias vias copied"
+  puts "trunk clearance: [llength $nets] trunk nets, [llength $pieces] pieces on M6 and M7, $made obstructions beside their wide wires ($cut bands shortened at other trunk shapes)"
 }
 
 proc trunk_clearance::remove {} {
   variable created
-  variable guides
-  variable detached
-  set block [ord::get_db_block]
-  foreach name $created {
-    set net [$block findNet $name]
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    $net clearSpecial
-    [dict get $detached $name] attach $net
-    foreach kept [dict get $guides $name] {
-      lassign $kept layer via_layer x1 y1 x2 y2 congested jumper to_term
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
-    }
-    if {[$net getWire] eq "NULL"} {
-      error "trunk clearance: $name lost its routed wire"
-    }
+  foreach obstruction $created {
+    odb::dbObstruction_destroy $obstruction
   }
-  puts "trunk clearance: [llength $created] trunk nets ordinary again, their guides back"
+  puts "trunk clearance: [llength $created] obstructions removed"
   set created {}
-  set guides {}
-  set detached {}
 }
