@@ -50,7 +50,7 @@ figures to ``runs/signoff.csv`` in the commit after the release. The lane's run 
 The top's ended SIGNOFF OPEN with its levels item passing, and every item left open was listed in
 ``signoff/pending``.
 
-Builds r52 to r67
+Builds r52 to r69
 -----------------
 
 The build machine was replaced, and both levels were built again as r52 from commit 4cfebe3, which
@@ -138,6 +138,15 @@ and port-register skew), lvs, parasitics, drc, the static drop, the pin slew and
 the bench, coverage, mutants, gate-level runs, power and crossings. The project's own checks on r65
 all pass, flat timing at SS and FF included. The top's own cells number 37,226 routed on r65,
 against 39,449 on r52.
+
+r68 was ``make signoff THREADS=7 CPUS=0-6`` from a clean checkout of commit af502f7, the first clean
+build since r48 (``runs/r68-clean-build.rst``). The lane came out as r52's (wire length 175,398 um,
+SIGNOFF PASS with the record passing). The top's first detailed route was killed when memory ran
+out beside a crashed experiment, and on its rerun from the route stage the ECO stopped at the tree
+matching (FLW-0044), because the clock stage's trunk came out 40 to 70 ps later than in r52's build.
+r69 routed r62's ECO database with the trunk held as special nets (commit 640363f), which converged
+and then crashed inside the router (``runs/r69-isonoe_pcs-eco.rst``); commit 35fba51 takes the
+clearance back to r64's bands.
 
 Closed items
 ------------
@@ -233,10 +242,17 @@ wide, and the router holds other nets to the rule.
    * - bands cut only within the layer's own spacing of a trunk shape
      - route stalled at 58 violations
      - r67
+   * - the trunk held as special nets whose special wires copy its routed shapes
+     - route converged (0 violations at the seventh iteration), then the router stopped on a double
+       free before writing the database, in three variants
+     - r69
 
-Both stalled runs keep bands within the table's spacing of another trunk shape, which the router
-likely cannot clear without moving the trunk (not tested). The next attempt is to space the spines
-apart where the clock stage routes the trunk.
+Both stalled runs keep bands within the table's spacing of another trunk shape. Where two trunk
+wires run four tracks apart, no band can stand on the middle track at the table's spacing from both,
+and the router, holding its neighbors to the rule, uses that track. r69 showed that the signal nets
+route legally around the trunk held as fixed wide shapes, but the router did not finish. The
+remaining attempts are to space the spines apart where the clock stage routes the trunk, or to
+write the trunk as fixed wires from the clock stage.
 
 Trunk arrival without parasitics
 --------------------------------

@@ -58,3 +58,6 @@ r64,isonoe_pcs,routed (GDS and views; r62's ECO database routed again with the t
 r65,isonoe_pcs,routed (GDS and views; r64's ECO database through the trim of 7055bf1),2.3,0,8.2,0,37.0,0,3.0,0,0,5408.3,37226,the trim takes a pin's driver over its slew limit to a faster flavor (326.9 to 296.1 ps); sign-off (recorded): SIGNOFF OPEN - slack passes (setup +8.2 ps; hold +2.96 ps); clocks pass; 62 spacing markers beside the trunk (pending); every own check passes; trunk 9.0 ps apart; see r65-isonoe_pcs-trim.rst
 r66,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk clearance of d03841f),,,,,,,,0,83 (router; stopped after 8 iterations),,,bands between the spines and beyond wire ends; not converging (16379 to 83 violations in 8 iterations); reverted in 03813be; see r66-isonoe_pcs-eco.rst
 r67,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk clearance of 2039cc9),,,,,,,,0,58 (router; stopped after 8 iterations),,,bands beside the wide wires cut only within the layer's own spacing of a trunk shape; not converging (16138 to 58 violations in 8 iterations); reverted in 8ea0147; see r67-isonoe_pcs-eco.rst
+r68,pcs_lane,routed (GDS and views; make signoff from a clean checkout of af502f7),55.9,0,9.2,0,190.2,0,14.7,0,0,5954.0,41681,"sign-off SIGNOFF PASS (setup +9.2 ps; hold +8.5 ps; wire length 175,398 um, record passes); own checks pass but the timing model under the old reading (passes read at the port load plus pin capacitance); 12 chains shift; see r68-clean-build.rst"
+r68,isonoe_pcs,route stage (make signoff from a clean checkout of af502f7; its ECO stopped),-93.8,-1672.4,-31.2,-97.5,30.7,0,-78.9,,0,5550.5,38245,"first detailed route killed by the kernel's out-of-memory kill (a hung crashed session beside it); rerun from the route stage; the ECO's tree matching found no target within 590 ps (FLW-0044): the clock stage's trunk came out at 203.7-242.2 ps on global routes (r52's build: 163.9-169.8); not signed off; see r68-clean-build.rst"
+r69,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk held as special nets of 640363f),,,,,,,,,"0 (router, seventh iteration)",,,"trunk nets as special-wire copies during the route; converged in three variants, each stopped on a double free inside the router before post-processing, no database; reverted in 35fba51; see r69-isonoe_pcs-eco.rst"

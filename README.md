@@ -16,10 +16,13 @@ transmit distribution, green the codeword check, purple the north receive regist
 deskew control, light blue the register stages, red the clock tree, grey the hold buffers and beige
 the repair buffers.
 
-The lane is signed off, and its recorded sign-off run on r52 ends SIGNOFF PASS. The top is not
-signed off. Its newest build, r65, ends its full sign-off run with SIGNOFF OPEN, and every item that
-fails is on the pending list (`signoff/pending`). The next full `make signoff` from a clean checkout
-makes release 1.1. Release 1.0 (r48) and the builds r52 to r67 are recorded in `runs/history.rst`.
+The lane is signed off. Its recorded sign-off run on r52 ends SIGNOFF PASS, and so does the run of
+r68, in which `make signoff` rebuilt it from a clean checkout of commit af502f7. The top is not
+signed off. Its newest routed build, r65, ends its full sign-off run with SIGNOFF OPEN, and every
+item that fails is on the pending list (`signoff/pending`). r65 was built stage by stage from r52's
+routed top, and the same flow does not rebuild the top from a clean checkout: in r68 its ECO stage
+stopped at the tree matching (`runs/r68-clean-build.rst`). Release 1.0 (r48) and the builds r52 to
+r69 are recorded in `runs/history.rst`.
 
 ## Targets and measured results
 
@@ -53,11 +56,17 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 
 ## Open items
 
-The items below stay open on r65. Every item but the last is listed in `signoff/pending` with its
-figure and cause. The last is a measured margin, not a failing check.
+The items below stay open on r65. Every item is listed in `signoff/pending` with its figure and
+cause, except the clean rebuild and the trim's margin, which are not failing checks.
 
 * The routing check has 62 spacing markers (54 on M6, 8 on M7) on r65, each beside a trunk or spine
-  wire. Seven attempts have not removed them, and `signoff/pending` and the run records list each.
+  wire. Eight attempts have not removed them, and `signoff/pending` and the run records list each.
+  In the last (r69) the signal nets routed legally around the trunk held as fixed special wires,
+  but the router stopped on a crash before it wrote the database.
+* The top does not rebuild from a clean checkout (r68). Its clock stage's trunk came out at 203.7
+  to 242.2 ps on global routes, against 163.9 to 169.8 ps in r52's build, and the ECO then found no
+  tree-matching target within 590 ps (FLW-0044). This is not a sign-off item, so it is not in
+  `signoff/pending`.
 * The outline is 94,205 um2 against the 85,000 um2 goal (r52), because the SRAM height sets the
   north strip.
 * The port-buffer item of the electrical check is a fault of the sign-off command, listed as a
