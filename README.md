@@ -36,22 +36,22 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 | receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r48 sign-off |
 | transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r48 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench, r48 sign-off |
-| lane setup and hold, both modes, SS/TT/FF | met | setup +7.6 ps, hold +9.2 ps | r52 sign-off |
+| lane setup and hold, both modes, SS/TT/FF | met | setup +9.2 ps, hold +8.5 ps | r68 sign-off |
 | top setup and hold, both modes | met | setup +8.2 ps at SS, hold +2.96 ps; flat passes at SS and FF | r65 sign-off and flat |
 | core insertion | at most 600 ps | 496.8 to 571.6 ps | r65 flat |
 | core skew across the hierarchy | at most 100 ps | 74.8 ps | r65 flat |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 171.6 to 180.6 ps (9.0 ps apart) at SS, 113.0 to 126.9 ps (13.9 ps apart) at FF | r65, `scripts/trunk_arrival.tcl` on the finish stage's parasitics |
-| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane; flat in the top rx 246.6 to 289.7 ps, 43.1 ps | r52; r65 flat |
+| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane; flat in the top rx 246.6 to 289.7 ps, 43.1 ps | r68; r65 flat |
 | idle standard-cell power | at most 15% of full load | 6.7% (20.640 mW quiet, 306.400 mW under the workload) | r65 flat |
-| static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 1.21% (8.49 mV), VDD 1.17% | r52; r63 sign-off |
-| SLVT share of cells | at most 35% | lane 24.5%, top 16.3% | r52; r65 |
-| lane cells | about 24,000 | 36,573 synthesized, 41,680 routed | r52 |
+| static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 1.21% (8.49 mV), VDD 1.17% | r68; r63 sign-off |
+| SLVT share of cells | at most 35% | lane 24.5%, top 16.3% | r68; r65 |
+| lane cells | about 24,000 | 36,573 synthesized, 41,681 routed | r68 |
 | top's own cells | about 18,000 | 27,824 synthesized, 37,226 routed | r65 |
-| lane utilization (cell area over core) | 58% at start | 69.1% routed | r48 |
+| lane utilization (cell area over core) | 58% at start | 69.1% routed | r68 |
 | top utilization (own cells over the core left after lanes, SRAMs and halos) | 52% at start | 23.8% at floorplan, 32.8% routed | r44; r65 |
-| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2, top 94,205 um2 | r52 |
+| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2, top 94,205 um2 | r68 lane; r65 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r65), the 12 lane chains on the routed lane (r52) | scan stage, r16, r52, r65 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r65), the 12 lane chains on the routed lane (r68) | scan stage, r16, r65, r68 |
 | lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.97 ps at SS, 0.92 ps at TT and FF (read at the port load plus the pin's capacitance, as the top reads it) | r68 lane |
 
 ## Open items
