@@ -255,8 +255,10 @@ on the routed lane. A check that nothing has run yet says so.
      - the SDC and the Gray-bound timing script
      - the SDC bounds every Gray pointer bit at 941.176 ps in both directions, and the early
        sign-off finds every path between clocks timed or bounded at both levels. The Gray-bound
-       script passes on the routed lane (20 bits, worst slack 802.5 ps) and, flat, on every lane of
-       the placed top (160 bits).
+       script holds each bit to the shorter of its source and destination periods. It passes on
+       the routed lane (20 bits, worst slack 802.5 ps) and, flat, on every lane of the placed top
+       (160 bits), and fails on the lane when the transmit write pointer is bounded by the tx
+       period (1,204.706 ps) or by 1,300 ps.
    * - R-7
      - A tx reset of one lane alone leaves its transmit FIFO about 4 entries below the other
        lanes', against the specification's transmit FIFO section, so it underflows at a block

@@ -78,11 +78,23 @@ foreach lane $lanes {
           lappend failures "$name: no max-delay bound (unconstrained, a false path or a clocked check)"
           continue
         }
+        if {![regexp {Startpoint: \S+\s+\([^)]*clocked by (\S+)\)} $report -> source_clock]} {
+          lappend failures "$name: no source clock in the report"
+          continue
+        }
         if {![regexp {Endpoint: \S+\s+\([^)]*clocked by (\S+)\)} $report -> clock]} {
           lappend failures "$name: no destination clock in the report"
           continue
         }
+
+        # a bit slower than its source period can still be in flight when the next bit changes
         set period [get_property [get_clocks $clock] period]
+        set source_period [get_property [get_clocks $source_clock] period]
+        set limit_clock $clock
+        if {$source_period < $period} {
+          set period $source_period
+          set limit_clock $source_clock
+        }
         if {![regexp -line {^\s*([-0-9.]+)\s+data required time\s*$} $report -> required]
             || ![regexp -line {^\s*([-0-9.]+)\s+slack} $report -> slack]} {
           lappend failures "$name: no finite required time"
@@ -92,7 +104,7 @@ foreach lane $lanes {
         set worst_slack [expr {min($worst_slack, $slack)}]
         if {$bound > $period + $margin || $required > $period + $margin} {
           lappend failures [format "%s: bound %.1f ps, required %.1f ps, over the %s period of %.1f ps" \
-            $name $bound $required $clock $period]
+            $name $bound $required $limit_clock $period]
         }
       }
       if {[llength [lsort -unique $starts]] != [llength $registers]} {
@@ -121,4 +133,4 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts "PASS gray bounds: $bits pointer bits in [llength $lanes] lanes, each a max-delay path required within its destination period"
+puts "PASS gray bounds: $bits pointer bits in [llength $lanes] lanes, each a max-delay path required within the shorter of its source and destination periods"
