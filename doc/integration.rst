@@ -184,10 +184,8 @@ in both modes, in the top's sessions and in a flat session across both levels (s
 lane takes the die's 450 ps plus 30 ps for the top's port buffer and wire, counts ``rx_data`` from
 its ``rx_clk`` pin, and holds the data for its whole rx tree with delay cells (r16).
 
-The sign-off command's sdc check still reads the ``scan_shift`` budgets of these ports against the
-mean core arrival instead of the die pin. On r41 it finds the SerDes inputs at -0.463 to 2.537 ns
-and the lanes' five chain outputs at 0.463 to 3.463 ns. This stays open until the locked limits read
-these ports against the pin (sdc-a).
+The sign-off command's limits read these ports against the pin too, and its sdc check passes on
+r65 (sdc-a).
 
 Core-clock trunk
 ================
@@ -580,12 +578,11 @@ The SRAMs are timed on a model with a typical view only, with 10% derates in pla
 other cells, so the SRAM timing figures are estimates.
 
 Every lane output is driven by a buffer beside its pin, held there through repair, so that the
-lane's Liberty counts the lane's own wire into each clock-to-output arc. The Liberty still gives
-clock-to-output up to 4.55 ps earlier than the routed lane at SS (``scripts/check_timing_model.sh``,
-r43), on 79 of 1,816 arcs beyond its 2 ps tolerance, since the model leaves out the short wire from
-each buffer to its pin and the pin's load. Setup, hold and clock latency agree with the routed
-lane. Timing that reads these views, the top's flow and its sign-off included, is therefore
-optimistic by up to that amount on paths from the lane outputs. The flat session reads the lanes'
+lane's Liberty counts the lane's own wire into each clock-to-output arc. The Liberty carries
+that wire as the output pin's capacitance, which a top adds to its own load. Read that way, its
+clock-to-output lies within 0.97 ps of the routed lane at SS and 0.92 ps at TT and FF on all 1,816
+arcs (``scripts/check_timing_model.sh``, r68), since it leaves out only the wire's resistance.
+Setup, hold and clock latency agree with the routed lane. The flat session reads the lanes'
 netlists and parasitics and does not depend on the model. On r48 the FF view's clock-to-output lay
 2.8 to 7.5 ps over the flat lane's early path on the 200 lane outputs that end at the top, so the
 top's constraints derate the view's arcs by 9% early and 7% late, against 5% on other cells.
@@ -639,10 +636,6 @@ listed below.
      - 62 spacing markers beside the trunk's and spines' wires on M6 and M7 (428 on r62 and r63);
        no open net
      - r64 and r65
-   * - scan-shift budgets
-     - SerDes inputs and the lanes' five chain outputs read against the mean core arrival
-       (`SerDes pins`_)
-     - r65
    * - die area
      - 94,205 um2 against 85,000 um2
      - r65

@@ -266,8 +266,9 @@ protocol error. The lanes then send a zero word in that slot, the block keeps it
    * - event
      - outcome
    * - ``fec_tx_lpi`` = 1 in data mode
-     - honoured at the next block boundary, or at the one after it when the request comes in the
-       last slots of a block. The lanes send a SLEEP marker and 16 zero words and then go quiet,
+     - honoured at the end of the current block when ``fec_tx_lpi`` is 1 at a ``core_clk`` edge
+       before the edge that takes the block's 85th word, and at the end of the next block when it
+       is first seen at that edge or later. The lanes send a SLEEP marker and 16 zero words and then go quiet,
        and ``fec_tx_ready`` stays 0 from the boundary on.
    * - ``fec_tx_lpi`` = 0 in quiet
      - a wake. The lanes send 24 WAKE blocks with ``fec_tx_ready`` working, then a NORMAL marker
@@ -291,7 +292,9 @@ After a core reset the transmitter is quiet, whatever ``fec_tx_lpi`` holds.
 Receive low-power idle
 ======================
 
-A wake starts when any lane's ``rxN_detect`` rises in quiet while ``CONTROL.wake_enable`` is 1.
+A wake starts when any lane's ``rxN_detect`` is high in quiet while ``CONTROL.wake_enable`` is 1.
+Setting the bit while a detect is high therefore starts a wake, and so does leaving a core reset
+with a detect high.
 Detect low on every lane ends the receive activity. If the output has reached a SLEEP marker,
 that is the normal end. If data is being released without one, the output stops within 64 core
 cycles and ``EVENTS.detect_lost`` is set. Detect low on some lanes only changes nothing at once,

@@ -455,8 +455,10 @@ being released.
 
 The skew is the spread across the lanes of the data words written since the paired marker's
 entry, all taken on the same core cycle. Because markers are not written, a lane lagging by d line
-words in rapid mode shows a skew of d when d is below 86 and d - 1 from 86 to 171. A lag of 97 line
-words therefore measures 96 and pairs. A lane's marker and lock flag reach the pairing decision in
+words in rapid mode shows a skew of d when d is below 86 and d - 1 from 86 to about 127. The measure
+reads every lane's write count on one core cycle while the words arrive on unrelated clocks, so it is
+within one word of that formula. A lag of up to 96 line words always pairs, one of 99 or more always
+sets ``EVENTS.skew_error``, and one of 97 or 98 may do either. A lane's marker and lock flag reach the pairing decision in
 at most 5 core cycles, within the 6 that the skew measure allows. Neither passes a lane stage.
 Lane 0's two counts are registered once at the middle before every lane compares against them,
 because the direct path across the strip missed the core period.
@@ -496,8 +498,9 @@ A try takes 22 core cycles, 17.2 words at line rate, so it uses 1.2 words of the
 is retried on the next marker, so a lasting skew reports once a marker. ``SKEW`` holds the skew of
 the last pairing evaluated.
 
-Above about 170 words of skew no count is common to every lane's two-entry history. Nothing pairs
-and no ``skew_error`` is raised, and only ``EVENTS.wake_late`` reports the wake.
+Above about 127 words of skew nothing pairs and no ``skew_error`` is raised, because the leading
+lane's entry of the count is no longer usable when the lagging lane records its marker. Only
+``EVENTS.wake_late`` reports the wake.
 
 Codeword check
 --------------
@@ -1248,36 +1251,36 @@ bench and goals checks.
    * - figure
      - value
      - run
-   * - partition cells, area
-     - 36,461 cells at synthesis, 41,285 cells and 5,909.1 um2 routed
-     - sign-off size check, r40
-   * - top cells, area
-     - 30,666 cells placed; 38,535 cells and 5,520.7 um2 routed
-     - r41
+   * - partition cells
+     - 36,573 cells at synthesis, 41,681 routed
+     - r68
+   * - top cells
+     - 27,824 cells at synthesis, 37,226 routed
+     - r65
    * - partition utilization
-     - 68.6% routed (57.8% at floorplan)
-     - r40
+     - 69.1% routed
+     - r68
    * - top utilization (own cells)
-     - 24.4% at floorplan, 34.5% routed
-     - r41
+     - 23.8% at floorplan, 32.8% routed
+     - r44, r65
    * - SLVT share of cells
-     - lane 24.3%, top 15.6%, routed
-     - r40, r41
+     - lane 24.5%, top 16.3%, routed
+     - r68, r65
    * - lane setup and hold, routed and extracted, both modes, SS to FF
-     - met; sign-off setup +7.1 ps, hold +9.1 ps
-     - r40, sign-off
+     - met; sign-off setup +9.2 ps, hold +8.5 ps
+     - r68, sign-off
    * - lane clocks after the trees
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
-   * - top setup and hold, routed and extracted
-     - sign-off setup -58.4 ps (SS), hold -34.5 ps (FF)
-     - r41, sign-off
+   * - top setup and hold, routed and extracted, both modes
+     - met; sign-off setup +8.2 ps (SS), hold +2.96 ps
+     - r65, sign-off and flat
    * - core clock across the hierarchy, extracted, SS
-     - insertion 443.3 to 574.3 ps, skew 131.0 ps
-     - r41, flat
+     - insertion 496.8 to 571.6 ps, skew 74.8 ps
+     - r65, flat
    * - trunk arrival at the eleven gates, extracted
-     - 88.7 to 108.0 ps at SS, 19.3 ps apart; 52.3 to 64.0 ps at FF
-     - r41
+     - 171.6 to 180.6 ps at SS, 9.0 ps apart; 113.0 to 126.9 ps at FF
+     - r65
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1288,8 +1291,8 @@ bench and goals checks.
      - 1,234.3 ns from reset
      - bench ``restart``
 
-Both levels are routed to GDS; the top's routed timing and core skew are not yet within their
-limits (see the run record r41). The payloads are timed over a whole normal-marker
+Both levels are routed to GDS, and the timing and clock figures above are within their limits.
+The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 
 Power
@@ -1313,18 +1316,17 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - 303.161 mW at SS, routed top r41
+     - 306.400 mW at SS, routed top r65
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - 20.617 mW at SS, routed top r41
+     - 20.640 mW at SS, routed top r65
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - 6.8%
+     - 6.7%
      - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
 Both figures are taken on the routed top with its clock trees and extracted parasitics, because the
-trunk and the always-on tree still switch in quiet. The quiet figure rose from 18.97 mW (r37) to
-20.617 mW; the register stages' 624 always-on flops are among the changes between the two runs.
+trunk and the always-on tree still switch in quiet.
 
 Test
 ====
@@ -1434,4 +1436,4 @@ The bench figures under `Measured figures`_ were taken on the frozen RTL. The st
 cycle (0.94 ns) to the worst wake. On the changed RTL every bench run prints the same wake figures
 as before (``workload`` 960.1 ns), because a wake ends on a marker. The rejoin and the reload
 leave every wake figure and both payloads unchanged, and with them all twelve bench runs pass. The
-stages have not yet been placed or timed on a routed top.
+stages are placed and timed on the routed top r65.
