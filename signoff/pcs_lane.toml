@@ -89,8 +89,8 @@ reason = "Gray pointers of the receive and transmit FIFOs, one synchronizer a bi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hunt.locked", "u_hunt.slow_pass", "u_rx_core.rehunt", "u_regs.control_toggle", "u_regs.underflow_taken", "u_tx_back.underflow_toggle"]
-reason = "lock and pass flags and the rehunt level, and the toggles that qualify the lane control and the underflow count"
+from = ["u_hunt.locked", "u_hunt.slow_pass", "u_rx_core.rehunt", "u_clocking.rx_clock_toggle", "u_regs.control_toggle", "u_regs.underflow_taken", "u_tx_back.underflow_toggle"]
+reason = "lock and pass flags and the rehunt level, the rx root's toggle that the core side's clock watchdog counts, and the toggles that qualify the lane control and the underflow count"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,12 +106,7 @@ reason = "each side's synchronized reset is part of its hold flag and reaches th
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.g_entry*stored", "u_tx_fifo.g_entry*stored"]
-reason = "FIFO words, read only behind the synchronized Gray write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_hunt.lock_offset"]
-reason = "lock offset, stable from lock until the next lock and taken in core with the marker that the lock produced"
+reason = "FIFO words, a marker's lock offset among them, read only behind the synchronized Gray write pointer"
 
 [[crossing]]
 scheme = "qualified"

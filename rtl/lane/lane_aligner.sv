@@ -16,8 +16,8 @@ module lane_aligner
   output logic lock_lost,
   output logic slept,
 
-  // receive fifo entry: marker flag and word; a marker carries
-  // count_ok, type and count in bits 10:0
+  // receive fifo entry: marker flag and word; a marker carries its
+  // lock offset, count_ok, type and count in bits 17:0
   output logic entry_write,
   output logic [WORD_BITS:0] entry
 );
@@ -190,7 +190,7 @@ module lane_aligner
 
   always_ff @(posedge clk) begin
     if (take_marker) begin
-      entry <= {1'b1, word[WORD_BITS-1:11], count_ok, marker_type, marker_count};
+      entry <= {1'b1, word[WORD_BITS-1:11+OFFSET_BITS], offset, count_ok, marker_type, marker_count};
     end else begin
       entry <= {1'b0, word};
     end

@@ -13,6 +13,7 @@ module lane_clocking (
   input  logic rx_force_open,
   output logic rx_reset_n,
   output logic rx_gated_clk,
+  output logic rx_clock_toggle,
 
   // transmit root
   input  logic tx_clk,
@@ -39,6 +40,15 @@ module lane_clocking (
     .raw_rst_n(rx_rst_n),
     .rst_n(rx_reset_n)
   );
+
+  // toggles on every ungated rx edge, for the core side's clock watchdog
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      rx_clock_toggle <= 1'b0;
+    end else begin
+      rx_clock_toggle <= !rx_clock_toggle;
+    end
+  end
 
   sync_2ff u_rx_enable (
     .clk(rx_clk),

@@ -19,7 +19,6 @@ module lane_marker_hunt
   output logic [2:0] miss_limit,
 
   output logic [OFFSET_BITS-1:0] offset,
-  output logic [OFFSET_BITS-1:0] lock_offset,
   output logic found,
   output logic locked,
   output logic slow_pass
@@ -35,6 +34,8 @@ module lane_marker_hunt
   localparam logic [DWELL_BITS-1:0] FAST_DWELL_LAST = DWELL_BITS'(RAPID_PERIOD_WORDS - 1);
   localparam logic [DWELL_BITS-1:0] SLOW_DWELL_LAST = DWELL_BITS'(NORMAL_PERIOD_WORDS - 1);
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(HUNT_GROUPS - 1);
+  localparam int QUIET_BITS = $clog2(RAPID_PERIOD_WORDS);
+  localparam logic [QUIET_BITS-1:0] QUIET_LAST = QUIET_BITS'(RAPID_PERIOD_WORDS - 1);
 
   logic control_toggle_sync;
   logic control_toggle_seen;
@@ -48,9 +49,11 @@ module lane_marker_hunt
   logic [SLICE_BITS-1:0] slice;
   logic [HUNT_OFFSETS-1:0] slice_valid;
   logic [OFFSET_BITS-1:0] slice_base;
+  logic slice_slow;
   logic [3:0] quarter [HUNT_OFFSETS][4];
   logic [HUNT_OFFSETS-1:0] quarter_valid;
   logic [OFFSET_BITS-1:0] quarter_base;
+  logic quarter_slow;
 
   logic [HUNT_OFFSETS-1:0] match;
   logic picked_any;
@@ -58,9 +61,15 @@ module lane_marker_hunt
 
   logic hunting;
   logic restart;
+  logic pass_restart;
   logic [GROUP_BITS-1:0] group;
   logic [DWELL_BITS-1:0] dwell;
   logic dwell_done;
+  logic slow_dwell;
+
+  logic recent_zero;
+  logic [QUIET_BITS-1:0] zero_run;
+  logic line_quiet;
 
   // lane control, qualified by the synchronized toggle. It is also reloaded while rehunt is high,
   // because two writes behind a closed rx gate flip the toggle back to the value already seen.
@@ -104,6 +113,18 @@ module lane_marker_hunt
     slice <= group_slice[group];
     slice_valid <= group_valid[group];
     slice_base <= group_base[group];
+  end
+
+  // the pass travels with its window, so a match on the last windows of a fast pass is not reported
+  // as a slow-pass lock
+  always_ff @(posedge clk) begin
+    if (restart || pass_restart) begin
+      slice_slow <= 1'b0;
+      quarter_slow <= 1'b0;
+    end else begin
+      slice_slow <= slow_dwell;
+      quarter_slow <= slice_slow;
+    end
   end
 
   for (genvar i = 0; i < HUNT_OFFSETS; i++) begin : g_offset
@@ -166,18 +187,43 @@ module lane_marker_hunt
   assign picked_any = g_pick[PICK_LEVELS].any[0];
   assign picked_value = g_pick[PICK_LEVELS].value[0];
 
+  // quiet line: a rapid period of zero words, one more than the longest zero run between two
+  // markers of a refresh. Every quiet cycle restarts the pass, so the fast pass starts again with the
+  // first marker that follows the quiet.
+  always_ff @(posedge clk) begin
+    recent_zero <= incoming == '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart || !recent_zero) begin
+      zero_run <= '0;
+    end else if (zero_run != QUIET_LAST) begin
+      zero_run <= zero_run + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      line_quiet <= 1'b0;
+    end else begin
+      line_quiet <= recent_zero && (zero_run == QUIET_LAST);
+    end
+  end
+
   // dwell per group: one rapid period on the fast pass, one normal period on slow passes
   assign restart = !rst_n || rehunt || lock_lost;
-  assign dwell_done = dwell == (slow_pass ? SLOW_DWELL_LAST : FAST_DWELL_LAST);
+  assign pass_restart = slept || line_quiet;
+  assign dwell_done = dwell == (slow_dwell ? SLOW_DWELL_LAST : FAST_DWELL_LAST);
 
   always_ff @(posedge clk) begin
     if (restart) begin
       hunting <= 1'b1;
       locked <= 1'b0;
       found <= 1'b0;
+      slow_pass <= 1'b0;
       group <= '0;
       dwell <= '0;
-      slow_pass <= 1'b0;
+      slow_dwell <= 1'b0;
     end else begin
       found <= hunting && picked_any;
       if (hunting && picked_any) begin
@@ -187,18 +233,25 @@ module lane_marker_hunt
         hunting <= 1'b1;
       end
 
+      // status of the pass that compared the window, frozen by the lock
+      if (slept) begin
+        slow_pass <= 1'b0;
+      end else if (hunting) begin
+        slow_pass <= quarter_slow;
+      end
+
       // the dwell steps on regardless of a match to keep the match out of these flops; after a
       // lock the group no longer matters, and a new hunt starts from group 0
-      if (slept) begin
+      if (pass_restart) begin
         group <= '0;
         dwell <= '0;
-        slow_pass <= 1'b0;
+        slow_dwell <= 1'b0;
       end else if (hunting) begin
         if (dwell_done) begin
           dwell <= '0;
           if (group == LAST_GROUP) begin
             group <= '0;
-            slow_pass <= 1'b1;
+            slow_dwell <= 1'b1;
           end else begin
             group <= group + 1'b1;
           end
@@ -214,15 +267,6 @@ module lane_marker_hunt
   always_ff @(posedge clk) begin
     if (hunting) begin
       offset <= picked_value;
-    end
-  end
-
-  // a copy that changes only on a lock, for the core side's status
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lock_offset <= '0;
-    end else if (found) begin
-      lock_offset <= offset;
     end
   end
 

@@ -61,6 +61,7 @@ module pcs_lane
   logic core_rst_n;
   logic rx_reset_n;
   logic rx_gated_clk;
+  logic rx_clock_toggle;
   logic tx_reset_n;
   logic tx_gated_clk;
 
@@ -83,7 +84,6 @@ module pcs_lane
   logic [2:0] control_miss_limit;
   logic control_toggle;
   logic [OFFSET_BITS-1:0] offset;
-  logic [OFFSET_BITS-1:0] lock_offset;
   logic found;
   logic locked;
   logic slow_pass;
@@ -128,6 +128,7 @@ module pcs_lane
     .rx_force_open(rx_idle),
     .rx_reset_n(rx_reset_n),
     .rx_gated_clk(rx_gated_clk),
+    .rx_clock_toggle(rx_clock_toggle),
     .tx_clk(tx_clk),
     .tx_rst_n(tx_rst_n),
     .gate_tx_enable(gate_tx_enable),
@@ -189,7 +190,6 @@ module pcs_lane
     .tolerance(tolerance),
     .miss_limit(miss_limit),
     .offset(offset),
-    .lock_offset(lock_offset),
     .found(found),
     .locked(locked),
     .slow_pass(slow_pass)
@@ -239,7 +239,7 @@ module pcs_lane
     .fifo_read(rx_fifo_read),
     .rx_locked(locked),
     .rx_slow_pass(slow_pass),
-    .rx_offset(lock_offset),
+    .rx_clock_toggle(rx_clock_toggle),
     .lane_rehunt(lane_rehunt),
     .rehunt(rehunt_core),
     .lane_rx_data(lane_rx_data),
