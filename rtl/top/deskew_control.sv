@@ -22,6 +22,7 @@ module deskew_control
   input  logic [LANES-1:0] lane_row_ready_two,
   input  logic [LANES-1:0] lane_row_stop_now,
   input  logic [LANES-1:0] lane_row_stop_next,
+  input  logic [LANES-1:0] lane_overrun,
 
   // commands to every deskew lane
   output logic [7:0] candidate_newest,
@@ -76,8 +77,10 @@ module deskew_control
 
   state_t state;
   logic all_locked;
+  logic any_overrun;
 
   assign all_locked = &lane_locked;
+  assign any_overrun = |lane_overrun;
 
   // candidates are the reference lane's two newest good counts. They are registered here at the
   // middle before going out to every lane column, because lane 0's registers to lane 7's compare
@@ -392,7 +395,7 @@ module deskew_control
 
         RELEASE: begin
           release_guard <= 1'b0;
-          if (!all_locked) begin
+          if (!all_locked || (any_overrun && !release_guard)) begin
             rx_lock_lost <= 1'b1;
             release_active <= 1'b0;
             state <= SEEK;
@@ -414,8 +417,8 @@ module deskew_control
         end
       endcase
 
-      // a stop or a lost lock ends reads at once
-      if (state != RELEASE || !all_locked || rows_stop || release_guard) begin
+      // a stop, a lost lock or an overrun ends reads at once
+      if (state != RELEASE || !all_locked || any_overrun || rows_stop || release_guard) begin
         row_read <= 1'b0;
       end
     end

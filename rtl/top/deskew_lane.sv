@@ -31,6 +31,7 @@ module deskew_lane
   output logic row_ready_two,
   output logic row_stop_now,
   output logic row_stop_next,
+  output logic overrun,
 
   // commands from deskew control, common to every lane
   input  logic [7:0] candidate_newest,
@@ -245,6 +246,16 @@ module deskew_lane
       read_pointer <= '0;
     end else begin
       read_pointer <= read_pointer_next;
+    end
+  end
+
+  // A lane that holds 127 unread words during a release is about to write over the oldest of them,
+  // so the release stops. The flag is armed by the release load and means nothing outside a release.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run || release_load) begin
+      overrun <= 1'b0;
+    end else if (unread_next == 8'd127) begin
+      overrun <= 1'b1;
     end
   end
 

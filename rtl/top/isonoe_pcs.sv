@@ -224,6 +224,7 @@ module isonoe_pcs
   logic [LANES-1:0] lane_row_ready_two;
   logic [LANES-1:0] lane_row_stop_now;
   logic [LANES-1:0] lane_row_stop_next;
+  logic [LANES-1:0] lane_overrun;
 
   // deskew control commands
   logic [7:0] candidate_newest;
@@ -978,6 +979,7 @@ module isonoe_pcs
       .row_ready_two(lane_row_ready_two[n]),
       .row_stop_now(lane_row_stop_now[n]),
       .row_stop_next(lane_row_stop_next[n]),
+      .overrun(lane_overrun[n]),
       .candidate_newest(candidate_newest),
       .candidate_previous(candidate_previous),
       .pair_capture(pair_capture),
@@ -1016,6 +1018,7 @@ module isonoe_pcs
     .lane_row_ready_two(lane_row_ready_two),
     .lane_row_stop_now(lane_row_stop_now),
     .lane_row_stop_next(lane_row_stop_next),
+    .lane_overrun(lane_overrun),
     .candidate_newest(candidate_newest),
     .candidate_previous(candidate_previous),
     .pair_capture(pair_capture),
