@@ -297,6 +297,14 @@ that is the normal end. If data is being released without one, the output stops 
 cycles and ``EVENTS.detect_lost`` is set. Detect low on some lanes only changes nothing at once,
 and those lanes then lose lock through missed markers.
 
+A lane whose ``rxN_clk`` stops loses its lock within about 12 core cycles, whatever its detect
+shows, unless its last delivered beat was its SLEEP marker. If data is being released, the output
+stops, ``EVENTS.lock_lost`` is set, ``fec_rx_lpi`` rises and the receiver returns to waking while
+any detect is high. The lane hunts again once its clock is back, and no row is released from the
+time the lane stopped until the lanes pair again. A far end may wake at any time after its SLEEP
+marker while detect stays high, and the wake is released within the wake limit counted from its
+first WAKE marker.
+
 Register port
 =============
 
@@ -442,7 +450,9 @@ Lane registers
      - ``LANE_STATUS``
      - RO
      - [0] locked, [1] slow pass, [10:4] offset, [17:16] last marker type, [31:24] last marker
-       count (all 0). Offset, type and count are taken when a marker beat is delivered.
+       count (all 0). Slow pass is 1 during a slow pass and, once locked, shows the pass whose
+       compare found the lock. Offset, type and count are taken when a marker beat is delivered,
+       and the offset is the lock offset that aligned that marker.
    * - 0x04
      - ``LANE_CONTROL``
      - RW

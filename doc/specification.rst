@@ -337,7 +337,14 @@ requires.
 A hunt starts with a fast pass. When a full fast pass ends without a match, the hunt repeats slow
 passes until it matches. A receiver that starts while the far end is already in data mode, where
 markers come only every 21,761 words, therefore locks within one fast pass and eight normal-marker
-periods, at most 210.6 us from the start of the hunt.
+periods, at most 210.6 us from the start of the hunt. ``LANE_STATUS`` shows the pass of the compare
+that found the lock, so a match on the last windows of a fast pass reads as a fast-pass lock.
+
+A quiet line is 86 consecutive zero words, one more than the longest zero run between two REFRESH
+markers. On every word of it the hunt restarts at group 0 with a fast pass, so a quiet gap never
+uses up the fast pass, and markers that follow a quiet of any length are found by a full fast pass
+from the first of them. Note that 86 zero words of payload in data mode restart the pass in the
+same way, which a scrambled payload never produces.
 
 Compare tolerance and false matches
 -----------------------------------
@@ -396,12 +403,20 @@ background while ``lane_rx_locked`` stays 1, and a new match delivers its marker
 marker beat. Keeping the lock flag avoids a false loss of lock at the top before the output has
 reached the SLEEP marker's row, and lets a wake straight after a sleep be found.
 
+The rx registers keep their state while the recovered clock is absent, so the core side watches a
+flop that toggles on every edge of the ungated rx root, through a two-flop synchronizer. After 8
+core cycles without a toggle it drops ``lane_rx_locked`` and holds the rx side in re-hunt until it
+has seen 16 toggles again. A lane whose clock stops therefore loses its lock within about 12 core
+cycles, whatever its detect shows, and hunts again from a fast pass once its clock is back. A lane
+whose last delivered beat is its SLEEP marker keeps its flag while its clock is absent, for the
+reason given above.
+
 Receive FIFO
 ------------
 
 The rx to core crossing is an asynchronous FIFO of ``RX_FIFO_DEPTH`` = 8 entries of 129 bits, the
-marker flag and the word. A marker entry carries ``count_ok``, type and count in bits 10 to 0 of the
-word. Pointers cross in Gray code through two-flop synchronizers, and the core side reads whenever
+marker flag and the word. A marker entry carries its lock offset in bits 17 to 11 of the word and
+``count_ok``, type and count in bits 10 to 0. Pointers cross in Gray code through two-flop synchronizers, and the core side reads whenever
 the FIFO is not empty. The write pointer has one more register stage on the core side, so that the
 pointer jump of an rx reset is never seen before the rx hold flag. Because the reader (1.0625 GHz)
 is faster than the writer (830.08 MHz), the FIFO stays nearly empty. The writer's worst view of the
@@ -555,6 +570,10 @@ again on newer WAKE or NORMAL markers.
 A lane that loses lock while data is released stops the output in the next cycle, and rows in
 flight are dropped. ``EVENTS.lock_lost`` is set and the receiver returns to waking while detect is
 high. A lock lost during the check returns to pairing without an event.
+
+A lane that holds 127 unread words during a release ends it in the same way, with
+``EVENTS.lock_lost``, before any unread word is written over. This happens when a lane stops
+delivering words while the others go on, and the accepted skew keeps it out of every other case.
 
 Transmit path
 =============
@@ -761,7 +780,9 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
    * - slept (0)
      - the output reached a SLEEP marker while detect is still high. The datapath is cleared for
        16 cycles with the gates open and the lanes hunting again, then the receiver returns to
-       waking, so a far end that wakes straight after its sleep is found.
+       waking. A far end may wake at any time after its SLEEP marker while detect stays high, and
+       its wake is found within the wake budget counted from its first WAKE marker, because a
+       quiet line restarts the fast pass.
    * - closing (0)
      - detect low on every lane. ``lane_rehunt`` rises at once. The rx root gates that were open
        stay open for 16 cycles and close with the deskew and check gates, and the lane gates close
@@ -770,7 +791,9 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
 The rx root gates stay open in closing because the hunt takes ``lane_rehunt`` only on rx clock
 edges. Every lane therefore restarts its hunt and drops ``lane_rx_locked`` within about 12 core
 cycles, before its gates close, and ``STATUS`` shows no lane locked in quiet. A lane whose recovered
-clock stops with its detect keeps its flag set until its next wake.
+clock stops after it has delivered its SLEEP marker keeps its flag set until its clock returns or its
+next wake. A lane whose clock stops at any other time drops its flag, and if data is being released
+the output stops with ``EVENTS.lock_lost``.
 
 In data, detect low on every lane waits up to 64 core cycles for the output to reach a SLEEP
 marker, because the last lane's marker reaches the output only a little before its detect falls.
@@ -783,7 +806,10 @@ limit without a release, ``EVENTS.wake_late`` is set, once a wake, and the wake 
 detect stays high, keeping the locks already gained. A receiver that starts while the far end is
 in data mode therefore still locks through the slow passes, about 210 us later. ``WAKE_TIME``
 holds the count in the cycle of the first released beat of the last wake. The count restarts
-when a wake starts from quiet, refresh, data or slept, and it stays at 0 in refresh.
+when a wake starts from quiet, refresh, data or slept, and it stays at 0 in refresh. After a sleep
+with detect high the count runs through the far end's quiet, so when the quiet and the wake
+together outlast ``WAKE_LIMIT``, ``EVENTS.wake_late`` is set although the wake itself is found
+within the budget.
 
 Transmit states
 ---------------
@@ -1124,8 +1150,8 @@ Words that the aligner wrote into the receive FIFO before the reset began were a
 The core side reads and delivers them until the rx hold flag reaches it through its two-flop
 synchronizer, for up to two core cycles after the reset begins, as every crossing does. A marker
 among them is delivered as a marker beat and counted in ``LANE_COUNTS``, and ``LANE_STATUS`` takes
-its type and count. Its offset field shows either the lock offset or 0, because the lock offset is
-an rx register that the reset clears on its first rx edge. ``lane_rx_locked`` falls no later than
+its type and count. Its offset field shows the lock offset, which the marker carries through the
+FIFO. ``lane_rx_locked`` falls no later than
 the cycle after that beat, which clears the lane's marker history in deskew before the marker can
 pair.
 
