@@ -841,6 +841,7 @@ module isonoe_pcs_tb;
     for (int n = 0; n < LANES; n++) begin
       expect_register(lane_register(n, LANE_STATUS), {far.count - 8'd1, 6'd0, KIND_SLEEP, 16'h0}, 32'hFF03_0001);
     end
+    rx_group7_fast_lock();
   endtask
 
   // lanes 0 to 3 lock in group 0, lanes 4 to 7 in group 7 and lag by 61 words (71% of the marker period)
@@ -904,6 +905,7 @@ module isonoe_pcs_tb;
     wait_release(2000, "wake after rx6_clk stopped in quiet");
     expect_offsets();
     expect_events('0, 32'h7F);
+    rx_lost_clocks();
   endtask
 
   // equal clock phases, so the lag is exact: 97 line words measure 96 and release, 98 measure 97
@@ -1922,6 +1924,197 @@ module isonoe_pcs_tb;
       end
       $display("wake straight after a sleep: %0.1f ns", $realtime - start);
     end
+    rx_wake_after_short_quiet();
+  endtask
+
+  // A rule's own failure is printed past the print limit too, so that a flood of scoreboard failures
+  // cannot hide which check found the fault.
+  function automatic void rx_fail(string message);
+    fail(message);
+    if (failures > failure_print_limit) begin
+      $display("BENCH FAIL %0t ns %s", $time, message);
+    end
+  endfunction
+
+  localparam real RX_WAKE_LIMIT_NS = 2000.0;
+  localparam int SHORT_QUIET_WORDS = 200;
+
+  // The far end sleeps and wakes again 200 words into its quiet while every detect stays high, so the
+  // receiver sees no detect edge. Every lane hunts in group 1, whose fast-pass dwell after the SLEEP
+  // marker lies within the quiet, and the release must still come within the wake limit of the first
+  // WAKE marker at the pins.
+  task automatic rx_wake_after_short_quiet();
+    realtime woken;
+    far.request_sleep();
+    wait_release_end(1000, "sleep before the group-1 wake");
+    wait_far_quiet(500);
+    wait_ns(50);
+    set_line('{17, 30, 22, 16, 27, 19, 31, 24}, '{0, 20, 7, 13, 4, 17, 10, 2});
+    far.request_wake();
+    wait_release(2000, "wake in hunt group 1");
+    wait_ns(100);
+
+    // sleep marker and fill, then the quiet with detect high, then the wake
+    far.request_sleep();
+    while (far.state != FAR_SLEEP) begin
+      @(negedge core_clk);
+    end
+    far.push_fill(SHORT_QUIET_WORDS, 1'b1);
+    far.request_wake();
+    while (far.state != FAR_WAKE) begin
+      @(negedge core_clk);
+      if (rx_detect != '1) begin
+        fail($sformatf("short quiet: detect %b fell during the quiet", rx_detect));
+        break;
+      end
+    end
+    woken = $realtime;
+    if (board.releasing || !board.ended_by_sleep) begin
+      fail("short quiet: the output did not end at the SLEEP marker");
+    end
+
+    while (!board.releasing && $realtime - woken < RX_WAKE_LIMIT_NS) begin
+      @(negedge core_clk);
+    end
+    if (!board.releasing) begin
+      rx_fail($sformatf("wake %0d words after a SLEEP marker with detect high: no release within %0.0f ns %s",
+                        SLEEP_FILL_WORDS + SHORT_QUIET_WORDS, RX_WAKE_LIMIT_NS,
+                        "of the first WAKE marker (wake limit, slept state)"));
+    end else begin
+      $display("wake %0d words after a SLEEP marker with detect high: released %0.1f ns after the first WAKE marker",
+               SLEEP_FILL_WORDS + SHORT_QUIET_WORDS, $realtime - woken);
+    end
+  endtask
+
+  // Lanes 5, 6 and 7 hunt in group 7 and lag the first detecting lane by 28, 29 and 30 words, so their
+  // WAKE markers meet the last compares of the fast pass's dwell on group 7. A lock found there is a
+  // fast-pass lock.
+  task automatic rx_group7_fast_lock();
+    bit [31:0] value;
+    set_line('{3, 20, 37, 54, 71, 121, 114, 126}, '{0, 1, 2, 0, 3, 28, 29, 30});
+    far.request_wake();
+    wait_release(2000, "wake with group-7 lanes lagging by 28 to 30 words");
+    for (int n = 0; n < LANES; n++) begin
+      reg_read(lane_register(n, LANE_STATUS), value);
+      if (!value[0] || lane_status_offset(value) != offset[n]) begin
+        fail($sformatf("lane %0d status %h: locked %0d at offset %0d, the line has offset %0d", n, value, value[0],
+                       lane_status_offset(value), offset[n]));
+      end
+      if (value[1]) begin
+        rx_fail($sformatf("lane %0d LANE_STATUS %h: slow pass set for a lock in the fast pass (offset %0d, lag %0d words)",
+                          n, value, offset[n], delay[n]));
+      end
+    end
+  endtask
+
+  // With the far end in its rapid phase a lane whose clock stops has missed its third marker at most three
+  // rapid periods later. The bound allows one rapid period more for a lane that counts its misses without
+  // its own clock, and 50 ns for the lane and north pipelines.
+  localparam real LOST_LOCK_NS = real'((LOCK_MISS_LIMIT + 1) * RAPID_PERIOD_WORDS) * LANE_PERIOD + 50.0;
+  localparam real CLOCK_ABSENT_NS = 541.0;
+
+  // One lane's recovered clock stops while data is released, its detect falling with it or staying high.
+  // Once the clock is back every released row must be the one due. In the far end's rapid phase the lane
+  // must also lose its lock within the bound, stop the output and release again. In data mode the lock
+  // may last three normal periods, so only the rows are checked.
+  task automatic rx_lost_clock(input int lane, input bit detect_kept, input real absent_ns, input bit rapid);
+    realtime stopped;
+    realtime start;
+    int failures_before;
+    longint episodes;
+    bit out_of_order = 1'b0;
+    bit [31:0] value;
+    string what = $sformatf("rx%0d clock absent for %0.0f ns in %s mode, detect %s", lane, absent_ns,
+                            rapid ? string'("rapid") : string'("data"), detect_kept ? string'("high") : string'("low"));
+
+    clear_events();
+    board.stop_allowed = 1'b1;
+    @(negedge rx_clk[lane]);
+    #0.1;
+    rx_run[lane] = 1'b0;
+    if (!detect_kept) begin
+      rx_detect[lane] = 1'b0;
+    end
+    stopped = $realtime;
+    episodes = board.episodes;
+
+    if (rapid) begin
+      wait_ns(LOST_LOCK_NS);
+      if (fec_rx_lpi !== 1'b1 || board.releasing) begin
+        rx_fail($sformatf("%s: fec_rx_lpi %b %0.0f ns after the stop, the lane must have lost lock to missed markers",
+                          what, fec_rx_lpi, LOST_LOCK_NS));
+      end
+      fork
+        expect_no_release(stopped + absent_ns - $realtime, $sformatf("%s, lock lost to missed markers", what));
+        begin
+          reg_read(REG_EVENTS, value);
+          if (!value[EVENT_LOCK_LOST]) begin
+            rx_fail($sformatf("%s: EVENTS %h without lock_lost %0.0f ns after the stop", what, value, LOST_LOCK_NS));
+          end
+          if (!detect_kept) begin
+            bit [7:0] locked;
+            reg_read(REG_STATUS, value);
+            locked = status_locked(value);
+            if (status_rx_state(value) != RX_WAKING || locked[lane]) begin
+              rx_fail($sformatf("%s: STATUS %h, expected waking with lane %0d unlocked", what, value, lane));
+            end
+          end
+        end
+      join
+    end
+    if ($realtime < stopped + absent_ns) begin
+      wait_ns(stopped + absent_ns - $realtime);
+    end
+
+    // the clock and detect come back with the far end in the same mode
+    rx_run[lane] = 1'b1;
+    failures_before = failures;
+    if (rapid) begin
+      start = $realtime;
+      while (!(board.releasing && board.episodes > episodes) && $realtime - start < RX_WAKE_LIMIT_NS) begin
+        @(negedge core_clk);
+      end
+      if (!(board.releasing && board.episodes > episodes)) begin
+        rx_fail($sformatf("%s: no new release within %0.0f ns after the clock came back", what, RX_WAKE_LIMIT_NS));
+      end
+    end
+
+    // each beat is compared half a cycle before the scoreboard takes it, so that this rule's line comes first
+    start = $realtime;
+    while ($realtime - start < (rapid ? 200 : 600)) begin
+      @(posedge core_clk);
+      #0.1;
+      if (!out_of_order && fec_rx_valid === 1'b1 && board.releasing && board.position + 1 < far.rows.size() &&
+          fec_rx_data !== far.rows[board.position + 1].words) begin
+        out_of_order = 1'b1;
+        rx_fail($sformatf("%s: beat after the clock came back is not word %0d of block %0d, released rows must be the ones due",
+                          what, far.rows[board.position + 1].index, far.rows[board.position + 1].block));
+      end
+    end
+    if (!out_of_order && failures != failures_before) begin
+      rx_fail($sformatf("%s: %0d failed row checks after the clock came back, released rows must be the ones due",
+                        what, failures - failures_before));
+    end
+    board.stop_allowed = 1'b0;
+  endtask
+
+  // first in data mode after the last wake, then in a rapid phase long enough for lost locks to be regained
+  task automatic rx_lost_clocks();
+    while (far.state != FAR_DATA) begin
+      @(negedge core_clk);
+    end
+    wait_ns(100);
+    rx_lost_clock(3, 1'b1, CLOCK_ABSENT_NS, 1'b0);
+
+    far.request_sleep();
+    wait_release_end(1000, "sleep before the lost clocks");
+    wait_far_quiet(500);
+    wait_ns(50);
+    far.rapid_blocks = 250;
+    far.request_wake();
+    wait_release(2000, "wake before the lost clocks");
+    rx_lost_clock(3, 1'b1, CLOCK_ABSENT_NS, 1'b1);
+    rx_lost_clock(2, 1'b0, 700.0, 1'b1);
   endtask
 
   task automatic test_lowpower();
@@ -2136,8 +2329,8 @@ module isonoe_pcs_tb;
     case (test_name)
       "workload": watchdog_ns = 40000;
       "quiet": watchdog_ns = 4000;
-      "wake_group7": watchdog_ns = 5000;
-      "wake_groups": watchdog_ns = 7000;
+      "wake_group7": watchdog_ns = 7000;
+      "wake_groups": watchdog_ns = 15000;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 4000;
       "resets": watchdog_ns = 30000;
