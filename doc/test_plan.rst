@@ -46,12 +46,13 @@ Runs
      - every lane quiet after reset, and a detect too short to wake
      - ``quiet_from_ns``, ``quiet_to_ns``
    * - ``wake_group7``
-     - every lane locking in the last hunt group, ``WAKE_TIME``, and the state and lock flags after
-       a sleep
+     - every lane locking in the last hunt group, ``WAKE_TIME``, the state and lock flags after
+       a sleep, and the slow-pass flag of a late match in the fast pass
      - ``wake_ns``
    * - ``wake_groups``
      - lanes locking in groups 0 and 7 with a lag of 61 words, two lanes whose recovered clocks
-       stop as their detects fall, and an rx reset in quiet behind a closed rx gate
+       stop as their detects fall, an rx reset in quiet behind a closed rx gate, and a lane whose
+       recovered clock stops while data is released
      - ``wake_ns``
    * - ``skew_bound``
      - a lag of 97 line words, which releases, and of 98, which sets ``skew_error``
@@ -75,7 +76,8 @@ Runs
      - ``wake_ns``
    * - ``lowpower``
      - sleep, refresh and wake on both sides, a wake during a refresh, a wake straight after a
-       sleep, and a transmit lane read at a quarter of the line rate
+       sleep, a wake after a short quiet with detect high, and a transmit lane read at a quarter of
+       the line rate
      - ``wake_ns``
    * - ``restart``
      - a receiver that leaves reset while the far end is in data mode
@@ -207,13 +209,74 @@ granted without a room check. Lane 1 must send every neighbor word and marker in
 word, while the other lanes run dry and insert zero words, which their checkers accept during this
 part.
 
+Late wakes, lost clocks and the slow-pass flag
+==============================================
+
+These checks sit at the end of the runs named, and each prints its own ``BENCH FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - task
+     - run
+     - drives
+     - checks
+   * - ``rx_wake_after_short_quiet``
+     - ``lowpower``
+     - every lane in hunt group 1, up to 20 words apart. After released data the far end sends
+       its SLEEP marker, 16 fill words and 200 zero words with every detect high, then 24 WAKE
+       blocks and data.
+     - the release within 2,000 ns of the first WAKE marker at the pins
+   * - ``rx_group7_fast_lock``
+     - ``wake_group7``
+     - a wake from quiet with lanes 5, 6 and 7 in group 7, lagging the first detecting lane by 28,
+       29 and 30 words, so that their markers meet the last compares of the fast pass
+     - every ``LANE_STATUS`` locked at the lane's offset with slow pass 0, and the wake within its
+       bound
+   * - ``rx_lost_clock``, data mode
+     - ``wake_groups``
+     - in data mode, ``rx3_clk`` stopped for 541 ns with ``rx3_detect`` high
+     - for 600 ns after the clock returns, every released row is the one due
+   * - ``rx_lost_clock``, rapid phase
+     - ``wake_groups``
+     - in a rapid phase of 250 blocks, ``rx3_clk`` stopped for 541 ns with its detect high, then
+       ``rx2_clk`` for 700 ns with ``rx2_detect`` low
+     - 464.5 ns after the stop ``fec_rx_lpi`` is 1, no beat comes until the clock returns,
+       ``EVENTS.lock_lost`` is set, and with detect low ``STATUS`` shows waking with the lane
+       unlocked. A new release follows within 2,000 ns of the return, and its rows are the ones
+       due.
+
+A lane whose clock stops has missed its third marker at most three rapid periods (310.8 ns) after
+the stop. The bound of 464.5 ns adds one rapid period for a lane that counts its misses without its
+own clock, and 50 ns for the lane and north pipelines. In data mode the lock may last three normal
+periods (78.6 us), so there only the released rows are checked. The new release after the return
+and the wake after the short quiet are held to the wake limit of 2 us.
+
+No run checks the offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS
+specification, "A marker and an rx reset"). The copy crosses seven bits from the rx domain, and
+RTL simulation cannot show a copy that mixes old and new bits or goes metastable, so this rests on
+the crossing's constraint.
+
 Known misses
 ============
 
-Every run passes on the present RTL. The second pass of single tx resets in ``resets`` and the two
-``LANE_CONTROL`` writes in quiet in ``tolerance`` now pass, because a lane restarted by a tx reset
-rejoins at slot 77 of a block and the rx side reloads the lane control while ``lane_rehunt`` is high
-(Isonoe-PCS specification, "Rejoin after a tx reset" and "Changes after the freeze").
+Three runs fail on the present RTL, each in the checks of the section above:
+
+* ``lowpower``: the wake 216 words after the SLEEP marker is not released within 2,000 ns of its
+  first WAKE marker. The hunt that restarts at the SLEEP marker has passed group 1's fast-pass dwell
+  over quiet words and goes on in slow passes (Isonoe-PCS specification, "Receive states").
+* ``wake_group7``: lane 5, 28 words behind, locks in the fast pass at its offset and reads slow pass
+  1 (Isonoe-PCS specification, "Window and hunt").
+* ``wake_groups``: a lane without its clock keeps its lock, so 464.5 ns after the stop
+  ``fec_rx_lpi`` is still 0 and ``EVENTS.lock_lost`` is clear. Once its clock returns, in data mode
+  and after the detect-low stop, the output carries rows far ahead of the row due (Isonoe-PCS
+  interface, "Receive low-power idle", and Isonoe-PCS specification, "Release and output").
+
+The second pass of single tx resets in ``resets`` and the two ``LANE_CONTROL`` writes in quiet in
+``tolerance`` pass, because a lane restarted by a tx reset rejoins at slot 77 of a block and the rx
+side reloads the lane control while ``lane_rehunt`` is high (Isonoe-PCS specification, "Rejoin
+after a tx reset" and "Changes after the freeze").
 
 Mutants that no run catches
 ===========================
