@@ -19,6 +19,7 @@ module isonoe_pcs_tb;
   real rx_phase [LANES];
   real tx_phase [LANES];
   real tx_period [LANES] = '{default: LANE_PERIOD};
+  real tx_stretch [LANES] = '{default: 0.0};
   bit clocks_go = 1'b0;
 
   bit core_rst_n = 1'b1;
@@ -207,7 +208,8 @@ module isonoe_pcs_tb;
         next += tx_period[n] / 2.0;
         #(next - $realtime);
         tx_clk[n] = 1'b0;
-        next += tx_period[n] / 2.0;
+        next += tx_period[n] / 2.0 + tx_stretch[n];
+        tx_stretch[n] = 0.0;
       end
     end
   end
@@ -1416,6 +1418,14 @@ module isonoe_pcs_tb;
     end
     $display("tx1 and tx3 resumed with neighbor word %0d, %0d tx cycles after their resets", tx_check[1].resume_index,
              tx_check[1].resume_words);
+
+    // tx resets near the last words before quiet, then in a refresh after the far end has slept
+    tx_rejoin_sleep();
+    far.request_sleep();
+    wait_release_end(1000, "sleep before the tx resets in a refresh");
+    wait_far_quiet(500);
+    tx_rejoin_refresh(2, 20.0);
+    tx_rejoin_refresh(5, 80.0);
   endtask
 
   // every register, in quiet, during a wake and against hardware events
@@ -1872,6 +1882,325 @@ module isonoe_pcs_tb;
     $display("transmit lane 1 at a quarter of the line rate: %0d zero words on lane 0", tx_check[0].zero_inserts);
   endtask
 
+  // Transmit lockstep and rejoin around refresh and sleep. A part that leaves the lanes apart or the
+  // transmitter hung does not carry over, because the next part starts with a core reset.
+  localparam real TX_WAKE_BUDGET_NS = 2000.0;
+
+  // the handshake after a tx reset and the rest of a sleep take well under this
+  localparam real TX_REJOIN_NS = 100.0;
+
+  // markers on the tx lines, paired across lanes by their count. Every lane must send the marker of a
+  // count with the same type, and within the FIFO depth and one tx cycle of the other lanes, because the
+  // lanes carry the same framing in lockstep. A count comes back only after 256 markers, so records more
+  // than half that apart belong to another block.
+  localparam real LOCKSTEP_NS = (isonoe_pkg::TX_FIFO_DEPTH + 2) * LANE_PERIOD;
+  localparam real COUNT_REUSE_NS = 128 * RAPID_PERIOD_WORDS * LANE_PERIOD;
+  bit lockstep_checking = 1'b0;
+  string lockstep_what;
+  int lockstep_misses = 0;
+  bit line_marker_seen [LANES][256];
+  realtime line_marker_time [LANES][256];
+  marker_kind_t line_marker_kind [LANES][256];
+
+  function automatic void lockstep_start(input string what);
+    foreach (line_marker_seen[n, c]) begin
+      line_marker_seen[n][c] = 1'b0;
+    end
+    lockstep_what = what;
+    lockstep_misses = 0;
+    lockstep_checking = 1'b1;
+  endfunction
+
+  function automatic void lockstep_stop();
+    lockstep_checking = 1'b0;
+    if (lockstep_misses > 1) begin
+      $display("%s: %0d marker pairs out of lockstep in all", lockstep_what, lockstep_misses);
+    end
+  endfunction
+
+  function automatic string marker_name(input marker_kind_t kind);
+    case (kind)
+      KIND_NORMAL: return "NORMAL";
+      KIND_WAKE: return "WAKE";
+      KIND_REFRESH: return "REFRESH";
+      default: return "SLEEP";
+    endcase
+  endfunction
+
+  function automatic void lockstep_marker(input int lane, input word_t word);
+    marker_fields_t fields = parse_marker(word, 0);
+    int count;
+    if (!fields.pattern_ok || !fields.count_ok || word != build_marker(fields.kind, fields.count)) begin
+      return;
+    end
+    count = fields.count;
+    for (int m = 0; m < LANES; m++) begin
+      if (m != lane && line_marker_seen[m][count] && $realtime - line_marker_time[m][count] < COUNT_REUSE_NS) begin
+        string miss = "";
+        if (line_marker_kind[m][count] != fields.kind) begin
+          miss = $sformatf("lockstep (Lane words, Marker word): marker %0d is %0s on tx lane %0d and %0s on tx lane %0d",
+                           count, marker_name(fields.kind), lane, marker_name(line_marker_kind[m][count]), m);
+        end else if ($realtime - line_marker_time[m][count] > LOCKSTEP_NS) begin
+          miss = $sformatf("lockstep (Lane words, Marker word): %0s marker %0d on tx lane %0d %0.1f ns after tx lane %0d",
+                           marker_name(fields.kind), count, lane, $realtime - line_marker_time[m][count], m);
+        end
+        if (miss != "") begin
+          lockstep_misses++;
+          if (lockstep_misses == 1) begin
+            fail($sformatf("%s: %s", lockstep_what, miss));
+          end
+          break;
+        end
+      end
+    end
+    line_marker_seen[lane][count] = 1'b1;
+    line_marker_time[lane][count] = $realtime;
+    line_marker_kind[lane][count] = fields.kind;
+  endfunction
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lockstep
+    always @(negedge tx_clk[n]) begin
+      if (lockstep_checking && tx_quiet[n] === 1'b0) begin
+        lockstep_marker(n, tx_data[n]);
+      end
+    end
+  end
+
+  task automatic tx_restart(input string what);
+    pulse(RESET_CORE, 0, 8 * core_period);
+    wait_port_ready(20, what);
+  endtask
+
+  task automatic tx_wake_in_budget(input string what, output bit taken);
+    realtime start = $realtime;
+    fec_tx_lpi = 1'b0;
+    while (fec_tx_ready !== 1'b1 && $realtime - start < TX_WAKE_BUDGET_NS) begin
+      @(negedge core_clk);
+    end
+    taken = fec_tx_ready === 1'b1;
+    if (!taken) begin
+      fail($sformatf("%s: wake not taken (Transmit low-power idle), no fec_tx_ready within %0.0f ns of fec_tx_lpi falling",
+                     what, TX_WAKE_BUDGET_NS));
+    end
+  endtask
+
+  task automatic tx_expect_all_quiet(input real limit_ns, input string what, output bit quiet);
+    realtime start = $realtime;
+    while (tx_quiet !== '1 && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    quiet = tx_quiet === '1;
+    if (!quiet) begin
+      fail($sformatf("%s: return to quiet (Transmit states), tx lanes %b still not quiet after %0.0f ns", what, tx_quiet,
+                     limit_ns));
+    end
+  endtask
+
+  task automatic tx_expect_state_quiet(input string what, output bit quiet);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    quiet = status_tx_state(value) == TX_STATE_QUIET;
+    if (!quiet) begin
+      fail($sformatf("%s: return to quiet (Transmit states), STATUS %h shows transmit state %0d with every lane quiet",
+                     what, value, status_tx_state(value)));
+    end
+  endtask
+
+  task automatic wait_tx_markers(input int lane, input int markers, input real limit_ns, input string what);
+    longint target = tx_check[lane].markers_seen + markers;
+    realtime start = $realtime;
+    while (tx_check[lane].markers_seen < target && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    if (tx_check[lane].markers_seen < target) begin
+      fail($sformatf("%s: tx lane %0d sent %0d of %0d markers within %0.0f ns", what, lane,
+                     markers - (target - tx_check[lane].markers_seen), markers, limit_ns));
+    end
+  endtask
+
+  task automatic wait_tx_sleeps(input int lane, input int sleeps, input real limit_ns, input string what);
+    longint target = tx_check[lane].sleep_markers + sleeps;
+    realtime start = $realtime;
+    while (tx_check[lane].sleep_markers < target && $realtime - start < limit_ns) begin
+      @(negedge core_clk);
+    end
+    if (tx_check[lane].sleep_markers < target) begin
+      fail($sformatf("%s: tx lane %0d sent %0d of %0d SLEEP markers within %0.0f ns", what, lane,
+                     sleeps - (target - tx_check[lane].sleep_markers), sleeps, limit_ns));
+    end
+  endtask
+
+  // A tx reset of one lane. Words already on their way leave before the lane shows quiet, so its checker
+  // is set to resynchronize once more when it does.
+  task automatic tx_lane_reset(input int lane, input real width_ns);
+    assert_reset(RESET_TX, lane);
+    wait_ns(width_ns);
+    if (tx_quiet[lane] === 1'b1) begin
+      tx_check[lane].resync(1'b1);
+    end
+    release_reset(RESET_TX, lane);
+  endtask
+
+  // Refreshes whose end falls within a core cycle or two of the lanes' block ends (97 cycles at these
+  // phases), at lengths of 95 to 99 cycles and two sets of tx clock phases. With REFRESH_INTERVAL at 0 each
+  // refresh follows the last at once and meets the core clock at another tx phase. A length written during a
+  // refresh applies from the next, so each length runs for two refreshes. A wake out of the refreshes follows.
+  task automatic tx_lockstep_refresh();
+    bit quiet;
+    for (int set = 0; set < 2; set++) begin
+      string what = $sformatf("refreshes of 95 to 99 cycles, tx phase set %0d", set);
+      tx_restart(what);
+      for (int n = 0; n < LANES; n++) begin
+        tx_stretch[n] = LANE_PERIOD * ((3 * n * set) % LANES) / LANES;
+      end
+      lockstep_start(what);
+      for (int length = 95; length <= 99; length++) begin
+        reg_write_checked(REG_REFRESH_LENGTH, length);
+        if (length == 95) begin
+          reg_write_checked(REG_REFRESH_INTERVAL, 32'd0);
+        end
+        wait_tx_sleeps(0, 2, 1000, what);
+      end
+      tx_wake_in_budget(what, quiet);
+      if (quiet) begin
+        wait_tx_markers(0, 2, 1000, what);
+      end
+      fec_tx_lpi = 1'b1;
+      tx_expect_all_quiet(1000, what, quiet);
+      lockstep_stop();
+    end
+  endtask
+
+  // a tx reset of one lane in the third REFRESH block of a refresh of 1,400 cycles, which then ends normally
+  // because the next refresh falls due only after 2 ms; a wake follows
+  task automatic tx_rejoin_refresh(input int lane, input real width_ns);
+    string what = $sformatf("tx%0d reset of %0.0f ns in a refresh", lane, width_ns);
+    bit quiet;
+    tx_restart(what);
+    reg_write_checked(REG_REFRESH_LENGTH, 32'd1400);
+    lockstep_start(what);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'd0);
+    wait_tx_markers(0, 3, 1000, what);
+    wait_ns(40);
+    tx_lane_reset(lane, width_ns);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'h8000);
+    wait_tx_sleeps(0, 1, 2000, what);
+    tx_expect_all_quiet(500, what, quiet);
+    tx_wake_in_budget(what, quiet);
+    wait_tx_markers(0, 3, 1000, what);
+    fec_tx_lpi = 1'b1;
+    tx_expect_all_quiet(1000, what, quiet);
+    lockstep_stop();
+  endtask
+
+  // A tx reset of one lane some time after lane 0's second REFRESH marker, in refreshes of 160 cycles (two
+  // blocks) that follow each other at once, so that the reset ends near the lane's last words before quiet.
+  // It starts at lane 0's first REFRESH marker of a refresh and ends at the first of the next.
+  task automatic tx_reset_at_refresh_end(input int lane, input real delay_ns, input real width_ns, input string what,
+                                          output bit resumed);
+    longint sleeps;
+    longint refreshes;
+    realtime start;
+    wait_tx_markers(0, 1, 500, what);
+    wait_ns(delay_ns);
+    sleeps = tx_check[0].sleep_markers;
+    tx_lane_reset(lane, width_ns);
+    start = $realtime;
+    while (tx_check[0].sleep_markers == sleeps && $realtime - start < 1000) begin
+      @(negedge core_clk);
+    end
+    refreshes = tx_check[0].refresh_blocks;
+    while (tx_check[0].refresh_blocks == refreshes && $realtime - start < 1000) begin
+      @(negedge core_clk);
+    end
+    resumed = tx_check[0].refresh_blocks != refreshes;
+    if (!resumed) begin
+      fail($sformatf("%s: return to quiet (Transmit states), no new refresh within 1000 ns at REFRESH_INTERVAL 0", what));
+    end
+  endtask
+
+  task automatic tx_rejoin_refresh_end();
+    string what = "refreshes of 160 cycles";
+    bit passed = 1'b1;
+    bit quiet;
+    tx_restart(what);
+    reg_write_checked(REG_REFRESH_LENGTH, 32'd160);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'd0);
+    wait_tx_markers(0, 1, 1000, what);
+    for (int step = 0; passed && step < 6; step++) begin
+      what = $sformatf("tx3 reset of 10 ns %0.0f ns after lane 0's second REFRESH marker", 54.0 + 3.0 * step);
+      tx_reset_at_refresh_end(3, 54.0 + 3.0 * step, 10.0, what, passed);
+    end
+
+    // no new refresh, and a wake from quiet
+    reg_write_checked(REG_CONTROL, 32'h1);
+    tx_expect_all_quiet(1000, what, quiet);
+    wait_ns(60);
+    tx_expect_state_quiet(what, quiet);
+    tx_wake_in_budget(what, quiet);
+    if (quiet) begin
+      wait_tx_markers(0, 2, 1000, what);
+    end
+    fec_tx_lpi = 1'b1;
+    tx_expect_all_quiet(1000, what, quiet);
+  endtask
+
+  // A tx reset of one lane some time after fec_tx_lpi rises 13 words into a block, so that it ends near the
+  // lane's last words before quiet. Every lane must then be quiet, and the transmitter too.
+  task automatic tx_reset_at_sleep(input int lane, input real delay_ns, input real width_ns, input string what,
+                                   output bit passed);
+    int words = 0;
+    bit quiet;
+    while (words != 13) begin
+      @(negedge core_clk);
+      if (fec_tx_ready === 1'b1) begin
+        words = fec_tx_start === 1'b1 ? 1 : words + (words > 0);
+      end
+    end
+    fec_tx_lpi = 1'b1;
+    wait_ns(delay_ns);
+    tx_lane_reset(lane, width_ns);
+    wait_ns(TX_REJOIN_NS);
+    tx_expect_all_quiet(400, what, quiet);
+    passed = quiet;
+    if (quiet) begin
+      wait_ns(60);
+      tx_expect_state_quiet(what, passed);
+      tx_check[lane].resync();
+    end
+  endtask
+
+  // tx1 reset in data mode as the wake after the quiet resets reaches it, then in the second block of short
+  // wakes at delays around that; every reset is followed by a wake
+  task automatic tx_rejoin_sleep();
+    string what = "tx1 reset of 16 ns 72 ns after fec_tx_lpi rose in data mode";
+    bit passed;
+    realtime start = $realtime;
+    while (tx_check[0].mode != KIND_NORMAL && $realtime - start < 3000) begin
+      @(negedge core_clk);
+    end
+    if (tx_check[0].mode != KIND_NORMAL) begin
+      fail("tx lane 0 sent no NORMAL marker within 3000 ns of the wake after the quiet resets");
+    end
+    tx_reset_at_sleep(1, 72.0, 16.0, what, passed);
+    for (int step = 0; step <= 5; step++) begin
+      int wakes = tx_check[0].wake_starts;
+      bit taken;
+      tx_wake_in_budget($sformatf("wake after the %s", what), taken);
+      if (!passed || !taken || step == 5) begin
+        break;
+      end
+      wait_tx_markers(0, 2, 500, what);
+      if (tx_check[0].wake_starts == wakes) begin
+        fail($sformatf("%s: no WAKE marker on tx lane 0", what));
+        break;
+      end
+      what = $sformatf("tx1 reset of 16 ns %0.0f ns after fec_tx_lpi rose in a wake", 66.0 + 3.0 * step);
+      tx_reset_at_sleep(1, 66.0 + 3.0 * step, 16.0, what, passed);
+    end
+    fec_tx_lpi = 1'b1;
+  endtask
+
   task automatic receive_low_power();
     bit [31:0] value;
     far.request_wake();
@@ -1935,6 +2264,13 @@ module isonoe_pcs_tb;
       transmit_low_power();
       receive_low_power();
     join
+
+    // the far end sleeps, and the transmitter starts again from core resets
+    far.request_sleep();
+    wait_release_end(1000, "sleep before the transmit lockstep tests");
+    wait_far_quiet(500);
+    tx_lockstep_refresh();
+    tx_rejoin_refresh_end();
   endtask
 
   // pattern errors spread over the 16 six-bit chunks of the pattern, singly or in pairs
@@ -2140,10 +2476,10 @@ module isonoe_pcs_tb;
       "wake_groups": watchdog_ns = 7000;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 4000;
-      "resets": watchdog_ns = 30000;
+      "resets": watchdog_ns = 40000;
       "registers": watchdog_ns = 14000;
       "errors": watchdog_ns = 16000;
-      "lowpower": watchdog_ns = 20000;
+      "lowpower": watchdog_ns = 30000;
       "restart": watchdog_ns = 5000;
       "tolerance": watchdog_ns = 22000;
       default: watchdog_ns = 1000;
