@@ -62,7 +62,8 @@ Runs
      - ``wake_ns``
    * - ``resets``
      - each domain's reset alone, in traffic and in quiet, with an access in the first mgmt cycle
-       after each (see below), and the power-up with ``mgmt_clk`` and ``rx3_clk`` held off
+       after each (see below), the power-up with ``mgmt_clk`` and ``rx3_clk`` held off, and tx
+       resets near the end of a sleep and during a refresh (see below)
      - ``wake_ns``
    * - ``registers``
      - every register in quiet and during a wake, unmapped addresses, closed lane gates, and the
@@ -75,7 +76,8 @@ Runs
      - ``wake_ns``
    * - ``lowpower``
      - sleep, refresh and wake on both sides, a wake during a refresh, a wake straight after a
-       sleep, and a transmit lane read at a quarter of the line rate
+       sleep, a transmit lane read at a quarter of the line rate, and transmit lockstep and rejoin
+       at the end of a refresh (see below)
      - ``wake_ns``
    * - ``restart``
      - a receiver that leaves reset while the far end is in data mode
@@ -207,13 +209,84 @@ granted without a room check. Lane 1 must send every neighbor word and marker in
 word, while the other lanes run dry and insert zero words, which their checkers accept during this
 part.
 
+Transmit lockstep and rejoin
+============================
+
+These tests run at the end of ``lowpower`` and ``resets``. Apart from ``tx_rejoin_sleep``, which
+follows the wake that ``resets`` ends with, each part starts with a core reset while the far end is
+quiet, so that lanes left apart or a transmitter left hung by one part do not disturb the next. While a
+part checks lockstep, every marker on the tx lines is paired across the lanes by its count. The lanes
+must send the marker of one count with the same type and within 22 tx cycles of each other, which is
+the transmit FIFO depth of 20 entries and two cycles for the tx clock phases and the sampling. A wake
+must raise ``fec_tx_ready`` within 2 us of ``fec_tx_lpi`` falling, the wake limit, since no document
+bounds the transmit wake more tightly. After a tx reset at the end of a sleep the lanes are checked
+from 100 ns after the reset pin rises, which covers the hold handshake and the rest of the sleep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 42 30
+
+   * - test
+     - run
+     - drives
+     - checks
+   * - ``tx_lockstep_refresh``
+     - ``lowpower``
+     - refreshes at ``REFRESH_INTERVAL`` = 0, two at each ``REFRESH_LENGTH`` of 95 to 99 cycles, so
+       that some end within a core cycle or two of the lanes' block ends (97 cycles at these
+       phases), at two sets of tx clock phases, then a wake out of the refreshes
+     - markers in lockstep, the wake taken
+   * - ``tx_rejoin_refresh_end``
+     - ``lowpower``
+     - refreshes of 160 cycles at ``REFRESH_INTERVAL`` = 0, and in each a tx3 reset of 10 ns,
+       54 to 69 ns after lane 0's second REFRESH marker in steps of 3 ns, then ``CONTROL`` = 1 and
+       a wake
+     - a new refresh within 1 us of each reset, then every lane quiet, ``STATUS`` transmit state
+       quiet and the wake taken
+   * - ``tx_rejoin_sleep``
+     - ``resets``
+     - ``fec_tx_lpi`` rising once 13 words of a block have been taken, and a tx1 reset of 16 ns,
+       72 ns later in data mode, then 66 to 78 ns later in steps of 3 ns in short wakes
+     - every lane quiet, ``STATUS`` transmit state quiet, and each following wake taken
+   * - ``tx_rejoin_refresh``
+     - ``resets``
+     - a refresh of 1,400 cycles with a tx2 reset of 20 ns, and another with a tx5 reset of
+       80 ns, in its third REFRESH block, then ``REFRESH_INTERVAL`` = 0x8000 so that the refresh
+       ends normally, and a wake
+     - markers in lockstep through the refresh, its sleep and the first WAKE blocks, the wake taken
+
 Known misses
 ============
 
-Every run passes on the present RTL. The second pass of single tx resets in ``resets`` and the two
-``LANE_CONTROL`` writes in quiet in ``tolerance`` now pass, because a lane restarted by a tx reset
-rejoins at slot 77 of a block and the rx side reloads the lane control while ``lane_rehunt`` is high
-(Isonoe-PCS specification, "Rejoin after a tx reset" and "Changes after the freeze").
+Every run but ``lowpower`` and ``resets`` passes on the present RTL. Those two fail in their transmit
+lockstep and rejoin tests alone, with the first failures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - first failure on the present RTL
+   * - ``tx_lockstep_refresh``
+     - at 97 cycles one lane ends the refresh a block later than the others, so that marker 11 is
+       SLEEP on tx lane 2 and REFRESH on tx lane 0 (phase set 0), and marker 9 is SLEEP on tx lane 7
+       and REFRESH on tx lane 0 (phase set 1)
+   * - ``tx_rejoin_refresh_end``
+     - after the tx3 reset 60 ns after the second REFRESH marker no refresh follows, ``STATUS``
+       shows transmit state 1 with every lane quiet at the line, and the wake is not taken within
+       2 us
+   * - ``tx_rejoin_sleep``
+     - after the tx1 reset 72 ns after ``fec_tx_lpi`` rose in a wake, ``STATUS`` shows transmit
+       state 2 with every lane quiet at the line, and the wake is not taken within 2 us. The reset
+       in data mode passes at these phases.
+   * - ``tx_rejoin_refresh``
+     - after the tx2 reset, marker 13 is SLEEP on the other lanes and REFRESH on tx lane 2. After
+       the tx5 reset, tx lane 5 sends REFRESH marker 5 about 37 ns before the other lanes.
+
+The second pass of single tx resets in ``resets`` and the two ``LANE_CONTROL`` writes in quiet in
+``tolerance`` now pass, because a lane restarted by a tx reset rejoins at slot 77 of a block and the
+rx side reloads the lane control while ``lane_rehunt`` is high (Isonoe-PCS specification, "Rejoin
+after a tx reset" and "Changes after the freeze").
 
 Mutants that no run catches
 ===========================
