@@ -1046,9 +1046,11 @@ package isonoe_model_pkg;
         resync_quiet_words = 0;
       end
 
-      // a lane whose FIFO ran dry sends a zero word and the next entry after it
-      if (zero_inserts_allowed && !quiet && word == '0 && (state == TX_BLOCK || state == TX_BOUNDARY) &&
-          mode != KIND_REFRESH && !(state == TX_BLOCK && expected.size() > 0 && expected[0].data == '0)) begin
+      // a lane whose FIFO ran dry sends a zero word and the next entry after it; own words come at
+      // the pace of the slowest lane too, so a dry lane may also lengthen its sleep fill
+      if (zero_inserts_allowed && !quiet && word == '0 && (((state == TX_BLOCK || state == TX_BOUNDARY) &&
+          mode != KIND_REFRESH && !(state == TX_BLOCK && expected.size() > 0 && expected[0].data == '0)) ||
+          (state == TX_SLEEP_FILL && fill_words == SLEEP_FILL_WORDS))) begin
         zero_inserts++;
         return;
       end

@@ -31,7 +31,7 @@ set north_west [ports_in_order {
   lane_rx_valid lane_rx_marker lane_rx_type* lane_rx_count* lane_rx_locked lane_rx_data*
 }]
 set north_east [ports_in_order {
-  lane_tx_data* lane_tx_valid lane_tx_ready lane_tx_start lane_tx_lpi lane_tx_refresh lane_tx_quiet
+  lane_tx_data* lane_tx_valid lane_tx_ready lane_tx_start lane_tx_own lane_tx_lpi lane_tx_refresh lane_tx_quiet
 }]
 set placed [concat $receive $transmit $north_west core_clk $north_east]
 foreach name [ports_in_order *] {

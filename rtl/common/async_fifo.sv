@@ -14,6 +14,7 @@ module async_fifo #(
   input  logic read_clear,
   input  logic read_enable,
   output logic [WIDTH-1:0] read_data,
+  output logic [WIDTH-1:0] read_newest,
   output logic [$clog2(DEPTH):0] read_level,
   output logic read_empty
 );
@@ -43,6 +44,10 @@ module async_fifo #(
 
   function automatic logic [POINTER_BITS-1:0] increment(input logic [POINTER_BITS-1:0] pointer);
     increment = (pointer == POINTER_LAST) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] decrement(input logic [POINTER_BITS-1:0] pointer);
+    decrement = (pointer == '0) ? POINTER_LAST : pointer - 1'b1;
   endfunction
 
   function automatic logic [ADDRESS_BITS-1:0] address(input logic [POINTER_BITS-1:0] pointer);
@@ -143,6 +148,7 @@ module async_fifo #(
   assign read_accept = read_enable && !read_empty && !read_clear;
   assign read_pointer_next = increment(read_pointer);
   assign read_data = memory[address(read_pointer)];
+  assign read_newest = memory[address(decrement(write_pointer_seen))];
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin

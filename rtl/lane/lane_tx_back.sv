@@ -8,6 +8,7 @@ module lane_tx_back
   input  logic fifo_empty,
   input  logic [$clog2(TX_FIFO_DEPTH):0] fifo_level,
   input  logic [WORD_BITS:0] fifo_entry,
+  input  logic [WORD_BITS:0] fifo_newest,
   output logic fifo_read,
 
   output logic [WORD_BITS-1:0] tx_data,
@@ -27,8 +28,9 @@ module lane_tx_back
   logic [15:0] underflows;
   logic taken_sync;
 
-  // after quiet, reading resumes only once the start level is reached
-  assign start = fifo_level >= LEVEL_BITS'(TX_START_LEVEL);
+  // after quiet, reading resumes only once the start level is reached. A lane that rejoins
+  // near the end of a sleep may never reach it, so the quiet entry also starts the reader.
+  assign start = (fifo_level >= LEVEL_BITS'(TX_START_LEVEL)) || (!fifo_empty && fifo_newest[WORD_BITS]);
   assign fifo_read = !idle && (running || start);
   assign underflow = running && fifo_empty && !idle;
 

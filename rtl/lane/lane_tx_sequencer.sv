@@ -9,6 +9,7 @@ module lane_tx_sequencer
   input  logic lane_tx_valid,
   output logic lane_tx_ready,
   output logic lane_tx_start,
+  output logic lane_tx_own,
   input  logic lane_tx_lpi,
   input  logic lane_tx_refresh,
   output logic lane_tx_quiet,
@@ -58,24 +59,23 @@ module lane_tx_sequencer
   logic [2:0] pending_own;
   logic [2:0] pending_block;
   logic [2:0] block_history;
+  logic [2:0] own_history;
+  logic [2:0] own_open;
+  logic [6:0] own_asked;
+  logic [6:0] own_left;
   logic block_ready;
-  logic started;
-  logic first_answered;
-  logic lpi_previous;
-  logic refresh_previous;
-  logic [2:0] cadence;
   logic marker_due;
-  logic boundary_marker;
   logic [SPACE_BITS-1:0] space_base;
   logic room;
   logic [6:0] open_count;
   logic block_end;
   logic possibly_last;
   logic at_boundary;
-  logic attempt;
   logic block_slot;
-  logic own_phase;
-  logic own_write;
+  logic own_sequence;
+  logic own_grant;
+  logic own_slot;
+  logic marker_write;
   logic rejoining;
   logic rejoin;
   logic [1:0] marker_type;
@@ -98,68 +98,76 @@ module lane_tx_sequencer
     slot_data <= lane_tx_data;
   end
 
-  // a ready issued in cycle n is answered by slot_valid in cycle n+4. The block term depends
-  // only on the slots received, which every lane sees alike, so every lane raises it in the
-  // same cycles, and it counts its own open cycles as if granted so that no block is
-  // overfilled. The room term is the lane's own and counts its open readies.
+  // a ready issued in cycle n is answered by slot_valid in cycle n+4. Every word that enters
+  // the fifo, the lane's own words included, is written on such a grant, which the top gives to
+  // all lanes at once, so every sequencer moves through the same states in the same cycles. The
+  // block and own terms depend only on grants and count their own open cycles as if granted, so
+  // no block or own sequence is overfilled. The room term is the lane's own and counts its open
+  // readies.
   assign received = granted + 7'(slot_valid);
   assign pending_own = 3'(lane_tx_ready) + 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]);
   assign pending_block = 3'(block_ready) + 3'(block_history[0]) + 3'(block_history[1]) + 3'(block_history[2]);
   assign block_end = (phase == PHASE_SLOTS) && slot_valid && (granted == BLOCK_LAST);
-  assign boundary_marker = (kind == KIND_WAKE) || (data_blocks == 8'(BLOCKS_PER_NORMAL - 1));
   assign open_count = received + 7'(pending_block);
-  assign possibly_last = open_count == 7'(BLOCK_WORDS - 1);
 
-  // a ready that may take the block's last slot also keeps room for the next block's first
-  // slot and its marker; both limits are compared at once to keep the adders short
+  // own words: every word of the sequence in progress, and the marker after a refresh block
+  assign own_sequence = (phase == PHASE_MARKER) || (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY);
+  assign own_grant = slot_valid && own_sequence;
+  assign own_open = 3'(lane_tx_own) + 3'(own_history[0]) + 3'(own_history[1]) + 3'(own_history[2]);
+  assign own_asked = 7'(own_open) + 7'(own_grant);
+
+  always_comb begin
+    case (phase)
+      PHASE_MARKER: begin
+        case (kind)
+          KIND_WAKE: own_left = 7'd1;
+          KIND_SLEEP: own_left = 7'(SLEEP_FILL_WORDS + 2);
+          default: own_left = 7'(BLOCK_WORDS + 1);
+        endcase
+      end
+      PHASE_ZEROS: own_left = zeros_left + 7'd2;
+      PHASE_QUIET_ENTRY: own_left = 7'd1;
+      default: own_left = '0;
+    endcase
+  end
+
+  assign own_slot = own_sequence && (own_asked < own_left);
+
+  // a ready that may take the block's last slot, or the last own word before a WAKE block,
+  // also keeps room for the next block's first slot and its marker; both limits are compared
+  // at once to keep the adders short
+  assign possibly_last = (open_count == 7'(BLOCK_WORDS - 1)) || (own_sequence && (own_asked == own_left - 7'd1));
   assign space_base = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(marker_due) + SPACE_BITS'(pending_own);
   assign room = possibly_last ? (space_base <= SPACE_BITS'(TX_FIFO_DEPTH - 3)) : (space_base <= SPACE_BITS'(TX_FIFO_DEPTH - 1));
 
-  // at a block end nothing is open on any lane, so every lane raises the next block's first
-  // ready at once without a room check and that slot is granted for certain. After own words
-  // the lanes can be out of step, so the first slot is tried only every fifth cycle of a
-  // cadence that restarts on every change of lpi or refresh, the same cycle on every lane,
-  // and each try is answered before the next one.
-  assign at_boundary = block_end && !lpi;
-  assign first_answered = started || slot_valid;
-  assign attempt = (phase == PHASE_SLOTS) && !first_answered && (cadence == 3'd4) && room;
-  assign block_slot = (phase == PHASE_SLOTS) && first_answered && !block_end && (open_count < 7'(BLOCK_WORDS));
+  // at a block end, and when the WAKE marker out of quiet or refresh is granted, nothing is open
+  // on any lane, so every lane raises the next block's first ready at once without a room check
+  // and that slot is granted for certain
+  assign at_boundary = (block_end && !lpi) || (own_grant && (phase == PHASE_MARKER) && (kind == KIND_WAKE));
+  assign block_slot = (phase == PHASE_SLOTS) && !block_end && (open_count < 7'(BLOCK_WORDS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_tx_ready <= 1'b0;
       lane_tx_start <= 1'b0;
+      lane_tx_own <= 1'b0;
+      own_history <= '0;
       ready_history <= '0;
       block_ready <= 1'b0;
       block_history <= '0;
-      started <= 1'b0;
-      cadence <= '0;
-      lpi_previous <= 1'b1;
-      refresh_previous <= 1'b0;
     end else begin
-      lane_tx_ready <= at_boundary || attempt || (block_slot && room);
-      lane_tx_start <= at_boundary || attempt;
+      lane_tx_ready <= at_boundary || ((block_slot || own_slot) && room);
+      lane_tx_start <= at_boundary;
+      lane_tx_own <= own_slot;
+      own_history <= {own_history[1:0], lane_tx_own};
       ready_history <= {ready_history[1:0], lane_tx_ready};
       block_ready <= at_boundary || block_slot;
       block_history <= {block_history[1:0], block_ready};
-      if (at_boundary || ((phase == PHASE_SLOTS) && !started && slot_valid)) begin
-        started <= 1'b1;
-      end else if (block_end || (phase != PHASE_SLOTS)) begin
-        started <= 1'b0;
-      end
-      lpi_previous <= lpi;
-      refresh_previous <= refresh;
-      if ((lpi != lpi_previous) || (refresh != refresh_previous) || (cadence == 3'd4)) begin
-        cadence <= '0;
-      end else begin
-        cadence <= cadence + 1'b1;
-      end
     end
   end
 
-  // own words: markers, refresh payload, sleep fill and the quiet entry
-  assign own_phase = (phase == PHASE_MARKER) || (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY) || marker_due;
-  assign own_write = own_phase && (fifo_used < USED_BITS'(TX_FIFO_DEPTH));
+  // a marker at a block boundary comes without a grant, in the cycle after the block's last slot
+  assign marker_write = marker_due && (fifo_used < USED_BITS'(TX_FIFO_DEPTH));
 
   always_comb begin
     case (kind)
@@ -175,7 +183,7 @@ module lane_tx_sequencer
   // a fifo cleared by a tx reset outside quiet restarts empty while the other lanes keep their
   // level. Its words are dropped up to the last TX_START_LEVEL slots of a block, so its reader
   // starts with the level that the other lanes have when they read that word. Sleep and refresh
-  // words are taken at once, because every lane writes them up to a full fifo on its own.
+  // words are taken at once.
   assign rejoin = ((phase == PHASE_SLOTS) && slot_valid && (granted == REJOIN_SLOT)) ||
                   (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY) || ((phase == PHASE_MARKER) && (kind != KIND_WAKE));
 
@@ -190,13 +198,13 @@ module lane_tx_sequencer
   end
 
   always_comb begin
-    fifo_write = (slot_valid || own_write) && (!rejoining || rejoin);
-    if (slot_valid) begin
-      fifo_entry = {1'b0, slot_data};
-    end else if ((phase == PHASE_MARKER) || marker_due) begin
+    fifo_write = (slot_valid || marker_write) && (!rejoining || rejoin);
+    if ((phase == PHASE_MARKER) || marker_due) begin
       fifo_entry = {1'b0, marker_word};
     end else if (phase == PHASE_QUIET_ENTRY) begin
       fifo_entry = {1'b1, {WORD_BITS{1'b0}}};
+    end else if (phase == PHASE_SLOTS) begin
+      fifo_entry = {1'b0, slot_data};
     end else begin
       fifo_entry = '0;
     end
@@ -214,7 +222,7 @@ module lane_tx_sequencer
       marker_count <= '0;
       marker_due <= 1'b0;
     end else begin
-      if (marker_due && own_write) begin
+      if (marker_write) begin
         marker_due <= 1'b0;
         marker_count <= marker_count + 1'b1;
       end
@@ -231,7 +239,7 @@ module lane_tx_sequencer
         end
 
         PHASE_MARKER: begin
-          if (own_write) begin
+          if (own_grant) begin
             marker_count <= marker_count + 1'b1;
             granted <= '0;
             if (kind == KIND_REFRESH) begin
@@ -247,7 +255,7 @@ module lane_tx_sequencer
         end
 
         PHASE_ZEROS: begin
-          if (own_write) begin
+          if (own_grant) begin
             zeros_left <= zeros_left - 1'b1;
             if (zeros_left == '0) begin
               if (kind == KIND_SLEEP) begin
@@ -267,7 +275,7 @@ module lane_tx_sequencer
         end
 
         PHASE_QUIET_ENTRY: begin
-          if (own_write) begin
+          if (own_grant) begin
             phase <= PHASE_QUIET;
           end
         end
@@ -280,7 +288,9 @@ module lane_tx_sequencer
             granted <= '0;
             if (lpi) begin
               kind <= KIND_SLEEP;
-              phase <= PHASE_MARKER;
+              zeros_left <= 7'(SLEEP_FILL_WORDS - 1);
+              marker_due <= 1'b1;
+              phase <= PHASE_ZEROS;
             end else if (kind == KIND_WAKE) begin
               if (wake_blocks == 5'(RAPID_WAKE_BLOCKS - 1)) begin
                 kind <= KIND_DATA;

@@ -35,6 +35,7 @@ module pcs_lane
   input  logic lane_tx_valid,
   output logic lane_tx_ready,
   output logic lane_tx_start,
+  output logic lane_tx_own,
   input  logic lane_tx_lpi,
   input  logic lane_tx_refresh,
   output logic lane_tx_quiet,
@@ -112,6 +113,7 @@ module pcs_lane
   logic tx_fifo_empty;
   logic [$clog2(TX_FIFO_DEPTH):0] tx_fifo_level;
   logic [WORD_BITS:0] tx_fifo_read_entry;
+  logic [WORD_BITS:0] tx_fifo_newest_entry;
   logic [15:0] underflow_snapshot;
   logic underflow_toggle;
   logic underflow_taken;
@@ -226,6 +228,7 @@ module pcs_lane
     .read_clear(core_rx_idle),
     .read_enable(rx_fifo_read),
     .read_data(rx_fifo_entry),
+    .read_newest(),
     .read_level(rx_fifo_level),
     .read_empty(rx_fifo_empty)
   );
@@ -265,6 +268,7 @@ module pcs_lane
     .lane_tx_valid(lane_tx_valid),
     .lane_tx_ready(lane_tx_ready),
     .lane_tx_start(lane_tx_start),
+    .lane_tx_own(lane_tx_own),
     .lane_tx_lpi(lane_tx_lpi),
     .lane_tx_refresh(lane_tx_refresh),
     .lane_tx_quiet(lane_tx_quiet),
@@ -289,6 +293,7 @@ module pcs_lane
     .read_clear(tx_idle),
     .read_enable(tx_fifo_read),
     .read_data(tx_fifo_read_entry),
+    .read_newest(tx_fifo_newest_entry),
     .read_level(tx_fifo_level),
     .read_empty(tx_fifo_empty)
   );
@@ -299,6 +304,7 @@ module pcs_lane
     .fifo_empty(tx_fifo_empty),
     .fifo_level(tx_fifo_level),
     .fifo_entry(tx_fifo_read_entry),
+    .fifo_newest(tx_fifo_newest_entry),
     .fifo_read(tx_fifo_read),
     .tx_data(tx_data),
     .tx_quiet(tx_quiet),

@@ -159,6 +159,7 @@ module isonoe_pcs
   logic [LANES-1:0] lane_tx_valid;
   logic [LANES-1:0] lane_tx_ready;
   logic [LANES-1:0] lane_tx_start;
+  logic [LANES-1:0] lane_tx_own;
   logic [LANES-1:0] lane_tx_quiet;
   logic [LANES-1:0] lane_rx_reset;
   logic [LANES-1:0] lane_tx_reset;
@@ -429,6 +430,7 @@ module isonoe_pcs
     .fec_tx_start(fec_tx_start),
     .lane_tx_ready(lane_tx_ready),
     .lane_tx_start(lane_tx_start[0]),
+    .lane_tx_own(lane_tx_own[0]),
     .lane_tx_valid(lane_tx_valid),
     .lane_tx_data(lane_tx_data),
     .slot_gap(tx_slot_gap)
@@ -645,6 +647,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[0]),
     .lane_tx_ready(lane_tx_ready[0]),
     .lane_tx_start(lane_tx_start[0]),
+    .lane_tx_own(lane_tx_own[0]),
     .lane_tx_lpi(staged_tx_lpi[0]),
     .lane_tx_refresh(staged_tx_refresh[0]),
     .lane_tx_quiet(lane_tx_quiet[0]),
@@ -686,6 +689,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[1]),
     .lane_tx_ready(lane_tx_ready[1]),
     .lane_tx_start(lane_tx_start[1]),
+    .lane_tx_own(lane_tx_own[1]),
     .lane_tx_lpi(staged_tx_lpi[1]),
     .lane_tx_refresh(staged_tx_refresh[1]),
     .lane_tx_quiet(lane_tx_quiet[1]),
@@ -727,6 +731,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[2]),
     .lane_tx_ready(lane_tx_ready[2]),
     .lane_tx_start(lane_tx_start[2]),
+    .lane_tx_own(lane_tx_own[2]),
     .lane_tx_lpi(staged_tx_lpi[2]),
     .lane_tx_refresh(staged_tx_refresh[2]),
     .lane_tx_quiet(lane_tx_quiet[2]),
@@ -768,6 +773,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[3]),
     .lane_tx_ready(lane_tx_ready[3]),
     .lane_tx_start(lane_tx_start[3]),
+    .lane_tx_own(lane_tx_own[3]),
     .lane_tx_lpi(staged_tx_lpi[3]),
     .lane_tx_refresh(staged_tx_refresh[3]),
     .lane_tx_quiet(lane_tx_quiet[3]),
@@ -809,6 +815,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[4]),
     .lane_tx_ready(lane_tx_ready[4]),
     .lane_tx_start(lane_tx_start[4]),
+    .lane_tx_own(lane_tx_own[4]),
     .lane_tx_lpi(staged_tx_lpi[4]),
     .lane_tx_refresh(staged_tx_refresh[4]),
     .lane_tx_quiet(lane_tx_quiet[4]),
@@ -850,6 +857,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[5]),
     .lane_tx_ready(lane_tx_ready[5]),
     .lane_tx_start(lane_tx_start[5]),
+    .lane_tx_own(lane_tx_own[5]),
     .lane_tx_lpi(staged_tx_lpi[5]),
     .lane_tx_refresh(staged_tx_refresh[5]),
     .lane_tx_quiet(lane_tx_quiet[5]),
@@ -891,6 +899,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[6]),
     .lane_tx_ready(lane_tx_ready[6]),
     .lane_tx_start(lane_tx_start[6]),
+    .lane_tx_own(lane_tx_own[6]),
     .lane_tx_lpi(staged_tx_lpi[6]),
     .lane_tx_refresh(staged_tx_refresh[6]),
     .lane_tx_quiet(lane_tx_quiet[6]),
@@ -932,6 +941,7 @@ module isonoe_pcs
     .lane_tx_valid(lane_tx_valid[7]),
     .lane_tx_ready(lane_tx_ready[7]),
     .lane_tx_start(lane_tx_start[7]),
+    .lane_tx_own(lane_tx_own[7]),
     .lane_tx_lpi(staged_tx_lpi[7]),
     .lane_tx_refresh(staged_tx_refresh[7]),
     .lane_tx_quiet(lane_tx_quiet[7]),

@@ -13,6 +13,7 @@ module tx_distribution
   // lanes
   input  logic [LANES-1:0] lane_tx_ready,
   input  logic lane_tx_start,
+  input  logic lane_tx_own,
   output logic [LANES-1:0] lane_tx_valid,
   output logic [LANES*WORD_BITS-1:0] lane_tx_data,
 
@@ -20,17 +21,22 @@ module tx_distribution
   output logic slot_gap
 );
 
+  logic granted;
   logic slot_taken;
+  logic grant_taken;
   logic [LANES*WORD_BITS-1:0] north_data;
   logic north_valid;
 
-  // ready and start to the neighbor, cycle n+1
+  // grant, and ready and start to the neighbor, cycle n+1. A grant for the lanes' own words is
+  // not offered to the neighbor.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      granted <= 1'b0;
       fec_tx_ready <= 1'b0;
       fec_tx_start <= 1'b0;
     end else begin
-      fec_tx_ready <= &lane_tx_ready;
+      granted <= &lane_tx_ready;
+      fec_tx_ready <= &lane_tx_ready & !lane_tx_own;
       fec_tx_start <= &lane_tx_ready & lane_tx_start;
     end
   end
@@ -44,9 +50,11 @@ module tx_distribution
     if (!rst_n) begin
       north_valid <= 1'b0;
       slot_taken <= 1'b0;
+      grant_taken <= 1'b0;
     end else begin
       north_valid <= fec_tx_valid;
       slot_taken <= fec_tx_ready;
+      grant_taken <= granted;
     end
   end
 
@@ -56,7 +64,7 @@ module tx_distribution
       lane_tx_valid <= '0;
       slot_gap <= 1'b0;
     end else begin
-      lane_tx_valid <= {LANES{slot_taken}};
+      lane_tx_valid <= {LANES{grant_taken}};
       slot_gap <= slot_taken && !north_valid;
     end
   end

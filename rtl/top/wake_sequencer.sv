@@ -341,6 +341,13 @@ module wake_sequencer
           tx_next = TX_REFRESH_END;
         end
       end
+      TX_REFRESH_END: begin
+        if (!lpi_request) begin
+          tx_next = TX_WAKE;
+        end else if (tx_count == 16'd0 && all_quiet) begin
+          tx_next = TX_QUIET;
+        end
+      end
       default: begin
         if (tx_count == 16'd0 && all_quiet) begin
           tx_next = TX_QUIET;
