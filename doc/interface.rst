@@ -276,7 +276,9 @@ protocol error. The lanes then send a zero word in that slot, the block keeps it
    * - ``fec_tx_lpi`` = 1 during the rapid wake phase
      - honoured at the next block boundary, which ends the wake with a sleep
    * - ``fec_tx_lpi`` = 0 during a refresh
-     - a wake. The refresh block in progress is finished, then the 24 WAKE blocks follow.
+     - a wake. The refresh block in progress is finished, then the 24 WAKE blocks follow. If the
+       lanes have already started the sleep that ends the refresh, the sleep is finished and the
+       wake follows from quiet.
    * - ``fec_tx_lpi`` = 1 for a short time in data mode
      - a request once seen is kept. The lanes sleep at the boundary, and if ``fec_tx_lpi`` is 0
        again by then, a wake follows from quiet.
@@ -562,8 +564,9 @@ No port accepts a transfer while the logic behind it is in reset.
        transmit FIFO is emptied on both sides and its sequencer keeps its block count.
        ``fec_tx_ready`` is not affected, and the neighbor's words for lane N are discarded until
        the handshake ends. Outside quiet the lane then takes the neighbor's words again from
-       slot 77 of a block, resumes once its FIFO holds 8 entries, and the far receiver re-hunts
-       that lane.
+       slot 77 of a block, or its sleep and refresh words at once, with the same marker counts
+       as the other lanes. It resumes once its FIFO holds 8 entries or its quiet entry, and the
+       far receiver re-hunts that lane.
 
 The reset of each domain is held for 8 edges of the domain's clock after the pin rises.
 
@@ -683,6 +686,11 @@ costs nothing in setup because the capture registers sit a full tree behind the 
      - 1
      - core
      - a slot granted now is the first word of a block
+   * - ``lane_tx_own``
+     - out
+     - 1
+     - core
+     - a slot granted now is for the lane's own word and is not offered to the neighbor
    * - ``lane_tx_lpi``, ``lane_tx_refresh``
      - in
      - 1, 1
@@ -741,12 +749,14 @@ Transmit slots
 ``lane_tx_ready`` in core cycle n means that the lane accepts a slot in cycle n+3, and
 ``lane_tx_valid`` = 1 in cycle n+3 is that slot. The top grants a slot to every lane exactly when
 all eight were ready, and the lanes' slots are identical. ``lane_tx_start`` in cycle n says that a
-slot granted from cycle n is the first word of a block. A lane drops ``lane_tx_ready`` early enough
-that no slot arrives when it must write a marker, sleep fill or quiet entry. The ready's block term
-depends only on the slots received, so it is the same on every lane, and the first ready of a
-block follows the 85th slot of the previous one on every lane in the same cycle. After quiet or a
-refresh the first slot is tried on every fifth cycle counted from the change of ``lane_tx_lpi`` or
-``lane_tx_refresh``.
+slot granted from cycle n is the first word of a block. ``lane_tx_own`` in cycle n says that a slot
+granted from cycle n carries no word of the neighbor, because the lane writes its own word (a
+marker that does not follow a data block, refresh payload, sleep fill or the quiet entry) in it.
+The top reads both flags from lane 0 and raises ``fec_tx_ready`` only for a grant without
+``lane_tx_own``. The markers that follow a block of slots are written in the cycle after its 85th
+slot without a grant. The ready's block and own terms depend only on grants, so they are the same
+on every lane, and the first ready of a block follows the 85th slot of the previous one, or the
+grant of the WAKE marker, on every lane in the same cycle.
 
 ``lane_tx_lpi`` = 1 requests sleep at the next block boundary, and ``lane_tx_refresh`` = 1 in quiet
 requests refresh blocks. The top closes ``gate_tx_enable`` only when every lane reports

@@ -567,34 +567,41 @@ cycle n means that it accepts a slot three cycles later. ``tx_distribution`` reg
 the eight readies as ``fec_tx_ready``, samples the north inputs, and drives ``lane_tx_valid`` and
 ``lane_tx_data`` from its fan-out registers so that ``lane_tx_valid`` in cycle n+3 answers
 ``lane_tx_ready`` in cycle n. A slot carries the neighbor's word, or a zero word when the neighbor
-left ``fec_tx_valid`` low at a ready edge, which sets ``EVENTS.tx_gap`` at the top. Every lane
-receives identical slots, so the eight block counters stay in lockstep. ``lane_tx_start`` in cycle n
-says that a slot granted from cycle n will be the first word of a block, and the top registers lane
-0's start together with ``fec_tx_ready``.
+left ``fec_tx_valid`` low at a ready edge, which sets ``EVENTS.tx_gap`` at the top. The lanes' own
+words are granted in the same way, with ``lane_tx_own`` = 1 beside the ready, and such a grant is not
+offered to the neighbor. Every lane receives identical grants, so the eight sequencers stay in
+lockstep. ``lane_tx_start`` in cycle n says that a slot granted from cycle n will be the first word
+of a block, and the top registers lane 0's start and own flags together with ``fec_tx_ready``.
 
 Sequencer and ready
 -------------------
 
 ``lane_tx_sequencer`` counts slots within the block and blocks within the marker period, and
-writes its own words into the transmit FIFO one a cycle: the marker word, the 85 zero words of a
-refresh block, the sleep fill and the quiet entry. ``lane_tx_ready`` is the AND of two terms.
+writes every word into the transmit FIFO on a grant. The marker that follows a block of slots
+(NORMAL, WAKE or SLEEP) is the exception and is written in the cycle after the block's 85th slot.
+The lane's other words, which are the marker out of quiet or after a refresh block, the 85 zero
+words of a refresh block, the sleep fill and the quiet entry, are granted like slots with
+``lane_tx_own`` = 1. Every sequencer therefore changes state in the same core cycles, and the choice
+at the end of a refresh block (another REFRESH block, SLEEP, or WAKE when ``lane_tx_lpi`` is 0) is
+taken on the same grant with the same inputs on all lanes. ``lane_tx_ready`` is the AND of the room
+term and one of two others.
 
 * The block term depends only on the slots received, which every lane sees alike, so it is the same
   on all eight lanes. Within a block it is 1 while the slots received plus the cycles among the last
   four in which the term was 1 stay below 85. A ready that was not granted counts as open until its
   slot time has passed, so no block is ever overfilled and no two lanes can alternate.
-* The room term admits a ready only if the FIFO's used entries, the slot being written, the four
-  open readies, an open marker and the new slot fit in ``TX_FIFO_DEPTH``. The ready that may take a
-  block's last slot also reserves the next block's first slot and its marker.
+* The own term counts its open cycles in the same way against the own words that are certain: the
+  rest of the sequence in progress, and after a refresh block the marker that follows, whatever its
+  type. It never asks for a grant beyond them.
+* The room term admits a ready only if the FIFO's used entries, the word being written, the four
+  open readies, an open marker and the new word fit in ``TX_FIFO_DEPTH``. The ready that may take a
+  block's last slot, or the last own word before a WAKE block, also reserves the next block's first
+  slot and its marker.
 
-When the 85th slot of a block has been answered nothing is open on any lane. The marker is
-written in the next cycle, and every lane raises the next block's first ready with
-``lane_tx_start`` = 1 and without a room check, so that slot is granted for certain.
-``fec_tx_ready`` is therefore 0 for the marker beat of each block. After the sequencer's own words
-(the first WAKE marker out of quiet, the end of a refresh) the lanes may be out of step. The first
-slot is then tried only on every fifth cycle of a cadence that restarts on every lane in the cycle
-in which ``lane_tx_lpi`` or ``lane_tx_refresh`` changes, and each try is answered before the next,
-so the tries of all lanes fall on the same cycles.
+When the 85th slot of a block has been answered, or the WAKE marker has been granted, nothing is
+open on any lane. Every lane then raises the next block's first ready with ``lane_tx_start`` = 1 and
+without a room check, so that slot is granted for certain. ``fec_tx_ready`` is therefore 0 for the
+marker beat of each block.
 
 ``lane_tx_quiet`` is 1 when the sequencer is in quiet and the FIFO is empty. It falls 2 cycles
 after ``lane_tx_lpi`` falls or ``lane_tx_refresh`` rises. At the end of a refresh block a low
@@ -658,10 +665,12 @@ Eight lanes simulated at random tx phases with ideal synchronizers keep at least
 at every read: 1 at 16, 5 at 20 and 9 at 24. Because the synchronizers can remove up to 2 more, 16
 can run dry, and 20 keeps at least 3 entries.
 
-After quiet, ``lane_tx_back`` starts reading once the FIFO holds ``TX_START_LEVEL`` = 8 entries.
-Every lane starts on the same WAKE marker, and the writer fills at up to 1.28 words a read, so the
-level only rises from there until the room term holds it. An empty FIFO outside quiet sends a zero
-word and counts an underflow in ``LANE_TX_COUNTS``.
+After quiet, ``lane_tx_back`` starts reading once the FIFO holds ``TX_START_LEVEL`` = 8 entries,
+or once the newest readable entry is the quiet entry. Every lane starts on the same WAKE marker, and
+the writer fills at up to 1.28 words a read, so the level only rises from there until the room term
+holds it. An empty FIFO outside quiet sends a zero word and counts an underflow in
+``LANE_TX_COUNTS``. Because own words are granted at the pace of the fullest lane, a lane read faster
+than the others runs dry in own words as in slots.
 
 These levels hold only with every tx clock at one frequency. The lanes share one SerDes transmit
 PLL, and their clocks may differ in phase only. With tx clocks 0.3% apart the faster lanes would
@@ -702,9 +711,12 @@ end reserve and the ready loop of the table above ensure. A restarted lane there
 Its sequencer, which keeps its slot phase through the reset, drops every slot and marker up to slot
 ``BLOCK_WORDS`` - ``TX_START_LEVEL`` = 77 of a block and writes from that slot on, and its reader
 starts at 8 entries as after quiet. It reads slot 77 once slot 84 is readable, with the level that
-most other lanes have there. Sleep and refresh words are taken at once, since every lane writes them
-up to a full FIFO on its own. A reset that ends in quiet needs no rejoin, because the next wake
-starts every lane alike.
+most other lanes have there. Sleep and refresh words are taken at once. Their grants come at the
+pace of the other lanes, so the lane keeps their marker counts and block ends, but its reader starts
+at 8 entries where the others run at the room term's level, and it reads about 2 to 3 entries lower
+than they do until the next quiet. A lane that rejoins with fewer than 8 words left before its quiet
+entry starts reading on that entry, sends the words and goes quiet. A reset that ends in quiet needs
+no rejoin, because the next wake starts every lane alike.
 
 The rejoin cannot stall the slots. While the lane drops words its FIFO is empty, so its room term
 never withholds a slot, and the block term gives every block its 85 slots, so slot 84 always
@@ -806,7 +818,8 @@ Transmit states
    * - refresh (1)
      - ``lane_tx_refresh`` held for ``REFRESH_LENGTH`` core cycles (reset 1,400, 1.32 us, about 13
        blocks, and 0 counts as 1), then the lanes finish the block and sleep. ``fec_tx_lpi``
-       falling starts a wake after the block in progress.
+       falling starts a wake after the block in progress, and so it does during that sleep,
+       which the lanes then finish before the wake.
    * - wake (2)
      - 24 rapid blocks with ready working, then data from the 25th granted ``fec_tx_start``
    * - data (3)
