@@ -14,7 +14,7 @@ module async_fifo #(
   input  logic read_clear,
   input  logic read_enable,
   output logic [WIDTH-1:0] read_data,
-  output logic [WIDTH-1:0] read_newest,
+  output logic read_newest_tag,
   output logic [$clog2(DEPTH):0] read_level,
   output logic read_empty
 );
@@ -148,7 +148,7 @@ module async_fifo #(
   assign read_accept = read_enable && !read_empty && !read_clear;
   assign read_pointer_next = increment(read_pointer);
   assign read_data = memory[address(read_pointer)];
-  assign read_newest = memory[address(decrement(write_pointer_seen))];
+  assign read_newest_tag = memory[address(decrement(write_pointer_seen))][WIDTH-1];
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin

@@ -8,7 +8,7 @@ module lane_tx_back
   input  logic fifo_empty,
   input  logic [$clog2(TX_FIFO_DEPTH):0] fifo_level,
   input  logic [WORD_BITS:0] fifo_entry,
-  input  logic [WORD_BITS:0] fifo_newest,
+  input  logic fifo_newest_tag,
   output logic fifo_read,
 
   output logic [WORD_BITS-1:0] tx_data,
@@ -30,7 +30,7 @@ module lane_tx_back
 
   // after quiet, reading resumes only once the start level is reached. A lane that rejoins
   // near the end of a sleep may never reach it, so the quiet entry also starts the reader.
-  assign start = (fifo_level >= LEVEL_BITS'(TX_START_LEVEL)) || (!fifo_empty && fifo_newest[WORD_BITS]);
+  assign start = (fifo_level >= LEVEL_BITS'(TX_START_LEVEL)) || (!fifo_empty && fifo_newest_tag);
   assign fifo_read = !idle && (running || start);
   assign underflow = running && fifo_empty && !idle;
 

@@ -113,7 +113,7 @@ module pcs_lane
   logic tx_fifo_empty;
   logic [$clog2(TX_FIFO_DEPTH):0] tx_fifo_level;
   logic [WORD_BITS:0] tx_fifo_read_entry;
-  logic [WORD_BITS:0] tx_fifo_newest_entry;
+  logic tx_fifo_newest_tag;
   logic [15:0] underflow_snapshot;
   logic underflow_toggle;
   logic underflow_taken;
@@ -228,7 +228,7 @@ module pcs_lane
     .read_clear(core_rx_idle),
     .read_enable(rx_fifo_read),
     .read_data(rx_fifo_entry),
-    .read_newest(),
+    .read_newest_tag(),
     .read_level(rx_fifo_level),
     .read_empty(rx_fifo_empty)
   );
@@ -293,7 +293,7 @@ module pcs_lane
     .read_clear(tx_idle),
     .read_enable(tx_fifo_read),
     .read_data(tx_fifo_read_entry),
-    .read_newest(tx_fifo_newest_entry),
+    .read_newest_tag(tx_fifo_newest_tag),
     .read_level(tx_fifo_level),
     .read_empty(tx_fifo_empty)
   );
@@ -304,7 +304,7 @@ module pcs_lane
     .fifo_empty(tx_fifo_empty),
     .fifo_level(tx_fifo_level),
     .fifo_entry(tx_fifo_read_entry),
-    .fifo_newest(tx_fifo_newest_entry),
+    .fifo_newest_tag(tx_fifo_newest_tag),
     .fifo_read(tx_fifo_read),
     .tx_data(tx_data),
     .tx_quiet(tx_quiet),
