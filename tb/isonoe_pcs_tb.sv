@@ -696,11 +696,36 @@ module isonoe_pcs_tb;
     finish_run();
   end
 
+  // The transmit rate pairs are timed exactly one normal-marker period apart only if both ends meet the
+  // same tx and core clock phases. At the line period the core-to-tx ratio of 32/25 and the 85-word block
+  // leave the two ends in different phase classes, which 1,024 pairs do not average out (up to 0.014 Gb/s
+  // either way). The tx clocks are therefore set, by about 150 ppm, to a period of a whole number of core
+  // cycles, counted in steps after which the core edges repeat at the time precision. The transmit rate is
+  // scaled back to the line period.
+  task automatic rate_tx_clocks();
+    int repeat_cycles = 0;
+    real cycles;
+    for (int m = 1; m <= 1000 && repeat_cycles == 0; m++) begin
+      if ((m * core_period * 1000.0 - $floor(m * core_period * 1000.0 + 0.5)) ** 2 < 1.0e-12) begin
+        repeat_cycles = m;
+      end
+    end
+    if (repeat_cycles == 0) begin
+      fail($sformatf("workload: no whole-picosecond repeat of the core period %0.5f ns within 1000 cycles", core_period));
+      repeat_cycles = 1;
+    end
+    cycles = repeat_cycles * $floor(NORMAL_PERIOD_WORDS * LANE_PERIOD / core_period / repeat_cycles + 0.5);
+    for (int n = 0; n < LANES; n++) begin
+      tx_period[n] = cycles * core_period / NORMAL_PERIOD_WORDS;
+    end
+  endtask
+
   // sustained line rate both ways
   task automatic test_workload();
     real rx_gbps;
     real tx_gbps;
     distinct_phases();
+    rate_tx_clocks();
     set_line('{5, 27, 44, 63, 70, 93, 101, 126}, '{0, 3, 1, 6, 2, 0, 5, 4});
     fec_tx_lpi = 1'b0;
     power_up();
@@ -738,7 +763,7 @@ module isonoe_pcs_tb;
       fail($sformatf("workload: %0d receive and %0d transmit transfers in the rate window", rx_rate.transfers, tx_rate.transfers));
     end
     rx_gbps = rx_rate.gbps();
-    tx_gbps = tx_rate.gbps();
+    tx_gbps = tx_rate.gbps() * tx_period[0] / LANE_PERIOD;
     $display("FIGURE rx_gbps %0.2f", rx_gbps);
     $display("FIGURE tx_gbps %0.2f", tx_gbps);
     $display("payload rates %0.4f and %0.4f Gb/s against %0.4f Gb/s on the line", rx_gbps, tx_gbps, data_mode_gbps(LANE_PERIOD));
@@ -2203,6 +2228,47 @@ module isonoe_pcs_tb;
     fec_tx_lpi = 1'b1;
   endtask
 
+  // A tx reset of one lane in the first block of a refresh, with fec_tx_lpi falling as the reset pin rises,
+  // so that the lane rejoins during the refresh and the wake that ends it
+  task automatic tx_reset_before_wake(input int lane, input real delay_ns, input real width_ns, output bit passed);
+    string what = $sformatf("tx%0d reset of %0.0f ns %0.0f ns into a refresh, then a wake", lane, width_ns, delay_ns);
+    bit [31:0] value;
+    bit taken;
+    bit quiet;
+    tx_restart(what);
+    reg_write_checked(REG_REFRESH_LENGTH, 32'd160);
+    lockstep_start(what);
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'd0);
+    wait_tx_markers(0, 1, 1000, what);
+    wait_ns(delay_ns);
+    tx_lane_reset(lane, width_ns);
+    tx_wake_in_budget(what, taken);
+    passed = taken;
+    if (taken) begin
+      wait_tx_markers(0, 6, 1000, what);
+      for (int n = 0; n < LANES; n++) begin
+        reg_read(lane_register(n, LANE_TX_COUNTS), value);
+        if (value[15:0] != 0) begin
+          fail($sformatf("%s: tx lane %0d underflowed %0d times (LANE_TX_COUNTS %h)", what, n, value[15:0], value));
+          passed = 1'b0;
+        end
+      end
+    end
+    passed &= lockstep_misses == 0;
+    fec_tx_lpi = 1'b1;
+    reg_write_checked(REG_REFRESH_INTERVAL, 32'h8000);
+    tx_expect_all_quiet(1000, what, quiet);
+    lockstep_stop();
+  endtask
+
+  // tx resets of 10 ns stepped through the first refresh block, up to the first failure
+  task automatic tx_rejoin_wake();
+    bit passed = 1'b1;
+    for (int step = 0; passed && step < 12; step++) begin
+      tx_reset_before_wake(1 + step % 7, 5.0 + 8.5 * step, 10.0, passed);
+    end
+  endtask
+
   task automatic receive_low_power();
     bit [31:0] value;
     far.request_wake();
@@ -2464,6 +2530,7 @@ module isonoe_pcs_tb;
     wait_far_quiet(500);
     tx_lockstep_refresh();
     tx_rejoin_refresh_end();
+    tx_rejoin_wake();
   endtask
 
   // pattern errors spread over the 16 six-bit chunks of the pattern, singly or in pairs
@@ -2672,7 +2739,7 @@ module isonoe_pcs_tb;
       "resets": watchdog_ns = 40000;
       "registers": watchdog_ns = 14000;
       "errors": watchdog_ns = 16000;
-      "lowpower": watchdog_ns = 30000;
+      "lowpower": watchdog_ns = 40000;
       "restart": watchdog_ns = 5000;
       "tolerance": watchdog_ns = 22000;
       default: watchdog_ns = 1000;
