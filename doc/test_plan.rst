@@ -78,7 +78,8 @@ Runs
    * - ``lowpower``
      - sleep, refresh and wake on both sides, a wake during a refresh, a wake straight after a
        sleep, a wake after a short quiet with detect high, a transmit lane read at a quarter of the
-       line rate, and transmit lockstep and rejoin at the end of a refresh (see below)
+       line rate, and transmit lockstep and rejoin at the end of a refresh and before a wake (see
+       below)
      - ``wake_ns``
    * - ``restart``
      - a receiver that leaves reset while the far end is in data mode
@@ -293,6 +294,13 @@ from 100 ns after the reset pin rises, which covers the hold handshake and the r
        a wake
      - a new refresh within 1 us of each reset, then every lane quiet, ``STATUS`` transmit state
        quiet and the wake taken
+   * - ``tx_rejoin_wake``
+     - ``lowpower``
+     - refreshes of 160 cycles at ``REFRESH_INTERVAL`` = 0, and in each a tx reset of 10 ns of lanes
+       1 to 7 in turn, 5 to 98.5 ns after lane 0's first REFRESH marker in steps of 8.5 ns, with
+       ``fec_tx_lpi`` falling as the reset pin rises
+     - the wake taken, markers in lockstep, every neighbor word in order with no zero word, and
+       ``LANE_TX_COUNTS`` 0 on every lane after six markers
    * - ``tx_rejoin_sleep``
      - ``resets``
      - ``fec_tx_lpi`` rising once 13 words of a block have been taken, and a tx1 reset of 16 ns,
@@ -308,35 +316,22 @@ from 100 ns after the reset pin rises, which covers the hold handshake and the r
 Known misses
 ============
 
-Every run but ``lowpower`` and ``resets`` passes on the present RTL. Those two fail in their transmit
-lockstep and rejoin tests alone, with the first failures below.
+Every run but ``lowpower`` passes on the present RTL. ``lowpower`` fails in ``tx_rejoin_wake`` alone.
+After the tx4 reset 90 ns after lane 0's first REFRESH marker, tx lane 4 sends a zero word in place of
+the first neighbor word after the first WAKE marker, and every later word of that block one slot
+late. A lane that rejoins during a refresh keeps its FIFO a few entries below the other lanes', and
+the wake that follows at once lets it run dry at the first slot of the wake (Isonoe-PCS
+specification, "Rejoin after a tx reset").
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - test
-     - first failure on the present RTL
-   * - ``tx_lockstep_refresh``
-     - at 97 cycles one lane ends the refresh a block later than the others, so that marker 11 is
-       SLEEP on tx lane 2 and REFRESH on tx lane 0 (phase set 0), and marker 9 is SLEEP on tx lane 7
-       and REFRESH on tx lane 0 (phase set 1)
-   * - ``tx_rejoin_refresh_end``
-     - after the tx3 reset 60 ns after the second REFRESH marker no refresh follows, ``STATUS``
-       shows transmit state 1 with every lane quiet at the line, and the wake is not taken within
-       2 us
-   * - ``tx_rejoin_sleep``
-     - after the tx1 reset 72 ns after ``fec_tx_lpi`` rose in a wake, ``STATUS`` shows transmit
-       state 2 with every lane quiet at the line, and the wake is not taken within 2 us. The reset
-       in data mode passes at these phases.
-   * - ``tx_rejoin_refresh``
-     - after the tx2 reset, marker 13 is SLEEP on the other lanes and REFRESH on tx lane 2. After
-       the tx5 reset, tx lane 5 sends REFRESH marker 5 about 37 ns before the other lanes.
-
-The second pass of single tx resets in ``resets`` and the two ``LANE_CONTROL`` writes in quiet in
-``tolerance`` now pass, because a lane restarted by a tx reset rejoins at slot 77 of a block and the
-rx side reloads the lane control while ``lane_rehunt`` is high (Isonoe-PCS specification, "Rejoin
-after a tx reset" and "Changes after the freeze").
+The transmit payload in ``workload`` is timed with the tx clocks set about 150 ppm fast, to a period
+that makes a normal-marker period a whole number of core cycles after which the core edges repeat
+at the time precision. Every transfer and the transfer one period later then meet the same clock
+phases and block position, so the measured rate is exact (849.9580 Gb/s after scaling back to the
+line period, the data-mode rate). At the nominal tx period the same meter reads between 0.014 Gb/s
+below and 0.011 Gb/s above that rate depending on where its 1,024 pairs start, because the two ends
+of a pair fall in different phase classes. A transmitter that loses one slot in every normal period
+reads 0.039 Gb/s low and fails the check. The receive payload is still timed at the nominal line
+period; its meter reads within 0.001 Gb/s of the data-mode rate wherever its pairs start.
 
 Mutants that no run catches
 ===========================
