@@ -25,6 +25,7 @@ module lane_tx_sequencer
   localparam int SPACE_BITS = USED_BITS + 1;
   localparam logic [6:0] BLOCK_LAST = 7'(BLOCK_WORDS - 1);
   localparam logic [6:0] REJOIN_SLOT = 7'(BLOCK_WORDS - TX_START_LEVEL);
+  localparam logic [6:0] REJOIN_ZEROS = BLOCK_LAST - REJOIN_SLOT;
 
   typedef enum logic [2:0] {
     PHASE_QUIET,
@@ -69,6 +70,8 @@ module lane_tx_sequencer
   logic room;
   logic [6:0] open_count;
   logic block_end;
+  logic refresh_end;
+  logic refresh_next;
   logic possibly_last;
   logic at_boundary;
   logic block_slot;
@@ -110,7 +113,7 @@ module lane_tx_sequencer
   assign block_end = (phase == PHASE_SLOTS) && slot_valid && (granted == BLOCK_LAST);
   assign open_count = received + 7'(pending_block);
 
-  // own words: every word of the sequence in progress, and the marker after a refresh block
+  // own words: every word of the sequence in progress
   assign own_sequence = (phase == PHASE_MARKER) || (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY);
   assign own_grant = slot_valid && own_sequence;
   assign own_open = 3'(lane_tx_own) + 3'(own_history[0]) + 3'(own_history[1]) + 3'(own_history[2]);
@@ -119,13 +122,9 @@ module lane_tx_sequencer
   always_comb begin
     case (phase)
       PHASE_MARKER: begin
-        case (kind)
-          KIND_WAKE: own_left = 7'd1;
-          KIND_SLEEP: own_left = 7'(SLEEP_FILL_WORDS + 2);
-          default: own_left = 7'(BLOCK_WORDS + 1);
-        endcase
+        own_left = (kind == KIND_WAKE) ? 7'd1 : 7'(BLOCK_WORDS + 1);
       end
-      PHASE_ZEROS: own_left = zeros_left + 7'd2;
+      PHASE_ZEROS: own_left = zeros_left + ((kind == KIND_SLEEP) ? 7'd2 : 7'd1);
       PHASE_QUIET_ENTRY: own_left = 7'd1;
       default: own_left = '0;
     endcase
@@ -140,10 +139,12 @@ module lane_tx_sequencer
   assign space_base = SPACE_BITS'(fifo_used) + SPACE_BITS'(slot_valid) + SPACE_BITS'(marker_due) + SPACE_BITS'(pending_own);
   assign room = possibly_last ? (space_base <= SPACE_BITS'(TX_FIFO_DEPTH - 3)) : (space_base <= SPACE_BITS'(TX_FIFO_DEPTH - 1));
 
-  // at a block end, and when the WAKE marker out of quiet or refresh is granted, nothing is open
-  // on any lane, so every lane raises the next block's first ready at once without a room check
-  // and that slot is granted for certain
-  assign at_boundary = (block_end && !lpi) || (own_grant && (phase == PHASE_MARKER) && (kind == KIND_WAKE));
+  // at a block end, refresh blocks included, and when the WAKE marker out of quiet is granted,
+  // nothing is open on any lane, so every lane raises the next block's first ready at once without
+  // a room check and that word is granted for certain
+  assign refresh_end = own_grant && (phase == PHASE_ZEROS) && (kind == KIND_REFRESH) && (zeros_left == '0);
+  assign refresh_next = refresh_end && lpi && refresh;
+  assign at_boundary = ((block_end || refresh_end) && !lpi) || (own_grant && (phase == PHASE_MARKER) && (kind == KIND_WAKE));
   assign block_slot = (phase == PHASE_SLOTS) && !block_end && (open_count < 7'(BLOCK_WORDS));
 
   always_ff @(posedge clk) begin
@@ -156,9 +157,9 @@ module lane_tx_sequencer
       block_ready <= 1'b0;
       block_history <= '0;
     end else begin
-      lane_tx_ready <= at_boundary || ((block_slot || own_slot) && room);
+      lane_tx_ready <= at_boundary || refresh_next || ((block_slot || own_slot) && room);
       lane_tx_start <= at_boundary;
-      lane_tx_own <= own_slot;
+      lane_tx_own <= own_slot || refresh_next;
       own_history <= {own_history[1:0], lane_tx_own};
       ready_history <= {ready_history[1:0], lane_tx_ready};
       block_ready <= at_boundary || block_slot;
@@ -166,7 +167,7 @@ module lane_tx_sequencer
     end
   end
 
-  // a marker at a block boundary comes without a grant, in the cycle after the block's last slot
+  // a marker at a block boundary comes without a grant, in the cycle after the block's last word
   assign marker_write = marker_due && (fifo_used < USED_BITS'(TX_FIFO_DEPTH));
 
   always_comb begin
@@ -181,11 +182,12 @@ module lane_tx_sequencer
   assign marker_word = {MARKER_PATTERN, {4{marker_type[1]}}, {4{marker_type[0]}}, marker_count, ~marker_count, 8'h00};
 
   // a fifo cleared by a tx reset outside quiet restarts empty while the other lanes keep their
-  // level. Its words are dropped up to the last TX_START_LEVEL slots of a block, so its reader
-  // starts with the level that the other lanes have when they read that word. Sleep and refresh
-  // words are taken at once.
+  // level. Its words are dropped up to the last TX_START_LEVEL words of a data or refresh block, so
+  // its reader starts with the level that the block end leaves on every lane. Sleep words are taken
+  // at once, because no block end follows them before quiet.
   assign rejoin = ((phase == PHASE_SLOTS) && slot_valid && (granted == REJOIN_SLOT)) ||
-                  (phase == PHASE_ZEROS) || (phase == PHASE_QUIET_ENTRY) || ((phase == PHASE_MARKER) && (kind != KIND_WAKE));
+                  ((phase == PHASE_ZEROS) && ((kind == KIND_SLEEP) || (own_grant && (zeros_left == REJOIN_ZEROS)))) ||
+                  (phase == PHASE_QUIET_ENTRY) || ((phase == PHASE_MARKER) && (kind != KIND_WAKE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,15 +262,19 @@ module lane_tx_sequencer
             if (zeros_left == '0) begin
               if (kind == KIND_SLEEP) begin
                 phase <= PHASE_QUIET_ENTRY;
-              end else if (!lpi) begin
-                kind <= KIND_WAKE;
-                wake_blocks <= '0;
-                phase <= PHASE_MARKER;
-              end else if (refresh) begin
-                phase <= PHASE_MARKER;
               end else begin
-                kind <= KIND_SLEEP;
-                phase <= PHASE_MARKER;
+                marker_due <= 1'b1;
+                if (!lpi) begin
+                  kind <= KIND_WAKE;
+                  wake_blocks <= '0;
+                  granted <= '0;
+                  phase <= PHASE_SLOTS;
+                end else if (refresh) begin
+                  zeros_left <= BLOCK_LAST;
+                end else begin
+                  kind <= KIND_SLEEP;
+                  zeros_left <= 7'(SLEEP_FILL_WORDS - 1);
+                end
               end
             end
           end
