@@ -576,8 +576,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``txN_quiet`` = 1 and ``txN_data`` = 0 during the reset and its hold handshake. Lane N's
        transmit FIFO is emptied on both sides and its sequencer keeps its block count.
        ``fec_tx_ready`` is not affected, and the neighbor's words for lane N are discarded until
-       the handshake ends. Outside quiet the lane then takes the neighbor's words again from
-       slot 77 of a block, or its sleep and refresh words at once, with the same marker counts
+       the handshake ends. Outside quiet the lane then writes again from word 77 of a block of
+       slots or of a refresh block, or takes its sleep words at once, with the same marker counts
        as the other lanes. It resumes once its FIFO holds 8 entries or its quiet entry, and the
        far receiver re-hunts that lane.
 
@@ -763,13 +763,13 @@ Transmit slots
 ``lane_tx_valid`` = 1 in cycle n+3 is that slot. The top grants a slot to every lane exactly when
 all eight were ready, and the lanes' slots are identical. ``lane_tx_start`` in cycle n says that a
 slot granted from cycle n is the first word of a block. ``lane_tx_own`` in cycle n says that a slot
-granted from cycle n carries no word of the neighbor, because the lane writes its own word (a
-marker that does not follow a data block, refresh payload, sleep fill or the quiet entry) in it.
-The top reads both flags from lane 0 and raises ``fec_tx_ready`` only for a grant without
-``lane_tx_own``. The markers that follow a block of slots are written in the cycle after its 85th
-slot without a grant. The ready's block and own terms depend only on grants, so they are the same
-on every lane, and the first ready of a block follows the 85th slot of the previous one, or the
-grant of the WAKE marker, on every lane in the same cycle.
+granted from cycle n carries no word of the neighbor, because the lane writes its own word (the
+marker out of quiet, refresh payload, sleep fill or the quiet entry) in it. The top reads both
+flags from lane 0 and raises ``fec_tx_ready`` only for a grant without ``lane_tx_own``. The marker
+that follows a block of slots or a refresh block is written in the cycle after its 85th word without
+a grant. The ready's block and own terms depend only on grants, so they are the same on every lane,
+and the first ready of a block follows the 85th word of the previous one, or the grant of the WAKE
+marker out of quiet, on every lane in the same cycle.
 
 ``lane_tx_lpi`` = 1 requests sleep at the next block boundary, and ``lane_tx_refresh`` = 1 in quiet
 requests refresh blocks. The top closes ``gate_tx_enable`` only when every lane reports

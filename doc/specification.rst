@@ -599,31 +599,31 @@ Sequencer and ready
 -------------------
 
 ``lane_tx_sequencer`` counts slots within the block and blocks within the marker period, and
-writes every word into the transmit FIFO on a grant. The marker that follows a block of slots
-(NORMAL, WAKE or SLEEP) is the exception and is written in the cycle after the block's 85th slot.
-The lane's other words, which are the marker out of quiet or after a refresh block, the 85 zero
-words of a refresh block, the sleep fill and the quiet entry, are granted like slots with
-``lane_tx_own`` = 1. Every sequencer therefore changes state in the same core cycles, and the choice
-at the end of a refresh block (another REFRESH block, SLEEP, or WAKE when ``lane_tx_lpi`` is 0) is
-taken on the same grant with the same inputs on all lanes. ``lane_tx_ready`` is the AND of the room
+writes every word into the transmit FIFO on a grant. The marker that follows a block of slots or a
+refresh block is the exception and is written in the cycle after the block's 85th word. The lane's
+other words, which are the marker out of quiet, the 85 zero words of a refresh block, the sleep fill
+and the quiet entry, are granted like slots with ``lane_tx_own`` = 1. Every sequencer therefore
+changes state in the same core cycles, and the choice at the end of a refresh block (another REFRESH
+block, SLEEP, or WAKE when ``lane_tx_lpi`` is 0) is taken on the grant of its 85th zero word with the
+same inputs on all lanes. ``lane_tx_ready`` is the AND of the room
 term and one of two others.
 
 * The block term depends only on the slots received, which every lane sees alike, so it is the same
   on all eight lanes. Within a block it is 1 while the slots received plus the cycles among the last
   four in which the term was 1 stay below 85. A ready that was not granted counts as open until its
   slot time has passed, so no block is ever overfilled and no two lanes can alternate.
-* The own term counts its open cycles in the same way against the own words that are certain: the
-  rest of the sequence in progress, and after a refresh block the marker that follows, whatever its
-  type. It never asks for a grant beyond them.
+* The own term counts its open cycles in the same way against the own words that are certain, which
+  are the rest of the sequence in progress. It never asks for a grant beyond them.
 * The room term admits a ready only if the FIFO's used entries, the word being written, the four
   open readies, an open marker and the new word fit in ``TX_FIFO_DEPTH``. The ready that may take a
-  block's last slot, or the last own word before a WAKE block, also reserves the next block's first
-  slot and its marker.
+  block's last slot, or the last word of an own sequence (a refresh block's last zero word among
+  them), also reserves the next block's first word and its marker.
 
-When the 85th slot of a block has been answered, or the WAKE marker has been granted, nothing is
-open on any lane. Every lane then raises the next block's first ready with ``lane_tx_start`` = 1 and
-without a room check, so that slot is granted for certain. ``fec_tx_ready`` is therefore 0 for the
-marker beat of each block.
+When the 85th word of a block has been answered, or the WAKE marker out of quiet has been granted,
+nothing is open on any lane. Every lane then raises the next block's first ready without a room
+check, so that word is granted for certain. This ready carries ``lane_tx_start`` = 1 before a block
+of slots and ``lane_tx_own`` = 1 before a refresh block. ``fec_tx_ready`` is therefore 0 for the
+marker beat of each block. Refresh blocks thus leave the same gap at their end as blocks of slots.
 
 ``lane_tx_quiet`` is 1 when the sequencer is in quiet and the FIFO is empty. It falls 2 cycles
 after ``lane_tx_lpi`` falls or ``lane_tx_refresh`` rises. At the end of a refresh block a low
@@ -730,28 +730,33 @@ sees when it reads slot p of a block (slots 0 to 84), over every lane of the ben
 
 At slot 77 the block's last slot is readable and nothing of the next block is yet, which the block
 end reserve and the ready loop of the table above ensure. A restarted lane therefore rejoins there.
-Its sequencer, which keeps its slot phase through the reset, drops every slot and marker up to slot
-``BLOCK_WORDS`` - ``TX_START_LEVEL`` = 77 of a block and writes from that slot on, and its reader
-starts at 8 entries as after quiet. It reads slot 77 once slot 84 is readable, with the level that
-most other lanes have there. Sleep and refresh words are taken at once. Their grants come at the
-pace of the other lanes, so the lane keeps their marker counts and block ends, but its reader starts
-at 8 entries where the others run at the room term's level, and it reads about 2 to 3 entries lower
-than they do until the next quiet. A lane that rejoins with fewer than 8 words left before its quiet
-entry starts reading on that entry, sends the words and goes quiet. A reset that ends in quiet needs
-no rejoin, because the next wake starts every lane alike.
+Its sequencer, which keeps its block phase through the reset, drops every word up to word
+``BLOCK_WORDS`` - ``TX_START_LEVEL`` = 77 of a block of slots or of a refresh block and writes from
+that word on, and its reader starts at 8 entries as after quiet. It reads word 77 once word 84 is
+readable, with the level that most other lanes have there. A refresh needs the same rule, because
+its words are granted at the pace of the fullest lane like slots, and a lane that started at 8
+entries anywhere else would keep the offset until the next quiet. Sleep words are taken at once,
+because no block end follows them before quiet, so the lane can fall behind the others there but
+cannot run dry. A lane that rejoins with fewer than 8 words left before its quiet entry starts
+reading on that entry, sends the words and goes quiet. A reset that ends in quiet needs no rejoin,
+because the next wake starts every lane alike.
 
 The rejoin cannot stall the slots. While the lane drops words its FIFO is empty, so its room term
-never withholds a slot, and the block term gives every block its 85 slots, so slot 84 always
+never withholds a slot, and the block and own terms give every block its 85 words, so word 84 always
 arrives. The lane resumes within two block periods (207 ns) after its handshake ends.
 
 The rule places the restarted lane close to the others' level but not exactly on it. The other
-lanes read slot 77 at any point of the gap before the next block's first slot becomes readable,
+lanes read word 77 at any point of the gap before the next block's first word becomes readable,
 which lasts about four reads, and a restarted lane reads it at the start of that gap. In the bench
 run ``resets``, and in a copy of it run at eight other sets of tx phases, every lane came back within
 2.1 entries of its level before the resets, relative to the other lanes. The least level at a read
 after a restart was 2, against 4 before the restarts and against 0 (an underflow) with a restart
-at 8 entries from any slot. Because the synchronizers can remove up to 2 more, a restarted lane can
-still run dry in rare phases.
+at 8 entries from any slot. Runs outside the repository of 30 tx resets of 10 to 110 ns during a
+refresh, each followed at once by a wake and data mode at five sets of tx phases, gave the same
+spread. The restarted lane read on average 2.4 entries below to 1.2 above the other lanes, its
+least level was 2, and ``LANE_TX_COUNTS`` stayed 0. With the refresh words taken at once the same
+cases gave 3.6 below to 0.3 above, and two of them counted an underflow. Because the synchronizers
+can remove up to 2 more, a restarted lane can still run dry in rare phases.
 
 Output
 ------
@@ -1141,8 +1146,8 @@ A reset of one domain
        ``EVENTS.lock_lost`` and returns to waking while detect is high.
    * - ``txN_rst_n``
      - lane N's ``lane_tx_back`` and FIFO read side are cleared, ``tx_quiet`` = 1
-     - the FIFO write side is emptied and takes no slot words until the handshake ends, and
-       outside quiet none before slot 77 of a block (`Rejoin after a tx reset`_). The sequencer
+     - the FIFO write side is emptied and takes no words until the handshake ends, and outside
+       quiet and sleep none before word 77 of a block (`Rejoin after a tx reset`_). The sequencer
        keeps its block count and the slots go on. Lane N sends quiet until its FIFO holds 8
        entries again, and the far receiver re-hunts that lane.
    * - ``core_rst_n``
@@ -1457,11 +1462,14 @@ Changes after the freeze
      - ``lane_rehunt`` rose in the cycle in which the rx gates closed, so the hunt never took it,
        and after a sleep ``STATUS`` showed every lane locked in quiet, against the partition
        interface
-   * - a lane whose FIFO a tx reset cleared outside quiet drops its slots up to slot 77 of a
-       block before it writes again (`Rejoin after a tx reset`_)
+   * - a lane whose FIFO a tx reset cleared outside quiet and sleep drops its words up to word 77
+       of a block of slots or of a refresh block before it writes again, and the marker after a
+       refresh block is written without a grant as after a block of slots (`Rejoin after a tx
+       reset`_)
      - the lane restarted at 8 entries from any slot, settled about 4 entries below the other
        lanes and ran dry at a block boundary, which the bench run ``resets`` found (design review
-       R-7)
+       R-7). In a refresh the lane took its words at once and read 2 to 4 entries below the
+       others, and it could run dry at the first slot after a WAKE marker.
    * - the rx side reloads ``LANE_CONTROL`` in every rx cycle while ``lane_rehunt`` is high
      - two writes with the rx gate closed flipped the toggle twice, so the rx side kept the old
        tolerance while the register read the new one, which the bench run ``tolerance`` found
