@@ -51,6 +51,7 @@ module lane_tx_sequencer
   kind_t kind;
   logic [6:0] granted;
   logic [6:0] zeros_left;
+  logic zeros_taken;
   logic [4:0] wake_blocks;
   logic [7:0] data_blocks;
   logic [7:0] marker_count;
@@ -184,10 +185,11 @@ module lane_tx_sequencer
   // a fifo cleared by a tx reset outside quiet restarts empty while the other lanes keep their
   // level. Its words are dropped up to the last TX_START_LEVEL words of a data or refresh block, so
   // its reader starts with the level that the block end leaves on every lane. Sleep words are taken
-  // at once, because no block end follows them before quiet.
+  // at once, because no block end follows them before quiet. The zero words taken are flagged a
+  // cycle ahead to keep the fifo's write enable short.
   assign rejoin = ((phase == PHASE_SLOTS) && slot_valid && (granted == REJOIN_SLOT)) ||
-                  ((phase == PHASE_ZEROS) && ((kind == KIND_SLEEP) || (own_grant && (zeros_left == REJOIN_ZEROS)))) ||
-                  (phase == PHASE_QUIET_ENTRY) || ((phase == PHASE_MARKER) && (kind != KIND_WAKE));
+                  ((phase == PHASE_ZEROS) && zeros_taken) || (phase == PHASE_QUIET_ENTRY) ||
+                  ((phase == PHASE_MARKER) && (kind != KIND_WAKE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,6 +221,7 @@ module lane_tx_sequencer
       kind <= KIND_SLEEP;
       granted <= '0;
       zeros_left <= '0;
+      zeros_taken <= 1'b0;
       wake_blocks <= '0;
       data_blocks <= '0;
       marker_count <= '0;
@@ -246,9 +249,7 @@ module lane_tx_sequencer
             granted <= '0;
             if (kind == KIND_REFRESH) begin
               zeros_left <= BLOCK_LAST;
-              phase <= PHASE_ZEROS;
-            end else if (kind == KIND_SLEEP) begin
-              zeros_left <= 7'(SLEEP_FILL_WORDS - 1);
+              zeros_taken <= 1'b0;
               phase <= PHASE_ZEROS;
             end else begin
               phase <= PHASE_SLOTS;
@@ -259,6 +260,7 @@ module lane_tx_sequencer
         PHASE_ZEROS: begin
           if (own_grant) begin
             zeros_left <= zeros_left - 1'b1;
+            zeros_taken <= (kind == KIND_SLEEP) || (zeros_left == REJOIN_ZEROS + 7'd1);
             if (zeros_left == '0) begin
               if (kind == KIND_SLEEP) begin
                 phase <= PHASE_QUIET_ENTRY;
@@ -271,9 +273,11 @@ module lane_tx_sequencer
                   phase <= PHASE_SLOTS;
                 end else if (refresh) begin
                   zeros_left <= BLOCK_LAST;
+                  zeros_taken <= 1'b0;
                 end else begin
                   kind <= KIND_SLEEP;
                   zeros_left <= 7'(SLEEP_FILL_WORDS - 1);
+                  zeros_taken <= 1'b1;
                 end
               end
             end
@@ -295,6 +299,7 @@ module lane_tx_sequencer
             if (lpi) begin
               kind <= KIND_SLEEP;
               zeros_left <= 7'(SLEEP_FILL_WORDS - 1);
+              zeros_taken <= 1'b1;
               marker_due <= 1'b1;
               phase <= PHASE_ZEROS;
             end else if (kind == KIND_WAKE) begin
