@@ -751,12 +751,10 @@ which lasts about four reads, and a restarted lane reads it at the start of that
 run ``resets``, and in a copy of it run at eight other sets of tx phases, every lane came back within
 2.1 entries of its level before the resets, relative to the other lanes. The least level at a read
 after a restart was 2, against 4 before the restarts and against 0 (an underflow) with a restart
-at 8 entries from any slot. Runs outside the repository of 30 tx resets of 10 to 110 ns during a
-refresh, each followed at once by a wake and data mode at five sets of tx phases, gave the same
-spread. The restarted lane read on average 2.4 entries below to 1.2 above the other lanes, its
-least level was 2, and ``LANE_TX_COUNTS`` stayed 0. With the refresh words taken at once the same
-cases gave 3.6 below to 0.3 above, and two of them counted an underflow. Because the synchronizers
-can remove up to 2 more, a restarted lane can still run dry in rare phases.
+at 8 entries from any slot. In the bench run ``lowpower`` a 10 ns tx reset of one lane at each of
+twelve points of a refresh, each followed at once by a wake, leaves every lane's ``LANE_TX_COUNTS``
+at 0. Because the synchronizers can remove up to 2 more, a restarted lane can still run dry in rare
+phases.
 
 Output
 ------
@@ -1285,7 +1283,7 @@ Measured figures
 
 Physical figures come from the runs of the run table, at the SS corner with the SDC's 5% derates
 and 3% setup uncertainty, and from the sign-off command where it is named. Bench figures come from
-the testbench runs named, on the RTL of the freeze below, and were read by the sign-off command's
+the testbench runs named, on the present RTL, and were read by the sign-off command's
 bench and goals checks.
 
 .. list-table::
@@ -1329,8 +1327,8 @@ bench and goals checks.
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
    * - worst wake from quiet
-     - 960.1 ns, of the limit's 2,000 ns
-     - bench ``workload``
+     - 990.0 ns, of the limit's 2,000 ns
+     - bench ``wake_group7``
    * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
      - 1,234.3 ns from reset
      - bench ``restart``
@@ -1463,24 +1461,39 @@ Changes after the freeze
        and after a sleep ``STATUS`` showed every lane locked in quiet, against the partition
        interface
    * - a lane whose FIFO a tx reset cleared outside quiet and sleep drops its words up to word 77
-       of a block of slots or of a refresh block before it writes again, and the marker after a
-       refresh block is written without a grant as after a block of slots (`Rejoin after a tx
+       of a block of slots or of a refresh block before it writes again (`Rejoin after a tx
        reset`_)
      - the lane restarted at 8 entries from any slot, settled about 4 entries below the other
-       lanes and ran dry at a block boundary, which the bench run ``resets`` found (design review
-       R-7). In a refresh the lane took its words at once and read 2 to 4 entries below the
-       others, and it could run dry at the first slot after a WAKE marker.
+       lanes and ran dry at a block boundary (design review R-7)
+   * - every lane word is written on a common grant, own words with ``lane_tx_own`` = 1, and the
+       marker after a refresh block is written without a grant as after a block of slots
+       (`Sequencer and ready`_)
+     - each lane wrote its own words when its FIFO had room, so a change of ``lane_tx_lpi`` or
+       ``lane_tx_refresh`` between the lanes' block ends ended a refresh on different blocks, and
+       the lanes' marker counts stayed apart
+   * - the transmit reader also starts on the quiet entry, and a low ``fec_tx_lpi`` at the end of
+       a refresh starts a wake
+     - a lane that rejoined with fewer than 8 words left before quiet never read them, and the
+       transmitter stayed in refresh or sleep
+   * - a quiet line restarts the fast pass (`Window and hunt`_)
+     - a far end that stayed quiet after its SLEEP marker with detect high was found only by slow
+       passes
+   * - a lane whose rx clock stops drops its lock, and a deskew buffer about to be overwritten
+       ends the release
+     - such a lane kept its lock, and rows from overwritten entries were released once its clock
+       returned
+   * - the slow-pass flag travels with its window through the compare pipeline
+     - a lock on the last compares of a fast pass read as a slow-pass lock
    * - the rx side reloads ``LANE_CONTROL`` in every rx cycle while ``lane_rehunt`` is high
      - two writes with the rx gate closed flipped the toggle twice, so the rx side kept the old
        tolerance while the register read the new one, which the bench run ``tolerance`` found
        (design review R-8)
-   * - none in the RTL: a marker that meets an rx reset is specified (`A marker and an rx reset`_)
-     - a marker delivered just after an rx reset showed offset 0 in ``LANE_STATUS``, which nothing
-       specified. The lane is unchanged, and reset priority is the design's rule for every
-       synchronous reset.
+   * - a marker carries its lock offset through the receive FIFO (`A marker and an rx reset`_)
+     - the core copied the rx register of the offset when a marker left the FIFO, and an rx reset
+       could clear its bits on the same edge
 
-The bench figures under `Measured figures`_ were taken on the frozen RTL. The stage adds one core
-cycle (0.94 ns) to the worst wake. On the changed RTL every bench run prints the same wake figures
-as before (``workload`` 960.1 ns), because a wake ends on a marker. The rejoin and the reload
-leave every wake figure and both payloads unchanged, and with them all twelve bench runs pass. The
-stages are placed and timed on the routed top r65.
+The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
+pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``
+960.1 ns). The worst wake is now 990.0 ns, in ``wake_group7``, whose lanes in group 7 lag the first
+detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r65, which
+predates the last six changes above.

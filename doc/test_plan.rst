@@ -255,10 +255,12 @@ own clock, and 50 ns for the lane and north pipelines. In data mode the lock may
 periods (78.6 us), so there only the released rows are checked. The new release after the return
 and the wake after the short quiet are held to the wake limit of 2 us.
 
-No run checks the offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS
-specification, "A marker and an rx reset"). The copy crosses seven bits from the rx domain, and
-RTL simulation cannot show a copy that mixes old and new bits or goes metastable, so this rests on
-the crossing's constraint.
+The offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS specification,
+"A marker and an rx reset") travels with the marker through the receive FIFO, so it crosses as
+FIFO data. The ``resets`` run resets lane 1 on each rx edge while its marker passes and requires the
+lock offset in ``LANE_STATUS`` after every reset. RTL simulation shows only the offset cleared to 0
+by the reset, not a copy that mixes old and new bits or goes metastable, which the structure
+removes.
 
 Transmit lockstep and rejoin
 ============================
@@ -316,22 +318,20 @@ from 100 ns after the reset pin rises, which covers the hold handshake and the r
 Known misses
 ============
 
-Every run but ``lowpower`` passes on the present RTL. ``lowpower`` fails in ``tx_rejoin_wake`` alone.
-After the tx4 reset 90 ns after lane 0's first REFRESH marker, tx lane 4 sends a zero word in place of
-the first neighbor word after the first WAKE marker, and every later word of that block one slot
-late. A lane that rejoins during a refresh keeps its FIFO a few entries below the other lanes', and
-the wake that follows at once lets it run dry at the first slot of the wake (Isonoe-PCS
-specification, "Rejoin after a tx reset").
+Every run passes on the present RTL.
+
+Payload rates
+=============
 
 The transmit payload in ``workload`` is timed with the tx clocks set about 150 ppm fast, to a period
-that makes a normal-marker period a whole number of core cycles after which the core edges repeat
-at the time precision. Every transfer and the transfer one period later then meet the same clock
-phases and block position, so the measured rate is exact (849.9580 Gb/s after scaling back to the
-line period, the data-mode rate). At the nominal tx period the same meter reads between 0.014 Gb/s
-below and 0.011 Gb/s above that rate depending on where its 1,024 pairs start, because the two ends
-of a pair fall in different phase classes. A transmitter that loses one slot in every normal period
-reads 0.039 Gb/s low and fails the check. The receive payload is still timed at the nominal line
-period; its meter reads within 0.001 Gb/s of the data-mode rate wherever its pairs start.
+at which a normal-marker period is a whole number of core cycles and the core edges repeat at the
+simulator's time precision. Every transfer and the transfer one period later then meet the same
+clock phases and block position, so the rate is exact, and it is scaled back to the nominal line
+period for the figure. At the nominal tx period the two ends of a pair fall in different phase
+classes, so the meter's reading depends on where its 1,024 pairs start, by more than the 0.005 Gb/s
+tolerance. A transmitter that loses one slot in every normal period, 1 in 21,760, reads 0.039 Gb/s
+low. The receive payload is timed at the nominal line period and
+reads 849.9577 Gb/s against 849.9580 Gb/s.
 
 Mutants that no run catches
 ===========================

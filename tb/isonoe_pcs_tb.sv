@@ -1235,7 +1235,7 @@ module isonoe_pcs_tb;
       fail($sformatf("%s: LANE_STATUS %h shows lane %0d locked just after its rx reset", what, value, lane));
     end
     if (value[31:24] == count) begin
-      if (value[17:16] != KIND_WAKE || (lane_status_offset(value) != offset[lane] && lane_status_offset(value) != 0)) begin
+      if (value[17:16] != KIND_WAKE || lane_status_offset(value) != offset[lane]) begin
         fail($sformatf("%s: LANE_STATUS %h, the marker of count %0d taken with offset %0d, the line has offset %0d",
                        what, value, count, lane_status_offset(value), offset[lane]));
       end
