@@ -600,10 +600,14 @@ module isonoe_pcs_tb;
     delay = delays;
   endtask
 
+  // tx clock phases, which tests/tx_levels moves by plusargs
+  real tx_phase_base = 0.52;
+  real tx_phase_step = 0.113;
+
   function automatic void distinct_phases();
     for (int n = 0; n < LANES; n++) begin
       rx_phase[n] = 0.31 + 0.137 * n;
-      tx_phase[n] = 0.52 + 0.113 * n;
+      tx_phase[n] = tx_phase_base + tx_phase_step * n;
     end
   endfunction
 
@@ -2720,6 +2724,8 @@ module isonoe_pcs_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
+    void'($value$plusargs("tx_phase_base=%f", tx_phase_base));
+    void'($value$plusargs("tx_phase_step=%f", tx_phase_step));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
