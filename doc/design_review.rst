@@ -268,12 +268,13 @@ on the routed lane. A check that nothing has run yet says so.
        starts reading at 8 entries, the level that the other lanes have at that slot in 85% of
        reads, with slot 84 readable and the next block not yet. Its empty FIFO never withholds a
        slot while it waits, so the rejoin cannot stall the lanes.
-     - bench run ``resets`` (every lane reset at two points of a block), and a copy of it at
-       eight other sets of tx phases run outside the repository
+     - bench run ``resets`` (every lane reset at two points of a block), and
+       ``tests/tx_levels/run.sh`` (``resets`` and ``lowpower`` at nine sets of tx phases)
      - ``resets`` passes, with ``LANE_TX_COUNTS`` 0 on every lane. Before the fix the restarted
-       lanes held about 4 entries less than the others and reached 0. After it every lane is
-       within 2.1 entries of its former level against the others, in all nine phase sets, and
-       the least level at a read after a restart is 2 (4 before the resets). A late resolution
+       lanes held about 4 entries less than the others and reached 0. After it every restarted
+       lane is within 3.33 entries of its former level against the others, in all nine phase
+       sets, and the least level at a read after a restart is 1 (3 before any restart), with no
+       underflow (commit 3391eb0). A late resolution
        of both synchronizers can remove 2 more, so a restart can still run dry in rare phases.
        Open in that case.
    * - R-8

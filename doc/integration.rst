@@ -361,9 +361,10 @@ specification (section "Resets at the ports") and its effect on the far side of 
 specification (section "A reset of one domain").
 
 A transmit reset of one lane alone restarts that lane's transmit FIFO as the specification gives
-it (section "Rejoin after a tx reset"), within 2.1 entries of its former level against the other
-lanes (design review R-7). A late resolution of both synchronizers can take 2 entries more, so in
-rare phases a restarted lane can still run dry at a block boundary.
+it (section "Rejoin after a tx reset"), within 3.33 entries of its former level against the other
+lanes and with at least 1 entry at a read (design review R-7). A late resolution of both
+synchronizers can take 2 entries more, so in rare phases a restarted lane can still run dry at a
+block boundary.
 
 Test
 ====

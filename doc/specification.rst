@@ -747,14 +747,33 @@ arrives. The lane resumes within two block periods (207 ns) after its handshake 
 
 The rule places the restarted lane close to the others' level but not exactly on it. The other
 lanes read word 77 at any point of the gap before the next block's first word becomes readable,
-which lasts about four reads, and a restarted lane reads it at the start of that gap. In the bench
-run ``resets``, and in a copy of it run at eight other sets of tx phases, every lane came back within
-2.1 entries of its level before the resets, relative to the other lanes. The least level at a read
-after a restart was 2, against 4 before the restarts and against 0 (an underflow) with a restart
-at 8 entries from any slot. In the bench run ``lowpower`` a 10 ns tx reset of one lane at each of
-twelve points of a refresh, each followed at once by a wake, leaves every lane's ``LANE_TX_COUNTS``
-at 0. Because the synchronizers can remove up to 2 more, a restarted lane can still run dry in rare
-phases.
+which lasts about four reads, and a restarted lane reads it at the start of that gap. The table
+gives what ``tests/tx_levels/run.sh`` measured on commit 3391eb0, over the bench runs ``resets``
+and ``lowpower`` at the bench's own tx phases and at eight other sets. A lane's level at each of its
+reads is taken against the mean level of the other running lanes at that instant, and averaged from
+its reader's start to the reset and from its restart to the reader's next stop. A move is counted
+for a restart that is followed by at least one block of reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - measured
+   * - tx resets of one lane alone in traffic
+     - 378, of which 274 with a move counted
+   * - largest move of a lane's mean level against the others
+     - 3.33 entries (2.02 to 3.00 at the other phase sets)
+   * - least level at a read after a restart
+     - 1
+   * - least level at a read before any restart
+     - 3
+   * - underflows, by the level monitor and ``LANE_TX_COUNTS``
+     - none
+
+In the bench run ``lowpower`` a 10 ns tx reset of one lane at each of twelve points of a refresh,
+each followed at once by a wake, leaves every lane's ``LANE_TX_COUNTS`` at 0. Because the
+synchronizers can remove up to 2 more entries, a restarted lane can still run dry in rare phases.
 
 Output
 ------

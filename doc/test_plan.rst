@@ -315,6 +315,11 @@ from 100 ns after the reset pin rises, which covers the hold handshake and the r
        ends normally, and a wake
      - markers in lockstep through the refresh, its sleep and the first WAKE blocks, the wake taken
 
+The transmit FIFO levels of the lanes that these tests and the tx resets in traffic restart are
+measured outside the sign-off bench by ``tests/tx_levels/run.sh``, which runs ``resets`` and
+``lowpower`` at nine sets of tx phases and fails on any underflow (the specification, section
+"Rejoin after a tx reset").
+
 Known misses
 ============
 

@@ -115,3 +115,4 @@ the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Onl
 | `scripts/` | the project's own checks and the congestion map |
 | `runs/` | run table, run records, build history, sign-off record, cell counts and layout pictures |
 | `tests/cases/` | planted faults, each with the command that shows a check failing on it |
+| `tests/tx_levels/` | transmit FIFO levels of lanes restarted by a tx reset, at nine sets of tx phases |
