@@ -102,13 +102,14 @@ build/$(1)/place.odb: build/$(1)/place.inputs
 	$$(call run_tool,$(1),place,$$(EARLY_$(1)) $$(OPENROAD) flow/place.tcl)
 
 build/$(1)/cts.inputs: build/$(1)/place.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/cts.tcl \
-    flow/$(1)/clock.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+    flow/$(1)/clock.tcl $$(if $$(DETAIL_$(1)),flow/trunk_route.tcl) $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/cts.odb: build/$(1)/cts.inputs
 	$$(call run_tool,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 
 build/$(1)/route.inputs: build/$(1)/cts.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) $$(ROUTE_$(1)) \
-    $$(DETAIL_$(1)) $$(if $$(DETAIL_$(1)),flow/trunk_clearance.tcl) $(OPEN) flow/$(1)/settings.tcl FORCE
+    $$(DETAIL_$(1)) $$(if $$(DETAIL_$(1)),flow/trunk_clearance.tcl flow/trunk_route.tcl) $(OPEN) \
+    flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/route.odb: build/$(1)/route.inputs
 	$$(call run_tool,$(1),route,$$(OPENROAD) $$(ROUTE_$(1)))

@@ -271,6 +271,7 @@ foreach side {west east} {
   lappend branch_points [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]
 }
 set spine_taps {}
+set spine_tap_cells {}
 foreach gate $middle_gates {
   set inst [lindex $gate 2]
   if {![regexp {g_region\\?\[([0-9]+)\\?\]} [$inst getName] -> region]} {
@@ -318,6 +319,7 @@ foreach gate $middle_gates {
       new_buffer core_spine${region}_tap$index $spine_cell $branch_net $tap_net \
         [lindex $pair_points $index] [expr {$sum_y / [llength $loads]}]
       lappend spine_taps $tap_net
+      lappend spine_tap_cells core_spine${region}_tap$index
     }
   }
 }
@@ -555,10 +557,12 @@ proc leaf_mean {buffer} {
   return [expr {$sum / max($count, 1)}]
 }
 
-# global routes as the route stage makes them
+# global routes as the route stage makes them, the trunk first
 # Leaf nets route on M2 to M4 and the upper tree levels on M6 and M7, which no one wire RC
-# estimates, so the leaves are levelled and the trees matched on these routes. Every change is
-# routed again incrementally before the next measurement.
+# estimates, so the leaves are levelled and the trees matched on these routes. Every change below
+# the trunk is routed again incrementally before the next measurement. The route makes every
+# net but the trunk's again, so nets are found again by name from here on.
+source flow/trunk_route.tcl
 detailed_placement
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set lowest [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
@@ -566,7 +570,7 @@ foreach level [list $lowest [expr {$lowest + 1}]] {
   set_global_routing_layer_adjustment [[[ord::get_db_tech] findRoutingLayer $level] getName] \
     [expr {2 * $route_adjustment}]
 }
-global_route -allow_congestion
+route_trunk_first -allow_congestion
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -593,10 +597,10 @@ proc reroute {} {
 }
 
 # trunk branches as routed
-# The router can take a trunk branch round a crowded stretch of M6 (the west half of the gate row
-# carries the lanes' scan and configuration wires), and that branch's gates then come 20 ps late.
 # Each early branch gets trunk buffers ahead of its last buffer, one a round, while that brings
-# its gates nearer the latest branch.
+# its gates nearer the latest branch. A delay buffer changes a trunk net, so each round routes the
+# trunk alone again and the rest around it: by increments the router would route the changed
+# branch among the signal nets.
 proc branch_arrivals {} {
   global trunk_branches
   set arrivals {}
@@ -636,7 +640,6 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[llength $early] == 0} {
     break
   }
-  global_route -start_incremental
   foreach name $early {
     incr trunk_added
     set last [$block findInst core_trunk_$name]
@@ -648,7 +651,9 @@ for {set round 1} {$round <= 4} {incr round} {
     new_buffer core_trunk_delay$trunk_added $trunk_cell $input $net $x $y
     assign_ndr -ndr trunk_wide -net [$net getName]
   }
-  reroute
+  detailed_placement
+  route_trunk_first -allow_congestion
+  estimate_parasitics -global_routing
   set after [branch_arrivals]
   foreach name $early {
     dict set steps $name [expr {[dict get $after $name] - [dict get $arrivals $name]}]
@@ -673,8 +678,8 @@ set roots {}
 foreach gate $lane_gates {
   lappend roots [[lindex $gate 2] findITerm GCLK]
 }
-foreach net $spine_taps {
-  lappend roots [[$block findInst [regsub {_net$} [$net getName] {}]] findITerm Y]
+foreach name $spine_tap_cells {
+  lappend roots [[$block findInst $name] findITerm Y]
 }
 foreach tap $taps {
   lappend roots [[$block findInst [lindex $tap 0]] findITerm Y]

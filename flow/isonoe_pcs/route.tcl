@@ -1,17 +1,19 @@
 source flow/open.tcl
 load_stage cts {SS FF}
 
-# one global route after the trees. The repairs below keep it: the resizer reroutes only the nets
-# that it changes, and each legalisation only the nets of the cells that it moves, so the trunk and
-# the trees keep the routes on which their balance was measured. A second route from nothing gave
-# the trees new detours and took core setup from +0.9 to -261.2 ps (r39).
+# one global route after the trees, the trunk first as at the clock stage, which gives the trunk
+# the routes on which its branches were balanced. The repairs below keep it: the resizer reroutes
+# only the nets that it changes, and each legalisation only the nets of the cells that it moves, so
+# the trunk and the trees keep the routes on which their balance was measured. A second route from
+# nothing gave the trees new detours and took core setup from +0.9 to -261.2 ps (r39).
+source flow/trunk_route.tcl
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set lowest [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
 foreach level [list $lowest [expr {$lowest + 1}]] {
   set_global_routing_layer_adjustment [[[ord::get_db_tech] findRoutingLayer $level] getName] \
     [expr {2 * $route_adjustment}]
 }
-global_route -congestion_report_file $build/route_congestion.rpt
+route_trunk_first -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 report_clock_figures route_tree
 report_stage global_route
