@@ -885,6 +885,14 @@ stopped the global router (GRT-0229, its edge usage wrapping below zero), and th
 triple spacing (r57) made the extracted trunk 55.7 ps uneven at the gates (176.2 to 231.9 ps at SS,
 against 172.9 to 181.3 ps on r52), more than the ECO's tree matching takes up.
 
+The clock stage and the route stage route the trunk's nets globally before any other net, and then
+route the others around them, so the trunk's global routes depend only on its own cells, the power
+grid and the macros. Routed among the other nets, a branch can be taken round the crowded west half
+of the gate row, and which branch differs from build to build: in r68 two branches took detours of
+152 um and 93 um, and the balanced trunk reached its gates at 203.7 to 242.2 ps. Routed first, the
+trunk of r70 was balanced with five delay buffers and reached its gates at 156.7 to 163.7 ps, at
+the clock stage and again at the route stage.
+
 The detailed route therefore keeps the track beside each of the trunk's wide wires clear itself:
 while the router works, an obstruction 0.024 um deep lies at the table's spacing from each wide
 wire's edge along its length, so a wire on the next track breaks it and is routed again, and the

@@ -61,3 +61,4 @@ r67,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk cle
 r68,pcs_lane,routed (GDS and views; make signoff from a clean checkout of af502f7),55.9,0,9.2,0,190.2,0,14.7,0,0,5954.0,41681,"sign-off SIGNOFF PASS (setup +9.2 ps; hold +8.5 ps; wire length 175,398 um, record passes); own checks pass but the timing model under the old reading (passes read at the port load plus pin capacitance); 12 chains shift; see r68-clean-build.rst"
 r68,isonoe_pcs,route stage (make signoff from a clean checkout of af502f7; its ECO stopped),-93.8,-1672.4,-31.2,-97.5,30.7,0,-78.9,,0,5550.5,38245,"first detailed route killed by the kernel's out-of-memory kill (a hung crashed session beside it); rerun from the route stage; the ECO's tree matching found no target within 590 ps (FLW-0044): the clock stage's trunk came out at 203.7-242.2 ps on global routes (r52's build: 163.9-169.8); not signed off; see r68-clean-build.rst"
 r69,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk held as special nets of 640363f),,,,,,,,,"0 (router, seventh iteration)",,,"trunk nets as special-wire copies during the route; converged in three variants, each stopped on a double free inside the router before post-processing, no database; reverted in 35fba51; see r69-isonoe_pcs-eco.rst"
+r70,isonoe_pcs,route stage and ECO to its global route (the trunk routed first; clock stage on the placement of a clean build of 4f28d3d),-33.6,-154.8,-31.9,-31.9,20.8,0,-6.4,0,0,5383.0,36952,"commit 3a042a1: the trunk's nets routed alone first in the global routes of the clock and route stages, the others around them; clock stage: 5 trunk delay buffers and the gates at 156.7 to 163.7 ps (7.0 ps apart; main on the same placement: 13 buffers, 203.8 to 284.1 ps); route stage global route: the same arrivals, overflow 0; detailed route 0 violations at the seventh iteration; trunk extracted 179.2 to 193.7 ps at SS (14.5 ps apart); the ECO's tree matching found a target (526.0 ps; r68: FLW-0044), 8 hold buffers; ECO route and sign-off not run; see r70-isonoe_pcs-trunk-wires.rst"

@@ -66,7 +66,9 @@ cause, except the clean rebuild and the trim's margin, which are not failing che
 * The top does not rebuild from a clean checkout (r68). Its clock stage's trunk came out at 203.7
   to 242.2 ps on global routes, against 163.9 to 169.8 ps in r52's build, and the ECO then found no
   tree-matching target within 590 ps (FLW-0044). This is not a sign-off item, so it is not in
-  `signoff/pending`.
+  `signoff/pending`. The clock and route stages now route the trunk before the other nets, and on
+  r70's placement its gates came at 156.7 to 163.7 ps in both, but no build has yet gone on from
+  there through the ECO.
 * The outline is 94,205 um2 against the 85,000 um2 goal (r52), because the SRAM height sets the
   north strip.
 * The port-buffer item of the electrical check is a fault of the sign-off command, listed as a
