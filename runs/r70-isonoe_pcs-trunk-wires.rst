@@ -185,8 +185,10 @@ Open
 ----
 
 The trunk's extracted spread (14.5 ps) is larger than r52's (8.4 ps) though within the 20 ps limit.
-The rx setup at the route stage's repair (-51.5 ps) is worse than main's (-16.4 ps). The
-ECO's detailed route, the trim, finish, views and sign-off were not run, so the routed result of
+The rx setup at the route stage's repair (-51.5 ps) is worse than main's (-16.4 ps) on the same
+placement, and routed it reads -31.9 ps (r68: -31.2 ps); that was not traced. The ECO's detailed
+route, the trim, finish, views and sign-off were not run, so the routed result of
 the ECO and every sign-off figure are unchecked. The spacing markers beside the trunk (the routing
-row in ``signoff/pending``) were not worked on: the three spines stand 6 um apart on this placement,
-and no sign-off drc ran to count markers.
+row in ``signoff/pending``) were not worked on, and no sign-off drc ran to count them. The three
+spines stand 6 um apart on this placement, but the trunk's branches, the middle branch and the
+lane-pair nets still share the gate row.
