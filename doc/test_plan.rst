@@ -242,10 +242,12 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
      - for 600 ns after the clock returns, every released row is the one due
    * - ``rx_lost_clock``, rapid phase
      - ``wake_groups``
-     - in a rapid phase of 250 blocks, ``rx3_clk`` stopped for 541 ns with its detect high, then
-       ``rx2_clk`` for 700 ns with ``rx2_detect`` low
+     - in a rapid phase of 250 blocks, ``rx3_clk`` stopped for at least 541 ns with its detect
+       high, then ``rx2_clk`` for at least 700 ns with ``rx2_detect`` low. Each clock returns so
+       that the lane captures a marker on its 16th rx edge.
      - 464.5 ns after the stop ``fec_rx_lpi`` is 1, no beat comes until the clock returns,
        ``EVENTS.lock_lost`` is set, and with detect low ``STATUS`` shows waking with the lane
+       unlocked. ``STATUS`` read from 20 ns after the marker on the 16th edge shows the lane
        unlocked. A new release follows within 2,000 ns of the return, and its rows are the ones
        due.
 
@@ -254,6 +256,13 @@ the stop. The bound of 464.5 ns adds one rapid period for a lane that counts its
 own clock, and 50 ns for the lane and north pipelines. In data mode the lock may last three normal
 periods (78.6 us), so there only the released rows are checked. The new release after the return
 and the wake after the short quiet are held to the wake limit of 2 us.
+
+After the return the rx side stays in re-hunt until the core side has seen 16 toggles (Isonoe-PCS
+specification, "Alignment, lock verification and loss"), so the marker captured on the 16th edge
+is compared while the hunt is still held and must not lock the lane. In the ``wake_groups`` run
+the first marker that locks is one captured on the 21st edge or later, because of the
+synchronizers in both directions. The lane's next marker comes one rapid period (103.6 ns) later,
+and its lock reaches ``STATUS`` after the read has sampled it.
 
 The offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS specification,
 "A marker and an rx reset") travels with the marker through the receive FIFO, so it crosses as

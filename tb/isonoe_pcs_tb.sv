@@ -2408,6 +2408,30 @@ module isonoe_pcs_tb;
   localparam real LOST_LOCK_NS = real'((LOCK_MISS_LIMIT + 1) * RAPID_PERIOD_WORDS) * LANE_PERIOD + 50.0;
   localparam real CLOCK_ABSENT_NS = 541.0;
 
+  // In the rapid phase the clock comes back so that a marker is captured on its 16th rx edge. The lane is
+  // still held in re-hunt then, so that marker must not lock it, and STATUS is read while the next
+  // marker is still on its way.
+  localparam int RETURN_MARKER_EDGE = 16;
+  localparam real RETURN_STATUS_NS = 20.0;
+
+  // Restarts a stopped rx clock so that the lane captures a marker word on the given edge after the
+  // return, and gives the time of that edge. The marker's index is taken from another lane's line.
+  task automatic return_before_marker(input int lane, input int capture_edge, output realtime captured);
+    int reference = (lane == 0) ? 1 : 0;
+    longint marker;
+    longint first_edge;
+    @(marker_driven[reference]);
+    marker = longint'($floor(($realtime - rx_phase[reference]) / LANE_PERIOD)) - delay[reference];
+    first_edge = marker + delay[lane] + 2 - capture_edge;
+    while (rx_phase[lane] + (real'(first_edge) - 0.5) * LANE_PERIOD < $realtime + 1.0) begin
+      marker += RAPID_PERIOD_WORDS;
+      first_edge += RAPID_PERIOD_WORDS;
+    end
+    #(rx_phase[lane] + (real'(first_edge) - 0.5) * LANE_PERIOD - $realtime);
+    rx_run[lane] = 1'b1;
+    captured = rx_phase[lane] + real'(first_edge + capture_edge - 1) * LANE_PERIOD;
+  endtask
+
   // One lane's recovered clock stops while data is released, its detect falling with it or staying high.
   // Once the clock is back every released row must be the one due. In the far end's rapid phase the lane
   // must also lose its lock within the bound, stop the output and release again. In data mode the lock
@@ -2417,6 +2441,7 @@ module isonoe_pcs_tb;
     realtime start;
     int failures_before;
     longint episodes;
+    realtime captured;
     bit out_of_order = 1'b0;
     bit [31:0] value;
     string what = $sformatf("rx%0d clock absent for %0.0f ns in %s mode, detect %s", lane, absent_ns,
@@ -2462,10 +2487,21 @@ module isonoe_pcs_tb;
     end
 
     // the clock and detect come back with the far end in the same mode
-    rx_run[lane] = 1'b1;
+    if (rapid) begin
+      return_before_marker(lane, RETURN_MARKER_EDGE, captured);
+      start = $realtime;
+      wait_ns(captured + RETURN_STATUS_NS - $realtime);
+      reg_read(REG_STATUS, value);
+      if (status_locked(value) & (8'd1 << lane)) begin
+        rx_fail($sformatf("%s: STATUS %h, lane %0d locked on the marker taken at rx edge %0d after the clock came back, %s",
+                          what, value, lane, RETURN_MARKER_EDGE, "where the lane must still be held in re-hunt"));
+      end
+    end else begin
+      rx_run[lane] = 1'b1;
+      start = $realtime;
+    end
     failures_before = failures;
     if (rapid) begin
-      start = $realtime;
       while (!(board.releasing && board.episodes > episodes) && $realtime - start < RX_WAKE_LIMIT_NS) begin
         @(negedge core_clk);
       end
