@@ -345,8 +345,8 @@ reads 849.9577 Gb/s against 849.9580 Gb/s.
 Mutants that no run catches
 ===========================
 
-The sign-off command's mutant check draws its mutants at the top. The mutants below change no
-output under any input, so no test is written for them.
+The sign-off command's mutant check draws its mutants at both levels, in the lane partition and in
+the top. The mutants below change no output under any input, so no test is written for them.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +365,26 @@ output under any input, so no test is written for them.
    * - a set bit 0 in the reset value of ``block_word`` (``lane_aligner`` of lane 6)
      - ``block_word`` is only read while the aligner is in rapid or data mode, and every way into
        those modes passes a marker, which clears ``block_word``.
+   * - bit 3 of the constant inverted in ``silent_cycles != 4'hf`` (``lane_rx_core``)
+     - ``silent_cycles`` then stops at 7 instead of 15. It is only read by the compare with 7
+       (``CLOCK_LOST_CYCLES`` less one), which holds for every count from 7 to 15, so ``clock_lost``
+       and ``clock_edges`` take the same values.
+   * - ``kind[1]`` stuck at 1 in the compare with ``KIND_SLEEP`` at the end of the zero words
+       (``lane_tx_sequencer``)
+     - the compare then also matches ``KIND_WAKE``. It is only made in ``PHASE_ZEROS``, which is
+       entered with ``KIND_REFRESH`` from the marker phase or with ``KIND_SLEEP`` at a block end,
+       and left in the cycle in which ``kind`` becomes ``KIND_WAKE``.
+   * - ``slice_valid[0]`` stuck at 1 (``lane_marker_hunt``)
+     - at 16 offsets every offset of every group lies within the 128-bit word, so ``slice_valid``
+       is loaded with ones on every rx edge. The flop differs only before its first edge, and the rx
+       reset that covers that edge holds the hunt in restart until ``quarter_valid`` and the offset
+       have been reloaded.
+   * - ``tx_state[2]`` stuck at 0 in the compare with ``TX_WAKE`` in the logic of ``tx_next``
+       (``wake_sequencer``)
+     - the compare then also matches ``TX_REFRESH_END``. The case items are distinct constants, so
+       the mutant check's netlist selects among them in parallel, and there ``TX_DATA``,
+       ``TX_REFRESH`` and ``TX_REFRESH_END`` are decoded ahead of ``TX_OPEN`` and ``TX_WAKE``. In
+       ``TX_REFRESH_END`` its own branch still sets the next state.
 
 The following mutants change the design's behaviour, and no run shows it.
 
