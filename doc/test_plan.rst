@@ -385,6 +385,10 @@ the top. The mutants below change no output under any input, so no test is writt
        the mutant check's netlist selects among them in parallel, and there ``TX_DATA``,
        ``TX_REFRESH`` and ``TX_REFRESH_END`` are decoded ahead of ``TX_OPEN`` and ``TX_WAKE``. In
        ``TX_REFRESH_END`` its own branch still sets the next state.
+   * - bit 1 of ``a_settle + 1'b1`` inverted (tx side of the tx hold handshake, ``pcs_lane``)
+     - ``a_settle`` then counts 0, 3, 6, 5, 4 instead of 0 to 4. It is only read by the compare
+       with ``SETTLE_CYCLES`` (4), which it still reaches after 4 consecutive echo cycles, and it
+       returns to 0 whenever the echo is missing.
 
 The following mutants change the design's behaviour, and no run shows it.
 
@@ -408,6 +412,18 @@ The following mutants change the design's behaviour, and no run shows it.
        reset the transmitter opens for 24 cycles before a lane writes its first word, and a lane
        whose tx reset ends in traffic rejoins at slot 77 of a block, so the later end moves no word
        unless it falls in the 2 cycles before that slot's write.
+   * - ``core_rst_n`` stuck at 1 in the reset of ``b_echo`` (core side of the tx hold handshake,
+       ``pcs_lane``)
+     - ``b_echo`` then follows the tx hold flag through a core reset. This differs only when a tx
+       reset or its handshake overlaps a core reset: the tx hold flag (``lane_tx_reset``) then
+       clears during the core reset instead of about 8 tx cycles after it. The transmitter opens
+       for 24 cycles after a core reset before a lane writes its first word, and the lane's core
+       gate is held open by the transmit state meanwhile, so no word moves.
+   * - ``a_pending`` stuck at 0 in ``a_hold`` (tx side of the tx hold handshake, ``pcs_lane``)
+     - the tx hold flag then ends with the tx reset instead of 5 tx cycles later, once the echo has
+       settled, so the core side's FIFO write side takes words about 6 core cycles sooner. A lane
+       whose tx reset ends in traffic rejoins at slot 77 of a block, so the sooner end moves a word
+       only when that slot's write falls in those cycles. No run places a tx reset there.
    * - ``|lane_sleep_next_block`` stuck at 1 in the logic of ``settle``, after a failed try of a
        block's last codeword (``deskew_control``)
      - the fills are not given their 3 cycles to settle after the base advances, so codewords 0 to 2
