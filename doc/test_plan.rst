@@ -242,10 +242,12 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
      - for 600 ns after the clock returns, every released row is the one due
    * - ``rx_lost_clock``, rapid phase
      - ``wake_groups``
-     - in a rapid phase of 250 blocks, ``rx3_clk`` stopped for 541 ns with its detect high, then
-       ``rx2_clk`` for 700 ns with ``rx2_detect`` low
+     - in a rapid phase of 250 blocks, ``rx3_clk`` stopped for at least 541 ns with its detect
+       high, then ``rx2_clk`` for at least 700 ns with ``rx2_detect`` low. Each clock returns so
+       that the lane captures a marker on its 16th rx edge.
      - 464.5 ns after the stop ``fec_rx_lpi`` is 1, no beat comes until the clock returns,
        ``EVENTS.lock_lost`` is set, and with detect low ``STATUS`` shows waking with the lane
+       unlocked. ``STATUS`` read from 20 ns after the marker on the 16th edge shows the lane
        unlocked. A new release follows within 2,000 ns of the return, and its rows are the ones
        due.
 
@@ -254,6 +256,13 @@ the stop. The bound of 464.5 ns adds one rapid period for a lane that counts its
 own clock, and 50 ns for the lane and north pipelines. In data mode the lock may last three normal
 periods (78.6 us), so there only the released rows are checked. The new release after the return
 and the wake after the short quiet are held to the wake limit of 2 us.
+
+After the return the rx side stays in re-hunt until the core side has seen 16 toggles (Isonoe-PCS
+specification, "Alignment, lock verification and loss"), so the marker captured on the 16th edge
+is compared while the hunt is still held and must not lock the lane. In the ``wake_groups`` run
+the first marker that locks is one captured on the 21st edge or later, because of the
+synchronizers in both directions. The lane's next marker comes one rapid period (103.6 ns) later,
+and its lock reaches ``STATUS`` after the read has sampled it.
 
 The offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS specification,
 "A marker and an rx reset") travels with the marker through the receive FIFO, so it crosses as
@@ -341,8 +350,8 @@ reads 849.9577 Gb/s against 849.9580 Gb/s.
 Mutants that no run catches
 ===========================
 
-The sign-off command's mutant check draws its mutants at the top. The mutants below change no
-output under any input, so no test is written for them.
+The sign-off command's mutant check draws its mutants at both levels, in the lane partition and in
+the top. The mutants below change no output under any input, so no test is written for them.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +370,30 @@ output under any input, so no test is written for them.
    * - a set bit 0 in the reset value of ``block_word`` (``lane_aligner`` of lane 6)
      - ``block_word`` is only read while the aligner is in rapid or data mode, and every way into
        those modes passes a marker, which clears ``block_word``.
+   * - bit 3 of the constant inverted in ``silent_cycles != 4'hf`` (``lane_rx_core``)
+     - ``silent_cycles`` then stops at 7 instead of 15. It is only read by the compare with 7
+       (``CLOCK_LOST_CYCLES`` less one), which holds for every count from 7 to 15, so ``clock_lost``
+       and ``clock_edges`` take the same values.
+   * - ``kind[1]`` stuck at 1 in the compare with ``KIND_SLEEP`` at the end of the zero words
+       (``lane_tx_sequencer``)
+     - the compare then also matches ``KIND_WAKE``. It is only made in ``PHASE_ZEROS``, which is
+       entered with ``KIND_REFRESH`` from the marker phase or with ``KIND_SLEEP`` at a block end,
+       and left in the cycle in which ``kind`` becomes ``KIND_WAKE``.
+   * - ``slice_valid[0]`` stuck at 1 (``lane_marker_hunt``)
+     - at 16 offsets every offset of every group lies within the 128-bit word, so ``slice_valid``
+       is loaded with ones on every rx edge. The flop differs only before its first edge, and the rx
+       reset that covers that edge holds the hunt in restart until ``quarter_valid`` and the offset
+       have been reloaded.
+   * - ``tx_state[2]`` stuck at 0 in the compare with ``TX_WAKE`` in the logic of ``tx_next``
+       (``wake_sequencer``)
+     - the compare then also matches ``TX_REFRESH_END``. The case items are distinct constants, so
+       the mutant check's netlist selects among them in parallel, and there ``TX_DATA``,
+       ``TX_REFRESH`` and ``TX_REFRESH_END`` are decoded ahead of ``TX_OPEN`` and ``TX_WAKE``. In
+       ``TX_REFRESH_END`` its own branch still sets the next state.
+   * - bit 1 of ``a_settle + 1'b1`` inverted (tx side of the tx hold handshake, ``pcs_lane``)
+     - ``a_settle`` then counts 0, 3, 6, 5, 4 instead of 0 to 4. It is only read by the compare
+       with ``SETTLE_CYCLES`` (4), which it still reaches after 4 consecutive echo cycles, and it
+       returns to 0 whenever the echo is missing.
 
 The following mutants change the design's behaviour, and no run shows it.
 
@@ -384,6 +417,18 @@ The following mutants change the design's behaviour, and no run shows it.
        reset the transmitter opens for 24 cycles before a lane writes its first word, and a lane
        whose tx reset ends in traffic rejoins at slot 77 of a block, so the later end moves no word
        unless it falls in the 2 cycles before that slot's write.
+   * - ``core_rst_n`` stuck at 1 in the reset of ``b_echo`` (core side of the tx hold handshake,
+       ``pcs_lane``)
+     - ``b_echo`` then follows the tx hold flag through a core reset. This differs only when a tx
+       reset or its handshake overlaps a core reset: the tx hold flag (``lane_tx_reset``) then
+       clears during the core reset instead of about 8 tx cycles after it. The transmitter opens
+       for 24 cycles after a core reset before a lane writes its first word, and the lane's core
+       gate is held open by the transmit state meanwhile, so no word moves.
+   * - ``a_pending`` stuck at 0 in ``a_hold`` (tx side of the tx hold handshake, ``pcs_lane``)
+     - the tx hold flag then ends with the tx reset instead of 5 tx cycles later, once the echo has
+       settled, so the core side's FIFO write side takes words about 6 core cycles sooner. A lane
+       whose tx reset ends in traffic rejoins at slot 77 of a block, so the sooner end moves a word
+       only when that slot's write falls in those cycles. No run places a tx reset there.
    * - ``|lane_sleep_next_block`` stuck at 1 in the logic of ``settle``, after a failed try of a
        block's last codeword (``deskew_control``)
      - the fills are not given their 3 cycles to settle after the base advances, so codewords 0 to 2
