@@ -9,6 +9,8 @@ set synth_period_ps 941
 # floorplan
 set core_utilization 0.58
 set aspect_ratio 2.5
+# the top is floorplanned around this outline, the frozen RTL's cells at 58% (8,653 um2)
+set largest_outline {58.698 147.420}
 set pin_layer M5
 set signal_layers M2-M5
 set clock_layers M4-M5
