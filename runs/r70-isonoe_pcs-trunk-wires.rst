@@ -127,8 +127,31 @@ Guide spans on all layers against the pins' half perimeter (um), from each stage
      - 262.2
      - 356.8
 
-A second run of r70's clock stage on the same database wrote the same ``clock.txt``, the same
-trunk guides and the same figures. The route stage's trunk guides are the clock stage's but for
+A second run of r70's clock stage on the same database, and a third on seven threads, wrote the
+same ``clock.txt``, the same trunk guides and the same figures. For another placement the placed
+top was made again from the same power grid with a global placement density of 0.57 in place of
+0.60 (this experiment only), and both clock stages ran on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - second placement, clock stage
+     - main
+     - r70
+   * - trunk branches after the delay buffers
+     - 176.9 to 191.0 ps (9 buffers)
+     - 156.9 to 163.4 ps (5 buffers)
+   * - trunk at the gates, latest and spread
+     - 191.8 ps, 15.6 ps
+     - 163.9 ps, 7.2 ps
+   * - trees after matching, earliest to latest sink
+     - 520.6 to 647.1 ps
+     - 443.8 to 566.6 ps
+   * - guides of ``core_trunk_west_net``, ``core_trunk_east_net``
+     - 152.8 um, 149.3 um (31.3 um of it on M6 and M7)
+     - 140.2 um, 136.8 um
+
+Main's first global route on this placement took about 15 minutes on seven threads. The route stage's trunk guides are the clock stage's but for
 one jog of ``core_spine9_root_net``, which stands 1.7 um further east (same length, the gates'
 arrivals equal to 0.1 ps). Routed on ``cts.odb`` the jog comes out the same with two or seven
 threads, without critical nets, after an earlier route in the session, with the stand-ins moved
