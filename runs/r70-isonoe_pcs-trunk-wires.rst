@@ -151,7 +151,8 @@ top was made again from the same power grid with a global placement density of 0
      - 152.8 um, 149.3 um (31.3 um of it on M6 and M7)
      - 140.2 um, 136.8 um
 
-Main's first global route on this placement took about 15 minutes on seven threads. The route stage's trunk guides are the clock stage's but for
+Main's clock stage took about 20 minutes on this placement with seven threads (6 minutes on the
+first), at least 11 of them in its first global route. The route stage's trunk guides are the clock stage's but for
 one jog of ``core_spine9_root_net``, which stands 1.7 um further east (same length, the gates'
 arrivals equal to 0.1 ps). Routed on ``cts.odb`` the jog comes out the same with two or seven
 threads, without critical nets, after an earlier route in the session, with the stand-ins moved
