@@ -41,6 +41,7 @@ set hold_repair_margin 15
 set hold_buffer_percent 30
 set eco_hold_margin 5
 
-# routing. At 0.25 the global route overflowed by one or two tracks in 21 cells at the receive
-# pins' corner, where 128 input wires fan in among their hold buffers (r40)
-set route_adjustment 0.20
+# routing. The global route overflows at the receive pins' corner, where 128 input wires fan in
+# among their hold buffers: by one or two tracks in 21 cells at 0.25 (r40), and by one track in 6
+# cells at 0.20 once the repaired logic started at 59.6% (r72)
+set route_adjustment 0.15
