@@ -1226,9 +1226,7 @@ Sizes
 
 A partition's outline follows from its cell area at 58% utilization and an aspect of 1:2.5
 (tall), rounded up to the 0.054 um site and the 0.27 um row. The flow takes the cell area after
-the swap to scan flops, so that the swap does not use up the margin. The outline is never larger
-than 58.698 x 147.420 um, the outline of the frozen RTL's cells, which the top is floorplanned
-around. The repaired receive and transmit logic starts at 59.6% in it. Partitions and SRAMs are
+the swap to scan flops, so that the swap does not use up the margin. Partitions and SRAMs are
 placed on a 0.432 um grid.
 
 The outline goals of both levels follow from the areas measured at the RTL freeze. A partition's
@@ -1248,10 +1246,10 @@ cells at its 58% start give 8,645 um2, against a goal of 8,700 um2. At the top, 
      - 24,000 (first estimate)
      - about 37,000 at synthesis, 41,700 routed
      - r01, r43
-   * - partition outline, area / 0.58 at 1:2.5, held at the frozen RTL's
+   * - partition outline, area / 0.58 at 1:2.5
      - 8,700 um2 at most
-     - 58.698 x 147.420 um, 8,653 um2 (59.6% at the start)
-     - r43, r72
+     - 58.698 x 147.420 um, 8,653 um2
+     - r43
    * - top's own cells
      - 18,000 (first estimate)
      - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed

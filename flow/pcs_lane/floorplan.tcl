@@ -8,15 +8,6 @@ set core_height [snap_up [expr {$core / $width}] 0.54]
 # die, and leaves the edge pins clear of the straps
 set margin 0.27
 set height [expr {$core_height + 2 * $margin}]
-
-# never larger than the outline that the top is built around, which keeps the 8,700 um2 goal; the
-# repaired RTL's cells start at about 59.6% in it
-lassign $largest_outline largest_width largest_height
-if {$width * $height > $largest_width * $largest_height} {
-  set width $largest_width
-  set height $largest_height
-  set core_height [expr {$height - 2 * $margin}]
-}
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list 0 $margin $width [expr {$height - $margin}]]
 source $kit_dir/openRoad/make_tracks.tcl

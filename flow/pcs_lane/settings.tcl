@@ -9,8 +9,6 @@ set synth_period_ps 941
 # floorplan
 set core_utilization 0.58
 set aspect_ratio 2.5
-# the top is floorplanned around this outline, the frozen RTL's cells at 58% (8,653 um2)
-set largest_outline {58.698 147.420}
 set pin_layer M5
 set signal_layers M2-M5
 set clock_layers M4-M5
@@ -41,7 +39,6 @@ set hold_repair_margin 15
 set hold_buffer_percent 30
 set eco_hold_margin 5
 
-# routing. The global route overflows at the receive pins' corner, where 128 input wires fan in
-# among their hold buffers: by one or two tracks in 21 cells at 0.25 (r40), and by one track in 6
-# cells at 0.20 once the repaired logic started at 59.6% (r72)
-set route_adjustment 0.15
+# routing. At 0.25 the global route overflowed by one or two tracks in 21 cells at the receive
+# pins' corner, where 128 input wires fan in among their hold buffers (r40)
+set route_adjustment 0.20
