@@ -1233,6 +1233,9 @@ The outline goals of both levels follow from the areas measured at the RTL freez
 cells at its 58% start give 8,645 um2, against a goal of 8,700 um2. At the top, eight partitions of
 8,637 um2, sixteen SRAMs of 8.36 x 33.6 um with their 2 um halos (7,436 um2), the top's own
 4,100 um2 of cells at its 52% start (7,885 um2) and the core margin give a goal of 85,000 um2.
+The receive and transmit repairs after the freeze added 2.8% to the partition's cells, so its
+outline at 58% exceeds the goal. Held at the earlier 8,653 um2 the same cells filled 61.3% of the
+free core at placement, more than 2 points over the start (r72), so no outline meets both.
 
 .. list-table::
    :header-rows: 1
@@ -1248,8 +1251,8 @@ cells at its 58% start give 8,645 um2, against a goal of 8,700 um2. At the top, 
      - r01, r43
    * - partition outline, area / 0.58 at 1:2.5
      - 8,700 um2 at most
-     - 58.698 x 147.420 um, 8,653 um2
-     - r43
+     - 59.562 x 149.580 um, 8,909 um2 (58.698 x 147.420 um, 8,653 um2 before the repairs)
+     - r71, r43
    * - top's own cells
      - 18,000 (first estimate)
      - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed
