@@ -62,3 +62,6 @@ r68,pcs_lane,routed (GDS and views; make signoff from a clean checkout of af502f
 r68,isonoe_pcs,route stage (make signoff from a clean checkout of af502f7; its ECO stopped),-93.8,-1672.4,-31.2,-97.5,30.7,0,-78.9,,0,5550.5,38245,"first detailed route killed by the kernel's out-of-memory kill (a hung crashed session beside it); rerun from the route stage; the ECO's tree matching found no target within 590 ps (FLW-0044): the clock stage's trunk came out at 203.7-242.2 ps on global routes (r52's build: 163.9-169.8); not signed off; see r68-clean-build.rst"
 r69,isonoe_pcs,ECO detailed route stopped (r62's ECO database with the trunk held as special nets of 640363f),,,,,,,,,"0 (router, seventh iteration)",,,"trunk nets as special-wire copies during the route; converged in three variants, each stopped on a double free inside the router before post-processing, no database; reverted in 35fba51; see r69-isonoe_pcs-eco.rst"
 r70,isonoe_pcs,route stage and ECO to its global route (the trunk routed first; clock stage on the placement of a clean build of 4f28d3d),-33.6,-154.8,-31.9,-31.9,20.8,0,-6.4,0,0,5383.0,36952,"commit 3a042a1: the trunk's nets routed alone first in the global routes of the clock and route stages, the others around them; clock stage: 5 trunk delay buffers and the gates at 156.7 to 163.7 ps (7.0 ps apart; main on the same placement: 13 buffers, 203.8 to 284.1 ps); route stage global route: the same arrivals, overflow 0; detailed route 0 violations at the seventh iteration; trunk extracted 179.2 to 193.7 ps at SS (14.5 ps apart); the ECO's tree matching found a target (526.0 ps; r68: FLW-0044), 8 hold buffers; ECO route and sign-off not run; see r70-isonoe_pcs-trunk-wires.rst"
+r71,pcs_lane,routed (GDS and views; the repaired RTL of commit 8126715),41.7,0,48.9,0,179.4,0,10.1,0,0,6098.6,42892,"sign-off passes every item but goals (die 8,909.3 um2 against 8,700: the repairs added 2.8% to the cells, outline at the 58% start) and record (figures moved, then recorded); own checks pass (timing model 0.70 ps at SS); see r71-pcs_lane-repairs.rst"
+r72,pcs_lane,detailed route stopped (outline held at 58.698 x 147.420 um, commit c2c01f4),,,,,,,,"6 cells by one track at 0.20 (GRT-0116); 0 at 0.15",,,,"cells at 59.6% at the floorplan and 61.3% of the free core placed, outside the plan's 58% within 2 points (the floorplan check fails); reverted in e52a77b; see r71-pcs_lane-repairs.rst"
+r73,isonoe_pcs,detailed route stopped (the repaired RTL at commit c06ae80 with the trunk routed first; r71's lane),-17.3,-18.0,-34.5,-49.2,53.8,0,-2.4,0,"1,378 (router, third iteration, stopped)",5415.0,37010,"route stage figures on global routes after its repairs; clock stage: 5 trunk delay buffers, the gates at 159.4 to 164.5 ps (5.8 ps apart), tree match target 473.9 ps; stopped at about 55 minutes of detailed routing to free the cores; ECO, trim, finish and sign-off not run; see r73-isonoe_pcs-repairs.rst"

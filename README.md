@@ -16,48 +16,61 @@ transmit distribution, green the codeword check, purple the north receive regist
 deskew control, light blue the register stages, red the clock tree, grey the hold buffers and beige
 the repair buffers.
 
-The lane is signed off. Its recorded sign-off run on r52 ends SIGNOFF PASS, and so does the run of
-r68, in which `make signoff` rebuilt it from a clean checkout of commit af502f7. The top is not
-signed off. Its newest routed build, r65, ends its full sign-off run with SIGNOFF OPEN, and every
-item that fails is on the pending list (`signoff/pending`). r65 was built stage by stage from r52's
-routed top, and the same flow does not rebuild the top from a clean checkout: in r68 its ECO stage
-stopped at the tree matching (`runs/r68-clean-build.rst`). Release 1.0 (r48) and the builds r52 to
-r69 are recorded in `runs/history.rst`.
+Neither level is signed off on the present RTL, whose receive and transmit repairs changed both
+levels after r68. The lane was rebuilt from it (r71). Its sign-off run passes every item but the
+outline goal, since the repaired logic at the plan's 58% start needs 8,909 um2 against 8,700 um2
+(`runs/r71-pcs_lane-repairs.rst`); the figures are recorded in `runs/signoff.csv`. The top has not
+been routed from the present RTL. Its newest routed build, r65, holds the RTL before the repairs and
+ends its full sign-off run with SIGNOFF OPEN. The top built from the present RTL (r73) reached its
+route stage, where the trunk, now routed before the other nets, reached its gates at 159.4 to 164.5
+ps on global routes, and was stopped in its detailed route. Every failing item is on the pending list (`signoff/pending`). Release 1.0
+(r48) and the builds r52 to r69 are recorded in `runs/history.rst`.
 
 ## Targets and measured results
 
 Figures are at SS with 5% derates, from the run named in each row (`runs/runs.csv` and the records
 beside it). "Sign-off" is the sign-off command's full run on that run's routed database, "flat" is
 `scripts/run_checks.sh isonoe_pcs` on the routed top with both levels' netlists and parasitics, and
-"bench" is the testbench's workload run on the RTL of commit 02fd11c.
+"bench" is the testbench on the present RTL. The top's layout figures come from r65, which holds
+the RTL before the receive and transmit repairs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r48 sign-off |
-| transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r48 sign-off |
-| wake, quiet to deskewed data, worst run | at most 2,000 ns | 960.1 ns | bench, r48 sign-off |
-| lane setup and hold, both modes, SS/TT/FF | met | setup +9.2 ps, hold +8.5 ps | r68 sign-off |
+| receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r71 sign-off |
+| transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r71 sign-off |
+| wake, quiet to deskewed data, worst run | at most 2,000 ns | 990.0 ns | bench (`wake_group7`) |
+| lane setup and hold, both modes, SS/TT/FF | met | setup +41.7 ps, hold +10.1 ps | r71 sign-off |
 | top setup and hold, both modes | met | setup +8.2 ps at SS, hold +2.96 ps; flat passes at SS and FF | r65 sign-off and flat |
 | core insertion | at most 600 ps | 496.8 to 571.6 ps | r65 flat |
 | core skew across the hierarchy | at most 100 ps | 74.8 ps | r65 flat |
 | trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 171.6 to 180.6 ps (9.0 ps apart) at SS, 113.0 to 126.9 ps (13.9 ps apart) at FF | r65, `scripts/trunk_arrival.tcl` on the finish stage's parasitics |
-| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane; flat in the top rx 246.6 to 289.7 ps, 43.1 ps | r68; r65 flat |
+| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane; flat in the top rx 246.6 to 289.7 ps, 43.1 ps | r71; r65 flat |
 | idle standard-cell power | at most 15% of full load | 6.7% (20.640 mW quiet, 306.400 mW under the workload) | r65 flat |
-| static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 1.21% (8.49 mV), VDD 1.17% | r68; r63 sign-off |
-| SLVT share of cells | at most 35% | lane 24.5%, top 16.3% | r68; r65 |
-| lane cells | about 24,000 | 36,573 synthesized, 41,681 routed | r68 |
+| static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 1.21% (8.49 mV), VDD 1.17% | r71; r63 sign-off |
+| SLVT share of cells | at most 35% | lane 25.4%, top 16.3% | r71; r65 |
+| lane cells | about 24,000 | 37,814 synthesized, 42,892 routed | r71 |
 | top's own cells | about 18,000 | 27,824 synthesized, 37,226 routed | r65 |
-| lane utilization (cell area over core) | 58% at start | 69.1% routed | r68 |
+| lane utilization (cell area over core) | 58% at start | 57.9% at floorplan, 68.7% routed | r71 |
 | top utilization (own cells over the core left after lanes, SRAMs and halos) | 52% at start | 23.8% at floorplan, 32.8% routed | r44; r65 |
-| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,653 um2, top 94,205 um2 | r68 lane; r65 |
+| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,909 um2, top 94,205 um2 | r71 lane; r65 |
 | outline | about 3:1 | 485.9 x 193.9 um, 2.51:1 | r48 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r65), the 12 lane chains on the routed lane (r68) | scan stage, r16, r65, r68 |
-| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.97 ps at SS, 0.92 ps at TT and FF (read at the port load plus the pin's capacitance, as the top reads it) | r68 lane |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r65), the 12 lane chains on the routed lane (r71) | scan stage, r16, r65, r71 |
+| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.70 ps at SS, 0.68 ps at TT and 0.71 ps at FF (read at the port load plus the pin's capacitance, as the top reads it) | r71 lane |
 
 ## Open items
 
-The items below stay open on r65. Every item is listed in `signoff/pending` with its figure and
-cause, except the clean rebuild and the trim's margin, which are not failing checks.
+The items below stay open. Every item is listed in `signoff/pending` with its figure and cause,
+except the top's layout of the present RTL, the clean rebuild and the trim's margin, which are not
+failing checks.
+
+* The top has not been laid out and signed off with the receive and transmit repairs. r73 built
+  it from the present RTL through the clock stage and the route stage's global route (no overflow;
+  core setup -17.3 ps, rx -34.5 ps and hold -2.4 ps after the repairs on global routes), and it was
+  stopped in its detailed route. A full `make signoff` from a clean checkout of the present
+  commit is the next run.
+* The lane's outline is 8,909 um2 against the 8,700 um2 goal (r71). The repairs added 2.8% to its
+  cells, and held at the earlier 8,653 um2 they filled 61.3% of the free core at placement, outside
+  the plan's 58% start within 2 points (r72).
 
 * The routing check has 62 spacing markers (54 on M6, 8 on M7) on r65, each beside a trunk or spine
   wire. Eight attempts have not removed them, and `signoff/pending` and the run records list each.
@@ -66,9 +79,9 @@ cause, except the clean rebuild and the trim's margin, which are not failing che
 * The top does not rebuild from a clean checkout (r68). Its clock stage's trunk came out at 203.7
   to 242.2 ps on global routes, against 163.9 to 169.8 ps in r52's build, and the ECO then found no
   tree-matching target within 590 ps (FLW-0044). This is not a sign-off item, so it is not in
-  `signoff/pending`. The clock and route stages now route the trunk before the other nets, and on
-  r70's placement its gates came at 156.7 to 163.7 ps in both, but no build has yet gone on from
-  there through the ECO.
+  `signoff/pending`. The clock and route stages now route the trunk before the other nets. On
+  r70's placement its gates came at 156.7 to 163.7 ps in both and the ECO's tree matching found a
+  target, and on r73's at 159.4 to 164.5 ps, but no build has yet gone on through the ECO's route.
 * The outline is 94,205 um2 against the 85,000 um2 goal (r52), because the SRAM height sets the
   north strip.
 * The port-buffer item of the electrical check is a fault of the sign-off command, listed as a
@@ -80,7 +93,7 @@ cause, except the clean rebuild and the trim's margin, which are not failing che
   delays from its own register near the mean and weighs TT, which the trim's session does not load
   (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
 
-Closed items, among them the lane's sign-off and the top's earlier timing, skew, drop and drc
+Closed items, among them the lane's earlier sign-off and the top's earlier timing, skew, drop and drc
 misses, are listed with the runs that closed them in `runs/history.rst`.
 
 ## Building and testing
