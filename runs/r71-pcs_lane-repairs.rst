@@ -47,9 +47,15 @@ because the outline grew:
      - 24.5%, 69.1%
      - 25.4%, 68.7%
 
+The sign-off run was repeated on the same database at commit 652167f, with this release's
+testbench and the outline goal in the pending list, and with ``--record``, which wrote its figures to
+``runs/signoff.csv``::
+
+   SIGNOFF OPEN pcs_lane (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
 The project's checks (``scripts/run_checks.sh pcs_lane``) passed: utilization 68.7%, SLVT share
 25.4%, lane clocks, Gray bounds (20 bits) and the timing model (worst 0.70 ps at SS, 0.68 ps at TT,
-0.71 ps at FF).
+0.71 ps at FF), and all 12 lane chains shift (``scripts/scan_shift.sh pcs_lane``).
 
 The first synthesis of the repaired RTL gave 5,467.5 um2, because the transmit reader's start read
 the whole newest FIFO entry, a second 129-bit read mux in both FIFOs; the FIFO now gives the quiet

@@ -17,9 +17,10 @@ deskew control, light blue the register stages, red the clock tree, grey the hol
 the repair buffers.
 
 Neither level is signed off on the present RTL, whose receive and transmit repairs changed both
-levels after r68. The lane was rebuilt from it (r71). Its sign-off run passes every item but the
-outline goal, since the repaired logic at the plan's 58% start needs 8,909 um2 against 8,700 um2
-(`runs/r71-pcs_lane-repairs.rst`); the figures are recorded in `runs/signoff.csv`. The top has not
+levels after r68. The lane was rebuilt from it (r71). Its sign-off run ends SIGNOFF OPEN, with every
+item passing but the outline goal, since the repaired logic at the plan's 58% start needs 8,909 um2
+against 8,700 um2 (`runs/r71-pcs_lane-repairs.rst`); its figures are recorded in
+`runs/signoff.csv`, and the lane's own checks and scan shift pass. The top has not
 been routed from the present RTL. Its newest routed build, r65, holds the RTL before the repairs and
 ends its full sign-off run with SIGNOFF OPEN. The top built from the present RTL (r73) reached its
 route stage, where the trunk, now routed before the other nets, reached its gates at 159.4 to 164.5
