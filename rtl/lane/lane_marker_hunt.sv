@@ -70,6 +70,7 @@ module lane_marker_hunt
   logic recent_zero;
   logic [QUIET_BITS-1:0] zero_run;
   logic line_quiet;
+  logic fast_only;
 
   // lane control, qualified by the synchronized toggle. It is also reloaded while rehunt is high,
   // because two writes behind a closed rx gate flip the toggle back to the value already seen.
@@ -210,6 +211,18 @@ module lane_marker_hunt
     end
   end
 
+  // After a SLEEP marker the far end leaves quiet only with WAKE or REFRESH blocks, which carry
+  // rapid markers, so the hunt that follows stays in fast passes until a new hunt starts. Whatever
+  // the quiet line carries, a marker is then found within a full fast pass of its first rapid
+  // marker.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      fast_only <= 1'b0;
+    end else if (slept) begin
+      fast_only <= 1'b1;
+    end
+  end
+
   // dwell per group: one rapid period on the fast pass, one normal period on slow passes
   assign restart = !rst_n || rehunt || lock_lost;
   assign pass_restart = slept || line_quiet;
@@ -251,7 +264,7 @@ module lane_marker_hunt
           dwell <= '0;
           if (group == LAST_GROUP) begin
             group <= '0;
-            slow_dwell <= 1'b1;
+            slow_dwell <= !fast_only;
           end else begin
             group <= group + 1'b1;
           end
