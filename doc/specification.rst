@@ -335,7 +335,10 @@ requires.
      - any marker, including NORMAL markers in data mode
 
 A hunt starts with a fast pass. When a full fast pass ends without a match, the hunt repeats slow
-passes until it matches. A receiver that starts while the far end is already in data mode, where
+passes until it matches. The hunt that follows a SLEEP marker is the exception: it repeats fast
+passes until it matches, because after a SLEEP marker the far end leaves quiet only with WAKE or
+REFRESH blocks, which carry rapid markers. It keeps to fast passes until a reset, a re-hunt or a
+lost lock starts a new hunt. A receiver that starts while the far end is already in data mode, where
 markers come only every 21,761 words, therefore locks within one fast pass and eight normal-marker
 periods, at most 210.6 us from the start of the hunt. ``LANE_STATUS`` shows the pass of the compare
 that found the lock, so a match on the last windows of a fast pass reads as a fast-pass lock.
@@ -398,8 +401,8 @@ and restart the hunt with a fast pass, and the failing word is not delivered. A 
 lost three rapid periods (310.8 ns) or three normal periods (78.6 us) after the markers stop, and a
 single marker with bit errors beyond the tolerance costs nothing but that marker's count.
 
-A SLEEP marker is delivered, and then nothing more. The hunt restarts from a fast pass in the
-background while ``lane_rx_locked`` stays 1, and a new match delivers its marker as the lane's next
+A SLEEP marker is delivered, and then nothing more. The hunt restarts in the background, with fast
+passes only (`Window and hunt`_), while ``lane_rx_locked`` stays 1, and a new match delivers its marker as the lane's next
 marker beat. Keeping the lock flag avoids a false loss of lock at the top before the output has
 reached the SLEEP marker's row, and lets a wake straight after a sleep be found.
 
@@ -818,8 +821,8 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
      - the output reached a SLEEP marker while detect is still high. The datapath is cleared for
        16 cycles with the gates open and the lanes hunting again, then the receiver returns to
        waking. A far end may wake at any time after its SLEEP marker while detect stays high, and
-       its wake is found within the wake budget counted from its first WAKE marker, because a
-       quiet line restarts the fast pass.
+       its wake is found within the wake budget counted from its first WAKE marker, whatever the
+       line carries in the quiet, because the hunt after a SLEEP marker makes only fast passes.
    * - closing (0)
      - detect low on every lane. ``lane_rehunt`` rises at once. The rx root gates that were open
        stay open for 16 cycles and close with the deskew and check gates, and the lane gates close
@@ -1505,9 +1508,10 @@ Changes after the freeze
        a refresh starts a wake
      - a lane that rejoined with fewer than 8 words left before quiet never read them, and the
        transmitter stayed in refresh or sleep
-   * - a quiet line restarts the fast pass (`Window and hunt`_)
+   * - the hunt after a SLEEP marker makes only fast passes, and a quiet line restarts the fast
+       pass (`Window and hunt`_)
      - a far end that stayed quiet after its SLEEP marker with detect high was found only by slow
-       passes
+       passes, whether the quiet line carried zero words or arbitrary ones
    * - a lane whose rx clock stops drops its lock, and a deskew buffer about to be overwritten
        ends the release
      - such a lane kept its lock, and rows from overwritten entries were released once its clock
