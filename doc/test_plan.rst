@@ -77,9 +77,9 @@ Runs
      - ``wake_ns``
    * - ``lowpower``
      - sleep, refresh and wake on both sides, a wake during a refresh, a wake straight after a
-       sleep, a wake after a short quiet with detect high, a transmit lane read at a quarter of the
-       line rate, and transmit lockstep and rejoin at the end of a refresh and before a wake (see
-       below)
+       sleep, wakes after a short quiet of zero or random words with detect high, a transmit lane
+       read at a quarter of the line rate, and transmit lockstep and rejoin at the end of a refresh
+       and before a wake (see below)
      - ``wake_ns``
    * - ``restart``
      - a receiver that leaves reset while the far end is in data mode
@@ -230,6 +230,13 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
        its SLEEP marker, 16 fill words and 200 zero words with every detect high, then 24 WAKE
        blocks and data.
      - the release within 2,000 ns of the first WAKE marker at the pins
+   * - ``rx_wake_after_noisy_quiet``
+     - ``lowpower``
+     - the same line and sequence, but the 200 words after the fill are random on every lane, as a
+       SerDes whose detect stays high passes them on from the undriven line. No zero run restarts
+       the fast pass, so the WAKE markers come after the first fast pass has left group 1.
+     - the release within 2,000 ns of the first WAKE marker at the pins, every released row the one
+       due, and ``EVENTS.wake_late`` clear
    * - ``rx_group7_fast_lock``
      - ``wake_group7``
      - a wake from quiet with lanes 5, 6 and 7 in group 7, lagging the first detecting lane by 28,
@@ -255,7 +262,7 @@ A lane whose clock stops has missed its third marker at most three rapid periods
 the stop. The bound of 464.5 ns adds one rapid period for a lane that counts its misses without its
 own clock, and 50 ns for the lane and north pipelines. In data mode the lock may last three normal
 periods (78.6 us), so there only the released rows are checked. The new release after the return
-and the wake after the short quiet are held to the wake limit of 2 us.
+and the wakes after the short quiets are held to the wake limit of 2 us.
 
 After the return the rx side stays in re-hunt until the core side has seen 16 toggles (Isonoe-PCS
 specification, "Alignment, lock verification and loss"), so the marker captured on the 16th edge

@@ -406,6 +406,7 @@ package isonoe_model_pkg;
     bit cut_request;
     int refresh_request;
     bit [31:0] random_state;
+    bit [31:0] noise_state = 32'h9E37_79B9;
 
     line_word_t pending [$];
     error_rule_t rules [$];
@@ -521,6 +522,22 @@ package isonoe_model_pkg;
       entry.marker = 1'b0;
       entry.kind = KIND_NORMAL;
       repeat (words) begin
+        pending.push_back(entry);
+      end
+    endfunction
+
+    // random words, as a SerDes whose detect stays high passes them on from an undriven line
+    function void push_noise(int words);
+      line_word_t entry;
+      entry.active = 1'b1;
+      entry.marker = 1'b0;
+      entry.kind = KIND_NORMAL;
+      repeat (words) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int part = 0; part < WORD_BITS / 32; part++) begin
+            entry.words[lane][32 * part +: 32] = next_random(noise_state);
+          end
+        end
         pending.push_back(entry);
       end
     endfunction

@@ -2324,6 +2324,7 @@ module isonoe_pcs_tb;
       $display("wake straight after a sleep: %0.1f ns", $realtime - start);
     end
     rx_wake_after_short_quiet();
+    rx_wake_after_noisy_quiet(SHORT_QUIET_WORDS);
   endtask
 
   // A rule's own failure is printed past the print limit too, so that a flood of scoreboard failures
@@ -2382,6 +2383,61 @@ module isonoe_pcs_tb;
     end else begin
       $display("wake %0d words after a SLEEP marker with detect high: released %0.1f ns after the first WAKE marker",
                SLEEP_FILL_WORDS + SHORT_QUIET_WORDS, $realtime - woken);
+    end
+  endtask
+
+  // The same wake on the same line, but the quiet after the 16 fill words carries random words. No zero
+  // run restarts the fast pass, so the first fast pass after the SLEEP marker dwells on group 1 during the
+  // noise, and the WAKE markers must still be found by fast passes. The quiet and the wake together stay
+  // under WAKE_LIMIT, so EVENTS.wake_late must stay clear.
+  task automatic rx_wake_after_noisy_quiet(input int noise_words);
+    realtime woken;
+    bit [31:0] events;
+    bit [31:0] wake_time;
+    string what = $sformatf("wake after a SLEEP marker, %0d zero and %0d random words with detect high",
+                            SLEEP_FILL_WORDS, noise_words);
+
+    wait_ns(100);
+    clear_events();
+
+    // sleep marker and zero fill, then the noise, then the wake
+    far.request_sleep();
+    while (far.state != FAR_SLEEP) begin
+      @(negedge core_clk);
+    end
+    far.push_noise(noise_words);
+    far.request_wake();
+    while (far.state != FAR_WAKE) begin
+      @(negedge core_clk);
+      if (rx_detect != '1) begin
+        fail($sformatf("noisy quiet: detect %b fell during the quiet", rx_detect));
+        break;
+      end
+    end
+    woken = $realtime;
+    if (board.releasing || !board.ended_by_sleep) begin
+      fail("noisy quiet: the output did not end at the SLEEP marker");
+    end
+
+    // a slow pass would release about 29 us after the first WAKE marker, so the wait ends at the wake limit
+    while (!board.releasing && $realtime - woken < RX_WAKE_LIMIT_NS) begin
+      @(negedge core_clk);
+    end
+    if (!board.releasing) begin
+      rx_fail($sformatf("%s: no release within %0.0f ns of the first WAKE marker (wake limit, slept state)", what,
+                        RX_WAKE_LIMIT_NS));
+    end else begin
+      $display("%s: released %0.1f ns after the first WAKE marker", what, $realtime - woken);
+    end
+
+    // WAKE_TIME is read only after a release, since it holds the count of the last wake that released
+    wait_ns(100);
+    reg_read(REG_EVENTS, events);
+    if (events[EVENT_WAKE_LATE]) begin
+      rx_fail($sformatf("%s: EVENTS %h with wake_late", what, events));
+    end else if (board.releasing) begin
+      reg_read(REG_WAKE_TIME, wake_time);
+      $display("%s: EVENTS %h, WAKE_TIME %0d cycles", what, events, wake_time);
     end
   endtask
 
