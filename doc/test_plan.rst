@@ -236,7 +236,9 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
        SerDes whose detect stays high passes them on from the undriven line. No zero run restarts
        the fast pass, so the WAKE markers come after the first fast pass has left group 1.
      - the release within 2,000 ns of the first WAKE marker at the pins, every released row the one
-       due, and ``EVENTS.wake_late`` clear
+       due, and ``EVENTS.wake_late`` clear. A second wake after 1,800 random words, past two full
+       fast passes, must release within the same limit with the rows due and ``EVENTS.wake_late``
+       set, because its quiet and wake together outlast ``WAKE_LIMIT``.
    * - ``rx_group7_fast_lock``
      - ``wake_group7``
      - a wake from quiet with lanes 5, 6 and 7 in group 7, lagging the first detecting lane by 28,

@@ -66,7 +66,7 @@ package isonoe_model_pkg;
   function automatic void fail(string message);
     failures++;
     if (failures <= failure_print_limit) begin
-      $display("BENCH FAIL %0t ns %s", $time, message);
+      $display("BENCH FAIL %0.1f ns %s", $realtime, message);
     end
   endfunction
 

@@ -2324,7 +2324,8 @@ module isonoe_pcs_tb;
       $display("wake straight after a sleep: %0.1f ns", $realtime - start);
     end
     rx_wake_after_short_quiet();
-    rx_wake_after_noisy_quiet(SHORT_QUIET_WORDS);
+    rx_wake_after_noisy_quiet(SHORT_QUIET_WORDS, 1'b0);
+    rx_wake_after_noisy_quiet(LONG_QUIET_WORDS, 1'b1);
   endtask
 
   // A rule's own failure is printed past the print limit too, so that a flood of scoreboard failures
@@ -2332,12 +2333,13 @@ module isonoe_pcs_tb;
   function automatic void rx_fail(string message);
     fail(message);
     if (failures > failure_print_limit) begin
-      $display("BENCH FAIL %0t ns %s", $time, message);
+      $display("BENCH FAIL %0.1f ns %s", $realtime, message);
     end
   endfunction
 
   localparam real RX_WAKE_LIMIT_NS = 2000.0;
   localparam int SHORT_QUIET_WORDS = 200;
+  localparam int LONG_QUIET_WORDS = 1800;
 
   // The far end sleeps and wakes again 200 words into its quiet while every detect stays high, so the
   // receiver sees no detect edge. Every lane hunts in group 1, whose fast-pass dwell after the SLEEP
@@ -2388,9 +2390,11 @@ module isonoe_pcs_tb;
 
   // The same wake on the same line, but the quiet after the 16 fill words carries random words. No zero
   // run restarts the fast pass, so the first fast pass after the SLEEP marker dwells on group 1 during the
-  // noise, and the WAKE markers must still be found by fast passes. The quiet and the wake together stay
-  // under WAKE_LIMIT, so EVENTS.wake_late must stay clear.
-  task automatic rx_wake_after_noisy_quiet(input int noise_words);
+  // noise, and the WAKE markers must still be found by fast passes. The long quiet of 1,800 words lets
+  // three fast passes dwell on group 1 before the first WAKE marker, so a hunt that gives up fast passes
+  // after one to three of them misses the wake. Its quiet and wake together outlast WAKE_LIMIT, so
+  // EVENTS.wake_late must then be set although the release comes within the wake limit.
+  task automatic rx_wake_after_noisy_quiet(input int noise_words, input bit late);
     realtime woken;
     bit [31:0] events;
     bit [31:0] wake_time;
@@ -2433,8 +2437,10 @@ module isonoe_pcs_tb;
     // WAKE_TIME is read only after a release, since it holds the count of the last wake that released
     wait_ns(100);
     reg_read(REG_EVENTS, events);
-    if (events[EVENT_WAKE_LATE]) begin
-      rx_fail($sformatf("%s: EVENTS %h with wake_late", what, events));
+    if (events[EVENT_WAKE_LATE] != late) begin
+      string span = late ? string'("outlast") : string'("stay under");
+      rx_fail($sformatf("%s: EVENTS %h, expected wake_late %b because the quiet and the wake together %s WAKE_LIMIT",
+                        what, events, late, span));
     end else if (board.releasing) begin
       reg_read(REG_WAKE_TIME, wake_time);
       $display("%s: EVENTS %h, WAKE_TIME %0d cycles", what, events, wake_time);
