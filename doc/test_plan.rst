@@ -341,7 +341,10 @@ measured outside the sign-off bench by ``tests/tx_levels/run.sh``, which runs ``
 Known misses
 ============
 
-Every run passes on the present RTL.
+Every run passes on the present RTL. ``rx_wake_after_noisy_quiet`` holds the hunt to fast passes
+for at least three full passes after a SLEEP marker: a hunt that fell back to slow passes after
+four or more would still pass it, because a longer quiet of random words would make the check's
+quiet and wake outlast the run's watchdog.
 
 Payload rates
 =============

@@ -53,8 +53,15 @@ in its first iteration to 1,599 at its end and 1,378 at 80% of the third (the 2n
 iteration), at about 55 minutes, where it was stopped to free the cores for the lane's sign-off and
 CI before the session's end.
 
+The detailed route was later run again from the route stage's global routes, alone on seven cores.
+It converged in 3,277 s to one M2 spacing marker beside ``u_lane3`` (``region_reset_n[3]``). On the
+routed and extracted top the ECO stage read core -53.6 ps, rx -41.9 ps and hold -13.6 ps (430.1 ps
+total), and its tree matching found a target of 514.0 ps (491.7 to 547.0 ps expected). The ECO
+repaired 16 setup endpoints and inserted 14 hold buffers, and its route was stopped at about ten
+minutes, since the lane had meanwhile been rebuilt with the hunt repair (r74) and the top had to be
+built again on it (r75).
+
 Not run
 -------
 
-The ECO, trim, finish, views and the top's sign-off did not run, so the top is not signed off on
-the repaired RTL, and the routing markers of the pending list were not measured on it.
+The rest of the ECO's route, the trim, finish, views and sign-off did not run on r73.
