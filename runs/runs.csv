@@ -65,3 +65,4 @@ r70,isonoe_pcs,route stage and ECO to its global route (the trunk routed first; 
 r71,pcs_lane,routed (GDS and views; the repaired RTL of commit 8126715),41.7,0,48.9,0,179.4,0,10.1,0,0,6098.6,42892,"sign-off passes every item but goals (die 8,909.3 um2 against 8,700: the repairs added 2.8% to the cells, outline at the 58% start) and record (figures moved, then recorded); own checks pass (timing model 0.70 ps at SS); see r71-pcs_lane-repairs.rst"
 r72,pcs_lane,detailed route stopped (outline held at 58.698 x 147.420 um, commit c2c01f4),,,,,,,,"6 cells by one track at 0.20 (GRT-0116); 0 at 0.15",,,,"cells at 59.6% at the floorplan and 61.3% of the free core placed, outside the plan's 58% within 2 points (the floorplan check fails); reverted in e52a77b; see r71-pcs_lane-repairs.rst"
 r73,isonoe_pcs,detailed route stopped (the repaired RTL at commit c06ae80 with the trunk routed first; r71's lane),-17.3,-18.0,-34.5,-49.2,53.8,0,-2.4,0,"1,378 (router, third iteration, stopped)",5415.0,37010,"route stage figures on global routes after its repairs; clock stage: 5 trunk delay buffers, the gates at 159.4 to 164.5 ps (5.8 ps apart), tree match target 473.9 ps; stopped at about 55 minutes of detailed routing to free the cores; ECO, trim, finish and sign-off not run; see r73-isonoe_pcs-repairs.rst"
+r74,pcs_lane,routed (GDS and views; make views from a clean build folder at commit 944bfdf),21.7,0,21.8,0,157.1,0,13.2,0,0,6077.7,42649,"the hunt after a SLEEP marker keeps to fast passes; sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,901.2 um2 against 8,700), figures recorded; own checks pass (timing model 0.74 ps at SS); 12 chains shift; see r74-pcs_lane-sleep-hunt.rst"
