@@ -74,8 +74,47 @@ proc tree_arrivals {net} {
   return [list $low [expr {$sum / max($count, 1)}] $high $count]
 }
 
-# roots: the lane gates, the spine taps and the always-on taps, each with its match chain
+# lift buffers ahead of late leaves
+# The clock stage lifts the leaves of each tree to the tree's 90th percentile. On r75 a spine tap's
+# tree then read 531.7 to 599.1 ps on the extracted routes with no match buffer left to take out,
+# and its latest leaves sat behind lift buffers fed by a slow upper net. The lift buffer right ahead
+# of a leaf buffer whose registers end after the window comes out again.
 set block [ord::get_db_block]
+set lifts_removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set latest -1e9
+  foreach load [input_loads [[$inst findITerm Y] getNet]] {
+    set latest [expr {max($latest, [pin_arrival $load])}]
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {$latest <= $window_end || [llength [input_loads $input_net]] != 1} {
+    continue
+  }
+  set lift ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match core_lift* [[$iterm getInst] getName]]} {
+      set lift [$iterm getInst]
+    }
+  }
+  if {$lift eq ""} {
+    continue
+  }
+  set lift_name [$lift getName]
+  set upper [[$lift findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $upper
+  odb::dbInst_destroy $lift
+  odb::dbNet_destroy $input_net
+  lappend clock_changed $upper
+  incr lifts_removed
+  puts [format "  %s: registers up to %.1f ps, %s taken out" [$inst getName] $latest $lift_name]
+}
+puts "lift buffers taken out ahead of late leaves: $lifts_removed"
+
+# roots: the lane gates, the spine taps and the always-on taps, each with its match chain
 set roots {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
