@@ -751,7 +751,7 @@ arrives. The lane resumes within two block periods (207 ns) after its handshake 
 The rule places the restarted lane close to the others' level but not exactly on it. The other
 lanes read word 77 at any point of the gap before the next block's first word becomes readable,
 which lasts about four reads, and a restarted lane reads it at the start of that gap. The table
-gives what ``tests/tx_levels/run.sh`` measured on commit 3391eb0, over the bench runs ``resets``
+gives what ``tests/tx_levels/run.sh`` measured on commit fac8cdf, over the bench runs ``resets``
 and ``lowpower`` at the bench's own tx phases and at eight other sets. A lane's level at each of its
 reads is taken against the mean level of the other running lanes at that instant, and averaged from
 its reader's start to the reset and from its restart to the reader's next stop. A move is counted
@@ -1327,23 +1327,23 @@ bench and goals checks.
      - value
      - run
    * - partition cells
-     - 36,573 cells at synthesis, 41,681 routed
-     - r68
+     - 37,732 cells at synthesis, 42,649 routed
+     - r74
    * - top cells
      - 27,824 cells at synthesis, 37,226 routed
      - r65
    * - partition utilization
-     - 69.1% routed
-     - r68
+     - 68.5% routed
+     - r74
    * - top utilization (own cells)
      - 23.8% at floorplan, 32.8% routed
      - r44, r65
    * - SLVT share of cells
-     - lane 24.5%, top 16.3%, routed
-     - r68, r65
+     - lane 25.2%, top 16.3%, routed
+     - r74, r65
    * - lane setup and hold, routed and extracted, both modes, SS to FF
-     - met; sign-off setup +9.2 ps, hold +8.5 ps
-     - r68, sign-off
+     - met; sign-off setup +21.7 ps, hold +13.2 ps
+     - r74, sign-off
    * - lane clocks after the trees
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
@@ -1362,6 +1362,10 @@ bench and goals checks.
    * - worst wake from quiet
      - 990.0 ns, of the limit's 2,000 ns
      - bench ``wake_group7``
+   * - wake after a SLEEP marker and a quiet of random words with detect high, from the first
+       WAKE marker
+     - 873.4 ns after 200 words, 562.8 ns after 1,800 words
+     - bench ``lowpower``
    * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
      - 1,234.3 ns from reset
      - bench ``restart``
