@@ -11,11 +11,10 @@ and what it may rely on. Ports, protocols and registers are defined in the inter
 and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
-r48, built by one ``make signoff`` from a clean checkout. Its lane partition is signed off and its
-top is not (see `Sign-off`_). The newest builds are r52, both levels built again on a new build
-machine, and r65, r52's routed top through the ECO that matches the core trees on the extracted
-routes, a detailed route that keeps the tracks beside the trunk's wide wires clear, and the trim
-that changes threshold flavors only. Figures from earlier runs are marked as such.
+r48, built by one ``make signoff`` from a clean checkout. The newest builds are r74 and r75, both
+levels built from the present RTL in an empty build folder, the lane with every item of its
+sign-off passing but its outline goal and the top routed but not closed (see `Sign-off`_). Figures
+from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -303,16 +302,23 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 9.0 ps
      - 13.9 ps
      - r65
+   * - arrival, the finish stage's parasitics
+     - 195.7 to 220.2 ps
+     - 135.8 to 162.6 ps
+     - r75
+   * - spread (at most 20 ps)
+     - 24.5 ps
+     - 26.8 ps
+     - r75
 
 The rows above the last four come from the report's own extraction of the routed database, which
 reads the trunk's arrival at about half of what the finish stage's parasitics give;
-r55, read both ways, is the comparison. The last four rows are the figures to plan with. The report
-passes on r48, r52, r55, r63 and r65 and fails on r49, whose gates of lane pairs 2-3 and 6-7 and the
+r55, read both ways, is the comparison. The rows from the finish stage's parasitics are the figures to plan with. The report
+passes on r48, r52, r55, r63 and r65 and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
 middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
-hierarchy the core insertion is 496.8 to 571.6 ps at SS on r65, extracted, and the skew 74.8 ps,
-both within their limits, once the ECO has matched the trees on the extracted routes (r63: 501.8 to
-577.9 ps and 76.1 ps; r55: 501.5 to 584.7 ps and 83.1 ps; r52: 463.0 to
-624.0 ps and 161.0 ps; r48: 444.5 to 551.3 ps and 106.7 ps).
+hierarchy the core insertion is 514.8 to 661.6 ps at SS on r75, extracted, and the skew 146.8 ps,
+both over their limits, because the clock stage's leaf lift put one spine tree about 40 ps after
+the others (r65: 496.8 to 571.6 ps and 74.8 ps, within them; r52: 463.0 to 624.0 ps and 161.0 ps).
 
 Resets
 ======
@@ -581,8 +587,8 @@ other cells, so the SRAM timing figures are estimates.
 Every lane output is driven by a buffer beside its pin, held there through repair, so that the
 lane's Liberty counts the lane's own wire into each clock-to-output arc. The Liberty carries
 that wire as the output pin's capacitance, which a top adds to its own load. Read that way, its
-clock-to-output lies within 0.97 ps of the routed lane at SS and 0.92 ps at TT and FF on all 1,816
-arcs (``scripts/check_timing_model.sh``, r68), since it leaves out only the wire's resistance.
+clock-to-output lies within 0.74 ps of the routed lane at SS, 0.73 ps at TT and 0.75 ps at FF on
+all arcs (``scripts/check_timing_model.sh``, r74), since it leaves out only the wire's resistance.
 Setup, hold and clock latency agree with the routed lane. The flat session reads the lanes'
 netlists and parasitics and does not depend on the model. On r48 the FF view's clock-to-output lay
 2.8 to 7.5 ps over the flat lane's early path on the 200 lane outputs that end at the top, so the
@@ -604,13 +610,11 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-The lane partition gets ``SIGNOFF PASS`` in the run that records its figures, on r48 (setup +4.7 ps
-and hold +2.4 ps over modes and corners) and on r52, the lane built again on a new build machine
-(setup +7.6 ps and hold +9.2 ps). The full runs of the top on r48, r49, r52, r55, r61, r62 and
-r64 ended ``SIGNOFF FAIL``; the runs on r63 and on r65, the newest top, ended ``SIGNOFF OPEN``
-(every failing item pending), and r65's open items
-stand in ``signoff/pending`` with their figures. The items that matter most to integration are
-listed below.
+The lane partition built from the present RTL (r74) ends its sign-off run ``SIGNOFF OPEN``, with
+every item passing but its outline goal: setup +21.7 ps at SS and hold +13.2 ps at FF over both
+modes. The top built on it (r75) is routed to GDS but not closed. Its sign-off run ends
+``TOP_VERDICT``, and its misses stand in ``signoff/pending`` with their figures. The items that
+matter most to integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -620,23 +624,21 @@ listed below.
      - figure
      - run
    * - timing
-     - every setup and hold item passes in both modes at every corner: setup +8.2 ps at SS, hold
-       +2.96 ps at SS and +3.47 ps at FF. The scan inputs' functional setup is a proven false path and is timed in
-       scan shift. The north inputs' hold margin depends on the register that the constraints
-       take for the mean arrival, which differed by 14 ps at FF between the flow and the sign-off
-       on r62. Flat timing across both levels passes in both modes at SS and FF.
-     - r65, sign-off and flat
+     - setup passes in both modes at every corner. Hold misses by 7.7 ps at FF on 20 SRAM
+       write-data pins in both modes, on the SRAMs' typical-only model. The scan inputs'
+       functional setup is a proven false path and is timed in scan shift. Flat timing across both
+       levels passes at SS and misses hold by 4.6 ps at FF.
+     - r75, sign-off and flat
    * - core insertion and skew
-     - 496.8 to 571.6 ps across the hierarchy, within 600 ps; skew 74.8 ps, within 100 ps
-     - r65, flat
+     - 514.8 to 661.6 ps across the hierarchy, against 600 ps; skew 146.8 ps, against 100 ps
+     - r75, flat
    * - clock slew and port skew
-     - clock-pin slew at most 54.6 ps; port registers at most 30.6 ps from the mean arrival,
-       against 47.1 ps
-     - r65, sign-off
+     - clock-pin slew up to 217.5 ps at TT on 2 pins, against 60 ps; 96 of 2,058 port registers,
+       all in the north receive registers, up to 101.1 ps from the mean arrival, against 47.1 ps
+     - r75, sign-off
    * - routing
-     - 62 spacing markers beside the trunk's and spines' wires on M6 and M7 (428 on r62 and r63);
-       no open net
-     - r64 and r65
+     - 54 spacing markers beside the trunk's and spines' wires on M6; no open net
+     - r75
    * - die area
-     - 94,205 um2 against 85,000 um2
-     - r65
+     - 96,599 um2 against 85,000 um2
+     - r75

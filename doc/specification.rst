@@ -1330,17 +1330,17 @@ bench and goals checks.
      - 37,732 cells at synthesis, 42,649 routed
      - r74
    * - top cells
-     - 27,824 cells at synthesis, 37,226 routed
-     - r65
+     - 27,823 cells at synthesis, 37,370 routed
+     - r75
    * - partition utilization
      - 68.5% routed
      - r74
    * - top utilization (own cells)
-     - 23.8% at floorplan, 32.8% routed
-     - r44, r65
+     - 23.1% at floorplan, 32.2% routed
+     - r75
    * - SLVT share of cells
-     - lane 25.2%, top 16.3%, routed
-     - r74, r65
+     - lane 25.2%, top 15.9%, routed
+     - r74, r75
    * - lane setup and hold, routed and extracted, both modes, SS to FF
      - met; sign-off setup +21.7 ps, hold +13.2 ps
      - r74, sign-off
@@ -1348,14 +1348,14 @@ bench and goals checks.
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
    * - top setup and hold, routed and extracted, both modes
-     - met; sign-off setup +8.2 ps (SS), hold +2.96 ps
-     - r65, sign-off and flat
+     - setup met; hold -7.7 ps at FF on 20 SRAM write-data pins (sign-off), -4.6 ps (flat)
+     - r75, sign-off and flat
    * - core clock across the hierarchy, extracted, SS
-     - insertion 496.8 to 571.6 ps, skew 74.8 ps
-     - r65, flat
+     - insertion 514.8 to 661.6 ps, skew 146.8 ps (both over their limits)
+     - r75, flat
    * - trunk arrival at the eleven gates, extracted
-     - 171.6 to 180.6 ps at SS, 9.0 ps apart; 113.0 to 126.9 ps at FF
-     - r65
+     - 195.7 to 220.2 ps at SS, 24.5 ps apart (over 20 ps); 135.8 to 162.6 ps at FF
+     - r75
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1370,7 +1370,9 @@ bench and goals checks.
      - 1,234.3 ns from reset
      - bench ``restart``
 
-Both levels are routed to GDS, and the timing and clock figures above are within their limits.
+Both levels are routed to GDS. The lane's timing and clock figures are within their limits. The
+top's setup and lane clocks are within theirs, and its core clock, the trunk's spread and its hold
+at FF are not, since r75's clock stage put one spine tree about 40 ps after the others.
 The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 
@@ -1533,5 +1535,5 @@ Changes after the freeze
 The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
 pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``
 960.1 ns). The worst wake is now 990.0 ns, in ``wake_group7``, whose lanes in group 7 lag the first
-detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r65, which
-predates the last six changes above.
+detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r75, built from the
+present RTL.
