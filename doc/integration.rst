@@ -613,7 +613,7 @@ each level, the trunk arrival report and the four-state simulation).
 The lane partition built from the present RTL (r74) ends its sign-off run ``SIGNOFF OPEN``, with
 every item passing but its outline goal: setup +21.7 ps at SS and hold +13.2 ps at FF over both
 modes. The top built on it (r75) is routed to GDS but not closed. Its sign-off run ends
-``TOP_VERDICT``, and its misses stand in ``signoff/pending`` with their figures. The items that
+``SIGNOFF FAIL`` on slack, clocks and electrical items, and its misses stand in ``signoff/pending`` with their figures. The items that
 matter most to integration are listed below.
 
 .. list-table::

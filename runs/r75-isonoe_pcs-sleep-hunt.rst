@@ -50,7 +50,7 @@ Sign-off and checks
 -------------------
 
 The full sign-off run (``signoff run signoff/isonoe_pcs.toml -j 8 --record`` at commit 0daaef1,
-whose flow is af4bfcd's) gave, among its items::
+whose flow is af4bfcd's, 2,644 s) gave, among its items::
 
    FAIL  electrical   10 of 13 items passed
          fail slew/func/SS: 3 pins over; worst g_deskew[1].u_deskew_lane/_1205_/B 0.3394 ns (at most 0.32)
@@ -59,7 +59,17 @@ whose flow is af4bfcd's) gave, among its items::
    OPEN  routing      4 of 5 items passed
          fail rules/Metal_Spacing/M6: 54
 
-VERDICT_LINES
+and ended::
+
+   SIGNOFF FAIL isonoe_pcs (not signed off): 23 passed; failed: slack, clocks, electrical; open: routing, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clocks item failed on port skew at the north receive registers (101.1 ps at SS against 47.1
+ps, 96 of 2,058) and on the slew at two clock pins (217.5 ps at TT against 60 ps). The routing
+markers, the outline goal and the lane's open outline are the pending rows of earlier runs; the
+slack, clocks and electrical misses were added to the pending list after this run. Bench (32 of 32),
+coverage, mutants, gatesim, equiv, rtl, lvs, drc, ir, grid, crossings, sdc and power passed, and the
+run wrote its figures to ``runs/signoff.csv``. The port-buffer item, a ``tool:`` row, was tried
+again and still counts 2,115 ports that only a lane pin meets.
 
 The project's checks on r75 (``scripts/run_checks.sh isonoe_pcs``):
 
