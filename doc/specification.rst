@@ -958,14 +958,15 @@ grid and the macros. Routed among the other nets, a branch can be taken round th
 of the gate row, and which branch differs from build to build: in r68 two branches took detours of
 152 um and 93 um, and the balanced trunk reached its gates at 203.7 to 242.2 ps. Routed first, the
 trunk of r70 was balanced with five delay buffers and reached its gates at 156.7 to 163.7 ps, at
-the clock stage and again at the route stage.
+the clock stage and again at the route stage, and that of r75 at 158.8 to 164.6 ps. On r75's
+finish-stage parasitics its gates lay 24.5 ps apart, over the 20 ps budget.
 
 The detailed route therefore keeps the track beside each of the trunk's wide wires clear itself:
 while the router works, an obstruction 0.024 um deep lies at the table's spacing from each wide
 wire's edge along its length, so a wire on the next track breaks it and is routed again, and the
 obstructions are removed before the database is written. A band is left out where it would come
 within the table's spacing of another trunk shape, so none lies against the trunk itself. This took
-the markers from 428 (r63) to 62 (r64, r65); those left lie where bands were cut, between two spines
+the markers from 428 (r63) to 62 (r64, r65) and 54 (r75); those left lie where bands were cut, between two spines
 routed two tracks apart and beside the trunk's vias. Bands that were also kept there and laid beyond
 the wires' ends stalled the route at 83 violations (r66), and bands cut only within the layer's
 own spacing of another trunk shape at 58 (r67). Both keep bands within the table's spacing of
@@ -1254,8 +1255,8 @@ free core at placement, more than 2 points over the start (r72), so no outline m
      - r01, r43
    * - partition outline, area / 0.58 at 1:2.5
      - 8,700 um2 at most
-     - 59.562 x 149.580 um, 8,909 um2 (58.698 x 147.420 um, 8,653 um2 before the repairs)
-     - r71, r43
+     - 59.508 x 149.580 um, 8,901 um2 (58.698 x 147.420 um, 8,653 um2 before the repairs)
+     - r74, r43
    * - top's own cells
      - 18,000 (first estimate)
      - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed
@@ -1397,13 +1398,13 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - 306.400 mW at SS, routed top r65
+     - 334.185 mW at SS, routed top r75
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - 20.640 mW at SS, routed top r65
+     - 20.315 mW at SS, routed top r75
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - 6.7%
+     - 6.1%
      - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
 Both figures are taken on the routed top with its clock trees and extracted parasitics, because the
