@@ -110,8 +110,8 @@ clock stage had them 6.5 ps apart on global routes; r65 had 9.0 ps. This was not
 Cause and next step
 -------------------
 
-The miss comes from the clock stage's leaf lift, not from the trunk, which reached its gates within
-6.5 ps. The lift sets each tree's goal at its 90th-percentile leaf and lifts every leaf below it, so
+The core clock misses come from the clock stage's leaf lift. The trunk's spread on the finish
+stage's parasitics is a miss of its own, since the stage balanced it within 6.5 ps. The lift sets each tree's goal at its 90th-percentile leaf and lifts every leaf below it, so
 a tree with a few late leaves on a slow upper net is lifted as a whole, and the matching then
 follows that tree. The ECO's removal of the lift buffers ahead of late leaves let the flow finish,
 but it left the trees spread. A run from the clock stage with the lift's first pass counting 30 ps

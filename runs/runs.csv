@@ -67,3 +67,4 @@ r72,pcs_lane,detailed route stopped (outline held at 58.698 x 147.420 um, commit
 r73,isonoe_pcs,detailed route stopped (the repaired RTL at commit c06ae80 with the trunk routed first; r71's lane),-17.3,-18.0,-34.5,-49.2,53.8,0,-2.4,0,"1,378 (router, third iteration, stopped)",5415.0,37010,"route stage figures on global routes after its repairs; clock stage: 5 trunk delay buffers, the gates at 159.4 to 164.5 ps (5.8 ps apart), tree match target 473.9 ps; stopped at about 55 minutes of detailed routing to free the cores; ECO, trim, finish and sign-off not run; see r73-isonoe_pcs-repairs.rst"
 r74,pcs_lane,routed (GDS and views; make views from a clean build folder at commit 944bfdf),21.7,0,21.8,0,157.1,0,13.2,0,0,6077.7,42649,"the hunt after a SLEEP marker keeps to fast passes; sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,901.2 um2 against 8,700), figures recorded; own checks pass (timing model 0.74 ps at SS); 12 chains shift; see r74-pcs_lane-sleep-hunt.rst"
 r75,isonoe_pcs,"routed (GDS and views; make views from an empty build folder, flow of commit af4bfcd, on r74)",2.2,0,4.5,0,33.5,0,-7.7,0,0 (router); 54 M6 spacing (sign-off),5420.5,37370,"clock stage: trunk 158.8-164.6 ps, but the leaf lift put core_spine9_tap2's tree at 511.7 ps mean and the trees were matched to it; ECO stopped on FLW-0044 until it took out lift buffers ahead of ten late leaves (af4bfcd); after the ECO route core -35.8 ps, hold -21.2 ps, then the trim: setup met, hold -7.7 ps at FF on SRAM write data, 3 slew pins; flat core insertion 514.8-661.6 ps, skew 146.8 ps; trunk 24.5 ps apart on the finish stage's parasitics; idle power 6.1%; 112 chains shift; see r75-isonoe_pcs-sleep-hunt.rst"
+r76,isonoe_pcs,"clock stage onward on r75's placement, the first leaf lift pass counting 30 ps a buffer (change not committed); running at the end of the session",,,,,,,,0,,,,"clock stage: core_spine9_tap2's tree 474.4 to 568.1 ps (mean 499.7) on global routes against r75's 467.6 to 599.5 ps (511.7); trees matched to 499.7 ps; see r75-isonoe_pcs-sleep-hunt.rst"
