@@ -66,7 +66,9 @@ and ended::
 The clocks item failed on port skew at the north receive registers (101.1 ps at SS against 47.1
 ps, 96 of 2,058) and on the slew at two clock pins (217.5 ps at TT against 60 ps). The routing
 markers, the outline goal and the lane's open outline are the pending rows of earlier runs; the
-slack, clocks and electrical misses were added to the pending list after this run. Bench (32 of 32),
+slack, clocks and electrical misses were added to the pending list after this run, and those three
+checks run again with it (``--only slack,electrical,clocks``) ended each OPEN, every failing item
+on its row (SIGNOFF PARTIAL, as for any ``--only`` run). Bench (32 of 32),
 coverage, mutants, gatesim, equiv, rtl, lvs, drc, ir, grid, crossings, sdc and power passed, and the
 run wrote its figures to ``runs/signoff.csv``. The port-buffer item, a ``tool:`` row, was tried
 again and still counts 2,115 ports that only a lane pin meets.
