@@ -18,16 +18,17 @@ the repair buffers.
 
 Neither level is signed off. Both were built from the present RTL in one `make views` from a clean
 build folder, the lane as r74 and the top on it as r75. The lane's sign-off run ends SIGNOFF OPEN,
-with every item passing but the outline goal (8,901 um2 against 8,700 um2), and its own checks and scan shift pass (`runs/r74-pcs_lane-sleep-hunt.rst`).
-The top is routed to GDS but not closed, and its sign-off run ends SIGNOFF FAIL on the slack,
-clocks and electrical items, now pending (a rerun of those three checks ends each OPEN): its core clock reaches 661.6 ps against 600 ps with 146.8
-ps of skew, 96 north receive registers lie up to 101.1 ps from the ports' mean clock arrival against
+with every item passing but the outline goal (8,901 um2 against 8,700 um2), and its own checks and
+scan shift pass (`runs/r74-pcs_lane-sleep-hunt.rst`). The top is routed to GDS but not closed, and
+its sign-off run ends SIGNOFF FAIL on the slack, clocks and electrical items, now pending (a rerun
+of those three checks ends each OPEN): its core clock reaches 661.6 ps against 600 ps with 146.8 ps
+of skew, 96 north receive registers lie up to 101.1 ps from the ports' mean clock arrival against
 47.1 ps, two clock pins reach 217.5 ps of slew, hold misses by 7.7 ps at FF on 20 SRAM write-data
 pins, and three pins miss the slew limit (`runs/r75-isonoe_pcs-sleep-hunt.rst`). The clock stage's
 leaf lift put one spine tree about 40 ps after the others, and the other misses came with the ECO
 that had to follow it. Both runs wrote their figures to `runs/signoff.csv`, and every failing item
-is on the pending list (`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69 are
-recorded in `runs/history.rst`.
+is on the pending list (`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69 are recorded
+in `runs/history.rst`.
 
 ## Targets and measured results
 
