@@ -89,8 +89,8 @@ reason = "Gray pointers of the receive and transmit FIFOs, one synchronizer a bi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hunt.locked", "u_hunt.slow_pass", "u_rx_core.rehunt", "u_clocking.rx_clock_toggle", "u_regs.control_toggle", "u_regs.underflow_taken", "u_tx_back.underflow_toggle"]
-reason = "lock and pass flags and the rehunt level, the rx root's toggle that the core side's clock watchdog counts, and the toggles that qualify the lane control and the underflow count"
+from = ["u_hunt.locked", "u_hunt.slow_pass", "u_rx_core.rehunt", "u_rx_core.fast_hunt", "u_clocking.rx_clock_toggle", "u_regs.control_toggle", "u_regs.underflow_taken", "u_tx_back.underflow_toggle"]
+reason = "lock and pass flags, the rehunt and fast-hunt levels, the rx root's toggle that the core side's clock watchdog counts, and the toggles that qualify the lane control and the underflow count"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -43,7 +43,7 @@ foreach edge [list $core_edge $rx_edge $tx_edge] {
 }
 
 # north edge and configuration bus
-set core_inputs [get_ports {lane_rst_n lane_rehunt lane_tx_data* lane_tx_valid lane_tx_lpi lane_tx_refresh cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set core_inputs [get_ports {lane_rst_n lane_rehunt lane_fast_hunt lane_tx_data* lane_tx_valid lane_tx_lpi lane_tx_refresh cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set core_outputs [get_ports {lane_rx_data* lane_rx_valid lane_rx_marker lane_rx_type* lane_rx_count* lane_rx_locked lane_tx_ready lane_tx_start lane_tx_own lane_tx_quiet cfg_ack cfg_rdata*}]
 set_input_delay {*}$core_edge -max $tester_budget $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs

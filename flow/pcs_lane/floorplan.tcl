@@ -27,7 +27,7 @@ place_pins_on_slots $transmit [track_slots $pin_layer [expr {$middle + 0.25}] [e
 # north edge: configuration, gates and receive words west of the core clock, which sits at the
 # middle, and transmit words east of it
 set north_west [ports_in_order {
-  scan_mode scan_en scan_in* scan_out* cfg_* gate_* lane_rx_reset lane_tx_reset lane_rehunt lane_rst_n
+  scan_mode scan_en scan_in* scan_out* cfg_* gate_* lane_rx_reset lane_tx_reset lane_rehunt lane_fast_hunt lane_rst_n
   lane_rx_valid lane_rx_marker lane_rx_type* lane_rx_count* lane_rx_locked lane_rx_data*
 }]
 set north_east [ports_in_order {

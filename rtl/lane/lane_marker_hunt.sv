@@ -6,6 +6,7 @@ module lane_marker_hunt
   input  logic rehunt,
   input  logic lock_lost,
   input  logic slept,
+  input  logic fast_hunt,
 
   // window of the next cycle
   input  logic [WORD_BITS-1:0] incoming,
@@ -70,7 +71,8 @@ module lane_marker_hunt
   logic recent_zero;
   logic [QUIET_BITS-1:0] zero_run;
   logic line_quiet;
-  logic fast_only;
+  logic fast_hunt_seen;
+  logic fast_hunt_start;
 
   // lane control, qualified by the synchronized toggle. It is also reloaded while rehunt is high,
   // because two writes behind a closed rx gate flip the toggle back to the value already seen.
@@ -211,21 +213,24 @@ module lane_marker_hunt
     end
   end
 
-  // After a SLEEP marker the far end leaves quiet only with WAKE or REFRESH blocks, which carry
-  // rapid markers, so the hunt that follows stays in fast passes until a new hunt starts. Whatever
-  // the quiet line carries, a marker is then found within a full fast pass of its first rapid
-  // marker.
+  // fast_hunt is high from the first SLEEP marker that any lane of the link delivers until the
+  // release, or until every detect falls. The far end then leaves quiet only with WAKE or REFRESH
+  // blocks, which carry rapid markers, so every pass is fast while it is high: whatever the quiet line
+  // carries, a marker is found within a full fast pass of its first rapid marker, in a lane that had
+  // not locked, was reset or lost its rx clock as well. Its rise starts a new pass.
   always_ff @(posedge clk) begin
-    if (restart) begin
-      fast_only <= 1'b0;
-    end else if (slept) begin
-      fast_only <= 1'b1;
+    if (!rst_n) begin
+      fast_hunt_seen <= 1'b0;
+    end else begin
+      fast_hunt_seen <= fast_hunt;
     end
   end
 
+  assign fast_hunt_start = fast_hunt && !fast_hunt_seen;
+
   // dwell per group: one rapid period on the fast pass, one normal period on slow passes
   assign restart = !rst_n || rehunt || lock_lost;
-  assign pass_restart = slept || line_quiet;
+  assign pass_restart = slept || line_quiet || fast_hunt_start;
   assign dwell_done = dwell == (slow_dwell ? SLOW_DWELL_LAST : FAST_DWELL_LAST);
 
   always_ff @(posedge clk) begin
@@ -264,7 +269,7 @@ module lane_marker_hunt
           dwell <= '0;
           if (group == LAST_GROUP) begin
             group <= '0;
-            slow_dwell <= !fast_only;
+            slow_dwell <= !fast_hunt;
           end else begin
             group <= group + 1'b1;
           end

@@ -17,6 +17,8 @@ module lane_rx_core
 
   input  logic lane_rehunt,
   output logic rehunt,
+  input  logic lane_fast_hunt,
+  output logic fast_hunt,
 
   output logic [WORD_BITS-1:0] lane_rx_data,
   output logic lane_rx_valid,
@@ -116,6 +118,15 @@ module lane_rx_core
       end else if (flush != '0) begin
         flush <= flush - 1'b1;
       end
+    end
+  end
+
+  // the link's fast-hunt level, registered at the port for the rx domain's synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast_hunt <= 1'b0;
+    end else begin
+      fast_hunt <= lane_fast_hunt;
     end
   end
 

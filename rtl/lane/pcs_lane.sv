@@ -29,6 +29,7 @@ module pcs_lane
   output logic lane_rx_count_ok,
   output logic lane_rx_locked,
   input  logic lane_rehunt,
+  input  logic lane_fast_hunt,
 
   // transmit words from distribution
   input  logic [WORD_BITS-1:0] lane_tx_data,
@@ -79,6 +80,8 @@ module pcs_lane
   logic [WORD_BITS-1:0] oldest;
   logic rehunt_core;
   logic rehunt_rx;
+  logic fast_hunt_core;
+  logic fast_hunt_rx;
   logic [2:0] tolerance;
   logic [2:0] miss_limit;
   logic [2:0] control_tolerance;
@@ -178,12 +181,19 @@ module pcs_lane
     .q(rehunt_rx)
   );
 
+  sync_2ff u_fast_hunt (
+    .clk(rx_gated_clk),
+    .d(fast_hunt_core),
+    .q(fast_hunt_rx)
+  );
+
   lane_marker_hunt u_hunt (
     .clk(rx_gated_clk),
     .rst_n(rx_reset_n),
     .rehunt(rehunt_rx),
     .lock_lost(lock_lost),
     .slept(slept),
+    .fast_hunt(fast_hunt_rx),
     .incoming(incoming),
     .recent(recent),
     .control_toggle(control_toggle),
@@ -245,6 +255,8 @@ module pcs_lane
     .rx_clock_toggle(rx_clock_toggle),
     .lane_rehunt(lane_rehunt),
     .rehunt(rehunt_core),
+    .lane_fast_hunt(lane_fast_hunt),
+    .fast_hunt(fast_hunt_core),
     .lane_rx_data(lane_rx_data),
     .lane_rx_valid(lane_rx_valid),
     .lane_rx_marker(lane_rx_marker),

@@ -27,6 +27,7 @@ module deskew_lane
   output logic [6:0] age_previous,
   output logic [7:0] fill,
   output logic sleep_next_block,
+  output logic sleep_marker,
   output logic row_ready_one,
   output logic row_ready_two,
   output logic row_stop_now,
@@ -220,6 +221,15 @@ module deskew_lane
   always_ff @(posedge clk) begin
     if (good_marker && (lane_rx_type == MARKER_SLEEP)) begin
       sleep_address <= write_pointer;
+    end
+  end
+
+  // every SLEEP marker that this lane delivers, for the wake sequencer's fast hunt
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sleep_marker <= 1'b0;
+    end else begin
+      sleep_marker <= good_marker && (lane_rx_type == MARKER_SLEEP);
     end
   end
 

@@ -141,6 +141,7 @@ module isonoe_pcs
   logic gate_rx_enable;
   logic gate_tx_enable;
   logic lane_rehunt;
+  logic lane_fast_hunt;
   logic lane_tx_lpi;
   logic lane_tx_refresh;
   logic rx_run;
@@ -179,6 +180,7 @@ module isonoe_pcs
   logic [7:0] staged_cfg_addr [LANES];
   logic [31:0] staged_cfg_wdata [LANES];
   logic [LANES-1:0] staged_rehunt;
+  logic [LANES-1:0] staged_fast_hunt;
   logic [LANES-1:0] staged_tx_lpi;
   logic [LANES-1:0] staged_tx_refresh;
   logic [LANES-1:0] lane_cfg_ack;
@@ -221,6 +223,7 @@ module isonoe_pcs
   logic [LANES*7-1:0] lane_age_previous;
   logic [LANES*8-1:0] lane_fill;
   logic [LANES-1:0] lane_sleep_next_block;
+  logic [LANES-1:0] lane_sleep_marker;
   logic [LANES-1:0] lane_row_ready_one;
   logic [LANES-1:0] lane_row_ready_two;
   logic [LANES-1:0] lane_row_stop_now;
@@ -340,6 +343,7 @@ module isonoe_pcs
     .rx_checking(rx_checking),
     .rx_refresh_seen(rx_refresh_seen),
     .rx_sleep_done(rx_sleep_done),
+    .rx_sleep_marker(lane_sleep_marker),
     .rx_skew_error(rx_skew_error),
     .rx_check_failed(rx_check_failed),
     .rx_rehunt(rx_rehunt),
@@ -355,6 +359,7 @@ module isonoe_pcs
     .gate_rx_enable(gate_rx_enable),
     .gate_tx_enable(gate_tx_enable),
     .lane_rehunt(lane_rehunt),
+    .lane_fast_hunt(lane_fast_hunt),
     .lane_tx_lpi(lane_tx_lpi),
     .lane_tx_refresh(lane_tx_refresh),
     .rx_status(rx_status),
@@ -447,6 +452,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[0]),
@@ -456,6 +462,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[0]),
     .lane_cfg_wdata(staged_cfg_wdata[0]),
     .lane_rehunt(staged_rehunt[0]),
+    .lane_fast_hunt(staged_fast_hunt[0]),
     .lane_tx_lpi(staged_tx_lpi[0]),
     .lane_tx_refresh(staged_tx_refresh[0]),
     .lane_cfg_ack(lane_cfg_ack[0]),
@@ -470,6 +477,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[1]),
@@ -479,6 +487,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[1]),
     .lane_cfg_wdata(staged_cfg_wdata[1]),
     .lane_rehunt(staged_rehunt[1]),
+    .lane_fast_hunt(staged_fast_hunt[1]),
     .lane_tx_lpi(staged_tx_lpi[1]),
     .lane_tx_refresh(staged_tx_refresh[1]),
     .lane_cfg_ack(lane_cfg_ack[1]),
@@ -493,6 +502,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[2]),
@@ -502,6 +512,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[2]),
     .lane_cfg_wdata(staged_cfg_wdata[2]),
     .lane_rehunt(staged_rehunt[2]),
+    .lane_fast_hunt(staged_fast_hunt[2]),
     .lane_tx_lpi(staged_tx_lpi[2]),
     .lane_tx_refresh(staged_tx_refresh[2]),
     .lane_cfg_ack(lane_cfg_ack[2]),
@@ -516,6 +527,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[3]),
@@ -525,6 +537,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[3]),
     .lane_cfg_wdata(staged_cfg_wdata[3]),
     .lane_rehunt(staged_rehunt[3]),
+    .lane_fast_hunt(staged_fast_hunt[3]),
     .lane_tx_lpi(staged_tx_lpi[3]),
     .lane_tx_refresh(staged_tx_refresh[3]),
     .lane_cfg_ack(lane_cfg_ack[3]),
@@ -539,6 +552,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[4]),
@@ -548,6 +562,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[4]),
     .lane_cfg_wdata(staged_cfg_wdata[4]),
     .lane_rehunt(staged_rehunt[4]),
+    .lane_fast_hunt(staged_fast_hunt[4]),
     .lane_tx_lpi(staged_tx_lpi[4]),
     .lane_tx_refresh(staged_tx_refresh[4]),
     .lane_cfg_ack(lane_cfg_ack[4]),
@@ -562,6 +577,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[5]),
@@ -571,6 +587,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[5]),
     .lane_cfg_wdata(staged_cfg_wdata[5]),
     .lane_rehunt(staged_rehunt[5]),
+    .lane_fast_hunt(staged_fast_hunt[5]),
     .lane_tx_lpi(staged_tx_lpi[5]),
     .lane_tx_refresh(staged_tx_refresh[5]),
     .lane_cfg_ack(lane_cfg_ack[5]),
@@ -585,6 +602,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[6]),
@@ -594,6 +612,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[6]),
     .lane_cfg_wdata(staged_cfg_wdata[6]),
     .lane_rehunt(staged_rehunt[6]),
+    .lane_fast_hunt(staged_fast_hunt[6]),
     .lane_tx_lpi(staged_tx_lpi[6]),
     .lane_tx_refresh(staged_tx_refresh[6]),
     .lane_cfg_ack(lane_cfg_ack[6]),
@@ -608,6 +627,7 @@ module isonoe_pcs
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .rehunt(lane_rehunt),
+    .fast_hunt(lane_fast_hunt),
     .tx_lpi(lane_tx_lpi),
     .tx_refresh(lane_tx_refresh),
     .cfg_ack(cfg_ack[7]),
@@ -617,6 +637,7 @@ module isonoe_pcs
     .lane_cfg_addr(staged_cfg_addr[7]),
     .lane_cfg_wdata(staged_cfg_wdata[7]),
     .lane_rehunt(staged_rehunt[7]),
+    .lane_fast_hunt(staged_fast_hunt[7]),
     .lane_tx_lpi(staged_tx_lpi[7]),
     .lane_tx_refresh(staged_tx_refresh[7]),
     .lane_cfg_ack(lane_cfg_ack[7]),
@@ -644,6 +665,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[0]),
     .lane_rx_locked(lane_rx_locked[0]),
     .lane_rehunt(staged_rehunt[0]),
+    .lane_fast_hunt(staged_fast_hunt[0]),
     .lane_tx_data(lane_tx_data[0*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[0]),
     .lane_tx_ready(lane_tx_ready[0]),
@@ -686,6 +708,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[1]),
     .lane_rx_locked(lane_rx_locked[1]),
     .lane_rehunt(staged_rehunt[1]),
+    .lane_fast_hunt(staged_fast_hunt[1]),
     .lane_tx_data(lane_tx_data[1*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[1]),
     .lane_tx_ready(lane_tx_ready[1]),
@@ -728,6 +751,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[2]),
     .lane_rx_locked(lane_rx_locked[2]),
     .lane_rehunt(staged_rehunt[2]),
+    .lane_fast_hunt(staged_fast_hunt[2]),
     .lane_tx_data(lane_tx_data[2*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[2]),
     .lane_tx_ready(lane_tx_ready[2]),
@@ -770,6 +794,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[3]),
     .lane_rx_locked(lane_rx_locked[3]),
     .lane_rehunt(staged_rehunt[3]),
+    .lane_fast_hunt(staged_fast_hunt[3]),
     .lane_tx_data(lane_tx_data[3*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[3]),
     .lane_tx_ready(lane_tx_ready[3]),
@@ -812,6 +837,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[4]),
     .lane_rx_locked(lane_rx_locked[4]),
     .lane_rehunt(staged_rehunt[4]),
+    .lane_fast_hunt(staged_fast_hunt[4]),
     .lane_tx_data(lane_tx_data[4*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[4]),
     .lane_tx_ready(lane_tx_ready[4]),
@@ -854,6 +880,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[5]),
     .lane_rx_locked(lane_rx_locked[5]),
     .lane_rehunt(staged_rehunt[5]),
+    .lane_fast_hunt(staged_fast_hunt[5]),
     .lane_tx_data(lane_tx_data[5*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[5]),
     .lane_tx_ready(lane_tx_ready[5]),
@@ -896,6 +923,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[6]),
     .lane_rx_locked(lane_rx_locked[6]),
     .lane_rehunt(staged_rehunt[6]),
+    .lane_fast_hunt(staged_fast_hunt[6]),
     .lane_tx_data(lane_tx_data[6*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[6]),
     .lane_tx_ready(lane_tx_ready[6]),
@@ -938,6 +966,7 @@ module isonoe_pcs
     .lane_rx_count_ok(lane_rx_count_ok[7]),
     .lane_rx_locked(lane_rx_locked[7]),
     .lane_rehunt(staged_rehunt[7]),
+    .lane_fast_hunt(staged_fast_hunt[7]),
     .lane_tx_data(lane_tx_data[7*WORD_BITS +: WORD_BITS]),
     .lane_tx_valid(lane_tx_valid[7]),
     .lane_tx_ready(lane_tx_ready[7]),
@@ -985,6 +1014,7 @@ module isonoe_pcs
       .age_previous(lane_age_previous[7*n +: 7]),
       .fill(lane_fill[8*n +: 8]),
       .sleep_next_block(lane_sleep_next_block[n]),
+      .sleep_marker(lane_sleep_marker[n]),
       .row_ready_one(lane_row_ready_one[n]),
       .row_ready_two(lane_row_ready_two[n]),
       .row_stop_now(lane_row_stop_now[n]),

@@ -8,6 +8,7 @@ module lane_stage (
   input  logic [7:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   input  logic rehunt,
+  input  logic fast_hunt,
   input  logic tx_lpi,
   input  logic tx_refresh,
 
@@ -21,6 +22,7 @@ module lane_stage (
   output logic [7:0] lane_cfg_addr,
   output logic [31:0] lane_cfg_wdata,
   output logic lane_rehunt,
+  output logic lane_fast_hunt,
   output logic lane_tx_lpi,
   output logic lane_tx_refresh,
 
@@ -34,12 +36,14 @@ module lane_stage (
     if (!rst_n) begin
       lane_cfg_req <= 1'b0;
       lane_rehunt <= 1'b1;
+      lane_fast_hunt <= 1'b0;
       lane_tx_lpi <= 1'b1;
       lane_tx_refresh <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
       lane_cfg_req <= cfg_req;
       lane_rehunt <= rehunt;
+      lane_fast_hunt <= fast_hunt;
       lane_tx_lpi <= tx_lpi;
       lane_tx_refresh <= tx_refresh;
       cfg_ack <= lane_cfg_ack;

@@ -21,6 +21,7 @@ module wake_sequencer
   input  logic rx_checking,
   input  logic rx_refresh_seen,
   input  logic rx_sleep_done,
+  input  logic [LANES-1:0] rx_sleep_marker,
   input  logic rx_skew_error,
   input  logic rx_check_failed,
   input  logic rx_rehunt,
@@ -40,6 +41,7 @@ module wake_sequencer
   output logic gate_rx_enable,
   output logic gate_tx_enable,
   output logic lane_rehunt,
+  output logic lane_fast_hunt,
   output logic lane_tx_lpi,
   output logic lane_tx_refresh,
 
@@ -116,6 +118,7 @@ module wake_sequencer
   logic wake_counting;
   logic wake_restart;
   logic late_reported;
+  logic sleep_marker_seen;
 
   tx_state_t tx_state;
   tx_state_t tx_next;
@@ -268,6 +271,26 @@ module wake_sequencer
       gate_rx_enable <= rx_listening || (rx_next == RX_CLOSE && gate_rx_enable);
       rx_run <= rx_running_next && gate_request[GATE_DESKEW];
       lane_rehunt <= !rx_listening || rehunt_count_next != 5'd0;
+    end
+  end
+
+  // fast hunt: from the first SLEEP marker that any lane delivers, the far end leaves quiet only with
+  // WAKE or REFRESH blocks, so every lane hunts in fast passes until the release, or until every
+  // detect falls. A lane that had not locked, or was reset or lost its rx clock in the quiet, then
+  // still finds the rapid markers of the wake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sleep_marker_seen <= 1'b0;
+      lane_fast_hunt <= 1'b0;
+    end else begin
+      sleep_marker_seen <= |rx_sleep_marker;
+      if (!rx_listening) begin
+        lane_fast_hunt <= 1'b0;
+      end else if (sleep_marker_seen) begin
+        lane_fast_hunt <= 1'b1;
+      end else if (rx_next == RX_DATA && rx_state != RX_DATA) begin
+        lane_fast_hunt <= 1'b0;
+      end
     end
   end
 
