@@ -71,8 +71,6 @@ module lane_marker_hunt
   logic recent_zero;
   logic [QUIET_BITS-1:0] zero_run;
   logic line_quiet;
-  logic fast_hunt_seen;
-  logic fast_hunt_start;
 
   // lane control, qualified by the synchronized toggle. It is also reloaded while rehunt is high,
   // because two writes behind a closed rx gate flip the toggle back to the value already seen.
@@ -213,24 +211,11 @@ module lane_marker_hunt
     end
   end
 
-  // fast_hunt is high from the first SLEEP marker that any lane of the link delivers until the
-  // release, or until every detect falls. The far end then leaves quiet only with WAKE or REFRESH
-  // blocks, which carry rapid markers, so every pass is fast while it is high: whatever the quiet line
-  // carries, a marker is found within a full fast pass of its first rapid marker, in a lane that had
-  // not locked, was reset or lost its rx clock as well. Its rise starts a new pass.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fast_hunt_seen <= 1'b0;
-    end else begin
-      fast_hunt_seen <= fast_hunt;
-    end
-  end
-
-  assign fast_hunt_start = fast_hunt && !fast_hunt_seen;
-
-  // dwell per group: one rapid period on the fast pass, one normal period on slow passes
+  // dwell per group: one rapid period on the fast pass, one normal period on slow passes. While the
+  // link has slept (fast_hunt) the far end leaves quiet only with WAKE or REFRESH blocks, so every
+  // pass is fast and a slow pass in progress starts again as a fast one.
   assign restart = !rst_n || rehunt || lock_lost;
-  assign pass_restart = slept || line_quiet || fast_hunt_start;
+  assign pass_restart = slept || line_quiet || (fast_hunt && slow_dwell);
   assign dwell_done = dwell == (slow_dwell ? SLOW_DWELL_LAST : FAST_DWELL_LAST);
 
   always_ff @(posedge clk) begin

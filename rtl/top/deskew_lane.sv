@@ -28,6 +28,7 @@ module deskew_lane
   output logic [7:0] fill,
   output logic sleep_next_block,
   output logic sleep_marker,
+  output logic rapid_marker,
   output logic row_ready_one,
   output logic row_ready_two,
   output logic row_stop_now,
@@ -224,12 +225,14 @@ module deskew_lane
     end
   end
 
-  // every SLEEP marker that this lane delivers, for the wake sequencer's fast hunt
+  // SLEEP, WAKE and REFRESH markers for the wake sequencer's fast hunt
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sleep_marker <= 1'b0;
+      rapid_marker <= 1'b0;
     end else begin
       sleep_marker <= good_marker && (lane_rx_type == MARKER_SLEEP);
+      rapid_marker <= good_marker && (lane_rx_type inside {MARKER_WAKE, MARKER_REFRESH});
     end
   end
 

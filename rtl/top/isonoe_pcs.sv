@@ -224,6 +224,7 @@ module isonoe_pcs
   logic [LANES*8-1:0] lane_fill;
   logic [LANES-1:0] lane_sleep_next_block;
   logic [LANES-1:0] lane_sleep_marker;
+  logic [LANES-1:0] lane_rapid_marker;
   logic [LANES-1:0] lane_row_ready_one;
   logic [LANES-1:0] lane_row_ready_two;
   logic [LANES-1:0] lane_row_stop_now;
@@ -344,6 +345,7 @@ module isonoe_pcs
     .rx_refresh_seen(rx_refresh_seen),
     .rx_sleep_done(rx_sleep_done),
     .rx_sleep_marker(lane_sleep_marker),
+    .rx_rapid_marker(lane_rapid_marker),
     .rx_skew_error(rx_skew_error),
     .rx_check_failed(rx_check_failed),
     .rx_rehunt(rx_rehunt),
@@ -1015,6 +1017,7 @@ module isonoe_pcs
       .fill(lane_fill[8*n +: 8]),
       .sleep_next_block(lane_sleep_next_block[n]),
       .sleep_marker(lane_sleep_marker[n]),
+      .rapid_marker(lane_rapid_marker[n]),
       .row_ready_one(lane_row_ready_one[n]),
       .row_ready_two(lane_row_ready_two[n]),
       .row_stop_now(lane_row_stop_now[n]),

@@ -22,6 +22,7 @@ module wake_sequencer
   input  logic rx_refresh_seen,
   input  logic rx_sleep_done,
   input  logic [LANES-1:0] rx_sleep_marker,
+  input  logic [LANES-1:0] rx_rapid_marker,
   input  logic rx_skew_error,
   input  logic rx_check_failed,
   input  logic rx_rehunt,
@@ -65,6 +66,8 @@ module wake_sequencer
   localparam int TX_SETTLE = 16;
   localparam int RAPID_WAKE_BLOCKS = 24;
   localparam int DETECT_LATENCY = 4;
+  // one rapid period past the far end's rapid phase, in core cycles (1.28 a word)
+  localparam int RAPID_PHASE_CYCLES = ((RAPID_WAKE_BLOCKS + 1) * RAPID_PERIOD_WORDS * 32 + 24) / 25;
 
   localparam logic [2:0] STATUS_QUIET = 3'd0;
   localparam logic [2:0] STATUS_WAKING = 3'd1;
@@ -119,6 +122,9 @@ module wake_sequencer
   logic wake_restart;
   logic late_reported;
   logic sleep_marker_seen;
+  logic rapid_marker_seen;
+  logic rapid_phase;
+  logic [11:0] rapid_timer;
 
   tx_state_t tx_state;
   tx_state_t tx_next;
@@ -275,21 +281,38 @@ module wake_sequencer
   end
 
   // fast hunt: from the first SLEEP marker that any lane delivers, the far end leaves quiet only with
-  // WAKE or REFRESH blocks, so every lane hunts in fast passes until the release, or until every
-  // detect falls. A lane that had not locked, or was reset or lost its rx clock in the quiet, then
-  // still finds the rapid markers of the wake.
+  // WAKE or REFRESH blocks, so every lane hunts in fast passes until the release, until every detect
+  // falls, or until the rapid phase that follows the first rapid marker is over. A far end still
+  // unreleased then is in data mode, where slow passes find its markers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sleep_marker_seen <= 1'b0;
+      rapid_marker_seen <= 1'b0;
       lane_fast_hunt <= 1'b0;
+      rapid_phase <= 1'b0;
+      rapid_timer <= '0;
     end else begin
       sleep_marker_seen <= |rx_sleep_marker;
+      rapid_marker_seen <= |rx_rapid_marker;
       if (!rx_listening) begin
         lane_fast_hunt <= 1'b0;
       end else if (sleep_marker_seen) begin
         lane_fast_hunt <= 1'b1;
       end else if (rx_next == RX_DATA && rx_state != RX_DATA) begin
         lane_fast_hunt <= 1'b0;
+      end else if (rapid_timer == 12'(RAPID_PHASE_CYCLES - 1)) begin
+        lane_fast_hunt <= 1'b0;
+      end
+
+      if (!lane_fast_hunt || sleep_marker_seen) begin
+        rapid_phase <= 1'b0;
+      end else if (rapid_marker_seen) begin
+        rapid_phase <= 1'b1;
+      end
+      if (!rapid_phase) begin
+        rapid_timer <= '0;
+      end else begin
+        rapid_timer <= rapid_timer + 12'd1;
       end
     end
   end
