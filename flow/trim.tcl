@@ -17,6 +17,94 @@ foreach corner $corners {
 }
 report_stage trim_before
 report_hold trim_before
+
+# trunk branches by flavor
+# The clock stage balances the trunk on global routes. Extracted, the long root net reached the east
+# branch sooner than the west, and the gates of lanes 4 to 7 came 15 to 20 ps early (r75: 195.7 to
+# 198.9 ps against 211.1 to 220.2 ps at SS, 24.5 ps apart). A branch short of the latest by more than
+# the tolerance has its own trunk buffers, its last one first, take the slower flavor while that
+# leaves it no later than the latest; footprints and wires stay.
+if {[info exists trim_trunk] && $trim_trunk} {
+  set trunk_tolerance 4.0
+  set trunk_branches {}
+  foreach name {lanes01 lanes23 lanes45 lanes67 regions} {
+    set last [[ord::get_db_block] findInst core_trunk_$name]
+    if {$last eq "NULL"} {
+      utl::error FLW 45 "no trunk buffer core_trunk_$name"
+    }
+    set gates {}
+    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [[$iterm getInst] getName]
+      }
+    }
+    set cells [list $last]
+    set cell $last
+    while 1 {
+      set driver ""
+      foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match core_trunk_delay* [$driver getName]]} {
+        break
+      }
+      lappend cells $driver
+      set cell $driver
+    }
+    dict set trunk_branches $name [list $gates $cells]
+  }
+
+  proc trunk_arrivals {} {
+    global trunk_branches
+    set arrivals {}
+    dict for {name branch} $trunk_branches {
+      set sum 0.0
+      foreach gate [lindex $branch 0] {
+        set sum [expr {$sum + [get_property [get_pins $gate/CLK] arrival_max_rise]}]
+      }
+      dict set arrivals $name [expr {$sum / [llength [lindex $branch 0]]}]
+    }
+    return $arrivals
+  }
+
+  proc trunk_summary {title} {
+    set text $title
+    dict for {name arrival} [trunk_arrivals] {
+      append text [format " %s %.1f" $name $arrival]
+    }
+    puts $text
+  }
+
+  trunk_summary "trunk branches before (ps):"
+  set trunk_swaps 0
+  dict for {name branch} $trunk_branches {
+    foreach cell [lindex $branch 1] {
+      set arrivals [trunk_arrivals]
+      set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+      if {$latest - [dict get $arrivals $name] <= $trunk_tolerance} {
+        break
+      }
+      set master [[$cell getMaster] getName]
+      if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} slower] || $slower eq $master} {
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster $slower]
+      set after [trunk_arrivals]
+      if {[dict get $after $name] > $latest + 0.5} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        incr trunk_swaps
+        puts [format "  %s: %s to %s" [$cell getName] $master $slower]
+      }
+    }
+  }
+  trunk_summary "trunk branches after $trunk_swaps flavor swaps (ps):"
+  if {$trunk_swaps > 0} {
+    write_db $build/trim.odb
+  }
+}
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]

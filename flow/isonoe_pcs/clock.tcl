@@ -686,8 +686,209 @@ foreach tap $taps {
 }
 latency_table "latency at the slow corner as built, global routes (ps)"
 
-set step 20.0
+# long upper nets
+# The tree builder hung up to 23 leaf buffers on one upper net, over up to 176 um behind a spine tap
+# (r76). Their far leaves got 40 to 55 ps of wire and a slow edge once routed in detail, where the
+# global routes had some of them under 15 ps, and the leaf levelling then lifted whole trees toward
+# them. The buffer loads of a net whose wire takes more than 15 ps on global routes, or whose loads
+# span more than 50 um, are split into groups of about five, each behind a buffer at its middle.
+# SRAM leaf buffers stay on the upper net, a little early for the macros' hold.
+set split_cell BUFx16f_ASAP7_75t_L
+set split_limit 15.0
+set split_span 50.0
+set split_size 5
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc wire_delay {net} {
+  set start ""
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set start [pin_arrival $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  if {$start eq ""} {
+    return 0.0
+  }
+  return [expr {$latest - $start}]
+}
+
+# groups of nearby loads by k-means on their pins, started from loads spread along x
+proc load_groups {loads count} {
+  set points {}
+  foreach load $loads {
+    lappend points [list {*}[pin_center $load] $load]
+  }
+  set points [lsort -real -index 0 $points]
+  set centers {}
+  for {set i 0} {$i < $count} {incr i} {
+    set point [lindex $points [expr {int(($i + 0.5) * [llength $points] / $count)}]]
+    lappend centers [lrange $point 0 1]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance 1e9
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centers $i] center_x center_y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centers {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        lappend centers {1e9 1e9}
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      lappend centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  set result {}
+  foreach group $groups center $centers {
+    if {[llength $group] > 0} {
+      lappend result [list $center [lmap point $group {lindex $point 2}]]
+    }
+  }
+  return $result
+}
+
+# half perimeter of the loads' pins, um
+proc load_span {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_center $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+set long_nets {}
+set mixed_nets {}
+foreach root [lrange $roots 8 end] {
+  set pending [list [$root getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set buffers {}
+    set registers 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output eq "NULL"} {
+        incr registers
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+      if {![string match core_sram_clock* [[$iterm getInst] getName]]} {
+        lappend buffers $iterm
+      }
+    }
+    if {$registers > 0 && [llength $buffers] > 0} {
+      lappend mixed_nets $current
+    }
+    if {$registers == 0 && [llength $buffers] > $split_size} {
+      set delay [wire_delay $current]
+      if {$delay > $split_limit || [load_span $buffers] > $split_span} {
+        lappend long_nets [list $current $buffers $delay]
+      }
+    }
+  }
+}
+global_route -start_incremental
+set split_count 0
+foreach entry $long_nets {
+  lassign $entry net buffers delay
+  set groups [load_groups $buffers [expr {int(ceil(double([llength $buffers]) / $split_size))}]]
+  foreach group $groups {
+    lassign $group center loads
+    incr split_count
+    buffer_loads $net $loads $split_cell core_split$split_count {*}$center
+  }
+}
+
+# registers on a net that also drives buffers get a leaf buffer of their own, which the levelling
+# can lift like any other leaf
+set leaf_count 0
+foreach net $mixed_nets {
+  set registers {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] findITerm Y] eq "NULL"} {
+      lappend registers $iterm
+      lassign [pin_center $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  incr leaf_count
+  buffer_loads $net $registers BUFx8_ASAP7_75t_L core_leaf$leaf_count \
+    [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+}
+reroute
+puts $clock_report "upper nets split, wire delay before and after (ps)"
+foreach entry $long_nets {
+  lassign $entry net buffers delay
+  set after 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set after [expr {max($after, [wire_delay [$output getNet]])}]
+      }
+    }
+  }
+  puts $clock_report [format "%-40s %4d loads %7.1f %7.1f" [$net getName] [llength $buffers] $delay \
+    [expr {max([wire_delay $net], $after)}]]
+}
+puts $clock_report "buffers added: $split_count, and $leaf_count leaf buffers for registers on upper nets\n"
+latency_table "latency at the slow corner with the upper nets split, global routes (ps)"
+
+# the first pass counts 30 ps a lift buffer, above the 23.7 ps that one gave on r76's global routes,
+# so that it never overshoots; the later passes count what the buffers gave
+set step 30.0
 set added 0
+
+# a buffer that drives registers and buffers is no leaf to lift: its lift moved whole branches (r77's
+# trial: three lifts ahead of an upper buffer of eleven leaves)
+proc drives_buffers {buffer} {
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT" && [[$load getInst] findITerm Y] ne "NULL" &&
+        ![string match core_sram_clock* [[$load getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set goals {}
 foreach pass {1 2 3} {
   set lifts {}
@@ -695,7 +896,8 @@ foreach pass {1 2 3} {
   foreach root [lrange $roots 8 end] {
     set leaves {}
     foreach buffer [tree_buffers [$root getNet]] {
-      if {[is_leaf_buffer $buffer] && ![string match core_sram_clock* [$buffer getName]]} {
+      if {[is_leaf_buffer $buffer] && ![drives_buffers $buffer] &&
+          ![string match core_sram_clock* [$buffer getName]]} {
         lappend leaves [list [leaf_mean $buffer] $buffer]
       }
     }
