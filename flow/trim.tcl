@@ -23,8 +23,8 @@ report_hold trim_before
 # branch sooner than the west, and the gates of lanes 4 to 7 came 15 to 20 ps early (r75: 195.7 to
 # 198.9 ps against 211.1 to 220.2 ps at SS, 24.5 ps apart). A branch short of the latest by more than
 # the tolerance has its own trunk buffers, its last one first, take the slower flavor while that
-# leaves it no later than the latest; footprints and wires stay.
-if {[info exists trim_trunk] && $trim_trunk} {
+# leaves it no later than the latest; footprints and wires stay. Only the top has a trunk.
+if {[[ord::get_db_block] findInst core_trunk_root] ne "NULL"} {
   set trunk_tolerance 4.0
   set trunk_branches {}
   foreach name {lanes01 lanes23 lanes45 lanes67 regions} {

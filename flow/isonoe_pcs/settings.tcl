@@ -77,8 +77,6 @@ set eco_repair 1
 # markers after a reroute from the guides)
 set trim_repair 1
 set trim_mode vt_swap
-# the trim first evens out the trunk's branches on the extracted routes by flavor
-set trim_trunk 1
 # over the SRAMs, whose obstructions take M2 and M4, the horizontal routes have M6 alone, shared with
 # the trunk and the upper tree levels; at 0.25 that row overflowed after the clock trees, at 0.15 not
 set route_adjustment 0.15
