@@ -31,7 +31,7 @@ set_false_path -hold -from [get_cells u_tx_fifo/read_gray*] -to [get_pins u_tx_f
 
 # single-bit synchronizers and the crossing hold handshakes, one destination period
 set core_syncs [get_pins {u_rx_core/u_locked/stage1*/D u_rx_core/u_slow_pass/stage1*/D u_rx_core/u_clock_toggle/stage1*/D u_rx_handshake/u_b_peer_*/stage1*/D u_tx_handshake/u_b_peer_*/stage1*/D u_regs/u_underflow/stage1*/D}]
-set rx_syncs [get_pins {u_rehunt/stage1*/D u_hunt/u_control_toggle/stage1*/D u_rx_handshake/u_a_peer_*/stage1*/D}]
+set rx_syncs [get_pins {u_rehunt/stage1*/D u_fast_hunt/stage1*/D u_hunt/u_control_toggle/stage1*/D u_rx_handshake/u_a_peer_*/stage1*/D}]
 set tx_syncs [get_pins {u_tx_back/u_taken/stage1*/D u_tx_handshake/u_a_peer_*/stage1*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx tx}] -to $core_syncs
 set_max_delay $lane_period -ignore_clock_latency -from [get_clocks core] -to $rx_syncs
