@@ -12,9 +12,10 @@ and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. The newest builds are r74 and r75, both
-levels built from the present RTL in an empty build folder, the lane with every item of its
-sign-off passing but its outline goal and the top routed but not closed (see `Sign-off`_). Figures
-from earlier runs are marked as such.
+levels built in an empty build folder, the lane with every item of its sign-off passing but its
+outline goal and the top routed but not closed (see `Sign-off`_). They precede commit 99be333, which
+adds the lane input ``lane_fast_hunt`` (specification, section "Window and hunt"), so their views
+lack that pin and its flops. Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -610,9 +611,9 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-The lane partition built from the present RTL (r74) ends its sign-off run ``SIGNOFF OPEN``, with
-every item passing but its outline goal: setup +21.7 ps at SS and hold +13.2 ps at FF over both
-modes. The top built on it (r75) is routed to GDS but not closed. Its sign-off run ends
+The lane partition r74, built from the RTL before ``lane_fast_hunt``, ends its sign-off run
+``SIGNOFF OPEN``, with every item passing but its outline goal: setup +21.7 ps at SS and hold
++13.2 ps at FF over both modes. The top built on it (r75) is routed to GDS but not closed. Its sign-off run ends
 ``SIGNOFF FAIL`` on slack, clocks and electrical items, and its misses stand in ``signoff/pending`` with their figures. The items that
 matter most to integration are listed below.
 

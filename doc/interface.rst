@@ -306,9 +306,18 @@ A lane whose ``rxN_clk`` stops loses its lock within about 12 core cycles, whate
 shows, unless its last delivered beat was its SLEEP marker. If data is being released, the output
 stops, ``EVENTS.lock_lost`` is set, ``fec_rx_lpi`` rises and the receiver returns to waking while
 any detect is high. The lane hunts again once its clock is back, and no row is released from the
-time the lane stopped until the lanes pair again. A far end may wake at any time after its SLEEP
-marker while detect stays high, and the wake is released within the wake limit counted from its
-first WAKE marker.
+time the lane stopped until the lanes pair again.
+
+A far end may wake at any time after its SLEEP marker while detect stays high. Whatever the line
+carries in the quiet, the wake is then released within the wake limit counted from its first WAKE
+marker. This holds as well for a sleep that came before every lane had locked, for a lane whose
+``rxN_rst_n`` was asserted in the quiet, and for a lane whose ``rxN_clk`` stopped in the quiet. If
+that clock is back only during the wake, the limit counts from the lane's first WAKE marker after
+it, provided at least eight WAKE markers, a full fast pass of the hunt, reach the lane from there
+on. At least one lane must have delivered the SLEEP marker with a good count, because the port
+learns of the sleep only from a delivered marker. The fast hunt behind this ends one rapid period
+after the far end's rapid phase, or up to a full fast pass later, and a wake that is not released by
+then goes on as a wake on a far end already in data mode, locking through the slow passes.
 
 Register port
 =============
@@ -684,6 +693,11 @@ costs nothing in setup because the capture registers sit a full tree behind the 
      - 1
      - core
      - hold the hunt in its start state
+   * - ``lane_fast_hunt``
+     - in
+     - 1
+     - core
+     - hunt in fast passes only, and restart a slow pass as a fast one
    * - ``lane_tx_data``, ``lane_tx_valid``
      - in
      - 128, 1
@@ -755,6 +769,14 @@ beat.
 top holds it high in quiet and for a re-hunt, each time for at least 8 core cycles with the rx gate
 open. In a closing with the rx gate open it rises 15 core cycles before ``gate_rx_enable`` falls,
 so the lane drops ``lane_rx_locked`` before its gates close.
+
+``lane_fast_hunt`` is also a level from the lane's register stage. The lane registers it at its port
+and passes it through a two-flop synchronizer into the rx domain. While it is 1 every pass of the
+hunt is fast. A slow pass in progress when it rises restarts at group 0 as a fast pass, and a fast
+pass in progress goes on. When it falls, the pass in progress is finished and the passes that follow
+are slow. The top holds it at 1 on every lane from the first SLEEP marker that any lane delivers
+until the release, until every detect falls, or until the wake sequencer's rapid-phase count ends,
+about one rapid period after the far end's rapid phase. A core reset clears it.
 
 Transmit slots
 --------------

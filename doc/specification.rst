@@ -137,6 +137,10 @@ reset. Its control flops reset to the values of their sources.
      - lane
      - 1
      - 1
+   * - ``lane_fast_hunt``
+     - lane
+     - 0
+     - 1
    * - ``lane_tx_lpi``
      - lane
      - 1
@@ -335,13 +339,41 @@ requires.
      - any marker, including NORMAL markers in data mode
 
 A hunt starts with a fast pass. When a full fast pass ends without a match, the hunt repeats slow
-passes until it matches. The hunt that follows a SLEEP marker is the exception: it repeats fast
-passes until it matches, because after a SLEEP marker the far end leaves quiet only with WAKE or
-REFRESH blocks, which carry rapid markers. It keeps to fast passes until a reset, a re-hunt or a
-lost lock starts a new hunt. A receiver that starts while the far end is already in data mode, where
+passes until it matches. A receiver that starts while the far end is already in data mode, where
 markers come only every 21,761 words, therefore locks within one fast pass and eight normal-marker
 periods, at most 210.6 us from the start of the hunt. ``LANE_STATUS`` shows the pass of the compare
 that found the lock, so a match on the last windows of a fast pass reads as a fast-pass lock.
+
+While ``lane_fast_hunt`` is high, every pass is fast. The wake sequencer raises it on every lane at
+the first SLEEP marker that any lane delivers, and drops it at the release, at the close, or one
+rapid period after the far end's rapid phase (`Receive states`_). After a SLEEP marker the far end
+leaves quiet only with WAKE or REFRESH blocks, which carry rapid markers, so a slow pass could only
+miss the rapid phase of the wake. Whatever the quiet line carries, each lane then finds the wake
+within a full fast pass of its first rapid marker or of the rise of the level at its hunt,
+whichever comes later. This includes a lane that had not locked when the SLEEP markers passed, and
+a lane whose rx reset or stopped rx clock started a new hunt in the quiet.
+
+The level restarts only a slow pass. A hunt that it finds in a slow pass starts again at group 0
+with a fast pass, and a hunt in a fast pass keeps its place, so a rise that comes after the first
+WAKE marker costs that lane nothing. A lane's own SLEEP marker restarts its hunt at group 0 with a
+fast pass, which the level then keeps fast. The rise reaches the hunt 5 core cycles and 2 to 3 rx
+cycles after the SLEEP marker's beat leaves the lane that delivered it. The path passes the deskew
+lane's marker register, two registers in the wake sequencer, the lane stage, the lane's port
+register and a two-flop synchronizer into the rx domain, and a slow pass restarts on the rx edge
+after the synchronizer. That is 7.1 to 8.3 ns, or 22.3 to 24.5 ns (about 20 words) after the marker
+reached that lane's ``rx_data`` pin. A lane in a slow pass can therefore start its fast passes after
+the first WAKE marker has gone by, when the far end wakes straight out of the sleep that ends a
+refresh (the sleep fill lasts only 16 words) or when the lane leads the first lane to deliver its
+SLEEP marker.
+
+When the level falls, the hunt finishes the pass in progress and goes on in slow passes, as in data
+mode. After a wake from quiet the far end is then in data mode, and a lane that is still hunting
+locks on a NORMAL marker within one fast pass and eight normal-marker periods of the fall, at most
+210.6 us. The level stays high through data mode only if no lane delivered a WAKE or REFRESH
+marker with a good count during the rapid phase. The fast passes then still find a NORMAL marker,
+because each one falls 433 words later in the 688-word pass than the one before, five groups and 3
+words on. A lane that hunts through them locks on the eleventh NORMAL marker at the latest, and one
+that starts its hunt in data mode within 239,361 words (288.4 us).
 
 A quiet line is 86 consecutive zero words, one more than the longest zero run between two REFRESH
 markers. On every word of it the hunt restarts at group 0 with a fast pass, so a quiet gap never
@@ -401,10 +433,11 @@ and restart the hunt with a fast pass, and the failing word is not delivered. A 
 lost three rapid periods (310.8 ns) or three normal periods (78.6 us) after the markers stop, and a
 single marker with bit errors beyond the tolerance costs nothing but that marker's count.
 
-A SLEEP marker is delivered, and then nothing more. The hunt restarts in the background, with fast
-passes only (`Window and hunt`_), while ``lane_rx_locked`` stays 1, and a new match delivers its marker as the lane's next
-marker beat. Keeping the lock flag avoids a false loss of lock at the top before the output has
-reached the SLEEP marker's row, and lets a wake straight after a sleep be found.
+A SLEEP marker is delivered, and then nothing more. The hunt restarts in the background with a fast
+pass, which ``lane_fast_hunt`` keeps fast (`Window and hunt`_), while ``lane_rx_locked`` stays 1,
+and a new match delivers its marker as the lane's next marker beat. Keeping the lock flag avoids a
+false loss of lock at the top before the output has reached the SLEEP marker's row, and lets a wake
+straight after a sleep be found.
 
 The rx registers keep their state while the recovered clock is absent, so the core side watches a
 flop that toggles on every edge of the ungated rx root, through a two-flop synchronizer. After 8
@@ -820,13 +853,30 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
    * - slept (0)
      - the output reached a SLEEP marker while detect is still high. The datapath is cleared for
        16 cycles with the gates open and the lanes hunting again, then the receiver returns to
-       waking. A far end may wake at any time after its SLEEP marker while detect stays high, and
-       its wake is found within the wake budget counted from its first WAKE marker, whatever the
-       line carries in the quiet, because the hunt after a SLEEP marker makes only fast passes.
+       waking. A far end may wake at any time after its SLEEP marker while detect stays high.
+       Whatever the line carries in the quiet, its wake is released within the wake limit counted
+       from its first WAKE marker, because ``lane_fast_hunt`` keeps every lane in fast passes.
    * - closing (0)
      - detect low on every lane. ``lane_rehunt`` rises at once. The rx root gates that were open
        stay open for 16 cycles and close with the deskew and check gates, and the lane gates close
        16 cycles after that unless something else needs them.
+
+``lane_fast_hunt`` rises 3 cycles after a deskew lane takes a SLEEP marker with a good count while
+the receive side runs (4 at the lanes, behind their stages). It falls as the receive state enters
+data or closing, at the end of the rapid-phase count, and on a core reset, and in between it stays
+high through slept, waking, refresh and checking. The count starts 3 cycles after a deskew lane
+takes a WAKE or REFRESH marker with a good count while the level is high, and runs for
+``RAPID_PHASE_CYCLES`` = 2,752 cycles (2,590.1 ns). That is 25 rapid periods of 110.08 cycles, the
+far end's 24 WAKE blocks and one period more, and the level falls 2,755 cycles after the deskew lane
+took the marker (2,756 at the lanes). A SLEEP marker taken while the count runs clears it, and the
+next rapid marker starts it again. The first rapid marker that a lane delivers can follow the far
+end's first by up to a full fast pass, which delays the fall by as much.
+
+REFRESH markers start the count as well. In a wake straight out of a refresh the count therefore
+runs from the refresh's first marker, and the level can fall before the wake's rapid phase is over,
+or during a refresh of more than 25 blocks. A lane hunting in fast passes has locked on the rapid
+markers by then, because they have come without a break for 25 periods, and it keeps its lock while
+they go on.
 
 The rx root gates stay open in closing because the hunt takes ``lane_rehunt`` only on rx clock
 edges. Every lane therefore restarts its hunt and drops ``lane_rx_locked`` within about 12 core
@@ -1317,8 +1367,10 @@ Measured figures
 
 Physical figures come from the runs of the run table, at the SS corner with the SDC's 5% derates
 and 3% setup uncertainty, and from the sign-off command where it is named. Bench figures come from
-the testbench runs named, on the present RTL, and were read by the sign-off command's
-bench and goals checks.
+the testbench runs named and were read by the sign-off command's bench and goals checks, on the RTL
+before commit 99be333 (``lane_fast_hunt``), and have not been read again since. The level stays
+low until the first SLEEP marker and every other figure here is taken before one, so only the wake
+after a quiet of random words can have moved.
 
 .. list-table::
    :header-rows: 1
@@ -1365,8 +1417,8 @@ bench and goals checks.
      - bench ``wake_group7``
    * - wake after a SLEEP marker and a quiet of random words with detect high, from the first
        WAKE marker
-     - 873.4 ns after 200 words, 562.8 ns after 1,800 words
-     - bench ``lowpower``
+     - 873.4 ns after 200 words, 562.8 ns after 1,800 words, before ``lane_fast_hunt``
+     - bench ``lowpower``, not rerun
    * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
      - 1,234.3 ns from reset
      - bench ``restart``
@@ -1515,8 +1567,8 @@ Changes after the freeze
        a refresh starts a wake
      - a lane that rejoined with fewer than 8 words left before quiet never read them, and the
        transmitter stayed in refresh or sleep
-   * - the hunt after a SLEEP marker makes only fast passes, and a quiet line restarts the fast
-       pass (`Window and hunt`_)
+   * - a lane's hunt after its own SLEEP marker makes only fast passes, and a quiet line restarts
+       the fast pass (`Window and hunt`_)
      - a far end that stayed quiet after its SLEEP marker with detect high was found only by slow
        passes, whether the quiet line carried zero words or arbitrary ones
    * - a lane whose rx clock stops drops its lock, and a deskew buffer about to be overwritten
@@ -1532,9 +1584,22 @@ Changes after the freeze
    * - a marker carries its lock offset through the receive FIFO (`A marker and an rx reset`_)
      - the core copied the rx register of the offset when a marker left the FIFO, and an rx reset
        could clear its bits on the same edge
+   * - every lane keeps to fast passes from the first SLEEP marker that any lane delivers until
+       the release, the close or one rapid period after the far end's rapid phase, on the wake
+       sequencer's level ``lane_fast_hunt``, which restarts a slow pass as a fast one and leaves a
+       fast pass in progress alone, in place of the fast passes that each lane kept from its own
+       SLEEP marker until its next hunt (`Window and hunt`_)
+     - a lane that had not locked when the SLEEP markers passed (a sleep during a short wake or
+       refresh), or whose rx reset or stopped rx clock started a new hunt in the quiet, began a
+       fast pass that ran out in the quiet, went on in slow passes and missed the wake's rapid
+       phase. Held until the release, the level left a wake that outlasted its rapid phase to
+       find NORMAL markers in fast passes (288.4 us against 210.6 us in slow passes), and a
+       restart on every rise sent a lane in a fast pass back to group 0 after a WAKE marker had
+       passed it (a wake straight out of the sleep that ends a refresh)
 
 The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
 pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``
 960.1 ns). The worst wake is now 990.0 ns, in ``wake_group7``, whose lanes in group 7 lag the first
 detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r75, built from the
-present RTL.
+RTL before commit 99be333, which adds ``lane_fast_hunt`` and its stage flop beside each lane, and
+before commit 043a9c3, which adds the level's rapid-phase count.
