@@ -68,3 +68,5 @@ r73,isonoe_pcs,detailed route stopped (the repaired RTL at commit c06ae80 with t
 r74,pcs_lane,routed (GDS and views; make views from a clean build folder at commit 944bfdf),21.7,0,21.8,0,157.1,0,13.2,0,0,6077.7,42649,"the hunt after a SLEEP marker keeps to fast passes; sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,901.2 um2 against 8,700), figures recorded; own checks pass (timing model 0.74 ps at SS); 12 chains shift; see r74-pcs_lane-sleep-hunt.rst"
 r75,isonoe_pcs,"routed (GDS and views; make views from an empty build folder, flow of commit af4bfcd, on r74)",2.2,0,4.5,0,33.5,0,-7.7,0,0 (router); 54 M6 spacing (sign-off),5420.5,37370,"clock stage: trunk 158.8-164.6 ps, but the leaf lift put core_spine9_tap2's tree at 511.7 ps mean and the trees were matched to it; ECO stopped on FLW-0044 until it took out lift buffers ahead of ten late leaves (af4bfcd); after the ECO route core -35.8 ps, hold -21.2 ps, then the trim: setup met, hold -7.7 ps at FF on SRAM write data, 3 slew pins; flat core insertion 514.8-661.6 ps, skew 146.8 ps; trunk 24.5 ps apart on the finish stage's parasitics; idle power 6.1%; 112 chains shift; see r75-isonoe_pcs-sleep-hunt.rst"
 r76,isonoe_pcs,"clock stage onward on r75's placement, the first leaf lift pass counting 30 ps a buffer (change not committed); running at the end of the session",,,,,,,,0,,,,"clock stage: core_spine9_tap2's tree 474.4 to 568.1 ps (mean 499.7) on global routes against r75's 467.6 to 599.5 ps (511.7); trees matched to 499.7 ps; see r75-isonoe_pcs-sleep-hunt.rst"
+r78,isonoe_pcs,clock stage only (three trials on r75's placement),,,,,,,,,,,,"long upper tree nets split and registers on upper nets given leaf buffers (commit 58798b9): core trees after matching 440.4 to 511.5 ps on global routes at SS (r76: 467.2 to 568.1 ps); not routed; see r78-isonoe_pcs-clock-split.rst"
+r79,isonoe_pcs,trim only (on a copy of r75's ECO database),2.1,0,4.5,0,33.5,0,-3.0,,,5420.5,37370,"trunk branches by flavor in the trim (commit 58798b9): 197.3-219.9 ps to 211.6-219.9 ps at SS on the extracted routes with six swaps; hold -3.0 ps against r75's -7.7 ps; not routed or signed off; see r79-isonoe_pcs-trunk-flavor.rst"
