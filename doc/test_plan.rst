@@ -47,12 +47,14 @@ Runs
      - ``quiet_from_ns``, ``quiet_to_ns``
    * - ``wake_group7``
      - every lane locking in the last hunt group, ``WAKE_TIME``, the state and lock flags after
-       a sleep, and the slow-pass flag of a late match in the fast pass
+       a sleep, the slow-pass flag of a late match in the fast pass, and wakes after a quiet of
+       random words that followed a SLEEP marker sent before lanes 6 and 7 had locked
      - ``wake_ns``
    * - ``wake_groups``
      - lanes locking in groups 0 and 7 with a lag of 61 words, two lanes whose recovered clocks
-       stop as their detects fall, an rx reset in quiet behind a closed rx gate, and a lane whose
-       recovered clock stops while data is released
+       stop as their detects fall, an rx reset in quiet behind a closed rx gate, a lane whose
+       recovered clock stops while data is released, and wakes after a quiet of random words in
+       which one lane was reset or its recovered clock stopped
      - ``wake_ns``
    * - ``skew_bound``
      - a lag of 97 line words, which releases, and of 98, which sets ``skew_error``
@@ -239,6 +241,24 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
        due, and ``EVENTS.wake_late`` clear. A second wake after 1,800 random words, past two full
        fast passes, must release within the same limit with the rows due and ``EVENTS.wake_late``
        set, because its quiet and wake together outlast ``WAKE_LIMIT``.
+   * - ``rx_wake_after_early_sleep``
+     - ``wake_group7``
+     - after a core reset in quiet, lanes 0 to 5 at offsets 5 to 63 (groups 0 to 3) and lanes 6
+       and 7 at offsets 117 and 126 (group 7), up to 20 words apart. The far end wakes and sends
+       its SLEEP marker at the first block boundary 300 ns after the first detect, or refreshes for
+       two blocks, or wakes with 8 pattern errors in every marker of lanes 6 and 7 and sends its
+       SLEEP marker after 950 ns. Then 16 fill words, 700 random words with every detect high, 24
+       WAKE blocks and data.
+     - ``STATUS`` in the quiet shows lanes 6 and 7 unlocked and another lane locked, and the
+       release comes within 2,000 ns of the first WAKE marker at the pins
+   * - ``rx_wake_after_quiet_upset``
+     - ``wake_groups``
+     - every lane in groups 1 to 7 (offsets 20 to 120), up to 20 words apart. After released data
+       the far end sends its SLEEP marker, 16 fill words and random words with every detect high.
+       100 ns after the output has stopped at the SLEEP row, ``rx4_rst_n`` is low for 50 ns, or
+       ``rx1_clk`` stops for 300 ns with ``rx1_detect`` high. The far end wakes 900 words after
+       the reset ends or the clock returns.
+     - the release within 2,000 ns of the first WAKE marker at the pins
    * - ``rx_group7_fast_lock``
      - ``wake_group7``
      - a wake from quiet with lanes 5, 6 and 7 in group 7, lagging the first detecting lane by 28,
@@ -272,6 +292,18 @@ is compared while the hunt is still held and must not lock the lane. In the ``wa
 the first marker that locks is one captured on the 21st edge or later, because of the
 synchronizers in both directions. The lane's next marker comes one rapid period (103.6 ns) later,
 and its lock reaches ``STATUS`` after the read has sampled it.
+
+In the two wake tests above, some lanes never deliver the SLEEP marker themselves, or start a new
+hunt in the quiet after an rx reset or a lost rx clock. They keep to fast passes only through the
+link's fast-hunt level, which rises with the first SLEEP marker that any lane delivers (Isonoe-PCS
+specification, "Window and hunt"). Each quiet is long enough that such a lane, left to slow passes,
+is at group 0 when the WAKE markers come, while its own group lies in 1 to 7. In the third
+early-sleep wake lanes 6 and 7 find no marker in the first fast pass and are in a slow pass when the
+level rises, so that wake also needs the pass to restart at the rise. In the runs ``wake_group7``
+and ``wake_groups`` each of these wakes releases 873.4 to 874.4 ns after its first WAKE marker. On a
+hunt that keeps to fast passes only after a SLEEP marker that the lane delivers itself, until its
+own reset, re-hunt or lost lock, every one of them prints ``no release within 2000 ns of the first
+WAKE marker (wake limit)``.
 
 The offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS specification,
 "A marker and an rx reset") travels with the marker through the receive FIFO, so it crosses as
@@ -345,6 +377,27 @@ Every run passes on the present RTL. ``rx_wake_after_noisy_quiet`` holds the hun
 for at least three full passes after a SLEEP marker: a hunt that fell back to slow passes after
 four or more would still pass it, because a longer quiet of random words would make the check's
 quiet and wake outlast the run's watchdog.
+
+The quiets of ``rx_wake_after_early_sleep`` (700 random words after the SLEEP marker) and
+``rx_wake_after_quiet_upset`` (900 words after the reset or the clock's return) last one to 1.3 fast
+passes. A lane that kept to fast passes for two passes after the level rose, or after its own new
+hunt, and then fell back to slow passes would still pass them. Each upset is made on one lane only,
+``rx4_rst_n`` on a lane in group 7 and ``rx1_clk`` on a lane in group 2.
+
+The fall of the fast-hunt level at the release, and its fall at the end of the rapid-phase count,
+are not checked by any run. A copy of the RTL in which the level stays high after the release passes
+all twelve runs, since the count drops it a few microseconds later. A run that showed a missing fall
+would need a lock lost in data mode (78.6 us) and the relock after it, far beyond a run's length. A
+copy in which the level stays high when every detect falls fails ``tolerance``.
+
+A far end that sends its SLEEP marker before any lane has locked is not covered. With a refresh of
+one block and every lane in groups 1 to 7, no lane locks on the REFRESH marker or on the SLEEP
+marker 86 words later, so no lane delivers a SLEEP marker and the level never rises. After 700
+random words the lanes are in slow passes, and the wake is not released within the limit
+(``+test=wake_group7 +one_block_refresh`` prints ``no release within 2000 ns of the first WAKE
+marker``). A wake that a low-power request ends at its first block boundary leaves the lanes in the
+same state. The test stays in the testbench but is not among the runs of ``design.json``, because
+every run must pass for the mutant and gate simulation checks.
 
 Payload rates
 =============

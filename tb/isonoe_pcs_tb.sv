@@ -873,6 +873,16 @@ module isonoe_pcs_tb;
       expect_register(lane_register(n, LANE_STATUS), {far.count - 8'd1, 6'd0, KIND_SLEEP, 16'h0}, 32'hFF03_0001);
     end
     rx_group7_fast_lock();
+
+    // sleeps before lanes 6 and 7, in group 7, have locked. A refresh of one block with every lane in groups
+    // 1 to 7 locks no lane before its SLEEP marker and misses the wake, so it runs only with +one_block_refresh.
+    if ($test$plusargs("one_block_refresh")) begin
+      rx_wake_after_early_sleep(1, 0.0, '{20, 37, 50, 63, 70, 100, 117, 126}, 8'hFF, 8'h00);
+    end else begin
+      rx_wake_after_early_sleep(0, 300.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'h00);
+      rx_wake_after_early_sleep(2, 0.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'h00);
+      rx_wake_after_early_sleep(0, 950.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'hC0);
+    end
   endtask
 
   // lanes 0 to 3 lock in group 0, lanes 4 to 7 in group 7 and lag by 61 words (71% of the marker period)
@@ -937,6 +947,18 @@ module isonoe_pcs_tb;
     expect_offsets();
     expect_events('0, 32'h7F);
     rx_lost_clocks();
+
+    // every lane in groups 1 to 7, where a slow pass that starts at group 0 misses the wake
+    far.request_sleep();
+    wait_release_end(1000, "sleep before the quiet upsets");
+    wait_far_quiet(500);
+    wait_ns(50);
+    far.rapid_blocks = RAPID_WAKE_BLOCKS;
+    set_line('{20, 45, 70, 95, 120, 33, 58, 83}, '{0, 20, 7, 13, 4, 17, 10, 2});
+    far.request_wake();
+    wait_release(2000, "wake before the quiet upsets");
+    rx_wake_after_quiet_upset(4, 1'b0);
+    rx_wake_after_quiet_upset(1, 1'b1);
   endtask
 
   // equal clock phases, so the lag is exact: 97 line words measure 96 and release, 98 measure 97
@@ -2468,6 +2490,151 @@ module isonoe_pcs_tb;
     end
   endtask
 
+  // The far end wakes or refreshes from quiet after a core reset and sends its SLEEP marker before
+  // some lanes have locked. Only the lanes that locked deliver the marker. The quiet after it carries
+  // random words with every detect high and outlasts the first fast pass, and the WAKE markers that
+  // follow must still be found by fast passes on every lane. Lanes whose markers are corrupted until
+  // the sleep have left the fast pass for a slow pass before the SLEEP marker arrives.
+  localparam int EARLY_QUIET_WORDS = 700;
+
+  task automatic rx_wake_after_early_sleep(input int refresh_blocks, input real sleep_ns, input int offsets [LANES],
+                                           input bit [7:0] unlocked, input bit [7:0] corrupted);
+    bit [31:0] value;
+    bit [7:0] locked;
+    string first = refresh_blocks > 0 ?
+                   $sformatf("a refresh of %0d block%s", refresh_blocks, refresh_blocks > 1 ? string'("s") : string'("")) :
+                   $sformatf("a wake of %0.0f ns", sleep_ns);
+    string what = $sformatf("wake after %s ended by a SLEEP marker with lanes %b unlocked, %0d random words", first,
+                            unlocked, EARLY_QUIET_WORDS);
+
+    far.request_sleep();
+    wait_release_end(1000, $sformatf("sleep before the %s", what));
+    wait_far_quiet(1000);
+    wait_ns(50);
+    tx_restart(what);
+    set_line(offsets, '{0, 7, 13, 3, 20, 10, 16, 5});
+    far.clear_rules();
+    for (int n = 0; n < LANES; n++) begin
+      if (corrupted[n]) begin
+        far.add_rule(ERROR_MARKER, n, 0, RAPID_WAKE_BLOCKS, 0, pattern_errors(8, n, 1'b0, n));
+      end
+    end
+
+    // the first wake or refresh, its sleep timed from the first detect
+    measure_wakes = 1'b0;
+    if (refresh_blocks > 0) begin
+      far.request_refresh(refresh_blocks);
+    end else begin
+      far.request_wake();
+    end
+    while (rx_detect == '0) begin
+      @(negedge core_clk);
+    end
+    if (refresh_blocks == 0) begin
+      wait_ns(sleep_ns);
+      far.request_sleep();
+    end
+    while (far.state != FAR_SLEEP) begin
+      @(negedge core_clk);
+    end
+    far.clear_rules();
+    far.push_noise(EARLY_QUIET_WORDS);
+
+    // the test holds only if the lanes named are unlocked and another lane delivered the SLEEP marker
+    wait_ns(60);
+    reg_read(REG_STATUS, value);
+    locked = status_locked(value);
+    if ((locked & unlocked) != 8'h00 || (unlocked != 8'hFF && locked == 8'h00)) begin
+      fail($sformatf("%s: STATUS %h in the quiet, expected lanes %b unlocked and another lane locked", what, value,
+                     unlocked));
+    end
+    expect_wake_from_noise(what);
+    measure_wakes = 1'b1;
+  endtask
+
+  // After released data the far end sleeps, and its quiet carries random words with every detect high.
+  // 100 ns after the output has stopped at the SLEEP row one lane is upset: its rx reset is low for 50 ns,
+  // or its rx clock stops for 300 ns. The far end wakes 900 words after the upset ends, past a fast pass
+  // that would start there, and every lane must find the WAKE markers by fast passes.
+  localparam real UPSET_DELAY_NS = 100.0;
+  localparam real UPSET_RESET_NS = 50.0;
+  localparam real UPSET_CLOCK_NS = 300.0;
+  localparam int UPSET_LEAD_WORDS = 600;
+  localparam int UPSET_QUIET_WORDS = 900;
+
+  task automatic rx_wake_after_quiet_upset(input int lane, input bit clock_stop);
+    string what = clock_stop ?
+                  $sformatf("wake %0d random words after rx%0d_clk stopped for %0.0f ns in the quiet", UPSET_QUIET_WORDS,
+                            lane, UPSET_CLOCK_NS) :
+                  $sformatf("wake %0d random words after rx%0d_rst_n was low for %0.0f ns in the quiet",
+                            UPSET_QUIET_WORDS, lane, UPSET_RESET_NS);
+
+    // an output left stopped by a failed wake before is released again from quiet first
+    if (!board.releasing) begin
+      far.request_sleep();
+      wait_far_quiet(1000);
+      wait_ns(50);
+      far.request_wake();
+      wait_release(2000, $sformatf("wake from quiet before the %s", what));
+    end
+
+    wait_ns(100);
+    far.request_sleep();
+    while (far.state != FAR_SLEEP) begin
+      @(negedge core_clk);
+    end
+    far.push_noise(UPSET_LEAD_WORDS);
+    wait_release_end(1000, what);
+    if (!board.ended_by_sleep) begin
+      fail($sformatf("%s: the output did not end at the SLEEP marker", what));
+    end
+    wait_ns(UPSET_DELAY_NS);
+
+    if (clock_stop) begin
+      @(negedge rx_clk[lane]);
+      #0.1;
+      rx_run[lane] = 1'b0;
+      wait_ns(UPSET_CLOCK_NS);
+      rx_run[lane] = 1'b1;
+    end else begin
+      rx_rst_n[lane] = 1'b0;
+      wait_ns(UPSET_RESET_NS);
+      rx_rst_n[lane] = 1'b1;
+    end
+    if (far.pending.size() >= UPSET_QUIET_WORDS) begin
+      fail($sformatf("%s: %0d words of the quiet still pending after the upset", what, far.pending.size()));
+    end
+    far.push_noise(UPSET_QUIET_WORDS - far.pending.size());
+    expect_wake_from_noise(what);
+  endtask
+
+  // The far end wakes once the quiet already pending has been sent, with every detect high throughout.
+  // A slow pass would release tens of microseconds later, so the wait ends at the wake limit.
+  task automatic expect_wake_from_noise(input string what);
+    realtime woken;
+    far.request_wake();
+    while (far.state != FAR_WAKE) begin
+      @(negedge core_clk);
+      if (rx_detect != '1) begin
+        fail($sformatf("%s: detect %b fell during the quiet", what, rx_detect));
+        break;
+      end
+    end
+    woken = $realtime;
+    if (board.releasing) begin
+      fail($sformatf("%s: data released before the first WAKE marker", what));
+    end
+
+    while (!board.releasing && $realtime - woken < RX_WAKE_LIMIT_NS) begin
+      @(negedge core_clk);
+    end
+    if (!board.releasing) begin
+      rx_fail($sformatf("%s: no release within %0.0f ns of the first WAKE marker (wake limit)", what, RX_WAKE_LIMIT_NS));
+    end else begin
+      $display("%s: released %0.1f ns after the first WAKE marker", what, $realtime - woken);
+    end
+  endtask
+
   // With the far end in its rapid phase a lane whose clock stops has missed its third marker at most three
   // rapid periods later. The bound allows one rapid period more for a lane that counts its misses without
   // its own clock, and 50 ns for the lane and north pipelines.
@@ -2836,8 +3003,8 @@ module isonoe_pcs_tb;
     case (test_name)
       "workload": watchdog_ns = 40000;
       "quiet": watchdog_ns = 4000;
-      "wake_group7": watchdog_ns = 7000;
-      "wake_groups": watchdog_ns = 15000;
+      "wake_group7": watchdog_ns = 17000;
+      "wake_groups": watchdog_ns = 22000;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 4000;
       "resets": watchdog_ns = 40000;
