@@ -455,6 +455,13 @@ the top. The mutants below change no output under any input, so no test is writt
        the mutant check's netlist selects among them in parallel, and there ``TX_DATA``,
        ``TX_REFRESH`` and ``TX_REFRESH_END`` are decoded ahead of ``TX_OPEN`` and ``TX_WAKE``. In
        ``TX_REFRESH_END`` its own branch still sets the next state.
+   * - the reset of the fast-hunt flops lost (``rst_n`` stuck at 0 in the condition of the
+       block that holds ``lane_fast_hunt`` and ``rapid_timer``, ``wake_sequencer``)
+     - the receive state is reset to quiet, where ``rx_listening`` is 0 and clears
+       ``lane_fast_hunt``, which in turn clears ``rapid_phase`` and then ``rapid_timer``. The
+       level can therefore stay high for at most the first two cycles of a core reset, while every
+       lane stage is held in the same reset and drives 0 to its lane, and the reset synchronizer
+       holds the reset for longer than that.
    * - bit 1 of ``a_settle + 1'b1`` inverted (tx side of the tx hold handshake, ``pcs_lane``)
      - ``a_settle`` then counts 0, 3, 6, 5, 4 instead of 0 to 4. It is only read by the compare
        with ``SETTLE_CYCLES`` (4), which it still reaches after 4 consecutive echo cycles, and it
