@@ -1367,10 +1367,7 @@ Measured figures
 
 Physical figures come from the runs of the run table, at the SS corner with the SDC's 5% derates
 and 3% setup uncertainty, and from the sign-off command where it is named. Bench figures come from
-the testbench runs named and were read by the sign-off command's bench and goals checks, on the RTL
-before commit 99be333 (``lane_fast_hunt``), and have not been read again since. The level stays
-low until the first SLEEP marker and every other figure here is taken before one, so only the wake
-after a quiet of random words can have moved.
+the testbench runs named, read by the sign-off command's bench check on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1417,8 +1414,12 @@ after a quiet of random words can have moved.
      - bench ``wake_group7``
    * - wake after a SLEEP marker and a quiet of random words with detect high, from the first
        WAKE marker
-     - 873.4 ns after 200 words, 562.8 ns after 1,800 words, before ``lane_fast_hunt``
-     - bench ``lowpower``, not rerun
+     - 873.4 ns after 200 words, 562.8 ns after 1,800 words
+     - bench ``lowpower``
+   * - wake after a quiet of random words that followed a SLEEP marker sent before two lanes had
+       locked, or in which one lane was reset or its rx clock stopped, from the first WAKE marker
+     - 562.8 to 874.4 ns
+     - bench ``wake_group7`` and ``wake_groups``
    * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
      - 1,234.3 ns from reset
      - bench ``restart``
