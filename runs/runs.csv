@@ -70,3 +70,4 @@ r75,isonoe_pcs,"routed (GDS and views; make views from an empty build folder, fl
 r76,isonoe_pcs,"clock stage onward on r75's placement, the first leaf lift pass counting 30 ps a buffer (change not committed); running at the end of the session",,,,,,,,0,,,,"clock stage: core_spine9_tap2's tree 474.4 to 568.1 ps (mean 499.7) on global routes against r75's 467.6 to 599.5 ps (511.7); trees matched to 499.7 ps; see r75-isonoe_pcs-sleep-hunt.rst"
 r78,isonoe_pcs,clock stage only (three trials on r75's placement),,,,,,,,,,,,"long upper tree nets split and registers on upper nets given leaf buffers (commit 58798b9): core trees after matching 440.4 to 511.5 ps on global routes at SS (r76: 467.2 to 568.1 ps); not routed; see r78-isonoe_pcs-clock-split.rst"
 r79,isonoe_pcs,trim only (on a copy of r75's ECO database),2.1,0,4.5,0,33.5,0,-3.0,,,5420.5,37370,"trunk branches by flavor in the trim (commit 58798b9): 197.3-219.9 ps to 211.6-219.9 ps at SS on the extracted routes with six swaps; hold -3.0 ps against r75's -7.7 ps; not routed or signed off; see r79-isonoe_pcs-trunk-flavor.rst"
+r77,pcs_lane,"routed (GDS and views; make from an empty build folder, commit db43253, THREADS=7)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"the link-level fast hunt (lane_fast_hunt) in the lane; sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,982.0 um2 against 8,700), figures recorded (setup +6.3 ps, hold +7.4 ps, 20.19 mW, 178,890 um); see r77-rebuild.rst"

@@ -28,16 +28,16 @@ pcs_lane,bench_restart_ns,1234.3
 pcs_lane,bench_rx_gbps,849.96
 pcs_lane,bench_tx_gbps,849.96
 pcs_lane,bench_wake_ns,960.1
-pcs_lane,cell_area_um2,6077.75
-pcs_lane,core_area_um2,8869.07
-pcs_lane,die_area_um2,8901.21
-pcs_lane,excepted_endpoints,1388
+pcs_lane,cell_area_um2,6084.04
+pcs_lane,core_area_um2,8949.67
+pcs_lane,die_area_um2,8981.98
+pcs_lane,excepted_endpoints,1392
 pcs_lane,exceptions,25
-pcs_lane,hold_slack_ns,0.013186
+pcs_lane,hold_slack_ns,0.007365
 pcs_lane,max_delays_ns,2.14588
 pcs_lane,period_ns,0.941176
-pcs_lane,power_mw,20.0727
-pcs_lane,setup_slack_ns,0.021708
-pcs_lane,synth_cells,37732
-pcs_lane,timed_endpoints,24806
-pcs_lane,wire_length_um,180867
+pcs_lane,power_mw,20.186
+pcs_lane,setup_slack_ns,0.006324
+pcs_lane,synth_cells,38119
+pcs_lane,timed_endpoints,24814
+pcs_lane,wire_length_um,178887
