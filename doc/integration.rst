@@ -11,11 +11,9 @@ and what it may rely on. Ports, protocols and registers are defined in the inter
 and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
-r48, built by one ``make signoff`` from a clean checkout. The newest builds are r74 and r75, both
-levels built in an empty build folder, the lane with every item of its sign-off passing but its
-outline goal and the top routed but not closed (see `Sign-off`_). They precede commit 99be333, which
-adds the lane input ``lane_fast_hunt`` (specification, section "Window and hunt"), so their views
-lack that pin and its flops. Figures from earlier runs are marked as such.
+r48, built by one ``make signoff`` from a clean checkout. The newest build is r77, both levels
+built from the present RTL in an empty build folder, the lane with every item of its sign-off passing
+but its outline goal and the top routed with two small timing and slew misses (see `Sign-off`_). Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -311,15 +309,24 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 24.5 ps
      - 26.8 ps
      - r75
+   * - arrival, the finish stage's parasitics
+     - 193.2 to 200.8 ps
+     - 129.9 to 139.0 ps
+     - r77
+   * - spread (at most 20 ps)
+     - 7.6 ps
+     - 9.1 ps
+     - r77
 
 The rows above the last four come from the report's own extraction of the routed database, which
 reads the trunk's arrival at about half of what the finish stage's parasitics give;
 r55, read both ways, is the comparison. The rows from the finish stage's parasitics are the figures to plan with. The report
-passes on r48, r52, r55, r63 and r65 and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
-middle three are reached about 20 ps after the others, one trunk delay buffer more. Across the
-hierarchy the core insertion is 514.8 to 661.6 ps at SS on r75, extracted, and the skew 146.8 ps,
-both over their limits, because the clock stage's leaf lift put one spine tree about 40 ps after
-the others (r65: 496.8 to 571.6 ps and 74.8 ps, within them; r52: 463.0 to 624.0 ps and 161.0 ps).
+passes on r48, r52, r55, r63, r65 and r77 and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
+middle three are reached about 20 ps after the others, one trunk delay buffer more. Since r77 the
+trim evens out the trunk's branches on the extracted routes by threshold flavor. Across the
+hierarchy the core insertion is 453.5 to 532.6 ps at SS on r77, extracted, and the skew 79.1 ps,
+both within their limits (r75: 514.8 to 661.6 ps and 146.8 ps, when the clock stage's leaf lift put
+one spine tree about 40 ps after the others; r65: 496.8 to 571.6 ps and 74.8 ps).
 
 Resets
 ======
@@ -588,8 +595,8 @@ other cells, so the SRAM timing figures are estimates.
 Every lane output is driven by a buffer beside its pin, held there through repair, so that the
 lane's Liberty counts the lane's own wire into each clock-to-output arc. The Liberty carries
 that wire as the output pin's capacitance, which a top adds to its own load. Read that way, its
-clock-to-output lies within 0.74 ps of the routed lane at SS, 0.73 ps at TT and 0.75 ps at FF on
-all arcs (``scripts/check_timing_model.sh``, r74), since it leaves out only the wire's resistance.
+clock-to-output lies within 0.60 ps of the routed lane at SS, 0.60 ps at TT and 0.62 ps at FF on
+all arcs (``scripts/check_timing_model.sh``, r77), since it leaves out only the wire's resistance.
 Setup, hold and clock latency agree with the routed lane. The flat session reads the lanes'
 netlists and parasitics and does not depend on the model. On r48 the FF view's clock-to-output lay
 2.8 to 7.5 ps over the flat lane's early path on the 200 lane outputs that end at the top, so the
@@ -611,11 +618,12 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-The lane partition r74, built from the RTL before ``lane_fast_hunt``, ends its sign-off run
-``SIGNOFF OPEN``, with every item passing but its outline goal: setup +21.7 ps at SS and hold
-+13.2 ps at FF over both modes. The top built on it (r75) is routed to GDS but not closed. Its sign-off run ends
-``SIGNOFF FAIL`` on slack, clocks and electrical items, and its misses stand in ``signoff/pending`` with their figures. The items that
-matter most to integration are listed below.
+The lane partition r77 ends its sign-off run ``SIGNOFF OPEN``, with every item passing but its
+outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r77)
+is routed to GDS but not closed. Its sign-off run ends ``SIGNOFF FAIL`` on two setup endpoints and
+two slew pins, besides pending rows that the run found passing and that have since been removed,
+and its misses stand in ``signoff/pending`` with their figures. The items that matter most to
+integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -625,21 +633,24 @@ matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - setup passes in both modes at every corner. Hold misses by 7.7 ps at FF on 20 SRAM
-       write-data pins in both modes, on the SRAMs' typical-only model. The scan inputs'
-       functional setup is a proven false path and is timed in scan shift. Flat timing across both
-       levels passes at SS and misses hold by 4.6 ps at FF.
-     - r75, sign-off and flat
+     - hold passes in both modes at every corner (+5.1 ps). Setup passes at every corner but on
+       lane 7's two scan outputs in the functional mode, by 16.9 ps at SS, whose die pins stand
+       448 um away at the west edge. The scan inputs' functional setup is a proven false path and
+       is timed in scan shift. Flat timing across both levels gives the same single miss.
+     - r77, sign-off and flat
    * - core insertion and skew
-     - 514.8 to 661.6 ps across the hierarchy, against 600 ps; skew 146.8 ps, against 100 ps
-     - r75, flat
+     - 453.5 to 532.6 ps across the hierarchy, against 600 ps; skew 79.1 ps, against 100 ps
+     - r77, flat
    * - clock slew and port skew
-     - clock-pin slew up to 217.5 ps at TT on 2 pins, against 60 ps; 96 of 2,058 port registers,
-       all in the north receive registers, up to 101.1 ps from the mean arrival, against 47.1 ps
-     - r75, sign-off
+     - both pass at every corner
+     - r77, sign-off
+   * - electrical
+     - one repair buffer on the broadcast of ``cfg_wdata[16]`` at 0.383 ns of slew at SS, and a
+       lane-stage register on the same net at 0.3215 ns, against 0.32 ns
+     - r77, sign-off
    * - routing
-     - 54 spacing markers beside the trunk's and spines' wires on M6; no open net
-     - r75
+     - 25 spacing markers beside the trunk's and spines' wires on M6; no open net
+     - r77
    * - die area
-     - 96,599 um2 against 85,000 um2
-     - r75
+     - 97,439 um2 against 85,000 um2
+     - r77

@@ -1008,15 +1008,20 @@ grid and the macros. Routed among the other nets, a branch can be taken round th
 of the gate row, and which branch differs from build to build: in r68 two branches took detours of
 152 um and 93 um, and the balanced trunk reached its gates at 203.7 to 242.2 ps. Routed first, the
 trunk of r70 was balanced with five delay buffers and reached its gates at 156.7 to 163.7 ps, at
-the clock stage and again at the route stage, and that of r75 at 158.8 to 164.6 ps. On r75's
-finish-stage parasitics its gates lay 24.5 ps apart, over the 20 ps budget.
+the clock stage and again at the route stage, and that of r77 at 159.1 to 165.9 ps. Extracted, the
+root net reaches one half of the row sooner than the other (r75: the gates of lanes 4 to 7 about 15
+ps early, 24.5 ps apart on the finish stage's parasitics), so the trim evens out the branches on the
+extracted routes before its other passes: a branch more than 4 ps short of the latest has its own
+trunk buffers take the RVT flavor, the last one first, while that leaves it no later than the
+latest. On r77 it took two such swaps, and the finish stage's parasitics put the gates at 193.2 to
+200.8 ps at SS, 7.6 ps apart.
 
 The detailed route therefore keeps the track beside each of the trunk's wide wires clear itself:
 while the router works, an obstruction 0.024 um deep lies at the table's spacing from each wide
 wire's edge along its length, so a wire on the next track breaks it and is routed again, and the
 obstructions are removed before the database is written. A band is left out where it would come
 within the table's spacing of another trunk shape, so none lies against the trunk itself. This took
-the markers from 428 (r63) to 62 (r64, r65) and 54 (r75); those left lie where bands were cut, between two spines
+the markers from 428 (r63) to 62 (r64, r65), 54 (r75) and 25 (r77); those left lie where bands were cut, between two spines
 routed two tracks apart and beside the trunk's vias. Bands that were also kept there and laid beyond
 the wires' ends stalled the route at 83 violations (r66), and bands cut only within the layer's
 own spacing of another trunk shape at 58 (r67). Both keep bands within the table's spacing of
@@ -1050,6 +1055,16 @@ builds the trees below the taps only, and each tap's tree is levelled and matche
 The tree builder places each leaf buffer at a point of its H-tree, and where that point falls on an
 SRAM the legaliser moves the buffer to the halo's edge, up to 44 um from its registers (r44). Every
 leaf buffer is therefore moved to the middle of its registers before the leaves are levelled.
+
+The tree builder also hangs up to 23 leaf buffers on one upper net over up to 176 um. Such a net
+gave its far leaves 40 to 55 ps of wire and a slow edge once routed in detail, where the global
+routes had some of them under 15 ps (r76), and levelling to those leaves lifted whole trees. Before
+the leaves are levelled, the buffer loads of an upper net whose wire takes more than 15 ps on global
+routes, or whose loads span more than 50 um, are therefore split into groups of about five, each
+behind a buffer at its middle, and registers on a net that also drives buffers get a leaf buffer of
+their own. The levelling then adds delay buffers ahead of the leaf buffers that drive registers
+alone, up to each tree's 90th-percentile leaf (r77: 76 split buffers, 395 lift buffers, trees at
+443.9 to 512.8 ps after matching on global routes, against 467.6 to 599.5 ps in r75).
 
 An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
 the core reset synchronizer, the gate enable flops and the lane stages. Its tree is balanced to the
@@ -1305,8 +1320,8 @@ free core at placement, more than 2 points over the start (r72), so no outline m
      - r01, r43
    * - partition outline, area / 0.58 at 1:2.5
      - 8,700 um2 at most
-     - 59.508 x 149.580 um, 8,901 um2 (58.698 x 147.420 um, 8,653 um2 before the repairs)
-     - r74, r43
+     - 59.832 x 150.120 um, 8,982 um2 (58.698 x 147.420 um, 8,653 um2 before the repairs)
+     - r77, r43
    * - top's own cells
      - 18,000 (first estimate)
      - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed
@@ -1377,35 +1392,36 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - value
      - run
    * - partition cells
-     - 37,732 cells at synthesis, 42,649 routed
-     - r74
+     - 38,119 cells at synthesis, 43,069 routed
+     - r77
    * - top cells
-     - 27,823 cells at synthesis, 37,370 routed
-     - r75
+     - 28,195 cells at synthesis, 37,099 routed
+     - r77
    * - partition utilization
-     - 68.5% routed
-     - r74
+     - 68.0% routed
+     - r77
    * - top utilization (own cells)
-     - 23.1% at floorplan, 32.2% routed
-     - r75
+     - 31.8% routed
+     - r77
    * - SLVT share of cells
-     - lane 25.2%, top 15.9%, routed
-     - r74, r75
+     - lane 25.0%, top 16.2%, routed
+     - r77
    * - lane setup and hold, routed and extracted, both modes, SS to FF
-     - met; sign-off setup +21.7 ps, hold +13.2 ps
-     - r74, sign-off
+     - met; sign-off setup +6.3 ps, hold +7.4 ps
+     - r77, sign-off
    * - lane clocks after the trees
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
    * - top setup and hold, routed and extracted, both modes
-     - setup met; hold -7.7 ps at FF on 20 SRAM write-data pins (sign-off), -4.6 ps (flat)
-     - r75, sign-off and flat
+     - hold met (+5.1 ps); setup met but for lane 7's two scan outputs in the functional mode,
+       -16.9 ps (sign-off), -16.4 ps (flat)
+     - r77, sign-off and flat
    * - core clock across the hierarchy, extracted, SS
-     - insertion 514.8 to 661.6 ps, skew 146.8 ps (both over their limits)
-     - r75, flat
+     - insertion 453.5 to 532.6 ps, skew 79.1 ps
+     - r77, flat
    * - trunk arrival at the eleven gates, extracted
-     - 195.7 to 220.2 ps at SS, 24.5 ps apart (over 20 ps); 135.8 to 162.6 ps at FF
-     - r75
+     - 193.2 to 200.8 ps at SS, 7.6 ps apart; 129.9 to 139.0 ps at FF, 9.1 ps apart
+     - r77
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1424,9 +1440,9 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - 1,234.3 ns from reset
      - bench ``restart``
 
-Both levels are routed to GDS. The lane's timing and clock figures are within their limits. The
-top's setup and lane clocks are within theirs, and its core clock, the trunk's spread and its hold
-at FF are not, since r75's clock stage put one spine tree about 40 ps after the others.
+Both levels are routed to GDS. The lane's timing and clock figures are within their limits, and so
+are the top's core clock, trunk, hold and lane clocks. The top's setup misses on lane 7's two scan
+outputs in the functional mode, whose die pins stand 448 um away at the west edge.
 The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 
@@ -1451,13 +1467,13 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - 334.185 mW at SS, routed top r75
+     - 342.699 mW at SS, routed top r77
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - 20.315 mW at SS, routed top r75
+     - 21.131 mW at SS, routed top r77
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - 6.1%
+     - 6.2%
      - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
 Both figures are taken on the routed top with its clock trees and extracted parasitics, because the
@@ -1601,6 +1617,5 @@ Changes after the freeze
 The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
 pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``
 960.1 ns). The worst wake is now 990.0 ns, in ``wake_group7``, whose lanes in group 7 lag the first
-detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r75, built from the
-RTL before commit 99be333, which adds ``lane_fast_hunt`` and its stage flop beside each lane, and
-before commit 043a9c3, which adds the level's rapid-phase count.
+detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r77, which
+includes ``lane_fast_hunt``, its stage flop beside each lane and the level's rapid-phase count.

@@ -53,3 +53,89 @@ flow are db43253's) ended::
 
 ``scripts/run_checks.sh pcs_lane`` passes every check (utilization 68.0%, SLVT 25.0%, lane clocks,
 Gray bounds, timing model), and ``scripts/scan_shift.sh pcs_lane`` shifts all 12 chains.
+
+The top
+-------
+
+Stage times in seconds: cts 471, route 234, detailed route 2,605 (10 threads), extract 30, ECO 84,
+ECO route 2,869, trim 373, finish 97, GDS 17.
+
+The clock stage (r78's, commit 58798b9) split 22 upper nets with 76 buffers and lifted leaves with
+395 buffers (24.5 ps each). Its trees after matching span 443.9 to 512.8 ps on global routes at SS,
+with the trunk's branches at 159.1 to 165.9 ps. The route stage's global repair left core -32.5 ps
+and rx -22.0 ps with hold +5.9 ps; after the detailed route the database read core -40.8 ps, rx
+-34.3 ps, tx -26.9 ps and hold -15.8 ps on its extraction. The ECO found no lift to take out and
+matched the trees to 485.0 ps (459.7 to 514.1 ps expected on the extracted routes), removing seven
+match buffers; its route ended with no marker. The trim then swapped two trunk buffers to RVT
+(branches 188.9 to 199.2 ps before, 193.7 to 199.2 ps after) and left, in its own timing, core
++0.7 ps, rx -16.9 ps, tx -2.5 ps, hold +5.1 ps and the port registers 30.9 ps from their mean.
+
+The sign-off run (``signoff run signoff/isonoe_pcs.toml -j 8 --record`` at commit ee0c761, 2,427 s)
+ended::
+
+   FAIL  electrical   6 of 13 items passed, 160 s
+   FAIL  slack        41 of 44 items passed, 162 s
+   FAIL  clocks       16 of 21 items passed, 1096 s
+   OPEN  routing      4 of 5 items passed, 1217 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL isonoe_pcs (not signed off): 23 passed; failed: slack, clocks, electrical; open: routing, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clocks failed only on five pending rows of r75 under which nothing failed any more (port skew and
+clock-pin slew), and slack on two such rows for hold; those rows are removed. What is left:
+
+::
+
+   fail output_setup/func/SS: -0.016876 ns (at least 0), u_lane7/scan_out[4] to scan_out[104]; 2 of 2207 endpoints miss
+   fail slew/func/SS: 2 pins over; worst place3110/A 0.3826 ns (at most 0.32), u_lane_stage4/lane_cfg_wdata[16]$_DFF_P_/D 0.3215 ns
+   fail rules/Metal_Spacing/M6: 25 (core_spine8_east_net and net3563 at 330.420 171.520 um, ...)
+
+Lane 7's scan outputs go to die pins at the west edge, 448 um away, through the ECO's partition pin
+buffer and repair buffers of BUFx3 and BUFx4 driving 95 to 132 um each, already SLVT. The slew miss
+is a BUFx5 driving the broadcast of ``cfg_wdata[16]`` over 129 um to three lane stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r75
+     - r77
+   * - core insertion and skew, flat (SS)
+     - 514.8 to 661.6 ps, 146.8 ps
+     - 453.5 to 532.6 ps, 79.1 ps
+   * - port registers from the mean (sign-off)
+     - 101.1 ps (96 registers over 47.1 ps)
+     - pass at SS, TT and FF
+   * - clock-pin slew at TT
+     - 217.5 ps on 2 pins
+     - pass
+   * - trunk on the finish stage's parasitics, SS and FF
+     - 195.7 to 220.2 ps (24.5 apart); 26.8 ps apart
+     - 193.2 to 200.8 ps (7.6 apart); 129.9 to 139.0 ps (9.1 apart)
+   * - worst hold (sign-off, FF)
+     - -7.69 ps on 20 SRAM write-data pins
+     - +5.1 ps
+   * - worst setup (sign-off, SS)
+     - met
+     - -16.9 ps on 2 scan outputs of lane 7 (functional mode)
+   * - slew over 0.32 ns
+     - 3 pins, 0.3394 ns
+     - 2 pins, 0.3826 ns
+   * - M6 spacing markers
+     - 54
+     - 25
+   * - idle power
+     - 6.1% (20.315 of 334.185 mW)
+     - 6.2% (21.131 of 342.699 mW)
+   * - outline
+     - 492.804 x 196.020 um, 96,599 um2
+     - 495.720 x 196.560 um, 97,439 um2
+   * - routed cells, SLVT share, own utilization
+     - 37,370, 15.9%, 32.2%
+     - 37,099, 16.2%, 31.8%
+
+``scripts/run_checks.sh isonoe_pcs`` (JOBS=2) passes every check but ``flat_timing_func_SS`` (rx7
+-16.4 ps on the same scan output). ``scripts/scan_shift.sh isonoe_pcs`` shifts all 112 chains, the
+four-state simulation passes, and ``scripts/trunk_arrival.tcl`` passes on the finish stage's
+parasitics (figures above) and on its own extraction (88.7 to 93.5 ps at SS, 4.8 ps apart, the
+reading that is about half of the finish stage's).

@@ -10,25 +10,25 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r75, drawn by `make units-isonoe_pcs`, with the lanes along the
+The picture is the routed top of run r77, drawn by `make units-isonoe_pcs`, with the lanes along the
 south edge and each lane's two SRAMs (grey) in the north strip. Blue is the deskew lanes, orange the
 transmit distribution, green the codeword check, purple the north receive registers, yellow the
 deskew control, light blue the register stages, red the clock tree, grey the hold buffers and beige
 the repair buffers.
 
-Neither level is signed off. Both were built from the present RTL in one `make views` from a clean
-build folder, the lane as r74 and the top on it as r75. The lane's sign-off run ends SIGNOFF OPEN,
-with every item passing but the outline goal (8,901 um2 against 8,700 um2), and its own checks and
-scan shift pass (`runs/r74-pcs_lane-sleep-hunt.rst`). The top is routed to GDS but not closed, and
-its sign-off run ends SIGNOFF FAIL on the slack, clocks and electrical items, now pending (a rerun
-of those three checks ends each OPEN): its core clock reaches 661.6 ps against 600 ps with 146.8 ps
-of skew, 96 north receive registers lie up to 101.1 ps from the ports' mean clock arrival against
-47.1 ps, two clock pins reach 217.5 ps of slew, hold misses by 7.7 ps at FF on 20 SRAM write-data
-pins, and three pins miss the slew limit (`runs/r75-isonoe_pcs-sleep-hunt.rst`). The clock stage's
-leaf lift put one spine tree about 40 ps after the others, and the other misses came with the ECO
-that had to follow it. Both runs wrote their figures to `runs/signoff.csv`, and every failing item
-is on the pending list (`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69 are recorded
-in `runs/history.rst`.
+Neither level is signed off. Both were built from the present RTL in an empty build folder as r77
+(`runs/r77-rebuild.rst`). The lane's sign-off run ends SIGNOFF OPEN, with every item passing but the
+outline goal (8,982 um2 against 8,700 um2), and its own checks and scan shift pass. The top is routed
+to GDS, and its core clock now meets its targets: flat over both levels the core registers are
+reached at 453.5 to 532.6 ps with 79.1 ps of skew, the north port registers lie within 47.1 ps of
+their mean, the trunk reaches its gates 7.6 ps apart, and hold passes at every corner. Its sign-off
+run ends SIGNOFF FAIL on two small misses left after the trim, now pending: lane 7's scan outputs
+miss setup by 16.9 ps in the functional mode on the long wire to their die pins, and one repair
+buffer of a configuration broadcast sees 0.383 ns of slew against 0.32 ns. The routing check has 25
+spacing markers beside the spine wires, the outline is over its goal, and the port-buffer item is a
+fault of the sign-off command (`tool:` row). Both runs wrote their figures to `runs/signoff.csv`, and
+every miss is on the pending list (`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69
+are recorded in `runs/history.rst`.
 
 ## Targets and measured results
 
@@ -39,62 +39,61 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 
 | target | limit | measured | run |
 |---|---|---|---|
-| receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r74 and r75 sign-off |
-| transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r74 and r75 sign-off |
+| receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r77 sign-off |
+| transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r77 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 990.0 ns | bench (`wake_group7`) |
-| wake after a SLEEP marker and a quiet of random words, from the first WAKE marker | at most 2,000 ns | 873.4 ns (200 words), 562.8 ns (1,800 words) | bench (`lowpower`) |
-| lane setup and hold, both modes, SS/TT/FF | met | setup +21.7 ps, hold +13.2 ps | r74 sign-off |
-| top setup and hold, both modes | met | setup met at SS; hold -7.7 ps at FF on 20 SRAM write-data pins; flat passes at SS, hold -4.6 ps at FF | r75 sign-off and flat |
-| core insertion | at most 600 ps | 514.8 to 661.6 ps (missed) | r75 flat |
-| core skew across the hierarchy | at most 100 ps | 146.8 ps (missed) | r75 flat |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 195.7 to 220.2 ps (24.5 ps apart, missed) at SS, 135.8 to 162.6 ps (26.8 ps apart) at FF | r75, `scripts/trunk_arrival.tcl` on the finish stage's parasitics |
-| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane and flat in the top | r74; r75 flat |
-| idle standard-cell power | at most 15% of full load | 6.1% (20.315 mW quiet, 334.185 mW under the workload) | r75 flat |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.39% (2.75 mV); top passes | r74 and r75 sign-off |
-| SLVT share of cells | at most 35% | lane 25.2%, top 15.9% | r74; r75 |
-| lane cells | about 24,000 | 37,732 synthesized, 42,649 routed | r74 |
-| top's own cells | about 18,000 | 27,823 synthesized, 37,370 routed | r75 |
-| lane utilization (cell area over core) | 58% at start | 57.9% at floorplan, 68.5% routed | r74 |
-| top utilization (own cells over the core left after lanes, SRAMs and halos) | 52% at start | 23.1% at floorplan, 32.2% routed | r75 |
-| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,901 um2, top 96,599 um2 | r74; r75 |
-| outline | about 3:1 | 492.8 x 196.0 um, 2.51:1 | r75 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top (r75), the 12 lane chains on the routed lane (r74) | scan stage, r16, r74, r75 |
-| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.74 ps at SS, 0.73 ps at TT and 0.75 ps at FF (read at the port load plus the pin's capacitance, as the top reads it) | r74 |
+| wake after a SLEEP marker and a quiet of random words, from the first WAKE marker | at most 2,000 ns | 873.4 ns (200 words), 562.8 ns (1,800 words); 562.8 to 874.4 ns after a sleep before two lanes had locked, an rx reset or a stopped rx clock in the quiet | bench (`lowpower`, `wake_group7`, `wake_groups`) |
+| transmit rejoin after a tx reset | no underflow | 378 restarts, 3.33 entries on average, least level 1, no underflow | `tests/tx_levels` |
+| lane setup and hold, both modes, SS/TT/FF | met | setup +6.3 ps, hold +7.4 ps | r77 sign-off |
+| top setup and hold, both modes | met | hold met (+5.1 ps); setup met but for lane 7's scan outputs in the functional mode, -16.9 ps (-16.4 ps flat) | r77 sign-off and flat |
+| core insertion | at most 600 ps | 453.5 to 532.6 ps | r77 flat |
+| core skew across the hierarchy | at most 100 ps | 79.1 ps | r77 flat |
+| port registers from the ports' mean clock arrival | at most 47.1 ps | met at SS, TT and FF (the trim's own reading 30.9 ps) | r77 sign-off |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 200.8 ps latest, 7.6 ps apart at SS; 139.0 ps latest, 9.1 ps apart at FF | r77, `scripts/trunk_arrival.tcl` on the finish stage's parasitics |
+| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane and flat in the top | r77 |
+| idle standard-cell power | at most 15% of full load | 6.2% (21.131 mW quiet, 342.699 mW under the workload) | r77 flat |
+| static IR drop | 1.0% lane, 2.0% top | both pass | r77 sign-off |
+| SLVT share of cells | at most 35% | lane 25.0%, top 16.2% | r77 |
+| lane cells | about 24,000 | 38,119 synthesized, 43,069 routed | r77 |
+| top's own cells | about 18,000 | 28,195 synthesized, 37,099 routed | r77 |
+| lane utilization (cell area over core) | 58% at start | 68.0% routed | r77 |
+| top utilization (own cells over the core left after lanes, SRAMs and halos) | 52% at start | 31.8% routed | r77 |
+| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,982 um2, top 97,439 um2 | r77 |
+| outline | about 3:1 | 495.7 x 196.6 um, 2.52:1 | r77 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top, the 12 lane chains on the routed lane | scan stage, r16, r77 |
+| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.60 ps at SS, 0.60 ps at TT and 0.62 ps at FF (read at the port load plus the pin's capacitance, as the top reads it) | r77 |
 
 ## Open items
 
 The items below stay open. Every item is listed in `signoff/pending` with its figure and cause,
 except the trim's margin, which is not a failing check.
 
-* The top's core clock (r75). Flat over both levels the core clock reaches its registers at 514.8
-  to 661.6 ps, against 600 ps, with 146.8 ps of skew against 100 ps. The clock stage's leaf lift
-  raised every leaf of `core_spine9_tap2`'s tree below the tree's 90th percentile, and its tree
-  came out at 467.6 to 599.5 ps (mean 511.7 ps) on global routes, about 40 ps after the other
-  trees, so every tree was matched to it. On the extracted routes the ECO then found no match within
-  590 ps (FLW-0044), since that tree had no match buffer to take out; it now takes out the lift
-  buffer ahead of a late leaf (commit af4bfcd), which let it go on, but the trees stayed apart.
-  The hold misses (-7.7 ps at FF on 20 SRAM write-data pins, -4.6 ps flat) and three pins at 0.339
-  ns against the 0.32 ns slew limit came with it, after the ECO's route. The fix belongs in the
-  clock stage's lift, followed by a rebuild from the clock stage.
-* The trunk reaches the eleven gates 24.5 ps apart at SS on the finish stage's parasitics (r75),
-  against 20 ps, although the clock stage balanced it to 6.5 ps on global routes; the gates of
-  lanes 4 to 7 come about 15 ps before the others. The report's own extraction reads 1.7 ps.
-* The lane's outline is 8,901 um2 against the 8,700 um2 goal (r74). The repairs added 2.8% to its
+* Lane 7's scan outputs miss setup by 16.9 ps at SS in the functional mode (r77, two of 2,207
+  endpoints, -16.4 ps flat). Their die pins stand at the west edge, 448 um from lane 7, and the
+  ECO's repair buffers on that wire are BUFx3 and BUFx4 cells each driving about 100 um, which the
+  trim, a threshold-flavor swap, cannot strengthen further.
+* One repair buffer on the broadcast of `cfg_wdata[16]` sees 0.383 ns of slew at SS against the
+  0.32 ns limit, and the lane-stage register on the same net 0.3215 ns (r77).
+* The routing check has 25 spacing markers on M6 on r77 (54 on r75), each beside a trunk or spine
+  wire. Eight attempts have not removed them, and `signoff/pending` and the run records list each.
+* The lane's outline is 8,982 um2 against the 8,700 um2 goal (r77). The repairs added 2.8% to its
   cells, and held at the earlier 8,653 um2 they filled 61.3% of the free core at placement, outside
   the plan's 58% start within 2 points (r72).
-* The routing check has 54 spacing markers on M6 on r75 (62 on r65), each beside a trunk or spine
-  wire. Eight attempts have not removed them, and `signoff/pending` and the run records list each.
-* The outline is 96,599 um2 against the 85,000 um2 goal (r75), because the SRAM height sets the
+* The outline is 97,439 um2 against the 85,000 um2 goal (r77), because the SRAM height sets the
   north strip and the lane sets the width.
 * The port-buffer item of the electrical check is a fault of the sign-off command, listed as a
-  `tool:` row. Run again on r75, it counts 2,115 ports whose die pin meets only a lane pin as
+  `tool:` row. Run again on r77, it counts 2,118 ports whose die pin meets only a lane pin as
   unbuffered, although each lane buffers them itself. `scripts/port_buffers.tcl` stands in for
   this item and passes.
-* The top's own cells fill 23.1% of its free core at floorplan and 32.2% routed (r75), against the
-  52% start, because the SRAM height sets the north strip.
+* The top's own cells fill 31.8% of its free core routed (r77), against the 52% start, because the
+  SRAM height sets the north strip.
 * The trim's hold margin on the north ports is measured, not derived. The sign-off counts those
   delays from its own register near the mean and weighs TT, which the trim's session does not load
   (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
+* A far end that sends its SLEEP marker before any lane has locked (a refresh of one block with
+  every lane in hunt groups 1 to 7) is not woken within the limit after a quiet of random words,
+  since no lane delivers the marker that raises the fast hunt. The test stays in the testbench
+  outside the runs (test plan, "Known misses").
 
 Closed items, among them the lane's earlier sign-off and the top's earlier timing, skew, drop and drc
 misses, are listed with the runs that closed them in `runs/history.rst`.
@@ -114,8 +113,12 @@ SPEF, SDC, and the lane's LEF and Liberty at SS, TT and FF). `make signoff` rebu
 GDS and runs the sign-off command and the project's own checks (`scripts/run_checks.sh`, the scan
 shift, the trunk arrival report and the four-state simulation). Products go to `build/`.
 
-The layouts r74 and r75 come from `make views THREADS=7 CPUS=7-13` in an empty build folder, with
-the flow of commit af4bfcd.
+The layouts r77 come from an empty build folder with the flow of commit db43253: the lane from
+`make place-pcs_lane abstract-pcs_lane` and `make views-pcs_lane build/pcs_lane/pcs_lane.lef`
+(THREADS=7), and the top, placed on the lane's placed views while the lane routed, from `make
+place-isonoe_pcs LANE_VIEWS=place` (THREADS=7) and then `make views-isonoe_pcs LANE_VIEWS=place`
+(THREADS=10). Later make commands on that build folder take `LANE_VIEWS=place` too, since the
+top's floorplan counts the views it was placed on.
 
 The project needs these tools, as installed on the build machine: the sign-off command `signoff`,
 OpenROAD, OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout's Python module and
