@@ -274,7 +274,7 @@ on the routed lane. A check that nothing has run yet says so.
        lanes held about 4 entries less than the others and reached 0. After it every restarted
        lane is within 3.33 entries of its former level against the others, in all nine phase
        sets, and the least level at a read after a restart is 1 (3 before any restart), with no
-       underflow (commit 3391eb0, and the same on fac8cdf). A late resolution
+       underflow (commit 3391eb0, and the same on fac8cdf and 6288c0a). A late resolution
        of both synchronizers can remove 2 more, so a restart can still run dry in rare phases.
        Open in that case.
    * - R-8

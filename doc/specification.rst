@@ -784,7 +784,7 @@ arrives. The lane resumes within two block periods (207 ns) after its handshake 
 The rule places the restarted lane close to the others' level but not exactly on it. The other
 lanes read word 77 at any point of the gap before the next block's first word becomes readable,
 which lasts about four reads, and a restarted lane reads it at the start of that gap. The table
-gives what ``tests/tx_levels/run.sh`` measured on commit fac8cdf, over the bench runs ``resets``
+gives what ``tests/tx_levels/run.sh`` measured on commit 6288c0a, over the bench runs ``resets``
 and ``lowpower`` at the bench's own tx phases and at eight other sets. A lane's level at each of its
 reads is taken against the mean level of the other running lanes at that instant, and averaged from
 its reader's start to the reset and from its restart to the reader's next stop. A move is counted
