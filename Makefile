@@ -131,7 +131,14 @@ build/$(1)/trim.odb: build/$(1)/trim.inputs
 	$$(call run_tool,$(1),trim,$$(OPENROAD) flow/trim.tcl)
 	$$(call run_tool,$(1),trim_route,ROUTE_FROM=trim_global ROUTE_STAGE=trim $$(OPENROAD) flow/detail_route.tcl)
 
-build/$(1)/finish.inputs: build/$(1)/trim.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \
+build/$(1)/fix.inputs: build/$(1)/trim.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/fix.tcl \
+    flow/detail_route.tcl flow/trunk_clearance.tcl $(OPEN) flow/$(1)/settings.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/fix.odb: build/$(1)/fix.inputs
+	$$(call run_tool,$(1),fix,$$(OPENROAD) flow/fix.tcl)
+	$$(call run_tool,$(1),fix_route,ROUTE_FROM=fix_global ROUTE_STAGE=fix $$(OPENROAD) flow/detail_route.tcl)
+
+build/$(1)/finish.inputs: build/$(1)/fix.odb $$(ROUTED_VIEWS_$(1)) $$(CONSTRAINTS_$(1)) flow/finish.tcl \
     flow/gds.py $(OPEN) flow/$(1)/settings.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/final.odb: build/$(1)/finish.inputs
@@ -157,7 +164,7 @@ runs/$(1).png: build/$(1)/$$(IMAGE_STAGE).odb flow/image.tcl
 	$$(call run_tool,$(1),image,IMAGE_STAGE=$$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl)
 	convert build/$(1)/$$(IMAGE_STAGE).png -resize 320x -colors 64 -strip PNG8:$$@
 
-.PHONY: synth-$(1) floorplan-$(1) power-$(1) gpl-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) trim-$(1)
+.PHONY: synth-$(1) floorplan-$(1) power-$(1) gpl-$(1) scan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) trim-$(1) fix-$(1)
 .PHONY: finish-$(1) views-$(1) image-$(1)
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -169,6 +176,7 @@ cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
 eco-$(1): build/$(1)/eco.odb
 trim-$(1): build/$(1)/trim.odb
+fix-$(1): build/$(1)/fix.odb
 finish-$(1): build/$(1)/final.gds
 views-$(1): build/$(1)/final.gds build/$(1)/final.v
 image-$(1): runs/$(1).png

@@ -1,6 +1,6 @@
 source flow/open.tcl
 set ::clock_tree_built 1
-load_stage trim SS
+load_stage fix SS
 
 # filler of every flavor in every gap of every row (the placer matches each gap's implant); no
 # decaps, whose metal can break spacing to the routed wires
