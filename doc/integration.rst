@@ -13,7 +13,7 @@ and the design and its budgets in the specification.
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
 r48, built by one ``make signoff`` from a clean checkout. The newest build is r77, both levels
 built from the present RTL in an empty build folder, the lane with every item of its sign-off passing
-but its outline goal and the top routed with two small timing and slew misses (see `Sign-off`_). Figures from earlier runs are marked as such.
+but its outline goal and the top routed with one scan output 0.75 ps short (see `Sign-off`_). Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -619,11 +619,11 @@ command on each, and then the project's own checks (``scripts/run_checks.sh``, t
 each level, the trunk arrival report and the four-state simulation).
 
 The lane partition r77 ends its sign-off run ``SIGNOFF OPEN``, with every item passing but its
-outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r77)
-is routed to GDS but not closed. Its sign-off run ends ``SIGNOFF FAIL`` on two setup endpoints and
-two slew pins, besides pending rows that the run found passing and that have since been removed,
-and its misses stand in ``signoff/pending`` with their figures. The items that matter most to
-integration are listed below.
+outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r77,
+with the fix stage after its trim) is routed to GDS but not signed off. Its sign-off run ends
+``SIGNOFF OPEN`` on one setup endpoint, spacing markers beside the trunk, the outline and a fault of
+the command's port-buffer item, and these stand in ``signoff/pending`` with their figures. The items
+that matter most to integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +634,10 @@ integration are listed below.
      - run
    * - timing
      - hold passes in both modes at every corner (+5.1 ps). Setup passes at every corner but on
-       lane 7's two scan outputs in the functional mode, by 16.9 ps at SS, whose die pins stand
+       one scan output of lane 7 in the functional mode, by 0.75 ps at SS, whose die pin stands
        448 um away at the west edge. The scan inputs' functional setup is a proven false path and
-       is timed in scan shift. Flat timing across both levels gives the same single miss.
+       is timed in scan shift. Flat timing across both levels gives the same single miss
+       (-0.3 ps).
      - r77, sign-off and flat
    * - core insertion and skew
      - 453.5 to 532.6 ps across the hierarchy, against 600 ps; skew 79.1 ps, against 100 ps
@@ -645,8 +646,7 @@ integration are listed below.
      - both pass at every corner
      - r77, sign-off
    * - electrical
-     - one repair buffer on the broadcast of ``cfg_wdata[16]`` at 0.383 ns of slew at SS, and a
-       lane-stage register on the same net at 0.3215 ns, against 0.32 ns
+     - slew, capacitance and fanout pass; the port-buffer item is a fault of the command
      - r77, sign-off
    * - routing
      - 25 spacing markers beside the trunk's and spines' wires on M6; no open net

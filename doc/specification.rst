@@ -1413,8 +1413,8 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
    * - top setup and hold, routed and extracted, both modes
-     - hold met (+5.1 ps); setup met but for lane 7's two scan outputs in the functional mode,
-       -16.9 ps (sign-off), -16.4 ps (flat)
+     - hold met (+5.1 ps); setup met but for one scan output of lane 7 in the functional mode,
+       -0.75 ps (sign-off), -0.3 ps (flat), after the fix stage
      - r77, sign-off and flat
    * - core clock across the hierarchy, extracted, SS
      - insertion 453.5 to 532.6 ps, skew 79.1 ps
@@ -1441,8 +1441,8 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - bench ``restart``
 
 Both levels are routed to GDS. The lane's timing and clock figures are within their limits, and so
-are the top's core clock, trunk, hold and lane clocks. The top's setup misses on lane 7's two scan
-outputs in the functional mode, whose die pins stand 448 um away at the west edge.
+are the top's core clock, trunk, hold and lane clocks. The top's setup misses by 0.75 ps on one scan
+output of lane 7 in the functional mode, whose die pin stands 448 um away at the west edge.
 The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 

@@ -139,3 +139,48 @@ is a BUFx5 driving the broadcast of ``cfg_wdata[16]`` over 129 um to three lane 
 four-state simulation passes, and ``scripts/trunk_arrival.tcl`` passes on the finish stage's
 parasitics (figures above) and on its own extraction (88.7 to 93.5 ps at SS, 4.8 ps apart, the
 reading that is about half of the finish stage's).
+
+The fix stage
+-------------
+
+Both misses sit on repair buffers that the trim, a threshold-flavor swap, could not strengthen, so
+a stage after the trim now resizes on the routed database (``flow/fix.tcl``, commit 788aa15): the
+driver of a net whose load sees more than the slew limit takes a buffer twice as strong, and setup
+misses are repaired by sizing alone with 5 ps to spare, with the nets of changed cells estimated by
+placement. Only those nets lose their wires, and ``flow/detail_route.tcl`` routes them in a session
+of its own. It ran on r77's trimmed database (4 threads, then the route with 12)::
+
+   trimmed: setup -16.9 ps, 2 slew misses
+     place3111: BUFx5_ASAP7_75t_SL to BUFx8_ASAP7_75t_SL for the slew at place3110/A
+     changed place3464 BUFx6f_ASAP7_75t_SL, place3468 BUFx4f_ASAP7_75t_SL, place3465 BUFx4f_ASAP7_75t_SL
+   8 nets on changed cells
+   [INFO DRT-0199]   Number of violations = 133.     (first pass)
+   [INFO DRT-0199]   Number of violations = 0.       (fifth pass; 1,633 s)
+
+The first pass found 133 markers, mostly M1 and M2 spacing and M6 shorts near the trunk's kept
+tracks, which the router cleared by its fifth pass. On the stage's extraction: setup core +12.4 ps,
+rx -0.8 ps, tx +13.0 ps, hold +5.2 ps, no slew miss, no marker. The finish, GDS and views scripts
+then ran by hand on its database.
+
+The final sign-off run (``signoff run signoff/isonoe_pcs.toml -j 12 --record`` at commit 788aa15,
+2,028 s) on the database after the fix stage ended::
+
+   OPEN  electrical   12 of 13 items passed, 154 s
+   OPEN  slack        41 of 42 items passed, 157 s
+   OPEN  routing      4 of 5 items passed, 841 s
+   PASS  clocks       16 of 16 items passed, 1244 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN isonoe_pcs (not signed off): 24 passed; open: routing, slack, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail output_setup/func/SS: -0.00075 ns (at least 0), u_lane7/scan_out[4] to scan_out[104]; 1 of 2207 endpoints miss
+
+Electrical is open on the port-buffer item alone (a fault of the command, 2,118 ports), routing on
+the same 25 M6 markers, goals on the outline and levels on the lane's open goal. The run wrote its
+figures to ``runs/signoff.csv`` (setup -0.75 ps, hold +5.16 ps, 311.35 mW, 503,910 um of wire).
+On the same database ``scripts/run_checks.sh isonoe_pcs flat_timing_func_SS flat_timing_func_FF``
+gives -0.3 ps on that endpoint at SS and passes at FF, all 112 chains shift, and the trunk report
+on the finish stage's parasitics reads as before the fix stage (193.2 to 200.8 ps at SS). The
+slack of the one endpoint left, 0.8 ps short of the stage's 5 ps margin, shows that the placement
+estimate of the changed nets was optimistic by about 6 ps; the stage was not run a second time.

@@ -71,4 +71,4 @@ r76,isonoe_pcs,"clock stage onward on r75's placement, the first leaf lift pass 
 r78,isonoe_pcs,clock stage only (three trials on r75's placement),,,,,,,,,,,,"long upper tree nets split and registers on upper nets given leaf buffers (commit 58798b9): core trees after matching 440.4 to 511.5 ps on global routes at SS (r76: 467.2 to 568.1 ps); not routed; see r78-isonoe_pcs-clock-split.rst"
 r79,isonoe_pcs,trim only (on a copy of r75's ECO database),2.1,0,4.5,0,33.5,0,-3.0,,,5420.5,37370,"trunk branches by flavor in the trim (commit 58798b9): 197.3-219.9 ps to 211.6-219.9 ps at SS on the extracted routes with six swaps; hold -3.0 ps against r75's -7.7 ps; not routed or signed off; see r79-isonoe_pcs-trunk-flavor.rst"
 r77,pcs_lane,"routed (GDS and views; make from an empty build folder, commit db43253, THREADS=7)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"the link-level fast hunt (lane_fast_hunt) in the lane; sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,982.0 um2 against 8,700), figures recorded (setup +6.3 ps, hold +7.4 ps, 20.19 mW, 178,890 um); see r77-rebuild.rst"
-r77,isonoe_pcs,"routed (GDS and views; the clock stage of r78 and the trim of r79, flow of commit db43253, on the r77 lane)",0.7,0,-16.9,-16.9,-2.5,-2.5,5.1,0,0 (router); 25 M6 spacing (sign-off),5415.3,37099,"core clock flat 453.5-532.6 ps, skew 79.1 ps; port skew and clock slew pass; trunk 7.6 ps apart at SS; hold +5.1 ps; sign-off SIGNOFF FAIL, 23 passed, on lane 7's scan outputs (-16.9 ps, functional mode) and two slew pins (0.383 ns), besides seven stale pending rows; see r77-rebuild.rst"
+r77,isonoe_pcs,"routed (GDS and views; the clock stage of r78 and the trim of r79, flow of commit db43253, on the r77 lane; then the fix stage of commit 788aa15)",12.4,0,-0.8,-0.8,13.0,0,5.2,0,0 (router); 25 M6 spacing (sign-off),5415.4,37099,"core clock flat 453.5-532.6 ps, skew 79.1 ps; port skew, clock slew and slew pass; trunk 7.6 ps apart at SS; hold +5.2 ps; sign-off SIGNOFF OPEN, 24 passed: one scan output of lane 7 at -0.75 ps (functional mode; -16.9 ps on two before the fix stage), 25 M6 markers, outline, port-buffer tool row; see r77-rebuild.rst"

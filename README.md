@@ -21,14 +21,14 @@ Neither level is signed off. Both were built from the present RTL in an empty bu
 outline goal (8,982 um2 against 8,700 um2), and its own checks and scan shift pass. The top is routed
 to GDS, and its core clock now meets its targets: flat over both levels the core registers are
 reached at 453.5 to 532.6 ps with 79.1 ps of skew, the north port registers lie within 47.1 ps of
-their mean, the trunk reaches its gates 7.6 ps apart, and hold passes at every corner. Its sign-off
-run ends SIGNOFF FAIL on two small misses left after the trim, now pending: lane 7's scan outputs
-miss setup by 16.9 ps in the functional mode on the long wire to their die pins, and one repair
-buffer of a configuration broadcast sees 0.383 ns of slew against 0.32 ns. The routing check has 25
-spacing markers beside the spine wires, the outline is over its goal, and the port-buffer item is a
-fault of the sign-off command (`tool:` row). Both runs wrote their figures to `runs/signoff.csv`, and
-every miss is on the pending list (`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69
-are recorded in `runs/history.rst`.
+their mean, the trunk reaches its gates 7.6 ps apart, and hold passes at every corner. A fix stage
+after the trim resized four buffers on the routed database, which took the slew misses away and
+lane 7's scan outputs from -16.9 ps to -0.75 ps in the functional mode, one endpoint still short.
+The top's sign-off run ends SIGNOFF OPEN on that endpoint, on 25 spacing markers beside the spine
+wires, on the outline and on the port-buffer item, which is a fault of the sign-off command (`tool:`
+row). Both runs wrote their figures to `runs/signoff.csv`, and every miss is on the pending list
+(`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69 are recorded in
+`runs/history.rst`.
 
 ## Targets and measured results
 
@@ -45,7 +45,7 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 | wake after a SLEEP marker and a quiet of random words, from the first WAKE marker | at most 2,000 ns | 873.4 ns (200 words), 562.8 ns (1,800 words); 562.8 to 874.4 ns after a sleep before two lanes had locked, an rx reset or a stopped rx clock in the quiet | bench (`lowpower`, `wake_group7`, `wake_groups`) |
 | transmit rejoin after a tx reset | no underflow | 378 restarts, 3.33 entries on average, least level 1, no underflow | `tests/tx_levels` |
 | lane setup and hold, both modes, SS/TT/FF | met | setup +6.3 ps, hold +7.4 ps | r77 sign-off |
-| top setup and hold, both modes | met | hold met (+5.1 ps); setup met but for lane 7's scan outputs in the functional mode, -16.9 ps (-16.4 ps flat) | r77 sign-off and flat |
+| top setup and hold, both modes | met | hold met (+5.1 ps); setup met but for one scan output of lane 7 in the functional mode, -0.75 ps (-0.3 ps flat) | r77 sign-off and flat, after the fix stage |
 | core insertion | at most 600 ps | 453.5 to 532.6 ps | r77 flat |
 | core skew across the hierarchy | at most 100 ps | 79.1 ps | r77 flat |
 | port registers from the ports' mean clock arrival | at most 47.1 ps | met at SS, TT and FF (the trim's own reading 30.9 ps) | r77 sign-off |
@@ -68,12 +68,11 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 The items below stay open. Every item is listed in `signoff/pending` with its figure and cause,
 except the trim's margin, which is not a failing check.
 
-* Lane 7's scan outputs miss setup by 16.9 ps at SS in the functional mode (r77, two of 2,207
-  endpoints, -16.4 ps flat). Their die pins stand at the west edge, 448 um from lane 7, and the
-  ECO's repair buffers on that wire are BUFx3 and BUFx4 cells each driving about 100 um, which the
-  trim, a threshold-flavor swap, cannot strengthen further.
-* One repair buffer on the broadcast of `cfg_wdata[16]` sees 0.383 ns of slew at SS against the
-  0.32 ns limit, and the lane-stage register on the same net 0.3215 ns (r77).
+* One scan output of lane 7 misses setup by 0.75 ps at SS in the functional mode (r77, -0.3 ps
+  flat). Its die pin stands at the west edge, 448 um from lane 7. The trim, a threshold-flavor swap,
+  left it at -16.9 ps on two outputs, and the fix stage sized three repair buffers on that wire up
+  with 5 ps to spare on placement estimates of the changed nets, which the routed nets did not
+  quite give. A second pass of the fix stage, or a larger margin in it, is the next step.
 * The routing check has 25 spacing markers on M6 on r77 (54 on r75), each beside a trunk or spine
   wire. Eight attempts have not removed them, and `signoff/pending` and the run records list each.
 * The lane's outline is 8,982 um2 against the 8,700 um2 goal (r77). The repairs added 2.8% to its
@@ -106,7 +105,7 @@ scan stage, the early sign-off of both levels, the floorplan and chain check, th
 a shift through every lane chain and the four-state simulation.
 
 The flow runs one stage a make target (synth, floorplan, power, gpl, scan, place, cts, route, eco,
-trim, finish, views), for example `make gpl-pcs_lane` or `make route-isonoe_pcs`. A stage reruns
+trim, fix, finish, views), for example `make gpl-pcs_lane` or `make route-isonoe_pcs`. A stage reruns
 when the content of its inputs changes. `THREADS` sets the thread count and `CPUS` the processors
 that the tools are pinned to. `make views` builds the hand-off views of both levels (GDS, netlist,
 SPEF, SDC, and the lane's LEF and Liberty at SS, TT and FF). `make signoff` rebuilds every level to
@@ -117,8 +116,12 @@ The layouts r77 come from an empty build folder with the flow of commit db43253:
 `make place-pcs_lane abstract-pcs_lane` and `make views-pcs_lane build/pcs_lane/pcs_lane.lef`
 (THREADS=7), and the top, placed on the lane's placed views while the lane routed, from `make
 place-isonoe_pcs LANE_VIEWS=place` (THREADS=7) and then `make views-isonoe_pcs LANE_VIEWS=place`
-(THREADS=10). Later make commands on that build folder take `LANE_VIEWS=place` too, since the
-top's floorplan counts the views it was placed on.
+(THREADS=10). The top then went through the fix stage of commit 788aa15 (`flow/fix.tcl` and
+`flow/detail_route.tcl` with `ROUTE_FROM=fix_global ROUTE_STAGE=fix`, THREADS=12), and the finish,
+GDS and views scripts, each run by hand with the stage environment that make sets, since make would
+have rebuilt the lane's finish for the changed finish script and the top from its clock stage with
+it. Later make commands on that build folder take `LANE_VIEWS=place`, since the top's floorplan
+counts the views it was placed on.
 
 The project needs these tools, as installed on the build machine: the sign-off command `signoff`,
 OpenROAD, OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout's Python module and
