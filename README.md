@@ -10,7 +10,7 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r77, drawn by `make units-isonoe_pcs`, with the lanes along the
+The picture is the routed top of run r77, drawn by the scripts of `make units-isonoe_pcs`, with the lanes along the
 south edge and each lane's two SRAMs (grey) in the north strip. Blue is the deskew lanes, orange the
 transmit distribution, green the codeword check, purple the north receive registers, yellow the
 deskew control, light blue the register stages, red the clock tree, grey the hold buffers and beige
