@@ -121,6 +121,9 @@ module wake_sequencer
   logic wake_counting;
   logic wake_restart;
   logic late_reported;
+  logic detect_settled;
+  logic detect_was_low;
+  logic wake_from_low;
   logic sleep_marker_seen;
   logic rapid_marker_seen;
   logic rapid_phase;
@@ -280,10 +283,28 @@ module wake_sequencer
     end
   end
 
-  // fast hunt: from the first SLEEP marker that any lane delivers, the far end leaves quiet only with
-  // WAKE or REFRESH blocks, so every lane hunts in fast passes until the release, until every detect
-  // falls, or until the rapid phase that follows the first rapid marker is over. A far end still
-  // unreleased then is in data mode, where slow passes find its markers.
+  // fast hunt: after a SLEEP marker, or after detect was low, the far end leaves quiet only with WAKE
+  // or REFRESH blocks, so every lane hunts in fast passes until the release, until every detect falls,
+  // or until the rapid phase that follows the first rapid marker is over. A far end still unreleased
+  // then is in data mode, where slow passes find its markers. The far end may sleep again after one
+  // rapid block, before any lane can lock, so a wake that opens on a detect that was low raises the
+  // level at once instead of waiting for a delivered SLEEP marker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detect_settled <= 1'b0;
+      detect_was_low <= 1'b0;
+    end else begin
+      detect_settled <= 1'b1;
+      if (rx_state == RX_OPEN && rx_next == RX_WAKING) begin
+        detect_was_low <= 1'b0;
+      end else if (detect_settled && !any_detect) begin
+        detect_was_low <= 1'b1;
+      end
+    end
+  end
+
+  assign wake_from_low = rx_state == RX_OPEN && rx_next == RX_WAKING && detect_was_low;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sleep_marker_seen <= 1'b0;
@@ -296,7 +317,7 @@ module wake_sequencer
       rapid_marker_seen <= |rx_rapid_marker;
       if (!rx_listening) begin
         lane_fast_hunt <= 1'b0;
-      end else if (sleep_marker_seen) begin
+      end else if (sleep_marker_seen || wake_from_low) begin
         lane_fast_hunt <= 1'b1;
       end else if (rx_next == RX_DATA && rx_state != RX_DATA) begin
         lane_fast_hunt <= 1'b0;
