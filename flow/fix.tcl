@@ -85,8 +85,9 @@ foreach pin [lsort -unique $slew_pins] {
 }
 puts "$resized drivers of slew misses resized"
 
-# sizing only, as in the ECO, with 5 ps to spare
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+# sizing only, as in the ECO. The resized nets are timed on placement estimates, which came out
+# 5.8 ps short of the routed result in r77 (5 ps to spare left -0.75 ps), so 10 ps are kept.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
 
 # only new and resized cells move in legalisation
