@@ -339,19 +339,21 @@ requires.
      - any marker, including NORMAL markers in data mode
 
 A hunt starts with a fast pass. When a full fast pass ends without a match, the hunt repeats slow
-passes until it matches. A receiver that starts while the far end is already in data mode, where
-markers come only every 21,761 words, therefore locks within one fast pass and eight normal-marker
-periods, at most 210.6 us from the start of the hunt. ``LANE_STATUS`` shows the pass of the compare
+passes until it matches. A receiver that leaves a core reset with detect high while the far end is
+already in data mode, where markers come only every 21,761 words, therefore locks within one fast
+pass and eight normal-marker periods, at most 210.6 us from the start of the hunt. ``LANE_STATUS`` shows the pass of the compare
 that found the lock, so a match on the last windows of a fast pass reads as a fast-pass lock.
 
 While ``lane_fast_hunt`` is high, every pass is fast. The wake sequencer raises it on every lane at
-the first SLEEP marker that any lane delivers, and drops it at the release, at the close, or one
-rapid period after the far end's rapid phase (`Receive states`_). After a SLEEP marker the far end
-leaves quiet only with WAKE or REFRESH blocks, which carry rapid markers, so a slow pass could only
-miss the rapid phase of the wake. Whatever the quiet line carries, each lane then finds the wake
-within a full fast pass of its first rapid marker or of the rise of the level at its hunt,
-whichever comes later. This includes a lane that had not locked when the SLEEP markers passed, and
-a lane whose rx reset or stopped rx clock started a new hunt in the quiet.
+the first SLEEP marker that any lane delivers, and when a wake opens on a detect that was low, and
+drops it at the release, at the close, or one rapid period after the far end's rapid phase
+(`Receive states`_). After a SLEEP marker, and out of a quiet line, the far end leaves quiet only
+with WAKE or REFRESH blocks, which carry rapid markers, so a slow pass could only miss the rapid
+phase of the wake. Whatever the quiet line carries, each lane then finds the wake within a full
+fast pass of its first rapid marker or of the rise of the level at its hunt, whichever comes later.
+This includes a lane that had not locked when the SLEEP markers passed, a far end that sent its
+SLEEP marker after a single REFRESH or WAKE block, before any lane could lock, and a lane whose rx
+reset or stopped rx clock started a new hunt in the quiet.
 
 The level restarts only a slow pass. A hunt that it finds in a slow pass starts again at group 0
 with a fast pass, and a hunt in a fast pass keeps its place, so a rise that comes after the first
@@ -370,10 +372,11 @@ When the level falls, the hunt finishes the pass in progress and goes on in slow
 mode. After a wake from quiet the far end is then in data mode, and a lane that is still hunting
 locks on a NORMAL marker within one fast pass and eight normal-marker periods of the fall, at most
 210.6 us. The level stays high through data mode only if no lane delivered a WAKE or REFRESH
-marker with a good count during the rapid phase. The fast passes then still find a NORMAL marker,
-because each one falls 433 words later in the 688-word pass than the one before, five groups and 3
-words on. A lane that hunts through them locks on the eleventh NORMAL marker at the latest, and one
-that starts its hunt in data mode within 239,361 words (288.4 us).
+marker with a good count during the rapid phase, as for a far end already in data mode when detect
+rises from low. The fast passes then still find a NORMAL marker, because each one falls 433 words
+later in the 688-word pass than the one before, five groups and 3 words on. A lane that hunts
+through them locks on the eleventh NORMAL marker at the latest, and one that starts its hunt in data
+mode within 239,361 words (288.4 us).
 
 A quiet line is 86 consecutive zero words, one more than the longest zero run between two REFRESH
 markers. On every word of it the hunt restarts at group 0 with a fast pass, so a quiet gap never
@@ -862,7 +865,9 @@ datapath's levels. The code in brackets is what ``STATUS`` shows.
        16 cycles after that unless something else needs them.
 
 ``lane_fast_hunt`` rises 3 cycles after a deskew lane takes a SLEEP marker with a good count while
-the receive side runs (4 at the lanes, behind their stages). It falls as the receive state enters
+the receive side runs (4 at the lanes, behind their stages). It also rises as the receive state
+enters waking from opening, if every detect was low in some cycle since the last such entry or
+since the core reset, so a wake out of a quiet line hunts in fast passes from its start. It falls as the receive state enters
 data or closing, at the end of the rapid-phase count, and on a core reset, and in between it stays
 high through slept, waking, refresh and checking. The count starts 3 cycles after a deskew lane
 takes a WAKE or REFRESH marker with a good count while the level is high, and runs for
@@ -893,8 +898,10 @@ waking while detect is high, and so does a re-hunt, which holds ``lane_rehunt`` 
 The wake limit (``WAKE_LIMIT``, reset 2,125 core cycles = 2 us) counts from the start of a wake,
 with the 4 cycles of the detect synchronizer counted in. When the count reaches or passes the
 limit without a release, ``EVENTS.wake_late`` is set, once a wake, and the wake goes on while
-detect stays high, keeping the locks already gained. A receiver that starts while the far end is
-in data mode therefore still locks through the slow passes, about 210 us later. ``WAKE_TIME``
+detect stays high, keeping the locks already gained. A receiver that leaves a core reset with
+detect high while the far end is in data mode therefore still locks through the slow passes, about
+210 us later, and one whose detect rises from low on such a far end through fast passes, within
+288.4 us. ``WAKE_TIME``
 holds the count in the cycle of the first released beat of the last wake. The count restarts
 when a wake starts from quiet, refresh, data or slept, and it stays at 0 in refresh. After a sleep
 with detect high the count runs through the far end's quiet, so when the quiet and the wake
@@ -1613,6 +1620,10 @@ Changes after the freeze
        find NORMAL markers in fast passes (288.4 us against 210.6 us in slow passes), and a
        restart on every rise sent a lane in a fast pass back to group 0 after a WAKE marker had
        passed it (a wake straight out of the sleep that ends a refresh)
+   * - ``lane_fast_hunt`` also rises as a wake opens on a detect that was low
+     - a far end that sent its SLEEP marker after one REFRESH or WAKE block, before any lane had
+       locked, raised no level, so the lanes went on in slow passes and locked 186.1 us after the
+       first WAKE marker of the next wake
 
 The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
 pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``

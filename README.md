@@ -89,10 +89,6 @@ except the trim's margin, which is not a failing check.
 * The trim's hold margin on the north ports is measured, not derived. The sign-off counts those
   delays from its own register near the mean and weighs TT, which the trim's session does not load
   (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
-* A far end that sends its SLEEP marker before any lane has locked (a refresh of one block with
-  every lane in hunt groups 1 to 7) is not woken within the limit after a quiet of random words,
-  since no lane delivers the marker that raises the fast hunt. The test stays in the testbench
-  outside the runs (test plan, "Known misses").
 
 Closed items, among them the lane's earlier sign-off and the top's earlier timing, skew, drop and drc
 misses, are listed with the runs that closed them in `runs/history.rst`.
