@@ -48,7 +48,8 @@ Runs
    * - ``wake_group7``
      - every lane locking in the last hunt group, ``WAKE_TIME``, the state and lock flags after
        a sleep, the slow-pass flag of a late match in the fast pass, and wakes after a quiet of
-       random words that followed a SLEEP marker sent before lanes 6 and 7 had locked
+       random words that followed a SLEEP marker sent before lanes 6 and 7 had locked, or after a
+       single REFRESH or WAKE block before any lane had locked
      - ``wake_ns``
    * - ``wake_groups``
      - lanes locking in groups 0 and 7 with a lag of 61 words, two lanes whose recovered clocks
@@ -88,7 +89,8 @@ Runs
      - ``restart_ns``
    * - ``tolerance``
      - the marker compare at the largest tolerance at every offset of a group, the lock miss
-       limit, and ``LANE_CONTROL`` written twice while the rx gates are closed
+       limit, and ``LANE_CONTROL`` written twice while the rx gates are closed, before a refresh
+       whose hunt keeps to fast passes
      -
 
 Resets
@@ -247,10 +249,16 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
        and 7 at offsets 117 and 126 (group 7), up to 20 words apart. The far end wakes and sends
        its SLEEP marker at the first block boundary 300 ns after the first detect, or refreshes for
        two blocks, or wakes with 8 pattern errors in every marker of lanes 6 and 7 and sends its
-       SLEEP marker after 950 ns. Then 16 fill words, 700 random words with every detect high, 24
-       WAKE blocks and data.
+       SLEEP marker after 950 ns. In two more wakes every lane is in groups 2 to 7 (offsets 35 to
+       126), and the far end sends one REFRESH block, or one WAKE block with the low-power request
+       inside it, before its SLEEP marker. Then 16 fill words, 700 random words with every detect
+       high, 24 WAKE blocks and data.
      - ``STATUS`` in the quiet shows lanes 6 and 7 unlocked and another lane locked, and the
-       release comes within 2,000 ns of the first WAKE marker at the pins
+       release comes within 2,000 ns of the first WAKE marker at the pins. In the two wakes with
+       every lane in groups 2 to 7, ``STATUS`` shows no lane locked and the receive state waking,
+       after the release every ``LANE_STATUS`` shows a lock at the lane's offset with slow pass 0,
+       ``WAKE_TIME`` matches the time from the first detect, and ``EVENTS`` holds no error and sets
+       ``wake_late`` only if ``WAKE_TIME`` is above ``WAKE_LIMIT``.
    * - ``rx_wake_after_quiet_upset``
      - ``wake_groups``
      - every lane in groups 1 to 7 (offsets 20 to 120), up to 20 words apart. After released data
@@ -295,15 +303,22 @@ and its lock reaches ``STATUS`` after the read has sampled it.
 
 In the two wake tests above, some lanes never deliver the SLEEP marker themselves, or start a new
 hunt in the quiet after an rx reset or a lost rx clock. They keep to fast passes only through the
-link's fast-hunt level, which rises with the first SLEEP marker that any lane delivers (Isonoe-PCS
-specification, "Window and hunt"). Each quiet is long enough that such a lane, left to slow passes,
-is at group 0 when the WAKE markers come, while its own group lies in 1 to 7. In the third
-early-sleep wake lanes 6 and 7 find no marker in the first fast pass and are in a slow pass when the
-level rises, so that wake also needs the pass to restart at the rise. In the runs ``wake_group7``
-and ``wake_groups`` each of these wakes releases 873.4 to 874.4 ns after its first WAKE marker. On a
-hunt that keeps to fast passes only after a SLEEP marker that the lane delivers itself, until its
-own reset, re-hunt or lost lock, every one of them prints ``no release within 2000 ns of the first
-WAKE marker (wake limit)``.
+link's fast-hunt level (Isonoe-PCS specification, "Window and hunt"). After released data the level
+rises with the first SLEEP marker that any lane delivers. The early-sleep wakes open from quiet on
+detects that were low, and the level then rises as the wake opens, because the far end may sleep
+again after a single rapid block, before any lane can lock. In the last two early-sleep wakes no lane
+delivers the SLEEP marker at all, the wake count runs on from the first detect, and ``WAKE_TIME``
+reads 1,846 cycles, under ``WAKE_LIMIT``. Each quiet is long enough that a lane left to slow passes
+is at group 0 when the WAKE markers come, while its own group lies in 1 to 7.
+
+The early-sleep wakes release 562.8 to 770.8 ns after their first WAKE marker, and the wakes after
+an upset 873.4 and 874.4 ns. On the RTL of commit e7799d0, where only a delivered SLEEP marker
+raises the level, the two wakes before any lane has locked each print ``no release within 2000 ns
+of the first WAKE marker (wake limit)``, and the third early-sleep wake, whose lanes 6 and 7 are
+then in a slow pass when the level rises, releases after 874.4 ns. The last part of ``tolerance``
+expects the lock of its refresh from quiet at block 17, the third group-0 dwell of the fast passes,
+and fails on that RTL as well, because the slow pass that follows the first fast pass locks every
+lane on an earlier marker.
 
 The offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS specification,
 "A marker and an rx reset") travels with the marker through the receive FIFO, so it crosses as
@@ -388,16 +403,17 @@ The fall of the fast-hunt level at the release, and its fall at the end of the r
 are not checked by any run. A copy of the RTL in which the level stays high after the release passes
 all twelve runs, since the count drops it a few microseconds later. A run that showed a missing fall
 would need a lock lost in data mode (78.6 us) and the relock after it, far beyond a run's length. A
-copy in which the level stays high when every detect falls fails ``tolerance``.
+copy in which the level stays high when every detect falls also passes all twelve runs, because
+every wake and refresh in them that follows a closing opens on detects that were low, which raises
+the level anyway.
 
-A far end that sends its SLEEP marker before any lane has locked is not covered. With a refresh of
-one block and every lane in groups 1 to 7, no lane locks on the REFRESH marker or on the SLEEP
-marker 86 words later, so no lane delivers a SLEEP marker and the level never rises. After 700
-random words the lanes are in slow passes, and the wake is not released within the limit
-(``+test=wake_group7 +one_block_refresh`` prints ``no release within 2000 ns of the first WAKE
-marker``). A wake that a low-power request ends at its first block boundary leaves the lanes in the
-same state. The test stays in the testbench but is not among the runs of ``design.json``, because
-every run must pass for the mutant and gate simulation checks.
+No run restarts a slow pass through a rise of the fast-hunt level (Isonoe-PCS specification,
+"Window and hunt"). The third early-sleep wake did so while the level rose only with a delivered
+SLEEP marker, but a wake that opens on detects that were low now hunts in fast passes from its
+start. A monitor on every lane's hunt in the twelve runs finds no lane in a slow pass when the level
+rises, so a hunt that ignored the rise there would pass them all. A lane that re-hunts in data
+mode, for example after its rx reset, is in a slow pass 829 ns later, and a sleep of the far end
+after that, with a quiet of random words and a wake, could show the restart.
 
 Payload rates
 =============

@@ -874,15 +874,14 @@ module isonoe_pcs_tb;
     end
     rx_group7_fast_lock();
 
-    // sleeps before lanes 6 and 7, in group 7, have locked. A refresh of one block with every lane in groups
-    // 1 to 7 locks no lane before its SLEEP marker and misses the wake, so it runs only with +one_block_refresh.
-    if ($test$plusargs("one_block_refresh")) begin
-      rx_wake_after_early_sleep(1, 0.0, '{20, 37, 50, 63, 70, 100, 117, 126}, 8'hFF, 8'h00);
-    end else begin
-      rx_wake_after_early_sleep(0, 300.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'h00);
-      rx_wake_after_early_sleep(2, 0.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'h00);
-      rx_wake_after_early_sleep(0, 950.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'hC0);
-    end
+    // sleeps before lanes 6 and 7, in group 7, have locked
+    rx_wake_after_early_sleep(0, 300.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'h00);
+    rx_wake_after_early_sleep(2, 0.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'h00);
+    rx_wake_after_early_sleep(0, 950.0, '{5, 21, 38, 50, 63, 12, 117, 126}, 8'hC0, 8'hC0);
+
+    // sleeps after one REFRESH or WAKE block, before any lane has locked
+    rx_wake_after_early_sleep(1, 0.0, '{40, 57, 70, 83, 94, 100, 117, 126}, 8'hFF, 8'h00);
+    rx_wake_after_early_sleep(0, 0.0, '{126, 101, 35, 64, 112, 47, 80, 121}, 8'hFF, 8'h00);
   endtask
 
   // lanes 0 to 3 lock in group 0, lanes 4 to 7 in group 7 and lag by 61 words (71% of the marker period)
@@ -2473,37 +2472,45 @@ module isonoe_pcs_tb;
   // WAKE markers meet the last compares of the fast pass's dwell on group 7. A lock found there is a
   // fast-pass lock.
   task automatic rx_group7_fast_lock();
-    bit [31:0] value;
+    string what = "wake with group-7 lanes lagging by 28 to 30 words";
     set_line('{3, 20, 37, 54, 71, 121, 114, 126}, '{0, 1, 2, 0, 3, 28, 29, 30});
     far.request_wake();
-    wait_release(2000, "wake with group-7 lanes lagging by 28 to 30 words");
+    wait_release(2000, what);
+    expect_fast_locks(what);
+  endtask
+
+  task automatic expect_fast_locks(input string what);
+    bit [31:0] value;
     for (int n = 0; n < LANES; n++) begin
       reg_read(lane_register(n, LANE_STATUS), value);
       if (!value[0] || lane_status_offset(value) != offset[n]) begin
-        fail($sformatf("lane %0d status %h: locked %0d at offset %0d, the line has offset %0d", n, value, value[0],
-                       lane_status_offset(value), offset[n]));
+        fail($sformatf("%s: lane %0d status %h: locked %0d at offset %0d, the line has offset %0d", what, n, value,
+                       value[0], lane_status_offset(value), offset[n]));
       end
       if (value[1]) begin
-        rx_fail($sformatf("lane %0d LANE_STATUS %h: slow pass set for a lock in the fast pass (offset %0d, lag %0d words)",
-                          n, value, offset[n], delay[n]));
+        rx_fail($sformatf("%s: lane %0d LANE_STATUS %h: slow pass set, a fast pass must find this lock (offset %0d, lag %0d words)",
+                          what, n, value, offset[n], delay[n]));
       end
     end
   endtask
 
   // The far end wakes or refreshes from quiet after a core reset and sends its SLEEP marker before
-  // some lanes have locked. Only the lanes that locked deliver the marker. The quiet after it carries
-  // random words with every detect high and outlasts the first fast pass, and the WAKE markers that
-  // follow must still be found by fast passes on every lane. Lanes whose markers are corrupted until
-  // the sleep have left the fast pass for a slow pass before the SLEEP marker arrives.
+  // some or all lanes have locked. Only the lanes that locked deliver the marker. The quiet after it
+  // carries random words with every detect high and outlasts the first fast pass, and the WAKE markers
+  // that follow must still be found by fast passes on every lane. Lanes whose markers are corrupted
+  // until the sleep find no marker in the first fast pass. With every lane in groups 2 to 7 the first
+  // block's markers and the SLEEP marker pass before the hunt or during its group-0 dwell, so no lane
+  // locks before the wake.
   localparam int EARLY_QUIET_WORDS = 700;
 
   task automatic rx_wake_after_early_sleep(input int refresh_blocks, input real sleep_ns, input int offsets [LANES],
                                            input bit [7:0] unlocked, input bit [7:0] corrupted);
     bit [31:0] value;
     bit [7:0] locked;
+    real span;
     string first = refresh_blocks > 0 ?
                    $sformatf("a refresh of %0d block%s", refresh_blocks, refresh_blocks > 1 ? string'("s") : string'("")) :
-                   $sformatf("a wake of %0.0f ns", sleep_ns);
+                   sleep_ns > 0.0 ? $sformatf("a wake of %0.0f ns", sleep_ns) : string'("a wake of one block");
     string what = $sformatf("wake after %s ended by a SLEEP marker with lanes %b unlocked, %0d random words", first,
                             unlocked, EARLY_QUIET_WORDS);
 
@@ -2548,8 +2555,42 @@ module isonoe_pcs_tb;
       fail($sformatf("%s: STATUS %h in the quiet, expected lanes %b unlocked and another lane locked", what, value,
                      unlocked));
     end
+    if (unlocked == 8'hFF && status_rx_state(value) != RX_WAKING) begin
+      fail($sformatf("%s: STATUS %h in the quiet, expected the receive state waking", what, value));
+    end
     expect_wake_from_noise(what);
+    span = $realtime - wake_start;
+    if (unlocked == 8'hFF && board.releasing) begin
+      expect_fast_locks(what);
+      expect_wake_count(what, span);
+    end
     measure_wakes = 1'b1;
+  endtask
+
+  // No slept state restarts the wake count after a SLEEP marker that no lane delivered, so it runs from
+  // the first detect through the quiet, and wake_late is set only where that whole span reached WAKE_LIMIT.
+  task automatic expect_wake_count(input string what, input real span_ns);
+    bit [31:0] wake_time;
+    bit [31:0] limit;
+    bit [31:0] events;
+    bit late;
+    reg_read(REG_WAKE_TIME, wake_time);
+    reg_read(REG_EVENTS, events);
+    void'(registers.predict(REG_WAKE_LIMIT, limit));
+    if (wake_time[15:0] * core_period > span_ns + 5.0 || wake_time[15:0] * core_period < span_ns - 40.0) begin
+      fail($sformatf("%s: WAKE_TIME reads %0d core cycles against %0.1f ns from the first detect to the release", what,
+                     wake_time[15:0], span_ns));
+    end
+    late = wake_time[15:0] > limit[15:0];
+    if (events[EVENT_WAKE_LATE] != late && wake_time[15:0] != limit[15:0]) begin
+      rx_fail($sformatf("%s: EVENTS %h, expected wake_late %b with WAKE_TIME %0d against WAKE_LIMIT %0d", what, events,
+                        late, wake_time[15:0], limit[15:0]));
+    end
+    if (events[7:1] != '0) begin
+      fail($sformatf("%s: EVENTS %h, expected no error event", what, events));
+    end
+    $display("%s: %0.1f ns from the first detect to the release, WAKE_TIME %0d cycles, EVENTS %h", what, span_ns,
+             wake_time[15:0], events);
   endtask
 
   // After released data the far end sleeps, and its quiet carries random words with every detect high.
@@ -2826,7 +2867,8 @@ module isonoe_pcs_tb;
   // errors at the old offsets, moves every lane to the next offset of group 0, and locks there on a marker
   // of exactly 7 errors, so each lane's compare at each of the 16 offsets of a group must count exactly.
   // On even steps the marker of 8 errors also meets the new offset during the hunt's group-0 dwell, and
-  // the lock waits for the slow pass that follows the fast pass.
+  // the lock waits for the next dwell on group 0 a full fast pass later, in a second fast pass or in the
+  // slow pass that follows.
   task automatic test_tolerance();
     bit [31:0] value;
     bit [15:0] markers;
@@ -2929,8 +2971,10 @@ module isonoe_pcs_tb;
     end
 
     // Two writes in quiet, while the rx gates are closed: the second (tolerance 2) applies to the next
-    // compares, so markers with 5 errors must not lock, through the fast pass and into the slow pass, and
-    // markers with 2 errors then lock every lane in the slow pass's first group.
+    // compares, so markers with 5 errors must not lock and markers with 2 errors then lock every lane.
+    // The refresh opens on detects that were low, so the lanes hunt in fast passes only. Every lane
+    // starts its hunt 43 core cycles (34 words) after the first detect, so each group-0 dwell meets the
+    // marker of block 1 + 8k, and the lock waits for the first of these after the 2-error markers begin.
     wait_ns(100);
     for (int n = 0; n < LANES; n++) begin
       reg_write_checked(lane_register(n, LANE_CONTROL), 32'h35);
@@ -2938,28 +2982,37 @@ module isonoe_pcs_tb;
     for (int n = 0; n < LANES; n++) begin
       reg_write_checked(lane_register(n, LANE_CONTROL), 32'h32);
     end
+    first = HUNT_GROUPS + 3;
+    lock_block = 1 + HUNT_GROUPS * ((first - 1 + HUNT_GROUPS - 1) / HUNT_GROUPS);
     far.clear_rules();
     for (int n = 0; n < LANES; n++) begin
-      far.add_rule(ERROR_MARKER, n, 0, HUNT_GROUPS + 2, 0, pattern_errors(5, n, 1'b0, n));
-      far.add_rule(ERROR_MARKER, n, HUNT_GROUPS + 3, HUNT_GROUPS + 16, 0, pattern_errors(2, n + 1, 1'b0, n));
+      far.add_rule(ERROR_MARKER, n, 0, first - 1, 0, pattern_errors(5, n, 1'b0, n));
+      far.add_rule(ERROR_MARKER, n, first, lock_block + HUNT_GROUPS + 3, 0, pattern_errors(2, n + 1, 1'b0, n));
     end
-    far.request_refresh(HUNT_GROUPS + 16);
+    far.request_refresh(lock_block + HUNT_GROUPS + 3);
     while (far.state != FAR_REFRESH) begin
       @(negedge core_clk);
     end
-    wait_block(HUNT_GROUPS + 2);
+    wait_block(first - 1);
     wait_ns(30);
     reg_read(REG_STATUS, value);
     if (status_locked(value) != 8'h00) begin
       fail($sformatf("LANE_CONTROL written twice in quiet: lanes %b locked on markers with 5 errors at tolerance 2",
                      status_locked(value)));
     end
-    wait_block(HUNT_GROUPS + 5);
+    wait_block(lock_block - 1);
+    wait_ns(30);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00) begin
+      fail($sformatf("LANE_CONTROL written twice in quiet: lanes %b locked by block %0d, before the group-0 dwell of a fast pass",
+                     status_locked(value), lock_block - 1));
+    end
+    wait_block(lock_block);
     wait_ns(30);
     reg_read(REG_STATUS, value);
     if (status_locked(value) != 8'hFF) begin
-      fail($sformatf("LANE_CONTROL written twice in quiet: lanes locked %b on markers with 2 errors at tolerance 2",
-                     status_locked(value)));
+      fail($sformatf("LANE_CONTROL written twice in quiet: lanes locked %b on markers with 2 errors at tolerance 2 by block %0d",
+                     status_locked(value), lock_block));
     end
     expect_offsets();
   endtask
@@ -3003,7 +3056,7 @@ module isonoe_pcs_tb;
     case (test_name)
       "workload": watchdog_ns = 40000;
       "quiet": watchdog_ns = 4000;
-      "wake_group7": watchdog_ns = 17000;
+      "wake_group7": watchdog_ns = 22000;
       "wake_groups": watchdog_ns = 22000;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 4000;
