@@ -807,9 +807,11 @@ foreach root [lrange $roots 8 end] {
       if {[$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
       }
-      if {![string match core_sram_clock* [[$iterm getInst] getName]]} {
-        lappend buffers $iterm
-      }
+
+      # an SRAM's clock buffer hangs beside the leaf buffer nearest to it, so it is split with the
+      # leaves: left on the upper net, six of them (r80's first run) stayed behind on a 164 um wire
+      # of 69 ps, and the levelling lifted their tree 60 ps to meet it
+      lappend buffers $iterm
     }
     if {$registers > 0 && [llength $buffers] > 0} {
       lappend mixed_nets $current
