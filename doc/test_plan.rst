@@ -61,8 +61,9 @@ Runs
      - a lag of 97 line words, which releases, and of 98, which sets ``skew_error``
      - ``wake_ns``
    * - ``bit_errors``
-     - marker errors within the tolerance and in the type and count fields, and a failing first
-       codeword
+     - marker errors within the tolerance and in the type and count fields, a failing first
+       codeword, and a sleep that meets the slow pass of a lane re-hunting after its rx reset in
+       data mode (see below)
      - ``wake_ns``
    * - ``resets``
      - each domain's reset alone, in traffic and in quiet, with an access in the first mgmt cycle
@@ -267,6 +268,17 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
        ``rx1_clk`` stops for 300 ns with ``rx1_detect`` high. The far end wakes 900 words after
        the reset ends or the clock returns.
      - the release within 2,000 ns of the first WAKE marker at the pins
+   * - ``rx_slow_pass_restart``
+     - ``bit_errors``
+     - once the far end is in data mode after the released wake, ``rx3_rst_n`` is low for 5 ns
+       (lane 3 at offset 47, group 2). A full fast pass and 100 ns after the output has stopped,
+       ``LANE_STATUS`` and ``STATUS`` are read, and the far end then sends its SLEEP marker at the
+       next block boundary, 16 fill words, 40 random words with every detect high, 24 WAKE blocks
+       and data.
+     - before the sleep, lane 3 unlocked in a slow pass and the receive state waking with every
+       other lane locked. 50 ns after the SLEEP marker, lane 3 in a fast pass. The release within
+       2,000 ns of the first WAKE marker at the pins, and every ``LANE_STATUS`` locked at the
+       lane's offset with slow pass 0.
    * - ``rx_group7_fast_lock``
      - ``wake_group7``
      - a wake from quiet with lanes 5, 6 and 7 in group 7, lagging the first detecting lane by 28,
@@ -301,15 +313,16 @@ the first marker that locks is one captured on the 21st edge or later, because o
 synchronizers in both directions. The lane's next marker comes one rapid period (103.6 ns) later,
 and its lock reaches ``STATUS`` after the read has sampled it.
 
-In the two wake tests above, some lanes never deliver the SLEEP marker themselves, or start a new
-hunt in the quiet after an rx reset or a lost rx clock. They keep to fast passes only through the
-link's fast-hunt level (Isonoe-PCS specification, "Window and hunt"). After released data the level
-rises with the first SLEEP marker that any lane delivers. The early-sleep wakes open from quiet on
-detects that were low, and the level then rises as the wake opens, because the far end may sleep
-again after a single rapid block, before any lane can lock. In the last two early-sleep wakes no lane
-delivers the SLEEP marker at all, the wake count runs on from the first detect, and ``WAKE_TIME``
-reads 1,846 cycles, under ``WAKE_LIMIT``. Each quiet is long enough that a lane left to slow passes
-is at group 0 when the WAKE markers come, while its own group lies in 1 to 7.
+In ``rx_wake_after_early_sleep`` and ``rx_wake_after_quiet_upset``, some lanes never deliver the
+SLEEP marker themselves, or start a new hunt in the quiet after an rx reset or a lost rx clock. They
+keep to fast passes only through the link's fast-hunt level (Isonoe-PCS specification, "Window and
+hunt"). After released data the level rises with the first SLEEP marker that any lane delivers. The
+early-sleep wakes open from quiet on detects that were low, and the level then rises as the wake
+opens, because the far end may sleep again after a single rapid block, before any lane can lock. In
+the last two early-sleep wakes no lane delivers the SLEEP marker at all, the wake count runs on from
+the first detect, and ``WAKE_TIME`` reads 1,846 cycles, under ``WAKE_LIMIT``. Each quiet is long
+enough that a lane left to slow passes is at group 0 when the WAKE markers come, while its own group
+lies in 1 to 7.
 
 The early-sleep wakes release 562.8 to 770.8 ns after their first WAKE marker, and the wakes after
 an upset 873.4 and 874.4 ns. On the RTL of commit e7799d0, where only a delivered SLEEP marker
@@ -319,6 +332,22 @@ then in a slow pass when the level rises, releases after 874.4 ns. The last part
 expects the lock of its refresh from quiet at block 17, the third group-0 dwell of the fast passes,
 and fails on that RTL as well, because the slow pass that follows the first fast pass locks every
 lane on an earlier marker.
+
+``rx_slow_pass_restart`` is the case in which a slow pass is in progress when the level rises. The
+rx reset stops the output and the receiver returns to waking, where the other seven lanes stay
+locked and deliver the SLEEP marker. Lane 3 finds no marker in its fast pass, because the next
+NORMAL marker is a normal period away, and its slow pass then dwells on group 0 for 26.2 us. The
+level must restart that pass at group 0 as a fast one. A lane left in it would still be at group 0
+when the WAKE markers come, after any quiet shorter than that dwell. The reads before the sleep only
+confirm that the case holds, and fail the run if lane 3 has locked or is still in its fast pass, or
+if another lane has lost its lock. The quiet is short, so that the first WAKE marker comes 57 words
+after the SLEEP marker, within the first group-0 dwell of the fast passes that the SLEEP marker and
+the level start, and the wake releases 336.0 ns after its first WAKE marker. On a copy of the RTL
+whose hunt leaves ``lane_fast_hunt`` out of its pass restart, so that a slow pass in progress
+ignores the rise, the run prints ``LANE_STATUS 180002f2 50 ns after the SLEEP marker, expected a
+fast pass once the fast-hunt level has risen``, then ``no release within 2000 ns of the first WAKE
+marker (wake limit)``, and lane 3 is still unlocked in its slow pass after the wake. The other
+eleven runs pass on that copy.
 
 The offset that ``LANE_STATUS`` takes when an rx reset meets a marker (Isonoe-PCS specification,
 "A marker and an rx reset") travels with the marker through the receive FIFO, so it crosses as
@@ -407,13 +436,9 @@ copy in which the level stays high when every detect falls also passes all twelv
 every wake and refresh in them that follows a closing opens on detects that were low, which raises
 the level anyway.
 
-No run restarts a slow pass through a rise of the fast-hunt level (Isonoe-PCS specification,
-"Window and hunt"). The third early-sleep wake did so while the level rose only with a delivered
-SLEEP marker, but a wake that opens on detects that were low now hunts in fast passes from its
-start. A monitor on every lane's hunt in the twelve runs finds no lane in a slow pass when the level
-rises, so a hunt that ignored the rise there would pass them all. A lane that re-hunts in data
-mode, for example after its rx reset, is in a slow pass 829 ns later, and a sleep of the far end
-after that, with a quiet of random words and a wake, could show the restart.
+``rx_slow_pass_restart`` restarts the slow pass of one lane only (lane 3, in group 2), while the
+receiver is waking after a lock lost in data mode, and with the pass at its group-0 dwell. It reads
+neither ``EVENTS`` nor ``WAKE_TIME`` after its wake.
 
 Payload rates
 =============

@@ -1052,6 +1052,7 @@ module isonoe_pcs_tb;
       fail($sformatf("lane 6 lost lock on one marker beyond the tolerance (LANE_COUNTS %h)", value));
     end
     expect_offsets();
+    rx_slow_pass_restart(3);
   endtask
 
   typedef enum int {
@@ -2676,6 +2677,65 @@ module isonoe_pcs_tb;
     end
   endtask
 
+  // Once the far end is in data mode one lane, whose offset lies in groups 1 to 7, is reset. Its fast pass
+  // finds no marker, and its slow pass then dwells on group 0 for a whole normal period. The far end sleeps,
+  // the other lanes deliver the SLEEP marker, and the rise of the fast-hunt level must restart the slow
+  // pass as a fast one. A lane left in its slow pass would still be at group 0 when the WAKE markers come
+  // after a short quiet of random words, and would lock tens of microseconds later. The quiet is kept short
+  // so that the first WAKE marker, 57 words after the SLEEP marker, meets the first dwell on group 0 of the
+  // fast passes that the SLEEP marker and the level start, and every lane locks within that pass.
+  localparam int RESTART_QUIET_WORDS = 40;
+
+  task automatic rx_slow_pass_restart(input int lane);
+    bit [31:0] value;
+    string what = $sformatf("wake after a SLEEP marker that met the slow pass of lane %0d (offset %0d)", lane,
+                            offset[lane]);
+
+    // clean markers and codewords for the wake that follows
+    far.clear_rules();
+    while (far.state != FAR_DATA) begin
+      @(negedge core_clk);
+    end
+    wait_ns(50);
+
+    board.stop_allowed = 1'b1;
+    pulse(RESET_RX, lane, 5);
+    wait_release_end(300, what);
+    board.stop_allowed = 1'b0;
+
+    // the case holds only if the lane has left its fast pass without a lock while the others stay locked
+    wait_ns(fast_pass_words() * LANE_PERIOD + 100.0);
+    reg_read(lane_register(lane, LANE_STATUS), value);
+    if (value[1:0] != 2'b10) begin
+      fail($sformatf("%s: LANE_STATUS %h before the sleep, expected the lane unlocked in a slow pass", what, value));
+    end
+    reg_read(REG_STATUS, value);
+    if (status_rx_state(value) != RX_WAKING || status_locked(value) != ~(8'h01 << lane)) begin
+      fail($sformatf("%s: STATUS %h before the sleep, expected the receive state waking with every other lane locked",
+                     what, value));
+    end
+
+    far.request_sleep();
+    while (far.state != FAR_SLEEP) begin
+      @(negedge core_clk);
+    end
+    far.push_noise(RESTART_QUIET_WORDS);
+
+    // the level reaches the hunt about 25 ns after the first lane's SLEEP marker
+    fork
+      begin
+        wait_ns(50);
+        reg_read(lane_register(lane, LANE_STATUS), value);
+        if (value[1]) begin
+          rx_fail($sformatf("%s: LANE_STATUS %h 50 ns after the SLEEP marker, expected a fast pass once the %s",
+                            what, value, "fast-hunt level has risen"));
+        end
+      end
+      expect_wake_from_noise(what);
+    join
+    expect_fast_locks(what);
+  endtask
+
   // With the far end in its rapid phase a lane whose clock stops has missed its third marker at most three
   // rapid periods later. The bound allows one rapid period more for a lane that counts its misses without
   // its own clock, and 50 ns for the lane and north pipelines.
@@ -3059,7 +3119,7 @@ module isonoe_pcs_tb;
       "wake_group7": watchdog_ns = 22000;
       "wake_groups": watchdog_ns = 22000;
       "skew_bound": watchdog_ns = 7000;
-      "bit_errors": watchdog_ns = 4000;
+      "bit_errors": watchdog_ns = 8000;
       "resets": watchdog_ns = 40000;
       "registers": watchdog_ns = 14000;
       "errors": watchdog_ns = 16000;
