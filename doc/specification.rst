@@ -1069,7 +1069,8 @@ routes had some of them under 15 ps (r76), and levelling to those leaves lifted 
 the leaves are levelled, the buffer loads of an upper net whose wire takes more than 15 ps on global
 routes, or whose loads span more than 50 um, are therefore split into groups of about five, each
 behind a buffer at its middle, and registers on a net that also drives buffers get a leaf buffer of
-their own. The levelling then adds delay buffers ahead of the leaf buffers that drive registers
+their own. An SRAM's clock buffer, which hangs on the input net of the leaf buffer nearest to the
+SRAM, is split with those leaf buffers. The levelling then adds delay buffers ahead of the leaf buffers that drive registers
 alone, up to each tree's 90th-percentile leaf (r77: 76 split buffers, 395 lift buffers, trees at
 443.9 to 512.8 ps after matching on global routes, against 467.6 to 599.5 ps in r75).
 
