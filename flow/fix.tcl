@@ -50,40 +50,80 @@ proc stronger {master} {
   return ""
 }
 
-# drivers of slew misses, twice as strong at most
-set resized 0
+# slew misses, on each net's extracted wire: the driver becomes the weakest buffer of its flavor that
+# brings every load under the limit with 10% to spare. Where no buffer does, the wire itself is too
+# long (r80: 416 ps at the far loads of a net across four deskew lanes, still 347 ps behind
+# BUFx24), and a buffer halfway along it drives the loads instead.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
-set slew_pins {}
+set slew_nets {}
 foreach line [split $slew_report \n] {
-  if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    lappend slew_pins [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit]} {
+    set net [get_nets -quiet -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {$net ne ""} {
+      dict set slew_nets [get_full_name $net] [list $net $limit]
+    }
   }
 }
-foreach pin [lsort -unique $slew_pins] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+set resized 0
+set inserted 0
+dict for {name entry} $slew_nets {
+  lassign $entry net limit
+  set target [expr {0.9 * $limit}]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
     continue
   }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    set next [stronger $master]
-    if {$next ne ""} {
-      set next [stronger $next]
-    }
-    if {$next ne "" && [dict get $before [$inst getName]] eq [list $master {*}[$inst getLocation]]} {
-      $inst swapMaster [[ord::get_db] findMaster $next]
-      incr resized
-      puts "  [$inst getName]: $master to $next for the slew at [get_full_name $pin]"
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL" || [stronger [[$inst getMaster] getName]] eq ""} {
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  set master $original
+  set slew_before [worst_load_slew $net]
+  while {[worst_load_slew $net] > $target && [set next [stronger $master]] ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    set master $next
+  }
+  if {[worst_load_slew $net] <= $target} {
+    incr resized
+    puts [format "  %s: %s to %s, %s from %.1f to %.1f ps" [$inst getName] $original $master $name \
+      $slew_before [worst_load_slew $net]]
+    continue
+  }
+
+  $inst swapMaster [[ord::get_db] findMaster $original]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
   }
+  lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $units}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $units}]
+  incr inserted
+  regsub {BUFx[0-9]+f?} $original BUFx6f cell
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name fix_slew$inserted -net_name fix_slew_net$inserted
+  puts [format "  %s: %.1f ps at %d loads, %s halfway at %.1f %.1f um" $name $slew_before [llength $loads] \
+    $cell $x $y]
 }
-puts "$resized drivers of slew misses resized"
+puts "$resized drivers of slew misses resized, $inserted buffers halfway along long wires"
 
 # sizing only, as in the ECO. The resized nets are timed on placement estimates, which came out
 # 5.8 ps short of the routed result in r77 (5 ps to spare left -0.75 ps), so 10 ps are kept.
@@ -94,7 +134,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -109,7 +150,8 @@ check_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     puts "  changed [$inst getName] [[$inst getMaster] getName]"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
