@@ -459,6 +459,13 @@ Mutants that no run catches
 The sign-off command's mutant check draws its mutants at both levels, in the lane partition and in
 the top. The mutants below change no output under any input, so no test is written for them.
 
+In the lane's draw, the lost reset of ``miss_limit`` (``lane_marker_hunt``) is proved to change no
+output, since the hunt reloads the limit from ``LANE_CONTROL`` while ``lane_rehunt`` is high and
+reads it only when locked, and a mutant drawn after it takes its place. The proof takes close to the
+command's time allowance. With the command's run beside a layout run on two cores, the proof was left
+undecided, the mutant counted as a survivor, and the lane's check read 25 of 30 caught, one under its
+bar, while on a less loaded host the same draw passes.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66

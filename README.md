@@ -10,25 +10,22 @@ ASAP7 at 1.0625 GHz as eight hardened lane partitions (`pcs_lane`, instances `u_
 
 ![Routed top, cells coloured by unit](runs/isonoe_pcs-units.png)
 
-The picture is the routed top of run r77, drawn by the scripts of `make units-isonoe_pcs`, with the lanes along the
+The picture is the routed top of run r80, drawn by the scripts of `make units-isonoe_pcs`, with the lanes along the
 south edge and each lane's two SRAMs (grey) in the north strip. Blue is the deskew lanes, orange the
 transmit distribution, green the codeword check, purple the north receive registers, yellow the
 deskew control, light blue the register stages, red the clock tree, grey the hold buffers and beige
 the repair buffers.
 
-Neither level is signed off. Both were built from the present RTL in an empty build folder as r77
-(`runs/r77-rebuild.rst`). The lane's sign-off run ends SIGNOFF OPEN, with every item passing but the
+Neither level is signed off. Both were built from the present RTL in an empty build folder as r80
+(`runs/r80-rebuild.rst`). The lane's sign-off run ends SIGNOFF OPEN, with every item passing but the
 outline goal (8,982 um2 against 8,700 um2), and its own checks and scan shift pass. The top is routed
-to GDS, and its core clock now meets its targets: flat over both levels the core registers are
-reached at 453.5 to 532.6 ps with 79.1 ps of skew, the north port registers lie within 47.1 ps of
-their mean, the trunk reaches its gates 7.6 ps apart, and hold passes at every corner. A fix stage
-after the trim resized four buffers on the routed database, which took the slew misses away and
-lane 7's scan outputs from -16.9 ps to -0.75 ps in the functional mode, one endpoint still short.
-The top's sign-off run ends SIGNOFF OPEN on that endpoint, on 25 spacing markers beside the spine
-wires, on the outline and on the port-buffer item, which is a fault of the sign-off command (`tool:`
-row). Both runs wrote their figures to `runs/signoff.csv`, and every miss is on the pending list
-(`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69 are recorded in
-`runs/history.rst`.
+to GDS with setup and hold met at every corner in both modes (+8.3 ps at SS, +0.7 ps at FF), slew
+met, and its core clock within its targets: flat over both levels the core registers are reached at
+CORE_INSERTION with CORE_SKEW of skew, and the trunk reaches its gates 7.4 ps apart. The top's
+sign-off run ends TOP_VERDICT, open on spacing markers beside the spine wires, on the outline and on the
+port-buffer item, which is a fault of the sign-off command (`tool:` row). Both runs wrote their
+figures to `runs/signoff.csv`, and every miss is on the pending list (`signoff/pending`). Release
+1.0 (r48) and the builds r52 to r69 are recorded in `runs/history.rst`.
 
 ## Targets and measured results
 
