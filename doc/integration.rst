@@ -11,9 +11,10 @@ and what it may rely on. Ports, protocols and registers are defined in the inter
 and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
-r48, built by one ``make signoff`` from a clean checkout. The newest build is r77, both levels
+r48, built by one ``make signoff`` from a clean checkout. The newest build is r80, both levels
 built from the present RTL in an empty build folder, the lane with every item of its sign-off passing
-but its outline goal and the top routed with one scan output 0.75 ps short (see `Sign-off`_). Figures from earlier runs are marked as such.
+but its outline goal and the top routed with setup and hold met and the core skew across the
+hierarchy 15.0 ps over its budget (see `Sign-off`_). Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -317,15 +318,25 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
      - 7.6 ps
      - 9.1 ps
      - r77
+   * - arrival, the finish stage's parasitics
+     - 187.4 to 194.8 ps
+     - 127.8 to 135.8 ps
+     - r80
+   * - spread (at most 20 ps)
+     - 7.4 ps
+     - 8.0 ps
+     - r80
 
-The rows above the last four come from the report's own extraction of the routed database, which
-reads the trunk's arrival at about half of what the finish stage's parasitics give;
-r55, read both ways, is the comparison. The rows from the finish stage's parasitics are the figures to plan with. The report
-passes on r48, r52, r55, r63, r65 and r77 and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
+The rows of arrival at the eleven gates come from the report's own extraction of the routed
+database, which reads the trunk's arrival at about half of what the finish stage's parasitics give;
+r55, read both ways, is the comparison. The rows from the finish stage's parasitics are the figures
+to plan with (r80 read the report's own way: 88.7 to 93.5 ps at SS, 4.8 ps apart). The report
+passes on r48, r52, r55, r63, r65, r77 and r80 and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
 middle three are reached about 20 ps after the others, one trunk delay buffer more. Since r77 the
 trim evens out the trunk's branches on the extracted routes by threshold flavor. Across the
-hierarchy the core insertion is 453.5 to 532.6 ps at SS on r77, extracted, and the skew 79.1 ps,
-both within their limits (r75: 514.8 to 661.6 ps and 146.8 ps, when the clock stage's leaf lift put
+hierarchy the core insertion is 431.0 to 545.9 ps at SS on r80, extracted, within its limit, and
+the skew 115.0 ps, over its 100 ps budget, with SRAM clock pins at both ends (r77: 453.5 to
+532.6 ps and 79.1 ps; r75: 514.8 to 661.6 ps and 146.8 ps, when the clock stage's leaf lift put
 one spine tree about 40 ps after the others; r65: 496.8 to 571.6 ps and 74.8 ps).
 
 Resets
@@ -596,7 +607,7 @@ Every lane output is driven by a buffer beside its pin, held there through repai
 lane's Liberty counts the lane's own wire into each clock-to-output arc. The Liberty carries
 that wire as the output pin's capacitance, which a top adds to its own load. Read that way, its
 clock-to-output lies within 0.60 ps of the routed lane at SS, 0.60 ps at TT and 0.62 ps at FF on
-all arcs (``scripts/check_timing_model.sh``, r77), since it leaves out only the wire's resistance.
+all arcs (``scripts/check_timing_model.sh``, r80), since it leaves out only the wire's resistance.
 Setup, hold and clock latency agree with the routed lane. The flat session reads the lanes'
 netlists and parasitics and does not depend on the model. On r48 the FF view's clock-to-output lay
 2.8 to 7.5 ps over the flat lane's early path on the 200 lane outputs that end at the top, so the
@@ -618,12 +629,12 @@ Only ``SIGNOFF PASS`` is signed off. ``make signoff`` rebuilds both levels to th
 command on each, and then the project's own checks (``scripts/run_checks.sh``, the scan shift of
 each level, the trunk arrival report and the four-state simulation).
 
-The lane partition r77 ends its sign-off run ``SIGNOFF OPEN``, with every item passing but its
-outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r77,
-with the fix stage after its trim) is routed to GDS but not signed off. Its sign-off run ends
-``SIGNOFF OPEN`` on one setup endpoint, spacing markers beside the trunk, the outline and a fault of
-the command's port-buffer item, and these stand in ``signoff/pending`` with their figures. The items
-that matter most to integration are listed below.
+The lane partition r80 ends its sign-off run ``SIGNOFF OPEN``, with every item passing but its
+outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r80)
+is routed to GDS but not signed off. Its timing, slew and clock checks pass, and what stays open is
+the core skew across the hierarchy (a project check), spacing markers beside the trunk, the outline
+and a fault of the command's port-buffer item, which stand in ``signoff/pending`` with their
+figures. The items that matter most to integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -633,24 +644,23 @@ that matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - hold passes in both modes at every corner (+5.1 ps). Setup passes at every corner but on
-       one scan output of lane 7 in the functional mode, by 0.75 ps at SS, whose die pin stands
-       448 um away at the west edge. The scan inputs' functional setup is a proven false path and
-       is timed in scan shift. Flat timing across both levels gives the same single miss
-       (-0.3 ps).
-     - r77, sign-off and flat
+     - setup and hold pass in both modes at every corner (setup +8.3 ps at SS, hold +0.7 ps at
+       FF). The scan inputs' functional setup is a proven false path and is timed in scan shift.
+       Flat timing across both levels passes in both modes at SS and FF.
+     - r80, sign-off and flat
    * - core insertion and skew
-     - 453.5 to 532.6 ps across the hierarchy, against 600 ps; skew 79.1 ps, against 100 ps
-     - r77, flat
+     - 431.0 to 545.9 ps across the hierarchy, against 600 ps; skew 115.0 ps, against 100 ps, with
+       SRAM clock pins at both ends
+     - r80, flat
    * - clock slew and port skew
      - both pass at every corner
-     - r77, sign-off
+     - r80, sign-off
    * - electrical
      - slew, capacitance and fanout pass; the port-buffer item is a fault of the command
-     - r77, sign-off
+     - r80, sign-off
    * - routing
-     - 25 spacing markers beside the trunk's and spines' wires on M6; no open net
-     - r77
+     - 56 spacing markers beside the trunk's and spines' wires on M6; no open net
+     - r80
    * - die area
      - 97,439 um2 against 85,000 um2
-     - r77
+     - r80

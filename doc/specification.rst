@@ -1015,20 +1015,20 @@ grid and the macros. Routed among the other nets, a branch can be taken round th
 of the gate row, and which branch differs from build to build: in r68 two branches took detours of
 152 um and 93 um, and the balanced trunk reached its gates at 203.7 to 242.2 ps. Routed first, the
 trunk of r70 was balanced with five delay buffers and reached its gates at 156.7 to 163.7 ps, at
-the clock stage and again at the route stage, and that of r77 at 159.1 to 165.9 ps. Extracted, the
+the clock stage and again at the route stage, and that of r80 at 159.2 to 166.1 ps. Extracted, the
 root net reaches one half of the row sooner than the other (r75: the gates of lanes 4 to 7 about 15
 ps early, 24.5 ps apart on the finish stage's parasitics), so the trim evens out the branches on the
 extracted routes before its other passes: a branch more than 4 ps short of the latest has its own
 trunk buffers take the RVT flavor, the last one first, while that leaves it no later than the
-latest. On r77 it took two such swaps, and the finish stage's parasitics put the gates at 193.2 to
-200.8 ps at SS, 7.6 ps apart.
+latest. On r80 it took one such swap, and the finish stage's parasitics put the gates at 187.4 to
+194.8 ps at SS, 7.4 ps apart.
 
 The detailed route therefore keeps the track beside each of the trunk's wide wires clear itself:
 while the router works, an obstruction 0.024 um deep lies at the table's spacing from each wide
 wire's edge along its length, so a wire on the next track breaks it and is routed again, and the
 obstructions are removed before the database is written. A band is left out where it would come
 within the table's spacing of another trunk shape, so none lies against the trunk itself. This took
-the markers from 428 (r63) to 62 (r64, r65), 54 (r75) and 25 (r77); those left lie where bands were cut, between two spines
+the markers from 428 (r63) to 62 (r64, r65), 54 (r75) and 25 (r77), and 56 after r80's fix route, which routed every signal net again; those left lie where bands were cut, between two spines
 routed two tracks apart and beside the trunk's vias. Bands that were also kept there and laid beyond
 the wires' ends stalled the route at 83 violations (r66), and bands cut only within the layer's
 own spacing of another trunk shape at 58 (r67). Both keep bands within the table's spacing of
@@ -1070,9 +1070,12 @@ the leaves are levelled, the buffer loads of an upper net whose wire takes more 
 routes, or whose loads span more than 50 um, are therefore split into groups of about five, each
 behind a buffer at its middle, and registers on a net that also drives buffers get a leaf buffer of
 their own. An SRAM's clock buffer, which hangs on the input net of the leaf buffer nearest to the
-SRAM, is split with those leaf buffers. The levelling then adds delay buffers ahead of the leaf buffers that drive registers
-alone, up to each tree's 90th-percentile leaf (r77: 76 split buffers, 395 lift buffers, trees at
-443.9 to 512.8 ps after matching on global routes, against 467.6 to 599.5 ps in r75).
+SRAM, is split with those leaf buffers. The levelling then adds delay buffers ahead of the leaf
+buffers that drive registers alone, up to each tree's 90th-percentile leaf (r80: 87 split buffers,
+360 lift buffers, sinks at 434.2 to 544.3 ps after matching on global routes, against 467.6 to
+599.5 ps in r75). SRAM clock buffers are not levelled, and the ECO matches tree means only, so on
+r80 two SRAM clock pins set both ends of the core skew across the hierarchy, 115.0 ps against the
+100 ps budget.
 
 An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
 the core reset synchronizer, the gate enable flops and the lane stages. Its tree is balanced to the
@@ -1329,7 +1332,7 @@ free core at placement, more than 2 points over the start (r72), so no outline m
    * - partition outline, area / 0.58 at 1:2.5
      - 8,700 um2 at most
      - 59.832 x 150.120 um, 8,982 um2 (58.698 x 147.420 um, 8,653 um2 before the repairs)
-     - r77, r43
+     - r80, r43
    * - top's own cells
      - 18,000 (first estimate)
      - about 28,000 to 29,500 placed (4,100 um2), 38,000 routed
@@ -1401,35 +1404,34 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - run
    * - partition cells
      - 38,119 cells at synthesis, 43,069 routed
-     - r77
+     - r80
    * - top cells
-     - 28,195 cells at synthesis, 37,099 routed
-     - r77
+     - 28,150 cells at synthesis, 37,409 routed
+     - r80
    * - partition utilization
      - 68.0% routed
-     - r77
+     - r80
    * - top utilization (own cells)
-     - 31.8% routed
-     - r77
+     - 31.9% routed
+     - r80
    * - SLVT share of cells
-     - lane 25.0%, top 16.2%, routed
-     - r77
+     - lane 25.0%, top 16.1%, routed
+     - r80
    * - lane setup and hold, routed and extracted, both modes, SS to FF
      - met; sign-off setup +6.3 ps, hold +7.4 ps
-     - r77, sign-off
+     - r80, sign-off
    * - lane clocks after the trees
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
    * - top setup and hold, routed and extracted, both modes
-     - hold met (+5.1 ps); setup met but for one scan output of lane 7 in the functional mode,
-       -0.75 ps (sign-off), -0.3 ps (flat), after the fix stage
-     - r77, sign-off and flat
+     - met; sign-off setup +8.3 ps at SS, hold +0.7 ps at FF; flat timing met at SS and FF
+     - r80, sign-off and flat
    * - core clock across the hierarchy, extracted, SS
-     - insertion 453.5 to 532.6 ps, skew 79.1 ps
-     - r77, flat
+     - insertion 431.0 to 545.9 ps, skew 115.0 ps (not met), both ends SRAM clock pins
+     - r80, flat
    * - trunk arrival at the eleven gates, extracted
-     - 193.2 to 200.8 ps at SS, 7.6 ps apart; 129.9 to 139.0 ps at FF, 9.1 ps apart
-     - r77
+     - 187.4 to 194.8 ps at SS, 7.4 ps apart; 127.8 to 135.8 ps at FF, 8.0 ps apart
+     - r80
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1444,13 +1446,20 @@ the testbench runs named, read by the sign-off command's bench check on the pres
        locked, or in which one lane was reset or its rx clock stopped, from the first WAKE marker
      - 562.8 to 874.4 ns
      - bench ``wake_group7`` and ``wake_groups``
+   * - the same after a SLEEP marker sent after one REFRESH or one WAKE block, before any lane
+       had locked
+     - 770.8 and 769.9 ns
+     - bench ``wake_group7``
+   * - the same after a SLEEP marker that met one lane's slow pass
+     - 336.0 ns (40 random words)
+     - bench ``bit_errors``
    * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
      - 1,234.3 ns from reset
      - bench ``restart``
 
 Both levels are routed to GDS. The lane's timing and clock figures are within their limits, and so
-are the top's core clock, trunk, hold and lane clocks. The top's setup misses by 0.75 ps on one scan
-output of lane 7 in the functional mode, whose die pin stands 448 um away at the west edge.
+are the top's setup, hold, core insertion, trunk and lane clocks. The core skew across the
+hierarchy misses its budget by 15.0 ps, between two SRAM clock pins.
 The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 
@@ -1475,13 +1484,13 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - 342.699 mW at SS, routed top r77
+     - 342.507 mW at SS, routed top r80
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - 21.131 mW at SS, routed top r77
+     - 20.403 mW at SS, routed top r80
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - 6.2%
+     - 6.0%
      - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
 Both figures are taken on the routed top with its clock trees and extracted parasitics, because the
@@ -1629,5 +1638,6 @@ Changes after the freeze
 The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
 pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``
 960.1 ns). The worst wake is now 990.0 ns, in ``wake_group7``, whose lanes in group 7 lag the first
-detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r77, which
-includes ``lane_fast_hunt``, its stage flop beside each lane and the level's rapid-phase count.
+detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r80, which
+includes ``lane_fast_hunt``, its stage flop beside each lane and the level's rapid-phase count with
+the rise at a wake out of a quiet line.

@@ -83,4 +83,86 @@ pass, 0 after the eighth (2,734 s on 13 threads). On the stage's extraction: set
 +16.4 ps, tx +21.0 ps, hold +0.7 ps, no slew miss, no marker; 37,409 cells, 5,436.3 um2, SLVT
 16.1%. Finish 117 s, GDS 17 s, views 56 s.
 
-SIGNOFF_SECTION
+The sign-off run (``signoff run signoff/isonoe_pcs.toml -j 10 --record`` at commit e15491c,
+2,466 s) ended::
+
+   OPEN  electrical   12 of 13 items passed, 186 s
+   FAIL  slack        42 of 43 items passed, 186 s
+   OPEN  routing      4 of 5 items passed, 1339 s
+   PASS  clocks       16 of 16 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 2466 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL isonoe_pcs (not signed off): 24 passed; failed: slack; open: routing, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail pending/output_setup/func/SS: nothing fails under the pending row isonoe_pcs:slack:output_setup/func/SS: remove the row
+   fail rules/Metal_Spacing/M6: 56 in .../routing/violations.txt: cfg_rdata[210] and core_trunk_lanes23_net at 212.724 152.832 um, ...
+
+Slack failed only on r77's pending row for lane 7's scan output, whose miss is gone. With the row
+removed, ``signoff run signoff/isonoe_pcs.toml --only slack`` passes 42 of 42: setup +8.3 ps at SS
+(functional mode), hold +0.7 ps at FF. The full run was not repeated. Electrical is open on the
+port-buffer item alone (the command's fault, 2,118 ports, tried again), routing on 56 M6 markers
+beside the trunk and spine wires, goals on the outline (97,439 um2) and levels on the lane's goal.
+The run wrote its figures to ``runs/signoff.csv`` (311.34 mW, 499,278 um of wire).
+
+``scripts/run_checks.sh isonoe_pcs`` (JOBS=2) passes every check but ``core_clock``::
+
+   FAIL isonoe_pcs core_clock: clock insertion core, flat top: core skew 115.0 ps, over 100 ps
+     core 30927 sinks, insertion 431.0 to 545.9 ps (limit 600), skew 115.0 ps (limit 100)
+     earliest g_deskew[4].u_deskew_lane/u_sram_high/u_ram/wclk, latest g_deskew[0].u_deskew_lane/u_sram_low/u_ram/rclk
+   PASS isonoe_pcs idle_power: idle power, quiet 20.403 mW against workload 342.507 mW, 6.0% (limit 15%), SS
+
+Flat timing passes in both modes at SS and FF, and so do lane clocks, utilization (31.9%), SLVT
+(16.1%), Gray bounds, scan inputs and port buffers. ``scripts/scan_shift.sh isonoe_pcs`` shifts all
+112 chains, and ``scripts/trunk_arrival.tcl`` passes: 187.4 to 194.8 ps at SS (7.4 ps apart) and
+127.8 to 135.8 ps at FF (8.0 ps apart) on the finish stage's parasitics, 88.7 to 93.5 ps at SS on
+its own extraction. The four-state simulation passes (CI run below).
+
+Both ends of the core skew are SRAM clock pins. Split with the leaf buffers beside them, the SRAM
+clocks now follow their groups, and the ECO matches each tree's mean, not the SRAM clocks, so one SRAM
+clock came 431.0 ps and another 545.9 ps after the port. Levelling the SRAM clock buffers to their
+tree's mean in the ECO is the next step; it was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r77
+     - r80
+   * - worst setup and hold (sign-off)
+     - -0.75 ps (one scan output), +5.1 ps
+     - +8.3 ps, +0.7 ps
+   * - slew over 0.32 ns
+     - none
+     - none
+   * - core insertion and skew, flat (SS)
+     - 453.5 to 532.6 ps, 79.1 ps
+     - 431.0 to 545.9 ps, 115.0 ps
+   * - trunk on the finish stage's parasitics, SS and FF
+     - 7.6 ps and 9.1 ps apart
+     - 7.4 ps and 8.0 ps apart
+   * - M6 spacing markers
+     - 25
+     - 56
+   * - idle power
+     - 6.2%
+     - 6.0% (20.403 of 342.507 mW)
+   * - routed cells, SLVT share, own utilization
+     - 37,099, 16.2%, 31.8%
+     - 37,409, 16.1%, 31.9%
+
+Bench and other figures
+-----------------------
+
+On the present RTL the bench's payloads are 849.96 Gb/s both ways, the worst wake 990.0 ns
+(``wake_group7``), the wakes after a SLEEP marker and a quiet of random words 873.4 ns (200 words)
+and 562.8 ns (1,800 words), the early-sleep and upset wakes 562.8 to 874.4 ns, the two wakes after a
+single REFRESH or WAKE block 770.8 and 769.9 ns, and the wake after a sleep that met a slow pass
+336.0 ns, each from the first WAKE marker. ``tests/tx_levels/run.sh`` gives 378 restarts, 3.33
+entries on average, least level 1 and no underflow, as before.
+
+CI on a fresh clone of commit de3cdd8 with an empty HOME, on two cores beside the layout runs,
+passed 11 of 12 steps in 3,550 s. The lane's mutant check read 25 of 30, one under its bar: the
+proof that the lost reset of ``miss_limit`` changes no output, which replaced that mutant in the
+sign-off run, was left undecided on the loaded host, so the mutant counted as a survivor. The
+lane's own sign-off run at commit 3c79dd5 and the top's passed their mutant checks.

@@ -72,3 +72,6 @@ r78,isonoe_pcs,clock stage only (three trials on r75's placement),,,,,,,,,,,,"lo
 r79,isonoe_pcs,trim only (on a copy of r75's ECO database),2.1,0,4.5,0,33.5,0,-3.0,,,5420.5,37370,"trunk branches by flavor in the trim (commit 58798b9): 197.3-219.9 ps to 211.6-219.9 ps at SS on the extracted routes with six swaps; hold -3.0 ps against r75's -7.7 ps; not routed or signed off; see r79-isonoe_pcs-trunk-flavor.rst"
 r77,pcs_lane,"routed (GDS and views; make from an empty build folder, commit db43253, THREADS=7)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"the link-level fast hunt (lane_fast_hunt) in the lane; sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,982.0 um2 against 8,700), figures recorded (setup +6.3 ps, hold +7.4 ps, 20.19 mW, 178,890 um); see r77-rebuild.rst"
 r77,isonoe_pcs,"routed (GDS and views; the clock stage of r78 and the trim of r79, flow of commit db43253, on the r77 lane; then the fix stage of commit 788aa15)",12.4,0,-0.8,-0.8,13.0,0,5.2,0,0 (router); 25 M6 spacing (sign-off),5415.4,37099,"core clock flat 453.5-532.6 ps, skew 79.1 ps; port skew, clock slew and slew pass; trunk 7.6 ps apart at SS; hold +5.2 ps; sign-off SIGNOFF OPEN, 24 passed: one scan output of lane 7 at -0.75 ps (functional mode; -16.9 ps on two before the fix stage), 25 M6 markers, outline, port-buffer tool row; see r77-rebuild.rst"
+r80,pcs_lane,"routed (GDS and views; make from an empty build folder, commit 3c79dd5, THREADS=7)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"repeats r77 (the RTL change is in the top); sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,982.0 um2 against 8,700), figures recorded and equal to r77's; see r80-rebuild.rst"
+r80,isonoe_pcs,"ECO route (first run, clock stage of r77; stopped)",,,,,,,,,,,,"SRAM clock buffers left on a 164 um upper net; trees matched to 552.0 ps at the ECO, 527.6-580.4 ps expected; routed setup -55.7 ps; stopped; see r80-rebuild.rst"
+r80,isonoe_pcs,"routed (GDS and views; make from an empty build folder, flow of commit e15491c, on the lane r80, THREADS=13)",6.3,0,16.4,0,21.0,0,0.7,0,0 (router); 56 M6 spacing (sign-off),5436.3,37409,"sign-off setup +8.3 ps, hold +0.7 ps, slew and clocks pass; flat core insertion 431.0-545.9 ps, skew 115.0 ps (SRAM clock pins at both ends, over 100 ps); trunk 7.4 ps apart at SS; idle 6.0%; 311.34 mW; sign-off SIGNOFF FAIL on a stale pending row only (slack 42 of 42 without it), open routing (56 M6), outline, port-buffer tool row; see r80-rebuild.rst"

@@ -20,10 +20,13 @@ Neither level is signed off. Both were built from the present RTL in an empty bu
 (`runs/r80-rebuild.rst`). The lane's sign-off run ends SIGNOFF OPEN, with every item passing but the
 outline goal (8,982 um2 against 8,700 um2), and its own checks and scan shift pass. The top is routed
 to GDS with setup and hold met at every corner in both modes (+8.3 ps at SS, +0.7 ps at FF), slew
-met, and its core clock within its targets: flat over both levels the core registers are reached at
-CORE_INSERTION with CORE_SKEW of skew, and the trunk reaches its gates 7.4 ps apart. The top's
-sign-off run ends TOP_VERDICT, open on spacing markers beside the spine wires, on the outline and on the
-port-buffer item, which is a fault of the sign-off command (`tool:` row). Both runs wrote their
+met, and its trunk reaches its gates 7.4 ps apart. Flat over both levels the core sinks are reached
+at 431.0 to 545.9 ps, within the 600 ps limit, but with 115.0 ps of skew against 100 ps, set by two
+SRAM clock pins. The top's full sign-off run ended SIGNOFF FAIL on one pending row, that of r77's
+setup miss, under which nothing failed any more; with the row removed the slack check alone passes
+(42 of 42), and the run is otherwise open on spacing markers beside the spine wires, on the outline
+and on the port-buffer item, which is a fault of the sign-off command (`tool:` row). The full run
+was not repeated after the row was removed. Both runs wrote their
 figures to `runs/signoff.csv`, and every miss is on the pending list (`signoff/pending`). Release
 1.0 (r48) and the builds r52 to r69 are recorded in `runs/history.rst`.
 
@@ -36,52 +39,54 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 
 | target | limit | measured | run |
 |---|---|---|---|
-| receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r77 sign-off |
-| transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r77 sign-off |
+| receive payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r80 sign-off |
+| transmit payload, north edge | at least 849 Gb/s | 849.96 Gb/s | bench, r80 sign-off |
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 990.0 ns | bench (`wake_group7`) |
-| wake after a SLEEP marker and a quiet of random words, from the first WAKE marker | at most 2,000 ns | 873.4 ns (200 words), 562.8 ns (1,800 words); 562.8 to 874.4 ns after a sleep before two lanes had locked, an rx reset or a stopped rx clock in the quiet | bench (`lowpower`, `wake_group7`, `wake_groups`) |
+| wake after a SLEEP marker and a quiet of random words, from the first WAKE marker | at most 2,000 ns | 873.4 ns (200 words), 562.8 ns (1,800 words); 562.8 to 874.4 ns after a sleep before two lanes had locked, an rx reset or a stopped rx clock in the quiet; 770.8 and 769.9 ns after one REFRESH or one WAKE block before any lane had locked; 336.0 ns after a sleep that met a slow pass | bench (`lowpower`, `wake_group7`, `wake_groups`) |
 | transmit rejoin after a tx reset | no underflow | 378 restarts, 3.33 entries on average, least level 1, no underflow | `tests/tx_levels` |
-| lane setup and hold, both modes, SS/TT/FF | met | setup +6.3 ps, hold +7.4 ps | r77 sign-off |
-| top setup and hold, both modes | met | hold met (+5.1 ps); setup met but for one scan output of lane 7 in the functional mode, -0.75 ps (-0.3 ps flat) | r77 sign-off and flat, after the fix stage |
-| core insertion | at most 600 ps | 453.5 to 532.6 ps | r77 flat |
-| core skew across the hierarchy | at most 100 ps | 79.1 ps | r77 flat |
-| port registers from the ports' mean clock arrival | at most 47.1 ps | met at SS, TT and FF (the trim's own reading 30.9 ps) | r77 sign-off |
-| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 200.8 ps latest, 7.6 ps apart at SS; 139.0 ps latest, 9.1 ps apart at FF | r77, `scripts/trunk_arrival.tcl` on the finish stage's parasitics |
-| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane and flat in the top | r77 |
-| idle standard-cell power | at most 15% of full load | 6.2% (21.131 mW quiet, 342.699 mW under the workload) | r77 flat |
-| static IR drop | 1.0% lane, 2.0% top | both pass | r77 sign-off |
-| SLVT share of cells | at most 35% | lane 25.0%, top 16.2% | r77 |
-| lane cells | about 24,000 | 38,119 synthesized, 43,069 routed | r77 |
-| top's own cells | about 18,000 | 28,195 synthesized, 37,099 routed | r77 |
-| lane utilization (cell area over core) | 58% at start | 68.0% routed | r77 |
-| top utilization (own cells over the core left after lanes, SRAMs and halos) | 52% at start | 31.8% routed | r77 |
-| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,982 um2, top 97,439 um2 | r77 |
-| outline | about 3:1 | 495.7 x 196.6 um, 2.52:1 | r77 |
-| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top, the 12 lane chains on the routed lane | scan stage, r16, r77 |
-| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.60 ps at SS, 0.60 ps at TT and 0.62 ps at FF (read at the port load plus the pin's capacitance, as the top reads it) | r77 |
+| lane setup and hold, both modes, SS/TT/FF | met | setup +6.3 ps, hold +7.4 ps | r80 sign-off |
+| top setup and hold, both modes | met | setup +8.3 ps at SS, hold +0.7 ps at FF; flat timing passes in both modes at SS and FF | r80 sign-off and flat |
+| core insertion | at most 600 ps | 431.0 to 545.9 ps | r80 flat |
+| core skew across the hierarchy | at most 100 ps | 115.0 ps, not met (both ends SRAM clock pins; r77: 79.1 ps) | r80 flat |
+| port registers from the ports' mean clock arrival | at most 47.1 ps | met at SS, TT and FF | r80 sign-off |
+| trunk arrival at the eleven gates | at most 250 ps, within 20 ps | 194.8 ps latest, 7.4 ps apart at SS; 135.8 ps latest, 8.0 ps apart at FF | r80, `scripts/trunk_arrival.tcl` on the finish stage's parasitics |
+| lane clocks | insertion 350 ps, skew 80 ps | pass on the routed lane and flat in the top | r80 |
+| idle standard-cell power | at most 15% of full load | 6.0% (20.403 mW quiet, 342.507 mW under the workload) | r80 flat |
+| static IR drop | 1.0% lane, 2.0% top | both pass | r80 sign-off |
+| SLVT share of cells | at most 35% | lane 25.0%, top 16.1% | r80 |
+| lane cells | about 24,000 | 38,119 synthesized, 43,069 routed | r80 |
+| top's own cells | about 18,000 | 28,150 synthesized, 37,409 routed | r80 |
+| lane utilization (cell area over core) | 58% at start | 68.0% routed | r80 |
+| top utilization (own cells over the core left after lanes, SRAMs and halos) | 52% at start | 31.9% routed | r80 |
+| die area | lane at most 8,700 um2, top at most 85,000 um2 | lane 8,982 um2, top 97,439 um2 | r80 |
+| outline | about 3:1 | 495.7 x 196.6 um, 2.52:1 | r80 |
+| scan chains | at most about 600 flops, one domain each | lane 12 chains of 200 to 544 (r16); top 15 core chains of 393 to 402 and one mgmt chain of 100; all 112 chains shift on the routed top, the 12 lane chains on the routed lane | scan stage, r16, r80 |
+| lane timing model against the routed lane | within 2 ps | setup, hold and latency exact; clock-to-output within 0.60 ps at SS, 0.60 ps at TT and 0.62 ps at FF (read at the port load plus the pin's capacitance, as the top reads it) | r80 |
 
 ## Open items
 
 The items below stay open. Every item is listed in `signoff/pending` with its figure and cause,
 except the trim's margin, which is not a failing check.
 
-* One scan output of lane 7 misses setup by 0.75 ps at SS in the functional mode (r77, -0.3 ps
-  flat). Its die pin stands at the west edge, 448 um from lane 7. The trim, a threshold-flavor swap,
-  left it at -16.9 ps on two outputs, and the fix stage sized three repair buffers on that wire up
-  with 5 ps to spare on placement estimates of the changed nets, which the routed nets did not
-  quite give. A second pass of the fix stage, or a larger margin in it, is the next step.
-* The routing check has 25 spacing markers on M6 on r77 (54 on r75), each beside a trunk or spine
-  wire. Eight attempts have not removed them, and `signoff/pending` and the run records list each.
-* The lane's outline is 8,982 um2 against the 8,700 um2 goal (r77). The repairs added 2.8% to its
+* The core skew across the hierarchy is 115.0 ps flat on r80, against 100 ps, with the core sinks
+  at 431.0 to 545.9 ps. Both ends are SRAM clock pins. The clock stage now splits each SRAM's clock
+  buffer with the leaf buffers of its upper net, since in r80's first run six SRAM clocks left on a
+  164 um wire lifted their whole tree by about 40 ps, and the ECO matches the trees' means but not
+  each SRAM clock. Levelling the SRAM clock buffers to their tree's mean is the next step (r77,
+  before the change: 79.1 ps).
+* The routing check has 56 spacing markers on M6 on r80 (25 on r77, 54 on r75), each beside a trunk
+  or spine wire, after a fix route that routed every signal net again. Eight attempts have not
+  removed them, and `signoff/pending` and the run records list each.
+* The lane's outline is 8,982 um2 against the 8,700 um2 goal (r80, as r77). The repairs added 2.8% to its
   cells, and held at the earlier 8,653 um2 they filled 61.3% of the free core at placement, outside
   the plan's 58% start within 2 points (r72).
-* The outline is 97,439 um2 against the 85,000 um2 goal (r77), because the SRAM height sets the
+* The outline is 97,439 um2 against the 85,000 um2 goal (r80), because the SRAM height sets the
   north strip and the lane sets the width.
 * The port-buffer item of the electrical check is a fault of the sign-off command, listed as a
-  `tool:` row. Run again on r77, it counts 2,118 ports whose die pin meets only a lane pin as
+  `tool:` row. Run again on r80, it counts 2,118 ports whose die pin meets only a lane pin as
   unbuffered, although each lane buffers them itself. `scripts/port_buffers.tcl` stands in for
   this item and passes.
-* The top's own cells fill 31.8% of its free core routed (r77), against the 52% start, because the
+* The top's own cells fill 31.9% of its free core routed (r80), against the 52% start, because the
   SRAM height sets the north strip.
 * The trim's hold margin on the north ports is measured, not derived. The sign-off counts those
   delays from its own register near the mean and weighs TT, which the trim's session does not load
@@ -105,16 +110,12 @@ SPEF, SDC, and the lane's LEF and Liberty at SS, TT and FF). `make signoff` rebu
 GDS and runs the sign-off command and the project's own checks (`scripts/run_checks.sh`, the scan
 shift, the trunk arrival report and the four-state simulation). Products go to `build/`.
 
-The layouts r77 come from an empty build folder with the flow of commit db43253: the lane from
-`make place-pcs_lane abstract-pcs_lane` and `make views-pcs_lane build/pcs_lane/pcs_lane.lef`
+The layouts r80 come from an empty build folder with the flow of commit e15491c, every stage run by
+make: the lane from `make abstract-pcs_lane` and `make views-pcs_lane build/pcs_lane/pcs_lane_ss.lib`
 (THREADS=7), and the top, placed on the lane's placed views while the lane routed, from `make
 place-isonoe_pcs LANE_VIEWS=place` (THREADS=7) and then `make views-isonoe_pcs LANE_VIEWS=place`
-(THREADS=10). The top then went through the fix stage of commit 788aa15 (`flow/fix.tcl` and
-`flow/detail_route.tcl` with `ROUTE_FROM=fix_global ROUTE_STAGE=fix`, THREADS=12), and the finish,
-GDS and views scripts, each run by hand with the stage environment that make sets, since make would
-have rebuilt the lane's finish for the changed finish script and the top from its clock stage with
-it. Later make commands on that build folder take `LANE_VIEWS=place`, since the top's floorplan
-counts the views it was placed on.
+(THREADS=13). Later make commands on that build folder take `LANE_VIEWS=place`, since the top's
+floorplan counts the views it was placed on.
 
 The project needs these tools, as installed on the build machine: the sign-off command `signoff`,
 OpenROAD, OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout's Python module and
