@@ -88,6 +88,9 @@ except the trim's margin, which is not a failing check.
   this item and passes.
 * The top's own cells fill 31.9% of its free core routed (r80), against the 52% start, because the
   SRAM height sets the north strip.
+* The lane's mutant check depends on one equivalence proof (the lost reset of `miss_limit`) that
+  takes close to the command's allowance. On a loaded host it was left undecided and the check read
+  25 of 30 caught, one under its bar (test plan, "Mutants that no run catches").
 * The trim's hold margin on the north ports is measured, not derived. The sign-off counts those
   delays from its own register near the mean and weighs TT, which the trim's session does not load
   (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
