@@ -2,7 +2,9 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# threads for every tool run, and the processors they are held to (empty: any)
+# threads for the sign-off command and the project's checks, and the processors that every tool run
+# is held to (empty: any). The layout stages take their thread counts from each level's settings
+# (stage_threads), since placement and routing results depend on them.
 THREADS ?= 4
 CPUS ?=
 PIN := $(if $(CPUS),taskset -c $(CPUS))
@@ -37,17 +39,16 @@ endef
 define run_tool
 	@echo "$(1) $(2): log in build/$(1)/$(2).log"
 	@start=$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) TMPDIR=/tmp \
+	LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=$(2) THREADS=$(THREADS) TMPDIR=/tmp \
 	DESIGN_JSON="$(JSON_$(1))" SDC="$(SDC_$(1))" VIEWS_SDC="$(VIEWS_SDC_$(1))" \
 	$(3) > build/$(1)/$(2).log 2>&1 || { tail -40 build/$(1)/$(2).log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > build/$(1)/$(2).seconds
 endef
 
-# the top's placement reads the lane's routed views (final, the hand-off build, as r41 to r44 ran) or,
-# for an early start, the abstract from its placed database (LANE_VIEWS=place); its clock tree and
-# every later stage read the routed views
-LANE_VIEWS ?= final
-EARLY_VIEWS := $(if $(filter place,$(LANE_VIEWS)),build/pcs_lane/place_views/pcs_lane.lef build/pcs_lane/place_views/pcs_lane_ss.lib,build/pcs_lane/pcs_lane.lef build/pcs_lane/pcs_lane_ss.lib)
+# the top's floorplan, power grid and placement read the abstract of the lane's placed database, so
+# that the top places while the lane routes; its clock tree and every later stage read the lane's
+# routed views
+EARLY_VIEWS := build/pcs_lane/place_views/pcs_lane.lef build/pcs_lane/place_views/pcs_lane_ss.lib
 FINAL_VIEWS := $(foreach corner,ss tt ff,build/pcs_lane/pcs_lane_$(corner).lib) build/pcs_lane/pcs_lane.lef \
     build/pcs_lane/final.gds
 
@@ -61,7 +62,7 @@ RTL_$(1) := $$(shell tclsh flow/files.tcl rtl $$(JSON_$(1)))
 CONSTRAINTS_$(1) := $$(sort $$(foreach sdc,$$(SDC_$(1)),$$(wildcard $$(dir $$(sdc))*.sdc)))
 BLOCK_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(EARLY_VIEWS))
 ROUTED_VIEWS_$(1) := $$(if $$(filter isonoe_pcs,$(1)),$$(FINAL_VIEWS))
-EARLY_$(1) := BLOCK_VIEWS=$$(LANE_VIEWS)
+EARLY_$(1) := $$(if $$(filter isonoe_pcs,$(1)),BLOCK_VIEWS=place)
 ROUTE_$(1) := $$(firstword $$(wildcard flow/$(1)/route.tcl) flow/route.tcl)
 # a level's own route script routes globally only, and flow/detail_route.tcl routes in detail
 DETAIL_$(1) := $$(if $$(wildcard flow/$(1)/route.tcl),flow/detail_route.tcl)

@@ -2,7 +2,14 @@ source flow/kit.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set build $::env(BUILD_DIR)
-set_thread_count $::env(THREADS)
+# a stage run by make takes the thread count that the level's settings give it (placement and
+# routing results depend on it, so a build repeats exactly on any machine); other runs take THREADS
+if {[info exists ::env(STAGE)] && [info exists stage_threads]} {
+  set_thread_count [expr {[dict exists $stage_threads $::env(STAGE)] ?
+    [dict get $stage_threads $::env(STAGE)] : [dict get $stage_threads default]}]
+} else {
+  set_thread_count $::env(THREADS)
+}
 
 # liberty of one corner, or of several as named analysis corners (lower case)
 proc read_views {corners} {

@@ -6,6 +6,11 @@ set blocks {pcs_lane}
 set vt_list {LVT RVT SLVT}
 set synth_period_ps 941
 
+# thread count of each stage that make runs: placement and routing results depend on it, so it is
+# fixed here and the top repeats exactly whatever THREADS is. The stages up to placement run beside
+# the lane's routing on 7 threads, the clock tree and every later stage on 13, as r80 was built.
+set stage_threads {default 13 floorplan 7 power 7 gpl 7 scan 7 place 7}
+
 # floorplan, with the outline set by the lane row and the north strip
 set core_utilization 0.52
 set aspect_ratio {}

@@ -15,6 +15,10 @@ set clock_layers M4-M5
 set macro_halo 2.0
 set row_halo 0
 
+# thread count of every stage that make runs: placement and routing results depend on it, so it is
+# fixed here and the lane repeats exactly whatever THREADS is (7 built r77 and r80)
+set stage_threads {default 7}
+
 # power grid, supply pins on the strap layer
 set strap_layer M5
 set strap_width 0.12

@@ -107,18 +107,16 @@ a shift through every lane chain and the four-state simulation.
 
 The flow runs one stage a make target (synth, floorplan, power, gpl, scan, place, cts, route, eco,
 trim, fix, finish, views), for example `make gpl-pcs_lane` or `make route-isonoe_pcs`. A stage reruns
-when the content of its inputs changes. `THREADS` sets the thread count and `CPUS` the processors
-that the tools are pinned to. `make views` builds the hand-off views of both levels (GDS, netlist,
-SPEF, SDC, and the lane's LEF and Liberty at SS, TT and FF). `make signoff` rebuilds every level to
-GDS and runs the sign-off command and the project's own checks (`scripts/run_checks.sh`, the scan
-shift, the trunk arrival report and the four-state simulation). Products go to `build/`.
-
-The layouts r80 come from an empty build folder with the flow of commit e15491c, every stage run by
-make: the lane from `make abstract-pcs_lane` and `make views-pcs_lane build/pcs_lane/pcs_lane_ss.lib`
-(THREADS=7), and the top, placed on the lane's placed views while the lane routed, from `make
-place-isonoe_pcs LANE_VIEWS=place` (THREADS=7) and then `make views-isonoe_pcs LANE_VIEWS=place`
-(THREADS=13). Later make commands on that build folder take `LANE_VIEWS=place`, since the top's
-floorplan counts the views it was placed on.
+when the content of its inputs changes. Each level's settings fix the thread count of every layout
+stage (7 for the lane, and for the top 7 up to placement and 13 from the clock tree on), since
+placement and routing results depend on it: a build then repeats exactly whatever `THREADS` is, which
+sets only the jobs of the sign-off command and the project's checks; `CPUS` names the processors that
+the tools are pinned to. The top's floorplan, power grid and placement read the abstract of the
+lane's placed database, so `make -j2` places the top while the lane routes; its clock tree and every
+later stage read the lane's routed views. `make views` builds the hand-off views of both levels (GDS,
+netlist, SPEF, SDC, and the lane's LEF and Liberty at SS, TT and FF). `make signoff` rebuilds every
+level to GDS and runs the sign-off command and the project's own checks (`scripts/run_checks.sh`,
+the scan shift, the trunk arrival report and the four-state simulation). Products go to `build/`.
 
 The project needs these tools, as installed on the build machine: the sign-off command `signoff`,
 OpenROAD, OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout's Python module and
