@@ -10,11 +10,13 @@ its 16 SRAMs in the strip above them. This document states what the chip must pr
 and what it may rely on. Ports, protocols and registers are defined in the interface specification,
 and the design and its budgets in the specification.
 
-Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run
-r48, built by one ``make signoff`` from a clean checkout. The newest build is r80, both levels
-built from the present RTL in an empty build folder, the lane with every item of its sign-off passing
-but its outline goal and the top routed with setup and hold met and the core skew across the
-hierarchy 15.0 ps over its budget (see `Sign-off`_). Figures from earlier runs are marked as such.
+Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run r48,
+built by one ``make signoff`` from a clean checkout. r80 built both levels from the present RTL in
+an empty build folder, the lane with every item of its sign-off passing but its outline goal and the
+top routed with setup and hold met and the core skew across the hierarchy 15.0 ps over its budget
+(see `Sign-off`_). r81 built both levels again by make with its default thread setting, the layout
+stages' thread counts fixed in each level's settings, and repeated r80 to the last recorded figure,
+so r80's figures stand for r81. Figures from earlier runs are marked as such.
 
 Outline and pins
 ================
@@ -542,8 +544,9 @@ chip's grid up to those pins is not part of this budget.
 Views
 =====
 
-The views are written under ``build/``. ``make views`` builds all of them for both levels, and
-``THREADS`` and ``CPUS`` pin the thread count and processors.
+The views are written under ``build/``. ``make views`` builds all of them for both levels. Each
+level's settings fix the thread count of every layout stage, so the views repeat exactly whatever
+``THREADS`` is, and ``CPUS`` pins the processors.
 
 .. list-table::
    :header-rows: 1

@@ -75,3 +75,5 @@ r77,isonoe_pcs,"routed (GDS and views; the clock stage of r78 and the trim of r7
 r80,pcs_lane,"routed (GDS and views; make from an empty build folder, commit 3c79dd5, THREADS=7)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"repeats r77 (the RTL change is in the top); sign-off SIGNOFF OPEN, 26 passed, the outline goal open (8,982.0 um2 against 8,700), figures recorded and equal to r77's; see r80-rebuild.rst"
 r80,isonoe_pcs,"ECO route (first run, clock stage of r77; stopped)",,,,,,,,,,,,"SRAM clock buffers left on a 164 um upper net; trees matched to 552.0 ps at the ECO, 527.6-580.4 ps expected; routed setup -55.7 ps; stopped; see r80-rebuild.rst"
 r80,isonoe_pcs,"routed (GDS and views; make from an empty build folder, flow of commit e15491c, on the lane r80, THREADS=13)",6.3,0,16.4,0,21.0,0,0.7,0,0 (router); 56 M6 spacing (sign-off),5436.3,37409,"sign-off setup +8.3 ps, hold +0.7 ps, slew and clocks pass; flat core insertion 431.0-545.9 ps, skew 115.0 ps (SRAM clock pins at both ends, over 100 ps); trunk 7.4 ps apart at SS; idle 6.0%; 311.34 mW; sign-off SIGNOFF FAIL on a stale pending row only (slack 42 of 42 without it), open routing (56 M6), outline, port-buffer tool row; see r80-rebuild.rst"
+r81,pcs_lane,"routed (GDS and views; make -j2 views from an empty build folder, commit daaeb80, stage thread counts from the settings, THREADS=4)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"repeats r80 exactly; sign-off SIGNOFF OPEN, 27 passed (record passes), the outline goal open; see r81-repeat.rst"
+r81,isonoe_pcs,"routed (GDS and views; make -j2 views from an empty build folder, commit daaeb80, stage thread counts from the settings, THREADS=4)",6.3,0,16.4,0,21.0,0,0.7,0,0 (router); 56 M6 spacing (sign-off),5436.3,37409,"repeats r80 exactly: sign-off SIGNOFF OPEN, 25 passed, setup +8.3 ps, hold +0.7 ps, figures equal to the record; open routing (56 M6), electrical (port-buffer tool row), levels, outline; flat core skew 115.0 ps (own check, listed); see r81-repeat.rst"

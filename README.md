@@ -17,18 +17,19 @@ deskew control, light blue the register stages, red the clock tree, grey the hol
 the repair buffers.
 
 Neither level is signed off. Both were built from the present RTL in an empty build folder as r80
-(`runs/r80-rebuild.rst`). The lane's sign-off run ends SIGNOFF OPEN, with every item passing but the
-outline goal (8,982 um2 against 8,700 um2), and its own checks and scan shift pass. The top is routed
-to GDS with setup and hold met at every corner in both modes (+8.3 ps at SS, +0.7 ps at FF), slew
-met, and its trunk reaches its gates 7.4 ps apart. Flat over both levels the core sinks are reached
-at 431.0 to 545.9 ps, within the 600 ps limit, but with 115.0 ps of skew against 100 ps, set by two
-SRAM clock pins. The top's full sign-off run ended SIGNOFF FAIL on one pending row, that of r77's
-setup miss, under which nothing failed any more; with the row removed the slack check alone passes
-(42 of 42), and the run is otherwise open on spacing markers beside the spine wires, on the outline
-and on the port-buffer item, which is a fault of the sign-off command (`tool:` row). The full run
-was not repeated after the row was removed. Both runs wrote their
-figures to `runs/signoff.csv`, and every miss is on the pending list (`signoff/pending`). Release
-1.0 (r48) and the builds r52 to r69 are recorded in `runs/history.rst`.
+(`runs/r80-rebuild.rst`), and built again by make with its defaults as r81 (`runs/r81-repeat.rst`),
+which repeated r80 to the last recorded figure: each level's settings fix the thread counts that its
+layout depends on. The lane's sign-off run ends SIGNOFF OPEN, with every item passing but the
+outline goal (8,982 um2 against 8,700 um2), and its own checks and scan shift pass. The top is
+routed to GDS with setup and hold met at every corner in both modes (+8.3 ps at SS, +0.7 ps at FF),
+slew met, and its trunk reaches its gates 7.4 ps apart. Flat over both levels the core sinks are
+reached at 431.0 to 545.9 ps, within the 600 ps limit, but with 115.0 ps of skew against 100 ps, set
+by two SRAM clock pins. The top's sign-off run on r81 ends SIGNOFF OPEN, with slack, clocks, drc,
+lvs, bench and mutants passing, and is open on spacing markers beside the spine wires, on the
+outline and on the port-buffer item, which is a fault of the sign-off command (`tool:` row). The r80
+runs wrote their figures to `runs/signoff.csv`, and r81's top run recorded them again unchanged.
+Every miss is on the pending list (`signoff/pending`). Release 1.0 (r48) and the builds r52 to r69
+are recorded in `runs/history.rst`.
 
 ## Targets and measured results
 
@@ -44,8 +45,8 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 | wake, quiet to deskewed data, worst run | at most 2,000 ns | 990.0 ns | bench (`wake_group7`) |
 | wake after a SLEEP marker and a quiet of random words, from the first WAKE marker | at most 2,000 ns | 873.4 ns (200 words), 562.8 ns (1,800 words); 562.8 to 874.4 ns after a sleep before two lanes had locked, an rx reset or a stopped rx clock in the quiet; 770.8 and 769.9 ns after one REFRESH or one WAKE block before any lane had locked; 336.0 ns after a sleep that met a slow pass | bench (`lowpower`, `wake_group7`, `wake_groups`) |
 | transmit rejoin after a tx reset | no underflow | 378 restarts, 3.33 entries on average, least level 1, no underflow | `tests/tx_levels` |
-| lane setup and hold, both modes, SS/TT/FF | met | setup +6.3 ps, hold +7.4 ps | r80 sign-off |
-| top setup and hold, both modes | met | setup +8.3 ps at SS, hold +0.7 ps at FF; flat timing passes in both modes at SS and FF | r80 sign-off and flat |
+| lane setup and hold, both modes, SS/TT/FF | met | setup +6.3 ps, hold +7.4 ps | r80 and r81 sign-off |
+| top setup and hold, both modes | met | setup +8.3 ps at SS, hold +0.7 ps at FF; flat timing passes in both modes at SS and FF | r80 and r81 sign-off and flat |
 | core insertion | at most 600 ps | 431.0 to 545.9 ps | r80 flat |
 | core skew across the hierarchy | at most 100 ps | 115.0 ps, not met (both ends SRAM clock pins; r77: 79.1 ps) | r80 flat |
 | port registers from the ports' mean clock arrival | at most 47.1 ps | met at SS, TT and FF | r80 sign-off |
@@ -66,7 +67,7 @@ beside it). "Sign-off" is the sign-off command's full run on that run's routed d
 ## Open items
 
 The items below stay open. Every item is listed in `signoff/pending` with its figure and cause,
-except the trim's margin, which is not a failing check.
+except the top's thin margins and the trim's margin, which are not failing checks.
 
 * The core skew across the hierarchy is 115.0 ps flat on r80, against 100 ps, with the core sinks
   at 431.0 to 545.9 ps. Both ends are SRAM clock pins. The clock stage now splits each SRAM's clock
@@ -91,6 +92,9 @@ except the trim's margin, which is not a failing check.
 * The lane's mutant check depends on one equivalence proof (the lost reset of `miss_limit`) that
   takes close to the command's allowance. On a loaded host it was left undecided and the check read
   25 of 30 caught, one under its bar (test plan, "Mutants that no run catches").
+* The top's margins are thin: setup +8.3 ps at SS and hold +0.7 ps at FF (r80, r81). The layout
+  repeats only at the thread counts that the settings fix; built on other counts it is another
+  layout, whose slack and clock slew were not measured here.
 * The trim's hold margin on the north ports is measured, not derived. The sign-off counts those
   delays from its own register near the mean and weighs TT, which the trim's session does not load
   (r62: 14 ps apart at FF), so the trim holds input-port paths to 16 ps more hold.
@@ -117,6 +121,10 @@ later stage read the lane's routed views. `make views` builds the hand-off views
 netlist, SPEF, SDC, and the lane's LEF and Liberty at SS, TT and FF). `make signoff` rebuilds every
 level to GDS and runs the sign-off command and the project's own checks (`scripts/run_checks.sh`,
 the scan shift, the trunk arrival report and the four-state simulation). Products go to `build/`.
+
+The layouts r81 come from `make -j2 views` in an empty build folder at commit daaeb80, with
+make's default `THREADS`, and its sign-off run and checks from the commands that `make signoff`
+runs after it.
 
 The project needs these tools, as installed on the build machine: the sign-off command `signoff`,
 OpenROAD, OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout's Python module and
