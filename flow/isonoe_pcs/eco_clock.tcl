@@ -271,6 +271,41 @@ dict for {name buffers} $late {
 }
 puts "SRAM clock repeaters: $repeaters"
 
+# SRAM clocks early by more than half a match buffer get match buffers ahead of them. The clock
+# stage leaves each SRAM clock buffer beside the nearest leaf buffer on its upper net, unlevelled,
+# and on r80 one SRAM read 431.0 ps where the registers began at 476.7 ps, which set a core skew of
+# 115.0 ps across the hierarchy.
+set sram_step [expr {[tcl::mathop::+ {*}[lmap item [dict values $plan] {lindex $item 1}]] / [dict size $plan]}]
+set sram_lifts 0
+foreach inst [$block getInsts] {
+  if {![string match core_sram_clock* [$inst getName]]} {
+    continue
+  }
+  set arrivals [lmap load [input_loads [[$inst findITerm Y] getNet]] {pin_arrival $load}]
+  set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set count [expr {int(round(($target - $arrival) / $sram_step))}]
+  if {$count < 1} {
+    continue
+  }
+  lassign [pin_point [$inst findITerm A]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr sram_lifts
+    set upper [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block core_sram_lift${sram_lifts}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    set lift [odb::dbInst_create $block [[ord::get_db] findMaster $match_cell] core_sram_lift$sram_lifts]
+    [$lift findITerm A] connect $upper
+    [$lift findITerm Y] connect $net
+    $lift setLocation $x $y
+    $lift setPlacementStatus PLACED
+    lappend clock_changed $upper $net
+  }
+  puts [format "  %s: SRAM clock at %.1f ps, %d match buffers ahead" [$inst getName] $arrival $count]
+}
+puts "SRAM clock match buffers: $sram_lifts"
+
 # leaf buffers with a register apart from the others. The clock stage sets each leaf buffer at the
 # mean of its registers, so a register placed away from the rest of its cluster stays far from it:
 # on r55's routed top partial_s0[1] of the check region stood 29 um from its leaf buffer, whose other
