@@ -179,10 +179,12 @@ on the routed lane. A check that nothing has run yet says so.
    * - L-7
      - The time to lock on a far end already in data mode was not stated.
      - low
-     - up to 8 normal-marker periods, about 210 us, stated in the specification
+     - stated in the specification: after a core reset with detect high the lanes hunt in fast
+       passes and lock within 288.4 us
      - bench run ``restart``
-     - ``restart`` passes, locking in a slow pass 1,234.3 ns after reset, with the far end's next
-       NORMAL marker placed just after the fast pass. The 210 us bound itself is not run.
+     - ``restart`` passes, locking in a fast pass 1,029.1 ns after reset, with the far end's first
+       NORMAL marker in the group-0 dwell of the second fast pass. The 288.4 us bound itself is not
+       run.
    * - L-8
      - The kit's ``fakeregfile_128x64`` model has other ports and ORs writes.
      - low

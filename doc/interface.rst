@@ -311,18 +311,16 @@ time the lane stopped until the lanes pair again.
 A far end may wake at any time after its SLEEP marker while detect stays high. Whatever the line
 carries in the quiet, the wake is then released within the wake limit counted from its first WAKE
 marker. This holds as well for a sleep that came before every lane had locked, including a SLEEP
-marker sent after a single REFRESH or WAKE block, for a lane whose ``rxN_rst_n`` was asserted in
-the quiet, and for a lane whose ``rxN_clk`` stopped in the quiet. If that clock is back only during
+marker sent after a single REFRESH or WAKE block or after a core reset, for a lane whose
+``rxN_rst_n`` was asserted in the quiet, and for a lane whose ``rxN_clk`` stopped in the quiet. If that clock is back only during
 the wake, the limit counts from the lane's first WAKE marker after it, provided at least eight WAKE
 markers, a full fast pass of the hunt, reach the lane from there on. The fast hunt behind this ends
 one rapid period after the far end's rapid phase, or up to a full fast pass later, and a wake that
 is not released by then goes on as a wake on a far end already in data mode, locking through the
 slow passes. If no lane delivers a WAKE or REFRESH marker, the fast hunt lasts until the release or
 the close, and the lanes lock on a far end in data mode through fast passes, within 288.4 us of the
-hunt's start.
-
-A far end already in data mode is locked within 210.6 us of the wake's start when the port leaves a
-core reset with a detect high, and within 288.4 us when a detect rises from low.
+hunt's start. This is also how a far end already in data mode is found when the port leaves a core
+reset with a detect high or when a detect rises from low.
 
 Register port
 =============

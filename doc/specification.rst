@@ -339,21 +339,23 @@ requires.
      - any marker, including NORMAL markers in data mode
 
 A hunt starts with a fast pass. When a full fast pass ends without a match, the hunt repeats slow
-passes until it matches. A receiver that leaves a core reset with detect high while the far end is
-already in data mode, where markers come only every 21,761 words, therefore locks within one fast
-pass and eight normal-marker periods, at most 210.6 us from the start of the hunt. ``LANE_STATUS`` shows the pass of the compare
-that found the lock, so a match on the last windows of a fast pass reads as a fast-pass lock.
+passes until it matches. On a far end in data mode, where markers come only every 21,761 words,
+such a hunt locks within one fast pass and eight normal-marker periods, at most 210.6 us from its
+start. ``LANE_STATUS`` shows the pass of the compare that found the lock, so a match on the last
+windows of a fast pass reads as a fast-pass lock.
 
 While ``lane_fast_hunt`` is high, every pass is fast. The wake sequencer raises it on every lane at
-the first SLEEP marker that any lane delivers, and when a wake opens on a detect that was low, and
-drops it at the release, at the close, or one rapid period after the far end's rapid phase
-(`Receive states`_). After a SLEEP marker, and out of a quiet line, the far end leaves quiet only
-with WAKE or REFRESH blocks, which carry rapid markers, so a slow pass could only miss the rapid
+the first SLEEP marker that any lane delivers, and when a wake opens on a detect that was low or as
+the first wake after a core reset enters waking, and drops it at the release, at the close, or one rapid period after the far end's rapid phase
+(`Receive states`_). A core reset counts as a low detect, because up to the first marker that a
+lane finds, a line that stayed high through the reset is the same whether the far end is in data
+mode or slept before any lane locked. After a SLEEP marker, and out of a quiet line, the far end
+leaves quiet only with WAKE or REFRESH blocks, which carry rapid markers, so a slow pass could only miss the rapid
 phase of the wake. Whatever the quiet line carries, each lane then finds the wake within a full
 fast pass of its first rapid marker or of the rise of the level at its hunt, whichever comes later.
 This includes a lane that had not locked when the SLEEP markers passed, a far end that sent its
-SLEEP marker after a single REFRESH or WAKE block, before any lane could lock, and a lane whose rx
-reset or stopped rx clock started a new hunt in the quiet.
+SLEEP marker after a single REFRESH or WAKE block or soon after a core reset, before any lane could
+lock, and a lane whose rx reset or stopped rx clock started a new hunt in the quiet.
 
 The level restarts only a slow pass. A hunt that it finds in a slow pass starts again at group 0
 with a fast pass, and a hunt in a fast pass keeps its place, so a rise that comes after the first
@@ -370,10 +372,10 @@ SLEEP marker.
 
 When the level falls, the hunt finishes the pass in progress and goes on in slow passes, as in data
 mode. After a wake from quiet the far end is then in data mode, and a lane that is still hunting
-locks on a NORMAL marker within one fast pass and eight normal-marker periods of the fall, at most
-210.6 us. The level stays high through data mode only if no lane delivered a WAKE or REFRESH
-marker with a good count during the rapid phase, as for a far end already in data mode when detect
-rises from low. The fast passes then still find a NORMAL marker, because each one falls 433 words
+locks on a NORMAL marker as a slow-pass hunt does, counted from the fall. The level stays high
+through data mode only if no lane delivered a WAKE or REFRESH marker with a good count during the
+rapid phase, as for a far end already in data mode when detect rises from low or when the port
+leaves a core reset with detect high. The fast passes then still find a NORMAL marker, because each one falls 433 words
 later in the 688-word pass than the one before, five groups and 3 words on. A lane that hunts
 through them locks on the eleventh NORMAL marker at the latest, and one that starts its hunt in data
 mode within 239,361 words (288.4 us).
@@ -898,10 +900,9 @@ waking while detect is high, and so does a re-hunt, which holds ``lane_rehunt`` 
 The wake limit (``WAKE_LIMIT``, reset 2,125 core cycles = 2 us) counts from the start of a wake,
 with the 4 cycles of the detect synchronizer counted in. When the count reaches or passes the
 limit without a release, ``EVENTS.wake_late`` is set, once a wake, and the wake goes on while
-detect stays high, keeping the locks already gained. A receiver that leaves a core reset with
-detect high while the far end is in data mode therefore still locks through the slow passes, about
-210 us later, and one whose detect rises from low on such a far end through fast passes, within
-288.4 us. ``WAKE_TIME``
+detect stays high, keeping the locks already gained. A wake that opens on a far end already in data
+mode, after a core reset with detect high or on a detect that rises from low, therefore still locks
+through fast passes (`Window and hunt`_). ``WAKE_TIME``
 holds the count in the cycle of the first released beat of the last wake. The count restarts
 when a wake starts from quiet, refresh, data or slept, and it stays at 0 in refresh. After a sleep
 with detect high the count runs through the far end's quiet, so when the quiet and the wake
@@ -1634,6 +1635,10 @@ Changes after the freeze
      - a far end that sent its SLEEP marker after one REFRESH or WAKE block, before any lane had
        locked, raised no level, so the lanes went on in slow passes and locked 186.1 us after the
        first WAKE marker of the next wake
+   * - ``lane_fast_hunt`` also rises as the first wake after a core reset enters waking
+     - after a core reset with detect high, a far end that slept before any lane had locked and
+       woke out of a quiet of random words was released 81.3 to 186.1 us after its first WAKE
+       marker, through slow passes
 
 The stage adds one core cycle (0.94 ns) to the worst wake. On the changed RTL all twelve bench runs
 pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (``workload``
@@ -1641,3 +1646,9 @@ pass with both payloads at 849.96 Gb/s and the wake figures of the frozen RTL (`
 detecting lane by 28 to 30 words. The stages are placed and timed on the routed top r80, which
 includes ``lane_fast_hunt``, its stage flop beside each lane and the level's rapid-phase count with
 the rise at a wake out of a quiet line.
+
+With a core reset counted as a low detect, the twelve bench runs pass with the same payload and wake
+figures, and ``restart`` locks every lane through a fast pass, released 1,029.1 ns after the reset.
+The wake after a core reset and a sleep before any lock (``rx_wake_after_reset_sleep`` in ``resets``)
+is released 662.6 ns after its first WAKE marker at the bench's seed, and 457.4 to 873.4 ns over
+nine seeds.

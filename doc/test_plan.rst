@@ -67,8 +67,10 @@ Runs
      - ``wake_ns``
    * - ``resets``
      - each domain's reset alone, in traffic and in quiet, with an access in the first mgmt cycle
-       after each (see below), the power-up with ``mgmt_clk`` and ``rx3_clk`` held off, and tx
-       resets near the end of a sleep and during a refresh (see below)
+       after each (see below), the power-up with ``mgmt_clk`` and ``rx3_clk`` held off, tx resets
+       near the end of a sleep and during a refresh, and a wake after a quiet of random words that
+       followed a SLEEP marker sent after a core reset in data mode, before any lane had locked
+       (see below)
      - ``wake_ns``
    * - ``registers``
      - every register in quiet and during a wake, unmapped addresses, closed lane gates, and the
@@ -86,7 +88,8 @@ Runs
        and before a wake (see below)
      - ``wake_ns``
    * - ``restart``
-     - a receiver that leaves reset while the far end is in data mode
+     - a receiver that leaves reset while the far end is in data mode, and its lock through a fast
+       pass (see below)
      - ``restart_ns``
    * - ``tolerance``
      - the marker compare at the largest tolerance at every offset of a group, the lock miss
@@ -187,6 +190,11 @@ reset. The tx resets in traffic fall in data mode.
      - ``mgmt_clk`` and ``rx3_clk`` held off
      - the first access once ``mgmt_clk`` runs
      - north outputs idle, register reset values
+   * - ``core_rst_n``
+     - in data mode with every detect high, 30 to 130 ns
+     - read of ``ID`` until it ends without ``reg_error``
+     - the port answers normally within 20 mgmt cycles, then ``rx_wake_after_reset_sleep`` (see
+       below)
 
 All of these are in the run ``resets``.
 
@@ -268,6 +276,18 @@ These checks sit at the end of the runs named, and each prints its own ``BENCH F
        ``rx1_clk`` stops for 300 ns with ``rx1_detect`` high. The far end wakes 900 words after
        the reset ends or the clock returns.
      - the release within 2,000 ns of the first WAKE marker at the pins
+   * - ``rx_wake_after_reset_sleep``
+     - ``resets``
+     - every lane at a random offset in groups 1 to 7 (16 to 127), with line delays of 0 to 20
+       words. After a wake from quiet and released data, 0.1 to 2 us after the far end's first
+       NORMAL marker, ``core_rst_n`` is low for 30 to 130 ns with every detect high. 2 to 8 us
+       after the reset the far end sends its SLEEP marker at the next block boundary, 16 fill words
+       and 700 to 1,100 random words, then 24 WAKE blocks and data.
+     - ``STATUS`` before the sleep shows no lane locked and the receive state waking. The release
+       within 2,000 ns of the first WAKE marker at the pins with the rows due, every
+       ``LANE_STATUS`` locked at the lane's offset with slow pass 0, ``WAKE_TIME`` matching the time
+       from the reset, and ``EVENTS`` with no error and ``wake_late`` set only if ``WAKE_TIME`` is
+       above ``WAKE_LIMIT``.
    * - ``rx_slow_pass_restart``
      - ``bit_errors``
      - once the far end is in data mode after the released wake, ``rx3_rst_n`` is low for 5 ns
@@ -333,6 +353,27 @@ expects the lock of its refresh from quiet at block 17, the third group-0 dwell 
 and fails on that RTL as well, because the slow pass that follows the first fast pass locks every
 lane on an earlier marker.
 
+``rx_wake_after_reset_sleep`` resets the core while the far end is in data mode and its next NORMAL
+marker is 24 to 26 us away, so no lane locks before the sleep and none delivers the SLEEP marker.
+A core reset counts as a low detect, so the fast-hunt level rises as the wake after the reset opens
+and holds every lane in fast passes through the sleep and the quiet. No slept state restarts the
+wake count, which runs from the reset through the quiet. ``WAKE_TIME`` therefore reads more than
+``WAKE_LIMIT`` and ``EVENTS.wake_late`` is set, although the wake itself is found within the budget.
+The reset width, the times, the offsets and the line delays are drawn with ``$urandom_range``, so
+they follow the simulator's seed (``+verilator+seed+1`` in the sign-off bench), and the run prints
+them. At seeds 1 to 9 the release comes 457.4 to 873.4 ns after the first WAKE marker (662.6 ns at
+seed 1, with ``WAKE_TIME`` at 9,810 cycles). On the RTL of commit e2462d1, where a core reset leaves
+the level low, the run prints ``no release within 2000 ns of the first WAKE marker (wake limit)`` at
+seeds 1 to 4, because the lanes are then in a slow pass whose dwell on group 0 lasts 26.2 us.
+
+In ``restart`` the port leaves its power-up reset with every detect high, every lane in group 0 and
+the far end in data mode. The first NORMAL marker reaches the lanes 765 line words after the start,
+23 words into the group-0 dwell of the second fast pass and 60 words before its end. A hunt that fell
+back to slow passes after its first fast pass would lock on the same marker at the same time, so the
+run tells the two apart only by the slow-pass flag of ``LANE_STATUS``, which must be 0 on every
+lane. It releases 1,029.1 ns after the reset (``restart_ns``). On the RTL of commit e2462d1 every lane
+reads locked in a slow pass (``lane 0 status 00000013``).
+
 ``rx_slow_pass_restart`` is the case in which a slow pass is in progress when the level rises. The
 rx reset stops the output and the receiver returns to waking, where the other seven lanes stay
 locked and deliver the SLEEP marker. Lane 3 finds no marker in its fast pass, because the next
@@ -359,15 +400,16 @@ removes.
 Transmit lockstep and rejoin
 ============================
 
-These tests run at the end of ``lowpower`` and ``resets``. Apart from ``tx_rejoin_sleep``, which
-follows the wake that ``resets`` ends with, each part starts with a core reset while the far end is
-quiet, so that lanes left apart or a transmitter left hung by one part do not disturb the next. While a
-part checks lockstep, every marker on the tx lines is paired across the lanes by its count. The lanes
-must send the marker of one count with the same type and within 22 tx cycles of each other, which is
-the transmit FIFO depth of 20 entries and two cycles for the tx clock phases and the sampling. A wake
-must raise ``fec_tx_ready`` within 2 us of ``fec_tx_lpi`` falling, the wake limit, since no document
-bounds the transmit wake more tightly. After a tx reset at the end of a sleep the lanes are checked
-from 100 ns after the reset pin rises, which covers the hold handshake and the rest of the sleep.
+These tests run at the end of ``lowpower`` and before the last part of ``resets``. Apart from
+``tx_rejoin_sleep``, which follows the wake after the quiet resets, each part starts with a core
+reset while the far end is quiet, so that lanes left apart or a transmitter left hung by one part do
+not disturb the next. While a part checks lockstep, every marker on the tx lines is paired across
+the lanes by its count. The lanes must send the marker of one count with the same type and within 22
+tx cycles of each other, which is the transmit FIFO depth of 20 entries and two cycles for the tx
+clock phases and the sampling. A wake must raise ``fec_tx_ready`` within 2 us of ``fec_tx_lpi``
+falling, the wake limit, since no document bounds the transmit wake more tightly. After a tx reset
+at the end of a sleep the lanes are checked from 100 ns after the reset pin rises, which covers the
+hold handshake and the rest of the sleep.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +469,11 @@ The quiets of ``rx_wake_after_early_sleep`` (700 random words after the SLEEP ma
 passes. A lane that kept to fast passes for two passes after the level rose, or after its own new
 hunt, and then fell back to slow passes would still pass them. Each upset is made on one lane only,
 ``rx4_rst_n`` on a lane in group 7 and ``rx1_clk`` on a lane in group 2.
+
+``rx_wake_after_reset_sleep`` draws one set of offsets, line delays and times for each seed, and the
+sign-off bench runs seed 1 only. There the first WAKE marker comes about 10.4 fast passes after the
+reset, so a hunt that kept to fast passes for that long after the level rose and then fell back to
+slow passes would still pass it. The shortest draws bring it about 3.5 fast passes after the reset.
 
 The fall of the fast-hunt level at the release, and its fall at the end of the rapid-phase count,
 are not checked by any run. A copy of the RTL in which the level stays high after the release passes

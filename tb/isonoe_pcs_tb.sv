@@ -1479,6 +1479,7 @@ module isonoe_pcs_tb;
     wait_far_quiet(500);
     tx_rejoin_refresh(2, 20.0);
     tx_rejoin_refresh(5, 80.0);
+    rx_wake_after_reset_sleep();
   endtask
 
   // every register, in quiet, during a wake and against hardware events
@@ -2677,6 +2678,79 @@ module isonoe_pcs_tb;
     end
   endtask
 
+  // A core reset in data mode with every detect high, and the lanes at random offsets in groups 1 to 7.
+  // The far end sleeps some microseconds later, before its next NORMAL marker, so no lane has locked and
+  // none delivers the SLEEP marker. It wakes after a quiet of random words, and every lane must find the
+  // WAKE markers by fast passes, since a slow pass begun after the first fast pass would still dwell on
+  // group 0. No slept state restarts the wake count, so it runs from the reset through the quiet.
+  localparam int RESET_SPREAD_WORDS = 20;
+
+  task automatic rx_wake_after_reset_sleep();
+    int offsets [LANES];
+    int delays [LANES];
+    int reset_ns = $urandom_range(130, 30);
+    int lead_ns = $urandom_range(2000, 100);
+    int sleep_ns = $urandom_range(8000, 2000);
+    int quiet_words = $urandom_range(1100, 700);
+    realtime normal_due;
+    realtime reset_end;
+    real span;
+    bit [31:0] value;
+    string lanes = "";
+    string what = $sformatf("wake after a core reset of %0d ns in data mode, a sleep %0d ns later and %0d random words",
+                            reset_ns, sleep_ns, quiet_words);
+
+    foreach (offsets[n]) begin
+      offsets[n] = $urandom_range(WORD_BITS - 1, HUNT_OFFSETS);
+      delays[n] = $urandom_range(RESET_SPREAD_WORDS, 0);
+      lanes = {lanes, $sformatf(" %0d/%0d", offsets[n], delays[n])};
+    end
+    $display("%s: offset/delay of lanes 0 to 7:%s", what, lanes);
+
+    // link up, then the reset a while after the far end's first NORMAL marker
+    far.rapid_blocks = RAPID_WAKE_BLOCKS;
+    far.clear_rules();
+    set_line(offsets, delays);
+    measure_wakes = 1'b0;
+    far.request_wake();
+    wait_release(2000, $sformatf("wake before the %s", what));
+    measure_wakes = 1'b1;
+    while (far.state != FAR_DATA) begin
+      @(negedge core_clk);
+    end
+    normal_due = $realtime + NORMAL_PERIOD_WORDS * LANE_PERIOD;
+    wait_ns(lead_ns);
+    board.stop_allowed = 1'b1;
+    pulse(RESET_CORE, 0, reset_ns);
+    reset_end = $realtime;
+    wait_port_ready(20, what);
+    $display("%s: next NORMAL marker %0.1f us after the reset", what, (normal_due - reset_end) / 1000.0);
+
+    // the case holds only while no lane has locked
+    wait_ns(reset_end + sleep_ns - 100.0 - $realtime);
+    reg_read(REG_STATUS, value);
+    if (status_locked(value) != 8'h00 || status_rx_state(value) != RX_WAKING) begin
+      fail($sformatf("%s: STATUS %h before the sleep, expected the receive state waking with no lane locked", what,
+                     value));
+    end
+    if (reset_end + sleep_ns > $realtime) begin
+      wait_ns(reset_end + sleep_ns - $realtime);
+    end
+
+    far.request_sleep();
+    while (far.state != FAR_SLEEP) begin
+      @(negedge core_clk);
+    end
+    far.push_noise(quiet_words);
+    expect_wake_from_noise(what);
+    span = $realtime - reset_end;
+    if (board.releasing) begin
+      expect_fast_locks(what);
+      expect_wake_count(what, span);
+    end
+    board.stop_allowed = 1'b0;
+  endtask
+
   // Once the far end is in data mode one lane, whose offset lies in groups 1 to 7, is reset. Its fast pass
   // finds no marker, and its slow pass then dwells on group 0 for a whole normal period. The far end sleeps,
   // the other lanes deliver the SLEEP marker, and the rise of the fast-hunt level must restart the slow
@@ -3084,15 +3158,18 @@ module isonoe_pcs_tb;
     print_wake = 1'b0;
     distinct_phases();
     set_line('{1, 4, 7, 10, 13, 15, 0, 8}, '{0, 1, 2, 0, 1, 2, 0, 1});
-    far.start_in_data((fast_pass_words() + 2 * RAPID_PERIOD_WORDS) / BLOCK_WORDS + 1);
+
+    // The first NORMAL marker falls in the group-0 dwell of the second fast pass, where a slow pass that
+    // followed a single fast pass would find it as well, so only the slow-pass flag tells the two apart.
+    far.start_in_data(fast_pass_words() / BLOCK_WORDS + 1);
     power_up();
     wait_release(3000, "restart in data mode");
     released = $realtime;
     $display("FIGURE restart_ns %0.1f", released - 20.0);
     for (int n = 0; n < LANES; n++) begin
       reg_read(lane_register(n, LANE_STATUS), value);
-      if (!value[0] || !value[1] || lane_status_offset(value) != offset[n]) begin
-        fail($sformatf("restart: lane %0d status %h, expected locked in a slow pass at offset %0d", n, value, offset[n]));
+      if (!value[0] || value[1] || lane_status_offset(value) != offset[n]) begin
+        fail($sformatf("restart: lane %0d status %h, expected locked in a fast pass at offset %0d", n, value, offset[n]));
       end
     end
   endtask
@@ -3120,7 +3197,7 @@ module isonoe_pcs_tb;
       "wake_groups": watchdog_ns = 22000;
       "skew_bound": watchdog_ns = 7000;
       "bit_errors": watchdog_ns = 8000;
-      "resets": watchdog_ns = 40000;
+      "resets": watchdog_ns = 52000;
       "registers": watchdog_ns = 14000;
       "errors": watchdog_ns = 16000;
       "lowpower": watchdog_ns = 40000;

@@ -121,7 +121,6 @@ module wake_sequencer
   logic wake_counting;
   logic wake_restart;
   logic late_reported;
-  logic detect_settled;
   logic detect_was_low;
   logic wake_from_low;
   logic sleep_marker_seen;
@@ -288,18 +287,16 @@ module wake_sequencer
   // or until the rapid phase that follows the first rapid marker is over. A far end still unreleased
   // then is in data mode, where slow passes find its markers. The far end may sleep again after one
   // rapid block, before any lane can lock, so a wake that opens on a detect that was low raises the
-  // level at once instead of waiting for a delivered SLEEP marker.
+  // level at once instead of waiting for a delivered SLEEP marker. A core reset counts as a low
+  // detect: with detect high through it, the line up to the first marker that a lane finds is the
+  // same whether the far end stayed in data mode or slept before any lane locked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      detect_settled <= 1'b0;
+      detect_was_low <= 1'b1;
+    end else if (rx_state == RX_OPEN && rx_next == RX_WAKING) begin
       detect_was_low <= 1'b0;
-    end else begin
-      detect_settled <= 1'b1;
-      if (rx_state == RX_OPEN && rx_next == RX_WAKING) begin
-        detect_was_low <= 1'b0;
-      end else if (detect_settled && !any_detect) begin
-        detect_was_low <= 1'b1;
-      end
+    end else if (!any_detect) begin
+      detect_was_low <= 1'b1;
     end
   end
 
