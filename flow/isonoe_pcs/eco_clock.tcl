@@ -158,8 +158,11 @@ foreach root $roots {
 }
 
 # the target: the mean arrival that gives the narrowest window over every tree once each chain
-# is changed by whole buffers, with its end at most window_end
-set best ""
+# is changed by whole buffers, with its end at most window_end. Of the windows within 2 ps of the
+# narrowest the one that ends first is taken: on r82's first ECO the narrowest lay two match buffers
+# above every tree (target 546.0 ps), 46 buffers that lifted the SRAM clocks to 593 ps against the
+# 600 ps insertion limit.
+set windows {}
 for {set target 470.0} {$target <= 580.0} {set target [expr {$target + 1.0}]} {
   set low 1e9
   set high -1e9
@@ -169,15 +172,23 @@ for {set target 470.0} {$target <= 580.0} {set target [expr {$target + 1.0}]} {
     set low [expr {min($low, $tree_low + $change * $step)}]
     set high [expr {max($high, $tree_high + $change * $step)}]
   }
-  if {$high <= $window_end && ($best eq "" || $high - $low < [lindex $best 1])} {
-    set best [list $target [expr {$high - $low}] $low $high]
+  if {$high <= $window_end} {
+    lappend windows [list $target [expr {$high - $low}] $low $high]
   }
 }
-if {$best eq ""} {
+if {[llength $windows] == 0} {
   utl::error FLW 44 "no target keeps every core tree within $window_end ps"
 }
+set narrowest [lindex [lsort -real -index 1 $windows] 0 1]
+set best ""
+foreach window $windows {
+  if {[lindex $window 1] <= $narrowest + 2.0 && ($best eq "" || [lindex $window 3] < [lindex $best 3])} {
+    set best $window
+  }
+}
 lassign $best target width low high
-puts [format "core trees: target %.1f ps, %.1f to %.1f ps expected (%.1f ps)" $target $low $high $width]
+puts [format "core trees: target %.1f ps, %.1f to %.1f ps expected (%.1f ps; narrowest %.1f ps)" $target $low $high \
+  $width $narrowest]
 
 # chains shortened from their first buffer, lengthened at their root
 set added 0
