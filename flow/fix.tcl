@@ -84,10 +84,44 @@ dict for {name entry} $slew_nets {
     continue
   }
   set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  if {$inst eq "NULL" || [stronger [[$inst getMaster] getName]] eq ""} {
+  if {$inst eq "NULL"} {
     continue
   }
+
+  # a gate at its fastest flavor on a long wire: its loads over 30 um away get a buffer halfway to
+  # them (r82: an SLVT inverter of the register bus drove cfg_wdata[12] 115 um east to a repair
+  # buffer at 340.5 ps, which neither the trim nor a buffer swap could mend)
   set original [[$inst getMaster] getName]
+  if {![string match BUFx* $original] && [regexp {_75t_(R|L|SL)$} $original -> flavor]} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set far_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 30000} {
+        lappend far_pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $far_pins] == 0} {
+      continue
+    }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {($driver_x + $sum_x / [llength $far_pins]) / 2.0 / $units}]
+    set y [expr {($driver_y + $sum_y / [llength $far_pins]) / 2.0 / $units}]
+    set slew_before [worst_load_slew $net]
+    incr inserted
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavor -net $net -load_pins $far_pins -location [list $x $y] \
+      -buffer_name fix_slew$inserted -net_name fix_slew_net$inserted
+    puts [format "  %s: %.1f ps, %d of its loads over 30 um away, BUFx6f_ASAP7_75t_%s halfway at %.1f %.1f um" \
+      $name $slew_before [llength $far_pins] $flavor $x $y]
+    continue
+  }
+  if {[stronger $original] eq ""} {
+    continue
+  }
   set master $original
   set slew_before [worst_load_slew $net]
   while {[worst_load_slew $net] > $target && [set next [stronger $master]] ne ""} {
