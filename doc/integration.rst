@@ -11,12 +11,11 @@ and what it may rely on. Ports, protocols and registers are defined in the inter
 and the design and its budgets in the specification.
 
 Figures name the run that made them (run table and records under ``runs/``). Release 1.0 is run r48,
-built by one ``make signoff`` from a clean checkout. r80 built both levels from the present RTL in
-an empty build folder, the lane with every item of its sign-off passing but its outline goal and the
-top routed with setup and hold met and the core skew across the hierarchy 15.0 ps over its budget
-(see `Sign-off`_). r81 built both levels again by make with its default thread setting, the layout
-stages' thread counts fixed in each level's settings, and repeated r80 to the last recorded figure,
-so r80's figures stand for r81. Figures from earlier runs are marked as such.
+built by one ``make signoff`` from a clean checkout. The lane is r80, built in an empty build
+folder with every item of its sign-off passing but its outline goal, and built again by make as r81
+to the last recorded figure. The top is r82, laid out again by make on the present RTL, with setup,
+hold and the core skew across the hierarchy met (see `Sign-off`_). Figures from earlier runs are
+marked as such.
 
 Outline and pins
 ================
@@ -332,12 +331,14 @@ either corner, and when a corner's session fails or reads fewer than eleven arri
 The rows of arrival at the eleven gates come from the report's own extraction of the routed
 database, which reads the trunk's arrival at about half of what the finish stage's parasitics give;
 r55, read both ways, is the comparison. The rows from the finish stage's parasitics are the figures
-to plan with (r80 read the report's own way: 88.7 to 93.5 ps at SS, 4.8 ps apart). The report
-passes on r48, r52, r55, r63, r65, r77 and r80 and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
+to plan with (r80 read the report's own way: 88.7 to 93.5 ps at SS, 4.8 ps apart; r82 the same, and
+52.3 to 53.9 ps at FF, 1.6 ps apart). The report passes on r48, r52, r55, r63, r65, r77, r80 and r82
+and fails on r75 (24.5 ps) and r49, whose gates of lane pairs 2-3 and 6-7 and the
 middle three are reached about 20 ps after the others, one trunk delay buffer more. Since r77 the
 trim evens out the trunk's branches on the extracted routes by threshold flavor. Across the
-hierarchy the core insertion is 431.0 to 545.9 ps at SS on r80, extracted, within its limit, and
-the skew 115.0 ps, over its 100 ps budget, with SRAM clock pins at both ends (r77: 453.5 to
+hierarchy the core insertion is 492.7 to 576.4 ps at SS on r82, extracted, within its limit, and
+the skew 83.7 ps, within its 100 ps budget (r80: 431.0 to 545.9 ps and 115.0 ps, with SRAM clock
+pins at both ends, before the ECO levelled early SRAM clocks; r77: 453.5 to
 532.6 ps and 79.1 ps; r75: 514.8 to 661.6 ps and 146.8 ps, when the clock stage's leaf lift put
 one spine tree about 40 ps after the others; r65: 496.8 to 571.6 ps and 74.8 ps).
 
@@ -633,10 +634,10 @@ command on each, and then the project's own checks (``scripts/run_checks.sh``, t
 each level, the trunk arrival report and the four-state simulation).
 
 The lane partition r80 ends its sign-off run ``SIGNOFF OPEN``, with every item passing but its
-outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r80)
-is routed to GDS but not signed off. Its timing, slew and clock checks pass, and what stays open is
-the core skew across the hierarchy (a project check), spacing markers beside the trunk, the outline
-and a fault of the command's port-buffer item, which stand in ``signoff/pending`` with their
+outline goal: setup +6.3 ps at SS and hold +7.4 ps at FF over both modes. The top built on it (r82)
+is routed to GDS but not signed off. Its timing, slew and clock checks pass, as do the project's
+flat checks, and what stays open is spacing markers beside the trunk, the outline and a fault of the
+command's port-buffer item, which stand in ``signoff/pending`` with their
 figures. The items that matter most to integration are listed below.
 
 .. list-table::
@@ -647,23 +648,22 @@ figures. The items that matter most to integration are listed below.
      - figure
      - run
    * - timing
-     - setup and hold pass in both modes at every corner (setup +8.3 ps at SS, hold +0.7 ps at
+     - setup and hold pass in both modes at every corner (setup +10.3 ps at SS, hold +0.1 ps at
        FF). The scan inputs' functional setup is a proven false path and is timed in scan shift.
        Flat timing across both levels passes in both modes at SS and FF.
-     - r80, sign-off and flat
+     - r82, sign-off and flat
    * - core insertion and skew
-     - 431.0 to 545.9 ps across the hierarchy, against 600 ps; skew 115.0 ps, against 100 ps, with
-       SRAM clock pins at both ends
-     - r80, flat
+     - 492.7 to 576.4 ps across the hierarchy, against 600 ps; skew 83.7 ps, against 100 ps
+     - r82, flat
    * - clock slew and port skew
      - both pass at every corner
-     - r80, sign-off
+     - r82, sign-off
    * - electrical
      - slew, capacitance and fanout pass; the port-buffer item is a fault of the command
-     - r80, sign-off
+     - r82, sign-off
    * - routing
-     - 56 spacing markers beside the trunk's and spines' wires on M6; no open net
-     - r80
+     - 36 spacing markers beside the trunk's and spines' wires on M6; no open net
+     - r82
    * - die area
      - 97,439 um2 against 85,000 um2
-     - r80
+     - r82

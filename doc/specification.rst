@@ -786,14 +786,14 @@ The rejoin cannot stall the slots. While the lane drops words its FIFO is empty,
 never withholds a slot, and the block and own terms give every block its 85 words, so word 84 always
 arrives. The lane resumes within two block periods (207 ns) after its handshake ends.
 
-The rule places the restarted lane close to the others' level but not exactly on it. The other
-lanes read word 77 at any point of the gap before the next block's first word becomes readable,
-which lasts about four reads, and a restarted lane reads it at the start of that gap. The table
-gives what ``tests/tx_levels/run.sh`` measured on commit 6288c0a, over the bench runs ``resets``
-and ``lowpower`` at the bench's own tx phases and at eight other sets. A lane's level at each of its
-reads is taken against the mean level of the other running lanes at that instant, and averaged from
-its reader's start to the reset and from its restart to the reader's next stop. A move is counted
-for a restart that is followed by at least one block of reads.
+The rule places the restarted lane close to the others' level but not exactly on it. The other lanes
+read word 77 at any point of the gap before the next block's first word becomes readable, which
+lasts about four reads, and a restarted lane reads it at the start of that gap. The table gives what
+``tests/tx_levels/run.sh`` measured on commit 6288c0a, and again with the same figures on commit
+5fec511, over the bench runs ``resets`` and ``lowpower`` at the bench's own tx phases and at eight
+other sets. A lane's level at each of its reads is taken against the mean level of the other running
+lanes at that instant, and averaged from its reader's start to the reset and from its restart to the
+reader's next stop. A move is counted for a restart that is followed by at least one block of reads.
 
 .. list-table::
    :header-rows: 1
@@ -1029,7 +1029,7 @@ while the router works, an obstruction 0.024 um deep lies at the table's spacing
 wire's edge along its length, so a wire on the next track breaks it and is routed again, and the
 obstructions are removed before the database is written. A band is left out where it would come
 within the table's spacing of another trunk shape, so none lies against the trunk itself. This took
-the markers from 428 (r63) to 62 (r64, r65), 54 (r75) and 25 (r77), and 56 after r80's fix route, which routed every signal net again; those left lie where bands were cut, between two spines
+the markers from 428 (r63) to 62 (r64, r65), 54 (r75) and 25 (r77), 56 after r80's fix route, which routed every signal net again, and 36 on r82; those left lie where bands were cut, between two spines
 routed two tracks apart and beside the trunk's vias. Bands that were also kept there and laid beyond
 the wires' ends stalled the route at 83 violations (r66), and bands cut only within the layer's
 own spacing of another trunk shape at 58 (r67). Both keep bands within the table's spacing of
@@ -1074,9 +1074,14 @@ their own. An SRAM's clock buffer, which hangs on the input net of the leaf buff
 SRAM, is split with those leaf buffers. The levelling then adds delay buffers ahead of the leaf
 buffers that drive registers alone, up to each tree's 90th-percentile leaf (r80: 87 split buffers,
 360 lift buffers, sinks at 434.2 to 544.3 ps after matching on global routes, against 467.6 to
-599.5 ps in r75). SRAM clock buffers are not levelled, and the ECO matches tree means only, so on
-r80 two SRAM clock pins set both ends of the core skew across the hierarchy, 115.0 ps against the
-100 ps budget.
+599.5 ps in r75). SRAM clock buffers are not levelled there. On r80 two SRAM clock pins set both
+ends of the core skew across the hierarchy, 115.0 ps against the 100 ps budget, so the ECO, which
+matches the trees' means on the extracted routes, also gives an SRAM clock that arrives more than
+half a match buffer before the trees' target as many match buffers ahead of its clock buffer as
+round the difference. Of the targets whose window over the trees is within 2 ps of the narrowest,
+the ECO takes the one that ends first, because the narrowest can lie whole match buffers above every
+tree (r82: 546.0 ps, against 519.0 ps taken). On r82 the core sinks are reached at 492.7 to 576.4 ps
+flat, 83.7 ps apart.
 
 An always-on tap clocks the wake sequencer, the register bus, the core side of the register port,
 the core reset synchronizer, the gate enable flops and the lane stages. Its tree is balanced to the
@@ -1407,17 +1412,17 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - 38,119 cells at synthesis, 43,069 routed
      - r80
    * - top cells
-     - 28,150 cells at synthesis, 37,409 routed
-     - r80
+     - 28,097 cells at synthesis, 37,174 routed
+     - r82
    * - partition utilization
      - 68.0% routed
      - r80
    * - top utilization (own cells)
      - 31.9% routed
-     - r80
+     - r82
    * - SLVT share of cells
-     - lane 25.0%, top 16.1%, routed
-     - r80
+     - lane 25.0%, top 16.6%, routed
+     - r80, r82
    * - lane setup and hold, routed and extracted, both modes, SS to FF
      - met; sign-off setup +6.3 ps, hold +7.4 ps
      - r80, sign-off
@@ -1425,14 +1430,15 @@ the testbench runs named, read by the sign-off command's bench check on the pres
      - rx 254.5 to 276.3 ps, core 210.4 to 223.4 ps, tx 184.6 to 197.8 ps
      - r16
    * - top setup and hold, routed and extracted, both modes
-     - met; sign-off setup +8.3 ps at SS, hold +0.7 ps at FF; flat timing met at SS and FF
-     - r80, sign-off and flat
+     - met; sign-off setup +10.3 ps at SS, hold +0.1 ps at FF; flat timing met at SS and FF
+     - r82, sign-off and flat
    * - core clock across the hierarchy, extracted, SS
-     - insertion 431.0 to 545.9 ps, skew 115.0 ps (not met), both ends SRAM clock pins
-     - r80, flat
+     - insertion 492.7 to 576.4 ps, skew 83.7 ps
+     - r82, flat
    * - trunk arrival at the eleven gates, extracted
-     - 187.4 to 194.8 ps at SS, 7.4 ps apart; 127.8 to 135.8 ps at FF, 8.0 ps apart
-     - r80
+     - 88.7 to 93.5 ps at SS, 4.8 ps apart; 52.3 to 53.9 ps at FF, 1.6 ps apart, on the trunk
+       report's own extraction
+     - r82
    * - receive and transmit payload at the north edge
      - 849.96 Gb/s and 849.96 Gb/s
      - bench ``workload``
@@ -1454,14 +1460,17 @@ the testbench runs named, read by the sign-off command's bench check on the pres
    * - the same after a SLEEP marker that met one lane's slow pass
      - 336.0 ns (40 random words)
      - bench ``bit_errors``
-   * - lock on a far end already in data mode, its next NORMAL marker just after the fast pass
-     - 1,234.3 ns from reset
+   * - the same after a SLEEP marker sent after a core reset in data mode, before any lane had
+       locked
+     - 662.6 ns (457.4 to 873.4 ns over seeds 1 to 9)
+     - bench ``resets``
+   * - lock through a fast pass on a far end already in data mode, its first NORMAL marker in the
+       second fast pass
+     - 1,029.1 ns from reset
      - bench ``restart``
 
 Both levels are routed to GDS. The lane's timing and clock figures are within their limits, and so
-are the top's setup, hold, core insertion, trunk and lane clocks. The core skew across the
-hierarchy misses its budget by 15.0 ps, between two SRAM clock pins.
-The payloads are timed over a whole normal-marker
+are the top's setup, hold, core insertion and skew, trunk and lane clocks. The payloads are timed over a whole normal-marker
 period, each transfer against the one 21,760 transfers later.
 
 Power
@@ -1485,13 +1494,13 @@ most 15%.
      - value
      - activity
    * - standard-cell power, full load
-     - 342.507 mW at SS, routed top r80
+     - 342.775 mW at SS, routed top r82
      - bench ``workload``, 3,104.5 to 6,104.5 ns
    * - standard-cell power, quiet
-     - 20.403 mW at SS, routed top r80
+     - 20.798 mW at SS, routed top r82
      - bench ``quiet``, 1,106.3 to 3,106.6 ns
    * - idle ratio (at most 15%)
-     - 6.0%
+     - 6.1%
      - ``scripts/run_checks.sh isonoe_pcs idle_power``
 
 Both figures are taken on the routed top with its clock trees and extracted parasitics, because the

@@ -77,3 +77,6 @@ r80,isonoe_pcs,"ECO route (first run, clock stage of r77; stopped)",,,,,,,,,,,,"
 r80,isonoe_pcs,"routed (GDS and views; make from an empty build folder, flow of commit e15491c, on the lane r80, THREADS=13)",6.3,0,16.4,0,21.0,0,0.7,0,0 (router); 56 M6 spacing (sign-off),5436.3,37409,"sign-off setup +8.3 ps, hold +0.7 ps, slew and clocks pass; flat core insertion 431.0-545.9 ps, skew 115.0 ps (SRAM clock pins at both ends, over 100 ps); trunk 7.4 ps apart at SS; idle 6.0%; 311.34 mW; sign-off SIGNOFF FAIL on a stale pending row only (slack 42 of 42 without it), open routing (56 M6), outline, port-buffer tool row; see r80-rebuild.rst"
 r81,pcs_lane,"routed (GDS and views; make -j2 views from an empty build folder, commit daaeb80, stage thread counts from the settings, THREADS=4)",16.7,0,6.3,0,195.2,0,12.8,0,0,6083.3,43069,"repeats r80 exactly; sign-off SIGNOFF OPEN, 27 passed (record passes), the outline goal open; see r81-repeat.rst"
 r81,isonoe_pcs,"routed (GDS and views; make -j2 views from an empty build folder, commit daaeb80, stage thread counts from the settings, THREADS=4)",6.3,0,16.4,0,21.0,0,0.7,0,0 (router); 56 M6 spacing (sign-off),5436.3,37409,"repeats r80 exactly: sign-off SIGNOFF OPEN, 25 passed, setup +8.3 ps, hold +0.7 ps, figures equal to the record; open routing (56 M6), electrical (port-buffer tool row), levels, outline; flat core skew 115.0 ps (own check, listed); see r81-repeat.rst"
+r82,isonoe_pcs,"ECO route (first ECO; stopped)",,,,,,,,,,,,"RTL of commit 5fec511 (core reset counts as a low detect), top laid out again by make from synthesis on the lane r81; routed setup -30.3 ps, hold -10.6 ps; ECO tree target 546.0 ps (narrowest window, 46 match buffers, SRAM clocks to 593 ps); stopped; see r82-rebuild.rst"
+r82,isonoe_pcs,"routed (first finish; ECO target rule of commit cf68d56)",7.2,0,10.3,0,22.3,0,0.1,0,1 (router M3); 36 M6 spacing (sign-off),5435.4,37173,"ECO target 519.0 ps, early SRAM clock levelled; sign-off slew failed at place3066/A (340.5 ps SS) and the lane's run was not yet recorded; flat core skew 83.7 ps; see r82-rebuild.rst"
+r82,isonoe_pcs,"routed (GDS and views; make from the fix stage, commit 4dd2b6c)",7.2,0,10.3,0,22.3,0,0.1,0,1 (router M3); 36 M6 spacing (sign-off),5435.6,37174,"sign-off SIGNOFF OPEN, 25 passed, open on routing (36 M6), electrical (port-buffer tool row), levels, outline; setup +10.3 ps, hold +0.1 ps; flat core insertion 492.7-576.4 ps, skew 83.7 ps; idle 6.1%; see r82-rebuild.rst"
